@@ -1,0 +1,584 @@
+Furling-LWC interface
+=====================
+
+Furling-LWC (level ``furling_lwc``) takes sixteen PIPE receive lanes on the
+south edge and delivers the rebuilt byte stream as 1,024-bit words on a
+valid/ready bus on the north edge. This document states what is seen at the
+ports and in the configuration registers, fully enough to verify the block
+from it. The parameter ``LANES`` is 16; ``L`` below stands for it. Widths are
+written as codes: 0 = x1, 1 = x2, 2 = x4, 3 = x8, 4 = x16. Codes 5 to 7 are
+invalid.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_pll``
+     - in
+     - Core clock from the port PLL, 1.5 GHz (666.67 ps).
+   * - ``core_rst_n``
+     - in
+     - Core domain reset, active low, asserted asynchronously.
+   * - ``pclk``
+     - in
+     - PHY clock, 1.0 GHz at 64 GT/s (FULL) or 500 MHz at 32 GT/s (HALF).
+   * - ``pclk_rst_n``
+     - in
+     - PHY domain reset, active low, asserted asynchronously.
+   * - ``ring_clk``
+     - in
+     - Configuration ring clock, 250 MHz.
+   * - ``ring_rst_n``
+     - in
+     - Ring domain reset, active low, asserted asynchronously.
+   * - ``scan_clk``
+     - in
+     - Scan shift clock, 100 MHz, used only while ``test_mode`` is high.
+
+The core logic runs on ``core_pll`` in FULL and on ``core_div2`` (``core_pll``
+divided by two inside the block) in HALF. The rate is chosen over the ring.
+Every reset is released synchronously inside the block, through a two-flop
+synchronizer on its own clock.
+
+Minimum reset lengths, with the named clock running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Reason
+   * - ``core_rst_n``
+     - 64 ``core_pll`` cycles
+     - synchronizer, rate mux return to FULL (two synchronizers on each side),
+       five pipeline stages, and the ``core_rst_n`` synchronizer on ``pclk``
+       (3 cycles of a 500 MHz ``pclk``)
+   * - ``pclk_rst_n``
+     - 32 ``pclk`` cycles
+     - synchronizer, front-end pipeline, FIFO pointers and the marker record
+       queue, and the notice to the core domain (3 core cycles)
+   * - ``ring_rst_n``
+     - 16 ``ring_clk`` cycles
+     - synchronizer, ring node pipeline, and the commit and snapshot
+       handshakes (4 cycles each)
+
+What each reset does alone:
+
+* ``core_rst_n``: the link is taken down. Rate returns to FULL, width to x16,
+  every lane is woken (``pipe_power_down`` = P0), the live configuration takes
+  its reset values (identity lane map), the estimators clear, and deskew waits
+  for a marker with the same sequence number on all sixteen lanes. ``bus_valid``
+  is low from the assertion of ``core_rst_n`` until the first word after that
+  marker. Lost: every byte in the FIFOs and the read pipeline at the
+  assertion, and every byte that arrives before that marker.
+* ``pclk_rst_n``: the front ends, write pointers and record queues clear, and
+  the core domain sees the reset within 3 core cycles and takes the link down.
+  ``pipe_rate``, ``pipe_power_down`` and ``pipe_rx_standby`` keep their values,
+  because they are reset only by ``core_rst_n``. Width, rate and lane map are
+  kept. Lost: every byte in the FIFOs and read pipeline that was not yet on
+  the bus, the PIPE words received during the reset, and the bytes before the
+  next marker on every active lane.
+* ``ring_rst_n``: the ring node, the shadow registers and the snapshot
+  handshake clear. Ring words in the node are lost, and the node forwards idle
+  (``ring_out_valid`` low) while in reset. The live configuration, the data
+  path and a commit already seen by the core domain are not affected. No data
+  byte is lost.
+
+No port accepts a transfer while the logic behind it is in reset:
+``bus_valid`` and ``ring_out_valid`` are low, PIPE words are dropped, and
+``ring_in_valid`` is ignored.
+
+PIPE receive and control (south edge, ``pclk``)
+-----------------------------------------------
+
+Pins are in lane order from west to east, lane 0 westmost. All are sampled or
+launched on ``pclk`` with a budget of 400 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Description
+   * - ``pipe_rx_data``
+     - 64L
+     - in
+     - Lane p word in bits 64p+63:64p, eight symbols, symbol 0 in bits 7:0
+   * - ``pipe_rx_valid``
+     - L
+     - in
+     - The lane's word is valid in this cycle
+   * - ``pipe_rx_status``
+     - 3L
+     - in
+     - PIPE RxStatus of the lane's word (3p+2:3p); 000 is good
+   * - ``pipe_rx_elec_idle``
+     - L
+     - in
+     - The lane sees electrical idle
+   * - ``pipe_power_down``
+     - 2L
+     - out
+     - Lane power state (2p+1:2p): 00 P0 active, 10 P1 idle
+   * - ``pipe_rx_standby``
+     - L
+     - out
+     - High for a lane held in P1
+   * - ``pipe_rate``
+     - 1
+     - out
+     - 1 for 64 GT/s (FULL), 0 for 32 GT/s (HALF)
+
+A word with ``pipe_rx_valid`` low is not used. A valid word is classified by
+its raw (scrambled) content:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Symbols 0 to 7
+   * - SKP ordered set
+     - every symbol 0xAA
+   * - Alignment marker (AM)
+     - 0x1E, 0x2D, 0x3C, 0x4B, S, F, ~S, ~F; F bits 7:4 are zero
+   * - Data
+     - any other word
+
+S is the marker's 8-bit sequence number. F bit 0 marks a switch marker and F
+bits 3:1 carry the width code that the link has negotiated. Ordered sets are
+never written to the FIFO. A data word is descrambled and written. Every valid
+word whose ``pipe_rx_status`` is not 000 adds one to the lane's error counter.
+Every descrambled data symbol equal to 0x00 adds one to the lane's idle
+counter. Both counters saturate at 0xFFFF.
+
+Descrambling: each lane has a 23-bit Galois LFSR with the polynomial
+x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1. One step takes the output bit
+o = s[22] and sets s = {s[21:0], 1'b0} ^ (o ? 23'h210125 : 0). Data bit i of a
+word (i = 0 is bit 0 of symbol 0) is XORed with the output of step i, so the
+LFSR advances 64 steps for each data word and not at all for an ordered set.
+At each AM the LFSR is loaded with the seed of the lane's logical lane number
+n, taken modulo 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - n mod 8
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Seed
+     - 1DBFBC
+     - 0607BB
+     - 1EC760
+     - 18C0DB
+     - 010F12
+     - 19CFC9
+     - 0277CE
+     - 1BB807
+
+The logical lane number of a physical lane comes from the live lane map, so a
+reversed or repaired lane descrambles with its logical lane's seed. A physical
+lane that carries no logical lane uses its own number.
+
+Stream layout on the lanes
+--------------------------
+
+At width W, stream byte n travels on logical lane n mod W as that lane's byte
+(n - n mod W) / W. A lane word carries eight consecutive bytes of its lane.
+The transmitter sends an AM on every active lane at the same stream position,
+a multiple of 128 bytes, at least once every 256 words of a lane and whenever
+it resumes after a quiesce. Sequence numbers step by one (mod 256) from one AM
+to the next. A width change takes effect at a switch marker, which is sent on
+every lane of the wider of the two widths at one position. The width in the
+switch marker is the new width, and the read side takes the width only from
+there. After a switch to a narrower width, the lanes that drop out send no
+further data.
+
+Logical lane l is carried by physical lane ``map[l]`` (see LANE_MAP). The map
+must be a permutation over the active logical lanes. If two active logical
+lanes name one physical lane, the bus carries that lane's bytes in both
+positions. Nothing hangs.
+
+Core bus and status (north edge, core clock)
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Description
+   * - ``bus_data``
+     - 1024
+     - out
+     - Bus word k: stream bytes 128k to 128k+127, byte n in bits
+       8(n mod 128)+7 : 8(n mod 128)
+   * - ``bus_valid``
+     - 1
+     - out
+     - A word is offered
+   * - ``bus_ready``
+     - 1
+     - in
+     - The link layer takes the word in a cycle where both are high
+   * - ``sts_txq_depth``
+     - 16
+     - in
+     - Link-layer transmit-queue depth, sampled at each 10 ns tick
+   * - ``sts_link_up``
+     - 1
+     - out
+     - Deskew is running and words may be offered
+   * - ``sts_width``
+     - 3
+     - out
+     - Width code in use on the read side
+   * - ``sts_rate``
+     - 1
+     - out
+     - 1 in FULL, 0 in HALF
+   * - ``sts_width_req``
+     - 3
+     - out
+     - Width code that the controller asks the link layer to negotiate
+   * - ``sts_width_req_valid``
+     - 1
+     - out
+     - The request stands; it falls when a switch marker is taken
+   * - ``sts_lp_req``
+     - 1
+     - out
+     - Low-power entry is requested
+   * - ``sts_quiesce_req``
+     - 1
+     - out
+     - A rate or map change waits for the link to be quiesced
+   * - ``sts_retrain``
+     - 1
+     - out
+     - Lane retraining is in progress
+   * - ``sts_core_edge``
+     - 1
+     - out
+     - Launched on ``core_pll``: high in each ``core_pll`` cycle that ends in
+       an active core-clock edge (always high in FULL, every second cycle in
+       HALF)
+
+Bus pins are placed in lane-major slots. Slot j (0 to 15) holds bytes j,
+j+16, ..., j+112 of the word, and sits above lane column j. In FULL every port
+here is timed on ``core_pll``. In HALF the core clock is ``core_div2``, and
+the link layer must sample ``bus_*`` and the other ``sts_*`` ports only at the
+``core_pll`` edges that ``sts_core_edge`` marks. ``sts_core_edge`` is timed on
+``core_pll`` in both modes.
+
+Bus protocol. A word is transferred at a rising core-clock edge where
+``bus_valid`` and ``bus_ready`` are both high. While ``bus_valid`` is high and
+``bus_ready`` low, ``bus_valid`` and ``bus_data`` hold. ``bus_ready`` may fall
+in any cycle. The link layer keeps ``bus_ready`` low for at most 16
+consecutive core cycles and for at most 32 cycles of any 128. Within that
+contract no byte is lost, duplicated or reordered. ``bus_valid`` may be high
+with ``bus_ready`` low in any cycle, and ``bus_ready`` may be high with no word
+offered.
+
+Acknowledge budget. A word leaves on ``bus_data`` five core cycles after the
+read of its last beat from the deskew FIFOs, at every width, when
+``bus_ready`` has been high. At x16 every word is one beat.
+
+Width requests. ``sts_width_req_valid`` rises when the policy, or a forced
+width in CONFIG, asks for a width other than the current one. For a narrower
+width it rises at once. For a wider one the controller first wakes the
+physical lanes that the new width adds (P0), waits until each has left
+electrical idle and sent an AM, and only then raises the request. The link
+layer negotiates and sends the switch marker with the width it granted, which
+may differ from the request. The request falls when the read side takes the
+switch marker, whatever width it carries. Lanes outside the new width are then
+put into P1. A new request can follow no sooner than 16 ticks later. If a woken
+lane has not left electrical idle and sent an AM within 1,024 ticks, the lanes
+are put back into P1, LINK_ERR bit 1 is set and the request is dropped.
+
+Rate and map changes. A commit that changes CONFIG.rate_half or the lane map
+raises ``sts_quiesce_req``. The link layer then stops sending data (markers
+continue). The block waits until every FIFO and the read pipeline are empty for
+64 consecutive core cycles, then applies the change: the lane map and the
+descrambler seeds, or the rate (``pipe_rate``, the core clock mux). It then
+takes the link down, waits for an AM with one sequence number on every active
+lane and lowers ``sts_quiesce_req`` when the link is up again. Bytes that the
+link layer sends after the request and before it falls are read with the old
+setting if they arrive before the block finds the FIFOs empty, and are
+otherwise lost. A commit that changes neither applies at once, with no
+quiesce.
+
+Low power. ``sts_lp_req`` is high while CONFIG.lp_enable is set and the
+integer part of the idle-gap estimate is at least THR_IDLE.
+
+Retraining. A commit with a non-zero RETRAIN mask takes the link down, puts the
+masked physical lanes into P1 for 16 ticks and then P0, waits until each has
+left electrical idle (at most 1,024 ticks, else LINK_ERR bit 0), and
+restarts deskew. ``sts_retrain`` is high throughout.
+
+Deskew errors. A lane whose unread words reach 60 has overflowed. Its
+DESKEW_ERR bit is set, the link is taken down and deskew restarts at the next
+common marker. The words in the FIFOs are lost.
+
+Configuration ring (west edge, ``ring_clk``)
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Description
+   * - ``ring_in``
+     - 16
+     - in
+     - Ring word from the previous node
+   * - ``ring_in_valid``
+     - 1
+     - in
+     - ``ring_in`` holds a word
+   * - ``ring_out``
+     - 16
+     - out
+     - Ring word to the next node
+   * - ``ring_out_valid``
+     - 1
+     - out
+     - ``ring_out`` holds a word
+
+Budget 1.6 ns on ``ring_clk``. The node forwards every word two ``ring_clk``
+cycles after it enters, in order. A frame is two consecutive valid words, a
+header and a data word. Valid words arrive in pairs. The first valid word after
+reset, and the first after any header's data word, is a header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 15:12
+     - hop count
+   * - 11
+     - 1 write, 0 read
+   * - 10
+     - done: set by the node that carried out the frame
+   * - 9
+     - busy: set by the node that refused it
+   * - 8
+     - reserved, 0
+   * - 7:0
+     - register address
+
+A node passes a frame unchanged when done or busy is set. Otherwise, if the hop
+count is not zero, it decrements it and passes the frame. At hop count zero it
+carries out the frame, sets done and forwards. A write writes the data word
+into the register. A read replaces the data word with the register's value. A
+frame to an unlisted address is done, a read of it returns 0x0000 and a write
+to it changes nothing. A frame that is refused has busy set and is otherwise
+unchanged.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ID
+     - R
+     - 0x1C16
+     - block identifier
+   * - 0x01
+     - COMMIT
+     - R/W
+     - 0
+     - Write: move every shadow into the live configuration in one step.
+       Read: bit 0 is high while a commit is in flight.
+   * - 0x02
+     - CONFIG
+     - R/W
+     - 0x0028
+     - 0 rate_half; 3:1 width_max; 6:4 width_down; 7 policy_enable;
+       8 force_enable; 11:9 force_width; 12 lp_enable
+   * - 0x03
+     - EST_K
+     - R/W
+     - 0x0444
+     - 3:0 k of utilization, 7:4 k of queue depth, 11:8 k of idle gap;
+       values over 8 act as 8
+   * - 0x04
+     - THR_UTIL_LOW
+     - R/W
+     - 0x0040
+     - 8:0, utilization in 1/256
+   * - 0x05
+     - THR_UTIL_HIGH
+     - R/W
+     - 0x00C0
+     - 8:0, utilization in 1/256
+   * - 0x06
+     - THR_TXQ_LOW
+     - R/W
+     - 0x0010
+     - queue depth, integer part
+   * - 0x07
+     - THR_TXQ_HIGH
+     - R/W
+     - 0x0100
+     - queue depth, integer part
+   * - 0x08
+     - THR_IDLE
+     - R/W
+     - 0x0100
+     - idle gap in ticks, integer part
+   * - 0x09 to 0x0C
+     - LANE_MAP0 to 3
+     - R/W
+     - identity
+     - LANE_MAPi bits 4m+3:4m give ``map[4i+m]``, the physical lane of
+       logical lane 4i+m
+   * - 0x0D
+     - RETRAIN
+     - R/W
+     - 0
+     - physical lanes to retrain at the next commit; cleared by the commit
+   * - 0x10
+     - STATUS
+     - R (snapshot)
+     - 0
+     - 2:0 width, 3 rate (1 FULL), 4 link up, 5 quiesce request,
+       6 low-power request, 7 retraining, 10:8 requested width,
+       11 request valid
+   * - 0x11
+     - EST_UTIL
+     - R (snapshot)
+     - 0
+     - utilization estimate in 1/256 (0 to 256)
+   * - 0x12
+     - EST_TXQ
+     - R (snapshot)
+     - 0
+     - queue-depth estimate, integer part
+   * - 0x13
+     - EST_IDLE
+     - R (snapshot)
+     - 0
+     - idle-gap estimate in ticks, integer part
+   * - 0x14
+     - SNAPSHOT
+     - R/W
+     - 0
+     - Write: take a snapshot; bit 0 of the data also clears every counter
+       at the snapshot. Read: bit 0 is high while it is in flight.
+   * - 0x15
+     - DESKEW_ERR
+     - R (snapshot)
+     - 0
+     - bit p: physical lane p overflowed; cleared by a snapshot that clears
+       counters
+   * - 0x16
+     - LINK_ERR
+     - R (snapshot)
+     - 0
+     - 0 retrain time-out, 1 wake time-out; cleared by a snapshot that clears
+       counters
+   * - 0x20 + p
+     - ERR_COUNT p
+     - R (snapshot)
+     - 0
+     - error count of physical lane p
+   * - 0x30 + p
+     - IDLE_COUNT p
+     - R (snapshot)
+     - 0
+     - idle-symbol count of physical lane p
+
+CONFIG resets to FULL, width_max x16, width_down x4, with policy, force and
+low power off.
+
+Shadows and commit. A write to CONFIG, EST_K, a threshold, a LANE_MAP word or
+RETRAIN changes only its shadow, which reads back at once. A write to COMMIT
+moves all shadows into the live configuration in one step in the core domain,
+so traffic never sees part of a commit. While a commit is in flight (about 4
+``ring_clk`` cycles), writes to shadows and to COMMIT are refused (busy).
+A ring reset during a commit either lets the whole commit take effect or
+none of it. A ring reset clears the shadows to their reset values and leaves
+the live configuration as it is.
+
+Snapshots. STATUS, the estimates, DESKEW_ERR, LINK_ERR and the counters read the values
+captured by the last write to SNAPSHOT. Each domain captures its values in one
+cycle of its own clock. While the snapshot is in flight, a read of those
+registers, and a write to SNAPSHOT, is refused (busy). A counter that counts
+in the cycle of a clearing snapshot starts again from that cycle's count.
+
+Estimators
+----------
+
+Each estimate e has 16 fraction bits and is updated as
+e = e + ((x << 16) - e + 2^(k-1)) >> k with an arithmetic shift (for k = 0 the
+rounding term is 0). The error at a constant sample is then at most 2^(k-1)
+units of 2^-16, for any k from 0 to 8. Samples: utilization x is 1 in a core
+cycle where a word moves on the bus, else 0; queue depth x is
+``sts_txq_depth`` at each tick; the idle gap x is the length in ticks
+(saturating at 0xFFFF) of a run of ticks in which no word moved, taken at the
+first tick in which a word moves again. The readable values are e >> 8 for
+utilization and e >> 16 for the others.
+
+The 10 ns tick comes from a fractional accumulator that adds 1 each core cycle
+in FULL and 2 in HALF, and gives a tick and subtracts 15 when the sum reaches
+15.
+
+Policy, evaluated at each tick while policy_enable is set, the link is up and
+no request or change is pending: if force_enable is set the target is
+force_width; otherwise the target is width_max when utilization is at least
+THR_UTIL_HIGH or queue depth at least THR_TXQ_HIGH, and width_down when
+utilization is below THR_UTIL_LOW and queue depth below THR_TXQ_LOW. A target
+equal to the current width asks for nothing.
+
+Test ports (west edge)
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Description
+   * - ``test_mode``
+     - 1
+     - in
+     - Selects ``scan_clk`` on every clock root; changes only while
+       ``scan_clk`` is stopped
+   * - ``scan_en``
+     - 1
+     - in
+     - Shift enable; also opens every clock gate
+   * - ``scan_in``
+     - 48
+     - in
+     - Scan chain inputs
+   * - ``scan_out``
+     - 48
+     - out
+     - Scan chain outputs
+
+``test_mode`` and ``scan_en`` are low in functional operation.

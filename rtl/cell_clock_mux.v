@@ -3,7 +3,9 @@ module cell_clock_mux (
     input  clock1,
     input  select,
     input  reset_n,
-    output clock_out
+    output clock_out,
+    output clock0_next,
+    output clock1_enabled
 );
 
     wire select_live;
@@ -11,6 +13,7 @@ module cell_clock_mux (
     wire gated1;
 
     reg  select0_stage1;
+    reg  select0_stage2;
     reg  enable0;
     reg  select1_stage1;
     reg  enable1;
@@ -19,9 +22,11 @@ module cell_clock_mux (
     assign select_live = select & reset_n;
 
     // clock0 side
+    // The third flop lets clock0_next announce the gate one cycle ahead from a synchronized value.
     always @(posedge clock0) begin
         select0_stage1 <= ~select_live & ~enable1;
-        enable0 <= select0_stage1;
+        select0_stage2 <= select0_stage1;
+        enable0 <= select0_stage2;
     end
 
     // clock1 side
@@ -56,5 +61,8 @@ module cell_clock_mux (
         .B(gated1),
         .Y(clock_out)
     );
+
+    assign clock0_next = select0_stage2;
+    assign clock1_enabled = enable1;
 
 endmodule

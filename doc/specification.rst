@@ -1,0 +1,682 @@
+Furling-LWC specification
+=========================
+
+Furling-LWC is the receive lane de-striping and link-width controller of a
+PCIe 6.0 x16 root port. It sits between the PHY's PIPE interface and the link
+layer. Each ``pclk`` cycle it registers one 64-bit word from each of sixteen
+lanes, descrambles it and strips ordered sets. Each lane is deskewed in its own
+two-clock SRAM, and the lanes are read in lockstep on the core clock. A
+crossbar maps physical to logical lanes and rebuilds the byte stream as
+1,024-bit words on a valid/ready bus. A controller smooths utilization,
+transmit-queue depth and idle-gap length, changes the link width and requests
+low power from them, and sequences lane retraining. A 16-bit daisy-chained ring
+configures the block.
+
+The block is built flat as one level, ``furling_lwc``, in ASAP7 with a core
+clock of 1.5 GHz. The sizing parameter ``LANES`` is 16. Values from 12 to 16
+are accepted, and 12 takes about a third off the size and a quarter off the
+throughput. The planned size is 50,000 to 60,000 cells at synthesis and about
+80,000 as placed, with 16 SRAM macros. If the first synthesis puts
+``LANES`` = 16 far from that, ``LANES`` moves within its range and this
+specification is revised.
+
+What is seen at the ports and registers is specified in "Furling-LWC
+interface". This document describes how the block is built to meet it.
+Figures marked as estimates hold until the first synthesis and layout replace
+them.
+
+Data flow
+---------
+
+At width W the stream is striped byte by byte over logical lanes 0 to W-1, as
+given in "Furling-LWC interface", section "Stream layout on the lanes". A bus
+word carries 128 consecutive stream bytes. Its pins are placed in lane-major
+slots on the north edge. Slot j (0 to 15) holds bytes j, j+16, ..., j+112 and
+sits above lane column j. At every width, each byte of slot j comes from
+logical lane j mod W. The crossbar therefore moves no byte between slots. Each
+slot selects one lane word and then the symbols of that word that belong to the
+current beat.
+
+A beat is one lockstep read of the active lanes. A bus word needs 16/W beats,
+one at x16 and sixteen at x1. At x16 the lanes bring 128 bytes per ``pclk``
+cycle, which is 2/3 of a word per core cycle in either rate.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Count
+     - Function
+   * - ``lane_front``
+     - ``pclk``, gated per lane
+     - 16
+     - PIPE input register, ordered-set detection, descrambler, error and
+       idle counters, FIFO write side
+   * - ``deskew_fifo``
+     - ``pclk`` write, core read
+     - 16
+     - SRAM wrapper, Gray write pointer, read pointer, marker record queue
+   * - ``deskew_ctrl``
+     - core
+     - 1
+     - marker matching, lockstep read enable, switch point, overflow
+       detection
+   * - ``lane_xbar``
+     - core
+     - 1
+     - lane broadcast, slot word selects, beat assembly
+   * - ``bus_out``
+     - core
+     - 1
+     - output register, skid, valid/ready
+   * - ``link_ctrl``
+     - core
+     - 1
+     - estimators, width and low-power policy, retraining sequencer, 10 ns
+       tick, rate and map changes, live configuration
+   * - ``pipe_ctrl``
+     - ``pclk``
+     - 1
+     - registered PIPE control outputs, logical lane numbers for the seeds
+   * - ``reg_ring``
+     - ``ring_clk``
+     - 1
+     - ring node, shadow registers, commit and snapshot handshakes
+   * - ``clock_reset``
+     - all
+     - 1
+     - divider, rate mux, test muxes, lane clock gates, reset synchronizers,
+       ``sts_core_edge``
+
+SRAMs, clock gates, clock muxes and synchronizers are instantiated only
+through wrappers. The deskew SRAM is the kit's ``fakeregfile_64x64``: 64 words
+of 64 bits, a write port on ``wclk`` and a read port on ``rclk``, 8.36 by
+28.0 um, with its pins on the west edge in M4 and obstructions on M1 to M4.
+The write mask is tied high. The kit's simulation model has the wrong ports,
+so the project supplies its own. That model makes ``rdata_out`` unknown after
+an ``rclk`` edge with ``ren_in`` low, as the kit's does, and the design never
+relies on a held SRAM output.
+
+Write side
+----------
+
+The front end registers the PIPE word and classifies it by its raw content.
+Ordered sets are never written to the FIFO. A data word is descrambled and
+written at the lane's write pointer, which counts in Gray code. The lane's
+LFSR advances 64 steps per data word and is reseeded at each alignment marker
+(AM) with the seed of the lane's logical lane number. That number comes from
+the live lane map. ``link_ctrl`` passes it to ``pipe_ctrl`` on ``pclk`` when a
+map is applied, which happens only while the link is quiesced or down. A
+reversed or repaired lane therefore descrambles with its logical lane's seed.
+
+At 64 GT/s a lane delivers one word per ns, so the 64 entries hold 64 ns of
+data.
+
+Marker records and their crossing
+---------------------------------
+
+For each AM the write side builds a record: the FIFO address of the first data
+word after the AM, the sequence number, the switch flag and the width code that
+the marker carries. Records enter a small queue per lane, whose write pointer
+also crosses to the core clock in Gray code.
+
+The core must never see data beyond a marker before it sees that marker's
+record, because the read stops at a switch point and loads read pointers from
+records. To ensure it, the record pointer is published at least two ``pclk``
+cycles before the data write pointer that passes the marker's address. Two
+``pclk`` cycles are three core cycles in either rate, and the two
+synchronizers can differ by at most one core cycle in when they resolve.
+
+Read side
+---------
+
+Lockstep read
+~~~~~~~~~~~~~
+
+All active lanes are read together, one word each per read. A read is issued
+by the lockstep enable E, a single register whose output reaches all 16 read
+enables and read-pointer increments in the cycle after it is set.
+
+Each lane computes its unread count from the synchronized write pointer and
+its read pointer, and registers three flags: unread > 0, unread > 1 and
+unread > 2. A two-level AND tree combines each flag over the active lanes.
+When the flags are used they are one cycle old, and the enables issued in the
+current and previous cycles are not yet in their counts. The number of those
+enables (0, 1 or 2) selects which AND sets E, so a read is issued only when
+every active lane holds a word beyond those already being read. Because the
+correction is the same for every lane, two lanes whose last words arrive one
+core cycle apart cannot hold the enable low by turns.
+
+Reading starts when every active lane has reported a record with the same
+sequence number. Each lane's read pointer is then loaded from its own record.
+A lane whose unread count reaches the overflow level takes the link down, as
+given in "Furling-LWC interface", section "Core bus and status" (deskew
+errors).
+
+Read pipeline
+~~~~~~~~~~~~~
+
+The pipeline has five stages on the core clock. The budgets below are for
+FULL at SS, where one cycle is 666.67 ps. Each stage first loses the 20 ps
+setup uncertainty, about 33 ps for 5% OCV and about 25 ps of capture setup,
+which leaves about 590 ps. HALF has twice the period on the same tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Placed
+     - Budget
+   * - C0
+     - E and the lane's read address drive the SRAM's ``ren_in`` and
+       ``raddr_in``
+     - E at the middle of the macro band, addresses beside each macro
+     - 559 ps for E's fanout over up to 120 um (the SRAM's derated setup of
+       55 ps in place of a flop's)
+   * - C1
+     - SRAM read into the lane read register, on the lane's gated clock
+     - within 40 um of the macro's read-data pins
+     - 350 ps of wire after the SRAM's 240 ps derated read
+   * - C2
+     - each read register drives a 64-bit broadcast across the block, and
+       slot j selects physical lane ``map[j mod W]`` (16:1) into its slot
+       register
+     - crossbar band, slot register in the slot's column
+     - 590 ps for 212 um of wire and the 16:1 select
+   * - C3
+     - a 5:1 symbol select by width for each byte of the slot, written only
+       in its beat, into the assembly register
+     - slot column
+     - 590 ps, local
+   * - C4
+     - output register and skid drive ``bus_data`` and ``bus_valid``
+     - north strip, under the slot's pins
+     - 347 ps after the 300 ps output budget
+
+A word therefore leaves on ``bus_data`` five core cycles after the read of
+its last beat. The link layer's cap is six, counted from the same read. It
+cannot be counted from the first beat, because at x4 the four beats of a word
+take about six core cycles to arrive.
+
+The SRAM figures rest on the kit's typical-only model. Its read of 218 ps and
+its input hold of 50 ps are taken with a 10% derate (240 ps and 55 ps) at
+every corner. Both are estimates, as are the stage budgets built on them.
+
+Stalls and the skid
+~~~~~~~~~~~~~~~~~~~
+
+The output register takes its load enable straight from ``bus_ready``
+through a buffer tree of 32 branches. After the 300 ps input budget and the
+uncertainty, 347 ps remain for that tree and the enable, of which about
+320 ps are planned (estimate). This is the tightest path of the read side.
+
+A registered copy of ``bus_ready`` drives the skid and the pipeline hold. The
+hold is registered once more to reach the 16 banks, their lane gates and the
+read issue. Up to three words leave C3 before every stage has stopped, so the
+skid holds three words. The hold acts through clock gates. It also closes each
+macro's core-side lane gate, so no ``rclk`` edge reaches a held macro and no
+entry is read and lost while the read register holds.
+
+Width changes
+-------------
+
+A width change takes effect at a switch marker, an AM with the switch flag
+sent at one stream position on every lane of the wider of the two widths. The
+marker carries the width that the link layer granted. The read side takes its
+width only from the switch record, never from the controller's request, so a
+grant that differs from the request is de-striped correctly.
+
+At a switch record the read stops before the marker's address and waits until
+every lane of the new width has reported the same switch marker. It then loads
+the read pointers of those lanes from their switch records, sets the width
+from the record and resumes.
+
+Downshift. The lanes that drop out send no data after the switch marker. When
+the switch is taken, their core-side lane gates close, and the controller puts
+them into P1, which closes their ``pclk`` gates.
+
+Upshift. The new lanes are woken before the request is raised:
+
+1. The controller sets the new physical lanes to P0, which opens their
+   ``pclk`` gates.
+2. It waits until each new lane has left electrical idle and its first AM
+   record has reached the core domain.
+3. It raises the width request. Until the switch record of a woken lane
+   arrives, the core side discards that lane's words as they are written, so
+   its FIFO never fills. The record's lead over the data pointer keeps the
+   words after the switch marker from being discarded.
+4. The link layer negotiates and sends the switch marker on every lane of the
+   new width.
+5. The read takes the switch point as above. The woken lanes' read pointers
+   are loaded from their switch records, so the words they wrote earlier are
+   dropped.
+
+The timeouts and the request's timing are given in "Furling-LWC interface",
+section "Core bus and status". The width change is model-checked in the
+``width_change`` model, and the read pipeline in the ``read_pipeline`` model.
+
+Controller
+----------
+
+The controller keeps three exponentially smoothed estimates. Each has 16
+fraction bits below the sample's own width (17 bits for utilization, 32 for
+queue depth and idle gap), and k is at most 8. The update rounds, so that a
+one-bit sample moves the estimate. The update rule and the readable values
+are in "Furling-LWC interface", section "Estimators".
+
+Timers count a 10 ns tick from a fractional accumulator, as in "UART in
+Verilog with Fractional Clock Dividers" (section "Fractional Scaling"). The
+accumulator adds 1 per core cycle in FULL and 2 in HALF and subtracts 15 at
+each tick, so a tick is 15 cycles of 666.67 ps in FULL and on average 7.5
+cycles of 1,333.33 ps in HALF. Both are 10 ns.
+
+The ring writes shadow registers. A commit moves them into ``link_ctrl``'s
+live registers in one handshake. A change of rate or lane map is applied only
+after the link has been quiesced and the FIFOs and read pipeline have drained.
+The controller then updates ``pipe_rate``, the rate mux select, the lane map
+and the logical lane numbers for the seeds, and restarts deskew.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - From, to
+     - Method
+   * - FIFO write pointer, per lane
+     - ``pclk``, core
+     - Gray code, two-flop synchronizer
+   * - Marker record queue pointer, per lane
+     - ``pclk``, core
+     - Gray code, two-flop synchronizer, published two ``pclk`` cycles
+       ahead of the data pointer
+   * - Electrical idle, per lane
+     - ``pclk``, core
+     - two-flop synchronizer
+   * - ``pclk`` domain in reset
+     - ``pclk``, core
+     - two-flop synchronizer
+   * - Power-down states, rate, logical lane numbers
+     - core, ``pclk``
+     - toggle through a two-flop synchronizer, with the data held for at least
+       8 core cycles after each toggle
+   * - ``core_rst_n``
+     - port, ``pclk``
+     - its own reset synchronizer on ``pclk``, for ``pipe_ctrl``
+   * - Commit
+     - ring, core
+     - four-phase request and acknowledge, commit buffer stable while the
+       request is high
+   * - Snapshot
+     - ring, core and ``pclk``
+     - four-phase request, one acknowledge from each domain, values held
+       until the next request
+
+In each mode eight core cycles (5.3 ns in FULL, 10.7 ns in HALF) are longer
+than the three ``pclk`` cycles (3 ns, 6 ns) that the synchronizer and the
+capture take.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - FULL
+     - HALF
+     - SHIFT
+   * - ``core_pll``
+     - port, north centre
+     - 666.67 ps
+     - 666.67 ps, divider and ``sts_core_edge`` only
+     - 666.67 ps or stopped
+   * - ``core_div2``
+     - divide by 2 of ``core_pll``
+     - none
+     - 1,333.33 ps
+     - none
+   * - ``pclk``
+     - port, south centre
+     - 1,000 ps
+     - 2,000 ps
+     - 1,000 ps or stopped
+   * - ``ring_clk``
+     - port, west
+     - 4,000 ps
+     - 4,000 ps
+     - 4,000 ps or stopped
+   * - ``scan_clk``
+     - port, west
+     - none
+     - none
+     - 10,000 ps
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The divider and the rate mux sit beside the ``core_pll`` pin. The divider is
+one toggle flop on ``core_pll``. The rate mux is glitch-free. Its select is
+synchronized into each of its two clocks through two flops, each side enables
+a clock gate, and an OR merges the gated clocks. A core reset forces the mux
+to ``core_pll`` asynchronously, so it leaves HALF even while the divider is
+held.
+
+A test mux on each root (core, ``pclk``, ring) passes ``scan_clk`` when
+``test_mode`` is high. Its select is not synchronized, so it switches with
+either clock stopped. ``test_mode`` changes only while ``scan_clk`` is
+stopped, and the select is static in each mode, so the mux is a single
+AND-OR cell on the clock path.
+
+Behind the core and ``pclk`` roots, each lane has its own clock gate on each
+tree. The core-side gate feeds the lane's macro ``rclk`` and its read register,
+and closes while the lane is asleep or the pipeline holds. The
+``pclk`` gate feeds the lane's front end, the macro ``wclk`` and the FIFO
+write side, and closes while the lane is in P1. Both gates are open while
+their domain is in reset, so a gated lane still resets. ``scan_en`` opens
+every gate.
+
+``sts_core_edge`` is a flop on ``core_pll`` beside the divider. It is high in
+each ``core_pll`` cycle that ends in an active core-clock edge, so in HALF the
+link layer can sample the core ports at the right ``core_pll`` edges.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The core clock's insertion from the ``core_pll`` pin must match the link
+layer's: at most 380 ps in FULL and 450 ps in HALF. Both modes share one tree
+behind the rate mux, and the HALF path adds the divider flop's clock to
+output, about 87 ps at SS with the derate. The tree is therefore built to at
+most 360 ps in FULL, which gives at most 447 ps in HALF. The ``pclk`` tree is
+at most 380 ps. Skew is at most 60 ps in each domain.
+
+The SRAM inputs need hold margin. With the derated 55 ps input hold, each of
+the 1,248 SRAM inputs (78 per macro) needs about 30 ps of added delay at FF.
+The macro clock pins are tapped early within the 60 ps skew, and the rest is
+repaired with delay cells. Early macro clocks also give C1 more time.
+
+Constraints
+~~~~~~~~~~~
+
+There is one SDC file per mode, FULL, HALF and SHIFT, with case analysis on
+``test_mode``, ``scan_en`` and the rate mux select. ``core_div2`` is a
+generated clock at the divider output and is defined only in HALF. Setup
+uncertainty is 20 ps on the core clocks, ``ring_clk`` and ``scan_clk``, and
+30 ps on ``pclk``. Hold uncertainty is 8 ps on every clock. No other clocks
+are defined. In HALF the core ports are timed against ``core_div2``, except
+``sts_core_edge``, which is timed on ``core_pll``.
+
+Resets
+------
+
+Each domain has its own reset (``core_rst_n``, ``pclk_rst_n``,
+``ring_rst_n``). What each does alone, the bytes it loses and its minimum
+length are given in "Furling-LWC interface", section "Clocks and resets".
+
+Each reset is asserted asynchronously into a two-flop synchronizer on its own
+clock and released synchronously. Every other flop resets synchronously from
+a synchronizer output, or has no reset, so it maps to a scan flop.
+``pipe_ctrl``'s outputs are reset by ``core_rst_n`` through a synchronizer
+on ``pclk``, not by ``pclk_rst_n``, so a ``pclk`` reset alone keeps the PHY's
+rate and lane power.
+The divider is held by a synchronizer on ``core_pll``, and the rate mux takes
+the raw ``core_rst_n``. While a domain is in reset its port accepts nothing.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a 2:1 rectangle at 57% starting utilization. The core area is the
+synthesized logic area plus the macros, divided by 0.57. The first synthesis
+fixes the outline. The estimate of 9,000 um2 of logic gives the sizes
+below, and every figure in this section that depends on the outline is set by
+the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - At the estimate
+   * - Macros
+     - 16 x 8.36 x 28.0 um
+     - 3,745 um2
+   * - Core area
+     - (logic area + 3,745 um2) / 0.57
+     - 22,360 um2
+   * - Core outline
+     - width = sqrt(2 x area), height = width / 2
+     - 211.5 by 105.7 um, taken as 212 by 106 um
+   * - Lane column
+     - width / 16
+     - 13.25 um
+   * - Macro column
+     - two lane columns
+     - 26.5 um
+   * - Channel
+     - 26.5 - 8.36 um
+     - 18.14 um
+   * - Macro stack
+     - 2 x 28.0 um
+     - 56 um in a 60 um band
+   * - Logic density outside the macros
+     - 9,000 / (22,472 - 3,745)
+     - 48%
+
+Columns
+~~~~~~~
+
+The block is cut into 16 lane columns, lane 0 westmost. Each column lies under
+its lane's PIPE pins and its bus slot. Each pair of lanes shares a macro column
+of 26.5 um, which holds the pair's two macros stacked at its east side and a
+channel of 18.14 um to their west. The macros' pins face the channel. With a
+halo of up to 2 um on each macro side, the channel keeps at least 14 um of
+rows for the rest of both lanes' front ends, their FIFO control and their read
+registers.
+
+The lower macro of each stack is placed R0 and the upper one MX. Both then
+have their clock and enable pins, which lie within the top 3 um of an R0
+macro, near the middle of the stack. That shortens the lockstep enable and
+the clock taps.
+
+Bands
+~~~~~
+
+From south to north there are three bands. The lane strip holds the PIPE input
+registers and the descramblers. The macro band holds the eight macro columns.
+The crossbar band, above the macros where M2 and M4 are open, carries the
+1,024-bit broadcast and the slot selects, and its northern rows hold each
+slot's assembly, output and skid registers under its pins. The controller,
+divider and rate mux sit at north centre by ``core_pll``, and the ring node at
+the west edge.
+
+Each band's logic density must lie within 10 points of the block's. The band
+heights are set from the first synthesis to meet that. At the estimate, the
+heights and the logic that each band must take at the block's 48% are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height
+     - Free area
+     - Logic at 48%
+   * - Crossbar band
+     - 34 um
+     - 7,208 um2
+     - 3,460 um2
+   * - Macro band (channels)
+     - 60 um
+     - 8,975 um2
+     - 4,310 um2
+   * - Lane strip
+     - 12 um
+     - 2,544 um2
+     - 1,220 um2
+
+The floorplan check in CI reports each band's density from the placed
+design.
+
+Centre-line tracks
+~~~~~~~~~~~~~~~~~~
+
+The broadcast sends every lane's word across the whole width, so 1,024 wires
+cross the block's centre line, 512 in each direction. Over the macro band the
+macros obstruct M1 to M4, so only M6 crosses there. The horizontal track
+supply per um of height is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch
+     - Tracks per um
+   * - M2
+     - 7 per 0.27 um row, one under the rail
+     - 22.2
+   * - M4
+     - 48 nm
+     - 20.8
+   * - M6
+     - 64 nm, 17% taken by straps
+     - 13.0
+
+After the router's 0.25 derate the crossbar band gives 42.0 usable tracks per
+um, about 1,430 over 34 um, and M6 over the macro band adds about 580. Of
+about 2,000 usable tracks the broadcast needs 1,024, and the crossbar band
+alone carries it with about 400 to spare for the slot logic. These are
+estimates until the first global route, whose overflow and congestion map are
+recorded in runs/.
+
+Lockstep enable reach
+~~~~~~~~~~~~~~~~~~~~~
+
+The macros' pin edges lie at x = 26.5k + 18.14 um for k = 0 to 7, from 18.1
+to 203.6 um. E and the AND tree sit at the middle, x = 110.9 um, at the
+height where the stacked macros' control pins meet. The farthest control pins
+are then 92.8 um across and within about 3 um vertically, and the farthest
+read-pointer logic, at the west edge of the westmost channel, is about 111 um
+away. Both lie within the 120 um that C0 allows.
+
+Budgets
+-------
+
+FIFO depth. The deskew FIFO must hold the following, in words of one lane at
+64 GT/s (one word per ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Words
+   * - Lane-to-lane skew, 8 ns
+     - 8
+   * - Pointer crossing: the data pointer's two-cycle delay behind its record,
+       and the synchronizers
+     - 4
+   * - Worst stall pattern: two 16-cycle stalls one cycle apart, at 2/3 word
+       per core cycle for 33 cycles
+     - 22
+   * - Wait at an upshift's switch point for the latest woken lane's record
+     - 12
+   * - Total
+     - 46 of 64
+
+The 18 entries left over include the margin below the overflow level. In HALF
+a lane brings one word per 2 ns, so FULL is the worst case.
+
+Throughput. At x16 in FULL the lanes bring 128 bytes per ns. The bus must
+carry at least 124.8 bytes per ns, which is 97.5% of that. Ordered sets take
+under 1% of lane words in the workload. The bus can move 192 bytes per ns,
+and 144 bytes per ns with ``bus_ready`` low for a quarter of the cycles, so it
+never limits the rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Broadcast, C2 at SS
+     - about 590 ps for 212 um of wire and a 16:1 select
+   * - SRAM read to lane read register
+     - about 350 ps of wire after the derated 240 ps, within 40 um
+   * - Lockstep enable
+     - one cycle from E to 16 macros, at most 120 um
+   * - Centre-line wires
+     - 1,024 against about 2,000 usable tracks
+   * - Core insertion
+     - 360 ps in FULL, 447 ps in HALF with the divider
+   * - SLVT cells
+     - at most 35%
+   * - Throughput, x16 in FULL
+     - at least 124.8 bytes per ns
+   * - FIFO depth
+     - 46 of 64 entries
+
+Scan
+----
+
+The block has full scan. Chains stay inside one clock tree (core, ``pclk`` or
+ring) and hold at most 400 flops. There are 48 chains, which cover up to
+19,200 flops. How many chains each tree takes is set by the first synthesis.
+One load shifts in 400 cycles of ``scan_clk``, 4 us. Scan flops are swapped in
+after the floorplan and stitched by location after global placement.
+
+In SHIFT, ``test_mode`` selects ``scan_clk`` on every root, and ``scan_en``
+opens every clock gate. A few flops stay off the chains:
+
+* Synchronizer flops, for reset and data. They have an asynchronous reset, so
+  they have no scan equivalent, and shifting through them would disturb the
+  domain's reset.
+* The divider, the rate mux flops and the ``sts_core_edge`` flop. They are
+  clocked by ``core_pll`` ahead of the test muxes, so on a chain they would
+  shift on the wrong clock or not at all.
+
+The scan shift simulation runs every chain with the functional clocks
+stopped.
+
+Power grid
+----------
+
+The grid runs from M1 and M2 follow-pin rails on every row, through M5 and M6
+straps, to M7 straps, which are the block's supply pins. M6 straps take about
+17% of M6. Over the macros, M5 straps connect to the macros' M4 supply
+stripes, which repeat every 1.536 um. Static drop is at most 2% of the supply
+on each rail, counting 1.5 mW in each SRAM (24 mW in all, in the macro band)
+and the logic's power from the workload run's activity. Signals route on M1
+to M7.
+
+Estimates and open points
+-------------------------
+
+Until the first synthesis and layout, the following are estimates: the cell
+count and logic area, the outline and every size derived from it, the band
+heights and densities, the track supply, the stage budgets and the
+``bus_ready`` tree. The SRAM's read time and hold, with their 10% derate, rest
+on a typical-only model and stay estimates after layout.
+
+Open points:
+
+* A bit error in an AM can shift a lane by a word, and the read pointers are
+  loaded only at the start of deskew and at a switch. No recovery is decided
+  yet. The proposal is to compare each active lane's read pointer with its
+  record at every AM and reload it on a difference, and to retrain a lane
+  whose switch marker has not arrived within a time limit.
+* A switch marker that grants a width wider than the awake lanes cannot be
+  taken. The read waits at the switch point until a lane overflows. What
+  width deskew restarts at after that is not yet specified.
+* The depth of the marker record queue is set in the RTL.
+* During a rate change the core and ``pclk`` rates can be briefly mismatched
+  (FULL core with a 500 MHz ``pclk``). There, eight core cycles are shorter
+  than the ``pclk`` side's capture, so the PIPE controls must not change again
+  until the new rate is in force on both sides.

@@ -437,10 +437,10 @@ Outline
 ~~~~~~~
 
 The die is a 2:1 rectangle at 57% starting utilization. The core area is the
-synthesized logic area plus the macros, divided by 0.57. The first synthesis
-fixes the outline. The estimate of 9,000 um2 of logic gives the sizes
-below, and every figure in this section that depends on the outline is set by
-the first synthesis.
+synthesized logic area plus the macros, divided by 0.57, and the core sits
+1.08 um inside the die on each side. The first synthesis fixes the outline.
+The estimate of 9,000 um2 of logic gives the sizes below, and every figure in
+this section that depends on the outline is set by the first synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +455,7 @@ the first synthesis.
      - (logic area + 3,745 um2) / 0.57
      - 22,360 um2
    * - Core outline
-     - width = sqrt(2 x area), height = width / 2
+     - height H from 2H x H = area, rounded to rows
      - 211.5 by 105.7 um, taken as 212 by 106 um
    * - Lane column
      - width / 16
@@ -464,68 +464,72 @@ the first synthesis.
      - two lane columns
      - 26.5 um
    * - Channel
-     - 26.5 - 8.36 um
-     - 18.14 um
-   * - Macro stack
-     - 2 x 28.0 um
-     - 56 um in a 60 um band
+     - 26.5 - 8.36 um, less a 1.08 um halo on each side
+     - 18.14 um, 15.98 um of rows
+   * - Macro band
+     - stack pitch 28.08 um (28.0 on the 2.16 um grid) + 28.0 + two 0.54 um
+       halos
+     - 57.16 um
    * - Logic density outside the macros
      - 9,000 / (22,472 - 3,745)
      - 48%
+
+The 2.16 um grid is both a multiple of the 0.27 um row and of the 48 nm M4
+pitch on which the macro pins lie.
 
 Columns
 ~~~~~~~
 
 The block is cut into 16 lane columns, lane 0 westmost. Each column lies under
-its lane's PIPE pins and its bus slot. Each pair of lanes shares a macro column
-of 26.5 um, which holds the pair's two macros stacked at its east side and a
-channel of 18.14 um to their west. The macros' pins face the channel. With a
-halo of up to 2 um on each macro side, the channel keeps at least 14 um of
-rows for the rest of both lanes' front ends, their FIFO control and their read
-registers.
-
-The lower macro of each stack is placed R0 and the upper one MX. Both then
-have their clock and enable pins, which lie within the top 3 um of an R0
-macro, near the middle of the stack. That shortens the lockstep enable and
-the clock taps.
+its lane's PIPE pins and its bus slot. Each pair of lanes shares a macro
+column, which holds the pair's two macros stacked at its east side (lane 2k
+below lane 2k+1, both R0) and a channel to their west. The macros' pins face
+the channel. The channel must keep at least 14 um of rows, for the rest of
+both lanes' front ends, their FIFO control and their read registers.
 
 Bands
 ~~~~~
 
 From south to north there are three bands. The lane strip holds the PIPE input
-registers and the descramblers. The macro band holds the eight macro columns.
-The crossbar band, above the macros where M2 and M4 are open, carries the
-1,024-bit broadcast and the slot selects, and its northern rows hold each
-slot's assembly, output and skid registers under its pins. The controller,
-divider and rate mux sit at north centre by ``core_pll``, and the ring node at
-the west edge.
+registers and the logic that they drive. The macro band holds the eight macro
+columns. The band above the macros, where M2 and M4 are open, is split in
+two. Its lower part, the crossbar band, carries the 1,024-bit broadcast and
+the slot selects. Its upper part, the north strip, holds each slot's
+assembly, output and skid registers under its pins. The controller, divider
+and rate mux sit at north centre by ``core_pll``, and the ring node at the
+west edge.
 
-Each band's logic density must lie within 10 points of the block's. The band
-heights are set from the first synthesis to meet that. At the estimate, the
-heights and the logic that each band must take at the block's 48% are:
+A band's density is the area of its cells, macros included, over its own
+area. Each band's density must lie within 10 points of the block's 57%. The
+macro band's height is set by the stacks. The rest of the height is shared
+between the lane strip and the band above the macros in proportion to the
+logic that each takes, so both have the same density. If the channels then
+fall outside the range, logic moves between them and the lane strip. At the
+estimate, with the logic spread at the block's 48%, the bands are:
 
 .. list-table::
    :header-rows: 1
 
    * - Band
      - Height
-     - Free area
-     - Logic at 48%
-   * - Crossbar band
-     - 34 um
-     - 7,208 um2
-     - 3,460 um2
-   * - Macro band (channels)
-     - 60 um
-     - 8,975 um2
-     - 4,310 um2
+     - Logic
+     - Density
+   * - Above the macros
+     - 36.84 um
+     - 3,750 um2
+     - 48%
+   * - Macro band
+     - 57.16 um
+     - 4,020 um2 and the macros
+     - 64%
    * - Lane strip
      - 12 um
-     - 2,544 um2
      - 1,220 um2
+     - 48%
 
-The floorplan check in CI reports each band's density from the placed
-design.
+The floorplan script prints each band's height and density from the
+synthesized netlist, and the floorplan check in CI reports them from the
+placed design.
 
 Centre-line tracks
 ~~~~~~~~~~~~~~~~~~
@@ -551,22 +555,23 @@ supply per um of height is:
      - 64 nm, 17% taken by straps
      - 13.0
 
-After the router's 0.25 derate the crossbar band gives 42.0 usable tracks per
-um, about 1,430 over 34 um, and M6 over the macro band adds about 580. Of
-about 2,000 usable tracks the broadcast needs 1,024, and the crossbar band
-alone carries it with about 400 to spare for the slot logic. These are
-estimates until the first global route, whose overflow and congestion map are
-recorded in runs/.
+After the router's 0.25 derate the rows above the macros give 42.0 usable
+tracks per um, about 1,550 over 36.84 um, and M6 over the macro band adds
+about 560. Of about 2,100 usable tracks the broadcast needs 1,024, and the
+rows above the macros alone carry it with about 500 to spare for the slot
+logic. These are estimates until the first global route, whose overflow and
+congestion map are recorded in runs/.
 
 Lockstep enable reach
 ~~~~~~~~~~~~~~~~~~~~~
 
-The macros' pin edges lie at x = 26.5k + 18.14 um for k = 0 to 7, from 18.1
-to 203.6 um. E and the AND tree sit at the middle, x = 110.9 um, at the
-height where the stacked macros' control pins meet. The farthest control pins
-are then 92.8 um across and within about 3 um vertically, and the farthest
-read-pointer logic, at the west edge of the westmost channel, is about 111 um
-away. Both lie within the 120 um that C0 allows.
+The macros' pin edges lie at x = 26.5(k+1) - 9.44 um for k = 0 to 7, from
+17.1 to 202.6 um. E and the AND tree sit at the middle, x = 109.8 um, halfway
+between the control pin rows of the lower and upper macros, which are
+28.08 um apart near the top of each macro. The farthest ``ren_in`` pin is then
+92.8 um across and 14.0 um vertically, about 107 um in all, within the 120 um
+that C0 allows. Each lane's read-pointer logic sits in the channel beside its
+macro.
 
 Budgets
 -------
@@ -613,7 +618,7 @@ never limits the rate.
    * - Lockstep enable
      - one cycle from E to 16 macros, at most 120 um
    * - Centre-line wires
-     - 1,024 against about 2,000 usable tracks
+     - 1,024 against about 2,100 usable tracks
    * - Core insertion
      - 360 ps in FULL, 447 ps in HALF with the divider
    * - SLVT cells

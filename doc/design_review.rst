@@ -1,0 +1,172 @@
+Furling-LWC design review
+=========================
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by readers who had no part in it. They worked concrete cases
+through it step by step and reported only the faults that they could show with
+a failing case (R1 to R12). A second reading of the revised plan added six
+cases (S1 to S6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At x4 on lanes 0 to 3, an upshift wakes lanes 4 to 15, which see only a
+       wake-time marker because the switch marker went out on the old lanes
+       alone. The read waits until lanes 0 to 3 overflow, or loads twelve
+       lanes from the wrong marker.
+     - high
+     - The switch marker is sent on every lane of the wider width. The read
+       waits at the switch point for every new-width lane and loads the woken
+       lanes from that record.
+     - upshift run (maximum skew on a woken lane), switch run,
+       ``width_change`` model
+   * - R2
+     - At x16 with a backlog, the hold reaches the banks a cycle after a read
+       was issued. The macro keeps reading, so one word is lost and the next
+       is taken twice.
+     - high
+     - The hold closes each macro's core-side lane gate. The SRAM model makes
+       read data unknown after an ``rclk`` edge with ``ren_in`` low.
+     - stall run, byte by byte at the ``bus_ready`` contract limit
+   * - R3
+     - The latest lane has caught up with its writer when a three-word
+       ordered set arrives. The registered flag and enable issue one read
+       beyond the written entry, and a word 64 entries old enters the stream.
+     - high
+     - The flag counts the reads that the enable and the flag can still
+       issue. S1 later replaced this rule.
+     - osgap run (gaps of 1 to 4 words at every phase), ``read_pipeline``
+       model
+   * - R4
+     - At x4 a core reset leaves deskew waiting for markers from sleeping
+       lanes, and lanes 0 to 3 overflow. A ``pclk`` reset alone changes
+       ``pipe_rate`` on a live link, and gated lanes get no edge to reset.
+     - high
+     - A core reset takes the link to FULL and x16 and wakes every lane. The
+       PIPE controls are reset only by ``core_rst_n``. Lane gates are open
+       during reset.
+     - resets run (each reset alone in mid-traffic, at x4 and in HALF, and the
+       first access after it), reset_phase run
+   * - R5
+     - A ring reset returns a reversed lane map to identity during traffic,
+       and a map written as four ring words remaps live traffic between the
+       writes.
+     - high
+     - The ring writes shadows, a commit moves them in one step, and the map
+       is applied only while the link is quiesced or down.
+     - map run, ring run
+   * - R6
+     - With ``ring_clk`` stopped and ``test_mode`` raised, a glitch-free mux
+       waits for an edge of the stopped clock, so the ring chain never
+       shifts. The divider flop on a chain toggles by itself.
+     - high
+     - ``test_mode`` acts asynchronously in the test muxes and changes only
+       while ``scan_clk`` is stopped. The divider and clock-mux flops stay off
+       the chains.
+     - scan shift simulation through every chain, functional clocks stopped
+   * - R7
+     - With the front ends above the macros, 8,200 um2 of logic had to fit in
+       46 um of height, 84% at the start and over 95% after scan and repair,
+       beside nearly empty channels.
+     - high
+     - The front ends move into the channels and a lane strip. Band heights
+       come from the first synthesis, each band within 10 points of the
+       block's density.
+     - floorplan check in CI (``scripts/check_floorplan``), first placement's
+       congestion map in runs/
+   * - R8
+     - The centre-line count took M4 and M6 over the full height, but the
+       macros obstruct M1 to M4 over 56 um and straps take 17% of M6. About
+       1,390 usable tracks remained for 1,536 crossbar wires.
+     - high
+     - The bus is placed in lane-major slots, so the crossbar becomes one
+       1,024-bit broadcast with selects local to each slot column.
+     - first global route's overflow and congestion map in runs/
+   * - R9
+     - The HALF clock path adds the divider flop, about 87 ps at SS. A tree
+       of 380 ps in FULL gives 452 to 467 ps in HALF, over the 450 ps cap.
+     - medium
+     - The tree is built to at most 360 ps in FULL, with the divider and both
+       muxes at the ``core_pll`` pin.
+     - insertion-delay script on the routed layout, in each mode at each
+       corner
+   * - R10
+     - With ``bus_ready`` registered, a 1,024-bit select by the registered
+       ready follows the output register, about 347 to 377 ps against 347 ps
+       left after the output budget.
+     - medium
+     - The output register's hold takes ``bus_ready`` from the port through a
+       32-branch tree. The registered copy drives only the skid and the
+       pipeline hold.
+     - sign-off setup on ``bus_ready`` and ``bus_data`` in FULL at SS
+   * - R11
+     - With e += (x - e) >> k, a one-bit sample never moves the estimate.
+       Utilization reads 0 under full traffic, and the busiest link is
+       downshifted.
+     - medium
+     - Fraction bits below the sample's width, with rounding (8 bits, 16
+       after S6).
+     - estimates run
+   * - R12
+     - At x4 a word needs four beats, so counted from its first beat it
+       leaves after about nine core cycles, over the six-cycle cap. No design
+       with a 128-byte word avoids this.
+     - low
+     - The budget is counted from the read of the last beat, five cycles at
+       every width, and the integration notes state it.
+     - RTL assertion, active in every testbench run
+   * - S1
+     - Two lanes whose last words before a downshift arrive one core cycle
+       apart. Under unread > E + F their flags rise by turns, the AND never
+       rises and the read stops.
+     - high
+     - Each lane registers unread > 0, > 1 and > 2. The number of enables
+       issued in the current and previous cycles selects which of the three
+       ANDs sets the enable.
+     - ``read_pipeline`` model, widths run
+   * - S2
+     - In HALF the link layer runs on ``core_pll`` and has neither the divided
+       clock nor its phase, so it cannot tell at which edges the bus changes.
+     - high
+     - ``sts_core_edge``, a north-edge output launched on ``core_pll``, marks
+       the ``core_pll`` cycles that end in an active core-clock edge.
+     - switch run, whose link-layer model samples by ``sts_core_edge`` in
+       HALF
+   * - S3
+     - One bit error in an ordered set shifts a lane by a word. Read pointers
+       are loaded only at the start of deskew and at a switch, so the lane
+       stays misaligned.
+     - high
+     - Open. The proposal compares each active lane's read pointer with its
+       record at every alignment marker and reloads it on a difference, and
+       retrains a lane whose switch marker is missing after a time limit.
+     - none yet
+   * - S4
+     - The read side is never told the negotiated width, which can differ
+       from the width requested.
+     - high
+     - The switch marker carries the granted width, and the read side takes
+       the width only from the marker record.
+     - widths run (grants that differ from the request), ``width_change``
+       model
+   * - S5
+     - Descrambler seeds chosen by physical lane garble every reversed or
+       repaired lane.
+     - high
+     - Seeds follow the logical lane number from the live lane map, passed to
+       ``pclk`` when the map is applied.
+     - map run
+   * - S6
+     - With 8 fraction bits and k = 8, the rounded update stops moving within
+       half a sample unit of the target. Under full traffic utilization stops
+       at one half.
+     - medium
+     - 16 fraction bits, with k at most 8.
+     - estimates run

@@ -121,7 +121,7 @@ Marker records and their crossing
 
 For each AM the write side builds a record: the FIFO address of the first data
 word after the AM, the sequence number, the switch flag and the width code that
-the marker carries. Records enter a small queue per lane, whose write pointer
+the marker carries. Records enter a queue of four per lane, whose write pointer
 also crosses to the core clock in Gray code.
 
 The core must never see data beyond a marker before it sees that marker's
@@ -680,7 +680,6 @@ Open points:
 * A switch marker that grants a width wider than the awake lanes cannot be
   taken. The read waits at the switch point until a lane overflows. What
   width deskew restarts at after that is not yet specified.
-* The depth of the marker record queue is set in the RTL.
 * During a rate change the core and ``pclk`` rates can be briefly mismatched
   (FULL core with a 500 MHz ``pclk``). There, eight core cycles are shorter
   than the ``pclk`` side's capture, so the PIPE controls must not change again

@@ -215,10 +215,13 @@ through a buffer tree of 32 branches. After the 300 ps input budget and the
 uncertainty, 347 ps remain for that tree and the enable, of which about
 320 ps are planned (estimate). This is the tightest path of the read side.
 
-A registered copy of ``bus_ready`` drives the skid and the pipeline hold. The
-hold is registered once more to reach the 16 banks, their lane gates and the
-read issue. Up to three words leave C3 before every stage has stopped, so the
-skid holds three words. The hold acts through clock gates. It also closes each
+A word that arrives while the output register holds goes into a skid of
+three words. The output register's source select depends only on registers,
+so ``bus_ready`` reaches nothing but the load enables. The pipeline hold is a
+register set from the skid's fill, early enough that the output register and
+the skid never need to take more than four words between them. It reaches the
+16 banks, their lane gates and the read issue, and the words in flight behind
+it stop where they are. The hold acts through clock gates. It also closes each
 macro's core-side lane gate, so no ``rclk`` edge reaches a held macro and no
 entry is read and lost while the read register holds.
 

@@ -1,0 +1,283 @@
+module deskew_fifo (
+    input             clk_pclk_lane,
+    input             pclk_rst_n,
+    input             write_valid,
+    input      [63:0] write_data,
+    input             record_push,
+    input      [7:0]  record_seq,
+    input             record_switch,
+    input      [2:0]  record_width,
+
+    input             clk_core,
+    input             clk_core_lane,
+    input             core_rst_n,
+    input             flush,
+    input             running,
+    input             start,
+    input             switch_take,
+    input             active,
+    input             read_enable,
+    input             hold,
+    output reg [63:0] read_data,
+    output reg        readable1,
+    output reg        readable2,
+    output reg        readable3,
+    output reg        unread,
+    output reg        overflow,
+    output reg        at_switch,
+    output            parked,
+    output reg        head_valid,
+    output reg [7:0]  head_seq,
+    output reg [2:0]  head_width,
+    output reg        record_arrive
+);
+
+    // write pointer, pclk side
+    reg  [6:0]  write_ptr;
+    reg  [6:0]  write_gray;
+    wire [6:0]  write_ptr_next;
+
+    assign write_ptr_next = write_ptr + {6'd0, write_valid};
+
+    always @(posedge clk_pclk_lane) begin
+        if (!pclk_rst_n) begin
+            write_ptr <= 7'd0;
+            write_gray <= 7'd0;
+        end else begin
+            write_ptr <= write_ptr_next;
+            write_gray <= write_ptr_next ^ (write_ptr_next >> 1);
+        end
+    end
+
+    // marker record queue, pclk side
+    // The record is written as the marker leaves the input register. The first data word after the marker
+    // reaches the SRAM two cycles later, and the write pointer covering it is published at that edge, so the
+    // record pointer always leads by two pclk cycles. A marker that finds the queue full is dropped.
+    reg  [18:0] record_mem [0:3];
+    reg  [2:0]  record_wptr;
+    reg  [2:0]  record_wgray;
+    wire [2:0]  record_wptr_next;
+    wire [2:0]  record_rgray_pclk;
+    wire [2:0]  record_rptr_pclk;
+    wire        record_full;
+
+    assign record_wptr_next = record_wptr + 3'd1;
+    assign record_rptr_pclk = {record_rgray_pclk[2], record_rgray_pclk[2] ^ record_rgray_pclk[1], record_rgray_pclk[2] ^ record_rgray_pclk[1] ^ record_rgray_pclk[0]};
+    assign record_full = (record_wptr[2] != record_rptr_pclk[2]) & (record_wptr[1:0] == record_rptr_pclk[1:0]);
+
+    always @(posedge clk_pclk_lane) begin
+        if (!pclk_rst_n) begin
+            record_wptr <= 3'd0;
+            record_wgray <= 3'd0;
+        end else if (record_push & ~record_full) begin
+            record_wptr <= record_wptr_next;
+            record_wgray <= record_wptr_next ^ (record_wptr_next >> 1);
+        end
+    end
+
+    always @(posedge clk_pclk_lane) begin
+        if (record_push & ~record_full) begin
+            record_mem[record_wptr[1:0]] <= {write_ptr_next, record_seq, record_switch, record_width};
+        end
+    end
+
+    // pointer crossings
+    wire [6:0] write_gray_core;
+    wire [2:0] record_wgray_core;
+    reg  [2:0] record_rgray;
+
+    cell_sync #(
+        .WIDTH(7)
+    ) u_write_sync (
+        .clk(clk_core),
+        .reset_n(core_rst_n),
+        .d(write_gray),
+        .q(write_gray_core)
+    );
+
+    cell_sync #(
+        .WIDTH(3)
+    ) u_record_write_sync (
+        .clk(clk_core),
+        .reset_n(core_rst_n),
+        .d(record_wgray),
+        .q(record_wgray_core)
+    );
+
+    cell_sync #(
+        .WIDTH(3)
+    ) u_record_read_sync (
+        .clk(clk_pclk_lane),
+        .reset_n(pclk_rst_n),
+        .d(record_rgray),
+        .q(record_rgray_pclk)
+    );
+
+    // write pointer in binary, core side
+    reg  [6:0] write_bin;
+    wire [6:0] write_bin_next;
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 7; bit_index = bit_index + 1) begin : g_gray
+            assign write_bin_next[bit_index] = ^write_gray_core[6:bit_index];
+        end
+    endgenerate
+
+    always @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            write_bin <= 7'd0;
+        end else begin
+            write_bin <= write_bin_next;
+        end
+    end
+
+    // record queue head
+    reg  [6:0]  read_ptr;
+    reg  [2:0]  record_rptr;
+    reg  [6:0]  head_addr;
+    reg         head_switch;
+    wire [18:0] record_entry;
+    wire        record_ready;
+    wire [6:0]  unread_count;
+    wire [6:0]  marker_distance;
+    wire [6:0]  marker_behind;
+    wire [6:0]  marker_age;
+    wire        release_run;
+    wire        release_hunt;
+    wire        release_take;
+    wire        release_idle;
+    wire        head_release;
+    wire        refill;
+    wire [2:0]  record_rptr_next;
+    wire [2:0]  record_wptr_core;
+
+    assign record_entry = record_mem[record_rptr[1:0]];
+    assign record_ready = record_wgray_core != record_rgray;
+    assign record_rptr_next = record_rptr + 3'd1;
+    assign record_wptr_core = {record_wgray_core[2], record_wgray_core[2] ^ record_wgray_core[1], record_wgray_core[2] ^ record_wgray_core[1] ^ record_wgray_core[0]};
+
+    assign unread_count = write_bin - read_ptr;
+    assign marker_distance = head_addr - read_ptr;
+    assign marker_behind = read_ptr - head_addr;
+    assign marker_age = write_bin - head_addr;
+
+    assign parked = ~active & head_valid & head_switch;
+
+    // every marker is a barrier to reads until its record leaves the head
+    // While deskew searches for a common marker, a head older than 32 words is dropped, because the lanes
+    // are never more than 8 words apart and its match would have been found by then.
+    assign release_run = active & running & ~start & head_valid & ~head_switch & (marker_behind < 7'd64);
+    assign release_hunt = active & ~running & head_valid & (marker_age >= 7'd32);
+    assign release_take = switch_take & head_valid & head_switch;
+    assign release_idle = ~active & head_valid & (~head_switch | overflow);
+    assign head_release = release_run | release_hunt | release_take | release_idle;
+    assign refill = (~head_valid | head_release) & record_ready;
+
+    always @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            record_rptr <= 3'd0;
+            record_rgray <= 3'd0;
+            head_valid <= 1'b0;
+            record_arrive <= 1'b0;
+        end else if (flush) begin
+            record_rptr <= record_wptr_core;
+            record_rgray <= record_wgray_core;
+            head_valid <= 1'b0;
+            record_arrive <= 1'b0;
+        end else begin
+            if (refill) begin
+                record_rptr <= record_rptr_next;
+                record_rgray <= record_rptr_next ^ (record_rptr_next >> 1);
+                head_valid <= 1'b1;
+            end else if (head_release) begin
+                head_valid <= 1'b0;
+            end
+            record_arrive <= refill;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (refill) begin
+            head_addr <= record_entry[18:12];
+            head_seq <= record_entry[11:4];
+            head_switch <= record_entry[3];
+            head_width <= record_entry[2:0];
+        end
+    end
+
+    // read pointer
+    // An idle lane discards everything up to a switch marker and parks there, so that an upshift can
+    // start it at the same stream position as the lanes already in use.
+    always @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            read_ptr <= 7'd0;
+        end else if (flush) begin
+            read_ptr <= write_bin;
+        end else if (active & start) begin
+            read_ptr <= head_addr;
+        end else if (active & running) begin
+            read_ptr <= read_ptr + {6'd0, read_enable & ~hold};
+        end else if (active) begin
+            read_ptr <= write_bin;
+        end else if (refill & record_entry[3]) begin
+            read_ptr <= record_entry[18:12];
+        end else if (parked & ~release_idle) begin
+            read_ptr <= head_addr;
+        end else begin
+            read_ptr <= write_bin;
+        end
+    end
+
+    // lockstep flags
+    always @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            readable1 <= 1'b0;
+            readable2 <= 1'b0;
+            readable3 <= 1'b0;
+            unread <= 1'b0;
+            overflow <= 1'b0;
+            at_switch <= 1'b0;
+        end else begin
+            readable1 <= (unread_count > 7'd0) & (~head_valid | (marker_distance > 7'd0));
+            readable2 <= (unread_count > 7'd1) & (~head_valid | (marker_distance > 7'd1));
+            readable3 <= (unread_count > 7'd2) & (~head_valid | (marker_distance > 7'd2));
+            unread <= unread_count != 7'd0;
+            overflow <= unread_count >= 7'd60;
+            at_switch <= head_valid & head_switch & (marker_distance == 7'd0);
+        end
+    end
+
+    // deskew memory and lane read register
+    wire        read_strobe;
+    wire [63:0] sram_data;
+    reg         read_done;
+
+    assign read_strobe = read_enable & active;
+
+    sram_64x64 u_sram (
+        .wclk(clk_pclk_lane),
+        .wen(write_valid),
+        .waddr(write_ptr[5:0]),
+        .wdata(write_data),
+        .rclk(clk_core_lane),
+        .ren(read_strobe),
+        .raddr(read_ptr[5:0]),
+        .rdata(sram_data)
+    );
+
+    always @(posedge clk_core_lane) begin
+        if (!core_rst_n) begin
+            read_done <= 1'b0;
+        end else begin
+            read_done <= read_strobe;
+        end
+    end
+
+    always @(posedge clk_core_lane) begin
+        if (read_done) begin
+            read_data <= sram_data;
+        end
+    end
+
+endmodule

@@ -1,0 +1,71 @@
+module pclk_snapshot #(
+    parameter LANES = 16
+) (
+    input                       clk_pclk,
+    input                       pclk_rst_n,
+    input                       snap_req,
+    input                       snap_clear,
+    input      [LANES-1:0]      pclk_lane_en,
+    input      [16*LANES-1:0]   error_count,
+    input      [16*LANES-1:0]   idle_count,
+    output     [LANES-1:0]      counter_clear,
+    output reg                  snap_ack_pclk,
+    output reg [16*LANES-1:0]   snap_err_count,
+    output reg [16*LANES-1:0]   snap_idle_count
+);
+
+    // request from the ring
+    wire request;
+    reg  request_seen;
+    wire capture;
+    wire clear_now;
+
+    cell_sync #(
+        .WIDTH(1)
+    ) u_request_sync (
+        .clk(clk_pclk),
+        .reset_n(pclk_rst_n),
+        .d(snap_req),
+        .q(request)
+    );
+
+    assign capture = request & ~request_seen;
+    assign clear_now = capture & snap_clear;
+
+    always @(posedge clk_pclk) begin
+        if (!pclk_rst_n) begin
+            request_seen <= 1'b0;
+            snap_ack_pclk <= 1'b0;
+        end else begin
+            request_seen <= request;
+            snap_ack_pclk <= request;
+        end
+    end
+
+    // capture in one cycle
+    always @(posedge clk_pclk) begin
+        if (!pclk_rst_n) begin
+            snap_err_count <= {16*LANES{1'b0}};
+            snap_idle_count <= {16*LANES{1'b0}};
+        end else if (capture) begin
+            snap_err_count <= error_count;
+            snap_idle_count <= idle_count;
+        end
+    end
+
+    // clear held for sleeping lanes
+    // A lane whose clock is stopped misses the clear edge. It cannot count while stopped, so the clear
+    // is held until its gate next opens, which gives the same count.
+    reg [LANES-1:0] clear_pending;
+
+    always @(posedge clk_pclk) begin
+        if (!pclk_rst_n) begin
+            clear_pending <= {LANES{1'b0}};
+        end else begin
+            clear_pending <= (clear_pending | {LANES{clear_now}}) & ~pclk_lane_en;
+        end
+    end
+
+    assign counter_clear = clear_pending | {LANES{clear_now}};
+
+endmodule

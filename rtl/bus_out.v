@@ -1,0 +1,109 @@
+module bus_out (
+    input                 clk_core,
+    input                 core_rst_n,
+    input                 bus_ready,
+    input      [1023:0]   word_data,
+    input                 word_ready,
+    input                 read_last,
+    output reg [1023:0]   bus_data,
+    output reg            bus_valid,
+    output reg            hold,
+    output reg            word_moved,
+    output                output_busy
+);
+
+    reg  [1023:0] skid [0:2];
+    reg  [1:0]    skid_count;
+    reg  [1:0]    skid_write;
+    reg  [1:0]    skid_read;
+    wire          skid_empty;
+    wire          arrive;
+    wire          take;
+    wire          bypass;
+    wire          push;
+    wire          pop;
+
+    assign skid_empty = skid_count == 2'd0;
+    assign arrive = word_ready & ~hold;
+    assign take = ~bus_valid | bus_ready;
+    assign bypass = take & skid_empty & arrive;
+    assign push = arrive & ~(take & skid_empty);
+    assign pop = take & ~skid_empty;
+    assign output_busy = bus_valid | word_ready;
+
+    // output register
+    // Its load enable is bus_ready straight from the port. The source select depends only on registers,
+    // so the port reaches the 1,024 enables through a buffer tree and nothing else.
+    always @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            bus_valid <= 1'b0;
+        end else if (take) begin
+            bus_valid <= ~skid_empty | arrive;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (pop) begin
+            bus_data <= skid[skid_read];
+        end else if (bypass) begin
+            bus_data <= word_data;
+        end
+    end
+
+    // skid
+    // Every arriving word is written at the write index. The index only moves when the word was not
+    // taken straight into the output register, so the wide write enable never waits for bus_ready.
+    integer entry;
+
+    always @(posedge clk_core) begin
+        for (entry = 0; entry < 3; entry = entry + 1) begin
+            if (arrive & ({30'd0, skid_write} == entry)) begin
+                skid[entry] <= word_data;
+            end
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            skid_count <= 2'd0;
+            skid_write <= 2'd0;
+            skid_read <= 2'd0;
+        end else begin
+            skid_count <= skid_count + {1'b0, push} - {1'b0, pop};
+            if (push) begin
+                skid_write <= (skid_write == 2'd2) ? 2'd0 : skid_write + 2'd1;
+            end
+            if (pop) begin
+                skid_read <= (skid_read == 2'd2) ? 2'd0 : skid_read + 2'd1;
+            end
+        end
+    end
+
+    // pipeline hold
+    // The hold is set whenever the output register and the skid may hold four words after this edge,
+    // counting no departure, so no word arrives while they are full. Words behind it stop in place.
+    always @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            hold <= 1'b0;
+            word_moved <= 1'b0;
+        end else begin
+            hold <= (skid_count == 2'd3) | ((skid_count == 2'd2) & arrive);
+            word_moved <= bus_valid & bus_ready;
+        end
+    end
+
+    // skid never overflows
+    always @(posedge clk_core) begin
+        if (core_rst_n) begin
+            assert (!(push & (skid_count == 2'd3)));
+        end
+    end
+
+    // a word leaves five cycles after its last beat is read while ready stays high, and never otherwise
+    always @(posedge clk_core) begin
+        if (core_rst_n & $past(core_rst_n, 5) & $past(skid_empty, 5) & $past(bus_ready, 5) & $past(bus_ready, 4) & $past(bus_ready, 3) & $past(bus_ready, 2) & $past(bus_ready, 1)) begin
+            assert ($past(read_last, 5) == $past(bypass, 1));
+        end
+    end
+
+endmodule

@@ -1,0 +1,139 @@
+module lane_xbar #(
+    parameter LANES = 16
+) (
+    input                     clk_core,
+    input                     core_rst_n,
+    input                     hold,
+    input                     read_issue,
+    input      [3:0]          read_beat,
+    input      [2:0]          cur_width,
+    input      [4*LANES-1:0]  lane_map,
+    input      [64*LANES-1:0] read_data,
+    output     [1023:0]       word_data,
+    output reg                word_ready,
+    output                    pipe_busy
+);
+
+    // beat tokens through c1 to c3
+    reg       valid1;
+    reg       valid2;
+    reg       valid3;
+    reg [3:0] beat1;
+    reg [3:0] beat2;
+    reg [3:0] beat3;
+    wire      last3;
+
+    assign last3 = beat3 == (4'hF >> cur_width);
+    assign pipe_busy = valid1 | valid2 | valid3;
+
+    always @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            valid1 <= 1'b0;
+            valid2 <= 1'b0;
+            valid3 <= 1'b0;
+            word_ready <= 1'b0;
+        end else if (!hold) begin
+            valid1 <= read_issue;
+            valid2 <= valid1;
+            valid3 <= valid2;
+            word_ready <= valid3 & last3;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (!hold) begin
+            beat1 <= read_beat;
+            beat2 <= beat1;
+            beat3 <= beat2;
+        end
+    end
+
+    // slot selects, logical lane j mod W
+    reg  [3:0]  slot_select [0:15];
+    reg  [63:0] slot_data [0:15];
+    wire [4:0]  logical_mask;
+
+    assign logical_mask = (5'd1 << cur_width) - 5'd1;
+
+    genvar slot_index;
+    generate
+        for (slot_index = 0; slot_index < 16; slot_index = slot_index + 1) begin : g_select
+            localparam [4:0] SLOT = slot_index;
+
+            always @(posedge clk_core) begin
+                slot_select[slot_index] <= lane_map[4 * (SLOT & logical_mask) +: 4];
+            end
+
+            // c2 broadcast and word select
+            always @(posedge clk_core) begin
+                if (valid2 & ~hold) begin
+                    slot_data[slot_index] <= read_data[64 * slot_select[slot_index] +: 64];
+                end
+            end
+        end
+    endgenerate
+
+    // c3 symbol select by width, written in its own beat
+    // Slot j byte t takes symbol p mod 8 of beat p / 8, where p = (j >> w) + (t << (4 - w)) at width code w.
+    genvar byte_index;
+    generate
+        for (slot_index = 0; slot_index < 16; slot_index = slot_index + 1) begin : g_slot
+            for (byte_index = 0; byte_index < 8; byte_index = byte_index + 1) begin : g_byte
+                localparam [6:0] PLACE1 = (slot_index >> 0) + (byte_index << 4);
+                localparam [6:0] PLACE2 = (slot_index >> 1) + (byte_index << 3);
+                localparam [6:0] PLACE4 = (slot_index >> 2) + (byte_index << 2);
+                localparam [6:0] PLACE8 = (slot_index >> 3) + (byte_index << 1);
+                localparam [6:0] PLACE16 = (slot_index >> 4) + byte_index;
+                localparam integer POSITION = slot_index + 16 * byte_index;
+                localparam [3:0] BEAT1 = PLACE1[6:3];
+                localparam [3:0] BEAT2 = PLACE2[6:3];
+                localparam [3:0] BEAT4 = PLACE4[6:3];
+                localparam [3:0] BEAT8 = PLACE8[6:3];
+                localparam [3:0] BEAT16 = PLACE16[6:3];
+                localparam [2:0] SYMBOL1 = PLACE1[2:0];
+                localparam [2:0] SYMBOL2 = PLACE2[2:0];
+                localparam [2:0] SYMBOL4 = PLACE4[2:0];
+                localparam [2:0] SYMBOL8 = PLACE8[2:0];
+                localparam [2:0] SYMBOL16 = PLACE16[2:0];
+
+                reg [7:0] symbol;
+                reg       in_beat;
+                reg [7:0] assembly;
+
+                assign word_data[8 * POSITION +: 8] = assembly;
+
+                always @(*) begin
+                    case (cur_width)
+                        3'd0: begin
+                            symbol = slot_data[slot_index][8 * SYMBOL1 +: 8];
+                            in_beat = beat3 == BEAT1;
+                        end
+                        3'd1: begin
+                            symbol = slot_data[slot_index][8 * SYMBOL2 +: 8];
+                            in_beat = beat3 == BEAT2;
+                        end
+                        3'd2: begin
+                            symbol = slot_data[slot_index][8 * SYMBOL4 +: 8];
+                            in_beat = beat3 == BEAT4;
+                        end
+                        3'd3: begin
+                            symbol = slot_data[slot_index][8 * SYMBOL8 +: 8];
+                            in_beat = beat3 == BEAT8;
+                        end
+                        default: begin
+                            symbol = slot_data[slot_index][8 * SYMBOL16 +: 8];
+                            in_beat = beat3 == BEAT16;
+                        end
+                    endcase
+                end
+
+                always @(posedge clk_core) begin
+                    if (valid3 & ~hold & in_beat) begin
+                        assembly <= symbol;
+                    end
+                end
+            end
+        end
+    endgenerate
+
+endmodule

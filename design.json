@@ -1,6 +1,25 @@
 {
   "top": "furling_lwc",
-  "files": [],
+  "files": [
+    "rtl/cell_sync.v",
+    "rtl/cell_reset_sync.v",
+    "rtl/cell_clock_gate.v",
+    "rtl/cell_clock_mux.v",
+    "rtl/cell_clock_div2.v",
+    "rtl/cell_test_mux.v",
+    "rtl/clock_reset.v",
+    "rtl/sram_64x64.v",
+    "rtl/lane_front.v",
+    "rtl/deskew_fifo.v",
+    "rtl/pclk_snapshot.v",
+    "rtl/deskew_ctrl.v",
+    "rtl/lane_xbar.v",
+    "rtl/bus_out.v",
+    "rtl/link_ctrl.v",
+    "rtl/pipe_ctrl.v",
+    "rtl/reg_ring.v",
+    "rtl/furling_lwc.v"
+  ],
   "inc": [],
   "clocks": [
     {"port": "core_pll", "period_ns": 0.6667, "target_ns": 0.6667},

@@ -1,0 +1,46 @@
+export PLATFORM          = asap7
+export DESIGN_NAME       = furling_lwc
+export DESIGN_NICKNAME   = furling_lwc
+
+PROJECT_DIR             := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR                 = $(PROJECT_DIR)/flow
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/furling_lwc.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/furling_lwc_full.sdc
+export ASAP7_USE_VT        ?= RVT LVT SLVT
+export CORNER               = WC
+
+# deskew SRAM
+export ADDITIONAL_LEFS   = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS   = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY   = fake.*
+
+# corners
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export CORE_UTILIZATION  = 57
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN       = 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS     = $(FLOW_DIR)/pins.tcl
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER     = M1
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# placement
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# timing repair
+export HOLD_SLACK_MARGIN     = 0.010
+export SETUP_SLACK_MARGIN    = 0.0

@@ -1,0 +1,20 @@
+# place and route: laypnr runs the stock flow's steps and the project's hooks
+PNR          ?= laypnr
+PNR_EXE      := $(shell command -v $(PNR))
+PNR_THREADS  ?= 8
+FLOW_HOME    ?= /opt/orfs/flow
+PICTURE_EXE  := $(shell command -v openroad)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(FLOW_WORK)) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	NUM_CORES=$(PNR_THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
+	SDC_FILE=$(abspath $(FLOW_SDC)) \
+	-o $(abspath $(FLOW_RESULTS))/1_1_yosys_canonicalize.rtlil \
+	-o $(abspath $(FLOW_RESULTS))/1_2_yosys.v \
+	-o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
+
+ORFS_RUN = $(ORFS) run
+ORFS_PICTURE = $(ORFS) run OPENROAD_EXE=$(PICTURE_EXE)

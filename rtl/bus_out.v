@@ -6,12 +6,13 @@ module bus_out (
     input                 word_ready,
     input                 read_last,
     output reg [1023:0]   bus_data,
-    output reg            bus_valid,
+    output                bus_valid,
     output reg            hold,
     output reg            word_moved,
     output                output_busy
 );
 
+    reg           output_valid;
     reg  [1023:0] skid [0:2];
     reg  [1:0]    skid_count;
     reg  [1:0]    skid_write;
@@ -25,20 +26,23 @@ module bus_out (
 
     assign skid_empty = skid_count == 2'd0;
     assign arrive = word_ready & ~hold;
-    assign take = ~bus_valid | bus_ready;
+    assign take = ~output_valid | bus_ready;
     assign bypass = take & skid_empty & arrive;
     assign push = arrive & ~(take & skid_empty);
     assign pop = take & ~skid_empty;
-    assign output_busy = bus_valid | word_ready;
+    assign output_busy = output_valid | word_ready;
+
+    // valid drops as soon as the reset is asserted, ahead of the next clock edge
+    assign bus_valid = output_valid & core_rst_n;
 
     // output register
     // Its load enable is bus_ready straight from the port. The source select depends only on registers,
     // so the port reaches the 1,024 enables through a buffer tree and nothing else.
     always @(posedge clk_core) begin
         if (!core_rst_n) begin
-            bus_valid <= 1'b0;
+            output_valid <= 1'b0;
         end else if (take) begin
-            bus_valid <= ~skid_empty | arrive;
+            output_valid <= ~skid_empty | arrive;
         end
     end
 
@@ -88,7 +92,7 @@ module bus_out (
             word_moved <= 1'b0;
         end else begin
             hold <= (skid_count == 2'd3) | ((skid_count == 2'd2) & arrive);
-            word_moved <= bus_valid & bus_ready;
+            word_moved <= output_valid & bus_ready;
         end
     end
 

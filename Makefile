@@ -13,6 +13,10 @@ FLOW_SDC     ?= constraints/furling_lwc_full.sdc
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/furling_lwc/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/furling_lwc/base
 
+# The platform bars every scan flop from the repairs, so scan flops swapped in at the
+# floorplan could never be sized. The flow's own list leaves them free.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* ICG*
+
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
 
 .PHONY: flow floorplan place cts route final check_floorplan check_floorplan_fails
@@ -66,6 +70,9 @@ $(PLACED)/timing_%.txt: $(FLOW_RESULTS)/3_place.odb flow/report_timing.tcl const
 $(PLACED)/layout.png: $(PLACED)/furling_lwc.def flow/picture.tcl
 	FLOW_DEF=$(abspath $<) FLOW_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(ORFS_PICTURE) RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=placed_picture
+
+doc/layout_placed.png: $(PLACED)/layout.png
+	$(IMAGE_SHRINK) $< -resize 640x -colors 32 $@
 
 cts route final:
 	@echo "$@: not built yet; the flow ends at placement ($(FLOW_WORK)/placed/furling_lwc.def)"

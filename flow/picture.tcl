@@ -4,11 +4,16 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(FLOW_DEF)
 
-# The supply straps are left out of the picture, so that the cells show.
+# The supply straps and their pins are left out of the picture, so that the cells show.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial]} {
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
     }
   }
 }

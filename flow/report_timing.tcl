@@ -42,4 +42,6 @@ puts [format "timing: %-5s %-10s WNS %8.1f ps  TNS %10.1f ps" $mode outputs $wor
 
 # worst paths of each clock
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format short
-report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1
+foreach clock [all_clocks] {
+  report_checks -path_delay max -path_group [get_name $clock] -fields {fanout cap slew} -digits 1
+}

@@ -4,6 +4,7 @@ PNR_EXE      := $(shell command -v $(PNR))
 PNR_THREADS  ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 PICTURE_EXE  := $(shell command -v openroad)
+IMAGE_SHRINK ?= magick
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -12,6 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(PNR_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
 	SDC_FILE=$(abspath $(FLOW_SDC)) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	-o $(abspath $(FLOW_RESULTS))/1_1_yosys_canonicalize.rtlil \
 	-o $(abspath $(FLOW_RESULTS))/1_2_yosys.v \
 	-o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc

@@ -21,7 +21,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # deskew SRAMs
-# Their supply pins are M4 bars across the macro, taken up by the M5 straps above it.
+# Their supply pins are M4 bars across the macro. Denser M5 straps over each macro take
+# them up, because one core strap per macro gave them the worst drop. The grid has no
+# halo, so that the core straps still reach the rails at the macro's edge.
 set macro_masters {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -29,5 +31,7 @@ foreach inst [$block getInsts] {
   }
 }
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $macro_masters] \
-  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+  -halo {0 0 0 0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

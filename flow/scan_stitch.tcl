@@ -231,6 +231,7 @@ foreach chain $chains port $ports {
   puts "scan stitch: chain [format %2d $index] on $root, $length flops"
 }
 close $report
+global_connect
 
 puts "scan stitch: $flop_total flops in [llength $chains] chains, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] long"
 dict for {root count} $chains_by_tree {

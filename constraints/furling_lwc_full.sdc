@@ -1,0 +1,97 @@
+# clocks
+create_clock -name core_pll -period 666.67 [get_ports core_pll]
+create_clock -name pclk -period 1000.0 [get_ports pclk]
+create_clock -name ring_clk -period 4000.0 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 20.0 [get_clocks {core_pll ring_clk}]
+set_clock_uncertainty -setup 30.0 [get_clocks pclk]
+set_clock_uncertainty -hold 8.0 [all_clocks]
+
+# test logic off
+# in functional modes the test muxes pass the functional clocks and every lane gate follows its enable.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# rate mux on core_pll
+# the rate select is low, so the HALF side of the rate mux keeps its enable flop cleared and its gate shut.
+# the divider still toggles, but it clocks only that idle side, so it is held here and core_div2 is not defined.
+set half_enable [get_pins -of_objects [get_cells u_clock_reset.u_rate_mux.enable1*] -filter "direction == output"]
+set_case_analysis [expr {[get_name $half_enable] eq "QN"}] $half_enable
+set divided [get_pins -of_objects [get_nets -of_objects [get_pins u_clock_reset.u_rate_mux.u_gate1/CLK]] -filter "direction == output"]
+set_case_analysis 0 $divided
+
+# on-chip variation
+# cells and nets are derated 5% both ways. the SRAM has a typical view only, so its delays and checks take 10%.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+# port budgets count from the mean clock arrival
+source /opt/signoff/sdc.tcl
+
+# PIPE receive and control on pclk
+set phy [at_mean_arrival pclk]
+set pipe_inputs [get_ports {pipe_rx_data* pipe_rx_valid* pipe_rx_status* pipe_rx_elec_idle*}]
+set pipe_outputs [get_ports {pipe_power_down* pipe_rx_standby* pipe_rate}]
+set_input_delay {*}$phy -max 400.0 $pipe_inputs
+set_input_delay {*}$phy -min 0.0 $pipe_inputs
+set_output_delay {*}$phy -max 400.0 $pipe_outputs
+set_output_delay {*}$phy -min 0.0 $pipe_outputs
+
+# core bus and status on core_pll
+set core [at_mean_arrival core_pll]
+set bus_inputs [get_ports {bus_ready sts_txq_depth*}]
+set bus_outputs [get_ports {bus_data* bus_valid sts_link_up sts_width* sts_rate sts_lp_req sts_quiesce_req sts_retrain sts_core_edge}]
+set_input_delay {*}$core -max 300.0 $bus_inputs
+set_input_delay {*}$core -min 0.0 $bus_inputs
+set_output_delay {*}$core -max 300.0 $bus_outputs
+set_output_delay {*}$core -min 0.0 $bus_outputs
+
+# configuration ring on ring_clk
+set ring [at_mean_arrival ring_clk]
+set_input_delay {*}$ring -max 1600.0 [get_ports ring_in*]
+set_input_delay {*}$ring -min 0.0 [get_ports ring_in*]
+set_output_delay {*}$ring -max 1600.0 [get_ports ring_out*]
+set_output_delay {*}$ring -min 0.0 [get_ports ring_out*]
+
+# scan ports
+# the chains are stitched at layout, so until then scan_in drives nothing and scan_out is tied low.
+# once stitched, scan_in is held and scan_out is not read in functional modes. both are bounded like
+# asynchronous ports by the shift budget (a fifth of the scan_clk period), and timed on scan_clk in SHIFT.
+set scan_loads [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]
+if {[llength $scan_loads]} {
+    set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 2000.0
+    set_max_delay -ignore_clock_latency -to [get_ports scan_out*] 2000.0
+}
+
+# resets
+# each reset is asserted asynchronously and released through a synchronizer on its own clock, so hold is
+# not checked. the assertion is bounded by one period of the fastest clock that the reset reaches, so
+# every synchronizer, and the rate mux for core_rst_n, sees it within a cycle.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 666.0
+set_max_delay -ignore_clock_latency -from [get_ports pclk_rst_n] 1000.0
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 4000.0
+set_false_path -hold -from [get_ports {core_rst_n pclk_rst_n ring_rst_n}]
+
+# crossings between core_pll, pclk and ring_clk
+# the three have no fixed phase. only synchronizers, Gray pointers and words held stable under a
+# synchronized flag cross, so hold is not checked across. setup is bounded by the shorter period of each
+# pair (666 ps with core_pll, 1000 ps between pclk and ring_clk), so a Gray pointer bit or a qualified word
+# lands within one cycle of either clock.
+set_max_delay -ignore_clock_latency -from [get_clocks core_pll] -to [get_clocks pclk] 666.0
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_pll] 666.0
+set_max_delay -ignore_clock_latency -from [get_clocks core_pll] -to [get_clocks ring_clk] 666.0
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_pll] 666.0
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks ring_clk] 1000.0
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks pclk] 1000.0
+set_false_path -hold -from [get_clocks core_pll] -to [get_clocks {pclk ring_clk}]
+set_false_path -hold -from [get_clocks {pclk ring_clk}] -to [get_clocks core_pll]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks pclk]

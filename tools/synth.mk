@@ -1,0 +1,17 @@
+SYNTH_DIR ?= build/synth
+SYNTH_SOURCES := $(wildcard rtl/*.v) $(wildcard constraints/*.sdc) tools/synth.tcl
+
+.PHONY: synth synth-units
+
+synth: $(SYNTH_DIR)/furling_lwc.v
+
+$(SYNTH_DIR)/furling_lwc.v: $(SYNTH_SOURCES)
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	gatesyn tools/synth.tcl $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E '^(cells|registers|area|worst slack|total negative slack)|FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+
+# cell counts by unit, from a run that keeps the top-level units apart
+synth-units: $(SYNTH_SOURCES)
+	mkdir -p $(SYNTH_DIR)/units
+	gatesyn tools/synth.tcl $(SYNTH_DIR)/units units > $(SYNTH_DIR)/units/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/units/synth.log; exit 1)

@@ -1,6 +1,7 @@
 module bus_out (
     input                 clk_core,
     input                 core_rst_n,
+    input                 scan_en,
     input                 bus_ready,
     input      [1023:0]   word_data,
     input                 word_ready,
@@ -13,10 +14,11 @@ module bus_out (
 );
 
     reg           output_valid;
-    reg  [1023:0] skid [0:2];
+    wire [1023:0] skid_head;
+    wire [2:0]    skid_load;
     reg  [1:0]    skid_count;
     reg  [1:0]    skid_write;
-    reg  [1:0]    skid_read;
+    reg  [2:0]    skid_read;
     wire          skid_empty;
     wire          arrive;
     wire          take;
@@ -47,38 +49,64 @@ module bus_out (
     end
 
     always @(posedge clk_core) begin
-        if (pop) begin
-            bus_data <= skid[skid_read];
-        end else if (bypass) begin
-            bus_data <= word_data;
+        if (pop | bypass) begin
+            bus_data <= skid_empty ? word_data : skid_head;
         end
     end
 
     // skid
     // Every arriving word is written at the write index. The index only moves when the word was not
     // taken straight into the output register, so the wide write enable never waits for bus_ready.
-    integer entry;
+    // Each entry holds through one clock gate per slot column.
+    assign skid_load[0] = arrive & (skid_write == 2'd0);
+    assign skid_load[1] = arrive & (skid_write == 2'd1);
+    assign skid_load[2] = arrive & (skid_write == 2'd2);
 
-    always @(posedge clk_core) begin
-        for (entry = 0; entry < 3; entry = entry + 1) begin
-            if (arrive & ({30'd0, skid_write} == entry)) begin
-                skid[entry] <= word_data;
+    genvar slot;
+    genvar entry;
+    genvar byte_index;
+    generate
+        for (slot = 0; slot < 16; slot = slot + 1) begin : g_slot
+            wire [63:0] slot_word;
+            wire [63:0] slot_head;
+
+            for (byte_index = 0; byte_index < 8; byte_index = byte_index + 1) begin : g_byte
+                assign slot_word[8 * byte_index +: 8] = word_data[8 * (slot + 16 * byte_index) +: 8];
+                assign skid_head[8 * (slot + 16 * byte_index) +: 8] = slot_head[8 * byte_index +: 8];
             end
+
+            for (entry = 0; entry < 3; entry = entry + 1) begin : g_entry
+                reg  [63:0] stored;
+                wire        clk_entry;
+
+                cell_clock_gate u_entry_gate (
+                    .clk(clk_core),
+                    .enable(skid_load[entry]),
+                    .scan_enable(scan_en),
+                    .gated_clk(clk_entry)
+                );
+
+                always @(posedge clk_entry) begin
+                    stored <= slot_word;
+                end
+            end
+
+            assign slot_head = ({64{skid_read[0]}} & g_entry[0].stored) | ({64{skid_read[1]}} & g_entry[1].stored) | ({64{skid_read[2]}} & g_entry[2].stored);
         end
-    end
+    endgenerate
 
     always @(posedge clk_core) begin
         if (!core_rst_n) begin
             skid_count <= 2'd0;
             skid_write <= 2'd0;
-            skid_read <= 2'd0;
+            skid_read <= 3'b001;
         end else begin
             skid_count <= skid_count + {1'b0, push} - {1'b0, pop};
             if (push) begin
                 skid_write <= (skid_write == 2'd2) ? 2'd0 : skid_write + 2'd1;
             end
             if (pop) begin
-                skid_read <= (skid_read == 2'd2) ? 2'd0 : skid_read + 2'd1;
+                skid_read <= {skid_read[1:0], skid_read[2]};
             end
         end
     end

@@ -270,6 +270,7 @@ module furling_lwc #(
     ) u_lane_xbar (
         .clk_core(clk_core),
         .core_rst_n(core_rst_sync_n),
+        .scan_en(scan_en),
         .hold(hold),
         .read_issue(read_issue),
         .read_beat(read_beat),
@@ -284,6 +285,7 @@ module furling_lwc #(
     bus_out u_bus_out (
         .clk_core(clk_core),
         .core_rst_n(core_rst_sync_n),
+        .scan_en(scan_en),
         .bus_ready(bus_ready),
         .word_data(word_data),
         .word_ready(word_ready),

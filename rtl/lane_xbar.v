@@ -3,6 +3,7 @@ module lane_xbar #(
 ) (
     input                     clk_core,
     input                     core_rst_n,
+    input                     scan_en,
     input                     hold,
     input                     read_issue,
     input      [3:0]          read_beat,
@@ -49,35 +50,58 @@ module lane_xbar #(
     end
 
     // slot selects, logical lane j mod W
-    reg  [3:0]  slot_select [0:15];
-    reg  [63:0] slot_data [0:15];
-    wire [4:0]  logical_mask;
+    wire [4:0] logical_mask;
+    wire       slot_load;
+    wire       assembly_load;
+    reg  [4:0] width_select;
+
+    always @(posedge clk_core) begin
+        width_select <= 5'd1 << cur_width;
+    end
 
     assign logical_mask = (5'd1 << cur_width) - 5'd1;
+    assign slot_load = valid2 & ~hold;
+    assign assembly_load = valid3 & ~hold;
 
+    // The slot and assembly registers hold through clock gates, one per slot and one per byte.
     genvar slot_index;
-    generate
-        for (slot_index = 0; slot_index < 16; slot_index = slot_index + 1) begin : g_select
-            localparam [4:0] SLOT = slot_index;
-
-            always @(posedge clk_core) begin
-                slot_select[slot_index] <= lane_map[4 * (SLOT & logical_mask) +: 4];
-            end
-
-            // c2 broadcast and word select
-            always @(posedge clk_core) begin
-                if (valid2 & ~hold) begin
-                    slot_data[slot_index] <= read_data[64 * slot_select[slot_index] +: 64];
-                end
-            end
-        end
-    endgenerate
-
-    // c3 symbol select by width, written in its own beat
-    // Slot j byte t takes symbol p mod 8 of beat p / 8, where p = (j >> w) + (t << (4 - w)) at width code w.
     genvar byte_index;
     generate
         for (slot_index = 0; slot_index < 16; slot_index = slot_index + 1) begin : g_slot
+            localparam [4:0] SLOT = slot_index;
+
+            reg  [LANES-1:0] slot_select;
+            reg  [63:0]      selected;
+            reg  [63:0]      slot_word;
+            wire             clk_slot;
+            integer          lane;
+
+            // one-hot, so the 16:1 select is a single and-or tree
+            always @(posedge clk_core) begin
+                slot_select <= {{(LANES-1){1'b0}}, 1'b1} << lane_map[4 * (SLOT & logical_mask) +: 4];
+            end
+
+            always @(*) begin
+                selected = 64'd0;
+                for (lane = 0; lane < LANES; lane = lane + 1) begin
+                    selected = selected | (read_data[64 * lane +: 64] & {64{slot_select[lane]}});
+                end
+            end
+
+            // c2 broadcast and word select
+            cell_clock_gate u_slot_gate (
+                .clk(clk_core),
+                .enable(slot_load),
+                .scan_enable(scan_en),
+                .gated_clk(clk_slot)
+            );
+
+            always @(posedge clk_slot) begin
+                slot_word <= selected;
+            end
+
+            // c3 symbol select by width, written in its own beat
+            // Slot j byte t takes symbol p mod 8 of beat p / 8, where p = (j >> w) + (t << (4 - w)) at width code w.
             for (byte_index = 0; byte_index < 8; byte_index = byte_index + 1) begin : g_byte
                 localparam [6:0] PLACE1 = (slot_index >> 0) + (byte_index << 4);
                 localparam [6:0] PLACE2 = (slot_index >> 1) + (byte_index << 3);
@@ -96,41 +120,27 @@ module lane_xbar #(
                 localparam [2:0] SYMBOL8 = PLACE8[2:0];
                 localparam [2:0] SYMBOL16 = PLACE16[2:0];
 
-                reg [7:0] symbol;
-                reg       in_beat;
-                reg [7:0] assembly;
+                reg  [7:0] symbol;
+                reg        in_beat;
+                reg  [7:0] assembly;
+                wire       clk_byte;
 
                 assign word_data[8 * POSITION +: 8] = assembly;
 
                 always @(*) begin
-                    case (cur_width)
-                        3'd0: begin
-                            symbol = slot_data[slot_index][8 * SYMBOL1 +: 8];
-                            in_beat = beat3 == BEAT1;
-                        end
-                        3'd1: begin
-                            symbol = slot_data[slot_index][8 * SYMBOL2 +: 8];
-                            in_beat = beat3 == BEAT2;
-                        end
-                        3'd2: begin
-                            symbol = slot_data[slot_index][8 * SYMBOL4 +: 8];
-                            in_beat = beat3 == BEAT4;
-                        end
-                        3'd3: begin
-                            symbol = slot_data[slot_index][8 * SYMBOL8 +: 8];
-                            in_beat = beat3 == BEAT8;
-                        end
-                        default: begin
-                            symbol = slot_data[slot_index][8 * SYMBOL16 +: 8];
-                            in_beat = beat3 == BEAT16;
-                        end
-                    endcase
+                    symbol = ({8{width_select[0]}} & slot_word[8 * SYMBOL1 +: 8]) | ({8{width_select[1]}} & slot_word[8 * SYMBOL2 +: 8]) | ({8{width_select[2]}} & slot_word[8 * SYMBOL4 +: 8]) | ({8{width_select[3]}} & slot_word[8 * SYMBOL8 +: 8]) | ({8{width_select[4]}} & slot_word[8 * SYMBOL16 +: 8]);
+                    in_beat = (width_select[0] & (beat3 == BEAT1)) | (width_select[1] & (beat3 == BEAT2)) | (width_select[2] & (beat3 == BEAT4)) | (width_select[3] & (beat3 == BEAT8)) | (width_select[4] & (beat3 == BEAT16));
                 end
 
-                always @(posedge clk_core) begin
-                    if (valid3 & ~hold & in_beat) begin
-                        assembly <= symbol;
-                    end
+                cell_clock_gate u_byte_gate (
+                    .clk(clk_core),
+                    .enable(assembly_load & in_beat),
+                    .scan_enable(scan_en),
+                    .gated_clk(clk_byte)
+                );
+
+                always @(posedge clk_byte) begin
+                    assembly <= symbol;
                 end
             end
         end

@@ -5,7 +5,7 @@ const
   WIRE: 1;
   RECORDS: 2;
 
-  -- false: the flag of the plan, unread > E + F
+  -- false: one flag per lane, unread > E + F
   -- true: unread > 0, 1, 2 registered and selected by E + E of the previous cycle
   SELECTED_FLAGS: true;
 

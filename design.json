@@ -32,9 +32,13 @@
     {"port": "pclk_rst_n", "active": "low", "sync": false},
     {"port": "ring_rst_n", "active": "low", "sync": false}
   ],
-  "bench": null,
+  "bench": {"top": "furling_lwc_tb", "files": ["model/furling_lwc_model.sv", "tb/furling_lwc_tb.sv"], "inc": [], "data": [],
+            "seconds": 30, "timescale": "1ns/1ps",
+            "plusargs": ["+test=workload", "+test=switch", "+test=resets", "+test=reset_phase +seed=3",
+                         "+test=stall", "+test=osgap", "+test=widths", "+test=map", "+test=ring",
+                         "+test=upshift", "+test=estimates", "+test=errors"]},
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/furling_lwc_model.sv",
   "macros": ["fakeregfile_64x64"],
   "platform": "asap7",
   "flow": null,

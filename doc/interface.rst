@@ -72,7 +72,7 @@ What each reset does alone:
 * ``core_rst_n``: the link is taken down. Rate returns to FULL, width to x16,
   every lane is woken (``pipe_power_down`` = P0), the live configuration takes
   its reset values (identity lane map), the estimators clear, and deskew waits
-  for a marker with the same sequence number on all sixteen lanes. ``bus_valid``
+  for a common marker (see Deskew below). ``bus_valid``
   is low from the assertion of ``core_rst_n`` until the first word after that
   marker. Lost: every byte in the FIFOs and the read pipeline at the
   assertion, and every byte that arrives before that marker.
@@ -150,8 +150,10 @@ its raw (scrambled) content:
    * - Data
      - any other word
 
-S is the marker's 8-bit sequence number. F bit 0 marks a switch marker and F
-bits 3:1 carry the width code that the link has negotiated. Ordered sets are
+S is the marker's 8-bit sequence number. F bit 0 marks a switch marker. F bits
+3:1 carry the width code in force from the marker on: the width in use in an
+ordinary AM, and the width that the link has negotiated in a switch marker.
+Ordered sets are
 never written to the FIFO. A data word is descrambled and written. Every valid
 word whose ``pipe_rx_status`` is not 000 adds one to the lane's error counter.
 Every descrambled data symbol equal to 0x00 adds one to the lane's idle
@@ -202,8 +204,23 @@ it resumes after a quiesce. Sequence numbers step by one (mod 256) from one AM
 to the next. A width change takes effect at a switch marker, which is sent on
 every lane of the wider of the two widths at one position. The width in the
 switch marker is the new width, and the read side takes the width only from
-there. After a switch to a narrower width, the lanes that drop out send no
-further data.
+the markers, never from its own request. After a switch to a narrower width,
+the lanes that drop out send no further data. A switch marker to a narrower
+width is taken whether or not a request stands. The link layer must send a
+switch marker to a wider width only while ``sts_width_req_valid`` asks for it,
+because only then are the added lanes awake. Taking a switch marker ends any
+request and any wake in progress.
+
+Deskew. While the link is down, each awake lane keeps only its newest marker
+record and discards the words before it. Deskew starts when every logical lane
+of the width carried by one lane's newest AM reports an AM with the same
+sequence number (compared modulo 256 over a window of 128, so a lane that
+reports an older marker waits for its next one). Reading then starts at the
+first data word after that marker on each lane, at that width. At every later
+AM the active lanes must reach their records together. A lane that is not at
+its record when the others are (for instance after a bit error turned its AM
+into data) takes the link down, and deskew restarts at the next common marker.
+The bytes between the two markers are lost.
 
 Logical lane l is carried by physical lane ``map[l]`` (see LANE_MAP). The map
 must be a permutation over the active logical lanes. If two active logical

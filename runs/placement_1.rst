@@ -150,8 +150,9 @@ Not checked
 -----------
 
 Hold, clock latency and skew wait for the clock tree, and DRC for routing.
-The early sign-off run on the placed DEF passed its lock and placement checks
-and stopped in the sdc, constrained and exceptions checks, on line 68 of the
-FULL constraints (``get_nets -of_objects`` on a port, which sign-off's timer
-does not take). The static drop was analysed with the Liberty's activity
+The early sign-off run on the last placed DEF passed its lock, placement
+(taps), constrained and exceptions checks. Its sdc check failed on items that
+the layout does not set: no port entry of the specification's limits gives the
+ports' driver and load, or the SHIFT mode's port budgets.
+The static drop was analysed with the Liberty's activity
 default and not with the workload, and only for the placed design.

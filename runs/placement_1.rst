@@ -154,5 +154,6 @@ The early sign-off run on the last placed DEF passed its lock, placement
 (taps), constrained and exceptions checks. Its sdc check failed on items that
 the layout does not set: no port entry of the specification's limits gives the
 ports' driver and load, or the SHIFT mode's port budgets.
-The static drop was analysed with the Liberty's activity
-default and not with the workload, and only for the placed design.
+
+The static drop was analysed with the Liberty's default activity, not with
+the workload, and only on the placed design.

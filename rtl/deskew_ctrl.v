@@ -16,6 +16,7 @@ module deskew_ctrl #(
     input      [LANES-1:0]   lane_readable3,
     input      [LANES-1:0]   lane_unread,
     input      [LANES-1:0]   lane_overflow_flag,
+    input      [LANES-1:0]   lane_at_marker,
     input      [LANES-1:0]   lane_at_switch,
     input      [LANES-1:0]   lane_parked,
     input      [LANES-1:0]   lane_head_valid,
@@ -25,8 +26,10 @@ module deskew_ctrl #(
 
     output reg               flush,
     output reg               running,
+    output reg               hunting,
     output reg               start,
     output reg               switch_take,
+    output reg               marker_pass,
     output reg               read_enable,
     output reg [LANES-1:0]   lane_active,
     output     [LANES-1:0]   core_lane_en,
@@ -49,6 +52,7 @@ module deskew_ctrl #(
     localparam [2:0] STATE_RUN = 3'd2;
     localparam [2:0] STATE_DECODE = 3'd3;
     localparam [2:0] STATE_SWITCH = 3'd4;
+    localparam [2:0] STATE_ALIGN = 3'd5;
 
     reg [2:0] state;
     reg [1:0] flush_count;
@@ -60,6 +64,7 @@ module deskew_ctrl #(
     wire [LANES-1:0] new_active_decode;
     reg  [2:0]       new_width;
     reg  [LANES-1:0] new_active;
+    wire [2:0]       lane_width;
     wire [15:0]      width_mask;
     wire [15:0]      new_width_mask;
     integer          physical;
@@ -73,7 +78,7 @@ module deskew_ctrl #(
         end
     end
 
-    assign width_mask = ~(16'hFFFF << (5'd1 << cur_width));
+    assign width_mask = ~(16'hFFFF << (5'd1 << lane_width));
     assign new_width_mask = ~(16'hFFFF << (5'd1 << new_width));
 
     genvar lane;
@@ -93,6 +98,9 @@ module deskew_ctrl #(
 
     assign reference = lane_map[3:0];
     assign needed = lane_active & awake_lanes;
+
+    // until deskew starts, the lane set follows the width in the reference lane's newest marker
+    assign lane_width = running ? cur_width : reference_width;
 
     always @(posedge clk_core) begin
         reference_valid <= lane_head_valid[reference];
@@ -131,12 +139,39 @@ module deskew_ctrl #(
     assign woken_ready = &(~new_active | lane_active | lane_parked);
     assign switch_done = (state == STATE_SWITCH) & woken_ready & ~pipe_busy;
 
+    // markers passed together
+    // The lane flags take two cycles to show a released record, so a pass is not repeated within them.
+    reg pass_recent;
+
+    always @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            marker_pass <= 1'b0;
+            pass_recent <= 1'b0;
+        end else begin
+            marker_pass <= (state == STATE_RUN) & (settle_count == 2'd0) & ~marker_pass & ~pass_recent & (&(lane_at_marker | ~needed)) & (|needed);
+            pass_recent <= marker_pass;
+        end
+    end
+
+    // markers out of step
+    // A lane with a word to read but no record at its read pointer, while another lane stands at its
+    // record, has lost or gained a marker. Its record would have arrived before that word.
+    reg misaligned;
+
+    always @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            misaligned <= 1'b0;
+        end else begin
+            misaligned <= (state == STATE_RUN) & (settle_count == 2'd0) & ~marker_pass & ~pass_recent & (|(lane_at_marker & needed)) & (|(lane_unread & ~lane_at_marker & needed));
+        end
+    end
+
     // restart causes
     wire lane_fault;
     wire width_fault;
     wire restart_now;
 
-    assign lane_fault = running & (|(lane_overflow_flag & needed));
+    assign lane_fault = (running & (|(lane_overflow_flag & needed))) | misaligned;
     assign width_fault = (state == STATE_SWITCH) & (new_width > 3'd4);
     assign restart_now = restart | pclk_down_core | lane_fault | width_fault;
 
@@ -153,7 +188,12 @@ module deskew_ctrl #(
             end
             STATE_HUNT: begin
                 if (start_ready) begin
-                    state_next = STATE_RUN;
+                    state_next = STATE_ALIGN;
+                end
+            end
+            STATE_ALIGN: begin
+                if (settle_count == 2'd0) begin
+                    state_next = start_ready ? STATE_RUN : STATE_HUNT;
                 end
             end
             STATE_RUN: begin
@@ -185,6 +225,7 @@ module deskew_ctrl #(
             settle_count <= 2'd0;
             flush <= 1'b1;
             running <= 1'b0;
+            hunting <= 1'b0;
             start <= 1'b0;
             switch_take <= 1'b0;
         end else begin
@@ -194,7 +235,9 @@ module deskew_ctrl #(
             end else if (flush_count != 2'd0) begin
                 flush_count <= flush_count - 2'd1;
             end
-            if ((state == STATE_HUNT) & (state_next == STATE_RUN)) begin
+            if ((state == STATE_HUNT) & (state_next == STATE_ALIGN)) begin
+                settle_count <= 2'd2;
+            end else if ((state == STATE_ALIGN) & (state_next == STATE_RUN)) begin
                 settle_count <= 2'd3;
             end else if (switch_done & ~restart_now) begin
                 settle_count <= 2'd3;
@@ -203,7 +246,8 @@ module deskew_ctrl #(
             end
             flush <= state_next == STATE_FLUSH;
             running <= (state_next == STATE_RUN) | (state_next == STATE_DECODE) | (state_next == STATE_SWITCH);
-            start <= (state == STATE_HUNT) & (state_next == STATE_RUN);
+            hunting <= state_next == STATE_HUNT;
+            start <= (state == STATE_ALIGN) & (state_next == STATE_RUN);
             switch_take <= switch_done & ~restart_now;
         end
     end
@@ -222,7 +266,9 @@ module deskew_ctrl #(
             if (switch_reached) begin
                 new_width <= reference_width;
             end
-            if (switch_done & ~restart_now) begin
+            if ((state == STATE_ALIGN) & (state_next == STATE_RUN)) begin
+                cur_width <= reference_width;
+            end else if (switch_done & ~restart_now) begin
                 cur_width <= new_width;
                 switch_width <= new_width;
             end

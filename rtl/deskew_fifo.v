@@ -13,8 +13,10 @@ module deskew_fifo (
     input             core_rst_n,
     input             flush,
     input             running,
+    input             hunting,
     input             start,
     input             switch_take,
+    input             marker_pass,
     input             active,
     input             read_enable,
     input             hold,
@@ -24,6 +26,7 @@ module deskew_fifo (
     output reg        readable3,
     output reg        unread,
     output reg        overflow,
+    output reg        at_marker,
     output reg        at_switch,
     output            parked,
     output reg        head_valid,
@@ -141,10 +144,8 @@ module deskew_fifo (
     wire        record_ready;
     wire [6:0]  unread_count;
     wire [6:0]  marker_distance;
-    wire [6:0]  marker_behind;
-    wire [6:0]  marker_age;
     wire        release_run;
-    wire        release_hunt;
+    wire        release_down;
     wire        release_take;
     wire        release_idle;
     wire        head_release;
@@ -159,20 +160,19 @@ module deskew_fifo (
 
     assign unread_count = write_bin - read_ptr;
     assign marker_distance = head_addr - read_ptr;
-    assign marker_behind = read_ptr - head_addr;
-    assign marker_age = write_bin - head_addr;
 
     assign parked = ~active & head_valid & head_switch;
 
-    // every marker is a barrier to reads until its record leaves the head
-    // While deskew searches for a common marker, a head older than 32 words is dropped, because the lanes
-    // are never more than 8 words apart and its match would have been found by then.
-    assign release_run = active & running & ~start & head_valid & ~head_switch & (marker_behind < 7'd64);
-    assign release_hunt = active & ~running & head_valid & (marker_age >= 7'd32);
+    // record release
+    // Every marker stops the reads until all active lanes stand at their records. While the link is down
+    // a lane keeps only its newest record, and drops it once the words after it would overflow. An idle
+    // lane on a running link keeps a switch record and parks on it.
+    assign release_run = active & running & marker_pass & head_valid & ~head_switch & (marker_distance == 7'd0);
     assign release_take = switch_take & head_valid & head_switch;
-    assign release_idle = ~active & head_valid & (~head_switch | overflow);
-    assign head_release = release_run | release_hunt | release_take | release_idle;
-    assign refill = (~head_valid | head_release) & record_ready;
+    assign release_idle = running & ~active & head_valid & (~head_switch | overflow);
+    assign release_down = ~running & head_valid & overflow;
+    assign head_release = release_run | release_take | release_idle | release_down;
+    assign refill = record_ready & (hunting | (running & (~head_valid | head_release)));
 
     always @(posedge clk_core) begin
         if (!core_rst_n) begin
@@ -218,11 +218,9 @@ module deskew_fifo (
             read_ptr <= head_addr;
         end else if (active & running) begin
             read_ptr <= read_ptr + {6'd0, read_enable & ~hold};
-        end else if (active) begin
-            read_ptr <= write_bin;
-        end else if (refill & record_entry[3]) begin
+        end else if (refill & (hunting | record_entry[3])) begin
             read_ptr <= record_entry[18:12];
-        end else if (parked & ~release_idle) begin
+        end else if (head_valid & ~release_idle & ~release_down & (~running | head_switch)) begin
             read_ptr <= head_addr;
         end else begin
             read_ptr <= write_bin;
@@ -237,6 +235,7 @@ module deskew_fifo (
             readable3 <= 1'b0;
             unread <= 1'b0;
             overflow <= 1'b0;
+            at_marker <= 1'b0;
             at_switch <= 1'b0;
         end else begin
             readable1 <= (unread_count > 7'd0) & (~head_valid | (marker_distance > 7'd0));
@@ -244,6 +243,7 @@ module deskew_fifo (
             readable3 <= (unread_count > 7'd2) & (~head_valid | (marker_distance > 7'd2));
             unread <= unread_count != 7'd0;
             overflow <= unread_count >= 7'd60;
+            at_marker <= head_valid & (marker_distance == 7'd0);
             at_switch <= head_valid & head_switch & (marker_distance == 7'd0);
         end
     end

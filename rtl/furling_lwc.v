@@ -98,6 +98,7 @@ module furling_lwc #(
     wire [LANES-1:0]    lane_readable3;
     wire [LANES-1:0]    lane_unread;
     wire [LANES-1:0]    lane_overflow_flag;
+    wire [LANES-1:0]    lane_at_marker;
     wire [LANES-1:0]    lane_at_switch;
     wire [LANES-1:0]    lane_parked;
     wire [LANES-1:0]    lane_head_valid;
@@ -107,8 +108,10 @@ module furling_lwc #(
     wire [LANES-1:0]    lane_active;
     wire                flush;
     wire                running;
+    wire                hunting;
     wire                start;
     wire                switch_take;
+    wire                marker_pass;
     wire                read_enable;
     wire                hold;
 
@@ -157,8 +160,10 @@ module furling_lwc #(
                 .core_rst_n(core_rst_sync_n),
                 .flush(flush),
                 .running(running),
+                .hunting(hunting),
                 .start(start),
                 .switch_take(switch_take),
+                .marker_pass(marker_pass),
                 .active(lane_active[lane]),
                 .read_enable(read_enable),
                 .hold(hold),
@@ -168,6 +173,7 @@ module furling_lwc #(
                 .readable3(lane_readable3[lane]),
                 .unread(lane_unread[lane]),
                 .overflow(lane_overflow_flag[lane]),
+                .at_marker(lane_at_marker[lane]),
                 .at_switch(lane_at_switch[lane]),
                 .parked(lane_parked[lane]),
                 .head_valid(lane_head_valid[lane]),
@@ -235,6 +241,7 @@ module furling_lwc #(
         .lane_readable3(lane_readable3),
         .lane_unread(lane_unread),
         .lane_overflow_flag(lane_overflow_flag),
+        .lane_at_marker(lane_at_marker),
         .lane_at_switch(lane_at_switch),
         .lane_parked(lane_parked),
         .lane_head_valid(lane_head_valid),
@@ -243,8 +250,10 @@ module furling_lwc #(
         .lane_record_arrive(lane_record_arrive),
         .flush(flush),
         .running(running),
+        .hunting(hunting),
         .start(start),
         .switch_take(switch_take),
+        .marker_pass(marker_pass),
         .read_enable(read_enable),
         .lane_active(lane_active),
         .core_lane_en(core_lane_en),

@@ -28,3 +28,48 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_fifo.write_gray", "g_lane[*].u_fifo.record_wgray", "g_lane[*].u_fifo.record_rgray"]
+reason = "Gray-coded pointers of the deskew FIFOs and their marker record queues, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_front.elec_idle_q"]
+reason = "registered electrical idle of each lane, a level that the controller synchronizes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_ring.commit_req", "u_reg_ring.snap_req", "u_link_ctrl.commit_ack", "u_link_ctrl.snap_ack_core", "u_pclk_snapshot.snap_ack_pclk", "u_link_ctrl.pipe_cfg_toggle"]
+reason = "four-phase request and acknowledge levels of the commit and snapshot handshakes, and the toggle that announces new PIPE settings"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_ring.commit_cfg", "u_reg_ring.snap_clear"]
+reason = "the commit buffer and the snapshot clear are loaded before their request rises and held until it falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_ctrl.snap_status", "u_link_ctrl.snap_est_util", "u_link_ctrl.snap_est_txq", "u_link_ctrl.snap_est_idle", "u_link_ctrl.snap_deskew_err", "u_link_ctrl.snap_link_err", "u_pclk_snapshot.snap_err_count", "u_pclk_snapshot.snap_idle_count"]
+reason = "snapshot words are captured before the acknowledge rises and held until the next request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_ctrl.pipe_cfg_power_down", "u_link_ctrl.pipe_cfg_rate", "u_link_ctrl.pipe_cfg_logical"]
+reason = "PIPE settings are stable for at least 8 core cycles after each toggle and are taken on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_fifo.record_mem"]
+reason = "a marker record is written before the record write pointer that publishes it passes its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "pclk_rst_n", "ring_rst_n"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer on its own clock, and core_rst_n also returns the rate mux to core_pll"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_pclk_rst_sync.stage2"]
+reason = "the synchronized pclk reset reaches the core domain through a two-flop synchronizer"

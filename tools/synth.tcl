@@ -25,6 +25,10 @@ flow_source $platform/setRC.tcl
 # asynchronous flop, which only the synchronizers use. Scan flops come in after the floorplan.
 set_dont_use {DFFHQx4_* DFFL* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 
+# each tied output has its own tie cell, since the scan stitch reconnects scan_out and a shared tie net
+# would carry the chain onto the clock gates' test enables
+set_tie_cells -per_port
+
 # registers as written
 # the register check pairs flops by name, so none may be joined, dropped as constant or inverted.
 set_register_policy keep

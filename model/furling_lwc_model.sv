@@ -217,6 +217,8 @@ package furling_lwc_model;
 
       // lanes disagree on the kind of word: the stream is lost until a common marker
       mixed_columns++;
+      if (count_am > 0)
+        last_seq = int'(first_am[39:32]);
       for (int l = 0; l < width; l++) begin
         int p;
         logic [22:0] unused;
@@ -304,8 +306,9 @@ package furling_lwc_model;
       end
     endfunction
 
-    function void clock_edge(bit half, bit moved_now, int depth);
+    function void clock_edge(longint index, bit half, bit moved_now, int depth);
       int slot;
+      edges = index;
       util = smooth(util, moved_now ? 1 : 0, k_util);
       for (int f = 0; f < PHASES; f++) begin
         moved[f] |= moved_now;
@@ -368,6 +371,26 @@ package furling_lwc_model;
           else
             idle_alive[f] = alive[f];
       return any;
+    endfunction
+
+    function string window_values(int which, longint first, longint last);
+      string text;
+      int seen[$];
+      text = "";
+      for (int f = 0; f < PHASES; f++)
+        if (which < 0 ? f == 0 : (which == 0 ? txq_alive[f] : idle_alive[f]))
+          for (longint e = first; e <= last; e++)
+            if (e >= 0 && e > edges - HISTORY && e < edges) begin
+              int value;
+              int slot;
+              slot = int'(e % HISTORY);
+              value = (which < 0) ? util_history[slot] : (which == 0) ? txq_history[slot][f] : idle_history[slot][f];
+              if (seen.size() < 12 && !(value inside {seen})) begin
+                seen.push_back(value);
+                text = {text, $sformatf(" %0d", value)};
+              end
+            end
+      return text;
     endfunction
 
     function int phases_alive(int which);

@@ -134,6 +134,12 @@ module furling_lwc_tb;
   int seed = 1;
   int errors = 0;
   int notes = 0;
+  bit trace = 0;
+
+  function automatic void event_line(string message);
+    if (trace)
+      $display("TRACE %0.3f ns %s", $realtime, message);
+  endfunction
 
   function automatic void fail(string message);
     errors++;
@@ -284,7 +290,7 @@ module furling_lwc_tb;
     case (kind)
       COLUMN_AM, COLUMN_SWITCH: begin
         logic [7:0] flags;
-        flags = (kind == COLUMN_SWITCH) ? switch_flags(tx_grant) : 8'h00;
+        flags = (kind == COLUMN_SWITCH) ? switch_flags(tx_grant) : {4'h0, 3'(tx_width), 1'b0};
         for (int p = 0; p < LANES; p++) begin
           raw[64*p +: 64] = marker_word(tx_seq, flags);
           valid[p] = 1;
@@ -298,6 +304,7 @@ module furling_lwc_tb;
         cols_since_am = 0;
         tx_need_am = 0;
         if (kind == COLUMN_SWITCH) begin
+          event_line($sformatf("switch marker seq %0d width %0d", tx_seq - 8'd1, tx_grant));
           tx_width = tx_grant;
           last_grant = tx_grant;
           tx_grant = -1;
@@ -357,6 +364,7 @@ module furling_lwc_tb;
   longint zero_history[HISTORY][LANES];
   longint err_history[HISTORY][LANES];
   lane_word_t driven[LANES];
+  bit lane_synced[LANES];
   logic [1:0] power_prev[LANES];
   int power_stable[LANES];
   longint p1_entries[LANES];
@@ -374,6 +382,7 @@ module furling_lwc_tb;
       err_count[p] = 0;
       zero_count[p] = 0;
       driven[p] = '0;
+      lane_synced[p] = 0;
       power_prev[p] = 2'b00;
       power_stable[p] = 0;
       p1_entries[p] = 0;
@@ -397,11 +406,17 @@ module furling_lwc_tb;
         if (driven[p].valid) begin
           if (pipe_rx_status[3*p +: 3] != 3'b000)
             err_count[p]++;
-          if (driven[p].kind == KIND_DATA)
+          if (driven[p].kind == KIND_AM && !lane_synced[p]) begin
+            if (word_kind(pipe_rx_data[64*p +: 64]) == KIND_AM)
+              lane_synced[p] = 1;
+          end else if (driven[p].kind == KIND_DATA && lane_synced[p])
             for (int j = 0; j < 8; j++)
               if (driven[p].plain[8*j +: 8] == 8'h00)
                 zero_count[p]++;
         end
+    for (int p = 0; p < LANES; p++)
+      if (!pclk_rst_n || !lane_awake[p])
+        lane_synced[p] = 0;
     slot = int'(pclk_cycles % HISTORY);
     count_cycle[slot] = pclk_cycles;
     for (int p = 0; p < LANES; p++) begin
@@ -419,6 +434,8 @@ module furling_lwc_tb;
         power_stable[p] = 0;
       if (pipe_checks && power_stable[p] >= 2 && pipe_rx_standby[p] != (power == 2'b10))
         fail($sformatf("pipe_rx_standby[%0d] is %0b with power state %02b", p, pipe_rx_standby[p], power));
+      if (power != power_prev[p])
+        event_line($sformatf("lane %0d power %02b", p, power));
       if (power == 2'b10) begin
         if (power_prev[p] != 2'b10) begin
           p1_entries[p]++;
@@ -438,6 +455,7 @@ module furling_lwc_tb;
       if (wake_count[p] > 0)
         wake_count[p]--;
       else if (wake_count[p] == 0) begin
+        event_line($sformatf("lane %0d leaves electrical idle", p));
         lane_awake[p] = 1;
         wake_count[p] = -1;
       end
@@ -466,8 +484,10 @@ module furling_lwc_tb;
         word = delay_line[p].pop_front();
       if (!lane_awake[p] || blank_count > 0)
         word.valid = 0;
-      if (word.valid && word.kind == KIND_AM)
+      if (word.valid && word.kind == KIND_AM && !lane_am_since_wake[p]) begin
+        event_line($sformatf("lane %0d first AM since waking", p));
         lane_am_since_wake[p] = 1;
+      end
       driven[p] = word;
     end
     if (blank_count > 0)
@@ -523,6 +543,7 @@ module furling_lwc_tb;
   longint words_skipped = 0;
   longint words_bad = 0;
   int good_run = 0;
+  logic [15:0] bad_lanes = '0;
   longint last_index = -1;
   logic [1023:0] last_data;
   bit prev_mark = 1;
@@ -581,6 +602,12 @@ module furling_lwc_tb;
       accept_word(0);
       return;
     end
+    if (data == model.words[0].data) begin
+      fail($sformatf("word %0d delivered after a core reset, which must lose it and restart at a marker",
+                     model.words[0].index));
+      accept_word(0);
+      return;
+    end
     if (check_mode != CHECK_STRICT)
       for (int i = 1; i < model.words.size(); i++)
         if (model.words[i].after_marker && model.words[i].data == data) begin
@@ -589,8 +616,15 @@ module furling_lwc_tb;
           return;
         end
     if (check_mode == CHECK_TOLERANT) begin
+      logic [15:0] lanes;
       words_bad++;
       good_run = 0;
+      lanes = '0;
+      last_index++;
+      for (int b = 0; b < 128; b++)
+        if (data[8*b +: 8] != stream_byte(longint'(last_index) * 128 + b, stream_salt))
+          lanes[b % (1 << sts_width)] = 1;
+      bad_lanes |= lanes;
       return;
     end
     for (int i = 1; i < model.words.size(); i++)
@@ -633,10 +667,9 @@ module furling_lwc_tb;
     lows = 0;
     foreach (ready_window[i])
       lows += ready_window[i] ? 0 : 1;
-    if (ready_mode == 2 && !ready && (low_run >= 16 || lows >= 32))
-      ready = 1;
+    // hold every pattern but the withheld one to the contract, also across a change of pattern
     if (ready_mode != 3 && !ready && (low_run >= 16 || lows >= 32))
-      fail("bench: bus_ready pattern breaks the contract");
+      ready = 1;
     low_run = ready ? 0 : low_run + 1;
     ready_window.push_back(ready);
     if (ready_window.size() > 127)
@@ -713,13 +746,14 @@ module furling_lwc_tb;
         hold_data = bus_data;
       end
       if (core_rst_n)
-        estimates.clock_edge(!sts_rate, moved, int'(sts_txq_depth));
+        estimates.clock_edge(core_edges, !sts_rate, moved, int'(sts_txq_depth));
 
       // partner: width requests and quiesce
       edges_since_fall++;
       if (core_rst_n && sts_width_req_valid && !req_active) begin
         req_active = 1;
         req_rise_time = $realtime;
+        event_line($sformatf("width request %0d", sts_width_req));
         on_width_request(int'(sts_width_req));
         if (!partner_mute) begin
           int grant;
@@ -738,6 +772,7 @@ module furling_lwc_tb;
         req_active = 0;
         req_falls++;
         req_fall_time = $realtime;
+        event_line("width request falls");
         edges_since_fall = 0;
         if (core_rst_n)
           width_check_edge = core_edges + 3;
@@ -755,6 +790,7 @@ module furling_lwc_tb;
       end
       if (core_rst_n && sts_quiesce_req && !quiesce_active) begin
         quiesce_active = 1;
+        event_line("quiesce request");
         quiesce_rises++;
         fork
           begin
@@ -769,9 +805,12 @@ module furling_lwc_tb;
         quiesce_falls++;
         tx_pause = 0;
       end
-      if (core_rst_n && sts_link_up)
+      if (core_rst_n && sts_link_up && !link_seen) begin
         link_seen = 1;
+        event_line($sformatf("link up, width %0d", sts_width));
+      end
       if (link_seen && !sts_link_up) begin
+        event_line("link down");
         link_seen = 0;
         link_drops++;
       end
@@ -801,16 +840,19 @@ module furling_lwc_tb;
   logic [15:0] ring_header_hold;
   bit ring_in_seen[4];
   int ring_up_cycles = 0;
+  int ring_down_edges = 0;
   bit ring_latency_checks = 1;
 
   always @(posedge ring_clk) begin
     ring_cycles++;
     if (!ring_rst_n) begin
       if (ring_out_valid)
-        fail("ring_out_valid high while ring_rst_n is asserted");
+        fail($sformatf("ring_out_valid high %0d ring_clk edges after ring_rst_n was asserted", ring_down_edges + 1));
+      ring_down_edges++;
       ring_header_next = 1;
       ring_up_cycles = 0;
     end else begin
+      ring_down_edges = 0;
       ring_up_cycles++;
       if (ring_latency_checks && ring_up_cycles > 6 && ring_out_valid != ring_in_seen[1])
         fail($sformatf("ring word out (valid %0b) is not the word that entered two cycles before", ring_out_valid));
@@ -1084,11 +1126,13 @@ module furling_lwc_tb;
     pclk_rst_n = 1;
   endtask
 
+  // the node leaves reset through its synchronizer, so the master waits before the next frame
   task automatic pulse_ring_reset(real hold_ns);
     ring_rst_n = 0;
     ring_send_q.delete();
     wait_ns(hold_ns);
     ring_rst_n = 1;
+    repeat (4) @(posedge ring_clk);
   endtask
 
   task automatic start_bench();
@@ -1097,7 +1141,7 @@ module furling_lwc_tb;
     core_rst_n = 0;
     pclk_rst_n = 0;
     ring_rst_n = 0;
-    tx_enable = 1;
+    tx_enable = 0;
     wait_ns(80.0);
     core_rst_n = 1;
     pclk_rst_n = 1;
@@ -1106,6 +1150,8 @@ module furling_lwc_tb;
     estimates.clear();
     wait_ns(10.0);
     pipe_checks = 1;
+    wait_ns(20.0);
+    tx_enable = 1;
     wait_until_link(3000.0, "start");
     wait_words(24, 2000.0, "start");
     if (check_mode != CHECK_STRICT)
@@ -1190,22 +1236,40 @@ module furling_lwc_tb;
 
   // resets
 
-  task automatic ring_first_cycle_access(string what);
-    frame_t answer;
-    bit ok;
+  // Asserts ring_rst_n for 16 cycles and sends a write in the first cycle after the release.
+  // The frame must be carried out or dropped whole; a split frame is reported and the node
+  // is reset once more so that the run can go on.
+  task automatic ring_reset_first_access(string what);
+    frame_t answers[$];
     logic [15:0] value;
-    // the frame enters in the first ring_clk cycle after the release
+    bit ok;
+    @(posedge ring_clk);
+    ring_rst_n = 0;
+    ring_send_q.delete();
+    repeat (16) @(posedge ring_clk);
+    #0.1;
     ring_frames.delete();
+    ring_rst_n = 1;
     ring_send_q.push_back({1'b1, ring_header(0, 1, REG_THR_IDLE)});
     ring_send_q.push_back({1'b1, 16'h0123});
-    ring_wait_frames(1, ok);
-    reg_read(REG_THR_IDLE, value);
-    if (ok) begin
-      answer = ring_frames[0];
-      if (!answer.header[10] || value != 16'h0123)
-        fail($sformatf("%s: first-cycle write came back (header 0x%04x) but THR_IDLE reads 0x%04x", what, answer.header, value));
-    end else if (value != 16'h0100)
-      fail($sformatf("%s: first-cycle write was dropped but THR_IDLE reads 0x%04x", what, value));
+    ring_send_q.push_back({1'b1, ring_header(0, 0, REG_ID)});
+    ring_send_q.push_back({1'b1, 16'h0000});
+    repeat (16) @(posedge ring_clk);
+    answers = ring_frames;
+    ring_frames.delete();
+    if (answers.size() == 2 && answers[0].header == ring_header(0, 1, REG_THR_IDLE, 1, 0) &&
+        answers[1].header == ring_header(0, 0, REG_ID, 1, 0) && answers[1].data == 16'h1C16)
+      reg_expect(REG_THR_IDLE, 16'hFFFF, 16'h0123, {what, ": first-cycle write carried out"});
+    else if (answers.size() == 1 && answers[0].header == ring_header(0, 0, REG_ID, 1, 0) && answers[0].data == 16'h1C16)
+      reg_expect(REG_THR_IDLE, 16'hFFFF, 16'h0100, {what, ": first-cycle write dropped"});
+    else begin
+      string text;
+      text = "";
+      foreach (answers[i])
+        text = {text, $sformatf(" %04x:%04x", answers[i].header, answers[i].data)};
+      fail($sformatf("%s: a frame sent in the first ring_clk cycle after the reset was split; frames back:%s", what, text));
+      pulse_ring_reset(16 * ring_period);
+    end
     reg_write(REG_THR_IDLE, 16'h0100);
   endtask
 
@@ -1251,14 +1315,13 @@ module furling_lwc_tb;
     reg_write(REG_CONFIG, 16'h1E5F);
     reg_write(REG_THR_IDLE, 16'h0777);
     fork
-      pulse_ring_reset(16 * ring_period);
+      ring_reset_first_access("ring reset");
       begin
         wait_ns(12.0);
         ring_send_q.push_back({1'b1, ring_header(0, 1, REG_EST_K)});
         ring_send_q.push_back({1'b1, 16'h0ABC});
       end
     join
-    ring_first_cycle_access("ring reset");
     reg_expect(REG_CONFIG, 16'h1FFF, CONFIG_RESET, "ring reset clears the CONFIG shadow");
     reg_expect(REG_EST_K, 16'h0FFF, 16'h0444, "ring reset clears the EST_K shadow; a write in reset is ignored");
     reg_expect(REG_LANE_MAP0, 16'hFFFF, IDENTITY_MAP[15:0], "ring reset clears the LANE_MAP0 shadow");
@@ -1298,12 +1361,10 @@ module furling_lwc_tb;
     fork
       pulse_core_reset(64 * core_period);
       pulse_pclk_reset(32 * pclk_period);
-      pulse_ring_reset(16 * ring_period);
+      ring_reset_first_access("all resets");
     join
-    ring_first_cycle_access("all resets");
     config_live = CONFIG_RESET;
     reg_expect(REG_CONFIG, 16'h1FFF, CONFIG_RESET, "all resets clear the CONFIG shadow");
-    check_mode = CHECK_MARKER;
     recover("all resets");
     if (sts_width != 4 || sts_rate != 1)
       fail("all resets: not back to x16 FULL");
@@ -1694,28 +1755,24 @@ module furling_lwc_tb;
     reg_write(REG_THR_IDLE, 16'h0100);
     commit();
 
-    // collisions with a snapshot
-    ring_frames.delete();
-    ring_send_q.push_back({1'b1, ring_header(0, 1, REG_SNAPSHOT)});
-    ring_send_q.push_back({1'b1, 16'h0000});
-    ring_send_q.push_back({1'b1, ring_header(0, 0, REG_STATUS)});
-    ring_send_q.push_back({1'b1, 16'h0000});
-    ring_send_q.push_back({1'b1, ring_header(0, 1, REG_SNAPSHOT)});
-    ring_send_q.push_back({1'b1, 16'h0000});
-    ring_send_q.push_back({1'b1, ring_header(0, 0, REG_SNAPSHOT)});
-    ring_send_q.push_back({1'b1, 16'h0000});
-    ring_wait_frames(4, ok);
-    if (!ok || !ring_frames[0].header[10])
-      fail("snapshot not done");
-    else begin
-      if (!ring_frames[1].header[9])
+    // collisions with a snapshot, each frame right behind the SNAPSHOT write
+    for (int n = 0; n < 3; n++) begin
+      ring_frames.delete();
+      ring_send_q.push_back({1'b1, ring_header(0, 1, REG_SNAPSHOT)});
+      ring_send_q.push_back({1'b1, 16'h0000});
+      ring_send_q.push_back({1'b1, ring_header(0, n == 1, (n == 0) ? REG_STATUS : REG_SNAPSHOT)});
+      ring_send_q.push_back({1'b1, 16'h0000});
+      ring_wait_frames(2, ok);
+      if (!ok || !ring_frames[0].header[10])
+        fail("snapshot not done");
+      else if (n == 0 && !ring_frames[1].header[9])
         fail("STATUS read during a snapshot not refused");
-      if (!ring_frames[2].header[9])
+      else if (n == 1 && !ring_frames[1].header[9])
         fail("SNAPSHOT write during a snapshot not refused");
-      if (!ring_frames[3].header[10] || !ring_frames[3].data[0])
-        fail("SNAPSHOT read during a snapshot does not show it in flight");
+      else if (n == 2 && (!ring_frames[1].header[10] || !ring_frames[1].data[0]))
+        fail($sformatf("SNAPSHOT read right after the write gives 0x%04x 0x%04x", ring_frames[1].header, ring_frames[1].data));
+      repeat (8) @(posedge ring_clk);
     end
-    repeat (8) @(posedge ring_clk);
     ring_frames.delete();
     ring_send_q.push_back({1'b1, ring_header(0, 1, REG_SNAPSHOT)});
     ring_send_q.push_back({1'b1, 16'h0000});
@@ -1802,7 +1859,8 @@ module furling_lwc_tb;
     else
       ok = estimates.match_tick(which, reading, snap_edge_first - 8, snap_edge_last);
     if (!ok)
-      fail($sformatf("%s: register 0x%02x reads %0d, not a value of the model in the snapshot window", what, address, reading));
+      fail($sformatf("%s: register 0x%02x reads %0d, model gives%s", what, address, reading,
+                     estimates.window_values(which, snap_edge_first - 8, snap_edge_last)));
   endtask
 
   task automatic bursts(int count, real gap_ns);
@@ -1974,20 +2032,19 @@ module furling_lwc_tb;
 
     // one bit flipped in an AM on one lane
     check_mode = CHECK_TOLERANT;
-    good_run = 0;
+    bad_lanes = '0;
     flip_lane = 5;
     flip_bit = 36;
     tx_need_am = 1;
     wait_ns(200.0);
     good_run = 0;
     start = $realtime;
-    while (good_run < 32 && $realtime < start + 3 * am_period + 1500.0)
+    while (good_run < 32 && $realtime < start + 3.0 * real'(am_period) + 1500.0)
       @(posedge core_pll);
-    $display("bit error in an AM: %0d bad words, %0d jumps, %0d link drops, recovered %0b",
-             words_bad, words_jumps, link_drops, good_run >= 32);
+    $display("bit error in an AM on lane 5: %0d bad words with wrong bytes in logical lanes 0x%04x, %0d link drops, recovered %0b",
+             words_bad, bad_lanes, link_drops, good_run >= 32);
     if (good_run < 32)
       fail("no recovery within three marker periods after a bit error in an AM");
-    check_mode = CHECK_LOOSE;
 
     // retraining, which also recovers from the bit error
     reg_write(REG_RETRAIN, 16'h0020);
@@ -2006,11 +2063,17 @@ module furling_lwc_tb;
         end
       end
     join
-    recover("retrain");
+    wait_until_link(4000.0, "retrain");
+    good_run = 0;
+    start = $realtime;
+    while (good_run < 24 && $realtime < start + 2000.0)
+      @(posedge core_pll);
+    if (good_run < 24)
+      fail("no clean words after the retrain");
+    check_mode = CHECK_STRICT;
     reg_expect(REG_RETRAIN, 16'hFFFF, 16'h0000, "RETRAIN cleared by the commit");
     if (p1_length[5] < 150.0 || p1_length[5] > 200.0)
       fail($sformatf("retrained lane held in P1 for %0.1f ns, want 16 ticks", p1_length[5]));
-    check_mode = CHECK_STRICT;
     wait_ns(300.0);
 
     // overflow by withholding reads
@@ -2051,6 +2114,7 @@ module furling_lwc_tb;
     real limit;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     limit = 90000.0;
     fork
       begin

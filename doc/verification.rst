@@ -1,0 +1,250 @@
+Furling-LWC verification
+========================
+
+The top-level testbench ``furling_lwc_tb`` (``tb/furling_lwc_tb.sv``) drives
+the flat level ``furling_lwc`` at its ports only and checks it against the
+reference model ``model/furling_lwc_model.sv``. Both are written from
+"Furling-LWC interface". The bench runs in Verilator (``--binary --timing``)
+as twelve runs chosen by plusargs, and each run ends with ``BENCH PASS`` only
+when every check in it has passed.
+
+Testbench
+---------
+
+The bench plays the three neighbours of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Clock
+     - Behaviour
+   * - Transmitter
+     - ``pclk``
+     - Builds one column of lane words per cycle from a hashed byte stream
+       (byte n is a hash of n and a per-run salt). It stripes at the current
+       width onto logical lanes, routes logical lane l to physical lane
+       ``map[l]`` of the channel, and scrambles each physical lane with the
+       seed of its logical lane modulo 8. It sends an AM on all sixteen lanes
+       at 128-byte stream positions, at least every 240 columns, with the
+       current width in F bits 3:1. It sends a switch marker for a granted
+       width, stops data at a 128-byte position while quiesced, resumes
+       with an AM, and can insert SKP columns and flip one bit of an AM.
+   * - PHY
+     - ``pclk``
+     - Delays each lane by its own skew (0 to 8 ns, 72 ns in one case),
+       blanks lanes in P1, wakes a lane 120 ns plus 3 ns per lane number
+       after P0 returns, and sets ``pclk`` to 1.0 ns or 2.0 ns from
+       ``pipe_rate``. Words with ``pipe_rx_valid`` low carry random data,
+       random status or a stale AM. It counts status errors and zero
+       symbols per lane as they cross the port.
+   * - Link layer
+     - ``core_pll``
+     - Acts only at the ``core_pll`` edges that ``sts_core_edge`` marks.
+       Drives ``bus_ready`` from a pattern held to the contract (at most 16
+       low cycles in a row, 32 of any 128), drives ``sts_txq_depth``, takes
+       words, answers ``sts_width_req`` with a grant after 40 ns and
+       ``sts_quiesce_req`` with a pause after 20 ns.
+   * - Ring master
+     - ``ring_clk``
+     - Sends frames on ``ring_in``, pairs the words on ``ring_out`` into
+       frames and checks that each word leaves two cycles after it entered.
+
+Every input is driven 100 ps (200 ps on the ring) after the rising edge of
+its clock, so that the block's derived clocks never race the bench.
+
+Reference model
+---------------
+
+``stream_model`` takes every column that the transmitter sends, before skew,
+together with the lane map that the block is meant to hold. It classifies
+each active lane's word, reseeds at an AM, takes the width only from a switch
+marker, descrambles with the seeds of the logical lanes and rebuilds 128-byte
+bus words. Each word is tagged when it is the first after an AM. A column in
+which the active lanes disagree (a damaged AM) drops the stream until the
+next common AM. The bench compares every model word with the hashed stream,
+so the transmitter and the model check each other.
+
+``estimate_model`` applies the update rule of "Estimators" to the bus
+transfers and queue depths that the link layer sees, at every core-clock
+edge. Because the tick accumulator's phase is not visible at the ports, it
+runs all fifteen phases side by side and keeps the phases that agree with
+every reading. A reading taken from a snapshot must equal a model value at
+some core edge between the SNAPSHOT write and the poll that shows it done.
+
+Stream checking
+---------------
+
+Every word transferred on the bus is compared with the head of the model's
+queue. The checking mode says what else is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Used
+     - Accepted
+   * - strict
+     - normal operation, quiesced rate and map changes, width changes
+     - the head only, so no byte may be lost, duplicated or reordered
+   * - loose
+     - after a ``pclk`` reset, an overflow or retraining
+     - the head, or a later word that follows an AM; the run returns to
+       strict after the jump
+   * - marker
+     - after a core reset
+     - a word that follows an AM only, then strict
+   * - tolerant
+     - after a damaged AM
+     - as loose, and wrong words are counted with the logical lanes that
+       carry the wrong bytes
+
+At the end of every run the transmitter stops and the bench waits until the
+model's queue is empty. A word left over is a lost word. The bus checks that
+``bus_valid`` and ``bus_data`` hold while ``bus_ready`` is low, and that
+``bus_valid`` is low at every core edge in core reset.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``workload``
+     - x16 in FULL for 4 us, ``bus_ready`` high, one SKP column in 480
+     - the stream, and prints ``FIGURE bytes_per_ns`` over a 4 us window
+   * - ``switch``
+     - FULL-HALF-FULL by CONFIG.rate_half and x16-x4-x16 by a forced width,
+       under traffic
+     - the stream in strict mode, quiesce and ``pclk`` changes, lanes outside
+       x4 in P1, all within 50,000 core cycles
+   * - ``resets``
+     - at x4 in HALF with a reversed map: ``pclk_rst_n`` alone, ``ring_rst_n``
+       alone, ``core_rst_n`` alone, then all three, each at its minimum length
+     - what each reset keeps and loses, PIPE controls held through a
+       ``pclk`` reset, link down within 3 core cycles, x16 FULL with every
+       lane in P0 after a core reset, shadows cleared by a ring reset, a
+       ring write during reset ignored, a frame in the first cycle after the
+       reset carried out or dropped whole, ``bus_valid`` low in the first
+       cycle after a core reset
+   * - ``reset_phase``
+     - ``+seed=N`` sets skews, marker period and salt; ``pclk_rst_n`` at eight
+       phases of a ``pclk`` period, ``ring_rst_n`` in each of six cycles of a
+       commit and of a snapshot handshake at four phases of a ``ring_clk``
+       period, ``core_rst_n`` from x8 at four phases
+     - a commit under reset takes effect whole or not at all (seen through
+       ``sts_lp_req`` with THR_IDLE at 0), both handshakes idle afterwards,
+       STATUS consistent, no data lost to a ring reset
+   * - ``stall``
+     - x16 under ``bus_ready`` at the contract limit (16 low, 48 high), one
+       low cycle in four, and random within the contract, in FULL and HALF
+     - the stream byte by byte, no link drop, DESKEW_ERR clear
+   * - ``osgap``
+     - lanes 14 and 15 late by 7 and 8 words; gaps of 1 to 4 SKP or AM+SKP
+       columns at three column phases and six ``pclk`` phases; downshifts to
+       x8 with the switch marker at both column parities, then x4
+     - the stream, no link drop
+   * - ``widths``
+     - x8 forced, x2 by the policy (utilization and queue depth low), x1
+       forced, x16 by the policy (queue depth high)
+     - the stream, lane power at each width, request rules
+   * - ``map``
+     - lane reversal and a repair map (logical 3 and 8 swapped), each
+       committed with quiesce during traffic, map words written 60 ns apart;
+       x4 under reversal; a ring reset during traffic; a ring reset in each
+       of eight cycles after a COMMIT
+     - the stream in strict mode throughout, so a partial or early remap or a
+       seed taken from the physical lane shows as wrong bytes
+   * - ``ring``
+     - reads and writes of every register, hop counts 1, 3 and 15, done and
+       busy frames, unlisted addresses, back-to-back frames, collisions with
+       a commit and a snapshot, counters under traffic, a clearing snapshot
+     - reset values, read-back, two-cycle forwarding, refusals, counter
+       values within the counts seen at the port over the snapshot window
+   * - ``upshift``
+     - lane 13 late by 8 ns; x4 requested and x8 granted, then x4; x16
+       requested and x8 granted, then x16
+     - the stream, the read side follows the marker's width, a wider request
+       only after the added lanes left electrical idle and sent an AM, no
+       request within 16 ticks of the last switch, lanes outside in P1
+   * - ``estimates``
+     - k = 0, 4 and 8; constant queue depth 256, a queue depth that counts
+       core edges, x16 traffic, single-word bursts 40 ns and 25 ns apart,
+       idle; the tick again in HALF
+     - each reading against the model, 256 (255 within the stated error) at
+       a constant 256, 0 at idle, readings above 0 for one-bit samples, tick
+       spacing of 15 core cycles in FULL and 8, 7 in HALF, ``sts_lp_req``
+       against THR_IDLE
+   * - ``errors``
+     - PIPE status errors on three lanes, one bit flipped in an AM on lane 5,
+       retraining of lane 5, reads withheld for 400 ns, lane 15 late by 72
+       words
+     - ERR_COUNT per lane, recovery after the damaged AM, ``sts_retrain``,
+       16 ticks in P1 and RETRAIN cleared, DESKEW_ERR set and cleared, link
+       down while a lane is beyond the FIFO, recovery afterwards
+
+Every run also checks, at all times, ``sts_core_edge`` (high in every
+``core_pll`` cycle in FULL, alternating in HALF, and core outputs changing
+only after a marked edge), ``pipe_rx_standby`` against the power state, that
+power states are only P0 or P1, that the width changes only at a switch
+marker or a core reset, that a switch leaves ``sts_width`` at the granted
+width, and that ``ring_out_valid`` is low in ring reset.
+
+Coverage of the review findings
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Covered by
+   * - R1, woken lanes without a switch marker
+     - ``upshift`` (8 ns skew on a woken lane), ``switch``, ``widths``
+   * - R2, a stall loses one word and repeats the next
+     - ``stall``
+   * - R3, the lockstep flag overreads after an ordered-set gap
+     - ``osgap``
+   * - R4, a core or ``pclk`` reset alone loses width, rate and lane power
+     - ``resets``, ``reset_phase``
+   * - R5, a ring reset or a four-word map write remaps live traffic
+     - ``map``, ``resets``
+   * - R6 to R10
+     - not bench checks: scan shift simulation, floorplan check, global
+       route, insertion-delay script and sign-off timing
+   * - R11, estimators never rise with a one-bit sample
+     - ``estimates``
+   * - R12, the acknowledge budget at narrow widths
+     - the latency assertion in the RTL, active in every run; the bench
+       checks byte order at x8, x4, x2 and x1
+
+The second review of the plan added six cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Covered by
+   * - Lockstep flags alternating on the last word before a downshift
+     - ``osgap`` (lanes 14 and 15 one word apart, both column parities)
+   * - The core clock's phase seen by the link layer in HALF
+     - the ``sts_core_edge`` checks in every run that enters HALF
+   * - A bit error in an AM
+     - ``errors``
+   * - A grant that differs from the request
+     - ``upshift``
+   * - Seeds that follow the lane map
+     - ``map``, ``resets``
+   * - Estimators against the formula at k = 0, 4 and 8
+     - ``estimates``
+
+Limits
+------
+
+Utilization cannot be held at a word every core cycle, because x16 traffic
+fills two core cycles in three in both rates, so the full-load check for the
+estimator formula uses the queue depth. The error and idle counters are not
+run to saturation, and the wake and retrain time-outs (1,024 ticks) are not
+reached. The scan ports are held at 0.

@@ -73,3 +73,16 @@ reason = "each reset is asserted asynchronously and released through a two-flop 
 scheme = "reset"
 from = ["u_clock_reset.u_pclk_rst_sync.stage2"]
 reason = "the synchronized pclk reset reaches the core domain through a two-flop synchronizer"
+
+# shift has no port budget in the specification; scan ports and the held functional ports get 2 ns of the 10 ns scan_clk period
+[[timing.port]]
+name = ["*"]
+modes = ["SHIFT"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# outside drivers and loads, as the constraints set them
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

@@ -155,9 +155,11 @@ Runs
      - lane reversal and a repair map (logical 3 and 8 swapped), each
        committed with quiesce during traffic, map words written 60 ns apart;
        x4 under reversal; a ring reset during traffic; a ring reset in each
-       of eight cycles after a COMMIT
+       of eight cycles after a COMMIT; a map that names physical lane 0 for
+       logical lanes 0 and 1
      - the stream in strict mode throughout, so a partial or early remap or a
-       seed taken from the physical lane shows as wrong bytes
+       seed taken from the physical lane shows as wrong bytes; with the
+       doubled lane, lane 0's bytes in both positions
    * - ``ring``
      - reads and writes of every register, hop counts 1, 3 and 15, done and
        busy frames, unlisted addresses, back-to-back frames, collisions with
@@ -166,10 +168,13 @@ Runs
        values within the counts seen at the port over the snapshot window
    * - ``upshift``
      - lane 13 late by 8 ns; x4 requested and x8 granted, then x4; x16
-       requested and x8 granted, then x16
+       requested and x8 granted, then x16; an upshift with lane 9 held in
+       electrical idle, then released
      - the stream, the read side follows the marker's width, a wider request
        only after the added lanes left electrical idle and sent an AM, no
-       request within 16 ticks of the last switch, lanes outside in P1
+       request within 16 ticks of the last switch, lanes outside in P1, the
+       wake time-out (lanes back in P1 after 1,024 ticks, LINK_ERR bit 1,
+       cleared by a clearing snapshot)
    * - ``estimates``
      - k = 0, 4 and 8; constant queue depth 256, a queue depth that counts
        core edges, x16 traffic, single-word bursts 40 ns and 25 ns apart,
@@ -181,10 +186,11 @@ Runs
    * - ``errors``
      - PIPE status errors on three lanes, one bit flipped in an AM on lane 5,
        retraining of lane 5, reads withheld for 400 ns, lane 15 late by 72
-       words
+       words, retraining of lane 3 held in electrical idle
      - ERR_COUNT per lane, recovery after the damaged AM, ``sts_retrain``,
        16 ticks in P1 and RETRAIN cleared, DESKEW_ERR set and cleared, link
-       down while a lane is beyond the FIFO, recovery afterwards
+       down while a lane is beyond the FIFO, LINK_ERR bit 0 after the retrain
+       time-out, recovery after each
 
 Every run also checks, at all times, ``sts_core_edge`` (high in every
 ``core_pll`` cycle in FULL, alternating in HALF, and core outputs changing
@@ -246,5 +252,5 @@ Limits
 Utilization cannot be held at a word every core cycle, because x16 traffic
 fills two core cycles in three in both rates, so the full-load check for the
 estimator formula uses the queue depth. The error and idle counters are not
-run to saturation, and the wake and retrain time-outs (1,024 ticks) are not
-reached. The scan ports are held at 0.
+run to saturation. The scan ports are held at 0, and ``scan_clk`` does not
+toggle.

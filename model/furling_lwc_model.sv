@@ -200,14 +200,21 @@ package furling_lwc_model;
 
       if (count_data == width) begin
         logic [7:0] column[];
+        logic [63:0] plain[LANES];
+        bit done[LANES];
         column = new[8 * width];
+        for (int p = 0; p < LANES; p++)
+          done[p] = 0;
+        // a physical lane named twice is descrambled once and fills both positions
         for (int l = 0; l < width; l++) begin
           int p;
-          logic [63:0] plain;
           p = map_entry(lane_map, l);
-          plain = raw[64*p +: 64] ^ keystream(lfsr[p], lfsr[p]);
+          if (!done[p]) begin
+            plain[p] = raw[64*p +: 64] ^ keystream(lfsr[p], lfsr[p]);
+            done[p] = 1;
+          end
           for (int j = 0; j < 8; j++)
-            column[j * width + l] = plain[8*j +: 8];
+            column[j * width + l] = plain[p][8*j +: 8];
         end
         if (aligned)
           push_bytes(column);
@@ -219,13 +226,13 @@ package furling_lwc_model;
       mixed_columns++;
       if (count_am > 0)
         last_seq = int'(first_am[39:32]);
-      for (int l = 0; l < width; l++) begin
-        int p;
-        logic [22:0] unused;
-        p = map_entry(lane_map, l);
+      for (int p = 0; p < LANES; p++)
         if (valid[p] && word_kind(raw[64*p +: 64]) == KIND_DATA)
-          void'(keystream(lfsr[p], lfsr[p]));
-      end
+          for (int l = 0; l < width; l++)
+            if (map_entry(lane_map, l) == p) begin
+              void'(keystream(lfsr[p], lfsr[p]));
+              break;
+            end
       aligned = 0;
       pending.delete();
     endfunction

@@ -224,12 +224,15 @@ module furling_lwc_tb;
   bit tx_reset_link = 0;
   bit map_pending = 0;
   logic [63:0] map_next = IDENTITY_MAP;
+  logic [63:0] model_map_next = IDENTITY_MAP;
   longint tx_columns = 0;
   int switches_sent = 0;
   int last_grant = -1;
   longint model_words_made = 0;
 
   function automatic void self_check_words(int first);
+    if (model.lane_map != chan_map)
+      return;
     for (int i = first; i < model.words.size(); i++) begin
       logic [1023:0] expect_data;
       for (int b = 0; b < 128; b++)
@@ -271,7 +274,7 @@ module furling_lwc_tb;
       tx_sending = sending;
       if (!tx_sending && tx_pause && map_pending) begin
         chan_map = map_next;
-        model.set_map(map_next);
+        model.set_map(model_map_next);
         map_pending = 0;
       end
     end
@@ -1076,13 +1079,16 @@ module furling_lwc_tb;
     wait_width(code, 12000.0, $sformatf("switch to width %0d", code));
   endtask
 
-  task automatic set_map(logic [63:0] map);
+  // the channel's routing and the block's map change together at the quiesce, unless
+  // the block is given a map that differs from the channel on purpose
+  task automatic set_map(logic [63:0] map, logic [63:0] channel = 64'h0, bit same = 1);
     int rises;
     for (int i = 0; i < 4; i++) begin
       reg_write(REG_LANE_MAP0 + 8'(i), map[16*i +: 16]);
       wait_ns(60.0);
     end
-    map_next = map;
+    map_next = same ? map : channel;
+    model_map_next = map;
     map_pending = 1;
     rises = quiesce_rises;
     commit();
@@ -1258,10 +1264,14 @@ module furling_lwc_tb;
     answers = ring_frames;
     ring_frames.delete();
     if (answers.size() == 2 && answers[0].header == ring_header(0, 1, REG_THR_IDLE, 1, 0) &&
-        answers[1].header == ring_header(0, 0, REG_ID, 1, 0) && answers[1].data == 16'h1C16)
+        answers[1].header == ring_header(0, 0, REG_ID, 1, 0) && answers[1].data == 16'h1C16) begin
+      $display("%s: the frame in the first ring_clk cycle after the reset was carried out", what);
       reg_expect(REG_THR_IDLE, 16'hFFFF, 16'h0123, {what, ": first-cycle write carried out"});
-    else if (answers.size() == 1 && answers[0].header == ring_header(0, 0, REG_ID, 1, 0) && answers[0].data == 16'h1C16)
+    end
+    else if (answers.size() == 1 && answers[0].header == ring_header(0, 0, REG_ID, 1, 0) && answers[0].data == 16'h1C16) begin
+      $display("%s: the frame in the first ring_clk cycle after the reset was dropped whole", what);
       reg_expect(REG_THR_IDLE, 16'hFFFF, 16'h0100, {what, ": first-cycle write dropped"});
+    end
     else begin
       string text;
       text = "";
@@ -1586,6 +1596,7 @@ module furling_lwc_tb;
       for (int w = 0; w < 4; w++)
         reg_write(REG_LANE_MAP0 + 8'(w), map[16*w +: 16]);
       map_next = map;
+      model_map_next = map;
       map_pending = 1;
       rises = quiesce_rises;
       @(posedge ring_clk);
@@ -1609,6 +1620,14 @@ module furling_lwc_tb;
     $display("ring reset during a map commit: %0d of 8 commits took effect", applied);
     if (check_mode != CHECK_STRICT)
       fail("map commits under ring reset disturbed the data");
+
+    // two logical lanes on one physical lane
+    set_map(IDENTITY_MAP);
+    wait_ns(300.0);
+    set_map(64'hFEDC_BA98_7654_3200, IDENTITY_MAP, 0);
+    wait_words(200, 2000.0, "map naming physical lane 0 twice");
+    set_map(IDENTITY_MAP);
+    wait_ns(300.0);
     finish_bench();
   endtask
 
@@ -1844,6 +1863,38 @@ module furling_lwc_tb;
     wait_ns(300.0);
     force_width(4);
     wait_ns(500.0);
+
+    // wake time-out with one lane that never leaves electrical idle
+    force_width(2);
+    wait_ns(300.0);
+    lane_dead[9] = 1;
+    begin
+      logic [15:0] value;
+      int rises;
+      realtime woken;
+      rises = req_rises;
+      value = config_live;
+      value[11:9] = 3'd4;
+      write_config(value);
+      woken = $realtime;
+      wait_ns(10240.0 + 400.0);
+      if (req_rises != rises)
+        fail("width request raised with lane 9 still in electrical idle");
+      // the policy may wake the lanes again 16 ticks after the time-out, so the P1 entry is timed
+      for (int p = 4; p < LANES; p++)
+        if (p1_since[p] < woken + 10240.0 - 100.0 || p1_since[p] > woken + 10240.0 + 400.0)
+          fail($sformatf("lane %0d last entered P1 %0.1f ns after the wake, want about 1,024 ticks", p, p1_since[p] - woken));
+      snapshot(0);
+      reg_read(REG_LINK_ERR, value);
+      if (!value[1])
+        fail($sformatf("LINK_ERR 0x%04x after the wake time-out, want bit 1", value));
+      snapshot(1);
+      snapshot(0);
+      reg_expect(REG_LINK_ERR, 16'h0003, 16'h0000, "LINK_ERR cleared by a clearing snapshot");
+      lane_dead[9] = 0;
+      wait_width(4, 12000.0, "upshift after the wake time-out");
+    end
+    wait_ns(300.0);
     finish_bench();
   endtask
 
@@ -1858,6 +1909,7 @@ module furling_lwc_tb;
       ok = estimates.match_util(reading, snap_edge_first - 8, snap_edge_last);
     else
       ok = estimates.match_tick(which, reading, snap_edge_first - 8, snap_edge_last);
+    $display("%s: register 0x%02x reads %0d", what, address, reading);
     if (!ok)
       fail($sformatf("%s: register 0x%02x reads %0d, model gives%s", what, address, reading,
                      estimates.window_values(which, snap_edge_first - 8, snap_edge_last)));
@@ -2104,6 +2156,25 @@ module furling_lwc_tb;
     skew_ns[15] = 1.0;
     recover("skew back within the FIFO", 3000.0);
     snapshot(1);
+    wait_ns(300.0);
+
+    // retrain time-out with one lane that never leaves electrical idle
+    check_mode = CHECK_LOOSE;
+    lane_dead[3] = 1;
+    reg_write(REG_RETRAIN, 16'h0008);
+    commit();
+    wait_ns(10240.0 + 600.0);
+    snapshot(0);
+    reg_read(REG_LINK_ERR, value);
+    if (!value[0])
+      fail($sformatf("LINK_ERR 0x%04x after the retrain time-out, want bit 0", value));
+    lane_dead[3] = 0;
+    reg_write(REG_RETRAIN, 16'h0008);
+    commit();
+    recover("retrain after the time-out", 6000.0);
+    snapshot(1);
+    snapshot(0);
+    reg_expect(REG_LINK_ERR, 16'h0003, 16'h0000, "LINK_ERR cleared by a clearing snapshot");
     wait_ns(300.0);
     finish_bench();
   endtask

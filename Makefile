@@ -1,6 +1,7 @@
 .DEFAULT_GOAL := all
 
 include $(wildcard tools/*.mk)
+include scripts/checks.mk
 
 .PHONY: all
 all: flow
@@ -91,3 +92,17 @@ check_floorplan_fails: $(PLACED)/furling_lwc.def
 	  RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan_case
 
 # end of layout
+
+# checks
+
+.PHONY: ci model bench
+
+ci:
+	scripts/ci.sh
+
+# protocol models: outside CI, they take about two minutes
+model:
+	murphi/run_models.sh
+
+bench:
+	signoff run -j 8 signoff/furling_lwc.toml --only design,bench --out build/bench

@@ -1,0 +1,1 @@
+# own checks that sign-off does not make

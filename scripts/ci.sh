@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# the landing checks: function, synthesis, layout as far as it goes, early sign-off, floorplan targets
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${CI_THREADS:-8}
+out=build/ci
+mkdir -p $out
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    if "$@" > $out/$name.log 2>&1; then
+        echo "   pass"
+        passed=$((passed + 1))
+    else
+        echo "   FAIL (last lines of $out/$name.log)"
+        tail -25 $out/$name.log | sed 's/^/   | /'
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+}
+
+function_checks=lock,design,bench
+
+step function signoff run -j $threads signoff/furling_lwc.toml --only $function_checks --out $out/function
+step synthesis make synth
+step layout make flow PNR_THREADS=$threads
+step floorplan make check_floorplan
+step floorplan_bad_input make check_floorplan_fails
+step early signoff run -j $threads signoff/furling_lwc.toml --early build/flow/placed/furling_lwc.def --out $out/early
+
+echo
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

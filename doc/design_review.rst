@@ -2,10 +2,9 @@ Furling-LWC design review
 =========================
 
 The plan was reviewed before any design work, from the requirements and the
-plan alone, by readers who had no part in it. They worked concrete cases
-through it step by step and reported only the faults that they could show with
-a failing case (R1 to R12). A second reading of the revised plan added six
-cases (S1 to S6).
+plan alone. Concrete cases were worked through it step by step, and only the
+faults that a failing case could show were kept (R1 to R12). A second reading
+of the revised plan added six cases (S1 to S6).
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +120,7 @@ cases (S1 to S6).
      - low
      - The budget is counted from the read of the last beat, five cycles at
        every width, and the integration notes state it.
-     - RTL assertion, active in every testbench run
+     - RTL assertion, active in every testbench run of ``make bench_assert``
    * - S1
      - Two lanes whose last words before a downshift arrive one core cycle
        apart. Under unread > E + F their flags rise by turns, the AND never
@@ -144,10 +143,15 @@ cases (S1 to S6).
        are loaded only at the start of deskew and at a switch, so the lane
        stays misaligned.
      - high
-     - Open. The proposal compares each active lane's read pointer with its
-       record at every alignment marker and reloads it on a difference, and
-       retrains a lane whose switch marker is missing after a time limit.
-     - none yet
+     - At every alignment marker the active lanes must reach their records
+       together. A lane that stands at data where the others stand at a
+       record takes the link down, and deskew restarts at the next common
+       marker, so the bytes between the two markers are lost. A switch marker
+       lost to a bit error is caught the same way. Reloading the one pointer
+       was not chosen, because the lane's words since the damaged marker are
+       already misplaced.
+     - errors run, ``width_change`` model (its variant without the check
+       fails)
    * - S4
      - The read side is never told the negotiated width, which can differ
        from the width requested.

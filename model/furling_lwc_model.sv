@@ -248,8 +248,8 @@ package furling_lwc_model;
     return estimate + (delta >>> shift);
   endfunction
 
-  // Every tick phase is run side by side, because the accumulator's phase is not
-  // visible at the ports; a reading must match one surviving phase.
+  // every tick phase runs side by side, because the accumulator's phase is not
+  // visible at the ports; a reading must match one surviving phase
   class estimate_model;
     int k_util;
     int k_txq;

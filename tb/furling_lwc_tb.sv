@@ -1242,9 +1242,8 @@ module furling_lwc_tb;
 
   // resets
 
-  // Asserts ring_rst_n for 16 cycles and sends a write in the first cycle after the release.
-  // The frame must be carried out or dropped whole; a split frame is reported and the node
-  // is reset once more so that the run can go on.
+  // a frame in the first cycle after the release must be carried out or dropped whole; after a
+  // split frame the node is reset once more so that the run can go on
   task automatic ring_reset_first_access(string what);
     frame_t answers[$];
     logic [15:0] value;

@@ -1,16 +1,16 @@
 module bus_out (
-    input                 clk_core,
-    input                 core_rst_n,
-    input                 scan_en,
-    input                 bus_ready,
-    input      [1023:0]   word_data,
-    input                 word_ready,
-    input                 read_last,
-    output reg [1023:0]   bus_data,
-    output                bus_valid,
-    output reg            hold,
-    output reg            word_moved,
-    output                output_busy
+    input               clk_core,
+    input               core_rst_n,
+    input               scan_en,
+    input               bus_ready,
+    input      [1023:0] word_data,
+    input               word_ready,
+    input               read_last,
+    output     [1023:0] bus_data,
+    output              bus_valid,
+    output reg          hold,
+    output reg          word_moved,
+    output              output_busy
 );
 
     reg           output_valid;
@@ -25,6 +25,8 @@ module bus_out (
     wire          bypass;
     wire          push;
     wire          pop;
+    (* keep *) wire has_word;
+    (* keep *) wire load_idle;
 
     assign skid_empty = skid_count == 2'd0;
     assign arrive = word_ready & ~hold;
@@ -34,24 +36,54 @@ module bus_out (
     assign pop = take & ~skid_empty;
     assign output_busy = output_valid | word_ready;
 
+    // output register loads
+    // The register loads when it is empty and a word is there (load_idle), or when bus_ready is high and
+    // a word is there (has_word). Both come from registers alone.
+    assign has_word = ~skid_empty | arrive;
+    assign load_idle = ~output_valid & has_word;
+
     // valid drops as soon as the reset is asserted, ahead of the next clock edge
     assign bus_valid = output_valid & core_rst_n;
 
-    // output register
-    // Its load enable is bus_ready straight from the port. The source select depends only on registers,
-    // so the port reaches the 1,024 enables through a buffer tree and nothing else.
-    always @(posedge clk_core) begin
-        if (!core_rst_n) begin
-            output_valid <= 1'b0;
-        end else if (take) begin
-            output_valid <= ~skid_empty | arrive;
-        end
-    end
+    // next state with bus_ready high and low
+    // Each pair is formed from registers alone, and bus_ready picks one in the last gate before the flop.
+    wire       push_ready;
+    wire       push_stall;
+    wire       pop_ready;
+    wire       pop_stall;
+    wire [1:0] write_step;
+    wire [2:0] read_step;
+
+    (* keep *) wire       valid_ready;
+    (* keep *) wire       valid_stall;
+    (* keep *) wire [1:0] count_ready;
+    (* keep *) wire [1:0] count_stall;
+    (* keep *) wire [1:0] write_ready;
+    (* keep *) wire [1:0] write_stall;
+    (* keep *) wire [2:0] read_ready;
+    (* keep *) wire [2:0] read_stall;
+
+    assign push_ready = arrive & ~skid_empty;
+    assign push_stall = arrive & (output_valid | ~skid_empty);
+    assign pop_ready = ~skid_empty;
+    assign pop_stall = ~output_valid & ~skid_empty;
+    assign write_step = (skid_write == 2'd2) ? 2'd0 : skid_write + 2'd1;
+    assign read_step = {skid_read[1:0], skid_read[2]};
+
+    assign valid_ready = core_rst_n & has_word;
+    assign valid_stall = core_rst_n & (output_valid | has_word);
+    assign count_ready = core_rst_n ? skid_count + {1'b0, push_ready} - {1'b0, pop_ready} : 2'd0;
+    assign count_stall = core_rst_n ? skid_count + {1'b0, push_stall} - {1'b0, pop_stall} : 2'd0;
+    assign write_ready = !core_rst_n ? 2'd0 : push_ready ? write_step : skid_write;
+    assign write_stall = !core_rst_n ? 2'd0 : push_stall ? write_step : skid_write;
+    assign read_ready = !core_rst_n ? 3'b001 : pop_ready ? read_step : skid_read;
+    assign read_stall = !core_rst_n ? 3'b001 : pop_stall ? read_step : skid_read;
 
     always @(posedge clk_core) begin
-        if (pop | bypass) begin
-            bus_data <= skid_empty ? word_data : skid_head;
-        end
+        output_valid <= bus_ready ? valid_ready : valid_stall;
+        skid_count <= bus_ready ? count_ready : count_stall;
+        skid_write <= bus_ready ? write_ready : write_stall;
+        skid_read <= bus_ready ? read_ready : read_stall;
     end
 
     // skid
@@ -65,14 +97,18 @@ module bus_out (
     genvar slot;
     genvar entry;
     genvar byte_index;
+    genvar half;
     generate
         for (slot = 0; slot < 16; slot = slot + 1) begin : g_slot
             wire [63:0] slot_word;
             wire [63:0] slot_head;
+            (* keep *) wire [63:0] slot_next;
+            wire [63:0] slot_out;
 
             for (byte_index = 0; byte_index < 8; byte_index = byte_index + 1) begin : g_byte
                 assign slot_word[8 * byte_index +: 8] = word_data[8 * (slot + 16 * byte_index) +: 8];
                 assign skid_head[8 * (slot + 16 * byte_index) +: 8] = slot_head[8 * byte_index +: 8];
+                assign bus_data[8 * (slot + 16 * byte_index) +: 8] = slot_out[8 * byte_index +: 8];
             end
 
             for (entry = 0; entry < 3; entry = entry + 1) begin : g_entry
@@ -92,24 +128,26 @@ module bus_out (
             end
 
             assign slot_head = ({64{skid_read[0]}} & g_entry[0].stored) | ({64{skid_read[1]}} & g_entry[1].stored) | ({64{skid_read[2]}} & g_entry[2].stored);
+            assign slot_next = skid_empty ? slot_word : slot_head;
+
+            // output register, two groups of 32 bits per slot
+            // Each group forms its own load from bus_ready in the last gate before its select, so bus_ready
+            // reaches the 1,024 flops through a tree of 32 branches and nothing else.
+            for (half = 0; half < 2; half = half + 1) begin : g_half
+                (* dont_touch *) wire load;
+                reg  [31:0] held;
+
+                assign load = load_idle | (bus_ready & has_word);
+                assign slot_out[32 * half +: 32] = held;
+
+                always @(posedge clk_core) begin
+                    if (load) begin
+                        held <= slot_next[32 * half +: 32];
+                    end
+                end
+            end
         end
     endgenerate
-
-    always @(posedge clk_core) begin
-        if (!core_rst_n) begin
-            skid_count <= 2'd0;
-            skid_write <= 2'd0;
-            skid_read <= 3'b001;
-        end else begin
-            skid_count <= skid_count + {1'b0, push} - {1'b0, pop};
-            if (push) begin
-                skid_write <= (skid_write == 2'd2) ? 2'd0 : skid_write + 2'd1;
-            end
-            if (pop) begin
-                skid_read <= {skid_read[1:0], skid_read[2]};
-            end
-        end
-    end
 
     // pipeline hold
     // The hold is set whenever the output register and the skid may hold four words after this edge,

@@ -1,6 +1,7 @@
 module bus_out (
     input               clk_core,
     input               core_rst_n,
+    input               core_rst_async_n,
     input               scan_en,
     input               bus_ready,
     input      [1023:0] word_data,
@@ -42,8 +43,9 @@ module bus_out (
     assign has_word = ~skid_empty | arrive;
     assign load_idle = ~output_valid & has_word;
 
-    // valid drops as soon as the reset is asserted, ahead of the next clock edge
-    assign bus_valid = output_valid & core_rst_n;
+    // bus_valid takes the reset pin itself, so it falls at the assertion without the core reset tree in
+    // the output budget. output_valid is cleared long before the pin is released.
+    assign bus_valid = output_valid & core_rst_async_n;
 
     // next state with bus_ready high and low
     // Each pair is formed from registers alone, and bus_ready picks one in the last gate before the flop.

@@ -294,6 +294,7 @@ module furling_lwc #(
     bus_out u_bus_out (
         .clk_core(clk_core),
         .core_rst_n(core_rst_sync_n),
+        .core_rst_async_n(core_rst_n),
         .scan_en(scan_en),
         .bus_ready(bus_ready),
         .word_data(word_data),

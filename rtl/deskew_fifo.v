@@ -143,7 +143,10 @@ module deskew_fifo (
     wire [18:0] record_entry;
     wire        record_ready;
     wire [6:0]  unread_count;
-    wire [6:0]  marker_distance;
+    wire [6:0]  read_ptr_plus1;
+    wire [6:0]  read_ptr_plus2;
+    wire [2:0]  write_at;
+    wire [2:0]  marker_at;
     wire        release_run;
     wire        release_down;
     wire        release_take;
@@ -158,8 +161,15 @@ module deskew_fifo (
     assign record_rptr_next = record_rptr + 3'd1;
     assign record_wptr_core = {record_wgray_core[2], record_wgray_core[2] ^ record_wgray_core[1], record_wgray_core[2] ^ record_wgray_core[1] ^ record_wgray_core[0]};
 
+    // distances to the writer and to the marker
+    // The flags test the read pointer and its next two values for equality rather than subtract, since
+    // the subtraction was the longest path into them once placed. write_at[k] is unread_count == k, and
+    // marker_at[k] is head_addr - read_ptr == k.
     assign unread_count = write_bin - read_ptr;
-    assign marker_distance = head_addr - read_ptr;
+    assign read_ptr_plus1 = read_ptr + 7'd1;
+    assign read_ptr_plus2 = read_ptr + 7'd2;
+    assign write_at = {write_bin == read_ptr_plus2, write_bin == read_ptr_plus1, write_bin == read_ptr};
+    assign marker_at = {head_addr == read_ptr_plus2, head_addr == read_ptr_plus1, head_addr == read_ptr};
 
     assign parked = ~active & head_valid & head_switch;
 
@@ -167,7 +177,7 @@ module deskew_fifo (
     // Every marker stops the reads until all active lanes stand at their records. While the link is down
     // a lane keeps only its newest record, and drops it once the words after it would overflow. An idle
     // lane on a running link keeps a switch record and parks on it.
-    assign release_run = active & running & marker_pass & head_valid & ~head_switch & (marker_distance == 7'd0);
+    assign release_run = active & running & marker_pass & head_valid & ~head_switch & marker_at[0];
     assign release_take = switch_take & head_valid & head_switch;
     assign release_idle = running & ~active & head_valid & (~head_switch | overflow);
     assign release_down = ~running & head_valid & overflow;
@@ -238,13 +248,13 @@ module deskew_fifo (
             at_marker <= 1'b0;
             at_switch <= 1'b0;
         end else begin
-            readable1 <= (unread_count > 7'd0) & (~head_valid | (marker_distance > 7'd0));
-            readable2 <= (unread_count > 7'd1) & (~head_valid | (marker_distance > 7'd1));
-            readable3 <= (unread_count > 7'd2) & (~head_valid | (marker_distance > 7'd2));
-            unread <= unread_count != 7'd0;
+            readable1 <= ~write_at[0] & (~head_valid | ~marker_at[0]);
+            readable2 <= ~(|write_at[1:0]) & (~head_valid | ~(|marker_at[1:0]));
+            readable3 <= ~(|write_at) & (~head_valid | ~(|marker_at));
+            unread <= ~write_at[0];
             overflow <= unread_count >= 7'd60;
-            at_marker <= head_valid & (marker_distance == 7'd0);
-            at_switch <= head_valid & head_switch & (marker_distance == 7'd0);
+            at_marker <= head_valid & marker_at[0];
+            at_switch <= head_valid & head_switch & marker_at[0];
         end
     end
 

@@ -7,7 +7,7 @@ module reg_ring #(
     input  [15:0]          ring_in,
     input                  ring_in_valid,
     output reg [15:0]      ring_out,
-    output reg             ring_out_valid,
+    output                 ring_out_valid,
 
     output reg             commit_req,
     output reg [170:0]     commit_cfg,
@@ -172,15 +172,17 @@ module reg_ring #(
     end
 
     // output stage
+    reg out_valid;
+
     always @(posedge clk_ring) begin
         if (!ring_rst_sync_n) begin
             ring_out <= 16'h0000;
-            ring_out_valid <= 1'b0;
+            out_valid <= 1'b0;
             frame_read <= 1'b0;
             frame_write <= 1'b0;
             frame_address <= 8'h00;
         end else begin
-            ring_out_valid <= in_valid;
+            out_valid <= in_valid;
             ring_out <= in_word;
             if (header) begin
                 frame_read <= carry_out & ~refuse & ~is_write;
@@ -201,6 +203,10 @@ module reg_ring #(
             end
         end
     end
+
+    // The synchronizer output falls as soon as ring_rst_n is asserted, so the gate stops a word launched
+    // before the assertion from leaving in the first ring_clk cycle of the reset.
+    assign ring_out_valid = out_valid & ring_rst_sync_n;
 
     // shadow writes
     wire write_data = data & frame_write;

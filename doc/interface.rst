@@ -340,9 +340,11 @@ quiesce.
 Low power. ``sts_lp_req`` is high while CONFIG.lp_enable is set and the
 integer part of the idle-gap estimate is at least THR_IDLE.
 
-Retraining. A commit with a non-zero RETRAIN mask takes the link down, puts the
-masked physical lanes into P1 for 16 ticks and then P0, waits until each has
-left electrical idle (at most 1,024 ticks, else LINK_ERR bit 0), and
+Retraining. A commit with a non-zero RETRAIN mask takes the link down and puts
+the masked physical lanes into P1 for 16 ticks and then P0. Electrical idle is
+not looked at in the first 4 ticks after P0, because the level seen then may
+still be the one from before P1. The block then waits until each lane has
+left electrical idle (at most 1,024 ticks after P0, else LINK_ERR bit 0) and
 restarts deskew. ``sts_retrain`` is high throughout.
 
 Deskew errors. A lane whose unread words reach 60 has overflowed. Its

@@ -402,6 +402,7 @@ module link_ctrl #(
     wire             wake_done = &(~woken_lanes | (woken_exit & woken_marker));
     wire             wake_timeout = tick & (wake_ticks == 11'd1023);
     wire             abort_wake = (commit_changes | commit_retrains) & (width_state == WIDTH_WAKE);
+    wire             retrain_looking = (seq_state == SEQ_RETRAIN_WAKE) & (seq_ticks >= 11'd4);
     wire             retrain_done = &(~retrain_lanes | retrain_exit);
     wire             target_start = (width_state == WIDTH_IDLE) & target_go & ~switch_seen & ~change_pending &
                                     ~commit_changes & ~(|retrain_pending) & ~commit_retrains;
@@ -510,7 +511,10 @@ module link_ctrl #(
             quiet_cycles <= 6'd0;
             seq_ticks <= 11'd0;
         end else begin
-            retrain_exit <= retrain_exit | (retrain_lanes & ~elec_idle_sync);
+            // electrical idle is ignored for 4 ticks after P0, as it may still show the level from before P1
+            if (retrain_looking) begin
+                retrain_exit <= retrain_exit | (retrain_lanes & ~elec_idle_sync);
+            end
             if (tick) begin
                 seq_ticks <= seq_ticks + 11'd1;
             end

@@ -1,1 +1,166 @@
 # own checks that sign-off does not make
+
+CHECKS        = build/checks
+DESIGN_FILES := $(shell jq -r '.files[]' design.json)
+FLOW_WORK    ?= build/flow
+LAYOUT_STAGES = $(FLOW_WORK)/results/asap7/furling_lwc/base
+rtl_in        = $(patsubst rtl/%,$(1)/%,$(DESIGN_FILES))
+newest        = $(firstword $(if $(1),$(shell ls -t $(1))))
+
+# the case's RTL is a copy with one patch from tests/cases
+define patched_rtl
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl $(1)/rtl
+	patch -s -p1 -d $(1) < $(2)
+endef
+
+.PHONY: check_own signoff check_netlist
+.PHONY: xcheck xcheck_fails bench_assert bench_assert_fails scan_sim scan_sim_fails
+.PHONY: slvt_share slvt_share_fails clock_report clock_report_fails equivalence equivalence_fails
+
+# reset from an unknown start
+
+XCHECK_RTL ?= rtl
+XCHECK_OUT ?= $(CHECKS)/xcheck
+
+xcheck:
+	mkdir -p $(XCHECK_OUT)
+	timeout 600 $(SIM_RTL) $(call rtl_in,$(XCHECK_RTL)) models/*.v scripts/xcheck_tb.sv --top xcheck_tb \
+	  > $(XCHECK_OUT)/sim.log 2>&1 || { tail -12 $(XCHECK_OUT)/sim.log; exit 1; }
+	tail -2 $(XCHECK_OUT)/sim.log
+	test "$$(tail -n 1 $(XCHECK_OUT)/sim.log)" = "X CHECK PASS"
+
+# the width register without its reset leaves sts_width unknown
+xcheck_fails:
+	$(call patched_rtl,$(CHECKS)/cases/xcheck,tests/cases/width_without_reset.patch)
+	! $(MAKE) --no-print-directory xcheck XCHECK_RTL=$(CHECKS)/cases/xcheck/rtl XCHECK_OUT=$(CHECKS)/cases/xcheck
+	grep -q 'sts_width is unknown' $(CHECKS)/cases/xcheck/sim.log
+
+# bench with assertions
+
+bench_assert:
+	SIM_RTL="$(SIM_RTL)" scripts/bench_assert.sh rtl $(CHECKS)/bench_assert
+
+# a sixth read stage passes the bench but breaks the acknowledge budget
+bench_assert_fails:
+	$(call patched_rtl,$(CHECKS)/cases/bench_assert,tests/cases/sixth_read_stage.patch)
+	! SIM_RTL="$(SIM_RTL)" scripts/bench_assert.sh $(CHECKS)/cases/bench_assert/rtl $(CHECKS)/cases/bench_assert \
+	  > $(CHECKS)/cases/bench_assert/summary.txt
+	cat $(CHECKS)/cases/bench_assert/summary.txt
+	grep -q '^test=workload  *FAIL, exit 1 .* 1 BENCH PASS' $(CHECKS)/cases/bench_assert/summary.txt
+
+# netlist of the last layout database that the flow wrote
+# It is written afresh on every call and never names the database as a prerequisite, so that a check
+# cannot start the flow.
+
+LAYOUT_DATABASE = $(call newest,$(wildcard $(addprefix $(LAYOUT_STAGES)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+CHECK_NETLIST   = $(CHECKS)/netlist/furling_lwc.v
+LAYOUT_SHELL    = $(PNR_EXE) -exit -no_splash -threads 4
+
+check_netlist:
+	@test -n "$(LAYOUT_DATABASE)" || { echo "no placed or routed database in $(LAYOUT_STAGES)"; exit 1; }
+	mkdir -p $(dir $(CHECK_NETLIST))
+	CHECK_DATABASE=$(abspath $(LAYOUT_DATABASE)) CHECK_NETLIST=$(abspath $(CHECK_NETLIST)) \
+	  CHECK_NETLIST_NO_SCAN=$(abspath $(dir $(CHECK_NETLIST)))/furling_lwc_no_scan.v \
+	  $(LAYOUT_SHELL) scripts/write_netlist.tcl > $(CHECKS)/netlist/write_netlist.log 2>&1 \
+	  || { tail $(CHECKS)/netlist/write_netlist.log; exit 1; }
+	echo $(LAYOUT_DATABASE) > $(CHECKS)/netlist/source.txt
+
+# scan shift through every chain
+
+SCAN_NETLIST ?= $(CHECK_NETLIST)
+SCAN_OUT     ?= $(CHECKS)/scan_sim
+SCAN_CHAINS   = $(FLOW_WORK)/scan_chains.txt
+
+scan_sim: $(if $(filter $(CHECK_NETLIST),$(SCAN_NETLIST)),check_netlist)
+	mkdir -p $(SCAN_OUT)
+	test -s $(SCAN_NETLIST) && test -s $(SCAN_CHAINS)
+	awk '$$1 == "chain" {print $$2, $$4, $$5}' $(SCAN_CHAINS) > $(SCAN_OUT)/chains.txt
+	@# the platform models only RVT cells, and the other flavours have the same function
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(SCAN_NETLIST) > $(SCAN_OUT)/netlist_rvt.v
+	for clocks in stopped running; do \
+	  timeout 1200 $(SIM_GATES) -v models/fakeregfile_64x64.v $(SCAN_OUT)/netlist_rvt.v scripts/scan_sim_tb.sv \
+	    --top scan_sim_tb +chains=$(SCAN_OUT)/chains.txt +clocks=$$clocks > $(SCAN_OUT)/$$clocks.log 2>&1; \
+	  status=$$?; \
+	  grep -v '^chain.*intact$$' $(SCAN_OUT)/$$clocks.log | tail -6; \
+	  test $$status -eq 0 && test "$$(tail -n 1 $(SCAN_OUT)/$$clocks.log)" = "SCAN SIM PASS" || exit 1; \
+	done
+
+# chain 7 stitched past one of its flops
+scan_sim_fails: check_netlist
+	mkdir -p $(CHECKS)/cases/scan_sim
+	CHECK_DATABASE=$$(realpath $$(cat $(CHECKS)/netlist/source.txt)) CHECK_CHAINS=$(abspath $(SCAN_CHAINS)) \
+	  CHECK_NETLIST=$(abspath $(CHECKS)/cases/scan_sim/furling_lwc.v) \
+	  $(LAYOUT_SHELL) tests/cases/scan_chain_skips_flop.tcl > $(CHECKS)/cases/scan_sim/write_netlist.log 2>&1
+	! $(MAKE) --no-print-directory scan_sim SCAN_NETLIST=$(CHECKS)/cases/scan_sim/furling_lwc.v SCAN_OUT=$(CHECKS)/cases/scan_sim
+	grep -q 'chain 7: listed' $(CHECKS)/cases/scan_sim/stopped.log
+
+# SLVT share
+
+slvt_share: check_netlist
+	scripts/slvt_share.sh $(CHECK_NETLIST) $(CHECKS)/slvt_share.txt
+
+slvt_share_fails: check_netlist
+	mkdir -p $(CHECKS)/cases
+	sed -f tests/cases/slvt_heavy.sed $(CHECK_NETLIST) > $(CHECKS)/cases/slvt_heavy.v
+	! scripts/slvt_share.sh $(CHECKS)/cases/slvt_heavy.v $(CHECKS)/cases/slvt_share.txt
+	grep -q 'limit 35%: over' $(CHECKS)/cases/slvt_share.txt
+
+# clock insertion, skew and slew per mode and corner
+
+CLOCK_LAYOUT = $(firstword $(wildcard $(FLOW_WORK)/final/furling_lwc.def $(LAYOUT_STAGES)/4_cts.odb))
+CLOCK_SPEF   = $(call newest,$(shell find build/signoff/furling_lwc -name '*.spef' 2>/dev/null))
+CLOCK_REPORT ?= $(CHECKS)/clock_report.txt
+CLOCK_OUT    ?= $(CHECKS)/clock
+CLOCK_EXTRA  ?=
+
+clock_report:
+	@test -n "$(CLOCK_LAYOUT)" || { echo "no clock tree yet: neither the final DEF nor 4_cts.odb exists"; exit 1; }
+	LAYOUT_SHELL="$(LAYOUT_SHELL)" CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_EXTRA=$(CLOCK_EXTRA) \
+	  scripts/clock_report.sh $(CLOCK_OUT) $(CLOCK_REPORT)
+
+# a clock root net with 60 fF more load, as a long detour of its first wire would give
+clock_report_fails:
+	! $(MAKE) --no-print-directory clock_report CLOCK_EXTRA=$(abspath tests/cases/clock_root_detour.tcl) \
+	  CLOCK_OUT=$(CHECKS)/cases/clock CLOCK_REPORT=$(CHECKS)/cases/clock_report.txt
+	grep -qE '^full +slow +core +insertion .* over ' $(CHECKS)/cases/clock_report.txt
+
+# equivalence of the last netlist with the RTL
+
+EQUIVALENCE_NETLIST ?= $(CHECKS)/netlist/furling_lwc_no_scan.v
+
+equivalence: check_netlist
+	$(MAKE) --no-print-directory equivalence_proof EQUIVALENCE_NETLIST=$(EQUIVALENCE_NETLIST)
+
+# one gate of the netlist changed
+equivalence_fails: check_netlist
+	mkdir -p $(CHECKS)/cases
+	sed -f tests/cases/netlist_gate_changed.sed $(EQUIVALENCE_NETLIST) > $(CHECKS)/cases/netlist_gate_changed.v
+	! cmp -s $(EQUIVALENCE_NETLIST) $(CHECKS)/cases/netlist_gate_changed.v
+	! $(MAKE) --no-print-directory equivalence_proof EQUIVALENCE_NETLIST=$(CHECKS)/cases/netlist_gate_changed.v \
+	  EQUIVALENCE_DIR=$(CHECKS)/cases/equivalence
+	grep -q 'differs from the RTL' $(CHECKS)/cases/equivalence/summary.txt
+
+# all own checks
+
+OWN_CHECKS = xcheck slvt_share bench_assert scan_sim clock_report equivalence
+
+check_own:
+	@mkdir -p $(CHECKS); \
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then result=pass; else result=FAIL; failed="$$failed $$check"; fi; \
+	  printf '%-14s %-5s %5d s\n' $$check $$result $$(( $$(date +%s) - start )); \
+	done; \
+	test -z "$$failed" || { echo "failed:$$failed (logs in $(CHECKS))"; exit 1; }
+
+# the level rebuilt to GDS, the whole sign-off run, then the own checks
+# The target shares its name with the signoff/ folder and the command, so it must stay phony.
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory flow || failed="$$failed flow"; \
+	signoff run -j 8 signoff/furling_lwc.toml || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory check_own || failed="$$failed check_own"; \
+	test -z "$$failed" || { echo "signoff failed:$$failed"; exit 1; }

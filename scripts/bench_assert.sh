@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# every bench run in the simulator ($SIM_RTL), with the RTL assertions active
+# usage: bench_assert.sh RTL_FOLDER OUT_FOLDER
+set -uo pipefail
+rtl=$1
+out=$2
+mkdir -p "$out"
+
+sources=$(jq -r '.files[]' design.json | sed "s|^rtl/|$rtl/|")
+bench=$(jq -r '.bench.files[]' design.json)
+top=$(jq -r '.bench.top' design.json)
+period=$(jq -r '.clocks[0].period_ns' design.json)
+
+runs=0
+failed=0
+while read -r plusargs; do
+    name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
+    log=$out/$name.log
+    start=$SECONDS
+    timeout 600 $SIM_RTL $sources models/*.v $bench --top "$top" $plusargs +period_ns=$period > "$log" 2>&1
+    status=$?
+
+    # a run passes on exit 0 with BENCH PASS as its last line
+    verdict=pass
+    if [ $status -ne 0 ]; then
+        verdict="FAIL, exit $status"
+    elif grep -q 'BENCH FAIL' "$log" || [ "$(tail -n 1 "$log")" != "BENCH PASS" ]; then
+        verdict="FAIL, no BENCH PASS"
+    fi
+    printf '%-24s %-22s %4d s  %s\n' "$name" "$verdict" $((SECONDS - start)) "$(grep -c '^BENCH PASS$' "$log") BENCH PASS"
+    runs=$((runs + 1))
+    [ "$verdict" = pass ] || failed=$((failed + 1))
+done < <(jq -r '.bench.plusargs[]' design.json)
+
+echo "$((runs - failed)) of $runs runs pass"
+[ $runs -gt 0 ] && [ $failed -eq 0 ]

@@ -1,0 +1,148 @@
+`timescale 1ns/1ps
+
+module scan_sim_tb;
+
+  localparam CHAINS = 48;
+  localparam MAX_LENGTH = 400;
+  localparam EXTRA = 200;
+  localparam CYCLES = MAX_LENGTH + EXTRA;
+  localparam real SCAN_PERIOD = 10.0;
+
+  reg              scan_clk = 1'b0;
+  reg              core_pll = 1'b0;
+  reg              pclk = 1'b0;
+  reg              ring_clk = 1'b0;
+  reg [CHAINS-1:0] scan_in = '0;
+  wire [CHAINS-1:0] scan_out;
+
+  furling_lwc dut (
+    .core_pll(core_pll),
+    .core_rst_n(1'b1),
+    .pclk(pclk),
+    .pclk_rst_n(1'b1),
+    .ring_clk(ring_clk),
+    .ring_rst_n(1'b1),
+    .scan_clk(scan_clk),
+    .pipe_rx_data('0),
+    .pipe_rx_valid('0),
+    .pipe_rx_status('0),
+    .pipe_rx_elec_idle('0),
+    .bus_ready(1'b0),
+    .sts_txq_depth('0),
+    .ring_in('0),
+    .ring_in_valid(1'b0),
+    .test_mode(1'b1),
+    .scan_en(1'b1),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // functional clocks, stopped unless +clocks=running
+  string clocks = "stopped";
+  bit running;
+
+  initial begin
+    void'($value$plusargs("clocks=%s", clocks));
+    running = clocks == "running";
+  end
+
+  always #(0.6667 / 2.0) if (running) core_pll = ~core_pll;
+  always #(1.0 / 2.0) if (running) pclk = ~pclk;
+  always #(4.0 / 2.0) if (running) ring_clk = ~ring_clk;
+
+  // chain table: index, length, inversions
+  integer length [CHAINS];
+  integer inversions [CHAINS];
+  integer listed = 0;
+
+  initial begin
+    string path;
+    integer file;
+    integer index;
+    integer chain_length;
+    integer chain_inversions;
+    for (int chain = 0; chain < CHAINS; chain++)
+      length[chain] = 0;
+    if (!$value$plusargs("chains=%s", path))
+      $fatal(1, "no chain table given");
+    file = $fopen(path, "r");
+    if (file == 0)
+      $fatal(1, "cannot open %s", path);
+    while ($fscanf(file, "%d %d %d\n", index, chain_length, chain_inversions) == 3) begin
+      if (index < 0 || index >= CHAINS || length[index] != 0 || chain_length < 1 || chain_length > MAX_LENGTH)
+        $fatal(1, "bad chain table row: %0d %0d %0d", index, chain_length, chain_inversions);
+      length[index] = chain_length;
+      inversions[index] = chain_inversions;
+      listed++;
+    end
+    $fclose(file);
+    if (listed != CHAINS)
+      $fatal(1, "chain table lists %0d chains, not %0d", listed, CHAINS);
+  end
+
+  // pattern bit for a chain at a shift cycle
+  function automatic bit pattern(int chain, int cycle);
+    bit [31:0] value;
+    value = cycle * 32'h9E3779B1 ^ (chain + 1) * 32'h85EBCA6B;
+    value = value ^ (value >> 15);
+    value = value * 32'h2C1B3C6D;
+    value = value ^ (value >> 12);
+    return value[7];
+  endfunction
+
+  // shift, scan_in stepped and scan_out sampled on the falling edge
+  logic observed [CHAINS][CYCLES + 1];
+
+  initial begin
+    #1.0;
+    for (int cycle = 1; cycle <= CYCLES; cycle++) begin
+      for (int chain = 0; chain < CHAINS; chain++)
+        scan_in[chain] = pattern(chain, cycle);
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 1'b0;
+      for (int chain = 0; chain < CHAINS; chain++)
+        observed[chain][cycle] = scan_out[chain];
+    end
+    check();
+    $finish;
+  end
+
+  // each chain's stream against the pattern delayed by its length, inverted once per stage
+  function automatic int mismatches(int chain, int delay, int parity);
+    int count = 0;
+    for (int cycle = delay; cycle <= CYCLES; cycle++)
+      if (observed[chain][cycle] !== (pattern(chain, cycle - delay + 1) ^ parity[0]))
+        count++;
+    return count;
+  endfunction
+
+  task automatic check();
+    int failed = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int count;
+      int found;
+      count = mismatches(chain, length[chain], inversions[chain] % 2);
+      if (count == 0) begin
+        $display("chain %2d: %0d flops shift intact", chain, length[chain]);
+        continue;
+      end
+      failed++;
+      found = 0;
+      for (int delay = 1; delay <= MAX_LENGTH + EXTRA / 2 && found == 0; delay++)
+        for (int parity = 0; parity < 2; parity++)
+          if (found == 0 && mismatches(chain, delay, parity) == 0)
+            found = parity ? -delay : delay;
+      if (found == 0)
+        $error("chain %0d: %0d of %0d bits wrong, no delay carries the pattern", chain, count, CYCLES - length[chain] + 1);
+      else
+        $error("chain %0d: listed %0d flops with %0d inversions, shifts as %0d stages with %s inversions",
+               chain, length[chain], inversions[chain], found < 0 ? -found : found, found < 0 ? "odd" : "even");
+    end
+    $display("SCAN SIM: clocks %s, %0d of %0d chains intact", clocks, CHAINS - failed, CHAINS);
+    if (failed == 0)
+      $display("SCAN SIM PASS");
+  endtask
+
+endmodule

@@ -94,10 +94,21 @@ module deskew_ctrl #(
     reg              reference_valid;
     reg  [7:0]       reference_seq;
     reg  [2:0]       reference_width;
-    wire [LANES-1:0] needed;
+    reg  [LANES-1:0] needed;
 
     assign reference = lane_map[3:0];
-    assign needed = lane_active & awake_lanes;
+
+    // lanes that deskew waits for
+    // Registered beside the lane set, so the 16-lane trees below start at a local flop rather than at the
+    // controller's awake_lanes. awake_lanes is seen one cycle late here. It changes only for lanes outside
+    // the active set, within the three settle cycles after a switch, or in the cycle before a restart.
+    always @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            needed <= {LANES{1'b0}};
+        end else begin
+            needed <= active_decode & awake_lanes;
+        end
+    end
 
     // until deskew starts, the lane set follows the width in the reference lane's newest marker
     assign lane_width = running ? cur_width : reference_width;

@@ -157,10 +157,15 @@ check_own:
 	test -z "$$failed" || { echo "failed:$$failed (logs in $(CHECKS))"; exit 1; }
 
 # the level rebuilt to GDS, the whole sign-off run, then the own checks
-# The target shares its name with the signoff/ folder and the command, so it must stay phony.
+# The target shares its name with the signoff/ folder and the command, so it must stay phony. Each step
+# runs on its own line and leaves its status, so that a dry run starts no sign-off.
 signoff:
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff_*.status
+	$(MAKE) --no-print-directory flow; echo $$? > $(CHECKS)/signoff_flow.status
+	signoff run -j 8 signoff/furling_lwc.toml; echo $$? > $(CHECKS)/signoff_run.status
+	$(MAKE) --no-print-directory check_own; echo $$? > $(CHECKS)/signoff_own.status
 	@failed=""; \
-	$(MAKE) --no-print-directory flow || failed="$$failed flow"; \
-	signoff run -j 8 signoff/furling_lwc.toml || failed="$$failed sign-off"; \
-	$(MAKE) --no-print-directory check_own || failed="$$failed check_own"; \
+	for step in flow run own; do \
+	  test "$$(cat $(CHECKS)/signoff_$$step.status)" = 0 || failed="$$failed $$step"; \
+	done; \
 	test -z "$$failed" || { echo "signoff failed:$$failed"; exit 1; }

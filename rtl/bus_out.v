@@ -104,7 +104,7 @@ module bus_out (
         for (slot = 0; slot < 16; slot = slot + 1) begin : g_slot
             wire [63:0] slot_word;
             wire [63:0] slot_head;
-            (* keep *) wire [63:0] slot_next;
+            wire [63:0] slot_next;
             wire [63:0] slot_out;
 
             for (byte_index = 0; byte_index < 8; byte_index = byte_index + 1) begin : g_byte
@@ -137,14 +137,16 @@ module bus_out (
             // reaches the 1,024 flops through a tree of 32 branches and nothing else.
             for (half = 0; half < 2; half = half + 1) begin : g_half
                 (* dont_touch *) wire load;
-                reg  [31:0] held;
+                reg  [31:0] held_n;
 
                 assign load = load_idle | (bus_ready & has_word);
-                assign slot_out[32 * half +: 32] = held;
+
+                // complement stored, so the inverted flop output drives the pin
+                assign slot_out[32 * half +: 32] = ~held_n;
 
                 always @(posedge clk_core) begin
                     if (load) begin
-                        held <= slot_next[32 * half +: 32];
+                        held_n <= ~slot_next[32 * half +: 32];
                     end
                 end
             end

@@ -10,7 +10,7 @@ module lane_front (
     input             counter_clear,
     output reg        elec_idle_q,
     output reg        write_valid,
-    output reg [63:0] write_data,
+    output     [63:0] write_data,
     output            record_push,
     output     [7:0]  record_seq,
     output            record_switch,
@@ -131,9 +131,15 @@ module lane_front (
         end
     end
 
+    // The word is stored as its complement. The flops have only an inverted output, so this drops the
+    // inverter that would follow each of them.
+    reg [63:0] write_data_n;
+
+    assign write_data = ~write_data_n;
+
     always @(posedge clk_pclk_lane) begin
         if (is_data) begin
-            write_data <= rx_data ^ keystream;
+            write_data_n <= ~(rx_data ^ keystream);
         end
     end
 

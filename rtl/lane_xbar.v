@@ -72,7 +72,8 @@ module lane_xbar #(
 
             reg  [LANES-1:0] slot_select;
             reg  [63:0]      selected;
-            reg  [63:0]      slot_word;
+            reg  [63:0]      slot_word_n;
+            wire [63:0]      slot_word;
             wire             clk_slot;
             integer          lane;
 
@@ -96,8 +97,11 @@ module lane_xbar #(
                 .gated_clk(clk_slot)
             );
 
+            // slot and assembly registers hold complements, so their inverted flop outputs need no inverter
+            assign slot_word = ~slot_word_n;
+
             always @(posedge clk_slot) begin
-                slot_word <= selected;
+                slot_word_n <= ~selected;
             end
 
             // c3 symbol select by width, written in its own beat
@@ -122,10 +126,10 @@ module lane_xbar #(
 
                 reg  [7:0] symbol;
                 reg        in_beat;
-                reg  [7:0] assembly;
+                reg  [7:0] assembly_n;
                 wire       clk_byte;
 
-                assign word_data[8 * POSITION +: 8] = assembly;
+                assign word_data[8 * POSITION +: 8] = ~assembly_n;
 
                 always @(*) begin
                     symbol = ({8{width_select[0]}} & slot_word[8 * SYMBOL1 +: 8]) | ({8{width_select[1]}} & slot_word[8 * SYMBOL2 +: 8]) | ({8{width_select[2]}} & slot_word[8 * SYMBOL4 +: 8]) | ({8{width_select[3]}} & slot_word[8 * SYMBOL8 +: 8]) | ({8{width_select[4]}} & slot_word[8 * SYMBOL16 +: 8]);
@@ -140,7 +144,7 @@ module lane_xbar #(
                 );
 
                 always @(posedge clk_byte) begin
-                    assembly <= symbol;
+                    assembly_n <= ~symbol;
                 end
             end
         end

@@ -162,4 +162,6 @@ Not checked: hold, the clock tree and routing, and the equivalence of the
 netlist with the RTL beyond the self-check of synthesis, which passed on every
 run. The bench was run after each change. It passed 15 of 18 runs each time,
 as before, and the three failures (``map``, ``reset_phase`` and ``upshift``)
-gave the same errors as on the RTL at the start.
+gave the same errors as on the RTL at the start. On the committed tree that
+also holds the ring node's reset fix, 17 of 18 runs pass and only ``upshift``
+fails.

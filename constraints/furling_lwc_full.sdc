@@ -15,7 +15,7 @@ set_case_analysis 0 [get_ports scan_en]
 # rate mux on core_pll
 # the rate select is low, so the HALF side of the rate mux keeps its enable flop cleared and its gate shut.
 # the divider still toggles, but it clocks only that idle side, so it is held here and core_div2 is not defined.
-set half_enable [get_pins -of_objects [get_cells u_clock_reset.u_rate_mux.enable1*] -filter "direction == output"]
+set half_enable [get_pins -of_objects [get_cells -filter "ref_name =~ *DF*" u_clock_reset.u_rate_mux.enable1*] -filter "direction == output"]
 set_case_analysis [expr {[get_name $half_enable] eq "QN"}] $half_enable
 set divided [get_pins -of_objects [get_nets -of_objects [get_pins u_clock_reset.u_rate_mux.u_gate1/CLK]] -filter "direction == output"]
 set_case_analysis 0 $divided

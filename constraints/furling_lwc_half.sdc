@@ -20,7 +20,7 @@ set_case_analysis 0 [get_ports scan_en]
 # rate mux on core_div2
 # the rate select is high, so the FULL side of the rate mux keeps its enable flop cleared and its gate shut,
 # and core_pll reaches only the divider, the rate mux and the sts_core_edge flop.
-set full_enable [get_pins -of_objects [get_cells u_clock_reset.u_rate_mux.enable0*] -filter "direction == output"]
+set full_enable [get_pins -of_objects [get_cells -filter "ref_name =~ *DF*" u_clock_reset.u_rate_mux.enable0*] -filter "direction == output"]
 set_case_analysis [expr {[get_name $full_enable] eq "QN"}] $full_enable
 
 # on-chip variation

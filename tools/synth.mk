@@ -5,7 +5,17 @@ SYNTH_SOURCES := $(wildcard rtl/*.v) $(wildcard constraints/*.sdc) tools/synth.t
 
 synth: $(SYNTH_DIR)/furling_lwc.v
 
-$(SYNTH_DIR)/furling_lwc.v: $(SYNTH_SOURCES)
+# The netlist is remade only when the checksum of its sources changes, since a fresh
+# checkout dates every source file anew.
+$(SYNTH_DIR)/sources.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SYNTH_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+$(SYNTH_DIR)/furling_lwc.v: $(SYNTH_DIR)/sources.sha256
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	gatesyn tools/synth.tcl $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)

@@ -140,6 +140,7 @@ module deskew_fifo (
     reg  [2:0]  record_rptr;
     reg  [6:0]  head_addr;
     reg         head_switch;
+    reg         switch_missed;
     wire [18:0] record_entry;
     wire        record_ready;
     wire [6:0]  unread_count;
@@ -179,7 +180,7 @@ module deskew_fifo (
     // lane on a running link keeps a switch record and parks on it.
     assign release_run = active & running & marker_pass & head_valid & ~head_switch & marker_at[0];
     assign release_take = switch_take & head_valid & head_switch;
-    assign release_idle = running & ~active & head_valid & (~head_switch | overflow);
+    assign release_idle = running & ~active & head_valid & (~head_switch | overflow | switch_missed);
     assign release_down = ~running & head_valid & overflow;
     assign head_release = release_run | release_take | release_idle | release_down;
     assign refill = record_ready & (hunting | (running & (~head_valid | head_release)));
@@ -204,6 +205,21 @@ module deskew_fifo (
                 head_valid <= 1'b0;
             end
             record_arrive <= refill;
+        end
+    end
+
+    // a switch taken before this lane's switch record arrived leaves that record stale
+    always @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            switch_missed <= 1'b0;
+        end else if (flush) begin
+            switch_missed <= 1'b0;
+        end else if (switch_take & ~(head_valid & head_switch)) begin
+            switch_missed <= 1'b1;
+        end else if (head_valid & ~head_switch) begin
+            switch_missed <= 1'b0;
+        end else if (release_idle & head_switch) begin
+            switch_missed <= 1'b0;
         end
     end
 

@@ -13,71 +13,194 @@ FLOW_NETLIST ?= build/synth/furling_lwc.v
 FLOW_SDC     ?= constraints/furling_lwc_full.sdc
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/furling_lwc/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/furling_lwc/base
+FLOW_STAMPS   = $(FLOW_WORK)/stamps
+FINAL         = $(FLOW_WORK)/final
+VIEWS         = build/views
+MODES         = full half shift
 
-# The platform bars every scan flop from the repairs, so scan flops swapped in at the
-# floorplan could never be sized. The flow's own list leaves them free.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* ICG*
+# The platform bars every scan flop, clock gate and cell of a fractional drive from the
+# repairs. This list bars the weak logic cells alone, so that swapped scan flops can be
+# sized, the tree can size the lane gates, and hold repair has the delay cells (HB*xp67).
+WEAK_CELLS    = *xp2_ *xp25_ *xp33_ *xp5_ *xp75_ INVxp67_ NAND2xp67_ NOR2xp67_ AOI31xp67_ OAI31xp67_
+FLOW_DONT_USE = *x1p*_ASAP7* $(addsuffix ASAP7*,$(WEAK_CELLS)) DFFHQx4_* DFFL* DHL* DLL*
 
-FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
+# content stamps
+# A stage is redone only when the checksum of its inputs changes. Its stamp keeps its date
+# otherwise, because a fresh checkout dates every source file anew.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
 
-.PHONY: flow floorplan place cts route final check_floorplan check_floorplan_fails
+.PHONY: FORCE
+FORCE:
 
-flow: place
-	@for stage in cts route final; do \
-	  $(MAKE) --no-print-directory $$stage || { echo "flow: stopped before $$stage"; exit 0; }; \
-	done
+# The scan swap reads the wrappers whose registers stay off the chains from the RTL.
+FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl \
+  flow/pins.tcl flow/pdn.tcl $(addprefix rtl/,$(addsuffix .v,cell_sync cell_reset_sync cell_clock_mux cell_clock_div2 clock_reset))
+CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/report_timing_stage.tcl
+GRT_INPUTS       = flow/route.mk flow/grt_post.tcl flow/layout_figures.tcl flow/report_timing_stage.tcl
+ROUTE_INPUTS     = flow/route.mk
+FINAL_INPUTS     = flow/final.mk flow/final.tcl
+REPORT_INPUTS    = $(FLOW_SDC) constraints/furling_lwc_half.sdc flow/report_placed.tcl flow/report_timing.tcl \
+  flow/layout_figures.tcl flow/write_def.tcl flow/picture.tcl
+VIEW_INPUTS      = $(wildcard constraints/*.sdc) flow/views_abstract.tcl flow/views_timing.tcl flow/views_constraints.tcl
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
-	mkdir -p $(@D)
-	cp $< $@
+$(FLOW_STAMPS)/floorplan: $(FLOW_NETLIST) FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOW_DONT_USE))
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
-	mkdir -p $(@D)
-	cp $< $@
+$(FLOW_STAMPS)/place: FORCE
+	$(call content_stamp,flow/scan_stitch.tcl)
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
-	$(ORFS) do-1_synth
+$(FLOW_STAMPS)/cts: FORCE
+	$(call content_stamp,$(CTS_INPUTS))
+
+$(FLOW_STAMPS)/grt: FORCE
+	$(call content_stamp,$(GRT_INPUTS))
+
+$(FLOW_STAMPS)/route: FORCE
+	$(call content_stamp,$(ROUTE_INPUTS))
+
+$(FLOW_STAMPS)/final: FORCE
+	$(call content_stamp,$(FINAL_INPUTS))
+
+$(FLOW_STAMPS)/reports: FORCE
+	$(call content_stamp,$(REPORT_INPUTS))
+
+$(FLOW_STAMPS)/views: FORCE
+	$(call content_stamp,$(VIEW_INPUTS))
+
+# stages
+# Each stage saves its own database and starts from the one before.
+.PHONY: flow floorplan place cts grt route final views flow_checks check_floorplan check_floorplan_fails
+
+flow: route final flow_checks
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
-	$(ORFS) do-floorplan
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan
+	mkdir -p $(@D)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place
+	$(ORFS) do-place
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
+	FLOW_MODE_SDC=$(abspath $(FLOW_SDC)) $(ORFS) do-cts
 
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final
+	$(ORFS) do-finish do-gds
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+final: $(FINAL)/furling_lwc.def $(FINAL)/furling_lwc.gds $(FINAL)/furling_lwc.odb doc/layout.png
+
+$(FINAL)/furling_lwc.%: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.$* $@
+
+# placed design
 PLACED = $(FLOW_WORK)/placed
 
 place: $(PLACED)/furling_lwc.def $(PLACED)/report.txt $(PLACED)/timing_full.txt $(PLACED)/timing_half.txt
 
-$(PLACED)/furling_lwc.def: $(FLOW_RESULTS)/3_place.odb flow/write_def.tcl
+$(PLACED)/furling_lwc.def: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/reports
 	mkdir -p $(@D)
 	FLOW_DATABASE=$(abspath $<) FLOW_DEF=$(abspath $@) $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=placed_def
 
-$(PLACED)/report.txt: $(FLOW_RESULTS)/3_place.odb flow/report_placed.tcl
+$(PLACED)/report.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/reports
 	mkdir -p $(@D)
 	FLOW_REPORT_DIR=$(abspath $(@D)) $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/report_placed.tcl) RUN_LOG_NAME_STEM=placed_report > $@.log
 	mv $@.log $@
 
-$(PLACED)/timing_%.txt: $(FLOW_RESULTS)/3_place.odb flow/report_timing.tcl constraints/furling_lwc_%.sdc
+$(PLACED)/timing_%.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/reports
 	mkdir -p $(@D)
 	FLOW_MODE=$(shell echo $* | tr a-z A-Z) FLOW_MODE_SDC=$(abspath constraints/furling_lwc_$*.sdc) \
 	  $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=placed_timing_$* > $@.log
 	mv $@.log $@
 
-$(PLACED)/layout.png: $(PLACED)/furling_lwc.def flow/picture.tcl
+# pictures
+$(PLACED)/layout.png: $(PLACED)/furling_lwc.def $(FLOW_STAMPS)/reports
 	FLOW_DEF=$(abspath $<) FLOW_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(ORFS_PICTURE) RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=placed_picture
 
 doc/layout_placed.png: $(PLACED)/layout.png
 	$(IMAGE_SHRINK) $< -resize 640x -colors 32 $@
 
-cts route final:
-	@echo "$@: not built yet; the flow ends at placement ($(FLOW_WORK)/placed/furling_lwc.def)"
-	@exit 1
+$(FINAL)/layout.png: $(FINAL)/furling_lwc.def $(FLOW_STAMPS)/reports
+	FLOW_DEF=$(abspath $<) FLOW_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(ORFS_PICTURE) RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=final_picture
+
+doc/layout.png: $(FINAL)/layout.png
+	$(IMAGE_SHRINK) $< -resize 640x -colors 32 $@
+
+# checks of the routed design, one session a mode
+# An endpoint that a mode leaves unclocked by case analysis must be timed in another.
+flow_checks: $(FLOW_RESULTS)/5_route.odb
+	@status=0; lists=1; for mode in $(MODES); do \
+	  FLOW_MODE=$$mode FLOW_MODE_SDC=$(abspath constraints/furling_lwc_$$mode.sdc) \
+	    FLOW_DATABASE=$(abspath $<) FLOW_DRC_REPORT=$(abspath $(FLOW_REPORTS)/5_route_drc.rpt) \
+	    FLOW_PENDING=$(abspath signoff/pending) FLOW_CLOCKLESS=$(abspath $(FLOW_WORK)/flow_checks_$$mode.clockless) \
+	    $(ORFS_RUN) RUN_SCRIPT=$(abspath scripts/flow_checks.tcl) RUN_LOG_NAME_STEM=flow_checks_$$mode \
+	    > $(FLOW_WORK)/flow_checks_$$mode.txt 2>&1; \
+	  grep -E '^(PASS|FAIL)' $(FLOW_WORK)/flow_checks_$$mode.txt || { echo "FAIL $$mode: no result"; status=1; }; \
+	  grep -q '^checks: passed' $(FLOW_WORK)/flow_checks_$$mode.txt || status=1; \
+	done; \
+	sort $(FLOW_WORK)/flow_checks_full.clockless > $(FLOW_WORK)/flow_checks_unclocked || lists=0; \
+	for mode in half shift; do \
+	  sort $(FLOW_WORK)/flow_checks_$$mode.clockless > $(FLOW_WORK)/flow_checks_mode.clockless || lists=0; \
+	  comm -12 $(FLOW_WORK)/flow_checks_mode.clockless $(FLOW_WORK)/flow_checks_unclocked > $(FLOW_WORK)/flow_checks_unclocked.new; \
+	  mv $(FLOW_WORK)/flow_checks_unclocked.new $(FLOW_WORK)/flow_checks_unclocked; \
+	done; \
+	if [ $$lists -eq 0 ]; then \
+	  echo "FAIL endpoints that no mode clocks: a mode's list is missing"; status=1; \
+	elif [ -s $(FLOW_WORK)/flow_checks_unclocked ]; then \
+	  echo "FAIL endpoints that no mode clocks: $$(wc -l < $(FLOW_WORK)/flow_checks_unclocked) in $(FLOW_WORK)/flow_checks_unclocked"; status=1; \
+	else echo "PASS endpoints that no mode clocks"; fi; \
+	exit $$status
+
+# hand-off views
+views: $(VIEWS)/furling_lwc.gds $(VIEWS)/furling_lwc.lef $(VIEWS)/furling_lwc.v \
+  $(VIEWS)/furling_lwc_slow.lib $(VIEWS)/furling_lwc_fast.lib \
+  $(VIEWS)/furling_lwc_slow.spef $(VIEWS)/furling_lwc_fast.spef \
+  $(addprefix $(VIEWS)/furling_lwc_,$(addsuffix .sdc,$(MODES)))
+
+$(VIEWS)/furling_lwc.gds: $(FINAL)/furling_lwc.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/furling_lwc.lef $(VIEWS)/furling_lwc.v &: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/views
+	mkdir -p $(@D)
+	FLOW_DATABASE=$(abspath $<) FLOW_VIEWS=$(abspath $(VIEWS)) \
+	  $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/views_abstract.tcl) RUN_LOG_NAME_STEM=views_abstract
+
+# A corner's Liberty and SPEF come from a session with that corner alone, so that the
+# fast view never takes the slow clock-to-output.
+$(VIEWS)/furling_lwc_%.lib $(VIEWS)/furling_lwc_%.spef: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/views
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEWS)/furling_lwc_timing_model.sdc
+	FLOW_CORNER=$* FLOW_DATABASE=$(abspath $<) FLOW_VIEWS=$(abspath $(VIEWS)) \
+	  FLOW_MODE_SDC=$(abspath $(VIEWS)/furling_lwc_timing_model.sdc) \
+	  $(ORFS_RUN) CORNERS=$* RUN_SCRIPT=$(abspath flow/views_timing.tcl) RUN_LOG_NAME_STEM=views_$*
+
+$(VIEWS)/furling_lwc_%.sdc: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/views
+	mkdir -p $(@D)
+	FLOW_MODE=$* FLOW_DATABASE=$(abspath $<) FLOW_VIEWS=$(abspath $(VIEWS)) \
+	  FLOW_MODE_SDC=$(abspath constraints/furling_lwc_$*.sdc) \
+	  $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/views_constraints.tcl) RUN_LOG_NAME_STEM=views_sdc_$*
 
 check_floorplan: $(PLACED)/furling_lwc.def
 	FLOW_DEF=$(abspath $<) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) $(ORFS_RUN) \

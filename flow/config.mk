@@ -33,7 +33,9 @@ export IO_CONSTRAINTS     = $(FLOW_DIR)/pins.tcl
 export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 
 # routing layers
-export MIN_ROUTING_LAYER     = M1
+# Signals start on M2, as in the stock platform, because M1 holds the cells' pins and
+# rails and signal wires there break its spacing rules. Clocks start on M4.
+export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
@@ -41,6 +43,10 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
-# timing repair
-export HOLD_SLACK_MARGIN     = 0.010
-export SETUP_SLACK_MARGIN    = 0.0
+# stage metrics are left out, since the flow writes its own reports
+export SKIP_REPORT_METRICS   = 1
+
+# later stages
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/final.mk

@@ -1,0 +1,11 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(FLOW_DATABASE)
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+
+# Port budgets are written against the register nearest the mean clock arrival of the
+# routed tree.
+set ::clock_tree_built 1
+source $::env(FLOW_MODE_SDC)
+set_propagated_clock [all_clocks]
+write_sdc [file join $::env(FLOW_VIEWS) furling_lwc_$::env(FLOW_MODE).sdc]

@@ -29,6 +29,107 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
   }
 }
+# scan enable tree
+# Placement repair strings the scan enable through up to 18 buffers and inverters. It is rebuilt as a
+# tree of four levels by location, each buffer at the middle of what it drives, and
+# kept from later repairs. The enable is held in every mode, so it needs no balance.
+# Loads are gathered through the buffers, delay cells and inverter pairs that repair
+# inserted. A
+# load behind an odd count of inverters would need the inverted enable, which no scan
+# pin takes, so it stops the flow.
+proc scan_enable_loads {net inverted buffers_name} {
+  upvar $buffers_name buffers
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master -> kind]} {
+      lappend buffers $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend loads {*}[scan_enable_loads [$output getNet] [expr {$inverted ^ [string match *INV $kind]}] buffers]
+        }
+      }
+    } elseif {$inverted} {
+      utl::error FLW 940 "scan enable tree: [$inst getName] takes the inverted enable"
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Groups of at most the given size, cut in proportion along the wider side.
+proc split_by_location {items size} {
+  set count [expr {int(ceil([llength $items] / double($size)))}]
+  if {$count <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set cut [expr {int(round([llength $sorted] * double($count / 2) / $count))}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+    [split_by_location [lrange $sorted $cut end] $size]]
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set old_buffers {}
+set loads [scan_enable_loads $scan_enable 0 old_buffers]
+foreach iterm $loads {
+  $iterm disconnect
+}
+foreach inst $old_buffers {
+  set output_net {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output_net [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  if {$output_net != {} && $output_net != "NULL"} {
+    odb::dbNet_destroy $output_net
+  }
+}
+
+set items {}
+foreach iterm $loads {
+  set box [$iterm getBBox]
+  lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set level 0
+foreach {group_size cell} {24 BUFx4_ASAP7_75t_R 12 BUFx8_ASAP7_75t_R 12 BUFx12f_ASAP7_75t_R 12 BUFx16f_ASAP7_75t_R} {
+  set next {}
+  set index 0
+  foreach group [split_by_location $items $group_size] {
+    set name scan_en_tree_${level}_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm Y] connect $net
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+    foreach item $group {
+      [lindex $item 0] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend next [list [$buffer findITerm A] $x $y]
+    incr index
+  }
+  set items $next
+  incr level
+}
+foreach item $items {
+  [lindex $item 0] connect $scan_enable
+}
+global_connect
+set_dont_touch [get_nets scan_en_tree_*]
+puts "cts: scan enable tree of $level levels for [llength $loads] pins, [llength $old_buffers] buffers replaced"
 detailed_placement
 
 # SRAM clock pins early

@@ -32,21 +32,28 @@ proc report_stage_timing {stage report_file} {
   close $channel
 
   # Latency is the late arrival at the slow corner, derate included. Skew here is the
-  # spread of those arrivals over the registers, macros apart.
+  # spread of those arrivals over the registers. SRAM clock pins are listed apart, since
+  # the write port has no output and is no register to the timer.
+  set sram_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend sram_pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"]
+    }
+  }
   set channel [open $report_file a]
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set registers {}
-    set macros {}
     foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
       set arrival [get_property $pin arrival_max_rise]
-      if {$arrival == "" || $arrival == "INF"} {
-        continue
-      }
-      if {[[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
-        lappend macros $arrival
-      } else {
+      if {$arrival != "" && $arrival != "INF" && [lsearch -exact $sram_pins $pin] < 0} {
         lappend registers $arrival
+      }
+    }
+    set macros {}
+    foreach pin $sram_pins {
+      if {[lsearch -exact [lmap item [get_property $pin clocks] {get_name $item}] $name] >= 0} {
+        lappend macros [get_property $pin arrival_max_rise]
       }
     }
     if {[llength $registers] == 0} {

@@ -78,23 +78,64 @@ module link_ctrl #(
         end
     endfunction
 
-    // rounding correction of the estimator update, see the update below
-    function round_borrow;
-        input [7:0] low;
+    // one-hot shift of an estimator, values above 8 act as 8
+    function [8:0] shift_select;
         input [3:0] k;
-        reg   [2:0] top;
-        reg   [7:0] below;
         begin
-            top = k[2:0] - 3'd1;
-            below = (8'd1 << top) - 8'd1;
-            round_borrow = (k > 4'd1) & low[top] & (|(low & below));
+            shift_select = (k > 4'd8) ? 9'h100 : (9'd1 << k);
         end
     endfunction
 
-    function [3:0] clamp_k;
-        input [3:0] k;
+    // each byte of the result has its own copy of the select, to keep the load on the select flops low
+    function [31:0] shift_right;
+        input [31:0] value;
+        input [35:0] select;
+        integer      position;
+        integer      amount;
         begin
-            clamp_k = (k > 4'd8) ? 4'd8 : k;
+            shift_right = 32'd0;
+            for (position = 0; position < 32; position = position + 1) begin
+                for (amount = 0; amount <= 8 && position + amount < 32; amount = amount + 1) begin
+                    shift_right[position] = shift_right[position] | (select[9*(position/8) + amount] & value[position+amount]);
+                end
+            end
+        end
+    endfunction
+
+    // group generate and propagate of bits 0 to n, by a parallel prefix
+    function [33:0] prefix_carry;
+        input [16:0] left;
+        input [16:0] right;
+        reg   [16:0] group_generate;
+        reg   [16:0] group_propagate;
+        integer      span;
+        integer      position;
+        begin
+            group_generate = left & right;
+            group_propagate = left ^ right;
+            for (span = 1; span < 17; span = span * 2) begin
+                for (position = 16; position >= span; position = position - 1) begin
+                    group_generate[position] = group_generate[position] |
+                                               (group_propagate[position] & group_generate[position-span]);
+                    group_propagate[position] = group_propagate[position] & group_propagate[position-span];
+                end
+            end
+            prefix_carry = {group_generate, group_propagate};
+        end
+    endfunction
+
+    // rounding correction of the estimator update, see the update below
+    function round_borrow;
+        input [7:0] low;
+        input [8:0] select;
+        integer     amount;
+        reg   [7:0] below;
+        begin
+            round_borrow = 1'b0;
+            for (amount = 2; amount <= 8; amount = amount + 1) begin
+                below = (8'd1 << (amount - 1)) - 8'd1;
+                round_borrow = round_borrow | (select[amount] & low[amount-1] & (|(low & below)));
+            end
         end
     endfunction
 
@@ -142,9 +183,9 @@ module link_ctrl #(
     reg [2:0]  width_max;
     reg [2:0]  width_down;
     reg        lp_enable;
-    reg [3:0]  k_util;
-    reg [3:0]  k_txq;
-    reg [3:0]  k_idle;
+    reg [17:0] util_select_n;
+    reg [35:0] txq_select_n;
+    reg [35:0] idle_select_n;
     reg [8:0]  thr_util_low;
     reg [8:0]  thr_util_high;
     reg [15:0] thr_txq_low;
@@ -173,9 +214,9 @@ module link_ctrl #(
             width_max <= WIDTH_X16;
             width_down <= 3'd2;
             lp_enable <= 1'b0;
-            k_util <= 4'd4;
-            k_txq <= 4'd4;
-            k_idle <= 4'd4;
+            util_select_n <= ~{2{9'h010}};
+            txq_select_n <= ~{4{9'h010}};
+            idle_select_n <= ~{4{9'h010}};
             thr_util_low <= 9'h040;
             thr_util_high <= 9'h0C0;
             thr_txq_low <= 16'h0010;
@@ -188,9 +229,9 @@ module link_ctrl #(
             force_enable <= new_config[8];
             force_width <= new_config[11:9];
             lp_enable <= new_config[12];
-            k_util <= clamp_k(new_est_k[3:0]);
-            k_txq <= clamp_k(new_est_k[7:4]);
-            k_idle <= clamp_k(new_est_k[11:8]);
+            util_select_n <= ~{2{shift_select(new_est_k[3:0])}};
+            txq_select_n <= ~{4{shift_select(new_est_k[7:4])}};
+            idle_select_n <= ~{4{shift_select(new_est_k[11:8])}};
             thr_util_low <= new_thr_util_low;
             thr_util_high <= new_thr_util_high;
             thr_txq_low <= new_thr_txq_low;
@@ -226,19 +267,31 @@ module link_ctrl #(
     end
 
     // estimators
-    // e + ((x << 16) - e + 2^(k-1)) >>> k is computed as e - (e >> k) + (x << (16 - k)) - b, where b is
-    // set when the k bits below the point exceed 2^(k-1). This drops the subtraction ahead of the shift,
-    // so the per-cycle utilization update is one shift and one adder.
-    reg [16:0] util_estimate;
-    wire [16:0] util_shifted = util_estimate >> k_util;
-    wire [16:0] util_step = word_moved ? (17'h10000 >> k_util) : 17'd0;
-    wire        util_borrow = round_borrow(util_estimate[7:0], k_util);
+    // e + ((x << 16) - e + 2^(k-1)) >>> k is computed as e + ~(e >> k) + (x << (16 - k)) + ~b, where b is
+    // set when the k bits below the point exceed 2^(k-1). Each k is held as a one-hot select, stored inverted
+    // because the flops have only an inverted output, so every shift is one AND-OR behind the register.
+    // In the utilization update the sample bit falls on ~e[16] of the shifted term and every bit above it is
+    // 1, so the two terms add up to the shift of a single word (util_spread) and the update is one adder
+    // with ~b as its carry.
+    reg  [16:0] util_estimate;
+    wire [17:0] util_select = ~util_select_n;
+    wire        util_top = util_estimate[16];
+    wire [24:0] util_spread = {{8{util_top | ~word_moved}}, ~(util_top ^ word_moved), ~util_estimate[15:0]};
+    wire [31:0] util_operand = shift_right({7'd0, util_spread}, {{2{util_select[17:9]}}, util_select});
+    wire        util_borrow = round_borrow(util_estimate[7:0], util_select[8:0]);
+
+    // the prefix is kept as nets, so the rounding carry, which comes last, enters after it
+    (* keep *) wire [33:0] util_prefix = prefix_carry(util_estimate, util_operand[16:0]);
+    wire [16:0] util_generate = util_prefix[33:17];
+    wire [16:0] util_propagate = util_prefix[16:0];
+    wire [16:0] util_carries = {util_generate[15:0] | (util_propagate[15:0] & {16{~util_borrow}}), ~util_borrow};
+    wire [16:0] util_next = util_estimate ^ util_operand[16:0] ^ util_carries;
 
     always @(posedge clk_core) begin
         if (!core_rst_sync_n) begin
             util_estimate <= 17'd0;
         end else begin
-            util_estimate <= util_estimate + ~util_shifted + util_step + {16'd0, ~util_borrow};
+            util_estimate <= util_next;
         end
     end
 
@@ -279,20 +332,22 @@ module link_ctrl #(
 
     // the 32-bit updates come at most once a tick, so they take a carry-save stage and an adder stage
     reg [31:0] txq_estimate;
+    wire [35:0] txq_select = ~txq_select_n;
     reg [31:0] txq_sum_bits;
     reg [31:0] txq_carry_bits;
     reg        txq_carry_in;
     reg        txq_add;
-    wire [31:0] txq_shifted = ~(txq_estimate >> k_txq);
-    wire [31:0] txq_step = {txq_sample, 16'd0} >> k_txq;
+    wire [31:0] txq_shifted = ~shift_right(txq_estimate, txq_select);
+    wire [31:0] txq_step = shift_right({txq_sample, 16'd0}, txq_select);
 
     reg [31:0] idle_estimate;
+    wire [35:0] idle_select = ~idle_select_n;
     reg [31:0] idle_sum_bits;
     reg [31:0] idle_carry_bits;
     reg        idle_carry_in;
     reg        idle_add;
-    wire [31:0] idle_shifted = ~(idle_estimate >> k_idle);
-    wire [31:0] idle_step = {idle_sample, 16'd0} >> k_idle;
+    wire [31:0] idle_shifted = ~shift_right(idle_estimate, idle_select);
+    wire [31:0] idle_step = shift_right({idle_sample, 16'd0}, idle_select);
 
     always @(posedge clk_core) begin
         if (!core_rst_sync_n) begin
@@ -308,7 +363,7 @@ module link_ctrl #(
                 txq_carry_bits <= {(txq_estimate[30:0] & txq_shifted[30:0]) |
                                    (txq_estimate[30:0] & txq_step[30:0]) |
                                    (txq_shifted[30:0] & txq_step[30:0]), 1'b0};
-                txq_carry_in <= ~round_borrow(txq_estimate[7:0], k_txq);
+                txq_carry_in <= ~round_borrow(txq_estimate[7:0], txq_select[8:0]);
             end
             if (txq_add) begin
                 txq_estimate <= txq_sum_bits + txq_carry_bits + {31'd0, txq_carry_in};
@@ -330,7 +385,7 @@ module link_ctrl #(
                 idle_carry_bits <= {(idle_estimate[30:0] & idle_shifted[30:0]) |
                                     (idle_estimate[30:0] & idle_step[30:0]) |
                                     (idle_shifted[30:0] & idle_step[30:0]), 1'b0};
-                idle_carry_in <= ~round_borrow(idle_estimate[7:0], k_idle);
+                idle_carry_in <= ~round_borrow(idle_estimate[7:0], idle_select[8:0]);
             end
             if (idle_add) begin
                 idle_estimate <= idle_sum_bits + idle_carry_bits + {31'd0, idle_carry_in};

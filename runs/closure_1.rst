@@ -165,3 +165,60 @@ as before, and the three failures (``map``, ``reset_phase`` and ``upshift``)
 gave the same errors as on the RTL at the start. On the committed tree that
 also holds the ring node's reset fix, 17 of 18 runs pass and only ``upshift``
 fails.
+
+Estimator update
+----------------
+
+The estimator paths above were then shortened in ``link_ctrl``. Each ``k`` is
+now held as a one-hot shift select, decoded at the commit and stored inverted,
+so every shift is one AND-OR gate behind the flop output. The select has a
+copy for each byte of the shifted word to keep the load on each flop low. In
+the utilization update the sample bit falls on ``~e[16]`` of the shifted
+estimate, with ones above it, so both terms form one operand and the
+carry-save stage is gone. Its adder keeps the group generate and propagate of
+a parallel prefix as nets, so the rounding carry, which comes last, enters at
+the final level. The queue-depth and idle-gap updates keep their two stages.
+The estimates were compared with those of the previous RTL in every cycle over
+8 million random cycles with random ``k`` and commits, and no cycle differed.
+The bench passes 18 of 18 runs.
+
+Both netlists were placed with the same flow. The before run placed the
+estimators well (+30.8 ps) where earlier runs had them at -46.5 and
+-52.2 ps. A first version with the rounding carry at the adder input reached
+only -40.0 ps on ``util_estimate``.
+
+.. code-block:: text
+
+    95.6 v u_link_ctrl.util_select_n[4]/QN (SDFHx1)
+   231.1 v 3 gates                                 shift select
+   454.4 v 7 gates                                 prefix and carry
+   505.5 v _107595_/Y (AND2x2)
+           u_link_ctrl.util_estimate[16]/D  slack +123.7 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - FULL ``core_pll`` WNS
+     - +5.8 ps
+     - +25.6 ps
+   * - ``util_estimate``
+     - +30.8 ps
+     - +123.7 ps
+   * - ``txq_sum_bits`` / ``idle_sum_bits``
+     - +44.0 / +73.2 ps
+     - +134.9 / +176.5 ps
+   * - ``txq_estimate`` / ``idle_estimate``
+     - +89.3 / +94.3 ps
+     - +136.7 / +147.9 ps
+   * - HALF ``core_pll`` / ``core_div2`` WNS
+     - +58.0 ps
+     - +91.4 ps
+   * - cells placed
+     - 71,769
+     - 72,517
+
+The worst FULL path of the after run is in ``deskew_ctrl`` (``needed``).
+Hold, the clock tree and routing were not checked.

@@ -1,5 +1,82 @@
 source [file join [file dirname [info script]] report_timing_stage.tcl]
 
+# divider beside the rate mux
+# The tree builder moves the FULL side's clock gate and the merge of the rate mux to
+# the root of the tree. The divider goes back on the port's own net, and it and the
+# cells of its divided clock follow that gate there. The HALF gate takes the FULL
+# gate's size, so that HALF adds only the divider to the FULL insertion.
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# The divider and the inverter behind it are the strongest SLVT cells of their kind,
+# since together they are all that HALF adds to the tree.
+set divider_master DFFHQNx3_ASAP7_75t_SL
+set divider_inverter INVx4_ASAP7_75t_SL
+set block [ord::get_db_block]
+foreach entry $::divider_clocks {
+  lassign $entry inst_name net_name
+  set divider [$block findInst $inst_name]
+  set port_net [$block findNet $net_name]
+  [$divider findITerm CLK] connect $port_net
+
+  set moved [list $divider]
+  set half_gate ""
+  set nets [list [[$divider findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [clock_loads $net] {
+      set inst [$iterm getInst]
+      if {[$inst findITerm GCLK] != "NULL" && [[$iterm getMTerm] getName] == "CLK"} {
+        set half_gate $inst
+        lappend moved $inst
+      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend moved $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] == "CLK"} {
+        lappend moved $inst
+      }
+    }
+  }
+  if {$half_gate == ""} {
+    utl::error FLW 941 "divider $inst_name clocks no clock gate"
+  }
+
+  set merge_input [lindex [clock_loads [[$half_gate findITerm GCLK] getNet]] 0]
+  set full_gate ""
+  foreach iterm [[$merge_input getInst] getITerms] {
+    if {[$iterm isInputSignal] && $iterm != $merge_input && [$iterm getNet] != "NULL"} {
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [[$driver getInst] findITerm GCLK] != "NULL"} {
+          set full_gate [$driver getInst]
+        }
+      }
+    }
+  }
+  if {$full_gate == ""} {
+    utl::error FLW 942 "no second clock gate beside [$half_gate getName]"
+  }
+  $half_gate swapMaster [$full_gate getMaster]
+  $divider swapMaster [[ord::get_db] findMaster $divider_master]
+  foreach inst $moved {
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster $divider_inverter]
+    }
+  }
+  lassign [$full_gate getLocation] x y
+  foreach inst [lsort -unique $moved] {
+    $inst setLocation $x $y
+  }
+  puts "cts: [llength [lsort -unique $moved]] cells of the rate mux moved beside [$full_gate getName], [$half_gate getName] is now [[$full_gate getMaster] getName]"
+}
+detailed_placement
+
 # constraints with the built tree
 # The port budgets count from the mean clock arrival, which is known only now, so the
 # mode's constraints are read again. The flow's own SDC path is unset at this step.

@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] report_timing_stage.tcl]
 
 # clock wires estimated on M5
 # The tree is routed from M4 up, and M5 has 19 ohm/um against the platform's clock
@@ -131,6 +132,18 @@ global_connect
 set_dont_touch [get_nets scan_en_tree_*]
 puts "cts: scan enable tree of $level levels for [llength $loads] pins, [llength $old_buffers] buffers replaced"
 detailed_placement
+
+# divider clocked at the pin
+# The tree would balance the divider flop with the registers, and the HALF clock would
+# then pass the tree twice. A flop whose output reaches the clock input of a clock
+# gate is taken off the tree here and put back on the port's own net after it.
+set ::divider_clocks {}
+foreach divider [clock_dividers] {
+  set clock_pin [$divider findITerm CLK]
+  lappend ::divider_clocks [list [$divider getName] [[$clock_pin getNet] getName]]
+  $clock_pin disconnect
+}
+puts "cts: [llength $::divider_clocks] divider flops taken off the tree: [lmap entry $::divider_clocks {lindex $entry 0}]"
 
 # SRAM clock pins early
 # The tree builds a latency set on a clock pin as skew. The macros are clocked 20 ps

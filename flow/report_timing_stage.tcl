@@ -1,3 +1,41 @@
+# The flop that drives a clock input, through inverters or buffers
+proc clock_source_register {iterm} {
+  set net [$iterm getNet]
+  if {$net == "NULL"} {
+    return ""
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] != "NULL"} {
+      return ""
+    }
+    if {[$inst findITerm CLK] != "NULL"} {
+      return $inst
+    }
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      return [clock_source_register [$inst findITerm A]]
+    }
+  }
+  return ""
+}
+
+# Flops whose output clocks a clock gate
+proc clock_dividers {} {
+  set dividers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm GCLK] != "NULL"} {
+      set divider [clock_source_register [$inst findITerm CLK]]
+      if {$divider != ""} {
+        lappend dividers $divider
+      }
+    }
+  }
+  return $dividers
+}
+
 # Timing of a stage: setup at the slow corner, hold at the fast one, clock latency and
 # skew, and the worst paths. Figures go to the log and to the stage's report file.
 
@@ -33,7 +71,9 @@ proc report_stage_timing {stage report_file} {
 
   # Latency is the late arrival at the slow corner, derate included. Skew here is the
   # spread of those arrivals over the registers. SRAM clock pins are listed apart, since
-  # the write port has no output and is no register to the timer.
+  # the write port has no output and is no register to the timer. Dividers are clocked
+  # at the pin, ahead of the tree, and left out.
+  set skipped [lmap divider [clock_dividers] {get_pins [$divider getName]/CLK}]
   set sram_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -46,7 +86,8 @@ proc report_stage_timing {stage report_file} {
     set registers {}
     foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
       set arrival [get_property $pin arrival_max_rise]
-      if {$arrival != "" && $arrival != "INF" && [lsearch -exact $sram_pins $pin] < 0} {
+      if {$arrival != "" && $arrival != "INF" && [lsearch -exact $sram_pins $pin] < 0 \
+          && [lsearch -exact $skipped $pin] < 0} {
         lappend registers $arrival
       }
     }

@@ -133,6 +133,37 @@ set_dont_touch [get_nets scan_en_tree_*]
 puts "cts: scan enable tree of $level levels for [llength $loads] pins, [llength $old_buffers] buffers replaced"
 detailed_placement
 
+# input port buffers
+# Sign-off wants a buffer at every data port that switches. Timing repair may remove
+# the buffers that the scan stitch put on scan_in, and inputs under case analysis got
+# none when the ports were buffered, so each data input gets one here and keeps it.
+# Clock ports are roots of the trees, and scan_clk is a clock in SHIFT alone.
+set clock_ports {scan_clk}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] != "INPUT" || $net == "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {!$buffered} {
+    regsub -all {\W} [$bterm getName] _ base
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -buffer_name ${base}_port -net_name ${base}_port
+  }
+  foreach iterm [$net getITerms] {
+    set_dont_touch [get_cells [[$iterm getInst] getName]]
+  }
+}
+
 # divider clocked at the pin
 # The tree would balance the divider flop with the registers, and the HALF clock would
 # then pass the tree twice. A flop whose output reaches the clock input of a clock

@@ -97,7 +97,7 @@ queue. The checking mode says what else is accepted.
    * - tolerant
      - after a damaged AM
      - as loose, and wrong words are counted with the logical lanes that
-       carry the wrong bytes
+       carry the wrong bytes, so that the run can fail on any of them
 
 At the end of every run the transmitter stops and the bench waits until the
 model's queue is empty. A word left over is a lost word. The bus checks that
@@ -125,7 +125,8 @@ Runs
      - at x4 in HALF with a reversed map: ``pclk_rst_n`` alone, ``ring_rst_n``
        alone, ``core_rst_n`` alone, then all three, each at its minimum length
      - what each reset keeps and loses, PIPE controls held through a
-       ``pclk`` reset, link down within 3 core cycles, x16 FULL with every
+       ``pclk`` reset, every ERR_COUNT and IDLE_COUNT 0 after the ``pclk``
+       reset and after all three, before a snapshot, link down within 3 core cycles, x16 FULL with every
        lane in P0 after a core reset, shadows cleared by a ring reset, a
        ring write during reset ignored, a frame in the first cycle after the
        reset carried out or dropped whole, ``bus_valid`` low in the first
@@ -139,8 +140,10 @@ Runs
        ``sts_lp_req`` with THR_IDLE at 0), both handshakes idle afterwards,
        STATUS consistent, no data lost to a ring reset
    * - ``stall``
-     - x16 under ``bus_ready`` at the contract limit (16 low, 48 high), one
-       low cycle in four, and random within the contract, in FULL and HALF
+     - x16 with lane 5 early by 5 to 8 ns, under ``bus_ready`` at the
+       contract limit (16 low, 48 high), one low cycle in four, and random
+       within the contract, in FULL and HALF; AMs every 20 words under the
+       same stalls, so that lane 5 holds several marker records
      - the stream byte by byte, no link drop, DESKEW_ERR clear
    * - ``osgap``
      - lanes 14 and 15 late by 7 and 8 words; gaps of 1 to 4 SKP or AM+SKP
@@ -156,15 +159,19 @@ Runs
        committed with quiesce during traffic, map words written 60 ns apart;
        x4 under reversal; a ring reset during traffic; a ring reset in each
        of eight cycles after a COMMIT; a map that names physical lane 0 for
-       logical lanes 0 and 1
+       logical lanes 0 and 1; a map that names physical lane 0 for logical
+       lanes 0 and 8 and leaves lane 8 out, at x16, x8 and again x16
      - the stream in strict mode throughout, so a partial or early remap or a
        seed taken from the physical lane shows as wrong bytes; with the
-       doubled lane, lane 0's bytes in both positions
+       doubled lane, lane 0's bytes in both positions; the lane left out in
+       P1 after the map change and after the upshift, every lane in P0 once
+       it is named again
    * - ``ring``
      - reads and writes of every register, hop counts 1, 3 and 15, done and
        busy frames, unlisted addresses, back-to-back frames, collisions with
        a commit and a snapshot, counters under traffic, a clearing snapshot
-     - reset values, read-back, two-cycle forwarding, refusals, counter
+     - reset values (every ERR_COUNT and IDLE_COUNT 0 before the first
+       snapshot), read-back, two-cycle forwarding, refusals, counter
        values within the counts seen at the port over the snapshot window
    * - ``upshift``
      - lane 13 late by 8 ns; x4 requested and x8 granted, then x4; x16
@@ -184,10 +191,12 @@ Runs
        spacing of 15 core cycles in FULL and 8, 7 in HALF, ``sts_lp_req``
        against THR_IDLE
    * - ``errors``
-     - PIPE status errors on three lanes, one bit flipped in an AM on lane 5,
+     - PIPE status errors on three lanes, one bit flipped in an AM in
+       symbol 4 on lane 5, in symbol 7 on lane 10 and in symbol 6 on lane 12,
        retraining of lane 5, reads withheld for 400 ns, lane 15 late by 72
        words, retraining of lane 3 held in electrical idle
-     - ERR_COUNT per lane, recovery after the damaged AM, ``sts_retrain``,
+     - ERR_COUNT per lane, a link drop and recovery after each damaged AM
+       with no wrong word, ``sts_retrain``,
        16 ticks in P1 and RETRAIN cleared, DESKEW_ERR set and cleared, link
        down while a lane is beyond the FIFO, LINK_ERR bit 0 after the retrain
        time-out, recovery after each

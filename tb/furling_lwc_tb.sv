@@ -682,7 +682,7 @@ module furling_lwc_tb;
 
   function automatic bit lane_active(int p, int code);
     for (int l = 0; l < (1 << code); l++)
-      if (map_entry(chan_map, l) == p)
+      if (map_entry(model.lane_map, l) == p)
         return 1;
     return 0;
   endfunction
@@ -699,7 +699,7 @@ module furling_lwc_tb;
     if (code > sts_width && code <= 4)
       for (int l = (1 << sts_width); l < (1 << code); l++) begin
         int p;
-        p = map_entry(chan_map, l);
+        p = map_entry(model.lane_map, l);
         if (pipe_power_down[2*p +: 2] != 2'b00 || !lane_awake[p] || !lane_am_since_wake[p])
           fail($sformatf("wider request before lane %0d was awake and had sent an AM", p));
       end
@@ -1098,6 +1098,13 @@ module furling_lwc_tb;
     wait_words(16, 3000.0, "traffic after the map change");
   endtask
 
+  task automatic expect_counters_clear(string what);
+    for (int p = 0; p < LANES; p++) begin
+      reg_expect(REG_ERR_COUNT + 8'(p), 16'hFFFF, 16'h0000, {what, ": ERR_COUNT before a snapshot"});
+      reg_expect(REG_IDLE_COUNT + 8'(p), 16'hFFFF, 16'h0000, {what, ": IDLE_COUNT before a snapshot"});
+    end
+  endtask
+
   task automatic check_lane_power(string what);
     for (int p = 0; p < LANES; p++) begin
       bit active;
@@ -1316,6 +1323,7 @@ module furling_lwc_tb;
       end
     join
     recover("pclk reset");
+    expect_counters_clear("pclk reset");
     if (pipe_power_down != power_before || pipe_rate != rate_before || sts_width != 2 || sts_rate != 0)
       fail($sformatf("pclk reset: width %0d rate %0b power 0x%08x after the reset", sts_width, sts_rate, pipe_power_down));
     wait_ns(400.0);
@@ -1374,6 +1382,7 @@ module furling_lwc_tb;
     join
     config_live = CONFIG_RESET;
     reg_expect(REG_CONFIG, 16'h1FFF, CONFIG_RESET, "all resets clear the CONFIG shadow");
+    expect_counters_clear("all resets");
     recover("all resets");
     if (sts_width != 4 || sts_rate != 1)
       fail("all resets: not back to x16 FULL");
@@ -1456,7 +1465,10 @@ module furling_lwc_tb;
 
   task automatic test_stall();
     logic [15:0] value;
+    // lane 5 early by 5 to 8 ns
     random_skew(3);
+    for (int p = 0; p < LANES; p++)
+      skew_ns[p] = (p == 5) ? 0.0 : skew_ns[p] + 5.0;
     start_bench();
     ready_mode = 1;
     wait_ns(2000.0);
@@ -1464,6 +1476,14 @@ module furling_lwc_tb;
     wait_ns(800.0);
     ready_mode = 2;
     wait_ns(1500.0);
+
+    // markers every 20 words, so the early lane holds several records through each stall
+    am_period = 20;
+    ready_mode = 1;
+    wait_ns(1500.0);
+    ready_mode = 2;
+    wait_ns(800.0);
+    am_period = 64;
     ready_mode = 0;
     set_rate(1);
     ready_mode = 1;
@@ -1627,6 +1647,21 @@ module furling_lwc_tb;
     wait_words(200, 2000.0, "map naming physical lane 0 twice");
     set_map(IDENTITY_MAP);
     wait_ns(300.0);
+
+    // logical 0 and 8 share a seed, so the doubled lane descrambles the same either way
+    set_map(64'hFEDC_BA90_7654_3210, IDENTITY_MAP, 0);
+    wait_ns(100.0);
+    check_lane_power("x16 without physical lane 8");
+    force_width(3);
+    wait_ns(300.0);
+    check_lane_power("x8 without physical lane 8");
+    force_width(4);
+    wait_ns(300.0);
+    check_lane_power("upshift to x16 without physical lane 8");
+    wait_words(200, 2000.0, "map naming physical lane 0 twice and lane 8 not at all");
+    set_map(IDENTITY_MAP);
+    wait_ns(300.0);
+    check_lane_power("x16 after lane 8 is named again");
     finish_bench();
   endtask
 
@@ -1656,7 +1691,7 @@ module furling_lwc_tb;
     reg_expect(REG_RETRAIN, 16'hFFFF, 16'h0000, "RETRAIN reset");
     reg_expect(REG_SNAPSHOT, 16'h0001, 16'h0000, "SNAPSHOT idle");
     reg_expect(REG_STATUS, 16'hFFFF, 16'h0000, "STATUS before any snapshot");
-    reg_expect(REG_IDLE_COUNT + 8'd3, 16'hFFFF, 16'h0000, "IDLE_COUNT before any snapshot");
+    expect_counters_clear("start");
 
     // shadows read back at once
     patterns[0] = 16'hFFFF;
@@ -2081,21 +2116,37 @@ module furling_lwc_tb;
       reg_expect(REG_ERR_COUNT + 8'(p), 16'hFFFF, (p == 2) ? 16'd5 : (p == 9) ? 16'd3 : (p == 0) ? 16'd1 : 16'd0,
                  "PIPE status errors counted");
 
-    // one bit flipped in an AM on one lane
+    // one bit flipped in an AM on one lane, in symbol 4, 7 and then 6
+    // A damaged AM is data, so its lane is out of step at that marker. The link must go down
+    // and come back at the next common marker without a wrong byte on the bus.
     check_mode = CHECK_TOLERANT;
     bad_lanes = '0;
-    flip_lane = 5;
-    flip_bit = 36;
-    tx_need_am = 1;
-    wait_ns(200.0);
-    good_run = 0;
-    start = $realtime;
-    while (good_run < 32 && $realtime < start + 3.0 * real'(am_period) + 1500.0)
-      @(posedge core_pll);
-    $display("bit error in an AM on lane 5: %0d bad words with wrong bytes in logical lanes 0x%04x, %0d link drops, recovered %0b",
-             words_bad, bad_lanes, link_drops, good_run >= 32);
-    if (good_run < 32)
-      fail("no recovery within three marker periods after a bit error in an AM");
+    for (int n = 0; n < 3; n++) begin
+      int drops;
+      longint bad;
+      int lane;
+      int symbol;
+      lane = (n == 0) ? 5 : (n == 1) ? 10 : 12;
+      symbol = (n == 0) ? 4 : (n == 1) ? 7 : 6;
+      drops = link_drops;
+      bad = words_bad;
+      flip_lane = lane;
+      flip_bit = 8 * symbol + 4;
+      tx_need_am = 1;
+      wait_ns(200.0);
+      good_run = 0;
+      start = $realtime;
+      while (good_run < 32 && $realtime < start + 3.0 * real'(am_period) + 1500.0)
+        @(posedge core_pll);
+      $display("bit error in symbol %0d of an AM on lane %0d: %0d bad words with wrong bytes in logical lanes 0x%04x, %0d link drops, recovered %0b",
+               symbol, lane, words_bad - bad, bad_lanes, link_drops - drops, good_run >= 32);
+      if (good_run < 32)
+        fail("no recovery within three marker periods after a bit error in an AM");
+      if (link_drops == drops)
+        fail($sformatf("link stayed up through an AM damaged in symbol %0d on lane %0d", symbol, lane));
+      if (words_bad != bad)
+        fail($sformatf("%0d wrong words after an AM damaged in symbol %0d on lane %0d", words_bad - bad, symbol, lane));
+    end
 
     // retraining, which also recovers from the bit error
     reg_write(REG_RETRAIN, 16'h0020);

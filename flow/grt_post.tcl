@@ -8,3 +8,13 @@ report_congestion grt $::global_route_congestion_report
 
 # timing on global routes
 report_stage_timing grt [file join $::env(REPORTS_DIR) 5_grt_timing.txt]
+
+# detailed routing only near closure
+# The estimate on global routes reads setup 70 to 120 ps worse than the extraction
+# after detailed routing, so the run stops here only when setup misses by over 100 ps
+# or hold by over 20 ps.
+set setup [get_property [lindex [find_timing_paths -path_delay max -scene slow] 0] slack]
+set hold [get_property [lindex [find_timing_paths -path_delay min -scene fast] 0] slack]
+if {$setup < -100 || $hold < -20} {
+  utl::error FLW 950 "global route: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, too far from closure to route in detail"
+}

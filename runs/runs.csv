@@ -5,3 +5,11 @@ placement_1c,placed,-21.4,-637.8,,0,,16053,M5 straps over the SRAMs; 961 edges o
 closure_1a,placed,-52.2,-170.2,,0,,15396,FULL slow corner before the closure changes; link_ctrl estimator worst; 1009 edges over the derated capacity
 closure_1b,placed,-46.5,-327.2,,0,,15396,FULL slow corner after the closure changes; link_ctrl estimator worst and every other unit at +28.9 ps or better; 1357 edges over the derated capacity
 closure_1c,placed,25.6,0.0,,0,,15511,FULL slow corner after the link_ctrl estimator change; util_estimate +123.7 ps and txq_sum_bits +134.9 ps; 483 edges over the derated capacity
+cts_1a,cts,18.0,0.0,10.0,,,,LVT tree; SRAM clocks put back on lane branch nets slowed the lane gates: pclk skew 75 ps; 3555 hold buffers
+route_1a,grt,7.2,0.0,10.0,0,,16053,core latency 306 to 386 ps over the 360 ps limit; 1246 edges over the adjusted capacity
+cts_1c,cts,22.8,0.0,10.0,,,,SLVT tree with SRAM clocks 20 ps early and gates beside their sinks: core 292 to 311 ps
+route_1c,routed,17.4,0.0,6.8,0,0,,core 290 to 312 ps routed; HALF 850 ps with the divider balanced on the tree
+route_1e,routed,14.5,0.0,8.9,0,0,,divider clocked at the pin: HALF 392 ps
+cts_1,cts,9.9,0.0,10.0,,,,registered-ready RTL; core 293 to 309 ps; pclk 285 to 291 ps; 3020 hold buffers
+route_1,grt,-61.1,-158.5,10.0,0,,16382,472 edges over the adjusted capacity after repair; centre line 2169 nets on 4777 tracks
+route_1,routed,10.1,0.0,10.0,0,0,16382,core 287 to 305 ps; pclk 269 to 296 ps; HALF 389 ps; 81124 cells

@@ -133,18 +133,26 @@ passes: no constraint matches nothing, no endpoint is unconstrained, slack is
 positive, the macros are fixed, upright, on the grid and apart, every supply pin is
 connected and both grids are whole, every net is routed, and the router left no
 violation. HALF and SHIFT fail on slack, which the flow does not repair and which
-``signoff/pending`` does not list yet:
+``signoff/pending`` does not list yet. The check names each miss as sign-off does, with
+the worst end:
 
 .. code-block:: text
 
-   furling_lwc:slack:hold/HALF/fast -90.6 ps at u_clock_reset.core_edge$_DFF_P_/D
-   furling_lwc:slack:setup/SHIFT/slow -1527.6 ps at bus_valid
-   furling_lwc:slack:hold/SHIFT/fast -145.6 ps at u_link_ctrl.u_request_sync.stage1[1]$_DFF_PN0_/D
+   furling_lwc:slack:hold/HALF/SS -140.6 ps at u_clock_reset.core_edge$_DFF_P_/D
+   furling_lwc:slack:hold/HALF/FF -90.6 ps at u_clock_reset.core_edge$_DFF_P_/D
+   furling_lwc:slack:output_setup/SHIFT/SS -1527.6 ps at bus_valid
+   furling_lwc:slack:output_setup/SHIFT/FF -1431.2 ps at bus_valid
+   furling_lwc:slack:hold/SHIFT/SS -224.1 ps at u_link_ctrl.u_request_sync.stage1[1]$_DFF_PN0_/D
+   furling_lwc:slack:hold/SHIFT/FF -145.6 ps at u_link_ctrl.u_request_sync.stage1[1]$_DFF_PN0_/D
+   furling_lwc:slack:output_hold/SHIFT/SS -168.4 ps at scan_out[25]
+   furling_lwc:slack:output_hold/SHIFT/FF -117.8 ps at scan_out[25]
 
-The HALF hold miss comes from the divider, which is now clocked at the pin, into the
-``sts_core_edge`` flop on the tree. The SHIFT setup miss is a path from the
-``core_rst_n`` port through the output gate of ``bus_valid`` to its port. The SHIFT hold
-misses are paths between the trees, which ``scan_clk`` reaches up to 140 ps apart.
+The HALF hold miss comes from the divided clock, which now starts at the pin, taken as
+data into the ``sts_core_edge`` flop on the tree. The SHIFT setup miss is the path from
+the ``core_rst_n`` port through the output gate of ``bus_valid`` to its port: the
+666 ps bound on the reset's assertion also covers that output, whose budget in SHIFT
+is 2 ns. The SHIFT hold misses are paths between the trees, which ``scan_clk`` reaches
+up to 140 ps apart, and the scan outputs.
 
 Sign-off timing
 ---------------

@@ -106,23 +106,40 @@ if {[file exists $::env(FLOW_PENDING)]} {
   }
   close $channel
 }
+# Items are named as sign-off names them (setup/MODE/SS, output_hold/MODE/FF and so
+# on), so that one row of the pending list covers both.
 set negative {}
-foreach {check corner kind} {max slow setup min fast hold} {
+foreach {check corner kind item_corner} {max slow setup SS max fast setup FF min slow hold SS min fast hold FF} {
   foreach path [find_timing_paths -path_delay $check -scene $corner -group_path_count 1 -endpoint_path_count 1] {
+    puts [format "slack: %s %s at %s %.1f ps at %s" $mode $kind $corner [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  set worst {}
+  foreach path [find_timing_paths -path_delay $check -scene $corner -slack_max 0 \
+      -group_path_count 100000 -endpoint_path_count 1] {
     set slack [get_property $path slack]
-    puts [format "slack: %s %s at %s %.1f ps" $mode $kind $corner $slack]
-    if {$slack >= 0} {
-      continue
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} {
+      set item_kind output_$kind
+    } elseif {[get_name [get_property $endpoint liberty_port]] in {RESETN SETN}} {
+      set item_kind [expr {$kind == "setup" ? "recovery" : "removal"}]
+    } else {
+      set item_kind $kind
     }
-    set item "furling_lwc:slack:$kind/$mode/$corner"
+    set item "furling_lwc:slack:$item_kind/$mode/$item_corner"
+    if {![dict exists $worst $item] || $slack < [lindex [dict get $worst $item] 0]} {
+      dict set worst $item [list $slack [get_full_name $endpoint]]
+    }
+  }
+  dict for {item found} $worst {
     set listed 0
     foreach key $pending {
-      if {[string match $key $item] || [string match $key "furling_lwc:slack"]} {
+      if {[string match $key $item] || $key == "furling_lwc:slack"} {
         set listed 1
       }
     }
     if {!$listed} {
-      lappend negative [format "%s %.1f ps at %s" $item $slack [get_full_name [get_property $path endpoint]]]
+      lappend negative [format "%s %.1f ps at %s" $item {*}$found]
     }
   }
 }

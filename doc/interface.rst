@@ -200,7 +200,11 @@ At width W, stream byte n travels on logical lane n mod W as that lane's byte
 (n - n mod W) / W. A lane word carries eight consecutive bytes of its lane.
 The transmitter sends an AM on every active lane at the same stream position,
 a multiple of 128 bytes, at least once every 256 words of a lane and whenever
-it resumes after a quiesce. Sequence numbers step by one (mod 256) from one AM
+it resumes after a quiesce. Two AMs on a lane are at least 32 words apart,
+because each lane queues at most four marker records and every marker pauses
+the lockstep read for about five core cycles. At 17 words or fewer, under the
+worst ``bus_ready`` pattern and 8 ns of skew, a record can be lost and the link
+goes down. Sequence numbers step by one (mod 256) from one AM
 to the next. A width change takes effect at a switch marker, which is sent on
 every lane of the wider of the two widths at one position. The width in the
 switch marker is the new width, and the read side takes the width only from

@@ -29,7 +29,8 @@ while {[gets $config line] >= 0} {
   }
 }
 close $config
-check [expr {$setting(MIN_ROUTING_LAYER) == "M1" && $setting(MAX_ROUTING_LAYER) == "M7"}] \
+# signals may start at M2, since M1 carries the rails; the top layer is M7
+check [expr {$setting(MIN_ROUTING_LAYER) in {M1 M2} && $setting(MAX_ROUTING_LAYER) == "M7"}] \
   "routing layers $setting(MIN_ROUTING_LAYER) to $setting(MAX_ROUTING_LAYER)"
 check [expr {$setting(CORE_UTILIZATION) == 57}] "utilization setting $setting(CORE_UTILIZATION)%"
 

@@ -108,9 +108,9 @@ foreach {group_size cell} {24 BUFx4_ASAP7_75t_R 12 BUFx8_ASAP7_75t_R 12 BUFx12f_
   set next {}
   set index 0
   foreach group [split_by_location $items $group_size] {
-    set name scan_en_tree_${level}_$index
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net [odb::dbNet_create $block $name]
+    # buffer and net take different names, since a netlist reader refuses a cell named like a wire
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] scan_en_buffer_${level}_$index]
+    set net [odb::dbNet_create $block scan_en_tree_${level}_$index]
     [$buffer findITerm Y] connect $net
     set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]

@@ -30,6 +30,7 @@ function_checks=lock,design,bench,mutants
 step function signoff run -j $threads signoff/furling_lwc.toml --only $function_checks --out $out/function
 step synthesis make synth
 step layout make flow PNR_THREADS=$threads
+step equivalence make equivalence
 step floorplan make check_floorplan
 step floorplan_bad_input make check_floorplan_fails
 step early signoff run -j $threads signoff/furling_lwc.toml --early build/flow/placed/furling_lwc.def --out $out/early

@@ -42,6 +42,7 @@ FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl
 CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/report_timing_stage.tcl
 GRT_INPUTS       = flow/route.mk flow/grt_post.tcl flow/layout_figures.tcl flow/report_timing_stage.tcl
 ROUTE_INPUTS     = flow/route.mk
+ECO_INPUTS       = flow/eco.tcl $(wildcard constraints/*.sdc)
 FINAL_INPUTS     = flow/final.mk flow/final.tcl
 REPORT_INPUTS    = $(FLOW_SDC) constraints/furling_lwc_half.sdc flow/report_placed.tcl flow/report_timing.tcl \
   flow/layout_figures.tcl flow/write_def.tcl flow/picture.tcl
@@ -62,6 +63,9 @@ $(FLOW_STAMPS)/grt: FORCE
 $(FLOW_STAMPS)/route: FORCE
 	$(call content_stamp,$(ROUTE_INPUTS))
 
+$(FLOW_STAMPS)/eco: FORCE
+	$(call content_stamp,$(ECO_INPUTS))
+
 $(FLOW_STAMPS)/final: FORCE
 	$(call content_stamp,$(FINAL_INPUTS))
 
@@ -73,9 +77,9 @@ $(FLOW_STAMPS)/views: FORCE
 
 # stages
 # Each stage saves its own database and starts from the one before.
-.PHONY: flow floorplan place cts grt route final views flow_checks check_floorplan check_floorplan_fails
+.PHONY: flow floorplan place cts grt route eco final views flow_checks check_floorplan check_floorplan_fails
 
-flow: route final flow_checks
+flow: route eco final flow_checks
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -94,8 +98,17 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt
 	$(ORFS) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+# hold repair on the routed design in every mode, which writes the routed database
+# SHIFT and HALF are read ahead of FULL. Each mode's port budgets take the mean clock arrival over
+# the scenes loaded so far, and only in FULL does core_pll reach the whole tree.
+ECO_MODES = shift half full
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
+	FLOW_ECO_SDC="$(foreach mode,$(ECO_MODES),$(mode) $(abspath constraints/furling_lwc_$(mode).sdc))" \
+	  $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final
 	$(ORFS) do-finish do-gds
@@ -104,7 +117,9 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
-route: $(FLOW_RESULTS)/5_route.odb
+route: $(FLOW_RESULTS)/5_3_fillcell.odb
+
+eco: $(FLOW_RESULTS)/5_route.odb
 
 final: $(FINAL)/furling_lwc.def $(FINAL)/furling_lwc.gds $(FINAL)/furling_lwc.odb doc/layout.png
 

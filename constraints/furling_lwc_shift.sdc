@@ -9,6 +9,11 @@ set_clock_uncertainty -hold 8.0 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# resets released
+# the resets do not change during shift. their assertion and release are timed in FULL and HALF, where
+# the ports stay free.
+set_case_analysis 1 [get_ports {core_rst_n pclk_rst_n ring_rst_n}]
+
 # functional clocks stopped
 # the tester holds core_pll, pclk and ring_clk low in shift, and the divider stops with core_pll. they
 # reach only the divider, the rate mux, the sts_core_edge flop and the test muxes, which are off the
@@ -45,10 +50,14 @@ set_input_delay {*}$scan -min 0.0 $data_inputs
 set_output_delay {*}$scan -max 2000.0 $data_outputs
 set_output_delay {*}$scan -min 0.0 $data_outputs
 
-# resets
-# each reset is asserted asynchronously and released through a synchronizer, here on scan_clk, so hold is
-# not checked. the bounds are those of FULL, so the layout has one target for each reset.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 666.0
-set_max_delay -ignore_clock_latency -from [get_ports pclk_rst_n] 1000.0
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 4000.0
-set_false_path -hold -from [get_ports {core_rst_n pclk_rst_n ring_rst_n}]
+# functional data into the scan flops
+# with scan_en high a scan flop takes SI, so its D input is never captured. the flop's Liberty keeps an
+# unconditional setup and hold check on D beside the ones that depend on SE, and those are disabled.
+set_disable_timing -from CLK -to D [get_lib_cells -of_objects [get_cells -filter "ref_name =~ SDFH*"]]
+
+# first stages of the synchronizers
+# they sample another functional domain and stay off the chains, so what they take in shift is never
+# read. the scan shift simulation (make scan_sim) flushes every chain with the functional clocks stopped
+# and running and shows that the chains do not depend on it, so hold to these D pins is not checked.
+set sync_first [get_cells -filter "ref_name =~ DFFASRHQN*" {*_sync.stage1*}]
+set_false_path -hold -to [get_pins -of_objects $sync_first -filter "direction == input && name == D"]

@@ -13,3 +13,4 @@ route_1e,routed,14.5,0.0,8.9,0,0,,divider clocked at the pin: HALF 392 ps
 cts_1,cts,9.9,0.0,10.0,,,,registered-ready RTL; core 293 to 309 ps; pclk 285 to 291 ps; 3020 hold buffers
 route_1,grt,-61.1,-158.5,10.0,0,,16382,472 edges over the adjusted capacity after repair; centre line 2169 nets on 4777 tracks
 route_1,routed,10.1,0.0,10.0,0,0,16382,core 287 to 305 ps; pclk 269 to 296 ps; HALF 389 ps; 81124 cells
+eco_1,routed,9.9,0.0,12.3,0,0,16507,HALF and SHIFT hold repaired on the routed design with every mode loaded: 1966 hold buffers and 3 delay cells; 83093 cells

@@ -428,9 +428,11 @@ module furling_lwc_tb;
     end
 
     // lane power
+    // The PHY takes every lane as P0 until the first reset has acted. Before that pipe_power_down holds
+    // its start value, and a false P1 would keep a lane in electrical idle past the first marker.
     for (int p = 0; p < LANES; p++) begin
       logic [1:0] power;
-      power = pipe_power_down[2*p +: 2];
+      power = pipe_checks ? pipe_power_down[2*p +: 2] : 2'b00;
       if (power == power_prev[p])
         power_stable[p]++;
       else

@@ -157,7 +157,10 @@ Ordered sets are
 never written to the FIFO. A data word is descrambled and written. Every valid
 word whose ``pipe_rx_status`` is not 000 adds one to the lane's error counter.
 Every descrambled data symbol equal to 0x00 adds one to the lane's idle
-counter. Both counters saturate at 0xFFFF.
+counter. Both counters saturate at 0xFFFF. Data words that arrive before a
+lane's first AM after a reset are descrambled from the LFSR's reset state of 0,
+and after a wake from P1 from the state the lane was left in, and their zero
+symbols are counted like any others.
 
 Descrambling: each lane has a 23-bit Galois LFSR with the polynomial
 x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1. One step takes the output bit

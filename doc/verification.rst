@@ -263,3 +263,36 @@ fills two core cycles in three in both rates, so the full-load check for the
 estimator formula uses the queue depth. The error and idle counters are not
 run to saturation. The scan ports are held at 0, and ``scan_clk`` does not
 toggle.
+
+Other checks
+------------
+
+The project's own checks (``make check_own``) cover what the testbench and
+the sign-off command do not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+   * - ``xcheck``
+     - a four-state simulation of the RTL from an unknown start, with each
+       reset at its minimum length: no control output is unknown after reset
+   * - ``bench_assert``
+     - the twelve runs with the RTL's assertions active, among them the
+       five-cycle acknowledge latency (R12) and the skid bound
+   * - ``scan_sim``
+     - a shift through all 48 chains of the layout netlist, with the
+       functional clocks stopped and running (R6)
+   * - ``clock_report``
+     - insertion delay and skew per domain, mode and corner on the routed
+       layout (R9)
+   * - ``slvt_share``
+     - SLVT cells at most 35% of the layout netlist
+   * - ``equivalence``
+     - the last layout netlist proved equal to the RTL, with the scan enable
+       and test mode held low
+
+Each has a ``_fails`` target that runs it on a bad input from
+``tests/cases/`` and passes only when the check fails there.
+

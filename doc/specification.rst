@@ -534,6 +534,31 @@ The floorplan script prints each band's height and density from the
 synthesized netlist, and the floorplan check in CI reports them from the
 placed design.
 
+As built, the script sizes the crossbar band and the north strip for the
+register ranks that they hold at 57%, keeps the macro band at the stack
+height, and gives the lane strip the rest. The synthesis of the RTL at commit
+9669b72 (9,871 um2 of cells) gave the outline and bands below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - As built
+   * - Core
+     - 219.78 by 108.81 um (23,914 um2), 56.94% starting utilization
+   * - Die
+     - 221.94 by 110.97 um (24,629 um2)
+   * - Lane column, macro column, channel
+     - 13.74 um, 27.49 um, 19.1 um
+   * - Lane strip
+     - y 1.08 to 16.74 um, 58%
+   * - Macro band
+     - y 16.74 to 73.90 um, 57%
+   * - Crossbar band
+     - y 73.90 to 89.37 um, 56%
+   * - North strip
+     - y 89.37 to 109.89 um, 57%
+
 Centre-line tracks
 ~~~~~~~~~~~~~~~~~~
 

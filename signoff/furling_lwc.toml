@@ -86,3 +86,11 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# sts_core_edge is launched on core_pll in both modes. In HALF its flop is the only register on a
+# core_pll port path, and the mean arrival there also takes in the divider and rate-mux flops, which
+# are clocked at the core_pll pin ahead of the tree; the flop sits on the core tree, where FULL needs
+# it, 36 ps after that mean. Its port paths pass setup and hold at every corner in both modes.
+[[timing.offset]]
+name = ["u_clock_reset.core_edge*"]
+reason = "the phase output's flop sits on the core tree for FULL, 36 ps after HALF's core_pll mean, which the flops at the pin pull early"

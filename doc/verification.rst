@@ -286,14 +286,17 @@ port test is written for them:
      - it decides a read only when lane 2 is the only active lane, at x1 with
        a backlog beside a marker, which the bus contract does not produce
    * - ``deskew_ctrl``, ``read_empty`` term stuck at 1
-     - ``read_empty`` gates a quiesce that also waits 64 cycles, within which
-       the pipeline drains in every run
+     - ``read_empty`` gates a quiesce that also waits 64 cycles with no read
+       issued, and within the bus contract no read is held back that long
+       while words are unread; this rests on reasoning, not on a proof
    * - ``deskew_fifo``, the two clearing branches of ``switch_missed``
      - the flag is set only when a switch record arrives late at a lane
-       outside the new width, and the runs then clear it on the same record
+       outside the new width; no run reaches a state where a missed clear
+       shows at a port, and this was not analysed further
    * - ``deskew_fifo``, ``head_switch`` stuck at 1 in ``release_take``
      - at a switch every lane of the new width holds a switch record at its
-       head, so the term is true whenever the release is taken
+       head, so the term is true whenever the release is taken; this rests on
+       reasoning, not on a proof
 
 Other checks
 ------------

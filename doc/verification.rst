@@ -330,3 +330,6 @@ the sign-off command do not.
 Each has a ``_fails`` target that runs it on a bad input from
 ``tests/cases/`` and passes only when the check fails there.
 
+The block is one flat level with no hardened partition, so sign-off's own
+timing is already flat and no separate flat-timing script is needed.
+

@@ -16,3 +16,4 @@ route_1,routed,10.1,0.0,10.0,0,0,16382,core 287 to 305 ps; pclk 269 to 296 ps; H
 eco_1,routed,9.9,0.0,12.3,0,0,16507,HALF and SHIFT hold repaired on the routed design with every mode loaded: 1966 hold buffers and 3 delay cells; 83093 cells
 signoff_1,signoff,16.4,0.0,-143.3,0,0,16382,whole run on route_1; 11 checks failed: netlist name clash, HALF and SHIFT hold, port skew at sts_core_edge, gate simulation start-up, record
 signoff_2,signoff,16.2,0.0,12.2,0,0,16507,whole run on eco_1; slack positive in every mode and corner; port skew at sts_core_edge in HALF 35.8 ps and record failed
+signoff_3,signoff,16.2,0.0,12.2,0,0,16507,whole run with --record on eco_1: SIGNOFF PASS, 28 checks passed

@@ -25,7 +25,7 @@ step() {
     fi
 }
 
-function_checks=lock,design,bench,mutants
+function_checks=lock,design,bench,coverage,mutants
 
 step function signoff run -j $threads signoff/furling_lwc.toml --only $function_checks --out $out/function
 step synthesis make synth

@@ -30,8 +30,9 @@ unknown outputs after reset, SLVT share (8.8%), the bench with assertions, the
 scan shift through all 48 chains with the functional clocks stopped and
 running, clock insertion and skew, and the equivalence of the layout netlist
 with the RTL. The two halves of ``make signoff`` were run apart, and
-``make signoff`` itself was not run as one command from a clean checkout; the
-flow was rebuilt from a clean clone by the CI rehearsal.
+``make signoff`` itself was not run as one command. ``make ci`` in a clean
+clone at commit 69e7d31 passed its seven steps and rebuilt the synthesized
+netlist and the final DEF byte for byte the same as the ones signed off here.
 
 .. list-table::
    :header-rows: 1

@@ -20,7 +20,9 @@ The routed layout is in [doc/layout.png](doc/layout.png).
 **Status: signed off by sign-off run 3 (SIGNOFF PASS in FULL, HALF and SHIFT
 at the slow, typical and fast corners), with the project's own checks passing
 on the same layout.** The two halves of `make signoff` were run apart; the one
-command from a clean checkout was not run. Figures below come from that run.
+command was not run. A rebuild from a clean clone (`make ci` at commit 69e7d31)
+gave the same synthesized netlist and the same final DEF, byte for byte.
+Figures below come from sign-off run 3.
 
 RTL freeze: the RTL is frozen at commit 9669b72 (`rtl/` and `models/` as
 there). Later RTL changes need a reason from a report, a review or a failing

@@ -46,7 +46,6 @@ ECO_INPUTS       = flow/eco.tcl $(wildcard constraints/*.sdc)
 FINAL_INPUTS     = flow/final.mk flow/final.tcl
 REPORT_INPUTS    = $(FLOW_SDC) constraints/furling_lwc_half.sdc flow/report_placed.tcl flow/report_timing.tcl \
   flow/layout_figures.tcl flow/write_def.tcl flow/picture.tcl
-VIEW_INPUTS      = $(wildcard constraints/*.sdc) flow/views_abstract.tcl flow/views_timing.tcl flow/views_constraints.tcl
 
 $(FLOW_STAMPS)/floorplan: $(FLOW_NETLIST) FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOW_DONT_USE))
@@ -71,9 +70,6 @@ $(FLOW_STAMPS)/final: FORCE
 
 $(FLOW_STAMPS)/reports: FORCE
 	$(call content_stamp,$(REPORT_INPUTS))
-
-$(FLOW_STAMPS)/views: FORCE
-	$(call content_stamp,$(VIEW_INPUTS))
 
 # stages
 # Each stage saves its own database and starts from the one before.
@@ -187,36 +183,6 @@ flow_checks: $(FLOW_RESULTS)/5_route.odb
 	else echo "PASS endpoints that no mode clocks"; fi; \
 	exit $$status
 
-# hand-off views
-views: $(VIEWS)/furling_lwc.gds $(VIEWS)/furling_lwc.lef $(VIEWS)/furling_lwc.v \
-  $(VIEWS)/furling_lwc_slow.lib $(VIEWS)/furling_lwc_fast.lib \
-  $(VIEWS)/furling_lwc_slow.spef $(VIEWS)/furling_lwc_fast.spef \
-  $(addprefix $(VIEWS)/furling_lwc_,$(addsuffix .sdc,$(MODES)))
-
-$(VIEWS)/furling_lwc.gds: $(FINAL)/furling_lwc.gds
-	mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/furling_lwc.lef $(VIEWS)/furling_lwc.v &: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/views
-	mkdir -p $(@D)
-	FLOW_DATABASE=$(abspath $<) FLOW_VIEWS=$(abspath $(VIEWS)) \
-	  $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/views_abstract.tcl) RUN_LOG_NAME_STEM=views_abstract
-
-# A corner's Liberty and SPEF come from a session with that corner alone, so that the
-# fast view never takes the slow clock-to-output.
-$(VIEWS)/furling_lwc_%.lib $(VIEWS)/furling_lwc_%.spef: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/views
-	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEWS)/furling_lwc_timing_model.sdc
-	FLOW_CORNER=$* FLOW_DATABASE=$(abspath $<) FLOW_VIEWS=$(abspath $(VIEWS)) \
-	  FLOW_MODE_SDC=$(abspath $(VIEWS)/furling_lwc_timing_model.sdc) \
-	  $(ORFS_RUN) CORNERS=$* RUN_SCRIPT=$(abspath flow/views_timing.tcl) RUN_LOG_NAME_STEM=views_$*
-
-$(VIEWS)/furling_lwc_%.sdc: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/views
-	mkdir -p $(@D)
-	FLOW_MODE=$* FLOW_DATABASE=$(abspath $<) FLOW_VIEWS=$(abspath $(VIEWS)) \
-	  FLOW_MODE_SDC=$(abspath constraints/furling_lwc_$*.sdc) \
-	  $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/views_constraints.tcl) RUN_LOG_NAME_STEM=views_sdc_$*
-
 check_floorplan: $(PLACED)/furling_lwc.def
 	FLOW_DEF=$(abspath $<) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) $(ORFS_RUN) \
 	  RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan
@@ -228,6 +194,8 @@ check_floorplan_fails: $(PLACED)/furling_lwc.def
 	  RUN_SCRIPT=$(abspath tests/cases/pin_on_wrong_edge.tcl) RUN_LOG_NAME_STEM=case_pin_on_wrong_edge
 	! FLOW_DEF=$(abspath $(FLOW_WORK)/cases/pin_on_wrong_edge.def) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) $(ORFS_RUN) \
 	  RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan_case
+
+include flow/views.mk
 
 # end of layout
 

@@ -80,3 +80,8 @@ output_ns = [0.0, 1.6]
 [[goal]]
 figure = "bench_bytes_per_ns"
 min = 124.8
+
+# outline fixed at RTL freeze: 221.94 x 110.97 um die, 2:1 at 57% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24629

@@ -373,6 +373,8 @@ module furling_lwc_tb;
   longint p1_entries[LANES];
   realtime p1_since[LANES];
   realtime p1_length[LANES];
+  realtime p0_since[LANES];
+  realtime p0_length[LANES];
 
   initial begin
     for (int p = 0; p < LANES; p++) begin
@@ -390,6 +392,8 @@ module furling_lwc_tb;
       power_stable[p] = 0;
       p1_entries[p] = 0;
       p1_length[p] = 0;
+      p0_since[p] = 0;
+      p0_length[p] = 0;
       tx_lfsr[p] = lane_seed(p);
     end
   end
@@ -445,13 +449,16 @@ module furling_lwc_tb;
         if (power_prev[p] != 2'b10) begin
           p1_entries[p]++;
           p1_since[p] = $realtime;
+          p0_length[p] = $realtime - p0_since[p];
         end
         lane_awake[p] = 0;
         wake_count[p] = -1;
         lane_am_since_wake[p] = 0;
       end else if (power == 2'b00) begin
-        if (power_prev[p] == 2'b10)
+        if (power_prev[p] == 2'b10) begin
           p1_length[p] = $realtime - p1_since[p];
+          p0_since[p] = $realtime;
+        end
         if (!lane_awake[p] && wake_count[p] < 0 && !lane_dead[p])
           wake_count[p] = int'(exit_delay_ns / pclk_period) + 3 * p;
       end else if (pipe_checks)
@@ -1920,6 +1927,9 @@ module furling_lwc_tb;
       for (int p = 4; p < LANES; p++)
         if (p1_since[p] < woken + 10240.0 - 100.0 || p1_since[p] > woken + 10240.0 + 400.0)
           fail($sformatf("lane %0d last entered P1 %0.1f ns after the wake, want about 1,024 ticks", p, p1_since[p] - woken));
+      for (int p = 4; p < LANES; p++)
+        if (p0_length[p] < 10230.0 || p0_length[p] > 10250.0)
+          fail($sformatf("lane %0d back in P1 %0.1f ns after it left P1, want 1,024 ticks", p, p0_length[p]));
       snapshot(0);
       reg_read(REG_LINK_ERR, value);
       if (!value[1])

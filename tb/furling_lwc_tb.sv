@@ -1890,6 +1890,8 @@ module furling_lwc_tb;
   task automatic test_upshift();
     for (int p = 0; p < LANES; p++)
       skew_ns[p] = real'(p % 3);
+    skew_ns[4] = 8.0;
+    skew_ns[9] = 8.0;
     skew_ns[13] = 8.0;
     start_bench();
     force_width(2, 3);
@@ -1906,6 +1908,14 @@ module furling_lwc_tb;
     wait_ns(300.0);
     force_width(4);
     wait_ns(500.0);
+
+    // x16 requested from x2 and x4 granted: the late lanes 4, 9 and 13 are awake outside the new
+    // width and see the switch marker only after the switch
+    force_width(1);
+    wait_ns(300.0);
+    force_width(4, 2);
+    wait_ns(300.0);
+    check_lane_power("x16 after a grant of x4 then x16");
 
     // wake time-out with one lane that never leaves electrical idle
     force_width(2);

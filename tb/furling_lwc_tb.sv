@@ -1671,6 +1671,37 @@ module furling_lwc_tb;
     set_map(IDENTITY_MAP);
     wait_ns(300.0);
     check_lane_power("x16 after lane 8 is named again");
+
+    // one word in flight when the quiesce starts, with lane 7 late by 50 ns
+    // The lane is within the FIFO but far beyond the skew budget, so traffic is held to single words
+    // before and after the change. The drain must wait for the late lane, although no read can be
+    // issued for longer than 64 core cycles.
+    begin
+      int rises;
+      tx_budget = 0;
+      wait_ns(300.0);
+      skew_ns[7] = 50.0;
+      wait_ns(100.0);
+      for (int i = 0; i < 4; i++)
+        reg_write(REG_LANE_MAP0 + 8'(i), REVERSED_MAP[16*i +: 16]);
+      map_next = REVERSED_MAP;
+      model_map_next = REVERSED_MAP;
+      map_pending = 1;
+      rises = quiesce_rises;
+      fork
+        commit();
+        begin
+          while (!sts_quiesce_req)
+            @(posedge core_pll);
+          tx_budget = 1;
+        end
+      join
+      wait_quiesce(rises, "map change with a word on a late lane");
+      if (map_pending)
+        fail("map change with a word on a late lane: the transmitter never paused");
+      tx_budget = 16;
+      wait_words(16, 3000.0, "traffic after the map change with a late lane");
+    end
     finish_bench();
   endtask
 

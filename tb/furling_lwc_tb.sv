@@ -28,6 +28,7 @@ module furling_lwc_tb;
   localparam logic [15:0] CONFIG_RESET = 16'h0028;
   localparam logic [63:0] REVERSED_MAP = 64'h0123_4567_89AB_CDEF;
   localparam logic [63:0] REPAIR_MAP = 64'hFEDC_BA93_7654_8210;
+  localparam logic [63:0] SWAP02_MAP = 64'hFEDC_BA98_7654_3012;
 
   localparam int CHECK_STRICT = 0;
   localparam int CHECK_LOOSE = 1;
@@ -363,6 +364,7 @@ module furling_lwc_tb;
   bit pipe_checks = 0;
   longint err_count[LANES];
   longint zero_count[LANES];
+  longint data_words[LANES];
   longint count_cycle[HISTORY];
   longint zero_history[HISTORY][LANES];
   longint err_history[HISTORY][LANES];
@@ -386,6 +388,7 @@ module furling_lwc_tb;
       status_inject[p] = 0;
       err_count[p] = 0;
       zero_count[p] = 0;
+      data_words[p] = 0;
       driven[p] = '0;
       lane_synced[p] = 0;
       power_prev[p] = 2'b00;
@@ -413,6 +416,8 @@ module furling_lwc_tb;
         if (driven[p].valid) begin
           if (pipe_rx_status[3*p +: 3] != 3'b000)
             err_count[p]++;
+          if (driven[p].kind == KIND_DATA)
+            data_words[p]++;
           if (driven[p].kind == KIND_AM && !lane_synced[p]) begin
             if (word_kind(pipe_rx_data[64*p +: 64]) == KIND_AM)
               lane_synced[p] = 1;
@@ -421,9 +426,12 @@ module furling_lwc_tb;
               if (driven[p].plain[8*j +: 8] == 8'h00)
                 zero_count[p]++;
         end
-    for (int p = 0; p < LANES; p++)
+    for (int p = 0; p < LANES; p++) begin
       if (!pclk_rst_n || !lane_awake[p])
         lane_synced[p] = 0;
+      if (!pclk_rst_n)
+        data_words[p] = 0;
+    end
     slot = int'(pclk_cycles % HISTORY);
     count_cycle[slot] = pclk_cycles;
     for (int p = 0; p < LANES; p++) begin
@@ -1583,6 +1591,43 @@ module furling_lwc_tb;
     wait_ns(300.0);
     check_lane_power("x16");
     wait_ns(600.0);
+
+    // logical lane 0 alone at x1 on physical lane 2, reading a backlog up to a marker
+    // The rest of x4 is 12 ns later, so the switch to x1 waits while lane 2 fills, and the AM 32 words
+    // after the switch marker is reached with reads back to back. Lane 2's data words are counted so
+    // that this AM lands once at an offset of 0 to 3 and once at 4 to 7 in a group of eight words.
+    // Each x1 stretch ends with an upshift, which finds its switch point only if lane 2 stopped at
+    // that AM.
+    set_map(SWAP02_MAP);
+    force_width(2);
+    am_period = 32;
+    tx_budget = 0;
+    wait_ns(300.0);
+    for (int p = 0; p < 4; p++)
+      if (p != 2)
+        skew_ns[p] = skew_ns[2] + 12.0;
+    for (int half = 0; half < 2; half++) begin
+      if ((data_words[2] / 4) % 2 != half) begin
+        tx_budget = 1;
+        wait_ns(100.0);
+      end
+      fork
+        force_width(0);
+        begin
+          while (tx_grant < 0)
+            @(posedge pclk);
+          tx_budget = -1;
+        end
+      join
+      wait_ns(300.0);
+      force_width(2);
+      tx_budget = 0;
+      wait_ns(300.0);
+    end
+    am_period = 64;
+    tx_budget = -1;
+    force_width(4);
+    wait_ns(300.0);
     finish_bench();
   endtask
 

@@ -20,3 +20,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 ORFS_RUN = $(ORFS) run
 ORFS_PICTURE = $(ORFS) run OPENROAD_EXE=$(PICTURE_EXE)
+
+# options of the router's own
+# Its hold repair keeps padding ends that already meet the hold margin unless told otherwise,
+# which added about 1,250 buffers in the routed repair alone. Its tree builder takes the skew
+# limit and builds latencies set on clock pins as skew.
+export FLOW_HOLD_REPAIR_ARGS = -hold_missed_only
+export FLOW_CTS_TOOL_ARGS    = -max_skew 45 -latency_as_skew

@@ -54,16 +54,16 @@ $(FLOW_STAMPS)/place: FORCE
 	$(call content_stamp,flow/scan_stitch.tcl)
 
 $(FLOW_STAMPS)/cts: FORCE
-	$(call content_stamp,$(CTS_INPUTS))
+	$(call content_stamp,$(CTS_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS))
 
 $(FLOW_STAMPS)/grt: FORCE
-	$(call content_stamp,$(GRT_INPUTS))
+	$(call content_stamp,$(GRT_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS))
 
 $(FLOW_STAMPS)/route: FORCE
 	$(call content_stamp,$(ROUTE_INPUTS))
 
 $(FLOW_STAMPS)/eco: FORCE
-	$(call content_stamp,$(ECO_INPUTS))
+	$(call content_stamp,$(ECO_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS))
 
 $(FLOW_STAMPS)/final: FORCE
 	$(call content_stamp,$(FINAL_INPUTS))

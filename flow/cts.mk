@@ -5,8 +5,9 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # SLVT buffers keep the core tree under its 360 ps with room for routing, about 20 ps
-# less than LVT ones. The skew limit keeps a reserve for routing under the 60 ps.
-export CTS_ARGS               = -max_skew 45 -latency_as_skew \
+# less than LVT ones. The skew limit (45 ps, in the tool options) keeps a reserve for
+# routing under the 60 ps.
+export CTS_ARGS               = $(FLOW_CTS_TOOL_ARGS) \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -root_buf BUFx24_ASAP7_75t_SL
 

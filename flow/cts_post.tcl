@@ -87,7 +87,8 @@ estimate_parasitics -placement
 report_stage_timing cts_before_repair [file join $::env(REPORTS_DIR) 4_cts_before_repair.txt]
 
 # timing repair
-repair_timing_helper
+# Hold repair pads only the ends that miss the margin.
+repair_timing_helper {*}[expr {[info exists ::env(FLOW_HOLD_REPAIR_ARGS)] ? $::env(FLOW_HOLD_REPAIR_ARGS) : ""}]
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -188,3 +188,32 @@ foreach inst [$block getInsts] {
 }
 set_clock_latency -20 $sram_clocks
 puts "cts: [llength $sram_clocks] SRAM clock pins set 20 ps early"
+
+# PIPE input registers early
+# Their inputs may change right at the mean clock arrival, and the tree's derates alone take
+# about 30 ps of hold from them, which cost a delay cell on nearly every PIPE bit. Clocked 20 ps
+# ahead of the rest of pclk, as the SRAMs are, they stay well inside the port skew limit.
+set pipe_clocks {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] != "INPUT" || ![regexp {^pipe_rx_} [$bterm getName]]} {
+    continue
+  }
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[$inst findITerm CLK] != "NULL"} {
+        lappend pipe_clocks [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+}
+set pipe_clocks [lsort -unique $pipe_clocks]
+set_clock_latency -20 $pipe_clocks
+puts "cts: [llength $pipe_clocks] PIPE input register clock pins set 20 ps early"

@@ -97,7 +97,9 @@ while {$delay_cells < 8} {
 }
 puts "eco: $delay_cells delay cells ahead of [get_full_name $divided_input]"
 
-repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Only the ends that miss the margin get buffers.
+repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose \
+  {*}[expr {[info exists ::env(FLOW_HOLD_REPAIR_ARGS)] ? $::env(FLOW_HOLD_REPAIR_ARGS) : ""}]
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

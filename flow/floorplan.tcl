@@ -47,32 +47,25 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 
-# 2:1 die at the starting utilization
-# The die, not the core, is 2:1, so the core is 2H + 2m wide for a margin m.
+# fixed outline
+# The outline was derived once, at RTL freeze, from the synthesized area at 57% starting
+# utilization, and is set in the settings from then on. A later netlist keeps it.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set margin $::env(CORE_MARGIN)
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set height_exact [expr {(-$margin + sqrt($margin * $margin + 2.0 * $core_target)) / 2.0}]
-set core_height [expr {round($height_exact / $row_height) * $row_height}]
-set core_width [expr {round((2.0 * $core_height + 2.0 * $margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-set core_x [expr {$margin}]
-set core_y [expr {$margin}]
+lassign $::env(FLOW_DIE_AREA) die_x die_y die_width die_height
+lassign $::env(FLOW_CORE_AREA) core_x core_y core_right core_top
+set core_width [expr {$core_right - $core_x}]
+set core_height [expr {$core_top - $core_y}]
 set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 puts "floorplan: standard cells        [format %10.1f $cell_area] um2"
 puts "floorplan: [format %2d [llength $macros]] macros            [format %10.1f $macro_area] um2"
-puts "floorplan: core at [format %.0f%% [expr {100 * $utilization}]]           [format %10.1f $core_target] um2"
-puts "floorplan: core 2H x H with H = (-m + sqrt(m^2 + 2A)) / 2, m = $margin um"
 puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um, die [format %.3f $die_width] x [format %.3f $die_height] um (ratio [format %.4f [expr {$die_width / $die_height}]])"
 puts "floorplan: starting utilization [format %.2f%% [expr {100 * $start_utilization}]]"
 
 # the stock floorplan step draws this outline
 unset ::env(CORE_UTILIZATION)
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x $core_y \
-  [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+set ::env(DIE_AREA) $::env(FLOW_DIE_AREA)
+set ::env(CORE_AREA) $::env(FLOW_CORE_AREA)
 
 # band contents
 # The lane strip holds the PIPE input registers and the logic that they drive up to the

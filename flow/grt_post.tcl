@@ -1,6 +1,21 @@
 source [file join [file dirname [info script]] layout_figures.tcl]
 source [file join [file dirname [info script]] report_timing_stage.tcl]
 
+# repair on global routes
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_repair_design.rpt]
+
+estimate_parasitics -global_routing
+repair_timing_helper {*}[expr {[info exists ::env(FLOW_HOLD_REPAIR_ARGS)] ? $::env(FLOW_HOLD_REPAIR_ARGS) : ""}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_repair_timing.rpt]
+estimate_parasitics -global_routing
+write_guides [file join $::env(RESULTS_DIR) route.guide]
+
 # congestion by band and across the centre line
 report_bands grt
 report_centre_line grt

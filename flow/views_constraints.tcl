@@ -1,7 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(FLOW_DATABASE)
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [file join $::env(FLOW_VIEWS) furling_lwc_$corner.spef]
+}
 
 # Port budgets are written against the register nearest the mean clock arrival of the
 # routed tree.

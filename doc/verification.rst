@@ -32,12 +32,12 @@ The bench plays the three neighbours of the block.
        with an AM, and can insert SKP columns and flip one bit of an AM.
    * - PHY
      - ``pclk``
-     - Delays each lane by its own skew (0 to 8 ns, 72 ns in one case),
-       blanks lanes in P1, wakes a lane 120 ns plus 3 ns per lane number
-       after P0 returns, and sets ``pclk`` to 1.0 ns or 2.0 ns from
-       ``pipe_rate``. Words with ``pipe_rx_valid`` low carry random data,
-       random status or a stale AM. It counts status errors and zero
-       symbols per lane as they cross the port.
+     - Delays each lane by its own skew (0 to 12 ns, and 50 ns or 72 ns on
+       one lane in two cases), blanks lanes in P1, wakes a lane 120 ns plus
+       3 ns per lane number after P0 returns, and sets ``pclk`` to 1.0 ns or
+       2.0 ns from ``pipe_rate``. Words with ``pipe_rx_valid`` low carry
+       random data, random status or a stale AM. It counts status errors,
+       zero symbols and data words per lane as they cross the port.
    * - Link layer
      - ``core_pll``
      - Acts only at the ``core_pll`` edges that ``sts_core_edge`` marks.
@@ -152,20 +152,28 @@ Runs
      - the stream, no link drop
    * - ``widths``
      - x8 forced, x2 by the policy (utilization and queue depth low), x1
-       forced, x16 by the policy (queue depth high)
-     - the stream, lane power at each width, request rules
+       forced, x16 by the policy (queue depth high); then logical lane 0 on
+       physical lane 2 with the rest of x4 12 ns late, AMs every 32 words,
+       and twice x4 to x1 and back
+     - the stream, lane power at each width, request rules; at x1 the first
+       AM after the switch is reached with a backlog and reads back to back,
+       once at a word offset of 0 to 3 and once at 4 to 7 within eight of
+       lane 2's data words, and the upshift that follows must find its
+       switch point
    * - ``map``
      - lane reversal and a repair map (logical 3 and 8 swapped), each
        committed with quiesce during traffic, map words written 60 ns apart;
        x4 under reversal; a ring reset during traffic; a ring reset in each
        of eight cycles after a COMMIT; a map that names physical lane 0 for
        logical lanes 0 and 1; a map that names physical lane 0 for logical
-       lanes 0 and 8 and leaves lane 8 out, at x16, x8 and again x16
+       lanes 0 and 8 and leaves lane 8 out, at x16, x8 and again x16; a map
+       change with one word in flight on lane 7, 50 ns late
      - the stream in strict mode throughout, so a partial or early remap or a
        seed taken from the physical lane shows as wrong bytes; with the
        doubled lane, lane 0's bytes in both positions; the lane left out in
        P1 after the map change and after the upshift, every lane in P0 once
-       it is named again
+       it is named again; the late word delivered, although no read can be
+       issued for more than 64 core cycles of the drain
    * - ``ring``
      - reads and writes of every register, hop counts 1, 3 and 15, done and
        busy frames, unlisted addresses, back-to-back frames, collisions with
@@ -174,14 +182,17 @@ Runs
        snapshot), read-back, two-cycle forwarding, refusals, counter
        values within the counts seen at the port over the snapshot window
    * - ``upshift``
-     - lane 13 late by 8 ns; x4 requested and x8 granted, then x4; x16
-       requested and x8 granted, then x16; an upshift with lane 9 held in
-       electrical idle, then released
+     - lanes 4, 9 and 13 late by 8 ns; x4 requested and x8 granted, then x4;
+       x16 requested and x8 granted, then x16; x16 requested from x2 and x4
+       granted, then x16; an upshift with lane 9 held in electrical idle,
+       then released
      - the stream, the read side follows the marker's width, a wider request
        only after the added lanes left electrical idle and sent an AM, no
-       request within 16 ticks of the last switch, lanes outside in P1, the
-       wake time-out (lanes back in P1 after 1,024 ticks, LINK_ERR bit 1,
-       cleared by a clearing snapshot)
+       request within 16 ticks of the last switch, lanes outside in P1,
+       awake lanes that see the switch marker after the switch woken again
+       by the next upshift, the wake time-out (woken lanes back in P1 after
+       1,024 ticks, 10,230 to 10,250 ns after they left it at the port,
+       LINK_ERR bit 1, cleared by a clearing snapshot)
    * - ``estimates``
      - k = 0, 4 and 8; constant queue depth 256, a queue depth that counts
        core edges, x16 traffic, single-word bursts 40 ns and 25 ns apart,
@@ -264,39 +275,76 @@ estimator formula uses the queue depth. The error and idle counters are not
 run to saturation. The scan ports are held at 0, and ``scan_clk`` does not
 toggle.
 
+Two cases go past the 8 ns of skew in the FIFO depth budget ("Furling-LWC
+specification", section "Budgets"). In ``widths`` three lanes are 12 ns late
+with ``bus_ready`` high and no woken lane to wait for, which needs 16 of the
+46 budgeted words. In ``map`` lane 7 is 50 ns late while traffic is held to
+single bus words, so no lane holds more than about 20 unread words.
+
 Surviving mutants
 -----------------
 
-Sign-off's mutant check (sign-off 2) caught 27 of 30 mutants over all modules
-and 16 of 20 in control logic, both above their bars. The survivors, and why no
-port test is written for them:
+Sign-off's mutant check on the frozen RTL (sign-off 3) caught 27 of 30 mutants
+over all modules and 16 of 20 in control logic, and left seven survivors. Five
+of them now have a directed test, each shown to fail on a copy of the RTL with
+the mutation made by hand and on the check's own mutant netlist, while the
+unchanged RTL passes.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why it survives
+     - Run
+     - How it shows at the ports
    * - ``link_ctrl``, bit 2 of ``wake_ticks`` inverted
-     - the mutated counter still reaches the wake limit at a tick within the
-       1,024-tick window that the ports can tell apart
-   * - ``link_ctrl``, bit 3 of ``logical_of_lane`` stuck at 1
-     - the seeds use the logical lane number modulo 8, so the bit reaches no
-       output
+     - ``upshift``
+     - The inverted bit also flips at every core cycle without a tick. A wake
+       starts one cycle after a tick, so the counter reads 1,023 at the
+       1,020th tick and the woken lanes return to P1 40 ns early (10,200 ns
+       against 10,240 ns).
    * - ``deskew_fifo``, lane 2's marker compare with ``read_ptr + 2``
-     - it decides a read only when lane 2 is the only active lane, at x1 with
-       a backlog beside a marker, which the bus contract does not produce
+     - ``widths``
+     - Lane 2 reads one word past the AM, and its record stays at the head.
+       The next upshift misses its switch point, and the bus carries wrong
+       bytes.
    * - ``deskew_ctrl``, ``read_empty`` term stuck at 1
-     - ``read_empty`` gates a quiesce that also waits 64 cycles with no read
-       issued, and within the bus contract no read is held back that long
-       while words are unread; this rests on reasoning, not on a proof
+     - ``map``
+     - The drain counts 64 cycles without a read while the word waits for
+       lane 7, applies the map early and loses that word.
    * - ``deskew_fifo``, the two clearing branches of ``switch_missed``
-     - the flag is set only when a switch record arrives late at a lane
-       outside the new width; no run reaches a state where a missed clear
-       shows at a port, and this was not analysed further
-   * - ``deskew_fifo``, ``head_switch`` stuck at 1 in ``release_take``
-     - at a switch every lane of the new width holds a switch record at its
-       head, so the term is true whenever the release is taken; this rests on
-       reasoning, not on a proof
+       (lanes 4 and 9)
+     - ``upshift``
+     - The late switch record stays parked at the head, so the lane reports
+       no marker when it is woken again and the upshift to x16 never comes.
+
+The check run again on the new bench caught 29 of 30 over all modules (96.7%,
+bar 85%) and 19 of 20 in control logic (95%, bar 70%). Two more control
+mutants were proved equivalent, as before. Coverage is unchanged at 99.2% of
+lines (892 of 899) and 97.2% of branches (380 of 391), against a bar of 90%.
+The twelve runs take about 15 s together. Two survivors remain. No port test
+is written for them, and each reason below rests on reasoning alone, not on a
+proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port test reaches it
+   * - ``link_ctrl``, bit 3 of ``logical_of_lane`` stuck at 1 (physical
+       lane 6, after the compare with logical lane 10)
+     - The seeds use the logical lane number modulo 8, so bit 3 reaches only
+       the test for whether the PIPE settings are sent again. The value
+       differs only while no logical lane names physical lane 6. The mutant
+       then sends unchanged settings once more, or once less, about 16 core
+       cycles after a map is applied. That can only delay a power change that
+       follows within 15 core cycles, and none can, because the link is down
+       then and the next power change waits for it to come up.
+   * - ``deskew_fifo``, lane 7's ``head_switch`` stuck at 1 in
+       ``release_take``
+     - At a switch every lane of the old width holds a switch record at its
+       head. An awake lane outside that width with any other record at its
+       head is released in the same cycle by the idle-lane release, so the
+       term never changes which records are released.
 
 Other checks
 ------------

@@ -1718,9 +1718,9 @@ module furling_lwc_tb;
     check_lane_power("x16 after lane 8 is named again");
 
     // one word in flight when the quiesce starts, with lane 7 late by 50 ns
-    // The lane is within the FIFO but far beyond the skew budget, so traffic is held to single words
-    // before and after the change. The drain must wait for the late lane, although no read can be
-    // issued for longer than 64 core cycles.
+    // The lane is within the FIFO but far beyond the skew budget, so traffic stops before the change
+    // and is limited to 16 words after it. The drain must wait for the late lane, although no read
+    // can be issued for longer than 64 core cycles.
     begin
       int rises;
       tx_budget = 0;

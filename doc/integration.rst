@@ -3,10 +3,10 @@ Furling-LWC integration
 
 Furling-LWC is placed in each PCIe root port between the PHY and the link
 layer. It takes the PIPE receive lanes on its south edge and gives the link
-layer 1,024-bit words on its north edge. The configuration ring enters on the
-west edge. This document gives what the port's integrating team needs beyond
-"Furling-LWC interface", which specifies the ports, formats, registers and
-resets.
+layer 1,024-bit words on its north edge. The configuration ring and the test
+ports enter on the west edge. This document gives what the port's integrating
+team needs beyond "Furling-LWC interface", which specifies the ports, formats,
+registers and resets.
 
 Pins
 ----
@@ -73,28 +73,150 @@ layer. The block's core tree is built to an insertion delay from the
 60 ps of skew, so that the block's port registers and the link layer's stay
 within one clock's skew. ``pclk`` comes from the PHY with an insertion of at
 most 380 ps inside the block. ``ring_clk`` runs at 250 MHz and ``scan_clk``
-only in test.
+at 100 MHz, in test only.
 
 Every clock must run while its domain's reset is asserted. ``pclk`` must also
 run while ``core_rst_n`` is asserted, because the PIPE control outputs are
 reset through a synchronizer on ``pclk``.
 
+Insertion. The port budgets below count from the mean clock arrival at the
+block's registers, so the link layer and the PHY must balance their own
+registers to that mean. The figures below are from the sign-off run
+"Sign-off 3". The mean arrival is the sign-off's own figure at each corner.
+The largest insertion and the skew are from the project's clock report on the
+same layout, which extracts with the platform's RC rules. They will change
+with each sign-off of a new layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Registers
+     - Mean arrival SS, TT, FF (ps)
+     - Largest insertion SS, FF (ps)
+     - Skew SS (ps)
+   * - ``core_pll``
+     - FULL
+     - core logic, bus and status
+     - 273.3, 208.6, 174.8
+     - 311.5, 201.0
+     - 41.7
+   * - ``core_div2`` (from ``core_pll``)
+     - HALF
+     - core logic, bus and status
+     - 349.2, 258.1, 210.6
+     - 393.8, 239.9
+     - 41.7
+   * - ``core_pll``
+     - HALF
+     - divider, rate mux, ``sts_core_edge`` flop
+     - 235.9, 177.3, 145.3
+     -
+     -
+   * - ``pclk``
+     - FULL, HALF
+     - PIPE front ends and control
+     - 259.1, 196.8, 164.0
+     - 302.4, 198.3
+     - 49.8
+   * - ``ring_clk``
+     - FULL, HALF
+     - ring node and registers
+     - 146.2, 106.7, 85.4
+     -
+     - 4.1
+   * - ``scan_clk``
+     - SHIFT
+     - every scan flop
+     - 459.0, 335.3, 268.9
+     -
+     -
+
+The flop behind ``sts_core_edge`` sits on the core tree, which FULL needs.
+In HALF it is clocked 36 ps after the ``core_pll`` mean at SS, because the
+divider and rate-mux flops at the pin pull that mean early. Its port paths
+pass at every corner.
+
+Port timing
+-----------
+
+Each budget is the delay outside the block, as given to the SDC of the mode.
+The reference is the mean clock arrival of the named clock (see Insertion). An
+input with a budget of 300 ps must be valid 300 ps after the launching edge
+and held until the edge. An output with a budget of 300 ps is valid 300 ps
+before the capturing edge and holds until after the edge. Every port group
+has a minimum of 0 ps on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - FULL
+     - HALF
+   * - ``pipe_rx_data``, ``pipe_rx_valid``, ``pipe_rx_status``,
+       ``pipe_rx_elec_idle`` (in)
+     - 400 ps on ``pclk`` (1,000 ps)
+     - 400 ps on ``pclk`` (2,000 ps)
+   * - ``pipe_power_down``, ``pipe_rx_standby``, ``pipe_rate`` (out)
+     - 400 ps on ``pclk``
+     - 400 ps on ``pclk``
+   * - ``bus_ready``, ``sts_txq_depth`` (in)
+     - 300 ps on ``core_pll`` (666.67 ps)
+     - 300 ps on ``core_div2`` (1,333.33 ps)
+   * - ``bus_data``, ``bus_valid``, ``sts_link_up``, ``sts_width*``,
+       ``sts_rate``, ``sts_lp_req``, ``sts_quiesce_req``, ``sts_retrain``
+       (out)
+     - 300 ps on ``core_pll``
+     - 300 ps on ``core_div2``
+   * - ``sts_core_edge`` (out)
+     - 300 ps on ``core_pll``
+     - 300 ps on ``core_pll``
+   * - ``ring_in*`` (in), ``ring_out*`` (out)
+     - 1,600 ps on ``ring_clk`` (4,000 ps)
+     - 1,600 ps on ``ring_clk``
+   * - ``scan_in`` (in), ``scan_out`` (out)
+     - at most 2,000 ps, clock latency ignored
+     - at most 2,000 ps, clock latency ignored
+   * - ``core_rst_n``, ``pclk_rst_n``, ``ring_rst_n`` (in)
+     - at most 666, 1,000 and 4,000 ps, no hold check
+     - at most 666, 2,000 and 4,000 ps, no hold check
+
+The resets are asserted asynchronously and released through synchronizers, so
+their bound covers only the assertion. ``core_rst_n`` also withdraws a word on
+``bus_valid`` through logic at the assertion, which the timing models show as
+an arc from ``core_rst_n`` to ``bus_valid``. The crossings between
+``core_pll``, ``pclk`` and ``ring_clk`` are internal and bounded by the shorter
+period of each pair. They need nothing at the top.
+
+In HALF the core ports other than ``sts_core_edge`` change and are sampled
+only at marked ``core_pll`` edges (see Sampling in HALF). Their 300 ps is
+counted against the ``core_div2`` mean, which arrives about 75 ps after the
+FULL core mean at SS. The link layer stays on ``core_pll`` and may take two
+``core_pll`` cycles for them. ``sts_core_edge`` itself is a single-cycle path
+on ``core_pll`` in both modes, with its 300 ps counted against the HALF
+``core_pll`` mean, which is about 37 ps earlier than the FULL core mean at SS.
+
+SHIFT bounds only test timing. Every data input and output (``pipe_*``,
+``bus_*``, ``sts_*``, ``ring_in*``, ``ring_out*``, ``scan_in``, ``scan_out``)
+has 2,000 ps, a fifth of the 10 ns ``scan_clk`` period, on each side against
+the ``scan_clk`` mean. The resets are held released and the functional clocks
+stopped, so SHIFT sets no budget for the functional ports.
+
 Core bus
 --------
 
-Budgets. The link layer has 300 ps of each core cycle on every core port.
-``bus_data``, ``bus_valid`` and the ``sts_*`` outputs are valid 300 ps before
-the capturing edge, and ``bus_ready`` and ``sts_txq_depth`` must be valid
-300 ps after the launching edge. Inside the block ``bus_ready`` drives a
-buffer tree of 32 branches to the output register's load enable, which leaves
-little margin. It should come straight from a flop in the link layer, with no
-logic after it.
+Budgets. ``bus_ready`` drives a buffer tree of 32 branches to the output
+register's load enable inside the block, which leaves little of its 300 ps. It
+should come straight from a flop in the link layer, with no logic after it.
 
-Ready contract. The link layer must keep ``bus_ready`` within the limits of
-"Furling-LWC interface", section "Core bus and status". The deskew FIFOs are
-sized for the worst pattern that those limits allow. A link layer that holds
-``bus_ready`` low for longer makes the FIFOs overflow, which takes the link
-down and loses the data in them.
+Ready contract. A word is transferred at a core-clock edge where
+``bus_valid`` and ``bus_ready`` are both high. The link layer must keep
+``bus_ready`` low for at most 16 consecutive core cycles and for at most 32
+cycles of any 128. The deskew FIFOs are sized for the worst pattern within
+those limits (two 16-cycle stalls one cycle apart). A link layer that holds
+``bus_ready`` low for longer makes a FIFO overflow, which takes the link down
+and loses the data in the FIFOs.
 
 Acknowledge budget. A word leaves on ``bus_data`` five core cycles after the
 read of its last beat from the deskew FIFOs, at every width, when
@@ -103,6 +225,16 @@ counted from the last beat because a word needs 16/W beats. At x4 it needs
 four, which arrive about 1.5 core cycles apart, so counted from the first beat
 a word takes about nine cycles. An assertion in the RTL checks the five
 cycles in every testbench run.
+
+Alignment markers
+-----------------
+
+The PHY's transmitter must keep two alignment markers on a lane at least 32
+words apart, and send one at least once every 256 words of a lane. Each lane
+queues at most four marker records, and every marker pauses the lockstep read
+for about five core cycles. A probe with markers 17 words apart or closer lost
+a record under the worst ``bus_ready`` pattern and 8 ns of lane skew, and the
+link went down.
 
 Sampling in HALF
 ----------------
@@ -123,17 +255,29 @@ The link layer must therefore:
   ``bus_ready`` are both high.
 
 ``sts_core_edge`` is launched by a flop at the ``core_pll`` pin, ahead of the
-block's core tree, and is timed on ``core_pll`` in both modes. In HALF the
-other core ports have two ``core_pll`` cycles between marked edges, and the
-link layer's constraints may use a two-cycle path for them. While the rate mux
-switches, the core clock pauses for a few ``core_pll`` cycles, and
-``sts_core_edge`` stays low through them. ``sts_rate`` gives the current rate.
+block's core tree. While the rate mux switches, the core clock pauses for a
+few ``core_pll`` cycles, and ``sts_core_edge`` stays low through them.
+``sts_rate`` gives the current rate.
 
 Reset sequencing
 ----------------
 
 The three domains have separate resets, which may be asserted and released in
-any order. The minimum lengths, and what each reset does alone, are given in
+any order. Each must be held for its minimum length with its clock running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``core_rst_n``
+     - 64 ``core_pll`` cycles, with ``pclk`` also running
+   * - ``pclk_rst_n``
+     - 32 ``pclk`` cycles
+   * - ``ring_rst_n``
+     - 16 ``ring_clk`` cycles
+
+What each reset does alone, and why each length is needed, is given in
 "Furling-LWC interface", section "Clocks and resets".
 
 At power-on:
@@ -178,49 +322,139 @@ block requests on ``sts_width_req`` and sends a switch marker carrying the
 width that it granted, on every lane of the wider of the two widths. The block
 takes the width from that marker.
 
-Power and test
---------------
+Power
+-----
 
 The block's supply pins are its M7 straps. Its static drop budget is 2% of
-the supply on each rail, counting 1.5 mW in each of its 16 SRAMs. Drops in
-the levels above add to it, so the chip's grid must keep its own drop at the
-block's straps within the rest of the chip's budget.
+the supply on each rail, counting 1.5 mW in each of its 16 SRAMs, and
+"Sign-off 3" found 1.44% (10.1 mV). Drops in the levels above add to it, so
+the chip's grid must keep its own drop at the block's straps within the rest
+of the chip's budget.
 
-The block has 48 scan chains of at most 400 flops each. ``test_mode`` may
-change only while ``scan_clk`` is stopped, and the functional clocks may be
-stopped during shift.
+Power on the activity of the testbench's workload run (x16 in FULL,
+``bus_ready`` high, 4,463 ns), at TT, from "Sign-off 3":
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - SRAM macros, 16, estimate
+     - 134.8
+   * - Sequential cells
+     - 28.8
+   * - Combinational cells
+     - 19.7
+   * - Clock tree
+     - 17.5
+   * - Total
+     - 200.8
+   * - of the total, leakage
+     - 2.2
+
+The SRAM figure is an estimate. The kit's SRAM model has a typical view only,
+and its power comes from that view alone, with no check against a real macro.
+It gives about 8.4 mW for each macro on the workload, while the drop analysis
+counts 1.5 mW each, so the drop with the model's figure has not been checked.
+Leakage is given at TT only.
+
+Test
+----
+
+The block has full scan in 48 chains, each inside one clock tree: 29 on the
+core tree, 17 on ``pclk`` and 2 on ``ring_clk``. The routed layout's chains
+hold 195 to 325 flops (15,015 in all), within the limit of 400. The scan flops
+have an inverted output, so 27 chains give ``scan_out`` inverted from
+``scan_in``. The layout flow writes each chain's tree, length, inversion
+count and flops in shift order to build/flow/scan_chains.txt, which test
+pattern generation needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Use
+   * - ``test_mode``
+     - high in test. It puts ``scan_clk`` on the core, ``pclk`` and ring roots
+       through test muxes whose select is not synchronized, so it may change
+       only while ``scan_clk`` is stopped.
+   * - ``scan_en``
+     - high to shift. It also opens every lane clock gate.
+   * - ``scan_clk``
+     - the shift clock, 100 MHz
+   * - ``scan_in``, ``scan_out``
+     - 48 each, one per chain, with 2 ns on each side in shift
+
+During shift the tester holds ``core_pll``, ``pclk`` and ``ring_clk`` low and
+the three resets high. The divider, the rate-mux flops, the ``sts_core_edge``
+flop and the synchronizers are off the chains. In functional modes
+``test_mode`` and ``scan_en`` are low, ``scan_in`` is ignored and ``scan_out``
+is not read.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views from the routed database into build/views/.
+Liberty and SPEF of a corner each come from a session with that corner alone,
+because with several corners loaded the fast view takes the slow
+clock-to-output.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Content
-     - Variants
-   * - GDS
-     - merged layout, macros included
-     - one
-   * - LEF
-     - abstract with pins, obstructions and supply straps
-     - one
-   * - Liberty
-     - timing model of the block's ports
-     - slow (SS, 0.63 V, 100 C) and fast (FF) corners
-   * - Netlist
-     - routed Verilog netlist, instantiating the SRAM macros
-     - one
-   * - SPEF
-     - parasitics extracted from the routed layout
-     - one
-   * - SDC
-     - constraints of the block's ports and clocks
-     - FULL, HALF and SHIFT
+     - Built by
+   * - ``furling_lwc.gds``
+     - merged layout
+     - ``make views`` (copy of the final GDS from ``make final``)
+   * - ``furling_lwc.lef``
+     - abstract with pins on their edges, obstructions on M1 to M7 and the
+       M7 supply straps
+     - ``make build/views/furling_lwc.lef``
+   * - ``furling_lwc.v``
+     - layout netlist without physical-only cells (fillers and taps), with the 16
+       SRAM macros
+     - ``make build/views/furling_lwc.v`` (with the LEF)
+   * - ``furling_lwc_full_ss.lib``, ``_full_tt.lib``, ``_full_ff.lib``
+     - timing model of the ports in FULL at SS (0.63 V, 100 C), TT (0.70 V,
+       25 C) and FF (0.77 V, 0 C)
+     - ``make build/views/furling_lwc_full_ss.lib`` and so on
+   * - ``furling_lwc_half_ss.lib``, ``_half_tt.lib``, ``_half_ff.lib``
+     - timing model of the ports in HALF at the same corners
+     - ``make build/views/furling_lwc_half_ss.lib`` and so on
+   * - ``furling_lwc_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics of the routed layout at each corner
+     - ``make build/views/furling_lwc_ss.spef`` and so on
+   * - ``furling_lwc_full.sdc``, ``_half.sdc``, ``_shift.sdc``
+     - the mode's constraints as written on the routed layout, with each port
+       budget's reference register named
+     - ``make build/views/furling_lwc_full.sdc`` and so on
 
-The Liberty arcs through the SRAMs rest on the kit's typical-only SRAM model
-with a 10% derate, so they are estimates. The README's table of targets and
-results gives the sign-off state of the database that the views were built
-from.
+The SRAM macros are black boxes in the GDS. The kit has no layout for
+``fakeregfile_64x64``, so its 16 instances are empty cells, and the GDS is not
+complete for tape-out.
+
+The timing models are written from the mode's SDC without its
+``set_driving_cell`` lines, so that the driver of a clock port is not counted
+into every arc. Their arcs run from the clock ports with the block's insertion
+included, and each clock-to-output arc is given twice, with the early delays
+in the timing group that carries an ``sdf_cond``. In the HALF model the core
+ports are related to ``core_pll``, since ``core_div2`` is internal, so the
+two-cycle relation comes from ``sts_core_edge`` alone. The models leave out
+exceptions given with ``-to``, so ``scan_out`` has the plain clock-to-output
+arcs of its last flop rather than the 2,000 ps bound. Every arc through an
+SRAM rests on the kit's typical-only model with a 10% derate, so it is an
+estimate.
+
+The platform has one set of RC rules, so the three SPEF files carry the same
+parasitics. Sign-off extracts its own, and on the views the worst setup slack
+at SS is 7.5 ps lower in FULL and 9.6 ps lower in HALF than sign-off found.
+
+The mode SDC names, for each port budget, the register nearest the mean clock
+arrival at all three corners at once. Sign-off picks that register at each
+corner alone, so a few budgets may refer to another register of the same tree
+there, within its skew.
+
+The README's table of targets and results gives the sign-off state of the
+database that the views were built from.

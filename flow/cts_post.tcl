@@ -75,6 +75,17 @@ foreach entry $::divider_clocks {
   }
   puts "cts: [llength [lsort -unique $moved]] cells of the rate mux moved beside [$full_gate getName], [$half_gate getName] is now [[$full_gate getMaster] getName]"
 }
+
+# test mux selects beside their muxes
+# The tree builder moves each test mux to its root. The select inverter, on a net that
+# test_mode holds constant in every mode, gets no slew repair, so it follows its mux.
+foreach inst [$block getInsts] {
+  if {[string match *_test_mux.u_select_inv [$inst getName]]} {
+    set mux [$block findInst [regsub {u_select_inv$} [$inst getName] u_mux]]
+    lassign [$mux getLocation] x y
+    $inst setLocation $x $y
+  }
+}
 detailed_placement
 
 # constraints with the built tree

@@ -100,6 +100,10 @@ puts "eco: $delay_cells delay cells ahead of [get_full_name $divided_input]"
 # Only the ends that miss the margin get buffers.
 repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose \
   {*}[expr {[info exists ::env(FLOW_HOLD_REPAIR_ARGS)] ? $::env(FLOW_HOLD_REPAIR_ARGS) : ""}]
+
+# slew on nets that only HALF or SHIFT drives
+# The earlier stages repair in FULL alone, where case analysis holds the HALF side of the rate mux.
+repair_design
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -76,14 +76,13 @@ foreach entry $::divider_clocks {
   puts "cts: [llength [lsort -unique $moved]] cells of the rate mux moved beside [$full_gate getName], [$half_gate getName] is now [[$full_gate getMaster] getName]"
 }
 
-# test mux selects beside their muxes
-# The tree builder moves each test mux to its root. The select inverter, on a net that
-# test_mode holds constant in every mode, gets no slew repair, so it follows its mux.
+# test mux selects strong
+# The tree builder moves each test mux to its root, so its select inverter can be left far
+# from it. test_mode holds that net constant in every mode and no repair sizes it, so the
+# inverter takes a strong size here.
 foreach inst [$block getInsts] {
   if {[string match *_test_mux.u_select_inv [$inst getName]]} {
-    set mux [$block findInst [regsub {u_select_inv$} [$inst getName] u_mux]]
-    lassign [$mux getLocation] x y
-    $inst setLocation $x $y
+    $inst swapMaster [[ord::get_db] findMaster INVx4_ASAP7_75t_R]
   }
 }
 detailed_placement

@@ -441,9 +441,16 @@ Outline
 
 The die is a 2:1 rectangle at 57% starting utilization. The core area is the
 synthesized logic area plus the macros, divided by 0.57, and the core sits
-1.08 um inside the die on each side. The first synthesis fixes the outline.
-The estimate of 9,000 um2 of logic gives the sizes below, and every figure in
-this section that depends on the outline is set by the first synthesis.
+1.08 um inside the die on each side. The core height H follows from
+2H x H = area with the die, not the core, at 2:1, so the core is 2H + 2.16 um
+wide. H is rounded to whole rows (0.27 um) and the width to whole sites
+(0.054 um). The estimate of 9,000 um2 of logic gives the sizes below.
+
+The outline was derived in this way once, from the synthesis of the RTL at
+freeze, and is fixed from then on: a 221.94 by 110.97 um die and a 219.78 by
+108.81 um core at (1.08, 1.08) um. The floorplan settings hold these figures,
+so a later netlist keeps the outline. The floorplan check in CI still holds the
+die to 2:1 and the synthesized area to 57% of the core, within one point.
 
 .. list-table::
    :header-rows: 1
@@ -660,7 +667,7 @@ Scan
 ----
 
 The block has full scan. Chains stay inside one clock tree (core, ``pclk`` or
-ring) and hold at most 400 flops. There are 48 chains, which cover up to
+ring) and hold at most 400 flops, so no chain needs a lockup latch. There are 48 chains, which cover up to
 19,200 flops. How many chains each tree takes is set by the first synthesis.
 One load shifts in 400 cycles of ``scan_clk``, 4 us. Scan flops are swapped in
 after the floorplan and stitched by location after global placement.

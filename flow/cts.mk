@@ -12,5 +12,7 @@ export CTS_ARGS               = $(FLOW_CTS_TOOL_ARGS) \
   -root_buf BUFx24_ASAP7_75t_SL
 
 # timing repair, in ps
+# Sign-off reads hold up to 3 ps below the flow's routed timing, and hold must stay at
+# least 8 ps positive at FF in every mode.
 export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 12

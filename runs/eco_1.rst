@@ -24,8 +24,12 @@ In SHIFT ``scan_clk`` drives every root through the test muxes, and the trees' i
 differ by up to 140 ps. Hold missed at 960 to 1,729 endpoints. Most were functional D
 pins of scan flops, which do not capture D while ``scan_en`` is high, and the first
 stages of the synchronizers, which are off the chains. The rest were true shift paths:
-31 scan inputs (SI) where a chain crosses from one tree to another, and 19 output ports
-(``ring_out``, ``ring_out_valid`` and two ``scan_out`` bits) launched from the ring tree.
+31 scan inputs (SI) at the heads of chains, and 19 output ports (``ring_out``,
+``ring_out_valid`` and two ``scan_out`` bits) launched from the ring tree. (This record
+first gave chains that cross from one tree to another as the cause of the 31. No chain
+crosses a tree: they are the first flops of chains, fed from the ``scan_in`` ports,
+whose budget counts from the mean ``scan_clk`` arrival over all three trees. "Hold 1"
+gives the check.)
 
 Fixes
 -----
@@ -67,7 +71,8 @@ routing.
    [INFO DRT-0199]   Number of violations = 0.
 
 Hold repair met every margin after 720 buffers, then kept adding buffers at endpoints
-that already met it, which is where most of the 1,966 come from. The cell area grew by
+that already met it, which is where most of the 1,966 come from. "Hold 1" found the
+cause and removed them. The cell area grew by
 0.8%.
 
 Results

@@ -162,7 +162,7 @@ check_own:
 signoff:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff_*.status
 	$(MAKE) --no-print-directory flow; echo $$? > $(CHECKS)/signoff_flow.status
-	signoff run -j 8 signoff/furling_lwc.toml; echo $$? > $(CHECKS)/signoff_run.status
+	signoff run -j 8 signoff/furling_lwc.toml --record; echo $$? > $(CHECKS)/signoff_run.status
 	$(MAKE) --no-print-directory check_own; echo $$? > $(CHECKS)/signoff_own.status
 	@failed=""; \
 	for step in flow run own; do \

@@ -85,6 +85,15 @@ foreach inst [$block getInsts] {
     $inst swapMaster [[ord::get_db] findMaster INVx4_ASAP7_75t_R]
   }
 }
+
+# scan clock port buffer
+# scan_clk runs from its port on the west edge to the three test muxes, which the tree
+# builder places at the roots of their trees, up to 150 um away. A strong buffer at the
+# port keeps the slew at the muxes under the limit.
+set scan_clock_net [[$block findBTerm scan_clk] getNet]
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets [$scan_clock_net getName]] \
+  -buffer_name scan_clk_port -net_name scan_clk_port
+set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports scan_clk]] -filter "direction == input"]]
 detailed_placement
 
 # constraints with the built tree

@@ -403,8 +403,15 @@ at most 380 ps. Skew is at most 60 ps in each domain.
 
 The SRAM inputs need hold margin. With the derated 55 ps input hold, each of
 the 1,248 SRAM inputs (78 per macro) needs about 30 ps of added delay at FF.
-The macro clock pins are tapped early within the 60 ps skew, and the rest is
-repaired with delay cells. Early macro clocks also give C1 more time.
+The macro clock pins are tapped 20 ps early within the 60 ps skew, and the
+rest is repaired with delay cells. Early macro clocks also give C1 more time.
+
+The PIPE inputs may change right at the mean ``pclk`` arrival, so each input
+register absorbs the 5% derates of the whole tree, about 30 ps at FF. The PIPE
+input registers are tapped 20 ps early as well, which keeps them within the
+port skew limit of 5% of the period and the domain within 60 ps. Hold repair
+adds delay cells only where an end misses the 12 ps hold margin, which keeps
+hold at least 8 ps positive at FF in every mode.
 
 Constraints
 ~~~~~~~~~~~

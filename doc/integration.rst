@@ -82,7 +82,7 @@ reset through a synchronizer on ``pclk``.
 Insertion. The port budgets below count from the mean clock arrival at the
 block's registers, so the link layer and the PHY must balance their own
 registers to that mean. The figures below are from the sign-off run
-"Sign-off 3". The mean arrival is the sign-off's own figure at each corner.
+"Sign-off 4". The mean arrival is the sign-off's own figure at each corner.
 The largest insertion and the skew are from the project's clock report on the
 same layout, which extracts with the platform's RC rules. They will change
 with each sign-off of a new layout.
@@ -99,37 +99,37 @@ with each sign-off of a new layout.
    * - ``core_pll``
      - FULL
      - core logic, bus and status
-     - 273.3, 208.6, 174.8
-     - 311.5, 201.0
-     - 41.7
+     - 276.4, 211.3, 177.3
+     - 313.1, 200.9
+     - 42.8
    * - ``core_div2`` (from ``core_pll``)
      - HALF
      - core logic, bus and status
-     - 349.2, 258.1, 210.6
-     - 393.8, 239.9
-     - 41.7
+     - 351.0, 259.9, 212.3
+     - 393.2, 238.6
+     - 42.8
    * - ``core_pll``
      - HALF
      - divider, rate mux, ``sts_core_edge`` flop
-     - 235.9, 177.3, 145.3
+     - 237.0, 178.1, 145.9
      -
      -
    * - ``pclk``
      - FULL, HALF
      - PIPE front ends and control
-     - 259.1, 196.8, 164.0
-     - 302.4, 198.3
-     - 49.8
+     - 233.9, 181.4, 154.4
+     - 270.3, 183.2
+     - 47.4
    * - ``ring_clk``
      - FULL, HALF
      - ring node and registers
-     - 146.2, 106.7, 85.4
+     - 142.9, 104.5, 83.8
      -
-     - 4.1
+     - 3.5
    * - ``scan_clk``
      - SHIFT
      - every scan flop
-     - 459.0, 335.3, 268.9
+     - 402.9, 303.7, 251.5
      -
      -
 
@@ -327,12 +327,12 @@ Power
 
 The block's supply pins are its M7 straps. Its static drop budget is 2% of
 the supply on each rail, counting 1.5 mW in each of its 16 SRAMs, and
-"Sign-off 3" found 1.44% (10.1 mV). Drops in the levels above add to it, so
+"Sign-off 4" found 1.49% (10.4 mV). Drops in the levels above add to it, so
 the chip's grid must keep its own drop at the block's straps within the rest
 of the chip's budget.
 
 Power on the activity of the testbench's workload run (x16 in FULL,
-``bus_ready`` high, 4,463 ns), at TT, from "Sign-off 3":
+``bus_ready`` high, 4,463 ns), at TT, from "Sign-off 4":
 
 .. list-table::
    :header-rows: 1
@@ -340,15 +340,15 @@ Power on the activity of the testbench's workload run (x16 in FULL,
    * - Part
      - Power (mW)
    * - SRAM macros, 16, estimate
-     - 134.8
+     - 134.7
    * - Sequential cells
-     - 28.8
+     - 29.0
    * - Combinational cells
-     - 19.7
+     - 20.4
    * - Clock tree
-     - 17.5
+     - 16.5
    * - Total
-     - 200.8
+     - 200.7
    * - of the total, leakage
      - 2.2
 
@@ -449,7 +449,8 @@ estimate.
 
 The platform has one set of RC rules, so the three SPEF files carry the same
 parasitics. Sign-off extracts its own, and on the views the worst setup slack
-at SS is 7.5 ps lower in FULL and 9.6 ps lower in HALF than sign-off found.
+at SS is 2.1 ps lower in FULL and 8.5 ps lower in HALF than "Sign-off 4" found
+(run "Views 2").
 
 The mode SDC names, for each port budget, the register nearest the mean clock
 arrival at all three corners at once. Sign-off picks that register at each

@@ -17,3 +17,10 @@ eco_1,routed,9.9,0.0,12.3,0,0,16507,HALF and SHIFT hold repaired on the routed d
 signoff_1,signoff,16.4,0.0,-143.3,0,0,16382,whole run on route_1; 11 checks failed: netlist name clash, HALF and SHIFT hold, port skew at sts_core_edge, gate simulation start-up, record
 signoff_2,signoff,16.2,0.0,12.2,0,0,16507,whole run on eco_1; slack positive in every mode and corner; port skew at sts_core_edge in HALF 35.8 ps and record failed
 signoff_3,signoff,16.2,0.0,12.2,0,0,16507,whole run with --record on eco_1: SIGNOFF PASS, 28 checks passed
+hold_1,cts,21.6,0.0,12.0,,,,"hold repair without padding, PIPE input registers 20 ps early, 12 ps margin: 2590 hold buffers (3020 before)"
+hold_1,grt,-8.5,-8.5,-6.1,0,,16264,"hold mended only where ends miss outright: 169 hold buffers (2253 before); 806 edges over the adjusted capacity"
+hold_1,routed,12.9,0.0,11.8,0,0,,"eco: 296 hold buffers, 3 delay cells and a design repair with every mode loaded (1966 before); 3055 hold buffers in the layout"
+signoff_4,signoff,14.1,0.0,8.6,0,0,16152,"make signoff from a clean checkout of 4828fa5 in 42 min: SIGNOFF PASS, 28 checks passed, own checks passed; 78260 placed cells"
+views_1,views,8.7,,12.3,,,,"hand-off views of the Sign-off 3 layout read back in the open timer: every view loads, no unmatched SDC object"
+views_2,views,12.0,,10.8,,,,"hand-off views of the Sign-off 4 layout read back: 78276 cells, pins on their edges, no unmatched SDC object"
+release_1,signoff,14.1,0.0,8.6,0,0,16152,"signoff --release on the Sign-off 4 build in 36 min: SIGNOFF PASS, 29 checks passed, no release bar failed"

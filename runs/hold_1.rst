@@ -138,3 +138,30 @@ Results
    * - Hold buffers in the layout
      - 7,239
      - 3,055
+   * - Placed cells
+     - 83,093
+     - 78,260
+   * - Cell area
+     - 12,628 um2
+     - 12,407 um2
+   * - Workload power, TT
+     - 200.8 mW
+     - 200.7 mW
+   * - Worst hold at FF, FULL / HALF / SHIFT
+     - +12.2 / +12.2 / +12.2 ps
+     - +9.9 / +8.6 / +8.8 ps
+   * - Worst setup at SS, FULL / HALF
+     - +16.2 / +52.7 ps
+     - +14.1 / +74.9 ps
+
+The sign-off figures are from "Sign-off 3" and "Sign-off 4". The hold buffer counts
+are from the flow logs and from a count of the cells named by the hold repair in each
+stage's database.
+
+Not checked
+-----------
+
+The scan-input class was not reduced at its cause. A chain order that follows the
+clock arrivals, or a restitch after the tree by leaf, might remove part of it, and was
+not tried. The SRAM write class would need the write clock pins earlier than 20 ps,
+which the 60 ps domain skew, counted with the SRAM clock pins, does not leave room for.

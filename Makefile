@@ -183,6 +183,14 @@ flow_checks: $(FLOW_RESULTS)/5_route.odb
 	else echo "PASS endpoints that no mode clocks"; fi; \
 	exit $$status
 
+# hold buffers by class after the tree, on global routes and in the routed design
+.PHONY: hold_buffers
+hold_buffers: $(FLOW_RESULTS)/5_route.odb
+	@for stage in 4_cts 5_1_grt 5_route; do \
+	  FLOW_DATABASE=$(abspath $(FLOW_RESULTS))/$$stage.odb $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/report_hold_buffers.tcl) \
+	    RUN_LOG_NAME_STEM=hold_buffers_$$stage | grep -E '^(hold buffers| +[0-9]+  )'; \
+	done
+
 check_floorplan: $(PLACED)/furling_lwc.def
 	FLOW_DEF=$(abspath $<) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) $(ORFS_RUN) \
 	  RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan

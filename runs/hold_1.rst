@@ -5,8 +5,12 @@ The layout of "ECO 1" met hold with 7,239 hold buffers: 3,020 from the repair af
 the clock tree, 2,253 from the repair on global routes and 1,966 from the routed repair
 in the ``eco`` stage. This run found why there were so many, removed the surplus at
 its causes, and rebuilt the layout with ``make flow`` from the same netlist. The stage
-counts below are from the flow logs of both runs, and the classes from a count of each
-hold buffer string by the pin it ends at.
+counts below are from the flow logs of both runs. The classes come from
+``make hold_buffers``, which counts each hold buffer string by the pin that it ends at
+and the driver ahead of it, on the databases of each stage; the figures for "ECO 1"
+were counted with the same logic on that run's databases. The PIPE input registers
+show there as scan flop D pins driven from a delay cell, the input buffer that the
+flow puts on each port.
 
 Surplus in the repair
 ---------------------
@@ -155,8 +159,7 @@ Results
      - +14.1 / +74.9 ps
 
 The sign-off figures are from "Sign-off 3" and "Sign-off 4". The hold buffer counts
-are from the flow logs and from a count of the cells named by the hold repair in each
-stage's database.
+are from the flow logs and from ``make hold_buffers``.
 
 Not checked
 -----------

@@ -26,8 +26,9 @@ release bar failed ("Release 1", `runs/release_1.rst`). Figures below come from
 Sign-off 4.
 
 Release 1.0: the RTL, constraints, flow and sign-off configuration of commit
-4828fa5. Later commits up to the release add only run records and documents,
-and `make flow` at the release builds the same final DEF, byte for byte.
+4828fa5. Later commits up to the release add only run records, documents and
+a report target (`make hold_buffers`), and `make flow` at the release builds
+the same final DEF, byte for byte.
 
 RTL freeze: the RTL is frozen at commit 9669b72 (`rtl/` and `models/` as
 there). Later RTL changes need a reason from a report, a review or a failing
@@ -130,6 +131,7 @@ is unchanged since its freeze at 9669b72.
 | `make flow` | floorplan, placement, clock tree, routing, GDS and the routed checks into `build/flow/` |
 | `make views` | hand-off views (GDS with the SRAMs as black boxes, LEF, Liberty for FULL and HALF at SS, TT and FF, netlist, SPEF per corner, SDC per mode) into `build/views/`; `make views_load` reads them back in the open timer |
 | `make signoff` | rebuilds to GDS, runs the sign-off command with `--record` and the project's own checks |
+| `make hold_buffers` | hold buffers by class in the databases of the clock tree, global route and routed stages |
 | `make check_own` | the project's own checks: scan shift, unknown outputs after reset, assertion runs of the bench, clock insertion and skew, SLVT share, equivalence |
 | `make model` | the two protocol models (outside CI) |
 

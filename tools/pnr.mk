@@ -24,6 +24,8 @@ ORFS_PICTURE = $(ORFS) run OPENROAD_EXE=$(PICTURE_EXE)
 # options of the router's own
 # Its hold repair keeps padding ends that already meet the hold margin unless told otherwise,
 # which added about 1,250 buffers in the routed repair alone. Its tree builder takes the skew
-# limit and builds latencies set on clock pins as skew.
+# limit and builds latencies set on clock pins as skew. Left to itself it also copies gates of
+# the clock network: the core test mux into 2 and the ring test mux into 21, which split each
+# root; kept whole, the tree stage gave 345 fewer hold buffers and 3.5 ps more core setup.
 export FLOW_HOLD_REPAIR_ARGS = -hold_missed_only
-export FLOW_CTS_TOOL_ARGS    = -max_skew 45 -latency_as_skew
+export FLOW_CTS_TOOL_ARGS    = -max_skew 45 -latency_as_skew -no_gate_clones

@@ -49,8 +49,9 @@ it.
 
 Bus slots. Slot j holds the 64 bits 8(j+16m)+7 : 8(j+16m) of ``bus_data`` for
 m = 0 to 7, which are bytes j, j+16, ..., j+112 of the word. Within a slot the
-pins run from west to east in ascending bit order, byte m = 0 first. A slot is
-13.25 um wide at the estimated outline, so its pins lie about 0.2 um apart.
+pins run from west to east in ascending bit order, byte m = 0 first. A slot's
+column is 13.74 um wide (the 219.78 um core over 16), and its 64 pins stand
+0.144 um apart (three M5 tracks), 9.2 um in all, centred on the column.
 The link layer's bus registers should be placed in the same order, so that no
 bus wire crosses another slot.
 

@@ -204,6 +204,7 @@ check_floorplan_fails: $(PLACED)/furling_lwc.def
 	  RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan_case
 
 include flow/views.mk
+include flow/power.mk
 
 # end of layout
 

@@ -15,10 +15,12 @@ POWER_RUN       = +test=workload +period_ns=$(shell jq -r '.clocks[0].period_ns'
 # sign-off counts each SRAM at the configuration's macro power on top of its Liberty
 POWER_MACRO_MW ?= $(shell sed -n 's/^macro_mw = { fakeregfile_64x64 = \([0-9.]*\) }/\1/p' signoff/furling_lwc.limits.toml)
 
-# tree energy per clock pin transition, for a stage that has no tree yet
-# It is release 1.0's tree buffer power (15.43 mW) over the transitions at the clock pins below the
-# tree (30,831 G per second) on the workload.
-POWER_TREE_FJ  ?= 0.50
+# clock network of a stage that has no tree yet
+# The energy per clock pin transition is release 1.0's tree buffers, clock gates and clock logic
+# (16.75 mW) over the transitions at the clock pins below the tree (30,831 G per second) on the
+# workload. The slew is the mean at those pins there, in ps.
+POWER_TREE_FJ    ?= 0.543
+POWER_CLOCK_SLEW ?= 16
 
 .PHONY: power_estimate
 power_estimate:
@@ -35,7 +37,7 @@ power_estimate:
 	test "$$(tail -n 1 $(POWER_DIR)/workload.log)" = "BENCH PASS"
 	POWER_DATABASE=$(abspath $(POWER_DATABASE)) POWER_SPEF=$(if $(POWER_SPEF),$(abspath $(POWER_SPEF))) \
 	  POWER_VCD=$(abspath $(POWER_DIR))/workload.vcd POWER_SCOPE=power_workload/bench/dut \
-	  POWER_LIBS="$(POWER_LIBS)" POWER_MACRO_MW=$(POWER_MACRO_MW) POWER_TREE_FJ=$(POWER_TREE_FJ) \
+	  POWER_LIBS="$(POWER_LIBS)" POWER_MACRO_MW=$(POWER_MACRO_MW) POWER_TREE_FJ=$(POWER_TREE_FJ) POWER_CLOCK_SLEW=$(POWER_CLOCK_SLEW) \
 	  POWER_OUT=$(abspath $(POWER_DIR)) RCX_RULES=$(POWER_PLATFORM)/rcx_patterns.rules \
 	  SET_RC_TCL=$(POWER_PLATFORM)/setRC.tcl \
 	  $(LAYOUT_SHELL) flow/power_estimate.tcl > $(POWER_DIR)/estimate.log 2>&1 || { tail $(POWER_DIR)/estimate.log; exit 1; }

@@ -185,6 +185,30 @@ while {[llength $frontier]} {
   set frontier $next
 }
 
+# stage without a tree
+# Each clock net is then one net from a port or gate to all its pins, with a slew far beyond what
+# the tree will give. The clock pins take the built tree's mean slew in its place, and the tree,
+# the gates and the rest of the clock network are counted from the transitions at those pins.
+set has_tree 0
+foreach name [dict keys $clock_cells] {
+  if {[string match clkbuf_* [plain $name]]} {
+    set has_tree 1
+    break
+  }
+}
+if {!$has_tree} {
+  set clock_pins {}
+  foreach sink [dict keys $sinks] {
+    lappend clock_pins [sta::find_pin $sink]
+  }
+  dict for {name info} $clock_cells {
+    if {[string match ICG* [[[$block findInst $name] getMaster] getName]]} {
+      lappend clock_pins [sta::find_pin $name/CLK]
+    }
+  }
+  set_assigned_transition $::env(POWER_CLOCK_SLEW) $clock_pins
+}
+
 # fanout of each clock cell, counted in pins it drives
 set leaf_fanout {}
 dict for {name info} $clock_cells {
@@ -338,7 +362,6 @@ dict for {sink info} $sinks {
   lassign [split $sink /] inst_name pin_name
   set sink_ghz [expr {$sink_ghz + [density_ghz [pin_activity $inst_name $pin_name]]}]
 }
-set has_tree [dict exists $counts "class clock_buffer"]
 set tree_added_mw [expr {$has_tree ? 0.0 : $sink_ghz * $tree_fj * 1e-3}]
 
 # annotation
@@ -380,14 +403,22 @@ set srams [llength $sram_insts]
 set macro_added [expr {$srams * $macro_mw / 1e3}]
 lassign [dict get $sums total] internal switching leakage total
 lassign [expr {[dict exists $sums "class sram"] ? [dict get $sums "class sram"] : {0 0 0 0}}] - - - sram_total
-set estimate [expr {$total + $macro_added + $tree_added_mw / 1e3}]
-set cells_and_tree [expr {$total - $sram_total + $tree_added_mw / 1e3}]
+set network 0.0
+if {!$has_tree} {
+  foreach class {clock_gate clock_logic} {
+    if {[dict exists $sums "class $class"]} {
+      set network [expr {$network + [lindex [dict get $sums "class $class"] 3]}]
+    }
+  }
+}
+set estimate [expr {$total - $network + $macro_added + $tree_added_mw / 1e3}]
+set cells_and_tree [expr {$total - $network - $sram_total + $tree_added_mw / 1e3}]
 line "power estimate: [file tail $database], parasitics $parasitics, activity [file tail $::env(POWER_VCD)]"
 line "pin activities: $pins pins, [join [lmap {origin count} $origins {format "%s %.1f%%" $origin [expr {100.0 * $count / $pins}]}] {, }]"
 line "clock pins below the tree: [dict size $sinks], [format %.3f $sink_ghz] G transitions per second"
 line "total: [mw $estimate] mW (SRAMs [mw [expr {$sram_total + $macro_added}]] mW with $macro_mw mW added to each of $srams, cells and clock tree [mw $cells_and_tree] mW)"
 if {!$has_tree} {
-  line "clock tree: none in this stage, so [format %.2f $tree_added_mw] mW is added at $tree_fj fJ per clock pin transition"
+  line "clock tree: none in this stage, so [format %.2f $tree_added_mw] mW is counted at $tree_fj fJ per clock pin transition in place of the gates' and clock logic's [mw $network] mW"
 }
 
 heading "by class"

@@ -345,7 +345,7 @@ foreach key [dict keys $counts "behind *"] {
   set gate [string range $key 7 end]
   set clk [density_ghz [pin_activity $gate CLK]]
   set gclk [density_ghz [pin_activity $gate GCLK]]
-  lappend gate_rows [list $gate [dict get $counts $key] $clk $gclk]
+  lappend gate_rows [list $gate [dict get $counts $key] $clk $gclk [lindex [dict get $sums $key] 3]]
 }
 set sram_rows {}
 foreach name $sram_insts {
@@ -437,6 +437,11 @@ foreach key [lsort [dict keys $sums "flop *"]] {
   row [string range $key 5 end] $key
 }
 
+heading "flops by unit, clocking and enable"
+foreach key [lsort [dict keys $sums "flop_unit *"]] {
+  row [string range $key 10 end] $key
+}
+
 heading "clock tree buffers by clock, gating and level"
 foreach key [lsort -dictionary [dict keys $sums "tree *"]] {
   row [string range $key 5 end] $key
@@ -448,10 +453,10 @@ foreach key [lsort [dict keys $sums "leaf *"]] {
 }
 
 line ""
-line "clock gates: flops behind, CLK and GCLK transitions (G/s), enable share"
+line "clock gates: flops behind, CLK and GCLK transitions (G/s), enable share, power of the flops (mW)"
 foreach item [lsort -index 0 -dictionary $gate_rows] {
-  lassign $item gate flops clk gclk
-  line [format "  %-52s %5d %7.3f %7.3f %6.3f" $gate $flops $clk $gclk [expr {$clk > 0 ? $gclk / $clk : 0}]]
+  lassign $item gate flops clk gclk watts
+  line [format "  %-52s %5d %7.3f %7.3f %6.3f %7.3f" $gate $flops $clk $gclk [expr {$clk > 0 ? $gclk / $clk : 0}] [mw $watts]]
 }
 
 line ""

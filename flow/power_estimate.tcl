@@ -8,16 +8,7 @@ foreach lib $::env(POWER_LIBS) {
   read_liberty $lib
 }
 set database $::env(POWER_DATABASE)
-if {[file extension $database] eq ".def"} {
-  read_lef $::env(TECH_LEF)
-  read_lef $::env(SC_LEF)
-  foreach lef $::env(ADDITIONAL_LEFS) {
-    read_lef $lef
-  }
-  read_def $database
-} else {
-  read_db $database
-}
+read_db $database
 set block [ord::get_db_block]
 
 # parasitics
@@ -56,6 +47,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
 set_load 4.0 $outputs
 
 # workload activity
+# The dump names nets, whose activity reaches their pins only with -nets.
 read_vcd -nets -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 
 # instance classes

@@ -205,6 +205,7 @@ check_floorplan_fails: $(PLACED)/furling_lwc.def
 
 include flow/views.mk
 include flow/power.mk
+include flow/drop.mk
 
 # end of layout
 

@@ -355,9 +355,20 @@ Power on the activity of the testbench's workload run (x16 in FULL,
 
 The SRAM figure is an estimate. The kit's SRAM model has a typical view only,
 and its power comes from that view alone, with no check against a real macro.
-It gives about 8.4 mW for each macro on the workload, while the drop analysis
-counts 1.5 mW each, so the drop with the model's figure has not been checked.
-Leakage is given at TT only.
+It gives about 8.4 mW for each macro on the workload, where the drop budget
+counts 1.5 mW each. Leakage is given at TT only.
+
+At the model's figure the static drop is over budget. On the candidate layout
+of release 1.0.1, with 8.37 mW in each SRAM and the logic at the workload's
+activity, the worst drop is 18.1 mV (2.59%) on VDD and 17.5 mV (2.50%) on VSS,
+both over the SRAM of lane 11 (x 156.4 to 164.8 um, y 45.4 to 73.4 um). The
+same analysis at 1.5 mW per SRAM gives 1.43%, beside sign-off's 1.49%. The
+worst SRAMs are those of lanes 6 and 7, 10 and 11, and 14 and 15, whose
+columns have no M7 strap of their own. An M7 strap pitch of 5.4 um in place of
+10.8 um would put a strap pair over every column, and M7 has room for it. A
+trial of that grid gives an estimate of about 1.7% on VDD and 1.6% on VSS,
+which a layout run must still confirm. The analysis and the trial are recorded
+in "Drop 1".
 
 Test
 ----

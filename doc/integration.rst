@@ -467,7 +467,102 @@ at SS is 2.1 ps lower in FULL and 8.5 ps lower in HALF than "Sign-off 4" found
 The mode SDC names, for each port budget, the register nearest the mean clock
 arrival at all three corners at once. Sign-off picks that register at each
 corner alone, so a few budgets may refer to another register of the same tree
-there, within its skew.
+there, within its skew. This shows in a mode whose worst path is a port path.
+On the release 1.0 layout the worst SHIFT hold at SS runs from ``scan_in[28]``
+to the first flop of its chain. The views' SDC counts its 0 ps budget from a
+register clocked 16.1 ps later at SS than the one that the committed SDC names
+when read at SS alone, so the views read 23.6 ps of hold there and the committed
+SDC 7.5 ps, on the same netlist and SPEF (run "Views 3"). A top that times SHIFT
+from the views should keep that margin on hold at the data ports.
 
 The README's table of targets and results gives the sign-off state of the
 database that the views were built from.
+
+Timing models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views_load`` first runs ``make views_compare``, which times every port of
+each timing model twice under the same top constraints. One session times the
+model in a wrapper whose ports are wired straight to it, and another times the
+layout netlist with the SPEF of the model's corner, each with that corner alone.
+Both sides get the functional clocks at the ports, propagated, a
+``BUFx4_ASAP7_75t_R`` driver on every input including the clocks, 4 fF on every
+output, the budgets of Port timing against the mean clock arrival that the flat
+side measures, the bounds on the resets, the scan ports and the crossings, and
+the 5% derates. The worst setup and hold slack through each port are compared
+per port group (PIPE lane, ``bus_data`` slot, ``bus_valid`` and ``bus_ready``,
+``sts_*``, ring, resets and scan), and the table is written to
+build/views/furling_lwc_model_check.txt.
+
+Integration may rely on the following bound, model slack minus flat slack, at
+every corner of both models, provided the top constrains the model as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port groups
+     - Optimistic by at most
+     - Pessimistic by at most
+   * - PIPE lanes, ``pipe_rate``, ``bus_data`` slots, ``bus_valid``,
+       ``bus_ready``, ``sts_*``, ring
+     - 5 ps
+     - 10 ps
+   * - resets, ``scan_in``, ``scan_out``
+     - 5 ps
+     - no bound
+
+The bound was taken from run "Views 3" on the 1.0.1 layout, whose largest
+optimism was 3.1 ps (PIPE inputs, hold at SS) and largest pessimism 7.5 ps
+(``bus_ready``, hold at SS), with about 2 ps added to each and rounded up. The
+comparison fails above it, and also for a missing model, a port group without a
+path, a line that it cannot parse and a timer error. ``make views_compare_fails``
+reads the SS model in the FF session and requires that failure.
+
+Derates. The models' clock-to-output and combinational arcs are written without
+the block's derates, while their setup and hold checks already include them.
+The top's 5% cell delay derates must therefore reach the model instance, and no
+``-cell_check`` derate may be applied to it. Without the derate the outputs read
+20 to 35 ps optimistic in both setup and hold at SS.
+
+Bounds that ignore clock latency. The models fold each clock's insertion into
+their checks and arcs, where ``-ignore_clock_latency`` cannot take it out. They
+also leave out the ``-to`` bound on ``scan_out``. Applied to a model as they
+stand, the block's bounds on ``scan_in`` and the resets read up to 250 ps
+optimistic at SS. The top must therefore cut each bound that ends at a model
+input by the largest clock arrival at the block's registers, and raise the
+``scan_out`` bound by the smallest. These are the lines that the comparison adds
+on the model side, where ``u_block`` is the model instance and its ports are
+wired straight to the wrapper's ports of the same names:
+
+.. code-block:: tcl
+
+   set_max_delay -ignore_clock_latency -to [get_ports scan_out*] [expr {2000.0 + $insertion_min}]
+   foreach {ports bound} {scan_in* 2000.0 core_rst_n 666.0 pclk_rst_n 1000.0 ring_rst_n 4000.0} {
+     set_max_delay -ignore_clock_latency -from [get_ports $ports] $bound
+     set_max_delay -ignore_clock_latency -from [get_ports $ports] -to [get_pins u_block/$ports] \
+       [expr {$bound - $insertion_max}]
+   }
+   set_false_path -hold -from [get_ports {core_rst_n pclk_rst_n ring_rst_n}]
+
+In HALF the ``pclk_rst_n`` bound is 2,000 ps. The plain ``-from`` bound stays for
+the arc from ``core_rst_n`` to ``bus_valid``, which passes no register. With
+these lines the reset and scan ports are never optimistic, but up to 340 ps
+pessimistic. The clock arrivals on the 1.0.1 layout, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Smallest arrival SS, TT, FF
+     - Largest arrival SS, TT, FF
+   * - FULL
+     - 18.8, 12.9, 10.0
+     - 306.1, 242.4, 209.9
+   * - HALF
+     - 18.8, 12.9, 10.0
+     - 376.5, 276.7, 226.7
+
+They are measured on the flat side in each session and change with each layout.
+
+SHIFT has no timing model. A top that times test shift reads the layout netlist
+with the SHIFT SDC.

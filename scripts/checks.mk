@@ -79,22 +79,46 @@ scan_sim: $(if $(filter $(CHECK_NETLIST),$(SCAN_NETLIST)),check_netlist)
 	awk '$$1 == "chain" {print $$2, $$4, $$5}' $(SCAN_CHAINS) > $(SCAN_OUT)/chains.txt
 	@# the platform models only RVT cells, and the other flavours have the same function
 	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(SCAN_NETLIST) > $(SCAN_OUT)/netlist_rvt.v
-	for clocks in stopped running; do \
-	  timeout 1200 $(SIM_GATES) -v models/fakeregfile_64x64.v $(SCAN_OUT)/netlist_rvt.v scripts/scan_sim_tb.sv \
-	    --top scan_sim_tb +chains=$(SCAN_OUT)/chains.txt +clocks=$$clocks > $(SCAN_OUT)/$$clocks.log 2>&1; \
+	awk -v include=$(SCAN_OUT)/scan_inputs.svh -f scripts/scan_sim_netlist.awk $(SCAN_OUT)/netlist_rvt.v \
+	  > $(SCAN_OUT)/netlist_driven.v
+	@# every run gives each scan flop a new random D input every cycle, and the first stages unknown or random
+	scan_flops=$$(grep -cE '^ *SDFH' $(SCAN_OUT)/netlist_rvt.v); \
+	first_stages=$$(grep -cE '^ *DFFASRHQN[^ ]* +[^ ]*_sync\.stage1' $(SCAN_OUT)/netlist_rvt.v); \
+	for clocks in stopped running; do for first in x random; do \
+	  log=$(SCAN_OUT)/$${clocks}_$$first.log; \
+	  timeout 1200 $(SIM_GATES) +incdir+$(SCAN_OUT) -v models/fakeregfile_64x64.v $(SCAN_OUT)/netlist_driven.v \
+	    scripts/scan_sim_tb.sv --top scan_sim_tb +chains=$(SCAN_OUT)/chains.txt +clocks=$$clocks +first=$$first \
+	    +scan_flops=$$scan_flops +first_stages=$$first_stages > $$log 2>&1; \
 	  status=$$?; \
-	  grep -v '^chain.*intact$$' $(SCAN_OUT)/$$clocks.log | tail -6; \
-	  test $$status -eq 0 && test "$$(tail -n 1 $(SCAN_OUT)/$$clocks.log)" = "SCAN SIM PASS" || exit 1; \
-	done
+	  grep -v '^chain.*intact$$' $$log | tail -6; \
+	  test $$status -eq 0 && test "$$(tail -n 1 $$log)" = "SCAN SIM PASS" || exit 1; \
+	done; done
+
+# a case netlist from the checked database, edited by a script from tests/cases, must fail the shift
+define scan_case
+	mkdir -p $(CHECKS)/cases/$(1)
+	CHECK_DATABASE=$$(realpath $$(cat $(CHECKS)/netlist/source.txt)) CHECK_CHAINS=$(abspath $(SCAN_CHAINS)) \
+	  CHECK_NETLIST=$(abspath $(CHECKS)/cases/$(1)/furling_lwc.v) \
+	  $(LAYOUT_SHELL) tests/cases/$(2) > $(CHECKS)/cases/$(1)/write_netlist.log 2>&1
+	! $(MAKE) --no-print-directory scan_sim SCAN_NETLIST=$(CHECKS)/cases/$(1)/furling_lwc.v SCAN_OUT=$(CHECKS)/cases/$(1)
+endef
+
+.PHONY: scan_sim_sync_fails scan_sim_capture_fails
 
 # chain 7 stitched past one of its flops
 scan_sim_fails: check_netlist
-	mkdir -p $(CHECKS)/cases/scan_sim
-	CHECK_DATABASE=$$(realpath $$(cat $(CHECKS)/netlist/source.txt)) CHECK_CHAINS=$(abspath $(SCAN_CHAINS)) \
-	  CHECK_NETLIST=$(abspath $(CHECKS)/cases/scan_sim/furling_lwc.v) \
-	  $(LAYOUT_SHELL) tests/cases/scan_chain_skips_flop.tcl > $(CHECKS)/cases/scan_sim/write_netlist.log 2>&1
-	! $(MAKE) --no-print-directory scan_sim SCAN_NETLIST=$(CHECKS)/cases/scan_sim/furling_lwc.v SCAN_OUT=$(CHECKS)/cases/scan_sim
-	grep -q 'chain 7: listed' $(CHECKS)/cases/scan_sim/stopped.log
+	$(call scan_case,scan_sim,scan_chain_skips_flop.tcl)
+	grep -q 'chain 7: listed' $(CHECKS)/cases/scan_sim/stopped_x.log
+
+# chain 20 stitched through a synchronizer first stage, which the simulation holds unknown
+scan_sim_sync_fails: check_netlist
+	$(call scan_case,scan_sim_sync,scan_chain_through_sync.tcl)
+	grep -q 'chain 20: [0-9]* of [0-9]* scan_out bits unknown after the flush' $(CHECKS)/cases/scan_sim_sync/stopped_x.log
+
+# a flop of chain 30 with its scan enable low and its D on the scan data, caught only by driving D
+scan_sim_capture_fails: check_netlist
+	$(call scan_case,scan_sim_capture,scan_flop_captures_d.tcl)
+	grep -q 'chain 30: .* no delay carries the pattern' $(CHECKS)/cases/scan_sim_capture/stopped_x.log
 
 # SLVT share
 

@@ -41,9 +41,21 @@ module scan_sim_tb;
   string clocks = "stopped";
   bit running;
 
+  // first stages unknown unless +first=random
+  string first = "x";
+
+  // counts from the netlist
+  integer netlist_flops = 0;
+  integer netlist_stages = 0;
+
   initial begin
     void'($value$plusargs("clocks=%s", clocks));
+    void'($value$plusargs("first=%s", first));
     running = clocks == "running";
+    if (first != "x" && first != "random")
+      $fatal(1, "+first=%s: neither x nor random", first);
+    if (!$value$plusargs("scan_flops=%d", netlist_flops) || !$value$plusargs("first_stages=%d", netlist_stages))
+      $fatal(1, "the netlist's counts of scan flops and first stages are not given");
   end
 
   always #(0.6667 / 2.0) if (running) core_pll = ~core_pll;
@@ -80,17 +92,31 @@ module scan_sim_tb;
       $fatal(1, "chain table lists %0d chains, not %0d", listed, CHAINS);
   end
 
-  // pattern bit for a chain at a shift cycle
-  function automatic bit pattern(int chain, int cycle);
+  // hashed bit for a stream at a shift cycle
+  function automatic bit scramble(int stream, int cycle);
     bit [31:0] value;
-    value = cycle * 32'h9E3779B1 ^ (chain + 1) * 32'h85EBCA6B;
+    value = cycle * 32'h9E3779B1 ^ (stream + 1) * 32'h85EBCA6B;
     value = value ^ (value >> 15);
     value = value * 32'h2C1B3C6D;
     value = value ^ (value >> 12);
     return value[7];
   endfunction
 
-  // shift, scan_in stepped and scan_out sampled on the falling edge
+  function automatic bit pattern(int chain, int cycle);
+    return scramble(chain, cycle);
+  endfunction
+
+  // every scan flop's D and every first stage's output, wired to these in the netlist copy
+  `include "scan_inputs.svh"
+
+  task automatic new_inputs(int cycle);
+    for (int flop = 0; flop < SCAN_FLOPS; flop++)
+      scan_d[flop] = scramble(CHAINS + flop, cycle);
+    for (int stage = 0; stage < FIRST_STAGES; stage++)
+      first_q[stage] = first == "random" ? scramble(CHAINS + SCAN_FLOPS + stage, cycle) : 1'bx;
+  endtask
+
+  // shift, inputs stepped and scan_out sampled on the falling edge
   logic observed [CHAINS][CYCLES + 1];
 
   initial begin
@@ -98,6 +124,7 @@ module scan_sim_tb;
     for (int cycle = 1; cycle <= CYCLES; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++)
         scan_in[chain] = pattern(chain, cycle);
+      new_inputs(cycle);
       #(SCAN_PERIOD / 2.0);
       scan_clk = 1'b1;
       #(SCAN_PERIOD / 2.0);
@@ -118,11 +145,26 @@ module scan_sim_tb;
     return count;
   endfunction
 
+  function automatic int unknowns(int chain);
+    int count = 0;
+    for (int cycle = length[chain]; cycle <= CYCLES; cycle++)
+      if ($isunknown(observed[chain][cycle]))
+        count++;
+    return count;
+  endfunction
+
   task automatic check();
     int failed = 0;
+    bit counted;
     for (int chain = 0; chain < CHAINS; chain++) begin
       int count;
       int found;
+      count = unknowns(chain);
+      if (count != 0) begin
+        failed++;
+        $error("chain %0d: %0d of %0d scan_out bits unknown after the flush", chain, count, CYCLES - length[chain] + 1);
+        continue;
+      end
       count = mismatches(chain, length[chain], inversions[chain] % 2);
       if (count == 0) begin
         $display("chain %2d: %0d flops shift intact", chain, length[chain]);
@@ -140,8 +182,13 @@ module scan_sim_tb;
         $error("chain %0d: listed %0d flops with %0d inversions, shifts as %0d stages with %s inversions",
                chain, length[chain], inversions[chain], found < 0 ? -found : found, found < 0 ? "odd" : "even");
     end
-    $display("SCAN SIM: clocks %s, %0d of %0d chains intact", clocks, CHAINS - failed, CHAINS);
-    if (failed == 0)
+    $display("SCAN SIM: drives %0d scan flop D inputs and %0d first stage outputs, netlist holds %0d and %0d",
+             SCAN_FLOPS, FIRST_STAGES, netlist_flops, netlist_stages);
+    counted = SCAN_FLOPS > 0 && FIRST_STAGES > 0 && SCAN_FLOPS == netlist_flops && FIRST_STAGES == netlist_stages;
+    if (!counted)
+      $error("driven pins differ from the netlist's scan flops and first stages");
+    $display("SCAN SIM: clocks %s, first stages %s, %0d of %0d chains intact", clocks, first, CHAINS - failed, CHAINS);
+    if (failed == 0 && counted)
       $display("SCAN SIM PASS");
   endtask
 

@@ -364,8 +364,9 @@ the sign-off command do not.
      - the twelve runs with the RTL's assertions active, among them the
        five-cycle acknowledge latency (R12) and the skid bound
    * - ``scan_sim``
-     - a shift through all 48 chains of the layout netlist, with the
-       functional clocks stopped and running (R6)
+     - a shift through all 48 chains of the layout netlist with every scan
+       flop's D input and every synchronizer first stage driven by the
+       testbench (R6, and the two SHIFT exceptions)
    * - ``clock_report``
      - insertion delay and skew per domain, mode and corner on the routed
        layout (R9)
@@ -380,4 +381,50 @@ Each has a ``_fails`` target that runs it on a bad input from
 
 The block is one flat level with no hardened partition, so sign-off's own
 timing is already flat and no separate flat-timing script is needed.
+
+Scan shift simulation
+---------------------
+
+The SHIFT constraints disable the clock-to-D checks of the scan flops
+(``SDFH*``) and set hold to the D pins of the synchronizer first stages
+(``DFFASRHQN*`` named ``*_sync.stage1*``) false. ``scan_sim`` stands in for
+the timing of both. It runs on a copy of the routed netlist in which every
+scan flop's D pin and the net behind every first stage's output are wired to
+the testbench, and it shifts 600 cycles of a hashed pattern through all 48
+chains at 100 MHz with ``test_mode`` and ``scan_en`` high. Every scan flop
+takes a new random D value in every cycle of every run. The first stages are
+held unknown (X) in two runs and take a new random value every cycle in the
+other two, and the functional clocks are stopped in one run of each pair and
+running in the other.
+
+Once a chain is flushed, every ``scan_out`` bit must be known and equal to
+the pattern delayed by the chain's length and inverted once per stage. The
+testbench also prints how many D inputs and first stage outputs it drives and
+fails unless both equal the netlist's counts, which are 15,015 scan flops and
+237 first stages on the release 1.0.1 layout. The four runs take about 5 s
+each and 21 s with the netlist written, in under 1 GB.
+
+The netlist copy is rewired rather than forced, because forces or read-backs
+on 15,000 cell pins made a run 30 to 100 times slower and took up to 10 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Case
+     - Failure
+   * - ``scan_sim_fails``
+     - chain 7 stitched past its 101st flop
+     - ``chain 7: listed 306 flops with 306 inversions, shifts as 305 stages
+       with odd inversions``
+   * - ``scan_sim_sync_fails``
+     - the 51st flop of chain 20 takes its scan input from a first stage
+     - ``chain 20: 276 of 276 scan_out bits unknown after the flush``
+   * - ``scan_sim_capture_fails``
+     - the 101st flop of chain 30 has its scan enable tied low and its D on
+       its scan input's net
+     - ``chain 30: 196 of 406 bits wrong, no delay carries the pattern``
+
+The last case shifts intact when D is left to the netlist, so it shows that
+driving D is what catches a flop that captures D in shift.
 

@@ -51,13 +51,16 @@ set_output_delay {*}$scan -max 2000.0 $data_outputs
 set_output_delay {*}$scan -min 0.0 $data_outputs
 
 # functional data into the scan flops
-# with scan_en high a scan flop takes SI, so its D input is never captured. the flop's Liberty keeps an
-# unconditional setup and hold check on D beside the ones that depend on SE, and those are disabled.
+# the scan flop's next state is IQN = !D & !SE | !D & !SI | SE & !SI, which is !SI with scan_en high, so
+# its D input is never captured in shift. the flop's Liberty keeps an unconditional setup and hold check
+# on D beside the ones that depend on SE, and those are disabled. the scan shift simulation changes every
+# scan flop's D input in every shift cycle and requires every chain to shift intact.
 set_disable_timing -from CLK -to D [get_lib_cells -of_objects [get_cells -filter "ref_name =~ SDFH*"]]
 
 # first stages of the synchronizers
 # they sample another functional domain and stay off the chains, so what they take in shift is never
-# read. the scan shift simulation (make scan_sim) flushes every chain with the functional clocks stopped
-# and running and shows that the chains do not depend on it, so hold to these D pins is not checked.
+# read, and hold to their D pins is not checked. the scan shift simulation (make scan_sim) holds every
+# first stage unknown, and in other runs random in every cycle, while it flushes the chains, and requires
+# every scan_out bit to stay known and equal to the shifted pattern.
 set sync_first [get_cells -filter "ref_name =~ DFFASRHQN*" {*_sync.stage1*}]
 set_false_path -hold -to [get_pins -of_objects $sync_first -filter "direction == input && name == D"]

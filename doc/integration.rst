@@ -522,7 +522,7 @@ Derates. The models' clock-to-output and combinational arcs are written without
 the block's derates, while their setup and hold checks already include them.
 The top's 5% cell delay derates must therefore reach the model instance, and no
 ``-cell_check`` derate may be applied to it. Without the derate the outputs read
-20 to 35 ps optimistic in both setup and hold at SS.
+20 to 45 ps optimistic in both setup and hold at SS.
 
 Bounds that ignore clock latency. The models fold each clock's insertion into
 their checks and arcs, where ``-ignore_clock_latency`` cannot take it out. They

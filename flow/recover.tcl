@@ -1,0 +1,174 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# libraries and routed design
+foreach file [lsort -unique [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)]] {
+  read_liberty $file
+}
+read_db [file join $::env(RESULTS_DIR) $::env(FLOW_RECOVER_FROM)]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# every mode at both corners
+foreach {mode sdc} $::env(FLOW_ECO_SDC) {
+  set mode [string toupper $mode]
+  set_mode $mode
+  define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
+  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+}
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+set ::clock_tree_built 1
+foreach {mode sdc} $::env(FLOW_ECO_SDC) {
+  set_mode [string toupper $mode]
+  source $sdc
+  set_propagated_clock [all_clocks]
+}
+
+proc recover_slacks {stage} {
+  set slacks {}
+  foreach scene [sta::scenes] {
+    foreach check {max min} {
+      set paths [find_timing_paths -path_delay $check -scenes [$scene name] -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $paths]} {
+        continue
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      puts [format "recover: %-6s %-11s %-5s %8.1f ps at %s" $stage [$scene name] [expr {$check == "max" ? "setup" : "hold"}] \
+        $slack [get_full_name [get_property $path endpoint]]]
+      dict set slacks "[$scene name] $check" $slack
+    }
+  }
+  return $slacks
+}
+set start [clock seconds]
+set slacks_before [recover_slacks before]
+
+# routing rounds
+# Only new and resized cells may move, so the routed wires of the rest stay valid. A cell that
+# only changed threshold voltage has the same pins as before, so its wires stay too.
+proc cell_footprint {master} {
+  regsub {_ASAP7_75t_[A-Z]+$} $master {}
+}
+
+proc round_open {block} {
+  set locked {}
+  set places {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  global_route -start_incremental
+  return [list $locked $places [llength [$block getInsts]]]
+}
+
+proc round_close {block state stage} {
+  lassign $state locked places cells_before
+  # A cell that takes back its larger master may overlap a cell placed since, so it may move.
+  foreach inst $locked {
+    if {[lindex [dict get $places [$inst getName]] 1] != [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  set changed 0
+  set swapped 0
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $places $name]} {
+      lassign [dict get $places $name] location old_master
+      if {$location == [$inst getLocation] && $old_master == $master} {
+        continue
+      }
+      if {$location == [$inst getLocation] && [cell_footprint $old_master] == [cell_footprint $master]} {
+        incr swapped
+        continue
+      }
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "recover: $stage: $cells_before cells before, [expr {[llength [$block getInsts]] - $cells_before}] added,\
+    $swapped with threshold voltage alone changed, $changed new, moved or resized, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  if {![dict size $nets]} {
+    return 0
+  }
+  set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_route_drc.rpt] -verbose 1]
+  if {[info exists ::env(OR_SEED)]} {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$route_args
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  return [dict size $nets]
+}
+
+proc repair_hold {setup_margin} {
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose \
+    {*}[expr {[info exists ::env(FLOW_HOLD_REPAIR_ARGS)] ? $::env(FLOW_HOLD_REPAIR_ARGS) : ""}]
+}
+
+# recovery
+remove_fillers
+set state [round_open $block]
+source [file join [file dirname [info script]] recover_cells.tcl]
+repair_hold $recover_setup
+round_close $block $state recovery
+recover_slacks routed
+
+# checks on the new routes
+# Changes are taken back on paths that the new routes leave under the guarded setup margin,
+# and ends that they leave under the hold margin are repaired, until a round changes nothing.
+for {set round 1} {$round <= 3} {incr round} {
+  set state [round_open $block]
+  recover_undo $block $recover_masters $recover_setup
+  repair_hold $recover_setup
+  if {![round_close $block $state "check $round"]} {
+    break
+  }
+  recover_slacks "check $round"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+recover_report $block $recover_masters
+
+# routed timing
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+# Each scene must keep the guarded setup margin and the hold margin, or what it had before
+# where that was less.
+set missed 0
+foreach {key slack} [recover_slacks after] {
+  lassign $key scene check
+  set margin [expr {$check == "max" ? $recover_setup : $::env(HOLD_SLACK_MARGIN)}]
+  set floor [expr {min($margin, [dict get $slacks_before $key])}]
+  if {$slack < $floor} {
+    puts [format "recover: %s %s %.1f ps, under %.1f ps" $scene [expr {$check == "max" ? "setup" : "hold"}] $slack $floor]
+    incr missed
+  }
+}
+puts "recover: [expr {[clock seconds] - $start}] s from the first timing to the last"
+if {$missed} {
+  orfs_write_db [file join $::env(RESULTS_DIR) [file rootname $::env(FLOW_RECOVER_TO)]-failed.odb]
+  utl::error FLW 970 "recover: $missed scene and check pairs miss their margin after recovery"
+}
+orfs_write_db [file join $::env(RESULTS_DIR) $::env(FLOW_RECOVER_TO)]

@@ -86,6 +86,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# test_mode port buffer strong
+# The same net runs from the west edge to all three muxes, about 155 um to the pclk mux, and
+# sign-off read 0.329 ns at that mux with the port buffer at BUFx4.
+set test_mode_net [[$block findBTerm test_mode] getNet]
+foreach iterm [$test_mode_net getITerms] {
+  set port_buffer [$iterm getInst]
+  $port_buffer setDoNotTouch 0
+  $port_buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  $port_buffer setDoNotTouch 1
+}
+
 # scan clock port buffer
 # scan_clk runs from its port on the west edge to the three test muxes, which the tree
 # builder places at the roots of their trees, up to 150 um away. A strong buffer at the

@@ -51,23 +51,68 @@ proc worst_slacks {stage} {
 }
 worst_slacks before
 
-# hold repair
+# edits on the routed design
 # Only new and resized cells may move, so the routed wires of the rest stay valid.
-remove_fillers
-set cells_before [llength [$block getInsts]]
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] == "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc open_edit {} {
+  set block [ord::get_db_block]
+  remove_fillers
+  set ::locked {}
+  set ::places {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend ::locked $inst
+    }
+    dict set ::places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
-}
-set places {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  global_route -start_incremental
 }
 
-global_route -start_incremental
+# The nets on new, moved and resized cells are routed anew, then the design is filled and
+# extracted again.
+proc route_edit {stage} {
+  set block [ord::get_db_block]
+  detailed_placement
+  foreach inst $::locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  set added 0
+  set changed 0
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::places $name]} {
+      incr added
+    } elseif {[dict get $::places $name] == [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: $stage [dict size $::places] cells before, $added added, $changed new, moved or resized, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_route_drc.rpt] -verbose 1]
+  if {[info exists ::env(OR_SEED)]} {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$route_args
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+}
+
+open_edit
 
 # divided clock into the sts_core_edge flop
 # In HALF the divider, clocked at the core_pll pin, reaches this flop as data about 270 ps ahead of
@@ -97,55 +142,75 @@ while {$delay_cells < 8} {
 }
 puts "eco: $delay_cells delay cells ahead of [get_full_name $divided_input]"
 
+# slew on nets that only HALF or SHIFT drives
+# The earlier stages repair in FULL alone, where case analysis holds the HALF side of the rate mux.
+# It goes ahead of the hold repair, because a buffer that splits a slow net speeds the paths
+# through it: one on the rate mux's enable took 38 ps of hold from the select's first stage.
+repair_design
+
 # Only the ends that miss the margin get buffers.
 repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose \
   {*}[expr {[info exists ::env(FLOW_HOLD_REPAIR_ARGS)] ? $::env(FLOW_HOLD_REPAIR_ARGS) : ""}]
+route_edit repair
+set missed [worst_slacks after]
 
-# slew on nets that only HALF or SHIFT drives
-# The earlier stages repair in FULL alone, where case analysis holds the HALF side of the rate mux.
-repair_design
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# wires of the nets on new, moved and resized cells are routed anew
-set changed 0
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] == [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+# hold on the routed wires
+# The hold repair can pass an end that misses once the design is routed and extracted: the rate
+# mux's select first stage, launched from a register clocked straight from the divider, read
+# 12 ps in the repair and -7 ps on the routed wires. Such ends get delay cells at their pins
+# until the routed timing meets the margin, as long as their setup keeps twice the margin, and
+# the changed nets are routed once more. Ends within 0.5 ps of the margin are left.
+proc low_hold_ends {} {
+  set ends {}
+  foreach scene [sta::scenes] {
+    foreach path [find_timing_paths -path_delay min -scene [$scene name] -slack_max [expr {$::env(HOLD_SLACK_MARGIN) - 0.5}] \
+        -group_path_count 50 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      dict set ends [get_full_name $pin] $pin
     }
   }
+  return $ends
 }
-foreach net [dict values $nets] {
-  if {[$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc mend_hold {ends} {
+  set cells 0
+  foreach {name pin} $ends {
+    for {set count 0} {$count < 8} {incr count} {
+      set hold [lindex [lsort -real [lmap scene [sta::scenes] {
+        if {[catch {find_timing_paths -path_delay min -to $pin -scene [$scene name]} paths]} {
+          set paths {}
+        }
+        expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}
+      }]] 0]
+      set setup [lindex [lsort -real [lmap scene [sta::scenes] {
+        if {[catch {find_timing_paths -path_delay max -to $pin -scene [$scene name]} paths]} {
+          set paths {}
+        }
+        expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}
+      }]] 0]
+      if {$hold >= $::env(HOLD_SLACK_MARGIN) || $setup < 2 * $::env(HOLD_SLACK_MARGIN)} {
+        break
+      }
+      insert_buffer -load_pins $pin -buffer_cell HB2xp67_ASAP7_75t_R -buffer_name routed_hold -net_name routed_hold_net
+      incr cells
+    }
+    puts [format "eco: %s hold %.1f ps, setup %.1f ps after %d delay cells" $name $hold $setup $count]
   }
+  return $cells
 }
-puts "eco: $cells_before cells before, [expr {[llength [$block getInsts]] - $cells_before}] added, $changed new, moved or resized, [dict size $nets] nets routed again"
-global_route -end_incremental
-
-# detailed route and fill
-set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_route_drc.rpt] -verbose 1]
-if {[info exists ::env(OR_SEED)]} {
-  lappend route_args -or_seed $::env(OR_SEED)
+set mended 0
+set ends [low_hold_ends]
+if {[dict size $ends]} {
+  open_edit
+  set mended [mend_hold $ends]
+  if {$mended} {
+    route_edit mend
+  }
+  set missed [worst_slacks mended]
 }
-detailed_route {*}$route_args
-filler_placement $::env(FILL_CELLS)
-check_placement
-
-# routed timing
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-set missed [worst_slacks after]
+puts "eco: $mended delay cells on the routed wires"
 if {$missed} {
   orfs_write_db [file join $::env(RESULTS_DIR) 5_route-failed.odb]
   utl::error FLW 960 "eco: $missed scene and check pairs still miss after the hold repair"

@@ -24,3 +24,7 @@ signoff_4,signoff,14.1,0.0,8.6,0,0,16152,"make signoff from a clean checkout of 
 views_1,views,8.7,,12.3,,,,"hand-off views of the Sign-off 3 layout read back in the open timer: every view loads, no unmatched SDC object"
 views_2,views,12.0,,10.8,,,,"hand-off views of the Sign-off 4 layout read back: 78276 cells, pins on their edges, no unmatched SDC object"
 release_1,signoff,14.1,0.0,8.6,0,0,16152,"signoff --release on the Sign-off 4 build in 36 min: SIGNOFF PASS, 29 checks passed, no release bar failed"
+cts_2,routed,15.9,0.0,12.1,0,0,,"test muxes kept whole by the tree builder, test_mode port buffer BUFx12f, ECO slew repair before hold and one delay cell on the routed wires; 2617 hold buffers"
+signoff_5,signoff,31.0,0.0,10.2,0,0,16060,"make signoff from a clean checkout of a979227 in 40 min: SIGNOFF PASS, 28 checks passed, own checks passed; 77584 placed cells"
+views_3,views,,,,,,,"model against flat timing on the 1.0.1 candidate: within 3.1 ps optimistic and 7.5 ps pessimistic; SHIFT hold gap traced to the budget's reference register"
+views_4,views,21.7,,11.5,,,,"hand-off views of the Sign-off 5 layout read back; models within 1.3 ps optimistic and 9.6 ps pessimistic of flat timing"

@@ -379,6 +379,16 @@ either clock stopped. ``test_mode`` changes only while ``scan_clk`` is
 stopped, and the select is static in each mode, so the mux is a single
 AND-OR cell on the clock path.
 
+Each test mux stays one cell in the layout, and every register of its root is
+clocked through it. The tree builder is told to make no copies of gates in the
+clock network. Left to itself, it copied the core test mux into two cells and
+the ring test mux into 21, each copy driving a part of its tree. The core root
+was then split below the rate mux's merge gate, so a path launched through one
+copy and captured through the other lost the common clock path through the
+mux and the buffer behind it. Kept whole, the tree stage needed 329 fewer hold
+buffers, and sign-off's FULL setup at SS rose from +14.1 to +31.0 ps (run
+records "CTS 2" and "Sign-off 5").
+
 Behind the core and ``pclk`` roots, each lane has its own clock gate on each
 tree. The core-side gate feeds the lane's macro ``rclk`` and its read register,
 and closes while the lane is asleep or the pipeline holds. The

@@ -83,7 +83,7 @@ reset through a synchronizer on ``pclk``.
 Insertion. The port budgets below count from the mean clock arrival at the
 block's registers, so the link layer and the PHY must balance their own
 registers to that mean. The figures below are from the sign-off run
-"Sign-off 4". The mean arrival is the sign-off's own figure at each corner.
+"Sign-off 5" (release 1.0.1). The mean arrival is the sign-off's own figure at each corner.
 The largest insertion and the skew are from the project's clock report on the
 same layout, which extracts with the platform's RC rules. They will change
 with each sign-off of a new layout.
@@ -100,37 +100,37 @@ with each sign-off of a new layout.
    * - ``core_pll``
      - FULL
      - core logic, bus and status
-     - 276.4, 211.3, 177.3
-     - 313.1, 200.9
-     - 42.8
+     - 268.7, 204.4, 171.0
+     - 297.8, 192.2
+     - 39.3
    * - ``core_div2`` (from ``core_pll``)
      - HALF
      - core logic, bus and status
-     - 351.0, 259.9, 212.3
-     - 393.2, 238.6
-     - 42.8
+     - 342.0, 252.6, 206.2
+     - 376.6, 230.0
+     - 39.3
    * - ``core_pll``
      - HALF
      - divider, rate mux, ``sts_core_edge`` flop
-     - 237.0, 178.1, 145.9
+     - 233.2, 175.5, 144.0
      -
      -
    * - ``pclk``
      - FULL, HALF
      - PIPE front ends and control
-     - 233.9, 181.4, 154.4
-     - 270.3, 183.2
-     - 47.4
+     - 262.8, 205.1, 175.3
+     - 299.4, 208.3
+     - 39.8
    * - ``ring_clk``
      - FULL, HALF
      - ring node and registers
-     - 142.9, 104.5, 83.8
+     - 153.8, 117.8, 99.0
      -
-     - 3.5
+     - 2.0
    * - ``scan_clk``
      - SHIFT
      - every scan flop
-     - 402.9, 303.7, 251.5
+     - 382.9, 298.1, 248.2
      -
      -
 
@@ -328,12 +328,12 @@ Power
 
 The block's supply pins are its M7 straps. Its static drop budget is 2% of
 the supply on each rail, counting 1.5 mW in each of its 16 SRAMs, and
-"Sign-off 4" found 1.49% (10.4 mV). Drops in the levels above add to it, so
+"Sign-off 5" found 1.43% (10.0 mV). Drops in the levels above add to it, so
 the chip's grid must keep its own drop at the block's straps within the rest
 of the chip's budget.
 
 Power on the activity of the testbench's workload run (x16 in FULL,
-``bus_ready`` high, 4,463 ns), at TT, from "Sign-off 4":
+``bus_ready`` high, 4,463 ns), at TT, from "Sign-off 5":
 
 .. list-table::
    :header-rows: 1
@@ -343,13 +343,13 @@ Power on the activity of the testbench's workload run (x16 in FULL,
    * - SRAM macros, 16, estimate
      - 134.7
    * - Sequential cells
-     - 29.0
+     - 28.4
    * - Combinational cells
-     - 20.4
+     - 19.2
    * - Clock tree
-     - 16.5
+     - 18.0
    * - Total
-     - 200.7
+     - 200.2
    * - of the total, leakage
      - 2.2
 
@@ -461,8 +461,8 @@ estimate.
 
 The platform has one set of RC rules, so the three SPEF files carry the same
 parasitics. Sign-off extracts its own, and on the views the worst setup slack
-at SS is 2.1 ps lower in FULL and 8.5 ps lower in HALF than "Sign-off 4" found
-(run "Views 2").
+at SS is 9.3 ps lower in FULL and 3.9 ps lower in HALF than "Sign-off 5" found
+(run "Views 4").
 
 The mode SDC names, for each port budget, the register nearest the mean clock
 arrival at all three corners at once. Sign-off picks that register at each
@@ -511,10 +511,12 @@ every corner of both models, provided the top constrains the model as below.
      - 5 ps
      - no bound
 
-The bound was taken from run "Views 3" on the 1.0.1 layout, whose largest
+The bound was taken from run "Views 3" on the candidate 1.0.1 layout, whose largest
 optimism was 3.1 ps (PIPE inputs, hold at SS) and largest pessimism 7.5 ps
-(``bus_ready``, hold at SS), with about 2 ps added to each and rounded up. The
-comparison fails above it, and also for a missing model, a port group without a
+(``bus_ready``, hold at SS), with about 2 ps added to each and rounded up. On
+the released layout (run "Views 4") they were 1.3 ps (PIPE inputs, hold at SS)
+and 9.6 ps (``bus_ready``, hold at SS in FULL), so ``bus_ready``'s hold is within
+0.4 ps of the pessimistic bound. The comparison fails above it, and also for a missing model, a port group without a
 path, a line that it cannot parse and a timer error. ``make views_compare_fails``
 reads the SS model in the FF session and requires that failure.
 
@@ -547,7 +549,7 @@ wired straight to the wrapper's ports of the same names:
 In HALF the ``pclk_rst_n`` bound is 2,000 ps. The plain ``-from`` bound stays for
 the arc from ``core_rst_n`` to ``bus_valid``, which passes no register. With
 these lines the reset and scan ports are never optimistic, but up to 340 ps
-pessimistic. The clock arrivals on the 1.0.1 layout, in ps:
+pessimistic. The clock arrivals on the release 1.0.1 layout (run "Views 4"), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -556,11 +558,11 @@ pessimistic. The clock arrivals on the 1.0.1 layout, in ps:
      - Smallest arrival SS, TT, FF
      - Largest arrival SS, TT, FF
    * - FULL
-     - 18.8, 12.9, 10.0
-     - 306.1, 242.4, 209.9
+     - 18.9, 12.9, 10.0
+     - 300.5, 236.7, 205.4
    * - HALF
-     - 18.8, 12.9, 10.0
-     - 376.5, 276.7, 226.7
+     - 18.9, 12.9, 10.0
+     - 381.1, 280.9, 230.9
 
 They are measured on the flat side in each session and change with each layout.
 

@@ -424,6 +424,379 @@ uncertainty is 20 ps on the core clocks, ``ring_clk`` and ``scan_clk``, and
 are defined. In HALF the core ports are timed against ``core_div2``, except
 ``sts_core_edge``, which is timed on ``core_pll``.
 
+Clock gating
+------------
+
+A register bank or an SRAM port is clocked only in the cycles that load it.
+At x16 in FULL the bus carries 127 of a possible 192 bytes per ns, so the
+lockstep read is issued in about two core cycles of three, and a bank behind
+the read is loaded in the same share of cycles. On the workload run the
+lockstep enable is high in 64.4% of core cycles and each SRAM is written in
+96.6% of ``pclk`` cycles. The SRAM's timing view charges 1.345 pJ on every
+rising and every falling edge of ``rclk`` and ``wclk``, whatever ``ren_in``
+and ``wen_in`` say, so each SRAM port gets its own gate.
+
+Every gate is an instance of ``cell_clock_gate`` with its test pin on
+``scan_en``, as the existing gates have. Every new gate hangs from a root clock
+(``clk_core`` or ``clk_pclk``, behind its test mux) and drives registers or
+one macro pin, never another gate. Where a bank was clocked by a lane gate,
+the lane's enable is folded into the new gate's enable. The read pipeline's
+cycle counts are unchanged. A word still leaves on ``bus_data`` five core
+cycles after the read of its last beat.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each lane has three gates at its macro. The core-side lane gate in
+``clock_reset`` is removed, together with ``clk_core_lane``. The ``pclk``
+lane gate stays and still closes while the lane is in P1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Enable
+     - Drives
+     - Placed
+   * - Read clock gate
+     - ``clk_core``
+     - ``read_enable & active & core_lane_en[lane]``
+     - the macro's ``rclk`` alone
+     - beside the ``rclk`` pin
+   * - Read register gate
+     - ``clk_core``
+     - ``read_done & core_lane_en[lane]``
+     - the 64-bit lane read register
+     - at the middle of the read register
+   * - Write clock gate
+     - ``clk_pclk``
+     - ``write_valid & (pclk_lane_en[lane] | ~pclk_rst_sync_n)``
+     - the macro's ``wclk`` alone
+     - beside the ``wclk`` pin
+
+``core_lane_en[lane]`` is ``awake_lanes[lane] & ~hold``, as before. The macro
+pins keep their drivers, the read strobe on ``ren_in`` and ``write_valid`` on
+``wen_in``. The macro therefore sees a clock edge only when it reads or
+writes, and its read data holds between reads. The hold still stops the
+macro's read clock, so no entry is read and lost while the read register
+holds.
+
+``read_done`` moves to ``clk_core`` and loads only while
+``core_lane_en[lane]`` is high or the core domain is in reset, which are the
+cycles in which the removed lane gate was open. It keeps its synchronous
+reset. The read register, which has no reset, loads on its own gate in the
+cycle after each read, as it did through its load enable, and its enable
+multiplexers go away. Under a hold it keeps its word until the pipeline
+resumes. Neither the macro nor the read register needs a clock edge in reset,
+so the read gates have no reset term.
+
+Read clock enable
+~~~~~~~~~~~~~~~~~
+
+The enable of the read clock gate is made from the lockstep enable E itself,
+in a four-input AND beside each gate. The gate samples it at its own clock
+pin, which is ahead of the macro pin by the gate's delay, and the gate's setup
+is longer than the SRAM's derated 55 ps. The budget below is for FULL at SS,
+with the arrival times of "Sign-off 3" (estimates for the gated layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Time from the ``core_pll`` edge
+   * - Clock at E
+     - 293 ps
+   * - E at the lane channels, before the lane's read strobe logic
+     - about 485 ps
+   * - ``hold`` at the farthest lane
+     - about 535 ps
+   * - Enable at the gate, after the AND
+     - about 585 ps
+   * - Clock at the gate, the macro pin's (268 to 285 ps) less about 35 ps
+       in the gate
+     - about 240 ps
+   * - Enable required, 240 + 666.7 ps less 20 ps of uncertainty and 75 ps
+       of gate setup, plus about 12 ps of common path
+     - about 824 ps
+
+This leaves about 240 ps, against 111 ps at ``ren_in`` today, which also
+carries about 119 ps of hold delay cells that the gate's enable does not need.
+E is neither copied nor made a cycle ahead. Its own input path has 54.5 ps of
+slack, and a copy beside each gate would add up to 107 um of wire to it. An
+enable made one cycle ahead would need lane flags two cycles old, which
+changes when reads are issued. The enable's hold check is met by structure,
+because every term is launched by a register whose clock arrives after the
+gate's.
+
+The read register gate takes ``read_done``, a flop in the lane's own channel,
+and the write clock gate takes ``write_valid``, which has about 590 ps of
+slack to ``wen_in`` in a 1,000 ps cycle.
+
+Register banks
+~~~~~~~~~~~~~~
+
+The banks below are loaded through gates in the cycles that load them. A held
+value matters wherever a later cycle reads the bank without reloading it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Registers
+     - Flops
+     - Gates, flops each
+     - Enable
+     - Held value
+   * - Lane read register
+     - ``g_lane[*].u_fifo.read_data``
+     - 1,024
+     - 16, 64
+     - ``read_done & core_lane_en[lane]``
+     - matters under a hold, when the word waits for C2
+   * - Output register
+     - ``u_bus_out.g_slot[*].g_half[*].held_n``
+     - 1,024
+     - 32, 32
+     - ``has_word``
+     - matters, since ``bus_data`` holds while ``bus_valid`` is high and
+       ``bus_ready`` low
+   * - Skid entries (existing gates)
+     - ``u_bus_out.g_slot[*].g_entry[*].stored``
+     - 3,072
+     - 48, 64
+     - ``skid_load[entry] & (output_valid | ~skid_empty)``
+     - matters for an entry that holds a pushed word
+   * - Slot selects
+     - ``u_lane_xbar.g_slot[*].slot_select``
+     - 256
+     - 16, 16
+     - ``~running | start | switch_taken``
+     - matters, used by every C2 while running
+   * - Record heads
+     - ``g_lane[*].u_fifo.head_addr``, ``head_seq``, ``head_switch``,
+       ``head_width``
+     - 304
+     - 16, 19
+     - ``refill``
+     - matters, compared with the read pointer in every cycle
+   * - Marker record queue
+     - ``g_lane[*].u_fifo.record_mem``
+     - 1,216
+     - 64, 19
+     - ``record_push & ~record_full``, the entry's write index, and the
+       lane's ``pclk`` enable
+     - matters, read by the core side while queued
+   * - Counter snapshot
+     - ``u_pclk_snapshot.snap_err_count``, ``snap_idle_count``
+     - 512
+     - 16, 32
+     - ``capture | ~pclk_rst_n``
+     - matters, read over the ring until the next request
+   * - Live lane map and its copies
+     - ``u_link_ctrl.lane_map``, ``pending_map``, ``logical_of_lane``,
+       ``pipe_cfg_logical``
+     - 256
+     - 4, 64
+     - the register's own load condition or reset (``logical_of_lane`` in
+       the cycle after ``lane_map`` loads)
+     - matters, read in every cycle
+
+The output register keeps its load from ``bus_ready`` in the last gate before
+each flop. Its gate takes ``has_word`` (a word in the skid or arriving), which
+comes from registers alone, so ``bus_ready`` still reaches nothing but the
+load enables and the contract of "Furling-LWC interface", section "Core bus
+and status", is kept. The load is never true without ``has_word``.
+
+A skid entry is written only when the arriving word may not go straight to the
+output register. With the output register empty and the skid empty, the word
+is taken whatever ``bus_ready`` does, so the write is dropped there. The
+write index moves as before, and the enable still holds no ``bus_ready``.
+
+The slot selects follow the lane map and the width. The width changes at the
+edge where deskew enters RUN and at a switch, and ``start`` or
+``switch_taken`` is high in the next cycle, at least three cycles before the
+next read. The lane map changes only while the link is quiesced or down, and
+deskew restarts after it, so ``running`` is low until the new map is in
+the slot selects. The slot select gates are open
+in reset, since ``running`` is then low.
+
+The record head registers follow the refill of the queue. ``refill`` comes
+from the record pointer's synchronizer and the lane's release terms, and must
+reach its gate about 110 ps ahead of a flop's setup (estimate).
+
+Test
+~~~~
+
+In SHIFT ``scan_en`` opens every gate, so every flop shifts on ``scan_clk``.
+In capture the gates follow their enables. Every chain stays inside one tree,
+since a gate moves no flop from its root's tree. The macros take ``scan_clk``
+edges in shift, as they did through the lane gates.
+
+Clock tree
+~~~~~~~~~~
+
+The two trees have 406 gates in place of 226. Each gate is a level of the tree,
+and the tree builder balances its sinks with the free registers of its root,
+so the gate's delay (about 35 ps at SS) comes out of the buffers above it. The
+limits are unchanged: 360 ps core insertion in FULL as built, 447 ps in HALF
+with the divider, 380 ps on ``pclk``, 45 ps of skew as built and 60 ps in
+sign-off. The tree stage moves each gate to the middle of its sinks, so a
+macro's two gates come to rest in the channel beside its clock pins.
+
+The macro clock pins stay 20 ps ahead of the registers. Each pin is now the
+only sink of its gate, so the early tap must be carried through the gate. If
+the tree builder does not carry a latency set on a sink through a gate, the
+tree stage sets it on the gate's clock pin instead, as 20 ps plus the gate's
+delay.
+
+Constraints
+~~~~~~~~~~~
+
+No clock is added. The gates are integrated clock-gating cells, so the timer
+infers a clock gating check on every enable from the cell library, and no
+gating check is set in the SDC. The three SDC files need no change. In SHIFT
+the case analysis on ``scan_en`` opens every gate, and the rate mux lines of
+FULL and HALF name no gate that moves.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it sees
+   * - slack
+     - gating setup and hold on 406 enables, in every mode at every corner
+   * - clocks
+     - gated branches balanced with the free registers, macro pins 20 ps
+       early
+   * - crossings
+     - no new domain, since a gated clock belongs to its root. The record
+       queue stays qualified, and the record heads now load through a gate
+       whose enable follows the record pointer's synchronizer
+   * - equiv, rtl
+     - gates proved as enables, with ``scan_en`` and ``test_mode`` held at 0,
+       as for the inserted scan ports
+   * - mutants
+     - an enable held high only adds edges that no output uses, on a bank or
+       on an idle macro, which the check proves or sets aside
+   * - gatesim
+     - the wrapper instantiates the kit's gate cell, so the RTL and the
+       netlist run the same latch
+   * - power
+     - the workload's activity on gated clock pins
+
+Each RTL change must pass the twelve bench runs with the testbench and the
+reference model as they are, keep coverage and mutants at their bars, and
+pass the equivalence of the layout netlist with the new RTL.
+
+Saving
+~~~~~~
+
+The saving is estimated from the per-instance power of the workload run in
+"Sign-off 3" (200.8 mW, within 0.1 mW of "Sign-off 4"). A flop whose data does
+not change draws 2.04 uW from its clock at 1.5 GHz (1.36 fJ per cycle, taken
+from the slot selects) and 1.23 uW at 1.0 GHz (from the front-end error
+counters). Tree buffers that drive only
+the gated bank scale with its enable, and buffers shared with other registers
+are counted at half their share. Gates are charged at 3 to 7 uW each on the
+core clock and 1.5 uW on ``pclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Arithmetic
+     - Saving (mW)
+   * - SRAM read clocks
+     - 16 x 2 x 1.345 pJ x 1.5 GHz x (1 - 0.644)
+     - 22.98
+   * - SRAM write clocks
+     - 16 x 2 x 1.345 pJ x 1.0 GHz x (1 - 0.966)
+     - 1.46
+   * - SRAM clock branches and lane gates
+     - 0.17 + 0.01 of tree + 0.19 of lane gates removed - 0.07 of new gates
+     - 0.30
+   * - Lane read register
+     - 0.74 of flops + 0.60 of tree + 0.28 of enable multiplexers - 0.11 of
+       gates
+     - 1.51
+   * - Output register
+     - 0.74 of flops + 0.48 of tree - 0.22 of gates
+     - 1.00
+   * - Skid entries
+     - half the writes of entry 0 at the workload's arrival pattern, 0.9 of
+       flops + 0.3 of tree
+     - 1.2
+   * - Slot selects
+     - 0.52 of flops + 0.29 of tree - 0.05 of gates
+     - 0.76
+   * - Record heads
+     - 0.56 of flops + 0.21 of tree - 0.05 of gates
+     - 0.72
+   * - Marker record queue
+     - 1.43 of flops + 0.67 of tree - 0.10 of gates
+     - 2.00
+   * - Counter snapshot
+     - 0.63 of flops + 0.40 of tree - 0.02 of gates
+     - 1.01
+   * - Live lane map and its copies
+     - 0.48 of flops + 0.20 of tree - 0.01 of gates
+     - 0.67
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.0
+     - Estimate with every lever
+     - Limit
+   * - Workload power, TT
+     - 200.7 mW
+     - about 167 mW
+     - 180 mW
+   * - Cells and tree
+     - 66.0 mW
+     - about 56.8 mW
+     - 58.0 mW
+   * - SRAMs, estimate
+     - 134.7 mW
+     - about 110.3 mW
+     - (reported)
+
+The SRAM clocks alone meet the workload target. The cells and tree reach
+their target only with every bank in the table, by about 1.2 mW, which is
+within the error of the estimate. The banks of the read side, the crossbar and
+the bus output give about 5.5 mW, or 60.5 mW for cells and tree. The 1.5 mW
+per SRAM that the static drop counts is not changed by gating.
+
+The gates add about 51 um2 of cells (196 at 0.262 um2) and remove about
+119 um2 of read register enable multiplexers (1,024 at 0.117 um2), so the
+fixed outline is kept. Throughput and the width and rate switch keep their
+cycle counts, so the bench figures (127.14 bytes per ns, 7,383 core cycles)
+are unchanged.
+
+Risks
+~~~~~
+
+* The read clock enable is the tightest new check, at about 240 ps of spare
+  in FULL at SS, and ``hold`` is its latest term. The figures come from the
+  release 1.0 layout and move with the new tree.
+* The early tap of the macro clock pins must survive the gate in front of
+  them. If it does not, hold into the macros, which already needs about 30 ps
+  of added delay per input at FF, gets worse.
+* Gated and free branches scale differently from SS to FF, since a gate's
+  delay is not a buffer's. Hold from free registers into gated ones and into
+  the macro inputs is rechecked at FF, and the 45 ps skew limit must still
+  hold with 180 more gated branches.
+* The record head enable (``refill``) and the output register enable
+  (``has_word``) are new gating checks on logic that today reaches a load
+  enable at the flop.
+* The cells and tree target rests on estimates of tree power shared between
+  banks. The first layout's power run replaces them.
+
 Resets
 ------
 

@@ -89,12 +89,16 @@ module bus_out (
     end
 
     // skid
-    // Every arriving word is written at the write index. The index only moves when the word was not
-    // taken straight into the output register, so the wide write enable never waits for bus_ready.
+    // An arriving word is written at the write index unless the output register and the skid are both
+    // empty, when it is taken straight in whatever bus_ready does. The index only moves when the word was
+    // not taken straight into the output register, so the wide write enable never waits for bus_ready.
     // Each entry holds through one clock gate per slot column.
-    assign skid_load[0] = arrive & (skid_write == 2'd0);
-    assign skid_load[1] = arrive & (skid_write == 2'd1);
-    assign skid_load[2] = arrive & (skid_write == 2'd2);
+    wire skid_write_needed;
+
+    assign skid_write_needed = arrive & (output_valid | ~skid_empty);
+    assign skid_load[0] = skid_write_needed & (skid_write == 2'd0);
+    assign skid_load[1] = skid_write_needed & (skid_write == 2'd1);
+    assign skid_load[2] = skid_write_needed & (skid_write == 2'd2);
 
     genvar slot;
     genvar entry;
@@ -134,17 +138,26 @@ module bus_out (
 
             // output register, two groups of 32 bits per slot
             // Each group forms its own load from bus_ready in the last gate before its select, so bus_ready
-            // reaches the 1,024 flops through a tree of 32 branches and nothing else.
+            // reaches the 1,024 flops through a tree of 32 branches and nothing else. Each group's clock gate
+            // takes has_word, which comes from registers alone and is high whenever the load can be.
             for (half = 0; half < 2; half = half + 1) begin : g_half
                 (* dont_touch *) wire load;
                 reg  [31:0] held_n;
+                wire        clk_held;
 
                 assign load = load_idle | (bus_ready & has_word);
 
                 // complement stored, so the inverted flop output drives the pin
                 assign slot_out[32 * half +: 32] = ~held_n;
 
-                always @(posedge clk_core) begin
+                cell_clock_gate u_held_gate (
+                    .clk(clk_core),
+                    .enable(has_word),
+                    .scan_enable(scan_en),
+                    .gated_clk(clk_held)
+                );
+
+                always @(posedge clk_held) begin
                     if (load) begin
                         held_n <= ~slot_next[32 * half +: 32];
                     end
@@ -166,10 +179,11 @@ module bus_out (
         end
     end
 
-    // skid never overflows
+    // skid never overflows, and a word kept out of it goes straight to the output register
     always @(posedge clk_core) begin
         if (core_rst_n) begin
             assert (!(push & (skid_count == 2'd3)));
+            assert (!(arrive & ~skid_write_needed) | bypass);
         end
     end
 

@@ -12,13 +12,11 @@ module clock_reset #(
     input              scan_en,
 
     input              rate_half,
-    input  [LANES-1:0] core_lane_en,
     input  [LANES-1:0] pclk_lane_en,
 
     output             clk_core,
     output             clk_pclk,
     output             clk_ring,
-    output [LANES-1:0] clk_core_lane,
     output [LANES-1:0] clk_pclk_lane,
 
     output             core_rst_sync_n,
@@ -127,17 +125,10 @@ module clock_reset #(
         .q(pclk_down_core)
     );
 
-    // lane clock gates, open while their domain is in reset
+    // pclk lane gates, open while the pclk domain is in reset
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-            cell_clock_gate u_core_gate (
-                .clk(clk_core),
-                .enable(core_lane_en[lane] | ~core_rst_sync_n),
-                .scan_enable(scan_en),
-                .gated_clk(clk_core_lane[lane])
-            );
-
             cell_clock_gate u_pclk_gate (
                 .clk(clk_pclk),
                 .enable(pclk_lane_en[lane] | ~pclk_rst_sync_n),

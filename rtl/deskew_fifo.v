@@ -1,6 +1,9 @@
 module deskew_fifo (
+    input             clk_pclk,
     input             clk_pclk_lane,
     input             pclk_rst_n,
+    input             pclk_lane_en,
+    input             scan_en,
     input             write_valid,
     input      [63:0] write_data,
     input             record_push,
@@ -9,8 +12,8 @@ module deskew_fifo (
     input      [2:0]  record_width,
 
     input             clk_core,
-    input             clk_core_lane,
     input             core_rst_n,
+    input             core_lane_en,
     input             flush,
     input             running,
     input             hunting,
@@ -56,33 +59,58 @@ module deskew_fifo (
     // The record is written as the marker leaves the input register. The first data word after the marker
     // reaches the SRAM two cycles later, and the write pointer covering it is published at that edge, so the
     // record pointer always leads by two pclk cycles. A marker that finds the queue full is dropped.
-    reg  [18:0] record_mem [0:3];
+    wire [75:0] record_words;
     reg  [2:0]  record_wptr;
     reg  [2:0]  record_wgray;
     wire [2:0]  record_wptr_next;
     wire [2:0]  record_rgray_pclk;
     wire [2:0]  record_rptr_pclk;
     wire        record_full;
+    wire        record_write;
+    wire [18:0] record_word;
+    wire        lane_open;
 
     assign record_wptr_next = record_wptr + 3'd1;
     assign record_rptr_pclk = {record_rgray_pclk[2], record_rgray_pclk[2] ^ record_rgray_pclk[1], record_rgray_pclk[2] ^ record_rgray_pclk[1] ^ record_rgray_pclk[0]};
     assign record_full = (record_wptr[2] != record_rptr_pclk[2]) & (record_wptr[1:0] == record_rptr_pclk[1:0]);
+    assign record_write = record_push & ~record_full;
+    assign record_word = {write_ptr_next, record_seq, record_switch, record_width};
+
+    // the gates on the pclk root repeat the lane gate's own enable
+    assign lane_open = pclk_lane_en | ~pclk_rst_n;
 
     always @(posedge clk_pclk_lane) begin
         if (!pclk_rst_n) begin
             record_wptr <= 3'd0;
             record_wgray <= 3'd0;
-        end else if (record_push & ~record_full) begin
+        end else if (record_write) begin
             record_wptr <= record_wptr_next;
             record_wgray <= record_wptr_next ^ (record_wptr_next >> 1);
         end
     end
 
-    always @(posedge clk_pclk_lane) begin
-        if (record_push & ~record_full) begin
-            record_mem[record_wptr[1:0]] <= {write_ptr_next, record_seq, record_switch, record_width};
+    genvar entry;
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_record
+            localparam [1:0] INDEX = entry;
+
+            reg  [18:0] record_mem;
+            wire        clk_record;
+
+            assign record_words[19 * entry +: 19] = record_mem;
+
+            cell_clock_gate u_record_gate (
+                .clk(clk_pclk),
+                .enable(record_write & (record_wptr[1:0] == INDEX) & lane_open),
+                .scan_enable(scan_en),
+                .gated_clk(clk_record)
+            );
+
+            always @(posedge clk_record) begin
+                record_mem <= record_word;
+            end
         end
-    end
+    endgenerate
 
     // pointer crossings
     wire [6:0] write_gray_core;
@@ -157,7 +185,7 @@ module deskew_fifo (
     wire [2:0]  record_rptr_next;
     wire [2:0]  record_wptr_core;
 
-    assign record_entry = record_mem[record_rptr[1:0]];
+    assign record_entry = record_words[19 * record_rptr[1:0] +: 19];
     assign record_ready = record_wgray_core != record_rgray;
     assign record_rptr_next = record_rptr + 3'd1;
     assign record_wptr_core = {record_wgray_core[2], record_wgray_core[2] ^ record_wgray_core[1], record_wgray_core[2] ^ record_wgray_core[1] ^ record_wgray_core[0]};
@@ -223,7 +251,19 @@ module deskew_fifo (
         end
     end
 
-    always @(posedge clk_core) begin
+    // record head
+    // The load enable stays behind the gate, so the head registers, which take the queue entry across from
+    // pclk, keep a qualifier of their own.
+    wire clk_head;
+
+    cell_clock_gate u_head_gate (
+        .clk(clk_core),
+        .enable(refill),
+        .scan_enable(scan_en),
+        .gated_clk(clk_head)
+    );
+
+    always @(posedge clk_head) begin
         if (refill) begin
             head_addr <= record_entry[18:12];
             head_seq <= record_entry[11:4];
@@ -275,34 +315,74 @@ module deskew_fifo (
     end
 
     // deskew memory and lane read register
+    // Each macro pin has a gate of its own, so the macro sees an edge only when it reads or writes. The
+    // read clock and the read register stop under a hold, so no entry is read and lost while the register
+    // holds its word.
     wire        read_strobe;
+    wire        read_clock_enable;
+    wire        read_data_enable;
+    wire        write_clock_enable;
+    wire        clk_read;
+    wire        clk_write;
+    wire        clk_read_data;
     wire [63:0] sram_data;
     reg         read_done;
 
     assign read_strobe = read_enable & active;
+    assign read_clock_enable = read_strobe & core_lane_en;
+    assign read_data_enable = read_done & core_lane_en;
+    assign write_clock_enable = write_valid & lane_open;
+
+    cell_clock_gate u_read_gate (
+        .clk(clk_core),
+        .enable(read_clock_enable),
+        .scan_enable(scan_en),
+        .gated_clk(clk_read)
+    );
+
+    cell_clock_gate u_write_gate (
+        .clk(clk_pclk),
+        .enable(write_clock_enable),
+        .scan_enable(scan_en),
+        .gated_clk(clk_write)
+    );
 
     sram_64x64 u_sram (
-        .wclk(clk_pclk_lane),
+        .wclk(clk_write),
         .wen(write_valid),
         .waddr(write_ptr[5:0]),
         .wdata(write_data),
-        .rclk(clk_core_lane),
+        .rclk(clk_read),
         .ren(read_strobe),
         .raddr(read_ptr[5:0]),
         .rdata(sram_data)
     );
 
-    always @(posedge clk_core_lane) begin
+    always @(posedge clk_core) begin
         if (!core_rst_n) begin
             read_done <= 1'b0;
-        end else begin
+        end else if (core_lane_en) begin
             read_done <= read_strobe;
         end
     end
 
-    always @(posedge clk_core_lane) begin
-        if (read_done) begin
-            read_data <= sram_data;
+    cell_clock_gate u_read_data_gate (
+        .clk(clk_core),
+        .enable(read_data_enable),
+        .scan_enable(scan_en),
+        .gated_clk(clk_read_data)
+    );
+
+    always @(posedge clk_read_data) begin
+        read_data <= sram_data;
+    end
+
+    // a read clock edge for every read taken and none without one, and the word taken before the next
+    always @(posedge clk_core) begin
+        if (core_rst_n) begin
+            assert (read_clock_enable == (active & running & read_enable & ~hold));
+            assert (!(read_clock_enable & read_done) | read_data_enable);
+            assert (!read_data_enable | (read_done & ~hold));
         end
     end
 

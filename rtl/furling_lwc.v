@@ -47,7 +47,6 @@ module furling_lwc #(
     wire             clk_core;
     wire             clk_pclk;
     wire             clk_ring;
-    wire [LANES-1:0] clk_core_lane;
     wire [LANES-1:0] clk_pclk_lane;
     wire             core_rst_sync_n;
     wire             pclk_rst_sync_n;
@@ -71,12 +70,10 @@ module furling_lwc #(
         .test_mode(test_mode),
         .scan_en(scan_en),
         .rate_half(rate_half),
-        .core_lane_en(core_lane_en),
         .pclk_lane_en(pclk_lane_en),
         .clk_core(clk_core),
         .clk_pclk(clk_pclk),
         .clk_ring(clk_ring),
-        .clk_core_lane(clk_core_lane),
         .clk_pclk_lane(clk_pclk_lane),
         .core_rst_sync_n(core_rst_sync_n),
         .pclk_rst_sync_n(pclk_rst_sync_n),
@@ -147,8 +144,11 @@ module furling_lwc #(
             );
 
             deskew_fifo u_fifo (
+                .clk_pclk(clk_pclk),
                 .clk_pclk_lane(clk_pclk_lane[lane]),
                 .pclk_rst_n(pclk_rst_sync_n),
+                .pclk_lane_en(pclk_lane_en[lane]),
+                .scan_en(scan_en),
                 .write_valid(write_valid),
                 .write_data(write_data),
                 .record_push(record_push),
@@ -156,8 +156,8 @@ module furling_lwc #(
                 .record_switch(record_switch),
                 .record_width(record_width),
                 .clk_core(clk_core),
-                .clk_core_lane(clk_core_lane[lane]),
                 .core_rst_n(core_rst_sync_n),
+                .core_lane_en(core_lane_en[lane]),
                 .flush(flush),
                 .running(running),
                 .hunting(hunting),
@@ -196,6 +196,7 @@ module furling_lwc #(
     ) u_pclk_snapshot (
         .clk_pclk(clk_pclk),
         .pclk_rst_n(pclk_rst_sync_n),
+        .scan_en(scan_en),
         .snap_req(snap_req),
         .snap_clear(snap_clear),
         .pclk_lane_en(pclk_lane_en),
@@ -281,6 +282,9 @@ module furling_lwc #(
         .core_rst_n(core_rst_sync_n),
         .scan_en(scan_en),
         .hold(hold),
+        .running(running),
+        .start(start),
+        .switch_taken(switch_taken),
         .read_issue(read_issue),
         .read_beat(read_beat),
         .cur_width(cur_width),
@@ -328,6 +332,7 @@ module furling_lwc #(
     ) u_link_ctrl (
         .clk_core(clk_core),
         .core_rst_sync_n(core_rst_sync_n),
+        .scan_en(scan_en),
         .pclk_down_core(pclk_down_core),
         .link_up(link_up),
         .cur_width(cur_width),

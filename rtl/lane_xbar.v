@@ -5,6 +5,9 @@ module lane_xbar #(
     input                     core_rst_n,
     input                     scan_en,
     input                     hold,
+    input                     running,
+    input                     start,
+    input                     switch_taken,
     input                     read_issue,
     input      [3:0]          read_beat,
     input      [2:0]          cur_width,
@@ -53,6 +56,7 @@ module lane_xbar #(
     wire [4:0] logical_mask;
     wire       slot_load;
     wire       assembly_load;
+    wire       select_load;
     reg  [4:0] width_select;
 
     always @(posedge clk_core) begin
@@ -62,6 +66,10 @@ module lane_xbar #(
     assign logical_mask = (5'd1 << cur_width) - 5'd1;
     assign slot_load = valid2 & ~hold;
     assign assembly_load = valid3 & ~hold;
+
+    // The width and map change while running only in a cycle with start or switch_taken high, or just
+    // before a restart, so the selects load only then and while deskew is stopped.
+    assign select_load = ~running | start | switch_taken;
 
     // The slot and assembly registers hold through clock gates, one per slot and one per byte.
     genvar slot_index;
@@ -74,12 +82,30 @@ module lane_xbar #(
             reg  [63:0]      selected;
             reg  [63:0]      slot_word_n;
             wire [63:0]      slot_word;
+            wire [LANES-1:0] select_decode;
             wire             clk_slot;
+            wire             clk_select;
             integer          lane;
 
             // one-hot, so the 16:1 select is a single and-or tree
+            assign select_decode = {{(LANES-1){1'b0}}, 1'b1} << lane_map[4 * (SLOT & logical_mask) +: 4];
+
+            cell_clock_gate u_select_gate (
+                .clk(clk_core),
+                .enable(select_load),
+                .scan_enable(scan_en),
+                .gated_clk(clk_select)
+            );
+
+            always @(posedge clk_select) begin
+                slot_select <= select_decode;
+            end
+
+            // every c2 select follows the present map and width
             always @(posedge clk_core) begin
-                slot_select <= {{(LANES-1){1'b0}}, 1'b1} << lane_map[4 * (SLOT & logical_mask) +: 4];
+                if (core_rst_n & slot_load) begin
+                    assert (slot_select == select_decode);
+                end
             end
 
             always @(*) begin
@@ -149,5 +175,18 @@ module lane_xbar #(
             end
         end
     endgenerate
+
+    // width and map steady while running, apart from the cycles that load the selects
+    // A map change while running comes only with a restart, with c1 and c2 empty, and deskew stops at the
+    // next edge, which opens the select gates before any read.
+    always @(posedge clk_core) begin
+        if (core_rst_n & $past(core_rst_n) & running) begin
+            assert ((cur_width == $past(cur_width)) | start | switch_taken);
+            assert ((lane_map == $past(lane_map)) | ~(valid1 | valid2 | read_issue));
+        end
+        if (core_rst_n & $past(core_rst_n & running, 1) & $past(core_rst_n, 2) & ($past(lane_map, 1) != $past(lane_map, 2))) begin
+            assert (!running);
+        end
+    end
 
 endmodule

@@ -3,6 +3,7 @@ module link_ctrl #(
 ) (
     input                      clk_core,
     input                      core_rst_sync_n,
+    input                      scan_en,
     input                      pclk_down_core,
 
     input                      link_up,
@@ -558,7 +559,6 @@ module link_ctrl #(
             seq_state <= SEQ_IDLE;
             change_pending <= 1'b0;
             pending_rate <= 1'b0;
-            pending_map <= {4*LANES{1'b0}};
             retrain_pending <= {LANES{1'b0}};
             retrain_lanes <= {LANES{1'b0}};
             retrain_exit <= {LANES{1'b0}};
@@ -581,7 +581,6 @@ module link_ctrl #(
 
             if (commit_take) begin
                 pending_rate <= new_config[0];
-                pending_map <= new_lane_map;
                 retrain_pending <= retrain_pending | new_retrain;
             end
             if (commit_changes) begin
@@ -645,15 +644,51 @@ module link_ctrl #(
         end
     end
 
-    // live rate, map and awake lanes
+    // pending and live lane maps
+    // Each map register loads through its own gate, open in the cycles that load it and in reset. The
+    // pending map keeps its load enable behind the gate, because it takes the commit buffer across from
+    // ring_clk.
+    wire map_apply = seq_state == SEQ_APPLY;
+    wire clk_pending_map;
+    wire clk_lane_map;
+
+    cell_clock_gate u_pending_map_gate (
+        .clk(clk_core),
+        .enable(commit_take | ~core_rst_sync_n),
+        .scan_enable(scan_en),
+        .gated_clk(clk_pending_map)
+    );
+
+    always @(posedge clk_pending_map) begin
+        if (!core_rst_sync_n) begin
+            pending_map <= {4*LANES{1'b0}};
+        end else if (commit_take) begin
+            pending_map <= new_lane_map;
+        end
+    end
+
+    cell_clock_gate u_lane_map_gate (
+        .clk(clk_core),
+        .enable(map_apply | ~core_rst_sync_n),
+        .scan_enable(scan_en),
+        .gated_clk(clk_lane_map)
+    );
+
+    always @(posedge clk_lane_map) begin
+        if (!core_rst_sync_n) begin
+            lane_map <= identity_map;
+        end else begin
+            lane_map <= pending_map;
+        end
+    end
+
+    // live rate and awake lanes
     always @(posedge clk_core) begin
         if (!core_rst_sync_n) begin
             rate_half <= 1'b0;
-            lane_map <= identity_map;
             awake_lanes <= {LANES{1'b1}};
-        end else if (seq_state == SEQ_APPLY) begin
+        end else if (map_apply) begin
             rate_half <= pending_rate;
-            lane_map <= pending_map;
             awake_lanes <= active_lanes(pending_map, cur_width);
         end else if (switch_seen) begin
             awake_lanes <= active_lanes(lane_map, switch_seen_width);
@@ -737,11 +772,29 @@ module link_ctrl #(
     end
 
     // logical lane of each physical lane, lowest logical lane first
+    // It follows the live map one cycle later, so its gate opens in the cycle after the map loads.
     reg [4*LANES-1:0] logical_of_lane;
+    reg               map_applied;
+    wire              clk_logical;
     integer physical;
     integer logical;
 
     always @(posedge clk_core) begin
+        if (!core_rst_sync_n) begin
+            map_applied <= 1'b0;
+        end else begin
+            map_applied <= map_apply;
+        end
+    end
+
+    cell_clock_gate u_logical_gate (
+        .clk(clk_core),
+        .enable(map_applied | ~core_rst_sync_n),
+        .scan_enable(scan_en),
+        .gated_clk(clk_logical)
+    );
+
+    always @(posedge clk_logical) begin
         if (!core_rst_sync_n) begin
             logical_of_lane <= identity_map;
         end else begin
@@ -777,17 +830,33 @@ module link_ctrl #(
         if (!core_rst_sync_n) begin
             pipe_cfg_power_down <= {2*LANES{1'b0}};
             pipe_cfg_rate <= 1'b1;
-            pipe_cfg_logical <= identity_map;
             pipe_cfg_toggle <= 1'b0;
             publish_wait <= 4'd0;
         end else if (publish) begin
             pipe_cfg_power_down <= power_wanted;
             pipe_cfg_rate <= ~rate_half;
-            pipe_cfg_logical <= logical_of_lane;
             pipe_cfg_toggle <= ~pipe_cfg_toggle;
             publish_wait <= 4'd15;
         end else if (publish_wait != 4'd0) begin
             publish_wait <= publish_wait - 4'd1;
+        end
+    end
+
+    // logical lane numbers toward pclk, loaded with each publish
+    wire clk_pipe_logical;
+
+    cell_clock_gate u_pipe_logical_gate (
+        .clk(clk_core),
+        .enable(publish | ~core_rst_sync_n),
+        .scan_enable(scan_en),
+        .gated_clk(clk_pipe_logical)
+    );
+
+    always @(posedge clk_pipe_logical) begin
+        if (!core_rst_sync_n) begin
+            pipe_cfg_logical <= identity_map;
+        end else begin
+            pipe_cfg_logical <= logical_of_lane;
         end
     end
 

@@ -3,6 +3,7 @@ module pclk_snapshot #(
 ) (
     input                       clk_pclk,
     input                       pclk_rst_n,
+    input                       scan_en,
     input                       snap_req,
     input                       snap_clear,
     input      [LANES-1:0]      pclk_lane_en,
@@ -10,8 +11,8 @@ module pclk_snapshot #(
     input      [16*LANES-1:0]   idle_count,
     output     [LANES-1:0]      counter_clear,
     output reg                  snap_ack_pclk,
-    output reg [16*LANES-1:0]   snap_err_count,
-    output reg [16*LANES-1:0]   snap_idle_count
+    output     [16*LANES-1:0]   snap_err_count,
+    output     [16*LANES-1:0]   snap_idle_count
 );
 
     // request from the ring
@@ -42,16 +43,35 @@ module pclk_snapshot #(
         end
     end
 
-    // capture in one cycle
-    always @(posedge clk_pclk) begin
-        if (!pclk_rst_n) begin
-            snap_err_count <= {16*LANES{1'b0}};
-            snap_idle_count <= {16*LANES{1'b0}};
-        end else if (capture) begin
-            snap_err_count <= error_count;
-            snap_idle_count <= idle_count;
+    // capture in one cycle, through a gate per lane that is open only then and in reset
+    genvar lane;
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+            reg  [15:0] err_held;
+            reg  [15:0] idle_held;
+            wire        clk_snap;
+
+            assign snap_err_count[16*lane +: 16] = err_held;
+            assign snap_idle_count[16*lane +: 16] = idle_held;
+
+            cell_clock_gate u_snap_gate (
+                .clk(clk_pclk),
+                .enable(capture | ~pclk_rst_n),
+                .scan_enable(scan_en),
+                .gated_clk(clk_snap)
+            );
+
+            always @(posedge clk_snap) begin
+                if (!pclk_rst_n) begin
+                    err_held <= 16'd0;
+                    idle_held <= 16'd0;
+                end else begin
+                    err_held <= error_count[16*lane +: 16];
+                    idle_held <= idle_count[16*lane +: 16];
+                end
+            end
         end
-    end
+    endgenerate
 
     // clear held for sleeping lanes
     // A lane whose clock is stopped misses the clear edge. It cannot count while stopped, so the clear

@@ -51,7 +51,7 @@ reason = "the commit buffer and the snapshot clear are loaded before their reque
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_link_ctrl.snap_status", "u_link_ctrl.snap_est_util", "u_link_ctrl.snap_est_txq", "u_link_ctrl.snap_est_idle", "u_link_ctrl.snap_deskew_err", "u_link_ctrl.snap_link_err", "u_pclk_snapshot.snap_err_count", "u_pclk_snapshot.snap_idle_count"]
+from = ["u_link_ctrl.snap_status", "u_link_ctrl.snap_est_util", "u_link_ctrl.snap_est_txq", "u_link_ctrl.snap_est_idle", "u_link_ctrl.snap_deskew_err", "u_link_ctrl.snap_link_err", "u_pclk_snapshot.g_lane[*].err_held", "u_pclk_snapshot.g_lane[*].idle_held"]
 reason = "snapshot words are captured before the acknowledge rises and held until the next request"
 
 [[crossing]]
@@ -61,7 +61,7 @@ reason = "PIPE settings are stable for at least 8 core cycles after each toggle 
 
 [[crossing]]
 scheme = "qualified"
-from = ["g_lane[*].u_fifo.record_mem"]
+from = ["g_lane[*].u_fifo.g_record[*].record_mem"]
 reason = "a marker record is written before the record write pointer that publishes it passes its synchronizer"
 
 [[crossing]]

@@ -13,7 +13,7 @@ set_clock_uncertainty -setup 30.0 [get_clocks pclk]
 set_clock_uncertainty -hold 8.0 [all_clocks]
 
 # test logic off
-# in functional modes the test muxes pass the functional clocks and every lane gate follows its enable.
+# in functional modes the test muxes pass the functional clocks and every clock gate follows its enable.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

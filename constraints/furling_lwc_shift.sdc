@@ -5,7 +5,7 @@ set_clock_uncertainty -setup 20.0 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks scan_clk]
 
 # shift
-# test_mode puts scan_clk on every root through the test muxes, and scan_en opens every lane gate.
+# test_mode puts scan_clk on every root through the test muxes, and scan_en opens every clock gate.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

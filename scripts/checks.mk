@@ -16,8 +16,8 @@ define patched_rtl
 endef
 
 .PHONY: check_own signoff check_netlist
-.PHONY: xcheck xcheck_fails bench_assert bench_assert_fails scan_sim scan_sim_fails
-.PHONY: slvt_share slvt_share_fails clock_report clock_report_fails equivalence equivalence_fails
+.PHONY: xcheck xcheck_fails bench_assert bench_assert_fails gate_duty gate_duty_fails scan_sim scan_sim_fails
+.PHONY: slvt_share slvt_share_fails clock_report clock_report_fails equivalence equivalence_fails equivalence_synth
 
 # reset from an unknown start
 
@@ -49,6 +49,34 @@ bench_assert_fails:
 	  > $(CHECKS)/cases/bench_assert/summary.txt
 	cat $(CHECKS)/cases/bench_assert/summary.txt
 	grep -q '^test=workload  *FAIL, exit 1 .* 1 BENCH PASS' $(CHECKS)/cases/bench_assert/summary.txt
+
+# enabled cycles of every clock gate on the workload run
+# No functional check sees an enable that is stuck high, so each class of gate is held below the share of
+# cycles that its enable can take on this run.
+
+GATE_DUTY_RTL ?= rtl
+GATE_DUTY_OUT ?= $(CHECKS)/gate_duty
+BENCH_FILES   := $(shell jq -r '.bench.files[]' design.json)
+BENCH_TOP     := $(shell jq -r '.bench.top' design.json)
+BENCH_PERIOD  := $(shell jq -r '.clocks[0].period_ns' design.json)
+
+gate_duty:
+	mkdir -p $(GATE_DUTY_OUT)
+	timeout 600 $(SIM_RTL) $(call rtl_in,$(GATE_DUTY_RTL)) models/*.v $(BENCH_FILES) tests/gate_duty.sv --top $(BENCH_TOP) \
+	  +test=workload +period_ns=$(BENCH_PERIOD) > $(GATE_DUTY_OUT)/workload.log 2>&1; \
+	  run=$$?; \
+	  awk -f scripts/gate_duty.awk $(GATE_DUTY_OUT)/workload.log > $(GATE_DUTY_OUT)/summary.txt; \
+	  duty=$$?; \
+	  cat $(GATE_DUTY_OUT)/summary.txt; \
+	  test $$run -eq 0 && grep -qx 'BENCH PASS' $(GATE_DUTY_OUT)/workload.log && ! grep -q 'BENCH FAIL' $(GATE_DUTY_OUT)/workload.log \
+	    || { echo "workload run failed, exit $$run"; exit 1; }; \
+	  exit $$duty
+
+# the read clock gate opened like the removed lane gate passes the workload but clocks the macro every cycle
+gate_duty_fails:
+	$(call patched_rtl,$(CHECKS)/cases/gate_duty,tests/cases/read_gate_like_lane_gate.patch)
+	! $(MAKE) --no-print-directory gate_duty GATE_DUTY_RTL=$(CHECKS)/cases/gate_duty/rtl GATE_DUTY_OUT=$(CHECKS)/cases/gate_duty
+	grep -q '^read clock .*FAIL$$' $(CHECKS)/cases/gate_duty/summary.txt
 
 # netlist of the last layout database that the flow wrote
 # It is written afresh on every call and never names the database as a prerequisite, so that a check
@@ -133,6 +161,17 @@ EQUIVALENCE_NETLIST ?= $(CHECKS)/netlist/furling_lwc_no_scan.v
 equivalence: check_netlist
 	$(MAKE) --no-print-directory equivalence_proof EQUIVALENCE_NETLIST=$(EQUIVALENCE_NETLIST)
 
+# the synthesized netlist, without the scan outputs that synthesis ties low
+SYNTH_NETLIST         ?= build/synth/furling_lwc.v
+SYNTH_NETLIST_NO_SCAN  = $(CHECKS)/synth_netlist/furling_lwc_no_scan.v
+
+equivalence_synth:
+	test -s $(SYNTH_NETLIST)
+	mkdir -p $(dir $(SYNTH_NETLIST_NO_SCAN))
+	scripts/netlist_no_scan.py $(SYNTH_NETLIST) $(SYNTH_NETLIST_NO_SCAN)
+	$(MAKE) --no-print-directory equivalence_proof EQUIVALENCE_NETLIST=$(SYNTH_NETLIST_NO_SCAN) \
+	  EQUIVALENCE_DIR=$(CHECKS)/equivalence_synth
+
 # one gate of the netlist changed
 equivalence_fails: check_netlist
 	mkdir -p $(CHECKS)/cases
@@ -144,7 +183,7 @@ equivalence_fails: check_netlist
 
 # all own checks
 
-OWN_CHECKS = xcheck slvt_share bench_assert scan_sim clock_report equivalence
+OWN_CHECKS = xcheck slvt_share bench_assert gate_duty scan_sim clock_report equivalence
 
 check_own:
 	@mkdir -p $(CHECKS); \

@@ -18,6 +18,7 @@ endef
 .PHONY: check_own signoff check_netlist
 .PHONY: xcheck xcheck_fails bench_assert bench_assert_fails gate_duty gate_duty_fails scan_sim scan_sim_fails
 .PHONY: slvt_share slvt_share_fails clock_report clock_report_fails equivalence equivalence_fails equivalence_synth
+.PHONY: gate_enables gate_enables_fails
 
 # reset from an unknown start
 
@@ -172,6 +173,24 @@ equivalence_synth:
 	$(MAKE) --no-print-directory equivalence_proof EQUIVALENCE_NETLIST=$(SYNTH_NETLIST_NO_SCAN) \
 	  EQUIVALENCE_DIR=$(CHECKS)/equivalence_synth
 
+# clock gate enables from registers on the gate's own root alone, never from a port
+GATE_ENABLES_NETLIST ?= $(SYNTH_NETLIST)
+GATE_ENABLES_REPORT  ?= $(CHECKS)/gate_enables.txt
+
+gate_enables:
+	test -s $(GATE_ENABLES_NETLIST)
+	mkdir -p $(dir $(GATE_ENABLES_REPORT))
+	scripts/gate_enables.py $(GATE_ENABLES_NETLIST) $(GATE_ENABLES_REPORT)
+
+# one counter snapshot gate enabled from the pclk_rst_n port, as the plan first had it
+gate_enables_fails:
+	mkdir -p $(CHECKS)/cases
+	sed -f tests/cases/snapshot_gate_raw_reset.sed $(GATE_ENABLES_NETLIST) > $(CHECKS)/cases/snapshot_gate_raw_reset.v
+	! cmp -s $(GATE_ENABLES_NETLIST) $(CHECKS)/cases/snapshot_gate_raw_reset.v
+	! $(MAKE) --no-print-directory gate_enables GATE_ENABLES_NETLIST=$(CHECKS)/cases/snapshot_gate_raw_reset.v \
+	  GATE_ENABLES_REPORT=$(CHECKS)/cases/gate_enables.txt
+	grep -q 'u_snap_gate.u_icg on .*: port pclk_rst_n' $(CHECKS)/cases/gate_enables.txt
+
 # one gate of the netlist changed
 equivalence_fails: check_netlist
 	mkdir -p $(CHECKS)/cases
@@ -183,7 +202,7 @@ equivalence_fails: check_netlist
 
 # all own checks
 
-OWN_CHECKS = xcheck slvt_share bench_assert gate_duty scan_sim clock_report equivalence
+OWN_CHECKS = xcheck slvt_share bench_assert gate_duty gate_enables scan_sim clock_report equivalence
 
 check_own:
 	@mkdir -p $(CHECKS); \

@@ -253,18 +253,21 @@ module deskew_fifo (
 
     // record head
     // The load enable stays behind the gate, so the head registers, which take the queue entry across from
-    // pclk, keep a qualifier of their own.
+    // pclk, keep a qualifier of their own. Its else branch runs only in shift.
+    wire head_load;
     wire clk_head;
+
+    assign head_load = refill;
 
     cell_clock_gate u_head_gate (
         .clk(clk_core),
-        .enable(refill),
+        .enable(head_load),
         .scan_enable(scan_en),
         .gated_clk(clk_head)
     );
 
     always @(posedge clk_head) begin
-        if (refill) begin
+        if (head_load) begin
             head_addr <= record_entry[18:12];
             head_seq <= record_entry[11:4];
             head_switch <= record_entry[3];

@@ -647,14 +647,15 @@ module link_ctrl #(
     // pending and live lane maps
     // Each map register loads through its own gate, open in the cycles that load it and in reset. The
     // pending map keeps its load enable behind the gate, because it takes the commit buffer across from
-    // ring_clk.
+    // ring_clk, and the branch without it runs only in shift.
     wire map_apply = seq_state == SEQ_APPLY;
+    wire map_commit = commit_take;
     wire clk_pending_map;
     wire clk_lane_map;
 
     cell_clock_gate u_pending_map_gate (
         .clk(clk_core),
-        .enable(commit_take | ~core_rst_sync_n),
+        .enable(map_commit | ~core_rst_sync_n),
         .scan_enable(scan_en),
         .gated_clk(clk_pending_map)
     );
@@ -662,7 +663,7 @@ module link_ctrl #(
     always @(posedge clk_pending_map) begin
         if (!core_rst_sync_n) begin
             pending_map <= {4*LANES{1'b0}};
-        end else if (commit_take) begin
+        end else if (map_commit) begin
             pending_map <= new_lane_map;
         end
     end

@@ -94,3 +94,14 @@ load_ff = 4.0
 [[timing.offset]]
 name = ["u_clock_reset.core_edge*"]
 reason = "the phase output's flop sits on the core tree for FULL, 36 ps after HALF's core_pll mean, which the flops at the pin pull early"
+
+# load enables kept behind their clock gates as crossing qualifiers
+[[coverage.exclude]]
+module = "deskew_fifo"
+text = ["if (head_load) begin"]
+reason = "the record head gate opens only with head_load, so the branch without it is taken only in shift, which the bench does not run"
+
+[[coverage.exclude]]
+module = "link_ctrl"
+text = ["end else if (map_commit) begin"]
+reason = "the pending map gate opens only with map_commit or in reset, so the branch without either is taken only in shift, which the bench does not run"

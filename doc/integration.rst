@@ -380,7 +380,7 @@ pattern generation needs.
        through test muxes whose select is not synchronized, so it may change
        only while ``scan_clk`` is stopped.
    * - ``scan_en``
-     - high to shift. It also opens every lane clock gate.
+     - high to shift. It also opens every clock gate.
    * - ``scan_clk``
      - the shift clock, 100 MHz
    * - ``scan_in``, ``scan_out``

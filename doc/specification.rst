@@ -59,7 +59,8 @@ Units
    * - ``deskew_fifo``
      - ``pclk`` write, core read
      - 16
-     - SRAM wrapper, Gray write pointer, read pointer, marker record queue
+     - SRAM wrapper and its two port gates, Gray write pointer, read
+       pointer, marker record queue
    * - ``deskew_ctrl``
      - core
      - 1
@@ -89,8 +90,8 @@ Units
    * - ``clock_reset``
      - all
      - 1
-     - divider, rate mux, test muxes, lane clock gates, reset synchronizers,
-       ``sts_core_edge``
+     - divider, rate mux, test muxes, ``pclk`` lane clock gates, reset
+       synchronizers, ``sts_core_edge``
 
 SRAMs, clock gates, clock muxes and synchronizers are instantiated only
 through wrappers. The deskew SRAM is the kit's ``fakeregfile_64x64``: 64 words
@@ -98,8 +99,9 @@ of 64 bits, a write port on ``wclk`` and a read port on ``rclk``, 8.36 by
 28.0 um, with its pins on the west edge in M4 and obstructions on M1 to M4.
 The write mask is tied high. The kit's simulation model has the wrong ports,
 so the project supplies its own. That model makes ``rdata_out`` unknown after
-an ``rclk`` edge with ``ren_in`` low, as the kit's does, and the design never
-relies on a held SRAM output.
+an ``rclk`` edge with ``ren_in`` low, as the kit's does. The read clock gate
+passes an edge only with a read, so in operation the macro never sees such an
+edge, and its read data holds from one read to the next.
 
 Write side
 ----------
@@ -179,7 +181,7 @@ which leaves about 590 ps. HALF has twice the period on the same tree.
      - 559 ps for E's fanout over up to 120 um (the SRAM's derated setup of
        55 ps in place of a flop's)
    * - C1
-     - SRAM read into the lane read register, on the lane's gated clock
+     - SRAM read into the lane read register, on the register's own gate
      - within 40 um of the macro's read-data pins
      - 350 ps of wire after the SRAM's 240 ps derated read
    * - C2
@@ -220,10 +222,11 @@ three words. The output register's source select depends only on registers,
 so ``bus_ready`` reaches nothing but the load enables. The pipeline hold is a
 register set from the skid's fill, early enough that the output register and
 the skid never need to take more than four words between them. It reaches the
-16 banks, their lane gates and the read issue, and the words in flight behind
+16 banks, their clock gates and the read issue, and the words in flight behind
 it stop where they are. The hold acts through clock gates. It also closes each
-macro's core-side lane gate, so no ``rclk`` edge reaches a held macro and no
-entry is read and lost while the read register holds.
+macro's read clock gate and each lane's read register gate, so no ``rclk``
+edge reaches a held macro and no entry is read and lost while the read
+register holds.
 
 Width changes
 -------------
@@ -240,8 +243,8 @@ the read pointers of those lanes from their switch records, sets the width
 from the record and resumes.
 
 Downshift. The lanes that drop out send no data after the switch marker. When
-the switch is taken, their core-side lane gates close, and the controller puts
-them into P1, which closes their ``pclk`` gates.
+the switch is taken, their read clock and read register gates close, and the
+controller puts them into P1, which closes their ``pclk`` gates.
 
 Upshift. The new lanes are woken before the request is raised:
 
@@ -379,13 +382,12 @@ either clock stopped. ``test_mode`` changes only while ``scan_clk`` is
 stopped, and the select is static in each mode, so the mux is a single
 AND-OR cell on the clock path.
 
-Behind the core and ``pclk`` roots, each lane has its own clock gate on each
-tree. The core-side gate feeds the lane's macro ``rclk`` and its read register,
-and closes while the lane is asleep or the pipeline holds. The
-``pclk`` gate feeds the lane's front end, the macro ``wclk`` and the FIFO
-write side, and closes while the lane is in P1. Both gates are open while
-their domain is in reset, so a gated lane still resets. ``scan_en`` opens
-every gate.
+Behind the ``pclk`` root, each lane has its own clock gate. It feeds the
+lane's front end and the FIFO's write pointers, and closes while the lane is
+in P1. It is open while the ``pclk`` domain is in reset, so a gated lane still
+resets. The core side has no lane gate. The lane's macro ports, its read
+register and the other banks have gates of their own, given in "Clock
+gating". ``scan_en`` opens every gate.
 
 ``sts_core_edge`` is a flop on ``core_pll`` beside the divider. It is high in
 each ``core_pll`` cycle that ends in an active core-clock edge, so in HALF the
@@ -430,26 +432,26 @@ Clock gating
 A register bank or an SRAM port is clocked only in the cycles that load it.
 At x16 in FULL the bus carries 127 of a possible 192 bytes per ns, so the
 lockstep read is issued in about two core cycles of three, and a bank behind
-the read is loaded in the same share of cycles. On the workload run the
-lockstep enable is high in 64.4% of core cycles and each SRAM is written in
-96.6% of ``pclk`` cycles. The SRAM's timing view charges 1.345 pJ on every
-rising and every falling edge of ``rclk`` and ``wclk``, whatever ``ren_in``
-and ``wen_in`` say, so each SRAM port gets its own gate.
+the read is loaded in the same share of cycles. The SRAM's timing view
+charges 1.345 pJ on every rising and every falling edge of ``rclk`` and
+``wclk``, whatever ``ren_in`` and ``wen_in`` say, so each SRAM port has its
+own gate.
 
 Every gate is an instance of ``cell_clock_gate`` with its test pin on
-``scan_en``, as the existing gates have. Every new gate hangs from a root clock
-(``clk_core`` or ``clk_pclk``, behind its test mux) and drives registers or
-one macro pin, never another gate. Where a bank was clocked by a lane gate,
-the lane's enable is folded into the new gate's enable. The read pipeline's
-cycle counts are unchanged. A word still leaves on ``bus_data`` five core
-cycles after the read of its last beat.
+``scan_en``. The block has 406 gates. Release 1.0 had 226: a core and a
+``pclk`` gate per lane, two in the rate mux, and the 16 slot word, 128
+assembly byte and 48 skid entry gates. The 16 core-side lane gates and
+``clk_core_lane`` are removed, and 196 gates are added. Every added gate hangs
+from a root clock (``clk_core`` or ``clk_pclk``, behind its test mux) and
+drives registers or one macro pin, never another gate. Where a bank was
+clocked by a lane gate, the lane's enable is folded into the new gate's
+enable. The read pipeline's cycle counts are unchanged, so a word still leaves
+on ``bus_data`` five core cycles after the read of its last beat.
 
 SRAM clocks
 ~~~~~~~~~~~
 
-Each lane has three gates at its macro. The core-side lane gate in
-``clock_reset`` is removed, together with ``clk_core_lane``. The ``pclk``
-lane gate stays and still closes while the lane is in P1.
+Each lane has three gates at its macro, in ``deskew_fifo``.
 
 .. list-table::
    :header-rows: 1
@@ -459,46 +461,47 @@ lane gate stays and still closes while the lane is in P1.
      - Enable
      - Drives
      - Placed
-   * - Read clock gate
+   * - ``u_read_gate``
      - ``clk_core``
      - ``read_enable & active & core_lane_en[lane]``
      - the macro's ``rclk`` alone
      - beside the ``rclk`` pin
-   * - Read register gate
+   * - ``u_read_data_gate``
      - ``clk_core``
      - ``read_done & core_lane_en[lane]``
      - the 64-bit lane read register
      - at the middle of the read register
-   * - Write clock gate
+   * - ``u_write_gate``
      - ``clk_pclk``
      - ``write_valid & (pclk_lane_en[lane] | ~pclk_rst_sync_n)``
      - the macro's ``wclk`` alone
      - beside the ``wclk`` pin
 
-``core_lane_en[lane]`` is ``awake_lanes[lane] & ~hold``, as before. The macro
-pins keep their drivers, the read strobe on ``ren_in`` and ``write_valid`` on
-``wen_in``. The macro therefore sees a clock edge only when it reads or
-writes, and its read data holds between reads. The hold still stops the
-macro's read clock, so no entry is read and lost while the read register
-holds.
+``core_lane_en[lane]`` is ``awake_lanes[lane] & ~hold``, the enable of the
+removed lane gate. The macro pins keep their drivers, the read strobe
+(``read_enable & active``) on ``ren_in`` and ``write_valid`` on ``wen_in``.
+The macro therefore sees a clock edge only when it reads or writes. The hold
+stops the macro's read clock, so no entry is read and lost while the read
+register holds.
 
-``read_done`` moves to ``clk_core`` and loads only while
-``core_lane_en[lane]`` is high or the core domain is in reset, which are the
-cycles in which the removed lane gate was open. It keeps its synchronous
-reset. The read register, which has no reset, loads on its own gate in the
-cycle after each read, as it did through its load enable, and its enable
-multiplexers go away. Under a hold it keeps its word until the pipeline
-resumes. Neither the macro nor the read register needs a clock edge in reset,
-so the read gates have no reset term.
+In release 1.0 ``clk_core_lane`` clocked the macro's ``rclk``, the read
+register and ``read_done``, and nothing else. ``read_done`` is now clocked by
+``clk_core`` and loads only while ``core_lane_en[lane]`` is high or the core
+domain is in reset, which are the cycles in which the lane gate was open. It
+keeps its synchronous reset. The read register has no reset and loads on its
+own gate in the cycle after each read, or when the hold that followed the read
+ends. Its enable multiplexers are removed. Neither the macro nor the read
+register needs a clock edge in reset, so the read gates have no reset term.
 
 Read clock enable
 ~~~~~~~~~~~~~~~~~
 
 The enable of the read clock gate is made from the lockstep enable E itself,
-in a four-input AND beside each gate. The gate samples it at its own clock
-pin, which is ahead of the macro pin by the gate's delay, and the gate's setup
-is longer than the SRAM's derated 55 ps. The budget below is for FULL at SS,
-with the arrival times of "Sign-off 3" (estimates for the gated layout).
+in an AND beside each gate of E, the lane's active flag and
+``core_lane_en``. The gate samples it at its own clock pin, which is ahead of
+the macro pin by the gate's delay, and the gate's setup is longer than the
+SRAM's derated 55 ps. The budget below is for FULL at SS, with the arrival
+times of "Sign-off 3" (estimates until the gated layout).
 
 .. list-table::
    :header-rows: 1
@@ -520,9 +523,10 @@ with the arrival times of "Sign-off 3" (estimates for the gated layout).
        of gate setup, plus about 12 ps of common path
      - about 824 ps
 
-This leaves about 240 ps, against 111 ps at ``ren_in`` today, which also
-carries about 119 ps of hold delay cells that the gate's enable does not need.
-E is neither copied nor made a cycle ahead. Its own input path has 54.5 ps of
+This leaves about 240 ps, against 111 ps at ``ren_in`` in release 1.0, which
+also carries about 119 ps of hold delay cells that the gate's enable does not
+need. The 35 ps gate delay holds for a gate that drives one macro pin. E is
+neither copied nor made a cycle ahead. Its own input path has 54.5 ps of
 slack, and a copy beside each gate would add up to 107 um of wire to it. An
 enable made one cycle ahead would need lane flags two cycles old, which
 changes when reads are issued. The enable's hold check is met by structure,
@@ -536,71 +540,86 @@ slack to ``wen_in`` in a 1,000 ps cycle.
 Register banks
 ~~~~~~~~~~~~~~
 
-The banks below are loaded through gates in the cycles that load them. A held
-value matters wherever a later cycle reads the bank without reloading it.
+The banks below load through gates in the cycles that load them. A held value
+matters wherever a later cycle reads the bank without reloading it, and it
+does for every bank here.
 
 .. list-table::
    :header-rows: 1
 
    * - Bank
      - Registers
-     - Flops
      - Gates, flops each
      - Enable
-     - Held value
+     - Reset
    * - Lane read register
      - ``g_lane[*].u_fifo.read_data``
-     - 1,024
      - 16, 64
      - ``read_done & core_lane_en[lane]``
-     - matters under a hold, when the word waits for C2
+     - none
    * - Output register
      - ``u_bus_out.g_slot[*].g_half[*].held_n``
-     - 1,024
      - 32, 32
      - ``has_word``
-     - matters, since ``bus_data`` holds while ``bus_valid`` is high and
-       ``bus_ready`` low
-   * - Skid entries (existing gates)
+     - none
+   * - Skid entries (gates of release 1.0)
      - ``u_bus_out.g_slot[*].g_entry[*].stored``
-     - 3,072
      - 48, 64
-     - ``skid_load[entry] & (output_valid | ~skid_empty)``
-     - matters for an entry that holds a pushed word
+     - ``skid_load[entry]``, now ``arrive & (output_valid | ~skid_empty)``
+       at the entry's write index
+     - none
    * - Slot selects
      - ``u_lane_xbar.g_slot[*].slot_select``
-     - 256
      - 16, 16
      - ``~running | start | switch_taken``
-     - matters, used by every C2 while running
+     - none, open in reset
    * - Record heads
      - ``g_lane[*].u_fifo.head_addr``, ``head_seq``, ``head_switch``,
        ``head_width``
-     - 304
      - 16, 19
-     - ``refill``
-     - matters, compared with the read pointer in every cycle
+     - ``refill``, with the load enable kept behind the gate
+     - none
    * - Marker record queue
-     - ``g_lane[*].u_fifo.record_mem``
-     - 1,216
+     - ``g_lane[*].u_fifo.g_record[*].record_mem``
      - 64, 19
-     - ``record_push & ~record_full``, the entry's write index, and the
-       lane's ``pclk`` enable
-     - matters, read by the core side while queued
+     - ``record_push & ~record_full`` at the entry's write index, and
+       ``pclk_lane_en[lane] | ~pclk_rst_sync_n``
+     - none
    * - Counter snapshot
-     - ``u_pclk_snapshot.snap_err_count``, ``snap_idle_count``
-     - 512
+     - ``u_pclk_snapshot.g_lane[*].err_held``, ``idle_held``
      - 16, 32
-     - ``capture | ~pclk_rst_n``
-     - matters, read over the ring until the next request
-   * - Live lane map and its copies
-     - ``u_link_ctrl.lane_map``, ``pending_map``, ``logical_of_lane``,
-       ``pipe_cfg_logical``
-     - 256
-     - 4, 64
-     - the register's own load condition or reset (``logical_of_lane`` in
-       the cycle after ``lane_map`` loads)
-     - matters, read in every cycle
+     - ``capture | ~pclk_rst_sync_n``
+     - ``pclk_rst_sync_n``
+   * - Pending lane map
+     - ``u_link_ctrl.pending_map``
+     - 1, 64
+     - ``commit_take | ~core_rst_sync_n``, with the load enable kept
+     - ``core_rst_sync_n``
+   * - Live lane map
+     - ``u_link_ctrl.lane_map``
+     - 1, 64
+     - ``seq_state == SEQ_APPLY`` or ``~core_rst_sync_n``
+     - ``core_rst_sync_n``
+   * - Logical lane of each physical lane
+     - ``u_link_ctrl.logical_of_lane``
+     - 1, 64
+     - ``map_applied | ~core_rst_sync_n``
+     - ``core_rst_sync_n``
+   * - Logical lane numbers toward ``pclk``
+     - ``u_link_ctrl.pipe_cfg_logical``
+     - 1, 64
+     - ``publish | ~core_rst_sync_n``
+     - ``core_rst_sync_n``
+
+Every bank with a synchronous reset has its domain's reset term in its gate's
+enable, so it resets as before. The others had no reset in release 1.0
+either. Each of them is read only under a flag that does reset: the read
+register and the slot registers under the beat tokens, the output register
+and the skid under ``output_valid`` and the skid count, the record heads under
+``head_valid`` and the record queue under its pointers. ``head_switch``, for
+example, can keep a stale 1 through a core reset, but ``head_valid`` is
+cleared, and all four head fields load together with the next refill before
+it is set again.
 
 The output register keeps its load from ``bus_ready`` in the last gate before
 each flop. Its gate takes ``has_word`` (a word in the skid or arriving), which
@@ -613,17 +632,123 @@ output register. With the output register empty and the skid empty, the word
 is taken whatever ``bus_ready`` does, so the write is dropped there. The
 write index moves as before, and the enable still holds no ``bus_ready``.
 
-The slot selects follow the lane map and the width. The width changes at the
-edge where deskew enters RUN and at a switch, and ``start`` or
-``switch_taken`` is high in the next cycle, at least three cycles before the
-next read. The lane map changes only while the link is quiesced or down, and
-deskew restarts after it, so ``running`` is low until the new map is in
-the slot selects. The slot select gates are open
-in reset, since ``running`` is then low.
+The slot selects follow the lane map and the width, and load only while
+deskew is stopped and in the cycles with ``start`` or ``switch_taken`` high.
+Their gates are open in reset, since ``running`` is then low. This rests on
+two properties of the controller, each checked by an assertion in
+``lane_xbar``:
 
-The record head registers follow the refill of the queue. ``refill`` comes
-from the record pointer's synchronizer and the lane's release terms, and must
-reach its gate about 110 ps ahead of a flop's setup (estimate).
+* While ``running`` is high, the width differs from its value in the cycle
+  before only in a cycle with ``start`` or ``switch_taken`` high. The width
+  changes at the edge where deskew enters RUN and at a switch, and that flag
+  rises at the same edge, at least three cycles before the next read.
+* While ``running`` is high, the lane map differs from its value in the cycle
+  before only in a cycle with no beat in C1 or C2 and no read issued, and
+  ``running`` is low in the next cycle. The map is applied only after the
+  drain, and the restart that follows stops deskew at the next edge, so the
+  select gates open before any read.
+
+A third assertion checks the result: at every C2 load each slot select equals
+the select decoded from the present map and width.
+
+The record heads take their entry from the queue, which is written on
+``pclk``, so they are a crossing destination. Their load enable ``refill``
+stays behind the gate as the crossing's qualifier. ``refill`` comes from the
+record pointer's synchronizer and the lane's release terms, and must reach its
+gate about 110 ps ahead of a flop's setup (estimate, before the gate's
+branch delay). The pending lane map keeps its load enable for the same reason,
+since it takes the commit buffer from ``ring_clk``. Sign-off's crossing check
+accepts a clock gate whose enable follows a listed synchronizer as the
+qualifier of held data, so both would pass without the multiplexers as well.
+
+Each record queue entry has its own gate on the ``pclk`` root, whose enable
+repeats the lane gate's own. The counter snapshot's gates take the
+synchronized ``pclk`` reset, as the snapshot flops do, so no path runs from
+the ``pclk_rst_n`` port to a gate enable. ``logical_of_lane`` follows the live
+map one cycle later, so its gate opens on ``map_applied``, a flop set in the
+cycle after the map loads.
+
+Measured enables
+~~~~~~~~~~~~~~~~
+
+``make gate_duty`` counts each gate's enabled cycles on the bench's workload
+run, over the whole run and while the link is up. Each class must stay below
+its limit, so an enable stuck high fails there, which no functional check can
+see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Count
+     - Enabled, whole run
+     - Enabled, link up
+     - Limit
+   * - Read clock
+     - 16
+     - 64.4%
+     - 66.2%
+     - 80%
+   * - Read register
+     - 16
+     - 64.4%
+     - 66.2%
+     - 80%
+   * - Write clock
+     - 16
+     - 96.6%
+     - 99.1 to 99.2%
+     - 99.5%
+   * - Output register
+     - 32
+     - 64.4%
+     - 66.2%
+     - 80%
+   * - Skid entries
+     - 48
+     - 11.0%
+     - 0 to 33.8%
+     - 50%
+   * - Slot selects
+     - 16
+     - 2.7%
+     - 0%
+     - 1%
+   * - Record heads
+     - 16
+     - 0.3%
+     - 0.3%
+     - 5%
+   * - Marker record queue
+     - 64
+     - 0.1%
+     - 0.1%
+     - 5%
+   * - Counter snapshot
+     - 16
+     - 1.8%
+     - 0%
+     - 1%
+   * - Lane maps
+     - 4
+     - 1.8%
+     - 0%
+     - 1%
+   * - Slot words, assembly bytes (release 1.0)
+     - 16, 128
+     - 64.4%
+     - 66.2%
+     - 80%
+   * - ``pclk`` lanes
+     - 16
+     - 100%
+     - 100%
+     - 100%
+
+The limit applies to the link-up share. The whole-run share of the slot
+selects, snapshot and lane maps is their reset and deskew start-up. At the
+workload's arrival pattern skid entry 0 takes half the arriving words and the
+other entries none.
 
 Test
 ~~~~
@@ -633,31 +758,59 @@ In capture the gates follow their enables. Every chain stays inside one tree,
 since a gate moves no flop from its root's tree. The macros take ``scan_clk``
 edges in shift, as they did through the lane gates.
 
+In SHIFT the timer passes ``scan_clk`` through a gate whose test pin is held
+high, as it did through the 226 gates of release 1.0. Sign-off's constrained
+check, which fails on an unclocked register, passed in every mode at
+"Release 1" with 10,800 flops behind gates. The 2,352 flops that ran free in release 1.0
+and are now gated (output register, slot selects, record heads, snapshot, lane
+maps) are timed in shift in the same way, which brings the gated flops to
+13,136 of 15,497. ``scan_en`` is held by case analysis in every
+mode, so the hold repair must not treat it as a data input.
+
 Clock tree
 ~~~~~~~~~~
 
-The two trees have 406 gates in place of 226. Each gate is a level of the tree,
-and the tree builder balances its sinks with the free registers of its root,
-so the gate's delay (about 35 ps at SS) comes out of the buffers above it. The
-limits are unchanged: 360 ps core insertion in FULL as built, 447 ps in HALF
-with the divider, 380 ps on ``pclk``, 45 ps of skew as built and 60 ps in
-sign-off. The tree stage moves each gate to the middle of its sinks, so a
-macro's two gates come to rest in the channel beside its clock pins.
+The two trees have 406 gates in place of 226. Each gate is a level of the
+tree, and the tree builder balances its sinks with the free registers of its
+root, so the gate's delay comes out of the buffers above it. The limits are
+unchanged: 360 ps core insertion in FULL as built, 447 ps in HALF with the
+divider, 380 ps on ``pclk``, 45 ps of skew as built and 60 ps in sign-off.
+The tree stage moves each gate to the middle of its sinks, so a macro's two
+gates come to rest in the channel beside its clock pins.
 
-The macro clock pins stay 20 ps ahead of the registers. Each pin is now the
-only sink of its gate, so the early tap must be carried through the gate. If
-the tree builder does not carry a latency set on a sink through a gate, the
-tree stage sets it on the gate's clock pin instead, as 20 ps plus the gate's
-delay.
+The layout must meet three conditions that the RTL cannot.
+
+* Macro clock pins early. Each macro pin must still arrive 20 ps ahead of its
+  lane's registers (the read register, ``read_done`` and the write pointers),
+  within 5 ps at SS and FF. The pin is now the only sink of its gate and no
+  longer a sink of the root, and the tree builder carries no latency set on a
+  pin through a gate. The tree stage therefore takes each of the 32 macro gates
+  and its pin as one sink: the gate is taken off the tree before it is built
+  and hung afterwards on a tap 20 ps plus the gate's delay (about 55 ps at SS)
+  ahead of the lane's registers, or the registers' leaf nets are moved later
+  by the same amount. A latency set on the pin or the gate is not relied on.
+* Output register arrival. The ``bus_ready`` path to the output register
+  keeps about 27 ps (estimate) only while the ``held_n`` clock pins arrive
+  where they did in release 1.0, and a later arrival takes the same time from
+  the ``bus_data`` output path. After the tree, the arrival at those pins must
+  be release 1.0's within 5 ps, set by their leaf buffers.
+* Gate sizes. An ``ICGx1`` drives one macro pin in about 35 ps at SS, but a
+  bank of 19 flops in about 95 ps, 32 flops in about 130 ps and 64 flops in
+  about 240 ps with a 480 ps slew, over the 320 ps limit. Each bank's gate is
+  sized for its load (the kit has ``ICGx2`` to ``ICGx8``) or buffered below,
+  and each enable is budgeted with the real branch delay below its gate.
+  ``refill`` and ``has_word`` are rechecked with it.
 
 Constraints
 ~~~~~~~~~~~
 
 No clock is added. The gates are integrated clock-gating cells, so the timer
 infers a clock gating check on every enable from the cell library, and no
-gating check is set in the SDC. The three SDC files need no change. In SHIFT
-the case analysis on ``scan_en`` opens every gate, and the rate mux lines of
-FULL and HALF name no gate that moves.
+gating check is set in the SDC. The three SDC files name no lane gate, no
+``clk_core_lane`` and no latency on a macro clock pin (the macro pins' early
+tap is set by the tree stage), so only their comments changed. In SHIFT the
+case analysis on ``scan_en`` opens every gate, and the rate mux lines of FULL
+and HALF name no gate that moved.
 
 Sign-off
 ~~~~~~~~
@@ -668,41 +821,46 @@ Sign-off
    * - Check
      - What it sees
    * - slack
-     - gating setup and hold on 406 enables, in every mode at every corner
+     - gating setup and hold on 404 enables outside the rate mux, in every
+       mode at every corner
    * - clocks
      - gated branches balanced with the free registers, macro pins 20 ps
        early
    * - crossings
      - no new domain, since a gated clock belongs to its root. The record
-       queue stays qualified, and the record heads now load through a gate
-       whose enable follows the record pointer's synchronizer
+       queue and the snapshot stay qualified under their new names, and the
+       record heads and the pending map keep their load enables
    * - equiv, rtl
      - gates proved as enables, with ``scan_en`` and ``test_mode`` held at 0,
        as for the inserted scan ports
    * - mutants
-     - an enable held high only adds edges that no output uses, on a bank or
-       on an idle macro, which the check proves or sets aside
+     - an enable held high only adds edges that no output uses. The check
+       replaces such a mutant when its proof finishes, and it stays a
+       survivor when the proof does not. ``make gate_duty`` covers these
+       terms
    * - gatesim
      - the wrapper instantiates the kit's gate cell, so the RTL and the
        netlist run the same latch
    * - power
      - the workload's activity on gated clock pins
 
-Each RTL change must pass the twelve bench runs with the testbench and the
-reference model as they are, keep coverage and mutants at their bars, and
-pass the equivalence of the layout netlist with the new RTL.
+The synthesized netlist is proved equal to this RTL (``make
+equivalence_synth``). The release 1.0 layout netlist is not register-equivalent
+to it, because of the skid's dropped write, the removed read register
+multiplexers and ``read_done`` on another clock, so the layout netlist's
+equivalence is proved only on a layout rebuilt from this RTL.
 
 Saving
 ~~~~~~
 
 The saving is estimated from the per-instance power of the workload run in
-"Sign-off 3" (200.8 mW, within 0.1 mW of "Sign-off 4"). A flop whose data does
-not change draws 2.04 uW from its clock at 1.5 GHz (1.36 fJ per cycle, taken
-from the slot selects) and 1.23 uW at 1.0 GHz (from the front-end error
-counters). Tree buffers that drive only
-the gated bank scale with its enable, and buffers shared with other registers
-are counted at half their share. Gates are charged at 3 to 7 uW each on the
-core clock and 1.5 uW on ``pclk``.
+"Sign-off 3" (200.8 mW, within 0.1 mW of "Sign-off 4"), with the enabled
+shares above. A flop whose data does not change draws 2.04 uW from its clock
+at 1.5 GHz (1.36 fJ per cycle, taken from the slot selects) and 1.23 uW at
+1.0 GHz (from the front-end error counters). Tree buffers that drive only the
+gated bank scale with its enable, and buffers shared with other registers are
+counted at half their share. Gates are charged at 3 to 7 uW each on the core
+clock and 1.5 uW on ``pclk``.
 
 .. list-table::
    :header-rows: 1
@@ -772,11 +930,13 @@ within the error of the estimate. The banks of the read side, the crossbar and
 the bus output give about 5.5 mW, or 60.5 mW for cells and tree. The 1.5 mW
 per SRAM that the static drop counts is not changed by gating.
 
-The gates add about 51 um2 of cells (196 at 0.262 um2) and remove about
-119 um2 of read register enable multiplexers (1,024 at 0.117 um2), so the
-fixed outline is kept. Throughput and the width and rate switch keep their
-cycle counts, so the bench figures (127.14 bytes per ns, 7,383 core cycles)
-are unchanged.
+The gates add about 51 um2 of cells (196 at 0.262 um2). With the load
+multiplexers of the read register, the record queue, the snapshot and three
+of the lane maps removed, synthesis gives 59,278 cells and 13,190.7 um2,
+against 63,738 cells and 13,539.8 um2 for the RTL of release 1.0 with the same
+synthesis, so the fixed outline is kept. Throughput and the width and rate
+switch keep their cycle counts, and the bench figures (127.14 bytes per ns,
+7,383 core cycles) are unchanged.
 
 Risks
 ~~~~~
@@ -784,16 +944,16 @@ Risks
 * The read clock enable is the tightest new check, at about 240 ps of spare
   in FULL at SS, and ``hold`` is its latest term. The figures come from the
   release 1.0 layout and move with the new tree.
-* The early tap of the macro clock pins must survive the gate in front of
-  them. If it does not, hold into the macros, which already needs about 30 ps
-  of added delay per input at FF, gets worse.
+* If the early tap of the macro clock pins is lost behind the gates, hold
+  into the macros needs about 50 ps of added delay per input at FF in place
+  of about 30 ps, and C1 loses 20 ps.
 * Gated and free branches scale differently from SS to FF, since a gate's
   delay is not a buffer's. Hold from free registers into gated ones and into
   the macro inputs is rechecked at FF, and the 45 ps skew limit must still
   hold with 180 more gated branches.
 * The record head enable (``refill``) and the output register enable
-  (``has_word``) are new gating checks on logic that today reaches a load
-  enable at the flop.
+  (``has_word``) are new gating checks on logic that reached only a load
+  enable at the flop in release 1.0.
 * The cells and tree target rests on estimates of tree power shared between
   banks. The first layout's power run replaces them.
 

@@ -187,6 +187,13 @@ module bus_out (
         end
     end
 
+    // the skid is empty whenever the output register is, one cycle after reset
+    always @(posedge clk_core) begin
+        if (core_rst_n & $past(core_rst_n)) begin
+            assert (output_valid | skid_empty);
+        end
+    end
+
     // a word leaves five cycles after its last beat is read while ready stays high, and never otherwise
     always @(posedge clk_core) begin
         if (core_rst_n & $past(core_rst_n, 5) & $past(skid_empty, 5) & $past(bus_ready, 5) & $past(bus_ready, 4) & $past(bus_ready, 3) & $past(bus_ready, 2) & $past(bus_ready, 1)) begin

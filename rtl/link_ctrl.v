@@ -241,6 +241,17 @@ module link_ctrl #(
         end
     end
 
+    // live configuration changes only with a commit
+    always @(posedge clk_core) begin
+        if (core_rst_sync_n & $past(core_rst_sync_n)) begin
+            assert (({policy_enable, force_enable, force_width, width_max, width_down, lp_enable, util_select_n, txq_select_n,
+                      idle_select_n, thr_util_low, thr_util_high, thr_txq_low, thr_txq_high, thr_idle} ==
+                     $past({policy_enable, force_enable, force_width, width_max, width_down, lp_enable, util_select_n,
+                            txq_select_n, idle_select_n, thr_util_low, thr_util_high, thr_txq_low, thr_txq_high,
+                            thr_idle})) | $past(commit_take));
+        end
+    end
+
     always @(posedge clk_core) begin
         if (!core_rst_sync_n) begin
             commit_ack <= 1'b0;

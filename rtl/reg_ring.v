@@ -263,6 +263,13 @@ module reg_ring #(
         end
     end
 
+    // commit buffer stable while the request is high
+    always @(posedge clk_ring) begin
+        if (ring_rst_sync_n & $past(ring_rst_sync_n) & commit_req & $past(commit_req)) begin
+            assert (commit_cfg == $past(commit_cfg));
+        end
+    end
+
     // snapshot handshake
     wire snap_start = write_data & (frame_address == ADDR_SNAPSHOT);
 

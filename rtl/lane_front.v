@@ -173,4 +173,11 @@ module lane_front (
         end
     end
 
+    // a lane resets with its domain even while its clock gate is closed for P1
+    always @(posedge clk_pclk) begin
+        if (!pclk_rst_n & !$past(pclk_rst_n) & !$past(pclk_rst_n, 2)) begin
+            assert ((error_count == 16'd0) & (idle_count == 16'd0) & ~write_valid & ~rx_valid & (scrambler == 23'd0));
+        end
+    end
+
 endmodule

@@ -174,3 +174,104 @@ of the revised plan added six cases (S1 to S6).
      - medium
      - 16 fraction bits, with k at most 8.
      - estimates run
+
+Clock gating review
+-------------------
+
+The clock gating plan of release 1.1 was reviewed from the specification
+alone, against the Liberty of the kit's gate cell and sign-off's notes. The
+review found five faults (G1 to G5) and asked eight questions (Q1 to Q8).
+The table lists the faults and the questions that changed the design or its
+checks. The other questions are answered in "Furling-LWC specification",
+section "Clock gating". G2 to G4 are met at the layout, so they are covered
+only once the layout is rebuilt from this RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The counter snapshot gates took ``capture | ~pclk_rst_n`` from the raw
+       port. A release 30 ps before a ``pclk`` edge falls inside the gate's
+       55 to 85 ps enable setup, so the latch can go metastable and send a
+       runt pulse to 512 flops, and the path has no synchronizer.
+     - medium
+     - The enable takes ``pclk_rst_sync_n``, the synchronizer output from
+       which the snapshot flops reset.
+     - ``make gate_enables`` on the synthesized netlist (no gate enable
+       reaches a port), with ``gate_enables_fails``; resets run (every
+       ERR_COUNT and IDLE_COUNT 0 after a ``pclk`` reset)
+   * - G2
+     - Behind its gate a macro clock pin is no longer a sink of the root, and
+       the tree builder carries no pin latency through a gate. The macro pins
+       then arrive with the registers, not 20 ps early, and each SRAM input
+       needs about 50 ps of hold delay at FF in place of 30.
+     - medium
+     - One gate per SRAM port beside its pin, driving that pin alone. The
+       tree stage takes each gate and its pin as one sink on a tap 20 ps plus
+       the gate's delay ahead of the lane's registers.
+     - open until the layout: macro pin arrival after the tree at SS and FF,
+       hold cells on macro inputs against release 1.0
+   * - G3
+     - The ``bus_ready`` path to the output register keeps about 27 ps. Its
+       1,024 flops move behind 32 gates, and a branch 30 ps earlier or later
+       than release 1.0's, legal under the 45 ps skew limit, fails the
+       ``bus_ready`` or the ``bus_data`` path.
+     - medium
+     - The output register stays gated, since nothing functional argues
+       against it. The layout sets the ``held_n`` clock arrival to release
+       1.0's within 5 ps with leaf buffers.
+     - open until the layout: sign-off slack on ``bus_ready`` and
+       ``bus_data`` in FULL at SS
+   * - G4
+     - The 35 ps gate delay holds for a gate that drives one macro pin. An
+       ``ICGx1`` driving 64 flops takes about 240 ps with a 480 ps slew, over
+       the 320 ps limit, and ``refill`` must then arrive about 170 ps early.
+     - low
+     - Each bank's gate is sized for its load or buffered below, and every
+       enable is budgeted with its real branch delay.
+     - open until the layout: gate delay and slew after the tree, gating
+       checks of ``refill`` and ``has_word``
+   * - G5
+     - A stuck-at-1 mutant on an enable term that only saves power changes no
+       output. Unless the check's proof finishes, it stays a survivor among
+       the control mutants.
+     - low
+     - The mutant check was run on the gated RTL with three seeds. Every
+       mutant of a gate enable was caught, set aside as scan-only, or (the
+       reset term of a ``pclk`` lane gate) answered by a new assertion. The
+       other survivors are listed with their reasons. An enable stuck high is
+       caught by ``make gate_duty``.
+     - mutant check with the default seed and seeds 1 and 2 (96.7%, 80% and
+       80% over all modules; 80% also on release 1.0's RTL at seeds 1 and
+       2); ``make bench_assert``; ``make gate_duty`` with ``gate_duty_fails``
+   * - Q4
+     - With the load multiplexers of the record heads and the pending lane
+       map removed, their crossings would be qualified by a gate enable
+       alone.
+     - question
+     - Both keep their load enables behind the gate. The other banks lose
+       their multiplexers.
+     - equivalence of the synthesized netlist with the RTL; crossings at the
+       layout
+   * - Q6
+     - The slot select gate relies on the width and the map staying steady
+       while running, outside the cycles that load it.
+     - question
+     - Assertions in ``lane_xbar``: the width changes while running only with
+       ``start`` or ``switch_taken``, the map only with C1 and C2 empty and
+       deskew stopping at the next edge, and every C2 load sees the select of
+       the present map and width.
+     - ``make bench_assert`` (twelve runs)
+   * - Q7
+     - Nothing functional shows that a gate gates. An enable stuck at 1
+       passes the bench and the equivalence check.
+     - question
+     - Each gate's enabled cycles on the workload run, with a limit per class
+       of gate.
+     - ``make gate_duty`` (read clocks 64.4%, write clocks 96.6% of the run)

@@ -346,6 +346,204 @@ proof.
        head is released in the same cycle by the idle-lane release, so the
        term never changes which records are released.
 
+Mutants of the gated RTL
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock gating of release 1.1 adds about ten enable terms whose only effect
+is on power. A mutant that holds such a term high changes no output, so the
+check replaces it only when its proof finishes. The check was therefore run on
+the gated RTL with its default seed and with seeds 1 and 2, and with seeds 1
+and 2 on the RTL of release 1.0 for comparison. Coverage on the gated RTL is
+99.2% of lines (925 of 932) and 97.3% of branches (397 of 408), with the two
+branches that only shift reaches behind the record head and pending map gates
+left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Seed
+     - All modules (bar 85%)
+     - Control (bar 70%)
+     - Survivors
+   * - gated
+     - default
+     - 29 of 30, 96.7%
+     - 19 of 20, 95%
+     - the two of release 1.0 listed above
+   * - gated
+     - 1
+     - 24 of 30, 80%, under the bar
+     - 15 of 20, 75%
+     - 11
+   * - release 1.0
+     - 1
+     - 24 of 30, 80%, under the bar
+     - 15 of 20, 75%
+     - 11, ten of them the same as on the gated RTL
+   * - gated
+     - 2
+     - 24 of 30, 80%, under the bar
+     - 15 of 20, 75%
+     - 11
+   * - release 1.0
+     - 2
+     - 24 of 30, 80%, under the bar
+     - 14 of 20, 70%
+     - 12, nine of them the same as on the gated RTL
+
+The shortfall at seeds 1 and 2 comes with the bench and not with the gating,
+since the RTL of release 1.0 gives the same figures. The mutants drawn on the gates and
+their enables were caught or hung, among them the read register gate's enable
+inverted, ``read_done`` stuck low and ``has_word`` without the skid term
+(default seed), the record head load stuck low and the lane map gate's reset
+term stuck (seed 1), and a record queue gate held open and the snapshot gate's
+reset term inverted (seed 2). Three were not. Two hold a gate's test pin low,
+which the check sets aside as a change of scan mode alone. The third (seed 2)
+takes the reset term out of lane 9's ``pclk`` gate, a gate of release 1.0, so
+that the lane keeps its counters through a ``pclk`` reset while it is asleep
+in P1. The bench passes it. A new assertion in ``lane_front`` (the lane's registers
+hold their reset values two cycles into a ``pclk`` reset) fires on it in the
+``resets`` run.
+
+Two more survivors now meet an assertion of ``make bench_assert``: a
+threshold that loads in every cycle (seed 1) fires the check that the live
+configuration changes only with a commit in the ``estimates``, ``ring`` and
+``widths`` runs. The check that the skid is empty whenever the output register
+is states the invariant under which the pop mutant (seed 1) changes nothing.
+The survivors that remain, with the reason each leaves the ports unchanged or
+is not reached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed, mutant
+     - Reason
+   * - 1, core test mux select inverted at the ``scan_clk`` input; 2, ring
+       test mux inverter input stuck at 0
+     - They act only with ``test_mode`` high or ``scan_clk`` toggling, which
+       no bench run does. The scan shift simulation of the layout netlist
+       covers the test muxes.
+   * - 1, first stage of the ``pclk`` copy of the core reset synchronizer
+       stuck at 1
+     - The release of ``pipe_ctrl``'s reset comes one ``pclk`` cycle early, a
+       lost synchronizer stage that a zero-delay simulation cannot show.
+   * - 1, lane 15's seed for logical lane 5 lost
+     - No run maps physical lane 15 to logical lane 5 or 13.
+   * - 1, lane 10's ``switch_missed`` clearing term inverted
+     - As for lanes 4 and 9 above, only a lane that sees its switch marker
+       late at an upshift reaches it, and no run makes lane 10 late.
+   * - 1, one term of the wake set stuck low
+     - Not traced. The same mutant survives on the RTL of release 1.0.
+   * - 1, lane 7's record pointer not moved at a flush
+     - While deskew hunts, the lane takes its queued records in every cycle,
+       so it reaches its newest record before the common marker is found.
+   * - 1, threshold loaded in every cycle
+     - Caught by the configuration assertion of ``make bench_assert``, not by
+       the bench alone: the threshold only follows the commit buffer, which
+       holds the committed value.
+   * - 1, ``~output_valid`` stuck at 0 in the skid's pop under a stall
+     - The output register is never empty while the skid holds a word, as the
+       new assertion checks.
+   * - 1, a width select stuck high in one assembly byte's beat
+     - The extra write comes in an earlier beat than the byte's own at every
+       width, which then overwrites it.
+   * - 1, the commit buffer loaded in every cycle but the commit's
+     - Shadow writes are refused while a commit is busy, so the buffer still
+       holds the committed value while the request is high.
+   * - 1, a width request started while a retrain is pending
+     - No run has the policy ask for a width while a retrain waits.
+   * - 2, ``~marker_pass`` inverted in the misalignment flag; 2, lane 13's
+       ``release_down`` without ``~running``
+     - Not traced.
+   * - 2, the reset value of ``pipe_cfg_toggle`` inverted
+     - ``pipe_ctrl`` takes settings at reset that equal its own reset values.
+   * - 2, ``toggle_seen`` stuck at 1
+     - ``pipe_ctrl`` takes the settings in every cycle while the synchronized
+       toggle is low, which gives the same outputs in a zero-delay simulation.
+       The fault is in the crossing, which the bench cannot see.
+   * - 2, one bit of the lane match stuck at 1 (physical lane 15, logical
+       lane 13)
+     - Logical lane 13 is active only at x16, where lane 15 is active anyway
+       under every map that the bench uses.
+   * - 2, bit 3 of ``holdoff_ticks`` inverted
+     - Not traced. The hold-off after a switch changes length.
+   * - 2, ``~change_pending`` inverted in the retrain restart
+     - Not traced.
+   * - 2, the reset of ``util_high`` inverted, which holds it low
+     - No run moves the width up by utilization alone.
+   * - 2, the frame header flag stuck at 1 for the frame address
+     - Not traced.
+
+Assertions
+----------
+
+The RTL carries immediate assertions, which the bench runs of ``make
+bench_assert`` keep active. Sign-off's bench runs and its mutant check leave
+them out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Assertion
+     - What it guards
+   * - ``bus_out``
+     - no push into a full skid
+     - the skid bound of the pipeline hold
+   * - ``bus_out``
+     - a word leaves five cycles after its last beat is read while
+       ``bus_ready`` stays high, and never otherwise
+     - the acknowledge budget (R12)
+   * - ``bus_out``
+     - an arriving word that is not written to the skid goes straight into
+       the output register
+     - the skid write dropped by its gate
+   * - ``deskew_fifo``
+     - the read clock gate is enabled exactly in the cycles in which a read
+       is taken on the lane (active, running, E high, no hold)
+     - a read clock that opens without a read, or stays closed for one
+   * - ``deskew_fifo``
+     - when the read clock opens while a word waits at the macro output, the
+       read register takes it in the same cycle, and the read register
+       loads only with a waiting word and no hold
+     - a word overwritten at the macro before the read register takes it
+   * - ``lane_xbar``
+     - at every C2 load each slot select equals the select decoded from the
+       present map and width
+     - the slot select gate
+   * - ``lane_xbar``
+     - while running, the width changes only with ``start`` or
+       ``switch_taken``, and the map only with C1 and C2 empty and no read
+       issued, after which deskew stops at the next edge
+     - the conditions that the slot select gate relies on (Q6)
+   * - ``bus_out``
+     - the skid is empty whenever the output register is
+     - the invariant under which the skid's pop under a stall needs no
+       ``~output_valid`` term
+   * - ``lane_front``
+     - two ``pclk`` cycles into a ``pclk`` reset, the lane's counters, input
+       valid, write valid and descrambler hold their reset values
+     - a lane in P1 that misses its reset because its gate stays closed (R4)
+   * - ``link_ctrl``
+     - the live configuration changes only in the cycle after a commit is
+       taken
+     - a configuration register that follows the commit buffer
+   * - ``reg_ring``
+     - the commit buffer holds while the commit request is high
+     - the qualified crossing of the commit buffer
+
+Six of the new assertions were seen to fire on copies of the RTL. The
+``lane_front`` and ``link_ctrl`` ones fired on the mutants named above, and
+four fired with one enable changed: the read clock enable and the read
+register enable without the hold (``stall``), the slot select enable without
+``switch_taken`` (``widths``) and the skid write enable without
+``output_valid`` (``stall``). The others were not seen to fire. No run changes
+the width at a deskew start, so even the slot select enable without ``start``
+passes every run. A map change while running needs a fault in the
+controller's sequencer. Shadow writes are refused during a commit, so the
+commit buffer mutant of seed 1 leaves the buffer steady.
+
 Other checks
 ------------
 
@@ -362,7 +560,15 @@ the sign-off command do not.
        reset at its minimum length: no control output is unknown after reset
    * - ``bench_assert``
      - the twelve runs with the RTL's assertions active, among them the
-       five-cycle acknowledge latency (R12) and the skid bound
+       five-cycle acknowledge latency (R12), the skid bound and the clock
+       gate assertions
+   * - ``gate_duty``
+     - each clock gate's enabled cycles on the ``workload`` run, with the
+       whole run and the link-up share per class of gate, each class below
+       its limit ("Furling-LWC specification", section "Measured enables")
+   * - ``gate_enables``
+     - every clock gate's enable in the synthesized netlist traced back to
+       registers on the gate's own root, with no port in its cone (G1)
    * - ``scan_sim``
      - a shift through all 48 chains of the layout netlist, with the
        functional clocks stopped and running (R6)
@@ -374,6 +580,9 @@ the sign-off command do not.
    * - ``equivalence``
      - the last layout netlist proved equal to the RTL, with the scan enable
        and test mode held low
+   * - ``equivalence_synth``
+     - the synthesized netlist, without its scan outputs, proved equal to the
+       RTL in the same way (not among ``check_own``)
 
 Each has a ``_fails`` target that runs it on a bad input from
 ``tests/cases/`` and passes only when the check fails there.

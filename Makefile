@@ -43,6 +43,7 @@ CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/report_ti
 GRT_INPUTS       = flow/route.mk flow/grt_post.tcl flow/layout_figures.tcl flow/report_timing_stage.tcl
 ROUTE_INPUTS     = flow/route.mk
 ECO_INPUTS       = flow/eco.tcl $(wildcard constraints/*.sdc)
+RECOVER_INPUTS   = flow/recover.tcl flow/recover_cells.tcl $(wildcard constraints/*.sdc)
 FINAL_INPUTS     = flow/final.mk flow/final.tcl
 REPORT_INPUTS    = $(FLOW_SDC) constraints/furling_lwc_half.sdc flow/report_placed.tcl flow/report_timing.tcl \
   flow/layout_figures.tcl flow/write_def.tcl flow/picture.tcl
@@ -65,6 +66,9 @@ $(FLOW_STAMPS)/route: FORCE
 $(FLOW_STAMPS)/eco: FORCE
 	$(call content_stamp,$(ECO_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS))
 
+$(FLOW_STAMPS)/recover: FORCE
+	$(call content_stamp,$(RECOVER_INPUTS),$(FLOW_HOLD_REPAIR_ARGS) $(FLOW_RECOVER_ARGS))
+
 $(FLOW_STAMPS)/final: FORCE
 	$(call content_stamp,$(FINAL_INPUTS))
 
@@ -73,9 +77,9 @@ $(FLOW_STAMPS)/reports: FORCE
 
 # stages
 # Each stage saves its own database and starts from the one before.
-.PHONY: flow floorplan place cts grt route eco final views flow_checks check_floorplan check_floorplan_fails
+.PHONY: flow floorplan place cts grt route eco recover final views flow_checks check_floorplan check_floorplan_fails
 
-flow: route eco final flow_checks
+flow: route eco recover final flow_checks
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -102,9 +106,15 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/rou
 # the scenes loaded so far, and only in FULL does core_pll reach the whole tree.
 ECO_MODES = shift half full
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
 	FLOW_ECO_SDC="$(foreach mode,$(ECO_MODES),$(mode) $(abspath constraints/furling_lwc_$(mode).sdc))" \
 	  $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+
+# power recovery on the routed design, in every mode
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_STAMPS)/recover
+	FLOW_RECOVER_FROM=5_4_eco.odb FLOW_RECOVER_TO=5_route.odb \
+	  FLOW_ECO_SDC="$(foreach mode,$(ECO_MODES),$(mode) $(abspath constraints/furling_lwc_$(mode).sdc))" \
+	  $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/recover.tcl) RUN_LOG_NAME_STEM=5_5_recover
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final
 	$(ORFS) do-finish do-gds
@@ -115,7 +125,9 @@ grt: $(FLOW_RESULTS)/5_1_grt.odb
 
 route: $(FLOW_RESULTS)/5_3_fillcell.odb
 
-eco: $(FLOW_RESULTS)/5_route.odb
+eco: $(FLOW_RESULTS)/5_4_eco.odb
+
+recover: $(FLOW_RESULTS)/5_route.odb
 
 final: $(FINAL)/furling_lwc.def $(FINAL)/furling_lwc.gds $(FINAL)/furling_lwc.odb doc/layout.png
 

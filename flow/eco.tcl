@@ -212,7 +212,7 @@ if {[dict size $ends]} {
 }
 puts "eco: $mended delay cells on the routed wires"
 if {$missed} {
-  orfs_write_db [file join $::env(RESULTS_DIR) 5_route-failed.odb]
+  orfs_write_db [file join $::env(RESULTS_DIR) 5_4_eco-failed.odb]
   utl::error FLW 960 "eco: $missed scene and check pairs still miss after the hold repair"
 }
-orfs_write_db [file join $::env(RESULTS_DIR) 5_route.odb]
+orfs_write_db [file join $::env(RESULTS_DIR) 5_4_eco.odb]

@@ -154,12 +154,12 @@ recover_report $block $recover_masters
 
 # routed timing
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-# Each scene must keep the guarded setup margin and the hold margin, or what it had before
-# where that was less.
+# Each scene must keep the flow's setup and hold margins, or what it had before where that was
+# less. The guard is the recovery's aim, and the new routes may take a few ps of it.
 set missed 0
 foreach {key slack} [recover_slacks after] {
   lassign $key scene check
-  set margin [expr {$check == "max" ? $recover_setup : $::env(HOLD_SLACK_MARGIN)}]
+  set margin [expr {$check == "max" ? $::env(SETUP_SLACK_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
   set floor [expr {min($margin, [dict get $slacks_before $key])}]
   if {$slack < $floor} {
     puts [format "recover: %s %s %.1f ps, under %.1f ps" $scene [expr {$check == "max" ? "setup" : "hold"}] $slack $floor]

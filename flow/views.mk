@@ -1,7 +1,7 @@
 VIEW_CORNERS = ss tt ff
 VIEW_MODELS  = full half
 VIEW_INPUTS  = $(wildcard constraints/*.sdc) flow/views.mk flow/views_abstract.tcl flow/views_parasitics.tcl \
-  flow/views_timing.tcl flow/views_constraints.tcl
+  flow/views_timing.tcl flow/views_constraints.tcl $(FLOW_MODEL_HOOK)
 
 VIEW_SPEF    = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/furling_lwc_$(corner).spef)
 VIEW_LIBERTY = $(foreach mode,$(VIEW_MODELS),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/furling_lwc_$(mode)_$(corner).lib))
@@ -44,6 +44,7 @@ $(FLOW_WORK)/views/furling_lwc_%_model.sdc: constraints/furling_lwc_%.sdc
 $(VIEW_LIBERTY): $(VIEWS)/furling_lwc_%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEW_SPEF) \
   $(foreach mode,$(VIEW_MODELS),$(FLOW_WORK)/views/furling_lwc_$(mode)_model.sdc) $(FLOW_STAMPS)/views
 	FLOW_DATABASE=$(abspath $<) FLOW_LIBERTY=$(abspath $@) FLOW_LIBRARY=furling_lwc_$* \
+	  FLOW_MODEL_HOOK=$(if $(FLOW_MODEL_HOOK),$(abspath $(FLOW_MODEL_HOOK))) \
 	  FLOW_SPEF=$(abspath $(VIEWS)/furling_lwc_$(lastword $(subst _, ,$*)).spef) \
 	  FLOW_MODE_SDC=$(abspath $(FLOW_WORK)/views/furling_lwc_$(firstword $(subst _, ,$*))_model.sdc) \
 	  $(ORFS_RUN) $(call view_corners,$(lastword $(subst _, ,$*))) \

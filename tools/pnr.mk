@@ -29,3 +29,7 @@ ORFS_PICTURE = $(ORFS) run OPENROAD_EXE=$(PICTURE_EXE)
 # root; kept whole, the tree stage gave 345 fewer hold buffers and 3.5 ps more core setup.
 export FLOW_HOLD_REPAIR_ARGS = -hold_missed_only
 export FLOW_CTS_TOOL_ARGS    = -max_skew 45 -latency_as_skew -no_gate_clones
+
+# timing models
+# The router's timer takes inputs of one gate on one net as switching together by default.
+export FLOW_MODEL_HOOK       = tools/model_hook.tcl

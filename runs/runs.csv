@@ -28,3 +28,6 @@ cts_2,routed,15.9,0.0,12.1,0,0,,"test muxes kept whole by the tree builder, test
 signoff_5,signoff,31.0,0.0,10.2,0,0,16060,"make signoff from a clean checkout of a979227 in 40 min: SIGNOFF PASS, 28 checks passed, own checks passed; 77584 placed cells"
 views_3,views,,,,,,,"model against flat timing on the 1.0.1 candidate: within 3.1 ps optimistic and 7.5 ps pessimistic; SHIFT hold gap traced to the budget's reference register"
 views_4,views,21.7,,11.5,,,,"hand-off views of the Sign-off 5 layout read back; models within 1.3 ps optimistic and 9.6 ps pessimistic of flat timing"
+power_2,routed,4.9,0.0,12.1,0,0,,"clock gating RTL and the power recovery stage: estimate 167.4 mW workload, 57.0 mW cells and tree on the final database (201.1 and 66.4 on 1.0.1)"
+signoff_6,signoff,3.9,0.0,9.1,0,0,15704,"make signoff from a clean checkout of 2f5c73d in 43 min: SIGNOFF PASS, 28 checks passed, own checks passed; 166.6 mW, cells and tree 56.2 mW; 74135 placed cells"
+views_5,views,5.0,,11.2,,,,"hand-off views of the Sign-off 6 layout read back; models within 2.4 ps optimistic and 1.9 ps pessimistic of flat timing after the model sessions time gate inputs one by one"

@@ -183,8 +183,8 @@ alone, against the Liberty of the kit's gate cell and sign-off's notes. The
 review found five faults (G1 to G5) and asked eight questions (Q1 to Q8).
 The table lists the faults and the questions that changed the design or its
 checks. The other questions are answered in "Furling-LWC specification",
-section "Clock gating". G2 to G4 are met at the layout, so they are covered
-only once the layout is rebuilt from this RTL.
+section "Clock gating". G2 to G4 are met at the layout, and they are covered
+by the layout of release 1.1 ("Sign-off 6").
 
 .. list-table::
    :header-rows: 1
@@ -213,10 +213,12 @@ only once the layout is rebuilt from this RTL.
        needs about 50 ps of hold delay at FF in place of 30.
      - medium
      - One gate per SRAM port beside its pin, driving that pin alone. The
-       tree stage takes each gate and its pin as one sink on a tap 20 ps plus
-       the gate's delay ahead of the lane's registers.
-     - open until the layout: macro pin arrival after the tree at SS and FF,
-       hold cells on macro inputs against release 1.0
+       latency of -20 ps that the tree stage sets on each macro clock pin is
+       built through the gate in front of it, so no other change was needed.
+     - tree stage log of release 1.1: core macro pins 20.7 ps and ``pclk``
+       macro pins 13.8 ps ahead of their registers' mean (20.5 and 14.9 ps in
+       release 1.0.1); hold buffers on macro inputs 943 against 941
+       (``make hold_buffers``); sign-off slack at FF
    * - G3
      - The ``bus_ready`` path to the output register keeps about 27 ps. Its
        1,024 flops move behind 32 gates, and a branch 30 ps earlier or later
@@ -226,8 +228,10 @@ only once the layout is rebuilt from this RTL.
      - The output register stays gated, since nothing functional argues
        against it. The layout sets the ``held_n`` clock arrival to release
        1.0's within 5 ps with leaf buffers.
-     - open until the layout: sign-off slack on ``bus_ready`` and
-       ``bus_data`` in FULL at SS
+     - the tree was left to place the gated branches. ``bus_ready`` to the
+       output register reads +30.2 ps setup and +48.4 ps hold at SS in the
+       open timer on the release 1.1 layout, against +29.1 and +52.2 ps on
+       1.0.1; sign-off slack in FULL at SS
    * - G4
      - The 35 ps gate delay holds for a gate that drives one macro pin. An
        ``ICGx1`` driving 64 flops takes about 240 ps with a 480 ps slew, over
@@ -235,8 +239,9 @@ only once the layout is rebuilt from this RTL.
      - low
      - Each bank's gate is sized for its load or buffered below, and every
        enable is budgeted with its real branch delay.
-     - open until the layout: gate delay and slew after the tree, gating
-       checks of ``refill`` and ``has_word``
+     - the tree stage sized the gates for their loads (``ICGx1`` to
+       ``ICGx8DC``, 166 of them at ``ICGx8DC``); sign-off electrical (slew)
+       and slack (gating checks) on the release 1.1 layout
    * - G5
      - A stuck-at-1 mutant on an enable term that only saves power changes no
        output. Unless the check's proof finishes, it stays a survivor among

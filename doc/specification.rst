@@ -940,6 +940,12 @@ within the error of the estimate. The banks of the read side, the crossbar and
 the bus output give about 5.5 mW, or 60.5 mW for cells and tree. The 1.5 mW
 per SRAM that the static drop counts is not changed by gating.
 
+On the layout of release 1.1 ("Sign-off 6") the workload power is 166.6 mW,
+110.4 mW of it in the SRAMs and 56.2 mW in cells and tree, with the power
+recovery stage of the flow included ("Power 2"). The macro clock pins stayed
+early behind their gates, and the gates were sized for their loads by the tree
+stage.
+
 The gates add about 51 um2 of cells (196 at 0.262 um2). With the load
 multiplexers of the read register, the record queue, the snapshot and three
 of the lane maps removed, synthesis gives 59,278 cells and 13,190.7 um2,

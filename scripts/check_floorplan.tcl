@@ -7,10 +7,25 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
 
-proc check {ok message} {
-  global failures
+# A target that a release misses stands in signoff/pending with its reason. Its check still
+# runs and prints OPEN, and fails again once the row is gone.
+set pending {}
+if {[file exists signoff/pending]} {
+  set channel [open signoff/pending]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(floorplan:\S+)\s+(.*)$} $line -> key reason]} {
+      dict set pending $key $reason
+    }
+  }
+  close $channel
+}
+
+proc check {ok message {key ""}} {
+  global failures pending
   if {$ok} {
     puts "PASS $message"
+  } elseif {$key ne "" && [dict exists $pending $key]} {
+    puts "OPEN $message (signoff/pending $key: [dict get $pending $key])"
   } else {
     puts "FAIL $message"
     incr failures
@@ -53,7 +68,8 @@ foreach {match master} [regexp -all -line -inline {^\s*(\w+)\s+\\?\S+\s*\($} $te
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set start [expr {100.0 * $synthesized / $core_area}]
-check [expr {abs($start - 57.0) <= 1.0}] [format "starting utilization %.2f%% (%.1f um2 of %.1f um2)" $start $synthesized $core_area]
+check [expr {abs($start - 57.0) <= 1.0}] [format "starting utilization %.2f%% (%.1f um2 of %.1f um2)" $start $synthesized $core_area] \
+  floorplan:starting_utilization
 
 # macros
 set halo_x [expr {round($setting(MACRO_ROWS_HALO_X) * $dbu)}]

@@ -83,7 +83,7 @@ reset through a synchronizer on ``pclk``.
 Insertion. The port budgets below count from the mean clock arrival at the
 block's registers, so the link layer and the PHY must balance their own
 registers to that mean. The figures below are from the sign-off run
-"Sign-off 5" (release 1.0.1). The mean arrival is the sign-off's own figure at each corner.
+"Sign-off 6" (release 1.1). The mean arrival is the sign-off's own figure at each corner.
 The largest insertion and the skew are from the project's clock report on the
 same layout, which extracts with the platform's RC rules. They will change
 with each sign-off of a new layout.
@@ -100,37 +100,37 @@ with each sign-off of a new layout.
    * - ``core_pll``
      - FULL
      - core logic, bus and status
-     - 268.7, 204.4, 171.0
-     - 297.8, 192.2
-     - 39.3
+     - 268.7, 203.5, 169.2
+     - 309.5, 201.4
+     - 47.4
    * - ``core_div2`` (from ``core_pll``)
      - HALF
      - core logic, bus and status
-     - 342.0, 252.6, 206.2
-     - 376.6, 230.0
-     - 39.3
+     - 336.3, 249.4, 203.8
+     - 382.3, 238.7
+     - 47.4
    * - ``core_pll``
      - HALF
      - divider, rate mux, ``sts_core_edge`` flop
-     - 233.2, 175.5, 144.0
+     - 240.6, 182.1, 150.3
      -
      -
    * - ``pclk``
      - FULL, HALF
      - PIPE front ends and control
-     - 262.8, 205.1, 175.3
-     - 299.4, 208.3
-     - 39.8
+     - 260.2, 202.7, 173.0
+     - 307.4, 209.8
+     - 54.1
    * - ``ring_clk``
      - FULL, HALF
      - ring node and registers
-     - 153.8, 117.8, 99.0
+     - 157.4, 120.8, 101.7
      -
-     - 2.0
+     - 3.9
    * - ``scan_clk``
      - SHIFT
      - every scan flop
-     - 382.9, 298.1, 248.2
+     - 374.4, 281.7, 228.7
      -
      -
 
@@ -328,12 +328,12 @@ Power
 
 The block's supply pins are its M7 straps. Its static drop budget is 2% of
 the supply on each rail, counting 1.5 mW in each of its 16 SRAMs, and
-"Sign-off 5" found 1.43% (10.0 mV). Drops in the levels above add to it, so
+"Sign-off 6" found 1.33% (9.3 mV). Drops in the levels above add to it, so
 the chip's grid must keep its own drop at the block's straps within the rest
 of the chip's budget.
 
 Power on the activity of the testbench's workload run (x16 in FULL,
-``bus_ready`` high, 4,463 ns), at TT, from "Sign-off 5":
+``bus_ready`` high, 4,463 ns), at TT, from "Sign-off 6" (release 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -341,22 +341,24 @@ Power on the activity of the testbench's workload run (x16 in FULL,
    * - Part
      - Power (mW)
    * - SRAM macros, 16, estimate
-     - 134.7
+     - 110.4
    * - Sequential cells
-     - 28.4
+     - 23.2
    * - Combinational cells
-     - 19.2
-   * - Clock tree
-     - 18.0
+     - 17.1
+   * - Clock tree and clock gates
+     - 16.0
    * - Total
-     - 200.2
+     - 166.6
    * - of the total, leakage
      - 2.2
 
 The SRAM figure is an estimate. The kit's SRAM model has a typical view only,
 and its power comes from that view alone, with no check against a real macro.
-It gives about 8.4 mW for each macro on the workload, where the drop budget
-counts 1.5 mW each. Leakage is given at TT only.
+Since release 1.1 each macro's clocks are gated by its enables. On the
+workload the model gives about 5.4 mW for each macro (6.9 mW in release
+1.0.1), and the power check adds the 1.5 mW that the drop budget counts for
+each. Leakage is given at TT only.
 
 At the model's figure the static drop is over budget. On the candidate layout
 of release 1.0.1, with 8.37 mW in each SRAM and the logic at the workload's
@@ -370,14 +372,20 @@ trial of that grid gives an estimate of about 1.7% on VDD and 1.6% on VSS,
 which a layout run must still confirm. The analysis and the trial are recorded
 in "Drop 1".
 
+On the layout of release 1.1, whose SRAM clocks are gated, the same analysis
+gives 16.0 mV (2.29%) on VDD and 15.5 mV (2.21%) on VSS, again over the SRAM
+of lane 11, and 1.28% at 1.5 mW per SRAM beside sign-off's 1.33% ("Drop 2").
+The grid is unchanged, so the M7 pitch above still applies.
+
 Test
 ----
 
 The block has full scan in 48 chains, each inside one clock tree: 29 on the
 core tree, 17 on ``pclk`` and 2 on ``ring_clk``. The routed layout's chains
-hold 195 to 325 flops (15,015 in all), within the limit of 400. The scan flops
-have an inverted output, so 27 chains give ``scan_out`` inverted from
-``scan_in``. The layout flow writes each chain's tree, length, inversion
+hold 195 to 325 flops (15,016 in all in release 1.1), within the limit of 400.
+The scan flops have an inverted output, so 28 chains give ``scan_out`` inverted
+from ``scan_in``. Every clock gate, the 406 of release 1.1 included, is open
+while ``scan_en`` is high, so shift reaches every flop behind them. The layout flow writes each chain's tree, length, inversion
 count and flops in shift order to build/flow/scan_chains.txt, which test
 pattern generation needs.
 

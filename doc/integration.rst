@@ -469,8 +469,8 @@ estimate.
 
 The platform has one set of RC rules, so the three SPEF files carry the same
 parasitics. Sign-off extracts its own, and on the views the worst setup slack
-at SS is 9.3 ps lower in FULL and 3.9 ps lower in HALF than "Sign-off 5" found
-(run "Views 4").
+at SS is 1.1 ps higher in FULL and 14.6 ps lower in HALF than "Sign-off 6"
+found (run "Views 5").
 
 The mode SDC names, for each port budget, the register nearest the mean clock
 arrival at all three corners at once. Sign-off picks that register at each
@@ -522,9 +522,12 @@ every corner of both models, provided the top constrains the model as below.
 The bound was taken from run "Views 3" on the candidate 1.0.1 layout, whose largest
 optimism was 3.1 ps (PIPE inputs, hold at SS) and largest pessimism 7.5 ps
 (``bus_ready``, hold at SS), with about 2 ps added to each and rounded up. On
-the released layout (run "Views 4") they were 1.3 ps (PIPE inputs, hold at SS)
-and 9.6 ps (``bus_ready``, hold at SS in FULL), so ``bus_ready``'s hold is within
-0.4 ps of the pessimistic bound. The comparison fails above it, and also for a missing model, a port group without a
+the layout of release 1.0.1 (run "Views 4") they were 1.3 and 9.6 ps. On
+release 1.1 (run "Views 5") they are 2.4 ps (PIPE inputs, hold at SS) and
+1.9 ps (``sts_core_edge``, setup at FF), since the model sessions now time each
+input of a gate on its own, as the open timer does. Timed as switching
+together, two inputs of one AO32 on one net had made ``sts_txq_depth[2]``'s
+model 15 ps pessimistic. The comparison fails above it, and also for a missing model, a port group without a
 path, a line that it cannot parse and a timer error. ``make views_compare_fails``
 reads the SS model in the FF session and requires that failure.
 
@@ -557,7 +560,7 @@ wired straight to the wrapper's ports of the same names:
 In HALF the ``pclk_rst_n`` bound is 2,000 ps. The plain ``-from`` bound stays for
 the arc from ``core_rst_n`` to ``bus_valid``, which passes no register. With
 these lines the reset and scan ports are never optimistic, but up to 340 ps
-pessimistic. The clock arrivals on the release 1.0.1 layout (run "Views 4"), in ps:
+pessimistic. The clock arrivals on the release 1.1 layout (run "Views 5"), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -566,11 +569,11 @@ pessimistic. The clock arrivals on the release 1.0.1 layout (run "Views 4"), in 
      - Smallest arrival SS, TT, FF
      - Largest arrival SS, TT, FF
    * - FULL
-     - 18.9, 12.9, 10.0
-     - 300.5, 236.7, 205.4
+     - 20.9, 14.3, 11.2
+     - 310.1, 241.6, 207.9
    * - HALF
-     - 18.9, 12.9, 10.0
-     - 381.1, 280.9, 230.9
+     - 20.9, 14.3, 11.2
+     - 384.4, 288.5, 238.7
 
 They are measured on the flat side in each session and change with each layout.
 

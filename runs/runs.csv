@@ -31,3 +31,4 @@ views_4,views,21.7,,11.5,,,,"hand-off views of the Sign-off 5 layout read back; 
 power_2,routed,4.9,0.0,12.1,0,0,,"clock gating RTL and the power recovery stage: estimate 167.4 mW workload, 57.0 mW cells and tree on the final database (201.1 and 66.4 on 1.0.1)"
 signoff_6,signoff,3.9,0.0,9.1,0,0,15704,"make signoff from a clean checkout of 2f5c73d in 43 min: SIGNOFF PASS, 28 checks passed, own checks passed; 166.6 mW, cells and tree 56.2 mW; 74135 placed cells"
 views_5,views,5.0,,11.2,,,,"hand-off views of the Sign-off 6 layout read back; models within 2.4 ps optimistic and 1.9 ps pessimistic of flat timing after the model sessions time gate inputs one by one"
+release_2,signoff,3.9,0.0,9.1,0,0,15704,"signoff --release on the Sign-off 6 build in 36 min: SIGNOFF PASS, 29 checks passed, no release bar failed"

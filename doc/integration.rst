@@ -237,6 +237,12 @@ for about five core cycles. A probe with markers 17 words apart or closer lost
 a record under the worst ``bus_ready`` pattern and 8 ns of lane skew, and the
 link went down.
 
+Since release 1.2, a record lost this way sets the lane's bit in MARKER_ERR
+(register 0x17), which software reads after a link-down to tell a dropped
+marker from a deskew overflow (DESKEW_ERR, register 0x15). Only drops while
+the link is up are reported, and a snapshot that clears counters clears the
+bits. "Furling-LWC interface", section "Marker drops", gives the rules.
+
 Sampling in HALF
 ----------------
 

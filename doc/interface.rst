@@ -207,7 +207,7 @@ it resumes after a quiesce. Two AMs on a lane are at least 32 words apart,
 because each lane queues at most four marker records and every marker pauses
 the lockstep read for about five core cycles. At 17 words or fewer, under the
 worst ``bus_ready`` pattern and 8 ns of skew, a record can be lost and the link
-goes down. Sequence numbers step by one (mod 256) from one AM
+goes down (see Marker drops). Sequence numbers step by one (mod 256) from one AM
 to the next. A width change takes effect at a switch marker, which is sent on
 every lane of the wider of the two widths at one position. The width in the
 switch marker is the new width, and the read side takes the width only from
@@ -357,6 +357,28 @@ restarts deskew. ``sts_retrain`` is high throughout.
 Deskew errors. A lane whose unread words reach 60 has overflowed. Its
 DESKEW_ERR bit is set, the link is taken down and deskew restarts at the next
 common marker. The words in the FIFOs are lost.
+
+Marker drops. Each lane queues at most four marker records. An AM that
+arrives while its lane's queue is full is dropped, and the link goes down at
+the next AM, where that lane is not at its record (see Deskew). A drop sets
+bit p of MARKER_ERR for physical lane p if ``sts_link_up`` was high and
+``core_rst_n`` was high when the AM arrived. The link state is taken into
+the ``pclk`` domain through a two-flop synchronizer, so a drop up to three
+``pclk`` cycles after ``sts_link_up`` rises can go unreported, and one up to
+three cycles after it falls can still be reported. Drops while the link is down
+are not reported, because the link is down already, and a core reset returns
+the core side of every queue to empty, so that a queue can read as full until
+that side has caught up. A bit stays set until a snapshot that clears
+counters. A drop in the cycle of that snapshot sets the bit again at once and
+appears in the next snapshot. The bits are kept on the ungated ``pclk``, so a
+clear reaches a lane whose clock is gated off, and a lane that is gated off
+receives no AM and drops none.
+
+What each reset does to MARKER_ERR alone: ``pclk_rst_n`` clears the bits and
+their snapshot copies, so MARKER_ERR reads 0 after it, as the error counters
+do. ``ring_rst_n`` keeps the bits and their snapshot copies. ``core_rst_n``
+keeps the bits and their snapshot copies, and no drop is reported from its
+assertion until the link is up again.
 
 Configuration ring (west edge, ``ring_clk``)
 --------------------------------------------
@@ -526,6 +548,12 @@ Registers
      - 0
      - 0 retrain time-out, 1 wake time-out; cleared by a snapshot that clears
        counters
+   * - 0x17
+     - MARKER_ERR
+     - R (snapshot)
+     - 0
+     - bit p: physical lane p dropped a marker record because its queue was
+       full; cleared by a snapshot that clears counters
    * - 0x20 + p
      - ERR_COUNT p
      - R (snapshot)
@@ -549,7 +577,7 @@ A ring reset during a commit either lets the whole commit take effect or
 none of it. A ring reset clears the shadows to their reset values and leaves
 the live configuration as it is.
 
-Snapshots. STATUS, the estimates, DESKEW_ERR, LINK_ERR and the counters read the values
+Snapshots. STATUS, the estimates, DESKEW_ERR, LINK_ERR, MARKER_ERR and the counters read the values
 captured by the last write to SNAPSHOT. Each domain captures its values in one
 cycle of its own clock. While the snapshot is in flight, a read of those
 registers, and a write to SNAPSHOT, is refused (busy). A counter that counts

@@ -133,6 +133,20 @@ cycles before the data write pointer that passes the marker's address. Two
 ``pclk`` cycles are three core cycles in either rate, and the two
 synchronizers can differ by at most one core cycle in when they resolve.
 
+A marker that finds its lane's queue full is dropped (``record_drop``, in a
+cycle in which the lane's clock runs). ``pclk_snapshot`` keeps one sticky bit
+a lane on the ungated ``pclk``, which a drop sets while the link is up, and
+which a clearing snapshot clears in its capture cycle. The link state is
+``deskew_ctrl``'s ``running``, taken to ``pclk`` through a two-flop
+synchronizer. The drop is also masked by the ``core_rst_n`` synchronizer on
+``pclk``, which asserts at once. A core reset returns ``record_rptr`` to zero
+while the write side keeps its pointer, so a queue can read as full for a few
+cycles after it, and the synchronized link state alone would fall up to a
+cycle later than that false full appears. The bits reach the ring through the
+snapshot like the counters, as one held bit a lane captured through the
+lane's snapshot gate. The sticky bits and the held bits are scan flops, and
+the two synchronizer flops stay off the chains.
+
 Read side
 ---------
 
@@ -315,7 +329,11 @@ Clock-domain crossings
        8 core cycles after each toggle
    * - ``core_rst_n``
      - port, ``pclk``
-     - its own reset synchronizer on ``pclk``, for ``pipe_ctrl``
+     - its own reset synchronizer on ``pclk``, for ``pipe_ctrl`` and the
+       marker drop report
+   * - Link up, for the marker drop report
+     - core, ``pclk``
+     - two-flop synchronizer
    * - Commit
      - ring, core
      - four-phase request and acknowledge, commit buffer stable while the

@@ -218,6 +218,7 @@ check_floorplan_fails: $(PLACED)/furling_lwc.def
 include flow/views.mk
 include flow/power.mk
 include flow/drop.mk
+include $(wildcard flow/eco_functional.mk)
 
 # end of layout
 

@@ -36,7 +36,12 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
 # design
-read_rtl -top furling_lwc [glob $root/rtl/*.v]
+# a release built as an ECO synthesizes its base release from a copy with the patches taken out
+set rtl_dir $root/rtl
+if {[info exists ::env(SYNTH_RTL_DIR)]} {
+    set rtl_dir [file normalize $::env(SYNTH_RTL_DIR)]
+}
+read_rtl -top furling_lwc [glob $rtl_dir/*.v]
 
 # a counting run keeps the top-level units apart
 if {$units} {

@@ -238,10 +238,13 @@ a record under the worst ``bus_ready`` pattern and 8 ns of lane skew, and the
 link went down.
 
 Since release 1.2, a record lost this way sets the lane's bit in MARKER_ERR
-(register 0x17), which software reads after a link-down to tell a dropped
-marker from a deskew overflow (DESKEW_ERR, register 0x15). Only drops while
-the link is up are reported, and a snapshot that clears counters clears the
-bits. "Furling-LWC interface", section "Marker drops", gives the rules.
+(register 0x17). A link-down with MARKER_ERR set and DESKEW_ERR (register
+0x15) clear was caused by a dropped marker. Markers dense enough to drop
+records usually overflow the FIFOs soon after, and with both registers set
+the order cannot be told. If every active lane drops the same marker, the
+link stays up and no byte is lost, but the bits are set. Only drops while the
+link is up are reported, and a snapshot that clears counters clears the bits.
+"Furling-LWC interface", section "Marker drops", gives the rules.
 
 Sampling in HALF
 ----------------

@@ -206,8 +206,8 @@ a multiple of 128 bytes, at least once every 256 words of a lane and whenever
 it resumes after a quiesce. Two AMs on a lane are at least 32 words apart,
 because each lane queues at most four marker records and every marker pauses
 the lockstep read for about five core cycles. At 17 words or fewer, under the
-worst ``bus_ready`` pattern and 8 ns of skew, a record can be lost and the link
-goes down (see Marker drops). Sequence numbers step by one (mod 256) from one AM
+worst ``bus_ready`` pattern and 8 ns of skew, a record can be lost, and the
+link then goes down unless every active lane lost it (see Marker drops). Sequence numbers step by one (mod 256) from one AM
 to the next. A width change takes effect at a switch marker, which is sent on
 every lane of the wider of the two widths at one position. The width in the
 switch marker is the new width, and the read side takes the width only from
@@ -358,21 +358,33 @@ Deskew errors. A lane whose unread words reach 60 has overflowed. Its
 DESKEW_ERR bit is set, the link is taken down and deskew restarts at the next
 common marker. The words in the FIFOs are lost.
 
-Marker drops. Each lane queues at most four marker records. An AM that
-arrives while its lane's queue is full is dropped, and the link goes down at
-the next AM, where that lane is not at its record (see Deskew). A drop sets
-bit p of MARKER_ERR for physical lane p if ``sts_link_up`` was high and
-``core_rst_n`` was high when the AM arrived. The link state is taken into
-the ``pclk`` domain through a two-flop synchronizer, so a drop up to three
-``pclk`` cycles after ``sts_link_up`` rises can go unreported, and one up to
-three cycles after it falls can still be reported. Drops while the link is down
-are not reported, because the link is down already, and a core reset returns
-the core side of every queue to empty, so that a queue can read as full until
-that side has caught up. A bit stays set until a snapshot that clears
-counters. A drop in the cycle of that snapshot sets the bit again at once and
-appears in the next snapshot. The bits are kept on the ungated ``pclk``, so a
-clear reaches a lane whose clock is gated off, and a lane that is gated off
-receives no AM and drops none.
+Marker drops. A lane holds up to five marker records that the read has not
+passed: four in its queue and one at its head. An AM is dropped when the
+queue, as the ``pclk`` side sees it, holds four. A record that the read
+releases is free for AMs that arrive at least three ``pclk`` cycles later.
+A drop takes the link down only if another active lane kept that AM's record,
+and it does so when the read reaches the AM's position on the lanes that
+kept it (see Deskew). If every active lane drops the same AM, no byte is
+lost and the link stays up, and the bits are set all the same. A dense run of
+AMs usually overflows the FIFOs as well, so a link-down with MARKER_ERR set
+and DESKEW_ERR clear was caused by a drop, and with both set the order cannot
+be told.
+
+A drop sets bit p of MARKER_ERR for physical lane p if ``sts_link_up`` was
+high and ``core_rst_n`` was high when the AM arrived. The link state is taken
+into the ``pclk`` domain through a two-flop synchronizer, so a drop up to
+three ``pclk`` cycles after ``sts_link_up`` rises can go unreported, and one
+up to three cycles after it falls can still be reported. Drops while the link
+is down are not reported, because the link is down already. During a core
+reset and until the core side has flushed its queues after the release, every
+queue can read as full, and the drops then are not reported either. A bit
+stays set until a snapshot that clears counters. A drop within three
+``pclk`` cycles of the capture appears in exactly one of that snapshot and the
+next, never in both and never in neither. The bits are kept on the ungated
+``pclk``, so a clear reaches a lane whose clock is gated off. A lane whose
+clock is gated off takes no AM. An AM taken in the last cycle before its
+lane's clock stops is written or dropped when the clock restarts, and is then
+judged by the link state of that cycle.
 
 What each reset does to MARKER_ERR alone: ``pclk_rst_n`` clears the bits and
 their snapshot copies, so MARKER_ERR reads 0 after it, as the error counters

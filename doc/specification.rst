@@ -87,6 +87,11 @@ Units
      - ``ring_clk``
      - 1
      - ring node, shadow registers, commit and snapshot handshakes
+   * - ``pclk_snapshot``
+     - ``pclk``
+     - 1
+     - ``pclk`` side of the snapshot: counter capture and clear, marker drop
+       bits
    * - ``clock_reset``
      - all
      - 1
@@ -140,9 +145,10 @@ which a clearing snapshot clears in its capture cycle. The link state is
 ``deskew_ctrl``'s ``running``, taken to ``pclk`` through a two-flop
 synchronizer. The drop is also masked by the ``core_rst_n`` synchronizer on
 ``pclk``, which asserts at once. A core reset returns ``record_rptr`` to zero
-while the write side keeps its pointer, so a queue can read as full for a few
-cycles after it, and the synchronized link state alone would fall up to a
-cycle later than that false full appears. The bits reach the ring through the
+while the write side keeps its pointer, so a queue can read as full from the
+fourth marker of the reset until the core side flushes after the release, and
+the synchronized link state alone would fall up to a cycle later than that
+false full first appears. The bits reach the ring through the
 snapshot like the counters, as one held bit a lane captured through the
 lane's snapshot gate. The sticky bits and the held bits are scan flops, and
 the two synchronizer flops stay off the chains.
@@ -614,8 +620,8 @@ does for every bank here.
        ``pclk_lane_en[lane] | ~pclk_rst_sync_n``
      - none
    * - Counter snapshot
-     - ``u_pclk_snapshot.g_lane[*].err_held``, ``idle_held``
-     - 16, 32
+     - ``u_pclk_snapshot.g_lane[*].err_held``, ``idle_held``, ``marker_held``
+     - 16, 33
      - ``capture | ~pclk_rst_sync_n``
      - ``pclk_rst_sync_n``
    * - Pending lane map
@@ -792,7 +798,9 @@ check, which fails on an unclocked register, passed in every mode at
 "Release 1" with 10,800 flops behind gates. The 2,352 flops that ran free in release 1.0
 and are now gated (output register, slot selects, record heads, snapshot, lane
 maps) are timed in shift in the same way, which brings the gated flops to
-13,136 of 15,497. ``scan_en`` is held by case analysis in every
+13,136 of 15,497. Release 1.2 adds 16 held marker bits behind the snapshot
+gates and 16 sticky bits on the free ``pclk``, all scan flops, and two
+synchronizer flops off the chains (13,152 gated of 15,531). ``scan_en`` is held by case analysis in every
 mode, so the hold repair must not treat it as a data input.
 
 Clock tree

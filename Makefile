@@ -9,7 +9,7 @@ all: flow
 # layout
 
 FLOW_WORK    ?= build/flow
-FLOW_NETLIST ?= build/synth/furling_lwc.v
+FLOW_NETLIST ?= $(BASE_NETLIST)
 FLOW_SDC     ?= constraints/furling_lwc_full.sdc
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/furling_lwc/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/furling_lwc/base
@@ -23,6 +23,32 @@ MODES         = full half shift
 # sized, the tree can size the lane gates, and hold repair has the delay cells (HB*xp67).
 WEAK_CELLS    = *xp2_ *xp25_ *xp33_ *xp5_ *xp75_ INVxp67_ NAND2xp67_ NOR2xp67_ AOI31xp67_ OAI31xp67_
 FLOW_DONT_USE = *x1p*_ASAP7* $(addsuffix ASAP7*,$(WEAK_CELLS)) DFFHQx4_* DFFL* DHL* DLL*
+
+# release 1.1, the base of the release 1.2 ECO
+# Release 1.2 is an ECO on release 1.1's routed database. Its RTL change stands in eco/ as patches, which
+# are taken back out of a copy of rtl/, so that release 1.1 is synthesized and laid out as it was signed off.
+BASE         = build/base
+BASE_NETLIST = $(BASE)/synth/furling_lwc.v
+ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
+reverse      = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
+
+$(BASE)/rtl.sha256: FORCE
+	$(call content_stamp,$(wildcard rtl/*.v) $(ECO_PATCHES))
+
+$(BASE)/rtl/furling_lwc.v: $(BASE)/rtl.sha256
+	rm -rf $(BASE)/rtl
+	cp -r rtl $(BASE)/rtl
+	for patch in $(call reverse,$(ECO_PATCHES)); do patch -R -s -p1 -d $(BASE) < $$patch || exit 1; done
+	touch $@
+
+.PHONY: base_synth
+base_synth: $(BASE)/rtl/furling_lwc.v
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(BASE)/synth SYNTH_RTL=$(BASE)/rtl
+
+# the synthesis run below makes the same file under its own rule
+ifneq ($(abspath $(SYNTH_DIR)),$(abspath $(BASE)/synth))
+$(BASE_NETLIST): base_synth
+endif
 
 # content stamps
 # A stage is redone only when the checksum of its inputs changes. Its stamp keeps its date

@@ -35,7 +35,8 @@ module deskew_fifo (
     output reg        head_valid,
     output reg [7:0]  head_seq,
     output reg [2:0]  head_width,
-    output reg        record_arrive
+    output reg        record_arrive,
+    output            record_drop
 );
 
     // write pointer, pclk side
@@ -78,6 +79,9 @@ module deskew_fifo (
 
     // the gates on the pclk root repeat the lane gate's own enable
     assign lane_open = pclk_lane_en | ~pclk_rst_n;
+
+    // a drop counts only in a cycle in which the lane's own clock runs
+    assign record_drop = record_push & record_full & pclk_lane_en;
 
     always @(posedge clk_pclk_lane) begin
         if (!pclk_rst_n) begin

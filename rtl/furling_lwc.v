@@ -112,6 +112,8 @@ module furling_lwc #(
     wire                read_enable;
     wire                hold;
 
+    wire [LANES-1:0]    record_drop;
+
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
@@ -179,7 +181,8 @@ module furling_lwc #(
                 .head_valid(lane_head_valid[lane]),
                 .head_seq(lane_head_seq[8*lane +: 8]),
                 .head_width(lane_head_width[3*lane +: 3]),
-                .record_arrive(lane_record_arrive[lane])
+                .record_arrive(lane_record_arrive[lane]),
+                .record_drop(record_drop[lane])
             );
         end
     endgenerate
@@ -190,6 +193,7 @@ module furling_lwc #(
     wire snap_ack_pclk;
     wire [16*LANES-1:0] snap_err_count;
     wire [16*LANES-1:0] snap_idle_count;
+    wire [LANES-1:0]    snap_marker_err;
 
     pclk_snapshot #(
         .LANES(LANES)
@@ -200,12 +204,16 @@ module furling_lwc #(
         .snap_req(snap_req),
         .snap_clear(snap_clear),
         .pclk_lane_en(pclk_lane_en),
+        .pclk_core_rst_n(pclk_core_rst_sync_n),
+        .link_up(running),
+        .record_drop(record_drop),
         .error_count(error_count),
         .idle_count(idle_count),
         .counter_clear(counter_clear),
         .snap_ack_pclk(snap_ack_pclk),
         .snap_err_count(snap_err_count),
-        .snap_idle_count(snap_idle_count)
+        .snap_idle_count(snap_idle_count),
+        .snap_marker_err(snap_marker_err)
     );
 
     // deskew control
@@ -413,6 +421,7 @@ module furling_lwc #(
         .snap_est_idle(snap_est_idle),
         .snap_deskew_err(snap_deskew_err),
         .snap_link_err(snap_link_err),
+        .snap_marker_err({{(16-LANES){1'b0}}, snap_marker_err}),
         .snap_err_count(snap_err_count),
         .snap_idle_count(snap_idle_count)
     );

@@ -7,12 +7,16 @@ module pclk_snapshot #(
     input                       snap_req,
     input                       snap_clear,
     input      [LANES-1:0]      pclk_lane_en,
+    input                       pclk_core_rst_n,
+    input                       link_up,
+    input      [LANES-1:0]      record_drop,
     input      [16*LANES-1:0]   error_count,
     input      [16*LANES-1:0]   idle_count,
     output     [LANES-1:0]      counter_clear,
     output reg                  snap_ack_pclk,
     output     [16*LANES-1:0]   snap_err_count,
-    output     [16*LANES-1:0]   snap_idle_count
+    output     [16*LANES-1:0]   snap_idle_count,
+    output     [LANES-1:0]      snap_marker_err
 );
 
     // request from the ring
@@ -43,16 +47,45 @@ module pclk_snapshot #(
         end
     end
 
+    // dropped marker records
+    // Drops are taken only while the link is up and the core domain is out of reset. A core reset
+    // returns the record read pointers to zero, so a queue can read as full until the core side has
+    // caught up, and the reset is seen here first, asynchronously.
+    wire             link_up_pclk;
+    wire [LANES-1:0] marker_drop;
+    reg  [LANES-1:0] marker_err;
+
+    cell_sync #(
+        .WIDTH(1)
+    ) u_link_up_sync (
+        .clk(clk_pclk),
+        .reset_n(pclk_rst_n),
+        .d(link_up),
+        .q(link_up_pclk)
+    );
+
+    assign marker_drop = record_drop & {LANES{link_up_pclk & pclk_core_rst_n}};
+
+    always @(posedge clk_pclk) begin
+        if (!pclk_rst_n) begin
+            marker_err <= {LANES{1'b0}};
+        end else begin
+            marker_err <= (clear_now ? {LANES{1'b0}} : marker_err) | marker_drop;
+        end
+    end
+
     // capture in one cycle, through a gate per lane that is open only then and in reset
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
             reg  [15:0] err_held;
             reg  [15:0] idle_held;
+            reg         marker_held;
             wire        clk_snap;
 
             assign snap_err_count[16*lane +: 16] = err_held;
             assign snap_idle_count[16*lane +: 16] = idle_held;
+            assign snap_marker_err[lane] = marker_held;
 
             cell_clock_gate u_snap_gate (
                 .clk(clk_pclk),
@@ -65,9 +98,11 @@ module pclk_snapshot #(
                 if (!pclk_rst_n) begin
                     err_held <= 16'd0;
                     idle_held <= 16'd0;
+                    marker_held <= 1'b0;
                 end else begin
                     err_held <= error_count[16*lane +: 16];
                     idle_held <= idle_count[16*lane +: 16];
+                    marker_held <= marker_err[lane];
                 end
             end
         end

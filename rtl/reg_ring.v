@@ -24,6 +24,7 @@ module reg_ring #(
     input  [15:0]          snap_est_idle,
     input  [15:0]          snap_deskew_err,
     input  [15:0]          snap_link_err,
+    input  [15:0]          snap_marker_err,
     input  [16*LANES-1:0]  snap_err_count,
     input  [16*LANES-1:0]  snap_idle_count
 );
@@ -49,6 +50,7 @@ module reg_ring #(
     localparam [7:0] ADDR_SNAPSHOT      = 8'h14;
     localparam [7:0] ADDR_DESKEW_ERR    = 8'h15;
     localparam [7:0] ADDR_LINK_ERR      = 8'h16;
+    localparam [7:0] ADDR_MARKER_ERR    = 8'h17;
     localparam [7:0] ADDR_ERR_COUNT     = 8'h20;
     localparam [7:0] ADDR_IDLE_COUNT    = 8'h30;
 
@@ -111,6 +113,7 @@ module reg_ring #(
     wire       snapshot_address = ((address >= ADDR_STATUS) & (address <= ADDR_EST_IDLE)) |
                                   (address == ADDR_DESKEW_ERR) |
                                   (address == ADDR_LINK_ERR) |
+                                  (address == ADDR_MARKER_ERR) |
                                   (((address[7:4] == ADDR_ERR_COUNT[7:4]) | (address[7:4] == ADDR_IDLE_COUNT[7:4])) &
                                    ({1'b0, address[3:0]} < LANES));
     wire       refuse = (commit_busy & is_write & (shadow_address | (address == ADDR_COMMIT))) |
@@ -144,6 +147,7 @@ module reg_ring #(
             ADDR_SNAPSHOT:      read_value = {15'd0, snap_busy};
             ADDR_DESKEW_ERR:    read_value = snap_deskew_err;
             ADDR_LINK_ERR:      read_value = snap_link_err;
+            ADDR_MARKER_ERR:    read_value = snap_marker_err;
             default:            read_value = 16'h0000;
         endcase
         if (counter_address & (frame_address[7:4] == ADDR_ERR_COUNT[7:4])) begin

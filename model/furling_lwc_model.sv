@@ -11,10 +11,17 @@ package furling_lwc_model;
   localparam int KIND_SKP = 1;
   localparam int KIND_AM = 2;
 
+  localparam int RECORDS = 4;
+  localparam int LINK_WINDOW = 3;
+  localparam int PUSH_CYCLES = 8;
+  localparam int READ_AHEAD = 8;
+  localparam int IDLE_PASS = 32;
+
   typedef struct {
     logic [1023:0] data;
     longint index;
     bit after_marker;
+    longint marker;
   } bus_word_t;
 
   // lane words
@@ -95,6 +102,8 @@ package furling_lwc_model;
     int last_seq;
     int faults;
     int mixed_columns;
+    longint marker_now;
+    longint marker_pos[longint];
     bus_word_t words[$];
 
     function new();
@@ -107,6 +116,7 @@ package furling_lwc_model;
       last_seq = -1;
       faults = 0;
       mixed_columns = 0;
+      marker_now = -1;
       for (int p = 0; p < LANES; p++)
         lfsr[p] = lane_seed(p);
     endfunction
@@ -131,6 +141,7 @@ package furling_lwc_model;
           word.data[8*i +: 8] = pending.pop_front();
         word.index = pending_pos / 128;
         word.after_marker = after_marker;
+        word.marker = marker_now;
         after_marker = 0;
         words.push_back(word);
         pending_pos += 128;
@@ -190,6 +201,7 @@ package furling_lwc_model;
         end
         if (first_am[40])
           width_code = int'(first_am[43:41]);
+        marker_pos[marker_now] = (stream_pos + 127) / 128;
         aligned = 1;
         after_marker = 1;
         return;
@@ -410,6 +422,351 @@ package furling_lwc_model;
 
     function int idle_value(int f);
       return int'(idle[f] >>> 16);
+    endfunction
+  endclass
+
+  // MARKER_ERR
+  // Each AM that a lane takes is judged PUSH_CYCLES pclk cycles after it arrived. The lane's queue is
+  // bounded from above by the markers whose next bus word was already delivered, and from below by the
+  // markers that the read side cannot have passed yet, because an active lane still lacks the marker or
+  // its first word lies more than READ_AHEAD words (three read stages, the output register and the
+  // skid) past the last word delivered. A drop is certain when the lower bound reaches four records and
+  // possible when the upper bound does.
+
+  localparam int DROP_NONE = 0;
+  localparam int DROP_MAYBE = 1;
+  localparam int DROP_SURE = 2;
+
+  typedef struct {
+    longint marker;
+    longint prev;
+    longint cycle;
+    bit active;
+    bit switch_marker;
+    int verdict;
+  } arrival_t;
+
+  typedef struct {
+    int lane;
+    longint cycle;
+    bit certain;
+    string reason;
+  } drop_t;
+
+  class marker_model;
+    arrival_t queue[LANES][$];
+    longint arrived_at[LANES][longint];
+    bit lane_active[LANES];
+    bit link_history[HISTORY];
+    bit core_history[HISTORY];
+    longint delivered_history[HISTORY];
+    longint passed_history[HISTORY];
+    longint delivered;
+    longint passed;
+    longint newest[LANES];
+    bit debug;
+    longint cycle;
+    longint down_since;
+    drop_t drops[$];
+    longint clear_first[$];
+    longint clear_last[$];
+    bit clear_sure[$];
+    longint snap_first;
+    longint snap_last;
+    bit snap_taken;
+    longint reset_cycle;
+    int sure_drops;
+    int maybe_drops;
+    int masked_drops;
+
+    function new();
+      delivered = -1;
+      passed = -1;
+      debug = 0;
+      cycle = 0;
+      down_since = 0;
+      snap_taken = 0;
+      reset_cycle = 0;
+      sure_drops = 0;
+      maybe_drops = 0;
+      masked_drops = 0;
+      for (int p = 0; p < LANES; p++) begin
+        lane_active[p] = 1;
+        newest[p] = -1;
+      end
+      for (int i = 0; i < HISTORY; i++) begin
+        link_history[i] = 0;
+        core_history[i] = 0;
+        delivered_history[i] = -1;
+        passed_history[i] = -1;
+      end
+    endfunction
+
+    // the bits, the snapshot copies and the queues start again
+    function void pclk_reset(longint at);
+      drops.delete();
+      for (int p = 0; p < LANES; p++) begin
+        queue[p].delete();
+        arrived_at[p].delete();
+        newest[p] = -1;
+      end
+      clear_first.delete();
+      clear_last.delete();
+      clear_sure.delete();
+      snap_taken = 0;
+      reset_cycle = at;
+    endfunction
+
+    function void word_delivered(longint index);
+      if (index > delivered)
+        delivered = index;
+    endfunction
+
+    // a lane that joins the width starts at the switch record it was parked on
+    function void set_active(logic [15:0] mask);
+      for (int p = 0; p < LANES; p++) begin
+        if (mask[p] && !lane_active[p])
+          while (queue[p].size() > 1)
+            void'(queue[p].pop_front());
+        lane_active[p] = mask[p];
+      end
+    endfunction
+
+    function bit all_have(longint marker, longint at);
+      for (int p = 0; p < LANES; p++)
+        if (lane_active[p] && newest[p] <= marker && !(arrived_at[p].exists(marker) && arrived_at[p][marker] <= at))
+          return 0;
+      return 1;
+    endfunction
+
+    function bit link_at(longint at);
+      if (at < 1 || at > cycle || at <= cycle - HISTORY)
+        return 0;
+      return link_history[int'(at % HISTORY)];
+    endfunction
+
+    function bit core_at(longint at);
+      if (at < 1 || at > cycle || at <= cycle - HISTORY)
+        return 0;
+      return core_history[int'(at % HISTORY)];
+    endfunction
+
+    function longint delivered_at(longint at);
+      if (at < 1 || at <= cycle - HISTORY)
+        return -1;
+      if (at > cycle)
+        at = cycle;
+      return delivered_history[int'(at % HISTORY)];
+    endfunction
+
+    // newest marker whose first word had been delivered by then
+    function longint passed_at(longint at);
+      if (at < 1 || at <= cycle - HISTORY)
+        return -1;
+      if (at > cycle)
+        at = cycle;
+      return passed_history[int'(at % HISTORY)];
+    endfunction
+
+    // a lane that has not yet seen the marker holds the read; one that slept through it does not
+    function bit passed_maybe(stream_model stream, longint marker, longint at);
+      for (int p = 0; p < LANES; p++)
+        if (lane_active[p] && newest[p] < marker)
+          return 0;
+      if (!stream.marker_pos.exists(marker))
+        return 1;
+      return stream.marker_pos[marker] <= delivered_at(at) + READ_AHEAD + 1;
+    endfunction
+
+    // an AM sampled at the port of an awake lane
+    function void arrival(int lane, longint marker, longint at, bit switch_marker);
+      arrival_t entry;
+      entry.switch_marker = switch_marker;
+      entry.marker = marker;
+      entry.prev = newest[lane];
+      entry.cycle = at;
+      entry.active = lane_active[lane];
+      entry.verdict = -1;
+      queue[lane].push_back(entry);
+      arrived_at[lane][marker] = at;
+      newest[lane] = marker;
+    endfunction
+
+    // once a pclk cycle, after the arrivals of that cycle
+    function void clock(stream_model stream, longint at, bit link_up, bit core_up);
+      int slot;
+      cycle = at;
+      slot = int'(at % HISTORY);
+      link_history[slot] = link_up;
+      core_history[slot] = core_up;
+      delivered_history[slot] = delivered;
+      begin
+        longint best;
+        best = passed;
+        // a marker with no data after it is passed once the words before it are delivered and every
+        // active lane has had it for IDLE_PASS cycles
+        for (longint m = passed + 1; m <= stream.marker_now && m <= passed + 256; m++)
+          if (stream.marker_pos.exists(m)) begin
+            if (stream.marker_pos[m] <= delivered ||
+                (stream.marker_pos[m] == delivered + 1 && all_have(m, at - IDLE_PASS)))
+              best = m;
+            else
+              break;
+          end
+        passed = best;
+      end
+      passed_history[slot] = passed;
+      if (link_up)
+        down_since = -1;
+      else if (down_since < 0)
+        down_since = at;
+
+      for (int p = 0; p < LANES; p++) begin
+        // a lane on a link that is down keeps only its newest record
+        if (down_since >= 0 && at - down_since > LINK_WINDOW + PUSH_CYCLES)
+          while (queue[p].size() > 1 && queue[p][0].cycle < at - PUSH_CYCLES)
+            void'(queue[p].pop_front());
+        for (int i = 0; i < queue[p].size(); i++)
+          if (queue[p][i].verdict < 0 && queue[p][i].cycle <= at - PUSH_CYCLES)
+            judge(stream, p, i);
+        while (queue[p].size() > 0 && queue[p][0].verdict >= 0 &&
+               queue[p][0].prev <= passed_at(at - 2) &&
+               queue[p][0].cycle < at - PUSH_CYCLES)
+          void'(queue[p].pop_front());
+      end
+    endfunction
+
+    function void judge(stream_model stream, int p, int i);
+      longint at;
+      longint marker;
+      int high;
+      int low;
+      int link_ones;
+      int core_ones;
+      bit parked;
+      drop_t drop;
+      at = queue[p][i].cycle;
+      marker = queue[p][i].marker;
+      high = 0;
+      low = 0;
+      parked = 0;
+      for (int j = 0; j < i; j++) begin
+        arrival_t older;
+        older = queue[p][j];
+        if (older.verdict == DROP_SURE)
+          continue;
+        // an idle lane releases every record but a switch record, on which it parks
+        parked |= older.switch_marker;
+        if (!queue[p][i].active ? (parked || older.cycle > at - PUSH_CYCLES) :
+            (!older.active || older.cycle > at - PUSH_CYCLES || older.prev > passed_at(at - 2)))
+          high++;
+        if (older.verdict == DROP_NONE && queue[p][i].active && older.prev >= 0 &&
+            !passed_maybe(stream, older.prev, at + 2))
+          low++;
+      end
+      if (low >= RECORDS && link_at(at))
+        queue[p][i].verdict = DROP_SURE;
+      else if (high >= RECORDS)
+        queue[p][i].verdict = DROP_MAYBE;
+      else
+        queue[p][i].verdict = DROP_NONE;
+      if (debug && queue[p][i].verdict != DROP_NONE)
+        $display("MODEL lane %0d marker %0d cycle %0d low %0d high %0d passed %0d delivered %0d", p, marker, at, low, high,
+                 passed_at(at - 2), delivered_at(at));
+      if (queue[p][i].verdict == DROP_NONE)
+        return;
+
+      // reported only with the link up and the core out of reset, within the crossing's window
+      link_ones = 0;
+      core_ones = 0;
+      for (int k = 0; k <= LINK_WINDOW; k++) begin
+        link_ones += link_at(at - k);
+        core_ones += core_at(at + k);
+      end
+      drop.lane = p;
+      drop.cycle = at;
+      if (link_ones == 0 || core_ones == 0) begin
+        masked_drops++;
+        return;
+      end
+      drop.certain = queue[p][i].verdict == DROP_SURE && link_ones == LINK_WINDOW + 1 &&
+                     core_ones == LINK_WINDOW + 1;
+      if (queue[p][i].verdict != DROP_SURE)
+        drop.reason = "queue bound";
+      else if (link_ones != LINK_WINDOW + 1)
+        drop.reason = "sts_link_up changed within 3 pclk cycles";
+      else if (core_ones != LINK_WINDOW + 1)
+        drop.reason = "core_rst_n asserted within 3 pclk cycles";
+      else
+        drop.reason = "";
+      if (drop.certain)
+        sure_drops++;
+      else
+        maybe_drops++;
+      drops.push_back(drop);
+    endfunction
+
+    // first and last pclk cycle in which the capture may have happened; a clearing snapshot that a
+    // ring reset may have cut short is given as not sure
+    function void snapshot(bit clear, longint first, longint last, bit sure = 1);
+      if (sure) begin
+        snap_first = first;
+        snap_last = last;
+        snap_taken = 1;
+      end
+      if (clear) begin
+        clear_first.push_back(first);
+        clear_last.push_back(last);
+        clear_sure.push_back(sure);
+      end
+    endfunction
+
+    // bits that the last snapshot must hold, and bits that it may hold, with the reason for each bit
+    // that it may hold but need not
+    function void expected(output logic [15:0] must, output logic [15:0] may, output string why,
+                           output bit undecided);
+      bit noted[LANES];
+      must = '0;
+      may = '0;
+      why = "";
+      undecided = 0;
+      if (!snap_taken)
+        return;
+      for (int p = 0; p < LANES; p++)
+        noted[p] = 0;
+      foreach (drops[i]) begin
+        drop_t d;
+        bit cleared_surely;
+        bit cleared_maybe;
+        bit taken_surely;
+        bit taken_maybe;
+        d = drops[i];
+        if (d.cycle <= reset_cycle)
+          continue;
+        cleared_surely = 0;
+        cleared_maybe = 0;
+        // a clearing snapshot's own copy is taken before it clears
+        foreach (clear_first[k])
+          if (clear_first[k] != snap_first || !clear_sure[k]) begin
+            if (clear_sure[k] && d.cycle + PUSH_CYCLES < clear_first[k])
+              cleared_surely = 1;
+            else if (d.cycle <= clear_last[k] + PUSH_CYCLES && clear_last[k] <= snap_last)
+              cleared_maybe = 1;
+          end
+        taken_surely = d.cycle + PUSH_CYCLES < snap_first;
+        taken_maybe = d.cycle <= snap_last;
+        if (cleared_surely || !taken_maybe)
+          continue;
+        may[d.lane] = 1;
+        undecided |= d.reason == "queue bound";
+        if (d.certain && taken_surely && !cleared_maybe)
+          must[d.lane] = 1;
+        else if (!noted[d.lane]) begin
+          noted[d.lane] = 1;
+          why = {why, $sformatf(" lane %0d (%s)", d.lane,
+                 d.reason != "" ? d.reason : (!taken_surely ? "drop during the snapshot" : "drop during a clearing snapshot"))};
+        end
+      end
     endfunction
   endclass
 

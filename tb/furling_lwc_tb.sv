@@ -22,6 +22,7 @@ module furling_lwc_tb;
   localparam logic [7:0] REG_SNAPSHOT = 8'h14;
   localparam logic [7:0] REG_DESKEW_ERR = 8'h15;
   localparam logic [7:0] REG_LINK_ERR = 8'h16;
+  localparam logic [7:0] REG_MARKER_ERR = 8'h17;
   localparam logic [7:0] REG_ERR_COUNT = 8'h20;
   localparam logic [7:0] REG_IDLE_COUNT = 8'h30;
 
@@ -46,6 +47,7 @@ module furling_lwc_tb;
     logic [2:0] kind;
     logic [63:0] raw;
     logic [63:0] plain;
+    logic [31:0] marker;
   } lane_word_t;
 
   typedef struct {
@@ -202,6 +204,7 @@ module furling_lwc_tb;
   // transmitter
 
   stream_model model = new();
+  marker_model markers = new();
   estimate_model estimates = new();
   longint unsigned stream_salt = 64'h5eed;
   longint tx_pos = 0;
@@ -230,6 +233,7 @@ module furling_lwc_tb;
   int switches_sent = 0;
   int last_grant = -1;
   longint model_words_made = 0;
+  int tx_markers = 0;
 
   function automatic void self_check_words(int first);
     if (model.lane_map != chan_map)
@@ -305,6 +309,7 @@ module furling_lwc_tb;
           flip_lane = -1;
         end
         tx_seq++;
+        tx_markers++;
         cols_since_am = 0;
         tx_need_am = 0;
         if (kind == COLUMN_SWITCH) begin
@@ -343,6 +348,7 @@ module furling_lwc_tb;
     endcase
 
     words_before = model.words.size();
+    model.marker_now = tx_markers;
     model.put_column(raw, valid);
     self_check_words(words_before);
     tx_columns++;
@@ -350,7 +356,12 @@ module furling_lwc_tb;
 
   // PHY
 
+  localparam int EXTRA_MARKER = 1000000;
+
   real skew_ns[LANES];
+  int extra_lane = -1;
+  int extra_left = 0;
+  int extra_sent = 0;
   lane_word_t delay_line[LANES][$];
   bit lane_awake[LANES];
   bit lane_dead[LANES];
@@ -426,6 +437,19 @@ module furling_lwc_tb;
               if (driven[p].plain[8*j +: 8] == 8'h00)
                 zero_count[p]++;
         end
+    // markers taken at this edge
+    if (pclk_rst_n) begin
+      logic [15:0] active;
+      for (int p = 0; p < LANES; p++) begin
+        active[p] = lane_active(p, int'(sts_width));
+        if (driven[p].valid && word_kind(pipe_rx_data[64*p +: 64]) == KIND_AM)
+          markers.arrival(p, longint'(driven[p].marker), pclk_cycles, pipe_rx_data[64*p + 40]);
+      end
+      markers.set_active(active);
+    end else
+      markers.pclk_reset(pclk_cycles);
+    markers.clock(model, pclk_cycles, sts_link_up, core_rst_n);
+
     for (int p = 0; p < LANES; p++) begin
       if (!pclk_rst_n || !lane_awake[p])
         lane_synced[p] = 0;
@@ -496,7 +520,14 @@ module furling_lwc_tb;
       lane_word_t word;
       target = int'(skew_ns[p] / pclk_period + 0.5);
       delay_line[p].push_back({valid[p], 3'(kind == COLUMN_DATA ? KIND_DATA : (kind == COLUMN_SKP ? KIND_SKP : KIND_AM)),
-                               raw[64*p +: 64], plain[64*p +: 64]});
+                               raw[64*p +: 64], plain[64*p +: 64], 32'(tx_markers)});
+      // the PHY turns one lane's SKP words into AMs
+      if (p == extra_lane && extra_left > 0 && kind == COLUMN_SKP) begin
+        delay_line[p][$] = {1'b1, 3'(KIND_AM), marker_word(tx_seq, {4'h0, 3'(tx_width), 1'b0}), 64'h0,
+                            32'(EXTRA_MARKER + extra_sent)};
+        extra_sent++;
+        extra_left--;
+      end
       while (delay_line[p].size() > target + 1)
         void'(delay_line[p].pop_front());
       word = '0;
@@ -594,6 +625,7 @@ module furling_lwc_tb;
   int lp_edges = 0;
 
   function automatic void accept_word(int i);
+    markers.word_delivered(model.words[i].index);
     words_skipped += i;
     last_index = model.words[i].index;
     last_data = model.words[i].data;
@@ -991,6 +1023,7 @@ module furling_lwc_tb;
       if (!value[0]) begin
         snap_edge_last = core_edges;
         snap_pclk_last = pclk_cycles;
+        markers.snapshot(clear, snap_pclk_first, snap_pclk_last);
         return;
       end
     end
@@ -1115,6 +1148,29 @@ module furling_lwc_tb;
     wait_words(16, 3000.0, "traffic after the map change");
   endtask
 
+  // MARKER_ERR against the model; bits the model may or may not hold are named, with the reason
+  task automatic marker_expect(string what, bit exact = 0, logic [15:0] want = 16'h0000);
+    logic [15:0] value;
+    logic [15:0] must;
+    logic [15:0] may;
+    string why;
+    bit undecided;
+    reg_read(REG_MARKER_ERR, value);
+    markers.expected(must, may, why, undecided);
+    $display("%s: MARKER_ERR 0x%04x, model 0x%04x to 0x%04x", what, value, must, may);
+    if ((value & ~may) != 0 || (must & ~value) != 0)
+      fail($sformatf("%s: MARKER_ERR 0x%04x, model gives 0x%04x to 0x%04x", what, value, must, may));
+    else if (must != may)
+      note($sformatf("%s: MARKER_ERR 0x%04x taken, the model accepts either value for%s", what, value, why));
+    // a run must leave the queues where the model can judge every AM
+    if (undecided)
+      fail($sformatf("%s: the model cannot tell from the ports whether a record was dropped", what));
+    if (exact && value != want)
+      fail($sformatf("%s: MARKER_ERR 0x%04x, want 0x%04x", what, value, want));
+    if (exact && (must != want || may != want))
+      fail($sformatf("%s: the model gives 0x%04x to 0x%04x, want exactly 0x%04x", what, must, may, want));
+  endtask
+
   task automatic expect_counters_clear(string what);
     for (int p = 0; p < LANES; p++) begin
       reg_expect(REG_ERR_COUNT + 8'(p), 16'hFFFF, 16'h0000, {what, ": ERR_COUNT before a snapshot"});
@@ -1198,6 +1254,10 @@ module furling_lwc_tb;
       @(posedge core_pll);
     if (model.words.size() > 0)
       fail($sformatf("%0d words sent were never delivered (next index %0d)", model.words.size(), model.words[0].index));
+    snapshot(0);
+    marker_expect("end of run", extra_sent == 0, 16'h0000);
+    $display("marker records: %0d drops certain, %0d possible, %0d while the link was down", markers.sure_drops,
+             markers.maybe_drops, markers.masked_drops);
     if (model.faults != 0)
       fail($sformatf("bench: %0d faults in the transmitted stream", model.faults));
     $display("words %0d good %0d jumps %0d skipped %0d bad %0d link drops %0d switches %0d rate changes %0d",
@@ -1441,7 +1501,10 @@ module furling_lwc_tb;
       ring_send_q.push_back({1'b1, 16'h0001});
       repeat (i / 2 + 1) @(posedge ring_clk);
       wait_ns(ring_period * real'(i % 4) / 4.0 + real'($urandom_range(0, 100)) / 1000.0);
+      snap_pclk_first = pclk_cycles;
       pulse_ring_reset(16 * ring_period);
+      if (snap)
+        markers.snapshot(1, snap_pclk_first - 16, pclk_cycles, 0);
       wait_ns(100.0);
       if (!snap) begin
         if (sts_lp_req == lp_target)
@@ -1512,7 +1575,89 @@ module furling_lwc_tb;
       fail($sformatf("link dropped %0d times, only the rate change may drop it", link_drops));
     snapshot(0);
     reg_expect(REG_DESKEW_ERR, 16'hFFFF, 16'h0000, "no overflow within the ready contract");
+    marker_expect("no record dropped within the ready contract", 1, 16'h0000);
+
+    // eight extra AMs on lane 5: that lane drops records, and no other lane does
+    set_rate(0);
+    wait_ns(300.0);
+    marker_train(5, 8, "extra AMs on lane 5");
+    snapshot(0);
+    marker_expect("extra AMs on lane 5", 1, 16'h0020);
+    reg_expect(REG_DESKEW_ERR, 16'hFFFF, 16'h0000, "a dropped record is not an overflow");
+
+    // kept by a snapshot that does not clear, cleared by one that does
+    snapshot(0);
+    marker_expect("second snapshot without a clear", 1, 16'h0020);
+    snapshot(1);
+    marker_expect("clearing snapshot", 1, 16'h0020);
+    snapshot(0);
+    marker_expect("snapshot after the clear", 1, 16'h0000);
+    marker_train(9, 8, "extra AMs on lane 9 after the clear");
+    snapshot(0);
+    marker_expect("drop after the clear", 1, 16'h0200);
+
+    // ring reset and core reset alone keep the bits and their copies
+    pulse_ring_reset(16 * ring_period);
+    marker_expect("first read after a ring reset", 1, 16'h0200);
+    snapshot(0);
+    marker_expect("snapshot after a ring reset", 1, 16'h0200);
+    pulse_core_reset(64 * core_period);
+    config_live = CONFIG_RESET;
+    marker_expect("first read after a core reset", 1, 16'h0200);
+    recover("core reset");
+    snapshot(0);
+    marker_expect("snapshot after a core reset", 1, 16'h0200);
+
+    // a core reset as lane 5's fourth extra AM arrives: no drop is reported from the assertion on
+    snapshot(1);
+    marker_train(5, 8, "extra AMs on lane 5 across a core reset", 3);
+    snapshot(0);
+    marker_expect("extra AMs across a core reset", 1, 16'h0000);
+
+    // pclk reset alone clears the bits and their copies
+    snapshot(1);
+    marker_train(12, 8, "extra AMs on lane 12 before a pclk reset");
+    snapshot(0);
+    marker_expect("extra AMs on lane 12", 1, 16'h1000);
+    pulse_pclk_reset(32 * pclk_period);
+    marker_expect("first read after a pclk reset", 1, 16'h0000);
+    recover("pclk reset");
+    snapshot(0);
+    marker_expect("snapshot after a pclk reset", 1, 16'h0000);
     finish_bench();
+  endtask
+
+  // AMs in place of SKP on one lane, back to back, under the worst ready pattern
+  // The other lanes never reach these records, so the lane's queue fills and it drops the later ones
+  // while the link is up. The link goes down when the read reaches the first of them.
+  task automatic marker_train(int lane, int count, string what, int reset_at = -1);
+    realtime start;
+    int first;
+    check_mode = CHECK_LOOSE;
+    ready_mode = 1;
+    wait_ns(100.0);
+    @(posedge pclk);
+    first = extra_sent;
+    extra_lane = lane;
+    extra_left = count;
+    skp_pending = count;
+    start = $realtime;
+    if (reset_at >= 0) begin
+      while (driven[lane].marker != EXTRA_MARKER + first + reset_at && $realtime < start + 200.0) begin
+        @(posedge pclk);
+        #0.2;
+      end
+      pulse_core_reset(64 * core_period);
+      config_live = CONFIG_RESET;
+    end
+    while (sts_link_up && $realtime < start + 2000.0)
+      @(posedge pclk);
+    if (sts_link_up)
+      fail($sformatf("%s: link still up 2 us after %0d AMs on lane %0d", what, count, lane));
+    if (extra_left != 0)
+      fail($sformatf("%s: %0d AMs not sent", what, extra_left));
+    ready_mode = 0;
+    recover(what);
   endtask
 
   // ordered-set gaps
@@ -1776,6 +1921,7 @@ module furling_lwc_tb;
     reg_expect(REG_RETRAIN, 16'hFFFF, 16'h0000, "RETRAIN reset");
     reg_expect(REG_SNAPSHOT, 16'h0001, 16'h0000, "SNAPSHOT idle");
     reg_expect(REG_STATUS, 16'hFFFF, 16'h0000, "STATUS before any snapshot");
+    reg_expect(REG_MARKER_ERR, 16'hFFFF, 16'h0000, "MARKER_ERR before any snapshot");
     expect_counters_clear("start");
 
     // shadows read back at once
@@ -1814,7 +1960,7 @@ module furling_lwc_tb;
       logic [7:0] address;
       bit done;
       bit busy;
-      address = (n == 0) ? 8'h0E : (n == 1) ? 8'h0F : (n == 2) ? 8'h17 : (n == 3) ? 8'h1F :
+      address = (n == 0) ? 8'h0E : (n == 1) ? 8'h0F : (n == 2) ? 8'h18 : (n == 3) ? 8'h1F :
                 (n == 4) ? 8'h40 : (n == 5) ? 8'h7F : 8'hFF;
       ring_access(1, address, 16'hBEEF, value, done, busy);
       if (!done)
@@ -1894,12 +2040,12 @@ module furling_lwc_tb;
     commit();
 
     // collisions with a snapshot, each frame right behind the SNAPSHOT write
-    for (int n = 0; n < 3; n++) begin
+    for (int n = 0; n < 4; n++) begin
       ring_frames.delete();
       ring_send_q.push_back({1'b1, ring_header(0, 1, REG_SNAPSHOT)});
       ring_send_q.push_back({1'b1, 16'h0000});
-      ring_send_q.push_back({1'b1, ring_header(0, n == 1, (n == 0) ? REG_STATUS : REG_SNAPSHOT)});
-      ring_send_q.push_back({1'b1, 16'h0000});
+      ring_send_q.push_back({1'b1, ring_header(0, n == 1, (n == 0) ? REG_STATUS : (n == 3) ? REG_MARKER_ERR : REG_SNAPSHOT)});
+      ring_send_q.push_back({1'b1, (n == 3) ? 16'h5A5A : 16'h0000});
       ring_wait_frames(2, ok);
       if (!ok || !ring_frames[0].header[10])
         fail("snapshot not done");
@@ -1909,6 +2055,9 @@ module furling_lwc_tb;
         fail("SNAPSHOT write during a snapshot not refused");
       else if (n == 2 && (!ring_frames[1].header[10] || !ring_frames[1].data[0]))
         fail($sformatf("SNAPSHOT read right after the write gives 0x%04x 0x%04x", ring_frames[1].header, ring_frames[1].data));
+      else if (n == 3 && (!ring_frames[1].header[9] || ring_frames[1].header[10] || ring_frames[1].data != 16'h5A5A))
+        fail($sformatf("MARKER_ERR read during a snapshot gives 0x%04x 0x%04x, want refused and unchanged",
+                       ring_frames[1].header, ring_frames[1].data));
       repeat (8) @(posedge ring_clk);
     end
     ring_frames.delete();
@@ -2334,6 +2483,7 @@ module furling_lwc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    markers.debug = $test$plusargs("marker_debug");
     limit = 90000.0;
     fork
       begin

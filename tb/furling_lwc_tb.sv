@@ -1401,6 +1401,14 @@ module furling_lwc_tb;
     join
     recover("pclk reset");
     expect_counters_clear("pclk reset");
+
+    // a lane asleep in P1 through the reset counts nothing after it
+    snapshot(0);
+    for (int p = 0; p < LANES; p++)
+      if (pipe_power_down[2*p +: 2] == 2'b10) begin
+        reg_expect(REG_ERR_COUNT + 8'(p), 16'hFFFF, 16'h0000, "pclk reset: ERR_COUNT of a lane in P1");
+        reg_expect(REG_IDLE_COUNT + 8'(p), 16'hFFFF, 16'h0000, "pclk reset: IDLE_COUNT of a lane in P1");
+      end
     if (pipe_power_down != power_before || pipe_rate != rate_before || sts_width != 2 || sts_rate != 0)
       fail($sformatf("pclk reset: width %0d rate %0b power 0x%08x after the reset", sts_width, sts_rate, pipe_power_down));
     wait_ns(400.0);
@@ -1608,9 +1616,9 @@ module furling_lwc_tb;
     snapshot(0);
     marker_expect("snapshot after a core reset", 1, 16'h0200);
 
-    // a core reset as lane 5's fourth extra AM arrives: no drop is reported from the assertion on
+    // a core reset as lane 5's fifth extra AM arrives: no drop is reported from the assertion on
     snapshot(1);
-    marker_train(5, 8, "extra AMs on lane 5 across a core reset", 3);
+    marker_train(5, 80, "extra AMs on lane 5 across a core reset", 4);
     snapshot(0);
     marker_expect("extra AMs across a core reset", 1, 16'h0000);
 
@@ -1629,7 +1637,9 @@ module furling_lwc_tb;
 
   // AMs in place of SKP on one lane, back to back, under the worst ready pattern
   // The other lanes never reach these records, so the lane's queue fills and it drops the later ones
-  // while the link is up. The link goes down when the read reaches the first of them.
+  // while the link is up. The link goes down when the read reaches the first of them. With reset_at,
+  // the train follows an AM and core_rst_n is asserted as that extra AM reaches the port, so that the
+  // queue is full from then on through the reset and its release.
   task automatic marker_train(int lane, int count, string what, int reset_at = -1);
     realtime start;
     int first;
@@ -1641,6 +1651,7 @@ module furling_lwc_tb;
     extra_lane = lane;
     extra_left = count;
     skp_pending = count;
+    tx_need_am = reset_at >= 0;
     start = $realtime;
     if (reset_at >= 0) begin
       while (driven[lane].marker != EXTRA_MARKER + first + reset_at && $realtime < start + 200.0) begin
@@ -1654,6 +1665,8 @@ module furling_lwc_tb;
       @(posedge pclk);
     if (sts_link_up)
       fail($sformatf("%s: link still up 2 us after %0d AMs on lane %0d", what, count, lane));
+    while (extra_left > 0 && $realtime < start + 2000.0)
+      @(posedge pclk);
     if (extra_left != 0)
       fail($sformatf("%s: %0d AMs not sent", what, extra_left));
     ready_mode = 0;
@@ -1861,6 +1874,18 @@ module furling_lwc_tb;
     set_map(IDENTITY_MAP);
     wait_ns(300.0);
     check_lane_power("x16 after lane 8 is named again");
+
+    // logical 15 on physical lane 7 as well, so lane 15 is left out at x16
+    set_map(64'h7EDC_BA98_7654_3210, IDENTITY_MAP, 0);
+    wait_ns(100.0);
+    check_lane_power("x16 without physical lane 15");
+    wait_words(100, 2000.0, "map naming physical lane 7 twice and lane 15 not at all");
+
+    // logical 5 and 15 swapped, so physical lane 15 descrambles with logical 5's seed
+    set_map(64'h5EDC_BA98_76F4_3210);
+    wait_words(100, 2000.0, "logical lanes 5 and 15 swapped");
+    set_map(IDENTITY_MAP);
+    wait_ns(300.0);
 
     // one word in flight when the quiesce starts, with lane 7 late by 50 ns
     // The lane is within the FIFO but far beyond the skew budget, so traffic stops before the change
@@ -2117,6 +2142,7 @@ module furling_lwc_tb;
       skew_ns[p] = real'(p % 3);
     skew_ns[4] = 8.0;
     skew_ns[9] = 8.0;
+    skew_ns[10] = 8.0;
     skew_ns[13] = 8.0;
     start_bench();
     force_width(2, 3);
@@ -2134,7 +2160,7 @@ module furling_lwc_tb;
     force_width(4);
     wait_ns(500.0);
 
-    // x16 requested from x2 and x4 granted: the late lanes 4, 9 and 13 are awake outside the new
+    // x16 requested from x2 and x4 granted: the late lanes 4, 9, 10 and 13 are awake outside the new
     // width and see the switch marker only after the switch
     force_width(1);
     wait_ns(300.0);

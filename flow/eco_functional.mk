@@ -44,13 +44,13 @@ $(ECO_STAMPS)/report: FORCE
 $(ECO_WORK)/changed_points.txt: $(ECO_STAMPS)/cones
 	$(eco_changed_points)
 
-# nets of the start database that a copied cone may take over, with their drivers
-$(ECO_WORK)/database_nets.txt: $(ECO_STAMPS)/start
+# netlist of the start database
+$(ECO_WORK)/database.v: $(ECO_STAMPS)/start
 	ECO_STEP=nets ECO_DATABASE=$(abspath $(ECO_START)) ECO_OUTPUT=$(abspath $@) $(ECO_RUN) RUN_LOG_NAME_STEM=eco_0_nets
 
-$(ECO_WORK)/patch.txt: $(ECO_WORK)/changed_points.txt $(ECO_WORK)/database_nets.txt
+$(ECO_WORK)/patch.txt: $(ECO_WORK)/changed_points.txt $(ECO_WORK)/database.v
 	python3 flow/eco_functional_cones.py patch --old $(ECO_OLD_NETLIST) --new $(ECO_NEW_NETLIST) \
-	  $(addprefix --lef ,$(ECO_LEFS)) --changed $< --database-nets $(ECO_WORK)/database_nets.txt \
+	  $(addprefix --lef ,$(ECO_LEFS)) --changed $< --database $(ECO_WORK)/database.v \
 	  --patch $@.new > $(ECO_WORK)/cones.txt
 	head -1 $(ECO_WORK)/cones.txt
 	mv $@.new $@

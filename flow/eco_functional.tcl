@@ -216,6 +216,8 @@ proc route_nets {net_names} {
   }
   global_route -start_incremental
   foreach net $nets {
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set held [$inst isDoNotTouch]
@@ -224,6 +226,7 @@ proc route_nets {net_names} {
       $iterm connect $net
       $inst setDoNotTouch $held
     }
+    $net setDoNotTouch $net_held
     if {[$net getWire] != "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }

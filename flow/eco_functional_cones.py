@@ -196,8 +196,9 @@ class Netlist:
 
 
 # structure of a net's fan-in cone, with buffers dropped and leaves named
-# Equal structures over the same leaves compute the same function, so such a net of the new
-# netlist can be taken from the database, where the old netlist's net keeps its name and driver.
+# Equal structures over the same leaves compute the same function, so a net of the new netlist
+# whose structure a net of the start database has is taken from the database. Only the database's
+# own netlist serves here, since the layout restructures some logic of the old netlist.
 class Shapes:
     def __init__(self):
         self.table = {}
@@ -340,19 +341,16 @@ def write_patch(args, cells):
         cell = new.cell(master)
         starts += [net for pin, net in pins.items() if pin in cell["inputs"] and pin not in cell["clocks"]]
     shapes = Shapes()
-    old_memo, new_memo = {}, {}
-    in_database = set()
-    with open(args.database_nets) as handle:
-        for line in handle:
-            words = [braced or bare for braced, bare in re.findall(r"\{([^}]*)\}|(\S+)", line)]
-            in_database.add(tuple(words))
+    new_memo = {}
+    database = Netlist(args.database, cells)
+    database_memo = {}
     kept = {}
-    for net, (name, pin) in old.driver.items():
-        if name.startswith("assign:") or old.sequential(name) or function(old.instances[name][0]) in TIES \
-                or BUFFER.match(function(old.instances[name][0])):
+    for net, (name, pin) in sorted(database.driver.items()):
+        master = database.instances[name][0]
+        if name.startswith("assign:") or database.sequential(name) or function(master) in TIES \
+                or BUFFER.match(function(master)):
             continue
-        if (db_name(net), db_name(name), pin) in in_database:
-            kept.setdefault(shapes.of(old, net, old_memo), (net, name))
+        kept.setdefault(shapes.of(database, net, database_memo), (net, name))
     gates = set()
     nets = set()
     reused = {}
@@ -430,7 +428,7 @@ def main():
     parser.add_argument("--new", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--changed")
-    parser.add_argument("--database-nets")
+    parser.add_argument("--database")
     parser.add_argument("--out")
     parser.add_argument("--patch")
     args = parser.parse_args()

@@ -95,7 +95,7 @@ foreach module {cell_sync cell_reset_sync cell_clock_mux cell_clock_div2 clock_r
 }
 
 # new cells
-set scan_enable [$block findNet scan_en]
+set gate_names {}
 set new_names {}
 set registers {}
 set scan_flops {}
@@ -118,7 +118,6 @@ foreach line $patch {
         utl::error FLW 973 "eco functional: cannot add $master_name $name"
       }
       if {[string match SDFH* $master_name]} {
-        [$inst findITerm SE] connect $scan_enable
         lappend scan_flops $inst
       }
       lappend new_names [$inst getName]
@@ -268,10 +267,8 @@ proc leaf_nets {source_net} {
   return $leaves
 }
 
-
 # start places
 # Each new cell starts at the mean of its nets' other pins, old pins fixed, for a few rounds.
-set fixed {}
 set moving {}
 foreach name $new_names {
   set inst [$block findInst $name]
@@ -419,6 +416,33 @@ foreach register $registers {
   [$inst findITerm CLK] connect $leaf
   lappend touched [$leaf getName]
   lappend hung [list [$inst getName] [$driver getName] [$leaf getName] [format %.1f [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / 1000.0}]]]
+}
+
+# scan enable
+# A new scan flop takes the scan enable leaf of the nearest old scan flop, as the port alone
+# cannot drive it. The tree's nets are marked do-not-touch, so the mark is lifted to connect.
+set old_scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact -sorted $new_names [$inst getName]] < 0} {
+    lappend old_scan_flops [list $inst {*}[center $inst]]
+  }
+}
+foreach inst $scan_flops {
+  lassign [center $inst] x y
+  set best {}
+  foreach flop $old_scan_flops {
+    lassign $flop other other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best == {} || $distance < [lindex $best 0]} {
+      set best [list $distance $other]
+    }
+  }
+  set enable [[[lindex $best 1] findITerm SE] getNet]
+  set held [$enable isDoNotTouch]
+  $enable setDoNotTouch 0
+  [$inst findITerm SE] connect $enable
+  $enable setDoNotTouch $held
+  lappend touched [$enable getName]
 }
 
 # scan chains

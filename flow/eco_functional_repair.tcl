@@ -2,10 +2,20 @@ load_timing
 worst_slacks routed
 
 # old cells are held, so repair can only size new cells and buffer nets
-set ::new_names [read_list [file join $work new_cells.txt]]
-set new_names $::new_names
+# Every cell of the start database that the ECO did not add is old, and whatever this step
+# adds is new.
+set new_names [read_list [file join $work new_cells.txt]]
+set ::old_names {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] == "CORE" && [lsearch -exact -sorted $new_names [$inst getName]] < 0} {
+  if {[lsearch -exact -sorted $new_names [$inst getName]] < 0} {
+    dict set ::old_names [$inst getName] 1
+  }
+}
+proc is_old {inst} {
+  dict exists $::old_names [$inst getName]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] == "CORE" && [is_old $inst]} {
     $inst setDoNotTouch 1
   }
 }
@@ -14,7 +24,7 @@ foreach inst [$block getInsts] {
 # fillers are out while it works.
 set held {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] == "PLACED" && ![is_filler $inst] && [lsearch -exact -sorted $new_names [$inst getName]] < 0} {
+  if {[$inst getPlacementStatus] == "PLACED" && ![is_filler $inst] && [is_old $inst]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -126,9 +136,12 @@ puts [format "eco functional: changed cones before repair: setup %.1f ps, hold %
 proc isolate {net_name} {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
+  if {[$net isDoNotTouch]} {
+    return 0
+  }
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [lsearch -exact -sorted $::new_names [[$iterm getInst] getName]] >= 0} {
+    if {[$iterm isInputSignal] && ![is_old [$iterm getInst]]} {
       lappend loads [sta::find_pin [get_full_name [sta::find_instance [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
     }
   }
@@ -161,7 +174,7 @@ proc repair_new_nets {} {
     }
     set input [[$inst findITerm A] getNet]
     set driver [net_driver $input]
-    if {$driver != "NULL" && [lsearch -exact -sorted $::new_names [$driver getName]] >= 0} {
+    if {$driver != "NULL" && ![is_old $driver]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
@@ -212,7 +225,7 @@ proc isolate_new_loads {} {
         if {$inst == "NULL"} {
           set inst [$block findInst [db_name $cell_name]]
         }
-        if {[lsearch -exact -sorted $::new_names [$inst getName]] >= 0} {
+        if {![is_old $inst]} {
           continue
         }
         set net [[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet]
@@ -249,7 +262,7 @@ proc mend_hold {ends} {
       }
       $load setDoNotTouch 0
       insert_buffer -load_pins $pin -buffer_cell HB2xp67_ASAP7_75t_R -buffer_name eco_hold -net_name eco_hold_net
-      if {[lsearch -exact -sorted $::new_names [$load getName]] < 0} {
+      if {[is_old $load]} {
         $load setDoNotTouch 1
       }
       incr cells

@@ -25,8 +25,8 @@ $(ECO_STAMPS)/cones: FORCE
 $(ECO_STAMPS)/start: FORCE
 	$(call content_stamp,$(ECO_START) flow/eco_functional_nets.tcl)
 
-$(ECO_STAMPS)/place: FORCE
-	$(call content_stamp,$(ECO_START) $(ECO_CHAINS) $(ECO_SCRIPTS) flow/eco_functional_place.tcl,$(FLOW_DONT_USE))
+$(ECO_STAMPS)/place: $(ECO_WORK)/patch.txt FORCE
+	$(call content_stamp,$(ECO_WORK)/patch.txt $(ECO_START) $(ECO_CHAINS) $(ECO_SCRIPTS) flow/eco_functional_place.tcl,$(FLOW_DONT_USE))
 
 $(ECO_STAMPS)/route: FORCE
 	$(call content_stamp,flow/eco_functional.tcl flow/eco_functional_route.tcl)
@@ -56,9 +56,9 @@ $(ECO_WORK)/patch.txt: $(ECO_WORK)/changed_points.txt $(ECO_WORK)/database.v
 	mv $@.new $@
 
 # cones copied, swept and placed, new flops clocked and stitched
-$(ECO_RESULTS)/eco_1_placed.odb: $(ECO_WORK)/patch.txt $(ECO_STAMPS)/place
+$(ECO_RESULTS)/eco_1_placed.odb: $(ECO_STAMPS)/place
 	mkdir -p $(ECO_RESULTS)
-	ECO_STEP=place ECO_DATABASE=$(abspath $(ECO_START)) ECO_OUTPUT=$(abspath $@) ECO_PATCH=$(abspath $<) \
+	ECO_STEP=place ECO_DATABASE=$(abspath $(ECO_START)) ECO_OUTPUT=$(abspath $@) ECO_PATCH=$(abspath $(ECO_WORK)/patch.txt) \
 	  ECO_CHAINS=$(abspath $(ECO_CHAINS)) $(ECO_RUN) RUN_LOG_NAME_STEM=eco_1_placed
 
 $(ECO_RESULTS)/eco_2_routed.odb: $(ECO_RESULTS)/eco_1_placed.odb $(ECO_STAMPS)/route
@@ -85,6 +85,8 @@ $(ECO_WORK)/report.txt: $(ECO_RESULTS)/6_final.odb $(ECO_STAMPS)/report
 	cat $@
 
 # scan shift through the chains of the ECO database, with its own chain table
-eco_scan_sim: $(ECO_FINAL)/furling_lwc.odb
+# Like the other checks, it never names the database as a prerequisite, so it cannot start the stage.
+eco_scan_sim:
+	test -s $(ECO_FINAL)/furling_lwc.odb
 	$(MAKE) --no-print-directory scan_sim CHECKS=$(ECO_WORK)/checks FLOW_WORK=$(ECO_WORK) ECO_WORK=$(ECO_WORK) \
 	  LAYOUT_DATABASE=$(ECO_FINAL)/furling_lwc.odb

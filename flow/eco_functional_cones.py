@@ -180,20 +180,6 @@ class Netlist:
         master = self.instances[name][0]
         return bool(SEQUENTIAL.match(master)) or self.cell(master)["block"]
 
-    def endpoints(self):
-        # data inputs of registers, clock gates and macros, and output ports
-        points = {}
-        for name, (master, pins) in self.instances.items():
-            if name.startswith("assign:") or not self.sequential(name):
-                continue
-            cell = self.cell(master)
-            for pin, net in pins.items():
-                if pin in cell["inputs"] and pin not in cell["clocks"]:
-                    points[(name, pin)] = net
-        for port in self.outputs:
-            points[("port", port)] = port
-        return points
-
 
 # structure of a net's fan-in cone, with buffers dropped and leaves named
 # Equal structures over the same leaves compute the same function, so a net of the new netlist

@@ -37,7 +37,8 @@ The bench plays the three neighbours of the block.
        3 ns per lane number after P0 returns, and sets ``pclk`` to 1.0 ns or
        2.0 ns from ``pipe_rate``. Words with ``pipe_rx_valid`` low carry
        random data, random status or a stale AM. It counts status errors,
-       zero symbols and data words per lane as they cross the port.
+       zero symbols and data words per lane as they cross the port, and can
+       turn the SKP words of one lane into AMs.
    * - Link layer
      - ``core_pll``
      - Acts only at the ``core_pll`` edges that ``sts_core_edge`` marks.
@@ -64,6 +65,30 @@ bus words. Each word is tagged when it is the first after an AM. A column in
 which the active lanes disagree (a damaged AM) drops the stream until the
 next common AM. The bench compares every model word with the hashed stream,
 so the transmitter and the model check each other.
+
+``marker_model`` predicts MARKER_ERR from "Marker drops" and "Snapshots".
+The bench gives it every AM that a lane takes at the port, each bus word
+delivered, ``sts_link_up`` and ``core_rst_n`` at every ``pclk`` edge, and
+the ``pclk`` cycles in which each snapshot may have been captured. It judges
+each AM eight ``pclk`` cycles after it arrived, against two bounds on the
+lane's record queue. A record has surely left the queue once the first word
+after the marker before it has been delivered (or, with no data after that
+marker, once the words before it are delivered and every active lane has
+held it for 32 cycles). A record surely stays while an active lane has not
+yet received the marker before it, or while that marker's first word lies
+more than eight words past the last word delivered (the read stages, the
+output register and the skid). A drop is certain when four records surely
+stay, and possible when four may stay.
+
+A certain drop sets the lane's bit when ``sts_link_up`` was high in the
+arrival cycle and the three before it and ``core_rst_n`` was high in it and
+the three after it. Where either changed within those cycles the model
+accepts the bit set or clear and the bench prints the lane and the reason.
+It does the same for a drop within eight cycles of a snapshot's capture
+window. A possible drop that the bounds cannot settle fails the run, so every
+run is built to leave each queue clearly below or clearly at four records.
+A ``pclk`` reset clears the bits and the snapshot copies, and ring and core
+resets keep them.
 
 ``estimate_model`` applies the update rule of "Estimators" to the bus
 transfers and queue depths that the link layer sees, at every core-clock
@@ -126,7 +151,9 @@ Runs
        alone, ``core_rst_n`` alone, then all three, each at its minimum length
      - what each reset keeps and loses, PIPE controls held through a
        ``pclk`` reset, every ERR_COUNT and IDLE_COUNT 0 after the ``pclk``
-       reset and after all three, before a snapshot, link down within 3 core cycles, x16 FULL with every
+       reset and after all three, before a snapshot, and after a snapshot
+       0 for every lane asleep in P1 through the ``pclk`` reset, link down
+       within 3 core cycles, x16 FULL with every
        lane in P0 after a core reset, shadows cleared by a ring reset, a
        ring write during reset ignored, a frame in the first cycle after the
        reset carried out or dropped whole, ``bus_valid`` low in the first
@@ -143,8 +170,20 @@ Runs
      - x16 with lane 5 early by 5 to 8 ns, under ``bus_ready`` at the
        contract limit (16 low, 48 high), one low cycle in four, and random
        within the contract, in FULL and HALF; AMs every 20 words under the
-       same stalls, so that lane 5 holds several marker records
-     - the stream byte by byte, no link drop, DESKEW_ERR clear
+       same stalls, so that lane 5 holds several marker records; then, back
+       in FULL under the contract limit, eight AMs in place of SKP words on
+       lane 5, lane 9 and lane 12 in turn, snapshots with and without a
+       clear, ``ring_rst_n`` alone, ``core_rst_n`` alone and ``pclk_rst_n``
+       alone, and 80 AMs on lane 5 after a common AM with ``core_rst_n``
+       asserted as the fifth reaches the port
+     - the stream byte by byte, no link drop, DESKEW_ERR and MARKER_ERR
+       clear within the contract; after the extra AMs exactly that lane's
+       MARKER_ERR bit (0x0020, 0x0200, 0x1000), DESKEW_ERR clear and the
+       stream loose; the bits kept by a snapshot without a clear, in the
+       copy of a clearing one and gone in the next, set again by a later
+       drop; kept by a ring reset and a core reset, both at the first read
+       after the reset and after a snapshot; cleared with their copies by a
+       ``pclk`` reset; no drop reported from the core reset's assertion on
    * - ``osgap``
      - lanes 14 and 15 late by 7 and 8 words; gaps of 1 to 4 SKP or AM+SKP
        columns at three column phases and six ``pclk`` phases; downshifts to
@@ -161,28 +200,33 @@ Runs
        lane 2's data words, and the upshift that follows must find its
        switch point
    * - ``map``
-     - lane reversal and a repair map (logical 3 and 8 swapped), each
+     - lane reversal, a repair map (logical 3 and 8 swapped) and logical 5
+       and 15 swapped, each
        committed with quiesce during traffic, map words written 60 ns apart;
        x4 under reversal; a ring reset during traffic; a ring reset in each
        of eight cycles after a COMMIT; a map that names physical lane 0 for
        logical lanes 0 and 1; a map that names physical lane 0 for logical
        lanes 0 and 8 and leaves lane 8 out, at x16, x8 and again x16; a map
-       change with one word in flight on lane 7, 50 ns late
+       that names physical lane 7 for logical lanes 7 and 15 and leaves lane
+       15 out; a map change with one word in flight on lane 7, 50 ns late
      - the stream in strict mode throughout, so a partial or early remap or a
        seed taken from the physical lane shows as wrong bytes; with the
        doubled lane, lane 0's bytes in both positions; the lane left out in
-       P1 after the map change and after the upshift, every lane in P0 once
-       it is named again; the late word delivered, although no read can be
+       P1 after the map change and after the upshift (lane 8 and lane 15),
+       every lane in P0 once it is named again; the late word delivered,
+       although no read can be
        issued for more than 64 core cycles of the drain
    * - ``ring``
      - reads and writes of every register, hop counts 1, 3 and 15, done and
        busy frames, unlisted addresses, back-to-back frames, collisions with
        a commit and a snapshot, counters under traffic, a clearing snapshot
-     - reset values (every ERR_COUNT and IDLE_COUNT 0 before the first
-       snapshot), read-back, two-cycle forwarding, refusals, counter
-       values within the counts seen at the port over the snapshot window
+     - reset values (every ERR_COUNT and IDLE_COUNT and MARKER_ERR 0
+       before the first snapshot), read-back, two-cycle forwarding,
+       refusals (among them a read of MARKER_ERR right behind a SNAPSHOT
+       write, busy and unchanged), counter values within the counts seen at
+       the port over the snapshot window
    * - ``upshift``
-     - lanes 4, 9 and 13 late by 8 ns; x4 requested and x8 granted, then x4;
+     - lanes 4, 9, 10 and 13 late by 8 ns; x4 requested and x8 granted, then x4;
        x16 requested and x8 granted, then x16; x16 requested from x2 and x4
        granted, then x16; an upshift with lane 9 held in electrical idle,
        then released
@@ -217,7 +261,9 @@ Every run also checks, at all times, ``sts_core_edge`` (high in every
 only after a marked edge), ``pipe_rx_standby`` against the power state, that
 power states are only P0 or P1, that the width changes only at a switch
 marker or a core reset, that a switch leaves ``sts_width`` at the granted
-width, and that ``ring_out_valid`` is low in ring reset.
+width, and that ``ring_out_valid`` is low in ring reset. At its end every
+run takes a snapshot and reads MARKER_ERR against the model, which must give
+exactly 0 in every run that sends no extra AM.
 
 Coverage of the review findings
 -------------------------------
@@ -281,6 +327,13 @@ with ``bus_ready`` high and no woken lane to wait for, which needs 16 of the
 46 budgeted words. In ``map`` lane 7 is 50 ns late while traffic is held to
 single bus words, so no lane holds more than about 20 unread words.
 
+The marker drops of ``stall`` come from AMs that the PHY puts in place of SKP
+words on one lane, one per cycle. They are outside the spacing rule on
+purpose. No run drops a record within three ``pclk`` cycles of a change of
+``sts_link_up``, so the model's window there is written but not exercised.
+The masks on the link state and on the core reset are each seen to matter
+only through the long train across a core reset in ``stall``.
+
 Surviving mutants
 -----------------
 
@@ -321,7 +374,8 @@ The check run again on the new bench caught 29 of 30 over all modules (96.7%,
 bar 85%) and 19 of 20 in control logic (95%, bar 70%). Two more control
 mutants were proved equivalent, as before. Coverage is unchanged at 99.2% of
 lines (892 of 899) and 97.2% of branches (380 of 391), against a bar of 90%.
-The twelve runs take about 15 s together. Two survivors remain. No port test
+The twelve runs took about 15 s together (about 17 s in release 1.2). Two
+survivors remain. No port test
 is written for them, and each reason below rests on reasoning alone, not on a
 proof.
 
@@ -474,6 +528,117 @@ is not reached:
      - No run moves the width up by utilization alone.
    * - 2, the frame header flag stuck at 1 for the frame address
      - Not traced.
+
+Mutants of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The check was run on the RTL of release 1.2 at the three draws, first with
+the bench of release 1.1 and then with the bench of release 1.2. None of the
+three draws places a mutant in the MARKER_ERR logic, so that logic was also
+mutated by hand, one change at a time, and each copy run through the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Seed
+     - All modules (bar 85%)
+     - Control (bar 70%)
+     - Survivors
+   * - release 1.1
+     - 1
+     - 24 of 30, 80%, under the bar
+     - 15 of 20, 75%
+     - 11, as on release 1.1's RTL
+   * - release 1.1
+     - 2
+     - 24 of 30, 80%, under the bar
+     - 15 of 20, 75%
+     - 11, as on release 1.1's RTL
+   * - release 1.2
+     - default
+     - 29 of 30, 96.7%
+     - 19 of 20, 95%
+     - the two of release 1.0
+   * - release 1.2
+     - 1
+     - 26 of 30, 86.7%
+     - 15 of 20, 75%
+     - 9
+   * - release 1.2
+     - 2
+     - 26 of 30, 86.7%
+     - 15 of 20, 75%
+     - 9
+
+Four survivors of seeds 1 and 2 are now caught by new tests, each in the run
+named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed, mutant
+     - Run
+     - How it shows at the ports
+   * - 1, lane 15's seed for logical lane 5 lost
+     - ``map``
+     - With logical lanes 5 and 15 swapped, lane 15 descrambles with the
+       wrong seed and the bus carries wrong bytes.
+   * - 1, lane 10's ``switch_missed`` clearing term inverted
+     - ``upshift``
+     - Lane 10 is now 8 ns late as well, so it sees the switch marker after
+       the switch, as lanes 4 and 9 do.
+   * - 2, ``~marker_pass`` inverted in the misalignment flag
+     - ``stall``
+     - The flag never rises, so a lane that stands at an extra AM's record
+       while the others read data no longer takes the link down.
+   * - 2, the reset term taken out of lane 9's ``pclk`` gate
+     - ``resets``
+     - Lane 9 sleeps in P1 through the ``pclk`` reset and keeps its idle
+       count, which the snapshot after the reset shows.
+
+Coverage with the bench of release 1.2 is 99.3% of lines (934 of 941) and
+97.3% of branches (400 of 411), with the same two exclusions. Every line and
+branch of the MARKER_ERR logic is reached.
+
+The mutations of the MARKER_ERR logic made by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Caught by
+   * - drops counted with the link down (link state term removed)
+     - ``stall``, AMs across a core reset
+   * - drops counted in core reset (core reset term removed)
+     - ``stall``, AMs across a core reset
+   * - a clearing snapshot does not clear the bits
+     - ``stall``, snapshot after the clear
+   * - MARKER_ERR not refused while a snapshot is in flight
+     - ``ring``, read behind the SNAPSHOT write
+   * - MARKER_ERR reads the live bits instead of the snapshot copy
+     - ``stall``, clearing snapshot
+   * - the bits not reset by ``pclk_rst_n``
+     - ``stall``, snapshot after the ``pclk`` reset
+   * - the snapshot copies not reset by ``pclk_rst_n``
+     - ``stall``, first read after the ``pclk`` reset
+   * - ``record_drop`` without the lane's clock enable
+     - not caught
+
+The last change can only matter for a lane whose gate closes in the cycle in
+which it pushes a record into a full queue, which no run arranges. The
+survivors that remain, with the reason for each, are those listed above for
+release 1.1 (at the default draw the two of release 1.0, and at seeds 1 and 2
+the test muxes, the ``pclk`` copy of the core reset
+synchronizer, one term of the wake set, lane 7's record pointer at a flush,
+the threshold and commit buffer loads, the skid's pop, the width select, the
+retrain term of the width request, the toggle and its reset value, the
+hold-off bit, the retrain restart, ``util_high``'s reset, the frame header
+flag, lane 13's ``release_down``), and lane 15's lane match for logical lane
+13. Lane 15 is needed by deskew only while it is awake, and the controller
+keeps it awake only while the map names it, so the stuck match changes
+nothing while lane 15 is left out and is true anyway while it is in use at
+x16.
 
 Assertions
 ----------

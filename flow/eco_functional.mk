@@ -80,7 +80,7 @@ $(ECO_FINAL)/furling_lwc.%: $(ECO_RESULTS)/6_final.odb
 
 # figures, the frozen table for sign-off and the slacks before and after
 $(ECO_WORK)/report.txt: $(ECO_RESULTS)/6_final.odb $(ECO_STAMPS)/report
-	python3 flow/eco_functional_report.py $(ECO_WORK) $(abspath $(basename $(ECO_START))).def > $@.new
+	python3 flow/eco_functional_report.py $(ECO_WORK) $(basename $(ECO_START)).def > $@.new
 	mv $@.new $@
 	cat $@
 

@@ -46,7 +46,7 @@ names = ",\n".join(f"  '{name}'" for name in removed_logic + flops)
     f'start = "{start_def}"\n'
     'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n'
     f"except = [\n{names}\n]\n"
-    'reason = "functional ECO: the removed cells are dead gates and fillers under new cells, '
+    'reason = "functional ECO: the removed cells are dead gates of the old cones, '
     'and the added flops hang on existing clock leaves"\n')
 
 print("Functional ECO")

@@ -344,9 +344,9 @@ edge and back around the middle of the core, and its slowest load sees 22.5 ps
 of wire where the tree builder's estimate (M5 wire on the same placement)
 gives 9.9 ps. Of the other 15 nets of the root tree over 50 um, 14 route within
 2 ps of that estimate or faster, and one is 4.9 ps slower. The clock pins of
-the lane gates move by -3 to +5 ps. One detoured net on a branch that carries
-only late gates thus sets the late end, and the lane gates' PIPE registers,
-slightly early, set the other.
+the lane gates move by -3 to +5 ps. One detoured net above leaf gates thus sets
+the late end, and the lane gates' PIPE registers, slightly early, set the
+other.
 
 The tree stage cannot show this. The global route estimate overstates it (82.3
 ps on Sign-off 6's global route) and ranks the scratch trees below only
@@ -489,9 +489,11 @@ layout, and the tree stage figures are the flow's own after timing repair.
 (1) From the routed ECO database. The power recovery stage that follows it
 stopped at its last check, so there is no final layout (see the last section).
 The recovery stage leaves the clock network as it is, so the skew stands.
+
 (2) The routed repair stopped with HALF setup at -176.6 ps on the
 ``sts_core_edge`` flop, whose data comes from the divider straight off the
 ``core_pll`` pin, because the tree came out 30 to 50 ps later.
+
 (3) From the routed database before the routed repair, which stopped with HALF
 setup at -202 ps on the same flop. The HALF core insertion came out at 498 ps,
 over its 450 ps limit.
@@ -500,8 +502,7 @@ Bounding the distance between tree buffers to 60 um cut the routed change per
 sink to -9.9 to +11.4 ps on the signed-off placement and the skew to 45.4 ps.
 On the restitched placement it gave 52.2 ps, where the default gave 51.0 ps, and
 on the placement of the stitch in groups of 32 it gave 42.6 ps against 51.5 ps
-but took the HALF core insertion over its limit.
-At 40 um the trees came out 30 to 50 ps later (358 ps of ``pclk`` and 356 ps
+but took the HALF core insertion over its limit. At 40 um the trees came out 30 to 50 ps later (358 ps of ``pclk`` and 356 ps
 of core insertion at the tree stage), and HALF setup missed by 177 ps at the
 ``sts_core_edge`` flop in the routed repair. At 50 um the skew was 46.4 ps on
 the signed-off placement and 45.1 ps on the restitched one, but there the core
@@ -606,8 +607,8 @@ In 1.1, 7,767 of the 14,968 hops cross, against 5,160 in 1.0.1, and the hops
 from a gate to a gate of another kind rose from 291 to 2,114. The crossing hops
 carry 1,549 of the 1,635 hold buffers on scan inputs in the routed design
 (1,257 of 1,337 after the tree). ``make hold_buffers`` counts 1,623 of the
-3,622 as ``SDFH/SI from SDFH/QN``; the rest of the 1,635 have an inverter pair
-or a repair buffer in the string.
+3,622 as ``SDFH/SI from SDFH/QN``. The other 12 of the 1,635 have an inverter
+pair or a repair buffer in their string.
 
 Stitch in clock gate order
 --------------------------

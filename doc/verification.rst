@@ -534,8 +534,11 @@ Mutants of release 1.2
 
 The check was run on the RTL of release 1.2 at the three draws, first with
 the bench of release 1.1 and then with the bench of release 1.2. None of the
-three draws places a mutant in the MARKER_ERR logic, so that logic was also
-mutated by hand, one change at a time, and each copy run through the bench.
+three draws places a mutant in the MARKER_ERR logic. Nor do seeds 3 and 4,
+which were run for that reason alone and catch 25 and 22 of 30 (83.3% and
+73.3%, under the bar) with survivors not yet answered. The MARKER_ERR logic
+was therefore also mutated by hand, one change at a time, and each copy run
+through the bench.
 
 .. list-table::
    :header-rows: 1

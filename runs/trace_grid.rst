@@ -14,9 +14,9 @@ rebuilt grid drops 16.01 mV on VDD, as the routed one does.
 The drop is set by the SRAMs, which draw 68% of the power at the view's figure, and by how far
 each SRAM's current travels on M6 to an M7 strap of its net. An M7 pitch of 9.152 um (a third
 of the SRAM column pitch) with an offset of 3.666 um puts one strap pair over the middle of
-every column. On a scratch build through global route it drops 11.78 mV on VDD (1.68%) and
-11.42 mV on VSS (1.63%) at the view's power, with global route overflow no higher than the
-release's.
+every column. On a scratch build it drops 11.78 mV on VDD (1.68%) and 11.42 mV on VSS
+(1.63%) at the view's power, at global route and again after routing, with global route
+overflow no higher than the release's and no router violation.
 
 Commands
 --------
@@ -30,24 +30,27 @@ folder). Everything ran at 4 threads in a scratch clone.
    make grt FLOW_WORK=build/trial PNR_THREADS=4
    make drop_view_power DROP_WORK=build/drop_grt_base DROP_LAYOUT=build/grt_base
    make drop_view_power DROP_WORK=build/drop_grt_trial DROP_LAYOUT=build/grt_trial
+   make final flow_checks FLOW_WORK=build/trial PNR_THREADS=4
+   make drop_view_power DROP_WORK=build/drop_trial_routed DROP_LAYOUT=build/trial/results/asap7/furling_lwc/base
    make grt FLOW_WORK=build/trial5 PNR_THREADS=4
    make drop_view_power DROP_WORK=build/drop_grt_trial5 DROP_LAYOUT=build/grt_trial5
 
 The scratch builds started from the synthesized netlist of Sign-off 6 with its stamps, so
-the floorplan was redone with the changed ``flow/pdn.tcl`` and every stage after it up to
-global route. Floorplan to global route took 2 min 9 s. For each database at global route
-(``build/grt_base`` from the release's ``5_1_grt.odb``, ``build/grt_trial`` and
-``build/grt_trial5``) the router wrote the DEF, the netlist and an SPEF estimated from the
-global routes, under the names that ``make drop_view_power`` reads. The workload then ran on
+the floorplan was redone with the changed ``flow/pdn.tcl`` and every stage after it, through
+global route and for the first build also to the final database. Floorplan to global route
+took 2 min 9 s. For each database at global route (``build/grt_base`` from the release's
+``5_1_grt.odb``, ``build/grt_trial`` and ``build/grt_trial5``) the router wrote the DEF, the
+netlist and an SPEF estimated from the global routes, under the names that
+``make drop_view_power`` reads. The workload then ran on
 each netlist (4,311 words, BENCH PASS) and gave activity to every pin. The drop at global
 route therefore comes from placed cells, the netlist before the routed ECO and recovery, and
 estimated wires.
 
 The scratch grids were analysed in the trial session of ``make drop_grid_trial``, one
 session for each grid file, on the release's final DEF, parasitics and activity, with the
-session's order changed as given under "Cause and fix". Each took about 5 minutes.
-Via and strap counts were read from the special nets of the DEFs by a scratch script, and
-the grid was also written from the floorplan database and from a rebuild on the final DEF.
+session's order changed as given under "Cause and fix". Each took about 5 minutes. Via and
+strap counts were read from the special nets of the DEFs by a scratch script, and the grid
+was also written from the floorplan database and from a rebuild on the final DEF.
 
 The routed grid against the script
 ----------------------------------
@@ -421,14 +424,52 @@ SRAM of lane 15, the last column, whose pair is the last in the core.
    bins. Top: the released grid (16.01 mV). Bottom: M7 at 9.152 um (11.76 mV). Each SRAM is
    drawn at its one analysed point over its outline.
 
+The routed stages
+-----------------
+
+The first scratch build was then routed, mended by the ECO and the recovery stage, finished
+and checked in 5 min 49 s. Its routed grid has the counts of the floorplan's. The router left
+no violation, and the flow's checks passed in FULL, HALF and SHIFT. On the routed layout the
+drop at the view's power is the same as at global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed layout
+     - Release 1.1 (Sign-off 6 build)
+     - M7 at 9.152 um
+   * - Router violations
+     - 0
+     - 0
+   * - The flow's setup at SS, FULL (worst core end)
+     - +4.9 ps
+     - +5.0 ps
+   * - The flow's hold at FF, FULL
+     - +12.1 ps
+     - +12.1 ps
+   * - View's power, VDD
+     - 16.01 mV, 2.29%
+     - 11.78 mV, 1.68%
+   * - View's power, VSS
+     - 15.48 mV, 2.21%
+     - 11.42 mV, 1.63%
+   * - 1.5 mW per SRAM, VDD
+     - 8.98 mV, 1.28%
+     - 7.09 mV, 1.01%
+   * - 1.5 mW per SRAM, VSS
+     - 9.06 mV, 1.30%
+     - 6.69 mV, 0.96%
+
+At 1.5 mW per SRAM the worst points on the routed trial are logic cells beside the SRAMs of
+lanes 3 and 7, so that case moves with the placement more than with the grid.
+
 Not done
 --------
 
-* The new grid was taken through global route only. Detailed routing, the routed ECO and
-  recovery, DRC and sign-off's own drop were not run on it, so the V6 spacing and the router's
-  access to pins beside the new straps are unchecked.
-* The drop on the scratch builds is for placed cells with estimated wires. It agrees with the
-  routed figure on the release's layout to 0.02 mV at the SRAMs.
+* Sign-off was not run on the routed trial, so its DRC (the V6 spacing among them), LVS,
+  timing and its own drop are unchecked there. Only the router's checks and the flow's own
+  were run.
+* The second build (SRAM M5 at 1.08 um) was taken through global route only.
 * The analysis ties each SRAM's supply bars to one node, so the drop across an SRAM is not
   resolved, and its power rests on the typical-only view, as in "Drop 1".
 * The trial session's fix lives in the scratch clone. ``flow/drop_grid.tcl`` in the project
@@ -441,9 +482,10 @@ For the next layout
 M7 straps over every SRAM column. Set the M7 straps of ``flow/pdn.tcl`` to a pitch of
 9.152 um with an offset of 3.666 um, which puts one pair over the middle of each SRAM column.
 At the SRAM view's workload power the drop falls from 2.29% to 1.68% on VDD and from 2.21% to
-1.63% on VSS at global route, and to 0.94% at sign-off's 1.5 mW per SRAM. It costs three strap
-pairs and 1.1% of the M7 routing resource, with no more overflow at global route, and the
-routed layout must still pass DRC and sign-off's drop.
+1.63% on VSS, at global route and on the routed scratch layout, and to about 1% at sign-off's
+1.5 mW per SRAM. It costs three strap pairs and 1.1% of the M7 routing resource, with no more
+overflow at global route and no router violation, and the layout must still pass sign-off's
+DRC and drop.
 
 Scratch grid analysis. ``flow/drop_grid.tcl`` must build a scratch grid before it reads the
 constraints, the parasitics and the activity, because the grid generator clears the activity

@@ -1278,6 +1278,125 @@ on each rail, counting 1.5 mW in each SRAM (24 mW in all, in the macro band)
 and the logic's power from the workload run's activity. Signals route on M1
 to M7.
 
+Changes planned for the next layout
+-----------------------------------
+
+Release 1.2 is an ECO on release 1.1's layout, so none of the changes below is
+in it. Each was measured on release 1.1's layout or on a scratch build from
+its placement, and the run records give the commands and figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Change
+     - Measured cause
+     - Estimate
+   * - Scan chains stitched in clock gate order
+     - 7,767 of 14,968 chain hops run between different gated branches, and
+       they carry 1,549 of the 1,635 scan-input hold buffers ("Tree trace")
+     - crossing hops 371, hold buffers of the routed design 1,842 in place of
+       3,622, flop to flop scan wiring 67.8 mm in place of 30.6 mm, with the
+       scan shift simulation and the equivalence check passing
+   * - ``pclk`` skew measured on the routed tree in the flow
+     - the tree stage reads 28.6 ps, and one detoured net of the ``pclk`` root
+       tree (168 um against a 104 um box), feeding the record and write gates
+       of five lanes, adds 16 to 27 ps after routing ("Tree trace")
+     - no tree setting tried held the skew near 40 ps on every placement. A
+       50 to 60 um bound between tree buffers gave 42.6 to 46.4 ps on four of
+       five builds but took the core tree over its limits on two
+   * - Recovery guard of about 20 ps, per path, and routing of nets that a
+       threshold swap leaves without wires
+     - the 5 ps guard took FULL setup at SS from +16.8 to +3.9 ps in
+       sign-off's reading, and 843 ends came under 50 ps ("Paths 1"). A
+       swap of threshold alone routes nothing, and hold fell to -9.3 to
+       -33 ps on scratch builds ("Spare cells", "Tree trace")
+     - a 20 ps trial kept +17.8 ps for 0.54 mW of the 0.69 mW that the stage
+       saves. With the routing fix the stage passed on the spare-cell build
+   * - M7 straps at a pitch of 9.152 um with an offset of 3.666 um, one pair
+       over the middle of every SRAM column
+     - an SRAM's drop rises about 1 mV per um between its middle and the
+       nearest M7 strap of its net, and three SRAM columns have no strap over
+       them ("Grid trace")
+     - drop at the SRAM view's power 1.68% on VDD and 1.63% on VSS in place of
+       2.29% and 2.21%, on a scratch build through routing, 1.1% less M7
+       routing resource and no more overflow. Sign-off's DRC was not run on it
+   * - Scratch grid built before the activity is read
+     - the grid generator clears the activity read before it, so the rebuilt
+       grid of "Drop 1" and "Drop 2" was analysed at 78.5 mW in place of
+       176 mW. The routed grid holds every strap and via of its script
+       ("Grid trace")
+     - with the order changed, the rebuilt grid drops exactly as the routed
+       one (16.01 and 15.48 mV)
+   * - Timing model read-back in SHIFT with the clock gates timed
+     - the kit's clock gate Liberty passes no clock edge with ``scan_en``
+       held high, so the read-back leaves the 13,136 gated registers
+       unclocked and reads 1.9 ns more setup than sign-off ("Paths 1").
+       The views' SDC is not the cause
+     - with the gate cells timed as sign-off times them the read-back gives
+       +7,289.2 ps at ``scan_out[16]`` against sign-off's +7,306.9 ps
+   * - Spare cells
+     - the block has none, so a late fix needs new placement
+     - 54 groups of 18 cells, 972 cells and 101.6 um2 (0.85% of the cell
+       area), 0.80 uW of leakage at TT. None was removed or resized on a
+       scratch build through the routed stages ("Spare cells")
+
+Spare cells
+~~~~~~~~~~~
+
+The spares come in groups of the same contents, added after global placement
+and ahead of the scan stitch by ``flow/spare_cells.tcl``. A group holds two
+INVx2 and one INVx4, a BUFx2 and a BUFx4, two NAND2x1 and two NOR2x1, one each
+of AOI21x1, OAI21x1, AOI22x1, OAI22x1 and AO22x1 (a 2:1 mux with a spare
+inverter on its select, since the kit has no mux cell), a TIEHIx1 and a
+TIELOx1 for a patch, an SDFHx1 scan flop, and a TIELOx1 that holds the group's
+gate inputs low. The gates are LVT, since a late fix is most likely on a setup
+path, and the ties and the flop are RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Groups
+     - Clock of the spare flop
+   * - Lane fronts (``g_lane[N].u_front``)
+     - 16, one a lane
+     - ``pclk``
+   * - Deskew FIFOs (``g_lane[N].u_fifo``)
+     - 16, one a lane
+     - core
+   * - Crossbar band (``u_lane_xbar``)
+     - 8
+     - core
+   * - North strip (``u_bus_out``)
+     - 8
+     - core
+   * - Snapshot (``u_pclk_snapshot``)
+     - 2
+     - ``pclk``
+   * - Ring node (``u_reg_ring``)
+     - 1
+     - ``ring_clk``
+   * - Controller (``u_link_ctrl``)
+     - 2
+     - core
+   * - Deskew control (``u_deskew_ctrl``)
+     - 1
+     - core
+
+Each group is placed at the median of its unit's cells after global
+placement, and a unit with several groups is cut into equal shares along its
+wider side. Every gate input is tied to the group's TIELO and every output is
+left open. The gates, the ties and the tie nets are kept from optimization
+(dont_touch), so no repair removes, resizes or buffers them. The spare flop
+stays free of that mark, because the tree builder cannot reconnect a kept
+flop. Its D input is tied low, its clock pin hangs on the free root net of its
+domain so that the tree puts it on a nearby leaf, and the scan stitch chains
+it by location with the other flops. Spare flops therefore shift like any
+register, and the scan shift simulation counts them. A patch lifts the mark
+from the spare and its tie net, moves its inputs to the patch's nets and
+connects its output.
+
 Estimates and open points
 -------------------------
 

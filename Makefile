@@ -13,6 +13,10 @@ FLOW_NETLIST ?= $(BASE_NETLIST)
 FLOW_SDC     ?= constraints/furling_lwc_full.sdc
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/furling_lwc/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/furling_lwc/base
+RELEASE_RESULTS = $(FLOW_WORK)/results/asap7/furling_lwc/eco
+RELEASE_REPORTS = $(FLOW_WORK)/reports/asap7/furling_lwc/eco
+RELEASE_WORK    = $(FLOW_WORK)/eco
+RELEASE_FINAL   = $(RELEASE_WORK)/final
 FLOW_STAMPS   = $(FLOW_WORK)/stamps
 FINAL         = $(FLOW_WORK)/final
 VIEWS         = build/views
@@ -102,10 +106,14 @@ $(FLOW_STAMPS)/reports: FORCE
 	$(call content_stamp,$(REPORT_INPUTS))
 
 # stages
-# Each stage saves its own database and starts from the one before.
-.PHONY: flow floorplan place cts grt route eco recover final views flow_checks check_floorplan check_floorplan_fails
+# Each stage saves its own database and starts from the one before. Release 1.1 is built to its final
+# database, and the functional ECO of release 1.2 then works on that database.
+.PHONY: flow release_1_1 floorplan place cts grt route eco recover final views flow_checks flow_checks_release
+.PHONY: check_floorplan check_floorplan_fails
 
-flow: route eco recover final flow_checks
+flow: release_1_1 synth eco_functional flow_checks_release doc/layout.png
+
+release_1_1: route eco recover final flow_checks
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -155,7 +163,7 @@ eco: $(FLOW_RESULTS)/5_4_eco.odb
 
 recover: $(FLOW_RESULTS)/5_route.odb
 
-final: $(FINAL)/furling_lwc.def $(FINAL)/furling_lwc.gds $(FINAL)/furling_lwc.odb doc/layout.png
+final: $(FINAL)/furling_lwc.def $(FINAL)/furling_lwc.gds $(FINAL)/furling_lwc.odb
 
 $(FINAL)/furling_lwc.%: $(FLOW_RESULTS)/6_final.odb
 	mkdir -p $(@D)
@@ -189,37 +197,46 @@ $(PLACED)/layout.png: $(PLACED)/furling_lwc.def $(FLOW_STAMPS)/reports
 doc/layout_placed.png: $(PLACED)/layout.png
 	$(IMAGE_SHRINK) $< -resize 640x -colors 32 $@
 
-$(FINAL)/layout.png: $(FINAL)/furling_lwc.def $(FLOW_STAMPS)/reports
+$(RELEASE_FINAL)/layout.png: $(RELEASE_FINAL)/furling_lwc.def $(FLOW_STAMPS)/reports
 	FLOW_DEF=$(abspath $<) FLOW_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(ORFS_PICTURE) RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=final_picture
 
-doc/layout.png: $(FINAL)/layout.png
+doc/layout.png: $(RELEASE_FINAL)/layout.png
 	$(IMAGE_SHRINK) $< -resize 640x -colors 32 $@
 
 # checks of the routed design, one session a mode
 # An endpoint that a mode leaves unclocked by case analysis must be timed in another.
-flow_checks: $(FLOW_RESULTS)/5_route.odb
+define run_flow_checks
 	@status=0; lists=1; for mode in $(MODES); do \
 	  FLOW_MODE=$$mode FLOW_MODE_SDC=$(abspath constraints/furling_lwc_$$mode.sdc) \
-	    FLOW_DATABASE=$(abspath $<) FLOW_DRC_REPORT=$(abspath $(FLOW_REPORTS)/5_route_drc.rpt) \
-	    FLOW_PENDING=$(abspath signoff/pending) FLOW_CLOCKLESS=$(abspath $(FLOW_WORK)/flow_checks_$$mode.clockless) \
-	    $(ORFS_RUN) RUN_SCRIPT=$(abspath scripts/flow_checks.tcl) RUN_LOG_NAME_STEM=flow_checks_$$mode \
-	    > $(FLOW_WORK)/flow_checks_$$mode.txt 2>&1; \
-	  grep -E '^(PASS|FAIL)' $(FLOW_WORK)/flow_checks_$$mode.txt || { echo "FAIL $$mode: no result"; status=1; }; \
-	  grep -q '^checks: passed' $(FLOW_WORK)/flow_checks_$$mode.txt || status=1; \
+	    FLOW_DATABASE=$(abspath $(1)) FLOW_DRC_REPORT=$(abspath $(2)) \
+	    FLOW_PENDING=$(abspath signoff/pending) FLOW_CLOCKLESS=$(abspath $(3))_$$mode.clockless \
+	    $(ORFS_RUN) RUN_SCRIPT=$(abspath scripts/flow_checks.tcl) RUN_LOG_NAME_STEM=$(notdir $(3))_$$mode \
+	    > $(3)_$$mode.txt 2>&1; \
+	  grep -E '^(PASS|FAIL)' $(3)_$$mode.txt || { echo "FAIL $$mode: no result"; status=1; }; \
+	  grep -q '^checks: passed' $(3)_$$mode.txt || status=1; \
 	done; \
-	sort $(FLOW_WORK)/flow_checks_full.clockless > $(FLOW_WORK)/flow_checks_unclocked || lists=0; \
+	sort $(3)_full.clockless > $(3)_unclocked || lists=0; \
 	for mode in half shift; do \
-	  sort $(FLOW_WORK)/flow_checks_$$mode.clockless > $(FLOW_WORK)/flow_checks_mode.clockless || lists=0; \
-	  comm -12 $(FLOW_WORK)/flow_checks_mode.clockless $(FLOW_WORK)/flow_checks_unclocked > $(FLOW_WORK)/flow_checks_unclocked.new; \
-	  mv $(FLOW_WORK)/flow_checks_unclocked.new $(FLOW_WORK)/flow_checks_unclocked; \
+	  sort $(3)_$$mode.clockless > $(3)_mode.clockless || lists=0; \
+	  comm -12 $(3)_mode.clockless $(3)_unclocked > $(3)_unclocked.new; \
+	  mv $(3)_unclocked.new $(3)_unclocked; \
 	done; \
 	if [ $$lists -eq 0 ]; then \
 	  echo "FAIL endpoints that no mode clocks: a mode's list is missing"; status=1; \
-	elif [ -s $(FLOW_WORK)/flow_checks_unclocked ]; then \
-	  echo "FAIL endpoints that no mode clocks: $$(wc -l < $(FLOW_WORK)/flow_checks_unclocked) in $(FLOW_WORK)/flow_checks_unclocked"; status=1; \
+	elif [ -s $(3)_unclocked ]; then \
+	  echo "FAIL endpoints that no mode clocks: $$(wc -l < $(3)_unclocked) in $(3)_unclocked"; status=1; \
 	else echo "PASS endpoints that no mode clocks"; fi; \
 	exit $$status
+endef
+
+flow_checks: $(FLOW_RESULTS)/5_route.odb
+	$(call run_flow_checks,$<,$(FLOW_REPORTS)/5_route_drc.rpt,$(FLOW_WORK)/flow_checks)
+
+# the same on release 1.2, with the router's report of the ECO's last routing
+flow_checks_release: $(RELEASE_RESULTS)/6_final.odb
+	mkdir -p $(FLOW_WORK)/eco
+	$(call run_flow_checks,$<,$(RELEASE_REPORTS)/eco_route_drc.rpt,$(FLOW_WORK)/eco/flow_checks)
 
 # hold buffers by class after the tree, on global routes and in the routed design
 .PHONY: hold_buffers

@@ -6,7 +6,7 @@
 # the first case on a scratch grid whose M7 straps stand at DROP_M7_PITCH.
 
 DROP_WORK      ?= build/drop
-DROP_LAYOUT    ?= $(FLOW_RESULTS)
+DROP_LAYOUT    ?= $(RELEASE_RESULTS)
 DROP_PLATFORM   = $(FLOW_HOME)/platforms/asap7
 DROP_LEFS       = $(DROP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(DROP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

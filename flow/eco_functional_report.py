@@ -40,12 +40,20 @@ flops = [row[0] for row in rows(work / "added_flops.txt")]
 # the frozen table for the sign-off configuration, with the removed cells and the added flops
 # Filler cells are not compared, so they are not listed.
 removed_logic = [name for name in removed if not re.match(r"^(FILLER|DECAP)", start[name][0])]
-names = ",\n".join(f"  '{name}'" for name in removed_logic + flops)
+listed = [f"  '{name}'," for name in removed_logic]
+listed[-1:] = [listed[-1] if listed else "  # none"]
+added_flops = [f"  '{name}'," for name in flops]
 (work / "frozen.toml").write_text(
+    "# written by the functional ECO stage (flow/eco_functional_report.py)\n"
     "[frozen]\n"
     f'start = "{start_def}"\n'
     'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n'
-    f"except = [\n{names}\n]\n"
+    "except = [\n"
+    f"  # placement: {len(removed_logic)} gates of the old cones left without loads and swept\n"
+    + "\n".join(listed) + "\n"
+    f"  # clock tree: {len(flops)} flops of the new RTL, hung on existing leaf buffers and gates\n"
+    + "\n".join(added_flops).rstrip(",") + "\n"
+    "]\n"
     'reason = "functional ECO: the removed cells are dead gates of the old cones, '
     'and the added flops hang on existing clock leaves"\n')
 

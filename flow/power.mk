@@ -2,7 +2,7 @@
 # The netlist of the database runs the bench's workload without delays, and its dump gives the
 # activity of every net. make power_estimate POWER_DATABASE=.../3_place.odb judges a placement.
 
-POWER_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+POWER_DATABASE ?= $(RELEASE_RESULTS)/6_final.odb
 POWER_SPEF     ?= $(wildcard $(basename $(POWER_DATABASE)).spef)
 POWER_DIR      ?= build/power/$(basename $(notdir $(POWER_DATABASE)))
 POWER_PLATFORM  = $(FLOW_HOME)/platforms/asap7

@@ -20,11 +20,11 @@ $(FLOW_STAMPS)/views: FORCE
 # hand-off views
 views: $(VIEWS)/furling_lwc.gds $(VIEWS)/furling_lwc.lef $(VIEWS)/furling_lwc.v $(VIEW_SPEF) $(VIEW_LIBERTY) $(VIEW_SDC)
 
-$(VIEWS)/furling_lwc.gds: $(FINAL)/furling_lwc.gds
+$(VIEWS)/furling_lwc.gds: $(RELEASE_FINAL)/furling_lwc.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/furling_lwc.lef $(VIEWS)/furling_lwc.v &: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/views
+$(VIEWS)/furling_lwc.lef $(VIEWS)/furling_lwc.v &: $(RELEASE_RESULTS)/6_final.odb $(FLOW_STAMPS)/views
 	mkdir -p $(@D)
 	FLOW_DATABASE=$(abspath $<) FLOW_VIEWS=$(abspath $(VIEWS)) \
 	  $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/views_abstract.tcl) RUN_LOG_NAME_STEM=views_abstract
@@ -32,7 +32,7 @@ $(VIEWS)/furling_lwc.lef $(VIEWS)/furling_lwc.v &: $(FLOW_RESULTS)/6_final.odb $
 # One session for each corner's parasitics and for each corner's timing model of a mode, so
 # that no view takes another corner's delays. With several corners loaded, the fast model
 # got the slow clock-to-output.
-$(VIEW_SPEF): $(VIEWS)/furling_lwc_%.spef: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/views
+$(VIEW_SPEF): $(VIEWS)/furling_lwc_%.spef: $(RELEASE_RESULTS)/6_final.odb $(FLOW_STAMPS)/views
 	mkdir -p $(@D)
 	FLOW_DATABASE=$(abspath $<) FLOW_SPEF=$(abspath $@) \
 	  $(ORFS_RUN) $(call view_corners,$*) RUN_SCRIPT=$(abspath flow/views_parasitics.tcl) RUN_LOG_NAME_STEM=views_spef_$*
@@ -41,7 +41,7 @@ $(FLOW_WORK)/views/furling_lwc_%_model.sdc: constraints/furling_lwc_%.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEW_LIBERTY): $(VIEWS)/furling_lwc_%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEW_SPEF) \
+$(VIEW_LIBERTY): $(VIEWS)/furling_lwc_%.lib: $(RELEASE_RESULTS)/6_final.odb $(VIEW_SPEF) \
   $(foreach mode,$(VIEW_MODELS),$(FLOW_WORK)/views/furling_lwc_$(mode)_model.sdc) $(FLOW_STAMPS)/views
 	FLOW_DATABASE=$(abspath $<) FLOW_LIBERTY=$(abspath $@) FLOW_LIBRARY=furling_lwc_$* \
 	  FLOW_MODEL_HOOK=$(if $(FLOW_MODEL_HOOK),$(abspath $(FLOW_MODEL_HOOK))) \
@@ -52,7 +52,7 @@ $(VIEW_LIBERTY): $(VIEWS)/furling_lwc_%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEW_
 
 # The constraints as integration reads them: each port budget names the register nearest the
 # mean clock arrival at all three corners.
-$(VIEW_SDC): $(VIEWS)/furling_lwc_%.sdc: $(FLOW_RESULTS)/6_final.odb $(VIEW_SPEF) $(FLOW_STAMPS)/views
+$(VIEW_SDC): $(VIEWS)/furling_lwc_%.sdc: $(RELEASE_RESULTS)/6_final.odb $(VIEW_SPEF) $(FLOW_STAMPS)/views
 	FLOW_DATABASE=$(abspath $<) FLOW_VIEWS=$(abspath $(VIEWS)) FLOW_MODE=$* \
 	  FLOW_MODE_SDC=$(abspath constraints/furling_lwc_$*.sdc) \
 	  $(ORFS_RUN) $(call view_corners,$(VIEW_CORNERS)) \

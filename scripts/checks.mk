@@ -83,7 +83,9 @@ gate_duty_fails:
 # It is written afresh on every call and never names the database as a prerequisite, so that a check
 # cannot start the flow.
 
-LAYOUT_DATABASE = $(call newest,$(wildcard $(addprefix $(LAYOUT_STAGES)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+# Once the functional ECO has run, its final database is the release's.
+RELEASE_DATABASE = $(wildcard $(FLOW_WORK)/eco/final/furling_lwc.odb)
+LAYOUT_DATABASE  = $(or $(RELEASE_DATABASE),$(call newest,$(wildcard $(addprefix $(LAYOUT_STAGES)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb))))
 CHECK_NETLIST   = $(CHECKS)/netlist/furling_lwc.v
 LAYOUT_SHELL    = $(PNR_EXE) -exit -no_splash -threads 4
 
@@ -100,7 +102,7 @@ check_netlist:
 
 SCAN_NETLIST ?= $(CHECK_NETLIST)
 SCAN_OUT     ?= $(CHECKS)/scan_sim
-SCAN_CHAINS   = $(FLOW_WORK)/scan_chains.txt
+SCAN_CHAINS   = $(if $(RELEASE_DATABASE),$(FLOW_WORK)/eco/scan_chains.txt,$(FLOW_WORK)/scan_chains.txt)
 
 scan_sim: $(if $(filter $(CHECK_NETLIST),$(SCAN_NETLIST)),check_netlist)
 	mkdir -p $(SCAN_OUT)
@@ -162,7 +164,7 @@ slvt_share_fails: check_netlist
 
 # clock insertion, skew and slew per mode and corner
 
-CLOCK_LAYOUT = $(firstword $(wildcard $(FLOW_WORK)/final/furling_lwc.def $(LAYOUT_STAGES)/4_cts.odb))
+CLOCK_LAYOUT = $(firstword $(wildcard $(FLOW_WORK)/eco/final/furling_lwc.def $(FLOW_WORK)/final/furling_lwc.def $(LAYOUT_STAGES)/4_cts.odb))
 CLOCK_SPEF   = $(call newest,$(shell find build/signoff/furling_lwc -name '*.spef' 2>/dev/null))
 CLOCK_REPORT ?= $(CHECKS)/clock_report.txt
 CLOCK_OUT    ?= $(CHECKS)/clock

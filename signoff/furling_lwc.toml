@@ -1,11 +1,11 @@
-include = "signoff/furling_lwc.limits.toml"
+include = ["signoff/furling_lwc.limits.toml", "signoff/furling_lwc.frozen.toml"]
 design = "design.json"
 patience = 3
 
 [files]
 synth = "build/synth/furling_lwc.v"
-def = "build/flow/final/furling_lwc.def"
-gds = "build/flow/final/furling_lwc.gds"
+def = "build/flow/eco/final/furling_lwc.def"
+gds = "build/flow/eco/final/furling_lwc.gds"
 
 [[mode]]
 name = "FULL"
@@ -45,13 +45,18 @@ from = ["u_reg_ring.commit_req", "u_reg_ring.snap_req", "u_link_ctrl.commit_ack"
 reason = "four-phase request and acknowledge levels of the commit and snapshot handshakes, and the toggle that announces new PIPE settings"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_deskew_ctrl.running"]
+reason = "the link state, a level taken to pclk through a two-flop synchronizer for the marker drop report"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_reg_ring.commit_cfg", "u_reg_ring.snap_clear"]
 reason = "the commit buffer and the snapshot clear are loaded before their request rises and held until it falls"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_link_ctrl.snap_status", "u_link_ctrl.snap_est_util", "u_link_ctrl.snap_est_txq", "u_link_ctrl.snap_est_idle", "u_link_ctrl.snap_deskew_err", "u_link_ctrl.snap_link_err", "u_pclk_snapshot.g_lane[*].err_held", "u_pclk_snapshot.g_lane[*].idle_held"]
+from = ["u_link_ctrl.snap_status", "u_link_ctrl.snap_est_util", "u_link_ctrl.snap_est_txq", "u_link_ctrl.snap_est_idle", "u_link_ctrl.snap_deskew_err", "u_link_ctrl.snap_link_err", "u_pclk_snapshot.g_lane[*].err_held", "u_pclk_snapshot.g_lane[*].idle_held", "u_pclk_snapshot.g_lane[*].marker_held"]
 reason = "snapshot words are captured before the acknowledge rises and held until the next request"
 
 [[crossing]]
@@ -105,3 +110,12 @@ reason = "the record head gate opens only with head_load, so the branch without 
 module = "link_ctrl"
 text = ["end else if (map_commit) begin"]
 reason = "the pending map gate opens only with map_commit or in reset, so the branch without either is taken only in shift, which the bench does not run"
+
+# the functional ECO's own targets: no start cell moves or changes size
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0

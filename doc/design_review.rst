@@ -280,3 +280,76 @@ by the layout of release 1.1 ("Sign-off 6").
      - Each gate's enabled cycles on the workload run, with a limit per class
        of gate.
      - ``make gate_duty`` (read clocks 64.4%, write clocks 96.6% of the run)
+
+Marker drop report review
+-------------------------
+
+The change of release 1.2 (MARKER_ERR) was reviewed from the specification,
+the change request and the RTL patch alone, with cycle-level simulations of
+the changed modules and of the block. The review found no fault in the RTL.
+It found six faults in the specification's text (M1 to M6), each fixed in
+"Furling-LWC interface", section "Marker drops", and the documents that cite
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - With markers every 4 words at x16 and no skew, every active lane
+       dropped the same markers (752 drops) and the link stayed up with no
+       byte lost, so "a drop takes the link down" was false. With one lane
+       dropping alone the link went down when the read reached that marker,
+       not at the next marker.
+     - medium
+     - The text says when a drop takes the link down and when it does not, and
+       that with MARKER_ERR and DESKEW_ERR both set the order cannot be told.
+     - bench run ``stall``: one lane alone drops, exactly its bit is set and
+       DESKEW_ERR stays clear. The case of every lane dropping rests on the
+       review's simulation; no bench run makes it.
+   * - M2
+     - "At most four records" did not predict the drops. A lane holds a
+       fifth record at its head, and the ``pclk`` side sees a release two to
+       three cycles late.
+     - low
+     - Five records a lane, a drop when the queue seen on ``pclk`` holds
+       four, and a freed entry usable three cycles after its release.
+     - the model's bounds on each lane's queue in every run
+   * - M3
+     - A marker taken in the cycle before a lane's clock stops is written or
+       dropped when the clock restarts, which the text excluded.
+     - low
+     - One sentence on that marker and the link state that judges it.
+     - no bench run. A hand mutation that drops the lane enable from the drop
+       term is not caught (``doc/verification.rst``).
+   * - M4
+     - After a core reset a queue reads as full from the reset's fourth
+       marker until the core side flushes, not for "a few cycles".
+     - low
+     - The window is stated. The RTL already masked it.
+     - bench run ``stall``: markers keep coming on one lane through a core
+       reset and its release, and nothing may be reported
+   * - M5
+     - "A drop in the cycle of the snapshot" named an internal cycle.
+     - low
+     - A drop within three ``pclk`` cycles of the capture appears in exactly
+       one of that snapshot and the next.
+     - the model's window at each capture; bench run ``stall`` with a
+       clearing and a non-clearing snapshot
+   * - M6
+     - The units table had no ``pclk_snapshot`` row, and the snapshot gates'
+       load and the gated flop count were release 1.1's.
+     - low
+     - Tables updated (33 flops a snapshot gate, 13,152 gated of 15,531).
+     - synthesis of release 1.2 (15,531 registers) and the ECO's report
+       (32 scan flops stitched, two synchronizer flops off the chains)
+
+The review also saw, on release 1.1 and 1.2 alike, ``sts_link_up`` stay high
+for about 119 ns after a retrain commit while the lane was already in P1.
+That is outside the change and is left as it is, since release 1.2 changes
+nothing else that a user can see. It is listed as an open point.

@@ -83,7 +83,7 @@ reset through a synchronizer on ``pclk``.
 Insertion. The port budgets below count from the mean clock arrival at the
 block's registers, so the link layer and the PHY must balance their own
 registers to that mean. The figures below are from the sign-off run
-"Sign-off 6" (release 1.1). The mean arrival is the sign-off's own figure at each corner.
+"Sign-off 7" (release 1.2). The mean arrival is the sign-off's own figure at each corner.
 The largest insertion and the skew are from the project's clock report on the
 same layout, which extracts with the platform's RC rules. They will change
 with each sign-off of a new layout.
@@ -100,37 +100,37 @@ with each sign-off of a new layout.
    * - ``core_pll``
      - FULL
      - core logic, bus and status
-     - 268.7, 203.5, 169.2
+     - 268.9, 203.7, 169.4
      - 309.5, 201.4
-     - 47.4
+     - 47.0
    * - ``core_div2`` (from ``core_pll``)
      - HALF
      - core logic, bus and status
-     - 336.3, 249.4, 203.8
-     - 382.3, 238.7
-     - 47.4
+     - 336.6, 249.6, 204.0
+     - 382.4, 238.7
+     - 47.0
    * - ``core_pll``
      - HALF
      - divider, rate mux, ``sts_core_edge`` flop
-     - 240.6, 182.1, 150.3
+     - 240.6, 182.1, 150.3 (Sign-off 6, flops that the ECO did not touch)
      -
      -
    * - ``pclk``
      - FULL, HALF
      - PIPE front ends and control
-     - 260.2, 202.7, 173.0
-     - 307.4, 209.8
+     - 261.1, 203.4, 173.6
+     - 307.9, 210.2
      - 54.1
    * - ``ring_clk``
      - FULL, HALF
      - ring node and registers
-     - 157.4, 120.8, 101.7
+     - 159.0, 121.9, 102.6
      -
-     - 3.9
+     - 3.5
    * - ``scan_clk``
      - SHIFT
      - every scan flop
-     - 374.4, 281.7, 228.7
+     - 376.5, 283.3, 230.0
      -
      -
 
@@ -337,12 +337,12 @@ Power
 
 The block's supply pins are its M7 straps. Its static drop budget is 2% of
 the supply on each rail, counting 1.5 mW in each of its 16 SRAMs, and
-"Sign-off 6" found 1.33% (9.3 mV). Drops in the levels above add to it, so
+"Sign-off 7" found 1.33% (9.3 mV). Drops in the levels above add to it, so
 the chip's grid must keep its own drop at the block's straps within the rest
 of the chip's budget.
 
 Power on the activity of the testbench's workload run (x16 in FULL,
-``bus_ready`` high, 4,463 ns), at TT, from "Sign-off 6" (release 1.1):
+``bus_ready`` high, 4,545 ns), at TT, from "Sign-off 7" (release 1.2):
 
 .. list-table::
    :header-rows: 1
@@ -350,15 +350,15 @@ Power on the activity of the testbench's workload run (x16 in FULL,
    * - Part
      - Power (mW)
    * - SRAM macros, 16, estimate
-     - 110.4
+     - 108.8
    * - Sequential cells
-     - 23.2
+     - 23.0
    * - Combinational cells
-     - 17.1
+     - 17.0
    * - Clock tree and clock gates
      - 16.0
    * - Total
-     - 166.6
+     - 164.8
    * - of the total, leakage
      - 2.2
 
@@ -391,7 +391,8 @@ Test
 
 The block has full scan in 48 chains, each inside one clock tree: 29 on the
 core tree, 17 on ``pclk`` and 2 on ``ring_clk``. The routed layout's chains
-hold 195 to 325 flops (15,016 in all in release 1.1), within the limit of 400.
+hold 195 to 325 flops (15,048 in all in release 1.2, 32 more than in release
+1.1, on three ``pclk`` chains), within the limit of 400.
 The scan flops have an inverted output, so 28 chains give ``scan_out`` inverted
 from ``scan_in``. Every clock gate, the 406 of release 1.1 included, is open
 while ``scan_en`` is high, so shift reaches every flop behind them. The layout flow writes each chain's tree, length, inversion
@@ -478,8 +479,19 @@ estimate.
 
 The platform has one set of RC rules, so the three SPEF files carry the same
 parasitics. Sign-off extracts its own, and on the views the worst setup slack
-at SS is 1.1 ps higher in FULL and 14.6 ps lower in HALF than "Sign-off 6"
-found (run "Views 5").
+at SS is 1.2 ps higher in FULL and 14.1 ps lower in HALF than "Sign-off 7"
+found (run "Views 6").
+
+The LEF of release 1.2 has release 1.1's size and pins, line for line, and its
+netlist has the same ports. Its obstructions on M2 to M7 and on the threshold
+implant layers differ, because the ECO routed 3,328 nets again and placed new
+cells ("Views 6").
+
+In SHIFT the open timer, reading the kit's clock gate Liberty, passes no clock
+edge through a gate whose ``scan_en`` is held high, so the 13,152 gated
+registers are left unclocked there and the read-back shows about 1.8 ns more
+setup than sign-off. A top that times SHIFT must time the clock gates as
+sign-off does ("Paths 1").
 
 The mode SDC names, for each port budget, the register nearest the mean clock
 arrival at all three corners at once. Sign-off picks that register at each
@@ -532,8 +544,9 @@ The bound was taken from run "Views 3" on the candidate 1.0.1 layout, whose larg
 optimism was 3.1 ps (PIPE inputs, hold at SS) and largest pessimism 7.5 ps
 (``bus_ready``, hold at SS), with about 2 ps added to each and rounded up. On
 the layout of release 1.0.1 (run "Views 4") they were 1.3 and 9.6 ps. On
-release 1.1 (run "Views 5") they are 2.4 ps (PIPE inputs, hold at SS) and
-1.9 ps (``sts_core_edge``, setup at FF), since the model sessions now time each
+release 1.1 (run "Views 5") they were 2.4 ps (PIPE inputs, hold at SS) and
+1.9 ps (``sts_core_edge``, setup at FF), and on release 1.2 (run "Views 6") the
+same, since the model sessions now time each
 input of a gate on its own, as the open timer does. Timed as switching
 together, two inputs of one AO32 on one net had made ``sts_txq_depth[2]``'s
 model 15 ps pessimistic. The comparison fails above it, and also for a missing model, a port group without a
@@ -569,7 +582,7 @@ wired straight to the wrapper's ports of the same names:
 In HALF the ``pclk_rst_n`` bound is 2,000 ps. The plain ``-from`` bound stays for
 the arc from ``core_rst_n`` to ``bus_valid``, which passes no register. With
 these lines the reset and scan ports are never optimistic, but up to 340 ps
-pessimistic. The clock arrivals on the release 1.1 layout (run "Views 5"), in ps:
+pessimistic. The clock arrivals on the release 1.2 layout (run "Views 6"), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -578,10 +591,10 @@ pessimistic. The clock arrivals on the release 1.1 layout (run "Views 5"), in ps
      - Smallest arrival SS, TT, FF
      - Largest arrival SS, TT, FF
    * - FULL
-     - 20.9, 14.3, 11.2
-     - 310.1, 241.6, 207.9
+     - 20.9, 14.3, 11.1
+     - 310.1, 242.0, 208.3
    * - HALF
-     - 20.9, 14.3, 11.2
+     - 20.9, 14.3, 11.1
      - 384.4, 288.5, 238.7
 
 They are measured on the flat side in each session and change with each layout.

@@ -265,6 +265,49 @@ width, and that ``ring_out_valid`` is low in ring reset. At its end every
 run takes a snapshot and reads MARKER_ERR against the model, which must give
 exactly 0 in every run that sends no extra AM.
 
+Changes to the bench in release 1.2
+-----------------------------------
+
+The bench and model were open for release 1.2. Existing checks were only added to.
+Changes to code that release 1.1 already had:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Change
+   * - Lane words of the PHY model
+     - carry a marker index, and the transmitter counts AM columns, so that the
+       model ties each AM at the port to the marker that was sent
+   * - Stream model
+     - tags each bus word with its marker and records each marker's position,
+       for the bounds on the record queues
+   * - ``pclk`` block of the bench
+     - feeds the marker model (addition only)
+   * - PHY model
+     - can turn one lane's SKP words into AMs, idle unless a run starts it
+   * - ``accept_word`` and the ``snapshot`` task
+     - pass delivered words and snapshot windows to the model (addition only)
+   * - ``finish_bench``
+     - takes one snapshot and checks 0x17 before the pass line
+   * - ``ring``
+     - the check that an unlisted address reads 0 moved from 0x17, now
+       MARKER_ERR, to 0x18, with the same strength; 0x17 gets its reset-value
+       check, and the snapshot collision loop runs four passes in place of three
+   * - ``reset_phase``
+     - the model is told of clearing SNAPSHOT frames that a ring reset may cut
+       short (addition only)
+   * - ``stall``
+     - a new section after the existing checks, which are unchanged
+   * - ``map``
+     - two more maps: logical 7 and 15 on lane 7 with lane 15 left out, and
+       logical 5 and 15 swapped
+   * - ``upshift``
+     - lane 10 is 8 ns late as well; every earlier check is kept and passes
+   * - ``resets``
+     - a snapshot after the ``pclk`` reset checks that the counters of lanes
+       asleep read 0 (addition only)
+
 Coverage of the review findings
 -------------------------------
 

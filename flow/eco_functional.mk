@@ -20,7 +20,7 @@ ECO_SCRIPTS = flow/eco_functional.tcl $(wildcard constraints/*.sdc)
 eco_functional: $(ECO_FINAL)/furling_lwc.odb $(ECO_FINAL)/furling_lwc.def $(ECO_FINAL)/furling_lwc.gds $(ECO_WORK)/report.txt
 
 $(ECO_STAMPS)/cones: $(ECO_OLD_NETLIST) $(ECO_NEW_NETLIST) FORCE
-	$(call content_stamp,$(ECO_OLD_NETLIST) $(ECO_NEW_NETLIST) flow/eco_functional_cones.py tools/eco.mk tools/eco_job.yaml)
+	$(call content_stamp,$(ECO_OLD_NETLIST) $(ECO_NEW_NETLIST) flow/eco_functional_cones.py tools/eco.mk tools/eco_job.yaml tools/eco_points.py)
 
 $(ECO_STAMPS)/start: FORCE
 	$(call content_stamp,$(ECO_START) flow/eco_functional_nets.tcl)

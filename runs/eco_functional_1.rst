@@ -147,6 +147,27 @@ project's clock report on sign-off's parasitics reads the figures in the table.
 Thirteen ``marker_err`` flops share one leaf buffer, and spreading them over
 leaves was not tried.
 
+A short list of changed points
+------------------------------
+
+A run of ``.ci/run`` on commit 4d7db4b, beside the release run, built an ECO layout
+that differed from Sign-off 7's (``15aea306...`` against ``8a97cfa3...``). Its proof
+sweep had counted 53 differing points but listed 48, so ``u_reg_ring.ring_out[0]``,
+``[1]``, ``[4]``, ``[14]`` and ``frame_read`` kept release 1.1's cones. The stage
+then checked only that no point was undecided, and the layout step passed. The CI's
+equivalence step failed on that layout (no answer, exit 2), so the fault was caught
+before any sign-off of it. The tool draws its list by threads against a time budget:
+the same sweep listed 48 points at one thread every time and 53 at eight threads.
+Sign-off 7's own sweep had listed all 53, with none undecided.
+
+Since commit d8d5241 the stage repeats the sweep, up to six times, until the union
+of the listed points holds as many as the verdict counts, and fails otherwise. Each
+listed point comes with its own counterexample, so the union holds only points that
+differ. The points are written in the order of a complete sweep (their registers'
+order in the golden netlist), and the rebuilt stage gives Sign-off 7's final DEF,
+byte for byte. A single sweep at one thread, given to the new step as its only
+report, fails it ("48 of 53 differing points listed").
+
 Not done
 --------
 

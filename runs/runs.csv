@@ -35,3 +35,4 @@ release_2,signoff,3.9,0.0,9.1,0,0,15704,"signoff --release on the Sign-off 6 bui
 eco_functional_1,eco,2.9,0.0,9.5,0,0,15787,"functional ECO of release 1.2 (MARKER_ERR) on release 1.1's routed database: 3144 cells added (1226 logic, 34 flops, 1850 fillers), 2050 removed (542 dead gates, 1508 fillers), none resized or moved, 3328 nets rerouted; figures from Sign-off 7"
 signoff_7,signoff,2.9,0.0,9.5,0,0,15787,"make signoff from a clean checkout of 7d9f695 in 49 min: release 1.1 rebuilt (final DEF byte for byte Sign-off 6's), the ECO, SIGNOFF PASS with the frozen check, 29 checks passed, own checks passed; 164.8 mW, cells and tree 56.0 mW; 74887 placed cells"
 views_6,views,4.1,,11.4,,,,"hand-off views of the Sign-off 7 layout read back; models within 2.4 ps optimistic and 1.9 ps pessimistic of flat timing; port list and LEF pins unchanged from release 1.1, LEF obstructions changed on M2 to M7"
+release_3,signoff,2.9,0.0,9.5,0,0,15787,"signoff --release on the Sign-off 7 build in 35 min: SIGNOFF PASS, 30 checks passed with the frozen check, no release bar failed"

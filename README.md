@@ -24,11 +24,16 @@ release 1.1 to its final database, byte for byte Sign-off 6's, ran the ECO stage
 it, gave SIGNOFF PASS in FULL, HALF and SHIFT at the slow, typical and fast corners
 with the `[frozen]` check applied, and passed the project's own checks ("Sign-off
 7", `runs/signoff_7.rst`, 49 minutes). `signoff run --release` on that build then
-gave RELEASE_RESULT ("Release 3", `runs/release_3.rst`). CI_RESULT Figures below
-come from Sign-off 7, with release 1.1's from "Sign-off 6" beside them.
+gave SIGNOFF PASS with 30 checks passed, the frozen check among them, and no release
+bar failed ("Release 3", `runs/release_3.rst`). CI_RESULT Figures below come from
+Sign-off 7, with release 1.1's from "Sign-off 6" beside them.
 
 Release 1.2: the RTL, constraints, flow and sign-off configuration of commit
-7d9f695. Later commits add run records and documents. `make flow` builds release
+7d9f695. Later commits add run records and documents, and one fix of the ECO
+stage (d8d5241): at 7d9f695 the stage's proof sweep could list fewer changed
+registers than it counted, which a CI run under load did and which its
+equivalence step caught. The fixed stage rebuilds Sign-off 7's final DEF byte
+for byte (`runs/eco_functional_1.rst`). `make flow` builds release
 1.1 and then the ECO; `make release_1_1` builds release 1.1 alone from the same
 checkout. The RTL change stands in `eco/marker_err.patch` against release 1.1's
 RTL, and `rtl/` holds the patched RTL that synthesis, the bench and sign-off read

@@ -25,7 +25,9 @@ it, gave SIGNOFF PASS in FULL, HALF and SHIFT at the slow, typical and fast corn
 with the `[frozen]` check applied, and passed the project's own checks ("Sign-off
 7", `runs/signoff_7.rst`, 49 minutes). `signoff run --release` on that build then
 gave SIGNOFF PASS with 30 checks passed, the frozen check among them, and no release
-bar failed ("Release 3", `runs/release_3.rst`). CI_RESULT Figures below come from
+bar failed ("Release 3", `runs/release_3.rst`). CI (`.ci/run` on a fresh clone of
+195554a, empty `HOME`) passed its 7 steps in 17 minutes and rebuilt release 1.1's
+and release 1.2's final DEFs byte for byte. Figures below come from
 Sign-off 7, with release 1.1's from "Sign-off 6" beside them.
 
 Release 1.2: the RTL, constraints, flow and sign-off configuration of commit

@@ -9,18 +9,32 @@ all: flow
 # layout
 
 FLOW_WORK    ?= build/flow
-FLOW_NETLIST ?= $(BASE_NETLIST)
+FLOW_NETLIST ?= $(SYNTH_DIR)/furling_lwc.v
 FLOW_SDC     ?= constraints/furling_lwc_full.sdc
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/furling_lwc/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/furling_lwc/base
-RELEASE_RESULTS = $(FLOW_WORK)/results/asap7/furling_lwc/eco
-RELEASE_REPORTS = $(FLOW_WORK)/reports/asap7/furling_lwc/eco
-RELEASE_WORK    = $(FLOW_WORK)/eco
-RELEASE_FINAL   = $(RELEASE_WORK)/final
 FLOW_STAMPS   = $(FLOW_WORK)/stamps
 FINAL         = $(FLOW_WORK)/final
 VIEWS         = build/views
 MODES         = full half shift
+
+# the release that views, power and drop read
+RELEASE_RESULTS = $(FLOW_RESULTS)
+RELEASE_FINAL   = $(FINAL)
+
+# layout settings of each release
+# Release 1.3 is the default. Release 1.1, which release 1.2 patches, is built in a folder of its
+# own with the settings it was signed off with, so that both rebuild byte for byte.
+export FLOW_M7_PITCH        ?= 9.152
+export FLOW_M7_OFFSET       ?= 3.666
+export FLOW_SCAN_ORDER      ?= gate
+export FLOW_SPARES          ?= 1
+export FLOW_RECOVER_GUARD   ?= 20
+export FLOW_RECOVER_VERSION ?= 2
+
+RELEASE_1_1_SETTINGS = FLOW_M7_PITCH=10.8 FLOW_M7_OFFSET=2.7 FLOW_SCAN_ORDER=location FLOW_SPARES=0 \
+  FLOW_RECOVER_GUARD=5 FLOW_RECOVER_VERSION=1
+RELEASE_1_2_WORK     = build/release_1_2
 
 # The platform bars every scan flop, clock gate and cell of a fractional drive from the
 # repairs. This list bars the weak logic cells alone, so that swapped scan flops can be
@@ -31,6 +45,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* $(addsuffix ASAP7*,$(WEAK_CELLS)) DFFHQx4_* DFFL* D
 # release 1.1, the base of the release 1.2 ECO
 # Release 1.2 is an ECO on release 1.1's routed database. Its RTL change stands in eco/ as patches, which
 # are taken back out of a copy of rtl/, so that release 1.1 is synthesized and laid out as it was signed off.
+# Release 1.3 lays out release 1.2's RTL afresh.
 BASE         = build/base
 BASE_NETLIST = $(BASE)/synth/furling_lwc.v
 ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
@@ -79,10 +94,10 @@ REPORT_INPUTS    = $(FLOW_SDC) constraints/furling_lwc_half.sdc flow/report_plac
   flow/layout_figures.tcl flow/write_def.tcl flow/picture.tcl
 
 $(FLOW_STAMPS)/floorplan: $(FLOW_NETLIST) FORCE
-	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOW_DONT_USE))
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOW_DONT_USE) $(FLOW_M7_PITCH) $(FLOW_M7_OFFSET))
 
 $(FLOW_STAMPS)/place: FORCE
-	$(call content_stamp,flow/scan_stitch.tcl)
+	$(call content_stamp,flow/scan_stitch.tcl flow/spare_cells.tcl,$(FLOW_SCAN_ORDER) $(FLOW_SPARES))
 
 $(FLOW_STAMPS)/cts: FORCE
 	$(call content_stamp,$(CTS_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS))
@@ -97,7 +112,7 @@ $(FLOW_STAMPS)/eco: FORCE
 	$(call content_stamp,$(ECO_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS))
 
 $(FLOW_STAMPS)/recover: FORCE
-	$(call content_stamp,$(RECOVER_INPUTS),$(FLOW_HOLD_REPAIR_ARGS) $(FLOW_RECOVER_ARGS))
+	$(call content_stamp,$(RECOVER_INPUTS),$(FLOW_HOLD_REPAIR_ARGS) $(FLOW_RECOVER_ARGS) $(FLOW_RECOVER_GUARD) $(FLOW_RECOVER_VERSION))
 
 $(FLOW_STAMPS)/final: FORCE
 	$(call content_stamp,$(FINAL_INPUTS))
@@ -106,14 +121,21 @@ $(FLOW_STAMPS)/reports: FORCE
 	$(call content_stamp,$(REPORT_INPUTS))
 
 # stages
-# Each stage saves its own database and starts from the one before. Release 1.1 is built to its final
-# database, and the functional ECO of release 1.2 then works on that database.
-.PHONY: flow release_1_1 floorplan place cts grt route eco recover final views flow_checks flow_checks_release
+# Each stage saves its own database and starts from the one before.
+.PHONY: flow release_1_1 release_1_2 floorplan place cts grt route eco recover final views flow_checks flow_checks_release
 .PHONY: check_floorplan check_floorplan_fails
 
-flow: release_1_1 synth eco_functional flow_checks_release doc/layout.png
+flow: route eco recover final flow_checks doc/layout.png doc/layout_placed.png
 
-release_1_1: route eco recover final flow_checks
+# Release 1.1 is built to its final database, and the functional ECO of release 1.2 then works on that
+# database.
+RELEASE_1_1 = $(MAKE) --no-print-directory FLOW_WORK=$(RELEASE_1_2_WORK) FLOW_NETLIST=$(BASE_NETLIST) $(RELEASE_1_1_SETTINGS)
+
+release_1_1:
+	$(RELEASE_1_1) route eco recover final flow_checks
+
+release_1_2:
+	$(RELEASE_1_1) route eco recover final flow_checks synth eco_functional flow_checks_release
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -197,11 +219,11 @@ $(PLACED)/layout.png: $(PLACED)/furling_lwc.def $(FLOW_STAMPS)/reports
 doc/layout_placed.png: $(PLACED)/layout.png
 	$(IMAGE_SHRINK) $< -resize 640x -colors 32 $@
 
-$(RELEASE_FINAL)/layout.png: $(RELEASE_FINAL)/furling_lwc.def $(FLOW_STAMPS)/reports
+$(FINAL)/layout.png: $(FINAL)/furling_lwc.def $(FLOW_STAMPS)/reports
 	FLOW_DEF=$(abspath $<) FLOW_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(ORFS_PICTURE) RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=final_picture
 
-doc/layout.png: $(RELEASE_FINAL)/layout.png
+doc/layout.png: $(FINAL)/layout.png
 	$(IMAGE_SHRINK) $< -resize 640x -colors 32 $@
 
 # checks of the routed design, one session a mode
@@ -233,10 +255,6 @@ endef
 flow_checks: $(FLOW_RESULTS)/5_route.odb
 	$(call run_flow_checks,$<,$(FLOW_REPORTS)/5_route_drc.rpt,$(FLOW_WORK)/flow_checks)
 
-# the same on release 1.2, with the router's report of the ECO's last routing
-flow_checks_release: $(RELEASE_RESULTS)/6_final.odb
-	mkdir -p $(FLOW_WORK)/eco
-	$(call run_flow_checks,$<,$(RELEASE_REPORTS)/eco_route_drc.rpt,$(FLOW_WORK)/eco/flow_checks)
 
 # hold buffers by class after the tree, on global routes and in the routed design
 .PHONY: hold_buffers
@@ -261,7 +279,12 @@ check_floorplan_fails: $(PLACED)/furling_lwc.def
 include flow/views.mk
 include flow/power.mk
 include flow/drop.mk
-include $(wildcard flow/eco_functional.mk)
+include flow/eco_functional.mk
+
+# the same on release 1.2, with the router's report of the ECO's last routing
+flow_checks_release: $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(ECO_WORK)
+	$(call run_flow_checks,$<,$(FLOW_WORK)/reports/asap7/furling_lwc/eco/eco_route_drc.rpt,$(ECO_WORK)/flow_checks)
 
 # end of layout
 

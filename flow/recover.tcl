@@ -110,6 +110,16 @@ proc round_close {block state stage} {
   puts "recover: $stage: $cells_before cells before, [expr {[llength [$block getInsts]] - $cells_before}] added,\
     $swapped with threshold voltage alone changed, $changed new, moved or resized, [dict size $nets] nets routed again"
   global_route -end_incremental
+
+  # A swap of threshold voltage alone leaves the net without wires, so every net that has
+  # lost its wires is routed again.
+  if {$::env(FLOW_RECOVER_VERSION) >= 2} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
   if {![dict size $nets]} {
     return 0
   }

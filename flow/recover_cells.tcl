@@ -7,8 +7,9 @@
 # setup guard, in ps
 # Resized cells are timed on the wires routed for their old pins. Recovery leaves thousands of
 # paths at its target, and routing the nets of resized cells again moved the worst of them by
-# up to 10 ps in trials, so the caller checks the new routes against the same guard.
-set recover_guard 5
+# up to 10 ps in trials, so the caller checks the new routes against the same guard. Release
+# 1.1 had 5 ps, which took FULL setup at SS from +16.8 to +3.9 ps in sign-off's reading.
+set recover_guard $::env(FLOW_RECOVER_GUARD)
 set recover_setup [expr {$::env(SETUP_SLACK_MARGIN) + $recover_guard}]
 set recover_block [ord::get_db_block]
 

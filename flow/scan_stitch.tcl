@@ -1,3 +1,8 @@
+# spares ahead of the stitch, so that the spare flops join the chains
+if {$::env(FLOW_SPARES)} {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+}
+
 set block [ord::get_db_block]
 set chain_count 48
 set chain_limit 400
@@ -54,6 +59,24 @@ proc clock_roots {net} {
   return $root_cache($key)
 }
 
+# clock gate of each flop, or the free branch of its root
+proc clock_branch {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {[regexp {^BUF} $master]} {
+      return [clock_branch [[$inst findITerm A] getNet]]
+    }
+  }
+  return free
+}
+
 set trees {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -64,7 +87,11 @@ foreach inst [$block getInsts] {
     utl::error FLW 930 "scan stitch: [$inst getName] reaches clock roots {$roots}"
   }
   set box [$inst getBBox]
-  dict lappend trees [lindex $roots 0] [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set flop [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$::env(FLOW_SCAN_ORDER) eq "gate"} {
+    lappend flop [clock_branch [[$inst findITerm CLK] getNet]]
+  }
+  dict lappend trees [lindex $roots 0] $flop
 }
 
 # chains per tree
@@ -94,7 +121,7 @@ while {$used < $chain_count} {
   incr used
 }
 
-# location groups by recursive bisection, each walked in rows
+# location groups by recursive bisection, each walked in rows (release 1.1)
 proc bisect {flops count} {
   if {$count == 1} {
     return [list $flops]
@@ -129,11 +156,82 @@ proc walk_rows {flops row_height} {
   return $order
 }
 
-set row_height [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+# chains in clock gate order
+# Consecutive flops share a clock gate wherever they can, because a hop from one gated branch
+# to another sees the skew between the branches, and such hops took most of the hold buffers.
+# The branches are visited in bands across the core by the middle of their flops, each branch
+# is walked in rows, and the sequence of a tree is cut into its chains at equal lengths. A
+# branch wider than a group is first cut by location, so that no walk sweeps a long row.
+proc bisect_size {flops size} {
+  if {[llength $flops] <= $size} {
+    return [list $flops]
+  }
+  set xs [lmap flop $flops {lindex $flop 1}]
+  set ys [lmap flop $flops {lindex $flop 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $flops]
+  set cut [expr {[llength $sorted] / 2}]
+  return [concat [bisect_size [lrange $sorted 0 [expr {$cut - 1}]] $size] [bisect_size [lrange $sorted $cut end] $size]]
+}
+
+proc gate_order {flops row_height band_height group_size} {
+  set branches {}
+  foreach flop $flops {
+    dict lappend branches [lindex $flop 3] $flop
+  }
+  set groups {}
+  set middles {}
+  dict for {branch members} $branches {
+    foreach group [bisect_size $members $group_size] {
+      set x [expr {[tcl::mathop::+ {*}[lmap flop $group {lindex $flop 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap flop $group {lindex $flop 2}]] / [llength $group]}]
+      lappend middles [list [llength $groups] $x $y $branch]
+      lappend groups $group
+    }
+  }
+
+  # groups of one branch side by side stay together
+  set order {}
+  set previous ""
+  set pending [walk_rows $middles $band_height]
+  while {[llength $pending]} {
+    set index 0
+    if {$previous ne ""} {
+      foreach middle $pending {
+        if {[lindex $middle 3] eq $previous} {
+          break
+        }
+        incr index
+      }
+      if {$index >= [llength $pending] || $index > 2} {
+        set index 0
+      }
+    }
+    set middle [lindex $pending $index]
+    set pending [lreplace $pending $index $index]
+    lappend order {*}[walk_rows [lindex $groups [lindex $middle 0]] $row_height]
+    set previous [lindex $middle 3]
+  }
+  return $order
+}
+
+set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_height [expr {4 * $site_height}]
 set chains {}
 dict for {root flops} $trees {
-  foreach group [bisect $flops [dict get $chains_by_tree $root]] {
-    lappend chains [list $root [walk_rows $group $row_height]]
+  set count [dict get $chains_by_tree $root]
+  if {$::env(FLOW_SCAN_ORDER) eq "gate"} {
+    set order [gate_order $flops $row_height [expr {40 * $site_height}] 32]
+    for {set index 0} {$index < $count} {incr index} {
+      set first [expr {int(round([llength $order] * double($index) / $count))}]
+      set last [expr {int(round([llength $order] * double($index + 1) / $count)) - 1}]
+      lappend chains [list $root [lrange $order $first $last]]
+    }
+  } else {
+    foreach group [bisect $flops $count] {
+      lappend chains [list $root [walk_rows $group $row_height]]
+    }
   }
 }
 

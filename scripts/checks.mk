@@ -83,8 +83,8 @@ gate_duty_fails:
 # It is written afresh on every call and never names the database as a prerequisite, so that a check
 # cannot start the flow.
 
-# Once the functional ECO has run, its final database is the release's.
-RELEASE_DATABASE = $(wildcard $(FLOW_WORK)/eco/final/furling_lwc.odb)
+# In release 1.2's folder, the functional ECO's final database is the release's.
+RELEASE_DATABASE = $(if $(filter $(RELEASE_1_2_WORK),$(FLOW_WORK)),$(wildcard $(FLOW_WORK)/eco/final/furling_lwc.odb))
 LAYOUT_DATABASE  = $(or $(RELEASE_DATABASE),$(call newest,$(wildcard $(addprefix $(LAYOUT_STAGES)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb))))
 CHECK_NETLIST   = $(CHECKS)/netlist/furling_lwc.v
 LAYOUT_SHELL    = $(PNR_EXE) -exit -no_splash -threads 4
@@ -164,7 +164,8 @@ slvt_share_fails: check_netlist
 
 # clock insertion, skew and slew per mode and corner
 
-CLOCK_LAYOUT = $(firstword $(wildcard $(FLOW_WORK)/eco/final/furling_lwc.def $(FLOW_WORK)/final/furling_lwc.def $(LAYOUT_STAGES)/4_cts.odb))
+CLOCK_LAYOUT = $(firstword $(wildcard $(if $(RELEASE_DATABASE),$(FLOW_WORK)/eco/final/furling_lwc.def) \
+  $(FLOW_WORK)/final/furling_lwc.def $(LAYOUT_STAGES)/4_cts.odb))
 CLOCK_SPEF   = $(call newest,$(shell find build/signoff/furling_lwc -name '*.spef' 2>/dev/null))
 CLOCK_REPORT ?= $(CHECKS)/clock_report.txt
 CLOCK_OUT    ?= $(CHECKS)/clock
@@ -240,16 +241,19 @@ check_own:
 	done; \
 	test -z "$$failed" || { echo "failed:$$failed (logs in $(CHECKS))"; exit 1; }
 
-# the level rebuilt to GDS, the whole sign-off run, then the own checks
+# the level rebuilt to GDS, release 1.2 rebuilt as the frozen check's start, the whole sign-off run,
+# then the own checks
 # The target shares its name with the signoff/ folder and the command, so it must stay phony. Each step
 # runs on its own line and leaves its status, so that a dry run starts no sign-off.
 signoff:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff_*.status
 	$(MAKE) --no-print-directory flow; echo $$? > $(CHECKS)/signoff_flow.status
+	$(MAKE) --no-print-directory release_1_2; echo $$? > $(CHECKS)/signoff_release_1_2.status
+	sha256sum $(RELEASE_1_2_WORK)/final/furling_lwc.def $(RELEASE_1_2_WORK)/eco/final/furling_lwc.def
 	signoff run -j 8 signoff/furling_lwc.toml --record; echo $$? > $(CHECKS)/signoff_run.status
 	$(MAKE) --no-print-directory check_own; echo $$? > $(CHECKS)/signoff_own.status
 	@failed=""; \
-	for step in flow run own; do \
+	for step in flow release_1_2 run own; do \
 	  test "$$(cat $(CHECKS)/signoff_$$step.status)" = 0 || failed="$$failed $$step"; \
 	done; \
 	test -z "$$failed" || { echo "signoff failed:$$failed"; exit 1; }

@@ -1,11 +1,11 @@
-include = ["signoff/furling_lwc.limits.toml", "signoff/furling_lwc.frozen.toml"]
+include = ["signoff/furling_lwc.limits.toml"]
 design = "design.json"
 patience = 3
 
 [files]
 synth = "build/synth/furling_lwc.v"
-def = "build/flow/eco/final/furling_lwc.def"
-gds = "build/flow/eco/final/furling_lwc.gds"
+def = "build/flow/final/furling_lwc.def"
+gds = "build/flow/final/furling_lwc.gds"
 
 [[mode]]
 name = "FULL"
@@ -111,11 +111,8 @@ module = "link_ctrl"
 text = ["end else if (map_commit) begin"]
 reason = "the pending map gate opens only with map_commit or in reset, so the branch without either is taken only in shift, which the bench does not run"
 
-# the functional ECO's own targets: no start cell moves or changes size
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
+# Release 1.3 is a new layout of release 1.2's RTL. Integration has placed the pins, so the ports,
+# pins, pin order and outline stay as release 1.2's final DEF has them, which `make release_1_2` builds.
+[frozen]
+start = "build/release_1_2/eco/final/furling_lwc.def"
+keep = ["ports", "pins", "pin_order", "outline"]

@@ -353,3 +353,212 @@ The review also saw, on release 1.1 and 1.2 alike, ``sts_link_up`` stay high
 for about 119 ns after a retrain commit while the lane was already in P1.
 That is outside the change and is left as it is, since release 1.2 changes
 nothing else that a user can see. It is listed as an open point.
+
+Release 1.3 layout change review
+--------------------------------
+
+The six changes of release 1.3 ("Furling-LWC specification", section "Changes
+planned for the next layout") were read against the layout of release 1.2
+before the first layout run, for interactions between the changes and with
+the layout. The sources were "Tree trace", "Paths 1", "Grid trace", "Spare
+cells" and "Sign-off 7", the flow scripts as changed for release 1.3 (grid,
+scan stitch, spare cells, tree hooks, routed repair and power recovery), the
+reports, logs and sign-off report of the clean build of release 1.2, and the
+global-route logs of the scratch builds that the traces kept. A few figures
+were read from release 1.2's final DEF and LEF (clock wire by layer, supply
+pins). No layout was run. The read-back change for SHIFT was judged from
+"Paths 1" alone, since no script for it is in the flow yet, and the RTL and
+the testbench were not read. Power figures of scratch builds are the flow's
+estimate, not sign-off's.
+
+Each finding names the measurement that a run must give. All of them are open
+until the 1.3 build answers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 15 35
+
+   * - ID
+     - Finding
+     - Risk
+     - Run that answers it
+   * - L1
+     - The M7 straps of the core grid are the block's supply pins. Release
+       1.2's final DEF and LEF carry 21 VDD and 21 VSS shapes on M7 at a
+       pitch of 10.8 um. A pitch of 9.152 um with an offset of 3.666 um gives
+       24 of each at other places, so every supply pin shape changes. The
+       frozen table keeps the pins of release 1.2's final DEF, and the views'
+       comparison must show every pin shape of the LEF unchanged.
+     - high. Both checks fail on the new grid, or they pass because they
+       leave supply pins out and the top's grid is not told that the block's
+       straps moved.
+     - The frozen check alone on the 1.3 floorplan written as DEF, with its
+       items for VDD and VSS, and the views' comparison of the LEF listing the
+       supply shapes of both releases. To be answered by the 1.3 build.
+   * - L2
+     - The stitch in the flow cuts each branch into groups of at most 32
+       flops before it walks them. "Tree trace" set that variant aside (536
+       crossing hops, 57.2 mm of scan wiring, 88 hold buffers on scan inputs
+       after the tree). Its recovery stage missed SHIFT hold at -33 ps, and
+       with a 60 um bound between tree buffers its HALF core insertion came to
+       498.4 ps. The estimates that the specification quotes (371 crossing
+       hops, 1,842 hold buffers, 67.8 mm) belong to the stitch without groups.
+     - high. Change 1 is judged against the other variant's estimates, and
+       the variant in the flow is the one whose recovery failed.
+     - The stitch figures of the 1.3 build with the variant named: crossing
+       hops, flop to flop scan wiring, chain lengths, hold buffers on scan
+       inputs after the tree and routed, and SHIFT hold at SS and FF after
+       recovery, beside both scratch stitches. To be answered by the 1.3
+       build.
+   * - L3
+     - "Tree trace" gives no overflow for the restitched build. Its global
+       route log reads 844 gcell edges over the adjusted capacity against
+       756 in release 1.2's layout, 60 of them in the lane strip's centre
+       against 6 and 436 in the macro band's centre against 400. Overflow on
+       M6 rose from 641 to 692 tracks and on M4 from 103 to 141, the wire from
+       907,572 to 970,964 um, and the nets across the centre line from 1,991
+       to 2,220. Core setup at global route fell from +6.3 to -13.0 ps. The
+       grid trial brought the count to 703 and the spares left it at 756, but
+       the three changes were never routed together.
+     - medium. The longer scan wiring lands on M4 and M6 in the bands that
+       already hold most of the overflow.
+     - Overflow at global route of the 1.3 build per layer and per band,
+       with the centre-line count, total wire and setup at global route,
+       against release 1.2's and the three trials'. To be answered by the 1.3
+       build.
+   * - L4
+     - A spare flop hangs on its root's net ahead of every clock gate, so the
+       clock gate order files it under the free branch of its tree. The
+       stitch chains the free branch together (2 hops from a gate to the free
+       branch in the restitched build), while the 54 spare flops sit at the
+       medians of their units across the core. The hops into and out of each
+       spare are then long. The spare flop carries no dont_touch mark, and
+       with the location stitch 32 hold buffers already sat on the spare
+       flops' scan nets.
+     - medium. Release 1.3 needs a record that no repair buffered a spare,
+       and long hops add scan wiring.
+     - For each spare flop of the 1.3 build, its chain neighbours, their
+       branches and the hop lengths, every cell that a repair placed on its
+       ``SI``, ``QN`` or ``CLK`` net at each stage, and the masters of all 972
+       spare cells after the final stage. To be answered by the 1.3 build.
+   * - L5
+     - The 18 spare flops on ``pclk`` hang on the root net of the tree whose
+       detoured net set release 1.2's skew, so they become leaves of that
+       root tree (the register spread after the tree went from 28.6 to
+       30.4 ps on the spare build). The detoured net, 168 um with 106.6 um on
+       M7, spans x = 83.5 to 139.0 um across the column of lanes 6 and 7,
+       which gains an M7 strap pair. No skew was measured on the routed grid
+       trial.
+     - medium. The fix of change 2 is tried on a root tree and an M7 layer
+       that differ from those it was traced on.
+     - ``pclk`` arrivals at SS on sign-off's parasitics of the 1.3 build, per
+       lane and branch as in "Tree trace" with the spare flops marked, and the
+       routed length against the pin box of every ``pclk`` root-tree net over
+       50 um (release 1.2: one net at 168 against 104 um). To be answered by
+       the 1.3 build.
+   * - L6
+     - In release 1.2, 48 of the 1,619 clock nets carry the clock non-default
+       rule (twice the spacing), with 1,429 um of wire, 722 um of it on M6 and
+       520 um on M7. All clock nets hold 40.0 mm, 9.3 mm on M6 and 5.8 mm on
+       M7. M6 carries 641 of the 787 tracks of overflow at global route, and
+       the new straps take 1.1% of the M7 resource (416,289 to 411,873). A
+       wider rule or layer range for clock nets, or clocks routed ahead of
+       the signals, takes tracks on these two layers. Clock nets routed
+       without the rule gave 50.0 ps of ``pclk`` skew but 63.6 ps of core
+       skew.
+     - medium. Such a fix acts on all three trees and on the layers where
+       the signals overflow.
+     - Clock wire per layer and the count of nets under the rule, overflow on
+       M6 and M7 at global route, and core and ``pclk`` skew on sign-off's SS
+       parasitics, each against release 1.2's. To be answered by the 1.3
+       build.
+   * - L7
+     - The restitched placement alone took core insertion at SS from 309.5
+       to 340.6 ps in FULL and from 382.3 to 423.4 ps in HALF, against the
+       tree's budget of 360 and 447 ps. On the stitch in groups of 32, a 60 um
+       bound between tree buffers took HALF to 498.4 ps, and a tree 30 to
+       50 ps later missed HALF setup at the ``sts_core_edge`` flop by 177 ps. A ``pclk`` fix that
+       reaches every clock net has about 24 ps of HALF insertion left.
+     - medium
+     - Core insertion in FULL and HALF at SS, core skew against release 1.2's
+       47.0 ps, and HALF setup at the ``sts_core_edge`` flop, on sign-off's
+       parasitics. To be answered by the 1.3 build.
+   * - L8
+     - ``flow/recover_cells.tcl`` hands the guard to the repair as one setup
+       margin for the whole design. In the 20 ps trial of "Paths 1" the worst
+       path lay under it, so the sizing changed nothing and only 715 registers
+       changed threshold voltage. Change 3 asks for a guard per path. A stage
+       that swaps threshold voltage alone is the case that left nets without
+       wires (hold -20.7 ps in the trial before the routing fix). Cells and
+       tree read 57.55 mW in the flow's estimate with the 20 ps guard against
+       57.01 mW at 5 ps. The restitch added 0.14 mW and the spares about
+       0.11 mW, about 57.8 mW against the 58.0 mW target in that estimate.
+       Sign-off read release 1.1 0.8 mW below the estimate.
+     - medium. The power target rests on the estimate's offset from sign-off,
+       and the guard is not the per-path one that change 3 asks for.
+     - The recovery log of the 1.3 build (cells resized, registers taken to
+       RVT, nets routed again, and nets without wires after each round, which
+       must be none), FULL setup at SS after recovery, and cells and tree at
+       sign-off's power against 58.0 mW and release 1.2's 56.0 mW. To be
+       answered by the 1.3 build.
+   * - L9
+     - The routing of nets without wires answers the case where nothing is
+       resized. "Tree trace" lists other failures of the stage on new
+       placements. The undo step stopped on a timing path through a port,
+       whose point has no instance, and ``recover_undo`` is unchanged. On four
+       builds the stage's own changes left hold under the 12 ps margin (-33
+       and -16.5 ps in SHIFT, -3.8 ps and just under 12 ps at FF). Their cause
+       was not traced, and the stage stops the flow if any of them recurs.
+     - high. The stage must not fail on a new placement.
+     - The recovery stage of the 1.3 build passing, with hold per mode at FF
+       and SS after it, a case of the undo step on a path through a port, and
+       the stage run again on the scratch databases that it failed on, where
+       they were kept. To be answered by the 1.3 build.
+   * - L10
+     - The spares add 972 cells and 101.6 um2 at the medians of their units
+       (utilization after detailed placement 63.2 to 63.6%), two groups of
+       them in ``u_link_ctrl``. On the spare build sign-off read HALF setup at
+       SS as +33.8 ps against +44.0 ps. "Paths 1" found that HALF's worst
+       paths are the crossings from the commit buffer, about 580 ps of data in
+       a 666 ps bound, but did not check whether the spares moved them.
+     - low. HALF must be held, and it keeps the larger margin.
+     - HALF setup at SS in sign-off for the 1.3 build, its ten worst paths
+       with the distance from their cells to the nearest spare group, and
+       utilization after detailed placement against release 1.2's. To be
+       answered by the 1.3 build.
+   * - L11
+     - "Paths 1" traced the 1.9 ns of SHIFT to the clock gate Liberty. The
+       kit's library passes no rising clock edge through a gate whose
+       ``scan_en`` is held high, and sign-off reads its own copy without that
+       condition. A
+       read-back that takes sign-off's copy agrees with sign-off, but a top
+       that reads the views with the kit's library still loses every gated
+       register and every scan port budget. The views' SDC, netlist and LEF
+       need no change for the read-back.
+     - medium. The comparison passes while integration's reading stays
+       1.9 ns off, and the flow comes to depend on a file of sign-off's
+       installation.
+     - The SHIFT read-back of the 1.3 views with the gates timed as sign-off
+       times them, within the FULL and HALF bounds, and again with the kit's
+       library, with "Furling-LWC integration", section "Hand-off views",
+       saying which reading a top gets. A comparison shows the delivered view
+       files unchanged by the read-back change. To be answered by the 1.3
+       build.
+   * - L12
+     - The release 1.3 scripts read six switches (``FLOW_M7_PITCH``,
+       ``FLOW_M7_OFFSET``, ``FLOW_SCAN_ORDER``, ``FLOW_SPARES``,
+       ``FLOW_RECOVER_GUARD``, ``FLOW_RECOVER_VERSION``), and release 1.1's
+       values give its old commands as read. The grid analysis does not
+       follow them. ``make drop_grid_trial`` edits the literal ``-pitch 10.8``
+       in ``flow/pdn.tcl``, which the script no longer holds, so the trial
+       stops at its own check. ``flow/drop_grid.tcl`` still builds a rebuilt
+       grid after reading the activity, which "Grid trace" found to lose the
+       power, so change 4's rebuilt grid is not yet analysed as planned.
+     - medium. The rebuilt-grid check cannot run from this checkout, and a
+       switch missed in a later edit would change release 1.1's layout
+       unseen.
+     - ``make release_1_1`` and ``make release_1_2`` from the release
+       checkout, with the sha256 of both final DEFs (``dcc18ed3...`` and
+       ``8a97cfa3...``), ``make drop_view_power`` on release 1.2 (2.29% and
+       2.21%) and on 1.3, and the rebuilt grid on the 1.3 layout giving the
+       routed grid's drop to the last digit. To be answered by the 1.3 build.

@@ -31,9 +31,10 @@ export FLOW_SCAN_ORDER      ?= gate
 export FLOW_SPARES          ?= 1
 export FLOW_RECOVER_GUARD   ?= 20
 export FLOW_RECOVER_VERSION ?= 2
+export FLOW_ECO_VERSION     ?= 2
 
 RELEASE_1_1_SETTINGS = FLOW_M7_PITCH=10.8 FLOW_M7_OFFSET=2.7 FLOW_SCAN_ORDER=location FLOW_SPARES=0 \
-  FLOW_RECOVER_GUARD=5 FLOW_RECOVER_VERSION=1
+  FLOW_RECOVER_GUARD=5 FLOW_RECOVER_VERSION=1 FLOW_ECO_VERSION=1
 RELEASE_1_2_WORK     = build/release_1_2
 
 # The platform bars every scan flop, clock gate and cell of a fractional drive from the
@@ -109,7 +110,7 @@ $(FLOW_STAMPS)/route: FORCE
 	$(call content_stamp,$(ROUTE_INPUTS))
 
 $(FLOW_STAMPS)/eco: FORCE
-	$(call content_stamp,$(ECO_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS))
+	$(call content_stamp,$(ECO_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS) $(FLOW_ECO_VERSION))
 
 $(FLOW_STAMPS)/recover: FORCE
 	$(call content_stamp,$(RECOVER_INPUTS),$(FLOW_HOLD_REPAIR_ARGS) $(FLOW_RECOVER_ARGS) $(FLOW_RECOVER_GUARD) $(FLOW_RECOVER_VERSION))

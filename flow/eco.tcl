@@ -129,10 +129,14 @@ set divided_input [lsearch -inline -all -exact -not [lmap pin $divided_input {
 if {[llength $divided_input] != 1} {
   utl::error FLW 961 "eco: the divided clock does not reach the gate ahead of [get_full_name $edge_flop] once"
 }
+# From release 1.3 only the divided clock's own paths are counted, since the enable's path into
+# the same gate can be the worst and no delay cell on this input mends it: on the first 1.3
+# layout the loop ran to its limit and took HALF setup to -182 ps.
+set edge_through [expr {$::env(FLOW_ECO_VERSION) >= 2 ? [list -through $divided_input] : {}}]
 set delay_cells 0
 while {$delay_cells < 8} {
   set slack [lindex [lsort -real [lmap scene {HALF_slow HALF_fast} {
-    get_property [lindex [find_timing_paths -path_delay min -to $edge_data -scene $scene] 0] slack
+    get_property [lindex [find_timing_paths -path_delay min {*}$edge_through -to $edge_data -scene $scene] 0] slack
   }]] 0]
   if {$slack >= $::env(HOLD_SLACK_MARGIN)} {
     break

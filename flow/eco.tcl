@@ -152,8 +152,11 @@ puts "eco: $delay_cells delay cells ahead of [get_full_name $divided_input]"
 # through it: one on the rate mux's enable took 38 ps of hold from the select's first stage.
 repair_design
 
-# Only the ends that miss the margin get buffers.
-repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose \
+# Only the ends that miss the margin get buffers. From release 1.3 the buffers keep the
+# recovery guard of setup slack, since a buffer on the trunk of bus_ready took FULL setup
+# from +51.7 to +4.5 ps on the first 1.3 layout.
+set hold_setup_margin [expr {$::env(FLOW_ECO_VERSION) >= 2 ? $::env(FLOW_RECOVER_GUARD) : 0}]
+repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose \
   {*}[expr {[info exists ::env(FLOW_HOLD_REPAIR_ARGS)] ? $::env(FLOW_HOLD_REPAIR_ARGS) : ""}]
 route_edit repair
 set missed [worst_slacks after]

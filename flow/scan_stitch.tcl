@@ -216,13 +216,59 @@ proc gate_order {flops row_height band_height group_size} {
   return $order
 }
 
+# spare flops beside their nearest flop
+# Each spare follows the flop of its tree nearest to it, so that its hops stay short.
+proc place_spares {order spares} {
+  set followers {}
+  foreach spare $spares {
+    set best 0
+    set best_distance {}
+    set index 0
+    foreach flop $order {
+      set distance [expr {abs([lindex $flop 1] - [lindex $spare 1]) + abs([lindex $flop 2] - [lindex $spare 2])}]
+      if {$best_distance eq {} || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    dict lappend followers $best $spare
+  }
+  set placed {}
+  set index 0
+  foreach flop $order {
+    lappend placed $flop
+    if {[dict exists $followers $index]} {
+      lappend placed {*}[dict get $followers $index]
+    }
+    incr index
+  }
+  return $placed
+}
+
+set spare_names {}
+if {[info exists ::spare_flops]} {
+  foreach name $::spare_flops {
+    dict set spare_names $name 1
+  }
+}
+
 set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set row_height [expr {4 * $site_height}]
 set chains {}
 dict for {root flops} $trees {
   set count [dict get $chains_by_tree $root]
   if {$::env(FLOW_SCAN_ORDER) eq "gate"} {
-    set order [gate_order $flops $row_height [expr {40 * $site_height}] 32]
+    set spares {}
+    set others {}
+    foreach flop $flops {
+      if {[dict exists $spare_names [lindex $flop 0]]} {
+        lappend spares $flop
+      } else {
+        lappend others $flop
+      }
+    }
+    set order [place_spares [gate_order $others $row_height [expr {40 * $site_height}] 32] $spares]
     for {set index 0} {$index < $count} {incr index} {
       set first [expr {int(round([llength $order] * double($index) / $count))}]
       set last [expr {int(round([llength $order] * double($index + 1) / $count)) - 1}]
@@ -271,6 +317,27 @@ proc port_buffer {port_name input_net output_net} {
   $buffer setPlacementStatus PLACED
 }
 
+# A spare flop's scan input and output pass cells of the stitch's own, kept with the nets between
+# them and the spare. The repairs cannot pad a kept net, so hold padding into the spare lands ahead
+# of its entry cell and padding from it lands behind its exit buffer, never on a spare's own net.
+# The entry is a delay cell, so that the hop into a spare rarely needs padding at all.
+proc spare_buffer {spare side net} {
+  set block [ord::get_db_block]
+  regsub {^spare_(.*)_flop$} [$spare getName] {\1} group
+  set master [expr {$side eq "entry" ? "HB4xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] scan_${side}_$group]
+  set output [odb::dbNet_create $block scan_${side}_${group}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}[$spare getLocation]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  if {$side eq "exit"} {
+    $net setDoNotTouch 1
+  }
+  return $output
+}
+
 set ::port_buffer_master NULL
 foreach iterm [[[$block findBTerm bus_ready] getNet] getITerms] {
   if {[[$iterm getInst] getMaster] != "NULL" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -292,10 +359,20 @@ foreach chain $chains port $ports {
   port_buffer "scan_in\[$index\]" [port_net "scan_in\[$index\]"] $previous
   foreach flop $flops {
     set inst [$block findInst [lindex $flop 0]]
+    set spare [dict exists $spare_names [lindex $flop 0]]
+    if {$spare} {
+      set previous [spare_buffer $inst entry $previous]
+    }
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $previous
+    if {$spare} {
+      $previous setDoNotTouch 1
+    }
     set previous [[$inst findITerm QN] getNet]
+    if {$spare} {
+      set previous [spare_buffer $inst exit $previous]
+    }
   }
 
   set out_term [$block findBTerm "scan_out\[$index\]"]

@@ -30,11 +30,11 @@ set spare_roots {
   ring u_clock_reset.u_ring_test_mux.u_mux
 }
 
-# groups by unit: name, instance name prefixes, clock root, groups
+# groups by unit: name, instance name prefixes, clock root, groups, path
 set spare_units {}
 for {set lane 0} {$lane < 16} {incr lane} {
-  lappend spare_units [list front_$lane [list "g_lane\\\[$lane\\\].u_front."] pclk 1]
-  lappend spare_units [list fifo_$lane [list "g_lane\\\[$lane\\\].u_fifo."] core 1]
+  lappend spare_units [list front_$lane [list "g_lane\\\[$lane\\\].u_front."] pclk 1 "g_lane\[$lane\].u_front"]
+  lappend spare_units [list fifo_$lane [list "g_lane\\\[$lane\\\].u_fifo."] core 1 "g_lane\[$lane\].u_fifo"]
 }
 set crossbar_slots {}
 set bus_slots {}
@@ -42,12 +42,12 @@ for {set slot 0} {$slot < 16} {incr slot} {
   lappend crossbar_slots "u_lane_xbar.g_slot\\\[$slot\\\]."
   lappend bus_slots "u_bus_out.g_slot\\\[$slot\\\]."
 }
-lappend spare_units [list crossbar $crossbar_slots core 8]
-lappend spare_units [list slot $bus_slots core 8]
-lappend spare_units {snapshot {u_pclk_snapshot.} pclk 2}
-lappend spare_units {ring {u_reg_ring.} ring 1}
-lappend spare_units {control {u_link_ctrl.} core 2}
-lappend spare_units {deskew {u_deskew_ctrl.} core 1}
+lappend spare_units [list crossbar $crossbar_slots core 8 u_lane_xbar]
+lappend spare_units [list slot $bus_slots core 8 u_bus_out]
+lappend spare_units {snapshot {u_pclk_snapshot.} pclk 2 u_pclk_snapshot}
+lappend spare_units {ring {u_reg_ring.} ring 1 u_reg_ring}
+lappend spare_units {control {u_link_ctrl.} core 2 u_link_ctrl}
+lappend spare_units {deskew {u_deskew_ctrl.} core 1 u_deskew_ctrl}
 
 proc spare_centre {inst} {
   set box [$inst getBBox]
@@ -159,10 +159,10 @@ proc spare_inputs {inst} {
 
 # groups
 # Every gate input goes to the group's own TIELO and every output stays open. The gates,
-# the tie and its net are kept from the repairs. The flop is left free, because the tree
-# builder stops on a kept flop. It hangs on its root's net, so that the tree gives it a
-# nearby leaf. Its output gets a net of its own, which the scan stitch takes to the next
-# flop of its chain.
+# the tie and its net are kept from the repairs. The flop stays free until the tree is
+# built, because the tree builder stops on a kept flop, and takes its mark then. It hangs on
+# its root's net, so that the tree gives it a nearby leaf. Its output gets a net of its own,
+# which the scan stitch takes to the next flop of its chain.
 set db [ord::get_db]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -170,14 +170,15 @@ set core [$block getCoreArea]
 set group_width [expr {int(3 * $dbu)}]
 set group_height [expr {3 * $row_height}]
 set report [open [file join $::env(WORK_HOME) spare_cells.txt] w]
-puts $report "# group unit root x y (um), then the cells"
+puts $report "# group unit root x y (um) path, then the cells with their pins as created"
 set kept {}
 set kept_nets {}
+set ::spare_flops {}
 set group_count 0
 set cell_count 0
 set area 0
 foreach unit $spare_units {
-  lassign $unit unit_name prefixes root count
+  lassign $unit unit_name prefixes root count path
   if {![dict exists $unit_points $unit_name]} {
     utl::error FLW 935 "spare cells: no cell of $unit_name matches {$prefixes}"
   }
@@ -213,6 +214,7 @@ foreach unit $spare_units {
     [$flop findITerm D] connect $low
     [$flop findITerm QN] connect [odb::dbNet_create $block spare_${group}_scan]
     lappend cells $flop
+    lappend ::spare_flops [$flop getName]
 
     # cells in rows of the group's width
     set column $x
@@ -229,9 +231,15 @@ foreach unit $spare_units {
       set area [expr {$area + $width * [[$inst getMaster] getHeight]}]
     }
 
-    puts $report "group $group $unit_name $root [format %.2f [expr {double($x) / $dbu}]] [format %.2f [expr {double($y) / $dbu}]]"
+    puts $report "group $group $unit_name $root [format %.2f [expr {double($x) / $dbu}]] [format %.2f [expr {double($y) / $dbu}]] $path"
     foreach inst $cells {
-      puts $report "  [$inst getName] [[$inst getMaster] getName]"
+      set pins {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] != "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+          lappend pins "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
+        }
+      }
+      puts $report "  [$inst getName] [[$inst getMaster] getName] [join $pins]"
     }
     incr group_count
     incr cell_count [llength $cells]

@@ -421,6 +421,461 @@ flop and the synchronizers are off the chains. In functional modes
 ``test_mode`` and ``scan_en`` are low, ``scan_in`` is ignored and ``scan_out``
 is not read.
 
+Spare cells
+-----------
+
+The layout holds 54 groups of spare cells for metal-only changes. Each group
+sits at the middle of the unit that it serves and holds the same 18 cells.
+The gates are LVT, and the ties and the flop are RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+   * - ``spare_G_inv_0``, ``spare_G_inv_1``
+     - INVx2
+   * - ``spare_G_inv_strong_0``
+     - INVx4
+   * - ``spare_G_buf_0``
+     - BUFx2
+   * - ``spare_G_buf_strong_0``
+     - BUFx4
+   * - ``spare_G_nand2_0``, ``spare_G_nand2_1``
+     - NAND2x1
+   * - ``spare_G_nor2_0``, ``spare_G_nor2_1``
+     - NOR2x1
+   * - ``spare_G_aoi21_0``, ``spare_G_oai21_0``
+     - AOI21x1, OAI21x1
+   * - ``spare_G_aoi22_0``, ``spare_G_oai22_0``
+     - AOI22x1, OAI22x1
+   * - ``spare_G_ao22_0``
+     - AO22x1, a 2:1 mux with a spare inverter on its select
+   * - ``spare_G_tiehi_0``, ``spare_G_tielo_0``
+     - TIEHIx1, TIELOx1, for a patch
+   * - ``spare_G_tie``
+     - TIELOx1 that drives the group's tie net ``spare_G_low``
+   * - ``spare_G_flop``
+     - SDFHx1 scan flop
+
+``G`` is the group's name in the table below. Every gate input is on the
+group's tie net and every gate output is open. The flop's D input is on the
+tie net, its scan enable on the scan enable tree, and its clock on a leaf of
+its domain's tree ahead of every clock gate, so it is clocked whenever its
+domain is. The flop is a member of a scan chain. Its scan input is driven by
+a delay cell ``scan_entry_G`` and its output drives a buffer ``scan_exit_G``,
+both beside it. These two cells belong to the chain, not to the spares, and
+the chain table lists the flop alone.
+
+Every spare cell is locked in place and marked dont_touch, as are the tie
+nets, the entry and exit cells and the nets between them and the flop. No
+repair of the layout flow moves, sizes or buffers them ("Spare cells 2").
+
+A patch lifts the dont_touch mark from the cells that it uses and from their
+tie net, moves their inputs from the tie net onto its own nets and connects
+their outputs. The other inputs stay on the tie net. A patch that uses a
+spare flop moves its D input onto the new logic and connects its output to
+the new loads beside ``scan_exit_G``, so the chain and the chain table stay
+as they are. The flop runs on the ungated clock. A register that needs a
+gated clock moves the flop's clock pin onto that gate's output net, and the
+flop then shifts with that gate open, as every gated register does.
+
+The table is written by ``make spare_report`` (``flow/report_spares.tcl``)
+from the final database, which also checks every spare cell against its
+master and connections when it was created. The place is the box of the
+group's cells in um. The clock gives the domain and the leaf buffer that
+drives the flop, and the chain gives the ``scan_in`` port of the chain and the
+flop's position counted from ``scan_in``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Unit
+     - Place (um)
+     - Cells
+     - Tie net
+     - Flop clock
+     - Flop chain
+   * - ``front_0``
+     - ``g_lane[0].u_front``
+     - 8.80, 12.15 to 12.37, 14.04
+     - 18 (``spare_front_0_*``)
+     - ``spare_front_0_low``
+     - pclk, ``clkbuf_leaf_77__015532_``
+     - 12, 225 of 310
+   * - ``fifo_0``
+     - ``g_lane[0].u_fifo``
+     - 23.98, 12.42 to 26.84, 13.77
+     - 18 (``spare_fifo_0_*``)
+     - ``spare_fifo_0_low``
+     - core, ``clkbuf_leaf_73__015533_``
+     - 1, 52 of 326
+   * - ``front_1``
+     - ``g_lane[1].u_front``
+     - 13.34, 27.00 to 16.69, 28.35
+     - 18 (``spare_front_1_*``)
+     - ``spare_front_1_low``
+     - pclk, ``clkbuf_leaf_76__015532_``
+     - 10, 65 of 309
+   * - ``fifo_1``
+     - ``g_lane[1].u_fifo``
+     - 3.29, 35.37 to 6.53, 36.45
+     - 18 (``spare_fifo_1_*``)
+     - ``spare_fifo_1_low``
+     - core, ``clkbuf_leaf_191__015533_``
+     - 7, 109 of 326
+   * - ``front_2``
+     - ``g_lane[2].u_front``
+     - 30.35, 10.80 to 33.64, 12.15
+     - 18 (``spare_front_2_*``)
+     - ``spare_front_2_low``
+     - pclk, ``clkbuf_leaf_82__015532_``
+     - 12, 149 of 310
+   * - ``fifo_2``
+     - ``g_lane[2].u_fifo``
+     - 49.36, 12.15 to 53.73, 14.04
+     - 18 (``spare_fifo_2_*``)
+     - ``spare_fifo_2_low``
+     - core, ``clkbuf_leaf_76__015533_``
+     - 7, 218 of 326
+   * - ``front_3``
+     - ``g_lane[3].u_front``
+     - 40.99, 28.35 to 44.50, 29.97
+     - 18 (``spare_front_3_*``)
+     - ``spare_front_3_low``
+     - pclk, ``clkbuf_leaf_79__015532_``
+     - 12, 118 of 310
+   * - ``fifo_3``
+     - ``g_lane[3].u_fifo``
+     - 39.85, 39.15 to 43.09, 40.23
+     - 18 (``spare_fifo_3_*``)
+     - ``spare_fifo_3_low``
+     - core, ``clkbuf_leaf_220__015533_``
+     - 7, 137 of 326
+   * - ``front_4``
+     - ``g_lane[4].u_front``
+     - 57.40, 10.80 to 61.94, 11.88
+     - 18 (``spare_front_4_*``)
+     - ``spare_front_4_low``
+     - pclk, ``clkbuf_leaf_84__015532_``
+     - 6, 178 of 309
+   * - ``fifo_4``
+     - ``g_lane[4].u_fifo``
+     - 63.02, 31.59 to 66.42, 33.21
+     - 18 (``spare_fifo_4_*``)
+     - ``spare_fifo_4_low``
+     - core, ``clkbuf_leaf_229__015533_``
+     - 7, 48 of 326
+   * - ``front_5``
+     - ``g_lane[5].u_front``
+     - 68.26, 13.50 to 72.25, 14.58
+     - 18 (``spare_front_5_*``)
+     - ``spare_front_5_low``
+     - pclk, ``clkbuf_leaf_85__015532_``
+     - 2, 22 of 309
+   * - ``fifo_5``
+     - ``g_lane[5].u_fifo``
+     - 68.15, 55.08 to 71.93, 56.43
+     - 18 (``spare_fifo_5_*``)
+     - ``spare_fifo_5_low``
+     - core, ``clkbuf_leaf_254__015533_``
+     - 18, 317 of 326
+   * - ``front_6``
+     - ``g_lane[6].u_front``
+     - 85.21, 10.80 to 88.24, 11.88
+     - 18 (``spare_front_6_*``)
+     - ``spare_front_6_low``
+     - pclk, ``clkbuf_leaf_56__015532_``
+     - 8, 228 of 309
+   * - ``fifo_6``
+     - ``g_lane[6].u_fifo``
+     - 89.59, 28.35 to 92.77, 29.70
+     - 18 (``spare_fifo_6_*``)
+     - ``spare_fifo_6_low``
+     - core, ``clkbuf_leaf_114__015533_``
+     - 15, 282 of 326
+   * - ``front_7``
+     - ``g_lane[7].u_front``
+     - 95.42, 12.42 to 99.52, 13.50
+     - 18 (``spare_front_7_*``)
+     - ``spare_front_7_low``
+     - pclk, ``clkbuf_leaf_92__015532_``
+     - 8, 292 of 309
+   * - ``fifo_7``
+     - ``g_lane[7].u_fifo``
+     - 111.51, 27.27 to 114.86, 28.62
+     - 18 (``spare_fifo_7_*``)
+     - ``spare_fifo_7_low``
+     - core, ``clkbuf_leaf_125__015533_``
+     - 7, 311 of 326
+   * - ``front_8``
+     - ``g_lane[8].u_front``
+     - 118.15, 10.53 to 121.99, 11.88
+     - 18 (``spare_front_8_*``)
+     - ``spare_front_8_low``
+     - pclk, ``clkbuf_leaf_94__015532_``
+     - 2, 276 of 309
+   * - ``fifo_8``
+     - ``g_lane[8].u_fifo``
+     - 118.53, 22.14 to 122.42, 23.49
+     - 18 (``spare_fifo_8_*``)
+     - ``spare_fifo_8_low``
+     - core, ``clkbuf_leaf_277__015533_``
+     - 15, 151 of 326
+   * - ``front_9``
+     - ``g_lane[9].u_front``
+     - 132.52, 10.80 to 136.13, 12.15
+     - 18 (``spare_front_9_*``)
+     - ``spare_front_9_low``
+     - pclk, ``clkbuf_leaf_91__015532_``
+     - 2, 223 of 309
+   * - ``fifo_9``
+     - ``g_lane[9].u_fifo``
+     - 142.94, 29.16 to 146.12, 30.78
+     - 18 (``spare_fifo_9_*``)
+     - ``spare_fifo_9_low``
+     - core, ``clkbuf_leaf_279__015533_``
+     - 15, 55 of 326
+   * - ``front_10``
+     - ``g_lane[10].u_front``
+     - 150.88, 8.64 to 155.36, 9.18
+     - 18 (``spare_front_10_*``)
+     - ``spare_front_10_low``
+     - pclk, ``clkbuf_leaf_89__015532_``
+     - 5, 281 of 309
+   * - ``fifo_10``
+     - ``g_lane[10].u_fifo``
+     - 149.31, 19.71 to 153.20, 20.79
+     - 18 (``spare_fifo_10_*``)
+     - ``spare_fifo_10_low``
+     - core, ``clkbuf_leaf_283__015533_``
+     - 1, 314 of 326
+   * - ``front_11``
+     - ``g_lane[11].u_front``
+     - 167.18, 32.13 to 170.32, 33.48
+     - 18 (``spare_front_11_*``)
+     - ``spare_front_11_low``
+     - pclk, ``clkbuf_leaf_71__015532_``
+     - 21, 113 of 309
+   * - ``fifo_11``
+     - ``g_lane[11].u_fifo``
+     - 172.58, 42.66 to 175.55, 44.28
+     - 18 (``spare_fifo_11_*``)
+     - ``spare_fifo_11_low``
+     - core, ``clkbuf_leaf_298__015533_``
+     - 1, 299 of 326
+   * - ``front_12``
+     - ``g_lane[12].u_front``
+     - 179.06, 8.91 to 183.17, 9.99
+     - 18 (``spare_front_12_*``)
+     - ``spare_front_12_low``
+     - pclk, ``clkbuf_leaf_96__015532_``
+     - 5, 77 of 309
+   * - ``fifo_12``
+     - ``g_lane[12].u_fifo``
+     - 176.20, 20.52 to 179.77, 21.60
+     - 18 (``spare_fifo_12_*``)
+     - ``spare_fifo_12_low``
+     - core, ``clkbuf_leaf_292__015533_``
+     - 1, 207 of 326
+   * - ``front_13``
+     - ``g_lane[13].u_front``
+     - 193.91, 44.82 to 196.94, 46.17
+     - 18 (``spare_front_13_*``)
+     - ``spare_front_13_low``
+     - pclk, ``clkbuf_leaf_73__015532_``
+     - 17, 128 of 309
+   * - ``fifo_13``
+     - ``g_lane[13].u_fifo``
+     - 193.59, 54.00 to 197.42, 55.35
+     - 18 (``spare_fifo_13_*``)
+     - ``spare_fifo_13_low``
+     - core, ``clkbuf_leaf_309__015533_``
+     - 24, 185 of 327
+   * - ``front_14``
+     - ``g_lane[14].u_front``
+     - 202.93, 8.37 to 206.93, 9.18
+     - 18 (``spare_front_14_*``)
+     - ``spare_front_14_low``
+     - pclk, ``clkbuf_leaf_75__015532_``
+     - 3, 296 of 309
+   * - ``fifo_14``
+     - ``g_lane[14].u_fifo``
+     - 200.45, 20.52 to 204.01, 21.87
+     - 18 (``spare_fifo_14_*``)
+     - ``spare_fifo_14_low``
+     - core, ``clkbuf_leaf_290__015533_``
+     - 1, 157 of 326
+   * - ``front_15``
+     - ``g_lane[15].u_front``
+     - 206.23, 42.66 to 209.25, 44.01
+     - 18 (``spare_front_15_*``)
+     - ``spare_front_15_low``
+     - pclk, ``clkbuf_leaf_73__015532_``
+     - 13, 231 of 309
+   * - ``fifo_15``
+     - ``g_lane[15].u_fifo``
+     - 201.96, 54.27 to 205.47, 55.62
+     - 18 (``spare_fifo_15_*``)
+     - ``spare_fifo_15_low``
+     - core, ``clkbuf_leaf_310__015533_``
+     - 16, 277 of 326
+   * - ``crossbar_0``
+     - ``u_lane_xbar``
+     - 63.13, 85.86 to 66.31, 87.21
+     - 18 (``spare_crossbar_0_*``)
+     - ``spare_crossbar_0_low``
+     - core, ``clkbuf_leaf_247__015533_``
+     - 37, 206 of 326
+   * - ``crossbar_1``
+     - ``u_lane_xbar``
+     - 90.67, 86.13 to 93.85, 87.21
+     - 18 (``spare_crossbar_1_*``)
+     - ``spare_crossbar_1_low``
+     - core, ``clkbuf_leaf_256__015533_``
+     - 33, 164 of 326
+   * - ``crossbar_2``
+     - ``u_lane_xbar``
+     - 99.04, 83.16 to 102.92, 84.24
+     - 18 (``spare_crossbar_2_*``)
+     - ``spare_crossbar_2_low``
+     - core, ``clkbuf_leaf_256__015533_``
+     - 35, 191 of 326
+   * - ``crossbar_3``
+     - ``u_lane_xbar``
+     - 120.31, 100.44 to 124.09, 101.79
+     - 18 (``spare_crossbar_3_*``)
+     - ``spare_crossbar_3_low``
+     - core, ``clkbuf_leaf_287__015533_``
+     - 40, 118 of 326
+   * - ``crossbar_4``
+     - ``u_lane_xbar``
+     - 147.58, 97.74 to 151.79, 99.09
+     - 18 (``spare_crossbar_4_*``)
+     - ``spare_crossbar_4_low``
+     - core, ``clkbuf_leaf_289__015533_``
+     - 34, 303 of 326
+   * - ``crossbar_5``
+     - ``u_lane_xbar``
+     - 169.02, 81.54 to 171.61, 82.89
+     - 18 (``spare_crossbar_5_*``)
+     - ``spare_crossbar_5_low``
+     - core, ``clkbuf_leaf_289__015533_``
+     - 30, 15 of 326
+   * - ``crossbar_6``
+     - ``u_lane_xbar``
+     - 176.26, 74.52 to 179.55, 76.14
+     - 18 (``spare_crossbar_6_*``)
+     - ``spare_crossbar_6_low``
+     - core, ``clkbuf_leaf_151__015533_``
+     - 24, 213 of 327
+   * - ``crossbar_7``
+     - ``u_lane_xbar``
+     - 198.99, 75.60 to 203.04, 76.95
+     - 18 (``spare_crossbar_7_*``)
+     - ``spare_crossbar_7_low``
+     - core, ``clkbuf_leaf_311__015533_``
+     - 32, 99 of 326
+   * - ``slot_0``
+     - ``u_bus_out``
+     - 22.95, 99.36 to 27.00, 100.71
+     - 18 (``spare_slot_0_*``)
+     - ``spare_slot_0_low``
+     - core, ``clkbuf_leaf_178__015533_``
+     - 36, 265 of 326
+   * - ``slot_1``
+     - ``u_bus_out``
+     - 46.71, 97.20 to 50.71, 98.55
+     - 18 (``spare_slot_1_*``)
+     - ``spare_slot_1_low``
+     - core, ``clkbuf_leaf_84__015533_``
+     - 43, 161 of 326
+   * - ``slot_2``
+     - ``u_bus_out``
+     - 65.93, 99.63 to 68.96, 101.25
+     - 18 (``spare_slot_2_*``)
+     - ``spare_slot_2_low``
+     - core, ``clkbuf_leaf_247__015533_``
+     - 46, 54 of 326
+   * - ``slot_3``
+     - ``u_bus_out``
+     - 91.26, 102.06 to 93.80, 103.14
+     - 18 (``spare_slot_3_*``)
+     - ``spare_slot_3_low``
+     - core, ``clkbuf_leaf_288__015533_``
+     - 42, 59 of 326
+   * - ``slot_4``
+     - ``u_bus_out``
+     - 158.87, 105.57 to 162.32, 106.92
+     - 18 (``spare_slot_4_*``)
+     - ``spare_slot_4_low``
+     - core, ``clkbuf_leaf_289__015533_``
+     - 39, 232 of 326
+   * - ``slot_5``
+     - ``u_bus_out``
+     - 183.17, 94.77 to 186.41, 95.85
+     - 18 (``spare_slot_5_*``)
+     - ``spare_slot_5_low``
+     - core, ``clkbuf_leaf_289__015533_``
+     - 45, 187 of 326
+   * - ``slot_6``
+     - ``u_bus_out``
+     - 196.56, 93.69 to 199.80, 95.31
+     - 18 (``spare_slot_6_*``)
+     - ``spare_slot_6_low``
+     - core, ``clkbuf_leaf_289__015533_``
+     - 41, 148 of 326
+   * - ``slot_7``
+     - ``u_bus_out``
+     - 210.98, 92.61 to 213.68, 94.23
+     - 18 (``spare_slot_7_*``)
+     - ``spare_slot_7_low``
+     - core, ``clkbuf_leaf_306__015533_``
+     - 31, 81 of 326
+   * - ``snapshot_0``
+     - ``u_pclk_snapshot``
+     - 8.64, 60.21 to 12.20, 61.83
+     - 18 (``spare_snapshot_0_*``)
+     - ``spare_snapshot_0_low``
+     - pclk, ``clkbuf_leaf_86__015532_``
+     - 25, 295 of 309
+   * - ``snapshot_1``
+     - ``u_pclk_snapshot``
+     - 34.13, 58.86 to 37.42, 60.48
+     - 18 (``spare_snapshot_1_*``)
+     - ``spare_snapshot_1_low``
+     - pclk, ``clkbuf_leaf_88__015532_``
+     - 25, 126 of 309
+   * - ``ring``
+     - ``u_reg_ring``
+     - 40.72, 78.84 to 44.50, 80.19
+     - 18 (``spare_ring_*``)
+     - ``spare_ring_low``
+     - ring, ``clkbuf_leaf_11__015920_``
+     - 29, 6 of 196
+   * - ``control_0``
+     - ``u_link_ctrl``
+     - 9.34, 87.21 to 13.28, 88.56
+     - 18 (``spare_control_0_*``)
+     - ``spare_control_0_low``
+     - core, ``clkbuf_leaf_173__015533_``
+     - 28, 318 of 326
+   * - ``control_1``
+     - ``u_link_ctrl``
+     - 83.59, 54.54 to 87.53, 56.16
+     - 18 (``spare_control_1_*``)
+     - ``spare_control_1_low``
+     - core, ``clkbuf_leaf_108__015533_``
+     - 18, 38 of 326
+   * - ``deskew``
+     - ``u_deskew_ctrl``
+     - 91.80, 44.55 to 95.20, 46.17
+     - 18 (``spare_deskew_*``)
+     - ``spare_deskew_low``
+     - core, ``clkbuf_leaf_106__015533_``
+     - 20, 290 of 326
+
 Hand-off views
 --------------
 

@@ -187,7 +187,9 @@ through every chain of its chain table (``build/g32/scan_chains.txt``):
    SCAN SIM PASS
 
 The spare flops shift like every other register, and the entry and exit cells keep
-each hop's polarity.
+each hop's polarity. ``make equivalence`` proved the same netlist equal to the RTL
+with ``scan_en`` and ``test_mode`` held low, registers paired freely, so the spare
+flops, whose outputs reach only their exit buffers, need no entry there.
 
 Commands
 --------
@@ -200,6 +202,7 @@ Commands
    make FLOW_WORK=build/g32 SCAN_STAGES="3_place 4_cts 5_1_grt 5_route 6_final" scan_report
    make FLOW_WORK=build/g32 hold_buffers
    make FLOW_WORK=build/g32 SIM_THREADS=3 scan_sim
+   make FLOW_WORK=build/g32 equivalence
    make FLOW_WORK=build/r11 FLOW_NETLIST=build/base/synth/furling_lwc.v PNR_THREADS=3 \
      FLOW_M7_PITCH=10.8 FLOW_M7_OFFSET=2.7 FLOW_SCAN_ORDER=location FLOW_SPARES=0 \
      FLOW_RECOVER_GUARD=5 FLOW_RECOVER_VERSION=1 \
@@ -218,7 +221,6 @@ Not done or weak
   between -83 and -37 ps in FULL over four trial placements that differed only in how
   the spares joined the chains, so a single build does not rank stitch variants. The stitch without groups was not run on the
   release 1.3 floorplan.
-- The equivalence check was not run on the trial's netlist.
 - The overflow is not split between the stitch, the spares and the other changes.
 - The flow's routed hold repair mends a remaining end with a delay cell at its own pin.
   At a spare flop's scan input that pin is kept, and the stage would stop, so the

@@ -145,6 +145,45 @@ buffers in place of 1,549. Hold buffers fell by 1,505 in the routed design, and 
 1,387 on scan inputs. The other classes are led by the PIPE input registers (841)
 and the SRAM write data (590), as in release 1.2.
 
+Stitch variants
+---------------
+
+The stitch without groups was also run on the trial's floorplan, in a clone whose
+only other difference is the group size, through global route (build ``ng``). One
+placement of each gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Groups of 32 (flow)
+     - Without groups
+   * - Hops across gated branches
+     - 634
+     - 456
+   * - Flop to flop scan wiring, placed / after the tree
+     - 57.5 / 48.6 mm
+     - 72.4 / 66.5 mm
+   * - Hold buffers after the tree / on global routes
+     - 1,866 / 1,883
+     - 1,886 / 2,068
+   * - of them on scan inputs
+     - 123 / 136
+     - 96 / 101
+   * - Gcell edges over, global route
+     - 774
+     - 848
+   * - Tracks over on M6, all layers
+     - 665, 805
+     - 721, 874
+   * - Setup in FULL on global routes
+     - -37.4 ps
+     - -33.2 ps
+
+The stitch without groups saves about 35 hold buffers on scan inputs but adds 18 mm
+of scan wiring and 56 tracks of overflow on M6, the layer that already carries most
+of it, so the flow keeps the groups of 32.
+
 The stitch in the flow lies between the two scratch stitches of "Tree trace"
 (finding L2). That record's stitch without groups gave 371 crossing hops and 67.8 mm
 of scan wiring, and its stitch in groups of 32 gave 536 hops and 57.2 mm, both on
@@ -203,6 +242,8 @@ Commands
    make FLOW_WORK=build/g32 hold_buffers
    make FLOW_WORK=build/g32 SIM_THREADS=3 scan_sim
    make FLOW_WORK=build/g32 equivalence
+   make FLOW_WORK=build/ng PNR_THREADS=3 -o build/synth/furling_lwc.v \
+     -o build/ng/results/asap7/furling_lwc/base/2_floorplan.odb grt
    make FLOW_WORK=build/r11 FLOW_NETLIST=build/base/synth/furling_lwc.v PNR_THREADS=3 \
      FLOW_M7_PITCH=10.8 FLOW_M7_OFFSET=2.7 FLOW_SCAN_ORDER=location FLOW_SPARES=0 \
      FLOW_RECOVER_GUARD=5 FLOW_RECOVER_VERSION=1 \
@@ -212,15 +253,16 @@ Commands
 
 The sign-off configuration is a copy of ``signoff/furling_lwc.toml`` with the trial's
 final DEF and GDS and without the ``[frozen]`` table. ``build/r11`` started from
-copies of the Sign-off 7 build's floorplan databases and stamps.
+copies of the Sign-off 7 build's floorplan databases and stamps, and ``build/ng``
+from those of ``g32``.
 
 Not done or weak
 ----------------
 
 - Every release 1.3 figure comes from one trial build. Setup on global routes moved
   between -83 and -37 ps in FULL over four trial placements that differed only in how
-  the spares joined the chains, so a single build does not rank stitch variants. The stitch without groups was not run on the
-  release 1.3 floorplan.
+  the spares joined the chains, so one placement of each variant ranks them only
+  roughly. The stitch without groups was not routed.
 - The overflow is not split between the stitch, the spares and the other changes.
 - The flow's routed hold repair mends a remaining end with a delay cell at its own pin.
   At a spare flop's scan input that pin is kept, and the stage would stop, so the

@@ -85,7 +85,7 @@ FORCE:
 # The scan swap reads the wrappers whose registers stay off the chains from the RTL.
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl \
   flow/pins.tcl flow/pdn.tcl $(addprefix rtl/,$(addsuffix .v,cell_sync cell_reset_sync cell_clock_mux cell_clock_div2 clock_reset))
-CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/report_timing_stage.tcl
+CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/spare_keep.tcl flow/report_timing_stage.tcl
 GRT_INPUTS       = flow/route.mk flow/grt_post.tcl flow/layout_figures.tcl flow/report_timing_stage.tcl
 ROUTE_INPUTS     = flow/route.mk
 ECO_INPUTS       = flow/eco.tcl $(wildcard constraints/*.sdc)
@@ -263,6 +263,26 @@ hold_buffers: $(FLOW_RESULTS)/5_route.odb
 	@for stage in 4_cts 5_1_grt 5_route; do \
 	  FLOW_DATABASE=$(abspath $(FLOW_RESULTS))/$$stage.odb $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/report_hold_buffers.tcl) \
 	    RUN_LOG_NAME_STEM=hold_buffers_$$stage | grep -E '^(hold buffers| +[0-9]+  )'; \
+	done
+
+# scan chains and spare cells against each stage's database
+# SCAN_STAGES and SPARE_STAGES name the databases that exist, so that a report never starts a stage.
+SCAN_STAGES  ?= 4_cts 5_1_grt 5_route
+SPARE_STAGES ?= 3_place 4_cts 5_1_grt 5_4_eco 5_route 6_final
+.PHONY: scan_report spare_report
+scan_report:
+	@for stage in $(SCAN_STAGES); do \
+	  FLOW_DATABASE=$(abspath $(FLOW_RESULTS))/$$stage.odb SCAN_CHAINS=$(abspath $(FLOW_WORK))/scan_chains.txt \
+	    $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/report_scan.tcl) RUN_LOG_NAME_STEM=scan_$$stage > $(FLOW_WORK)/scan_$$stage.log 2>&1; \
+	  status=$$?; echo "$$stage:"; grep '^scan' $(FLOW_WORK)/scan_$$stage.log; test $$status -eq 0 || exit 1; \
+	done
+
+spare_report:
+	@for stage in $(SPARE_STAGES); do \
+	  FLOW_DATABASE=$(abspath $(FLOW_RESULTS))/$$stage.odb SCAN_CHAINS=$(abspath $(FLOW_WORK))/scan_chains.txt \
+	    SPARE_CELLS=$(abspath $(FLOW_WORK))/spare_cells.txt SPARE_TABLE=$(abspath $(FLOW_WORK))/spare_table.rst \
+	    $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/report_spares.tcl) RUN_LOG_NAME_STEM=spares_$$stage > $(FLOW_WORK)/spares_$$stage.log 2>&1; \
+	  status=$$?; grep '^spares' $(FLOW_WORK)/spares_$$stage.log | grep -v ': flop of '; test $$status -eq 0 || exit 1; \
 	done
 
 check_floorplan: $(PLACED)/furling_lwc.def

@@ -1,5 +1,9 @@
 source [file join [file dirname [info script]] report_timing_stage.tcl]
 
+if {$::env(FLOW_SPARES)} {
+  source [file join [file dirname [info script]] spare_keep.tcl]
+}
+
 # divider beside the rate mux
 # The tree builder moves the FULL side's clock gate and the merge of the rate mux to
 # the root of the tree. The divider goes back on the port's own net, and it and the

@@ -27,7 +27,7 @@ model = ["models/fakeregfile_64x64.v"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched in clock gate order after global placement, spare flops included"
 
 [[crossing]]
 scheme = "synchroniser"

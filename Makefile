@@ -32,9 +32,10 @@ export FLOW_SPARES          ?= 1
 export FLOW_RECOVER_GUARD   ?= 20
 export FLOW_RECOVER_VERSION ?= 2
 export FLOW_ECO_VERSION     ?= 2
+export FLOW_REPAIR_SETUP_MARGIN ?= 20
 
 RELEASE_1_1_SETTINGS = FLOW_M7_PITCH=10.8 FLOW_M7_OFFSET=2.7 FLOW_SCAN_ORDER=location FLOW_SPARES=0 \
-  FLOW_RECOVER_GUARD=5 FLOW_RECOVER_VERSION=1 FLOW_ECO_VERSION=1
+  FLOW_RECOVER_GUARD=5 FLOW_RECOVER_VERSION=1 FLOW_ECO_VERSION=1 FLOW_REPAIR_SETUP_MARGIN=0
 RELEASE_1_2_WORK     = build/release_1_2
 
 # The platform bars every scan flop, clock gate and cell of a fractional drive from the
@@ -101,10 +102,10 @@ $(FLOW_STAMPS)/place: FORCE
 	$(call content_stamp,flow/scan_stitch.tcl flow/spare_cells.tcl,$(FLOW_SCAN_ORDER) $(FLOW_SPARES))
 
 $(FLOW_STAMPS)/cts: FORCE
-	$(call content_stamp,$(CTS_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS))
+	$(call content_stamp,$(CTS_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS) $(FLOW_REPAIR_SETUP_MARGIN))
 
 $(FLOW_STAMPS)/grt: FORCE
-	$(call content_stamp,$(GRT_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS))
+	$(call content_stamp,$(GRT_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS) $(FLOW_REPAIR_SETUP_MARGIN))
 
 $(FLOW_STAMPS)/route: FORCE
 	$(call content_stamp,$(ROUTE_INPUTS))

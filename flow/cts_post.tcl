@@ -121,8 +121,10 @@ estimate_parasitics -placement
 report_stage_timing cts_before_repair [file join $::env(REPORTS_DIR) 4_cts_before_repair.txt]
 
 # timing repair
-# Hold repair pads only the ends that miss the margin.
-repair_timing_helper {*}[expr {[info exists ::env(FLOW_HOLD_REPAIR_ARGS)] ? $::env(FLOW_HOLD_REPAIR_ARGS) : ""}]
+# Hold repair pads only the ends that miss the margin. Setup is repaired to the margin that
+# the release sets, ahead of the routes' cost and the power recovery's guard.
+repair_timing_helper -setup_margin $::env(FLOW_REPAIR_SETUP_MARGIN) \
+  {*}[expr {[info exists ::env(FLOW_HOLD_REPAIR_ARGS)] ? $::env(FLOW_HOLD_REPAIR_ARGS) : ""}]
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -12,7 +12,7 @@ global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_
 # stage brings every end to the margin on extracted wires, so padding here to the margin
 # on estimates would only add buffers that the routes do not need.
 estimate_parasitics -global_routing
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin 0 -repair_tns 100 -verbose \
+repair_timing -setup_margin $::env(FLOW_REPAIR_SETUP_MARGIN) -hold_margin 0 -repair_tns 100 -verbose \
   {*}[expr {[info exists ::env(FLOW_HOLD_REPAIR_ARGS)] ? $::env(FLOW_HOLD_REPAIR_ARGS) : ""}]
 global_route -start_incremental
 detailed_placement

@@ -14,6 +14,21 @@ VIEW_LIBS_tt = TC_NLDM_LIB_FILES
 VIEW_LIBS_ff = BC_NLDM_LIB_FILES
 view_corners = CORNERS="$(1)" $(foreach corner,$(1),$(shell echo $(corner) | tr a-z A-Z)_LIB_FILES='$$($(VIEW_LIBS_$(corner))) $$(ADDITIONAL_LIBS)')
 
+# clock gates timed as sign-off times them
+# The kit's clock gate gives its open-gate clock arc a condition. With scan_en held high the open
+# timer then keeps only that arc, a falling one, and leaves every register behind a gate untimed.
+# Sessions that time SHIFT read copies of the sequential libraries without that condition.
+GATE_KIT     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+GATE_LIBERTY = $(FLOW_WORK)/views/liberty
+GATE_LIBS    = $(addprefix $(GATE_LIBERTY)/,$(notdir $(wildcard $(GATE_KIT)/asap7sc7p5t_SEQ_*VT_*_nldm_220123.lib)))
+gate_libs    = $$(foreach lib,$$($(1)),$$(if $$(findstring _SEQ_,$$(lib)),$(abspath $(GATE_LIBERTY))/$$(notdir $$(lib)),$$(lib)))
+view_corners_gated = CORNERS="$(1)" $(foreach corner,$(1),$(shell echo $(corner) | tr a-z A-Z)_LIB_FILES='$(call gate_libs,$(VIEW_LIBS_$(corner))) $$(ADDITIONAL_LIBS)')
+view_mode_corners  = $(if $(filter shift,$(1)),$(call view_corners_gated,$(2)),$(call view_corners,$(2)))
+
+$(GATE_LIBS): $(GATE_LIBERTY)/%: $(GATE_KIT)/% flow/views_gate_liberty.py
+	mkdir -p $(@D)
+	python3 flow/views_gate_liberty.py $< $@
+
 $(FLOW_STAMPS)/views: FORCE
 	$(call content_stamp,$(VIEW_INPUTS))
 
@@ -51,23 +66,42 @@ $(VIEW_LIBERTY): $(VIEWS)/furling_lwc_%.lib: $(RELEASE_RESULTS)/6_final.odb $(VI
 	  RUN_SCRIPT=$(abspath flow/views_timing.tcl) RUN_LOG_NAME_STEM=views_lib_$*
 
 # The constraints as integration reads them: each port budget names the register nearest the
-# mean clock arrival at all three corners.
-$(VIEW_SDC): $(VIEWS)/furling_lwc_%.sdc: $(RELEASE_RESULTS)/6_final.odb $(VIEW_SPEF) $(FLOW_STAMPS)/views
+# mean clock arrival at all three corners. The router's timer gives each corner the arrivals of a
+# session of that corner alone, so the three corners can share the session that picks it.
+$(VIEW_SDC): $(VIEWS)/furling_lwc_%.sdc: $(RELEASE_RESULTS)/6_final.odb $(VIEW_SPEF) $(GATE_LIBS) $(FLOW_STAMPS)/views
 	FLOW_DATABASE=$(abspath $<) FLOW_VIEWS=$(abspath $(VIEWS)) FLOW_MODE=$* \
 	  FLOW_MODE_SDC=$(abspath constraints/furling_lwc_$*.sdc) \
-	  $(ORFS_RUN) $(call view_corners,$(VIEW_CORNERS)) \
+	  $(ORFS_RUN) $(call view_mode_corners,$*,$(VIEW_CORNERS)) \
 	  RUN_SCRIPT=$(abspath flow/views_constraints.tcl) RUN_LOG_NAME_STEM=views_sdc_$*
 
 # views read back in the open timer
-# Each mode SDC is read on the layout netlist with every corner's SPEF, and the abstract's pins
-# and the timing models' ports are compared with the netlist. The run is recorded by hand and
-# stays out of the build and its checks.
-TIMER_EXE := $(shell command -v openroad)
+# One session for each mode and corner, as sign-off times them: the layout netlist with the mode's
+# SDC and the corner's SPEF, the abstract's pins and the timing model's ports against the netlist.
+# The run is recorded by hand and stays out of the build and its checks.
+TIMER_EXE  := $(shell command -v openroad)
+VIEW_READS  = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+LOAD_DIR    = $(FLOW_WORK)/views/load
 
-.PHONY: views_load
-views_load: views views_compare
-	FLOW_VIEWS=$(abspath $(VIEWS)) $(ORFS) run OPENROAD_EXE=$(TIMER_EXE) $(call view_corners,$(VIEW_CORNERS)) \
-	  RUN_SCRIPT=$(abspath flow/views_load.tcl) RUN_LOG_NAME_STEM=views_load
+.PHONY: views_load views_load_fails $(addprefix views_load_,$(VIEW_READS))
+views_load: $(addprefix views_load_,$(VIEW_READS))
+	cat $(foreach read,$(VIEW_READS),$(LOAD_DIR)/slack_$(read).txt) > $(LOAD_DIR)/slack.txt
+	@echo "views load: passed, worst setup and hold (ps) in $(LOAD_DIR)/slack.txt"
+	@cat $(LOAD_DIR)/slack.txt
+
+$(addprefix views_load_,$(VIEW_READS)): views_load_%: views views_compare $(GATE_LIBS)
+	mkdir -p $(LOAD_DIR)
+	rm -f $(LOAD_DIR)/slack_$*.txt
+	FLOW_VIEWS=$(abspath $(VIEWS)) FLOW_VIEWS_MODE=$(call compare_mode,$*) FLOW_VIEWS_SLACK=$(abspath $(LOAD_DIR)/slack_$*.txt) \
+	  $(ORFS) run OPENROAD_EXE=$(TIMER_EXE) $(call view_mode_corners,$(call compare_mode,$*),$(call compare_corner,$*)) \
+	  RUN_SCRIPT=$(abspath flow/views_load.tcl) RUN_LOG_NAME_STEM=views_load_$*
+
+# SHIFT at SS read with the kit's clock gates, which must leave registers without a rising edge
+views_load_fails: views
+	mkdir -p $(FLOW_WORK)/cases
+	! FLOW_VIEWS=$(abspath $(VIEWS)) FLOW_VIEWS_MODE=shift FLOW_VIEWS_SLACK=$(abspath $(FLOW_WORK)/cases/views_load_slack.txt) \
+	  $(ORFS) run OPENROAD_EXE=$(TIMER_EXE) $(call view_corners,ss) \
+	  RUN_SCRIPT=$(abspath flow/views_load.tcl) RUN_LOG_NAME_STEM=views_load_fails
+	grep -q '^FAIL shift ss: [0-9]* registers clocked without a rising edge' $(COMPARE_LOGS)/views_load_fails.log
 
 # timing models against flat timing of the layout netlist
 # Each model is timed in a wrapper and the layout netlist with its SPEF alone, in sessions

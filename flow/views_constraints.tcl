@@ -10,4 +10,18 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 source $::env(FLOW_MODE_SDC)
 set_propagated_clock [all_clocks]
-write_sdc [file join $::env(FLOW_VIEWS) furling_lwc_$::env(FLOW_MODE).sdc]
+set file [file join $::env(FLOW_VIEWS) furling_lwc_$::env(FLOW_MODE).sdc]
+write_sdc $file
+
+# library cells by name alone
+# The writer names the first corner's library in each driving cell and library cell. A
+# session of another corner lacks that library, stops at the first driving cell and drops
+# the case analysis and derates after it, so the library is left for the reader to find.
+set stream [open $file]
+set text [read $stream]
+close $stream
+regsub -all {(set_driving_cell) -library \S+} $text {\1} text
+regsub -all {get_lib_cells \{[^/\}]+/} $text "get_lib_cells \{*/" text
+set stream [open $file w]
+puts -nonewline $stream $text
+close $stream

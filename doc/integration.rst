@@ -882,7 +882,8 @@ Hand-off views
 ``make views`` builds the views from the routed database into build/views/.
 Liberty and SPEF of a corner each come from a session with that corner alone,
 because with several corners loaded the fast view takes the slow
-clock-to-output.
+clock-to-output. The mode SDCs name library cells without their library, so
+each of them can be read with any one corner's libraries loaded.
 
 .. list-table::
    :header-rows: 1
@@ -942,14 +943,26 @@ netlist has the same ports. Its obstructions on M2 to M7 and on the threshold
 implant layers differ, because the ECO routed 3,328 nets again and placed new
 cells ("Views 6").
 
-In SHIFT the open timer, reading the kit's clock gate Liberty, passes no clock
-edge through a gate whose ``scan_en`` is held high, so the 13,152 gated
-registers are left unclocked there and the read-back shows about 1.8 ns more
-setup than sign-off. A top that times SHIFT must time the clock gates as
-sign-off does ("Paths 1").
+In SHIFT every clock gate is held open by ``scan_en``. The kit's clock gate
+Liberty (``ICG*`` in the sequential libraries) gives the fall arc from ``CLK``
+to ``GCLK`` of an open gate the condition ``(ENA) + (!ENA * SE)``. With
+``scan_en`` held high, OpenSTA then keeps that fall arc alone and drops the
+unconditional arc that carries the rising edge, so the 13,152 registers and 16
+SRAM clock pins behind the gates are left unclocked. A top
+that times SHIFT must therefore read its sequential libraries with that one
+``when`` line removed from each clock gate, which is how sign-off times them.
+``flow/views_gate_liberty.py`` writes such a copy of a kit file and changes
+nothing else in it, and ``make views`` keeps the copies of the nine sequential
+libraries in build/flow/views/liberty/. The functional modes are not affected,
+because ``scan_en`` is held low there and neither condition is constant. With
+the copies, the read-back of release 1.2's views in SHIFT is within 17.2 ps of
+"Sign-off 7" in setup and 2.9 ps in hold, against 1.8 ns with the kit's
+library ("SHIFT read-back").
 
 The mode SDC names, for each port budget, the register nearest the mean clock
-arrival at all three corners at once. Sign-off picks that register at each
+arrival at all three corners at once. The three corners share the session that
+picks it, since the router's timer gives each corner there the same arrivals as
+a session of that corner alone. Sign-off picks that register at each
 corner alone, so a few budgets may refer to another register of the same tree
 there, within its skew. This shows in a mode whose worst path is a port path.
 On the release 1.0 layout the worst SHIFT hold at SS runs from ``scan_in[28]``
@@ -1055,4 +1068,21 @@ pessimistic. The clock arrivals on the release 1.2 layout (run "Views 6"), in ps
 They are measured on the flat side in each session and change with each layout.
 
 SHIFT has no timing model. A top that times test shift reads the layout netlist
-with the SHIFT SDC.
+with the SHIFT SDC and the clock gates' library without the open-gate
+condition, as described above.
+
+Read-back
+~~~~~~~~~
+
+``make views_load`` reads the views back in the open timer, one session for
+each mode and corner, as sign-off times them. Each session reads the layout
+netlist, the mode's SDC and then the corner's SPEF. Read as scenes of one
+session, the modes lost the SDC's 4 fF load on every output. The SHIFT
+sessions read the clock gates' library without the open-gate condition. A session fails on an
+SDC warning, a loaded driver without parasitics, a register that the clock
+reaches without a rising edge, a LEF pin off its edge, and a port missing from
+the LEF or the timing model. The model is read last, because its cell has the
+name of the netlist's top and changes the flat timing of the output ports once
+it is loaded. The worst setup and hold of every mode and corner are written to
+build/flow/views/load/slack.txt. ``make views_load_fails`` reads SHIFT at SS
+with the kit's library and requires the failure on the unclocked registers.

@@ -204,3 +204,6 @@ Not done
   1.2's views only.
 * A top that reads the views still needs the copies of the clock gates' library, which
   are build outputs and not among the delivered views.
+* Every read-back session still prints twelve warnings ``STA-0101 object 'NULL' not
+  found`` while the SPEF is read, as the three-corner session did three times over. They
+  were not traced. The annotation check finds no loaded driver without parasitics.

@@ -9,6 +9,32 @@ foreach lib $env(DROP_LIBS) {
   read_liberty $lib
 }
 read_def $env(DROP_DEF)
+
+# grid variant
+# A scratch grid replaces the routed one in this session only. Signal wires are taken off first,
+# so that the grid generator sees the same free space as at the floorplan. It is built before
+# the constraints, parasitics and activity are read, because the grid generator clears the
+# activity read before it.
+if {[info exists env(DROP_PDN)] && $env(DROP_PDN) ne ""} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+      }
+      foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          odb::dbBPin_destroy $bpin
+        }
+      }
+    } elseif {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  source $env(DROP_PDN)
+  pdngen
+}
+
+# constraints and parasitics
 read_sdc $env(DROP_SDC)
 read_spef $env(DROP_SPEF)
 
@@ -30,28 +56,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   }
-}
-
-# grid variant
-# A scratch grid replaces the routed one in this session only. Signal wires are taken off first,
-# so that the grid generator sees the same free space as at the floorplan.
-if {[info exists env(DROP_PDN)] && $env(DROP_PDN) ne ""} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      foreach swire [$net getSWires] {
-        odb::dbSWire_destroy $swire
-      }
-      foreach bterm [$net getBTerms] {
-        foreach bpin [$bterm getBPins] {
-          odb::dbBPin_destroy $bpin
-        }
-      }
-    } elseif {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  source $env(DROP_PDN)
-  pdngen
 }
 
 # static drop

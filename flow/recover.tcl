@@ -51,6 +51,16 @@ proc cell_footprint {master} {
   regsub {_ASAP7_75t_[A-Z]+$} $master {}
 }
 
+proc bare_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 proc round_open {block} {
   set locked {}
   set places {}
@@ -72,6 +82,17 @@ proc round_close {block state stage} {
     if {[lindex [dict get $places [$inst getName]] 1] != [[$inst getMaster] getName]} {
       $inst setPlacementStatus PLACED
     }
+  }
+  # The repair also moves cells, and one may then overlap a cell that took back its old master.
+  if {$::env(FLOW_RECOVER_VERSION) >= 2} {
+    set moved 0
+    foreach inst $locked {
+      if {[lindex [dict get $places [$inst getName]] 0] != [$inst getLocation]} {
+        $inst setPlacementStatus PLACED
+        incr moved
+      }
+    }
+    puts "recover: $stage: $moved cells moved"
   }
   detailed_placement
   foreach inst $locked {
@@ -107,18 +128,44 @@ proc round_close {block state stage} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "recover: $stage: $cells_before cells before, [expr {[llength [$block getInsts]] - $cells_before}] added,\
-    $swapped with threshold voltage alone changed, $changed new, moved or resized, [dict size $nets] nets routed again"
-  global_route -end_incremental
-
-  # A swap of threshold voltage alone leaves the net without wires, so every net that has
-  # lost its wires is routed again.
-  if {$::env(FLOW_RECOVER_VERSION) >= 2} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        dict set nets [$net getName] $net
+  if {$::env(FLOW_RECOVER_VERSION) < 2} {
+    puts "recover: $stage: $cells_before cells before, [expr {[llength [$block getInsts]] - $cells_before}] added,\
+      $swapped with threshold voltage alone changed, $changed new, moved or resized, [dict size $nets] nets routed again"
+    global_route -end_incremental
+  } else {
+    # The incremental session takes the wires off every net of a cell whose master differs at its
+    # end, though the flavours of a cell have the same pins. Cells that changed threshold voltage
+    # alone therefore hold their old master while the session ends and keep their wires.
+    set swaps {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $places $name]} {
+        continue
+      }
+      lassign [dict get $places $name] location old_master
+      set master [[$inst getMaster] getName]
+      if {$location == [$inst getLocation] && $old_master != $master && [cell_footprint $old_master] == [cell_footprint $master]} {
+        lappend swaps $inst $master
+        $inst swapMaster [[ord::get_db] findMaster $old_master]
       }
     }
+    global_route -end_incremental
+    foreach {inst master} $swaps {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+
+    # nets left without wires
+    # The repair takes the wires off the nets that it changes, also where it takes the change back.
+    set bare 0
+    foreach net [bare_nets $block] {
+      if {![dict exists $nets [$net getName]]} {
+        dict set nets [$net getName] $net
+        incr bare
+      }
+    }
+    puts "recover: $stage: $cells_before cells before, [expr {[llength [$block getInsts]] - $cells_before}] added,\
+      $swapped with threshold voltage alone changed, $changed new, moved or resized,\
+      [expr {[dict size $nets] - $bare}] nets of these and $bare other nets without wires routed again"
   }
   if {![dict size $nets]} {
     return 0
@@ -128,6 +175,9 @@ proc round_close {block state stage} {
     lappend route_args -or_seed $::env(OR_SEED)
   }
   detailed_route {*}$route_args
+  if {$::env(FLOW_RECOVER_VERSION) >= 2} {
+    puts "recover: $stage: [llength [bare_nets $block]] nets without wires after routing"
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
   return [dict size $nets]
 }
@@ -148,9 +198,16 @@ recover_slacks routed
 # checks on the new routes
 # Changes are taken back on paths that the new routes leave under the guarded setup margin,
 # and ends that they leave under the hold margin are repaired, until a round changes nothing.
-for {set round 1} {$round <= 3} {incr round} {
+# A round that routes anything is followed by another, so the last routes are checked too.
+set rounds [expr {$::env(FLOW_RECOVER_VERSION) >= 2 ? 6 : 3}]
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {$::env(FLOW_RECOVER_VERSION) >= 2} {
+    # A second extraction of the same wires read hold up to 0.3 ps lower at some ends than the
+    # one just after the route, so each round starts from a fresh one, as the last check does.
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  }
   set state [round_open $block]
-  recover_undo $block $recover_masters $recover_setup
+  recover_undo $block $recover_masters $recover_floors
   repair_hold $recover_setup
   if {![round_close $block $state "check $round"]} {
     break
@@ -175,6 +232,10 @@ foreach {key slack} [recover_slacks after] {
     puts [format "recover: %s %s %.1f ps, under %.1f ps" $scene [expr {$check == "max" ? "setup" : "hold"}] $slack $floor]
     incr missed
   }
+}
+if {$::env(FLOW_RECOVER_VERSION) >= 2 && [llength [bare_nets $block]]} {
+  puts "recover: [llength [bare_nets $block]] nets without wires"
+  incr missed
 }
 puts "recover: [expr {[clock seconds] - $start}] s from the first timing to the last"
 if {$missed} {

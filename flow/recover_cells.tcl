@@ -72,6 +72,72 @@ foreach inst [$recover_block getInsts] {
 }
 puts "recover: [llength $recover_held] cells held, [dict size $recover_clock] in the clock network"
 
+# paths under the guard
+# The repair takes itself back whole if any end ends under both its margin and the slack that
+# it had. Every cell on a path that is already under the margin in some scene is held, and so
+# is every other load of their nets, since their pin capacitance sets the path's delays. Those
+# ends then stay as they are while the rest is sized.
+proc recover_hold_late {block margin} {
+  set late {}
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack == "INF" || $slack >= $margin} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_property $pin instance]]
+    if {$inst != "NULL"} {
+      dict set late [$inst getName] $inst
+    }
+  }
+  set loads {}
+  foreach inst [dict values $late] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] == "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && ![dict exists $late [[$load getInst] getName]]} {
+          dict set loads [[$load getInst] getName] [$load getInst]
+        }
+      }
+    }
+  }
+  set held {}
+  foreach inst [concat [dict values $late] [dict values $loads]] {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  puts "recover: [llength $held] more cells held, on [dict size $late] cells' paths under [format %.1f $margin] ps and their loads"
+  return $held
+}
+
+# setup floor of each scene
+# The guard is meant for the mode that the earlier stages close, at the slow corner. The other
+# modes keep the worst setup that they had before, where that lies above the guard, so that
+# HALF keeps the margin it was given. The changes on a path under the floor of its scene are
+# taken back.
+if {$::env(FLOW_RECOVER_VERSION) >= 2} {
+  set recover_floors {}
+  foreach {mode sdc} $::env(FLOW_ECO_SDC) {
+    set mode [string toupper $mode]
+    foreach corner {slow fast} {
+      set floor $recover_setup
+      if {$corner == "slow" && [file normalize $sdc] != [file normalize $::env(SDC_FILE)]} {
+        set path [lindex [find_timing_paths -path_delay max -scenes ${mode}_slow -sort_by_slack -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$path != ""} {
+          set floor [expr {max($floor, [get_property $path slack])}]
+        }
+      }
+      lappend recover_floors ${mode}_$corner $floor
+      puts [format "recover: setup floor %-11s %8.1f ps" ${mode}_$corner $floor]
+    }
+  }
+} else {
+  set recover_floors $recover_setup
+}
+
 set recover_masters {}
 foreach inst [$recover_block getInsts] {
   dict set recover_masters [$inst getName] [[$inst getMaster] getName]
@@ -89,8 +155,56 @@ foreach inst [$recover_block getInsts] {
   }
 }
 set_opt_config -limit_sizing_area 1.0 -limit_sizing_leakage 1.0
-repair_timing -recover_power 100 -setup_margin $recover_setup -verbose \
-  {*}[expr {[info exists ::env(FLOW_RECOVER_ARGS)] ? $::env(FLOW_RECOVER_ARGS) : ""}]
+if {$::env(FLOW_RECOVER_VERSION) >= 2} {
+  # The repair also takes itself back when a held end reads a few tenths of a ps lower at its
+  # end than at its start, or when a few of the ends that it brings down to the margin end just
+  # under it on its own estimate of the new wires. Each margin is tried first with the ends
+  # under it timed, so that a held end stays the worst, then with them set false, so that
+  # their drift does not count, and then 5 and 10 ps higher.
+  foreach extra {0 5 10} {
+    set margin [expr {$recover_setup + $extra}]
+    lappend recover_held {*}[recover_hold_late $recover_block $margin]
+    set ends {}
+    foreach scene [sta::scenes] {
+      foreach path [find_timing_paths -path_delay max -scenes [$scene name] -slack_max $margin -group_path_count 1000000 -endpoint_path_count 1] {
+        dict set ends [get_full_name [get_property $path endpoint]] [get_property $path endpoint]
+      }
+    }
+    set resized 0
+    foreach hide [expr {[dict size $ends] ? {0 1} : {0}}] {
+      if {$hide} {
+        foreach {mode sdc} $::env(FLOW_ECO_SDC) {
+          set_mode [string toupper $mode]
+          set_false_path -setup -to [dict values $ends]
+        }
+      }
+      repair_timing -recover_power 100 -setup_margin $margin -verbose \
+        {*}[expr {[info exists ::env(FLOW_RECOVER_ARGS)] ? $::env(FLOW_RECOVER_ARGS) : ""}]
+      if {$hide} {
+        foreach {mode sdc} $::env(FLOW_ECO_SDC) {
+          set_mode [string toupper $mode]
+          unset_path_exceptions -setup -to [dict values $ends]
+        }
+      }
+      foreach inst [$recover_block getInsts] {
+        if {[dict exists $recover_masters [$inst getName]] && [dict get $recover_masters [$inst getName]] != [[$inst getMaster] getName]} {
+          incr resized
+        }
+      }
+      puts "recover: $resized cells changed by the repair at [format %.1f $margin] ps, [dict size $ends] ends under it\
+        [expr {$hide ? "set false" : "timed"}]"
+      if {$resized} {
+        break
+      }
+    }
+    if {$resized} {
+      break
+    }
+  }
+} else {
+  repair_timing -recover_power 100 -setup_margin $recover_setup -verbose \
+    {*}[expr {[info exists ::env(FLOW_RECOVER_ARGS)] ? $::env(FLOW_RECOVER_ARGS) : ""}]
+}
 reset_opt_config -limit_sizing_area -limit_sizing_leakage
 foreach inst $recover_locked {
   $inst setPlacementStatus LOCKED
@@ -112,14 +226,29 @@ proc recover_changed {block masters} {
 # no such path is left. The scenes are named, since a search without them takes the first alone.
 proc recover_undo {block masters margin} {
   set total 0
+  set ports 0
   for {set round 1} {$round <= 10} {incr round} {
     set changed [recover_changed $block $masters]
     set undone 0
     set scenes [lmap scene [sta::scenes] {$scene name}]
-    foreach path [find_timing_paths -path_delay max -scenes $scenes -slack_max $margin -group_path_count 1000000 -endpoint_path_count 1] {
+    if {$::env(FLOW_RECOVER_VERSION) >= 2} {
+      set paths {}
+      foreach {scene floor} $margin {
+        lappend paths {*}[find_timing_paths -path_delay max -scenes $scene -slack_max $floor -group_path_count 1000000 -endpoint_path_count 1]
+      }
+    } else {
+      set paths [find_timing_paths -path_delay max -scenes $scenes -slack_max $margin -group_path_count 1000000 -endpoint_path_count 1]
+    }
+    foreach path $paths {
       foreach point [get_property $path points] {
         # the timer's names drop the escapes that the database keeps
-        set name [[sta::sta_to_db_inst [get_property [get_property $point pin] instance]] getName]
+        set inst [sta::sta_to_db_inst [get_property [get_property $point pin] instance]]
+        if {$::env(FLOW_RECOVER_VERSION) >= 2 && $inst == "NULL"} {
+          # a port
+          incr ports
+          continue
+        }
+        set name [$inst getName]
         if {[dict exists $changed $name]} {
           [dict get $changed $name] swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
           dict unset changed $name
@@ -132,7 +261,11 @@ proc recover_undo {block masters margin} {
       break
     }
   }
-  puts "recover: $total changes taken back on paths under [format %.1f $margin] ps"
+  if {$::env(FLOW_RECOVER_VERSION) >= 2} {
+    puts "recover: $total changes taken back on paths under the floor of their scene, $ports points at ports passed over"
+  } else {
+    puts "recover: $total changes taken back on paths under [format %.1f $margin] ps"
+  }
   return $total
 }
 # registers toward RVT
@@ -177,7 +310,50 @@ proc recover_registers {block margin_setup margin_hold} {
   puts "recover: $kept of $tried LVT and SLVT registers take RVT"
 }
 recover_registers $recover_block $recover_setup $::env(HOLD_SLACK_MARGIN)
-recover_undo $recover_block $recover_masters $recover_setup
+recover_undo $recover_block $recover_masters $recover_floors
+
+# resized cells near the floor
+# A resized cell has other pins, so every net on it is routed again, and the new routes took a
+# path that the repair had left above the guard to -0.6 ps on one layout, with none of its own
+# cells changed. A resized cell on a path within 10 ps of its scene's floor, or on a net of
+# such a path, therefore takes its old master back before anything is routed. Threshold swaps
+# keep their wires and stay.
+proc recover_undo_resized {block masters floors allowance} {
+  set resized {}
+  foreach {name inst} [recover_changed $block $masters] {
+    if {[cell_footprint [dict get $masters $name]] != [cell_footprint [[$inst getMaster] getName]]} {
+      dict set resized $name $inst
+    }
+  }
+  set undone 0
+  foreach {scene floor} $floors {
+    foreach path [find_timing_paths -path_delay max -scenes $scene -slack_max [expr {$floor + $allowance}] -group_path_count 1000000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set inst [sta::sta_to_db_inst [get_property $pin instance]]
+        if {$inst == "NULL"} {
+          continue
+        }
+        set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+        if {$net == "NULL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set name [[$other getInst] getName]
+          if {[dict exists $resized $name]} {
+            [dict get $resized $name] swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+            dict unset resized $name
+            incr undone
+          }
+        }
+      }
+    }
+  }
+  puts "recover: $undone resized cells take their old master back on paths within [format %.1f $allowance] ps of the floor"
+}
+if {$::env(FLOW_RECOVER_VERSION) >= 2} {
+  recover_undo_resized $recover_block $recover_masters $recover_floors 10
+}
 
 foreach inst $recover_held {
   $inst setDoNotTouch 0

@@ -229,7 +229,7 @@ equivalence_fails: check_netlist
 
 # all own checks
 
-OWN_CHECKS = xcheck slvt_share bench_assert gate_duty gate_enables scan_sim clock_report equivalence
+OWN_CHECKS = xcheck slvt_share bench_assert gate_duty gate_enables scan_sim clock_report equivalence drop_straps
 
 check_own:
 	@mkdir -p $(CHECKS); \

@@ -1278,68 +1278,70 @@ on each rail, counting 1.5 mW in each SRAM (24 mW in all, in the macro band)
 and the logic's power from the workload run's activity. Signals route on M1
 to M7.
 
-Changes planned for the next layout
------------------------------------
+Layout changes of release 1.3
+-----------------------------
 
-Release 1.2 is an ECO on release 1.1's layout, so none of the changes below is
-in it. Each was measured on release 1.1's layout or on a scratch build from
-its placement, and the run records give the commands and figures.
+Releases 1.1 and 1.2 share one layout, whose thin margins were traced to their
+causes on scratch builds ("Tree trace", "Paths 1", "Grid trace", "Spare
+cells"). Release 1.3 lays out release 1.2's RTL afresh with a fix for each.
+Function, RTL, limits, outline and the signal pins stay as they were. Every
+change is a layout setting of the release (a make variable), and release 1.1's
+values give its old commands, so ``make release_1_1`` and ``make release_1_2``
+rebuild both earlier layouts byte for byte from the same checkout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 18 40 42
 
    * - Change
      - Measured cause
-     - Estimate
+     - In release 1.3
    * - Scan chains stitched in clock gate order
-     - 7,767 of 14,968 chain hops run between different gated branches, and
-       they carry 1,549 of the 1,635 scan-input hold buffers ("Tree trace")
-     - crossing hops 371, hold buffers of the routed design 1,842 in place of
-       3,622, flop to flop scan wiring 67.8 mm in place of 30.6 mm, with the
-       scan shift simulation and the equivalence check passing
-   * - ``pclk`` skew measured on the routed tree in the flow
-     - the tree stage reads 28.6 ps, and one detoured net of the ``pclk`` root
-       tree (168 um against a 104 um box), feeding the record and write gates
-       of five lanes, adds 16 to 27 ps after routing ("Tree trace")
-     - no tree setting tried held the skew near 40 ps on every placement. A
-       50 to 60 um bound between tree buffers gave 42.6 to 46.4 ps on four of
-       five builds but took the core tree over its limits on two
-   * - Recovery guard of about 20 ps, per path, and routing of nets that a
-       threshold swap leaves without wires
-     - the 5 ps guard took FULL setup at SS from +16.8 to +3.9 ps in
-       sign-off's reading, and 843 ends came under 50 ps ("Paths 1"). A
-       swap of threshold alone routes nothing, and hold fell to -9.3 to
-       -33 ps on scratch builds ("Spare cells", "Tree trace")
-     - a 20 ps trial kept +17.8 ps for 0.54 mW of the 0.69 mW that the stage
-       saves. With the routing fix the stage passed on the spare-cell build
-   * - M7 straps at a pitch of 9.152 um with an offset of 3.666 um, one pair
-       over the middle of every SRAM column
+     - 7,767 of 14,968 chain hops ran between different gated branches, and
+       they carried most of the scan-input hold buffers ("Tree trace")
+     - each tree's flops are visited by clock gate, in groups of at most 32
+       flops in bands across the core, and the sequence is cut into chains of
+       equal length, with the spare flops in them ("Scan chains 1")
+   * - ``pclk`` skew fixed at its cause
+     - one detoured net of the ``pclk`` root tree, feeding the record and
+       write gates of five lanes, added 16 to 27 ps after routing ("Tree
+       trace")
+     - see "Clock route 1"
+   * - Recovery guard of 20 ps per path, nets left without wires routed
+     - the 5 ps guard took FULL setup at SS from +16.8 to +3.9 ps, a swap of
+       threshold voltage alone left nets without wires, and the stage failed
+       on several new placements ("Paths 1", "Spare cells", "Tree trace")
+     - ends under the guard are held and the rest is sized, swapped cells keep
+       their wires, and each failure found is fixed at its cause ("Recover
+       2"). The setup repairs after the tree and on global routes aim at
+       20 ps, and the routed hold repair keeps 20 ps of setup
+   * - M7 straps at a pitch of 9.152 um with an offset of 3.666 um
      - an SRAM's drop rises about 1 mV per um between its middle and the
-       nearest M7 strap of its net, and three SRAM columns have no strap over
+       nearest M7 strap of its net, and three SRAM columns had no strap over
        them ("Grid trace")
-     - drop at the SRAM view's power 1.68% on VDD and 1.63% on VSS in place of
-       2.29% and 2.21%, on a scratch build through routing, 1.1% less M7
-       routing resource and no more overflow. Sign-off's DRC was not run on it
-   * - Scratch grid built before the activity is read
-     - the grid generator clears the activity read before it, so the rebuilt
-       grid of "Drop 1" and "Drop 2" was analysed at 78.5 mW in place of
-       176 mW. The routed grid holds every strap and via of its script
-       ("Grid trace")
-     - with the order changed, the rebuilt grid drops exactly as the routed
-       one (16.01 and 15.48 mV)
+     - a VDD and VSS pair lies over the middle of every SRAM column, which
+       ``make drop_straps`` checks on the final DEF ("Grid 1"). The supply
+       pins move with the straps
    * - Timing model read-back in SHIFT with the clock gates timed
      - the kit's clock gate Liberty passes no clock edge with ``scan_en``
-       held high, so the read-back leaves the 13,136 gated registers
-       unclocked and reads 1.9 ns more setup than sign-off ("Paths 1").
-       The views' SDC is not the cause
-     - with the gate cells timed as sign-off times them the read-back gives
-       +7,289.2 ps at ``scan_out[16]`` against sign-off's +7,306.9 ps
+       held high, so the read-back left the gated registers unclocked
+       ("Paths 1")
+     - the read-back reads run-time copies of the sequential libraries with
+       the gates' open-gate condition removed, one session for each mode and
+       corner ("SHIFT read-back")
    * - Spare cells
-     - the block has none, so a late fix needs new placement
-     - 54 groups of 18 cells, 972 cells and 101.6 um2 (0.85% of the cell
-       area), 0.80 uW of leakage at TT. None was removed or resized on a
-       scratch build through the routed stages ("Spare cells")
+     - the block had none, so a late fix needed new placement
+     - 54 groups of 18 cells, added after global placement and kept from
+       every repair ("Spare cells 2")
+
+Two faults of the routed hold repair showed on the first layout of release
+1.3, and both are fixed for it. The delay cells ahead of the
+``sts_core_edge`` flop counted every path into its gate, so the loop ran to
+its limit on the enable's path, which no cell on the divided clock's input
+mends, and HALF setup fell to -182 ps. They now count the divided clock's
+paths alone. A hold buffer on the trunk of ``bus_ready`` took FULL setup from
++51.7 to +4.5 ps, so the hold repair now keeps the recovery guard of setup
+slack.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1389,13 +1391,18 @@ placement, and a unit with several groups is cut into equal shares along its
 wider side. Every gate input is tied to the group's TIELO and every output is
 left open. The gates, the ties and the tie nets are kept from optimization
 (dont_touch), so no repair removes, resizes or buffers them. The spare flop
-stays free of that mark, because the tree builder cannot reconnect a kept
-flop. Its D input is tied low, its clock pin hangs on the free root net of its
-domain so that the tree puts it on a nearby leaf, and the scan stitch chains
-it by location with the other flops. Spare flops therefore shift like any
+stays free of that mark until the tree is built, because the tree builder
+cannot reconnect a kept flop. Its D input is tied low and its clock pin hangs
+on the free root net of its domain, so that the tree puts it on a nearby leaf.
+The scan stitch chains it after the nearest flop of its tree in the clock gate
+order, through a delay cell ahead of its scan input and a buffer after its
+output, both kept with the nets between them and the spare, so that hold
+padding lands outside. Once the tree is built the spare flops are kept too,
+and every spare cell is locked in place. Spare flops therefore shift like any
 register, and the scan shift simulation counts them. A patch lifts the mark
 from the spare and its tie net, moves its inputs to the patch's nets and
-connects its output.
+connects its output. The integration notes list every group ("Spare
+cells").
 
 Estimates and open points
 -------------------------

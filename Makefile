@@ -33,9 +33,12 @@ export FLOW_RECOVER_GUARD   ?= 20
 export FLOW_RECOVER_VERSION ?= 2
 export FLOW_ECO_VERSION     ?= 2
 export FLOW_REPAIR_SETUP_MARGIN ?= 20
+export FLOW_LOCK_RATE_MUX   ?= 1
+export FLOW_CLOCK_ROUTE     ?= 1
 
 RELEASE_1_1_SETTINGS = FLOW_M7_PITCH=10.8 FLOW_M7_OFFSET=2.7 FLOW_SCAN_ORDER=location FLOW_SPARES=0 \
-  FLOW_RECOVER_GUARD=5 FLOW_RECOVER_VERSION=1 FLOW_ECO_VERSION=1 FLOW_REPAIR_SETUP_MARGIN=0
+  FLOW_RECOVER_GUARD=5 FLOW_RECOVER_VERSION=1 FLOW_ECO_VERSION=1 FLOW_REPAIR_SETUP_MARGIN=0 \
+  FLOW_LOCK_RATE_MUX=0 FLOW_CLOCK_ROUTE=0
 RELEASE_1_2_WORK     = build/release_1_2
 
 # The platform bars every scan flop, clock gate and cell of a fractional drive from the
@@ -87,7 +90,7 @@ FORCE:
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl \
   flow/pins.tcl flow/pdn.tcl $(addprefix rtl/,$(addsuffix .v,cell_sync cell_reset_sync cell_clock_mux cell_clock_div2 clock_reset))
 CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/spare_keep.tcl flow/report_timing_stage.tcl
-GRT_INPUTS       = flow/route.mk flow/grt_post.tcl flow/layout_figures.tcl flow/report_timing_stage.tcl
+GRT_INPUTS       = flow/route.mk flow/grt_post.tcl flow/clock_route.tcl flow/layout_figures.tcl flow/report_timing_stage.tcl
 ROUTE_INPUTS     = flow/route.mk
 ECO_INPUTS       = flow/eco.tcl $(wildcard constraints/*.sdc)
 RECOVER_INPUTS   = flow/recover.tcl flow/recover_cells.tcl $(wildcard constraints/*.sdc)
@@ -102,16 +105,16 @@ $(FLOW_STAMPS)/place: FORCE
 	$(call content_stamp,flow/scan_stitch.tcl flow/spare_cells.tcl,$(FLOW_SCAN_ORDER) $(FLOW_SPARES))
 
 $(FLOW_STAMPS)/cts: FORCE
-	$(call content_stamp,$(CTS_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS) $(FLOW_REPAIR_SETUP_MARGIN))
+	$(call content_stamp,$(CTS_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS) $(FLOW_REPAIR_SETUP_MARGIN) $(FLOW_LOCK_RATE_MUX))
 
 $(FLOW_STAMPS)/grt: FORCE
-	$(call content_stamp,$(GRT_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS) $(FLOW_REPAIR_SETUP_MARGIN))
+	$(call content_stamp,$(GRT_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS) $(FLOW_REPAIR_SETUP_MARGIN) $(FLOW_CLOCK_ROUTE))
 
 $(FLOW_STAMPS)/route: FORCE
 	$(call content_stamp,$(ROUTE_INPUTS))
 
 $(FLOW_STAMPS)/eco: FORCE
-	$(call content_stamp,$(ECO_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS) $(FLOW_ECO_VERSION) $(FLOW_RECOVER_GUARD))
+	$(call content_stamp,$(ECO_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS) $(FLOW_ECO_VERSION) $(FLOW_RECOVER_GUARD) $(FLOW_REPAIR_SETUP_MARGIN))
 
 $(FLOW_STAMPS)/recover: FORCE
 	$(call content_stamp,$(RECOVER_INPUTS),$(FLOW_HOLD_REPAIR_ARGS) $(FLOW_RECOVER_ARGS) $(FLOW_RECOVER_GUARD) $(FLOW_RECOVER_VERSION))

@@ -76,6 +76,7 @@ foreach entry $::divider_clocks {
   lassign [$full_gate getLocation] x y
   foreach inst [lsort -unique $moved] {
     $inst setLocation $x $y
+    lappend ::rate_mux_cells $inst
   }
   puts "cts: [llength [lsort -unique $moved]] cells of the rate mux moved beside [$full_gate getName], [$half_gate getName] is now [[$full_gate getMaster] getName]"
 }
@@ -110,6 +111,16 @@ insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets [$scan_clock_net 
   -buffer_name scan_clk_port -net_name scan_clk_port
 set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports scan_clk]] -filter "direction == input"]]
 detailed_placement
+
+# rate mux kept beside the root
+# From release 1.3 the cells moved above are locked once legal. Left free, the repairs
+# below moved the HALF gate 28 um from the divider on the first 1.3 layouts, which took
+# HALF's core insertion from about 382 to 446 ps of its 450.
+if {$::env(FLOW_LOCK_RATE_MUX)} {
+  foreach inst $::rate_mux_cells {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # constraints with the built tree
 # The port budgets count from the mean clock arrival, which is known only now, so the

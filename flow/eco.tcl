@@ -152,6 +152,14 @@ puts "eco: $delay_cells delay cells ahead of [get_full_name $divided_input]"
 # through it: one on the rate mux's enable took 38 ps of hold from the select's first stage.
 repair_design
 
+# setup on the routed wires
+# From release 1.3 the routed design is repaired for setup up to the release's margin first,
+# because routing moved the worst FULL path of one 1.3 placement from about +20 ps on global
+# routes after repair to +4.3 ps, and no later stage gains setup.
+if {$::env(FLOW_ECO_VERSION) >= 2} {
+  repair_timing -setup -setup_margin $::env(FLOW_REPAIR_SETUP_MARGIN) -repair_tns 100 -verbose
+}
+
 # Only the ends that miss the margin get buffers. From release 1.3 the buffers keep the
 # recovery guard of setup slack, since a buffer on the trunk of bus_ready took FULL setup
 # from +51.7 to +4.5 ps on the first 1.3 layout.

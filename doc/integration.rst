@@ -335,11 +335,21 @@ takes the width from that marker.
 Power
 -----
 
-The block's supply pins are its M7 straps. Its static drop budget is 2% of
-the supply on each rail, counting 1.5 mW in each of its 16 SRAMs, and
-"Sign-off 7" found 1.33% (9.3 mV). Drops in the levels above add to it, so
-the chip's grid must keep its own drop at the block's straps within the rest
-of the chip's budget.
+The block's supply pins are its M7 straps, 0.288 um wide and running the
+height of the core. From release 1.3 they stand at a pitch of 9.152 um, 24 on
+each rail, with the VDD straps centred at x = 5.130 + 9.152k um (k = 0 to 23)
+and each VSS strap 0.384 um west of its VDD strap, so that a pair lies over
+the middle of every SRAM column. Releases 1.1 and 1.2 had 21 pairs at a pitch
+of 10.8 um. The signal pins, the outline and the LEF's size are unchanged, so
+only a top grid that lines its own vias or straps up with the old pitch must
+move them. A top that crosses the block with horizontal M8 straps still meets
+every M7 pin. The easternmost pair now ends 6.17 um from the die's east edge
+("Grid 1").
+
+The static drop budget is 2% of the supply on each rail, counting 1.5 mW in
+each of the 16 SRAMs. Drops in the levels above add to it, so the chip's grid
+must keep its own drop at the block's straps within the rest of the chip's
+budget.
 
 Power on the activity of the testbench's workload run (x16 in FULL,
 ``bus_ready`` high, 4,545 ns), at TT, from "Sign-off 7" (release 1.2):
@@ -384,7 +394,8 @@ in "Drop 1".
 On the layout of release 1.1, whose SRAM clocks are gated, the same analysis
 gives 16.0 mV (2.29%) on VDD and 15.5 mV (2.21%) on VSS, again over the SRAM
 of lane 11, and 1.28% at 1.5 mW per SRAM beside sign-off's 1.33% ("Drop 2").
-The grid is unchanged, so the M7 pitch above still applies.
+Release 1.3's grid, with a pair over every column, brings it within 2% on
+both rails (README, "Targets and results").
 
 Test
 ----

@@ -57,6 +57,8 @@ proc recover_clock_cells {block} {
 }
 
 set recover_clock [recover_clock_cells $recover_block]
+# From release 1.3 the scan enable tree's buffers are held too. Only its nets were kept, and
+# the stage took its upper buffers from BUFx12f to BUFx3, which broke the slew limit below them.
 set recover_held {}
 foreach inst [$recover_block getInsts] {
   if {[$inst isDoNotTouch]} {
@@ -65,7 +67,8 @@ foreach inst [$recover_block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
   if {[dict exists $recover_clock $name] || [$master isBlock] || [string match ICG* [$master getName]] \
-        || [string match hold* $name] || [string match core_edge_delay* $name]} {
+        || [string match hold* $name] || [string match core_edge_delay* $name] \
+        || ($::env(FLOW_RECOVER_VERSION) >= 2 && [string match scan_en_buffer_* $name])} {
     $inst setDoNotTouch 1
     lappend recover_held $inst
   }

@@ -36,3 +36,9 @@ eco_functional_1,eco,2.9,0.0,9.5,0,0,15787,"functional ECO of release 1.2 (MARKE
 signoff_7,signoff,2.9,0.0,9.5,0,0,15787,"make signoff from a clean checkout of 7d9f695 in 49 min: release 1.1 rebuilt (final DEF byte for byte Sign-off 6's), the ECO, SIGNOFF PASS with the frozen check, 29 checks passed, own checks passed; 164.8 mW, cells and tree 56.0 mW; 74887 placed cells"
 views_6,views,4.1,,11.4,,,,"hand-off views of the Sign-off 7 layout read back; models within 2.4 ps optimistic and 1.9 ps pessimistic of flat timing; port list and LEF pins unchanged from release 1.1, LEF obstructions changed on M2 to M7"
 release_3,signoff,2.9,0.0,9.5,0,0,15787,"signoff --release on the Sign-off 7 build in 35 min: SIGNOFF PASS, 30 checks passed with the frozen check, no release bar failed"
+views_shift,views,,,,,,,"release 1.2's views read back with the clock gates timed in SHIFT as sign-off times them, one session a mode and corner: SHIFT within 17.2 ps of Sign-off 7 in setup and 2.9 ps in hold, against 1.8 ns before"
+scan_chains_1,routed,19.0,0.0,9.0,0,0,,"trial build of release 1.3 with the chains in clock gate order and the spare flops: 634 hops across gated branches against 7796, routed hold buffers 2117 against 3622, scan wiring 48.6 mm against 30.6 mm; sign-off slack on the trial"
+spare_cells_2,routed,,,,,,,"trial build of release 1.3: 54 groups, 972 spare cells audited at every stage against their creation, none removed, resized, moved or buffered; scan shift passed on 48 chains"
+recover_2,routed,22.2,0.0,9.3,0,0,,"power recovery stage version 2 on the first release 1.3 layout: guard of 20 ps per path, swapped cells keep their wires, passed on four placements; sign-off's quick run FULL setup at SS +22.2 ps, hold at FF +9.3 ps"
+grid_1,routed,,,,,0,,"M7 straps at 9.152 um on release 1.3 trial builds: a pair over every SRAM column, drop at the SRAM view's power 1.642% and 1.625% against 2.251% and 2.176% on release 1.2, sign-off drop 1.22 to 1.40%, DRC and LVS clean"
+clock_route_1,routed,23.7,0.0,7.0,0,0,,"clock tree routed ahead of the signals on two release 1.3 placements: pclk skew 55.1 to 42.9 ps and 53.7 to 42.7 ps on sign-off's SS parasitics, core skew 46.0 to 40.0 ps, HALF core insertion 445.8 to 420.6 ps; on the second placement a scan net broke the slew limit and FF hold read +7.0 ps"

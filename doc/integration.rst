@@ -401,11 +401,13 @@ Test
 ----
 
 The block has full scan in 48 chains, each inside one clock tree: 29 on the
-core tree, 17 on ``pclk`` and 2 on ``ring_clk``. The routed layout's chains
-hold 195 to 325 flops (15,048 in all in release 1.2, 32 more than in release
-1.1, on three ``pclk`` chains), within the limit of 400.
-The scan flops have an inverted output, so 28 chains give ``scan_out`` inverted
-from ``scan_in``. Every clock gate, the 406 of release 1.1 included, is open
+core tree, 17 on ``pclk`` and 2 on ``ring_clk``. From release 1.3 each tree's
+flops are chained in clock gate order and cut into chains of equal length, so
+the routed layout's chains hold 326 or 327 flops on the core tree, 309 or 310
+on ``pclk`` and 196 on ``ring_clk``, 15,102 in all with the 54 spare flops,
+within the limit of 400 (release 1.2 had 195 to 325 flops, 15,048 in all).
+The scan flops have an inverted output, so 18 chains give ``scan_out``
+inverted from ``scan_in``; the chain table gives each chain's count. Every clock gate, the 406 of release 1.1 included, is open
 while ``scan_en`` is high, so shift reaches every flop behind them. The layout flow writes each chain's tree, length, inversion
 count and flops in shift order to build/flow/scan_chains.txt, which test
 pattern generation needs.
@@ -496,7 +498,8 @@ from the final database, which also checks every spare cell against its
 master and connections when it was created. The place is the box of the
 group's cells in um. The clock gives the domain and the leaf buffer that
 drives the flop, and the chain gives the ``scan_in`` port of the chain and the
-flop's position counted from ``scan_in``.
+flop's position counted from ``scan_in``. The table below is the one of
+the "Sign-off 8" layout.
 
 .. list-table::
    :header-rows: 1

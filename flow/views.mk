@@ -151,3 +151,25 @@ views_compare_fails: $(FLOW_WORK)/views/compare/flat_full_ff.txt
 	  COMPARE_EXTRA=$(abspath tests/cases/model_of_wrong_corner.tcl) \
 	  $(addprefix -o ,$< $(VIEWS)/furling_lwc.v $(VIEWS)/furling_lwc.lef $(VIEW_SPEF) $(VIEW_LIBERTY))
 	grep -q '^FAIL full_ff' $(FLOW_WORK)/cases/views_compare/report.txt
+
+# the LEF against release 1.2's, written by the same script from release 1.2's final database
+# Supply pins are listed, since release 1.3 moved the M7 straps that form them.
+VIEWS_1_2 = $(RELEASE_1_2_WORK)/views
+.PHONY: views_lef_compare views_lef_compare_fails
+
+$(VIEWS_1_2)/furling_lwc.lef: $(RELEASE_1_2_WORK)/results/asap7/furling_lwc/eco/6_final.odb flow/views_abstract.tcl
+	mkdir -p $(@D)
+	FLOW_DATABASE=$(abspath $<) FLOW_VIEWS=$(abspath $(@D)) \
+	  $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/views_abstract.tcl) RUN_LOG_NAME_STEM=views_abstract_1_2
+
+views_lef_compare: $(VIEWS)/furling_lwc.lef $(VIEWS_1_2)/furling_lwc.lef
+	python3 scripts/lef_compare.py $(VIEWS_1_2)/furling_lwc.lef $(VIEWS)/furling_lwc.lef | tee $(FLOW_WORK)/views/lef_compare.txt
+
+# bus_ready's pin moved by one track must fail the comparison
+views_lef_compare_fails: $(VIEWS)/furling_lwc.lef $(VIEWS_1_2)/furling_lwc.lef
+	mkdir -p $(FLOW_WORK)/views/cases
+	sed -f tests/cases/lef_pin_moved.sed $(VIEWS)/furling_lwc.lef > $(FLOW_WORK)/views/cases/lef_pin_moved.lef
+	! cmp -s $(VIEWS)/furling_lwc.lef $(FLOW_WORK)/views/cases/lef_pin_moved.lef
+	! python3 scripts/lef_compare.py $(VIEWS_1_2)/furling_lwc.lef $(FLOW_WORK)/views/cases/lef_pin_moved.lef \
+	  > $(FLOW_WORK)/views/cases/lef_compare.txt
+	grep -q '^FAIL pin bus_ready: shapes differ' $(FLOW_WORK)/views/cases/lef_compare.txt

@@ -371,8 +371,8 @@ pins). No layout was run. The read-back change for SHIFT was judged from
 the testbench were not read. Power figures of scratch builds are the flow's
 estimate, not sign-off's.
 
-Each finding names the measurement that a run must give. All of them are open
-until the 1.3 build answers them.
+Each finding names the measurement that a run must give. The answers follow the
+table.
 
 .. list-table::
    :header-rows: 1
@@ -562,3 +562,88 @@ until the 1.3 build answers them.
        ``8a97cfa3...``), ``make drop_view_power`` on release 1.2 (2.29% and
        2.21%) and on 1.3, and the rebuilt grid on the 1.3 layout giving the
        routed grid's drop to the last digit. To be answered by the 1.3 build.
+
+Answers from the release 1.3 build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each finding was answered on the layout that "Sign-off 8" signed off, or where named on
+the trial builds of its record. Figures in ps unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 60 35
+
+   * - ID
+     - Answer
+     - Run
+   * - L1
+     - The frozen check passed 4 of 4 items with every supply pin moved: it leaves
+       supply ports out. The LEF keeps its size and all 2,347 signal pins shape for
+       shape, and its VDD and VSS pins carry 24 straps each in place of 21. The
+       integration notes give the new strap places, and the grid was not weakened
+       to keep the old ones.
+     - "Sign-off 8", "Views 7", "Grid 1"
+   * - L2
+     - The flow keeps the groups of 32. On the same floorplan the stitch without
+       groups gave 456 crossing hops but 66.5 mm of scan wiring and 74 more gcell
+       edges over. The final layout has 634 crossing hops, 48.7 mm of scan wiring,
+       chains of 196 to 327 flops and 295 hold buffers on scan inputs in the routed
+       design. SHIFT hold after recovery is +29.8 at SS and +10.6 at FF.
+     - "Scan chains 1", "Sign-off 8"
+   * - L3
+     - Global route ends with 788 gcell edges over the adjusted capacity (827
+       tracks, 661 on M6, 116 on M4) against 756 (787, 641, 103), and 949,107 um of
+       wire. The router left no violation, and core setup at global route read
+       -6.9 against +6.3.
+     - "Sign-off 8" build, global route report
+   * - L4
+     - Each spare flop follows the nearest flop of its own tree, behind a kept
+       delay cell and buffer of the stitch. Two hold buffers sit on spare hops,
+       outside those cells, and no spare was removed, resized, moved or buffered at
+       any stage.
+     - "Spare cells 2", ``make spare_report`` on the final build
+   * - L5
+     - With the 18 ``pclk`` spare flops on their leaves and the tree routed first,
+       the ``pclk`` skew is 38.7 ps. The former detour's sinks moved by -6.3 to
+       -1.8 ps from the tree stage to routing on the first trial placement.
+     - "Clock route 1", clock report of "Sign-off 8"
+   * - L6
+     - The clock nets take double width and spacing on M4 to M7 and route first. M6
+       overflow is 661 tracks against 641 and M7's 1 against 2. Core skew is 37.9
+       ps and ``pclk`` skew 38.7 ps, against 47.0 and 54.1 ps.
+     - "Clock route 1", "Sign-off 8"
+   * - L7
+     - Core insertion is 301.8 ps in FULL and 377.2 ps in HALF at SS. HALF had
+       reached 445.6 ps on a trial, because the repairs moved the HALF gate of the
+       rate mux 28 um from the divider; the rate mux's cells are now locked beside
+       the root. The ``sts_core_edge`` port holds +114.0 of setup in HALF.
+     - "Sign-off 8", specification "Layout changes of release 1.3"
+   * - L8
+     - The guard is kept per path, swapped cells keep their wires, and the stage
+       counts nets without wires after every round (0). Cells and tree draw 57.6
+       mW of 58.0 in sign-off's power, against 56.0 in release 1.2, so the guard,
+       the 20 ps repair margin and the spares together leave 0.4 mW.
+     - "Recover 2", "Sign-off 8"
+   * - L9
+     - The port path in the undo step, the hold misses and the missing wires were
+       traced and fixed; the stage passed on four placements and on the final
+       build.
+     - "Recover 2", "Sign-off 8" build
+   * - L10
+     - HALF setup at SS is +79.3 against +43.7, and starting utilization 55.7%.
+     - "Sign-off 8", ``make check_floorplan``
+   * - L11
+     - The read-back reads run-time copies of the kit's sequential libraries that a
+       committed script writes with one arc condition removed, not sign-off's
+       files. The delivered view files are unchanged by it, and the integration
+       notes say which reading a top needs. SHIFT setup lies 6.6 to 11.8 ps under
+       sign-off's, 3.7 ps wider than HALF's largest gap, and its hold within 1.6
+       ps.
+     - "SHIFT read-back", "Views 7"
+   * - L12
+     - ``make release_1_1`` and ``make release_1_2`` in the Sign-off 8 checkout gave
+       ``dcc18ed3...`` and ``8a97cfa3...``. ``make drop_grid_trial`` follows the
+       switches, the scratch grid is built before the activity is read and matches
+       the routed grid's drop, and ``make drop_view_power`` reads 2.251% and 2.176%
+       on release 1.2 and 1.642% and 1.625% on release 1.3.
+     - "Sign-off 8", "Grid 1", ``make drop_view_power``

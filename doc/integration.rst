@@ -1031,7 +1031,11 @@ release 1.1 (run "Views 5") they were 2.4 ps (PIPE inputs, hold at SS) and
 same, since the model sessions now time each
 input of a gate on its own, as the open timer does. Timed as switching
 together, two inputs of one AO32 on one net had made ``sts_txq_depth[2]``'s
-model 15 ps pessimistic. The comparison fails above it, and also for a missing model, a port group without a
+model 15 ps pessimistic. On release 1.3 (run "Views 7") the comparison fails:
+the models read hold at ``sts_txq_depth[3]`` up to 6.6 ps optimistic at SS (6.2
+ps in FULL), over the bound, for a cause not yet traced, and every other port
+stays within it. Until that is fixed, a top must take 7 ps of hold margin at
+the ``sts_txq_depth`` inputs. The comparison fails above the bound, and also for a missing model, a port group without a
 path, a line that it cannot parse and a timer error. ``make views_compare_fails``
 reads the SS model in the FF session and requires that failure.
 

@@ -1306,7 +1306,10 @@ rebuild both earlier layouts byte for byte from the same checkout.
      - one detoured net of the ``pclk`` root tree, feeding the record and
        write gates of five lanes, added 16 to 27 ps after routing ("Tree
        trace")
-     - see "Clock route 1"
+     - the clock nets above the leaves, with double width and spacing on M4
+       to M7, and the upper levels of the scan enable tree are routed
+       globally and in detail ahead of every other net, which then routes
+       around them, so the root net no longer detours ("Clock route 1")
    * - Recovery guard of 20 ps per path, nets left without wires routed
      - the 5 ps guard took FULL setup at SS from +16.8 to +3.9 ps, a swap of
        threshold voltage alone left nets without wires, and the stage failed

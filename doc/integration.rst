@@ -83,7 +83,7 @@ reset through a synchronizer on ``pclk``.
 Insertion. The port budgets below count from the mean clock arrival at the
 block's registers, so the link layer and the PHY must balance their own
 registers to that mean. The figures below are from the sign-off run
-"Sign-off 7" (release 1.2). The mean arrival is the sign-off's own figure at each corner.
+"Sign-off 8" (release 1.3). The mean arrival is the sign-off's own figure at each corner.
 The largest insertion and the skew are from the project's clock report on the
 same layout, which extracts with the platform's RC rules. They will change
 with each sign-off of a new layout.
@@ -100,37 +100,38 @@ with each sign-off of a new layout.
    * - ``core_pll``
      - FULL
      - core logic, bus and status
-     - 268.9, 203.7, 169.4
-     - 309.5, 201.4
-     - 47.0
+     - 267.0, 202.4, 168.9
+     - 301.8, 191.8
+     - 37.9
    * - ``core_div2`` (from ``core_pll``)
      - HALF
      - core logic, bus and status
-     - 336.6, 249.6, 204.0
-     - 382.4, 238.7
-     - 47.0
+     - 336.8, 250.3, 204.9
+     - 377.2, 230.8
+     - 37.9
    * - ``core_pll``
      - HALF
      - divider, rate mux, ``sts_core_edge`` flop
-     - 240.6, 182.1, 150.3 (Sign-off 6, flops that the ECO did not touch)
+     - 240.6, 182.1, 150.3 (Sign-off 6, release 1.1; sign-off reports no mean
+       for it since)
      -
      -
    * - ``pclk``
      - FULL, HALF
      - PIPE front ends and control
-     - 261.1, 203.4, 173.6
-     - 307.9, 210.2
-     - 54.1
+     - 245.2, 189.9, 161.3
+     - 278.5, 188.0
+     - 38.7
    * - ``ring_clk``
      - FULL, HALF
      - ring node and registers
-     - 159.0, 121.9, 102.6
+     - 139.0, 107.1, 90.7
      -
-     - 3.5
+     - 7.5
    * - ``scan_clk``
      - SHIFT
      - every scan flop
-     - 376.5, 283.3, 230.0
+     - 377.6, 277.8, 226.1
      -
      -
 
@@ -948,14 +949,17 @@ SRAM rests on the kit's typical-only model with a 10% derate, so it is an
 estimate.
 
 The platform has one set of RC rules, so the three SPEF files carry the same
-parasitics. Sign-off extracts its own, and on the views the worst setup slack
-at SS is 1.2 ps higher in FULL and 14.1 ps lower in HALF than "Sign-off 7"
-found (run "Views 6").
+parasitics. Sign-off extracts its own, and on the views of release 1.3 the worst
+setup slack at SS is 3.2 ps lower in FULL, 8.1 ps lower in HALF and 11.8 ps lower
+in SHIFT than "Sign-off 8" found (run "Views 7").
 
 The LEF of release 1.2 has release 1.1's size and pins, line for line, and its
 netlist has the same ports. Its obstructions on M2 to M7 and on the threshold
 implant layers differ, because the ECO routed 3,328 nets again and placed new
-cells ("Views 6").
+cells ("Views 6"). The LEF of release 1.3 has release 1.2's size and all 2,347
+signal pins shape for shape, and the same ports. Its supply pins follow the new
+M7 straps (24 on each rail), and its obstructions follow the new layout
+(``make views_lef_compare``, "Views 7").
 
 In SHIFT every clock gate is held open by ``scan_en``. The kit's clock gate
 Liberty (``ICG*`` in the sequential libraries) gives the fall arc from ``CLK``

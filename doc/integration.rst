@@ -353,7 +353,7 @@ must keep its own drop at the block's straps within the rest of the chip's
 budget.
 
 Power on the activity of the testbench's workload run (x16 in FULL,
-``bus_ready`` high, 4,545 ns), at TT, from "Sign-off 7" (release 1.2):
+``bus_ready`` high, 4,545 ns), at TT, from "Sign-off 8" (release 1.3):
 
 .. list-table::
    :header-rows: 1
@@ -361,15 +361,15 @@ Power on the activity of the testbench's workload run (x16 in FULL,
    * - Part
      - Power (mW)
    * - SRAM macros, 16, estimate
-     - 108.8
+     - 108.7
    * - Sequential cells
-     - 23.0
+     - 23.2
    * - Combinational cells
-     - 17.0
+     - 19.0
    * - Clock tree and clock gates
-     - 16.0
+     - 15.4
    * - Total
-     - 164.8
+     - 166.3
    * - of the total, leakage
      - 2.2
 

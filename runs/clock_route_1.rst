@@ -365,6 +365,18 @@ each clock pin up to its gate, as "Tree trace" did. The run with the wide rule w
 extracted by a session with the platform's rules and via resistances, whose SPEF of
 another final DEF equalled sign-off's line for line but for the date.
 
+On the Sign-off 8 layout
+------------------------
+
+The released layout (commit 2dafbb6, "Sign-off 8") routes the clock tree with this
+script. Its clock report on sign-off's SS parasitics gives a ``pclk`` skew of 38.7 ps and
+a core skew of 37.9 ps, with insertion of 301.8 ps (FULL) and 377.2 ps (HALF) on the core
+tree and 278.5 ps on ``pclk``. The rate mux's cells are locked beside the root there,
+which keeps HALF's insertion near FULL's plus the divider. Sign-off's electrical check
+passed, and hold at FF read +9.2 ps. The slew failure of the second placement above came
+from the recovery stage shrinking the scan enable tree's buffers, which the released
+stage holds.
+
 Not checked
 -----------
 

@@ -447,6 +447,14 @@ case set to ``calibration fixed 1.5 FULL``. Each sign-off configuration is a cop
 (release 1.2's final DEF) filled in. The drop analysis took about 4 minutes a session, and
 each sign-off run 17 to 19 minutes, of which DRC on 56 windows took the longest.
 
+On the Sign-off 8 layout
+------------------------
+
+On the released layout (commit 2dafbb6, "Sign-off 8") ``make drop_straps`` found a VDD
+and VSS pair over each of the 8 SRAM columns, ``make drop_view_power`` read 1.642% on
+VDD and 1.625% on VSS at the view's power (11.50 and 11.38 mV), and sign-off read 1.36%
+on VDD and 1.22% on VSS, with DRC, LVS and routing clean and no router violation.
+
 Not checked
 -----------
 

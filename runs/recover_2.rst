@@ -325,6 +325,15 @@ Commands
    make power_estimate POWER_DATABASE=build/NAME/results/asap7/furling_lwc/base/5_route.odb
    signoff run -j 3 build/NAME/furling_lwc.toml --only slack,electrical --out build/NAME/so
 
+On the Sign-off 8 layout
+------------------------
+
+The released layout (commit 2dafbb6, "Sign-off 8") runs version 2 of the stage with the
+scan enable tree's buffers held, and with the setup repairs after the tree, on global
+routes and on the routed wires aiming at 20 ps. The stage passed. Sign-off read FULL
+setup at SS +24.6 ps, HALF +79.3 ps, hold at FF +9.2 ps in FULL and HALF and +10.6 ps in
+SHIFT, 166.3 mW of workload power and 57.6 mW in cells and tree.
+
 Not done or not checked
 -----------------------
 

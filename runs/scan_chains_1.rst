@@ -256,6 +256,19 @@ final DEF and GDS and without the ``[frozen]`` table. ``build/r11`` started from
 copies of the Sign-off 7 build's floorplan databases and stamps, and ``build/ng``
 from those of ``g32``.
 
+On the Sign-off 8 layout
+------------------------
+
+The released layout (commit 2dafbb6, "Sign-off 8") has the stitch of this record with
+the tree, routing and recovery settings that came after it. ``make scan_report`` on its
+databases gave 48 chains of 15,102 flops (326 or 327 on the core tree, 309 or 310 on
+``pclk``, 196 on ``ring_clk``), 634 hops across gated branches, 48.7 mm of flop to flop
+scan wiring and 295 hold buffers on scan inputs in the routed design, and ``make
+hold_buffers`` counted 2,248 hold buffers there (3,622 in release 1.2). Global route
+ended with 788 gcell edges over the adjusted capacity (827 tracks, 661 on M6). Sign-off
+read SHIFT hold at +29.8 ps at SS and +10.6 ps at FF, and the scan shift simulation of
+``make check_own`` passed on all 48 chains.
+
 Not done or weak
 ----------------
 

@@ -186,6 +186,14 @@ arrivals are the clock sink rows of sign-off's FULL timing at SS, and the distan
 of HALF's paths to the spare groups come from a scratch script on the final
 database.
 
+On the Sign-off 8 layout
+------------------------
+
+``make spare_report`` on the databases of the released layout (commit 2dafbb6, "Sign-off
+8") found 54 groups and 972 cells at every stage, none gone, of another master, unkept
+or with other connections, and two hold buffers on spare hops outside the entry and exit
+cells. The table in "Furling-LWC integration", section "Spare cells", is that layout's.
+
 Not done or weak
 ----------------
 

@@ -2,7 +2,7 @@
 PNR          ?= laypnr
 PNR_EXE      := $(shell command -v $(PNR))
 PNR_THREADS  ?= 8
-FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 PICTURE_EXE  := $(shell command -v openroad)
 IMAGE_SHRINK ?= magick
 

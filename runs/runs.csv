@@ -44,3 +44,4 @@ grid_1,routed,,,,,0,,"M7 straps at 9.152 um on release 1.3 trial builds: a pair 
 clock_route_1,routed,23.7,0.0,7.0,0,0,,"clock tree routed ahead of the signals on two release 1.3 placements: pclk skew 55.1 to 42.9 ps and 53.7 to 42.7 ps on sign-off's SS parasitics, core skew 46.0 to 40.0 ps, HALF core insertion 445.8 to 420.6 ps; on the second placement a scan net broke the slew limit and FF hold read +7.0 ps"
 signoff_8,signoff,24.6,0.0,9.2,0,0,15975,"make signoff from a clean checkout of 2dafbb6 in 46 min: release 1.3 laid out, releases 1.1 and 1.2 rebuilt byte for byte, SIGNOFF PASS with the frozen check, 28 checks passed, own checks passed; 166.3 mW, cells and tree 57.6 mW; 74471 placed cells; pclk skew 38.7 ps, core 37.9 ps; 788 gcell edges over at global route"
 views_7,views,21.4,,11.3,,,,"hand-off views of the Sign-off 8 layout read back in every mode and corner, SHIFT within 11.8 ps of sign-off in setup and 1.6 ps in hold; models 6.6 ps optimistic at sts_txq_depth[3] hold, over the 5 ps bound; LEF size and signal pins unchanged from release 1.2, supply pins moved"
+release_4,signoff,24.6,0.0,9.2,0,0,15975,"signoff --release on the Sign-off 8 build in 32 min: SIGNOFF PASS, 30 checks passed with the lock, frozen and record checks, no release bar failed"

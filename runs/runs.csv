@@ -45,3 +45,4 @@ clock_route_1,routed,23.7,0.0,7.0,0,0,,"clock tree routed ahead of the signals o
 signoff_8,signoff,24.6,0.0,9.2,0,0,15975,"make signoff from a clean checkout of 2dafbb6 in 46 min: release 1.3 laid out, releases 1.1 and 1.2 rebuilt byte for byte, SIGNOFF PASS with the frozen check, 28 checks passed, own checks passed; 166.3 mW, cells and tree 57.6 mW; 74471 placed cells; pclk skew 38.7 ps, core 37.9 ps; 788 gcell edges over at global route"
 views_7,views,21.4,,11.3,,,,"hand-off views of the Sign-off 8 layout read back in every mode and corner, SHIFT within 11.8 ps of sign-off in setup and 1.6 ps in hold; models 6.6 ps optimistic at sts_txq_depth[3] hold, over the 5 ps bound; LEF size and signal pins unchanged from release 1.2, supply pins moved"
 release_4,signoff,24.6,0.0,9.2,0,0,15975,"signoff --release on the Sign-off 8 build in 32 min: SIGNOFF PASS, 30 checks passed with the lock, frozen and record checks, no release bar failed"
+ci_13,ci,,,,,,,".ci/run on a fresh clone of 58d3b15 with an empty HOME: 7 of 7 steps passed in 18 min, the final DEF byte for byte that of Sign-off 8; an earlier attempt with an emptied environment stopped at synthesis for want of FLOW_HOME"

@@ -347,13 +347,6 @@ quiesce.
 Low power. ``sts_lp_req`` is high while CONFIG.lp_enable is set and the
 integer part of the idle-gap estimate is at least THR_IDLE.
 
-Retraining. A commit with a non-zero RETRAIN mask takes the link down and puts
-the masked physical lanes into P1 for 16 ticks and then P0. Electrical idle is
-not looked at in the first 4 ticks after P0, because the level seen then may
-still be the one from before P1. The block then waits until each lane has
-left electrical idle (at most 1,024 ticks after P0, else LINK_ERR bit 0) and
-restarts deskew. ``sts_retrain`` is high throughout.
-
 Deskew errors. A lane whose unread words reach 60 has overflowed. Its
 DESKEW_ERR bit is set, the link is taken down and deskew restarts at the next
 common marker. The words in the FIFOs are lost.
@@ -391,6 +384,111 @@ their snapshot copies, so MARKER_ERR reads 0 after it, as the error counters
 do. ``ring_rst_n`` keeps the bits and their snapshot copies. ``core_rst_n``
 keeps the bits and their snapshot copies, and no drop is reported from its
 assertion until the link is up again.
+
+Retraining
+~~~~~~~~~~
+
+A commit whose RETRAIN mask is not zero takes the link down and retrains the
+masked physical lanes. Cycles here are core clock cycles, counted from the
+cycle in which the controller takes the commit (cycle 0, ``commit_take``). At
+the ports, cycle 0 begins at the second core clock edge after the ``ring_clk``
+edge that raises the commit request, which is the edge after the one that
+samples the COMMIT frame's data word on ``ring_in``. The request crosses a
+two-flop synchronizer, so cycle 0 can begin one core cycle later than that.
+
+With the link up, the controller idle and every masked lane awake (active and
+in P0), the commit does the following:
+
+- Deskew is restarted in cycle 1, and ``sts_link_up`` is low from cycle 3.
+- ``sts_retrain`` is high from cycle 2 until deskew restarts after the wake.
+- The masked lanes are put into P1 for 16 ticks and then P0. Electrical idle
+  is not looked at in the first 4 ticks after P0, because the level seen then
+  may still be the one from before P1. The block then waits until each lane
+  has left electrical idle, at most 1,024 ticks after P0 (else LINK_ERR bit 0
+  is set and the wait ends), and restarts deskew. The link comes up at the
+  next AM with one sequence number on every active lane (see Deskew).
+- RETRAIN reads 0 from the commit on.
+
+Words on the bus. Every whole word that the read had taken from the FIFOs by
+the end of cycle 1 is delivered, in order and under the bus protocol, also
+after ``sts_link_up`` has fallen. These are at most eight words (the output
+register, the three skid entries and four read pipeline stages), and a word
+offered in cycle 0 is one of them. ``bus_valid`` is low from cycle 8 if
+``bus_ready`` is high from cycle 0 on, and otherwise from the ninth cycle after
+the last one from cycle 0 on with ``bus_ready`` low. It then stays low until
+``sts_link_up`` is high again. The rest is lost: the words in the FIFOs, a bus
+word of which only some beats had been read (below x16), and every lane word
+that arrives before the AM at which deskew restarts. The bus resumes with the
+first data word after that AM. No register counts the lost words.
+
+Masked lanes that are not awake. A lane that a downshift has put into P1 is
+not awake, and neither is a lane that a wake for a wider width has woken, since
+the commit ends that wake (see below). The commit leaves such a lane in P1 and
+does not retrain it. Its next wake for a wider width waits until it has left
+electrical idle and sent an AM (see Width requests), which serves as its
+retraining. If no masked lane is awake, the commit still restarts deskew in
+cycle 1 and ``sts_link_up`` is low from cycle 3. The link then comes up at the
+next common AM of the active lanes, ``sts_retrain`` stays low and LINK_ERR is
+unchanged. A lane in P1 for an earlier retrain's sleep is awake and is
+retrained again, as the table below gives.
+
+A commit that meets another sequence. In every row ``sts_link_up`` is low
+from cycle 3 or was low already, and the words are delivered or lost as
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the commit
+     - What follows
+   * - A retrain in its sleep or wake (``sts_retrain`` high)
+     - The link is down already, and deskew restarts again in cycle 1. The
+       running retrain ends as usual, and the masked lanes that are then awake
+       are retrained at once, so ``sts_retrain`` stays high and the link stays
+       down through both.
+   * - A rate or lane-map change, in the same commit or still being applied
+       (``sts_quiesce_req`` high)
+     - Deskew restarts in cycle 1, so the words in the FIFOs are lost rather
+       than drained, and the link can come up again at the next common AM.
+       The change is then applied as in Rate and map changes, which takes the
+       link down again. The masked lanes that are awake with the new setting
+       are retrained once the link is up with it.
+   * - A wake for a wider width (lanes woken, no request yet)
+     - The commit ends the wake. The woken lanes go back to P1, LINK_ERR is
+       unchanged, and the wake can start again once the link is up.
+   * - A width request standing (``sts_width_req_valid`` high)
+     - The request stands and ends as in Width requests. A lane that the
+       switch idles while it is being retrained holds the retrain in its wait
+       until the 1,024-tick limit, which sets LINK_ERR bit 0. The link comes
+       up on the active lanes meanwhile, with ``sts_retrain`` still high.
+   * - A low-power request (``sts_lp_req`` high)
+     - Nothing more. The block has no low-power state of its own, and lanes
+       leave P1 only in a wake for a wider width or in a retrain.
+   * - A deskew restart (an overflow, a lane out of step, a ``pclk`` reset)
+     - The restarts coincide. DESKEW_ERR is set as in Deskew errors, and
+       the retrain runs as above.
+   * - ``core_rst_n``
+     - No commit is taken while the core is in reset or in the first two
+       cycles after its synchronized release. A request still high then is
+       taken afterwards, and its retrain runs as above, with the link down
+       from the reset.
+   * - ``pclk_rst_n``
+     - The link is down from the reset, and the retrain runs as above. The
+       link comes up once both the reset and the retrain have ended.
+   * - ``ring_rst_n``
+     - A request that a ring reset clears before cycle 0 is lost, so nothing
+       happens and RETRAIN reads 0. After cycle 0 a ring reset changes
+       nothing.
+
+Release 1.4 changes the first rule alone. In releases 1.1 to 1.3 the commit
+took the link down only when the controller, idle, started a retrain of an
+awake masked lane, so ``sts_link_up`` was low from cycle 4. A commit whose
+masked lanes were none awake left the link up, and one that met a rate or map
+change left it up until that change was applied ("Retrain 1"). Release 1.4
+makes the commit itself a cause of the deskew restart, which gives cycle 3 in
+every case. The words in the FIFOs at a commit that also changes the rate or
+the map are therefore lost in release 1.4, where release 1.3 drained them.
+Everything else in this section is release 1.3's behaviour.
 
 Configuration ring (west edge, ``ring_clk``)
 --------------------------------------------

@@ -1407,6 +1407,116 @@ from the spare and its tie net, moves its inputs to the patch's nets and
 connects its output. The integration notes list every group ("Spare
 cells").
 
+Release 1.4 change
+------------------
+
+Release 1.4 makes a retrain commit take the link down in every state
+("Furling-LWC interface", section "Retraining"). The change is made on
+release 1.3's routed layout from two spare gates, so the RTL change is one
+term. The commit's own strobe joins the causes of ``restart`` in
+``u_link_ctrl``::
+
+    restart <= ... | retrain_restart | commit_retrains | ...
+
+``commit_retrains`` is ``commit_take & (|new_retrain)``, which release 1.3
+already forms for the width logic. ``restart`` is a register, so deskew is
+restarted in cycle 1 and ``sts_link_up`` is low from cycle 3, with no new
+register. The same term is also written into the reset branch of
+``restart``. It is low there, because the request synchronizer is held in reset
+with the rest of the core, and writing it there keeps the register's next-state
+function the same as the patched netlist, which places the gate behind the
+existing reset logic.
+
+In gates, a NOR2 forms the strobe from two nets of release 1.3's netlist, and
+an AO22 with both inputs of each pair on one net acts as an OR2 in front of the
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Group
+     - Pins
+   * - ``spare_ring_nor2_0`` (NOR2x1)
+     - ``ring``
+     - A on ``_023040_``, B on ``_039417_``, Y on a new net ``commit_retrains``
+   * - ``spare_control_1_ao22_0`` (AO22x1)
+     - ``control_1``
+     - A1 and A2 on ``commit_retrains``, B1 and B2 on ``_056525_``, Y on a new
+       net ``restart_next`` to ``u_link_ctrl.restart$_SDFF_PP0_/D``
+
+The tapped nets keep their names from synthesis to the final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Function
+   * - ``_023040_``
+     - ``_068700_`` (OR2x2), from the QN of
+       ``u_link_ctrl.u_request_sync.stage2[1]`` and the inverted QN of
+       ``u_link_ctrl.commit_ack``
+     - ``~commit_take``
+   * - ``_039417_``
+     - ``_084455_`` (AND4x2) over four AND4 of the QN of
+       ``u_reg_ring.commit_cfg[155]`` to ``[170]``
+     - high when the RETRAIN field of the commit buffer is zero
+   * - ``_056525_``
+     - ``_100827_`` (AOI21x1)
+     - release 1.3's next state of ``restart``, reset included; it now feeds
+       the AO22 instead of the register
+
+The register's D pin moves from ``_056525_`` to ``restart_next``. The NOR2's
+inputs and the AO22's inputs leave their group's tie net. Nothing else changes
+connection, and no spare flop is used, because the rule needs no new state.
+
+The two groups are the nearest to the logic that each gate joins. The NOR2 is
+4.5 um from ``_068700_`` and 5.6 um from ``_084455_`` (Manhattan, cell origins),
+beside the ring node where the commit handshake and the commit buffer sit. The
+AO22 is 6.4 um from the register and 8.0 um from ``_100827_``. The new net
+``commit_retrains`` spans the 66 um between the two groups. The path through
+it has a wide margin (below), so a buffer on that net is needed only if the
+router's slew on it exceeds the limit, in which case ``spare_ring_buf_strong_0``
+(BUFx4) drives it.
+
+Timing on Sign-off 8's layout and parasitics was read with the open timer at
+SS and FF in FULL. For the column with the patch, the two gates were connected
+in a scratch copy of the final database and each new net was given its wire as
+a lumped load of 0.2 fF/um (13.2 fF and 1.3 fF), with no wire resistance. These
+figures are estimates for the metal-only stage to confirm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.3
+     - With the patch (estimate)
+   * - ``restart`` setup at SS, worst path (from ``lane_overflow[0]``)
+     - arrival 712.8 ps, required 882.6 ps, slack +169.8 ps
+     - the AO22 adds 44.5 ps, slack +127.1 ps
+   * - ``restart`` setup at SS from ``u_request_sync.stage2[1]``
+     - ``_023040_`` at 445.3 ps
+     - NOR2 84.7 ps (output slew 161 ps), AO22 56.8 ps, slack +285.0 ps
+   * - Commit buffer to ``restart`` (``ring_clk`` to core, 666 ps data-only
+       maximum)
+     - ``_039417_`` at 235.2 ps
+     - arrival 366.2 ps, slack +273.3 ps
+   * - ``restart`` hold at FF, worst path
+     - from ``pclk_down_seen``, slack +80.3 ps
+     - from ``commit_ack`` through the patch, slack +95.0 ps, and from
+       ``pclk_down_seen`` +96.1 ps
+   * - ``sts_link_up`` output at SS (300 ps budget)
+     - slack +72.7 ps
+     - unchanged, since the patch ends at an internal register
+
+The hold check from ``_039417_`` is waived as a crossing from ``ring_clk``.
+That path is a qualified word, like the existing paths from the commit buffer
+into ``retrain_pending``: the buffer is stable while the request is high, and
+``_023040_`` gates it. In HALF the core cycle is 1,333 ps, and SHIFT does not
+time the functional input of a scan flop. The sign-off of release 1.4 replaces
+these estimates.
+
 Estimates and open points
 -------------------------
 

@@ -1,9 +1,10 @@
 Engineering change orders
 =========================
 
-Each change here is a metal-only change on the routed database of the release
-before it, and its RTL change stands here as a patch. The two releases made
-this way keep their patches in opposite directions.
+Each change here is made on the routed database of the release before it, and
+its RTL change stands here as a patch. Release 1.2 added cells in a functional
+ECO, and release 1.4 is metal-only, on spare cells. The two keep their patches
+in opposite directions.
 
 Release 1.2 changed release 1.1's RTL, and ``rtl/`` holds the patched RTL,
 which synthesis, the bench and sign-off read. The make flow takes every

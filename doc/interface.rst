@@ -264,7 +264,8 @@ Core bus and status (north edge, core clock)
    * - ``sts_link_up``
      - 1
      - out
-     - Deskew is running and words may be offered
+     - Deskew is running and words may be offered. Words read before it
+       falls can still be offered after it (see Retraining)
    * - ``sts_width``
      - 3
      - out
@@ -411,9 +412,8 @@ in P0), the commit does the following:
 
 Words on the bus. Every whole word that the read had taken from the FIFOs by
 the end of cycle 1 is delivered, in order and under the bus protocol, also
-after ``sts_link_up`` has fallen. These are at most eight words (the output
-register, the three skid entries and four read pipeline stages), and a word
-offered in cycle 0 is one of them. ``bus_valid`` is low from cycle 8 if
+after ``sts_link_up`` has fallen. At most eight of them are taken after it
+falls, and a word offered in cycle 0 is one of them. ``bus_valid`` is low from cycle 8 if
 ``bus_ready`` is high from cycle 0 on, and otherwise from the ninth cycle after
 the last one from cycle 0 on with ``bus_ready`` low. It then stays low until
 ``sts_link_up`` is high again. The rest is lost: the words in the FIFOs, a bus
@@ -476,9 +476,10 @@ above.
      - The link is down from the reset, and the retrain runs as above. The
        link comes up once both the reset and the retrain have ended.
    * - ``ring_rst_n``
-     - A request that a ring reset clears before cycle 0 is lost, so nothing
-       happens and RETRAIN reads 0. After cycle 0 a ring reset changes
-       nothing.
+     - A request that a ring reset clears before the core's synchronizer has
+       taken it is lost, so nothing happens, and RETRAIN reads 0 after the
+       reset. Once the synchronizer has taken the request, the commit is taken
+       and runs as above, because the commit buffer has no reset.
 
 Release 1.4 changes the first rule alone. In releases 1.1 to 1.3 the commit
 took the link down only when the controller, idle, started a retrain of an

@@ -30,6 +30,8 @@ module furling_lwc_tb;
   localparam logic [63:0] REVERSED_MAP = 64'h0123_4567_89AB_CDEF;
   localparam logic [63:0] REPAIR_MAP = 64'hFEDC_BA93_7654_8210;
   localparam logic [63:0] SWAP02_MAP = 64'hFEDC_BA98_7654_3012;
+  localparam logic [63:0] SWAP14_MAP = 64'hFEDC_BA98_7651_3240;
+  localparam logic [63:0] SWAP89_MAP = 64'hFEDC_BA89_7654_3210;
 
   localparam int CHECK_STRICT = 0;
   localparam int CHECK_LOOSE = 1;
@@ -319,6 +321,7 @@ module furling_lwc_tb;
           tx_grant = -1;
           grant_parity = -1;
           switches_sent++;
+          switch_made_at = pclk_cycles;
         end
       end
       COLUMN_SKP: begin
@@ -368,6 +371,10 @@ module furling_lwc_tb;
   int wake_count[LANES];
   bit lane_am_since_wake[LANES];
   real exit_delay_ns = 120.0;
+  longint am_plan[$];
+  longint extra_sampled_at = -1;
+  longint switch_am_until = -1;
+  longint switch_made_at = -1;
   int status_inject[LANES];
   bit phy_rate = 1;
   int blank_count = 0;
@@ -513,6 +520,13 @@ module furling_lwc_tb;
       rate_changes++;
     end
 
+    // planned AMs in place of SKP on the extra lane
+    if (am_plan.size() > 0 && am_plan[0] <= pclk_cycles) begin
+      void'(am_plan.pop_front());
+      skp_pending++;
+      extra_left++;
+    end
+
     tx_column(raw, plain, valid, kind);
 
     for (int p = 0; p < LANES; p++) begin
@@ -525,7 +539,11 @@ module furling_lwc_tb;
       if (p == extra_lane && extra_left > 0 && kind == COLUMN_SKP) begin
         delay_line[p][$] = {1'b1, 3'(KIND_AM), marker_word(tx_seq, {4'h0, 3'(tx_width), 1'b0}), 64'h0,
                             32'(EXTRA_MARKER + extra_sent)};
+        if (pclk_cycles <= switch_am_until)
+          delay_line[p][$] = {1'b1, 3'(KIND_AM), marker_word(tx_seq, {4'h0, 3'(tx_width), 1'b1}), 64'h0,
+                              32'(EXTRA_MARKER + extra_sent)};
         extra_sent++;
+        extra_sampled_at = pclk_cycles + target + 1;
         extra_left--;
       end
       while (delay_line[p].size() > target + 1)
@@ -608,6 +626,7 @@ module furling_lwc_tb;
   int grant_expected = -1;
   realtime req_rise_time = 0;
   realtime req_fall_time = -1000;
+  realtime last_switch_fall = -1000;
   real negotiate_ns = 40.0;
   bit partner_mute = 0;
   bit quiesce_active = 0;
@@ -805,6 +824,7 @@ module furling_lwc_tb;
       if (core_rst_n && sts_width_req_valid && !req_active) begin
         req_active = 1;
         req_rise_time = $realtime;
+        last_switch_fall = req_fall_time;
         event_line($sformatf("width request %0d", sts_width_req));
         on_width_request(int'(sts_width_req));
         if (!partner_mute) begin
@@ -1321,6 +1341,19 @@ module furling_lwc_tb;
       fail($sformatf("switch sequence took %0d core cycles, over 50000", core_cycles - first_cycle));
     if (link_drops != 2)
       note($sformatf("link dropped %0d times", link_drops));
+
+    // a pclk reset at x4 clears the counters of the lanes asleep in P1
+    force_width(2);
+    wait_ns(300.0);
+    pulse_pclk_reset(32 * pclk_period);
+    recover("pclk reset at x4");
+    snapshot(0);
+    for (int p = 4; p < LANES; p++) begin
+      reg_expect(REG_ERR_COUNT + 8'(p), 16'hFFFF, 16'h0000, $sformatf("ERR_COUNT of lane %0d asleep through a pclk reset", p));
+      reg_expect(REG_IDLE_COUNT + 8'(p), 16'hFFFF, 16'h0000, $sformatf("IDLE_COUNT of lane %0d asleep through a pclk reset", p));
+    end
+    force_width(4);
+    wait_ns(300.0);
     finish_bench();
   endtask
 
@@ -1632,6 +1665,9 @@ module furling_lwc_tb;
     recover("pclk reset");
     snapshot(0);
     marker_expect("snapshot after a pclk reset", 1, 16'h0000);
+
+    // an AM taken as the lane's clock stops
+    marker_at_gate_close();
     finish_bench();
   endtask
 
@@ -1671,6 +1707,89 @@ module furling_lwc_tb;
       fail($sformatf("%s: %0d AMs not sent", what, extra_left));
     ready_mode = 0;
     recover(what);
+  endtask
+
+  // pclk edge at which each lane entered P1, read after the edge
+  longint p1_edge[LANES];
+  bit p1_now[LANES];
+
+  always @(posedge pclk) begin
+    #0.05;
+    for (int p = 0; p < LANES; p++) begin
+      if (pipe_power_down[2*p +: 2] == 2'b10 && !p1_now[p])
+        p1_edge[p] = pclk_cycles;
+      p1_now[p] = pipe_power_down[2*p +: 2] == 2'b10;
+    end
+  end
+
+  // AM pushed into a full record queue as the lane's clock stops
+  // At a downshift to x8, lane 12 holds its switch record at the head until the switch is taken, and
+  // four switch AMs behind it fill its queue. Once the switch is taken the lane parks on the first of
+  // them, one more AM fills the queue again, and the next is taken at the edge at which lane 12 enters
+  // P1 and its clock stops. That AM is dropped only when the clock restarts, so MARKER_ERR must stay
+  // clear while the lane sleeps, with the link up. The delay from the switch marker to P1 is measured on
+  // a first downshift, and the AMs are aimed again on a miss. A pclk reset then clears the parked queue.
+  task automatic marker_at_gate_close();
+    longint gap;
+    longint stop;
+    logic [15:0] value;
+    bit hit;
+    am_period = 240;
+
+    stop = p1_edge[12];
+    force_width(3);
+    wait_ns(100.0);
+    if (p1_edge[12] == stop)
+      fail("AM at the clock stop: lane 12 not in P1 after the downshift");
+    gap = p1_edge[12] - switch_made_at;
+    force_width(4);
+
+    hit = 0;
+    for (int attempt = 0; attempt < 3 && !hit; attempt++) begin
+      int switches;
+      bit link_held;
+      snapshot(1);
+      tx_need_am = 1;
+      wait_ns(40.0);
+      stop = p1_edge[12];
+      switches = switches_sent;
+      fork
+        force_width(3);
+        begin
+          longint last;
+          while (switches_sent == switches)
+            @(posedge pclk);
+          last = switch_made_at + gap - 1 - longint'(skew_ns[12] / pclk_period + 0.5);
+          extra_lane = 12;
+          switch_am_until = last - 3;
+          am_plan = '{last - 6, last - 5, last - 4, last - 3, last - 1, last};
+        end
+      join
+      while (p1_edge[12] == stop)
+        @(posedge pclk);
+      link_held = 1;
+      repeat (40) begin
+        @(posedge pclk);
+        link_held &= sts_link_up;
+      end
+      hit = extra_sampled_at == p1_edge[12];
+      snapshot(0);
+      reg_read(REG_MARKER_ERR, value);
+      $display("AM at the clock stop, try %0d: last AM taken at pclk edge %0d, P1 at %0d, link held %0b, MARKER_ERR 0x%04x",
+               attempt, extra_sampled_at, p1_edge[12], link_held, value);
+      if (hit && !link_held)
+        fail("AM at the clock stop: link down after a downshift");
+      if (hit && value[12])
+        fail("AM at the clock stop: lane 12 reports a drop while its clock is stopped");
+      gap = p1_edge[12] - switch_made_at;
+      switch_am_until = -1;
+      pulse_pclk_reset(32 * pclk_period);
+      recover("AM at the clock stop, pclk reset");
+      force_width(4);
+    end
+    if (!hit)
+      fail("AM at the clock stop: no AM taken at the edge at which lane 12 entered P1 in three tries");
+    am_period = 64;
   endtask
 
   // ordered-set gaps
@@ -1786,6 +1905,43 @@ module furling_lwc_tb;
     tx_budget = -1;
     force_width(4);
     wait_ns(300.0);
+
+    // logical lane 1 on physical lane 4: the upshift from x1 must wake lane 4
+    set_map(SWAP14_MAP);
+    force_width(0);
+    wait_ns(300.0);
+    force_width(1);
+
+    // a request that waits only for the hold-off follows the switch 16 ticks later
+    force_width(0);
+    $display("downshift requested %0.1f ns after the last switch", req_rise_time - last_switch_fall);
+    if (req_rise_time - last_switch_fall > 16.0 * 10.0 + 30.0)
+      fail($sformatf("width request %0.1f ns after the last switch, over 16 ticks and the next tick",
+                     req_rise_time - last_switch_fall));
+    wait_ns(300.0);
+    check_lane_power("x1 with logical lane 1 on physical lane 4");
+
+    // upshift by the policy on utilization alone
+    reg_write(REG_THR_UTIL_LOW, 16'h0000);
+    reg_write(REG_THR_UTIL_HIGH, 16'h0008);
+    reg_write(REG_THR_TXQ_LOW, 16'h0000);
+    reg_write(REG_THR_TXQ_HIGH, 16'hFFFF);
+    depth_value = 16'h0000;
+    write_config(config_word(0, 4, 0, 1, 0, 0, 0));
+    wait_width(4, 12000.0, "policy upshift to x16 on utilization");
+    wait_ns(300.0);
+    check_lane_power("x16 on utilization");
+
+    // the policy asks for nothing while neither bound is crossed
+    reg_write(REG_THR_UTIL_HIGH, 16'h01FF);
+    begin
+      int rises;
+      write_config(config_word(0, 4, 0, 1, 0, 0, 0));
+      rises = req_rises;
+      wait_ns(1000.0);
+      if (req_rises != rises || sts_width != 4)
+        fail($sformatf("width request with utilization and queue depth between their bounds (width code %0d)", sts_width));
+    end
     finish_bench();
   endtask
 
@@ -1884,6 +2040,12 @@ module furling_lwc_tb;
     // logical 5 and 15 swapped, so physical lane 15 descrambles with logical 5's seed
     set_map(64'h5EDC_BA98_76F4_3210);
     wait_words(100, 2000.0, "logical lanes 5 and 15 swapped");
+    set_map(IDENTITY_MAP);
+    wait_ns(300.0);
+
+    // logical 8 and 9 swapped, so physical lane 9 descrambles with the seed of logical 0 mod 8
+    set_map(SWAP89_MAP);
+    wait_words(100, 2000.0, "logical lanes 8 and 9 swapped");
     set_map(IDENTITY_MAP);
     wait_ns(300.0);
 
@@ -2368,6 +2530,23 @@ module furling_lwc_tb;
     wait_ns(100.0);
     tick_readings(6, 1);
     depth_mode = 0;
+
+    // utilization at k 3, under traffic and idle
+    commit_est_k(16'h0443);
+    wait_ns(300.0);
+    for (int i = 0; i < 3; i++) begin
+      snapshot(0);
+      estimate_read(REG_EST_UTIL, -1, "utilization at k 3", reading);
+      if (reading == 0)
+        fail("EST_UTIL 0 under x16 traffic at k 3");
+      wait_ns(50.0);
+    end
+    tx_budget = 0;
+    wait_ns(400.0);
+    snapshot(0);
+    estimate_read(REG_EST_UTIL, -1, "utilization idle at k 3", reading);
+    if (reading != 0)
+      fail($sformatf("EST_UTIL %0d at idle with k 3", reading));
     finish_bench();
   endtask
 
@@ -2498,6 +2677,122 @@ module furling_lwc_tb;
     snapshot(1);
     snapshot(0);
     reg_expect(REG_LINK_ERR, 16'h0003, 16'h0000, "LINK_ERR cleared by a clearing snapshot");
+    wait_ns(300.0);
+    // a retrain commit in traffic takes the link down before the lane sleeps, at FULL and at HALF
+    for (int half = 0; half < 2; half++) begin
+      int lane;
+      longint stop;
+      lane = half ? 10 : 9;
+      if (half)
+        set_rate(1);
+      recover($sformatf("before the retrain of lane %0d", lane));
+      check_mode = CHECK_LOOSE;
+      stop = p1_edge[lane];
+      reg_write(REG_RETRAIN, 16'(1 << lane));
+      fork
+        commit();
+        begin
+          start = $realtime;
+          while (p1_edge[lane] == stop && $realtime < start + 400.0)
+            @(posedge pclk);
+          repeat (8) @(posedge core_pll);
+          if (p1_edge[lane] == stop)
+            fail($sformatf("lane %0d not in P1 within 400 ns of its retrain commit", lane));
+          else if (sts_link_up)
+            fail($sformatf("link up 8 core cycles after lane %0d entered P1 for its retrain", lane));
+        end
+      join
+      recover($sformatf("retrain of lane %0d", lane), 6000.0);
+      if (p1_length[lane] < 150.0 || p1_length[lane] > 200.0)
+        fail($sformatf("retrained lane %0d held in P1 for %0.1f ns, want 16 ticks", lane, p1_length[lane]));
+    end
+    set_rate(0);
+    wait_ns(300.0);
+
+    // one bit flipped in an AM on lane 0, in symbol 5
+    check_mode = CHECK_TOLERANT;
+    bad_lanes = '0;
+    begin
+      int drops;
+      longint bad;
+      drops = link_drops;
+      bad = words_bad;
+      flip_lane = 0;
+      flip_bit = 8 * 5 + 4;
+      tx_need_am = 1;
+      wait_ns(200.0);
+      good_run = 0;
+      start = $realtime;
+      while (good_run < 32 && $realtime < start + 3.0 * real'(am_period) + 1500.0)
+        @(posedge core_pll);
+      if (good_run < 32)
+        fail("no recovery within three marker periods after a bit error in an AM on lane 0");
+      if (link_drops == drops)
+        fail("link stayed up through an AM damaged in symbol 5 on lane 0");
+      if (words_bad != bad)
+        fail($sformatf("%0d wrong words after an AM damaged in symbol 5 on lane 0", words_bad - bad));
+    end
+    check_mode = CHECK_STRICT;
+
+    // more than 512 status errors on one lane
+    snapshot(1);
+    status_inject[9] = 700;
+    wait_ns(800.0);
+    snapshot(0);
+    for (int p = 0; p < LANES; p++)
+      reg_expect(REG_ERR_COUNT + 8'(p), 16'hFFFF, (p == 9) ? 16'd700 : 16'd0, "700 status errors on lane 9");
+
+    // lanes 3, 5 and 14 ahead of the others under withheld reads: they overflow first
+    begin
+      real lead;
+      lead = 0.0;
+      foreach (skew_ns[p])
+        if ((p == 3 || p == 5 || p == 14) && skew_ns[p] > lead)
+          lead = skew_ns[p];
+      foreach (skew_ns[p])
+        skew_ns[p] = (p == 3 || p == 5 || p == 14) ? lead : (skew_ns[p] > lead + 4.0 ? skew_ns[p] : lead + 4.0);
+    end
+    wait_ns(300.0);
+    snapshot(1);
+    check_mode = CHECK_LOOSE;
+    ready_mode = 3;
+    wait_ns(400.0);
+    ready_mode = 0;
+    recover("overflow with lanes 3, 5 and 14 ahead");
+    snapshot(0);
+    reg_read(REG_DESKEW_ERR, value);
+    if ((value & 16'h4028) != 16'h4028)
+      fail($sformatf("DESKEW_ERR 0x%04x with lanes 3, 5 and 14 ahead under withheld reads, want bits 3, 5 and 14", value));
+    snapshot(1);
+    wait_ns(300.0);
+
+    // retraining waits for a lane held in electrical idle, with sts_retrain high
+    check_mode = CHECK_LOOSE;
+    lane_dead[7] = 1;
+    reg_write(REG_RETRAIN, 16'h0080);
+    fork
+      commit();
+      begin
+        start = $realtime;
+        while (!sts_retrain && $realtime < start + 200.0)
+          @(posedge core_pll);
+        while (power_prev[7] != 2'b10 && $realtime < start + 400.0)
+          @(posedge pclk);
+        while (power_prev[7] != 2'b00 && $realtime < start + 600.0)
+          @(posedge pclk);
+        start = $realtime;
+        while ($realtime < start + 600.0) begin
+          @(posedge core_pll);
+          if (!sts_retrain) begin
+            fail($sformatf("sts_retrain low %0.1f ns after P0 with lane 7 still in electrical idle", $realtime - start));
+            break;
+          end
+        end
+      end
+    join
+    lane_dead[7] = 0;
+    recover("retrain with lane 7 held in electrical idle", 6000.0);
+    snapshot(1);
     wait_ns(300.0);
     finish_bench();
   endtask

@@ -305,6 +305,7 @@ include flow/views.mk
 include flow/power.mk
 include flow/drop.mk
 include flow/eco_functional.mk
+include flow/release_1_4.mk
 
 # the same on release 1.2, with the router's report of the ECO's last routing
 flow_checks_release: $(ECO_RESULTS)/6_final.odb

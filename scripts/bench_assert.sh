@@ -4,12 +4,13 @@
 set -uo pipefail
 rtl=$1
 out=$2
+design=${DESIGN_JSON:-design.json}
 mkdir -p "$out"
 
-sources=$(jq -r '.files[]' design.json | sed "s|^rtl/|$rtl/|")
-bench=$(jq -r '.bench.files[]' design.json)
-top=$(jq -r '.bench.top' design.json)
-period=$(jq -r '.clocks[0].period_ns' design.json)
+sources=$(jq -r '.files[]' "$design" | sed "s|^rtl/|$rtl/|")
+bench=$(jq -r '.bench.files[]' "$design")
+top=$(jq -r '.bench.top' "$design")
+period=$(jq -r '.clocks[0].period_ns' "$design")
 
 runs=0
 failed=0
@@ -30,7 +31,7 @@ while read -r plusargs; do
     printf '%-24s %-22s %4d s  %s\n' "$name" "$verdict" $((SECONDS - start)) "$(grep -c '^BENCH PASS$' "$log") BENCH PASS"
     runs=$((runs + 1))
     [ "$verdict" = pass ] || failed=$((failed + 1))
-done < <(jq -r '.bench.plusargs[]' design.json)
+done < <(jq -r '.bench.plusargs[]' "$design")
 
 echo "$((runs - failed)) of $runs runs pass"
 [ $runs -gt 0 ] && [ $failed -eq 0 ]

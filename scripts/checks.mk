@@ -1,7 +1,8 @@
 # own checks that sign-off does not make
 
-CHECKS        = build/checks
-DESIGN_FILES := $(shell jq -r '.files[]' design.json)
+CHECKS       ?= build/checks
+DESIGN_JSON  ?= design.json
+DESIGN_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
 FLOW_WORK    ?= build/flow
 LAYOUT_STAGES = $(FLOW_WORK)/results/asap7/furling_lwc/base
 rtl_in        = $(patsubst rtl/%,$(1)/%,$(DESIGN_FILES))
@@ -41,7 +42,7 @@ xcheck_fails:
 # bench with assertions
 
 bench_assert:
-	SIM_RTL="$(SIM_RTL)" scripts/bench_assert.sh rtl $(CHECKS)/bench_assert
+	DESIGN_JSON=$(DESIGN_JSON) SIM_RTL="$(SIM_RTL)" scripts/bench_assert.sh rtl $(CHECKS)/bench_assert
 
 # a sixth read stage passes the bench but breaks the acknowledge budget
 bench_assert_fails:
@@ -57,9 +58,9 @@ bench_assert_fails:
 
 GATE_DUTY_RTL ?= rtl
 GATE_DUTY_OUT ?= $(CHECKS)/gate_duty
-BENCH_FILES   := $(shell jq -r '.bench.files[]' design.json)
-BENCH_TOP     := $(shell jq -r '.bench.top' design.json)
-BENCH_PERIOD  := $(shell jq -r '.clocks[0].period_ns' design.json)
+BENCH_FILES   := $(shell jq -r '.bench.files[]' $(DESIGN_JSON))
+BENCH_TOP     := $(shell jq -r '.bench.top' $(DESIGN_JSON))
+BENCH_PERIOD  := $(shell jq -r '.clocks[0].period_ns' $(DESIGN_JSON))
 
 gate_duty:
 	mkdir -p $(GATE_DUTY_OUT)
@@ -166,7 +167,8 @@ slvt_share_fails: check_netlist
 
 CLOCK_LAYOUT = $(firstword $(wildcard $(if $(RELEASE_DATABASE),$(FLOW_WORK)/eco/final/furling_lwc.def) \
   $(FLOW_WORK)/final/furling_lwc.def $(LAYOUT_STAGES)/4_cts.odb))
-CLOCK_SPEF   = $(call newest,$(shell find build/signoff/furling_lwc -name '*.spef' 2>/dev/null))
+CLOCK_SIGNOFF ?= build/signoff/furling_lwc
+CLOCK_SPEF    = $(call newest,$(shell find $(CLOCK_SIGNOFF) -name '*.spef' 2>/dev/null))
 CLOCK_REPORT ?= $(CHECKS)/clock_report.txt
 CLOCK_OUT    ?= $(CHECKS)/clock
 CLOCK_EXTRA  ?=
@@ -241,19 +243,38 @@ check_own:
 	done; \
 	test -z "$$failed" || { echo "failed:$$failed (logs in $(CHECKS))"; exit 1; }
 
-# the level rebuilt to GDS, release 1.2 rebuilt as the frozen check's start, the whole sign-off run,
-# then the own checks
+# the own checks on release 1.4: its patched RTL, bench and model, its synthesized netlist, and the
+# netlist, clock tree and grid of its final database, with release 1.3's chain table, which the ECO keeps
+CHECKS_1_4 = $(R14)/checks
+
+.PHONY: check_own_1_4
+check_own_1_4:
+	$(MAKE) --no-print-directory check_own CHECKS=$(CHECKS_1_4) DESIGN_JSON=eco/release_1_4/design.json \
+	  LAYOUT_DATABASE=$(R14_FINAL)/furling_lwc.odb SCAN_CHAINS=$(FLOW_WORK)/scan_chains.txt \
+	  CLOCK_LAYOUT=$(R14_FINAL)/furling_lwc.def CLOCK_SIGNOFF=build/signoff/furling_lwc-eco \
+	  SYNTH_NETLIST=$(R14_NETLIST) SYNTH_DIR=$(R14)/synth EQUIVALENCE_DIR=$(CHECKS_1_4)/equivalence \
+	  DROP_LAYOUT=$(R14_RESULTS) DROP_WORK=$(CHECKS_1_4)/drop
+
+# the level rebuilt to GDS, releases 1.1 and 1.2 rebuilt, the metal-only ECO of release 1.4 on it, the
+# whole sign-off run on release 1.4, the function checks of release 1.3 with the bench of tb/, then the own
+# checks on release 1.4
 # The target shares its name with the signoff/ folder and the command, so it must stay phony. Each step
 # runs on its own line and leaves its status, so that a dry run starts no sign-off.
+SIGNOFF_1_3_FUNCTION = build/signoff_1_3_function
+
 signoff:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff_*.status
 	$(MAKE) --no-print-directory flow; echo $$? > $(CHECKS)/signoff_flow.status
 	$(MAKE) --no-print-directory release_1_2; echo $$? > $(CHECKS)/signoff_release_1_2.status
-	sha256sum $(RELEASE_1_2_WORK)/final/furling_lwc.def $(RELEASE_1_2_WORK)/eco/final/furling_lwc.def
-	signoff run -j 8 signoff/furling_lwc.toml --record; echo $$? > $(CHECKS)/signoff_run.status
-	$(MAKE) --no-print-directory check_own; echo $$? > $(CHECKS)/signoff_own.status
+	sha256sum $(RELEASE_1_2_WORK)/final/furling_lwc.def $(RELEASE_1_2_WORK)/eco/final/furling_lwc.def $(FINAL)/furling_lwc.def
+	$(MAKE) --no-print-directory release_1_4; echo $$? > $(CHECKS)/signoff_release_1_4.status
+	sha256sum $(R14_FINAL)/furling_lwc.def
+	signoff run -j 8 signoff/furling_lwc_eco.toml --record; echo $$? > $(CHECKS)/signoff_run.status
+	signoff run -j 8 signoff/furling_lwc.toml --only bench,coverage,mutants --out $(SIGNOFF_1_3_FUNCTION); \
+	  echo $$? > $(CHECKS)/signoff_function_1_3.status
+	$(MAKE) --no-print-directory check_own_1_4; echo $$? > $(CHECKS)/signoff_own.status
 	@failed=""; \
-	for step in flow release_1_2 run own; do \
+	for step in flow release_1_2 release_1_4 run function_1_3 own; do \
 	  test "$$(cat $(CHECKS)/signoff_$$step.status)" = 0 || failed="$$failed $$step"; \
 	done; \
 	test -z "$$failed" || { echo "signoff failed:$$failed"; exit 1; }

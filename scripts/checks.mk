@@ -247,13 +247,17 @@ check_own:
 # netlist, clock tree and grid of its final database, with release 1.3's chain table, which the ECO keeps
 CHECKS_1_4 = $(R14)/checks
 
-.PHONY: check_own_1_4
+.PHONY: check_own_1_4 equivalence_1_4
 check_own_1_4:
 	$(MAKE) --no-print-directory check_own CHECKS=$(CHECKS_1_4) DESIGN_JSON=eco/release_1_4/design.json \
 	  LAYOUT_DATABASE=$(R14_FINAL)/furling_lwc.odb SCAN_CHAINS=$(FLOW_WORK)/scan_chains.txt \
 	  CLOCK_LAYOUT=$(R14_FINAL)/furling_lwc.def CLOCK_SIGNOFF=build/signoff/furling_lwc-eco \
 	  SYNTH_NETLIST=$(R14_NETLIST) SYNTH_DIR=$(R14)/synth EQUIVALENCE_DIR=$(CHECKS_1_4)/equivalence \
 	  DROP_LAYOUT=$(R14_RESULTS) DROP_WORK=$(CHECKS_1_4)/drop
+
+equivalence_1_4:
+	$(MAKE) --no-print-directory equivalence CHECKS=$(CHECKS_1_4) DESIGN_JSON=eco/release_1_4/design.json \
+	  LAYOUT_DATABASE=$(R14_FINAL)/furling_lwc.odb SYNTH_DIR=$(R14)/synth EQUIVALENCE_DIR=$(CHECKS_1_4)/equivalence
 
 # the level rebuilt to GDS, releases 1.1 and 1.2 rebuilt, the metal-only ECO of release 1.4 on it, the
 # whole sign-off run on release 1.4, the function checks of release 1.3 with the bench of tb/, then the own

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# the landing checks: function, synthesis, layout as far as it goes, early sign-off, floorplan targets
+# the landing checks: function, synthesis, layout as far as it goes, release 1.4's metal-only stage and
+# function checks, early sign-off, floorplan targets
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -33,6 +34,9 @@ step layout make flow PNR_THREADS=$threads
 step equivalence make equivalence
 step floorplan make check_floorplan
 step floorplan_bad_input make check_floorplan_fails
+step function_eco bash -c "make release_1_4_copies && signoff run -j $threads signoff/furling_lwc_eco.toml --only $function_checks --out $out/function_eco"
+step layout_eco make release_1_4 PNR_THREADS=$threads
+step equivalence_eco make equivalence_1_4
 step early signoff run -j $threads signoff/furling_lwc.toml --early build/flow/placed/furling_lwc.def --out $out/early
 
 echo

@@ -30,16 +30,20 @@ $(GATE_LIBS): $(GATE_LIBERTY)/%: $(GATE_KIT)/% flow/views_gate_liberty.py
 	python3 flow/views_gate_liberty.py $< $@
 
 $(FLOW_STAMPS)/views: FORCE
-	$(call content_stamp,$(VIEW_INPUTS))
+	$(call content_stamp,$(VIEW_INPUTS),$(abspath $(VIEW_DATABASE) $(VIEW_GDS)))
 
 # hand-off views
+# They are built from any final database and GDS, release 1.3's by default.
+VIEW_DATABASE ?= $(RELEASE_RESULTS)/6_final.odb
+VIEW_GDS      ?= $(RELEASE_FINAL)/furling_lwc.gds
+
 views: $(VIEWS)/furling_lwc.gds $(VIEWS)/furling_lwc.lef $(VIEWS)/furling_lwc.v $(VIEW_SPEF) $(VIEW_LIBERTY) $(VIEW_SDC)
 
-$(VIEWS)/furling_lwc.gds: $(RELEASE_FINAL)/furling_lwc.gds
+$(VIEWS)/furling_lwc.gds: $(VIEW_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/furling_lwc.lef $(VIEWS)/furling_lwc.v &: $(RELEASE_RESULTS)/6_final.odb $(FLOW_STAMPS)/views
+$(VIEWS)/furling_lwc.lef $(VIEWS)/furling_lwc.v &: $(VIEW_DATABASE) $(FLOW_STAMPS)/views
 	mkdir -p $(@D)
 	FLOW_DATABASE=$(abspath $<) FLOW_VIEWS=$(abspath $(VIEWS)) \
 	  $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/views_abstract.tcl) RUN_LOG_NAME_STEM=views_abstract
@@ -47,7 +51,7 @@ $(VIEWS)/furling_lwc.lef $(VIEWS)/furling_lwc.v &: $(RELEASE_RESULTS)/6_final.od
 # One session for each corner's parasitics and for each corner's timing model of a mode, so
 # that no view takes another corner's delays. With several corners loaded, the fast model
 # got the slow clock-to-output.
-$(VIEW_SPEF): $(VIEWS)/furling_lwc_%.spef: $(RELEASE_RESULTS)/6_final.odb $(FLOW_STAMPS)/views
+$(VIEW_SPEF): $(VIEWS)/furling_lwc_%.spef: $(VIEW_DATABASE) $(FLOW_STAMPS)/views
 	mkdir -p $(@D)
 	FLOW_DATABASE=$(abspath $<) FLOW_SPEF=$(abspath $@) \
 	  $(ORFS_RUN) $(call view_corners,$*) RUN_SCRIPT=$(abspath flow/views_parasitics.tcl) RUN_LOG_NAME_STEM=views_spef_$*
@@ -56,7 +60,7 @@ $(FLOW_WORK)/views/furling_lwc_%_model.sdc: constraints/furling_lwc_%.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEW_LIBERTY): $(VIEWS)/furling_lwc_%.lib: $(RELEASE_RESULTS)/6_final.odb $(VIEW_SPEF) \
+$(VIEW_LIBERTY): $(VIEWS)/furling_lwc_%.lib: $(VIEW_DATABASE) $(VIEW_SPEF) \
   $(foreach mode,$(VIEW_MODELS),$(FLOW_WORK)/views/furling_lwc_$(mode)_model.sdc) $(FLOW_STAMPS)/views
 	FLOW_DATABASE=$(abspath $<) FLOW_LIBERTY=$(abspath $@) FLOW_LIBRARY=furling_lwc_$* \
 	  FLOW_MODEL_HOOK=$(if $(FLOW_MODEL_HOOK),$(abspath $(FLOW_MODEL_HOOK))) \
@@ -68,7 +72,7 @@ $(VIEW_LIBERTY): $(VIEWS)/furling_lwc_%.lib: $(RELEASE_RESULTS)/6_final.odb $(VI
 # The constraints as integration reads them: each port budget names the register nearest the
 # mean clock arrival at all three corners. The router's timer gives each corner the arrivals of a
 # session of that corner alone, so the three corners can share the session that picks it.
-$(VIEW_SDC): $(VIEWS)/furling_lwc_%.sdc: $(RELEASE_RESULTS)/6_final.odb $(VIEW_SPEF) $(GATE_LIBS) $(FLOW_STAMPS)/views
+$(VIEW_SDC): $(VIEWS)/furling_lwc_%.sdc: $(VIEW_DATABASE) $(VIEW_SPEF) $(GATE_LIBS) $(FLOW_STAMPS)/views
 	FLOW_DATABASE=$(abspath $<) FLOW_VIEWS=$(abspath $(VIEWS)) FLOW_MODE=$* \
 	  FLOW_MODE_SDC=$(abspath constraints/furling_lwc_$*.sdc) \
 	  $(ORFS_RUN) $(call view_mode_corners,$*,$(VIEW_CORNERS)) \
@@ -152,24 +156,42 @@ views_compare_fails: $(FLOW_WORK)/views/compare/flat_full_ff.txt
 	  $(addprefix -o ,$< $(VIEWS)/furling_lwc.v $(VIEWS)/furling_lwc.lef $(VIEW_SPEF) $(VIEW_LIBERTY))
 	grep -q '^FAIL full_ff' $(FLOW_WORK)/cases/views_compare/report.txt
 
-# the LEF against release 1.2's, written by the same script from release 1.2's final database
-# Supply pins are listed, since release 1.3 moved the M7 straps that form them.
-VIEWS_1_2 = $(RELEASE_1_2_WORK)/views
+# the LEF against an earlier release's, written by the same script from that release's final database
+# Release 1.3 is compared with release 1.2, whose supply pins it moved, so supply pins are listed. A release
+# that keeps the grid, such as a metal-only ECO, sets LEF_COMPARE_SUPPLY=same, and then they must match.
+LEF_BEFORE_DATABASE ?= $(RELEASE_1_2_WORK)/results/asap7/furling_lwc/eco/6_final.odb
+LEF_BEFORE_VIEWS    ?= $(RELEASE_1_2_WORK)/views
+LEF_BEFORE           = $(LEF_BEFORE_VIEWS)/furling_lwc.lef
+LEF_COMPARE_SUPPLY  ?= listed
 .PHONY: views_lef_compare views_lef_compare_fails
 
-$(VIEWS_1_2)/furling_lwc.lef: $(RELEASE_1_2_WORK)/results/asap7/furling_lwc/eco/6_final.odb flow/views_abstract.tcl
+$(LEF_BEFORE): $(LEF_BEFORE_DATABASE) flow/views_abstract.tcl
 	mkdir -p $(@D)
 	FLOW_DATABASE=$(abspath $<) FLOW_VIEWS=$(abspath $(@D)) \
-	  $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/views_abstract.tcl) RUN_LOG_NAME_STEM=views_abstract_1_2
+	  $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/views_abstract.tcl) RUN_LOG_NAME_STEM=views_abstract_before
 
-views_lef_compare: $(VIEWS)/furling_lwc.lef $(VIEWS_1_2)/furling_lwc.lef
-	python3 scripts/lef_compare.py $(VIEWS_1_2)/furling_lwc.lef $(VIEWS)/furling_lwc.lef | tee $(FLOW_WORK)/views/lef_compare.txt
+views_lef_compare: $(VIEWS)/furling_lwc.lef $(LEF_BEFORE)
+	mkdir -p $(FLOW_WORK)/views
+	python3 scripts/lef_compare.py --supply $(LEF_COMPARE_SUPPLY) $(LEF_BEFORE) $(VIEWS)/furling_lwc.lef \
+	  > $(FLOW_WORK)/views/lef_compare.txt; status=$$?; cat $(FLOW_WORK)/views/lef_compare.txt; exit $$status
 
 # bus_ready's pin moved by one track must fail the comparison
-views_lef_compare_fails: $(VIEWS)/furling_lwc.lef $(VIEWS_1_2)/furling_lwc.lef
+views_lef_compare_fails: $(VIEWS)/furling_lwc.lef $(LEF_BEFORE)
 	mkdir -p $(FLOW_WORK)/views/cases
 	sed -f tests/cases/lef_pin_moved.sed $(VIEWS)/furling_lwc.lef > $(FLOW_WORK)/views/cases/lef_pin_moved.lef
 	! cmp -s $(VIEWS)/furling_lwc.lef $(FLOW_WORK)/views/cases/lef_pin_moved.lef
-	! python3 scripts/lef_compare.py $(VIEWS_1_2)/furling_lwc.lef $(FLOW_WORK)/views/cases/lef_pin_moved.lef \
+	! python3 scripts/lef_compare.py --supply $(LEF_COMPARE_SUPPLY) $(LEF_BEFORE) $(FLOW_WORK)/views/cases/lef_pin_moved.lef \
 	  > $(FLOW_WORK)/views/cases/lef_compare.txt
 	grep -q '^FAIL pin bus_ready: shapes differ' $(FLOW_WORK)/views/cases/lef_compare.txt
+
+# release 1.4
+# The metal-only ECO's views come from its own final database into a folder of their own. Its LEF is
+# compared with release 1.3's, whose size, pins and grid the ECO must keep.
+RELEASE_1_4_FINAL ?= build/release_1_4/final
+RELEASE_1_4_VIEWS ?= build/release_1_4/views
+.PHONY: views_release_1_4
+views_release_1_4: $(VIEWS)/furling_lwc.lef
+	$(MAKE) --no-print-directory views views_lef_compare views_lef_compare_fails views_load_fails views_load \
+	  VIEWS=$(RELEASE_1_4_VIEWS) FLOW_WORK=$(RELEASE_1_4_VIEWS)_work \
+	  VIEW_DATABASE=$(RELEASE_1_4_FINAL)/furling_lwc.odb VIEW_GDS=$(RELEASE_1_4_FINAL)/furling_lwc.gds \
+	  LEF_BEFORE_DATABASE=$(VIEW_DATABASE) LEF_BEFORE_VIEWS=$(VIEWS) LEF_COMPARE_SUPPLY=same

@@ -33,8 +33,19 @@ foreach load $patch_loads {
 }
 save_image -resolution 0.25 $::env(FLOW_IMAGE)
 
-# the patch up close, with the wiring of the touched nets alone
+# the patch up close: the touched nets, the cells on them and the macros alone
 set touched [read_list [file join $work touched_nets.txt]]
+set kept {}
+foreach name $touched {
+  foreach iterm [[$block findNet $name] getITerms] {
+    dict set kept [[$iterm getInst] getName] 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![dict exists $kept [$inst getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 foreach net [$block getNets] {
   if {[$net getName] ni $touched && [$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -647,3 +647,180 @@ the trial builds of its record. Figures in ps unless stated.
        the routed grid's drop, and ``make drop_view_power`` reads 2.251% and 2.176%
        on release 1.2 and 1.642% and 1.625% on release 1.3.
      - "Sign-off 8", "Grid 1", ``make drop_view_power``
+
+Release 1.4 retrain fix review
+------------------------------
+
+The rule of release 1.4 ("Furling-LWC interface", section "Retraining") and
+the planned patch ("Furling-LWC specification", section "Release 1.4 change")
+were reviewed before the RTL change. The sources were those two sections,
+"Retrain 1", release 1.3's RTL of the link controller, the deskew control, the
+register ring and the synchronizers, the retrain check of the release 1.4
+model, and release 1.3's synthesized netlist and final DEF. Cases were run on a
+scratch directed bench, built on release 1.3's bench with that model, both on
+release 1.3's RTL and on a copy that carries the planned term in both branches
+of ``restart``. The run names below are cases of that bench, which is not kept.
+The tapped nets were timed with the open timer on Sign-off 8's parasitics in
+FULL at SS and FF. The new net ``commit_retrains`` was timed alone as an RC
+ladder of 66.4 um, half on M2 and half on M3, with the platform's layer
+resistance and capacitance. No netlist patch, layout, equivalence check or
+sign-off run was made, and no case was run in HALF. A commit in ``SEQ_APPLY``
+and a ring reset during the handshake were worked from the RTL alone. Cycles
+are core cycles from ``commit_take`` (cycle 0), as in the rule. The review
+found two faults of release 1.3 that the rule misstates (T1, T2), one in the
+model (T3) and one in the rule's text (T4). It found none in the planned patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - At x16 a request for x4 stands, and a commit retrains lane 1, which is
+       active at both widths. The link layer grants x4 and sends the switch
+       marker while ``sts_link_up`` is low. The retrain keeps the link down for
+       339 ns, so each lane's newest record is a later AM, and deskew starts
+       at x4 from that AM without taking a switch marker. At 3.8 us
+       ``sts_width`` reads x4, ``sts_width_req_valid`` is still high, the
+       width state is REQUEST and all 16 lanes are awake in P0. Only a taken
+       switch marker ends REQUEST and the policy acts only from IDLE, so no
+       width change follows unless the link layer sends another switch
+       marker. Release 1.3's RTL does the same. The row "The request stands
+       and ends as in Width requests" is false here.
+     - high
+     - None in the patch, because the cause lies in release 1.3's width
+       logic, not in the commit path. The row must state the case, and the
+       interface must ask the link layer not to send a switch marker while
+       ``sts_link_up`` is low. Ending a standing request when deskew starts
+       (``start`` in REQUEST) would remove it, but that needs more than the
+       two spares.
+     - run ``request_down_act`` on both RTLs. The bench passes it, so the
+       fix's test must check that ``sts_width_req_valid`` falls after the
+       switch.
+   * - T2
+     - At x16 a request for x4 stands, and a commit retrains lane 8, which the
+       switch idles during the retrain's sleep. The link comes up at x4 at
+       478.3 ns with ``sts_retrain`` high, as the rule says. Lane 8 never
+       leaves electrical idle, so the retrain waits out its 1,024 ticks, and
+       its end restarts deskew. The link goes down again at 10,865.5 ns, 10.4 us
+       after cycle 0 and with no commit, and comes up at 10,878.1 ns. LINK_ERR
+       reads 0x0001. Release 1.3's RTL loses 3 words there. The rule names
+       LINK_ERR bit 0 but not this second link-down.
+     - medium
+     - The row states that the end of the wait takes the link down once more,
+       about 10.4 us after the commit, and that the words in the FIFOs are
+       lost there as at a deskew restart. The logic stays, since release 1.3
+       does the same and the patch does not touch the retrain wait.
+     - run ``request_limit`` on both RTLs. The fix's test must allow this
+       link-down and check LINK_ERR bit 0.
+   * - T3
+     - A lane overflow takes the link down at 409.6 ns. The link is up again
+       at 443.6 ns, and a retrain commit is taken at 446.9 ns. The first word
+       after the overflow, 88 words past the last one delivered and read
+       before cycle 1, leaves at 450.9 ns with ``sts_link_up`` low. The RTL
+       meets the rule, since those 88 words were lost to the overflow. The
+       model reports "words lost before the link came up again after a
+       retrain commit", because it takes every skip after cycle 0 as the
+       commit's.
+     - low
+     - The model takes a skip on the first word after a link-up that came
+       before cycle 0 as the earlier restart's.
+     - run ``after_overflow``. The fix's test needs such a commit for the row
+       on a deskew restart.
+   * - T4
+     - A ring reset clears ``commit_req`` at a ``ring_clk`` edge. If the first
+       flop of the core's synchronizer has already taken the request, the
+       second flop still rises at the next core edge, so cycle 0 follows and
+       the commit is carried out from the commit buffer, which has no reset.
+       RETRAIN reads 0 after the ring reset, but the retrain runs. The rule
+       says that a request cleared before cycle 0 is lost.
+     - low
+     - The row says that a request cleared before the core edge that first
+       samples it is lost, and that one cleared later is carried out with
+       the commit buffer as written.
+     - no run. Worked from the synchronizer and the register ring.
+
+The cases below were worked with no fault. On release 1.3's RTL the same bench
+reports ``sts_link_up`` still high in cycle 3 (low from cycle 4), so the
+model's check fails there as intended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - Case
+     - Result on the planned patch
+     - Run
+   * - Sequencer idle, masked lane idled by a downshift (x4, lane 8 in P1)
+     - ``sts_link_up`` low from cycle 3 and up again at the next common AM,
+       69 ns later, with ``sts_retrain`` low throughout
+     - ``idled``
+   * - Width state WAKE (upshift from x4, lane 8 being woken)
+     - low from cycle 3, the woken lanes back in P1, one word delivered with
+       the link down
+     - ``upwake``
+   * - Width state REQUEST, masked lane in P1 (x8, request for x4, lane 12)
+     - low from cycle 3, the switch taken at the next AM and the request
+       ended
+     - ``request_idle``
+   * - ``SEQ_DRAIN`` (a rate change committed first, ``bus_ready`` held low)
+     - low from cycle 3, the link up again within the drain at 507.6 ns, down
+       at the apply at 521.6 ns, and lane 0 retrained once the link was up
+       at the new rate (616.3 ns)
+     - ``drain``
+   * - ``SEQ_DOWN`` and ``SEQ_UP``
+     - in DOWN the link fell in cycle 1 by the apply's restart. In UP the
+       link was down, came up at 544.3 ns and the retrain started at
+       545.6 ns, as the row on rate and map changes says
+     - ``drain`` (earlier timings)
+   * - ``SEQ_APPLY``
+     - the apply's restart and the commit's coincide in cycle 1. A commit
+       that differs from the old live values keeps the change pending and
+       quiesces again, as in release 1.3
+     - RTL only
+   * - ``SEQ_RETRAIN_SLEEP`` and ``SEQ_RETRAIN_WAKE``
+     - the link down already, the second retrain at once after the first
+       (686.3 ns), ``sts_retrain`` high and the link down through both
+     - ``sleep``, ``wake``
+   * - Link down after an overflow, commit taken while deskew hunts
+     - the retrain runs, the link up at 763.6 ns
+     - ``overflow_hunt``
+   * - ``core_rst_n``
+     - the request held through a 20 ns core reset is taken in the first
+       cycle allowed after the release, and its retrain runs. The
+       synchronizer resets at once, so ``commit_retrains`` is low in reset
+       and the term in the reset branch writes 0
+     - ``core_reset``
+   * - ``pclk_rst_n``
+     - the link down from the reset, the retrain runs, the link up at
+       699.6 ns
+     - ``pclk_reset``
+   * - Words on the bus
+     - with ``bus_ready`` high from cycle 0 the last word with the link down
+       left in cycle 7 at the latest (at most 3 words), and with ``bus_ready``
+       low through cycle 13 in cycle 19 (6 words), against 8 and 22. A word
+       offered in cycle 0 is in the output register and is delivered.
+       ``bus_valid`` is high with ``sts_link_up`` low only for these words
+     - every run above
+   * - Timing of the tapped nets
+     - setup at SS through ``_023040_`` +202.4 ps, through ``_039417_``
+       +173.2 ps (against the 666 ps crossing bound) and through ``_056525_``
+       +169.8 ps. Each tap adds one input pin and about 5 um of wire. Hold at
+       FF through ``_023040_`` +60.9 ps and at ``restart`` +80.3 ps. The patch
+       only adds delay in front of ``restart``, and the path from
+       ``_039417_`` has no hold check as a crossing. The ``sts_link_up`` port
+       path is not touched
+     - open timer, Sign-off 8's parasitics, FULL
+   * - Distance of the spares
+     - from the final DEF, NOR2 to AO22 66.4 um, AO22 to the register 6.4 um,
+       NOR2 to its drivers 4.5 and 5.6 um. The NOR2x1 on 66.4 um of M2 and
+       M3 (2.74 kOhm, 11.2 fF) gives a 160 ps slew at the AO22 and 127.6 ps
+       from the NOR2 input to the AO22 output at SS, the same as the lumped
+       estimate. A 100 um route gives 247 ps, and the 320 ps pin limit is
+       reached at about 125 um, so the BUFx4 is needed only for a route that
+       long
+     - RC ladder of the new net, open timer

@@ -667,8 +667,8 @@ resistance and capacitance. No netlist patch, layout, equivalence check or
 sign-off run was made, and no case was run in HALF. A commit in ``SEQ_APPLY``
 and a ring reset during the handshake were worked from the RTL alone. Cycles
 are core cycles from ``commit_take`` (cycle 0), as in the rule. The review
-found two faults of release 1.3 that the rule misstates (T1, T2), one in the
-model (T3) and one in the rule's text (T4). It found none in the planned patch.
+found two faults of release 1.3 that the rule misstates (T1, T2) and one in
+the model (T3). It found none in the planned patch.
 
 .. list-table::
    :header-rows: 1
@@ -731,18 +731,6 @@ model (T3) and one in the rule's text (T4). It found none in the planned patch.
        before cycle 0 as the earlier restart's.
      - run ``after_overflow``. The fix's test needs such a commit for the row
        on a deskew restart.
-   * - T4
-     - A ring reset clears ``commit_req`` at a ``ring_clk`` edge. If the first
-       flop of the core's synchronizer has already taken the request, the
-       second flop still rises at the next core edge, so cycle 0 follows and
-       the commit is carried out from the commit buffer, which has no reset.
-       RETRAIN reads 0 after the ring reset, but the retrain runs. The rule
-       says that a request cleared before cycle 0 is lost.
-     - low
-     - The row says that a request cleared before the core edge that first
-       samples it is lost, and that one cleared later is carried out with
-       the commit buffer as written.
-     - no run. Worked from the synchronizer and the register ring.
 
 The cases below were worked with no fault. On release 1.3's RTL the same bench
 reports ``sts_link_up`` still high in cycle 3 (low from cycle 4), so the
@@ -799,6 +787,14 @@ model's check fails there as intended.
      - the link down from the reset, the retrain runs, the link up at
        699.6 ns
      - ``pclk_reset``
+   * - ``ring_rst_n``
+     - the node clears ``commit_req`` only at a ``ring_clk`` edge, at least
+       4 ns after the one that raised it. The first flop of the core's
+       synchronizer takes the request within two core cycles (2.7 ns in
+       HALF), and a request in that flop is carried out. A raised request is
+       therefore never lost to a ring reset, and the row's first sentence
+       covers a reset before that edge
+     - RTL only
    * - Words on the bus
      - with ``bus_ready`` high from cycle 0 the last word with the link down
        left in cycle 7 at the latest (at most 3 words), and with ``bus_ready``

@@ -667,8 +667,8 @@ resistance and capacitance. No netlist patch, layout, equivalence check or
 sign-off run was made, and no case was run in HALF. A commit in ``SEQ_APPLY``
 and a ring reset during the handshake were worked from the RTL alone. Cycles
 are core cycles from ``commit_take`` (cycle 0), as in the rule. The review
-found two faults of release 1.3 that the rule misstates (T1, T2) and one in
-the model (T3). It found none in the planned patch.
+found two faults of release 1.3 that the rule misstates (T1, T2), one in the
+model (T3) and one that the planned patch adds (T4).
 
 .. list-table::
    :header-rows: 1
@@ -731,6 +731,31 @@ the model (T3). It found none in the planned patch.
        before cycle 0 as the earlier restart's.
      - run ``after_overflow``. The fix's test needs such a commit for the row
        on a deskew restart.
+   * - T4
+     - At x8, with lanes 8 to 15 in P1, a request for x4 stands, and a commit
+       masks lane 12 alone. The link layer sends the switch marker at
+       1,154.4 ns, and the commit is taken at 1,167.0 ns. Its restart in
+       cycle 1 flushes the lane queues while the marker's record is still on
+       its way, and deskew starts at x4 from the next AM (1,232.3 ns) without
+       taking a switch marker. At 4.2 us the request still stands, the width
+       state is REQUEST and lanes 4 to 7 are awake in P0, as in T1. In a sweep
+       at steps of 2 ns every marker sent 2.6 to 12.6 ns before the commit
+       was taken was lost, and none outside. Release 1.3's RTL leaves the
+       link up for this commit, takes the switch and puts lanes 4 to 7 into
+       P1. The patch thus brings the hang of T1 to commits of lanes in P1,
+       which never restarted deskew before.
+     - high
+     - The cure of T1 (a standing request ended by deskew's start) removes
+       both. Without it, the commit's term can be held off in the REQUEST
+       state by putting the AO22's A2 on the QN net of
+       ``u_link_ctrl.width_state[1]`` (high outside REQUEST), 28 um away,
+       with no further cell. A scratch RTL with that gate took the switch at
+       both offsets tried. The rule must then say that such a commit takes
+       the link down only as in release 1.3 (from cycle 4 for an awake masked
+       lane, and not at all otherwise).
+     - run ``request_race`` at 19 offsets on the planned patch, at one on
+       release 1.3's RTL and at two on the gated variant. The fix's test
+       needs a commit during a switch in flight.
 
 The cases below were worked with no fault. On release 1.3's RTL the same bench
 reports ``sts_link_up`` still high in cycle 3 (low from cycle 4), so the

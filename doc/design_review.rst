@@ -664,7 +664,8 @@ The tapped nets were timed with the open timer on Sign-off 8's parasitics in
 FULL at SS and FF. The new net ``commit_retrains`` was timed alone as an RC
 ladder of 66.4 um, half on M2 and half on M3, with the platform's layer
 resistance and capacitance. No netlist patch, layout, equivalence check or
-sign-off run was made, and no case was run in HALF. A commit in ``SEQ_APPLY``
+sign-off run was made. In HALF only five of the cases below were run. A
+commit in ``SEQ_APPLY``
 and a ring reset during the handshake were worked from the RTL alone. Cycles
 are core cycles from ``commit_take`` (cycle 0), as in the rule. The review
 found two faults of release 1.3 that the rule misstates (T1, T2), one in the
@@ -740,7 +741,8 @@ model (T3) and one that the planned patch adds (T4).
        taking a switch marker. At 4.2 us the request still stands, the width
        state is REQUEST and lanes 4 to 7 are awake in P0, as in T1. In a sweep
        at steps of 2 ns every marker sent 2.6 to 12.6 ns before the commit
-       was taken was lost, and none outside. Release 1.3's RTL leaves the
+       was taken was lost, and none outside, and in HALF at steps of 4 ns
+       every one sent 3.5 to 19.5 ns before. Release 1.3's RTL leaves the
        link up for this commit, takes the switch and puts lanes 4 to 7 into
        P1. The patch thus brings the hang of T1 to commits of lanes in P1,
        which never restarted deskew before.
@@ -753,8 +755,9 @@ model (T3) and one that the planned patch adds (T4).
        both offsets tried. The rule must then say that such a commit takes
        the link down only as in release 1.3 (from cycle 4 for an awake masked
        lane, and not at all otherwise).
-     - run ``request_race`` at 19 offsets on the planned patch, at one on
-       release 1.3's RTL and at two on the gated variant. The fix's test
+     - run ``request_race`` at 19 offsets in FULL and 15 in HALF on the
+       planned patch, at one on release 1.3's RTL and at two on the gated
+       variant. The fix's test
        needs a commit during a switch in flight.
 
 The cases below were worked with no fault. On release 1.3's RTL the same bench
@@ -812,6 +815,11 @@ model's check fails there as intended.
      - the link down from the reset, the retrain runs, the link up at
        699.6 ns
      - ``pclk_reset``
+   * - HALF
+     - ``idled``, ``upwake``, a commit of active lane 5 and ``drain`` (HALF to
+       FULL) gave ``sts_link_up`` low from cycle 3 (4.0 ns), with the words on
+       the bus within the same bounds as in FULL
+     - the same runs in HALF
    * - ``ring_rst_n``
      - the node clears ``commit_req`` only at a ``ring_clk`` edge, at least
        4 ns after the one that raised it. The first flop of the core's

@@ -665,9 +665,9 @@ FULL at SS and FF. The new net ``commit_retrains`` was timed alone as an RC
 ladder of 66.4 um, half on M2 and half on M3, with the platform's layer
 resistance and capacitance. No netlist patch, layout, equivalence check or
 sign-off run was made. In HALF only five of the cases below were run. A
-commit in ``SEQ_APPLY``
-and a ring reset during the handshake were worked from the RTL alone. Cycles
-are core cycles from ``commit_take`` (cycle 0), as in the rule. The review
+commit in ``SEQ_APPLY`` and a ring reset during the handshake were worked from
+the RTL alone. Cycles are core cycles from ``commit_take`` (cycle 0), as in
+the rule. The review
 found two faults of release 1.3 that the rule misstates (T1, T2), one in the
 model (T3) and one that the planned patch adds (T4).
 
@@ -757,8 +757,7 @@ model (T3) and one that the planned patch adds (T4).
        lane, and not at all otherwise).
      - run ``request_race`` at 19 offsets in FULL and 15 in HALF on the
        planned patch, at one on release 1.3's RTL and at two on the gated
-       variant. The fix's test
-       needs a commit during a switch in flight.
+       variant. The fix's test needs a commit during a switch in flight.
 
 The cases below were worked with no fault. On release 1.3's RTL the same bench
 reports ``sts_link_up`` still high in cycle 3 (low from cycle 4), so the

@@ -667,9 +667,8 @@ resistance and capacitance. No netlist patch, layout, equivalence check or
 sign-off run was made. In HALF only five of the cases below were run. A
 commit in ``SEQ_APPLY`` and a ring reset during the handshake were worked from
 the RTL alone. Cycles are core cycles from ``commit_take`` (cycle 0), as in
-the rule. The review
-found two faults of release 1.3 that the rule misstates (T1, T2), one in the
-model (T3) and one that the planned patch adds (T4).
+the rule. The review found two faults of release 1.3 that the rule misstates
+(T1, T2), one in the model (T3) and one that the planned patch adds (T4).
 
 .. list-table::
    :header-rows: 1

@@ -143,6 +143,8 @@ def main(work, start, final):
     reshaped = [line for line in (work / "reshaped.txt").read_text().splitlines() if line.strip()]
     print(f"M1 shapes of the rerouted nets outside the pins they join: {len(outside)}")
     print(f"old shapes of the rerouted nets that the router reshaped: {len(reshaped)}")
+    masks = (work / "masks.txt").read_text().splitlines()
+    print(f"masks that differ from release 1.3's GDS ({masks[0]} um): {masks[1].removeprefix('changed ') or 'none'}")
     print("vias of the rerouted nets: release 1.3, release 1.4")
     for via in sorted(vias_old.keys() | vias_new.keys()):
         print(f"  {via:8s} {vias_old[via]:5d} {vias_new[via]:5d}")

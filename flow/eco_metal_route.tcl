@@ -96,6 +96,27 @@ foreach name $touched {
   }
 }
 
+# box of the touched nets, old and new wiring and pins, for the comparison of the masks
+set xs {}
+set ys {}
+foreach name $touched {
+  set net [$block findNet $name]
+  set shapes [expr {[$net getWire] == "NULL" ? {} : [lmap shape [wire_shapes [$net getWire]] {lrange $shape 1 end}]}]
+  if {[dict exists $before $name]} {
+    lappend shapes {*}[dict get $before $name]
+  }
+  lappend shapes {*}[net_pin_boxes $net]
+  foreach shape $shapes {
+    lassign $shape layer x1 y1 x2 y2
+    lappend xs $x1 $x2
+    lappend ys $y1 $y2
+  }
+}
+set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+write_list [file join $work window.txt] [list [join [list [um [expr {[tcl::mathfunc::min {*}$xs] - $margin}]] \
+  [um [expr {[tcl::mathfunc::min {*}$ys] - $margin}]] [um [expr {[tcl::mathfunc::max {*}$xs] + $margin}]] \
+  [um [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]]]]
+
 # M1 shapes of the touched nets
 # The cells draw M1, and a via down to a pin has a landing there. A landing that lies inside
 # the pin that it joins leaves the M1 mask as it was.

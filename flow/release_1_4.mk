@@ -58,6 +58,9 @@ $(R14_STAMPS)/merge: FORCE
 $(R14_STAMPS)/final: FORCE
 	$(call content_stamp,$(R14_SDC) flow/final.mk flow/final.tcl)
 
+$(R14_STAMPS)/masks: FORCE
+	$(call content_stamp,$(FINAL)/furling_lwc.gds flow/eco_metal_masks.py)
+
 $(R14_STAMPS)/picture: FORCE
 	$(call content_stamp,$(R14_SCRIPTS) flow/eco_metal_picture.tcl)
 
@@ -90,11 +93,19 @@ $(R14_FINAL)/furling_lwc.%: $(R14_RESULTS)/6_final.odb
 	mkdir -p $(@D)
 	cp $(R14_RESULTS)/6_final.$* $@
 
+# masks that the ECO changes, both GDS files compared layer by layer in the touched nets' box
+KLAYOUT ?= klayout
+
+$(R14_METAL)/masks.txt: $(R14_FINAL)/furling_lwc.gds $(R14_STAMPS)/masks
+	$(KLAYOUT) -b -r flow/eco_metal_masks.py -rd base=$(FINAL)/furling_lwc.gds -rd eco=$< \
+	  -rd window=$(R14_METAL)/window.txt -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd out=$@.new
+	mv $@.new $@
+
 # figures against release 1.3 and the slack through the patch, on the flow's extraction
 R14_TIMING = FLOW_ECO_SDC="$(foreach mode,full half,$(mode) $(abspath constraints/furling_lwc_$(mode).sdc))" \
   METAL_STEP=timing $(R14_RUN)
 
-$(R14_METAL)/report.txt: $(R14_FINAL)/furling_lwc.def $(R14_STAMPS)/report
+$(R14_METAL)/report.txt: $(R14_FINAL)/furling_lwc.def $(R14_METAL)/masks.txt $(R14_STAMPS)/report
 	$(R14_TIMING) METAL_DATABASE=$(abspath $(R14_START)) METAL_TIMING=$(abspath $(R14_METAL))/timing_start.txt \
 	  RUN_LOG_NAME_STEM=metal_4_timing_start
 	$(R14_TIMING) METAL_DATABASE=$(abspath $(R14_RESULTS))/6_final.odb METAL_TIMING=$(abspath $(R14_METAL))/timing.txt \

@@ -397,8 +397,8 @@ edge that raises the commit request, which is the edge after the one that
 samples the COMMIT frame's data word on ``ring_in``. The request crosses a
 two-flop synchronizer, so cycle 0 can begin one core cycle later than that.
 
-With the link up, the controller idle and every masked lane awake (active and
-in P0), the commit does the following:
+With the link up, the controller idle, no width request standing and every
+masked lane awake (active and in P0), the commit does the following:
 
 - Deskew is restarted in cycle 1, and ``sts_link_up`` is low from cycle 3.
 - ``sts_retrain`` is high from cycle 2 until deskew restarts after the wake.
@@ -427,14 +427,14 @@ the commit ends that wake (see below). The commit leaves such a lane in P1 and
 does not retrain it. Its next wake for a wider width waits until it has left
 electrical idle and sent an AM (see Width requests), which serves as its
 retraining. If no masked lane is awake, the commit still restarts deskew in
-cycle 1 and ``sts_link_up`` is low from cycle 3. The link then comes up at the
-next common AM of the active lanes, ``sts_retrain`` stays low and LINK_ERR is
-unchanged. A lane in P1 for an earlier retrain's sleep is awake and is
+cycle 1 and ``sts_link_up`` is low from cycle 3, unless a width request stands
+(see below). The link then comes up at the next common AM of the active lanes,
+``sts_retrain`` stays low and LINK_ERR is unchanged. A lane in P1 for an earlier retrain's sleep is awake and is
 retrained again, as the table below gives.
 
-A commit that meets another sequence. In every row ``sts_link_up`` is low
-from cycle 3 or was low already, and the words are delivered or lost as
-above.
+A commit that meets another sequence. In every row but the one of a standing
+width request, ``sts_link_up`` is low from cycle 3 or was low already, and the
+words are delivered or lost as above.
 
 .. list-table::
    :header-rows: 1
@@ -456,11 +456,28 @@ above.
    * - A wake for a wider width (lanes woken, no request yet)
      - The commit ends the wake. The woken lanes go back to P1, LINK_ERR is
        unchanged, and the wake can start again once the link is up.
-   * - A width request standing (``sts_width_req_valid`` high)
-     - The request stands and ends as in Width requests. A lane that the
-       switch idles while it is being retrained holds the retrain in its wait
-       until the 1,024-tick limit, which sets LINK_ERR bit 0. The link comes
-       up on the active lanes meanwhile, with ``sts_retrain`` still high.
+   * - A width request standing (``sts_width_req_valid`` high in cycle 0)
+     - The commit does not restart deskew itself, so that the record of a
+       switch marker already on its way is kept. The link goes down as in
+       release 1.3: from cycle 4 if the controller is idle and a masked lane
+       is awake, at the apply if a rate or map change is being quiesced, and
+       not at all if no masked lane is awake. The request stands and ends as
+       in Width requests.
+   * - A switch marker while the link is down, with a width request standing
+     - The read side takes a switch marker only on a running link. Deskew can
+       then start at the new width from a later AM, and the request stands,
+       with the lanes outside the new width awake and the policy stopped,
+       until a switch marker is taken. The link layer must therefore send no
+       switch marker while ``sts_link_up`` is low, and must send one again
+       once ``sts_link_up`` is high if ``sts_width_req_valid`` is still high.
+       A switch marker sent up to 20 ns before cycle 0 can be lost in the
+       same way when the commit takes the link down.
+   * - A masked lane that a switch idles during its retrain
+     - The lane stays in P1, so the retrain waits until the 1,024-tick limit,
+       which sets LINK_ERR bit 0. The link comes up on the active lanes
+       meanwhile, with ``sts_retrain`` still high. The end of the wait
+       restarts deskew once more, about 10.4 us after the commit, and the
+       words in the FIFOs are lost there as at any deskew restart.
    * - A low-power request (``sts_lp_req`` high)
      - Nothing more. The block has no low-power state of its own, and lanes
        leave P1 only in a wake for a wider width or in a retrain.
@@ -487,9 +504,11 @@ awake masked lane, so ``sts_link_up`` was low from cycle 4. A commit whose
 masked lanes were none awake left the link up, and one that met a rate or map
 change left it up until that change was applied ("Retrain 1"). Release 1.4
 makes the commit itself a cause of the deskew restart, which gives cycle 3 in
-every case. The words in the FIFOs at a commit that also changes the rate or
-the map are therefore lost in release 1.4, where release 1.3 drained them.
-Everything else in this section is release 1.3's behaviour.
+every case but a standing width request, where it behaves as release 1.3. The
+words in the FIFOs at a commit that also changes the rate or the map are
+therefore lost in release 1.4, where release 1.3 drained them. Everything else
+in this section is release 1.3's behaviour, including the two cases of a
+switch marker while the link is down and of a lane idled during its retrain.
 
 Configuration ring (west edge, ``ring_clk``)
 --------------------------------------------

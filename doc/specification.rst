@@ -1414,22 +1414,26 @@ Release 1.4 makes a retrain commit take the link down in every state
 ("Furling-LWC interface", section "Retraining"). The change is made on
 release 1.3's routed layout from two spare gates, so the RTL change is one
 term. The commit's own strobe joins the causes of ``restart`` in
-``u_link_ctrl``::
+``u_link_ctrl``, except while a width request stands::
 
-    restart <= ... | retrain_restart | commit_retrains | ...
+    wire commit_restart = commit_retrains & ~width_state[1];
+    restart <= ... | retrain_restart | commit_restart | ...
 
 ``commit_retrains`` is ``commit_take & (|new_retrain)``, which release 1.3
-already forms for the width logic. ``restart`` is a register, so deskew is
-restarted in cycle 1 and ``sts_link_up`` is low from cycle 3, with no new
-register. The same term is also written into the reset branch of
-``restart``. It is low there, because the request synchronizer is held in reset
-with the rest of the core, and writing it there keeps the register's next-state
-function the same as the patched netlist, which places the gate behind the
-existing reset logic.
+already forms for the width logic, and ``width_state[1]`` is set in the width
+state REQUEST alone. ``restart`` is a register, so deskew is restarted in cycle
+1 and ``sts_link_up`` is low from cycle 3, with no new register. In REQUEST the
+term is held off, because a restart there flushes the record of a switch
+marker that the link layer has just sent, and the request would then never end
+("Furling-LWC design review", section "Release 1.4 retrain fix review", T4). The
+same term is also written into the reset branch of ``restart``. It is low
+there, because the request synchronizer is held in reset with the rest of the
+core, and writing it there keeps the register's next-state function the same
+as the patched netlist, which places the gate behind the existing reset logic.
 
 In gates, a NOR2 forms the strobe from two nets of release 1.3's netlist, and
-an AO22 with both inputs of each pair on one net acts as an OR2 in front of the
-register.
+an AO22 gates it with the width state and adds it to the existing next state,
+with both inputs of its second pair on one net.
 
 .. list-table::
    :header-rows: 1
@@ -1442,8 +1446,9 @@ register.
      - A on ``_023040_``, B on ``_039417_``, Y on a new net ``commit_retrains``
    * - ``spare_control_1_ao22_0`` (AO22x1)
      - ``control_1``
-     - A1 and A2 on ``commit_retrains``, B1 and B2 on ``_056525_``, Y on a new
-       net ``restart_next`` to ``u_link_ctrl.restart$_SDFF_PP0_/D``
+     - A1 on ``commit_retrains``, A2 on ``_014135_``, B1 and B2 on
+       ``_056525_``, Y on a new net ``restart_next`` to
+       ``u_link_ctrl.restart$_SDFF_PP0_/D``
 
 The tapped nets keep their names from synthesis to the final DEF.
 
@@ -1462,6 +1467,9 @@ The tapped nets keep their names from synthesis to the final DEF.
      - ``_084455_`` (AND4x2) over four AND4 of the QN of
        ``u_reg_ring.commit_cfg[155]`` to ``[170]``
      - high when the RETRAIN field of the commit buffer is zero
+   * - ``_014135_``
+     - QN of ``u_link_ctrl.width_state[1]$_SDFFE_PP0P_``
+     - high outside the width state REQUEST
    * - ``_056525_``
      - ``_100827_`` (AOI21x1)
      - release 1.3's next state of ``restart``, reset included; it now feeds
@@ -1474,7 +1482,8 @@ connection, and no spare flop is used, because the rule needs no new state.
 The two groups are the nearest to the logic that each gate joins. The NOR2 is
 4.5 um from ``_068700_`` and 5.6 um from ``_084455_`` (Manhattan, cell origins),
 beside the ring node where the commit handshake and the commit buffer sit. The
-AO22 is 6.4 um from the register and 8.0 um from ``_100827_``. The new net
+AO22 is 6.4 um from the register, 8.0 um from ``_100827_`` and 28.3 um from
+``u_link_ctrl.width_state[1]``. The new net
 ``commit_retrains`` spans the 66 um between the two groups. The path through
 it has a wide margin (below), so a buffer on that net is needed only if the
 router's slew on it exceeds the limit, in which case ``spare_ring_buf_strong_0``
@@ -1483,8 +1492,10 @@ router's slew on it exceeds the limit, in which case ``spare_ring_buf_strong_0``
 Timing on Sign-off 8's layout and parasitics was read with the open timer at
 SS and FF in FULL. For the column with the patch, the two gates were connected
 in a scratch copy of the final database and each new net was given its wire as
-a lumped load of 0.2 fF/um (13.2 fF and 1.3 fF), with no wire resistance. These
-figures are estimates for the metal-only stage to confirm.
+a lumped load of 0.2 fF/um (13.2 fF and 1.3 fF), with no wire resistance. The
+28.3 um added to ``_014135_`` was left out, which can only raise the hold
+figure through it. These figures are estimates for the metal-only stage to
+confirm.
 
 .. list-table::
    :header-rows: 1
@@ -1497,15 +1508,16 @@ figures are estimates for the metal-only stage to confirm.
      - the AO22 adds 44.5 ps, slack +127.1 ps
    * - ``restart`` setup at SS from ``u_request_sync.stage2[1]``
      - ``_023040_`` at 445.3 ps
-     - NOR2 84.7 ps (output slew 161 ps), AO22 56.8 ps, slack +285.0 ps
+     - NOR2 82.7 ps (output slew 157 ps), AO22 48.2 ps, slack +295.7 ps
    * - Commit buffer to ``restart`` (``ring_clk`` to core, 666 ps data-only
        maximum)
      - ``_039417_`` at 235.2 ps
-     - arrival 366.2 ps, slack +273.3 ps
+     - arrival 364.3 ps, slack +275.3 ps
    * - ``restart`` hold at FF, worst path
      - from ``pclk_down_seen``, slack +80.3 ps
-     - from ``commit_ack`` through the patch, slack +95.0 ps, and from
-       ``pclk_down_seen`` +96.1 ps
+     - from ``width_state[1]`` through the AO22 alone, slack +43.1 ps; from
+       ``commit_ack`` through the NOR2 +95.6 ps, and from ``pclk_down_seen``
+       +96.1 ps
    * - ``sts_link_up`` output at SS (300 ps budget)
      - slack +72.7 ps
      - unchanged, since the patch ends at an internal register

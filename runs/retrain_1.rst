@@ -139,9 +139,64 @@ still offered words that had been read before the restart in up to 3 cycles with
 ``retrain_pending`` holds 0x0100 for one cycle and is cleared, with ``restart``,
 ``sts_retrain`` and the deskew state unchanged.
 
+With the release 1.4 patch
+--------------------------
+
+The same cases were run on the RTL of ``eco/release_1_4/rtl.patch`` with the
+model of ``eco/release_1_4/model.patch``, whose retrain check follows every
+commit (scratch bench ``furling_lwc_tb_model.sv``, the cases above with that
+check added). The figure is the first cycle after ``commit_take`` with
+``sts_link_up`` low, and "up" means that it did not fall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.3
+     - Release 1.4
+   * - ``normal``, FULL and HALF
+     - 4
+     - 3
+   * - ``idled +x4``, FULL and HALF
+     - up
+     - 3
+   * - ``idled_act +x4``
+     - 4
+     - 3
+   * - ``idled_rate +x4``, FULL to HALF and HALF to FULL
+     - 121 and 105
+     - 3 and 3
+   * - ``rate``, ``rate +x4``
+     - 121
+     - 3
+   * - ``upwake +x4``
+     - up
+     - 3
+   * - ``upwake_act +x4``
+     - 4
+     - 3
+   * - ``sleep``, ``wake``
+     - down already
+     - down already
+   * - ``request`` (lane 8 awake, a request for x4 standing)
+     - 4
+     - 4, as release 1.3
+   * - ``request_race +x8`` (lane 12 in P1, a request for x4 standing, the
+       switch marker sent 12.6 ns before ``commit_take``), FULL and HALF
+     - up, switch taken
+     - up, switch taken
+
+The model's check failed on release 1.3's RTL in every case but the two with a
+standing request, and passed on release 1.4's RTL in all of them. The last two
+rows are the rule's exception for a standing width request. Without it, the
+patch first planned (the commit's term not gated by the width state) lost that
+switch marker and left the request standing with lanes 8 to 15 awake, which
+the design review found (T4). The bench's twelve runs pass on release 1.4's
+RTL with the patched model.
+
 Not covered
 -----------
 
-The scratch bench is not part of the repository. The fix's own test, in the
-release 1.4 patches, replaces it. A commit in the first cycles after a reset and a
+The scratch benches are not part of the repository. The fix's own test, in the
+release 1.4 patches, replaces them. A commit in the first cycles after a reset and a
 commit while the link is down for a deskew error were not run here.

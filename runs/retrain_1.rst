@@ -186,7 +186,7 @@ check added). The figure is the first cycle after ``commit_take`` with
      - up, switch taken
      - up, switch taken
 
-The model's check failed on release 1.3's RTL in every case but the two with a
+The model's check failed on release 1.3's RTL in every case without a
 standing request, and passed on release 1.4's RTL in all of them. The last two
 rows are the rule's exception for a standing width request. Without it, the
 patch first planned (the commit's term not gated by the width state) lost that

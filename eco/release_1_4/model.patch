@@ -1,6 +1,6 @@
 --- a/model/furling_lwc_model.sv
 +++ b/model/furling_lwc_model.sv
-@@ -425,6 +425,131 @@
+@@ -425,6 +425,132 @@
      endfunction
    endclass
  
@@ -56,9 +56,10 @@
 +      return (awake_masked && !busy) ? RETRAIN_REQUEST_DOWN_CYCLE : -1;
 +    endfunction
 +
-+    // at the end of cycle 0; sync_cycles is 1 where cycle 0 is found from the ports, for the synchronizer
-+    function void commit(longint cycle, logic [15:0] mask, bit link_up, int down = RETRAIN_DOWN_CYCLE,
-+                         int sync_cycles = 0);
++    // at the end of cycle 0; sync_cycles is 1 where cycle 0 is found from the ports, for the synchronizer, and
++    // down is the cycle that deadline() gives
++    function void commit(longint cycle, logic [15:0] mask, bit link_up, int sync_cycles = 0,
++                         int down = RETRAIN_DOWN_CYCLE);
 +      if (mask == 16'h0000)
 +        return;
 +      following = 1;

@@ -51,3 +51,11 @@ the rebuild of release 1.1 leaves them alone.
      - The model of that rule, which the bench's retrain tests use: the cycle
        by which ``sts_link_up`` is low, the words that may still leave after
        it falls, and the words that a retrain commit loses.
+   * - ``release_1_4/tb.patch``
+     - 1.4
+     - 1.3
+     - The tests of the fix: retrain commits in traffic at FULL and HALF in
+       each case of the rule, checked with the model's retrain check.
+
+``release_1_4/design.json`` is the design file of release 1.4's sign-off
+configuration, which names the patched copies.

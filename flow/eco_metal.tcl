@@ -3,9 +3,10 @@ set work $::env(METAL_WORK)
 set_thread_count $::env(METAL_THREADS)
 
 # netlist edit
-# A retrain commit's strobe joins the causes of u_link_ctrl.restart. Each spare is named by its
-# kind (spare_GROUP_KIND_N) and taken free from the group nearest the cell that it goes beside. A
-# source is a pin of the start database, whose net the spare input joins, or a new net's name.
+# A retrain commit's strobe, held off while a width request stands, joins the causes of
+# u_link_ctrl.restart. Each spare is named by its kind (spare_GROUP_KIND_N) and taken free from
+# the group nearest the cell that it goes beside. A source is a pin of the start database, whose
+# net the spare input joins, or a new net's name. Names are written as in the netlist.
 #   spares: label, kind, cell it goes beside, then pin and source pairs
 #   loads:  instance, pin and the new net that it takes in place of its own
 set patch_spares {
@@ -13,12 +14,17 @@ set patch_spares {
     A {_068700_ Y} B {_084455_ Y} Y commit_retrains
   }
   restart_or ao22 u_link_ctrl.restart$_SDFF_PP0_ {
-    A1 commit_retrains A2 commit_retrains
+    A1 commit_retrains A2 {u_link_ctrl.width_state[1]$_SDFFE_PP0P_ QN}
     B1 {u_link_ctrl.restart$_SDFF_PP0_ D} B2 {u_link_ctrl.restart$_SDFF_PP0_ D} Y restart_next
   }
 }
 set patch_loads {
   {u_link_ctrl.restart$_SDFF_PP0_ D restart_next}
+}
+
+# an instance by its netlist name; the database escapes the brackets of a bus bit
+proc find_cell {name} {
+  [ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]
 }
 
 proc read_list {path} {

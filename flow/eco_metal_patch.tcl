@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 }
 
 proc pin_of {name pin} {
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [find_cell $name]
   if {$inst == "NULL" || [$inst findITerm $pin] == "NULL"} {
     utl::error FLW 970 "metal ECO: no pin $pin on $name"
   }
@@ -50,10 +50,10 @@ proc pin_of {name pin} {
 set chosen {}
 set used_report {}
 foreach {label kind near pins} $patch_spares {
-  if {[$block findInst $near] == "NULL"} {
+  if {[find_cell $near] == "NULL"} {
     utl::error FLW 970 "metal ECO: no cell $near"
   }
-  lassign [centre [$block findInst $near]] near_x near_y
+  lassign [centre [find_cell $near]] near_x near_y
   set nearest ""
   foreach candidate [dict get $free $kind] {
     lassign $candidate name group

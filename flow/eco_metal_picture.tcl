@@ -28,7 +28,7 @@ foreach line [read_list [file join $work spares_used.txt]] {
   lappend boxes [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 foreach load $patch_loads {
-  set box [[$block findInst [lindex $load 0]] getBBox]
+  set box [[find_cell [lindex $load 0]] getBBox]
   lappend boxes [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 save_image -resolution 0.25 $::env(FLOW_IMAGE)

@@ -126,8 +126,8 @@ reason = "the pending map gate opens only with map_commit or in reset, so the br
 start = "build/flow/final/furling_lwc.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V0", "M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-except = ["_023040_", "_039417_", "_056525_", "commit_retrains", "restart_next", "spare_control_1_low", "spare_ring_low"]
-reason = "the seven nets that the ECO routes again; the check counts a via as a shape of both its metals, so each VIA12 that the ECO adds or takes off shows on M1, but every one lands inside the M1 pin that it joins (flow/eco_metal_route.tcl) and the stage's comparison of the two GDS files finds M1 unchanged (flow/eco_metal_masks.py); on the other kept layers these nets have no new or removed shape"
+except = ["_014135_", "_023040_", "_039417_", "_056525_", "commit_retrains", "restart_next", "spare_control_1_low", "spare_ring_low"]
+reason = "the eight nets that the ECO routes again; the check counts a via as a shape of both its metals, so each VIA12 that the ECO adds or takes off shows on M1, but every one lands inside the M1 pin that it joins (flow/eco_metal_route.tcl) and the stage's comparison of the two GDS files finds M1 unchanged (flow/eco_metal_masks.py); on the other kept layers these nets have no new or removed shape"
 
 # the ECO's own targets
 [[goal]]

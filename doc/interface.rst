@@ -413,24 +413,26 @@ masked lane awake (active and in P0), the commit does the following:
 Words on the bus. Every whole word that the read had taken from the FIFOs by
 the end of cycle 1 is delivered, in order and under the bus protocol, also
 after ``sts_link_up`` has fallen. At most eight of them are taken after it
-falls, and a word offered in cycle 0 is one of them. ``bus_valid`` is low from cycle 8 if
-``bus_ready`` is high from cycle 0 on, and otherwise from the ninth cycle after
-the last one from cycle 0 on with ``bus_ready`` low. It then stays low until
-``sts_link_up`` is high again. The rest is lost: the words in the FIFOs, a bus
-word of which only some beats had been read (below x16), and every lane word
-that arrives before the AM at which deskew restarts. The bus resumes with the
-first data word after that AM. No register counts the lost words.
+falls, and a word offered in cycle 0 is one of them. ``bus_valid`` is low from
+cycle 8 if ``bus_ready`` is high from cycle 0 on, and otherwise from the ninth
+cycle after the last one from cycle 0 on with ``bus_ready`` low. It then stays
+low until ``sts_link_up`` is high again. The rest is lost: the words in the
+FIFOs, a bus word of which only some beats had been read (below x16), and
+every lane word that arrives before the AM at which deskew restarts. The bus
+resumes with the first data word after that AM. No register counts the lost
+words.
 
 Masked lanes that are not awake. A lane that a downshift has put into P1 is
-not awake, and neither is a lane that a wake for a wider width has woken, since
-the commit ends that wake (see below). The commit leaves such a lane in P1 and
-does not retrain it. Its next wake for a wider width waits until it has left
-electrical idle and sent an AM (see Width requests), which serves as its
+not awake, and neither is a lane that a wake for a wider width has woken,
+since the commit ends that wake (see below). The commit leaves such a lane in
+P1 and does not retrain it. Its next wake for a wider width waits until it has
+left electrical idle and sent an AM (see Width requests), which serves as its
 retraining. If no masked lane is awake, the commit still restarts deskew in
 cycle 1 and ``sts_link_up`` is low from cycle 3, unless a width request stands
 (see below). The link then comes up at the next common AM of the active lanes,
-``sts_retrain`` stays low and LINK_ERR is unchanged. A lane in P1 for an earlier retrain's sleep is awake and is
-retrained again, as the table below gives.
+``sts_retrain`` stays low and LINK_ERR is unchanged. A lane in P1 for an
+earlier retrain's sleep is awake and is retrained again, as the table below
+gives.
 
 A commit that meets another sequence. In every row but the one of a standing
 width request, ``sts_link_up`` is low from cycle 3 or was low already, and the
@@ -493,10 +495,12 @@ words are delivered or lost as above.
      - The link is down from the reset, and the retrain runs as above. The
        link comes up once both the reset and the retrain have ended.
    * - ``ring_rst_n``
-     - A request that a ring reset clears before the core's synchronizer has
-       taken it is lost, so nothing happens, and RETRAIN reads 0 after the
-       reset. Once the synchronizer has taken the request, the commit is taken
-       and runs as above, because the commit buffer has no reset.
+     - The node raises the commit request at a ``ring_clk`` edge and a ring
+       reset can clear it at the next one at the earliest, by which time the
+       core's synchronizer has taken it. A raised commit is therefore carried
+       out as above, since the commit buffer has no reset. A ring reset before
+       the COMMIT frame's data word is taken loses the frame, and RETRAIN
+       reads 0 after the reset.
 
 Release 1.4 changes the first rule alone. In releases 1.1 to 1.3 the commit
 took the link down only when the controller, idle, started a retrain of an

@@ -1410,8 +1410,9 @@ cells").
 Release 1.4 change
 ------------------
 
-Release 1.4 makes a retrain commit take the link down in every state
-("Furling-LWC interface", section "Retraining"). The change is made on
+Release 1.4 makes a retrain commit take the link down in every state but a
+standing width request ("Furling-LWC interface", section "Retraining"). The
+change is made on
 release 1.3's routed layout from two spare gates, so the RTL change is one
 term. The commit's own strobe joins the causes of ``restart`` in
 ``u_link_ctrl``, except while a width request stands::
@@ -1430,6 +1431,10 @@ same term is also written into the reset branch of ``restart``. It is low
 there, because the request synchronizer is held in reset with the rest of the
 core, and writing it there keeps the register's next-state function the same
 as the patched netlist, which places the gate behind the existing reset logic.
+For the same reason, synthesis of the patched RTL names the register
+``u_link_ctrl.restart$_DFF_P_``, while the metal-only change keeps release
+1.3's instance ``u_link_ctrl.restart$_SDFF_PP0_``. Every other register keeps
+its name.
 
 In gates, a NOR2 forms the strobe from two nets of release 1.3's netlist, and
 an AO22 gates it with the width state and adds it to the existing next state,

@@ -1942,6 +1942,19 @@ module furling_lwc_tb;
       if (req_rises != rises || sts_width != 4)
         fail($sformatf("width request with utilization and queue depth between their bounds (width code %0d)", sts_width));
     end
+
+    // three more downshifts, each committed as soon as the last switch is taken, so that hold-offs
+    // start at both parities of the core cycle against the tick
+    force_width(3);
+    for (int code = 2; code >= 0; code--) begin
+      force_width(code);
+      $display("downshift to code %0d requested %0.1f ns after the last switch", code, req_rise_time - last_switch_fall);
+      if (req_rise_time - last_switch_fall > 16.0 * 10.0 + 30.0)
+        fail($sformatf("width request %0.1f ns after the last switch, over 16 ticks and the next tick",
+                       req_rise_time - last_switch_fall));
+    end
+    force_width(4);
+    wait_ns(300.0);
     finish_bench();
   endtask
 

@@ -8,7 +8,7 @@
      words_skipped += i;
      last_index = model.words[i].index;
      last_data = model.words[i].data;
-@@ -2794,6 +2795,495 @@
+@@ -2807,6 +2808,556 @@
      recover("retrain with lane 7 held in electrical idle", 6000.0);
      snapshot(1);
      wait_ns(300.0);
@@ -55,7 +55,8 @@
 +  always @(posedge core_pll) begin
 +    if (sts_core_edge && core_rst_n) begin
 +      if (retrain_cycle == commit_cycle) begin
-+        retrains.commit(commit_cycle, retrain_mask, sts_link_up, 0);
++        retrains.commit(commit_cycle, retrain_mask, sts_link_up,
++                        retrains.deadline(sts_width_req_valid, masked_awake(retrain_mask), sts_retrain || sts_quiesce_req));
 +        retrain_seen = sts_retrain;
 +      end
 +      if (retrains.following) begin
@@ -80,6 +81,13 @@
 +      end
 +    end
 +  end
++
++  function automatic bit masked_awake(logic [15:0] mask);
++    for (int p = 0; p < LANES; p++)
++      if (mask[p] && pipe_power_down[2*p +: 2] == 2'b00)
++        return 1;
++    return 0;
++  endfunction
 +
 +  function automatic void retrain_taken(bus_word_t word, bit skipped);
 +    if (retrains.following && retrains.rose && !retrain_word_taken) begin
@@ -405,20 +413,73 @@
 +    ready_mode = 0;
 +    force_width(4);
 +
-+    // a damaged AM on lane 3 sent as the request rises, so that lane 3 is out of step as the retrain starts
-+    ready_mode = 2;
-+    wait_ns(200.0);
-+    fork
-+      retrain_commit("FULL lane 5 with lane 3 out of step", 16'h0020, 16'h0020);
-+      begin
-+        while (commit_raise < 0.0)
-+          @(posedge ring_clk);
-+        flip_lane = 3;
-+        flip_bit = 8 * 6 + 4;
-+        tx_need_am = 1;
++    // a lane out of step as the commit is taken
++    // A damaged AM on lane 3 takes the link down a fixed time after the pclk edge that sends it, and the
++    // COMMIT frame enters the ring a fixed time after the RETRAIN frame, so both are measured first. The
++    // tries move that fall over four cycles up to the commit's own fall in cycle 3, so that the lane
++    // fault restarts deskew up to two cycles before the commit's restart in cycle 1 or with it.
++    ready_mode = 0;
++    snapshot(1);
++    begin
++      realtime sent;
++      real latency;
++      real frame_gap;
++      check_mode = CHECK_LOOSE;
++      @(posedge pclk);
++      sent = $realtime;
++      flip_lane = 3;
++      flip_bit = 8 * 6 + 4;
++      tx_need_am = 1;
++      while (sts_link_up && $realtime < sent + 200.0)
++        @(posedge core_pll);
++      latency = $realtime - sent;
++      recover("FULL damaged AM on lane 3");
++      fork
++        begin
++          reg_write(REG_THR_IDLE, 16'h0100);
++          reg_write(REG_THR_IDLE, 16'h0100);
++        end
++        begin
++          realtime first;
++          first = -1.0;
++          frame_gap = 0.0;
++          repeat (40) begin
++            @(posedge ring_clk);
++            #0.3;
++            if (ring_in_valid && ring_in == ring_header(0, 1, REG_THR_IDLE)) begin
++              if (first < 0.0)
++                first = $realtime;
++              else if (frame_gap == 0.0)
++                frame_gap = $realtime - first;
++            end
++          end
++        end
++      join
++      for (int i = 0; i < 4; i++) begin
++        fork
++          retrain_commit($sformatf("FULL lane 5 with lane 3 out of step, try %0d", i), 16'h0020, 16'h0020);
++          begin
++            realtime start;
++            realtime target;
++            start = $realtime;
++            do begin
++              @(posedge ring_clk);
++              #0.3;
++            end while (!(ring_in_valid && ring_in == ring_header(0, 1, REG_RETRAIN)) && $realtime < start + 1000.0);
++            // cycle 0 begins two core edges after the raising edge, 3 ring_clk cycles after the COMMIT header
++            target = $realtime - 0.3 + frame_gap + 3.0 * ring_period + 0.46 + core_period * (3.0 + 1.5 * real'(i)) - latency;
++            while ($realtime < target - 0.5)
++              @(posedge pclk);
++            flip_lane = 3;
++            flip_bit = 8 * 6 + 4;
++            tx_need_am = 1;
++          end
++        join
++        recover("FULL lane 5 with lane 3 out of step");
 +      end
-+    join
-+    recover("FULL lane 5 with lane 3 out of step");
++    end
++    snapshot(0);
++    reg_expect(REG_DESKEW_ERR, 16'hFFFF, 16'h0000, "a lane out of step at a retrain commit is no overflow");
 +
 +    // a pclk reset in the sleep
 +    for (int p = 0; p < LANES; p++)
@@ -504,7 +565,7 @@
      finish_bench();
    endtask
  
-@@ -2827,6 +3317,7 @@
+@@ -2840,6 +3391,7 @@
        "upshift": test_upshift();
        "estimates": test_estimates();
        "errors": test_errors();

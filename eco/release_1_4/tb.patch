@@ -8,7 +8,7 @@
      words_skipped += i;
      last_index = model.words[i].index;
      last_data = model.words[i].data;
-@@ -2807,6 +2808,556 @@
+@@ -2807,6 +2808,557 @@
      recover("retrain with lane 7 held in electrical idle", 6000.0);
      snapshot(1);
      wait_ns(300.0);
@@ -55,8 +55,9 @@
 +  always @(posedge core_pll) begin
 +    if (sts_core_edge && core_rst_n) begin
 +      if (retrain_cycle == commit_cycle) begin
-+        retrains.commit(commit_cycle, retrain_mask, sts_link_up,
-+                        retrains.deadline(sts_width_req_valid, masked_awake(retrain_mask), sts_retrain || sts_quiesce_req));
++        retrains.commit(.cycle(commit_cycle), .mask(retrain_mask), .link_up(sts_link_up), .sync_cycles(0),
++                        .down(retrains.deadline(sts_width_req_valid, masked_awake(retrain_mask),
++                                                sts_retrain || sts_quiesce_req)));
 +        retrain_seen = sts_retrain;
 +      end
 +      if (retrains.following) begin
@@ -565,7 +566,7 @@
      finish_bench();
    endtask
  
-@@ -2840,6 +3391,7 @@
+@@ -2840,6 +3392,7 @@
        "upshift": test_upshift();
        "estimates": test_estimates();
        "errors": test_errors();

@@ -1943,17 +1943,21 @@ module furling_lwc_tb;
         fail($sformatf("width request with utilization and queue depth between their bounds (width code %0d)", sts_width));
     end
 
-    // three more downshifts, each committed as soon as the last switch is taken, so that hold-offs
-    // start at both parities of the core cycle against the tick
-    force_width(3);
-    for (int code = 2; code >= 0; code--) begin
-      force_width(code);
-      $display("downshift to code %0d requested %0.1f ns after the last switch", code, req_rise_time - last_switch_fall);
+    // downshifts committed as soon as the last switch is taken, after a switch to x8 granted 40 to 43 ns
+    // after its request: the switch moves against the tick by whole pclk cycles, so the hold-offs start
+    // at both parities of the core cycle against the tick
+    for (int pass = 0; pass < 4; pass++) begin
+      negotiate_ns = 40.0 + real'(pass);
+      force_width(3);
+      negotiate_ns = 40.0;
+      force_width(2);
+      $display("downshift to x4 requested %0.1f ns after the switch to x8, granted after %0d ns", req_rise_time - last_switch_fall,
+               40 + pass);
       if (req_rise_time - last_switch_fall > 16.0 * 10.0 + 30.0)
         fail($sformatf("width request %0.1f ns after the last switch, over 16 ticks and the next tick",
                        req_rise_time - last_switch_fall));
+      force_width(4);
     end
-    force_width(4);
     wait_ns(300.0);
     finish_bench();
   endtask

@@ -8,7 +8,7 @@
      words_skipped += i;
      last_index = model.words[i].index;
      last_data = model.words[i].data;
-@@ -2807,6 +2808,557 @@
+@@ -2811,6 +2812,592 @@
      recover("retrain with lane 7 held in electrical idle", 6000.0);
      snapshot(1);
      wait_ns(300.0);
@@ -213,6 +213,15 @@
 +    reg_expect(REG_LINK_ERR, 16'h0003, link_err, {what, ": LINK_ERR unchanged"});
 +  endtask
 +
++  task automatic wait_until_request(real timeout_ns, string what);
++    realtime start;
++    start = $realtime;
++    while (!sts_width_req_valid && $realtime < start + timeout_ns)
++      @(posedge core_pll);
++    if (!sts_width_req_valid)
++      fail($sformatf("%s: no width request within %0.0f ns", what, timeout_ns));
++  endtask
++
 +  // lanes that entered P1 since the counts were taken
 +  function automatic logic [15:0] slept_since(longint entries[LANES]);
 +    logic [15:0] lanes;
@@ -399,11 +408,12 @@
 +    value[8] = 1;
 +    value[11:9] = 3'd3;
 +    write_config(value);
-+    wait_ns(40.0);
-+    if (!sts_width_req_valid)
-+      fail("no width request standing for the retrain");
++    wait_until_request(400.0, "request for x8");
 +    ready_mode = 2;
 +    retrain_commit("FULL lane 2 with a request for x8 standing", 16'h0004, 16'h0004);
++    if (retrains.fall_after() != RETRAIN_REQUEST_DOWN_CYCLE)
++      fail($sformatf("FULL lane 2 with a request standing: sts_link_up low from cycle %0d, want cycle %0d as the sequencer gives",
++                     retrains.fall_after(), RETRAIN_REQUEST_DOWN_CYCLE));
 +    if (!sts_width_req_valid || sts_width != 4)
 +      fail($sformatf("FULL lane 2 with a request standing: request %0b width code %0d after the retrain",
 +                     sts_width_req_valid, sts_width));
@@ -411,6 +421,31 @@
 +    grant_expected = 3;
 +    tx_grant = 3;
 +    wait_width(3, 12000.0, "switch to x8 granted after the retrain");
++
++    // a request for x4 standing and a mask of an idled lane: the link stays up and loses nothing
++    begin
++      int drops;
++      partner_mute = 1;
++      value[11:9] = 3'd2;
++      write_config(value);
++      wait_until_request(400.0, "request for x4 after the hold-off");
++      check_mode = CHECK_STRICT;
++      drops = link_drops;
++      for (int p = 0; p < LANES; p++)
++        entries[p] = p1_entries[p];
++      reg_write(REG_RETRAIN, 16'h0100);
++      commit();
++      wait_ns(300.0);
++      if (!sts_width_req_valid || link_drops != drops || !sts_link_up || slept_since(entries) != 0 ||
++          pipe_power_down[17:16] != 2'b10)
++        fail($sformatf("FULL idled lane 8 with a request standing: request %0b, %0d link drops, lanes 0x%04x entered P1",
++                       sts_width_req_valid, link_drops - drops, slept_since(entries)));
++      reg_expect(REG_RETRAIN, 16'hFFFF, 16'h0000, "RETRAIN cleared by a commit with a request standing");
++      partner_mute = 0;
++      grant_expected = 2;
++      tx_grant = 2;
++      wait_width(2, 12000.0, "switch to x4 granted after the commit");
++    end
 +    ready_mode = 0;
 +    force_width(4);
 +
@@ -566,7 +601,7 @@
      finish_bench();
    endtask
  
-@@ -2840,6 +3392,7 @@
+@@ -2844,6 +3431,7 @@
        "upshift": test_upshift();
        "estimates": test_estimates();
        "errors": test_errors();

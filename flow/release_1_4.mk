@@ -68,7 +68,7 @@ $(R14_STAMPS)/report: FORCE
 	$(call content_stamp,$(FINAL)/furling_lwc.def $(R14_SCRIPTS) flow/eco_metal_timing.tcl flow/eco_metal_report.py \
 	  $(wildcard constraints/*.sdc))
 
-# spares wired to the patch's nets, old wiring of the touched nets taken out
+# spares wired to the patch's nets, the touched nets' wiring pruned at the pins they lost
 $(R14_METAL)/patched.odb: $(R14_STAMPS)/patch
 	mkdir -p $(@D)
 	test -s $(R14_START)
@@ -114,7 +114,7 @@ $(R14_METAL)/report.txt: $(R14_FINAL)/furling_lwc.def $(R14_METAL)/masks.txt $(R
 	mv $@.new $@
 	cat $@
 
-# pictures of the routed layout and of the patch up close, used spares and touched nets marked
+# pictures: the routed layout with the used spares marked, and the patch up close
 $(R14_FINAL)/layout.png: $(R14_FINAL)/furling_lwc.def $(R14_METAL)/report.txt $(R14_STAMPS)/picture
 	FLOW_DEF=$(abspath $<) FLOW_IMAGE=$(abspath $@) FLOW_CLOSE_IMAGE=$(abspath $(R14_FINAL))/layout_patch.png \
 	  METAL_STEP=picture METAL_WORK=$(abspath $(R14_METAL)) METAL_THREADS=$(PNR_THREADS) QT_QPA_PLATFORM=offscreen \

@@ -140,6 +140,14 @@ out byte for byte as the specification author's. The register keeps the name
 ``restart$_DFF_P_`` because its reset branch is no longer constant. Both checks
 paired the two without a setting.
 
+Other checks
+------------
+
+On the same layout, sign-off's ``routing`` check (the router's checker afresh,
+opens and shorts) passed 6 of 6 items, ``placement``, ``structure`` and
+``crossings`` passed, and ``design`` and ``bench`` passed 18 of 18 items on the
+patched copies, the fix's test among them.
+
 Timing
 ------
 

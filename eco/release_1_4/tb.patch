@@ -195,7 +195,7 @@
 +                     what, retrain_word_marker, retrain_word_after, first_marker, last_marker));
 +    $display("%s: sts_link_up low from cycle %0d, sts_retrain high from cycle %0d, %0d words taken with the link down, resumed after marker %0d",
 +             what, retrains.fall_after(), retrain_rise, retrains.taken_down, retrain_word_marker);
-+    if (sleepers != 0 && !high_at_commit && (retrain_rise < 2 || retrain_rise > 3))
++    if (sleepers != 0 && !high_at_commit && retrain_rise != 2)
 +      fail($sformatf("%s: sts_retrain high from cycle %0d, want cycle 2", what, retrain_rise));
 +    if (resumed && sleepers == 0 && retrain_rise >= 0)
 +      fail($sformatf("%s: sts_retrain rose with no masked lane to retrain", what));

@@ -143,9 +143,10 @@ Runs
      - the stream, and prints ``FIGURE bytes_per_ns`` over a 4 us window
    * - ``switch``
      - FULL-HALF-FULL by CONFIG.rate_half and x16-x4-x16 by a forced width,
-       under traffic
+       under traffic; then a ``pclk`` reset at x4
      - the stream in strict mode, quiesce and ``pclk`` changes, lanes outside
-       x4 in P1, all within 50,000 core cycles
+       x4 in P1, all within 50,000 core cycles; ERR_COUNT and IDLE_COUNT 0
+       after the ``pclk`` reset for lanes 4 to 15, asleep through it
    * - ``resets``
      - at x4 in HALF with a reversed map: ``pclk_rst_n`` alone, ``ring_rst_n``
        alone, ``core_rst_n`` alone, then all three, each at its minimum length
@@ -175,7 +176,9 @@ Runs
        lane 5, lane 9 and lane 12 in turn, snapshots with and without a
        clear, ``ring_rst_n`` alone, ``core_rst_n`` alone and ``pclk_rst_n``
        alone, and 80 AMs on lane 5 after a common AM with ``core_rst_n``
-       asserted as the fifth reaches the port
+       asserted as the fifth reaches the port; last, a downshift to x8 in
+       which lane 12 parks on an AM with its switch flag set, fills its
+       queue and takes one more AM at the edge at which it enters P1
      - the stream byte by byte, no link drop, DESKEW_ERR and MARKER_ERR
        clear within the contract; after the extra AMs exactly that lane's
        MARKER_ERR bit (0x0020, 0x0200, 0x1000), DESKEW_ERR clear and the
@@ -183,7 +186,8 @@ Runs
        copy of a clearing one and gone in the next, set again by a later
        drop; kept by a ring reset and a core reset, both at the first read
        after the reset and after a snapshot; cleared with their copies by a
-       ``pclk`` reset; no drop reported from the core reset's assertion on
+       ``pclk`` reset; no drop reported from the core reset's assertion on;
+       MARKER_ERR clear while lane 12 sleeps with that AM not yet judged
    * - ``osgap``
      - lanes 14 and 15 late by 7 and 8 words; gaps of 1 to 4 SKP or AM+SKP
        columns at three column phases and six ``pclk`` phases; downshifts to
@@ -193,15 +197,21 @@ Runs
      - x8 forced, x2 by the policy (utilization and queue depth low), x1
        forced, x16 by the policy (queue depth high); then logical lane 0 on
        physical lane 2 with the rest of x4 12 ns late, AMs every 32 words,
-       and twice x4 to x1 and back
+       and twice x4 to x1 and back; then logical lanes 1 and 4 swapped, x1,
+       x2, and x1 again as soon as the switch is taken; x16 by the policy on
+       utilization alone; the policy with both estimates between their bounds;
+       four times x8, granted 40 to 43 ns after the request, then x4 at once
      - the stream, lane power at each width, request rules; at x1 the first
        AM after the switch is reached with a backlog and reads back to back,
        once at a word offset of 0 to 3 and once at 4 to 7 within eight of
        lane 2's data words, and the upshift that follows must find its
-       switch point
+       switch point; the request for x2 only once physical lane 4 is awake;
+       each request that waits only for the hold-off at most 190 ns (16 ticks
+       and the next one) after the switch; no request for 1 us between the
+       bounds
    * - ``map``
-     - lane reversal, a repair map (logical 3 and 8 swapped) and logical 5
-       and 15 swapped, each
+     - lane reversal, a repair map (logical 3 and 8 swapped), logical 5
+       and 15 swapped and logical 8 and 9 swapped, each
        committed with quiesce during traffic, map words written 60 ns apart;
        x4 under reversal; a ring reset during traffic; a ring reset in each
        of eight cycles after a COMMIT; a map that names physical lane 0 for
@@ -240,7 +250,8 @@ Runs
    * - ``estimates``
      - k = 0, 4 and 8; constant queue depth 256, a queue depth that counts
        core edges, x16 traffic, single-word bursts 40 ns and 25 ns apart,
-       idle; the tick again in HALF
+       idle; the tick again in HALF; utilization at k = 3 in HALF, under
+       traffic and idle
      - each reading against the model, 256 (255 within the stated error) at
        a constant 256, 0 at idle, readings above 0 for one-bit samples, tick
        spacing of 15 core cycles in FULL and 8, 7 in HALF, ``sts_lp_req``
@@ -249,12 +260,19 @@ Runs
      - PIPE status errors on three lanes, one bit flipped in an AM in
        symbol 4 on lane 5, in symbol 7 on lane 10 and in symbol 6 on lane 12,
        retraining of lane 5, reads withheld for 400 ns, lane 15 late by 72
-       words, retraining of lane 3 held in electrical idle
+       words, retraining of lane 3 held in electrical idle; then retraining
+       of lane 9 in FULL and lane 10 in HALF under traffic, a bit flipped in
+       an AM on lane 0, 700 status errors on lane 9, reads withheld with
+       lanes 3, 5 and 14 ahead of the rest by 4 ns, and retraining of lane 7
+       held in electrical idle for 600 ns after P0
      - ERR_COUNT per lane, a link drop and recovery after each damaged AM
        with no wrong word, ``sts_retrain``,
        16 ticks in P1 and RETRAIN cleared, DESKEW_ERR set and cleared, link
        down while a lane is beyond the FIFO, LINK_ERR bit 0 after the retrain
-       time-out, recovery after each
+       time-out, recovery after each; the link down at most 8 core cycles
+       after a retrained lane enters P1, ERR_COUNT 700 (bits above 511),
+       DESKEW_ERR bits 3, 5 and 14, ``sts_retrain`` high while lane 7 is
+       still in electrical idle
 
 Every run also checks, at all times, ``sts_core_edge`` (high in every
 ``core_pll`` cycle in FULL, alternating in HALF, and core outputs changing
@@ -307,6 +325,42 @@ Changes to code that release 1.1 already had:
    * - ``resets``
      - a snapshot after the ``pclk`` reset checks that the counters of lanes
        asleep read 0 (addition only)
+
+Changes to the bench in release 1.4
+-----------------------------------
+
+The bench was reopened for release 1.4 to answer the survivors of sign-off's
+mutant draws with seeds 1 to 4 and the hand mutation of the marker drop term.
+The diff of ``tb/`` against release 1.3 only adds lines. No existing check
+was changed, and the twelve runs stay the twelve runs of release 1.3, each
+with new sections.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Addition
+   * - PHY model
+     - turns the extra lane's word of an SKP column into an AM at given
+       ``pclk`` cycles, with the switch flag set up to a given cycle, and
+       records the edge at which the last such AM is taken
+   * - Lane power monitor
+     - records the ``pclk`` edge at which each lane enters P1, read 50 ps after
+       the edge so that it does not depend on the order of processes
+   * - Transmitter and link layer
+     - record the cycle of the last switch marker and the fall of the width
+       request before the current one
+   * - ``stall``
+     - a last section, the AM taken as lane 12's clock stops
+   * - ``widths``, ``errors``, ``switch``, ``estimates``
+     - new sections after the existing ones
+   * - ``map``
+     - logical lanes 8 and 9 swapped, between the 5 and 15 swap and the map
+       change with a late lane
+
+In the four mutant checks below, with another check running beside each, the
+twelve runs took 18.9 to 22.6 s together in sign-off's bench check, against
+17.8 to 20.4 s with the bench of release 1.3 and a budget of 40 s.
 
 Coverage of the review findings
 -------------------------------
@@ -685,6 +739,264 @@ flag, lane 13's ``release_down``), and lane 15's lane match for logical lane
 keeps it awake only while the map names it, so the stuck match changes
 nothing while lane 15 is left out and is true anyway while it is in use at
 x16.
+
+Mutants of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 keeps the RTL of release 1.3 in ``rtl/``, so the draws are those
+of release 1.3. The check was run at seeds 1 to 4, first with the bench of
+release 1.3 and then with the bench of release 1.4 (run record "Mutants
+3"). The bars are 26 of 30 over all modules (85%) and 14 of 20 in control
+logic (70%). A hung run counts as caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - All modules, bench of 1.3
+     - All modules, bench of 1.4
+     - Control, bench of 1.3
+     - Control, bench of 1.4
+   * - 1
+     - 26 of 30, 86.7%
+     - 27 of 30, 90%
+     - 15 of 20, 75%
+     - 15 of 20, 75%
+   * - 2
+     - 26 of 30, 86.7%
+     - 27 of 30, 90%
+     - 15 of 20, 75%
+     - 18 of 20, 90%
+   * - 3
+     - 25 of 30, 83.3%, under the bar
+     - 29 of 30, 96.7%
+     - 16 of 20, 80%
+     - 16 of 20, 80%
+   * - 4
+     - 22 of 30, 73.3%, under the bar
+     - 26 of 30, 86.7%
+     - 18 of 20, 90%
+     - 19 of 20, 95%
+
+Seeds 3 and 4 now reach both bars. Each survivor of the bench of release 1.3
+is either caught by a new test, listed below with the run that catches it, or
+kept with its reason in the second table. Each caught survivor also has a copy
+of the RTL with the mutation made by hand in ``tests/cases/mutant_*.patch``,
+whose first lines name the run that must catch it.
+``scripts/bench_mutations.sh`` applies each patch to a copy of ``rtl/``, runs
+those runs in the simulator with the RTL's assertions active, and fails
+unless the unchanged RTL passes them and the bench itself prints ``BENCH
+FAIL`` on every copy. A copy caught by an assertion alone does not count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed, mutant
+     - Run
+     - How it shows at the ports
+   * - 1, 23: the wake set's term of logical lane 1 on physical lane 4 stuck
+       at 0
+     - ``widths``
+     - With logical lanes 1 and 4 swapped, the upshift from x1 to x2 raises
+       its request with physical lane 4 still in P1.
+   * - 2, 24: bit 3 of ``holdoff_ticks`` inverted
+     - ``widths``
+     - The inverted bit toggles in every cycle without a tick, so the hold-off
+       after a switch lasts 16 or 24 ticks by the parity of the cycles between
+       the switch and the first tick. Four switches to x8 are granted 40 to
+       43 ns after their request, which moves each against the tick by whole
+       ``pclk`` cycles, and each downshift committed right after must be
+       requested within 16 ticks and the next one (190 ns). Release 1.3 gives
+       161.3 to 170.7 ns.
+   * - 2, 93: ``~change_pending`` inverted in ``retrain_restart``
+     - ``errors``
+     - A retrain commit with no other change does not restart deskew, and the
+       link stays up until the sleeping lane misses a marker, about 60 ns
+       after it entered P1. The link must be down 8 core cycles after a
+       retrained lane enters P1, in FULL and in HALF. On release 1.3 it falls
+       about 2 ns before.
+   * - 2, 100: ``util_high`` held at its reset value; 3, 17: ``thr_util_high``
+       held at its reset value
+     - ``widths``
+     - At x1 with THR_UTIL_HIGH at 8/256 and the queue depth at 0, the
+       policy must widen to x16 on utilization alone.
+   * - 2, 104 (control): ``toggle_seen`` stuck at 1
+     - ``stall``
+     - ``pipe_ctrl`` takes new settings before their toggle has crossed, so
+       lane 12 enters P1 three ``pclk`` cycles sooner after the switch is
+       taken, before the release of its switch record has crossed back. The
+       AM aimed one cycle before P1 then finds the queue full and is dropped
+       with the clock running, and MARKER_ERR reads 0x1000 while lane 12
+       sleeps.
+   * - 3, 4: lane 9's seed for logical lane 0 mod 8 lost
+     - ``map``
+     - With logical lanes 8 and 9 swapped, lane 9 descrambles with a wrong
+       seed and the bus carries wrong bytes.
+   * - 3, 6: bit 9 of lane 9's error count stuck at 0 into the snapshot
+     - ``errors``
+     - 700 status errors on lane 9 must read back as 700.
+   * - 3, 12: the reset term taken out of lane 14's ``pclk`` gate
+     - ``switch``
+     - At x4, lanes 4 to 15 sleep in P1 through a ``pclk`` reset, and their
+       ERR_COUNT and IDLE_COUNT must read 0 after it. Lane 14 keeps its idle
+       count.
+   * - 4, 3 and 90 (control): the overflow flag of lane 5 or lane 3 stuck
+       at 0; 4, 29: lane 14's overflow report to the controller stuck at 0
+     - ``errors``
+     - Lanes 3, 5 and 14 lead the others by 4 ns while reads are withheld, so
+       they reach 60 unread words first, and DESKEW_ERR must hold their three
+       bits.
+   * - 4, 18: ``policy_asks`` stuck at 1
+     - ``widths``
+     - With utilization and queue depth between their bounds, the policy asks
+       for width_down. No request may come for 1 us.
+   * - 4, 26: lane 7 left out of ``retrain_lanes`` as a retrain starts
+     - ``errors``
+     - Lane 7 is held in electrical idle for 600 ns after P0. ``sts_retrain``
+       must stay high until it leaves, and falls at once with the mutant.
+
+The survivors that remain, with the reason for each. "Equivalent" means that
+the reasoning shows no input sequence allowed by "Furling-LWC interface" that
+changes an output. It is an argument, not a proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed, mutant
+     - Kind
+     - Reason
+   * - 1, 15: core test mux, ``test_mode`` inverted at its AND input; 2, 16:
+       ring test mux, select inverter's input stuck at 0
+     - not reached
+     - Both act only with ``test_mode`` high or ``scan_clk`` high. No run
+       toggles ``scan_clk``, which has no period in ``design.json``, and the
+       sign-off configuration holds ``test_mode`` at 0 for the layout netlist,
+       where a run in test mode would then fail. The scan shift simulation of
+       the layout netlist covers the test muxes.
+   * - 1, 16: first stage of the ``pclk`` copy of the core reset synchronizer
+       stuck at 1
+     - not reached
+     - ``pipe_ctrl`` leaves reset one ``pclk`` cycle early. The interface
+       gives no cycle for it, and a zero-delay simulation cannot show a lost
+       synchronizer stage.
+   * - 1, 30: lane 7's record pointer not moved at a flush; 3, 100 (control):
+       the same for lane 15
+     - not reached
+     - While deskew hunts, the lane takes a queued record in every cycle, so
+       it reaches its newest record within four cycles, before the other
+       lanes can report a common marker.
+   * - 1, 91 (control): ``thr_txq_low`` loaded in every cycle; 3, 91
+       (control): ``thr_util_high`` loaded in every cycle but the commit's
+     - assertion only
+     - The threshold follows the commit buffer, which changes only at a
+       commit, so the register differs only in the two core cycles between
+       the buffer's load and the core's take. The configuration assertion of
+       ``make bench_assert`` fires on both.
+   * - 1, 92 (control): ``~output_valid`` stuck at 0 in the skid's pop under
+       a stall
+     - equivalent
+     - A word goes to the skid only while the output register or the skid
+       holds one, and the output register empties only when nothing arrives
+       and the skid is empty. So the skid never holds a word while the output
+       register is empty, and the term is always 0. The assertion that the
+       skid is empty whenever the output register is checks this.
+   * - 1, 96 (control): a width select stuck at 1 in one assembly byte's beat
+     - equivalent
+     - The extra write comes in an earlier beat than the byte's own at every
+       width, which then overwrites it.
+   * - 1, 101 (control): commit_start inverted as the commit buffer's load
+     - assertion only
+     - The buffer then takes the shadows one ring cycle after the commit, with
+       RETRAIN already cleared. The core takes the commit within that ring
+       cycle at both rates with the bench's clocks, so no retrain is lost,
+       also with the retrain in HALF added to ``errors``. The commit buffer
+       assertion of ``make bench_assert`` fires.
+   * - 1, 104 (control): ``|retrain_pending`` stuck at 0 in ``target_start``
+     - equivalent
+     - ``target_go`` is high only in the cycle after a tick in which
+       ``policy_ready`` held, which needs ``retrain_pending`` at 0, the
+       sequencer idle and no commit taken. Then ``retrain_pending`` is still
+       0 in the next cycle, so the term is always true where it is used.
+   * - 2, 17: the reset value of ``pipe_cfg_toggle`` inverted
+     - equivalent
+     - ``pipe_ctrl`` takes the settings once more after a core reset, and they
+       hold the reset values, which equal its own.
+   * - 2, 19: one bit of the lane match stuck at 1 (physical lane 15,
+       logical lane 13)
+     - equivalent
+     - Logical lane 13 is active only at x16. Lane 15 is needed by deskew only
+       while it is awake, and the controller keeps it awake only while the map
+       names it, so the stuck match changes nothing while lane 15 is left out
+       and is true anyway while it is in use at x16.
+   * - 2, 98 (control): lane 13's ``release_down`` without ``~running``
+     - equivalent
+     - On a running link an overflow takes the link down and the flush that
+       follows empties the queue, so releasing the head a cycle earlier
+       changes nothing. An idle lane already releases on overflow.
+   * - 2, 102 (control): the frame header flag stuck at 1 for the frame
+       address
+     - equivalent
+     - The frame registers are loaded again at the data word, but they are
+       used only in the data word's own cycle, which always follows its
+       header, and the next header loads them again. Only a frame with a gap
+       between its two words, which the ring protocol does not allow, would
+       show it.
+   * - 3, 29: the hold of ``SEQ_DOWN`` written as ``SEQ_APPLY``
+     - not reached
+     - While the link is still up after an apply, the sequencer applies the
+       same pending map and rate again and restarts once more. It differs only
+       for a commit taken in those two or three core cycles.
+   * - 3, 96 (control): ``|needed`` stuck at 1 in ``read_enable``
+     - equivalent
+     - Every width code, the invalid ones included, names at least logical
+       lane 0, so ``needed`` is never empty.
+   * - 3, 99 (control): lane 8's record gate open in every cycle; 4, 25: lane
+       4's record gate closed during a ``pclk`` reset while the lane sleeps
+     - equivalent
+     - With the lane's clock stopped the write pointer and the held AM do not
+       change, so an open gate writes the free entry again with the same word.
+       In reset no AM is pushed, and the entries have no reset.
+   * - 4, 8: the clock of slot 11's select gate inverted
+     - not traced
+     - The slot select registers of slot 11 load on the falling edge. Their
+       select is decoded from a map and width that hold across every C2
+       load, so the zero-delay bench sees the same words.
+   * - 4, 20: bit 3 of the utilization shift select stuck at 0
+     - not caught
+     - At k = 3 the low byte of the update's operand is lost, a bias of under
+       8 in 256 at the readable value. The readings at k = 3 added to
+       ``estimates`` fall inside the model's range over the snapshot window.
+   * - 4, 24: lane 0's ``unread`` flag held at 0
+     - not caught
+     - The flag feeds the misalignment flag and the drain's empty test. The
+       damaged AM on lane 0 added to ``errors`` still takes the link down
+       without a wrong word, through a path not traced.
+   * - 4, 92 (control): the retrain time-out does not clear
+       ``retrain_lanes``
+     - equivalent
+     - The sequencer returns to idle, where nothing reads ``retrain_lanes``,
+       and the next retrain loads it afresh.
+
+The hand mutation left open in release 1.2, ``record_drop`` without the
+lane's clock enable (``tests/cases/marker_drop_ungated.patch``), is now
+caught by ``stall``. At a downshift to x8, lane 12 holds its switch record at
+the head until the switch is taken, and four AMs with the switch flag set
+fill its queue behind it. Once the switch is taken the lane parks on the
+first of them, one more AM fills the queue again, and the next is taken at
+the edge at which lane 12 enters P1. That AM is written or dropped only when
+the clock restarts, so MARKER_ERR must read 0 while lane 12 sleeps, with the
+link up. The mutant reports the drop in every cycle of the sleep. The delay
+from the switch marker to P1 is measured on a first downshift and the AMs are
+aimed at it, with two more tries on a miss, and the run fails if no try takes
+the AM at that edge. A ``pclk`` reset then clears the parked queue, since the
+lane would otherwise rejoin at the parked record. Aimed one ``pclk`` cycle
+earlier, the AM is dropped with the clock running and release 1.3 reports
+it, and aimed one cycle later, the lane does not take it, so only the aimed
+edge makes the case. The case also needs the release of the switch record to
+reach the ``pclk`` side before the AM aimed one cycle before P1. On release
+1.3 it arrives two cycles before P1. An RTL change that moves P1 or that
+crossing by two cycles makes the run fail on a drop with the clock running,
+as the ``toggle_seen`` mutant of seed 2 does.
 
 Assertions
 ----------

@@ -102,19 +102,20 @@ b25d720 moves the switches against the tick.
 Copies of the RTL
 -----------------
 
-``scripts/bench_mutations.sh`` applied the 12 mutant copies and the hand
-mutation to copies of ``rtl/`` and ran the named runs in the simulator, at
-two threads::
+``scripts/bench_mutations.sh`` applied the 14 mutant copies, one for each
+survivor now caught, and the hand mutation to copies of ``rtl/`` and ran the
+named runs in the simulator, at two threads::
 
    SIM_RTL="<the simulator's RTL command of tools/sim.mk>" scripts/bench_mutations.sh build/s6/V1/bm_final
 
-All five named runs passed on the unchanged RTL and all 13 copies were caught
-by the bench (``13 mutations, 0 failures``)::
+All five named runs passed on the unchanged RTL and all 15 copies were caught
+by the bench (``15 mutations, 0 failures``). Some of the lines::
 
    mutant_holdoff_bit3         test=widths  width request 242.7 ns after the last switch, over 16 ticks and the next tick
    mutant_retrain_restart      test=errors  link up 8 core cycles after lane 9 entered P1 for its retrain
    mutant_lane9_err_held_bit9  test=errors  700 status errors on lane 9: register 0x29 reads 0x00bc, want 0x02bc
    mutant_lane14_gate_reset    test=switch  IDLE_COUNT of lane 14 asleep through a pclk reset: register 0x3e reads 0x006b, want 0x0000
+   mutant_toggle_seen_stuck    test=stall   AM at the clock stop: lane 12 reports a drop while its clock is stopped
    marker_drop_ungated         test=stall   AM at the clock stop: lane 12 reports a drop while its clock is stopped
 
 The hand mutation's test, run on release 1.3's RTL, took the sixth AM at
@@ -122,7 +123,7 @@ the edge at which lane 12 entered P1 on its first try::
 
    AM at the clock stop, try 0: last AM taken at pclk edge 11806, P1 at 11806, link held 1, MARKER_ERR 0x0000
 
-Four survivors have no copy in ``tests/cases``. A copy of the commit buffer's
+Of the survivors that remain, four were tried against a test. A copy of the commit buffer's
 inverted load (seed 1, 101) passed the ``errors`` run with its retrain in HALF
 and failed only on the commit buffer assertion. The tests added for the
 utilization select at k = 3 (seed 4, 20) and for lane 0's ``unread`` flag

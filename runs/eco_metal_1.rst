@@ -69,8 +69,9 @@ Steps
    layers stay M2 to M7, because the router routes a net anew whose old wire
    lies above its top layer. The new wiring is kept to M2 to M4 by the router's
    own per-net layers (``tools/metal_route_hook.tcl``) and by giving M5 to M7 no
-   global route capacity. The layer adjustment alone had left 42 um of the
-   66 um ``commit_retrains`` on M5 and 2 um on M7. After routing the step takes
+   global route capacity. With the layer adjustment alone, a first routing of
+   the planned patch took 42 um of new wire on M5 and 2 um on M7, most of it
+   on the 66 um ``commit_retrains``. After routing the step takes
    off what is left hanging, checks that each net joins all of its pins, and
    checks that each M1 shape of the eight nets lies inside a pin that it joins.
 3. Merge (``flow/eco_metal_merge.tcl``). The routed wiring of each touched net
@@ -145,8 +146,10 @@ Other checks
 
 On the same layout, sign-off's ``routing`` check (the router's checker afresh,
 opens and shorts) passed 6 of 6 items, ``placement``, ``structure`` and
-``crossings`` passed, and ``design`` and ``bench`` passed 18 of 18 items on the
-patched copies, the fix's test among them.
+``crossings`` passed, ``design`` and ``bench`` passed 18 of 18 items on the
+patched copies, the fix's test among them, and ``gatesim`` passed 24 of 24
+items, the bench on the ECO's final netlist and on the patched RTL's
+synthesized netlist (854 s).
 
 Timing
 ------
@@ -213,8 +216,8 @@ Timing
      - +18.2 / +18.2
      - +10.6 / +10.6
 
-The design's worst slack moves by 1.3 ps at most, where the tapped nets carry
-one more load. The electrical check passes with the 66 um ``commit_retrains``
+The design's worst slack moves by 1.3 ps at most, in FULL setup at TT and HALF
+setup at SS, and hold does not move. The electrical check passes with the 66 um ``commit_retrains``
 driven by the NOR2x1, so no buffer and no hold or slew repair was needed. The
 flow's own extraction, which the stage's report uses, reads the register's FULL
 setup at SS as +110.0 ps (release 1.3 +161.7 ps) and its hold at FF as +80.2 ps
@@ -240,4 +243,3 @@ Not done or weak
   change nothing there but the M1 landings inside pins.
 - A check that pairs registers by their full names alone must pair
   ``restart$_SDFF_PP0_`` with ``restart$_DFF_P_``.
-- The bench on the ECO's netlist (``gatesim``) was not run here.

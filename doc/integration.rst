@@ -895,6 +895,10 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the routed database into build/views/.
+Any other final database and GDS can be named instead (``VIEW_DATABASE``,
+``VIEW_GDS``, with ``VIEWS`` for the folder), and ``make views_release_1_4``
+builds release 1.4's from build/release_1_4/final/ into build/release_1_4/views/,
+reads them back and compares their LEF with release 1.3's.
 Liberty and SPEF of a corner each come from a session with that corner alone,
 because with several corners loaded the fast view takes the slow
 clock-to-output. The mode SDCs name library cells without their library, so
@@ -959,7 +963,8 @@ implant layers differ, because the ECO routed 3,328 nets again and placed new
 cells ("Views 6"). The LEF of release 1.3 has release 1.2's size and all 2,347
 signal pins shape for shape, and the same ports. Its supply pins follow the new
 M7 straps (24 on each rail), and its obstructions follow the new layout
-(``make views_lef_compare``, "Views 7").
+(``make views_lef_compare``, "Views 7"). The LEF of release 1.4 is release 1.3's
+byte for byte (see Release 1.4 below).
 
 In SHIFT every clock gate is held open by ``scan_en``. The kit's clock gate
 Liberty (``ICG*`` in the sequential libraries) gives the fall arc from ``CLK``
@@ -1044,9 +1049,9 @@ a timer error. ``make views_compare_fails`` reads the SS model in the FF session
 and requires that failure.
 
 Long port nets. Release 1.3's layout placed the port buffers of ``sts_txq_depth``
-44 to 69 um from their pins, beside the link controller that they feed, so each
-pin reaches its buffer through 0.6 to 2.1 kohm of wire (release 1.2 had them 2.3
-to 15.8 um from their pins). A timing model cuts such a net at the pin. The top's
+44 to 69 um from their pins, part of the way to the link controller's registers
+at the west edge, so each pin reaches its buffer through 0.6 to 2.1 kohm of wire
+(release 1.2 had them 2.3 to 15.8 um from their pins). A timing model cuts such a net at the pin. The top's
 driver then sees the net's whole capacitance on the pin, with none of its
 resistance, and the model's checks time the wire from an ideal ramp at the pin.
 Both make the data later than flat timing of the same net, so hold reads
@@ -1157,3 +1162,60 @@ name of the netlist's top and changes the flat timing of the output ports once
 it is loaded. The worst setup and hold of every mode and corner are written to
 build/flow/views/load/slack.txt. ``make views_load_fails`` reads SHIFT at SS
 with the kit's library and requires the failure on the unclocked registers.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is a metal-only ECO on release 1.3's routed database. It wires
+two spare gates into the link controller's restart logic, moves the D input of
+``u_link_ctrl.restart`` onto them and routes the eight touched nets again on M2
+to M4. No cell is added, removed, moved or resized. Integration must therefore
+take release 1.4's netlist, SPEF, timing models and GDS again, while the LEF,
+the pins and the constraints stay as they were. The figures below compare the
+views built from both final databases by the same scripts ("Views 8").
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.4 against release 1.3
+     - Integration
+   * - ``furling_lwc.v``
+     - the same 74,487 cells and 2,347 ports; ``spare_ring_nor2_0`` and
+       ``spare_control_1_ao22_0`` leave their tie nets and the register's D
+       input moves, onto two new nets (``commit_retrains``, ``restart_next``)
+     - read again
+   * - ``furling_lwc_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - 76,081 nets in place of 76,079; 1,154 nets change capacitance, most of
+       them by coupling to the new wires, and ``_014135_`` most, from 1.29 to
+       10.83 fF
+     - read again
+   * - the six timing models
+     - the arcs of 8 to 10 outputs move by at most 1.45 ps (``sts_rate``, HALF
+       at SS), every other arc and every check by less than 0.05 ps; pin
+       capacitances unchanged
+     - read again
+   * - ``furling_lwc.gds``
+     - wires on M2 (29 shapes added, 9 removed), M3 (45, 6) and M4 (21, 1) and
+       89 vias added and 16 removed on V1 to V3, all in the top cell; every
+       other layer and every cell unchanged
+     - merge again
+   * - ``furling_lwc.lef``
+     - release 1.3's byte for byte: the size, all 2,347 signal pins, the 25
+       shape lines of each supply pin and every obstruction
+     - no change
+   * - ``furling_lwc_full.sdc``, ``_half.sdc``, ``_shift.sdc``
+     - release 1.3's byte for byte
+     - no change
+
+The LEF stays the same. Its obstructions on M1 to M4, where the new wires lie,
+already cover 22,925 to 23,908 um2 of the 24,629 um2 die. ``make views_release_1_4`` requires the size, the
+signal pins and the supply pins of release 1.3's LEF and lists the obstructions
+that differ.
+
+Read back in every mode and corner, release 1.4's views give release 1.3's
+worst slack within 1.1 ps. HALF setup at SS reads +70.1 against +71.2 ps and
+FULL setup at SS +21.3 against +21.4 ps, and every other figure, hold included,
+is unchanged. The model comparison fails at the ``sts_txq_depth`` inputs alone,
+with release 1.3's figures (6.58 ps at HALF and SS), since the ECO leaves the
+port nets as they were (Long port nets). A top keeps the 10 ps hold margin there.

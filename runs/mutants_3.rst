@@ -135,12 +135,16 @@ sign-off configuration holds ``test_mode`` at 0 for the layout netlist
 Checks outside the record
 -------------------------
 
-The six changed runs (``stall``, ``errors``, ``widths``, ``map``, ``switch``,
-``estimates``) also passed on release 1.3's synthesized netlist in the
-simulator, zero-delay, from an unknown start, and ``stall``, ``errors`` and
-``widths`` from a random one. Sign-off's gatesim was not run, so the new
-tests are not yet proven on the layout netlist or from sign-off's own random
-starts.
+Sign-off's gatesim with the bench of b25d720 on Sign-off 8's synthesized and
+final netlists (``--only design,gatesim``, four threads) passed every run on
+both netlists from three random starts and from all ones::
+
+   PASS  gatesim      24 of 24 items passed, 712 s
+
+In ``stall`` every one of those runs took the aimed AM on its first try, as
+on the RTL (``last AM taken at pclk edge 11806, P1 at 11806``). The six
+changed runs had also passed on the synthesized netlist in the simulator from
+an unknown start.
 
 Coverage with the new bench (``--only design,bench,coverage``) is 99.3% of
 lines (934 of 941) and 97.3% of branches (400 of 411), as with the bench of

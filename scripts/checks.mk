@@ -17,7 +17,7 @@ define patched_rtl
 endef
 
 .PHONY: check_own signoff check_netlist
-.PHONY: xcheck xcheck_fails bench_assert bench_assert_fails gate_duty gate_duty_fails scan_sim scan_sim_fails
+.PHONY: xcheck xcheck_fails bench_assert bench_assert_fails bench_mutations gate_duty gate_duty_fails scan_sim scan_sim_fails
 .PHONY: slvt_share slvt_share_fails clock_report clock_report_fails equivalence equivalence_fails equivalence_synth
 .PHONY: gate_enables gate_enables_fails
 
@@ -43,6 +43,10 @@ xcheck_fails:
 
 bench_assert:
 	DESIGN_JSON=$(DESIGN_JSON) SIM_RTL="$(SIM_RTL)" scripts/bench_assert.sh rtl $(CHECKS)/bench_assert
+
+# each mutation of tests/cases on a copy of rtl/, which the bench runs that it names must catch
+bench_mutations:
+	SIM_RTL="$(SIM_RTL)" scripts/bench_mutations.sh $(CHECKS)/bench_mutations
 
 # a sixth read stage passes the bench but breaks the acknowledge budget
 bench_assert_fails:
@@ -231,7 +235,7 @@ equivalence_fails: check_netlist
 
 # all own checks
 
-OWN_CHECKS = xcheck slvt_share bench_assert gate_duty gate_enables scan_sim clock_report equivalence drop_straps
+OWN_CHECKS = xcheck slvt_share bench_assert bench_mutations gate_duty gate_enables scan_sim clock_report equivalence drop_straps
 
 check_own:
 	@mkdir -p $(CHECKS); \

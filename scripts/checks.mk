@@ -17,7 +17,7 @@ define patched_rtl
 endef
 
 .PHONY: check_own signoff check_netlist
-.PHONY: xcheck xcheck_fails bench_assert bench_assert_fails bench_mutations gate_duty gate_duty_fails scan_sim scan_sim_fails
+.PHONY: xcheck xcheck_fails bench_assert bench_assert_fails bench_mutations bench_mutations_fails gate_duty gate_duty_fails scan_sim scan_sim_fails
 .PHONY: slvt_share slvt_share_fails clock_report clock_report_fails equivalence equivalence_fails equivalence_synth
 .PHONY: gate_enables gate_enables_fails
 
@@ -47,6 +47,13 @@ bench_assert:
 # each mutation of tests/cases on a copy of rtl/, which the bench runs that it names must catch
 bench_mutations:
 	SIM_RTL="$(SIM_RTL)" scripts/bench_mutations.sh $(CHECKS)/bench_mutations
+
+# a copy whose only change is a comment must be reported as not caught
+bench_mutations_fails:
+	! SIM_RTL="$(SIM_RTL)" scripts/bench_mutations.sh $(CHECKS)/cases/bench_mutations tests/cases/mutation_comment_only.patch \
+	  > $(CHECKS)/cases/bench_mutations.txt
+	cat $(CHECKS)/cases/bench_mutations.txt
+	grep -q '^mutation_comment_only .* NOT CAUGHT' $(CHECKS)/cases/bench_mutations.txt
 
 # a sixth read stage passes the bench but breaks the acknowledge budget
 bench_assert_fails:

@@ -149,7 +149,13 @@ opens and shorts) passed 6 of 6 items, ``placement``, ``structure`` and
 ``crossings`` passed, ``design`` and ``bench`` passed 18 of 18 items on the
 patched copies, the fix's test among them, and ``gatesim`` passed 24 of 24
 items, the bench on the ECO's final netlist and on the patched RTL's
-synthesized netlist (854 s).
+synthesized netlist (854 s), with the bench patch of commit e850f6c. Sign-off's
+``lvs`` passed 7 of 7 items and ``drc`` 3 of 3. The ``drc`` check runs its deck
+on a fifth of the die's 10 um windows, which need not hold the patch, so the
+platform's KLayout deck was also run on the box of the touched nets, clipped
+from both GDS files with their metal and via layers alone: release 1.3 and
+release 1.4 gave the same 31,587 markers of the rules that stock blocks break,
+at the same places, and no other.
 
 Timing
 ------

@@ -154,8 +154,9 @@ synthesized netlist (854 s), with the bench patch of commit e850f6c. Sign-off's
 on a fifth of the die's 10 um windows, which need not hold the patch, so the
 platform's KLayout deck was also run on the box of the touched nets, clipped
 from both GDS files with their metal and via layers alone: release 1.3 and
-release 1.4 gave the same 31,587 markers of the rules that stock blocks break,
-at the same places, and no other.
+release 1.4 gave the same 31,587 markers in 41 rules, rule by rule and place
+by place, from the rules that stock blocks break and from the clip's edges, and
+no new one.
 
 Timing
 ------

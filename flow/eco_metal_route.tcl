@@ -36,6 +36,7 @@ foreach net [$block getNets] {
 }
 puts "metal ECO: $held nets held, [llength $touched] routed"
 
+# old wiring of the touched nets
 set before {}
 foreach name $touched {
   set wire [[$block findNet $name] getWire]
@@ -46,7 +47,8 @@ foreach name $touched {
 
 # touched nets alone, new wiring on the layers that the ECO may change
 # The routing layers stay the flow's, because the router routes a net anew whose wire lies above
-# them. The global route gives the layers above the ECO's no room, so the new wiring keeps off them.
+# them. The layers above the ECO's get no global route room, and the hook, where there is one,
+# sets the router's own layers for the touched nets.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 lassign [split $::env(METAL_LAYERS) -] lowest highest
 set tech [ord::get_db_tech]

@@ -898,7 +898,9 @@ Hand-off views
 Any other final database and GDS can be named instead (``VIEW_DATABASE``,
 ``VIEW_GDS``, with ``VIEWS`` for the folder), and ``make views_release_1_4``
 builds release 1.4's from build/release_1_4/final/ into build/release_1_4/views/,
-reads them back and compares their LEF with release 1.3's.
+compares their LEF with release 1.3's and reads them back. It runs the model
+comparison last, which fails at ``sts_txq_depth`` (see Long port nets), so the
+target ends in that failure after the read-back has passed.
 Liberty and SPEF of a corner each come from a session with that corner alone,
 because with several corners loaded the fast view takes the slow
 clock-to-output. The mode SDCs name library cells without their library, so

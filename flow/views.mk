@@ -186,12 +186,16 @@ views_lef_compare_fails: $(VIEWS)/furling_lwc.lef $(LEF_BEFORE)
 
 # release 1.4
 # The metal-only ECO's views come from its own final database into a folder of their own. Its LEF is
-# compared with release 1.3's, whose size, pins and grid the ECO must keep.
+# compared with release 1.3's, whose size, pins and grid the ECO must keep. The read-back runs ahead of
+# the model comparison, which fails at sts_txq_depth on this layout as on release 1.3's, so that both
+# are reported.
 RELEASE_1_4_FINAL ?= build/release_1_4/final
 RELEASE_1_4_VIEWS ?= build/release_1_4/views
+VIEWS_1_4 = $(MAKE) --no-print-directory VIEWS=$(RELEASE_1_4_VIEWS) FLOW_WORK=$(RELEASE_1_4_VIEWS)_work \
+  VIEW_DATABASE=$(RELEASE_1_4_FINAL)/furling_lwc.odb VIEW_GDS=$(RELEASE_1_4_FINAL)/furling_lwc.gds \
+  LEF_BEFORE_DATABASE=$(VIEW_DATABASE) LEF_BEFORE_VIEWS=$(VIEWS) LEF_COMPARE_SUPPLY=same
 .PHONY: views_release_1_4
 views_release_1_4: $(VIEWS)/furling_lwc.lef
-	$(MAKE) --no-print-directory views views_lef_compare views_lef_compare_fails views_load_fails views_load \
-	  VIEWS=$(RELEASE_1_4_VIEWS) FLOW_WORK=$(RELEASE_1_4_VIEWS)_work \
-	  VIEW_DATABASE=$(RELEASE_1_4_FINAL)/furling_lwc.odb VIEW_GDS=$(RELEASE_1_4_FINAL)/furling_lwc.gds \
-	  LEF_BEFORE_DATABASE=$(VIEW_DATABASE) LEF_BEFORE_VIEWS=$(VIEWS) LEF_COMPARE_SUPPLY=same
+	$(VIEWS_1_4) views views_lef_compare views_lef_compare_fails views_load_fails
+	$(VIEWS_1_4) -o views_compare views_load
+	$(VIEWS_1_4) views_compare

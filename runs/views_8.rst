@@ -227,6 +227,10 @@ comparison reads each file's top cell in KLayout.
      LEF_COMPARE_SUPPLY=same
    make views_compare VIEWS=build/s6/W/r14/views FLOW_WORK=build/s6/W/r14/work PNR_THREADS=4 ...
 
+``make views_release_1_4`` runs the same steps in that order. Pointed at the same database
+and at folders of its own, it gave the same 15 files, read-back and comparison report, and
+ended in the comparison's failure after 18.5 minutes.
+
 Against release 1.3's views, the netlist, the three SPEF files, the six timing models and
 the GDS differ, and the LEF and the three SDCs are the same files, byte for byte. The lines of
 the LEF comparison and of the GDS comparison by layer and by via:

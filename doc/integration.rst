@@ -1042,10 +1042,10 @@ release 1.1 (run "Views 5") they were 2.4 ps (PIPE inputs, hold at SS) and
 same, since the model sessions now time each
 input of a gate on its own, as the open timer does. Timed as switching
 together, two inputs of one AO32 on one net had made ``sts_txq_depth[2]``'s
-model 15 ps pessimistic. On release 1.3 (run "Views 7") the comparison fails at
-the ``sts_txq_depth`` inputs alone, whose hold the models read up to 6.6 ps
-optimistic at SS (6.2 ps in FULL) and whose setup up to 5.4 ps pessimistic. Every
-other port stays within the bound. The comparison fails above the bound, and also
+model 15 ps pessimistic. On releases 1.3 and 1.4 (runs "Views 7" and "Views 8")
+the comparison fails at the ``sts_txq_depth`` inputs alone, whose hold the models
+read up to 6.6 ps optimistic at SS (6.2 ps in FULL) and whose setup up to 5.4 ps
+pessimistic. Every other port stays within the bound. The comparison fails above the bound, and also
 for a missing model, a port group without a path, a line that it cannot parse and
 a timer error. ``make views_compare_fails`` reads the SS model in the FF session
 and requires that failure.
@@ -1053,9 +1053,10 @@ and requires that failure.
 Long port nets. Release 1.3's layout placed the port buffers of ``sts_txq_depth``
 44 to 69 um from their pins, part of the way to the link controller's registers
 at the west edge, so each pin reaches its buffer through 0.6 to 2.1 kohm of wire
-(release 1.2 had them 2.3 to 15.8 um from their pins). A timing model cuts such a net at the pin. The top's
-driver then sees the net's whole capacitance on the pin, with none of its
-resistance, and the model's checks time the wire from an ideal ramp at the pin.
+(release 1.2 had them 2.3 to 15.8 um from their pins). A timing model cuts such a
+net at the pin. The top's driver then sees the net's whole capacitance on the
+pin, with none of its resistance, and the model's checks time the wire from an
+ideal ramp at the pin.
 Both make the data later than flat timing of the same net, so hold reads
 optimistic and setup pessimistic. The error follows the net's Elmore delay, about
 0.5 ps for each ps of it, and is 6.6 ps at ``sts_txq_depth[3]``, whose net is the
@@ -1096,8 +1097,9 @@ minus flat, in ps:
 
 A top that times the block from the models must therefore take 10 ps of hold
 margin at the ``sts_txq_depth`` inputs, which covers both readings. A top that
-needs the other ports' hold to sign-off's reading must add the figures above to
-the bound, or time the block flat from the netlist with sign-off's parasitics.
+needs the other ports' hold to sign-off's reading must take the figures above as
+its margin in place of the bound, or time the block flat from the netlist with
+sign-off's SPEF, which is not among the views.
 
 Derates. The models' clock-to-output and combinational arcs are written without
 the block's derates, while their setup and hold checks already include them.

@@ -362,6 +362,287 @@ In the four mutant checks below, with another check running beside each, the
 twelve runs took 18.9 to 22.6 s together in sign-off's bench check, against
 17.8 to 20.4 s with the bench of release 1.3 and a budget of 40 s.
 
+Retrain fix tests of release 1.4
+--------------------------------
+
+The bench patch of release 1.4 (``eco/release_1_4/tb.patch``) adds the tests
+of the retrain rule in "Furling-LWC interface", section "Retraining". They
+stand at the end of the ``errors`` run, because sign-off allows twelve runs
+and the design file of release 1.4 keeps release 1.3's twelve. The same
+cases run alone after a plain start with ``+test=retrain``, which no
+configuration lists. The patch only adds to the bench: the tests, one line
+in ``accept_word`` that reports each word to the retrain model of the
+release 1.4 model patch, and the call at the end of ``errors``.
+
+Following a commit
+~~~~~~~~~~~~~~~~~~
+
+Each commit under test is followed from its COMMIT frame to the first word
+that the bus takes after the link is up again. The bench finds cycle 0 from
+``ring_in``: the ``ring_clk`` edge after the one that samples the frame's
+data word raises the request, and cycle 0 begins at the second core clock
+edge after that (in HALF, the second edge that ``sts_core_edge`` marks). The
+rule allows the synchronizer one more cycle. The bench allows none, because
+in simulation the first core edge after the raising edge always samples the
+request, and the bench's ``ring_clk`` edges fall 0.21 ns after a ``core_pll``
+edge, never on one. On release 1.3's RTL this cycle 0 gives the fall in
+cycle 4, which is the count from ``commit_take`` in "Retrain 1".
+
+At the end of cycle 0 the bench gives the retrain model the mask, the link
+state and the deadline of the rule. The deadline is cycle 3, or cycle 4 when
+``sts_width_req_valid`` is high in cycle 0 with a masked lane in P0 and
+neither ``sts_retrain`` nor ``sts_quiesce_req`` high, and there is none when
+a request stands otherwise. From then on the model takes ``sts_link_up``,
+``bus_valid`` and ``bus_ready`` at every core clock edge and every word
+taken. The checks are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Made by
+     - Fails when
+   * - Fall of the link
+     - model
+     - ``sts_link_up`` is still high in the deadline's cycle
+   * - Words after the fall
+     - model, and the stream check in loose mode
+     - a ninth word is taken with the link down, or a word is skipped
+       before the link is up again
+   * - ``bus_valid`` while the link is down
+     - model
+     - ``bus_valid`` is high with ``sts_link_up`` low from cycle 8, or from
+       the ninth cycle after the last one from cycle 0 on with ``bus_ready``
+       low, until the link is up again
+   * - First word after the link is up
+     - model
+     - it skips to a word that does not follow a marker
+   * - Marker at which the bus resumes
+     - bench
+     - the marker before that word is not the first AM that reached every
+       active lane at or after deskew restarted, within 12 ``pclk`` cycles
+   * - Link up too early
+     - bench
+     - the link comes up while ``sts_retrain`` is high or before every
+       retrained lane has left electrical idle and sent an AM
+   * - ``sts_retrain``
+     - bench
+     - it does not rise in cycle 2 where a masked lane is retrained, rises
+       where none is, or falls more than once before the link is up
+   * - Lane power
+     - bench
+     - a retrained lane does not enter P1 exactly once for 16 ticks (150 to
+       200 ns at the port), or a lane that must stay in P1 leaves it
+   * - Registers
+     - bench
+     - RETRAIN does not read 0 after the commit, or LINK_ERR changes
+
+Deskew restarts after a retrain at the fall of ``sts_retrain``, and with no
+lane to retrain at the commit's own restart, which the fall of
+``sts_link_up`` marks two cycles later. The bus must resume at the first AM
+that every active lane took at or after that point, and the 12-cycle window
+on either side covers the front end and the record crossing. Words that the
+transmitter sent between the fall and that AM are the loss that the rule
+declares: the bench counts them as skipped and fails on any other.
+
+Cases
+~~~~~
+
+Traffic runs throughout, with ``bus_ready`` random within its contract
+unless the case says it is held high. Each case ends once the link is up and
+words flow again in strict mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rate
+     - Drives
+     - Expects
+   * - masked lanes awake
+     - FULL, HALF
+     - lane 6 at x16; lanes 0 and 15 with ``bus_ready`` high, in HALF with
+       a low-power request standing
+     - fall in cycle 3, the lanes retrained, ``sts_lp_req`` still high
+   * - a commit in a retrain
+     - FULL, HALF
+     - lane 6 again in its own sleep (FULL), lane 7 in lane 6's wake (HALF)
+     - link down throughout, the lane retrained at once after the first
+       retrain, ``sts_retrain`` high through both
+   * - masked lanes not awake
+     - FULL, HALF
+     - at x4, idled lane 8 alone, and lane 1 with idled lane 9
+     - fall in cycle 3, the idled lanes left in P1, ``sts_retrain`` low
+       with no awake lane, the bus back at the next common AM
+   * - a wake for a wider width
+     - FULL, HALF
+     - x16 forced from x4 with lane 15 held in electrical idle, then woken
+       lane 8 masked
+     - fall in cycle 3, the twelve woken lanes back in P1, LINK_ERR clear,
+       the upshift done once lane 15 is released
+   * - a rate change in the commit
+     - FULL to HALF, HALF to FULL
+     - CONFIG.rate_half changed with lane 0 masked
+     - fall in cycle 3, the quiesce and the rate applied, then lane 0
+       retrained once
+   * - a map change in the commit
+     - FULL
+     - the reversed map with lane 0 masked
+     - as for the rate change
+   * - a width request standing
+     - FULL
+     - x8 requested, the grant held, lane 2 masked; then x4 requested from
+       x8 with idled lane 8 masked
+     - fall in exactly cycle 4, the request standing through the retrain
+       and the switch taken after it; with the idled lane, no link drop, no
+       word lost and lane 8 left in P1
+   * - a lane out of step
+     - FULL
+     - a damaged AM on lane 3 aimed from its measured fall, in four tries
+     - the lane fault's fall in cycles 0 to 3, the retrain run whole,
+       DESKEW_ERR clear
+   * - ``pclk_rst_n``
+     - FULL
+     - a ``pclk`` reset 40 ns into lane 2's sleep
+     - fall in cycle 3, the link up only after the retrain
+   * - ``core_rst_n``
+     - FULL
+     - a COMMIT frame sent 8 ns into a core reset, lane 4 masked
+     - the commit taken after the release, the link down from the reset
+       until lane 4's retrain has ended, lane 4 in P1 once
+   * - ``ring_rst_n``
+     - FULL
+     - a ring reset 1.0 and 3.7 ns after the edge that samples the data
+       word, and 0.3 and 3.7 ns after the edge that raises the request,
+       lane 11 masked
+     - the commit lost (no drop, no word lost, RETRAIN 0) or taken whole
+
+The commit in the ring reset and core reset cases is not followed by the
+model, because its cycle 0 cannot be told from the ring. There the bench
+checks that the link is down within 40 ns, that no word is offered from
+40 ns after the fall, and that the link comes up only after the retrain. The
+request register of the ring node clears at a ``ring_clk`` edge, so a reset
+after the raising edge comes too late to lose the commit.
+
+Runs and results
+~~~~~~~~~~~~~~~~
+
+The release 1.4 configuration runs the twelve runs of release 1.3's design
+file, with ``+test=errors`` among them. No run is added.
+
+On release 1.3's RTL with the patched model and bench, ``errors`` fails with
+19 errors: every followed commit that must fall in cycle 3 falls in cycle 4
+or later, except the commits in a running retrain, the request case and the
+out-of-step tries whose lane fault came first. For example::
+
+    ERROR 23112.739 ns [errors] FULL lane 6: sts_link_up high in cycle 3 after a retrain commit, want low from cycle 3
+    ERROR 25464.857 ns [errors] FULL idled lane 8 at x4: sts_link_up high in cycle 3 after a retrain commit, want low from cycle 3
+    ERROR 25909.545 ns [errors] FULL idled lane 8 at x4: no word after the link came up again
+    ERROR 27960.981 ns [errors] FULL lane 0 with a rate change: sts_link_up high in cycle 3 after a retrain commit, want low from cycle 3
+    ERROR 36288.731 ns [errors] FULL lane 0 with a map change: sts_link_up high in cycle 3 after a retrain commit, want low from cycle 3
+    BENCH FAIL (19 errors)
+
+On the patched RTL every one of the twelve runs passes, 23.1 s together in
+sign-off's bench check (19.6 s on a quieter machine), and ``errors`` takes
+43 us of simulated time and 5.4 s. ``errors`` also passes with ``+seed=2`` to
+``+seed=6``. A stand-in of the change without the width request gate fails
+the request case (fall in cycle 3, want 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fall, release 1.3
+     - Fall, release 1.4
+     - Words taken with the link down, 1.4
+   * - FULL lane 6
+     - 4
+     - 3
+     - 2
+   * - FULL lanes 0 and 15, ``bus_ready`` high
+     - 4
+     - 3
+     - 1
+   * - FULL idled lane 8 at x4
+     - never
+     - 3
+     - 0
+   * - FULL lane 1 and idled lane 9 at x4
+     - 4
+     - 3
+     - 0
+   * - FULL woken lane 8 in a wake for x16
+     - never
+     - 3
+     - 1
+   * - FULL lane 0 with a rate change
+     - 127
+     - 3
+     - 2
+   * - HALF lane 6
+     - 4
+     - 3
+     - 3
+   * - HALF lanes 0 and 15, ``bus_ready`` high
+     - 4
+     - 3
+     - 3
+   * - HALF idled lane 8 at x4
+     - never
+     - 3
+     - 0
+   * - HALF lane 1 and idled lane 9 at x4
+     - 4
+     - 3
+     - 1
+   * - HALF woken lane 8 in a wake for x16
+     - never
+     - 3
+     - 1
+   * - HALF lane 0 with a rate change
+     - 105
+     - 3
+     - 6
+   * - FULL lane 0 with a map change
+     - 126
+     - 3
+     - 5
+   * - FULL lane 2 with a request for x8 standing
+     - 4
+     - 4
+     - 3
+   * - FULL lane 2 with a ``pclk`` reset in its sleep
+     - 4
+     - 3
+     - 2
+
+Falls are in core clock cycles from cycle 0. The two commits in a running
+retrain find the link down already (cycle 0), and in the ring reset case the
+two early resets lost the commit and the two late ones did not, on both
+releases.
+
+Sign-off's gate-level check passed all twelve runs on the synthesized
+netlist of the patched RTL and on the ECO's final netlist, each from three
+random starts and from all ones (24 of 24 items, 14 minutes with four
+threads). The ``errors`` run took 44 us of simulated time and 102 s a start
+on the final netlist, and gave the same falls and word counts as the RTL in
+every case.
+
+Not covered
+~~~~~~~~~~~
+
+- A masked lane that a switch idles during its retrain waits 1,024 ticks,
+  which is longer than the bench's budget allows, so no run makes it.
+- The bench's link layer never sends a switch marker while ``sts_link_up``
+  is low, as the rule requires, so the loss of such a marker is not shown.
+- An overflow and a ``pclk`` reset are not aimed at the commit's cycle 1.
+  The ``pclk`` reset comes in the sleep, and only the lane out of step is
+  moved across the commit's restart.
+- The commit taken after a core reset and the commits under a ring reset are
+  checked without the model, as above, so their fall cycle is not checked.
+- Cycle 0 is exact only in simulation. The checks give no margin for the
+  synchronizer's extra cycle that the rule allows in silicon.
+
 Coverage of the review findings
 -------------------------------
 

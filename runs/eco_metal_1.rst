@@ -157,12 +157,13 @@ from both GDS files with their metal and via layers alone: release 1.3 and
 release 1.4 gave the same 31,587 markers in 41 rules, rule by rule and place
 by place, from the rules that stock blocks break and from the clip's edges, and
 no new one. ``coverage`` (5 of 5 items) and ``mutants`` (2 of 2, default draw)
-passed on the patched copies, and ``grid``, ``macros``, ``power`` and ``ir``
-passed on the layout. These runs were made one group at a time with ``--only``
-and their own ``--out``. ``clocks``, ``sdc``, ``constrained`` and
-``exceptions`` had not finished when this record was written, and ``lock``,
-``corners``, ``levels``, ``faults`` and ``record`` were not run: the whole
-sign-off run of ``make signoff`` gives them.
+passed on the patched copies, and ``grid``, ``macros``, ``power`` (166.27 mW,
+as in Sign-off 8), ``ir`` (1.36%), ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` passed on the layout. These runs were made one group at a time
+with ``--only`` and their own ``--out``, so ``goals`` could not be judged in
+them (its figures come from other checks), and ``lock``, ``corners``,
+``levels``, ``faults`` and ``record`` were not run: the whole sign-off run of
+``make signoff`` gives them.
 
 Timing
 ------

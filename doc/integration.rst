@@ -502,6 +502,15 @@ drives the flop, and the chain gives the ``scan_in`` port of the chain and the
 flop's position counted from ``scan_in``. The table below is the one of
 the "Sign-off 8" layout.
 
+Release 1.4 uses two spares and no spare flop ("Metal ECO 1"). The NOR2
+``spare_ring_nor2_0`` forms the retrain commit strobe, and the AO22
+``spare_control_1_ao22_0`` adds it to the next state of
+``u_link_ctrl.restart``. Their inputs left the tie nets, and the other 16
+cells of each group stay on them, marked dont_touch. 52 of the 54 groups
+remain whole. ``make spare_report`` reads the databases of ``make flow``
+(release 1.3) and was not run on release 1.4's. It checks every spare
+against its state at creation, so there it would report the two used cells.
+
 .. list-table::
    :header-rows: 1
 
@@ -865,7 +874,7 @@ the "Sign-off 8" layout.
    * - ``ring``
      - ``u_reg_ring``
      - 40.72, 78.84 to 44.50, 80.19
-     - 18 (``spare_ring_*``)
+     - 18 (``spare_ring_*``); release 1.4 uses ``spare_ring_nor2_0``
      - ``spare_ring_low``
      - ring, ``clkbuf_leaf_11__015920_``
      - 29, 6 of 196
@@ -879,7 +888,7 @@ the "Sign-off 8" layout.
    * - ``control_1``
      - ``u_link_ctrl``
      - 83.59, 54.54 to 87.53, 56.16
-     - 18 (``spare_control_1_*``)
+     - 18 (``spare_control_1_*``); release 1.4 uses ``spare_control_1_ao22_0``
      - ``spare_control_1_low``
      - core, ``clkbuf_leaf_108__015533_``
      - 18, 38 of 326

@@ -123,3 +123,7 @@ $(R14_FINAL)/layout.png: $(R14_FINAL)/furling_lwc.def $(R14_METAL)/report.txt $(
 
 release_1_4_metal: $(R14_FINAL)/furling_lwc.def $(R14_FINAL)/furling_lwc.gds $(R14_FINAL)/furling_lwc.odb \
   $(R14_METAL)/report.txt $(R14_FINAL)/layout.png
+
+# small copy of the routed picture for the README
+doc/layout_release_1_4.png: $(R14_FINAL)/layout.png
+	$(IMAGE_SHRINK) $< -resize 640x -colors 32 $@

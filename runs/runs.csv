@@ -46,3 +46,10 @@ signoff_8,signoff,24.6,0.0,9.2,0,0,15975,"make signoff from a clean checkout of 
 views_7,views,21.4,,11.3,,,,"hand-off views of the Sign-off 8 layout read back in every mode and corner, SHIFT within 11.8 ps of sign-off in setup and 1.6 ps in hold; models 6.6 ps optimistic at sts_txq_depth[3] hold, over the 5 ps bound; LEF size and signal pins unchanged from release 1.2, supply pins moved"
 release_4,signoff,24.6,0.0,9.2,0,0,15975,"signoff --release on the Sign-off 8 build in 32 min: SIGNOFF PASS, 30 checks passed with the lock, frozen and record checks, no release bar failed"
 ci_13,ci,,,,,,,".ci/run on a fresh clone of 58d3b15 with an empty HOME: 7 of 7 steps passed in 18 min, the final DEF byte for byte that of Sign-off 8; an earlier attempt with an emptied environment stopped at synthesis for want of FLOW_HOME"
+retrain_1,rtl,,,,,,,"trace of sts_link_up after a retrain commit on release 1.3's RTL: low in cycle 4 with an awake masked lane, never with every masked lane in P1, 80.7 and 141.3 ns with a rate change (the kind of the 119 ns); release 1.4's RTL gives cycle 3"
+mutants_3,bench,,,,,,,"sign-off's mutant check at seeds 1 to 4 on release 1.3's RTL: bench of 1.3 26, 26, 25, 22 of 30; bench of tb/ 27, 27, 29, 26 of 30 (control 15, 18, 16, 19 of 20); 14 survivors caught by new tests shown on RTL copies, 23 listed with reasons; hand mutation caught by stall"
+eco_metal_1,routed,24.6,0.0,9.2,0,0,15975,"metal-only ECO of release 1.4 on release 1.3's final database: spare_ring_nor2_0 and spare_control_1_ao22_0, 0 cells added, removed, moved, resized, 8 nets rerouted, 132 um on M2 to M4, masks V1 to V3 and M2 to M4 changed; restart setup FULL SS +169.8 to +119.2 ps, hold FF +80.3 to +79.4 ps on sign-off's parasitics"
+views_8,views,21.3,,11.3,,,,"views of release 1.4 read back in every mode and corner within 1.1 ps of release 1.3's; LEF byte for byte release 1.3's; models' hold optimism at sts_txq_depth traced to port buffers 44 to 69 um from their pins, 6.6 ps against the 5 ps bound, a top takes 10 ps"
+signoff_9,signoff,24.6,0.0,9.2,0,0,15975,"make signoff from a clean checkout of f071394 in 60 min: releases 1.1, 1.2 and 1.3 rebuilt byte for byte, release 1.4's metal-only stage, SIGNOFF PASS on release 1.4's configuration with lock and frozen (0 cells added, removed, moved, resized; 8 nets rerouted), 29 checks passed; release 1.3's bench, coverage, mutants passed; own checks failed on the equivalence tool's proof of the ECO netlist (no answer)"
+release_5,signoff,24.6,0.0,9.2,0,0,15975,"signoff --release on release 1.4's configuration with the Sign-off 9 build in 35 min: SIGNOFF PASS, 30 checks passed with the lock, frozen and record checks, no release bar failed; check_own_1_4 passed after f65ee0d"
+ci_14,ci,,,,,,,".ci/run on a fresh clone of f65ee0d with an empty HOME: 10 of 10 steps passed in 29.4 min, release 1.3's and release 1.4's final DEFs byte for byte those of Sign-off 9"

@@ -235,8 +235,7 @@ setup at SS, and hold does not move. The HALF setup figures at TT and FF and the
 SHIFT setup figures of this table differ from the figures that sign-off's
 report gives for the same layouts (Sign-off 9: HALF +193.8 and +239.0 ps, SHIFT
 at SS +7,365.7 ps, on both releases). The README and "Sign-off 9" take the
-report's. Where this table's figures for those rows came from was not traced;
-their difference between the releases is the same in both readings. The electrical check passes with the 66 um ``commit_retrains``
+report's. Where this table's figures for those rows came from was not traced. The electrical check passes with the 66 um ``commit_retrains``
 driven by the NOR2x1, so no buffer and no hold or slew repair was needed. The
 flow's own extraction, which the stage's report uses, reads the register's FULL
 setup at SS as +110.0 ps (release 1.3 +161.7 ps) and its hold at FF as +80.2 ps

@@ -1534,6 +1534,12 @@ into ``retrain_pending``: the buffer is stable while the request is high, and
 time the functional input of a scan flop. The sign-off of release 1.4 replaces
 these estimates.
 
+On the routed ECO and sign-off's parasitics ("Metal ECO 1", "Sign-off 9"),
+``restart`` setup at FULL and SS is +119.2 ps through the AO22, the path from
+the commit buffer through both spares +252.3 ps, and ``restart`` hold at FF
++79.4 ps from ``width_state[1]``. ``commit_retrains`` is 66 um of M2 to M4
+driven by the NOR2x1, within the slew limit, so no buffer was added.
+
 Estimates and open points
 -------------------------
 

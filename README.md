@@ -72,7 +72,7 @@ The outline is fixed in the floorplan settings: a die of 221.94 by 110.97 um
 Closed:
 
 - The retrain rule, traced (`runs/retrain_1.rst`), stated in the interface and
-  reviewed by one reviewer before the RTL patch (`doc/design_review.rst`, "Release
+  reviewed before the RTL patch (`doc/design_review.rst`, "Release
   1.4 retrain fix review", T1 to T4). T3 (a fault of the model patch) and T4 (a
   fault that the first plan added) are fixed, T2 is stated in the rule.
 - The model patch first, then the RTL patch (one term into `restart`), then the

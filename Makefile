@@ -23,8 +23,11 @@ RELEASE_RESULTS = $(FLOW_RESULTS)
 RELEASE_FINAL   = $(FINAL)
 
 # layout settings of each release
-# Release 1.3 is the default. Release 1.1, which release 1.2 patches, is built in a folder of its
-# own with the settings it was signed off with, so that both rebuild byte for byte.
+# Release 1.5 is the default. Releases 1.1, which release 1.2 patches, and 1.3, which release 1.4
+# patches, are built in folders of their own with the settings they were signed off with, so that
+# each rebuilds byte for byte.
+export FLOW_DIE_AREA        ?= 0 0 221.94 110.97
+export FLOW_CORE_AREA       ?= 1.08 1.08 220.86 109.89
 export FLOW_M7_PITCH        ?= 9.152
 export FLOW_M7_OFFSET       ?= 3.666
 export FLOW_SCAN_ORDER      ?= gate
@@ -36,10 +39,15 @@ export FLOW_REPAIR_SETUP_MARGIN ?= 20
 export FLOW_LOCK_RATE_MUX   ?= 1
 export FLOW_CLOCK_ROUTE     ?= 1
 
-RELEASE_1_1_SETTINGS = FLOW_M7_PITCH=10.8 FLOW_M7_OFFSET=2.7 FLOW_SCAN_ORDER=location FLOW_SPARES=0 \
+# release 1.0's outline, which releases 1.1 to 1.4 keep
+RELEASE_1_0_OUTLINE  = FLOW_DIE_AREA="0 0 221.94 110.97" FLOW_CORE_AREA="1.08 1.08 220.86 109.89"
+RELEASE_1_1_SETTINGS = $(RELEASE_1_0_OUTLINE) FLOW_M7_PITCH=10.8 FLOW_M7_OFFSET=2.7 FLOW_SCAN_ORDER=location FLOW_SPARES=0 \
   FLOW_RECOVER_GUARD=5 FLOW_RECOVER_VERSION=1 FLOW_ECO_VERSION=1 FLOW_REPAIR_SETUP_MARGIN=0 \
   FLOW_LOCK_RATE_MUX=0 FLOW_CLOCK_ROUTE=0
 RELEASE_1_2_WORK     = build/release_1_2
+RELEASE_1_3_SETTINGS = $(RELEASE_1_0_OUTLINE) FLOW_M7_PITCH=9.152 FLOW_M7_OFFSET=3.666 FLOW_SCAN_ORDER=gate FLOW_SPARES=1 \
+  FLOW_RECOVER_GUARD=20 FLOW_RECOVER_VERSION=2 FLOW_ECO_VERSION=2 FLOW_REPAIR_SETUP_MARGIN=20 \
+  FLOW_LOCK_RATE_MUX=1 FLOW_CLOCK_ROUTE=1
 
 # The platform bars every scan flop, clock gate and cell of a fractional drive from the
 # repairs. This list bars the weak logic cells alone, so that swapped scan flops can be
@@ -47,21 +55,51 @@ RELEASE_1_2_WORK     = build/release_1_2
 WEAK_CELLS    = *xp2_ *xp25_ *xp33_ *xp5_ *xp75_ INVxp67_ NAND2xp67_ NOR2xp67_ AOI31xp67_ OAI31xp67_
 FLOW_DONT_USE = *x1p*_ASAP7* $(addsuffix ASAP7*,$(WEAK_CELLS)) DFFHQx4_* DFFL* DHL* DLL*
 
+# release 1.3, the base of the release 1.4 ECO
+# rtl/, tb/ and model/ hold release 1.4's sources. Release 1.3's come from copies with release 1.4's
+# patches taken back out, and release 1.3 is synthesized and laid out from them in a folder of its own,
+# with the settings it was signed off with, so that it rebuilds byte for byte.
+R13          = build/release_1_3
+R13_PARTS    = rtl tb model
+R13_PATCHES  = $(wildcard $(addprefix eco/release_1_4/,$(addsuffix .patch,$(R13_PARTS))))
+R13_NETLIST  = $(R13)/synth/furling_lwc.v
+R13_RESULTS  = $(R13)/results/asap7/furling_lwc/base
+R13_FINAL    = $(R13)/final
+
+$(R13)/sources.sha256: FORCE
+	$(call content_stamp,$(wildcard rtl/*.v tb/* model/*) $(R13_PATCHES))
+
+$(R13)/rtl/furling_lwc.v: $(R13)/sources.sha256
+	rm -rf $(addprefix $(R13)/,$(R13_PARTS))
+	for part in $(R13_PARTS); do cp -r $$part $(R13)/$$part || exit 1; done
+	for patch in $(R13_PATCHES); do patch -R -s -p1 -d $(R13) < $$patch || exit 1; done
+	touch $@
+
+.PHONY: release_1_3_copies release_1_3_synth
+release_1_3_copies: $(R13)/rtl/furling_lwc.v
+
+release_1_3_synth: $(R13)/rtl/furling_lwc.v
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(R13)/synth SYNTH_RTL=$(R13)/rtl
+
+ifneq ($(abspath $(SYNTH_DIR)),$(abspath $(R13)/synth))
+$(R13_NETLIST): release_1_3_synth
+endif
+
 # release 1.1, the base of the release 1.2 ECO
 # Release 1.2 is an ECO on release 1.1's routed database. Its RTL change stands in eco/ as patches, which
-# are taken back out of a copy of rtl/, so that release 1.1 is synthesized and laid out as it was signed off.
-# Release 1.3 lays out release 1.2's RTL afresh.
+# are taken back out of a copy of release 1.3's RTL (release 1.2's), so that release 1.1 is synthesized
+# and laid out as it was signed off. Release 1.3 laid out release 1.2's RTL afresh.
 BASE         = build/base
 BASE_NETLIST = $(BASE)/synth/furling_lwc.v
 ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
 reverse      = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
 
-$(BASE)/rtl.sha256: FORCE
-	$(call content_stamp,$(wildcard rtl/*.v) $(ECO_PATCHES))
+$(BASE)/rtl.sha256: $(R13)/rtl/furling_lwc.v FORCE
+	$(call content_stamp,$(wildcard $(R13)/rtl/*.v) $(ECO_PATCHES))
 
 $(BASE)/rtl/furling_lwc.v: $(BASE)/rtl.sha256
 	rm -rf $(BASE)/rtl
-	cp -r rtl $(BASE)/rtl
+	cp -r $(R13)/rtl $(BASE)/rtl
 	for patch in $(call reverse,$(ECO_PATCHES)); do patch -R -s -p1 -d $(BASE) < $$patch || exit 1; done
 	touch $@
 
@@ -99,7 +137,7 @@ REPORT_INPUTS    = $(FLOW_SDC) constraints/furling_lwc_half.sdc flow/report_plac
   flow/layout_figures.tcl flow/write_def.tcl flow/picture.tcl
 
 $(FLOW_STAMPS)/floorplan: $(FLOW_NETLIST) FORCE
-	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOW_DONT_USE) $(FLOW_M7_PITCH) $(FLOW_M7_OFFSET))
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOW_DONT_USE) $(FLOW_M7_PITCH) $(FLOW_M7_OFFSET) $(FLOW_DIE_AREA) $(FLOW_CORE_AREA))
 
 $(FLOW_STAMPS)/place: FORCE
 	$(call content_stamp,flow/scan_stitch.tcl flow/spare_cells.tcl,$(FLOW_SCAN_ORDER) $(FLOW_SPARES))
@@ -127,7 +165,7 @@ $(FLOW_STAMPS)/reports: FORCE
 
 # stages
 # Each stage saves its own database and starts from the one before.
-.PHONY: flow release_1_1 release_1_2 floorplan place cts grt route eco recover final views flow_checks flow_checks_release
+.PHONY: flow release_1_1 release_1_2 release_1_3 floorplan place cts grt route eco recover final views flow_checks flow_checks_release
 .PHONY: check_floorplan check_floorplan_fails
 
 flow: route eco recover final flow_checks doc/layout.png doc/layout_placed.png
@@ -140,7 +178,14 @@ release_1_1:
 	$(RELEASE_1_1) route eco recover final flow_checks
 
 release_1_2:
-	$(RELEASE_1_1) route eco recover final flow_checks synth eco_functional flow_checks_release
+	$(RELEASE_1_1) route eco recover final flow_checks release_1_3_synth eco_functional flow_checks_release \
+	  ECO_NEW_NETLIST=$(R13_NETLIST)
+
+# Release 1.3 is built to its final database, on which the metal-only ECO of release 1.4 works.
+RELEASE_1_3 = $(MAKE) --no-print-directory FLOW_WORK=$(R13) FLOW_NETLIST=$(R13_NETLIST) $(RELEASE_1_3_SETTINGS)
+
+release_1_3:
+	$(RELEASE_1_3) route eco recover final flow_checks
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 

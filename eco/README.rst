@@ -3,8 +3,9 @@ Engineering change orders
 
 Each change here is made on the routed database of the release before it, and
 its RTL change stands here as a patch. Release 1.2 added cells in a functional
-ECO, and release 1.4 is metal-only, on spare cells. The two keep their patches
-in opposite directions.
+ECO, and release 1.4 is metal-only, on spare cells. Both patches are now
+folded into the sources, and make takes them back out of copies to rebuild the
+older releases.
 
 Release 1.2 changed release 1.1's RTL, and ``rtl/`` holds the patched RTL,
 which synthesis, the bench and sign-off read. The make flow takes every
@@ -12,14 +13,18 @@ which synthesis, the bench and sign-off read. The make flow takes every
 and the functional ECO stage carries the change onto that release's routed
 database.
 
-Release 1.4 changes release 1.3, and ``rtl/``, ``tb/`` and ``model/`` keep
-release 1.3's RTL, bench and model, so that the make flow still rebuilds
-release 1.3's layout. Its patches stand in ``eco/release_1_4/``. Make applies
-each of them forward (``patch -p1`` from the repository root) to a copy of the
-folder it names, and the synthesis of release 1.4, its bench and its sign-off
-read the copies. The metal-only stage carries the change onto release 1.3's
-final database from spare cells. These patches are outside ``eco/*.patch``, so
-the rebuild of release 1.1 leaves them alone.
+Release 1.4 changes release 1.3. From release 1.5 on, ``rtl/``, ``tb/`` and
+``model/`` hold release 1.4's RTL, bench and model (the bench and model as
+locked in the specification), and release 1.5 lays out that RTL afresh. The
+patches in ``eco/release_1_4/`` stay as the record of the change. To rebuild
+release 1.3's layout, make takes each of them back out (``patch -R -p1``) of a
+copy of the folder it names in ``build/release_1_3/``, and release 1.3 is
+synthesized and laid out from the copies (``make release_1_3``). Release 1.1's
+RTL comes from a copy of release 1.3's with ``eco/*.patch`` taken out as well.
+The metal-only stage of release 1.4 carries the change onto release 1.3's
+final database from spare cells (``make release_1_4``). The patches in
+``eco/release_1_4/`` are outside ``eco/*.patch``, so the rebuild of release 1.1
+takes them out only once, through release 1.3's copy.
 
 .. list-table::
    :header-rows: 1
@@ -57,5 +62,6 @@ the rebuild of release 1.1 leaves them alone.
      - The tests of the fix: retrain commits in traffic at FULL and HALF in
        each case of the rule, checked with the model's retrain check.
 
-``release_1_4/design.json`` is the design file of release 1.4's sign-off
-configuration, which names the patched copies.
+Release 1.4's sign-off configuration (``signoff/furling_lwc_eco.toml``) reads
+the project's ``design.json``, since ``rtl/``, ``tb/`` and ``model/`` are its
+sources.

@@ -24,8 +24,8 @@ export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # floorplan
 # The outline is fixed from RTL freeze: a 2:1 die whose core, 1.08 um inside it, held the
 # synthesized cells and macros at 57%. The bands inside are sized at that utilization.
-export FLOW_DIE_AREA     = 0 0 221.94 110.97
-export FLOW_CORE_AREA    = 1.08 1.08 220.86 109.89
+export FLOW_DIE_AREA     ?= 0 0 221.94 110.97
+export FLOW_CORE_AREA    ?= 1.08 1.08 220.86 109.89
 export CORE_UTILIZATION  = 57
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54

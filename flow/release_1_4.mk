@@ -1,44 +1,25 @@
 # release 1.4, a metal-only ECO on release 1.3's final database
-# Its RTL, bench and model changes stand in eco/release_1_4/ as patches against rtl/, tb/ and model/,
-# which stay as released in 1.3. They are applied forward to copies here.
+# rtl/, tb/ and model/ hold release 1.4's sources, and its synthesis is the default one (build/synth),
+# which release 1.5 lays out afresh. Release 1.3's database is built in its own folder (make release_1_3).
 R14          = build/release_1_4
-R14_PARTS    = rtl tb model
-R14_PATCHES  = $(wildcard $(addprefix eco/release_1_4/,$(addsuffix .patch,$(R14_PARTS))))
 R14_STAMPS   = $(R14)/stamps
-R14_NETLIST  = $(R14)/synth/furling_lwc.v
+R14_NETLIST  = build/synth/furling_lwc.v
 R14_METAL    = $(R14)/metal
 R14_FINAL    = $(R14)/final
 R14_RESULTS  = $(R14)/results/asap7/furling_lwc/eco_metal
-R14_START    = $(FINAL)/furling_lwc.odb
-R14_SDC      = $(FLOW_RESULTS)/6_final.sdc
+R14_START    = $(R13_FINAL)/furling_lwc.odb
+R14_SDC      = $(R13_RESULTS)/6_final.sdc
 R14_SCRIPTS  = flow/eco_metal.tcl
 
 # layers that the new wiring may take
 R14_LAYERS  ?= M2-M4
 
-.PHONY: release_1_4 release_1_4_copies release_1_4_synth release_1_4_metal
+.PHONY: release_1_4 release_1_4_synth release_1_4_metal
 
 release_1_4: release_1_4_synth release_1_4_metal
 
-# patched copies
-$(R14_STAMPS)/copies: FORCE
-	$(call content_stamp,$(wildcard rtl/*.v tb/* model/*) $(R14_PATCHES))
-
-$(R14)/rtl/furling_lwc.v: $(R14_STAMPS)/copies
-	rm -rf $(addprefix $(R14)/,$(R14_PARTS))
-	for part in $(R14_PARTS); do cp -r $$part $(R14)/$$part || exit 1; done
-	for patch in $(R14_PATCHES); do patch -s -p1 -d $(R14) < $$patch || exit 1; done
-	touch $@
-
-release_1_4_copies: $(R14)/rtl/furling_lwc.v
-
-# the patched RTL, with release 1.3's synthesis script and settings
-release_1_4_synth: $(R14)/rtl/furling_lwc.v
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(R14)/synth SYNTH_RTL=$(R14)/rtl
-
-ifneq ($(abspath $(SYNTH_DIR)),$(abspath $(R14)/synth))
-$(R14_NETLIST): release_1_4_synth
-endif
+release_1_4_synth:
+	$(MAKE) --no-print-directory synth SYNTH_DIR=build/synth SYNTH_RTL=rtl
 
 # metal-only stage
 # The stage never names release 1.3's databases as prerequisites, so it cannot start the flow.
@@ -59,13 +40,13 @@ $(R14_STAMPS)/final: FORCE
 	$(call content_stamp,$(R14_SDC) flow/final.mk flow/final.tcl)
 
 $(R14_STAMPS)/masks: FORCE
-	$(call content_stamp,$(FINAL)/furling_lwc.gds flow/eco_metal_masks.py)
+	$(call content_stamp,$(R13_FINAL)/furling_lwc.gds flow/eco_metal_masks.py)
 
 $(R14_STAMPS)/picture: FORCE
 	$(call content_stamp,$(R14_SCRIPTS) flow/eco_metal_picture.tcl)
 
 $(R14_STAMPS)/report: FORCE
-	$(call content_stamp,$(FINAL)/furling_lwc.def $(R14_SCRIPTS) flow/eco_metal_timing.tcl flow/eco_metal_report.py \
+	$(call content_stamp,$(R13_FINAL)/furling_lwc.def $(R14_SCRIPTS) flow/eco_metal_timing.tcl flow/eco_metal_report.py \
 	  $(wildcard constraints/*.sdc))
 
 # spares wired to the patch's nets, the touched nets' wiring pruned at the pins they lost
@@ -97,7 +78,7 @@ $(R14_FINAL)/furling_lwc.%: $(R14_RESULTS)/6_final.odb
 KLAYOUT ?= klayout
 
 $(R14_METAL)/masks.txt: $(R14_FINAL)/furling_lwc.gds $(R14_STAMPS)/masks
-	$(KLAYOUT) -b -r flow/eco_metal_masks.py -rd base=$(FINAL)/furling_lwc.gds -rd eco=$< \
+	$(KLAYOUT) -b -r flow/eco_metal_masks.py -rd base=$(R13_FINAL)/furling_lwc.gds -rd eco=$< \
 	  -rd window=$(R14_METAL)/window.txt -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd out=$@.new
 	mv $@.new $@
 
@@ -110,7 +91,7 @@ $(R14_METAL)/report.txt: $(R14_FINAL)/furling_lwc.def $(R14_METAL)/masks.txt $(R
 	  RUN_LOG_NAME_STEM=metal_4_timing_start
 	$(R14_TIMING) METAL_DATABASE=$(abspath $(R14_RESULTS))/6_final.odb METAL_TIMING=$(abspath $(R14_METAL))/timing.txt \
 	  RUN_LOG_NAME_STEM=metal_4_timing
-	python3 flow/eco_metal_report.py $(R14_METAL) $(FINAL)/furling_lwc.def $< > $@.new
+	python3 flow/eco_metal_report.py $(R14_METAL) $(R13_FINAL)/furling_lwc.def $< > $@.new
 	mv $@.new $@
 	cat $@
 

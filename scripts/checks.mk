@@ -242,7 +242,8 @@ equivalence_fails: check_netlist
 
 # all own checks
 
-OWN_CHECKS = xcheck slvt_share bench_assert bench_mutations gate_duty gate_enables scan_sim clock_report equivalence drop_straps
+OWN_CHECKS = xcheck slvt_share bench_assert bench_mutations gate_duty gate_enables scan_sim clock_report equivalence drop_straps \
+  check_floorplan
 
 check_own:
 	@mkdir -p $(CHECKS); \
@@ -254,47 +255,58 @@ check_own:
 	done; \
 	test -z "$$failed" || { echo "failed:$$failed (logs in $(CHECKS))"; exit 1; }
 
-# the own checks on release 1.4: its patched RTL, bench and model, its synthesized netlist, and the
-# netlist, clock tree and grid of its final database, with release 1.3's chain table, which the ECO keeps
+# the own checks on release 1.4: its RTL, bench and model, its synthesized netlist, and the netlist,
+# clock tree and grid of its final database, with release 1.3's chain table, which the ECO keeps
 # The equivalence tool gave no answer on the ECO's netlist, so equivalence_1_4 stays out of this list and
 # sign-off's equiv and rtl checks of the ECO's configuration stand in for it.
 CHECKS_1_4     = $(R14)/checks
-OWN_CHECKS_1_4 = $(filter-out equivalence,$(OWN_CHECKS))
+OWN_CHECKS_1_4 = $(filter-out equivalence check_floorplan,$(OWN_CHECKS))
 
 .PHONY: check_own_1_4 equivalence_1_4
 check_own_1_4:
 	$(MAKE) --no-print-directory check_own CHECKS=$(CHECKS_1_4) OWN_CHECKS="$(OWN_CHECKS_1_4)" \
-	  DESIGN_JSON=eco/release_1_4/design.json LAYOUT_DATABASE=$(R14_FINAL)/furling_lwc.odb SCAN_CHAINS=$(FLOW_WORK)/scan_chains.txt \
+	  LAYOUT_DATABASE=$(R14_FINAL)/furling_lwc.odb SCAN_CHAINS=$(R13)/scan_chains.txt \
 	  CLOCK_LAYOUT=$(R14_FINAL)/furling_lwc.def CLOCK_SIGNOFF=build/signoff/furling_lwc-eco \
-	  SYNTH_NETLIST=$(R14_NETLIST) SYNTH_DIR=$(R14)/synth EQUIVALENCE_DIR=$(CHECKS_1_4)/equivalence \
+	  SYNTH_NETLIST=$(R14_NETLIST) EQUIVALENCE_DIR=$(CHECKS_1_4)/equivalence \
 	  DROP_LAYOUT=$(R14_RESULTS) DROP_WORK=$(CHECKS_1_4)/drop
 
 # It gave no answer on the metal-only netlist, with the synthesis stages of release 1.3 or of the patched
 # RTL, and is kept as a listed miss.
 equivalence_1_4:
-	$(MAKE) --no-print-directory equivalence CHECKS=$(CHECKS_1_4) DESIGN_JSON=eco/release_1_4/design.json \
-	  LAYOUT_DATABASE=$(R14_FINAL)/furling_lwc.odb SYNTH_DIR=$(R14)/synth EQUIVALENCE_DIR=$(CHECKS_1_4)/equivalence
+	$(MAKE) --no-print-directory equivalence CHECKS=$(CHECKS_1_4) \
+	  LAYOUT_DATABASE=$(R14_FINAL)/furling_lwc.odb EQUIVALENCE_DIR=$(CHECKS_1_4)/equivalence
 
-# the level rebuilt to GDS, releases 1.1 and 1.2 rebuilt, the metal-only ECO of release 1.4 on it, the
-# whole sign-off run on release 1.4, the function checks of release 1.3 with the bench of tb/, then the own
-# checks on release 1.4
-# The target shares its name with the signoff/ folder and the command, so it must stay phony. Each step
-# runs on its own line and leaves its status, so that a dry run starts no sign-off.
-SIGNOFF_1_3_FUNCTION = build/signoff_1_3_function
-
+# Release 1.5 laid out to GDS while releases 1.1 to 1.4 are rebuilt beside it, the whole sign-off run on
+# release 1.5, then the own checks on release 1.5
+# The three builds run side by side at the flow's fixed thread count, each in its own folder, so that each
+# rebuilds byte for byte. The three syntheses and the copies that they read are made first, one at a time. The target shares its name with the signoff/ folder and the command, so it must
+# stay phony. Each step leaves its status, so that a dry run starts no sign-off.
 signoff:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff_*.status
-	$(MAKE) --no-print-directory flow; echo $$? > $(CHECKS)/signoff_flow.status
-	$(MAKE) --no-print-directory release_1_2; echo $$? > $(CHECKS)/signoff_release_1_2.status
-	sha256sum $(RELEASE_1_2_WORK)/final/furling_lwc.def $(RELEASE_1_2_WORK)/eco/final/furling_lwc.def $(FINAL)/furling_lwc.def
-	$(MAKE) --no-print-directory release_1_4; echo $$? > $(CHECKS)/signoff_release_1_4.status
-	sha256sum $(R14_FINAL)/furling_lwc.def
-	signoff run -j 8 signoff/furling_lwc_eco.toml --record; echo $$? > $(CHECKS)/signoff_run.status
-	signoff run -j 8 signoff/furling_lwc.toml --only bench,coverage,mutants --out $(SIGNOFF_1_3_FUNCTION); \
-	  echo $$? > $(CHECKS)/signoff_function_1_3.status
-	$(MAKE) --no-print-directory check_own_1_4; echo $$? > $(CHECKS)/signoff_own.status
+	$(MAKE) --no-print-directory synth release_1_3_synth base_synth
+	{ $(MAKE) --no-print-directory flow > $(CHECKS)/signoff_flow.log 2>&1; echo $$? > $(CHECKS)/signoff_flow.status; } & \
+	{ { $(MAKE) --no-print-directory release_1_3 && $(MAKE) --no-print-directory release_1_4; } \
+	    > $(CHECKS)/signoff_release_1_3.log 2>&1; echo $$? > $(CHECKS)/signoff_release_1_3.status; } & \
+	{ $(MAKE) --no-print-directory release_1_2 > $(CHECKS)/signoff_release_1_2.log 2>&1; \
+	    echo $$? > $(CHECKS)/signoff_release_1_2.status; } & \
+	wait
+	tail -3 $(CHECKS)/signoff_flow.log $(CHECKS)/signoff_release_1_3.log $(CHECKS)/signoff_release_1_2.log
+	sha256sum $(RELEASE_1_2_WORK)/final/furling_lwc.def $(RELEASE_1_2_WORK)/eco/final/furling_lwc.def \
+	  $(R13_FINAL)/furling_lwc.def $(R14_FINAL)/furling_lwc.def $(FINAL)/furling_lwc.def | tee $(CHECKS)/signoff_defs.txt
+	@sed 's/ .*//' $(CHECKS)/signoff_defs.txt | head -4 | paste -sd' ' | grep -q '^$(RELEASE_DEFS)$$'; \
+	  echo $$? > $(CHECKS)/signoff_defs.status; \
+	  test "$$(cat $(CHECKS)/signoff_defs.status)" = 0 && echo "releases 1.1 to 1.4 rebuilt byte for byte" \
+	  || echo "releases 1.1 to 1.4: a final DEF differs from its release"
+	signoff run -j 8 signoff/furling_lwc.toml --record; echo $$? > $(CHECKS)/signoff_run.status
+	$(MAKE) --no-print-directory check_own; echo $$? > $(CHECKS)/signoff_own.status
 	@failed=""; \
-	for step in flow release_1_2 release_1_4 run function_1_3 own; do \
+	for step in flow release_1_3 release_1_2 defs run own; do \
 	  test "$$(cat $(CHECKS)/signoff_$$step.status)" = 0 || failed="$$failed $$step"; \
 	done; \
 	test -z "$$failed" || { echo "signoff failed:$$failed"; exit 1; }
+
+# final DEFs of releases 1.1, 1.2, 1.3 and 1.4 as signed off ("Sign-off 9")
+RELEASE_DEFS = dcc18ed3fe2c300a32cc64f78b5397c182284f76a4769040c444b56cf41af445 \
+  8a97cfa30587aa6e9d4a47dd25a8d99ced024fb8dd432d9e2e64cad7c6a6b894 \
+  218bf34c3bc86f30593cce1ad10a6c4129e1964fdb1de07600b02f13718c7293 \
+  22a64e3bbf13ecc6a555c5d06ae881f46f726329d9db99df161b7730e9d04afe

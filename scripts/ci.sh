@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# the landing checks: function, synthesis, layout as far as it goes, release 1.4's metal-only stage and
-# function checks, early sign-off, floorplan targets
+# the landing checks on the current release: function, synthesis, layout with its checks, equivalence,
+# floorplan targets and early sign-off
+# The rebuilds of releases 1.1 to 1.4 run in make signoff, not here.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -34,10 +35,6 @@ step layout make flow PNR_THREADS=$threads
 step equivalence make equivalence
 step floorplan make check_floorplan
 step floorplan_bad_input make check_floorplan_fails
-step function_eco bash -c "make release_1_4_copies && signoff run -j $threads signoff/furling_lwc_eco.toml --only $function_checks --out $out/function_eco"
-step layout_eco make release_1_4 PNR_THREADS=$threads
-# the equivalence tool gave no answer on the metal-only netlist, so sign-off's own checks prove it
-step equivalence_eco signoff run -j $threads signoff/furling_lwc_eco.toml --only equiv,rtl --out $out/equivalence_eco
 step early signoff run -j $threads signoff/furling_lwc.toml --early build/flow/placed/furling_lwc.def --out $out/early
 
 echo

@@ -1,16 +1,17 @@
-# Release 1.4 is a metal-only ECO on release 1.3's routed database (flow/release_1_4.mk). It is judged
+# Release 1.4 is a metal-only ECO on release 1.3's routed database (flow/release_1_4.mk), which make
+# release_1_3 rebuilds in build/release_1_3. It is judged
 # as the same level, furling_lwc, against the same limits, so rows of signoff/pending keyed furling_lwc
 # cover it, and it runs in build/signoff/furling_lwc-eco.
 include = ["signoff/furling_lwc.limits.toml"]
 name = "furling_lwc-$variant"
-design = "eco/release_1_4/design.json"
+design = "design.json"
 patience = 3
 
 [vars]
 variant = "eco"
 
 [files]
-synth = "build/release_1_4/synth/furling_lwc.v"
+synth = "build/synth/furling_lwc.v"
 def = "build/release_1_4/final/furling_lwc.def"
 gds = "build/release_1_4/final/furling_lwc.gds"
 
@@ -123,7 +124,7 @@ reason = "the pending map gate opens only with map_commit or in reset, so the br
 # and M1, so both are kept. The new wiring is held to M2 to M4 with V1 to V3 (flow/release_1_4.mk),
 # so V4 and every layer from M5 up are kept too.
 [frozen]
-start = "build/flow/final/furling_lwc.def"
+start = "build/release_1_3/final/furling_lwc.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V0", "M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 except = ["_014135_", "_023040_", "_039417_", "_056525_", "commit_retrains", "restart_next", "spare_control_1_low", "spare_ring_low"]

@@ -26,10 +26,19 @@ RELEASE_FINAL   = $(FINAL)
 # Release 1.5 is the default. Releases 1.1, which release 1.2 patches, and 1.3, which release 1.4
 # patches, are built in folders of their own with the settings they were signed off with, so that
 # each rebuilds byte for byte.
-export FLOW_DIE_AREA        ?= 0 0 221.94 110.97
-export FLOW_CORE_AREA       ?= 1.08 1.08 220.86 109.89
-export FLOW_M7_PITCH        ?= 9.152
-export FLOW_M7_OFFSET       ?= 3.666
+# Release 1.5's outline is derived from its synthesized area by make outline ("Furling-LWC
+# specification", section "Outline"), its M7 straps from its macro columns (flow/pdn.tcl), and its
+# port buffers are placed at their pins (flow/port_buffers.tcl) and its read registers in their
+# channels (flow/read_registers.tcl).
+export FLOW_DIE_AREA        ?= 0 0 219.240 109.620
+export FLOW_CORE_AREA       ?= 1.080 1.080 218.160 108.540
+export FLOW_M7_PITCH        ?= derive
+export FLOW_M7_OFFSET       ?= derive
+export FLOW_PORT_BUFFERS    ?= pin
+export FLOW_READ_CHANNEL    ?= 1
+# the pending list of the release's own targets: release 1.5's copy drops the starting utilization row
+RELEASE_PENDING             ?= signoff/pending_1_5
+export FLOW_START_TOLERANCE ?= 0.5
 export FLOW_SCAN_ORDER      ?= gate
 export FLOW_SPARES          ?= 1
 export FLOW_RECOVER_GUARD   ?= 20
@@ -40,12 +49,13 @@ export FLOW_LOCK_RATE_MUX   ?= 1
 export FLOW_CLOCK_ROUTE     ?= 1
 
 # release 1.0's outline, which releases 1.1 to 1.4 keep
-RELEASE_1_0_OUTLINE  = FLOW_DIE_AREA="0 0 221.94 110.97" FLOW_CORE_AREA="1.08 1.08 220.86 109.89"
-RELEASE_1_1_SETTINGS = $(RELEASE_1_0_OUTLINE) FLOW_M7_PITCH=10.8 FLOW_M7_OFFSET=2.7 FLOW_SCAN_ORDER=location FLOW_SPARES=0 \
+RELEASE_1_0_OUTLINE  = FLOW_DIE_AREA="0 0 221.94 110.97" FLOW_CORE_AREA="1.08 1.08 220.86 109.89" FLOW_READ_CHANNEL=0 \
+  RELEASE_PENDING=signoff/pending FLOW_START_TOLERANCE=1.0
+RELEASE_1_1_SETTINGS = $(RELEASE_1_0_OUTLINE) FLOW_PORT_BUFFERS=placer FLOW_M7_PITCH=10.8 FLOW_M7_OFFSET=2.7 FLOW_SCAN_ORDER=location FLOW_SPARES=0 \
   FLOW_RECOVER_GUARD=5 FLOW_RECOVER_VERSION=1 FLOW_ECO_VERSION=1 FLOW_REPAIR_SETUP_MARGIN=0 \
   FLOW_LOCK_RATE_MUX=0 FLOW_CLOCK_ROUTE=0
 RELEASE_1_2_WORK     = build/release_1_2
-RELEASE_1_3_SETTINGS = $(RELEASE_1_0_OUTLINE) FLOW_M7_PITCH=9.152 FLOW_M7_OFFSET=3.666 FLOW_SCAN_ORDER=gate FLOW_SPARES=1 \
+RELEASE_1_3_SETTINGS = $(RELEASE_1_0_OUTLINE) FLOW_PORT_BUFFERS=placer FLOW_M7_PITCH=9.152 FLOW_M7_OFFSET=3.666 FLOW_SCAN_ORDER=gate FLOW_SPARES=1 \
   FLOW_RECOVER_GUARD=20 FLOW_RECOVER_VERSION=2 FLOW_ECO_VERSION=2 FLOW_REPAIR_SETUP_MARGIN=20 \
   FLOW_LOCK_RATE_MUX=1 FLOW_CLOCK_ROUTE=1
 
@@ -140,10 +150,11 @@ $(FLOW_STAMPS)/floorplan: $(FLOW_NETLIST) FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOW_DONT_USE) $(FLOW_M7_PITCH) $(FLOW_M7_OFFSET) $(FLOW_DIE_AREA) $(FLOW_CORE_AREA))
 
 $(FLOW_STAMPS)/place: FORCE
-	$(call content_stamp,flow/scan_stitch.tcl flow/spare_cells.tcl,$(FLOW_SCAN_ORDER) $(FLOW_SPARES))
+	$(call content_stamp,flow/scan_stitch.tcl flow/spare_cells.tcl flow/port_buffers.tcl flow/read_registers.tcl,$(FLOW_SCAN_ORDER) $(FLOW_SPARES) \
+	  $(FLOW_PORT_BUFFERS) $(FLOW_READ_CHANNEL))
 
 $(FLOW_STAMPS)/cts: FORCE
-	$(call content_stamp,$(CTS_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS) $(FLOW_REPAIR_SETUP_MARGIN) $(FLOW_LOCK_RATE_MUX))
+	$(call content_stamp,$(CTS_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS) $(FLOW_REPAIR_SETUP_MARGIN) $(FLOW_LOCK_RATE_MUX) $(FLOW_PORT_BUFFERS))
 
 $(FLOW_STAMPS)/grt: FORCE
 	$(call content_stamp,$(GRT_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS) $(FLOW_REPAIR_SETUP_MARGIN) $(FLOW_CLOCK_ROUTE))
@@ -282,7 +293,7 @@ define run_flow_checks
 	@status=0; lists=1; for mode in $(MODES); do \
 	  FLOW_MODE=$$mode FLOW_MODE_SDC=$(abspath constraints/furling_lwc_$$mode.sdc) \
 	    FLOW_DATABASE=$(abspath $(1)) FLOW_DRC_REPORT=$(abspath $(2)) \
-	    FLOW_PENDING=$(abspath signoff/pending) FLOW_CLOCKLESS=$(abspath $(3))_$$mode.clockless \
+	    FLOW_PENDING=$(abspath $(RELEASE_PENDING)) FLOW_CLOCKLESS=$(abspath $(3))_$$mode.clockless \
 	    $(ORFS_RUN) RUN_SCRIPT=$(abspath scripts/flow_checks.tcl) RUN_LOG_NAME_STEM=$(notdir $(3))_$$mode \
 	    > $(3)_$$mode.txt 2>&1; \
 	  grep -E '^(PASS|FAIL)' $(3)_$$mode.txt || { echo "FAIL $$mode: no result"; status=1; }; \
@@ -334,8 +345,19 @@ spare_report:
 	  status=$$?; grep '^spares' $(FLOW_WORK)/spares_$$stage.log | grep -v ': flop of '; test $$status -eq 0 || exit 1; \
 	done
 
+# the outline from the synthesized area ("Furling-LWC specification", section "Outline")
+.PHONY: outline
+outline: $(FLOW_NETLIST)
+	mkdir -p $(FLOW_WORK)
+	python3 scripts/derive_outline.py $(FLOW_NETLIST) $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef | tee $(FLOW_WORK)/outline.txt
+	@grep -qx 'FLOW_DIE_AREA = $(strip $(FLOW_DIE_AREA))' $(FLOW_WORK)/outline.txt \
+	  && grep -qx 'FLOW_CORE_AREA = $(strip $(FLOW_CORE_AREA))' $(FLOW_WORK)/outline.txt \
+	  && echo "outline: the flow's settings hold the derived outline" \
+	  || { echo "outline: the flow's settings ($(FLOW_DIE_AREA); $(FLOW_CORE_AREA)) differ from the derived outline"; exit 1; }
+
 check_floorplan: $(PLACED)/furling_lwc.def
-	FLOW_DEF=$(abspath $<) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) $(ORFS_RUN) \
+	FLOW_DEF=$(abspath $<) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_PENDING=$(abspath $(RELEASE_PENDING)) $(ORFS_RUN) \
 	  RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan
 
 # the check must fail on a placed design with one bus pin moved to the west edge
@@ -343,7 +365,8 @@ check_floorplan_fails: $(PLACED)/furling_lwc.def
 	mkdir -p $(FLOW_WORK)/cases
 	FLOW_DEF=$(abspath $<) FLOW_CASE_DEF=$(abspath $(FLOW_WORK)/cases/pin_on_wrong_edge.def) $(ORFS_RUN) \
 	  RUN_SCRIPT=$(abspath tests/cases/pin_on_wrong_edge.tcl) RUN_LOG_NAME_STEM=case_pin_on_wrong_edge
-	! FLOW_DEF=$(abspath $(FLOW_WORK)/cases/pin_on_wrong_edge.def) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) $(ORFS_RUN) \
+	! FLOW_DEF=$(abspath $(FLOW_WORK)/cases/pin_on_wrong_edge.def) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
+	  FLOW_PENDING=$(abspath $(RELEASE_PENDING)) $(ORFS_RUN) \
 	  RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan_case
 
 include flow/views.mk

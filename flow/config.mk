@@ -22,10 +22,11 @@ export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-# The outline is fixed from RTL freeze: a 2:1 die whose core, 1.08 um inside it, held the
-# synthesized cells and macros at 57%. The bands inside are sized at that utilization.
-export FLOW_DIE_AREA     ?= 0 0 221.94 110.97
-export FLOW_CORE_AREA    ?= 1.08 1.08 220.86 109.89
+# A 2:1 die whose core, 1.08 um inside it, holds the synthesized cells and macros at 57%.
+# Release 1.5's outline is derived from its synthesis by make outline; releases 1.1 to 1.4 keep
+# release 1.0's, which make passes to their builds. The bands inside are sized at 57%.
+export FLOW_DIE_AREA     ?= 0 0 219.240 109.620
+export FLOW_CORE_AREA    ?= 1.080 1.080 218.160 108.540
 export CORE_UTILIZATION  = 57
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54

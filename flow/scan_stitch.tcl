@@ -415,3 +415,13 @@ dict for {root count} $chains_by_tree {
 if {[tcl::mathfunc::max {*}$lengths] > $chain_limit} {
   utl::error FLW 932 "scan stitch: a chain is over $chain_limit flops"
 }
+
+# read registers in their pair's channel, from release 1.5
+if {[info exists ::env(FLOW_READ_CHANNEL)] && $::env(FLOW_READ_CHANNEL)} {
+  source [file join [file dirname [info script]] read_registers.tcl]
+}
+
+# port buffers beside their pins, from release 1.5
+if {[info exists ::env(FLOW_PORT_BUFFERS)] && $::env(FLOW_PORT_BUFFERS) eq "pin"} {
+  source [file join [file dirname [info script]] port_buffers.tcl]
+}

@@ -7,25 +7,31 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
 
-# A target that a release misses stands in signoff/pending with its reason. Its check still
+# A target that a release misses stands in its pending list with its reason (signoff/pending for
+# releases 1.1 to 1.4, the release's own copy from release 1.5 on, FLOW_PENDING). Its check still
 # runs and prints OPEN, and fails again once the row is gone.
+set pending_file [expr {[info exists ::env(FLOW_PENDING)] ? $::env(FLOW_PENDING) : "signoff/pending"}]
 set pending {}
-if {[file exists signoff/pending]} {
-  set channel [open signoff/pending]
+if {[file exists $pending_file]} {
+  set channel [open $pending_file]
   while {[gets $channel line] >= 0} {
     if {[regexp {^(floorplan:\S+)\s+(.*)$} $line -> key reason]} {
       dict set pending $key $reason
     }
   }
   close $channel
+} else {
+  puts "FAIL pending list $pending_file missing"
+  incr failures
 }
+puts "pending list: $pending_file"
 
 proc check {ok message {key ""}} {
-  global failures pending
+  global failures pending pending_file
   if {$ok} {
     puts "PASS $message"
   } elseif {$key ne "" && [dict exists $pending $key]} {
-    puts "OPEN $message (signoff/pending $key: [dict get $pending $key])"
+    puts "OPEN $message ($pending_file $key: [dict get $pending $key])"
   } else {
     puts "FAIL $message"
     incr failures
@@ -68,7 +74,9 @@ foreach {match master} [regexp -all -line -inline {^\s*(\w+)\s+\\?\S+\s*\($} $te
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set start [expr {100.0 * $synthesized / $core_area}]
-check [expr {abs($start - 57.0) <= 1.0}] [format "starting utilization %.2f%% (%.1f um2 of %.1f um2)" $start $synthesized $core_area] \
+# within one point in releases 1.1 to 1.4, within half a point from release 1.5 (FLOW_START_TOLERANCE)
+set tolerance [expr {[info exists ::env(FLOW_START_TOLERANCE)] ? $::env(FLOW_START_TOLERANCE) : 1.0}]
+check [expr {abs($start - 57.0) <= $tolerance}] [format "starting utilization %.2f%% (%.1f um2 of %.1f um2), within %.1f point of 57%%" $start $synthesized $core_area $tolerance] \
   floorplan:starting_utilization
 
 # macros

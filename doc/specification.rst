@@ -1028,11 +1028,43 @@ synthesized logic area plus the macros, divided by 0.57, and the core sits
 wide. H is rounded to whole rows (0.27 um) and the width to whole sites
 (0.054 um). The estimate of 9,000 um2 of logic gives the sizes below.
 
-The outline was derived in this way once, from the synthesis of the RTL at
-freeze, and is fixed from then on: a 221.94 by 110.97 um die and a 219.78 by
-108.81 um core at (1.08, 1.08) um. The floorplan settings hold these figures,
-so a later netlist keeps the outline. The floorplan check in CI still holds the
-die to 2:1 and the synthesized area to 57% of the core, within one point.
+Releases 1.0 to 1.4 kept the outline that this derivation gave once, from the
+synthesis of the RTL at freeze: a 221.94 by 110.97 um die and a 219.78 by
+108.81 um core at (1.08, 1.08) um. Integration had placed its pins, so later
+netlists kept it. Clock gating (release 1.1) took about 350 um2 out of the
+synthesized netlist, and the starting utilization fell to 55.7% against 57%,
+which stood open for releases 1.1 to 1.4.
+
+Release 1.5 replaces that outline. It is a derivative layout of release 1.4's
+RTL with new pins and a new LEF, so nothing holds the old die. ``make
+outline`` derives the die from the flow's synthesis of the RTL, with the
+steps above, and fails unless the flow's settings hold the figures that it
+prints ("Outline 1"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Release 1.5, from release 1.4's RTL
+   * - Synthesized area
+     - 59,415 cells, 9,543.4 um2, and 16 macros, 3,745.3 um2: 13,288.7 um2
+   * - Core area at 57%
+     - 23,313.5 um2, so H = 107.428 um
+   * - Core
+     - 217.08 by 107.46 um (4,020 sites, 398 rows), 23,327.4 um2
+   * - Die
+     - 219.24 by 109.62 um, ratio 2.0000, 24,033.1 um2
+   * - Starting utilization
+     - 56.97%
+   * - Lane column, macro column, channel
+     - 13.567 um, 27.135 um, 16.58 to 16.61 um (a macro column is 502.5 sites)
+
+The floorplan settings hold these figures. Release 1.5's sign-off
+configuration takes the die area as its own goal, beside the locked bound,
+and its floorplan check holds the starting utilization to 57% within half a
+point. Releases 1.1 to 1.4 are still built on the old outline.
+
+The estimate below sized the first outline.
 
 .. list-table::
    :header-rows: 1
@@ -1539,6 +1571,57 @@ On the routed ECO and sign-off's parasitics ("Metal ECO 1", "Sign-off 9"),
 the commit buffer through both spares +252.3 ps, and ``restart`` hold at FF
 +79.4 ps from ``width_state[1]``. ``commit_retrains`` is 66 um of M2 to M4
 driven by the NOR2x1, within the slew limit, so no buffer was added.
+
+Layout changes of release 1.5
+-----------------------------
+
+Release 1.5 lays out release 1.4's RTL afresh in the outline that its
+synthesis gives (section "Outline"). Function, RTL, constraints and limits are
+release 1.4's, the pins keep their edges and their order, and everything else
+of the layout is derived again from the new core by the same scripts, by
+query: the macro columns and bands, the pins, the grid, the spare groups, the
+scan order by clock gate and the clock tree. Each change is a layout setting
+of the release (a make variable), and releases 1.1 and 1.3 are built with their
+own values, so that ``make release_1_2``, ``make release_1_3`` and ``make
+release_1_4`` still rebuild the earlier layouts byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Change
+     - Measured cause
+     - In release 1.5
+   * - Outline derived at 57%
+     - releases 1.1 to 1.4 kept release 1.0's outline at 55.7% ("Outline 1")
+     - a die of 219.24 by 109.62 um from release 1.4's synthesis
+       (``make outline``), 56.97% starting utilization
+   * - M7 strap pitch and offset derived
+     - release 1.3 set them for its own columns (9.152 and 3.666 um)
+     - a third of the mean macro column pitch on whole M7 tracks (9.024 um,
+       141 tracks) and the offset that centres the pairs on the columns
+       (3.688 um), computed by the grid script from the placed macros.
+       ``make drop_straps`` checks that a pair lies over every column
+   * - Port buffers at their pins
+     - release 1.3 placed the port buffers of ``sts_txq_depth`` 44 to 69 um
+       from their pins, and the views' models were 6.6 ps optimistic there
+       ("Views 8")
+     - after global placement each port buffer is moved to the nearest free
+       sites beside its pin, in the edge row or the next rows inward, fixed
+       through the placement stage so that the legalizer moves other cells
+       around it, and set free for the repairs at the tree stage
+       (``flow/port_buffers.tcl``). 2,342 buffers, at most 6.1 um from pin to
+       buffer ("Placement 2")
+   * - Read registers in their channel
+     - 585 of the 1,024 read registers had drifted out of their pair's
+       channel toward the crossbar, so the SRAMs' read data crossed the macro
+       columns on M6, the one horizontal layer open over a macro. Global route
+       overflowed on 1,330 gcell edges, most on M6 over the four middle
+       columns ("Placement 2")
+     - after global placement each read register is brought back across the
+       nearest edge of its pair's channel, where the plan puts it
+       (``flow/read_registers.tcl``). Global route overflowed on 730 edges,
+       against 788 in release 1.3
 
 Estimates and open points
 -------------------------

@@ -21,7 +21,7 @@ DROP_LIMIT_PCT ?= $(shell sed -n 's/^ir_drop_pct = //p' signoff/furling_lwc.limi
 DROP_M7_PITCH  ?= 5.4
 DROP_M7_OFFSET ?= 2.7
 DROP_MACRO_BOX  = 8.36x28
-DROP_DIE        = $(shell sed -n 's/^export FLOW_DIE_AREA *= *//p' flow/config.mk)
+DROP_DIE        = $(FLOW_DIE_AREA)
 DROP_TIMER     ?= openroad -no_init -no_splash -threads 3 -exit
 
 drop_environment = DROP_OUT=$(abspath $(1)) DROP_LEFS="$(DROP_LEFS)" DROP_LIBS="$(DROP_LIBS)" \

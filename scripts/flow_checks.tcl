@@ -97,6 +97,9 @@ result "unconstrained endpoints" $unconstrained
 
 # negative slack outside the pending list
 set pending {}
+if {![file exists $::env(FLOW_PENDING)]} {
+  utl::error FLW 970 "no pending list $::env(FLOW_PENDING)"
+}
 if {[file exists $::env(FLOW_PENDING)]} {
   set channel [open $::env(FLOW_PENDING)]
   foreach line [split [read $channel] \n] {
@@ -143,7 +146,7 @@ foreach {check corner kind item_corner} {max slow setup SS max fast setup FF min
     }
   }
 }
-result "negative slack not in signoff/pending" $negative
+result "negative slack not in the pending list ([file tail [file dirname $::env(FLOW_PENDING)]]/[file tail $::env(FLOW_PENDING)])" $negative
 
 # the layout itself is checked once, with the flow's mode
 if {$mode != "FULL"} {

@@ -111,8 +111,10 @@ module = "link_ctrl"
 text = ["end else if (map_commit) begin"]
 reason = "the pending map gate opens only with map_commit or in reset, so the branch without either is taken only in shift, which the bench does not run"
 
-# Release 1.3 is a new layout of release 1.2's RTL. Integration has placed the pins, so the ports,
-# pins, pin order and outline stay as release 1.2's final DEF has them, which `make release_1_2` builds.
-[frozen]
-start = "build/release_1_2/eco/final/furling_lwc.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+# Release 1.5 is a derivative layout of release 1.4's RTL with its own outline, derived from its
+# synthesized area at 57% ("Furling-LWC specification", section "Outline"). Its pins are placed afresh,
+# so nothing is held to an earlier release's DEF. The die must stay within the derived outline, inside
+# the locked bound.
+[[goal]]
+figure = "die_area_um2"
+max = 24033.1

@@ -851,3 +851,145 @@ model's check fails there as intended.
        reached at about 125 um, so the BUFx4 is needed only for a route that
        long
      - RC ladder of the new net, open timer
+
+Release 1.5 outline review
+--------------------------
+
+The outline of release 1.5 ("Furling-LWC specification", section "Outline")
+was reviewed before the layout by one reviewer who had only the requirements,
+the architecture plan and a proposal: the outline's derivation and figures,
+the columns, bands and macro positions, the pin groups and pitches, the grid
+and the centre-line track counts of a first placement. The review read the
+kit's technology LEF, track settings and SRAM views, and ran no tool. It
+worked through the pins on each edge, the macro columns and channels, the
+strap pitch and the static drop, and the routing demand across the centre
+line. Its findings and the runs that answer them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 47
+
+   * - Item
+     - Finding
+     - Severity
+     - Answer
+   * - O1
+     - The M5 straps (5.4 um pitch, 112.5 tracks) fall on about 7% of the
+       0.144 um pin tracks of the south and north groups, so some pins lie on a
+       strap's track
+     - risk
+     - pins kept. Detailed routing left 0 violations and the flow's router
+       check passed ("Placement 2"); sign-off's drc and lvs on the final GDS
+       are in "Sign-off 10"
+   * - O2
+     - ``core_pll`` has one free track to its neighbours in the centre group;
+       a buffer on a clock port would add to the tree; ``bus_ready`` has about
+       27 ps of margin at the plan's figures
+     - risk
+     - the four clock ports get no port buffer (2,342 buffers for the other
+       ports). Core insertion from ``core_pll`` is 329.0 ps in FULL and
+       394.4 ps in HALF at SS against 380 and 450 ps (clock report on the
+       first sign-off run's parasitics, "Sign-off 10"). Sign-off's slack
+       includes the ``bus_ready`` paths. No slack by slot was reported
+   * - O3
+     - the ring and test pins sit mid-edge, in the rows of channel 0, and the
+       scan ports of the east half cross the centre line
+     - risk
+     - pins kept in release 1.3's order. At global route the west third of
+       the macro band has 48 of the 730 edges over, the fewest of the three
+       thirds ("Placement 2"). The scan nets across the centre line were not
+       counted
+   * - O4
+     - channels are 16.58 and 16.61 um in turn (a macro column is 502.5
+       sites); each channel faces 416 SRAM pins; the lower SRAM's 64 tied
+       write-mask pins sit under the upper SRAM's read data
+     - risk
+     - the channel widths are now stated in the specification. The
+       overflow's cause was traced to read registers outside their channels
+       and fixed ("Placement 2"). The remaining stripes stand at the SRAMs'
+       pin edges. The 1,024 write-mask pins keep a tie cell each, and an
+       upper SRAM mirrored about x was not tried: both stay open
+   * - O5
+     - the east halo faces no pins; the crossbar band's first row is partly
+       under the halo
+     - note
+     - halo kept. The macros, keep-outs and band densities pass the floorplan
+       check on the placed design (``make check_floorplan``, "Sign-off 10")
+   * - O6
+     - the M7 derivation holds when the offset counts from the core's origin
+       to the first strap's edge; the alignment adds little, since M6
+       reaches every SRAM; the supply pins move for integration
+     - note
+     - the offset counts from the core's origin, as the grid script applies
+       it. ``make drop_straps`` on the final DEF finds a VDD and VSS pair over
+       each of the 8 columns. The supply pin moves are in "Furling-LWC
+       integration notes" ("Views 9")
+   * - O7
+     - the drop was expected at about 1.39% (sign-off) and 1.68% (SRAM view's
+       power), 0.3 points inside the limit; the SRAM straps' link to M6 and M7
+       is not stated
+     - risk
+     - ``make drop_view_power`` on the final layout: 1.660% (VDD) and 1.640%
+       (VSS) at the view's 7.375 mW per SRAM, 1.312% and 1.306% at 1.5 mW,
+       against 1.642% and 1.625% in release 1.3. The flow's check of
+       unconnected supplies passed, and sign-off's grid and ir checks are in
+       "Sign-off 10"
+   * - O8
+     - M6 holds most of the overflow yet keeps the stock strap pitch
+     - note
+     - 649 of the 730 edges over are on M6. The M6 pitch was not changed,
+       since the drop at the view's power is 0.34 points from the limit; not
+       tried
+   * - O9
+     - the centre-line count of 4,642 usable tracks includes M2 and M4
+       tracks in the macro band that end at macro column 3; about 2,718 can
+       carry a crossing net, and the 2,369 nets of the first placement fill
+       87% of them
+     - fault (figures)
+     - accepted: the flow's report counts the tracks at the line itself.
+       Global route of the final build has 2,072 nets across the line and
+       730 edges over, 62 of them in the middle third of the crossbar band
+       ("Placement 2"). The section "Centre-line tracks" keeps release 1.0's
+       estimate
+   * - O10
+     - about 1,345 of the crossing nets are not the broadcast and are not
+       accounted for
+     - risk
+     - the overflowing edges' nets were traced to their drivers, which found
+       the read data and read registers ("Placement 2"). The nets across the
+       centre line were not classified, and this stays open
+   * - O11
+     - no same-RTL baseline on the old outline
+     - risk
+     - release 1.4's netlist on release 1.0's outline: 812 edges over, 586
+       with the read registers in their channels, against 1,330 and 730 on
+       the new outline ("Placement 2")
+   * - O12
+     - the lockstep enable stays within 120 um only with the deskew control
+       near the middle of the macro band
+     - risk
+     - no region was set. Sign-off's setup at every corner includes the
+       enable's paths ("Sign-off 10"); the routed length of the enable tree
+       was not measured
+   * - O13
+     - the broadcast from lane 0 to slot 15 is 225 to 260 um, not 212 um
+     - note
+     - sign-off's setup covers it; no slack by source lane was reported
+   * - O14
+     - signals route from M2, where the requirements say M1 to M7
+     - note
+     - as in releases 1.0 to 1.4: M1 carries the cells' pins and rails, and
+       the floorplan check holds the lowest signal layer to M1 or M2
+   * - O15
+     - the band densities come from synthesis, and the lane strip takes
+       about 1,200 port buffers
+     - note
+     - placed: lane strip 64.3%, macro band 69.7%, crossbar band 56.4%,
+       north strip 61.3%, against the block's 65.4%, all within 10 points
+       ("Placement 2")
+   * - O16
+     - a new outline changes targets that were fixed at freeze
+     - note
+     - the locked die bound stays. Release 1.5's configuration adds its own
+       die area goal, its pending list drops the starting utilization row,
+       and the floorplan check holds 57% within half a point

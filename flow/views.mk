@@ -33,7 +33,7 @@ $(FLOW_STAMPS)/views: FORCE
 	$(call content_stamp,$(VIEW_INPUTS),$(abspath $(VIEW_DATABASE) $(VIEW_GDS)))
 
 # hand-off views
-# They are built from any final database and GDS, release 1.3's by default.
+# They are built from any final database and GDS, the current release's by default.
 VIEW_DATABASE ?= $(RELEASE_RESULTS)/6_final.odb
 VIEW_GDS      ?= $(RELEASE_FINAL)/furling_lwc.gds
 
@@ -157,13 +157,19 @@ views_compare_fails: $(FLOW_WORK)/views/compare/flat_full_ff.txt
 	grep -q '^FAIL full_ff' $(FLOW_WORK)/cases/views_compare/report.txt
 
 # the LEF against an earlier release's, written by the same script from that release's final database
-# Release 1.3 is compared with release 1.2, whose supply pins it moved, so supply pins are listed. A release
-# that keeps the grid, such as a metal-only ECO, sets LEF_COMPARE_SUPPLY=same, and then they must match.
-LEF_BEFORE_DATABASE ?= $(RELEASE_1_2_WORK)/results/asap7/furling_lwc/eco/6_final.odb
-LEF_BEFORE_VIEWS    ?= $(RELEASE_1_2_WORK)/views
+# Every port must keep its edge and its place in the order along the edge. Release 1.5 is compared with
+# release 1.4 in a new outline, so its pin moves, size change and supply pattern are listed. A release that
+# keeps the pins or the grid, such as a metal-only ECO, sets LEF_COMPARE_PINS=same or LEF_COMPARE_SUPPLY=same,
+# and then they must match shape for shape.
+RELEASE_1_4_FINAL   ?= build/release_1_4/final
+RELEASE_1_4_VIEWS   ?= build/release_1_4/views
+LEF_BEFORE_DATABASE ?= $(RELEASE_1_4_FINAL)/furling_lwc.odb
+LEF_BEFORE_VIEWS    ?= $(RELEASE_1_4_VIEWS)
 LEF_BEFORE           = $(LEF_BEFORE_VIEWS)/furling_lwc.lef
+LEF_COMPARE_PINS    ?= listed
 LEF_COMPARE_SUPPLY  ?= listed
-.PHONY: views_lef_compare views_lef_compare_fails
+LEF_COMPARE          = python3 scripts/lef_compare.py --pins $(LEF_COMPARE_PINS) --supply $(LEF_COMPARE_SUPPLY)
+.PHONY: views_lef_compare views_lef_compare_fails views_lef_order_fails
 
 $(LEF_BEFORE): $(LEF_BEFORE_DATABASE) flow/views_abstract.tcl
 	mkdir -p $(@D)
@@ -172,30 +178,41 @@ $(LEF_BEFORE): $(LEF_BEFORE_DATABASE) flow/views_abstract.tcl
 
 views_lef_compare: $(VIEWS)/furling_lwc.lef $(LEF_BEFORE)
 	mkdir -p $(FLOW_WORK)/views
-	python3 scripts/lef_compare.py --supply $(LEF_COMPARE_SUPPLY) $(LEF_BEFORE) $(VIEWS)/furling_lwc.lef \
+	$(LEF_COMPARE) $(LEF_BEFORE) $(VIEWS)/furling_lwc.lef \
 	  > $(FLOW_WORK)/views/lef_compare.txt; status=$$?; cat $(FLOW_WORK)/views/lef_compare.txt; exit $$status
 
-# bus_ready's pin moved by one track must fail the comparison
+# bus_ready's pin moved by one track must fail the comparison of a release that keeps its pins
+# The case edits release 1.3's coordinates, which release 1.4 keeps.
 views_lef_compare_fails: $(VIEWS)/furling_lwc.lef $(LEF_BEFORE)
+	@test "$(LEF_COMPARE_PINS)" = same || { echo "views_lef_compare_fails: LEF_COMPARE_PINS=$(LEF_COMPARE_PINS) lists pin moves"; exit 1; }
 	mkdir -p $(FLOW_WORK)/views/cases
 	sed -f tests/cases/lef_pin_moved.sed $(VIEWS)/furling_lwc.lef > $(FLOW_WORK)/views/cases/lef_pin_moved.lef
 	! cmp -s $(VIEWS)/furling_lwc.lef $(FLOW_WORK)/views/cases/lef_pin_moved.lef
-	! python3 scripts/lef_compare.py --supply $(LEF_COMPARE_SUPPLY) $(LEF_BEFORE) $(FLOW_WORK)/views/cases/lef_pin_moved.lef \
+	! $(LEF_COMPARE) $(LEF_BEFORE) $(FLOW_WORK)/views/cases/lef_pin_moved.lef \
 	  > $(FLOW_WORK)/views/cases/lef_compare.txt
 	grep -q '^FAIL pin bus_ready: shapes differ' $(FLOW_WORK)/views/cases/lef_compare.txt
 
+# bus_data[0] and bus_data[1] swapped must fail on the pin order of the north edge
+views_lef_order_fails: $(VIEWS)/furling_lwc.lef $(LEF_BEFORE)
+	mkdir -p $(FLOW_WORK)/views/cases
+	awk -f tests/cases/lef_pins_swapped.awk $(VIEWS)/furling_lwc.lef $(VIEWS)/furling_lwc.lef \
+	  > $(FLOW_WORK)/views/cases/lef_pins_swapped.lef
+	! cmp -s $(VIEWS)/furling_lwc.lef $(FLOW_WORK)/views/cases/lef_pins_swapped.lef
+	! $(LEF_COMPARE) $(LEF_BEFORE) $(FLOW_WORK)/views/cases/lef_pins_swapped.lef \
+	  > $(FLOW_WORK)/views/cases/lef_order.txt
+	grep -q '^FAIL edge north: pin order changed at 2 of ' $(FLOW_WORK)/views/cases/lef_order.txt
+
 # release 1.4
 # The metal-only ECO's views come from its own final database into a folder of their own. Its LEF is
-# compared with release 1.3's, whose size, pins and grid the ECO must keep. The read-back runs ahead of
-# the model comparison, which fails at sts_txq_depth on this layout as on release 1.3's, so that both
-# are reported.
-RELEASE_1_4_FINAL ?= build/release_1_4/final
-RELEASE_1_4_VIEWS ?= build/release_1_4/views
+# compared with release 1.3's, written from release 1.3's final database in its own folder (make
+# release_1_3), whose size, pins and grid the ECO must keep. The read-back runs ahead of the model
+# comparison, which fails at sts_txq_depth on this layout as on release 1.3's, so that both are reported.
 VIEWS_1_4 = $(MAKE) --no-print-directory VIEWS=$(RELEASE_1_4_VIEWS) FLOW_WORK=$(RELEASE_1_4_VIEWS)_work \
   VIEW_DATABASE=$(RELEASE_1_4_FINAL)/furling_lwc.odb VIEW_GDS=$(RELEASE_1_4_FINAL)/furling_lwc.gds \
-  LEF_BEFORE_DATABASE=$(VIEW_DATABASE) LEF_BEFORE_VIEWS=$(VIEWS) LEF_COMPARE_SUPPLY=same
+  LEF_BEFORE_DATABASE=$(R13_FINAL)/furling_lwc.odb LEF_BEFORE_VIEWS=$(R13)/views \
+  LEF_COMPARE_PINS=same LEF_COMPARE_SUPPLY=same
 .PHONY: views_release_1_4
-views_release_1_4: $(VIEWS)/furling_lwc.lef
-	$(VIEWS_1_4) views views_lef_compare views_lef_compare_fails views_load_fails
+views_release_1_4:
+	$(VIEWS_1_4) views views_lef_compare views_lef_compare_fails views_lef_order_fails views_load_fails
 	$(VIEWS_1_4) -o views_compare views_load
 	$(VIEWS_1_4) views_compare

@@ -362,6 +362,19 @@ In the four mutant checks below, with another check running beside each, the
 twelve runs took 18.9 to 22.6 s together in sign-off's bench check, against
 17.8 to 20.4 s with the bench of release 1.3 and a budget of 40 s.
 
+The bench in release 1.5
+------------------------
+
+From release 1.5, ``tb/furling_lwc_tb.sv`` and ``model/furling_lwc_model.sv``
+are release 1.4's bench and model with the patches of ``eco/release_1_4/``
+applied, as the specification locks them. Release 1.5 changes only the
+layout, and the bench was not changed for it. Its runs, coverage, mutant draws
+and the gate-level runs on release 1.5's final netlist are sign-off's ("Sign-off
+10"). No weakness of the bench was found during release 1.5 beyond those listed
+under "Not covered", "Surviving mutants" and "Mutants of release 1.4". The
+mutation copies of ``tests/cases`` (``make bench_mutations``) were run again on
+release 1.4's RTL in ``rtl/`` with the locked bench, and all 15 were caught.
+
 Retrain fix tests of release 1.4
 --------------------------------
 

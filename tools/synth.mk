@@ -10,8 +10,8 @@ synth: $(SYNTH_DIR)/furling_lwc.v
 # checkout dates every source file anew.
 $(SYNTH_DIR)/sources.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(SYNTH_SOURCES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(SYNTH_SOURCES) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 .PHONY: FORCE
 FORCE:

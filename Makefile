@@ -125,10 +125,11 @@ endif
 # content stamps
 # A stage is redone only when the checksum of its inputs changes. Its stamp keeps its date
 # otherwise, because a fresh checkout dates every source file anew.
+# Builds that run side by side may check one stamp at once, so each writes its own new copy.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "$(@F): inputs changed"; fi
 endef
 
 .PHONY: FORCE

@@ -12,7 +12,10 @@ Pins
 ----
 
 Pins sit on three edges, and each interface lies over the logic that serves
-it.
+it. Release 1.5 has a die of 219.24 by 109.62 um (221.94 by 110.97 um in
+releases 1.1 to 1.4). Every port keeps its edge, its layer and its place in
+the order along the edge, and every pin moves with the smaller outline (see
+Release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +53,9 @@ it.
 Bus slots. Slot j holds the 64 bits 8(j+16m)+7 : 8(j+16m) of ``bus_data`` for
 m = 0 to 7, which are bytes j, j+16, ..., j+112 of the word. Within a slot the
 pins run from west to east in ascending bit order, byte m = 0 first. A slot's
-column is 13.74 um wide (the 219.78 um core over 16), and its 64 pins stand
-0.144 um apart (three M5 tracks), 9.2 um in all, centred on the column.
+column is 13.57 um wide in release 1.5 (the 217.08 um core over 16, 13.74 um
+in release 1.4), and its 64 pins stand 0.144 um apart (three M5 tracks),
+9.2 um in all, centred on the column.
 The link layer's bus registers should be placed in the same order, so that no
 bus wire crosses another slot.
 
@@ -337,15 +341,15 @@ Power
 -----
 
 The block's supply pins are its M7 straps, 0.288 um wide and running the
-height of the core. From release 1.3 they stand at a pitch of 9.152 um, 24 on
-each rail, with the VDD straps centred at x = 5.130 + 9.152k um (k = 0 to 23)
+height of the core. In release 1.5 they stand at a pitch of 9.024 um, 24 on
+each rail, with the VDD straps centred at x = 5.152 + 9.024k um (k = 0 to 23)
 and each VSS strap 0.384 um west of its VDD strap, so that a pair lies over
-the middle of every SRAM column. Releases 1.1 and 1.2 had 21 pairs at a pitch
-of 10.8 um. The signal pins, the outline and the LEF's size are unchanged, so
-only a top grid that lines its own vias or straps up with the old pitch must
-move them. A top that crosses the block with horizontal M8 straps still meets
-every M7 pin. The easternmost pair now ends 6.17 um from the die's east edge
-("Grid 1").
+the middle of every SRAM column. The easternmost pair ends 6.39 um from the
+die's east edge. Releases 1.3 and 1.4 had the same pattern at a pitch of
+9.152 um (VDD at x = 5.130 + 9.152k um), and releases 1.1 and 1.2 had 21 pairs
+at a pitch of 10.8 um. A top grid that lines its own vias or straps up with
+the block's straps must therefore follow the release that it integrates. A top
+that crosses the block with horizontal M8 straps meets every M7 pin.
 
 The static drop budget is 2% of the supply on each rail, counting 1.5 mW in
 each of the 16 SRAMs. Drops in the levels above add to it, so the chip's grid
@@ -903,11 +907,13 @@ against its state at creation, so there it would report the two used cells.
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed database into build/views/.
-Any other final database and GDS can be named instead (``VIEW_DATABASE``,
-``VIEW_GDS``, with ``VIEWS`` for the folder), and ``make views_release_1_4``
-builds release 1.4's from build/release_1_4/final/ into build/release_1_4/views/,
-compares their LEF with release 1.3's and reads them back. It runs the model
+``make views`` builds the views from the routed database of ``make flow``, which
+is release 1.5's, into build/views/. Any other final database and GDS can be
+named instead (``VIEW_DATABASE``, ``VIEW_GDS``, with ``VIEWS`` for the folder),
+and ``make views_release_1_4`` builds release 1.4's from build/release_1_4/final/
+into build/release_1_4/views/, compares their LEF with release 1.3's, written
+from release 1.3's final database in build/release_1_3/final/ (``make
+release_1_3``), and reads them back. It runs the model
 comparison last, which fails at ``sts_txq_depth`` (see Long port nets), so the
 target ends in that failure after the read-back has passed.
 Liberty and SPEF of a corner each come from a session with that corner alone,
@@ -966,7 +972,8 @@ estimate.
 The platform has one set of RC rules, so the three SPEF files carry the same
 parasitics. Sign-off extracts its own, and on the views of release 1.3 the worst
 setup slack at SS is 3.2 ps lower in FULL, 8.1 ps lower in HALF and 11.8 ps lower
-in SHIFT than "Sign-off 8" found (run "Views 7").
+in SHIFT than "Sign-off 8" found (run "Views 7"). The views of release 1.5 have
+not yet been read against sign-off's figures.
 
 The LEF of release 1.2 has release 1.1's size and pins, line for line, and its
 netlist has the same ports. Its obstructions on M2 to M7 and on the threshold
@@ -974,8 +981,23 @@ implant layers differ, because the ECO routed 3,328 nets again and placed new
 cells ("Views 6"). The LEF of release 1.3 has release 1.2's size and all 2,347
 signal pins shape for shape, and the same ports. Its supply pins follow the new
 M7 straps (24 on each rail), and its obstructions follow the new layout
-(``make views_lef_compare``, "Views 7"). The LEF of release 1.4 is release 1.3's
-byte for byte (see Release 1.4 below).
+("Views 7"). The LEF of release 1.4 is release 1.3's byte for byte (see
+Release 1.4 below). The LEF of release 1.5 has a new size, and every pin and
+supply strap moves with it (see Release 1.5 below).
+
+``make views_lef_compare`` compares the LEF with release 1.4's, written by the
+same script from release 1.4's final database. It fails when a port is missing
+from either LEF, stands on no single edge or changes edge, or when the order
+of the ports along an edge changes. The moves themselves are listed, not
+checked: the size change, each edge's pin count, order, layer, pitch and the
+smallest, largest and mean move of its pins, bus by bus, and the supply
+straps' count, width, pitch and extent. With ``LEF_COMPARE_PINS=same`` and
+``LEF_COMPARE_SUPPLY=same``, as ``make views_release_1_4`` sets them for a
+metal-only ECO, the size and every pin shape must also match.
+``make views_lef_order_fails`` swaps the pins of ``bus_data[0]`` and
+``bus_data[1]`` in a copy of the LEF and requires the failure on the north
+edge's order, and ``make views_lef_compare_fails`` moves ``bus_ready`` by one
+track in a copy of release 1.4's LEF and requires the failure on its shapes.
 
 In SHIFT every clock gate is held open by ``scan_en``. The kit's clock gate
 Liberty (``ICG*`` in the sequential libraries) gives the fall arc from ``CLK``
@@ -1054,10 +1076,46 @@ together, two inputs of one AO32 on one net had made ``sts_txq_depth[2]``'s
 model 15 ps pessimistic. On releases 1.3 and 1.4 (runs "Views 7" and "Views 8")
 the comparison fails at the ``sts_txq_depth`` inputs alone, whose hold the models
 read up to 6.6 ps optimistic at SS (6.2 ps in FULL) and whose setup up to 5.4 ps
-pessimistic. Every other port stays within the bound. The comparison fails above the bound, and also
-for a missing model, a port group without a path, a line that it cannot parse and
-a timer error. ``make views_compare_fails`` reads the SS model in the FF session
-and requires that failure.
+pessimistic. Every other port stays within the bound. On release 1.5 (run
+"Views 9") the comparison passes at every port of both models at every corner,
+``sts_txq_depth`` included. Worst differences over both models and the three
+corners, model slack minus flat slack, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port groups
+     - Optimistic by
+     - Pessimistic by
+   * - PIPE lanes
+     - 1.64 (``pipe_rx_status[42]``, hold at SS)
+     - 0.83 (the same port, setup at SS)
+   * - ``sts_*`` outputs
+     - 0.80 (``sts_link_up``, hold at FF)
+     - 1.42 (``sts_core_edge``, setup at SS)
+   * - ``bus_data`` slots
+     - 0.89 (slot 10, hold at FF)
+     - 1.04 (slot 7, setup at FF)
+   * - ``sts_txq_depth``
+     - 0.87 (bit 3, hold in HALF at SS)
+     - 0.48 (bit 14, hold in FULL at FF)
+   * - ``bus_valid``, ``bus_ready``
+     - 0.80
+     - 0.82
+   * - ``pipe_rate``
+     - 0.72
+     - none
+   * - ring
+     - 0.44
+     - 0.35
+   * - resets, ``scan_in``, ``scan_out``
+     - none
+     - 356 (``scan_out[17]``, setup in HALF at SS)
+
+The comparison fails above the bound, and also for a missing model, a port group
+without a path, a line that it cannot parse and a timer error. ``make
+views_compare_fails`` reads the SS model in the FF session and requires that
+failure.
 
 Long port nets. Release 1.3's layout placed the port buffers of ``sts_txq_depth``
 44 to 69 um from their pins, part of the way to the link controller's registers
@@ -1071,13 +1129,15 @@ optimistic and setup pessimistic. The error follows the net's Elmore delay, abou
 0.5 ps for each ps of it, and is 6.6 ps at ``sts_txq_depth[3]``, whose net is the
 longest ("Views 8"). A Liberty pin cannot carry the resistance, so only a layout
 with the buffers at their pins removes it, and the metal-only ECO of release 1.4
-keeps it.
+keeps it. In release 1.5 the buffers of ``sts_txq_depth`` stand 4.6 to 22.1 um
+from their pins, behind 0.16 to 0.60 kohm and 0.7 to 3.6 fF of port net, and
+the models read their hold at most 0.9 ps optimistic ("Views 9").
 
 Against sign-off's parasitics. The bound holds against flat timing with the
-views' own SPEF. Flat timing with the SPEF of "Sign-off 8" in its place reads the
-same models further off, because the views' SPEF carries 7.7% more capacitance
-than sign-off's. Worst differences over both models and the three corners, model
-minus flat, in ps:
+views' own SPEF. On release 1.3, flat timing with the SPEF of "Sign-off 8" in its
+place read the same models further off, because the views' SPEF carries 7.7% more
+capacitance than sign-off's. Worst differences over both models and the three
+corners, model minus flat, in ps (release 1.3, "Views 8"):
 
 .. list-table::
    :header-rows: 1
@@ -1104,11 +1164,13 @@ minus flat, in ps:
      - 6.0
      - 5.9
 
-A top that times the block from the models must therefore take 10 ps of hold
-margin at the ``sts_txq_depth`` inputs, which covers both readings. A top that
-needs the other ports' hold to sign-off's reading must take the figures above as
-its margin in place of the bound, or time the block flat from the netlist with
-sign-off's SPEF, which is not among the views.
+A top that times release 1.3 or 1.4 from the models must therefore take 10 ps
+of hold margin at the ``sts_txq_depth`` inputs, which covers both readings.
+Release 1.5 needs no such margin against the views' own parasitics. Its models
+have not yet been compared with flat timing on sign-off's parasitics, so until
+they are, a top that needs the ports' hold to sign-off's reading takes the
+figures above as its margin in place of the bound, or times the block flat from
+the netlist with sign-off's SPEF, which is not among the views.
 
 Derates. The models' clock-to-output and combinational arcs are written without
 the block's derates, while their setup and hold checks already include them.
@@ -1138,8 +1200,9 @@ wired straight to the wrapper's ports of the same names:
 
 In HALF the ``pclk_rst_n`` bound is 2,000 ps. The plain ``-from`` bound stays for
 the arc from ``core_rst_n`` to ``bus_valid``, which passes no register. With
-these lines the reset and scan ports are never optimistic, but up to 340 ps
-pessimistic. The clock arrivals on the release 1.2 layout (run "Views 6"), in ps:
+these lines the reset and scan ports are never optimistic, but up to 356 ps
+pessimistic on release 1.5 (340 ps on release 1.2). The clock arrivals on the
+layouts of release 1.5 (run "Views 9") and release 1.2 (run "Views 6"), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -1147,10 +1210,16 @@ pessimistic. The clock arrivals on the release 1.2 layout (run "Views 6"), in ps
    * - Model
      - Smallest arrival SS, TT, FF
      - Largest arrival SS, TT, FF
-   * - FULL
+   * - FULL, release 1.5
+     - 16.9, 11.4, 8.8
+     - 327.6, 248.7, 208.3
+   * - HALF, release 1.5
+     - 16.9, 11.4, 8.8
+     - 394.3, 293.7, 241.8
+   * - FULL, release 1.2
      - 20.9, 14.3, 11.1
      - 310.1, 242.0, 208.3
-   * - HALF
+   * - HALF, release 1.2
      - 20.9, 14.3, 11.1
      - 384.4, 288.5, 238.7
 
@@ -1175,6 +1244,155 @@ name of the netlist's top and changes the flat timing of the output ports once
 it is loaded. The worst setup and hold of every mode and corner are written to
 build/flow/views/load/slack.txt. ``make views_load_fails`` reads SHIFT at SS
 with the kit's library and requires the failure on the unclocked registers.
+The figures of release 1.5 are given below, beside release 1.4's.
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 lays out release 1.4's RTL again in a smaller outline, a die of
+219.24 by 109.62 um with a core of 217.08 by 107.46 um at (1.08, 1.08) um.
+Every view changes, the LEF and the pins included, so integration must take all
+of them again. Each port keeps its edge, its layer and its place in the order
+along the edge, and the netlist has the same 2,347 ports in the same order. The
+figures below compare the views built from the final databases of both releases
+by the same scripts ("Views 9").
+
+The pins move along their edges as the columns shrink. Each lane column and
+bus slot is 13.57 um wide in place of 13.74 um, so the groups of pins over the
+columns move further west the further east they stand. Moves are given in um,
+negative to the west on the north and south edges and to the south on the west
+edge, as ``make views_lef_compare`` lists them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pitch (um)
+     - Move (um)
+   * - north
+     - ``bus_data`` slots 0 to 15, 1,024 pins
+     - M5
+     - 0.144
+     - slot j as a whole, from -0.096 (slot 0) to -2.592 (slot 15), mean -1.350
+   * - north, centre
+     - ``bus_valid``, ``bus_ready``, ``sts_txq_depth``, ``sts_*`` outputs,
+       ``core_pll``, ``core_rst_n``, 33 pins
+     - M5
+     - 0.096
+     - -1.344 each
+   * - south
+     - PIPE lanes 0 to 15, 1,152 pins
+     - M5
+     - 0.144 within a lane
+     - lane p as a whole, from -0.096 (lane 0) to -2.592 (lane 15), mean -1.350
+   * - south, centre
+     - ``pclk``, ``pclk_rst_n``, ``pipe_rate``
+     - M5
+     - 0.096
+     - -1.344 each
+   * - west
+     - ring, ``ring_clk``, ``ring_rst_n``, ``scan_in``, ``scan_out``,
+       ``scan_clk``, ``scan_en``, ``test_mode``, 135 pins
+     - M4
+     - 0.768
+     - -0.672 each
+
+The supply pins are the 24 M7 straps of each rail at the new pitch of 9.024 um
+(see Power). Strap k moves by 0.022 - 0.128k um, from +0.022 to -2.922 um, and
+each strap now ends at y = 108.549 um in place of 109.899 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.5 against release 1.4
+     - Integration
+   * - ``furling_lwc.lef``
+     - size 219.24 by 109.62 um; every signal pin and supply strap moves as
+       above; new obstructions on every layer
+     - read again, top connections moved to the new pins
+   * - ``furling_lwc.v``
+     - 73,701 cells in place of 74,487; the same 2,347 ports
+     - read again
+   * - ``furling_lwc_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - 75,292 nets in place of 76,081, with 142.3 pF against 156.4 pF in all
+     - read again
+   * - the six timing models
+     - new arcs and checks; at HALF and SS the pins of ``sts_txq_depth``
+       carry at most 4.2 fF and those of ``scan_in`` 4.3 fF, against 14.0 and
+       22.3 fF in release 1.4
+     - read again
+   * - ``furling_lwc.gds``
+     - the new layout
+     - merge again
+   * - ``furling_lwc_full.sdc``, ``_half.sdc``, ``_shift.sdc``
+     - the same budgets; each budget names a register of the new layout as its
+       reference
+     - read again
+
+Read back in every mode and corner, every session passed, and ``make
+views_load_fails`` failed as required on SHIFT at SS with the kit's library
+(13,168 registers without a rising edge). Worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, release 1.4
+     - Setup, release 1.5
+     - Hold, release 1.4
+     - Hold, release 1.5
+   * - FULL, SS
+     - +21.3
+     - +21.7
+     - +29.5
+     - +27.8
+   * - FULL, TT
+     - +117.1
+     - +120.2
+     - +18.2
+     - +15.9
+   * - FULL, FF
+     - +163.7
+     - +163.1
+     - +11.3
+     - +10.2
+   * - HALF, SS
+     - +70.1
+     - +102.2
+     - +29.5
+     - +27.8
+   * - HALF, TT
+     - +192.1
+     - +187.5
+     - +18.2
+     - +15.9
+   * - HALF, FF
+     - +238.0
+     - +233.8
+     - +11.3
+     - +10.2
+   * - SHIFT, SS
+     - +7,353.9
+     - +7,403.5
+     - +30.3
+     - +27.8
+   * - SHIFT, TT
+     - +7,559.9
+     - +7,590.1
+     - +18.4
+     - +17.8
+   * - SHIFT, FF
+     - +7,665.7
+     - +7,686.6
+     - +12.2
+     - +11.7
+
+The model comparison passes at every port, ``sts_txq_depth`` included, with
+at most 1.64 ps of optimism (see Timing models against flat timing), so the
+10 ps hold margin that releases 1.3 and 1.4 need there does not apply.
 
 Release 1.4
 ~~~~~~~~~~~

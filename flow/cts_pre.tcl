@@ -1,20 +1,6 @@
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] report_timing_stage.tcl]
 
-# port buffers that the placement stage fixed beside their pins are set free for the repairs
-# (flow/port_buffers.tcl)
-if {[info exists ::env(FLOW_PORT_BUFFERS)] && $::env(FLOW_PORT_BUFFERS) eq "pin"} {
-  set freed 0
-  foreach inst [$block getInsts] {
-    if {[odb::dbIntProperty_find $inst port_buffer] != "NULL"} {
-      $inst setPlacementStatus PLACED
-      $inst setDoNotTouch 0
-      incr freed
-    }
-  }
-  puts "port buffers: $freed set free for the repairs"
-}
-
 # clock wires estimated on M5
 # The tree is routed from M4 up, and M5 has 19 ohm/um against the platform's clock
 # estimate of 51, which would build a deeper and later tree than the routes need.
@@ -94,6 +80,15 @@ proc split_by_location {items size} {
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]
+# From release 1.5 the port buffer stays at its pin and the tree hangs from its output.
+if {[info exists ::env(FLOW_PORT_BUFFERS)] && $::env(FLOW_PORT_BUFFERS) eq "pin"} {
+  foreach iterm [$scan_enable getITerms] {
+    set inst [$iterm getInst]
+    if {[odb::dbIntProperty_find $inst port_buffer] != "NULL"} {
+      set scan_enable [[$inst findITerm Y] getNet]
+    }
+  }
+}
 set old_buffers {}
 set loads [scan_enable_loads $scan_enable 0 old_buffers]
 foreach iterm $loads {

@@ -5,9 +5,10 @@
 # whose input is an input port's net, or whose output is an output port's net, scan ports
 # included) is moved to the nearest free sites beside its own pin, in the row along the edge or
 # the next rows inward, in the order of the pins along the edge. Free means inside a row (rows stop
-# short of each macro by its halo), on no fixed cell (taps) and on no port buffer placed before. The buffers are then fixed and kept
-# from resizing until the tree stage (flow/cts_pre.tcl) sets them free again, so that the
-# legalizer of the placement stage moves the other cells around them, not them.
+# short of each macro by its halo), on no fixed cell (taps) and on no port buffer placed before.
+# Each becomes a BUFx4, the drive that the constraints give the block's inputs, and stays fixed and
+# untouched to the end, so that the legalizer moves the other cells around it and no repair resizes,
+# moves or removes it. Repairs buffer the nets behind it instead.
 
 # The hook is sourced inside a procedure, so what the procedures below share is global.
 set block [ord::get_db_block]
@@ -137,6 +138,7 @@ foreach bterm [$block getBTerms] {
   dict lappend edges $edge [list $key $px $py $buffer [$bterm getName]]
 }
 
+set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set moved 0
 set worst 0.0
 set worst_name ""
@@ -146,6 +148,9 @@ dict for {edge ports} $edges {
   set count 0
   foreach port [lsort -integer -index 0 $ports] {
     lassign $port key px py buffer name
+    if {[$buffer getMaster] != $port_master} {
+      $buffer swapMaster $port_master
+    }
     set width [[$buffer getMaster] getWidth]
     set placed 0
     if {$edge eq "south" || $edge eq "north"} {
@@ -199,5 +204,5 @@ dict for {edge ports} $edges {
   }
   puts "port buffers: $edge edge, $count buffers at their pins"
 }
-puts [format "port buffers: %d placed beside their pins, mean %.2f um and at most %.2f um (%s) from pin to buffer, fixed until the tree stage" \
+puts [format "port buffers: %d placed beside their pins as BUFx4, mean %.2f um and at most %.2f um (%s) from pin to buffer, fixed to the end" \
   $moved [expr {$moved ? $total / $moved : 0}] $worst $worst_name]

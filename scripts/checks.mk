@@ -240,10 +240,31 @@ equivalence_fails: check_netlist
 	  EQUIVALENCE_DIR=$(CHECKS)/cases/equivalence
 	grep -q 'differs from the RTL' $(CHECKS)/cases/equivalence/summary.txt
 
+# every port buffer beside its pin, from release 1.5
+
+PORT_BUFFER_DEF   ?= $(FINAL)/furling_lwc.def
+PORT_BUFFER_LIMIT ?= 10
+PORT_BUFFER_LEFS   = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+CLOCK_PORTS        = core_pll,pclk,ring_clk,scan_clk
+
+.PHONY: port_buffers port_buffers_fails
+port_buffers:
+	test -s $(PORT_BUFFER_DEF)
+	python3 scripts/port_buffers_check.py $(PORT_BUFFER_DEF) $(PORT_BUFFER_LIMIT) $(CLOCK_PORTS) $(PORT_BUFFER_LEFS)
+
+# bus_ready's buffer moved 30 um from its pin
+port_buffers_fails:
+	mkdir -p $(CHECKS)/cases
+	python3 tests/cases/port_buffer_moved.py $(PORT_BUFFER_DEF) $(CHECKS)/cases/port_buffer_moved.def
+	! python3 scripts/port_buffers_check.py $(CHECKS)/cases/port_buffer_moved.def $(PORT_BUFFER_LIMIT) $(CLOCK_PORTS) \
+	  $(PORT_BUFFER_LEFS) > $(CHECKS)/cases/port_buffers.txt
+	grep -q '^FAIL bus_ready: .* from its pin' $(CHECKS)/cases/port_buffers.txt
+
 # all own checks
 
 OWN_CHECKS = xcheck slvt_share bench_assert bench_mutations gate_duty gate_enables scan_sim clock_report equivalence drop_straps \
-  check_floorplan
+  check_floorplan port_buffers
 
 check_own:
 	@mkdir -p $(CHECKS); \
@@ -260,7 +281,7 @@ check_own:
 # The equivalence tool gave no answer on the ECO's netlist, so equivalence_1_4 stays out of this list and
 # sign-off's equiv and rtl checks of the ECO's configuration stand in for it.
 CHECKS_1_4     = $(R14)/checks
-OWN_CHECKS_1_4 = $(filter-out equivalence check_floorplan,$(OWN_CHECKS))
+OWN_CHECKS_1_4 = $(filter-out equivalence check_floorplan port_buffers,$(OWN_CHECKS))
 
 .PHONY: check_own_1_4 equivalence_1_4
 check_own_1_4:
@@ -290,7 +311,7 @@ signoff:
 	{ $(MAKE) --no-print-directory release_1_2 > $(CHECKS)/signoff_release_1_2.log 2>&1; \
 	    echo $$? > $(CHECKS)/signoff_release_1_2.status; } & \
 	wait
-	tail -3 $(CHECKS)/signoff_flow.log $(CHECKS)/signoff_release_1_3.log $(CHECKS)/signoff_release_1_2.log
+	tail -n 3 $(CHECKS)/signoff_flow.log $(CHECKS)/signoff_release_1_3.log $(CHECKS)/signoff_release_1_2.log
 	sha256sum $(RELEASE_1_2_WORK)/final/furling_lwc.def $(RELEASE_1_2_WORK)/eco/final/furling_lwc.def \
 	  $(R13_FINAL)/furling_lwc.def $(R14_FINAL)/furling_lwc.def $(FINAL)/furling_lwc.def | tee $(CHECKS)/signoff_defs.txt
 	@sed 's/ .*//' $(CHECKS)/signoff_defs.txt | head -4 | paste -sd' ' | grep -q '^$(RELEASE_DEFS)$$'; \

@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+"""Port buffers at their pins, read from a final DEF.
+
+usage: port_buffers_check.py DEF LIMIT_UM CLOCK_PORTS LEF...
+
+Every signal port but the clock ports must have one buffer on its net and nothing else, a
+buffer whose middle lies within LIMIT_UM of the pin's middle, measured along both axes.
+Prints the worst ports and the distribution, and exits 1 on any port that breaks the rule.
+"""
+import re
+import sys
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as stream:
+            for line in stream:
+                start = re.match(r"\s*MACRO\s+(\S+)", line)
+                if start:
+                    macro = start.group(1)
+                    continue
+                size = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+                if size and macro:
+                    sizes[macro] = (float(size.group(1)), float(size.group(2)))
+                    macro = None
+    return sizes
+
+
+def read_def(path):
+    dbu = None
+    components = {}
+    pins = {}
+    nets = {}
+    section = None
+    statement = ""
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                dbu = int(line.split()[3])
+                continue
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("COMPONENTS", "PINS", "NETS") and section is None:
+                section = words[0]
+                statement = ""
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            if section is None:
+                continue
+            statement += " " + line.strip()
+            if not statement.rstrip().endswith(";"):
+                continue
+            text = statement.strip()
+            statement = ""
+            if section == "COMPONENTS":
+                match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", text)
+                if match:
+                    name, master, x, y, orient = match.groups()
+                    components[name] = (master, int(x), int(y), orient)
+            elif section == "PINS":
+                match = re.match(r"- (\S+) \+ NET (\S+)", text)
+                place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
+                rect = re.search(r"\+ LAYER \S+ (?:MASK \d+ )?\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+                use = re.search(r"\+ USE (\w+)", text)
+                if match and place and rect:
+                    x, y = int(place.group(1)), int(place.group(2))
+                    x0, y0, x1, y1 = (int(value) for value in rect.groups())
+                    pins[match.group(1)] = (match.group(2), x + (x0 + x1) / 2, y + (y0 + y1) / 2,
+                                            use.group(1) if use else "SIGNAL")
+            elif section == "NETS":
+                match = re.match(r"- (\S+)", text)
+                if match:
+                    connections = re.findall(r"\( (\S+) (\S+) \)", text.split("+")[0])
+                    nets[match.group(1)] = connections
+    return dbu, components, pins, nets
+
+
+def main():
+    def_path, limit, clock_ports = sys.argv[1], float(sys.argv[2]), set(sys.argv[3].split(","))
+    sizes = lef_sizes(sys.argv[4:])
+    dbu, components, pins, nets = read_def(def_path)
+    if not dbu or not components or not pins or not nets:
+        sys.exit(f"{def_path}: no units, components, pins or nets read")
+    failures = []
+    distances = []
+    checked = 0
+    for port, (net, px, py, use) in sorted(pins.items()):
+        if use != "SIGNAL" or port in clock_ports:
+            continue
+        checked += 1
+        cells = [(inst, pin) for inst, pin in nets.get(net, []) if inst != "PIN"]
+        if len(cells) != 1:
+            failures.append(f"{port}: {len(cells)} cell pins on its net, want one port buffer")
+            continue
+        inst = cells[0][0]
+        if inst not in components:
+            failures.append(f"{port}: cell {inst} not placed")
+            continue
+        master, x, y, orient = components[inst]
+        if not re.match(r"(BUF|HB)", master) or master not in sizes:
+            failures.append(f"{port}: {inst} is a {master}, not a buffer")
+            continue
+        width, height = sizes[master]
+        cx = x / dbu + width / 2
+        cy = y / dbu + height / 2
+        distance = abs(cx - px / dbu) + abs(cy - py / dbu)
+        distances.append((distance, port, inst))
+        if distance > limit:
+            failures.append(f"{port}: {inst} ({master}) {distance:.2f} um from its pin")
+    distances.sort(reverse=True)
+    print(f"port buffers: {checked} ports checked, clock ports {','.join(sorted(clock_ports))} left out")
+    if distances:
+        values = sorted(distance for distance, _, _ in distances)
+        print(f"port buffers: pin to buffer mean {sum(values) / len(values):.2f} um, "
+              f"median {values[len(values) // 2]:.2f} um, most {values[-1]:.2f} um, limit {limit:.2f} um")
+        for distance, port, inst in distances[:5]:
+            print(f"  {port} {inst} {distance:.2f} um")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        print(f"port buffers: FAIL, {len(failures)} ports")
+        sys.exit(1)
+    print("port buffers: PASS")
+
+
+if __name__ == "__main__":
+    main()

@@ -109,6 +109,27 @@ proc nearest_free {y x width limit} {
   return -1
 }
 
+# Inputs under case analysis (scan_en, test_mode) got no buffer when the ports were buffered,
+# so each gets one here, between the port and all that its net drove.
+foreach name {scan_en test_mode} {
+  set bterm [$block findBTerm $name]
+  if {$bterm == "NULL" || [port_buffer_of $bterm] != "NULL"} {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set inner_net [odb::dbNet_create $block ${name}_port_net]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${name}_port_buffer]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $inner_net
+  $buffer setPlacementStatus PLACED
+  puts "port buffers: $name had none, one added"
+}
+global_connect
+
 # ports by edge, in pin order
 set edges {south {} north {} west {} east {}}
 foreach bterm [$block getBTerms] {

@@ -886,8 +886,8 @@ line. Its findings and the runs that answer them:
        a buffer on a clock port would add to the tree; ``bus_ready`` has about
        27 ps of margin at the plan's figures
      - risk
-     - the four clock ports get no port buffer (2,342 buffers for the other
-       ports). Core insertion from ``core_pll`` is 329.0 ps in FULL and
+     - the four clock ports get no port buffer (2,343 other ports have
+       one). Core insertion from ``core_pll`` is 329.0 ps in FULL and
        394.4 ps in HALF at SS against 380 and 450 ps (clock report on the
        first sign-off run's parasitics, "Sign-off 10"). Sign-off's slack
        includes the ``bus_ready`` paths. No slack by slot was reported
@@ -895,20 +895,21 @@ line. Its findings and the runs that answer them:
      - the ring and test pins sit mid-edge, in the rows of channel 0, and the
        scan ports of the east half cross the centre line
      - risk
-     - pins kept in release 1.3's order. At global route the west third of
-       the macro band has 48 of the 730 edges over, the fewest of the three
-       thirds ("Placement 2"). The scan nets across the centre line were not
-       counted
+     - pins kept in release 1.3's order. At global route of the final build
+       the west third of the macro band has 110 of the 1,334 edges over, the
+       fewest of the three thirds ("Placement 2"). The scan nets across the
+       centre line were not counted
    * - O4
      - channels are 16.58 and 16.61 um in turn (a macro column is 502.5
        sites); each channel faces 416 SRAM pins; the lower SRAM's 64 tied
        write-mask pins sit under the upper SRAM's read data
      - risk
-     - the channel widths are now stated in the specification. The
-       overflow's cause was traced to read registers outside their channels
-       and fixed ("Placement 2"). The remaining stripes stand at the SRAMs'
-       pin edges. The 1,024 write-mask pins keep a tie cell each, and an
-       upper SRAM mirrored about x was not tried: both stay open
+     - the channel widths are now stated in the specification. Part of the
+       overflow was traced to read registers outside their channels, which
+       are now kept in them; the rest comes from the crossbar's broadcast and
+       stands open ("Placement 2"). The stripes stand at the SRAMs' pin edges.
+       The 1,024 write-mask pins keep a tie cell each, and an upper SRAM
+       mirrored about x was not tried: both stay open
    * - O5
      - the east halo faces no pins; the crossbar band's first row is partly
        under the halo
@@ -937,9 +938,10 @@ line. Its findings and the runs that answer them:
    * - O8
      - M6 holds most of the overflow yet keeps the stock strap pitch
      - note
-     - 649 of the 730 edges over are on M6. The M6 pitch was not changed,
-       since the drop at the view's power is 0.34 points from the limit; not
-       tried
+     - 1,148 of the final build's 1,334 edges over are on M6. Two trials
+       with M6 straps at 10.8 um gave 9% more M6 capacity and 1,318 and 957
+       edges over, no repeatable gain, so the pitch stays at 5.4 um
+       ("Placement 2")
    * - O9
      - the centre-line count of 4,642 usable tracks includes M2 and M4
        tracks in the macro band that end at macro column 3; about 2,718 can
@@ -947,23 +949,24 @@ line. Its findings and the runs that answer them:
        87% of them
      - fault (figures)
      - accepted: the flow's report counts the tracks at the line itself.
-       Global route of the final build has 2,072 nets across the line and
-       730 edges over, 62 of them in the middle third of the crossbar band
+       Global route of the final build has 2,160 nets across the line and
+       1,334 edges over, 153 of them in the middle third of the crossbar band
        ("Placement 2"). The section "Centre-line tracks" keeps release 1.0's
        estimate
    * - O10
      - about 1,345 of the crossing nets are not the broadcast and are not
        accounted for
      - risk
-     - the overflowing edges' nets were traced to their drivers, which found
-       the read data and read registers ("Placement 2"). The nets across the
-       centre line were not classified, and this stays open
+     - the nets of the overflowing edges were traced through buffers to
+       their drivers: 33% from the read registers, 29% unnamed logic, 7% slot
+       selects ("Placement 2"). The nets across the centre line themselves
+       were not classified, and this stays open
    * - O11
      - no same-RTL baseline on the old outline
      - risk
      - release 1.4's netlist on release 1.0's outline: 812 edges over, 586
-       with the read registers in their channels, against 1,330 and 730 on
-       the new outline ("Placement 2")
+       with the read registers in their channels, against 1,330 and 707 to
+       1,334 on the new outline ("Placement 2")
    * - O12
      - the lockstep enable stays within 120 um only with the deskew control
        near the middle of the macro band
@@ -984,8 +987,8 @@ line. Its findings and the runs that answer them:
      - the band densities come from synthesis, and the lane strip takes
        about 1,200 port buffers
      - note
-     - placed: lane strip 64.3%, macro band 69.7%, crossbar band 56.4%,
-       north strip 61.3%, against the block's 65.4%, all within 10 points
+     - placed: lane strip 66.0%, macro band 69.7%, crossbar band 56.4%,
+       north strip 62.2%, against the block's 65.8%, all within 10 points
        ("Placement 2")
    * - O16
      - a new outline changes targets that were fixed at freeze

@@ -1606,12 +1606,14 @@ release_1_4`` still rebuild the earlier layouts byte for byte.
      - release 1.3 placed the port buffers of ``sts_txq_depth`` 44 to 69 um
        from their pins, and the views' models were 6.6 ps optimistic there
        ("Views 8")
-     - after global placement each port buffer is moved to the nearest free
-       sites beside its pin, in the edge row or the next rows inward, fixed
-       through the placement stage so that the legalizer moves other cells
-       around it, and set free for the repairs at the tree stage
-       (``flow/port_buffers.tcl``). 2,342 buffers, at most 6.1 um from pin to
-       buffer ("Placement 2")
+     - after global placement each port buffer becomes a BUFx4 and is moved
+       to the nearest free sites beside its pin, in the edge row or the next
+       rows inward, and it stays fixed and untouched to the end, so that the
+       legalizer moves other cells around it and no repair moves, resizes or
+       removes it (``flow/port_buffers.tcl``). ``scan_en`` and ``test_mode``,
+       which had none, get one, and the scan enable tree hangs from it. Every
+       buffer ends within 8.5 um of its pin (``make port_buffers``,
+       "Placement 2")
    * - Read registers in their channel
      - 585 of the 1,024 read registers had drifted out of their pair's
        channel toward the crossbar, so the SRAMs' read data crossed the macro
@@ -1620,8 +1622,11 @@ release_1_4`` still rebuild the earlier layouts byte for byte.
        columns ("Placement 2")
      - after global placement each read register is brought back across the
        nearest edge of its pair's channel, where the plan puts it
-       (``flow/read_registers.tcl``). Global route overflowed on 730 edges,
-       against 788 in release 1.3
+       (``flow/read_registers.tcl``). Trial builds then read 707 and 730
+       edges, but the final build 1,334, against 788 in release 1.3: the
+       crossbar's broadcast and its repair buffers still cross the middle
+       columns on M6, and the count moves with small changes of the placement.
+       This stays open
 
 Estimates and open points
 -------------------------

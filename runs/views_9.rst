@@ -2,22 +2,26 @@ Views 9
 =======
 
 The hand-off views of release 1.5 were built from copies of the final database, SDC, DEF
-and GDS of the release 1.5 layout (final DEF ``98472d06...``), read back in every mode and
-corner and compared with flat timing, on the flow of commit 232d2e6. Their LEF was
-compared with release 1.4's, written by the same script from a rebuilt release 1.4 final
-database whose DEF is that of "Sign-off 9" (``22a64e3b...``). The whole sequence took 7.6
-minutes with at most three sessions of four threads side by side.
+and GDS of the release 1.5 layout, read back in every mode and corner and compared with
+flat timing, with the scripts of commit 0e3752c. This record was redone on the rebuilt
+layout of that commit (final DEF ``b95d8b9d...``), which keeps every port buffer fixed
+beside its pin to the end and buffers ``scan_en`` and ``test_mode`` at their pins. The
+first layout (final DEF ``98472d06...``) is cited only where it helps the comparison.
+The LEF was compared with release 1.4's, written by the same script from a rebuilt release
+1.4 final database whose DEF is that of "Sign-off 9" (``22a64e3b...``). The whole sequence
+took 6.7 minutes with at most three sessions of four threads side by side.
 
 .. code-block:: text
 
-   make -j 2 views VIEWS=build/views FLOW_WORK=build/views15_work PNR_THREADS=4 \
+   make -j 3 views VIEWS=build/views FLOW_WORK=build/views15_work PNR_THREADS=4 \
      VIEW_DATABASE=build/views15_src/6_final.odb VIEW_GDS=build/views15_src/furling_lwc.gds \
      LEF_BEFORE_DATABASE=build/views15_before/furling_lwc.odb LEF_BEFORE_VIEWS=build/views15_before
    make views_lef_compare; make views_lef_order_fails                   (the same variables)
    make -j 3 views_compare; make -j 3 views_load
    make views_load_fails; make views_compare_fails
+   make port_buffers PORT_BUFFER_DEF=build/views15_src/furling_lwc.def
 
-   netlist: 73701 cells, 2347 ports
+   netlist: 73471 cells, 2347 ports
    lef: 219.24 x 109.62 um
    lef pin shapes: north 1057 south 1155 west 135 supply 2
    sdc full: 0 warnings, 0 unmatched objects
@@ -25,16 +29,17 @@ minutes with at most three sessions of four threads side by side.
    sdc shift: 0 warnings, 0 unmatched objects
    views compare: passed
    views load: passed, worst setup and hold (ps) in build/views15_work/views/load/slack.txt
+   port buffers: PASS
    FAIL shift ss: 13168 registers clocked without a rising edge      (views_load_fails, as required)
-   FAIL full_ff bus_data slot 00: setup -197.55 ps pessimistic ...   (views_compare_fails, as required)
+   FAIL full_ff bus_data slot 00: setup -160.61 ps pessimistic ...   (views_compare_fails, as required)
    FAIL edge north: pin order changed at 2 of 1057 places, first place 1: bus_data[1] where
      bus_data[0] was                                                 (views_lef_order_fails, as required)
 
 Model against flat timing
 -------------------------
 
-The comparison passes at every port of both models at every corner, within 1.64 ps of
-optimism and 1.42 ps of pessimism on the clocked groups. The table gives each group's
+The comparison passes at every port of both models at every corner, within 1.81 ps of
+optimism and 1.73 ps of pessimism on the clocked groups. The table gives each group's
 worst optimistic and pessimistic difference, model minus flat slack in ps, over setup and
 hold, as optimism / pessimism. A dash means that no port of the group reads that way.
 
@@ -49,103 +54,110 @@ hold, as optimism / pessimism. A dash means that no port of the group reads that
      - HALF TT
      - HALF FF
    * - PIPE lanes
-     - 1.64 / 0.83
-     - 1.18 / 0.69
-     - 1.03 / 0.45
-     - 1.64 / 0.83
-     - 1.18 / 0.69
-     - 1.03 / 0.45
+     - 1.81 / 0.33
+     - 0.84 / 0.18
+     - 0.55 / 0.14
+     - 1.81 / 0.33
+     - 0.84 / 0.18
+     - 0.55 / 0.14
    * - ``pipe_rate``
-     - 0.72 / -
-     - 0.51 / -
-     - 0.39 / -
-     - 0.72 / -
-     - 0.51 / -
-     - 0.39 / -
+     - 1.05 / 0.06
+     - 0.45 / -
+     - 0.19 / -
+     - 1.05 / 0.06
+     - 0.45 / -
+     - 0.19 / -
    * - ``bus_data`` slots
-     - 0.83 / 0.91
-     - 0.87 / 0.86
-     - 0.89 / 1.04
-     - 0.54 / 0.44
-     - 0.62 / 0.73
-     - 0.62 / 0.79
+     - 0.90 / 0.50
+     - 0.89 / 0.86
+     - 0.90 / 1.18
+     - 0.81 / -
+     - 0.70 / 0.78
+     - 0.67 / 1.11
    * - ``bus_valid``, ``bus_ready``
-     - 0.74 / 0.56
-     - 0.72 / 0.58
-     - 0.80 / 0.82
-     - 0.42 / 0.04
-     - 0.60 / 0.40
-     - 0.54 / 0.54
+     - 0.82 / 0.30
+     - 0.75 / 0.50
+     - 0.81 / 0.94
+     - 1.06 / -
+     - 0.55 / 0.63
+     - 0.60 / 0.94
    * - ``sts_txq_depth``
-     - 0.64 / -
-     - 0.64 / 0.19
-     - 0.70 / 0.48
-     - 0.87 / 0.17
-     - 0.41 / -
-     - 0.44 / 0.17
+     - 0.88 / -
+     - 0.72 / 0.23
+     - 0.79 / 0.66
+     - 1.16 / -
+     - 0.53 / 0.01
+     - 0.56 / 0.41
    * - other ``sts_*``
-     - 0.71 / 1.42
-     - 0.74 / 1.17
-     - 0.80 / 1.27
-     - 0.40 / 1.42
-     - 0.56 / 1.17
-     - 0.59 / 1.26
+     - 0.89 / 1.73
+     - 0.89 / 1.16
+     - 0.91 / 1.40
+     - 0.69 / 1.73
+     - 0.76 / 1.16
+     - 0.88 / 1.40
    * - ring
-     - 0.44 / 0.35
-     - 0.30 / 0.11
-     - 0.26 / 0.09
-     - 0.44 / 0.35
-     - 0.30 / 0.11
-     - 0.26 / 0.09
+     - 0.35 / 0.60
+     - 0.14 / 0.57
+     - 0.11 / 0.37
+     - 0.35 / 0.60
+     - 0.14 / 0.57
+     - 0.11 / 0.37
    * - resets
-     - \- / 213.0
-     - \- / 159.0
-     - \- / 131.3
-     - \- / 279.8
-     - \- / 203.9
-     - \- / 164.8
+     - \- / 195.6
+     - \- / 147.3
+     - \- / 123.0
+     - \- / 297.9
+     - \- / 225.4
+     - \- / 188.6
    * - ``scan_in``, ``scan_out``
-     - \- / 289.3
-     - \- / 223.7
-     - \- / 190.0
-     - \- / 355.9
-     - \- / 268.4
-     - \- / 223.0
+     - \- / 263.6
+     - \- / 203.8
+     - \- / 172.0
+     - \- / 342.8
+     - \- / 255.4
+     - \- / 209.9
 
-The largest optimism is at ``pipe_rx_status[42]`` (lane 14), hold at SS in both modes, and
+The largest optimism is at ``pipe_rx_data[431]`` (lane 6), hold at SS in both modes, and
 the largest pessimism on a clocked group at ``sts_core_edge``, setup at SS. The resets and
 scan ports have no pessimism bound. Lines of the comparison's report for HALF at SS:
 
 .. code-block:: text
 
    group                  ports  setup hi setup lo   hold hi  hold lo  worst port
-   bus_valid, bus_ready       2      0.42    -0.04      0.36     0.29  bus_ready setup
-   pipe lane 14              72      0.55    -0.83      1.64    -0.01  pipe_rx_status[42] hold
-   ring                      34      0.31    -0.21      0.44    -0.35  ring_in[10] hold
-   sts                       29      0.33    -1.42      0.87    -0.04  sts_core_edge setup
+   bus_valid, bus_ready       2      0.40     0.39      1.06     0.58  bus_ready hold
+   pipe lane 06              72      1.27    -0.25      1.81    -0.07  pipe_rx_data[431] hold
+   ring                      34      0.20    -0.60      0.35     0.01  ring_out_valid setup
+   sts                       29      0.55    -1.73      1.16     0.45  sts_core_edge setup
    views compare: passed
 
-The miss at ``sts_txq_depth`` is gone. Its three failures of releases 1.3 and 1.4 ("Views
-8") now read well inside the bound:
+``sts_txq_depth`` stays well inside the bound. Its three failures of releases 1.3 and 1.4
+("Views 8") read:
 
 .. list-table::
    :header-rows: 1
 
    * - ``sts_txq_depth[3]`` hold, optimistic by (ps)
      - Release 1.4
+     - Release 1.5, first layout
      - Release 1.5
    * - FULL, SS
      - 6.17
      - 0.50
+     - 0.88
    * - HALF, SS
      - 6.58
      - 0.87
+     - 1.16
    * - HALF, TT
      - 5.19
      - 0.39
+     - 0.16
 
-Bit 3 is still the worst of the 16 bits, and the bits read 0.45 to 0.87 ps at HALF and SS.
-The port nets are short now. Measured from each pin's middle to its buffer's, along both
+Bit 3 is still the worst of the 16 bits, and the bits read 0.85 to 1.16 ps at HALF and SS.
+The port nets are shorter than on the first layout, yet the optimism at SS is about 0.3 ps
+larger, and it grows only a little with the net. The four bits with about 2 um of port net
+(10, 11, 14 and 15) read 0.85 to 0.96 ps and the other twelve, with 4.9 to 6.4 um, 0.93 to
+1.16 ps. The port nets were measured from each pin's middle to its buffer's, along both
 axes, with resistance and capacitance from the views' SS SPEF and the pin capacitance from
 the HALF SS model:
 
@@ -162,58 +174,93 @@ the HALF SS model:
      - 2.14, 11.1
      - 11.65
      - 6.58
-   * - ``sts_txq_depth[3]``
+   * - ``sts_txq_depth[3]``, first layout
      - 17.7
      - 0.60, 2.45
      - 2.96
      - 0.87
-   * - ``sts_txq_depth[8]``
-     - 22.1
-     - 0.38, 2.44
-     - 2.95
-     - 0.72
-   * - ``sts_txq_depth[0]``
-     - 18.8
-     - 0.33, 3.25
-     - 3.76
-     - 0.72
-   * - ``sts_txq_depth[14]``
-     - 4.6
-     - 0.16, 0.65
+   * - ``sts_txq_depth[3]``
+     - 5.4
+     - 0.25, 1.18
+     - 1.69
      - 1.16
-     - 0.45
+   * - ``sts_txq_depth[13]``
+     - 6.4
+     - 0.18, 1.40
+     - 1.91
+     - 1.12
+   * - ``sts_txq_depth[10]``
+     - 1.7
+     - 0.12, 0.29
+     - 0.80
+     - 0.96
+   * - ``sts_txq_depth[11]``
+     - 2.0
+     - 0.11, 0.29
+     - 0.81
+     - 0.85
 
-The port buffers after placement
---------------------------------
+Port buffers
+------------
 
-The comparison passes, but the final layout does not keep every port buffer beside its
-pin. "Placement 2" found all 2,342 within 6.11 um of their pins after placement. In the
-final database 604 of the 2,347 cells on port nets stand more than 6.2 um from their pins
-(mean 5.5 um, 38.8 um at ``bus_data[962]`` among the data ports, 42.9 um at the
-``core_pll`` root buffer). Two steps of the tree stage move them, as the placed, tree and
-final databases show:
+``make port_buffers`` read the copy of the final DEF and passed:
 
-* The tree stage's hook buffers every data input whose port net reaches anything but a
-  ``BUF*`` cell (``flow/cts_pre.tcl``, input port buffers). After placement the port cells
-  of 1,136 inputs, ``sts_txq_depth`` among them, were ``HB1xp67`` delay cells, so those
-  inputs and one whose net reached logic got a new ``BUFx4`` each (1,137), wherever the
-  insertion put it, and the delay cells were gone by the end of the stage. ``sts_txq_depth[3]``'s delay cell ``input1219`` stood
-  6.04 um from the pin after placement, and its new buffer ``sts_txq_depth_3__port14536``
-  stands 17.66 um away. 154 of the 1,137 new buffers stand more than 6.2 um from their pins,
-  all 16 of ``sts_txq_depth`` from 4.6 to 22.1 um.
-* The port buffers are set free for the tree stage's repairs, which moved output port cells
-  along the edge. ``output2207`` of ``bus_data[962]`` moved 32.7 um, from 6.09 to 38.81 um
-  from its pin. 416 of the 1,152 outputs end more than 6.2 um from their pins.
+.. code-block:: text
 
-Neither was changed here. Both leave the port nets within the bound of the model comparison
-on this layout.
+   port buffers: 2343 ports checked, clock ports core_pll,pclk,ring_clk,scan_clk left out
+   port buffers: pin to buffer mean 4.25 um, median 4.51 um, most 8.50 um, limit 10.00 um
+     pipe_rx_data[935] hold17040 8.50 um
+     pipe_rx_data[951] hold17016 7.66 um
+     pipe_rx_data[946] hold17034 7.30 um
+     pipe_rx_data[569] hold17022 6.65 um
+     pipe_rx_data[526] hold17030 6.41 um
+   port buffers: PASS
+
+The five farthest cells are hold buffers. In the placed, tree and final databases, 2,329
+ports have their ``BUFx4`` as the only cell on the port net, at the place and size it had
+after placement. Two kinds of port differ:
+
+* The tree stage's hold repair put an ``HB1xp67`` hold buffer between the pin and the port
+  buffer of 13 ``pipe_rx_data`` inputs in lanes 6, 8, 10, 13 and 14. These stand 3.11 to
+  8.50 um from their pins, and their ``BUFx4`` port buffers, still fixed in place, 2.97 to
+  6.07 um. The check accepts a hold buffer as the port's buffer, so its figures for these
+  ports are the hold buffers'.
+* ``test_mode``'s port buffer was sized up in the tree stage to a ``BUFx12f`` (SLVT),
+  whose middle lies 0.30 um further east. It stands 1.68 um from its pin, and ``scan_en``'s
+  ``BUFx4`` 1.34 um.
+
+Without the hold buffers, every port buffer stands within 6.38 um of its pin
+(``pipe_rx_status[37]``), with the same mean and median. The check leaves the clock ports
+out. The root buffers of ``pclk``, ``ring_clk`` and ``scan_clk`` stand within 3.62 um of
+their pins. ``core_pll`` drives its root buffer and the divider register, 43.2 and 43.5 um
+away.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells on port nets
+     - First layout
+     - Release 1.5
+   * - farther than 6.2 um from the pin
+     - 604 of 2,347
+     - 55 of 2,348 (53 on signal ports, 2 on ``core_pll``)
+   * - farthest on a data port (um)
+     - 38.8 (``bus_data[962]``)
+     - 8.50 (``pipe_rx_data[935]``, hold buffer)
+   * - ``sts_txq_depth`` buffers (um)
+     - 4.6 to 22.1
+     - 1.67 to 6.35
+   * - ``core_pll`` root buffer (um)
+     - 42.9
+     - 43.2
 
 LEF against release 1.4
 -----------------------
 
 Release 1.4's LEF was written by ``flow/views_abstract.tcl`` from its final database, as
 the comparison's rule does. Every signal pin and supply strap moves, and each edge keeps
-its pin count, layer and order. Lines of ``make views_lef_compare``:
+its pin count, layer and order. The pin and strap lines are those of the first layout.
+Lines of ``make views_lef_compare``:
 
 .. code-block:: text
 
@@ -240,9 +287,10 @@ integration", section "Release 1.5", gives the table by edge.
 With bus_data[0] and bus_data[1] swapped in a copy of the LEF, the comparison failed on the
 north edge's order, as ``make views_lef_order_fails`` requires. With
 ``LEF_COMPARE_PINS=same`` and ``LEF_COMPARE_SUPPLY=same``, as ``make views_release_1_4``
-sets them, release 1.4's LEF compared with itself passed, and the swap and the one-track
-move of ``bus_ready`` (``make views_lef_compare_fails``) each failed as required. A port
-moved to the west edge in a hand-made copy failed as ``FAIL pin bus_ready: edge north ->
+sets them, release 1.4's LEF written again from its database compared with the first copy
+passed, and the swap and the one-track move of ``bus_ready`` (``make
+views_lef_compare_fails``) each failed as required. ``bus_ready`` moved to the west edge
+in a hand-made copy of release 1.5's LEF failed as ``FAIL pin bus_ready: edge north ->
 west``.
 
 Read-back
@@ -260,54 +308,57 @@ Every session passed. Worst slack in ps, with release 1.4's read-back ("Views 8"
      - Hold, release 1.5
    * - FULL, SS
      - +21.3
-     - +21.7
+     - +20.8
      - +29.5
-     - +27.8
+     - +30.4
    * - FULL, TT
      - +117.1
-     - +120.2
+     - +118.0
      - +18.2
-     - +15.9
+     - +19.2
    * - FULL, FF
      - +163.7
-     - +163.1
+     - +164.5
      - +11.3
-     - +10.2
+     - +12.0
    * - HALF, SS
      - +70.1
-     - +102.2
+     - +84.3
      - +29.5
-     - +27.8
+     - +30.4
    * - HALF, TT
      - +192.1
-     - +187.5
+     - +191.5
      - +18.2
-     - +15.9
+     - +19.2
    * - HALF, FF
      - +238.0
-     - +233.8
+     - +237.0
      - +11.3
-     - +10.2
+     - +12.0
    * - SHIFT, SS
      - +7,353.9
-     - +7,403.5
+     - +7,318.5
      - +30.3
-     - +27.8
+     - +30.4
    * - SHIFT, TT
      - +7,559.9
-     - +7,590.1
+     - +7,512.5
      - +18.4
-     - +17.8
+     - +19.4
    * - SHIFT, FF
      - +7,665.7
-     - +7,686.6
+     - +7,621.6
      - +12.2
-     - +11.7
+     - +12.1
 
-Against release 1.4's views, built here from the same copy of its database, every view
-differs. The netlist has 73,701 cells in place of 74,487 and the same 2,347 port
-declarations, the SPEF 75,292 nets in place of 76,081 (142.3 against 156.4 pF at SS), and
-the SDCs keep every budget with new reference registers (about 9,000 lines each).
+Release 1.4's views were built again here from the same copy of its database. Against
+them every view differs. The netlist has 73,471 cells in place of 74,487 and the same 2,347
+port bits, and the SPEF 75,061 nets in place of 76,081 (148.5 against 156.4 pF at SS). The
+SDCs keep every budget and differ in about 9,000 lines each, where each budget names a
+register of the new layout as its reference and the divided clock a new source pin. The
+SHIFT SDC has two more lines, which disable the clock-to-data arc of the ``SDFHx3`` scan
+registers in the LVT and SLVT flavours that only the new layout uses.
 
 Not checked
 -----------
@@ -315,9 +366,12 @@ Not checked
 * The read-back was not compared with sign-off's figures for release 1.5, and the models
   were not compared with flat timing on sign-off's parasitics, since no sign-off run of this
   layout was at hand.
-* ``make views_release_1_4`` was not run after its change of folders. Release 1.3's build
-  folder was not present, so only its LEF targets were run, in their ``same`` mode on
-  release 1.4's LEF, which "Views 8" found byte for byte release 1.3's.
-* The port buffers that the tree stage moves or adds (above) were not traced further than
-  the databases of the placement, tree and final stages.
+* Why the models' hold optimism at ``sts_txq_depth`` rose by about 0.3 ps at SS against the
+  first layout, with shorter port nets, was not traced.
+* The 13 hold buffers ahead of port buffers and the resized buffer of ``test_mode`` were
+  found in the databases of the placement, tree and final stages, and not traced into the
+  hold repair itself. ``make port_buffers`` passes with them, since it takes a hold buffer
+  for a port buffer.
+* ``make views_release_1_4`` was not run. Release 1.4's LEF targets were run in their
+  ``same`` mode on its LEF alone, which "Views 8" found byte for byte release 1.3's.
 * Only the open timer read the views, and the GDS was not compared with release 1.4's.

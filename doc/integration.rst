@@ -1088,29 +1088,29 @@ corners, model slack minus flat slack, in ps:
      - Optimistic by
      - Pessimistic by
    * - PIPE lanes
-     - 1.64 (``pipe_rx_status[42]``, hold at SS)
-     - 0.83 (the same port, setup at SS)
+     - 1.81 (``pipe_rx_data[431]``, hold at SS)
+     - 0.33 (``pipe_rx_status[40]``, setup at SS)
    * - ``sts_*`` outputs
-     - 0.80 (``sts_link_up``, hold at FF)
-     - 1.42 (``sts_core_edge``, setup at SS)
+     - 0.91 (``sts_retrain``, hold in FULL at FF)
+     - 1.73 (``sts_core_edge``, setup at SS)
    * - ``bus_data`` slots
-     - 0.89 (slot 10, hold at FF)
-     - 1.04 (slot 7, setup at FF)
+     - 0.90 (slots 11 and 12, hold in FULL at SS)
+     - 1.18 (slot 5, setup in FULL at FF)
    * - ``sts_txq_depth``
-     - 0.87 (bit 3, hold in HALF at SS)
-     - 0.48 (bit 14, hold in FULL at FF)
+     - 1.16 (bit 3, hold in HALF at SS)
+     - 0.66 (bit 14, hold in FULL at FF)
    * - ``bus_valid``, ``bus_ready``
-     - 0.80
-     - 0.82
+     - 1.06
+     - 0.94
    * - ``pipe_rate``
-     - 0.72
-     - none
+     - 1.05
+     - 0.06
    * - ring
-     - 0.44
      - 0.35
+     - 0.60
    * - resets, ``scan_in``, ``scan_out``
      - none
-     - 356 (``scan_out[17]``, setup in HALF at SS)
+     - 343 (``scan_out[11]``, setup in HALF at SS)
 
 The comparison fails above the bound, and also for a missing model, a port group
 without a path, a line that it cannot parse and a timer error. ``make
@@ -1129,9 +1129,10 @@ optimistic and setup pessimistic. The error follows the net's Elmore delay, abou
 0.5 ps for each ps of it, and is 6.6 ps at ``sts_txq_depth[3]``, whose net is the
 longest ("Views 8"). A Liberty pin cannot carry the resistance, so only a layout
 with the buffers at their pins removes it, and the metal-only ECO of release 1.4
-keeps it. In release 1.5 the buffers of ``sts_txq_depth`` stand 4.6 to 22.1 um
-from their pins, behind 0.16 to 0.60 kohm and 0.7 to 3.6 fF of port net, and
-the models read their hold at most 0.9 ps optimistic ("Views 9").
+keeps it. In release 1.5 the buffers of ``sts_txq_depth`` stand 1.7 to 6.4 um
+from their pins, behind 0.11 to 0.25 kohm and 0.3 to 1.4 fF of port net, and
+the models read their hold at most 1.2 ps optimistic ("Views 9"). Bits with
+about 2 um of port net read 0.85 to 0.96 ps, so little of that is the net's.
 
 Against sign-off's parasitics. The bound holds against flat timing with the
 views' own SPEF. On release 1.3, flat timing with the SPEF of "Sign-off 8" in its
@@ -1200,7 +1201,7 @@ wired straight to the wrapper's ports of the same names:
 
 In HALF the ``pclk_rst_n`` bound is 2,000 ps. The plain ``-from`` bound stays for
 the arc from ``core_rst_n`` to ``bus_valid``, which passes no register. With
-these lines the reset and scan ports are never optimistic, but up to 356 ps
+these lines the reset and scan ports are never optimistic, but up to 343 ps
 pessimistic on release 1.5 (340 ps on release 1.2). The clock arrivals on the
 layouts of release 1.5 (run "Views 9") and release 1.2 (run "Views 6"), in ps:
 
@@ -1211,11 +1212,11 @@ layouts of release 1.5 (run "Views 9") and release 1.2 (run "Views 6"), in ps:
      - Smallest arrival SS, TT, FF
      - Largest arrival SS, TT, FF
    * - FULL, release 1.5
-     - 16.9, 11.4, 8.8
-     - 327.6, 248.7, 208.3
+     - 17.6, 12.0, 9.3
+     - 311.6, 237.8, 200.2
    * - HALF, release 1.5
-     - 16.9, 11.4, 8.8
-     - 394.3, 293.7, 241.8
+     - 17.6, 12.0, 9.3
+     - 390.9, 289.6, 238.2
    * - FULL, release 1.2
      - 20.9, 14.3, 11.1
      - 310.1, 242.0, 208.3
@@ -1314,14 +1315,14 @@ each strap now ends at y = 108.549 um in place of 109.899 um.
        above; new obstructions on every layer
      - read again, top connections moved to the new pins
    * - ``furling_lwc.v``
-     - 73,701 cells in place of 74,487; the same 2,347 ports
+     - 73,471 cells in place of 74,487; the same 2,347 ports
      - read again
    * - ``furling_lwc_ss.spef``, ``_tt.spef``, ``_ff.spef``
-     - 75,292 nets in place of 76,081, with 142.3 pF against 156.4 pF in all
+     - 75,061 nets in place of 76,081, with 148.5 pF against 156.4 pF in all
      - read again
    * - the six timing models
      - new arcs and checks; at HALF and SS the pins of ``sts_txq_depth``
-       carry at most 4.2 fF and those of ``scan_in`` 4.3 fF, against 14.0 and
+       carry at most 1.9 fF and those of ``scan_in`` 0.6 fF, against 13.9 and
        22.3 fF in release 1.4
      - read again
    * - ``furling_lwc.gds``
@@ -1329,7 +1330,9 @@ each strap now ends at y = 108.549 um in place of 109.899 um.
      - merge again
    * - ``furling_lwc_full.sdc``, ``_half.sdc``, ``_shift.sdc``
      - the same budgets; each budget names a register of the new layout as its
-       reference
+       reference; SHIFT also disables the clock-to-data arc of the ``SDFHx3``
+       scan registers in the LVT and SLVT flavours, which only the new layout
+       uses
      - read again
 
 Read back in every mode and corner, every session passed, and ``make
@@ -1346,52 +1349,52 @@ views_load_fails`` failed as required on SHIFT at SS with the kit's library
      - Hold, release 1.5
    * - FULL, SS
      - +21.3
-     - +21.7
+     - +20.8
      - +29.5
-     - +27.8
+     - +30.4
    * - FULL, TT
      - +117.1
-     - +120.2
+     - +118.0
      - +18.2
-     - +15.9
+     - +19.2
    * - FULL, FF
      - +163.7
-     - +163.1
+     - +164.5
      - +11.3
-     - +10.2
+     - +12.0
    * - HALF, SS
      - +70.1
-     - +102.2
+     - +84.3
      - +29.5
-     - +27.8
+     - +30.4
    * - HALF, TT
      - +192.1
-     - +187.5
+     - +191.5
      - +18.2
-     - +15.9
+     - +19.2
    * - HALF, FF
      - +238.0
-     - +233.8
+     - +237.0
      - +11.3
-     - +10.2
+     - +12.0
    * - SHIFT, SS
      - +7,353.9
-     - +7,403.5
+     - +7,318.5
      - +30.3
-     - +27.8
+     - +30.4
    * - SHIFT, TT
      - +7,559.9
-     - +7,590.1
+     - +7,512.5
      - +18.4
-     - +17.8
+     - +19.4
    * - SHIFT, FF
      - +7,665.7
-     - +7,686.6
+     - +7,621.6
      - +12.2
-     - +11.7
+     - +12.1
 
 The model comparison passes at every port, ``sts_txq_depth`` included, with
-at most 1.64 ps of optimism (see Timing models against flat timing), so the
+at most 1.81 ps of optimism (see Timing models against flat timing), so the
 10 ps hold margin that releases 1.3 and 1.4 need there does not apply.
 
 Release 1.4

@@ -150,7 +150,13 @@ puts "eco: $delay_cells delay cells ahead of [get_full_name $divided_input]"
 # The earlier stages repair in FULL alone, where case analysis holds the HALF side of the rate mux.
 # It goes ahead of the hold repair, because a buffer that splits a slow net speeds the paths
 # through it: one on the rate mux's enable took 38 ps of hold from the select's first stage.
-repair_design
+# From release 1.5 the repair keeps a fifth of the slew limit in hand, because sign-off's extraction
+# read 0.379 ns on a 43 um net that an INVx1 drove, which this extraction had under the 0.32 ns limit.
+if {$::env(FLOW_ECO_VERSION) >= 3} {
+  repair_design -slew_margin 20
+} else {
+  repair_design
+}
 
 # setup on the routed wires
 # From release 1.3 the routed design is repaired for setup up to the release's margin first,

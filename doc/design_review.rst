@@ -931,8 +931,8 @@ line. Its findings and the runs that answer them:
        is not stated
      - risk
      - ``make drop_view_power`` on the final layout: 1.660% (VDD) and 1.640%
-       (VSS) at the view's 7.375 mW per SRAM, 1.312% and 1.306% at 1.5 mW,
-       against 1.642% and 1.625% in release 1.3. The flow's check of
+       (VSS) at the view's 7.375 mW per SRAM, 1.182% on both rails at 1.5 mW,
+       against 1.642% and 1.625% at the view's power in release 1.3. The flow's check of
        unconnected supplies passed, and sign-off's grid and ir checks are in
        "Sign-off 10"
    * - O8

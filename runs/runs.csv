@@ -53,4 +53,4 @@ views_8,views,21.3,,11.3,,,,"views of release 1.4 read back in every mode and co
 signoff_9,signoff,24.6,0.0,9.2,0,0,15975,"make signoff from a clean checkout of f071394 in 60 min: releases 1.1, 1.2 and 1.3 rebuilt byte for byte, release 1.4's metal-only stage, SIGNOFF PASS on release 1.4's configuration with lock and frozen (0 cells added, removed, moved, resized; 8 nets rerouted), 29 checks passed; release 1.3's bench, coverage, mutants passed; own checks failed on the equivalence tool's proof of the ECO netlist (no answer)"
 release_5,signoff,24.6,0.0,9.2,0,0,15975,"signoff --release on release 1.4's configuration with the Sign-off 9 build in 35 min: SIGNOFF PASS, 30 checks passed with the lock, frozen and record checks, no release bar failed; check_own_1_4 passed after f65ee0d"
 ci_14,ci,,,,,,,".ci/run on a fresh clone of f65ee0d with an empty HOME: 10 of 10 steps passed in 29.4 min, release 1.3's and release 1.4's final DEFs byte for byte those of Sign-off 9"
-views_9,views,20.8,,12.0,,,,"views of release 1.5 redone on the rebuilt layout (final DEF b95d8b9d) and read back in every mode and corner; models within 1.81 ps optimistic and 1.73 ps pessimistic of flat timing at every port, sts_txq_depth[3] hold 6.58 (release 1.4) to 1.16 ps at HALF SS; LEF against release 1.4: new size, every pin and strap moved, edges and pin order kept; port buffers within 6.38 um of their pins, 13 PIPE inputs with a hold buffer ahead of theirs at up to 8.50 um"
+views_9,views,20.1,,12.2,,,,"views of release 1.5 redone on the release layout (final DEF 2795d7fe) and read back in every mode and corner; models within 1.76 ps optimistic and 1.73 ps pessimistic of flat timing at every port, sts_txq_depth[3] hold 6.58 (release 1.4) to 1.13 ps at HALF SS; LEF against release 1.4: new size, every pin and strap moved, edges and pin order kept; port buffers within 6.38 um of their pins, 13 PIPE inputs with a hold buffer ahead of theirs at up to 8.50 um, test_mode's a BUFx12f by design"

@@ -1088,26 +1088,26 @@ corners, model slack minus flat slack, in ps:
      - Optimistic by
      - Pessimistic by
    * - PIPE lanes
-     - 1.81 (``pipe_rx_data[431]``, hold at SS)
-     - 0.33 (``pipe_rx_status[40]``, setup at SS)
+     - 1.76 (``pipe_rx_status[39]`` and ``pipe_rx_valid[13]``, hold at SS)
+     - 0.26 (``pipe_rx_data[431]``, setup at SS)
    * - ``sts_*`` outputs
-     - 0.91 (``sts_retrain``, hold in FULL at FF)
+     - 0.92 (``sts_lp_req`` and three others, hold in FULL)
      - 1.73 (``sts_core_edge``, setup at SS)
    * - ``bus_data`` slots
-     - 0.90 (slots 11 and 12, hold in FULL at SS)
-     - 1.18 (slot 5, setup in FULL at FF)
+     - 0.93 (slots 11 and 12, hold in FULL at SS)
+     - 1.19 (slot 5, setup in FULL at FF)
    * - ``sts_txq_depth``
-     - 1.16 (bit 3, hold in HALF at SS)
-     - 0.66 (bit 14, hold in FULL at FF)
+     - 1.13 (bit 3, hold in HALF at SS)
+     - 0.67 (bit 14, hold in FULL at FF)
    * - ``bus_valid``, ``bus_ready``
-     - 1.06
-     - 0.94
+     - 1.04
+     - 0.97
    * - ``pipe_rate``
-     - 1.05
+     - 0.96
      - 0.06
    * - ring
      - 0.35
-     - 0.60
+     - 0.61
    * - resets, ``scan_in``, ``scan_out``
      - none
      - 343 (``scan_out[11]``, setup in HALF at SS)
@@ -1131,8 +1131,8 @@ longest ("Views 8"). A Liberty pin cannot carry the resistance, so only a layout
 with the buffers at their pins removes it, and the metal-only ECO of release 1.4
 keeps it. In release 1.5 the buffers of ``sts_txq_depth`` stand 1.7 to 6.4 um
 from their pins, behind 0.11 to 0.25 kohm and 0.3 to 1.4 fF of port net, and
-the models read their hold at most 1.2 ps optimistic ("Views 9"). Bits with
-about 2 um of port net read 0.85 to 0.96 ps, so little of that is the net's.
+the models read their hold at most 1.1 ps optimistic ("Views 9"). Bits with
+about 2 um of port net read 0.83 to 0.94 ps, so little of that is the net's.
 
 Against sign-off's parasitics. The bound holds against flat timing with the
 views' own SPEF. On release 1.3, flat timing with the SPEF of "Sign-off 8" in its
@@ -1212,11 +1212,11 @@ layouts of release 1.5 (run "Views 9") and release 1.2 (run "Views 6"), in ps:
      - Smallest arrival SS, TT, FF
      - Largest arrival SS, TT, FF
    * - FULL, release 1.5
-     - 17.6, 12.0, 9.3
-     - 311.6, 237.8, 200.2
+     - 17.7, 12.0, 9.3
+     - 310.3, 237.5, 200.0
    * - HALF, release 1.5
-     - 17.6, 12.0, 9.3
-     - 390.9, 289.6, 238.2
+     - 17.7, 12.0, 9.3
+     - 389.0, 289.0, 237.8
    * - FULL, release 1.2
      - 20.9, 14.3, 11.1
      - 310.1, 242.0, 208.3
@@ -1315,10 +1315,10 @@ each strap now ends at y = 108.549 um in place of 109.899 um.
        above; new obstructions on every layer
      - read again, top connections moved to the new pins
    * - ``furling_lwc.v``
-     - 73,471 cells in place of 74,487; the same 2,347 ports
+     - 73,483 cells in place of 74,487; the same 2,347 ports
      - read again
    * - ``furling_lwc_ss.spef``, ``_tt.spef``, ``_ff.spef``
-     - 75,061 nets in place of 76,081, with 148.5 pF against 156.4 pF in all
+     - 75,073 nets in place of 76,081, with 148.7 pF against 156.4 pF in all
      - read again
    * - the six timing models
      - new arcs and checks; at HALF and SS the pins of ``sts_txq_depth``
@@ -1349,52 +1349,52 @@ views_load_fails`` failed as required on SHIFT at SS with the kit's library
      - Hold, release 1.5
    * - FULL, SS
      - +21.3
-     - +20.8
+     - +20.1
      - +29.5
      - +30.4
    * - FULL, TT
      - +117.1
-     - +118.0
+     - +115.7
      - +18.2
-     - +19.2
+     - +19.4
    * - FULL, FF
      - +163.7
-     - +164.5
+     - +163.0
      - +11.3
-     - +12.0
+     - +12.2
    * - HALF, SS
      - +70.1
-     - +84.3
+     - +84.0
      - +29.5
      - +30.4
    * - HALF, TT
      - +192.1
-     - +191.5
+     - +191.3
      - +18.2
-     - +19.2
+     - +19.4
    * - HALF, FF
      - +238.0
-     - +237.0
+     - +236.9
      - +11.3
-     - +12.0
+     - +12.2
    * - SHIFT, SS
      - +7,353.9
-     - +7,318.5
+     - +7,321.1
      - +30.3
      - +30.4
    * - SHIFT, TT
      - +7,559.9
-     - +7,512.5
+     - +7,514.5
      - +18.4
      - +19.4
    * - SHIFT, FF
      - +7,665.7
-     - +7,621.6
+     - +7,623.4
      - +12.2
-     - +12.1
+     - +12.2
 
 The model comparison passes at every port, ``sts_txq_depth`` included, with
-at most 1.81 ps of optimism (see Timing models against flat timing), so the
+at most 1.76 ps of optimism (see Timing models against flat timing), so the
 10 ps hold margin that releases 1.3 and 1.4 need there does not apply.
 
 Release 1.4

@@ -54,3 +54,6 @@ signoff_9,signoff,24.6,0.0,9.2,0,0,15975,"make signoff from a clean checkout of 
 release_5,signoff,24.6,0.0,9.2,0,0,15975,"signoff --release on release 1.4's configuration with the Sign-off 9 build in 35 min: SIGNOFF PASS, 30 checks passed with the lock, frozen and record checks, no release bar failed; check_own_1_4 passed after f65ee0d"
 ci_14,ci,,,,,,,".ci/run on a fresh clone of f65ee0d with an empty HOME: 10 of 10 steps passed in 29.4 min, release 1.3's and release 1.4's final DEFs byte for byte those of Sign-off 9"
 views_9,views,20.1,,12.2,,,,"views of release 1.5 redone on the release layout (final DEF 2795d7fe) and read back in every mode and corner; models within 1.76 ps optimistic and 1.73 ps pessimistic of flat timing at every port, sts_txq_depth[3] hold 6.58 (release 1.4) to 1.13 ps at HALF SS; LEF against release 1.4: new size, every pin and strap moved, edges and pin order kept; port buffers within 6.38 um of their pins, 13 PIPE inputs with a hold buffer ahead of theirs at up to 8.50 um, test_mode's a BUFx12f by design"
+outline_1,floorplan,,,,,,13289,"outline of release 1.5 from release 1.4's synthesis (make outline): die 219.24 x 109.62 um, core 217.08 x 107.46 um, 56.97% starting utilization against 55.57% in release 1.0's outline"
+placement_2,grt,34.6,0.0,1.8,1334,,15990,"release 1.5's final build at global route (commit 0e3752c): read registers in their channels, port buffers fixed as BUFx4 at their pins; 1334 gcell edges over (1148 on M6) against 788 in release 1.3; trials on the same netlist read 707 to 1401, and 586 to 812 on release 1.0's outline"
+signoff_10,signoff,21.2,0.0,10.1,,0,12043,"make signoff from a clean checkout of b8e339b in 44 min: release 1.5 laid out, releases 1.1 to 1.4 rebuilt byte for byte side by side, SIGNOFF PASS with lock and the die area goal, 28 checks passed, own checks passed with equivalence, floorplan (56.97%) and port buffers (at most 8.5 um); 164.9 mW, cells and tree 56.5 mW; 73467 placed cells; core insertion 307.5 ps FULL, 385.5 ps HALF; skew 45.0 ps core, 39.5 ps pclk"

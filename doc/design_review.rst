@@ -856,11 +856,12 @@ Release 1.5 outline review
 --------------------------
 
 The outline of release 1.5 ("Furling-LWC specification", section "Outline")
-was reviewed before the layout by one reviewer who had only the requirements,
-the architecture plan and a proposal: the outline's derivation and figures,
-the columns, bands and macro positions, the pin groups and pitches, the grid
-and the centre-line track counts of a first placement. The review read the
-kit's technology LEF, track settings and SRAM views, and ran no tool. It
+was reviewed before the layout in one review whose only sources were the
+requirements, the architecture plan and a proposal: the outline's derivation
+and figures, the columns, bands and macro positions, the pin groups and
+pitches, the grid and the centre-line track counts of a first placement. The
+review read the kit's technology LEF, track settings and SRAM views, and ran
+no tool. It
 worked through the pins on each edge, the macro columns and channels, the
 strap pitch and the static drop, and the routing demand across the centre
 line. Its findings and the runs that answer them:

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # the landing checks on the current release: function, synthesis, layout with its checks, equivalence,
-# floorplan targets and early sign-off
+# floorplan targets, port buffers and early sign-off
 # The rebuilds of releases 1.1 to 1.4 run in make signoff, not here.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -35,6 +35,8 @@ step layout make flow PNR_THREADS=$threads
 step equivalence make equivalence
 step floorplan make check_floorplan
 step floorplan_bad_input make check_floorplan_fails
+step port_buffers make port_buffers
+step port_buffers_bad_input make port_buffers_fails
 step early signoff run -j $threads signoff/furling_lwc.toml --early build/flow/placed/furling_lwc.def --out $out/early
 
 echo

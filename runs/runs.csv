@@ -57,3 +57,5 @@ views_9,views,20.1,,12.2,,,,"views of release 1.5 redone on the release layout (
 outline_1,floorplan,,,,,,13289,"outline of release 1.5 from release 1.4's synthesis (make outline): die 219.24 x 109.62 um, core 217.08 x 107.46 um, 56.97% starting utilization against 55.57% in release 1.0's outline"
 placement_2,grt,34.6,0.0,1.8,1334,,15990,"release 1.5's final build at global route (commit 0e3752c): read registers in their channels, port buffers fixed as BUFx4 at their pins; 1334 gcell edges over (1148 on M6) against 788 in release 1.3; trials on the same netlist read 707 to 1401, and 586 to 812 on release 1.0's outline"
 signoff_10,signoff,21.2,0.0,10.1,,0,12043,"make signoff from a clean checkout of b8e339b in 44 min: release 1.5 laid out, releases 1.1 to 1.4 rebuilt byte for byte side by side, SIGNOFF PASS with lock and the die area goal, 28 checks passed, own checks passed with equivalence, floorplan (56.97%) and port buffers (at most 8.5 um); 164.9 mW, cells and tree 56.5 mW; 73467 placed cells; core insertion 307.5 ps FULL, 385.5 ps HALF; skew 45.0 ps core, 39.5 ps pclk"
+release_6,signoff,21.2,0.0,10.1,,0,12043,"signoff --release on release 1.5's configuration with the Sign-off 10 build in 35 min: SIGNOFF PASS, 29 checks passed with the lock and record checks, no release bar failed"
+ci_15,ci,,,,,,,".ci/run on a fresh clone of 5e55de4 with an empty HOME: 7 of 7 steps passed in 16.7 min, release 1.5's final DEF byte for byte that of Sign-off 10"

@@ -504,16 +504,15 @@ master and connections when it was created. The place is the box of the
 group's cells in um. The clock gives the domain and the leaf buffer that
 drives the flop, and the chain gives the ``scan_in`` port of the chain and the
 flop's position counted from ``scan_in``. The table below is the one of
-the "Sign-off 8" layout.
+release 1.5's layout ("Sign-off 10"), regenerated for its outline: all 54
+groups and their 972 cells are as created, 1.55 um from their group's origin
+on average and 4.37 um at most.
 
-Release 1.4 uses two spares and no spare flop ("Metal ECO 1"). The NOR2
-``spare_ring_nor2_0`` forms the retrain commit strobe, and the AO22
-``spare_control_1_ao22_0`` adds it to the next state of
-``u_link_ctrl.restart``. Their inputs left the tie nets, and the other 16
-cells of each group stay on them, marked dont_touch. 52 of the 54 groups
-remain whole. ``make spare_report`` reads the databases of ``make flow``
-(release 1.3) and was not run on release 1.4's. It checks every spare
-against its state at creation, so there it would report the two used cells.
+Release 1.4 used two spares of release 1.3's layout and no spare flop ("Metal
+ECO 1"): the NOR2 ``spare_ring_nor2_0`` and the AO22
+``spare_control_1_ao22_0``. Release 1.5 is a new layout, so all its groups are
+whole. Release 1.3's table, with release 1.4's two cells marked, is the one of
+this document at commit d220e96.
 
 .. list-table::
    :header-rows: 1
@@ -527,382 +526,382 @@ against its state at creation, so there it would report the two used cells.
      - Flop chain
    * - ``front_0``
      - ``g_lane[0].u_front``
-     - 8.80, 12.15 to 12.37, 14.04
+     - 5.62, 12.15 to 9.40, 13.50
      - 18 (``spare_front_0_*``)
      - ``spare_front_0_low``
-     - pclk, ``clkbuf_leaf_77__015532_``
-     - 12, 225 of 310
+     - pclk, ``clkbuf_leaf_73__015532_``
+     - 13, 296 of 310
    * - ``fifo_0``
      - ``g_lane[0].u_fifo``
-     - 23.98, 12.42 to 26.84, 13.77
+     - 25.22, 11.34 to 28.57, 12.42
      - 18 (``spare_fifo_0_*``)
      - ``spare_fifo_0_low``
-     - core, ``clkbuf_leaf_73__015533_``
-     - 1, 52 of 326
+     - core, ``clkbuf_leaf_234__015533_``
+     - 6, 12 of 326
    * - ``front_1``
      - ``g_lane[1].u_front``
-     - 13.34, 27.00 to 16.69, 28.35
+     - 13.12, 26.46 to 16.04, 27.81
      - 18 (``spare_front_1_*``)
      - ``spare_front_1_low``
-     - pclk, ``clkbuf_leaf_76__015532_``
-     - 10, 65 of 309
+     - pclk, ``clkbuf_leaf_70__015532_``
+     - 10, 87 of 309
    * - ``fifo_1``
      - ``g_lane[1].u_fifo``
-     - 3.29, 35.37 to 6.53, 36.45
+     - 31.05, 34.29 to 35.10, 35.10
      - 18 (``spare_fifo_1_*``)
      - ``spare_fifo_1_low``
-     - core, ``clkbuf_leaf_191__015533_``
-     - 7, 109 of 326
+     - core, ``clkbuf_leaf_135__015533_``
+     - 11, 17 of 326
    * - ``front_2``
      - ``g_lane[2].u_front``
-     - 30.35, 10.80 to 33.64, 12.15
+     - 31.91, 10.53 to 36.88, 11.61
      - 18 (``spare_front_2_*``)
      - ``spare_front_2_low``
-     - pclk, ``clkbuf_leaf_82__015532_``
-     - 12, 149 of 310
+     - pclk, ``clkbuf_leaf_75__015532_``
+     - 3, 305 of 309
    * - ``fifo_2``
      - ``g_lane[2].u_fifo``
-     - 49.36, 12.15 to 53.73, 14.04
+     - 51.41, 11.88 to 54.86, 12.96
      - 18 (``spare_fifo_2_*``)
      - ``spare_fifo_2_low``
-     - core, ``clkbuf_leaf_76__015533_``
-     - 7, 218 of 326
+     - core, ``clkbuf_leaf_136__015533_``
+     - 6, 51 of 326
    * - ``front_3``
      - ``g_lane[3].u_front``
-     - 40.99, 28.35 to 44.50, 29.97
+     - 40.18, 33.48 to 43.36, 34.83
      - 18 (``spare_front_3_*``)
      - ``spare_front_3_low``
-     - pclk, ``clkbuf_leaf_79__015532_``
-     - 12, 118 of 310
+     - pclk, ``clkbuf_leaf_72__015532_``
+     - 20, 101 of 309
    * - ``fifo_3``
      - ``g_lane[3].u_fifo``
-     - 39.85, 39.15 to 43.09, 40.23
+     - 39.80, 49.14 to 44.71, 50.76
      - 18 (``spare_fifo_3_*``)
      - ``spare_fifo_3_low``
-     - core, ``clkbuf_leaf_220__015533_``
-     - 7, 137 of 326
+     - core, ``clkbuf_leaf_132__015533_``
+     - 26, 138 of 326
    * - ``front_4``
      - ``g_lane[4].u_front``
-     - 57.40, 10.80 to 61.94, 11.88
+     - 58.21, 10.80 to 62.42, 11.88
      - 18 (``spare_front_4_*``)
      - ``spare_front_4_low``
-     - pclk, ``clkbuf_leaf_84__015532_``
-     - 6, 178 of 309
+     - pclk, ``clkbuf_leaf_85__015532_``
+     - 1, 218 of 309
    * - ``fifo_4``
      - ``g_lane[4].u_fifo``
-     - 63.02, 31.59 to 66.42, 33.21
+     - 60.97, 34.83 to 64.91, 35.91
      - 18 (``spare_fifo_4_*``)
      - ``spare_fifo_4_low``
-     - core, ``clkbuf_leaf_229__015533_``
-     - 7, 48 of 326
+     - core, ``clkbuf_leaf_139__015533_``
+     - 12, 301 of 326
    * - ``front_5``
      - ``g_lane[5].u_front``
-     - 68.26, 13.50 to 72.25, 14.58
+     - 67.34, 13.23 to 71.28, 14.85
      - 18 (``spare_front_5_*``)
      - ``spare_front_5_low``
-     - pclk, ``clkbuf_leaf_85__015532_``
-     - 2, 22 of 309
+     - pclk, ``clkbuf_leaf_77__015532_``
+     - 9, 70 of 309
    * - ``fifo_5``
      - ``g_lane[5].u_fifo``
-     - 68.15, 55.08 to 71.93, 56.43
+     - 83.16, 40.50 to 86.62, 41.58
      - 18 (``spare_fifo_5_*``)
      - ``spare_fifo_5_low``
-     - core, ``clkbuf_leaf_254__015533_``
-     - 18, 317 of 326
+     - core, ``clkbuf_leaf_177__015533_``
+     - 11, 116 of 326
    * - ``front_6``
      - ``g_lane[6].u_front``
-     - 85.21, 10.80 to 88.24, 11.88
+     - 83.75, 11.34 to 87.91, 12.69
      - 18 (``spare_front_6_*``)
      - ``spare_front_6_low``
-     - pclk, ``clkbuf_leaf_56__015532_``
-     - 8, 228 of 309
+     - pclk, ``clkbuf_leaf_88__015532_``
+     - 5, 279 of 309
    * - ``fifo_6``
      - ``g_lane[6].u_fifo``
-     - 89.59, 28.35 to 92.77, 29.70
+     - 88.29, 29.43 to 91.75, 30.24
      - 18 (``spare_fifo_6_*``)
      - ``spare_fifo_6_low``
-     - core, ``clkbuf_leaf_114__015533_``
-     - 15, 282 of 326
+     - core, ``clkbuf_leaf_169__015533_``
+     - 12, 277 of 326
    * - ``front_7``
      - ``g_lane[7].u_front``
-     - 95.42, 12.42 to 99.52, 13.50
+     - 95.09, 12.42 to 98.87, 13.77
      - 18 (``spare_front_7_*``)
      - ``spare_front_7_low``
-     - pclk, ``clkbuf_leaf_92__015532_``
-     - 8, 292 of 309
+     - pclk, ``clkbuf_leaf_90__015532_``
+     - 13, 80 of 310
    * - ``fifo_7``
      - ``g_lane[7].u_fifo``
-     - 111.51, 27.27 to 114.86, 28.62
+     - 109.78, 23.76 to 113.72, 24.84
      - 18 (``spare_fifo_7_*``)
      - ``spare_fifo_7_low``
-     - core, ``clkbuf_leaf_125__015533_``
-     - 7, 311 of 326
+     - core, ``clkbuf_leaf_170__015533_``
+     - 12, 139 of 326
    * - ``front_8``
      - ``g_lane[8].u_front``
-     - 118.15, 10.53 to 121.99, 11.88
+     - 115.94, 8.91 to 120.20, 9.99
      - 18 (``spare_front_8_*``)
      - ``spare_front_8_low``
-     - pclk, ``clkbuf_leaf_94__015532_``
-     - 2, 276 of 309
+     - pclk, ``clkbuf_leaf_82__015532_``
+     - 4, 33 of 309
    * - ``fifo_8``
      - ``g_lane[8].u_fifo``
-     - 118.53, 22.14 to 122.42, 23.49
+     - 114.53, 18.90 to 119.50, 20.25
      - 18 (``spare_fifo_8_*``)
      - ``spare_fifo_8_low``
-     - core, ``clkbuf_leaf_277__015533_``
-     - 15, 151 of 326
+     - core, ``clkbuf_leaf_172__015533_``
+     - 6, 82 of 326
    * - ``front_9``
      - ``g_lane[9].u_front``
-     - 132.52, 10.80 to 136.13, 12.15
+     - 130.03, 10.53 to 133.54, 12.15
      - 18 (``spare_front_9_*``)
      - ``spare_front_9_low``
-     - pclk, ``clkbuf_leaf_91__015532_``
-     - 2, 223 of 309
+     - pclk, ``clkbuf_leaf_82__015532_``
+     - 7, 285 of 309
    * - ``fifo_9``
      - ``g_lane[9].u_fifo``
-     - 142.94, 29.16 to 146.12, 30.78
+     - 140.51, 27.54 to 144.61, 28.62
      - 18 (``spare_fifo_9_*``)
      - ``spare_fifo_9_low``
-     - core, ``clkbuf_leaf_279__015533_``
-     - 15, 55 of 326
+     - core, ``clkbuf_leaf_199__015533_``
+     - 12, 125 of 326
    * - ``front_10``
      - ``g_lane[10].u_front``
-     - 150.88, 8.64 to 155.36, 9.18
+     - 150.17, 10.26 to 152.93, 11.88
      - 18 (``spare_front_10_*``)
      - ``spare_front_10_low``
-     - pclk, ``clkbuf_leaf_89__015532_``
-     - 5, 281 of 309
+     - pclk, ``clkbuf_leaf_78__015532_``
+     - 7, 115 of 309
    * - ``fifo_10``
      - ``g_lane[10].u_fifo``
-     - 149.31, 19.71 to 153.20, 20.79
+     - 146.93, 22.68 to 151.90, 23.76
      - 18 (``spare_fifo_10_*``)
      - ``spare_fifo_10_low``
-     - core, ``clkbuf_leaf_283__015533_``
-     - 1, 314 of 326
+     - core, ``clkbuf_leaf_207__015533_``
+     - 12, 43 of 326
    * - ``front_11``
      - ``g_lane[11].u_front``
-     - 167.18, 32.13 to 170.32, 33.48
+     - 164.32, 17.01 to 167.94, 18.36
      - 18 (``spare_front_11_*``)
      - ``spare_front_11_low``
-     - pclk, ``clkbuf_leaf_71__015532_``
-     - 21, 113 of 309
+     - pclk, ``clkbuf_leaf_94__015532_``
+     - 14, 119 of 309
    * - ``fifo_11``
      - ``g_lane[11].u_fifo``
-     - 172.58, 42.66 to 175.55, 44.28
+     - 170.05, 37.53 to 173.88, 38.88
      - 18 (``spare_fifo_11_*``)
      - ``spare_fifo_11_low``
-     - core, ``clkbuf_leaf_298__015533_``
-     - 1, 299 of 326
+     - core, ``clkbuf_leaf_205__015533_``
+     - 17, 81 of 326
    * - ``front_12``
      - ``g_lane[12].u_front``
-     - 179.06, 8.91 to 183.17, 9.99
+     - 176.63, 9.72 to 179.33, 10.80
      - 18 (``spare_front_12_*``)
      - ``spare_front_12_low``
-     - pclk, ``clkbuf_leaf_96__015532_``
-     - 5, 77 of 309
+     - pclk, ``clkbuf_leaf_95__015532_``
+     - 8, 250 of 309
    * - ``fifo_12``
      - ``g_lane[12].u_fifo``
-     - 176.20, 20.52 to 179.77, 21.60
+     - 174.64, 27.54 to 178.47, 28.35
      - 18 (``spare_fifo_12_*``)
      - ``spare_fifo_12_low``
-     - core, ``clkbuf_leaf_292__015533_``
-     - 1, 207 of 326
+     - core, ``clkbuf_leaf_214__015533_``
+     - 6, 270 of 326
    * - ``front_13``
      - ``g_lane[13].u_front``
-     - 193.91, 44.82 to 196.94, 46.17
+     - 191.11, 34.56 to 194.51, 35.91
      - 18 (``spare_front_13_*``)
      - ``spare_front_13_low``
-     - pclk, ``clkbuf_leaf_73__015532_``
-     - 17, 128 of 309
+     - pclk, ``clkbuf_leaf_92__015532_``
+     - 16, 244 of 309
    * - ``fifo_13``
      - ``g_lane[13].u_fifo``
-     - 193.59, 54.00 to 197.42, 55.35
+     - 192.83, 56.70 to 195.70, 58.32
      - 18 (``spare_fifo_13_*``)
      - ``spare_fifo_13_low``
-     - core, ``clkbuf_leaf_309__015533_``
-     - 24, 185 of 327
+     - core, ``clkbuf_leaf_226__015533_``
+     - 17, 157 of 326
    * - ``front_14``
      - ``g_lane[14].u_front``
-     - 202.93, 8.37 to 206.93, 9.18
+     - 200.02, 7.83 to 204.93, 8.91
      - 18 (``spare_front_14_*``)
      - ``spare_front_14_low``
-     - pclk, ``clkbuf_leaf_75__015532_``
-     - 3, 296 of 309
+     - pclk, ``clkbuf_leaf_96__015532_``
+     - 8, 88 of 309
    * - ``fifo_14``
      - ``g_lane[14].u_fifo``
-     - 200.45, 20.52 to 204.01, 21.87
+     - 197.05, 16.47 to 201.80, 17.82
      - 18 (``spare_fifo_14_*``)
      - ``spare_fifo_14_low``
-     - core, ``clkbuf_leaf_290__015533_``
-     - 1, 157 of 326
+     - core, ``clkbuf_leaf_217__015533_``
+     - 6, 208 of 326
    * - ``front_15``
      - ``g_lane[15].u_front``
-     - 206.23, 42.66 to 209.25, 44.01
+     - 203.26, 30.24 to 207.52, 31.32
      - 18 (``spare_front_15_*``)
      - ``spare_front_15_low``
-     - pclk, ``clkbuf_leaf_73__015532_``
-     - 13, 231 of 309
+     - pclk, ``clkbuf_leaf_92__015532_``
+     - 16, 39 of 309
    * - ``fifo_15``
      - ``g_lane[15].u_fifo``
-     - 201.96, 54.27 to 205.47, 55.62
+     - 200.34, 54.81 to 203.42, 56.16
      - 18 (``spare_fifo_15_*``)
      - ``spare_fifo_15_low``
-     - core, ``clkbuf_leaf_310__015533_``
-     - 16, 277 of 326
+     - core, ``clkbuf_leaf_223__015533_``
+     - 23, 191 of 327
    * - ``crossbar_0``
      - ``u_lane_xbar``
-     - 63.13, 85.86 to 66.31, 87.21
+     - 61.78, 87.48 to 65.50, 88.56
      - 18 (``spare_crossbar_0_*``)
      - ``spare_crossbar_0_low``
-     - core, ``clkbuf_leaf_247__015533_``
-     - 37, 206 of 326
+     - core, ``clkbuf_leaf_129__015533_``
+     - 35, 164 of 326
    * - ``crossbar_1``
      - ``u_lane_xbar``
-     - 90.67, 86.13 to 93.85, 87.21
+     - 87.97, 80.19 to 91.85, 81.27
      - 18 (``spare_crossbar_1_*``)
      - ``spare_crossbar_1_low``
-     - core, ``clkbuf_leaf_256__015533_``
-     - 33, 164 of 326
+     - core, ``clkbuf_leaf_190__015533_``
+     - 26, 44 of 326
    * - ``crossbar_2``
      - ``u_lane_xbar``
-     - 99.04, 83.16 to 102.92, 84.24
+     - 98.55, 84.78 to 101.68, 86.13
      - 18 (``spare_crossbar_2_*``)
      - ``spare_crossbar_2_low``
-     - core, ``clkbuf_leaf_256__015533_``
-     - 35, 191 of 326
+     - core, ``clkbuf_leaf_239__015533_``
+     - 44, 320 of 326
    * - ``crossbar_3``
      - ``u_lane_xbar``
-     - 120.31, 100.44 to 124.09, 101.79
+     - 118.26, 99.63 to 122.15, 100.98
      - 18 (``spare_crossbar_3_*``)
      - ``spare_crossbar_3_low``
-     - core, ``clkbuf_leaf_287__015533_``
-     - 40, 118 of 326
+     - core, ``clkbuf_leaf_191__015533_``
+     - 43, 60 of 326
    * - ``crossbar_4``
      - ``u_lane_xbar``
-     - 147.58, 97.74 to 151.79, 99.09
+     - 148.61, 96.12 to 151.79, 97.47
      - 18 (``spare_crossbar_4_*``)
      - ``spare_crossbar_4_low``
-     - core, ``clkbuf_leaf_289__015533_``
-     - 34, 303 of 326
+     - core, ``clkbuf_leaf_201__015533_``
+     - 43, 298 of 326
    * - ``crossbar_5``
      - ``u_lane_xbar``
-     - 169.02, 81.54 to 171.61, 82.89
+     - 166.10, 78.57 to 169.56, 79.92
      - 18 (``spare_crossbar_5_*``)
      - ``spare_crossbar_5_low``
-     - core, ``clkbuf_leaf_289__015533_``
-     - 30, 15 of 326
+     - core, ``clkbuf_leaf_230__015533_``
+     - 33, 199 of 326
    * - ``crossbar_6``
      - ``u_lane_xbar``
-     - 176.26, 74.52 to 179.55, 76.14
+     - 173.34, 69.39 to 176.74, 71.28
      - 18 (``spare_crossbar_6_*``)
      - ``spare_crossbar_6_low``
-     - core, ``clkbuf_leaf_151__015533_``
-     - 24, 213 of 327
+     - core, ``clkbuf_leaf_220__015533_``
+     - 23, 12 of 327
    * - ``crossbar_7``
      - ``u_lane_xbar``
-     - 198.99, 75.60 to 203.04, 76.95
+     - 197.48, 75.06 to 200.72, 76.14
      - 18 (``spare_crossbar_7_*``)
      - ``spare_crossbar_7_low``
-     - core, ``clkbuf_leaf_311__015533_``
-     - 32, 99 of 326
+     - core, ``clkbuf_leaf_230__015533_``
+     - 27, 27 of 326
    * - ``slot_0``
      - ``u_bus_out``
-     - 22.95, 99.36 to 27.00, 100.71
+     - 27.16, 98.55 to 31.32, 100.44
      - 18 (``spare_slot_0_*``)
      - ``spare_slot_0_low``
-     - core, ``clkbuf_leaf_178__015533_``
-     - 36, 265 of 326
+     - core, ``clkbuf_leaf_103__015533_``
+     - 38, 178 of 327
    * - ``slot_1``
      - ``u_bus_out``
-     - 46.71, 97.20 to 50.71, 98.55
+     - 45.09, 92.34 to 48.55, 93.69
      - 18 (``spare_slot_1_*``)
      - ``spare_slot_1_low``
-     - core, ``clkbuf_leaf_84__015533_``
-     - 43, 161 of 326
+     - core, ``clkbuf_leaf_124__015533_``
+     - 38, 166 of 327
    * - ``slot_2``
      - ``u_bus_out``
-     - 65.93, 99.63 to 68.96, 101.25
+     - 66.31, 99.36 to 71.50, 100.98
      - 18 (``spare_slot_2_*``)
      - ``spare_slot_2_low``
-     - core, ``clkbuf_leaf_247__015533_``
-     - 46, 54 of 326
+     - core, ``clkbuf_leaf_129__015533_``
+     - 45, 232 of 326
    * - ``slot_3``
      - ``u_bus_out``
-     - 91.26, 102.06 to 93.80, 103.14
+     - 90.56, 100.71 to 94.34, 101.79
      - 18 (``spare_slot_3_*``)
      - ``spare_slot_3_low``
-     - core, ``clkbuf_leaf_288__015533_``
-     - 42, 59 of 326
+     - core, ``clkbuf_leaf_191__015533_``
+     - 40, 240 of 326
    * - ``slot_4``
      - ``u_bus_out``
-     - 158.87, 105.57 to 162.32, 106.92
+     - 160.54, 103.41 to 164.16, 105.03
      - 18 (``spare_slot_4_*``)
      - ``spare_slot_4_low``
-     - core, ``clkbuf_leaf_289__015533_``
-     - 39, 232 of 326
+     - core, ``clkbuf_leaf_210__015533_``
+     - 42, 167 of 326
    * - ``slot_5``
      - ``u_bus_out``
-     - 183.17, 94.77 to 186.41, 95.85
+     - 181.39, 91.80 to 184.90, 93.15
      - 18 (``spare_slot_5_*``)
      - ``spare_slot_5_low``
-     - core, ``clkbuf_leaf_289__015533_``
-     - 45, 187 of 326
+     - core, ``clkbuf_leaf_231__015533_``
+     - 46, 116 of 326
    * - ``slot_6``
      - ``u_bus_out``
-     - 196.56, 93.69 to 199.80, 95.31
+     - 193.81, 91.80 to 197.21, 93.15
      - 18 (``spare_slot_6_*``)
      - ``spare_slot_6_low``
-     - core, ``clkbuf_leaf_289__015533_``
-     - 41, 148 of 326
+     - core, ``clkbuf_leaf_231__015533_``
+     - 30, 282 of 326
    * - ``slot_7``
      - ``u_bus_out``
-     - 210.98, 92.61 to 213.68, 94.23
+     - 208.60, 92.88 to 212.92, 94.77
      - 18 (``spare_slot_7_*``)
      - ``spare_slot_7_low``
-     - core, ``clkbuf_leaf_306__015533_``
-     - 31, 81 of 326
+     - core, ``clkbuf_leaf_231__015533_``
+     - 47, 168 of 326
    * - ``snapshot_0``
      - ``u_pclk_snapshot``
-     - 8.64, 60.21 to 12.20, 61.83
+     - 5.35, 48.33 to 9.40, 49.41
      - 18 (``spare_snapshot_0_*``)
      - ``spare_snapshot_0_low``
-     - pclk, ``clkbuf_leaf_86__015532_``
-     - 25, 295 of 309
+     - pclk, ``clkbuf_leaf_70__015532_``
+     - 22, 105 of 309
    * - ``snapshot_1``
      - ``u_pclk_snapshot``
-     - 34.13, 58.86 to 37.42, 60.48
+     - 31.16, 57.78 to 34.78, 58.86
      - 18 (``spare_snapshot_1_*``)
      - ``spare_snapshot_1_low``
-     - pclk, ``clkbuf_leaf_88__015532_``
-     - 25, 126 of 309
+     - pclk, ``clkbuf_leaf_83__015532_``
+     - 18, 266 of 309
    * - ``ring``
      - ``u_reg_ring``
-     - 40.72, 78.84 to 44.50, 80.19
-     - 18 (``spare_ring_*``); release 1.4 uses ``spare_ring_nor2_0``
+     - 32.24, 78.30 to 35.96, 79.92
+     - 18 (``spare_ring_*``)
      - ``spare_ring_low``
-     - ring, ``clkbuf_leaf_11__015920_``
-     - 29, 6 of 196
+     - ring, ``clkbuf_leaf_5__015920_``
+     - 28, 77 of 196
    * - ``control_0``
      - ``u_link_ctrl``
-     - 9.34, 87.21 to 13.28, 88.56
+     - 8.64, 87.48 to 12.37, 88.83
      - 18 (``spare_control_0_*``)
      - ``spare_control_0_low``
-     - core, ``clkbuf_leaf_173__015533_``
-     - 28, 318 of 326
+     - core, ``clkbuf_leaf_94__015533_``
+     - 26, 311 of 326
    * - ``control_1``
      - ``u_link_ctrl``
-     - 83.59, 54.54 to 87.53, 56.16
-     - 18 (``spare_control_1_*``); release 1.4 uses ``spare_control_1_ao22_0``
+     - 62.91, 58.86 to 67.28, 60.21
+     - 18 (``spare_control_1_*``)
      - ``spare_control_1_low``
-     - core, ``clkbuf_leaf_108__015533_``
-     - 18, 38 of 326
+     - core, ``clkbuf_leaf_148__015533_``
+     - 21, 197 of 326
    * - ``deskew``
      - ``u_deskew_ctrl``
-     - 91.80, 44.55 to 95.20, 46.17
+     - 86.13, 52.38 to 90.18, 54.00
      - 18 (``spare_deskew_*``)
      - ``spare_deskew_low``
-     - core, ``clkbuf_leaf_106__015533_``
-     - 20, 290 of 326
+     - core, ``clkbuf_leaf_185__015533_``
+     - 21, 259 of 326
 
 Hand-off views
 --------------

@@ -74,13 +74,14 @@ Closed:
   findings (O1 to O16) on the pins of each edge, the macro columns and
   channels, the strap pitch and drop, and the routing across the centre line, each
   answered by a run or left open with its reason (`doc/design_review.rst`, "Release
-  1.5 outline review").
+  1.5 outline review"; `runs/outline_review_1.rst`).
 - Judged at placement and global route before detailed routing, with the same netlist
   on release 1.0's outline as the baseline (`runs/placement_2.rst`).
 - Re-derived for the new outline, by query as in release 1.3: the macro columns and
   bands, the pins, the grid with an M7 pair over every SRAM column (pitch 9.024 um,
   141 tracks, offset 3.688 um, computed by the grid script; `make drop_straps`), the 54
-  spare groups, the scan order by clock gate (48 chains) and the clock tree.
+  spare groups with their table regenerated (`doc/integration.rst`, "Spare cells"), the
+  scan order by clock gate (48 chains) and the clock tree.
 - Port buffers at their pins: each is made a BUFx4 beside its pin after global
   placement and stays fixed and untouched to the end; `scan_en` and `test_mode` get
   one too. Every signal port but the four clocks has its buffer within 8.5 um of its

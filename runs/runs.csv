@@ -59,3 +59,4 @@ placement_2,grt,34.6,0.0,1.8,1334,,15990,"release 1.5's final build at global ro
 signoff_10,signoff,21.2,0.0,10.1,,0,12043,"make signoff from a clean checkout of b8e339b in 44 min: release 1.5 laid out, releases 1.1 to 1.4 rebuilt byte for byte side by side, SIGNOFF PASS with lock and the die area goal, 28 checks passed, own checks passed with equivalence, floorplan (56.97%) and port buffers (at most 8.5 um); 164.9 mW, cells and tree 56.5 mW; 73467 placed cells; core insertion 307.5 ps FULL, 385.5 ps HALF; skew 45.0 ps core, 39.5 ps pclk"
 release_6,signoff,21.2,0.0,10.1,,0,12043,"signoff --release on release 1.5's configuration with the Sign-off 10 build in 35 min: SIGNOFF PASS, 29 checks passed with the lock and record checks, no release bar failed"
 ci_15,ci,,,,,,,".ci/run on a fresh clone of 5e55de4 with an empty HOME: 7 of 7 steps passed in 16.7 min, release 1.5's final DEF byte for byte that of Sign-off 10"
+ci_15b,ci,,,,,,,".ci/run on a fresh clone of ba8d45b with an empty HOME: 9 of 9 steps passed in 16.7 min, the port buffer check and its failing case among them, release 1.5's final DEF byte for byte that of Sign-off 10"

@@ -46,7 +46,7 @@ buffer check among them ("Sign-off 10", `runs/signoff_10.rst`, 44 minutes; final
 `2795d7fe...`). `signoff run --release` on that build, beside the locked
 specification, gave SIGNOFF PASS with 29 checks passed, the lock and record checks
 among them, and no release bar failed ("Release 6", `runs/release_6.rst`, 35
-minutes). CI (`.ci/run` on a fresh clone of 5e55de4, empty `HOME`) passed its 7
+minutes). CI (`.ci/run` on a fresh clone of ba8d45b, empty `HOME`) passed its 9
 steps in 17 minutes and built release 1.5's final DEF byte for byte; it checks the
 current release only, and the rebuilds of releases 1.1 to 1.4 are checked by `make
 signoff` ("Sign-off 10"). The hand-off views were built from the same layout and read

@@ -20,7 +20,8 @@ Clocks and resets
      - Description
    * - ``core_pll``
      - in
-     - Core clock from the port PLL, 1.5 GHz (666.67 ps).
+     - Core clock from the port PLL, 1.5 GHz (666.67 ps). The tick follows
+       its frequency through TICK_LEN (see Tick).
    * - ``core_rst_n``
      - in
      - Core domain reset, active low, asserted asynchronously.
@@ -478,7 +479,8 @@ words are delivered or lost as above.
      - The lane stays in P1, so the retrain waits until the 1,024-tick limit,
        which sets LINK_ERR bit 0. The link comes up on the active lanes
        meanwhile, with ``sts_retrain`` still high. The end of the wait
-       restarts deskew once more, about 10.4 us after the commit, and the
+       restarts deskew once more, about 10.4 us after the commit at a 10 ns
+       tick, and the
        words in the FIFOs are lost there as at any deskew restart.
    * - A low-power request (``sts_lp_req`` high)
      - Nothing more. The block has no low-power state of its own, and lanes
@@ -642,6 +644,12 @@ Registers
      - R/W
      - 0
      - physical lanes to retrain at the next commit; cleared by the commit
+   * - 0x0E
+     - TICK_LEN
+     - R/W
+     - 0x0F00
+     - length of the 10 ns tick in ``core_pll`` cycles: 15:8 integer part,
+       7:0 fraction in 1/256; values below 0x0200 act as 0x0200 (see Tick)
    * - 0x10
      - STATUS
      - R (snapshot)
@@ -702,8 +710,8 @@ Registers
 CONFIG resets to FULL, width_max x16, width_down x4, with policy, force and
 low power off.
 
-Shadows and commit. A write to CONFIG, EST_K, a threshold, a LANE_MAP word or
-RETRAIN changes only its shadow, which reads back at once. A write to COMMIT
+Shadows and commit. A write to CONFIG, EST_K, a threshold, a LANE_MAP word,
+RETRAIN or TICK_LEN changes only its shadow, which reads back at once. A write to COMMIT
 moves all shadows into the live configuration in one step in the core domain,
 so traffic never sees part of a commit. While a commit is in flight (about 4
 ``ring_clk`` cycles), writes to shadows and to COMMIT are refused (busy).
@@ -730,9 +738,6 @@ cycle where a word moves on the bus, else 0; queue depth x is
 first tick in which a word moves again. The readable values are e >> 8 for
 utilization and e >> 16 for the others.
 
-The 10 ns tick comes from a fractional accumulator that adds 1 each core cycle
-in FULL and 2 in HALF, and gives a tick and subtracts 15 when the sum reaches
-15.
 
 Policy, evaluated at each tick while policy_enable is set, the link is up and
 no request or change is pending: if force_enable is set the target is
@@ -740,6 +745,117 @@ force_width; otherwise the target is width_max when utilization is at least
 THR_UTIL_HIGH or queue depth at least THR_TXQ_HIGH, and width_down when
 utilization is below THR_UTIL_LOW and queue depth below THR_TXQ_LOW. A target
 equal to the current width asks for nothing.
+
+Tick
+----
+
+The timers and the queue-depth and idle-gap samples count a tick that is
+meant to be 10 ns long at any ``core_pll`` frequency. TICK_LEN holds the
+tick's length L in ``core_pll`` cycles as an unsigned number with 8 fraction
+bits. An accumulator A of the same format adds a step S each core cycle, 1.0
+in FULL and 2.0 in HALF, because a HALF core cycle is two ``core_pll``
+cycles. In every core cycle, with T = A + S:
+
+- if T is at least L, A becomes T - L and the tick is high in the next core
+  cycle;
+- otherwise A becomes T and the tick is low in the next core cycle.
+
+The tick is high for one core cycle at a time. Ticks are therefore
+floor(L/S) or ceil(L/S) core cycles apart, and over any run of n ticks the
+time from the first to the last differs from (n - 1) x L ``core_pll`` cycles
+by less than one core cycle. The mean tick is L ``core_pll`` cycles. A core
+reset clears A and loads L = 15.0, so after the release the first tick is
+high in core cycle ceil(15/S) counted from the first cycle after the
+synchronized release, and ticks follow every 15 cycles in FULL and 8 and 7
+cycles in turn in HALF, as in release 1.5. A value of TICK_LEN below 2.0
+(0x0200) acts as 2.0, which ticks in every HALF cycle and every second FULL
+cycle.
+
+Setting for a frequency f: TICK_LEN = round(2560 x f / 1 GHz), the tick length
+in units of 1/256 ``core_pll`` cycle rounded to the nearest. For every f from
+1.0 to 2.0 GHz the mean tick is then within 0.02% of 10 ns (half a unit in
+at least 2,560), and the spacing varies by at most one core cycle in FULL and
+in HALF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_pll``
+     - TICK_LEN
+     - L (cycles)
+     - FULL spacing (cycles)
+     - HALF spacing (cycles)
+     - Mean tick
+   * - 1.5 GHz
+     - 0x0F00
+     - 15.0
+     - 15
+     - 8, 7
+     - 10.000 ns
+   * - 1.55 GHz
+     - 0x0F80
+     - 15.5
+     - 16, 15
+     - 8, 8, 8, 7
+     - 10.000 ns
+   * - 1.6 GHz
+     - 0x1000
+     - 16.0
+     - 16
+     - 8
+     - 10.000 ns
+   * - 1.23 GHz
+     - 0x0C4D
+     - 12.30078
+     - 12 or 13
+     - 6 or 7
+     - 10.0006 ns
+
+The HALF spacing is in ``core_div2`` cycles, and the order within a pattern
+depends on A at the start. The live length changes only with a commit, and
+the step only with the live rate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - A ring write to TICK_LEN
+     - Only the shadow changes, and reads back at once. The tick is not
+       affected. While a commit is in flight the write is refused (busy).
+   * - A commit whose TICK_LEN equals the live length (cycle 0 is the core
+       cycle that takes the commit)
+     - A and the ticks are not disturbed. Commits of the other registers
+       therefore never move the tick.
+   * - A commit whose TICK_LEN differs from the live length
+     - In cycle 0 the new length is loaded (values below 2.0 as 2.0), A is
+       cleared, and the tick that cycle 0 would have given is dropped. The tick
+       in progress is abandoned, and the first tick at the new length is high
+       in cycle ceil(L/S) + 1. The commit needs no quiesce, and traffic is
+       not affected.
+   * - A commit that also changes the rate
+     - The length is loaded in cycle 0 as above. The rate changes later, at
+       the apply of the quiesce (Rate and map changes), and the step follows
+       it from the next core cycle, with A kept.
+   * - A rate change
+     - A is kept, and the step changes from the core cycle after the live
+       rate changes. Because A is always below L, the next tick comes at most
+       ceil(L/S) core cycles later at the new step.
+   * - ``core_rst_n``
+     - A is cleared and the live length returns to 15.0. The shadow keeps
+       its value, so the setting is lost until the next commit.
+   * - ``ring_rst_n``
+     - The shadow returns to 0x0F00. The live length and the ticks are not
+       affected.
+
+Every timer of the block counts these ticks: the 16-tick hold-off between
+width requests, the 16 ticks in P1 of a retrain, the 4 ticks in which
+electrical idle is ignored after P0, and the 1,024-tick limits of a wake and
+of a retrain. A timer of n ticks therefore lasts n x L ``core_pll`` cycles,
+within one core cycle and the phase of its first tick, which is n x 10 ns at
+the setting above. The queue-depth estimate samples once a tick and the
+idle-gap estimate counts in ticks, so both scale with L in the same way.
+
 
 Test ports (west edge)
 ----------------------

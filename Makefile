@@ -10,7 +10,8 @@ all: flow
 
 FLOW_WORK    ?= build/flow
 FLOW_NETLIST ?= $(SYNTH_DIR)/furling_lwc.v
-FLOW_SDC     ?= constraints/furling_lwc_full.sdc
+FLOW_CONSTRAINTS ?= constraints
+FLOW_SDC     ?= $(FLOW_CONSTRAINTS)/furling_lwc_full.sdc
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/furling_lwc/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/furling_lwc/base
 FLOW_STAMPS   = $(FLOW_WORK)/stamps
@@ -47,6 +48,10 @@ export FLOW_ECO_VERSION     ?= 3
 export FLOW_REPAIR_SETUP_MARGIN ?= 20
 export FLOW_LOCK_RATE_MUX   ?= 1
 export FLOW_CLOCK_ROUTE     ?= 1
+# release 1.6: repairs leave the net between a port and its buffer alone, and the SRAM
+# write-mask pins share tie cells
+export FLOW_HOLD_PORT_NETS  ?= 1
+export FLOW_TIE_SHARE       ?= 1
 
 # release 1.0's outline, which releases 1.1 to 1.4 keep
 RELEASE_1_0_OUTLINE  = FLOW_DIE_AREA="0 0 221.94 110.97" FLOW_CORE_AREA="1.08 1.08 220.86 109.89" FLOW_READ_CHANNEL=0 \
@@ -141,10 +146,10 @@ FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl
 CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/spare_keep.tcl flow/report_timing_stage.tcl
 GRT_INPUTS       = flow/route.mk flow/grt_post.tcl flow/clock_route.tcl flow/layout_figures.tcl flow/report_timing_stage.tcl
 ROUTE_INPUTS     = flow/route.mk
-ECO_INPUTS       = flow/eco.tcl $(wildcard constraints/*.sdc)
-RECOVER_INPUTS   = flow/recover.tcl flow/recover_cells.tcl $(wildcard constraints/*.sdc)
+ECO_INPUTS       = flow/eco.tcl $(wildcard $(FLOW_CONSTRAINTS)/*.sdc)
+RECOVER_INPUTS   = flow/recover.tcl flow/recover_cells.tcl $(wildcard $(FLOW_CONSTRAINTS)/*.sdc)
 FINAL_INPUTS     = flow/final.mk flow/final.tcl
-REPORT_INPUTS    = $(FLOW_SDC) constraints/furling_lwc_half.sdc flow/report_placed.tcl flow/report_timing.tcl \
+REPORT_INPUTS    = $(FLOW_SDC) $(FLOW_CONSTRAINTS)/furling_lwc_half.sdc flow/report_placed.tcl flow/report_timing.tcl \
   flow/layout_figures.tcl flow/write_def.tcl flow/picture.tcl
 
 $(FLOW_STAMPS)/floorplan: $(FLOW_NETLIST) FORCE
@@ -152,22 +157,26 @@ $(FLOW_STAMPS)/floorplan: $(FLOW_NETLIST) FORCE
 
 $(FLOW_STAMPS)/place: FORCE
 	$(call content_stamp,flow/scan_stitch.tcl flow/spare_cells.tcl flow/port_buffers.tcl flow/read_registers.tcl,$(FLOW_SCAN_ORDER) $(FLOW_SPARES) \
-	  $(FLOW_PORT_BUFFERS) $(FLOW_READ_CHANNEL))
+	  $(FLOW_PORT_BUFFERS) $(FLOW_READ_CHANNEL) $(FLOW_TIE_SHARE))
 
 $(FLOW_STAMPS)/cts: FORCE
-	$(call content_stamp,$(CTS_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS) $(FLOW_REPAIR_SETUP_MARGIN) $(FLOW_LOCK_RATE_MUX) $(FLOW_PORT_BUFFERS))
+	$(call content_stamp,$(CTS_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS) $(FLOW_REPAIR_SETUP_MARGIN) $(FLOW_LOCK_RATE_MUX) $(FLOW_PORT_BUFFERS) \
+	  $(FLOW_HOLD_PORT_NETS))
 
 $(FLOW_STAMPS)/grt: FORCE
-	$(call content_stamp,$(GRT_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS) $(FLOW_REPAIR_SETUP_MARGIN) $(FLOW_CLOCK_ROUTE))
+	$(call content_stamp,$(GRT_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS) $(FLOW_REPAIR_SETUP_MARGIN) $(FLOW_CLOCK_ROUTE) \
+	  $(FLOW_HOLD_PORT_NETS))
 
 $(FLOW_STAMPS)/route: FORCE
 	$(call content_stamp,$(ROUTE_INPUTS))
 
 $(FLOW_STAMPS)/eco: FORCE
-	$(call content_stamp,$(ECO_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS) $(FLOW_ECO_VERSION) $(FLOW_RECOVER_GUARD) $(FLOW_REPAIR_SETUP_MARGIN))
+	$(call content_stamp,$(ECO_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS) $(FLOW_ECO_VERSION) $(FLOW_RECOVER_GUARD) $(FLOW_REPAIR_SETUP_MARGIN) \
+	  $(FLOW_HOLD_PORT_NETS))
 
 $(FLOW_STAMPS)/recover: FORCE
-	$(call content_stamp,$(RECOVER_INPUTS),$(FLOW_HOLD_REPAIR_ARGS) $(FLOW_RECOVER_ARGS) $(FLOW_RECOVER_GUARD) $(FLOW_RECOVER_VERSION))
+	$(call content_stamp,$(RECOVER_INPUTS),$(FLOW_HOLD_REPAIR_ARGS) $(FLOW_RECOVER_ARGS) $(FLOW_RECOVER_GUARD) $(FLOW_RECOVER_VERSION) \
+	  $(FLOW_HOLD_PORT_NETS))
 
 $(FLOW_STAMPS)/final: FORCE
 	$(call content_stamp,$(FINAL_INPUTS))
@@ -225,13 +234,13 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/rou
 ECO_MODES = shift half full
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
-	FLOW_ECO_SDC="$(foreach mode,$(ECO_MODES),$(mode) $(abspath constraints/furling_lwc_$(mode).sdc))" \
+	FLOW_ECO_SDC="$(foreach mode,$(ECO_MODES),$(mode) $(abspath $(FLOW_CONSTRAINTS)/furling_lwc_$(mode).sdc))" \
 	  $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 
 # power recovery on the routed design, in every mode
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_STAMPS)/recover
 	FLOW_RECOVER_FROM=5_4_eco.odb FLOW_RECOVER_TO=5_route.odb \
-	  FLOW_ECO_SDC="$(foreach mode,$(ECO_MODES),$(mode) $(abspath constraints/furling_lwc_$(mode).sdc))" \
+	  FLOW_ECO_SDC="$(foreach mode,$(ECO_MODES),$(mode) $(abspath $(FLOW_CONSTRAINTS)/furling_lwc_$(mode).sdc))" \
 	  $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/recover.tcl) RUN_LOG_NAME_STEM=5_5_recover
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final
@@ -269,7 +278,7 @@ $(PLACED)/report.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/reports
 
 $(PLACED)/timing_%.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/reports
 	mkdir -p $(@D)
-	FLOW_MODE=$(shell echo $* | tr a-z A-Z) FLOW_MODE_SDC=$(abspath constraints/furling_lwc_$*.sdc) \
+	FLOW_MODE=$(shell echo $* | tr a-z A-Z) FLOW_MODE_SDC=$(abspath $(FLOW_CONSTRAINTS)/furling_lwc_$*.sdc) \
 	  $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=placed_timing_$* > $@.log
 	mv $@.log $@
 
@@ -292,7 +301,7 @@ doc/layout.png: $(FINAL)/layout.png
 # An endpoint that a mode leaves unclocked by case analysis must be timed in another.
 define run_flow_checks
 	@status=0; lists=1; for mode in $(MODES); do \
-	  FLOW_MODE=$$mode FLOW_MODE_SDC=$(abspath constraints/furling_lwc_$$mode.sdc) \
+	  FLOW_MODE=$$mode FLOW_MODE_SDC=$(abspath $(FLOW_CONSTRAINTS)/furling_lwc_$$mode.sdc) \
 	    FLOW_DATABASE=$(abspath $(1)) FLOW_DRC_REPORT=$(abspath $(2)) \
 	    FLOW_PENDING=$(abspath $(RELEASE_PENDING)) FLOW_CLOCKLESS=$(abspath $(3))_$$mode.clockless \
 	    $(ORFS_RUN) RUN_SCRIPT=$(abspath scripts/flow_checks.tcl) RUN_LOG_NAME_STEM=$(notdir $(3))_$$mode \
@@ -375,6 +384,7 @@ include flow/power.mk
 include flow/drop.mk
 include flow/eco_functional.mk
 include flow/release_1_4.mk
+include $(wildcard flow/centre_line.mk flow/speed_trial.mk)
 
 # the same on release 1.2, with the router's report of the ECO's last routing
 flow_checks_release: $(ECO_RESULTS)/6_final.odb

@@ -37,8 +37,8 @@ export FLOW_M7_PITCH        ?= derive
 export FLOW_M7_OFFSET       ?= derive
 export FLOW_PORT_BUFFERS    ?= pin
 export FLOW_READ_CHANNEL    ?= 1
-# the pending list of the release's own targets: release 1.5's copy drops the starting utilization row
-RELEASE_PENDING             ?= signoff/pending_1_5
+# the pending list of the release's own targets: from release 1.5 the starting utilization row is gone
+RELEASE_PENDING             ?= signoff/pending_1_6
 export FLOW_START_TOLERANCE ?= 0.5
 export FLOW_SCAN_ORDER      ?= gate
 export FLOW_SPARES          ?= 1
@@ -62,7 +62,8 @@ RELEASE_1_1_SETTINGS = $(RELEASE_1_0_OUTLINE) FLOW_PORT_BUFFERS=placer FLOW_M7_P
 RELEASE_1_2_WORK     = build/release_1_2
 RELEASE_1_3_SETTINGS = $(RELEASE_1_0_OUTLINE) FLOW_PORT_BUFFERS=placer FLOW_M7_PITCH=9.152 FLOW_M7_OFFSET=3.666 FLOW_SCAN_ORDER=gate FLOW_SPARES=1 \
   FLOW_RECOVER_GUARD=20 FLOW_RECOVER_VERSION=2 FLOW_ECO_VERSION=2 FLOW_REPAIR_SETUP_MARGIN=20 \
-  FLOW_LOCK_RATE_MUX=1 FLOW_CLOCK_ROUTE=1
+  FLOW_LOCK_RATE_MUX=1 FLOW_CLOCK_ROUTE=1 FLOW_HOLD_PORT_NETS=0 FLOW_TIE_SHARE=0
+RELEASE_1_5_SETTINGS = FLOW_HOLD_PORT_NETS=0 FLOW_TIE_SHARE=0 RELEASE_PENDING=signoff/pending_1_5
 
 # The platform bars every scan flop, clock gate and cell of a fractional drive from the
 # repairs. This list bars the weak logic cells alone, so that swapped scan flops can be
@@ -70,10 +71,39 @@ RELEASE_1_3_SETTINGS = $(RELEASE_1_0_OUTLINE) FLOW_PORT_BUFFERS=placer FLOW_M7_P
 WEAK_CELLS    = *xp2_ *xp25_ *xp33_ *xp5_ *xp75_ INVxp67_ NAND2xp67_ NOR2xp67_ AOI31xp67_ OAI31xp67_
 FLOW_DONT_USE = *x1p*_ASAP7* $(addsuffix ASAP7*,$(WEAK_CELLS)) DFFHQx4_* DFFL* DHL* DLL*
 
-# release 1.3, the base of the release 1.4 ECO
-# rtl/, tb/ and model/ hold release 1.4's sources. Release 1.3's come from copies with release 1.4's
-# patches taken back out, and release 1.3 is synthesized and laid out from them in a folder of its own,
+# release 1.5, laid out afresh from release 1.4's sources
+# rtl/, tb/ and model/ hold release 1.6's sources. Release 1.5's come from copies with release 1.6's
+# patches taken back out, and release 1.5 is synthesized and laid out from them in a folder of its own,
 # with the settings it was signed off with, so that it rebuilds byte for byte.
+R15          = build/release_1_5
+R15_PARTS    = rtl tb model
+R15_PATCHES  = $(wildcard $(addprefix eco/release_1_6/,$(addsuffix .patch,$(R15_PARTS))))
+R15_NETLIST  = $(R15)/synth/furling_lwc.v
+R15_FINAL    = $(R15)/final
+
+$(R15)/sources.sha256: FORCE
+	$(call content_stamp,$(wildcard rtl/*.v tb/* model/*) $(R15_PATCHES))
+
+$(R15)/rtl/furling_lwc.v: $(R15)/sources.sha256
+	rm -rf $(addprefix $(R15)/,$(R15_PARTS))
+	for part in $(R15_PARTS); do cp -r $$part $(R15)/$$part || exit 1; done
+	for patch in $(R15_PATCHES); do patch -R -s -p1 -d $(R15) < $$patch || exit 1; done
+	touch $@
+
+.PHONY: release_1_5_copies release_1_5_synth
+release_1_5_copies: $(R15)/rtl/furling_lwc.v
+
+release_1_5_synth: $(R15)/rtl/furling_lwc.v
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(R15)/synth SYNTH_RTL=$(R15)/rtl
+
+ifneq ($(abspath $(SYNTH_DIR)),$(abspath $(R15)/synth))
+$(R15_NETLIST): release_1_5_synth
+endif
+
+# release 1.3, the base of the release 1.4 ECO
+# Release 1.3's sources come from release 1.5's copies with release 1.4's patches taken back out, and
+# release 1.3 is synthesized and laid out from them in a folder of its own, with the settings it was
+# signed off with, so that it rebuilds byte for byte.
 R13          = build/release_1_3
 R13_PARTS    = rtl tb model
 R13_PATCHES  = $(wildcard $(addprefix eco/release_1_4/,$(addsuffix .patch,$(R13_PARTS))))
@@ -81,12 +111,12 @@ R13_NETLIST  = $(R13)/synth/furling_lwc.v
 R13_RESULTS  = $(R13)/results/asap7/furling_lwc/base
 R13_FINAL    = $(R13)/final
 
-$(R13)/sources.sha256: FORCE
-	$(call content_stamp,$(wildcard rtl/*.v tb/* model/*) $(R13_PATCHES))
+$(R13)/sources.sha256: $(R15)/rtl/furling_lwc.v FORCE
+	$(call content_stamp,$(wildcard $(addsuffix /*,$(addprefix $(R15)/,$(R15_PARTS)))) $(R13_PATCHES))
 
 $(R13)/rtl/furling_lwc.v: $(R13)/sources.sha256
 	rm -rf $(addprefix $(R13)/,$(R13_PARTS))
-	for part in $(R13_PARTS); do cp -r $$part $(R13)/$$part || exit 1; done
+	for part in $(R13_PARTS); do cp -r $(R15)/$$part $(R13)/$$part || exit 1; done
 	for patch in $(R13_PATCHES); do patch -R -s -p1 -d $(R13) < $$patch || exit 1; done
 	touch $@
 
@@ -186,7 +216,7 @@ $(FLOW_STAMPS)/reports: FORCE
 
 # stages
 # Each stage saves its own database and starts from the one before.
-.PHONY: flow release_1_1 release_1_2 release_1_3 floorplan place cts grt route eco recover final views flow_checks flow_checks_release
+.PHONY: flow release_1_1 release_1_2 release_1_3 release_1_5 floorplan place cts grt route eco recover final views flow_checks flow_checks_release
 .PHONY: check_floorplan check_floorplan_fails
 
 flow: route eco recover final flow_checks doc/layout.png doc/layout_placed.png
@@ -207,6 +237,12 @@ RELEASE_1_3 = $(MAKE) --no-print-directory FLOW_WORK=$(R13) FLOW_NETLIST=$(R13_N
 
 release_1_3:
 	$(RELEASE_1_3) route eco recover final flow_checks
+
+# Release 1.5 is built to its final database.
+RELEASE_1_5 = $(MAKE) --no-print-directory FLOW_WORK=$(R15) FLOW_NETLIST=$(R15_NETLIST) $(RELEASE_1_5_SETTINGS)
+
+release_1_5:
+	$(RELEASE_1_5) route eco recover final flow_checks
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 

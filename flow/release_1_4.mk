@@ -1,9 +1,9 @@
 # release 1.4, a metal-only ECO on release 1.3's final database
-# rtl/, tb/ and model/ hold release 1.4's sources, and its synthesis is the default one (build/synth),
-# which release 1.5 lays out afresh. Release 1.3's database is built in its own folder (make release_1_3).
+# Release 1.4's sources are release 1.5's copies (make release_1_5_copies), and its synthesis is release
+# 1.5's, which release 1.5 lays out afresh. Release 1.3's database is built in its own folder (make release_1_3).
 R14          = build/release_1_4
 R14_STAMPS   = $(R14)/stamps
-R14_NETLIST  = build/synth/furling_lwc.v
+R14_NETLIST  = $(R15_NETLIST)
 R14_METAL    = $(R14)/metal
 R14_FINAL    = $(R14)/final
 R14_RESULTS  = $(R14)/results/asap7/furling_lwc/eco_metal
@@ -18,8 +18,7 @@ R14_LAYERS  ?= M2-M4
 
 release_1_4: release_1_4_synth release_1_4_metal
 
-release_1_4_synth:
-	$(MAKE) --no-print-directory synth SYNTH_DIR=build/synth SYNTH_RTL=rtl
+release_1_4_synth: release_1_5_synth
 
 # metal-only stage
 # The stage never names release 1.3's databases as prerequisites, so it cannot start the flow.

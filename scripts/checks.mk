@@ -297,37 +297,43 @@ equivalence_1_4:
 	$(MAKE) --no-print-directory equivalence CHECKS=$(CHECKS_1_4) \
 	  LAYOUT_DATABASE=$(R14_FINAL)/furling_lwc.odb EQUIVALENCE_DIR=$(CHECKS_1_4)/equivalence
 
-# Release 1.5 laid out to GDS while releases 1.1 to 1.4 are rebuilt beside it, the whole sign-off run on
-# release 1.5, then the own checks on release 1.5
-# The three builds run side by side at the flow's fixed thread count, each in its own folder, so that each
-# rebuilds byte for byte. The three syntheses and the copies that they read are made first, one at a time. The target shares its name with the signoff/ folder and the command, so it must
-# stay phony. Each step leaves its status, so that a dry run starts no sign-off.
+# Release 1.6 laid out to GDS while releases 1.1 to 1.5 are rebuilt beside it, the whole sign-off run on
+# release 1.6, then the own checks on release 1.6
+# The builds run in two lanes side by side at the flow's fixed thread count, each in its own folder, so that
+# each rebuilds byte for byte. The four syntheses and the copies that they read are made first, one at a
+# time. The target shares its name with the signoff/ folder and the command, so it must stay phony. Each
+# step leaves its status, so that a dry run starts no sign-off.
 signoff:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff_*.status
-	$(MAKE) --no-print-directory synth release_1_3_synth base_synth
-	{ $(MAKE) --no-print-directory flow > $(CHECKS)/signoff_flow.log 2>&1; echo $$? > $(CHECKS)/signoff_flow.status; } & \
-	{ { $(MAKE) --no-print-directory release_1_3 && $(MAKE) --no-print-directory release_1_4; } \
-	    > $(CHECKS)/signoff_release_1_3.log 2>&1; echo $$? > $(CHECKS)/signoff_release_1_3.status; } & \
-	{ $(MAKE) --no-print-directory release_1_2 > $(CHECKS)/signoff_release_1_2.log 2>&1; \
-	    echo $$? > $(CHECKS)/signoff_release_1_2.status; } & \
+	$(MAKE) --no-print-directory synth release_1_5_synth release_1_3_synth base_synth
+	{ { $(MAKE) --no-print-directory flow > $(CHECKS)/signoff_flow.log 2>&1; echo $$? > $(CHECKS)/signoff_flow.status; }; \
+	  { $(MAKE) --no-print-directory release_1_2 > $(CHECKS)/signoff_release_1_2.log 2>&1; \
+	    echo $$? > $(CHECKS)/signoff_release_1_2.status; }; } & \
+	{ { $(MAKE) --no-print-directory release_1_5 > $(CHECKS)/signoff_release_1_5.log 2>&1; \
+	    echo $$? > $(CHECKS)/signoff_release_1_5.status; }; \
+	  { { $(MAKE) --no-print-directory release_1_3 && $(MAKE) --no-print-directory release_1_4; } \
+	    > $(CHECKS)/signoff_release_1_3.log 2>&1; echo $$? > $(CHECKS)/signoff_release_1_3.status; }; } & \
 	wait
-	tail -n 3 $(CHECKS)/signoff_flow.log $(CHECKS)/signoff_release_1_3.log $(CHECKS)/signoff_release_1_2.log
+	tail -n 3 $(CHECKS)/signoff_flow.log $(CHECKS)/signoff_release_1_5.log $(CHECKS)/signoff_release_1_3.log \
+	  $(CHECKS)/signoff_release_1_2.log
 	sha256sum $(RELEASE_1_2_WORK)/final/furling_lwc.def $(RELEASE_1_2_WORK)/eco/final/furling_lwc.def \
-	  $(R13_FINAL)/furling_lwc.def $(R14_FINAL)/furling_lwc.def $(FINAL)/furling_lwc.def | tee $(CHECKS)/signoff_defs.txt
-	@sed 's/ .*//' $(CHECKS)/signoff_defs.txt | head -4 | paste -sd' ' | grep -q '^$(RELEASE_DEFS)$$'; \
+	  $(R13_FINAL)/furling_lwc.def $(R14_FINAL)/furling_lwc.def $(R15_FINAL)/furling_lwc.def $(FINAL)/furling_lwc.def \
+	  | tee $(CHECKS)/signoff_defs.txt
+	@sed 's/ .*//' $(CHECKS)/signoff_defs.txt | head -5 | paste -sd' ' | grep -q '^$(RELEASE_DEFS)$$'; \
 	  echo $$? > $(CHECKS)/signoff_defs.status; \
-	  test "$$(cat $(CHECKS)/signoff_defs.status)" = 0 && echo "releases 1.1 to 1.4 rebuilt byte for byte" \
-	  || echo "releases 1.1 to 1.4: a final DEF differs from its release"
+	  test "$$(cat $(CHECKS)/signoff_defs.status)" = 0 && echo "releases 1.1 to 1.5 rebuilt byte for byte" \
+	  || echo "releases 1.1 to 1.5: a final DEF differs from its release"
 	signoff run -j 8 signoff/furling_lwc.toml --record; echo $$? > $(CHECKS)/signoff_run.status
 	$(MAKE) --no-print-directory check_own; echo $$? > $(CHECKS)/signoff_own.status
 	@failed=""; \
-	for step in flow release_1_3 release_1_2 defs run own; do \
+	for step in flow release_1_5 release_1_3 release_1_2 defs run own; do \
 	  test "$$(cat $(CHECKS)/signoff_$$step.status)" = 0 || failed="$$failed $$step"; \
 	done; \
 	test -z "$$failed" || { echo "signoff failed:$$failed"; exit 1; }
 
-# final DEFs of releases 1.1, 1.2, 1.3 and 1.4 as signed off ("Sign-off 9")
+# final DEFs of releases 1.1 to 1.4 as signed off ("Sign-off 9") and of release 1.5 ("Sign-off 10")
 RELEASE_DEFS = dcc18ed3fe2c300a32cc64f78b5397c182284f76a4769040c444b56cf41af445 \
   8a97cfa30587aa6e9d4a47dd25a8d99ced024fb8dd432d9e2e64cad7c6a6b894 \
   218bf34c3bc86f30593cce1ad10a6c4129e1964fdb1de07600b02f13718c7293 \
-  22a64e3bbf13ecc6a555c5d06ae881f46f726329d9db99df161b7730e9d04afe
+  22a64e3bbf13ecc6a555c5d06ae881f46f726329d9db99df161b7730e9d04afe \
+  2795d7fea03b04f45b519815f263d37189625fd2d1495dab3c31df3bdd0c62a3

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # the landing checks on the current release: function, synthesis, layout with its checks, equivalence,
 # floorplan targets, port buffers and early sign-off
-# The rebuilds of releases 1.1 to 1.4 run in make signoff, not here.
+# The rebuilds of releases 1.1 to 1.5 run in make signoff, not here.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

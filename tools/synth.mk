@@ -1,6 +1,8 @@
 SYNTH_DIR ?= build/synth
 SYNTH_RTL ?= rtl
-SYNTH_SOURCES = $(wildcard $(SYNTH_RTL)/*.v) $(wildcard constraints/*.sdc) tools/synth.tcl
+SYNTH_SDC ?= constraints/furling_lwc_full.sdc
+SYNTH_SOURCES = $(wildcard $(SYNTH_RTL)/*.v) $(wildcard constraints/*.sdc) $(filter-out $(wildcard constraints/*.sdc),$(SYNTH_SDC)) \
+  tools/synth.tcl
 
 .PHONY: synth synth-units
 
@@ -19,7 +21,7 @@ FORCE:
 $(SYNTH_DIR)/furling_lwc.v: $(SYNTH_DIR)/sources.sha256
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	SYNTH_RTL_DIR=$(abspath $(SYNTH_RTL)) gatesyn tools/synth.tcl $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	SYNTH_RTL_DIR=$(abspath $(SYNTH_RTL)) SYNTH_SDC=$(abspath $(SYNTH_SDC)) gatesyn tools/synth.tcl $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E '^(cells|registers|area|worst slack|total negative slack)|FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 
 # cell counts by unit, from a run that keeps the top-level units apart

@@ -54,7 +54,12 @@ if {!$units} {
     set_dont_touch [get_cells {u_clock_reset.*u_icg u_clock_reset.u_rate_mux.u_gate* u_clock_reset.u_rate_mux.u_merge u_clock_reset.*test_mux.u_*}]
 }
 
-read_sdc -read_dir /opt/signoff $root/constraints/furling_lwc_full.sdc
+# a trial at another period reads its own copy of the FULL constraints
+set sdc $root/constraints/furling_lwc_full.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+    set sdc [file normalize $::env(SYNTH_SDC)]
+}
+read_sdc -read_dir /opt/signoff $sdc
 synthesize -stages $out/stages
 report_results
 report_cell_usage > $out/cell_usage.txt

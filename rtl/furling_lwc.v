@@ -321,7 +321,7 @@ module furling_lwc #(
 
     // link controller and PIPE controls
     wire                commit_req;
-    wire [170:0]        commit_cfg;
+    wire [186:0]        commit_cfg;
     wire                commit_ack;
     wire                snap_ack_core;
     wire [15:0]         snap_status;

@@ -28,7 +28,7 @@ module link_ctrl #(
     output reg                 pipe_cfg_toggle,
 
     input                      commit_req,
-    input      [170:0]         commit_cfg,
+    input      [186:0]         commit_cfg,
     output reg                 commit_ack,
     input                      snap_req,
     input                      snap_clear,
@@ -192,6 +192,7 @@ module link_ctrl #(
     reg [15:0] thr_txq_low;
     reg [15:0] thr_txq_high;
     reg [15:0] thr_idle;
+    reg [15:0] tick_len;
 
     // commit fields
     wire [12:0]        new_config = commit_cfg[12:0];
@@ -203,6 +204,10 @@ module link_ctrl #(
     wire [15:0]        new_thr_idle = commit_cfg[90:75];
     wire [4*LANES-1:0] new_lane_map = commit_cfg[91 +: 4*LANES];
     wire [LANES-1:0]   new_retrain = commit_cfg[155 +: LANES];
+    wire [15:0]        new_tick_len = commit_cfg[186:171];
+
+    // lengths below 2.0 act as 2.0
+    wire [15:0] new_tick_len_used = (new_tick_len[15:9] == 7'd0) ? 16'h0200 : new_tick_len;
 
     wire commit_changes = commit_take & ((new_config[0] != rate_half) | (new_lane_map != lane_map));
     wire commit_retrains = commit_take & (|new_retrain);
@@ -223,6 +228,7 @@ module link_ctrl #(
             thr_txq_low <= 16'h0010;
             thr_txq_high <= 16'h0100;
             thr_idle <= 16'h0100;
+            tick_len <= 16'h0F00;
         end else if (commit_take) begin
             width_max <= new_config[3:1];
             width_down <= new_config[6:4];
@@ -238,6 +244,7 @@ module link_ctrl #(
             thr_txq_low <= new_thr_txq_low;
             thr_txq_high <= new_thr_txq_high;
             thr_idle <= new_thr_idle;
+            tick_len <= new_tick_len_used;
         end
     end
 
@@ -245,10 +252,10 @@ module link_ctrl #(
     always @(posedge clk_core) begin
         if (core_rst_sync_n & $past(core_rst_sync_n)) begin
             assert (({policy_enable, force_enable, force_width, width_max, width_down, lp_enable, util_select_n, txq_select_n,
-                      idle_select_n, thr_util_low, thr_util_high, thr_txq_low, thr_txq_high, thr_idle} ==
+                      idle_select_n, thr_util_low, thr_util_high, thr_txq_low, thr_txq_high, thr_idle, tick_len} ==
                      $past({policy_enable, force_enable, force_width, width_max, width_down, lp_enable, util_select_n,
                             txq_select_n, idle_select_n, thr_util_low, thr_util_high, thr_txq_low, thr_txq_high,
-                            thr_idle})) | $past(commit_take));
+                            thr_idle, tick_len})) | $past(commit_take));
         end
     end
 
@@ -260,21 +267,41 @@ module link_ctrl #(
         end
     end
 
-    // 10 ns tick
-    reg [3:0] tick_accum;
-    reg       tick;
-    wire [4:0] tick_sum = {1'b0, tick_accum} + (rate_half ? 5'd2 : 5'd1);
+    // 10 ns tick, 8 fraction bits
+    // T - L comes from A, S and L through one carry-save stage and one adder beside T, so the compare is its
+    // sign and not a second adder behind the first.
+    reg  [15:0] tick_accum;
+    reg         tick;
+    wire [15:0] tick_step = {6'd0, rate_half, ~rate_half, 8'd0};
+    wire [15:0] tick_sum = tick_accum + tick_step;
+    wire [16:0] tick_save_sum = {1'b0, tick_accum} ^ {1'b1, ~tick_len} ^ {1'b0, tick_step};
+    wire [16:0] tick_save_carry = {(tick_accum & ~tick_len) | (tick_accum & tick_step) | (~tick_len & tick_step), 1'b1};
+    wire [16:0] tick_over = tick_save_sum + tick_save_carry;
+    wire        tick_reached = ~tick_over[16];
+
+    // a commit that changes the length restarts the tick
+    wire tick_restart = commit_take & (new_tick_len_used != tick_len);
 
     always @(posedge clk_core) begin
         if (!core_rst_sync_n) begin
-            tick_accum <= 4'd0;
+            tick_accum <= 16'd0;
             tick <= 1'b0;
-        end else if (tick_sum >= 5'd15) begin
-            tick_accum <= tick_sum[3:0] - 4'd15;
+        end else if (tick_restart) begin
+            tick_accum <= 16'd0;
+            tick <= 1'b0;
+        end else if (tick_reached) begin
+            tick_accum <= tick_over[15:0];
             tick <= 1'b1;
         end else begin
-            tick_accum <= tick_sum[3:0];
+            tick_accum <= tick_sum;
             tick <= 1'b0;
+        end
+    end
+
+    // the accumulator stays below the live length
+    always @(posedge clk_core) begin
+        if (core_rst_sync_n) begin
+            assert (tick_accum < tick_len);
         end
     end
 

@@ -10,7 +10,7 @@ module reg_ring #(
     output                 ring_out_valid,
 
     output reg             commit_req,
-    output reg [170:0]     commit_cfg,
+    output reg [186:0]     commit_cfg,
     input                  commit_ack,
 
     output reg             snap_req,
@@ -43,6 +43,7 @@ module reg_ring #(
     localparam [7:0] ADDR_LANE_MAP2     = 8'h0B;
     localparam [7:0] ADDR_LANE_MAP3     = 8'h0C;
     localparam [7:0] ADDR_RETRAIN       = 8'h0D;
+    localparam [7:0] ADDR_TICK_LEN      = 8'h0E;
     localparam [7:0] ADDR_STATUS        = 8'h10;
     localparam [7:0] ADDR_EST_UTIL      = 8'h11;
     localparam [7:0] ADDR_EST_TXQ       = 8'h12;
@@ -75,6 +76,7 @@ module reg_ring #(
     reg [15:0] shadow_thr_idle;
     reg [63:0] shadow_lane_map;
     reg [15:0] shadow_retrain;
+    reg [15:0] shadow_tick_len;
 
     // handshakes
     wire commit_ack_sync;
@@ -109,7 +111,7 @@ module reg_ring #(
     wire       carry_out = header & ~is_done & ~is_busy & (hop_count == 4'd0);
     wire       passing_hop = header & ~is_done & ~is_busy & (hop_count != 4'd0);
 
-    wire       shadow_address = (address >= ADDR_CONFIG) & (address <= ADDR_RETRAIN);
+    wire       shadow_address = (address >= ADDR_CONFIG) & (address <= ADDR_TICK_LEN);
     wire       snapshot_address = ((address >= ADDR_STATUS) & (address <= ADDR_EST_IDLE)) |
                                   (address == ADDR_DESKEW_ERR) |
                                   (address == ADDR_LINK_ERR) |
@@ -140,6 +142,7 @@ module reg_ring #(
             ADDR_LANE_MAP2:     read_value = shadow_lane_map[47:32];
             ADDR_LANE_MAP3:     read_value = shadow_lane_map[63:48];
             ADDR_RETRAIN:       read_value = shadow_retrain;
+            ADDR_TICK_LEN:      read_value = shadow_tick_len;
             ADDR_STATUS:        read_value = snap_status;
             ADDR_EST_UTIL:      read_value = snap_est_util;
             ADDR_EST_TXQ:       read_value = snap_est_txq;
@@ -226,6 +229,7 @@ module reg_ring #(
             shadow_thr_idle <= 16'h0100;
             shadow_lane_map <= 64'hFEDC_BA98_7654_3210;
             shadow_retrain <= 16'h0000;
+            shadow_tick_len <= 16'h0F00;
         end else if (write_data) begin
             case (frame_address)
                 ADDR_CONFIG:        shadow_config <= in_word[12:0];
@@ -240,6 +244,7 @@ module reg_ring #(
                 ADDR_LANE_MAP2:     shadow_lane_map[47:32] <= in_word;
                 ADDR_LANE_MAP3:     shadow_lane_map[63:48] <= in_word;
                 ADDR_RETRAIN:       shadow_retrain <= in_word;
+                ADDR_TICK_LEN:      shadow_tick_len <= in_word;
                 ADDR_COMMIT:        shadow_retrain <= 16'h0000;
                 default:            shadow_retrain <= shadow_retrain;
             endcase
@@ -262,8 +267,8 @@ module reg_ring #(
     // The buffer has no reset, so a ring reset during the handshake leaves what the core may still capture.
     always @(posedge clk_ring) begin
         if (commit_start) begin
-            commit_cfg <= {shadow_retrain, shadow_lane_map, shadow_thr_idle, shadow_thr_txq_high, shadow_thr_txq_low,
-                           shadow_thr_util_high, shadow_thr_util_low, shadow_est_k, shadow_config};
+            commit_cfg <= {shadow_tick_len, shadow_retrain, shadow_lane_map, shadow_thr_idle, shadow_thr_txq_high,
+                           shadow_thr_txq_low, shadow_thr_util_high, shadow_thr_util_low, shadow_est_k, shadow_config};
         end
     end
 

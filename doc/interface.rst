@@ -823,8 +823,9 @@ the step only with the live rate:
    * - A ring write to TICK_LEN
      - Only the shadow changes, and reads back at once. The tick is not
        affected. While a commit is in flight the write is refused (busy).
-   * - A commit whose TICK_LEN equals the live length (cycle 0 is the core
-       cycle that takes the commit)
+   * - A commit whose TICK_LEN, after values below 2.0 are taken as 2.0,
+       equals the live length (cycle 0 is the core cycle that takes the
+       commit)
      - A and the ticks are not disturbed. Commits of the other registers
        therefore never move the tick.
    * - A commit whose TICK_LEN differs from the live length

@@ -206,8 +206,9 @@ module link_ctrl #(
     wire [LANES-1:0]   new_retrain = commit_cfg[155 +: LANES];
     wire [15:0]        new_tick_len = commit_cfg[186:171];
 
-    // lengths below 2.0 act as 2.0
-    wire [15:0] new_tick_len_used = (new_tick_len[15:9] == 7'd0) ? 16'h0200 : new_tick_len;
+    // lengths below 4.0 act as 4.0
+    // shorter lengths would give ticks in consecutive HALF cycles, which the queue-depth update cannot take
+    wire [15:0] new_tick_len_used = (new_tick_len[15:10] == 6'd0) ? 16'h0400 : new_tick_len;
 
     wire commit_changes = commit_take & ((new_config[0] != rate_half) | (new_lane_map != lane_map));
     wire commit_retrains = commit_take & (|new_retrain);

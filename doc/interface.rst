@@ -649,7 +649,7 @@ Registers
      - R/W
      - 0x0F00
      - length of the 10 ns tick in ``core_pll`` cycles: 15:8 integer part,
-       7:0 fraction in 1/256; values below 0x0200 act as 0x0200 (see Tick)
+       7:0 fraction in 1/256; values below 0x0400 act as 0x0400 (see Tick)
    * - 0x10
      - STATUS
      - R (snapshot)
@@ -760,16 +760,21 @@ cycles. In every core cycle, with T = A + S:
   cycle;
 - otherwise A becomes T and the tick is low in the next core cycle.
 
-The tick is high for one core cycle at a time. Ticks are therefore
-floor(L/S) or ceil(L/S) core cycles apart, and over any run of n ticks the
-time from the first to the last differs from (n - 1) x L ``core_pll`` cycles
-by less than one core cycle. The mean tick is L ``core_pll`` cycles. A core
-reset clears A and loads L = 15.0, so after the release the first tick is
-high in core cycle ceil(15/S) counted from the first cycle after the
-synchronized release, and ticks follow every 15 cycles in FULL and 8 and 7
-cycles in turn in HALF, as in release 1.5. A value of TICK_LEN below 2.0
-(0x0200) acts as 2.0, which ticks in every HALF cycle and every second FULL
-cycle.
+The step follows the live rate, which ``sts_rate`` shows one core cycle
+later. A value of TICK_LEN below 4.0 (0x0400) acts as 4.0, so the tick is
+high for one core cycle at a time and ticks are at least two core cycles
+apart. At a constant rate, ticks are floor(L/S) or ceil(L/S) core cycles
+apart, and over any run of n ticks the time from the first to the last
+differs from (n - 1) x L ``core_pll`` cycles by less than one core cycle. The
+mean tick is L ``core_pll`` cycles. A run of ticks across a rate change can
+be up to 4 ``core_pll`` cycles longer or shorter than that, because the
+step changes with the live rate while the clock mux still gives two edges
+of the old clock and then pauses (see Clocks and resets).
+
+A core reset clears A, loads L = 15.0 and returns the rate to FULL. Counting
+the first core cycle after the synchronized release as cycle 0, the first
+tick is high in cycle 15, and ticks follow every 15 cycles in FULL and 8 and
+7 cycles in turn in HALF after a change to HALF, as in release 1.5.
 
 Setting for a frequency f: TICK_LEN = round(2560 x f / 1 GHz), the tick length
 in units of 1/256 ``core_pll`` cycle rounded to the nearest. For every f from
@@ -823,38 +828,45 @@ the step only with the live rate:
    * - A ring write to TICK_LEN
      - Only the shadow changes, and reads back at once. The tick is not
        affected. While a commit is in flight the write is refused (busy).
-   * - A commit whose TICK_LEN, after values below 2.0 are taken as 2.0,
+   * - A commit whose TICK_LEN, after values below 4.0 are taken as 4.0,
        equals the live length (cycle 0 is the core cycle that takes the
        commit)
      - A and the ticks are not disturbed. Commits of the other registers
        therefore never move the tick.
    * - A commit whose TICK_LEN differs from the live length
-     - In cycle 0 the new length is loaded (values below 2.0 as 2.0), A is
+     - In cycle 0 the new length is loaded (values below 4.0 as 4.0), A is
        cleared, and the tick that cycle 0 would have given is dropped. The tick
-       in progress is abandoned, and the first tick at the new length is high
-       in cycle ceil(L/S) + 1. The commit needs no quiesce, and traffic is
-       not affected.
+       in progress is abandoned, and at a constant rate the first tick at the
+       new length is high in cycle ceil(L/S) + 1. If a rate change is applied
+       before then, A follows the rule above with the step of each cycle's
+       live rate. The commit needs no quiesce, and traffic is not affected.
    * - A commit that also changes the rate
      - The length is loaded in cycle 0 as above. The rate changes later, at
        the apply of the quiesce (Rate and map changes), and the step follows
        it from the next core cycle, with A kept.
    * - A rate change
-     - A is kept, and the step changes from the core cycle after the live
-       rate changes. Because A is always below L, the next tick comes at most
-       ceil(L/S) core cycles later at the new step.
+     - A is kept, and the step changes in the first core cycle with the new
+       live rate (the cycle after the apply). Because A is always below L, the
+       next tick is high at most ceil(L/S) + 1 core cycles after the apply
+       cycle, counting core cycles at the new rate.
    * - ``core_rst_n``
      - A is cleared and the live length returns to 15.0. The shadow keeps
        its value, so the setting is lost until the next commit.
    * - ``ring_rst_n``
      - The shadow returns to 0x0F00. The live length and the ticks are not
-       affected.
+       affected until the next commit, which loads 15.0 unless TICK_LEN is
+       written again first, and restarts the tick if the live length was
+       another.
+   * - ``pclk_rst_n``
+     - Not affected.
 
 Every timer of the block counts these ticks: the 16-tick hold-off between
 width requests, the 16 ticks in P1 of a retrain, the 4 ticks in which
 electrical idle is ignored after P0, and the 1,024-tick limits of a wake and
-of a retrain. A timer of n ticks therefore lasts n x L ``core_pll`` cycles,
-within one core cycle and the phase of its first tick, which is n x 10 ns at
-the setting above. The queue-depth estimate samples once a tick and the
+of a retrain. A timer starts at any phase of the tick, so a timer of n ticks
+at a constant rate lasts between (n - 1) x L and n x L ``core_pll`` cycles,
+within one core cycle, which is 150 to 160 ns for 16 ticks at the setting
+above. The queue-depth estimate samples once a tick and the
 idle-gap estimate counts in ticks, so both scale with L in the same way.
 
 

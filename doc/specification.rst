@@ -300,17 +300,21 @@ Verilog with Fractional Clock Dividers" (section "Fractional Scaling"). The
 accumulator adds the core cycle's length in ``core_pll`` cycles, 1 in FULL
 and 2 in HALF, and subtracts the tick length L at each tick. L is the ring
 register TICK_LEN, with 8 fraction bits, so the ratio is a setting and the
-tick keeps 10 ns at any ``core_pll`` frequency. From release 1.6 the block is
-meant for ``core_pll`` from 1.0 to 2.0 GHz, and at 1.5 GHz, TICK_LEN's reset
-value of 15.0, a tick is 15 cycles of 666.67 ps in FULL and on average 7.5
-cycles of 1,333.33 ps in HALF, as in release 1.5.
+tick keeps 10 ns at any ``core_pll`` frequency. TICK_LEN can be set for
+``core_pll`` from 1.0 to 2.0 GHz. The rest of the block is specified and timed
+at 1.5 GHz, and the bus contract of "Furling-LWC interface", section "Core bus
+and status", holds at x16 only while ``core_pll`` is at least 4/3 of the
+``pclk`` rate of FULL, so the range is that of the tick alone. At 1.5 GHz,
+TICK_LEN's reset value of 15.0, a tick is 15 cycles of 666.67 ps in FULL and
+on average 7.5 cycles of 1,333.33 ps in HALF, as in release 1.5.
 
-A tick's mean length is L / f, where f is the ``core_pll`` frequency, and a
-timer of n ticks lasts n x L / f within one core cycle. With L set to
-round(2560 x f / 1 GHz) / 256, the tick is 10 ns within 0.02% for every f
-from 1.0 to 2.0 GHz, so the 16-tick hold-off and P1 time are 160 ns, the
-4-tick electrical idle mask 40 ns and the 1,024-tick wake and retrain limits
-10.24 us. With L left at 15.0 at another frequency, every timer scales by
+A tick's mean length is L / f, where f is the ``core_pll`` frequency. A timer
+starts at any phase of the tick, so at a constant rate a timer of n ticks
+lasts between (n - 1) x L / f and n x L / f, within one core cycle. With L set
+to round(2560 x f / 1 GHz) / 256, the tick is 10 ns within 0.02% for every f
+from 1.0 to 2.0 GHz, so the 16-tick hold-off and P1 time are 150 to 160 ns,
+the 4-tick electrical idle mask, which starts on a tick, 40 ns, and the
+1,024-tick wake and retrain limits 10.23 to 10.24 us. With L left at 15.0 at another frequency, every timer scales by
 1.5 GHz / f (at 1.6 GHz they run 6.25% short, a tick of 9.375 ns). The rule,
 the outcome of a write, a commit, a rate change and a reset against the tick,
 and settings for 1.5, 1.55, 1.6 and 1.23 GHz are in "Furling-LWC interface",

@@ -769,7 +769,7 @@ differs from (n - 1) x L ``core_pll`` cycles by less than one core cycle. The
 mean tick is L ``core_pll`` cycles. A run of ticks across a rate change can
 be up to 4 ``core_pll`` cycles longer or shorter than that, because the
 step changes with the live rate while the clock mux still gives two edges
-of the old clock and then pauses (see Clocks and resets).
+of the old clock and then pauses.
 
 A core reset clears A, loads L = 15.0 and returns the rate to FULL. Counting
 the first core cycle after the synchronized release as cycle 0, the first

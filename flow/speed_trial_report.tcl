@@ -336,26 +336,25 @@ foreach mode $modes {
   set_mode $mode
   set channel [open [file join $out modes.txt] a]
   foreach {check scene} [list max ${mode}_slow min ${mode}_fast] {
-    foreach clock [concat [lmap clock [all_clocks] {get_name $clock}] asynchronous] {
-      set ends 0
-      set failing 0
-      set worst ""
-      set total 0.0
-      foreach path [find_timing_paths -path_delay $check -scene $scene -path_group $clock -group_path_count 1000000 \
-          -endpoint_path_count 1 -slack_max 1e30] {
-        set slack [get_property $path slack]
-        incr ends
-        if {$slack < 0} {
-          incr failing
-          set total [expr {$total + $slack}]
-        }
-        if {$worst eq "" || $slack < $worst} {
-          set worst $slack
-        }
+    set groups {}
+    foreach path [find_timing_paths -path_delay $check -scene $scene -group_path_count 1000000 -endpoint_path_count 1 \
+        -slack_max 1e30] {
+      set group [$path path_group_name]
+      set slack [get_property $path slack]
+      if {![dict exists $groups $group]} {
+        dict set groups $group [list 0 0 $slack 0.0]
       }
-      if {$ends} {
-        puts $channel [join [list $mode $check $scene $clock $ends $failing [format %.1f $worst] [format %.1f $total]] \t]
+      lassign [dict get $groups $group] ends failing worst total
+      incr ends
+      if {$slack < 0} {
+        incr failing
+        set total [expr {$total + $slack}]
       }
+      dict set groups $group [list $ends $failing [expr {min($worst, $slack)}] $total]
+    }
+    dict for {group figures} $groups {
+      lassign $figures ends failing worst total
+      puts $channel [join [list $mode $check $scene $group $ends $failing [format %.1f $worst] [format %.1f $total]] \t]
     }
   }
   close $channel

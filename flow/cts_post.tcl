@@ -131,6 +131,29 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage_timing cts_before_repair [file join $::env(REPORTS_DIR) 4_cts_before_repair.txt]
 
+# port nets kept from the repairs
+# From release 1.6 the net between each port and its port buffer is dont_touch, not the buffer
+# alone. Hold repair may start its delay at any driver of a path, the input port included, and
+# in release 1.5 it put a delay cell there ahead of 13 PIPE input buffers. The mark is saved
+# with the design, so the later stages keep it.
+if {$::env(FLOW_HOLD_PORT_NETS)} {
+  set port_nets 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net == "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[odb::dbIntProperty_find [$iterm getInst] port_buffer] != "NULL"} {
+        $net setDoNotTouch 1
+        incr port_nets
+        break
+      }
+    }
+  }
+  puts "cts: $port_nets port nets dont_touch"
+}
+
 # timing repair
 # Hold repair pads only the ends that miss the margin. Setup is repaired to the margin that
 # the release sets, ahead of the routes' cost and the power recovery's guard.

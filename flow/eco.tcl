@@ -232,6 +232,35 @@ if {[dict size $ends]} {
   set missed [worst_slacks mended]
 }
 puts "eco: $mended delay cells on the routed wires"
+# port nets hold their port buffer alone
+if {$::env(FLOW_HOLD_PORT_NETS)} {
+  set port_nets 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net == "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[odb::dbIntProperty_find [$iterm getInst] port_buffer] != "NULL"} {
+        set buffered 1
+      }
+    }
+    if {!$buffered} {
+      continue
+    }
+    set cells [llength [$net getITerms]]
+    if {$cells != 1 || ![$net isDoNotTouch]} {
+      utl::error FLW 962 "eco: port [$bterm getName] has $cells cells on its net, want its port buffer alone on a dont_touch net"
+    }
+    incr port_nets
+  }
+  if {!$port_nets} {
+    utl::error FLW 962 "eco: no port net with a port buffer"
+  }
+  puts "eco: $port_nets port nets hold their port buffer alone"
+}
+
 if {$missed} {
   orfs_write_db [file join $::env(RESULTS_DIR) 5_4_eco-failed.odb]
   utl::error FLW 960 "eco: $missed scene and check pairs still miss after the hold repair"

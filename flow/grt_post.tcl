@@ -17,6 +17,36 @@ repair_timing -setup_margin $::env(FLOW_REPAIR_SETUP_MARGIN) -hold_margin 0 -rep
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_repair_timing.rpt]
+
+# port nets hold their port buffer alone
+if {$::env(FLOW_HOLD_PORT_NETS)} {
+  set port_nets 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net == "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[odb::dbIntProperty_find [$iterm getInst] port_buffer] != "NULL"} {
+        set buffered 1
+      }
+    }
+    if {!$buffered} {
+      continue
+    }
+    set cells [llength [$net getITerms]]
+    if {$cells != 1 || ![$net isDoNotTouch]} {
+      utl::error FLW 952 "grt: port [$bterm getName] has $cells cells on its net, want its port buffer alone on a dont_touch net"
+    }
+    incr port_nets
+  }
+  if {!$port_nets} {
+    utl::error FLW 952 "grt: no port net with a port buffer"
+  }
+  puts "grt: $port_nets port nets hold their port buffer alone"
+}
+
 estimate_parasitics -global_routing
 write_guides [file join $::env(RESULTS_DIR) route.guide]
 

@@ -238,6 +238,35 @@ if {$::env(FLOW_RECOVER_VERSION) >= 2 && [llength [bare_nets $block]]} {
   incr missed
 }
 puts "recover: [expr {[clock seconds] - $start}] s from the first timing to the last"
+# port nets hold their port buffer alone
+if {$::env(FLOW_HOLD_PORT_NETS)} {
+  set port_nets 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net == "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[odb::dbIntProperty_find [$iterm getInst] port_buffer] != "NULL"} {
+        set buffered 1
+      }
+    }
+    if {!$buffered} {
+      continue
+    }
+    set cells [llength [$net getITerms]]
+    if {$cells != 1 || ![$net isDoNotTouch]} {
+      utl::error FLW 983 "recover: port [$bterm getName] has $cells cells on its net, want its port buffer alone on a dont_touch net"
+    }
+    incr port_nets
+  }
+  if {!$port_nets} {
+    utl::error FLW 983 "recover: no port net with a port buffer"
+  }
+  puts "recover: $port_nets port nets hold their port buffer alone"
+}
+
 if {$missed} {
   orfs_write_db [file join $::env(RESULTS_DIR) [file rootname $::env(FLOW_RECOVER_TO)]-failed.odb]
   utl::error FLW 970 "recover: $missed scene and check pairs miss their margin after recovery"

@@ -248,18 +248,41 @@ PORT_BUFFER_LEFS   = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_
   $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 CLOCK_PORTS        = core_pll,pclk,ring_clk,scan_clk
 
-.PHONY: port_buffers port_buffers_fails
+PORT_BUFFER_CHECK  = python3 scripts/port_buffers_check.py
+PORT_BUFFER_ARGS   = $(PORT_BUFFER_LIMIT) $(CLOCK_PORTS) $(PORT_BUFFER_LEFS)
+
+.PHONY: port_buffers port_buffers_fails port_buffers_fails_1_5
 port_buffers:
 	test -s $(PORT_BUFFER_DEF)
-	python3 scripts/port_buffers_check.py $(PORT_BUFFER_DEF) $(PORT_BUFFER_LIMIT) $(CLOCK_PORTS) $(PORT_BUFFER_LEFS)
+	$(PORT_BUFFER_CHECK) $(PORT_BUFFER_DEF) $(PORT_BUFFER_ARGS)
 
-# bus_ready's buffer moved 30 um from its pin
+# bus_ready's buffer moved 30 um from its pin, and a delay cell between pipe_rx_data[0] or bus_valid
+# and its buffer
 port_buffers_fails:
 	mkdir -p $(CHECKS)/cases
 	python3 tests/cases/port_buffer_moved.py $(PORT_BUFFER_DEF) $(CHECKS)/cases/port_buffer_moved.def
-	! python3 scripts/port_buffers_check.py $(CHECKS)/cases/port_buffer_moved.def $(PORT_BUFFER_LIMIT) $(CLOCK_PORTS) \
-	  $(PORT_BUFFER_LEFS) > $(CHECKS)/cases/port_buffers.txt
+	! $(PORT_BUFFER_CHECK) $(CHECKS)/cases/port_buffer_moved.def $(PORT_BUFFER_ARGS) > $(CHECKS)/cases/port_buffers.txt
 	grep -q '^FAIL bus_ready: .* from its pin' $(CHECKS)/cases/port_buffers.txt
+	python3 tests/cases/port_net_delay_cell.py $(PORT_BUFFER_DEF) $(CHECKS)/cases/port_net_delay_input.def 'pipe_rx_data[0]'
+	! $(PORT_BUFFER_CHECK) $(CHECKS)/cases/port_net_delay_input.def $(PORT_BUFFER_ARGS) > $(CHECKS)/cases/port_net_delay_input.txt
+	grep -q '^FAIL pipe_rx_data\[0\]: first cell is case_delay ' $(CHECKS)/cases/port_net_delay_input.txt
+	python3 tests/cases/port_net_delay_cell.py $(PORT_BUFFER_DEF) $(CHECKS)/cases/port_net_delay_output.def bus_valid
+	! $(PORT_BUFFER_CHECK) $(CHECKS)/cases/port_net_delay_output.def $(PORT_BUFFER_ARGS) > $(CHECKS)/cases/port_net_delay_output.txt
+	grep -q '^FAIL bus_valid: first cell is case_delay ' $(CHECKS)/cases/port_net_delay_output.txt
+
+# release 1.5's final layout, in which the tree stage's hold repair put a delay cell ahead of the
+# port buffers of 13 PIPE data inputs
+RELEASE_1_5_DEF         ?= build/release_1_5/final/furling_lwc.def
+RELEASE_1_5_DELAY_PORTS  = 391 427 526 534 559 569 688 891 896 930 935 946 951
+
+port_buffers_fails_1_5:
+	test -s $(RELEASE_1_5_DEF)
+	mkdir -p $(CHECKS)/cases
+	! $(PORT_BUFFER_CHECK) $(RELEASE_1_5_DEF) $(PORT_BUFFER_ARGS) > $(CHECKS)/cases/port_buffers_1_5.txt
+	for bit in $(RELEASE_1_5_DELAY_PORTS); do \
+	  grep -q "^FAIL pipe_rx_data\[$$bit\]: first cell is hold[0-9]* (HB" $(CHECKS)/cases/port_buffers_1_5.txt || exit 1; \
+	done
+	grep -qx 'port buffers: FAIL, $(words $(RELEASE_1_5_DELAY_PORTS)) ports' $(CHECKS)/cases/port_buffers_1_5.txt
 
 # all own checks
 

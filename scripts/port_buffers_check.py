@@ -3,18 +3,22 @@
 
 usage: port_buffers_check.py DEF LIMIT_UM CLOCK_PORTS LEF...
 
-Every signal port but the clock ports must have one buffer on its net and nothing else, a
-buffer whose middle lies within LIMIT_UM of the pin's middle, measured along both axes.
-Prints the worst ports and the distribution, and exits 1 on any port that breaks the rule.
+Every signal port but the clock ports must have its port buffer as the first cell on its net: an
+input port's net reaches the port and one cell input, that of a fixed buffer, and an output port's
+net is driven by a fixed buffer and has no other load. A delay cell is not a port buffer. The
+buffer's middle must lie within LIMIT_UM of the pin's middle, measured along both axes. Prints the
+worst ports and the distribution, and exits 1 on any port that breaks a rule.
 """
 import re
 import sys
 
 
-def lef_sizes(paths):
+def read_lefs(paths):
     sizes = {}
+    directions = {}
     for path in paths:
         macro = None
+        pin = None
         with open(path) as stream:
             for line in stream:
                 start = re.match(r"\s*MACRO\s+(\S+)", line)
@@ -24,8 +28,16 @@ def lef_sizes(paths):
                 size = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
                 if size and macro:
                     sizes[macro] = (float(size.group(1)), float(size.group(2)))
-                    macro = None
-    return sizes
+                    continue
+                name = re.match(r"\s*PIN\s+(\S+)", line)
+                if name and macro:
+                    pin = name.group(1)
+                    continue
+                direction = re.match(r"\s*DIRECTION\s+(\w+)", line)
+                if direction and macro and pin:
+                    directions[(macro, pin)] = direction.group(1)
+                    pin = None
+    return sizes, directions
 
 
 def read_def(path):
@@ -58,20 +70,22 @@ def read_def(path):
             text = statement.strip()
             statement = ""
             if section == "COMPONENTS":
-                match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", text)
+                match = re.match(r"- (\S+) (\S+) .*\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", text)
                 if match:
-                    name, master, x, y, orient = match.groups()
-                    components[name] = (master, int(x), int(y), orient)
+                    name, master, status, x, y, orient = match.groups()
+                    components[name] = (master, int(x), int(y), orient, status)
             elif section == "PINS":
                 match = re.match(r"- (\S+) \+ NET (\S+)", text)
                 place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
                 rect = re.search(r"\+ LAYER \S+ (?:MASK \d+ )?\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
                 use = re.search(r"\+ USE (\w+)", text)
+                direction = re.search(r"\+ DIRECTION (\w+)", text)
                 if match and place and rect:
                     x, y = int(place.group(1)), int(place.group(2))
                     x0, y0, x1, y1 = (int(value) for value in rect.groups())
                     pins[match.group(1)] = (match.group(2), x + (x0 + x1) / 2, y + (y0 + y1) / 2,
-                                            use.group(1) if use else "SIGNAL")
+                                            use.group(1) if use else "SIGNAL",
+                                            direction.group(1) if direction else "INPUT")
             elif section == "NETS":
                 match = re.match(r"- (\S+)", text)
                 if match:
@@ -82,29 +96,43 @@ def read_def(path):
 
 def main():
     def_path, limit, clock_ports = sys.argv[1], float(sys.argv[2]), set(sys.argv[3].split(","))
-    sizes = lef_sizes(sys.argv[4:])
+    sizes, directions = read_lefs(sys.argv[4:])
     dbu, components, pins, nets = read_def(def_path)
     if not dbu or not components or not pins or not nets:
         sys.exit(f"{def_path}: no units, components, pins or nets read")
     failures = []
     distances = []
     checked = 0
-    for port, (net, px, py, use) in sorted(pins.items()):
+    for port, (net, px, py, use, port_direction) in sorted(pins.items()):
         if use != "SIGNAL" or port in clock_ports:
             continue
         checked += 1
         cells = [(inst, pin) for inst, pin in nets.get(net, []) if inst != "PIN"]
+        if not cells:
+            failures.append(f"{port}: no cell on its net, want its port buffer")
+            continue
+        if any(inst not in components for inst, _ in cells):
+            failures.append(f"{port}: a cell on its net is not placed")
+            continue
+
+        # the port buffer first on the pin's net
         if len(cells) != 1:
-            failures.append(f"{port}: {len(cells)} cell pins on its net, want one port buffer")
+            names = ", ".join(f"{name}/{term} ({components[name][0]})" for name, term in cells)
+            failures.append(f"{port}: {len(cells)} cell pins on its net ({names}), want its port buffer alone")
             continue
-        inst = cells[0][0]
-        if inst not in components:
-            failures.append(f"{port}: cell {inst} not placed")
+        inst, pin = cells[0]
+        master, x, y, orient, status = components[inst]
+        if master not in sizes or (master, pin) not in directions:
+            failures.append(f"{port}: {inst} ({master}) has no LEF view with pin {pin}")
             continue
-        master, x, y, orient = components[inst]
-        if not re.match(r"(BUF|HB)", master) or master not in sizes:
-            failures.append(f"{port}: {inst} is a {master}, not a buffer")
+        if directions[(master, pin)] != port_direction:
+            failures.append(f"{port}: {inst}/{pin} ({master}) is a {directions[(master, pin)].lower()} "
+                            f"on the net of an {port_direction.lower()} port")
             continue
+        if not master.startswith("BUF") or status != "FIXED":
+            failures.append(f"{port}: first cell is {inst} ({master}, {status}), not a fixed port buffer")
+            continue
+
         width, height = sizes[master]
         cx = x / dbu + width / 2
         cy = y / dbu + height / 2

@@ -45,6 +45,7 @@ export MAX_ROUTING_LAYER     = M7
 # placement
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(FLOW_DIR)/tie_share.tcl
 
 # stage metrics are left out, since the flow writes its own reports
 export SKIP_REPORT_METRICS   = 1

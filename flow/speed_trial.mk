@@ -117,16 +117,17 @@ speed_report_routed:
 	$(MAKE) --no-print-directory speed_report SPEED_DATABASE=$(SPEED_RESULTS)/5_3_fillcell.odb \
 	  SPEED_REPORT=$(SPEED_WORK)/speed_report_routed SPEED_PARASITICS=extract
 
-# SLVT share of the global-routed netlist, written as the own checks write theirs
+# SLVT share of the global-routed netlist
+# The netlist is written as the own checks write theirs, without their copy for the equivalence
+# check, which release 1.6's kept port nets stop.
 SPEED_CHECKS = $(SPEED_WORK)/checks
 
 speed_slvt: $(SPEED_SOURCE)/Makefile
 	@test -f $(SPEED_DATABASE) || { echo "no database $(SPEED_DATABASE)"; exit 1; }
 	mkdir -p $(SPEED_CHECKS)/netlist
-	cd $(SPEED_SOURCE) && CHECK_DATABASE=$(abspath $(SPEED_DATABASE)) CHECK_NETLIST=$(abspath $(SPEED_CHECKS))/netlist/furling_lwc.v \
-	  CHECK_NETLIST_NO_SCAN=$(abspath $(SPEED_CHECKS))/netlist/furling_lwc_no_scan.v \
-	  $(LAYOUT_SHELL) scripts/write_netlist.tcl > $(abspath $(SPEED_CHECKS))/netlist/write_netlist.log 2>&1 \
-	  || { tail $(abspath $(SPEED_CHECKS))/netlist/write_netlist.log; exit 1; }
+	CHECK_DATABASE=$(abspath $(SPEED_DATABASE)) CHECK_NETLIST=$(abspath $(SPEED_CHECKS))/netlist/furling_lwc.v \
+	  $(LAYOUT_SHELL) flow/speed_trial_netlist.tcl > $(SPEED_CHECKS)/netlist/write_netlist.log 2>&1 \
+	  || { tail $(SPEED_CHECKS)/netlist/write_netlist.log; exit 1; }
 	$(SPEED_SOURCE)/scripts/slvt_share.sh $(SPEED_CHECKS)/netlist/furling_lwc.v $(SPEED_CHECKS)/slvt_share.txt
 
 # workload power at TT with the workload's core clock at the trial's period

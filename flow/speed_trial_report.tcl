@@ -240,6 +240,7 @@ set classes [list \
   [list enable "C0 read address to the SRAMs" {starts_of {g_lane[*].u_fifo.read_ptr*}} {ends_of {g_lane[*].u_fifo.u_sram.u_macro}}] \
   [list deskew "lane flags to the read control" {starts_of {g_lane[*].u_fifo.*}} {ends_of {u_deskew_ctrl.*}}] \
   [list deskew "into the read control" {} {ends_of {u_deskew_ctrl.*}}] \
+  [list deskew "read control to the lanes" {starts_of {u_deskew_ctrl.*}} {ends_of {g_lane[*].u_fifo.*}}] \
   [list select "into the selects" {} {ends_of {u_lane_xbar.g_slot[*].slot_select*}}] \
   [list select "selects to the slot registers" {starts_of {u_lane_xbar.g_slot[*].slot_select*}} {ends_of {u_lane_xbar.g_slot[*].slot_word_n*}}] \
   [list controller "into the controller" {} {ends_of {u_link_ctrl.*}}] \

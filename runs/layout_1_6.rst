@@ -259,6 +259,7 @@ Not done
   second placement was tried.
 - The placement stamp does not list the tie script, so an edit of that script alone does not
   rebuild placement.
-- Releases 1.1 to 1.4 are rebuilt with their own settings, which do not set the two switches.
-  With the switches at 1 the tie sharing would change those builds, and the later stages would
-  stop, since those layouts have no port buffers of the kind that the port net rule reads.
+- Release 1.1's rebuild settings, which release 1.2's build also takes, do not set the two
+  switches, where those of releases 1.3 and 1.5 set both to 0. With the switches at 1 the tie
+  sharing would change release 1.1's layout, and its global route stage would stop, since that
+  layout has no port buffers of the kind that the port net rule reads.

@@ -913,7 +913,7 @@ proc wire_path {net load} {
 }
 
 # reach of each lane: the macro's read enable, the read clock gate and the read pointer,
-# through up to eight levels of logic past the tree. Each way is kept as its nets and the load
+# through up to twelve levels of logic past the tree. Each way is kept as its nets and the load
 # it takes on each. Its wire is the routed wire along it, and its nets' wire is the sum of the
 # whole nets, an upper bound that the global route also gives.
 proc tree_hops {net load} {
@@ -946,7 +946,7 @@ set lengths {}
 set reached {}
 set seen {}
 set frontier [lmap iterm $sinks {list [$iterm getInst] [tree_hops [$iterm getNet] $iterm]}]
-for {set level 0} {$level < 8 && $frontier != {}} {incr level} {
+for {set level 0} {$level < 12 && $frontier != {}} {incr level} {
   set next {}
   foreach item $frontier {
     lassign $item inst hops

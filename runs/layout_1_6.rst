@@ -1,8 +1,8 @@
 Layout 1
 ========
 
-Two layout changes of release 1.6 were tried on release 1.5's synthesized netlist, since release
-1.6's had not been synthesized yet. Hold repair now keeps off the net between a port and its port
+Two layout changes of release 1.6 were tried on release 1.5's synthesized netlist, and at the end
+once on release 1.6's. Hold repair now keeps off the net between a port and its port
 buffer (switch ``FLOW_HOLD_PORT_NETS``), and the SRAM write-mask pins share tie cells (switch
 ``FLOW_TIE_SHARE``). Both switches are 1 for release 1.6 and 0 for release 1.5's rebuild. Each
 build ran ``make final flow_checks place`` at 4 threads from an empty work folder. The builds
@@ -237,6 +237,39 @@ placement of each kind, it is not shown whether the extra hold cells follow from
 from the chance of the new placement. The overflow is within the 707 to 1,401 spread that "Placement 2" found between builds
 that differ slightly.
 
+Release 1.6's netlist
+---------------------
+
+Once release 1.6 had been synthesized (``build/synth/furling_lwc.v`` of 22:20, after the RTL
+commit 7979a84), the same scripts laid out its netlist with both switches at 1 in
+``build/s8_layout/r16``. It passed the flow checks in every mode and ``make port_buffers`` (2,343
+ports, most 6.38 um). Its 1,024 write-mask ties became 256, and every stage kept its 2,343 port
+nets to their buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6, both switches at 1
+   * - routed FULL setup SS, hold FF and SS in every mode
+     - +19.9 ps, +12.1 ps, +30.6 ps
+   * - routed HALF setup SS
+     - +67.7 ps
+   * - hold cells after tree, global route, final
+     - 2,031, 2,037, 2,309
+   * - ends mended on global routes
+     - 4
+   * - global route overflow, gcell edges
+     - 1,429
+   * - placed cells
+     - 69,425
+   * - router violations
+     - 0
+
+This placement of shared ties took 86 hold cells more than release 1.5, not 450, which points to
+the chance of the placement above rather than to the sharing. Its overflow of 1,429 gcell edges
+lies just above the spread that "Placement 2" found.
+
 Release 1.5 rebuilt
 -------------------
 
@@ -247,16 +280,18 @@ run on commit a40e525, with the tie hook in the placement settings.
 Not done
 --------
 
-- Release 1.6's netlist was not laid out. Both changes were tried on release 1.5's.
-- Of sign-off, only the slack and electrical checks ran. DRC, LVS, the equivalence proof and the
-  other checks were not run on the new layout.
+- Release 1.6's netlist was laid out once, with both switches at 1. Sign-off did not run on it.
+- Of sign-off, only the slack and electrical checks ran, on release 1.5's netlist with both
+  switches at 1. DRC, LVS, the equivalence proof and the other checks were not run on the new
+  layouts.
 - ``port_buffers_fails_1_5`` reads release 1.5's build folder, which a fresh clone lacks.
 - The tie's load limit is reasoned from its fin count against INVx1, since the kit gives none.
   Crosstalk onto the shared nets was not analysed beyond the router's own noise notes. These
   counted 28 nets at risk on global routes (34 in release 1.5) without naming them, and named one
   net, a buffer's, as in release 1.5.
-- The 450 extra hold cells with shared ties are not explained beyond the tree's spread, and no
-  second placement was tried.
+- The 450 extra hold cells with shared ties on release 1.5's netlist are not explained beyond the
+  tree's spread. Release 1.6's placement took 86 more, but no second placement of the same netlist
+  was tried.
 - The placement stamp does not list the tie script, so an edit of that script alone does not
   rebuild placement.
 - Release 1.1's rebuild settings, which release 1.2's build also takes, do not set the two

@@ -186,7 +186,7 @@ $(FLOW_STAMPS)/floorplan: $(FLOW_NETLIST) FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOW_DONT_USE) $(FLOW_M7_PITCH) $(FLOW_M7_OFFSET) $(FLOW_DIE_AREA) $(FLOW_CORE_AREA))
 
 $(FLOW_STAMPS)/place: FORCE
-	$(call content_stamp,flow/scan_stitch.tcl flow/spare_cells.tcl flow/port_buffers.tcl flow/read_registers.tcl,$(FLOW_SCAN_ORDER) $(FLOW_SPARES) \
+	$(call content_stamp,flow/scan_stitch.tcl flow/spare_cells.tcl flow/port_buffers.tcl flow/read_registers.tcl flow/tie_share.tcl,$(FLOW_SCAN_ORDER) $(FLOW_SPARES) \
 	  $(FLOW_PORT_BUFFERS) $(FLOW_READ_CHANNEL) $(FLOW_TIE_SHARE))
 
 $(FLOW_STAMPS)/cts: FORCE

@@ -2553,6 +2553,35 @@ module furling_lwc_tb;
     end
   endtask
 
+  // A SNAPSHOT frame right behind the COMMIT frame raises its request two ring_clk cycles after the
+  // commit's, 12 core cycles at 1.5 GHz, so it is captured before the first tick at a length of 15
+  // cycles or more. Its reading then shows the last tick before the restart and none from the restart.
+  task automatic commit_then_snapshot();
+    logic [15:0] value;
+    bit ok;
+    snap_edge_first = core_edges;
+    snap_pclk_first = pclk_cycles;
+    ring_frames.delete();
+    ring_send_q.push_back({1'b1, ring_header(0, 1, REG_COMMIT)});
+    ring_send_q.push_back({1'b1, 16'h0001});
+    ring_send_q.push_back({1'b1, ring_header(0, 1, REG_SNAPSHOT)});
+    ring_send_q.push_back({1'b1, 16'h0000});
+    ring_wait_frames(2, ok);
+    if (!ok || !ring_frames[0].header[10] || !ring_frames[1].header[10])
+      fail("COMMIT and the SNAPSHOT behind it not both carried out");
+    for (int i = 0; i < 20; i++) begin
+      reg_read(REG_SNAPSHOT, value);
+      if (!value[0])
+        break;
+    end
+    reg_read(REG_COMMIT, value);
+    if (value[0])
+      fail("commit still in flight after the snapshot behind it");
+    snap_edge_last = core_edges;
+    snap_pclk_last = pclk_cycles;
+    markers.snapshot(0, snap_pclk_first, snap_pclk_last);
+  endtask
+
   // the programmed tick in FULL, then in HALF
   task automatic tick_both_rates();
     commit_est_k(16'h0000);
@@ -2734,6 +2763,16 @@ module furling_lwc_tb;
     commit();
     wait_ns(100.0);
     tick_readings(4, 0, 1, 1);
+
+    // every fraction bit set, over about 200 ticks, so that the accumulator takes every fraction; the
+    // snapshot behind the commit shows no tick from the restart
+    reg_write(REG_TICK_LEN, 16'h0EFF);
+    commit_then_snapshot();
+    estimate_read(REG_EST_TXQ, 0, "last tick before a restart", reading);
+    wait_ns(100.0);
+    tick_readings(9, 0);
+    reg_write(REG_TICK_LEN, 16'h0F00);
+    commit();
     depth_mode = 0;
     $display("restart delays that fit every change of the tick length:%s", estimates.delays_left());
     finish_bench();

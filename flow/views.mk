@@ -157,17 +157,20 @@ views_compare_fails: $(FLOW_WORK)/views/compare/flat_full_ff.txt
 	grep -q '^FAIL full_ff' $(FLOW_WORK)/cases/views_compare/report.txt
 
 # the LEF against an earlier release's, written by the same script from that release's final database
-# Every port must keep its edge and its place in the order along the edge. Release 1.5 is compared with
-# release 1.4 in a new outline, so its pin moves, size change and supply pattern are listed. A release that
-# keeps the pins or the grid, such as a metal-only ECO, sets LEF_COMPARE_PINS=same or LEF_COMPARE_SUPPLY=same,
-# and then they must match shape for shape.
+# Every port must keep its edge and its place in the order along the edge. Release 1.6 keeps release 1.5's
+# die, pins and straps, so by default its size and every pin and strap shape must match release 1.5's. A
+# release in a new outline, as release 1.5 was against release 1.4, sets LEF_COMPARE_PINS=listed and
+# LEF_COMPARE_SUPPLY=listed, and its pin moves, size change and supply pattern are then listed.
+RELEASE_1_5_FINAL   ?= $(R15_FINAL)
+RELEASE_1_5_VIEWS   ?= $(R15)/views
 RELEASE_1_4_FINAL   ?= build/release_1_4/final
 RELEASE_1_4_VIEWS   ?= build/release_1_4/views
-LEF_BEFORE_DATABASE ?= $(RELEASE_1_4_FINAL)/furling_lwc.odb
-LEF_BEFORE_VIEWS    ?= $(RELEASE_1_4_VIEWS)
+LEF_BEFORE_DATABASE ?= $(RELEASE_1_5_FINAL)/furling_lwc.odb
+LEF_BEFORE_VIEWS    ?= $(RELEASE_1_5_VIEWS)
 LEF_BEFORE           = $(LEF_BEFORE_VIEWS)/furling_lwc.lef
-LEF_COMPARE_PINS    ?= listed
-LEF_COMPARE_SUPPLY  ?= listed
+LEF_COMPARE_PINS    ?= same
+LEF_COMPARE_SUPPLY  ?= same
+LEF_PIN_MOVED       ?= tests/cases/lef_pin_moved_1_5.sed
 LEF_COMPARE          = python3 scripts/lef_compare.py --pins $(LEF_COMPARE_PINS) --supply $(LEF_COMPARE_SUPPLY)
 .PHONY: views_lef_compare views_lef_compare_fails views_lef_order_fails
 
@@ -182,11 +185,12 @@ views_lef_compare: $(VIEWS)/furling_lwc.lef $(LEF_BEFORE)
 	  > $(FLOW_WORK)/views/lef_compare.txt; status=$$?; cat $(FLOW_WORK)/views/lef_compare.txt; exit $$status
 
 # bus_ready's pin moved by one track must fail the comparison of a release that keeps its pins
-# The case edits release 1.3's coordinates, which release 1.4 keeps.
+# The case edits the coordinates of one outline: release 1.5's by default, which release 1.6 keeps, and
+# release 1.3's for release 1.4. The copy must differ, so a case on the wrong outline fails here.
 views_lef_compare_fails: $(VIEWS)/furling_lwc.lef $(LEF_BEFORE)
 	@test "$(LEF_COMPARE_PINS)" = same || { echo "views_lef_compare_fails: LEF_COMPARE_PINS=$(LEF_COMPARE_PINS) lists pin moves"; exit 1; }
 	mkdir -p $(FLOW_WORK)/views/cases
-	sed -f tests/cases/lef_pin_moved.sed $(VIEWS)/furling_lwc.lef > $(FLOW_WORK)/views/cases/lef_pin_moved.lef
+	sed -f $(LEF_PIN_MOVED) $(VIEWS)/furling_lwc.lef > $(FLOW_WORK)/views/cases/lef_pin_moved.lef
 	! cmp -s $(VIEWS)/furling_lwc.lef $(FLOW_WORK)/views/cases/lef_pin_moved.lef
 	! $(LEF_COMPARE) $(LEF_BEFORE) $(FLOW_WORK)/views/cases/lef_pin_moved.lef \
 	  > $(FLOW_WORK)/views/cases/lef_compare.txt
@@ -210,7 +214,7 @@ views_lef_order_fails: $(VIEWS)/furling_lwc.lef $(LEF_BEFORE)
 VIEWS_1_4 = $(MAKE) --no-print-directory VIEWS=$(RELEASE_1_4_VIEWS) FLOW_WORK=$(RELEASE_1_4_VIEWS)_work \
   VIEW_DATABASE=$(RELEASE_1_4_FINAL)/furling_lwc.odb VIEW_GDS=$(RELEASE_1_4_FINAL)/furling_lwc.gds \
   LEF_BEFORE_DATABASE=$(R13_FINAL)/furling_lwc.odb LEF_BEFORE_VIEWS=$(R13)/views \
-  LEF_COMPARE_PINS=same LEF_COMPARE_SUPPLY=same
+  LEF_COMPARE_PINS=same LEF_COMPARE_SUPPLY=same LEF_PIN_MOVED=tests/cases/lef_pin_moved.sed
 .PHONY: views_release_1_4
 views_release_1_4:
 	$(VIEWS_1_4) views views_lef_compare views_lef_compare_fails views_lef_order_fails views_load_fails

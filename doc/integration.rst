@@ -12,10 +12,11 @@ Pins
 ----
 
 Pins sit on three edges, and each interface lies over the logic that serves
-it. Release 1.5 has a die of 219.24 by 109.62 um (221.94 by 110.97 um in
-releases 1.1 to 1.4). Every port keeps its edge, its layer and its place in
-the order along the edge, and every pin moves with the smaller outline (see
-Release 1.5).
+it. Releases 1.5 and 1.6 have a die of 219.24 by 109.62 um (221.94 by 110.97
+um in releases 1.1 to 1.4). Every port keeps its edge, its layer and its place
+in the order along the edge, and in release 1.5 every pin moves with the
+smaller outline (see Release 1.5). Release 1.6 keeps release 1.5's pins shape
+for shape (see Release 1.6).
 
 .. list-table::
    :header-rows: 1
@@ -304,8 +305,10 @@ At power-on:
 3. Release them. When both the core and the ``pclk`` domains are out of reset,
    the block brings the link up at the first alignment marker that all sixteen
    lanes report, in FULL at x16.
-4. Configure the block over the ring once ``ring_rst_n`` is released. A commit
-   takes effect once the core domain is also out of reset.
+4. Configure the block over the ring once ``ring_rst_n`` is released, with
+   TICK_LEN among the first writes where ``core_pll`` does not run at 1.5 GHz
+   (see Tick length). A commit takes effect once the core domain is also out
+   of reset.
 
 A reset of one domain alone is allowed at any time, also during traffic.
 During a ring reset the node forwards idle words, so frames that pass through
@@ -337,15 +340,71 @@ block requests on ``sts_width_req`` and sends a switch marker carrying the
 width that it granted, on every lane of the wider of the two widths. The block
 takes the width from that marker.
 
+Tick length
+-----------
+
+The block's timers and its queue-depth and idle-gap estimates count a tick of
+10 ns that the link controller derives from ``core_pll``. Releases 1.1 to 1.5
+fix the tick at 15 ``core_pll`` cycles. From release 1.6 its length is set by
+a ring register, so the timers keep their lengths at any ``core_pll``
+frequency from 1.0 to 2.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x0E
+     - TICK_LEN
+     - R/W
+     - 0x0F00 (15.0 cycles)
+     - tick length in ``core_pll`` cycles, bits 15:8 integer and bits 7:0
+       fraction in 1/256; values below 4.0 (0x0400) act as 4.0
+
+The reset value gives 10 ns at 1.5 GHz, so a port that runs ``core_pll`` at
+1.5 GHz need not write the register. At another frequency f, software sets it
+over the ring:
+
+1. Compute TICK_LEN = round(2560 x f / 1 GHz).
+2. Write TICK_LEN, then write COMMIT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_pll``
+     - TICK_LEN
+   * - 1.5 GHz
+     - 0x0F00, the reset value
+   * - 1.55 GHz
+     - 0x0F80
+   * - 1.6 GHz
+     - 0x1000
+
+The new length takes effect at the commit, which restarts the tick once. The
+commit needs no quiesce and does not disturb traffic. A commit that leaves the
+length as it was does not move the tick, so commits of the other registers
+never do. A core reset returns the live length to 15.0 but keeps the written
+value in the register, so after a core reset at another frequency software
+must write COMMIT again. A ring reset returns the register to 0x0F00, so
+TICK_LEN must then be written again before the next commit. The rule, the tick
+spacing at each setting and every case of commit, rate change and reset are
+given in "Furling-LWC interface", section "Tick".
+
+The register sets the tick alone. Release 1.6 is timed with ``core_pll`` at
+1.5 GHz (see Port timing), and a higher frequency needs timing of its own.
+
 Power
 -----
 
 The block's supply pins are its M7 straps, 0.288 um wide and running the
-height of the core. In release 1.5 they stand at a pitch of 9.024 um, 24 on
-each rail, with the VDD straps centred at x = 5.152 + 9.024k um (k = 0 to 23)
-and each VSS strap 0.384 um west of its VDD strap, so that a pair lies over
-the middle of every SRAM column. The easternmost pair ends 6.39 um from the
-die's east edge. Releases 1.3 and 1.4 had the same pattern at a pitch of
+height of the core. In releases 1.5 and 1.6 they stand at a pitch of 9.024 um,
+24 on each rail, with the VDD straps centred at x = 5.152 + 9.024k um (k = 0
+to 23) and each VSS strap 0.384 um west of its VDD strap, so that a pair lies
+over the middle of every SRAM column. The easternmost pair ends 6.39 um from
+the die's east edge. Releases 1.3 and 1.4 had the same pattern at a pitch of
 9.152 um (VDD at x = 5.130 + 9.152k um), and releases 1.1 and 1.2 had 21 pairs
 at a pitch of 10.8 um. A top grid that lines its own vias or straps up with
 the block's straps must therefore follow the release that it integrates. A top
@@ -907,7 +966,7 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the routed database of ``make flow``, which
-is release 1.5's, into build/views/. Any other final database and GDS can be
+is release 1.6's, into build/views/. Any other final database and GDS can be
 named instead (``VIEW_DATABASE``, ``VIEW_GDS``, with ``VIEWS`` for the folder),
 and ``make views_release_1_4`` builds release 1.4's from build/release_1_4/final/
 into build/release_1_4/views/, compares their LEF with release 1.3's, written
@@ -971,8 +1030,8 @@ estimate.
 The platform has one set of RC rules, so the three SPEF files carry the same
 parasitics. Sign-off extracts its own, and on the views of release 1.3 the worst
 setup slack at SS is 3.2 ps lower in FULL, 8.1 ps lower in HALF and 11.8 ps lower
-in SHIFT than "Sign-off 8" found (run "Views 7"). The views of release 1.5 have
-not yet been read against sign-off's figures.
+in SHIFT than "Sign-off 8" found (run "Views 7"). The views of releases 1.5 and
+1.6 have not yet been read against sign-off's figures.
 
 The LEF of release 1.2 has release 1.1's size and pins, line for line, and its
 netlist has the same ports. Its obstructions on M2 to M7 and on the threshold
@@ -982,21 +1041,27 @@ signal pins shape for shape, and the same ports. Its supply pins follow the new
 M7 straps (24 on each rail), and its obstructions follow the new layout
 ("Views 7"). The LEF of release 1.4 is release 1.3's byte for byte (see
 Release 1.4 below). The LEF of release 1.5 has a new size, and every pin and
-supply strap moves with it (see Release 1.5 below).
+supply strap moves with it (see Release 1.5 below). The LEF of release 1.6 has
+release 1.5's size, signal pins and supply pins shape for shape, and its
+obstructions follow the new layout (see Release 1.6 below).
 
-``make views_lef_compare`` compares the LEF with release 1.4's, written by the
-same script from release 1.4's final database. It fails when a port is missing
-from either LEF, stands on no single edge or changes edge, or when the order
-of the ports along an edge changes. The moves themselves are listed, not
-checked: the size change, each edge's pin count, order, layer, pitch and the
-smallest, largest and mean move of its pins, bus by bus, and the supply
-straps' count, width, pitch and extent. With ``LEF_COMPARE_PINS=same`` and
-``LEF_COMPARE_SUPPLY=same``, as ``make views_release_1_4`` sets them for a
-metal-only ECO, the size and every pin shape must also match.
-``make views_lef_order_fails`` swaps the pins of ``bus_data[0]`` and
-``bus_data[1]`` in a copy of the LEF and requires the failure on the north
-edge's order, and ``make views_lef_compare_fails`` moves ``bus_ready`` by one
-track in a copy of release 1.4's LEF and requires the failure on its shapes.
+``make views_lef_compare`` compares the LEF with release 1.5's, written by the
+same script from release 1.5's final database in build/release_1_5/final/. It
+fails when a port is missing from either LEF, stands on no single edge or
+changes edge, or when the order of the ports along an edge changes. By default
+it runs with ``LEF_COMPARE_PINS=same`` and ``LEF_COMPARE_SUPPLY=same``,
+because release 1.6 keeps release 1.5's pins and straps, and then the size and
+every pin and strap shape must also match. A release in a new outline sets
+both to ``listed``, and the moves are then listed, not checked: the size
+change, each edge's pin count, order, layer, pitch and the smallest, largest
+and mean move of its pins, bus by bus, and the supply straps' count, width,
+pitch and extent. ``make views_release_1_4`` compares release 1.4 with release
+1.3 in the ``same`` mode. ``make views_lef_order_fails`` swaps the pins of
+``bus_data[0]`` and ``bus_data[1]`` in a copy of the LEF and requires the
+failure on the north edge's order, and ``make views_lef_compare_fails`` moves
+``bus_ready`` by one M5 track (0.048 um) in a copy of the LEF and requires the
+failure on its shapes. The move is written for release 1.5's coordinates, and
+for release 1.3's in ``make views_release_1_4``.
 
 In SHIFT every clock gate is held open by ``scan_en``. The kit's clock gate
 Liberty (``ICG*`` in the sequential libraries) gives the fall arc from ``CLK``
@@ -1111,6 +1176,12 @@ corners, model slack minus flat slack, in ps:
      - none
      - 343 (``scan_out[11]``, setup in HALF at SS)
 
+On release 1.6 (run "Views 10") the comparison passes again at every port of
+both models at every corner, with at most 1.60 ps of optimism
+(``pipe_rx_data[253]``, hold at SS) and 1.82 ps of pessimism on the clocked
+groups (``sts_core_edge``, setup in FULL at SS). Its figures by group are given
+in Release 1.6 below.
+
 The comparison fails above the bound, and also for a missing model, a port group
 without a path, a line that it cannot parse and a timer error. ``make
 views_compare_fails`` reads the SS model in the FF session and requires that
@@ -1200,9 +1271,10 @@ wired straight to the wrapper's ports of the same names:
 
 In HALF the ``pclk_rst_n`` bound is 2,000 ps. The plain ``-from`` bound stays for
 the arc from ``core_rst_n`` to ``bus_valid``, which passes no register. With
-these lines the reset and scan ports are never optimistic, but up to 343 ps
-pessimistic on release 1.5 (340 ps on release 1.2). The clock arrivals on the
-layouts of release 1.5 (run "Views 9") and release 1.2 (run "Views 6"), in ps:
+these lines the reset and scan ports are never optimistic, but up to 377 ps
+pessimistic on release 1.6 (343 ps on release 1.5 and 340 ps on release 1.2).
+The clock arrivals on the layouts of release 1.6 (run "Views 10"), release 1.5
+(run "Views 9") and release 1.2 (run "Views 6"), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -1210,6 +1282,12 @@ layouts of release 1.5 (run "Views 9") and release 1.2 (run "Views 6"), in ps:
    * - Model
      - Smallest arrival SS, TT, FF
      - Largest arrival SS, TT, FF
+   * - FULL, release 1.6
+     - 17.4, 11.8, 9.2
+     - 333.5, 249.0, 206.1
+   * - HALF, release 1.6
+     - 17.4, 11.8, 9.2
+     - 421.2, 307.3, 247.7
    * - FULL, release 1.5
      - 17.7, 12.0, 9.3
      - 310.3, 237.5, 200.0
@@ -1244,7 +1322,178 @@ name of the netlist's top and changes the flat timing of the output ports once
 it is loaded. The worst setup and hold of every mode and corner are written to
 build/flow/views/load/slack.txt. ``make views_load_fails`` reads SHIFT at SS
 with the kit's library and requires the failure on the unclocked registers.
-The figures of release 1.5 are given below, beside release 1.4's.
+The figures of each release are given in its section below, beside those of
+the release before it.
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 lays out release 1.6's RTL, which adds TICK_LEN (see Tick length),
+in release 1.5's die, pins and M7 straps. It is a drop-in for release 1.5 at
+integration: the top keeps its floorplan, its connections to the pins and its
+power grid, and takes the netlist, the parasitics, the timing models, the mode
+SDCs and the GDS again. The figures below compare the views built from the
+final databases of both releases by the same scripts ("Views 10").
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.6 against release 1.5
+     - Integration
+   * - ``furling_lwc.v``
+     - 73,339 cells in place of 73,483, with 390 ``TIEHIx1`` in place of
+       1,163 because the SRAM write-mask pins share their ties, and 60 more
+       scan flops; the same 2,347 ports in the same order
+     - read again
+   * - ``furling_lwc_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - 74,932 nets in place of 75,073, with 143.5 pF against 148.7 pF in all
+     - read again
+   * - the six timing models
+     - new arcs and checks; 1,920 pin capacitances change by more than
+       0.01 fF, most at ``bus_data`` and ``pipe_rx_data``, by at most 2.26 fF
+       (``bus_data[463]``); the pins of ``sts_txq_depth`` carry at most
+       2.05 fF (1.91 fF in release 1.5) and those of ``scan_in`` 0.61 fF as
+       before
+     - read again
+   * - ``furling_lwc_full.sdc``, ``_half.sdc``, ``_shift.sdc``
+     - the same budgets, since the committed constraints are unchanged; each
+       budget names a register of the new layout as its reference, and the
+       divided clock a new source pin
+     - read again
+   * - ``furling_lwc.gds``
+     - the new layout; the boundary and the pin shapes and labels on M4, M5
+       and M7 unchanged
+     - merge again
+   * - ``furling_lwc.lef``
+     - the same size, the same 2,347 signal pins and the same 25 shape lines
+       of each supply pin, shape for shape; the obstructions on M2 to M7 and
+       on the threshold implant layers follow the new layout, and M1's are
+       unchanged
+     - no change at the pins and straps; read again for the obstructions
+
+The final DEFs of both releases have the same die area, the same pins section
+line for line and the same 48 M7 strap lines. ``make views_lef_compare``, which
+requires the same size, pins and straps, passed with no move:
+
+.. code-block:: text
+
+   size: 219.24 BY 109.62 ; -> 219.24 BY 109.62 ;: same
+   supply pin VDD: 25 -> 25 shape lines, same
+   supply pin VSS: 25 -> 25 shape lines, same
+   edge north: 1057 -> 1057 pins, order kept, M5, pitch 0.144 (least 0.096) -> 0.144 (least 0.096) um,
+     moves +0.000 to +0.000 um, mean +0.000 um
+   edge south: 1155 -> 1155 pins, order kept, M5, pitch 0.144 (least 0.096) -> 0.144 (least 0.096) um,
+     moves +0.000 to +0.000 um, mean +0.000 um
+   edge west: 135 -> 135 pins, order kept, M4, pitch 0.768 -> 0.768 um, moves +0.000 to +0.000 um,
+     mean +0.000 um
+   signal pins: 2347 in the old LEF, 2347 in the new, 0 differences
+
+With ``bus_ready`` moved east by one M5 track in a copy of the LEF, the
+comparison failed on its shapes, and with ``bus_data[0]`` and ``bus_data[1]``
+swapped it failed on the north edge's order, as ``make views_lef_compare_fails``
+and ``make views_lef_order_fails`` require.
+
+Read back in every mode and corner, every session passed, and ``make
+views_load_fails`` failed as required on SHIFT at SS with the kit's library
+(13,168 registers without a rising edge). Worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, release 1.5
+     - Setup, release 1.6
+     - Hold, release 1.5
+     - Hold, release 1.6
+   * - FULL, SS
+     - +20.1
+     - +20.0
+     - +30.4
+     - +30.6
+   * - FULL, TT
+     - +115.7
+     - +117.0
+     - +19.4
+     - +18.2
+   * - FULL, FF
+     - +163.0
+     - +164.0
+     - +12.2
+     - +11.5
+   * - HALF, SS
+     - +84.0
+     - +78.8
+     - +30.4
+     - +30.6
+   * - HALF, TT
+     - +191.3
+     - +179.6
+     - +19.4
+     - +18.2
+   * - HALF, FF
+     - +236.9
+     - +227.8
+     - +12.2
+     - +11.5
+   * - SHIFT, SS
+     - +7,321.1
+     - +7,253.4
+     - +30.4
+     - +30.6
+   * - SHIFT, TT
+     - +7,514.5
+     - +7,480.7
+     - +19.4
+     - +18.8
+   * - SHIFT, FF
+     - +7,623.4
+     - +7,600.5
+     - +12.2
+     - +12.2
+
+The model comparison passes at every port of both models at every corner.
+Worst differences over both models and the three corners, model slack minus
+flat slack, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port groups
+     - Optimistic by
+     - Pessimistic by
+   * - PIPE lanes
+     - 1.60 (``pipe_rx_data[253]``, hold at SS)
+     - 0.24 (``pipe_rx_valid[14]``, setup at SS)
+   * - ``sts_*`` outputs
+     - 0.93 (``sts_width_req[0]``, hold in FULL at SS)
+     - 1.82 (``sts_core_edge``, setup in FULL at SS)
+   * - ``bus_data`` slots
+     - 1.00 (``bus_data[870]``, hold in FULL at SS)
+     - 0.99 (``bus_data[965]``, setup in FULL at TT)
+   * - ``sts_txq_depth``
+     - 1.16 (bit 4, hold in HALF at SS)
+     - 0.32 (bit 14, hold in FULL at FF)
+   * - ``bus_valid``, ``bus_ready``
+     - 1.01
+     - 0.83
+   * - ``pipe_rate``
+     - 0.96
+     - 0.02
+   * - ring
+     - 0.55
+     - 0.42
+   * - resets, ``scan_in``, ``scan_out``
+     - none
+     - 377 (``scan_out[33]``, setup in HALF at SS)
+
+The tree stage now leaves the net between each port and its port buffer alone,
+so in release 1.6 every signal port's buffer is the first cell on its net, at
+most 6.38 um from its pin (``pipe_rx_status[37]``, ``make port_buffers``). The
+13 hold buffers that stood ahead of PIPE port buffers in release 1.5 are gone.
+A top that constrains the models as given in Timing models against flat timing
+must take release 1.6's clock arrivals, whose largest is 23 to 32 ps later at
+SS than release 1.5's.
 
 Release 1.5
 ~~~~~~~~~~~

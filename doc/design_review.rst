@@ -997,3 +997,115 @@ line. Its findings and the runs that answer them:
      - the locked die bound stays. Release 1.5's configuration adds its own
        die area goal, its pending list drops the starting utilization row,
        and the floorplan check holds 57% within half a point
+
+Outline review items answered in release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five items that release 1.5 left open were answered by runs of release 1.6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Item
+     - Answer
+   * - O2, O13
+     - slack by bus slot and by source lane, measured at 625 ps on release
+       1.6's trial build: every slot passes at +11.2 to +21.1 ps, each limited
+       by ``bus_ready``, and the lanes' broadcast paths at +22.0 to +84.3 ps
+       ("Speed trial 1")
+   * - O4
+     - the write-mask pins share their ties, four neighbouring pins to a tie
+       within 10 um: 256 ties in place of 1,024 ("Layout 1"). A mirrored
+       upper SRAM was not tried
+   * - O10
+     - the nets across the centre line are classed by source and kind with
+       their demand against the usable tracks by layer ("Centre line 1" for
+       release 1.5, and release 1.6's build in "Sign-off 11")
+   * - O12
+     - the lockstep enable's tree is measured on the routed database: on
+       release 1.5 the farthest read enable is 133.84 um from the enable
+       register with 196.98 um of routed way, over the plan's 120 um
+       ("Centre line 1"); its paths pass sign-off's setup at every corner
+
+Release 1.6 tick review
+-----------------------
+
+The change of release 1.6, the programmable tick ("Furling-LWC interface",
+section "Tick"), was reviewed once from the requirements, the reference
+document that they cite for the divider (section "Fractional Scaling"), the
+specification of the change and the RTL change alone. The review worked the
+settings from 1.0 to 2.0 GHz, the clamp, commits against ticks, rate changes
+and resets through the RTL, and ran four simulations of its own of the
+controller, alone and with the clock unit. It showed six faults, all in the
+specification's wording or at settings outside the 1.0 to 2.0 GHz range, and
+found release 1.5's tick kept cycle for cycle at the reset value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 26 26
+
+   * - Item
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Test
+   * - T1
+     - below a length of 4.0 the HALF ticks fall in consecutive cycles and
+       the queue-depth estimate loses updates: in HALF at TICK_LEN 0x0200
+       with a random ``sts_txq_depth`` the estimate read 0x7741AD77 where
+       the rule gives 0x83BDC2C0
+     - low
+     - the floor is 4.0 (0x0400) in place of 2.0, in the RTL and the
+       specification
+     - ``estimates`` commits 0x03C0 and 0x0100 in HALF, reads the queue-depth
+       estimate at k = 4 against the model, and checks that both act as 4.0,
+       the second commit leaving the tick where it was
+   * - T2
+     - the bound on a run of ticks fails across a rate change, because the
+       step follows the live rate while the clock mux still gives old-clock
+       edges: from FULL to HALF at 15.0 the spacings were 15, 13, 19 and 14
+       ``core_pll`` cycles, up to 3.89 cycles off the bound
+     - low
+     - the bound is stated at a constant rate, with up to 4 ``core_pll``
+       cycles across a rate change
+     - the bench judges tick spacing only at a constant rate, and its model
+       takes every accumulator value that the live length allows after a rate
+       change. No test measures the error across a change
+   * - T3
+     - the specification called the block meant for 1.0 to 2.0 GHz, but only
+       the tick scales: at 1.0 GHz in FULL a lane brings 1.0 word/ns and the
+       bus takes at most 0.75 under its contract, and the block is timed at
+       1.5 GHz
+     - medium
+     - the range is stated as that of the tick alone, with the block timed at
+       1.5 GHz and the bus contract above 4/3 of the FULL ``pclk`` rate
+     - none, a statement of the specification. Timing at 625 ps is measured
+       in "Speed trial 1"
+   * - T4
+     - a timer starts at any phase of the tick: at 15.0 the 16 ticks in P1
+       lasted 226 to 240 core cycles, not 160 ns
+     - low
+     - the specification gives (n - 1) x L to n x L, 150 to 160 ns for 16
+       ticks
+     - the bench's timer bounds in ticks of the live length (P1 of 15 to 20
+       ticks at the port, the hold-off at most 17 ticks and 20 ns), in runs
+       at 1.5, 1.55 and 1.6 GHz
+   * - T5
+     - the cycle of the first tick after a reset, after a restart during a
+       rate change and after a rate change had no reference cycle
+     - low
+     - cycle 0 is defined for each, the first tick after a reset is in cycle
+       15, and the step's change is tied to ``sts_rate``
+     - the bench's model of the tick keeps guesses of the accumulator's delay
+       after a reset and after each restart, and every reading must fit one
+       (``estimates``)
+   * - T6
+     - the rows of the ring and ``pclk`` resets were incomplete: after a ring
+       reset the next commit of any register loads 15.0 from the reset
+       shadow
+     - low
+     - both rows are given
+     - the bench follows the shadow through ring resets (``ring``,
+       ``estimates``): TICK_LEN back to 0x0F00 after a ring reset, the live
+       length kept until the next commit

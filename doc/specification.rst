@@ -1647,6 +1647,38 @@ release_1_4`` still rebuild the earlier layouts byte for byte.
        columns on M6, and the count moves with small changes of the placement.
        This stays open
 
+Layout changes of release 1.6
+------------------------------
+
+Release 1.6 lays out release 1.6's RTL, which adds TICK_LEN (section
+"Controller"), in release 1.5's outline, pins and M7 straps, by release 1.5's
+scripts. Two settings are new, and releases 1.1, 1.3 and 1.5 are built with
+both off (``FLOW_HOLD_PORT_NETS=0``, ``FLOW_TIE_SHARE=0``), so that they
+rebuild byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Change
+     - Measured cause
+     - In release 1.6
+   * - Port nets kept from the repairs
+     - in release 1.5 the tree stage's hold repair put a delay cell between
+       the pin and the port buffer of 13 PIPE data inputs, because the net
+       from the port to its fixed buffer was free to the repair ("Layout 1")
+     - the tree stage marks the net between each signal port and its buffer
+       dont_touch, so hold delay goes behind the buffer. The later stages stop
+       if such a net holds more than its buffer, and ``make port_buffers``
+       requires the buffer to be the first cell on the pin's net
+   * - Write-mask ties shared
+     - the 1,024 SRAM write-mask pins each had a tie cell (outline review O4)
+     - after the placement repair each run of four neighbouring write-mask
+       pins keeps one tie within 10 um of its pins: 256 ties in place of
+       1,024. Four pins of 5 fF and the wire stay under a fifth below the
+       tie's load, which is taken from its output device against INVx1's
+       (``flow/tie_share.tcl``, "Layout 1")
+
 Estimates and open points
 -------------------------
 

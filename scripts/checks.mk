@@ -287,7 +287,7 @@ port_buffers_fails_1_5:
 # all own checks
 
 OWN_CHECKS = xcheck slvt_share bench_assert bench_mutations gate_duty gate_enables scan_sim clock_report equivalence drop_straps \
-  check_floorplan port_buffers
+  check_floorplan port_buffers port_buffers_fails_1_5 centre_line
 
 check_own:
 	@mkdir -p $(CHECKS); \
@@ -304,7 +304,7 @@ check_own:
 # The equivalence tool gave no answer on the ECO's netlist, so equivalence_1_4 stays out of this list and
 # sign-off's equiv and rtl checks of the ECO's configuration stand in for it.
 CHECKS_1_4     = $(R14)/checks
-OWN_CHECKS_1_4 = $(filter-out equivalence check_floorplan port_buffers,$(OWN_CHECKS))
+OWN_CHECKS_1_4 = $(filter-out equivalence check_floorplan port_buffers port_buffers_fails_1_5 centre_line,$(OWN_CHECKS))
 
 .PHONY: check_own_1_4 equivalence_1_4
 check_own_1_4:

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # the landing checks on the current release: function, synthesis, layout with its checks, equivalence,
-# floorplan targets, port buffers and early sign-off
+# floorplan targets, port buffers, the nets across the centre line and early sign-off
 # The rebuilds of releases 1.1 to 1.5 run in make signoff, not here.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -37,6 +37,8 @@ step floorplan make check_floorplan
 step floorplan_bad_input make check_floorplan_fails
 step port_buffers make port_buffers
 step port_buffers_bad_input make port_buffers_fails
+step centre_line make centre_line
+step centre_line_bad_input make centre_line_fails
 step early signoff run -j $threads signoff/furling_lwc.toml --early build/flow/placed/furling_lwc.def --out $out/early
 
 echo

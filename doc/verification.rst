@@ -6,7 +6,9 @@ the flat level ``furling_lwc`` at its ports only and checks it against the
 reference model ``model/furling_lwc_model.sv``. Both are written from
 "Furling-LWC interface". The bench runs in Verilator (``--binary --timing``)
 as twelve runs chosen by plusargs, and each run ends with ``BENCH PASS`` only
-when every check in it has passed.
+when every check in it has passed. A run's own ``+period_ns`` sets the
+``core_pll`` period, and the bench programs TICK_LEN for it (see "The bench in
+release 1.6").
 
 Testbench
 ---------
@@ -93,8 +95,13 @@ resets keep them.
 ``estimate_model`` applies the update rule of "Estimators" to the bus
 transfers and queue depths that the link layer sees, at every core-clock
 edge. Because the tick accumulator's phase is not visible at the ports, it
-runs all fifteen phases side by side and keeps the phases that agree with
-every reading. A reading taken from a snapshot must equal a model value at
+runs several guesses of it side by side and keeps the guesses that agree
+with every reading. After a core reset each guess clears the accumulator at
+its own delay after the release and gives no tick before. After a commit
+that changes the tick length each guess restarts it at its own delay after
+cycle 0, and the delays that fit are kept from one such commit to the next.
+After a rate change every accumulator value that the live length allows is
+a guess. A reading taken from a snapshot must equal a model value at
 some core edge between the SNAPSHOT write and the poll that shows it done.
 
 Stream checking
@@ -155,7 +162,8 @@ Runs
        reset and after all three, before a snapshot, and after a snapshot
        0 for every lane asleep in P1 through the ``pclk`` reset, link down
        within 3 core cycles, x16 FULL with every
-       lane in P0 after a core reset, shadows cleared by a ring reset, a
+       lane in P0 after a core reset, shadows cleared by a ring reset
+       (TICK_LEN back to 0x0F00) and kept by a core reset, a
        ring write during reset ignored, a frame in the first cycle after the
        reset carried out or dropped whole, ``bus_valid`` low in the first
        cycle after a core reset
@@ -194,21 +202,22 @@ Runs
        x8 with the switch marker at both column parities, then x4
      - the stream, no link drop
    * - ``widths``
-     - x8 forced, x2 by the policy (utilization and queue depth low), x1
+     - at 1.55 GHz (0.64516 ns, TICK_LEN 0x0F80): x8 forced, x2 by the policy (utilization and queue depth low), x1
        forced, x16 by the policy (queue depth high); then logical lane 0 on
        physical lane 2 with the rest of x4 12 ns late, AMs every 32 words,
        and twice x4 to x1 and back; then logical lanes 1 and 4 swapped, x1,
        x2, and x1 again as soon as the switch is taken; x16 by the policy on
        utilization alone; the policy with both estimates between their bounds;
-       four times x8, granted 40 to 43 ns after the request, then x4 at once
+       four times x8, granted 40 to 43 ns after the request, then x4 at once;
+       last, the tick in FULL and in HALF
      - the stream, lane power at each width, request rules; at x1 the first
        AM after the switch is reached with a backlog and reads back to back,
        once at a word offset of 0 to 3 and once at 4 to 7 within eight of
        lane 2's data words, and the upshift that follows must find its
        switch point; the request for x2 only once physical lane 4 is awake;
-       each request that waits only for the hold-off at most 190 ns (16 ticks
-       and the next one) after the switch; no request for 1 us between the
-       bounds
+       each request that waits only for the hold-off at most 17 ticks and
+       20 ns after the switch (190 ns at a 10 ns tick); no request for 1 us
+       between the bounds; the tick spacing
    * - ``map``
      - lane reversal, a repair map (logical 3 and 8 swapped), logical 5
        and 15 swapped and logical 8 and 9 swapped, each
@@ -227,8 +236,9 @@ Runs
        although no read can be
        issued for more than 64 core cycles of the drain
    * - ``ring``
-     - reads and writes of every register, hop counts 1, 3 and 15, done and
-       busy frames, unlisted addresses, back-to-back frames, collisions with
+     - reads and writes of every register, TICK_LEN among them, hop counts
+       1, 3 and 15, done and busy frames, unlisted addresses (0x19 in place
+       of 0x0E, which is TICK_LEN), back-to-back frames, collisions with
        a commit and a snapshot, counters under traffic, a clearing snapshot
      - reset values (every ERR_COUNT and IDLE_COUNT and MARKER_ERR 0
        before the first snapshot), read-back, two-cycle forwarding,
@@ -236,26 +246,37 @@ Runs
        write, busy and unchanged), counter values within the counts seen at
        the port over the snapshot window
    * - ``upshift``
-     - lanes 4, 9, 10 and 13 late by 8 ns; x4 requested and x8 granted, then x4;
+     - at 1.6 GHz (0.625 ns, TICK_LEN 0x1000): lanes 4, 9, 10 and 13 late by 8 ns; x4 requested and x8 granted, then x4;
        x16 requested and x8 granted, then x16; x16 requested from x2 and x4
        granted, then x16; an upshift with lane 9 held in electrical idle,
-       then released
+       then released; last, 4 us at x16 with ``bus_ready`` high as in
+       ``workload``, and the tick in FULL and in HALF
      - the stream, the read side follows the marker's width, a wider request
        only after the added lanes left electrical idle and sent an AM, no
        request within 16 ticks of the last switch, lanes outside in P1,
        awake lanes that see the switch marker after the switch woken again
        by the next upshift, the wake time-out (woken lanes back in P1 after
-       1,024 ticks, 10,230 to 10,250 ns after they left it at the port,
-       LINK_ERR bit 1, cleared by a clearing snapshot)
+       1,024 ticks of the live length within 10 ns after they left it at the
+       port, 10,230 to 10,250 ns at a 10 ns tick, LINK_ERR bit 1, cleared by
+       a clearing snapshot); the throughput at x16 at least 124.8 bytes/ns,
+       printed as a plain line; the tick spacing
    * - ``estimates``
      - k = 0, 4 and 8; constant queue depth 256, a queue depth that counts
        core edges, x16 traffic, single-word bursts 40 ns and 25 ns apart,
        idle; the tick again in HALF; utilization at k = 3 in HALF, under
-       traffic and idle
+       traffic and idle; then TICK_LEN 0x1000 in HALF across a ring reset,
+       a core reset with 0x03C0 in the shadow, read at k = 4, a commit of
+       0x03C0, a commit of 0x0100, 0x0F00 again, and 0x0EFF with a
+       SNAPSHOT frame right behind its COMMIT frame
      - each reading against the model, 256 (255 within the stated error) at
        a constant 256, 0 at idle, readings above 0 for one-bit samples, tick
-       spacing of 15 core cycles in FULL and 8, 7 in HALF, ``sts_lp_req``
-       against THR_IDLE
+       spacing against the live length (15 core cycles in FULL and 8, 7 in
+       HALF at 15.0), ``sts_lp_req`` against THR_IDLE; the live length kept
+       by a ring reset and back at 15.0 after a core reset, which keeps the
+       shadow; 0x03C0 and 0x0100 both at the floor of 4.0, so that the second
+       commit leaves the tick where it was; the restart at each change of
+       length at the same delay from cycle 0, with no tick in its first
+       cycles; every fraction bit of the length at 0x0EFF
    * - ``errors``
      - PIPE status errors on three lanes, one bit flipped in an AM in
        symbol 4 on lane 5, in symbol 7 on lane 10 and in symbol 6 on lane 12,
@@ -267,7 +288,8 @@ Runs
        held in electrical idle for 600 ns after P0
      - ERR_COUNT per lane, a link drop and recovery after each damaged AM
        with no wrong word, ``sts_retrain``,
-       16 ticks in P1 and RETRAIN cleared, DESKEW_ERR set and cleared, link
+       16 ticks in P1 (15 to 20 ticks of the live length at the port) and
+       RETRAIN cleared, DESKEW_ERR set and cleared, link
        down while a lane is beyond the FIFO, LINK_ERR bit 0 after the retrain
        time-out, recovery after each; the link down at most 8 core cycles
        after a retrained lane enters P1, ERR_COUNT 700 (bits above 511),
@@ -375,6 +397,188 @@ under "Not covered", "Surviving mutants" and "Mutants of release 1.4". The
 mutation copies of ``tests/cases`` (``make bench_mutations``) were run again on
 release 1.4's RTL in ``rtl/`` with the locked bench, and all 15 were caught.
 
+The bench in release 1.6
+------------------------
+
+Release 1.6 makes the 10 ns tick a setting, TICK_LEN ("Furling-LWC
+interface", section "Tick"), and the bench and model were opened for it. The
+bench still has twelve runs. Ten of them run at the design file's 0.6667 ns,
+``widths`` at 0.64516 ns (1.55 GHz) and ``upshift`` at 0.625 ns (1.6 GHz).
+The run record is "Tick 1".
+
+Period and setting
+~~~~~~~~~~~~~~~~~~
+
+The bench takes the ``core_pll`` period from ``+period_ns``, rounds its
+frequency f to 10 MHz and programs TICK_LEN = round(2560 x f / 1 GHz), which
+is 0x0F00 at 1.5 GHz, 0x0F80 at 1.55 GHz and 0x1000 at 1.6 GHz. The sign-off
+command and the project's bench scripts add the design file's
+``+period_ns`` after a run's own, and ``$value$plusargs`` returns the first
+match, so the run's own period wins.
+
+At 1.5 GHz the setting is TICK_LEN's reset value and the bench writes
+nothing. The runs at that period therefore drive the block exactly as release
+1.5's bench did until they reach a new section. At another period the bench
+writes TICK_LEN, commits it and reads it back once the link is up at the
+start of the run. The bench follows the shadow and the live length as it
+writes and commits them. A ring reset returns the shadow to 0x0F00, and at
+another period the bench writes the setting again before its next commit. A
+core reset returns the live length to 15.0.
+
+Timer bounds
+~~~~~~~~~~~~
+
+Each bound that release 1.5's bench gave in ns at a 10 ns tick is now given
+in ticks of the live length. The tick for these bounds is taken at the
+rounded frequency, so that every bound is exactly its old value at 0.6667 ns,
+where the tick is 10.0005 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bound
+     - At a 10 ns tick
+   * - No width request soon after a switch (every run)
+     - 15 ticks
+     - 150 ns
+   * - A request that waits only for the hold-off (``widths``)
+     - at most 17 ticks and 20 ns after the switch
+     - 190 ns
+   * - A retrained lane in P1 (``errors``, retrain tests)
+     - 15 to 20 ticks
+     - 150 to 200 ns
+   * - Woken lanes back in P1 at the wake time-out (``upshift``)
+     - 1,024 ticks within 10 ns after they left it
+     - 10,230 to 10,250 ns
+   * - Last P1 entry after the wake (``upshift``)
+     - 1,024 ticks, from 100 ns before to 400 ns after
+     - 10,140 to 10,640 ns
+   * - Wait for the retrain time-out (``errors``)
+     - 1,024 ticks and 600 ns
+     - 10,840 ns
+
+Tick spacing
+~~~~~~~~~~~~
+
+With the queue-depth estimate at k = 0 and ``sts_txq_depth`` counting core
+edges, EST_TXQ gives the core edge of the last tick. Two readings d core
+cycles apart hold a whole number n of ticks when \|d S - n L\| < S, with the
+live length L and the step S (1 in FULL, 2 in HALF) in ``core_pll`` cycles.
+At 15.0 that is a multiple of 15 in FULL, and in HALF a multiple of 15 or
+one that is 7 or 8 past a multiple, which were release 1.5's two checks.
+Each reading is also matched against the model. A series of readings runs on
+across a commit that changes no live setting, across a ring reset and across
+a commit of a value that equals the live length after the floor, none of
+which may move the tick. A rate change, a change of length and a core reset
+start a new series, since a run of ticks across a rate change may differ by
+up to four ``core_pll`` cycles.
+
+``widths`` and ``upshift`` end with five readings in FULL and five in HALF
+at their setting, each with a commit that changes nothing after the third
+reading. ``estimates`` ends with readings at 16.0 in HALF, before and after
+a ring reset, at 15.0 after a core reset that left 0x03C0 in the shadow, at
+0x03C0, which acts as 4.0, after a commit of 0x0100, which is 4.0 as well,
+at 15.0 again, and last at 0x0EFF, which sets every fraction bit, for nine
+readings over about 200 ticks, so that the accumulator takes every fraction.
+The readings after the core reset are taken at the reset's k of 4, since a
+commit would load the shadow. The commit of 0x0EFF has a SNAPSHOT frame
+right behind it, whose request rises two ``ring_clk`` cycles (12 core cycles)
+after the commit's, so that it is captured before the first tick at the new
+length. Its reading must be the last tick before the restart, so a tick in
+the restart's own cycles shows.
+
+Model
+~~~~~
+
+``estimate_model`` holds the accumulator and the length in 1/256
+``core_pll`` cycles and applies the floor at 4.0. A commit whose length
+differs from the live one is seen on ``ring_in``, and cycle 0 is the second
+core edge after the ``ring_clk`` edge that raises the request, as in the
+retrain tests. In cycle 0 each guess keeps the state of the guess that
+survived so far and then restarts at its own delay of 0 to 11 core edges,
+dropping that edge's tick. The delays that fit the readings are kept from one
+such commit to the next, so every restart after the first must fall at the
+same delay. On release 1.6's RTL that delay is 2 core edges, in FULL and in
+HALF. After a core reset each guess starts at its own delay after the first
+edge out of reset with no tick before it, which the earlier model did not
+follow exactly ("Tick 1"). After a rate change every accumulator value that
+the live length allows is a guess again, up to 64 of them.
+
+Results
+~~~~~~~
+
+Every run passes on release 1.6's RTL, 23.9 s of CPU for the twelve runs
+together in sign-off's simulator, against 20.3 s for release 1.5's bench and a
+budget of 40 s. The throughput at x16 in FULL is 127.14 bytes/ns at 1.5 GHz
+(``FIGURE bytes_per_ns`` of ``workload``, which stays the power workload) and
+127.20 bytes/ns at 1.6 GHz (a plain line of ``upshift``, which also requires
+124.8). On release 1.5's RTL, ``upshift`` and ``widths`` fail on the tick
+spacing and ``upshift`` also on the wake time-out (9,600 ns after P0 at
+1.6 GHz), and ``estimates``, ``ring`` and ``resets`` fail on TICK_LEN. The
+other seven runs pass there. ``make bench_assert``, ``make bench_mutations``
+and ``make gate_duty`` pass on release 1.6's RTL.
+
+Sign-off's mutant check passes at the default draw and at seeds 1 to 4
+("Mutants 4"), and coverage is 99.6% of lines (949 of 953) and 97.6% of
+branches (408 of 418), with the same two exclusions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules (bar 85%)
+     - Control (bar 70%)
+     - Survivors
+   * - default
+     - 29 of 30, 96.7%
+     - 19 of 20, 95%
+     - 2
+   * - 1
+     - 27 of 30, 90%
+     - 16 of 20, 80%
+     - 7
+   * - 2
+     - 27 of 30, 90%
+     - 18 of 20, 90%
+     - 5
+   * - 3
+     - 29 of 30, 96.7%
+     - 16 of 20, 80%
+     - 5
+   * - 4
+     - 26 of 30, 86.7%
+     - 19 of 20, 95%
+     - 5
+
+Every survivor is one that an earlier release's draw at the same seed left,
+kept for the reason given under "Surviving mutants" and "Mutants of release
+1.4". The draws place only two mutants in the TICK_LEN logic, one proved
+equivalent by the check and one caught. Thirteen copies of the RTL with one
+change each in the new logic, listed in "Mutants 4", all fail ``estimates``.
+
+Not covered
+~~~~~~~~~~~
+
+- The first tick after a restart is checked only against the other
+  restarts, because the delay from a tick to the sample that EST_TXQ shows is
+  not stated. The snapshot behind the commit of 0x0EFF shows that no tick
+  comes in the restart's first cycles, but the tick that cycle 0 would have
+  given is dropped visibly only when the old tick was due there, which is not
+  aimed.
+- No run commits a change of length with a rate change, and no series of
+  readings crosses a rate change.
+- Only 0x0EFF, for about 200 ticks in FULL at 1.5 GHz, has fraction bits
+  5:0 set. After a rate change at a length whose accumulator can take more
+  than 64 values, the model judges no reading and only the spacing rule
+  does. No run makes one.
+- The timers run at the run's setting only. The lengths 16.0 and 4.0 of
+  ``estimates`` are checked through the tick alone.
+- The bench's ``commit()`` writes the setting again after a ring reset, but
+  the COMMIT frames that some runs send directly do not. Those runs are at
+  1.5 GHz, where the setting is the reset value.
+- The 4-tick electrical idle mask after P0 is not measured.
+
 Retrain fix tests of release 1.4
 --------------------------------
 
@@ -444,8 +648,9 @@ taken. The checks are these.
        where none is, or falls more than once before the link is up
    * - Lane power
      - bench
-     - a retrained lane does not enter P1 exactly once for 16 ticks (150 to
-       200 ns at the port), or a lane that must stay in P1 leaves it
+     - a retrained lane does not enter P1 exactly once for 16 ticks (15 to
+       20 ticks of the live length at the port, 150 to 200 ns at a 10 ns
+       tick), or a lane that must stay in P1 leaves it
    * - Registers
      - bench
      - RETRAIN does not read 0 after the commit, or LINK_ERR changes

@@ -281,9 +281,10 @@ package furling_lwc_model;
   // The accumulator is not visible at the ports, so each phase is one guess of it, run side by side.
   // After a core reset, guess h clears the accumulator h core edges after the first edge out of reset,
   // with no tick before, since the synchronizer and the delay from the tick to the sample that the
-  // estimate takes are not stated. After a commit that changes the length, guess h restarts it h core
-  // edges after cycle 0, and the delays that fit are kept from one such commit to the next. After a rate
-  // change every value that the length allows is a guess. A reading must match a surviving phase.
+  // estimate takes are not stated. After a commit that changes the length, every surviving guess is
+  // paired with every delay that still fits and restarts that many core edges after cycle 0, and the
+  // delays that fit are kept from one such commit to the next. After a rate change every value that
+  // the length allows is a guess. A reading must match a surviving phase.
   class estimate_model;
     int k_util;
     int k_txq;
@@ -310,7 +311,19 @@ package furling_lwc_model;
     longint edges;
     bit delays_open;
     bit delay_ok[RESTART_DELAYS];
+    int delay_of[PHASES];
     bit release_pending;
+    longint saved_txq[PHASES];
+    longint saved_idle[PHASES];
+    bit saved_txq_known[PHASES];
+    bit saved_idle_known[PHASES];
+    bit saved_idle_alive[PHASES];
+    int saved_accumulator[PHASES];
+    int saved_length[PHASES];
+    int saved_run[PHASES];
+    bit saved_moved[PHASES];
+    int saved_txq_history[256][PHASES];
+    int saved_idle_history[256][PHASES];
 
     function new();
       edges = 0;
@@ -349,9 +362,16 @@ package furling_lwc_model;
 
     // the restart delays that the readings since the last restart left
     function void fold_delays();
-      if (delays_open)
+      bit seen[RESTART_DELAYS];
+      if (delays_open) begin
         for (int h = 0; h < RESTART_DELAYS; h++)
-          delay_ok[h] &= txq_alive[h];
+          seen[h] = 0;
+        for (int f = 0; f < phases; f++)
+          if (txq_alive[f])
+            seen[delay_of[f]] = 1;
+        for (int h = 0; h < RESTART_DELAYS; h++)
+          delay_ok[h] &= seen[h];
+      end
       delays_open = 0;
     endfunction
 
@@ -386,66 +406,97 @@ package furling_lwc_model;
       end
     endfunction
 
-    function void copy_phase(int from, int to);
-      txq[to] = txq[from];
-      idle[to] = idle[from];
-      txq_known[to] = txq_known[from];
-      idle_known[to] = idle_known[from];
-      accumulator[to] = accumulator[from];
-      phase_length[to] = phase_length[from];
-      run[to] = run[from];
-      moved[to] = moved[from];
-      ticks[to] = ticks[from];
-      for (longint e = edges - 256; e < edges; e++)
-        if (e >= 0) begin
-          txq_history[int'(e % HISTORY)][to] = txq_history[int'(e % HISTORY)][from];
-          idle_history[int'(e % HISTORY)][to] = idle_history[int'(e % HISTORY)][from];
+    function void save_phase(int from, int to);
+      saved_txq[to] = txq[from];
+      saved_idle[to] = idle[from];
+      saved_txq_known[to] = txq_known[from];
+      saved_idle_known[to] = idle_known[from];
+      saved_idle_alive[to] = idle_alive[from];
+      saved_accumulator[to] = accumulator[from];
+      saved_length[to] = phase_length[from];
+      saved_run[to] = run[from];
+      saved_moved[to] = moved[from];
+      for (int back = 0; back < 256; back++)
+        if (edges - 1 - back >= 0) begin
+          saved_txq_history[back][to] = txq_history[int'((edges - 1 - back) % HISTORY)][from];
+          saved_idle_history[back][to] = idle_history[int'((edges - 1 - back) % HISTORY)][from];
         end
     endfunction
 
-    // a commit that changes the live length, cycle 0 being core edge first_edge; each phase carries on
-    // from the surviving one until its own restart edge, and the estimates are known only if exactly
-    // one phase survived. Returns 0 when no delay fits every restart so far.
+    function void load_phase(int from, int to);
+      txq[to] = saved_txq[from];
+      idle[to] = saved_idle[from];
+      txq_known[to] = saved_txq_known[from];
+      idle_known[to] = saved_idle_known[from];
+      idle_alive[to] = saved_idle_alive[from];
+      accumulator[to] = saved_accumulator[from];
+      phase_length[to] = saved_length[from];
+      run[to] = saved_run[from];
+      moved[to] = saved_moved[from];
+      for (int back = 0; back < 256; back++)
+        if (edges - 1 - back >= 0) begin
+          txq_history[int'((edges - 1 - back) % HISTORY)][to] = saved_txq_history[back][from];
+          idle_history[int'((edges - 1 - back) % HISTORY)][to] = saved_idle_history[back][from];
+        end
+    endfunction
+
+    // a commit that changes the live length, cycle 0 being core edge first_edge
+    // Each surviving phase carries on unchanged until its restart edge. Where the pairs of surviving
+    // phases and delays are more than PHASES, the first phase stands for all of them with its estimates
+    // unknown. Returns 0 when no delay fits every restart so far.
     function bit restart(longint first_edge, int new_length);
-      int source;
-      int alive;
-      bit exact;
-      bit any;
+      int old[$];
+      int delays[$];
+      int slot;
+      bit fits;
       fold_delays();
-      source = -1;
-      alive = 0;
       for (int f = 0; f < phases; f++)
-        if (txq_alive[f]) begin
-          alive++;
-          if (source < 0)
-            source = f;
+        if (txq_alive[f])
+          old.push_back(f);
+      if (old.size() == 0)
+        old.push_back(0);
+      for (int h = 0; h < RESTART_DELAYS; h++)
+        if (delay_ok[h])
+          delays.push_back(h);
+      fits = delays.size() > 0;
+      if (!fits)
+        for (int h = 0; h < RESTART_DELAYS; h++) begin
+          delays.push_back(h);
+          delay_ok[h] = 1;
         end
-      if (source < 0)
-        source = 0;
-      exact = tracked && alive == 1 && idle_alive[source];
-      if (source >= RESTART_DELAYS) begin
-        copy_phase(source, 0);
-        source = 0;
-      end
-      any = 0;
-      for (int h = 0; h < RESTART_DELAYS; h++) begin
-        if (h != source)
-          copy_phase(source, h);
-        restart_at[h] = first_edge + h;
-        txq_alive[h] = delay_ok[h];
-        idle_alive[h] = delay_ok[h];
-        if (!exact) begin
-          txq_known[h] = 0;
-          idle_known[h] = 0;
+      foreach (old[i])
+        save_phase(old[i], i);
+      slot = 0;
+      if (old.size() * delays.size() <= PHASES) begin
+        foreach (old[i])
+          foreach (delays[j]) begin
+            load_phase(i, slot);
+            restart_at[slot] = first_edge + delays[j];
+            delay_of[slot] = delays[j];
+            txq_alive[slot] = 1;
+            if (!tracked) begin
+              txq_known[slot] = 0;
+              idle_known[slot] = 0;
+            end
+            slot++;
+          end
+      end else
+        foreach (delays[j]) begin
+          load_phase(0, slot);
+          restart_at[slot] = first_edge + delays[j];
+          delay_of[slot] = delays[j];
+          txq_alive[slot] = 1;
+          idle_alive[slot] = 1;
+          txq_known[slot] = 0;
+          idle_known[slot] = 0;
+          slot++;
         end
-        any |= delay_ok[h];
-      end
-      phases = RESTART_DELAYS;
+      phases = slot;
       length = new_length;
       tracked = 1;
       release_pending = 0;
       delays_open = 1;
-      return any;
+      return fits;
     endfunction
 
     function void clock_edge(longint index, bit half, bit moved_now, int depth);
@@ -561,9 +612,15 @@ package furling_lwc_model;
     // restart delays that fit every restart so far
     function string delays_left();
       string text;
+      bit seen[RESTART_DELAYS];
       text = "";
       for (int h = 0; h < RESTART_DELAYS; h++)
-        if (delay_ok[h] && (!delays_open || txq_alive[h]))
+        seen[h] = !delays_open;
+      for (int f = 0; f < phases && delays_open; f++)
+        if (txq_alive[f])
+          seen[delay_of[f]] = 1;
+      for (int h = 0; h < RESTART_DELAYS; h++)
+        if (delay_ok[h] && seen[h])
           text = {text, $sformatf(" %0d", h)};
       return text;
     endfunction

@@ -2773,6 +2773,29 @@ module furling_lwc_tb;
     tick_readings(9, 0);
     reg_write(REG_TICK_LEN, 16'h0F00);
     commit();
+
+    // In HALF 0x03C0 and 0x0100 both act as 4.0, so no two ticks fall in consecutive cycles and the
+    // queue-depth estimate at k = 4 takes every sample. The depth is held at 0 while k and the length
+    // change, because the model takes a new k only once the commit is done.
+    depth_mode = 0;
+    depth_value = 16'h0000;
+    set_rate(1);
+    commit_est_k(16'h0000);
+    wait_ns(60.0);
+    commit_est_k(16'h0444);
+    reg_write(REG_TICK_LEN, 16'h03C0);
+    commit();
+    depth_mode = 1;
+    wait_ns(100.0);
+    for (int i = 0; i < 5; i++) begin
+      snapshot(0);
+      estimate_read(REG_EST_TXQ, 0, "queue depth at k 4 in HALF at 4.0", reading);
+      if (i == 2) begin
+        reg_write(REG_TICK_LEN, 16'h0100);
+        commit();
+      end
+      wait_ns(90.0 + 37.0 * i);
+    end
     depth_mode = 0;
     $display("restart delays that fit every change of the tick length:%s", estimates.delays_left());
     finish_bench();

@@ -111,10 +111,12 @@ R13_NETLIST  = $(R13)/synth/furling_lwc.v
 R13_RESULTS  = $(R13)/results/asap7/furling_lwc/base
 R13_FINAL    = $(R13)/final
 
-$(R13)/sources.sha256: $(R15)/rtl/furling_lwc.v FORCE
-	$(call content_stamp,$(wildcard $(addsuffix /*,$(addprefix $(R15)/,$(R15_PARTS)))) $(R13_PATCHES))
+# The stamp reads the sources and both releases' patches, which exist when make starts, so that builds
+# running side by side see the same stamp and copy once.
+$(R13)/sources.sha256: FORCE
+	$(call content_stamp,$(wildcard rtl/*.v tb/* model/*) $(R15_PATCHES) $(R13_PATCHES))
 
-$(R13)/rtl/furling_lwc.v: $(R13)/sources.sha256
+$(R13)/rtl/furling_lwc.v: $(R13)/sources.sha256 $(R15)/rtl/furling_lwc.v
 	rm -rf $(addprefix $(R13)/,$(R13_PARTS))
 	for part in $(R13_PARTS); do cp -r $(R15)/$$part $(R13)/$$part || exit 1; done
 	for patch in $(R13_PATCHES); do patch -R -s -p1 -d $(R13) < $$patch || exit 1; done

@@ -62,6 +62,36 @@ takes them out only once, through release 1.3's copy.
      - The tests of the fix: retrain commits in traffic at FULL and HALF in
        each case of the rule, checked with the model's retrain check.
 
+Release 1.6 changes release 1.5's RTL, bench and model for the programmable
+tick (TICK_LEN) and is laid out afresh in release 1.5's outline, so it is not an
+ECO. Its change stands in ``eco/release_1_6/`` as patches all the same, because
+``rtl/``, ``tb/`` and ``model/`` now hold release 1.6's sources: make takes the
+patches back out of copies in ``build/release_1_5/`` to synthesize and lay out
+release 1.5 (``make release_1_5``), and release 1.3's copies are made from
+release 1.5's with ``eco/release_1_4/`` taken out in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Release
+     - Base
+     - Request
+   * - ``release_1_6/rtl.patch``
+     - 1.6
+     - 1.5
+     - The ring register TICK_LEN (0x0E) sets the length of the 10 ns tick in
+       ``core_pll`` cycles, with 8 fraction bits, so that the timers keep their
+       time at any ``core_pll`` frequency. The rules are in "Furling-LWC
+       interface", section "Tick".
+   * - ``release_1_6/tb.patch``, ``release_1_6/model.patch``
+     - 1.6
+     - 1.5
+     - The bench programs TICK_LEN for its period and judges the tick and the
+       timers from the programmed length, with runs at 1.55 and 1.6 GHz, and
+       the model follows the register ("Tick 1").
+
 Release 1.4's sign-off configuration (``signoff/furling_lwc_eco.toml``) reads
-the project's ``design.json``, since ``rtl/``, ``tb/`` and ``model/`` are its
-sources.
+the project's ``design.json``, which from release 1.6 names release 1.6's
+sources, so it no longer judges release 1.4 as it stands. It is kept as the
+record of release 1.4's sign-off ("Sign-off 9").

@@ -266,8 +266,9 @@ Runs
        idle; the tick again in HALF; utilization at k = 3 in HALF, under
        traffic and idle; then TICK_LEN 0x1000 in HALF across a ring reset,
        a core reset with 0x03C0 in the shadow, read at k = 4, a commit of
-       0x03C0, a commit of 0x0100, 0x0F00 again, and 0x0EFF with a
-       SNAPSHOT frame right behind its COMMIT frame
+       0x03C0, a commit of 0x0100, 0x0F00 again, 0x0EFF with a
+       SNAPSHOT frame right behind its COMMIT frame, and in HALF 0x03C0 and
+       0x0100 read at k = 4
      - each reading against the model, 256 (255 within the stated error) at
        a constant 256, 0 at idle, readings above 0 for one-bit samples, tick
        spacing against the live length (15 core cycles in FULL and 8, 7 in
@@ -276,7 +277,8 @@ Runs
        shadow; 0x03C0 and 0x0100 both at the floor of 4.0, so that the second
        commit leaves the tick where it was; the restart at each change of
        length at the same delay from cycle 0, with no tick in its first
-       cycles; every fraction bit of the length at 0x0EFF
+       cycles; every fraction bit of the length at 0x0EFF; in HALF every
+       sample of the queue depth taken at the floor, as the model gives it
    * - ``errors``
      - PIPE status errors on three lanes, one bit flipped in an AM in
        symbol 4 on lane 5, in symbol 7 on lane 10 and in symbol 6 on lane 12,
@@ -486,7 +488,11 @@ commit would load the shadow. The commit of 0x0EFF has a SNAPSHOT frame
 right behind it, whose request rises two ``ring_clk`` cycles (12 core cycles)
 after the commit's, so that it is captured before the first tick at the new
 length. Its reading must be the last tick before the restart, so a tick in
-the restart's own cycles shows.
+the restart's own cycles shows. The run then changes to HALF and commits
+0x03C0 and 0x0100 again, with the queue depth counting core edges at k = 4.
+Below 4.0 two ticks could fall in consecutive HALF cycles, where the
+queue-depth estimate loses a sample, so these readings against the model
+check the floor where it matters.
 
 Model
 ~~~~~
@@ -495,11 +501,13 @@ Model
 ``core_pll`` cycles and applies the floor at 4.0. A commit whose length
 differs from the live one is seen on ``ring_in``, and cycle 0 is the second
 core edge after the ``ring_clk`` edge that raises the request, as in the
-retrain tests. In cycle 0 each guess keeps the state of the guess that
-survived so far and then restarts at its own delay of 0 to 11 core edges,
-dropping that edge's tick. The delays that fit the readings are kept from one
-such commit to the next, so every restart after the first must fall at the
-same delay. On release 1.6's RTL that delay is 2 core edges, in FULL and in
+retrain tests. Every guess that has survived so far is paired with every
+delay of 0 to 11 core edges that still fits, up to 64 pairs, and each pair
+carries on as its guess and restarts at its delay, dropping that edge's tick.
+With more pairs, one guess stands for all of them and its estimates are not
+judged until k = 0 makes them known again. The delays that fit the readings
+are kept from one such commit to the next, so every restart after the first
+must fall at the same delay. On release 1.6's RTL that delay is 2 core edges, in FULL and in
 HALF. After a core reset each guess starts at its own delay after the first
 edge out of reset with no tick before it, which the earlier model did not
 follow exactly ("Tick 1"). After a rate change every accumulator value that
@@ -508,9 +516,10 @@ the live length allows is a guess again, up to 64 of them.
 Results
 ~~~~~~~
 
-Every run passes on release 1.6's RTL, 23.9 s of CPU for the twelve runs
-together in sign-off's simulator, against 20.3 s for release 1.5's bench and a
-budget of 40 s. The throughput at x16 in FULL is 127.14 bytes/ns at 1.5 GHz
+Every run passes on release 1.6's RTL. The twelve runs took 23.9 s of CPU
+together in sign-off's simulator on a quiet machine before the last section
+of ``estimates`` was added, against 20.3 s for release 1.5's bench, and 25.7 s
+with it on a loaded one, within the budget of 40 s. The throughput at x16 in FULL is 127.14 bytes/ns at 1.5 GHz
 (``FIGURE bytes_per_ns`` of ``workload``, which stays the power workload) and
 127.20 bytes/ns at 1.6 GHz (a plain line of ``upshift``, which also requires
 124.8). On release 1.5's RTL, ``upshift`` and ``widths`` fail on the tick

@@ -2,7 +2,7 @@ Tick 1
 ======
 
 The bench and model of release 1.6 for the programmable tick ("Furling-LWC
-interface", section "Tick"), commits ff59d03, e3838f1 and 0009986, run on release
+interface", section "Tick"), commits ff59d03, e3838f1, 0009986 and ce4614f, run on release
 1.6's RTL (7979a84, with the floor at 4.0) and on a copy of release 1.5's RTL
 (7078413). Release 1.5's bench and model are those of 7078413. The bench
 design is described in "Furling-LWC verification", section "The bench in
@@ -33,11 +33,15 @@ Runs
 ----
 
 CPU seconds are those of sign-off's mutant check's reference runs on a
-``git archive`` copy of 0009986 (``--only mutants``, four threads), and for
-release 1.5's bench those of the same build on release 1.5's RTL. Each run
-was made twice in the check and the two agree within 0.17 s. Sign-off's bench
-check read 25.0 s for the twelve runs with its coverage check running beside
-it (``rtl_simulation_s``).
+``git archive`` copy of 0009986 (``--only mutants``, four threads) on a quiet
+machine, and for release 1.5's bench those of the same build on release 1.5's
+RTL. Each run was made twice in the check and the two agree within 0.17 s.
+The final bench, ce4614f, adds 2.0 us of simulated time to ``estimates``. It
+was timed only while the machine was loaded (load average about 9), where
+per-run figures varied by up to 1.4 s between repeats: sign-off's bench check
+alone read 25.7 s (``rtl_simulation_s``), and the twelve runs one after
+another took 24.9 s against 22.9 s for release 1.5's bench run straight
+after.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +119,7 @@ it (``rtl_simulation_s``).
 
 Every run passes on release 1.6's RTL. ``upshift`` now lasts 25.5 us of
 simulated time (17.5 us before), ``widths`` 20.1 us (16.4 us) and
-``estimates`` 24.3 us (15.2 us). The throughput at x16 in FULL is the
+``estimates`` 26.3 us (15.2 us). The throughput at x16 in FULL is the
 ``workload`` figure at 1.5 GHz and a plain line of ``upshift`` at 1.6 GHz::
 
    FIGURE bytes_per_ns 127.14
@@ -135,7 +139,7 @@ so at 1.5 GHz the bench drives the block as release 1.5's did.
 On release 1.5's RTL
 --------------------
 
-The bench of 0009986 was run on a copy of ``rtl/`` at 7078413 in
+The bench of ce4614f was run on a copy of ``rtl/`` at 7078413 in
 ``build/s8_bench/rtl_1_5``, built as sign-off's bench check builds it
 (Verilator, the long process compiled plainly). Seven runs pass and five
 fail.
@@ -154,9 +158,9 @@ fail.
      - ``BENCH FAIL (17 errors)``
      - TICK_LEN reads 0, the tick spacing in FULL and in HALF
    * - ``estimates``
-     - ``BENCH FAIL (35 errors)``
+     - ``BENCH FAIL (40 errors)``
      - the tick at 16.0 in HALF, the shadow after the ring and core resets,
-       the floor, the restarts to 15.0 and to 0x0EFF
+       the floor in FULL and in HALF, the restarts to 15.0 and to 0x0EFF
    * - ``ring``
      - ``BENCH FAIL (4 errors)``
      - TICK_LEN's reset value and read-back
@@ -269,10 +273,13 @@ constant at 0.6667 ns.
      - 16.0 in HALF across a ring reset, the live length back at 15.0
        after a core reset read at k = 4 with 0x03C0 in the shadow, 0x03C0
        committed (4.0 after the floor), a commit of 0x0100 that must not
-       move the tick, 15.0 again, and 0x0EFF for about 200 ticks with a
-       SNAPSHOT frame right behind its COMMIT frame
+       move the tick, 15.0 again, 0x0EFF for about 200 ticks with a
+       SNAPSHOT frame right behind its COMMIT frame, and in HALF 0x03C0 and
+       0x0100 again, read at k = 4
      - the floor, the commit rules and the resets against the live length,
-       every fraction bit, and no tick in the restart's first cycles
+       every fraction bit, no tick in the restart's first cycles, and the
+       floor in HALF, where a shorter length would lose queue-depth samples
+       (tick review T1)
    * - ``upshift``, last sections (new)
      - 4 us at x16 with ``bus_ready`` high, at least 124.8 bytes/ns, and the
        tick in FULL and in HALF
@@ -283,8 +290,9 @@ constant at 0.6667 ns.
    * - ``estimate_model``
      - the accumulator in 1/256 cycles against the live length with the
        floor at 4.0, guesses for each value the length allows after a rate
-       change, for each delay after a commit restart and after a core
-       reset's release (was fifteen phases at 15.0)
+       change, for each surviving guess and delay after a commit restart and
+       for each delay after a core reset's release (was fifteen phases at
+       15.0)
      - the tick rule, the restart and the core reset, whose start was not
        exact before (above)
    * - ``design.json``

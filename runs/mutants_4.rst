@@ -2,19 +2,22 @@ Mutants 4
 =========
 
 Sign-off's mutant check on release 1.6's RTL (7979a84, TICK_LEN with the
-floor at 4.0) with the bench of release 1.6 (0009986), at the default draw
+floor at 4.0) with the bench of release 1.6 (ce4614f), at the default draw
 and at seeds 1 to 4, and sign-off's coverage check. Each ran on a ``git
 archive`` copy of the commit in a folder of its own, one after another at four
 threads::
 
-   signoff run -j 4 signoff/furling_lwc.toml --only mutants --out build/s8_bench/final/mut0
-   signoff run -j 4 signoff/furling_lwc.toml --only mutants --seed N --out build/s8_bench/final/mut_sN
-   signoff run -j 4 signoff/furling_lwc.toml --only design,bench,coverage --out build/s8_bench/final/cov
+   signoff run -j 4 signoff/furling_lwc.toml --only mutants --out build/s8_bench/final3/mut0
+   signoff run -j 4 signoff/furling_lwc.toml --only mutants --seed N --out build/s8_bench/final3/mut_sN
+   signoff run -j 4 signoff/furling_lwc.toml --only design,bench,coverage --out build/s8_bench/final3/cov
 
-The bench's runs pass with no mutant in every draw. A first round with the
-bench of e3838f1, which lacks the last section of ``estimates`` (TICK_LEN
-0x0EFF and the snapshot behind its commit), gave the same counts and the
-same survivors at every seed.
+The bench's runs pass with no mutant in every draw. Two earlier rounds, with
+the bench of e3838f1, which lacks the last two sections of ``estimates``, and
+of 0009986, which lacks the last one (0x03C0 and 0x0100 in HALF at k = 4),
+gave the same counts and the same survivors at every seed. Only the run that
+caught a mutant first differed, and a few mutants moved between caught and
+hung. The times are those of the last round, on a machine loaded by other
+work.
 
 Results
 -------
@@ -38,35 +41,35 @@ The bars are 26 of 30 over all modules (85%) and 14 of 20 in control logic
      - 1 and 2 equivalent
      - 2
      - PASS
-     - 436 s
+     - 519 s
    * - 1
      - 27 of 30, 90%
      - 16 of 20, 80%
      - 1 set aside
      - 7
      - PASS
-     - 509 s
+     - 567 s
    * - 2
      - 27 of 30, 90%
      - 18 of 20, 90%
      - 1 set aside
      - 5
      - PASS
-     - 455 s
+     - 499 s
    * - 3
      - 29 of 30, 96.7%
      - 16 of 20, 80%
      - 1 equivalent and 1 set aside in control
      - 5
      - PASS
-     - 497 s
+     - 516 s
    * - 4
      - 26 of 30, 86.7%
      - 19 of 20, 95%
      - none
      - 5
      - PASS
-     - 443 s
+     - 477 s
 
 Release 1.4's bench on release 1.3's RTL gave 27, 27, 29 and 26 of 30 over
 all modules and 15, 18, 16 and 19 of 20 in control at seeds 1 to 4 ("Mutants
@@ -152,7 +155,10 @@ first tick at the new length (``register 0x12 reads 26954, model gives ...
 26942 26969``), and the unchanged RTL reads 26942, the last tick before the
 restart. The copies of the live and shadow reset values fail at the first
 reading, because the model now starts exactly at a core reset's release
-("Tick 1").
+("Tick 1"). The two copies of the floor also fail the last section in HALF at
+k = 4 (``register 0x12 reads 30181, model gives ... 30177 30344``), where the
+floor of release 1.6's first RTL, 2.0, would put ticks in consecutive HALF
+cycles.
 
 Survivors
 ---------
@@ -255,10 +261,10 @@ reason given in "Furling-LWC verification", sections "Surviving mutants" and
 Coverage
 --------
 
-Coverage with the bench of 0009986 is 99.58% of lines (949 of 953) and
+Coverage with the bench of ce4614f is 99.58% of lines (949 of 953) and
 97.61% of branches (408 of 418), against a bar of 90%, with both exclusions of
-the sign-off configuration matching two points each, as with the bench of
-e3838f1. No line or branch of the tick logic, TICK_LEN's shadow or its
+the sign-off configuration matching two points each, as with the benches of
+e3838f1 and 0009986. No line or branch of the tick logic, TICK_LEN's shadow or its
 commit is among those not reached::
 
    lines 99.58 % (at least 90), 949 of 953 covered; not rtl/deskew_ctrl.v:223, rtl/deskew_ctrl.v:224, rtl/link_ctrl.v:679, rtl/link_ctrl.v:680

@@ -817,7 +817,9 @@ in HALF.
      - 10.0006 ns
 
 The HALF spacing is in ``core_div2`` cycles, and the order within a pattern
-depends on A at the start. The live length changes only with a commit, and
+depends on A at the start. The 1.23 GHz row shows the tick alone: the bus
+contract at x16 (Core bus and status) needs ``core_pll`` at 4/3 of the FULL
+``pclk`` rate at least. The live length changes only with a commit, and
 the step only with the live rate:
 
 .. list-table::

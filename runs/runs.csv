@@ -60,3 +60,9 @@ signoff_10,signoff,21.2,0.0,10.1,,0,12043,"make signoff from a clean checkout of
 release_6,signoff,21.2,0.0,10.1,,0,12043,"signoff --release on release 1.5's configuration with the Sign-off 10 build in 35 min: SIGNOFF PASS, 29 checks passed with the lock and record checks, no release bar failed"
 ci_15,ci,,,,,,,".ci/run on a fresh clone of 5e55de4 with an empty HOME: 7 of 7 steps passed in 16.7 min, release 1.5's final DEF byte for byte that of Sign-off 10"
 ci_15b,ci,,,,,,,".ci/run on a fresh clone of ba8d45b with an empty HOME: 9 of 9 steps passed in 16.7 min, the port buffer check and its failing case among them, release 1.5's final DEF byte for byte that of Sign-off 10"
+tick_rtl_1,rtl,,,,,,,"release 1.6's TICK_LEN in the RTL (268952a): release 1.5's tick kept cycle for cycle at 15.0, spacings at 16.0, 15.5 and 12.30078 in FULL and HALF, the restart at a changed length in cycle ceil(L/S)+1; synthesis 59,746 cells (+315), tick path +108 ps at SS with ideal clocks"
+layout_1,signoff,23.2,0.0,10.1,877,0,,"Layout 1 on release 1.5's netlist with the port nets kept from the repairs and the write-mask ties shared (a40e525): no delay cell ahead of a port buffer (13 before), 256 ties for 1,024 pins, sign-off slack and electrical passed (FULL setup +23.2 ps at SS, hold +10.1 ps at FF); release 1.5's final DEF rebuilt byte for byte with both switches at 0"
+centre_line_1,grt,,,,1334,,,"Centre line 1 on release 1.5: 2,104 routed nets across the centre line classed (broadcast 853, selects 242, control 348, other 527, clocks 76, scan 58; 1,174 through repair buffers), 2,212 crossings on 2,838 usable tracks (78%), M4 105%; lockstep enable's farthest ren_in 133.84 um, 196.98 um routed way"
+speed_trial_1,grt,10.0,0.0,,890,0,16009,"Speed trial 1, not a release: release 1.6 (0ababa4, RTL 7979a84) synthesized and laid out with core_pll at 625 ps; FULL setup at SS +10.0 ps on the global route and +20.1 ps routed in detail with 0 router violations, HALF +54.3 ps; 14.8% SLVT; 167.8 mW workload power before recovery; earlier builds A and B read -28.0 and -8.4 ps"
+flow_16a,route,19.9,0.0,12.2,1429,0,,"release 1.6's first build (RTL 7979a84, both layout switches on), final DEF 13c06dc9, rebuilt the same from the placement; sign-off slack and electrical passed (FULL setup +20.0 ps at SS, hold +9.6 ps at FF); 390 TIEHI in all; centre line 2,267 crossings on 2,838 usable tracks (80%)"
+views_10,views,20.0,,11.5,,,,"Views 10: release 1.6's hand-off views from final DEF 13c06dc9, read back in every mode and corner, models within 1.60 ps optimistic and 1.82 ps pessimistic of flat timing, LEF pins and straps equal to release 1.5's"

@@ -538,10 +538,82 @@ The script also fails where a register group that a class is made of, or the
 repair buffers, match nothing, where E is not exactly one register, and where
 its tree does not reach every lane's ``ren_in``, read gate and read pointer.
 
+Release 1.6
+-----------
+
+``make centre_line`` was run on release 1.6's build, in "Sign-off 11" and on the
+working tree's build of the same final DEF (``13c06dc9...``). The enable's reach was
+then followed through twelve levels past its tree, where the script had eight,
+because release 1.6's synthesis puts three lanes' read pointers further from it; the
+figures of release 1.5 above are the same at either depth. The script's own table,
+with the repair buffers as a class of their own, routed wires, beside release 1.5's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.6 nets
+     - Release 1.6 crossings (M2, M4, M6)
+     - Release 1.5 nets
+     - Release 1.5 crossings (M2, M4, M6)
+   * - broadcast
+     - 225
+     - 227 (87, 102, 38)
+     - 159
+     - 162 (23, 102, 37)
+   * - selects
+     - 49
+     - 49 (14, 12, 23)
+     - 35
+     - 35 (5, 11, 19)
+   * - repair buffers
+     - 1,133
+     - 1,208 (278, 445, 485)
+     - 1,174
+     - 1,242 (272, 425, 545)
+   * - control
+     - 243
+     - 248 (57, 104, 87)
+     - 196
+     - 200 (34, 87, 79)
+   * - clocks
+     - 75
+     - 85 (7, 20, 58)
+     - 76
+     - 91 (9, 26, 56)
+   * - scan
+     - 60
+     - 68 (16, 30, 22)
+     - 58
+     - 70 (22, 25, 23)
+   * - other
+     - 377
+     - 382 (92, 161, 129)
+     - 406
+     - 412 (88, 200, 124)
+   * - total
+     - 2,162
+     - 2,267 (551, 874, 842)
+     - 2,104
+     - 2,212 (453, 876, 883)
+
+.. code-block:: text
+
+   global route, as the flow reports it        1429 gcell edges over (1334 in release 1.5)
+   after the repairs on global routes           679 (1276)
+   routed: demand against tracks usable across: 2267 of 2838 (80%); M2 551 of 897 (61%),
+     M4 874 of 837 (104%), M6 842 of 1104 (76%)
+   farthest ren_in pin: lane 15, 126.03 um from E (Manhattan); longest routed way: lane 15,
+     169.02 um; the plan allows 120 um
+
+The demand across the line is 2% higher than release 1.5's and moves from M6 to M2,
+while the overflow count as the flow reports it rose by 95 edges and the count after
+the repairs fell by 597. The enable register sits nearer the middle in release 1.6,
+and its farthest read enable is 7.8 um closer.
+
 Not measured
 ------------
 
-* Release 1.6's build. ``make centre_line`` measures it from ``build/flow``.
 * Timing. The lengths are wire, not delay, and the slack by lane of the
   enable and the broadcast (O2, O13) is not reported.
 * The vertical capacity of the 1.09 um gap between the fourth column's SRAMs

@@ -544,8 +544,9 @@ Release 1.6
 ``make centre_line`` was run on release 1.6's build, in "Sign-off 11" and on the
 working tree's build of the same final DEF (``13c06dc9...``). The enable's reach was
 then followed through twelve levels past its tree, where the script had eight,
-because release 1.6's synthesis puts three lanes' read pointers further from it; the
-figures of release 1.5 above are the same at either depth. The script's own table,
+because release 1.6's synthesis puts three lanes' read pointers further from it. Run
+again at twelve levels on release 1.5's build, the script gave the figures above
+unchanged. The script's own table,
 with the repair buffers as a class of their own, routed wires, beside release 1.5's:
 
 .. list-table::

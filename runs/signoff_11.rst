@@ -163,7 +163,17 @@ The centre-line report of the same build:
    farthest ren_in pin: lane 15, 126.03 um from E (Manhattan); longest routed way: lane 15,
      169.02 um; the plan allows 120 um
 
-Not run here: the static drop at the SRAM view's power (``make drop_view_power``,
-recorded beside it from the working tree's build of the same DEF), the views ("Views
-10"), and the mutant draws at seeds 1 to 4 ("Mutants 4"). The clock report reads the
-newest sign-off SPEF, as in earlier releases.
+Not run here: the static drop at the SRAM view's power, the views ("Views 10") and the
+mutant draws at seeds 1 to 4 ("Mutants 4"). The drop at the view's power was run with
+``make drop_view_power`` on the working tree's build of the same final DEF, with the
+activity of a fresh gate-level workload run, and passed (7.375 mW in each SRAM):
+
+.. code-block:: text
+
+   case         net  macro_mw  worst_mv  worst_pct  where
+   view         VDD     7.375     11.63      1.661  over g_lane[15].u_fifo.u_sram.u_macro
+   view         VSS     7.375     11.48      1.640  over g_lane[14].u_fifo.u_sram.u_macro
+   calibration  VDD     1.500      6.50      0.929  over g_lane[15].u_fifo.u_sram.u_macro
+   calibration  VSS     1.500      7.45      1.064  1.8 um from g_lane[5].u_fifo.u_sram.u_macro
+
+The clock report reads the newest sign-off SPEF, as in earlier releases.

@@ -66,3 +66,6 @@ centre_line_1,grt,,,,1334,,,"Centre line 1 on release 1.5: 2,104 routed nets acr
 speed_trial_1,grt,10.0,0.0,,890,0,16009,"Speed trial 1, not a release: release 1.6 (0ababa4, RTL 7979a84) synthesized and laid out with core_pll at 625 ps; FULL setup at SS +10.0 ps on the global route and +20.1 ps routed in detail with 0 router violations, HALF +54.3 ps; 14.8% SLVT; 167.8 mW workload power before recovery; earlier builds A and B read -28.0 and -8.4 ps"
 flow_16a,route,19.9,0.0,12.2,1429,0,,"release 1.6's first build (RTL 7979a84, both layout switches on), final DEF 13c06dc9, rebuilt the same from the placement; sign-off slack and electrical passed (FULL setup +20.0 ps at SS, hold +9.6 ps at FF); 390 TIEHI in all; centre line 2,267 crossings on 2,838 usable tracks (80%)"
 views_10,views,20.0,,11.5,,,,"Views 10: release 1.6's hand-off views from final DEF 13c06dc9, read back in every mode and corner, models within 1.60 ps optimistic and 1.82 ps pessimistic of flat timing, LEF pins and straps equal to release 1.5's"
+ci_16,ci,,,,,,,".ci/run on a fresh clone of 962677a with an empty HOME: 11 of 11 steps passed in 21.5 min (the centre-line report and its failing cases added), release 1.6's final DEF byte for byte that of Sign-off 11 (13c06dc9)"
+release_7,signoff,20.0,0.0,9.6,,0,12039,"signoff --release on release 1.6's configuration with the Sign-off 11 build in 47 min: SIGNOFF PASS, 29 checks passed with the lock and record checks, no release bar failed"
+signoff_11,signoff,20.0,0.0,9.6,1429,0,12039,"make signoff from a clean checkout of 7ebb3e8 in 70 min: release 1.6 laid out (13c06dc9), releases 1.1 to 1.5 rebuilt byte for byte in two lanes, SIGNOFF PASS with 28 checks, own checks passed with equivalence, port buffers first on their nets and failing on release 1.5, centre line 80% of usable tracks; 164.7 mW, cells and tree 56.3 mW; 73323 placed; core insertion 331.7 ps FULL, 418.4 ps HALF; skew 37.0 ps core, 33.2 ps pclk"

@@ -118,3 +118,10 @@ reason = "the pending map gate opens only with map_commit or in reset, so the br
 [[goal]]
 figure = "die_area_um2"
 max = 24033.1
+
+# Release 1.7 is the 1.6 GHz grade of release 1.6 ("Furling-LWC specification", section "Speed
+# grades"). The locked clock periods are the longest allowed; this configuration holds core_pll's to
+# the grade's 625 ps.
+[[goal]]
+figure = "period_ns"
+max = 0.625

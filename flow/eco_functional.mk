@@ -4,16 +4,17 @@ ECO_OLD_NETLIST  ?= build/base/synth/furling_lwc.v
 ECO_NEW_NETLIST  ?= build/synth/furling_lwc.v
 ECO_CHAINS       ?= $(FLOW_WORK)/scan_chains.txt
 ECO_WORK         ?= $(FLOW_WORK)/eco
+ECO_CONSTRAINTS  ?= $(FLOW_CONSTRAINTS)
 ECO_FINAL        ?= $(ECO_WORK)/final
 ECO_RESULTS       = $(FLOW_WORK)/results/asap7/furling_lwc/eco
 ECO_STAMPS        = $(ECO_WORK)/stamps
 ECO_LEFS          = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 
-ECO_RUN = FLOW_ECO_SDC="$(foreach mode,$(ECO_MODES),$(mode) $(abspath constraints/furling_lwc_$(mode).sdc))" \
+ECO_RUN = FLOW_ECO_SDC="$(foreach mode,$(ECO_MODES),$(mode) $(abspath $(ECO_CONSTRAINTS)/furling_lwc_$(mode).sdc))" \
   ECO_WORK=$(abspath $(ECO_WORK)) ECO_THREADS=$(PNR_THREADS) \
   $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_functional.tcl)
-ECO_SCRIPTS = flow/eco_functional.tcl $(wildcard constraints/*.sdc)
+ECO_SCRIPTS = flow/eco_functional.tcl $(foreach mode,$(MODES),$(ECO_CONSTRAINTS)/furling_lwc_$(mode).sdc)
 
 .PHONY: eco_functional eco_scan_sim
 

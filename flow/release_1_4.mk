@@ -10,6 +10,7 @@ R14_RESULTS  = $(R14)/results/asap7/furling_lwc/eco_metal
 R14_START    = $(R13_FINAL)/furling_lwc.odb
 R14_SDC      = $(R13_RESULTS)/6_final.sdc
 R14_SCRIPTS  = flow/eco_metal.tcl
+R14_SDCS     = $(foreach mode,$(MODES),$(R16_CONSTRAINTS)/furling_lwc_$(mode).sdc)
 
 # layers that the new wiring may take
 R14_LAYERS  ?= M2-M4
@@ -46,7 +47,7 @@ $(R14_STAMPS)/picture: FORCE
 
 $(R14_STAMPS)/report: FORCE
 	$(call content_stamp,$(R13_FINAL)/furling_lwc.def $(R14_SCRIPTS) flow/eco_metal_timing.tcl flow/eco_metal_report.py \
-	  $(wildcard constraints/*.sdc))
+	  $(R14_SDCS))
 
 # spares wired to the patch's nets, the touched nets' wiring pruned at the pins they lost
 $(R14_METAL)/patched.odb: $(R14_STAMPS)/patch
@@ -82,7 +83,7 @@ $(R14_METAL)/masks.txt: $(R14_FINAL)/furling_lwc.gds $(R14_STAMPS)/masks
 	mv $@.new $@
 
 # figures against release 1.3 and the slack through the patch, on the flow's extraction
-R14_TIMING = FLOW_ECO_SDC="$(foreach mode,full half,$(mode) $(abspath constraints/furling_lwc_$(mode).sdc))" \
+R14_TIMING = FLOW_ECO_SDC="$(foreach mode,full half,$(mode) $(abspath $(R16_CONSTRAINTS)/furling_lwc_$(mode).sdc))" \
   METAL_STEP=timing $(R14_RUN)
 
 $(R14_METAL)/report.txt: $(R14_FINAL)/furling_lwc.def $(R14_METAL)/masks.txt $(R14_STAMPS)/report

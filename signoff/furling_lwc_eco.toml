@@ -1,31 +1,33 @@
 # Release 1.4 is a metal-only ECO on release 1.3's routed database (flow/release_1_4.mk), which make
 # release_1_3 rebuilds in build/release_1_3. It is judged
 # as the same level, furling_lwc, against the same limits, so rows of signoff/pending keyed furling_lwc
-# cover it, and it runs in build/signoff/furling_lwc-eco.
+# cover it, and it runs in build/signoff/furling_lwc-eco. Its design description is release 1.5's
+# (release 1.4's RTL, bench and model), copied by make release_1_5_copies with the paths of the copied
+# sources, and its constraints are release 1.6's copies, the 1.5 GHz grade.
 include = ["signoff/furling_lwc.limits.toml"]
 name = "furling_lwc-$variant"
-design = "design.json"
+design = "build/release_1_5/design.signoff.json"
 patience = 3
 
 [vars]
 variant = "eco"
 
 [files]
-synth = "build/synth/furling_lwc.v"
+synth = "build/release_1_5/synth/furling_lwc.v"
 def = "build/release_1_4/final/furling_lwc.def"
 gds = "build/release_1_4/final/furling_lwc.gds"
 
 [[mode]]
 name = "FULL"
-sdc = ["constraints/furling_lwc_full.sdc"]
+sdc = ["build/release_1_6/constraints/furling_lwc_full.sdc"]
 
 [[mode]]
 name = "HALF"
-sdc = ["constraints/furling_lwc_half.sdc"]
+sdc = ["build/release_1_6/constraints/furling_lwc_half.sdc"]
 
 [[mode]]
 name = "SHIFT"
-sdc = ["constraints/furling_lwc_shift.sdc"]
+sdc = ["build/release_1_6/constraints/furling_lwc_shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -143,3 +143,34 @@ speed_power: $(SPEED_SOURCE)/Makefile
 	$(MAKE) --no-print-directory -C $(SPEED_SOURCE) power_estimate POWER_DATABASE=$(abspath $(SPEED_POWER_DATABASE)) \
 	  POWER_DIR=$(abspath $(SPEED_POWER_DIR)) \
 	  POWER_RUN="+test=workload +period_ns=$(shell awk 'BEGIN { print $(SPEED_POWER_PERIOD) / 1000 }')"
+
+# path classes of any build against the committed constraints
+# The trial's targets above keep their own copies of the constraints. This one reads FLOW_CONSTRAINTS
+# as they stand, so it serves the 625 ps builds of release 1.7. It fails as the trial's report does,
+# when a class matches nothing or a failing end falls in no class, and when its clock read fails.
+CLASS_WORK       ?= build/class_report
+CLASS_DATABASE   ?= $(CLASS_WORK)/results/asap7/furling_lwc/base/5_1_grt.odb
+CLASS_PARASITICS ?= global
+CLASS_REPORT     ?= $(CLASS_WORK)/class_report
+
+.PHONY: class_report class_report_run
+class_report:
+	@test -f $(CLASS_DATABASE) || { echo "no database $(CLASS_DATABASE)"; exit 1; }
+	$(MAKE) --no-print-directory FLOW_WORK=$(CLASS_WORK) PNR_THREADS=4 CLASS_WORK=$(CLASS_WORK) CLASS_DATABASE=$(CLASS_DATABASE) \
+	  CLASS_REPORT=$(CLASS_REPORT) CLASS_PARASITICS=$(CLASS_PARASITICS) FLOW_CONSTRAINTS=$(FLOW_CONSTRAINTS) class_report_run
+
+class_report_run:
+	@test "$(abspath $(FLOW_WORK))" = "$(abspath $(CLASS_WORK))" || { echo "class_report_run: FLOW_WORK must be $(CLASS_WORK)"; exit 1; }
+	mkdir -p $(CLASS_REPORT)
+	FLOW_DATABASE=$(abspath $(CLASS_DATABASE)) FLOW_REPORT_DIR=$(abspath $(CLASS_REPORT)) FLOW_PARASITICS=$(CLASS_PARASITICS) \
+	  FLOW_MODE_SDCS="$(foreach mode,half full,$(mode) $(abspath $(FLOW_CONSTRAINTS)/furling_lwc_$(mode).sdc))" \
+	  $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/speed_trial_report.tcl) RUN_LOG_NAME_STEM=class_report \
+	  > $(CLASS_REPORT)/report.log 2>&1 || { tail -20 $(CLASS_REPORT)/report.log; exit 1; }
+	grep -q '^speed report: done' $(CLASS_REPORT)/report.log
+	FLOW_DATABASE=$(abspath $(CLASS_DATABASE)) FLOW_REPORT_DIR=$(abspath $(CLASS_REPORT)) FLOW_PARASITICS=$(CLASS_PARASITICS) \
+	  FLOW_MODE_SDCS="$(foreach mode,half full,$(mode) $(abspath $(FLOW_CONSTRAINTS)/furling_lwc_$(mode).sdc))" \
+	  $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/closure_clocks.tcl) RUN_LOG_NAME_STEM=class_clocks \
+	  > $(CLASS_REPORT)/clocks.log 2>&1 || { tail -20 $(CLASS_REPORT)/clocks.log; exit 1; }
+	grep -q '^closure clocks: done' $(CLASS_REPORT)/clocks.log
+	python3 flow/speed_trial_tables.py $(CLASS_REPORT) > $(CLASS_REPORT)/tables.rst
+	cat $(CLASS_REPORT)/tables.rst

@@ -129,6 +129,28 @@ def enable_table(folder):
                                  "Nets' length (um)"], body)
 
 
+def clocks_tables(folder):
+    path = folder / "clocks.txt"
+    if not path.exists():
+        return ""
+    lines = rows(path)
+    trees = [[row[1], row[2].upper().replace("SLOW", "SS").replace("FAST", "FF"), row[3], row[4], row[5], row[6],
+              row[7], row[8]] for row in lines if row[0] == "tree"]
+    ports = [[row[1], row[2].upper().replace("SLOW", "SS").replace("FAST", "FF"), row[3], row[4], row[5], row[6],
+              row[7]] for row in lines if row[0] == "ports"]
+    slots = {}
+    for row in lines:
+        if row[0] == "slot":
+            slots.setdefault(int(row[3]), []).append(f"{row[5]} to {row[6]}")
+    columns = [f"{row[1]} {row[2].upper().replace('SLOW', 'SS').replace('FAST', 'FF')}" for row in lines
+               if row[0] == "slot" and row[3] == "0"]
+    out = [table(["Mode", "Corner", "Clock", "Registers", "Earliest (ps)", "Latest (ps)", "Mean (ps)", "Spread (ps)"],
+                 trees)]
+    out.append(table(["Mode", "Corner", "Ports", "Registers", "Clock", "Worst from the mean (ps)", "Register"], ports))
+    out.append(table(["Slot"] + columns, [[slot] + slots[slot] for slot in sorted(slots)]))
+    return "\n".join(out)
+
+
 def main():
     folder = Path(sys.argv[1])
     count = int(sys.argv[2]) if len(sys.argv) > 2 else 10
@@ -139,6 +161,9 @@ def main():
     print(by_unit(folder, modes, "slots"))
     print(by_unit(folder, modes, "lanes"))
     print(enable_table(folder))
+    clocks = clocks_tables(folder)
+    if clocks:
+        print(clocks)
     for mode in modes:
         print(path_tables(folder, mode, count))
 

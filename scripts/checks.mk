@@ -183,10 +183,12 @@ CLOCK_SPEF    = $(call newest,$(shell find $(CLOCK_SIGNOFF) -name '*.spef' 2>/de
 CLOCK_REPORT ?= $(CHECKS)/clock_report.txt
 CLOCK_OUT    ?= $(CHECKS)/clock
 CLOCK_EXTRA  ?=
+CLOCK_CONSTRAINTS ?= constraints
 
 clock_report:
 	@test -n "$(CLOCK_LAYOUT)" || { echo "no clock tree yet: neither the final DEF nor 4_cts.odb exists"; exit 1; }
 	LAYOUT_SHELL="$(LAYOUT_SHELL)" CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_EXTRA=$(CLOCK_EXTRA) \
+	  CLOCK_CONSTRAINTS=$(CLOCK_CONSTRAINTS) \
 	  scripts/clock_report.sh $(CLOCK_OUT) $(CLOCK_REPORT)
 
 # a clock root net with 60 fF more load, as a long detour of its first wire would give
@@ -299,7 +301,7 @@ check_own:
 	done; \
 	test -z "$$failed" || { echo "failed:$$failed (logs in $(CHECKS))"; exit 1; }
 
-# the own checks on release 1.4: its RTL, bench and model, its synthesized netlist, and the netlist,
+# the own checks on release 1.4, at 1.5 GHz on release 1.6's constraints: its RTL, bench and model, its synthesized netlist, and the netlist,
 # clock tree and grid of its final database, with release 1.3's chain table, which the ECO keeps
 # The equivalence tool gave no answer on the ECO's netlist, so equivalence_1_4 stays out of this list and
 # sign-off's equiv and rtl checks of the ECO's configuration stand in for it.
@@ -311,6 +313,7 @@ check_own_1_4:
 	$(MAKE) --no-print-directory check_own CHECKS=$(CHECKS_1_4) OWN_CHECKS="$(OWN_CHECKS_1_4)" \
 	  LAYOUT_DATABASE=$(R14_FINAL)/furling_lwc.odb SCAN_CHAINS=$(R13)/scan_chains.txt \
 	  CLOCK_LAYOUT=$(R14_FINAL)/furling_lwc.def CLOCK_SIGNOFF=build/signoff/furling_lwc-eco \
+	  CLOCK_CONSTRAINTS=$(R16_CONSTRAINTS) DESIGN_JSON=$(R15)/design.json \
 	  SYNTH_NETLIST=$(R14_NETLIST) EQUIVALENCE_DIR=$(CHECKS_1_4)/equivalence \
 	  DROP_LAYOUT=$(R14_RESULTS) DROP_WORK=$(CHECKS_1_4)/drop
 
@@ -320,16 +323,18 @@ equivalence_1_4:
 	$(MAKE) --no-print-directory equivalence CHECKS=$(CHECKS_1_4) \
 	  LAYOUT_DATABASE=$(R14_FINAL)/furling_lwc.odb EQUIVALENCE_DIR=$(CHECKS_1_4)/equivalence
 
-# Release 1.6 laid out to GDS while releases 1.1 to 1.5 are rebuilt beside it, the whole sign-off run on
-# release 1.6, then the own checks on release 1.6
+# Release 1.7 laid out to GDS while releases 1.1 to 1.6 are rebuilt beside it, the whole sign-off run on
+# release 1.7, then the own checks on release 1.7
 # The builds run in two lanes side by side at the flow's fixed thread count, each in its own folder, so that
-# each rebuilds byte for byte. The four syntheses and the copies that they read are made first, one at a
+# each rebuilds byte for byte. The five syntheses and the copies that they read are made first, one at a
 # time. The target shares its name with the signoff/ folder and the command, so it must stay phony. Each
 # step leaves its status, so that a dry run starts no sign-off.
 signoff:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff_*.status
-	$(MAKE) --no-print-directory synth release_1_5_synth release_1_3_synth base_synth
+	$(MAKE) --no-print-directory synth release_1_6_synth release_1_5_synth release_1_3_synth base_synth
 	{ { $(MAKE) --no-print-directory flow > $(CHECKS)/signoff_flow.log 2>&1; echo $$? > $(CHECKS)/signoff_flow.status; }; \
+	  { $(MAKE) --no-print-directory release_1_6 > $(CHECKS)/signoff_release_1_6.log 2>&1; \
+	    echo $$? > $(CHECKS)/signoff_release_1_6.status; }; \
 	  { $(MAKE) --no-print-directory release_1_2 > $(CHECKS)/signoff_release_1_2.log 2>&1; \
 	    echo $$? > $(CHECKS)/signoff_release_1_2.status; }; } & \
 	{ { $(MAKE) --no-print-directory release_1_5 > $(CHECKS)/signoff_release_1_5.log 2>&1; \
@@ -337,26 +342,28 @@ signoff:
 	  { { $(MAKE) --no-print-directory release_1_3 && $(MAKE) --no-print-directory release_1_4; } \
 	    > $(CHECKS)/signoff_release_1_3.log 2>&1; echo $$? > $(CHECKS)/signoff_release_1_3.status; }; } & \
 	wait
-	tail -n 3 $(CHECKS)/signoff_flow.log $(CHECKS)/signoff_release_1_5.log $(CHECKS)/signoff_release_1_3.log \
-	  $(CHECKS)/signoff_release_1_2.log
+	tail -n 3 $(CHECKS)/signoff_flow.log $(CHECKS)/signoff_release_1_6.log $(CHECKS)/signoff_release_1_5.log \
+	  $(CHECKS)/signoff_release_1_3.log $(CHECKS)/signoff_release_1_2.log
 	sha256sum $(RELEASE_1_2_WORK)/final/furling_lwc.def $(RELEASE_1_2_WORK)/eco/final/furling_lwc.def \
-	  $(R13_FINAL)/furling_lwc.def $(R14_FINAL)/furling_lwc.def $(R15_FINAL)/furling_lwc.def $(FINAL)/furling_lwc.def \
-	  | tee $(CHECKS)/signoff_defs.txt
-	@sed 's/ .*//' $(CHECKS)/signoff_defs.txt | head -5 | paste -sd' ' | grep -q '^$(RELEASE_DEFS)$$'; \
+	  $(R13_FINAL)/furling_lwc.def $(R14_FINAL)/furling_lwc.def $(R15_FINAL)/furling_lwc.def $(R16_FINAL)/furling_lwc.def \
+	  $(FINAL)/furling_lwc.def | tee $(CHECKS)/signoff_defs.txt
+	@sed 's/ .*//' $(CHECKS)/signoff_defs.txt | head -6 | paste -sd' ' | grep -q '^$(RELEASE_DEFS)$$'; \
 	  echo $$? > $(CHECKS)/signoff_defs.status; \
-	  test "$$(cat $(CHECKS)/signoff_defs.status)" = 0 && echo "releases 1.1 to 1.5 rebuilt byte for byte" \
-	  || echo "releases 1.1 to 1.5: a final DEF differs from its release"
+	  test "$$(cat $(CHECKS)/signoff_defs.status)" = 0 && echo "releases 1.1 to 1.6 rebuilt byte for byte" \
+	  || echo "releases 1.1 to 1.6: a final DEF differs from its release"
 	signoff run -j 8 signoff/furling_lwc.toml --record; echo $$? > $(CHECKS)/signoff_run.status
 	$(MAKE) --no-print-directory check_own; echo $$? > $(CHECKS)/signoff_own.status
 	@failed=""; \
-	for step in flow release_1_5 release_1_3 release_1_2 defs run own; do \
+	for step in flow release_1_6 release_1_5 release_1_3 release_1_2 defs run own; do \
 	  test "$$(cat $(CHECKS)/signoff_$$step.status)" = 0 || failed="$$failed $$step"; \
 	done; \
 	test -z "$$failed" || { echo "signoff failed:$$failed"; exit 1; }
 
-# final DEFs of releases 1.1 to 1.4 as signed off ("Sign-off 9") and of release 1.5 ("Sign-off 10")
+# final DEFs of releases 1.1 to 1.4 as signed off ("Sign-off 9"), of release 1.5 ("Sign-off 10") and of
+# release 1.6 ("Sign-off 11")
 RELEASE_DEFS = dcc18ed3fe2c300a32cc64f78b5397c182284f76a4769040c444b56cf41af445 \
   8a97cfa30587aa6e9d4a47dd25a8d99ced024fb8dd432d9e2e64cad7c6a6b894 \
   218bf34c3bc86f30593cce1ad10a6c4129e1964fdb1de07600b02f13718c7293 \
   22a64e3bbf13ecc6a555c5d06ae881f46f726329d9db99df161b7730e9d04afe \
-  2795d7fea03b04f45b519815f263d37189625fd2d1495dab3c31df3bdd0c62a3
+  2795d7fea03b04f45b519815f263d37189625fd2d1495dab3c31df3bdd0c62a3 \
+  13c06dc9f9cc8ae7a8d5ba77daac6ccc80f067704975c8181207c9f8c147c07a

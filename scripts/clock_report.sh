@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # clock insertion, skew and clock-path slew in every mode at both corners, one session each
-# usage: clock_report.sh OUT_FOLDER REPORT, with LAYOUT_SHELL, CLOCK_LAYOUT, CLOCK_SPEF and CLOCK_EXTRA set
+# usage: clock_report.sh OUT_FOLDER REPORT, with LAYOUT_SHELL, CLOCK_LAYOUT, CLOCK_SPEF and CLOCK_EXTRA set,
+# and CLOCK_CONSTRAINTS for another release's constraints
 set -uo pipefail
 out=$1
 report=$2
@@ -9,7 +10,7 @@ mkdir -p "$out"
 
 session() {
     local mode=$1 corner=$2
-    CLOCK_MODE=$mode CLOCK_CORNER=$corner CLOCK_SDC=constraints/furling_lwc_$mode.sdc CLOCK_ROWS=$out/${mode}_$corner.txt \
+    CLOCK_MODE=$mode CLOCK_CORNER=$corner CLOCK_SDC=${CLOCK_CONSTRAINTS:-constraints}/furling_lwc_$mode.sdc CLOCK_ROWS=$out/${mode}_$corner.txt \
         timeout 1800 $LAYOUT_SHELL scripts/clock_report.tcl > "$out/${mode}_$corner.log" 2>&1
     echo "$?" > "$out/${mode}_$corner.status"
 }

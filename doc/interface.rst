@@ -20,8 +20,9 @@ Clocks and resets
      - Description
    * - ``core_pll``
      - in
-     - Core clock from the port PLL, 1.5 GHz (666.67 ps). The tick follows
-       its frequency through TICK_LEN (see Tick).
+     - Core clock from the port PLL: 1.5 GHz (666.67 ps), or 1.6 GHz
+       (625 ps) in the faster grade (see Speed grades). The tick follows its
+       frequency through TICK_LEN (see Tick).
    * - ``core_rst_n``
      - in
      - Core domain reset, active low, asserted asynchronously.
@@ -45,6 +46,45 @@ The core logic runs on ``core_pll`` in FULL and on ``core_div2`` (``core_pll``
 divided by two inside the block) in HALF. The rate is chosen over the ring.
 Every reset is released synchronously inside the block, through a two-flop
 synchronizer on its own clock.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block comes in two grades of the same logic, registers and ports. They
+differ only in the fastest ``core_pll`` at which the layout is timed, and so in
+the TICK_LEN value that software writes for it (see Tick):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Release
+     - ``core_pll``
+     - ``core_div2`` (HALF)
+     - TICK_LEN
+   * - 1.5 GHz
+     - 1.6
+     - 1.5 GHz (666.67 ps)
+     - 750 MHz (1,333.33 ps)
+     - 0x0F00, the reset value
+   * - 1.6 GHz
+     - 1.7
+     - 1.6 GHz (625 ps)
+     - 800 MHz (1,250 ps)
+     - 0x1000
+
+``pclk``, ``ring_clk`` and ``scan_clk`` are the same in both grades. Either
+grade may run ``core_pll`` slower, down to the bus contract's floor: at x16 the
+contract (see Core bus and status) holds with ``core_pll`` at 4/3 of the FULL
+``pclk`` rate or above, 1.333 GHz at 64 GT/s.
+
+Port timing is the same at the pins in both grades. The budgets are absolute:
+the outside world takes 300 ps of the core clock's cycle at the bus and status
+ports, 400 ps of ``pclk`` at the PIPE ports and 1.6 ns of ``ring_clk`` at the
+ring ports, each from the mean clock arrival at the block's registers. At
+625 ps the bus and status ports therefore keep about 325 ps inside the block,
+against about 367 ps at 666.67 ps. In HALF the core ports are sampled at the
+``core_pll`` edges that ``sts_core_edge`` marks, as in the 1.5 GHz grade.
 
 Minimum reset lengths, with the named clock running:
 

@@ -1679,6 +1679,80 @@ rebuild byte for byte.
        tie's load, which is taken from its output device against INVx1's
        (``flow/tie_share.tcl``, "Layout 1")
 
+Speed grades
+------------
+
+Release 1.7 is the 1.6 GHz grade of release 1.6: the same RTL, bench and
+model, the same die, pins and M7 straps, laid out and timed with ``core_pll``
+at 625 ps. Release 1.6 stays the 1.5 GHz grade. Its constraints and design
+description differ from release 1.7's by ``eco/release_1_7/*.patch``, which
+make takes back out of copies in ``build/release_1_6``, and releases 1.1 to
+1.6 are synthesized and laid out against those copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 16 42
+
+   * - Item
+     - 1.5 GHz (1.6)
+     - 1.6 GHz (1.7)
+     - Reason
+   * - ``core_pll``
+     - 666.67 ps
+     - 625.0 ps
+     - the grade
+   * - ``core_div2`` in HALF
+     - 1,333.33 ps
+     - 1,250 ps
+     - generated from ``core_pll``, divided by two
+   * - ``pclk``, ``ring_clk``, ``scan_clk``
+     - unchanged
+     - unchanged
+     - set by the PHY, the ring and the tester
+   * - Bus and status ports
+     - 300 ps outside
+     - 300 ps outside
+     - absolute budgets, so about 325 ps stay inside at 625 ps
+   * - PIPE ports, ring ports
+     - 400 ps, 1.6 ns
+     - 400 ps, 1.6 ns
+     - absolute budgets on clocks that do not change
+   * - ``core_rst_n`` assertion
+     - 666 ps
+     - 625 ps
+     - one period of the fastest clock that the reset reaches, ``core_pll``,
+       so that every synchronizer and the rate mux see it within a cycle
+   * - ``pclk_rst_n``, ``ring_rst_n`` assertion
+     - unchanged
+     - unchanged
+     - one period of ``pclk`` (1.0 or 2.0 ns) and of ``ring_clk``
+   * - Crossings with the core clocks
+     - 666 ps
+     - 625 ps
+     - the shorter period of each pair, which is ``core_pll``'s in both rates
+       (in HALF the divider and the rate-mux flops stay on it), so that a
+       Gray pointer bit or a qualified word lands within one cycle of either
+       clock
+   * - Crossings between ``pclk`` and ``ring_clk``
+     - unchanged
+     - unchanged
+     - the shorter period of the pair, ``pclk``'s
+   * - Uncertainty, derates
+     - unchanged
+     - unchanged
+     - 20 ps setup on the core clocks and ``ring_clk``, 30 ps on ``pclk``,
+       8 ps hold, 5% on cells and nets, 10% on the SRAM
+
+Every crossing bound keeps its reason from release 1.6. The reason names one
+cycle of the faster clock of the pair, so the bounds follow ``core_pll`` to
+625 ps, and sign-off's crossing, exception and constrained checks judge them
+as before. The design description gives ``core_pll`` 0.625 ns, so the bench
+runs at 1.6 GHz and programs TICK_LEN 0x1000. Its ``estimates`` run keeps
+1.5 GHz by its own period (0.6667 ns), where TICK_LEN stays at its reset value
+and the tick is 15 cycles in FULL and 8 and 7 in HALF. Release 1.7's sign-off
+configuration holds ``period_ns`` to at most 0.625; the locked limits give the
+longest periods allowed, which 625 ps meets.
+
 Estimates and open points
 -------------------------
 

@@ -35,10 +35,9 @@ foreach inst [$block getInsts] {
 # tree of four levels by location, each buffer at the middle of what it drives, and
 # kept from later repairs. The enable is held in every mode, so it needs no balance.
 # Loads are gathered through the buffers, delay cells and inverter pairs that repair
-# inserted. A
-# load behind an odd count of inverters would need the inverted enable, which no scan
-# pin takes, so it stops the flow.
-proc scan_enable_loads {net inverted buffers_name} {
+# inserted. A load behind an odd count of inverters would need the inverted enable, which
+# no scan pin takes, so it stops the flow.
+proc scan_enable_loads {net inverted buffers_name {port_buffer NULL}} {
   upvar $buffers_name buffers
   set loads {}
   foreach iterm [$net getITerms] {
@@ -48,7 +47,9 @@ proc scan_enable_loads {net inverted buffers_name} {
     }
     set master [[$inst getMaster] getName]
     if {[regexp {^(BUF|HB|INV|CKINV)} $master -> kind]} {
-      lappend buffers $inst
+      if {$inst ne $port_buffer} {
+        lappend buffers $inst
+      }
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
           lappend loads {*}[scan_enable_loads [$output getNet] [expr {$inverted ^ [string match *INV $kind]}] buffers]
@@ -80,17 +81,30 @@ proc split_by_location {items size} {
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]
+set port_net $scan_enable
+set port_buffer NULL
 # From release 1.5 the port buffer stays at its pin and the tree hangs from its output.
 if {[info exists ::env(FLOW_PORT_BUFFERS)] && $::env(FLOW_PORT_BUFFERS) eq "pin"} {
   foreach iterm [$scan_enable getITerms] {
     set inst [$iterm getInst]
     if {[odb::dbIntProperty_find $inst port_buffer] != "NULL"} {
       set scan_enable [[$inst findITerm Y] getNet]
+      set port_buffer $inst
     }
   }
 }
+# whole enable from the port net
+# Global placement's repair can leave several buffers and some loads on the port net, and the port
+# buffer stage then takes one of those buffers as the port buffer. From release 1.7 the loads are
+# gathered from the port net through every cell on it but the port buffer, so that all of them
+# join the tree and the port buffer is left alone on the port net.
+set whole_enable [expr {[info exists ::env(FLOW_SCAN_ENABLE_WHOLE)] && $::env(FLOW_SCAN_ENABLE_WHOLE)}]
 set old_buffers {}
-set loads [scan_enable_loads $scan_enable 0 old_buffers]
+if {$whole_enable} {
+  set loads [scan_enable_loads $port_net 0 old_buffers $port_buffer]
+} else {
+  set loads [scan_enable_loads $scan_enable 0 old_buffers]
+}
 foreach iterm $loads {
   $iterm disconnect
 }
@@ -140,6 +154,23 @@ foreach item $items {
 global_connect
 set_dont_touch [get_nets scan_en_tree_*]
 puts "cts: scan enable tree of $level levels for [llength $loads] pins, [llength $old_buffers] buffers replaced"
+
+# root net kept
+# The net from the port buffer to the root is kept from the repairs too, since a buffer there would
+# take the tree off the port buffer again.
+if {$whole_enable && $port_buffer != "NULL"} {
+  set port_cells {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend port_cells [[$iterm getInst] getName]
+    }
+  }
+  if {$port_cells ne [list [$port_buffer getName]]} {
+    utl::error FLW 943 "scan enable tree: the port net holds $port_cells beside the port buffer"
+  }
+  $scan_enable setDoNotTouch 1
+  puts "cts: scan enable tree hangs from [$port_buffer getName], alone on the port net"
+}
 detailed_placement
 
 # input port buffers

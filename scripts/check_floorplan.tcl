@@ -7,10 +7,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
 
-# A target that a release misses stands in its pending list with its reason (signoff/pending for
+# A target that a release misses stands in its pending list with its reason (tb/pending for
 # releases 1.1 to 1.4, the release's own copy from release 1.5 on, FLOW_PENDING). Its check still
 # runs and prints OPEN, and fails again once the row is gone.
-set pending_file [expr {[info exists ::env(FLOW_PENDING)] ? $::env(FLOW_PENDING) : "signoff/pending"}]
+set pending_file [expr {[info exists ::env(FLOW_PENDING)] ? $::env(FLOW_PENDING) : "tb/pending"}]
 set pending {}
 if {[file exists $pending_file]} {
   set channel [open $pending_file]

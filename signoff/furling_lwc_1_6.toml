@@ -2,7 +2,7 @@
 # 1.6's constraints and design description, which make release_1_6_copies takes back out of copies
 # (eco/release_1_7/*.patch) into build/release_1_6, and its own synthesis and layout there
 # (make release_1_6_synth release_1_6). It is judged as the same level against the same limits, so rows
-# of signoff/pending keyed furling_lwc cover it, and it runs in build/signoff/furling_lwc-r16.
+# of tb/pending keyed furling_lwc cover it, and it runs in build/signoff/furling_lwc-r16.
 include = ["signoff/furling_lwc.limits.toml"]
 name = "furling_lwc-$variant"
 design = "build/release_1_6/design.signoff.json"

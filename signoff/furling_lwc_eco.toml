@@ -1,6 +1,6 @@
 # Release 1.4 is a metal-only ECO on release 1.3's routed database (flow/release_1_4.mk), which make
 # release_1_3 rebuilds in build/release_1_3. It is judged
-# as the same level, furling_lwc, against the same limits, so rows of signoff/pending keyed furling_lwc
+# as the same level, furling_lwc, against the same limits, so rows of tb/pending keyed furling_lwc
 # cover it, and it runs in build/signoff/furling_lwc-eco. Its design description is release 1.5's
 # (release 1.4's RTL, bench and model), copied by make release_1_5_copies with the paths of the copied
 # sources, and its constraints are release 1.6's copies, the 1.5 GHz grade.

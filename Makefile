@@ -476,7 +476,7 @@ include flow/power.mk
 include flow/drop.mk
 include flow/eco_functional.mk
 include flow/release_1_4.mk
-include $(wildcard flow/centre_line.mk flow/speed_trial.mk)
+include $(wildcard flow/centre_line.mk flow/speed_trial.mk flow/scan_enable.mk)
 
 # the same on release 1.2, with the router's report of the ECO's last routing
 flow_checks_release: $(ECO_RESULTS)/6_final.odb

@@ -286,10 +286,15 @@ port_buffers_fails_1_5:
 	done
 	grep -qx 'port buffers: FAIL, $(words $(RELEASE_1_5_DELAY_PORTS)) ports' $(CHECKS)/cases/port_buffers_1_5.txt
 
+# the scan enable check must fail on a split made in release 1.6's final layout
+.PHONY: check_scan_enable_fails_1_6
+check_scan_enable_fails_1_6:
+	$(MAKE) --no-print-directory check_scan_enable_fails SCAN_ENABLE_LAYOUT=$(R16_FINAL)/furling_lwc.def
+
 # all own checks
 
 OWN_CHECKS = xcheck slvt_share bench_assert bench_mutations gate_duty gate_enables scan_sim clock_report equivalence drop_straps \
-  check_floorplan port_buffers port_buffers_fails_1_5 centre_line
+  check_floorplan port_buffers port_buffers_fails_1_5 centre_line check_scan_enable check_scan_enable_fails_1_6
 
 check_own:
 	@mkdir -p $(CHECKS); \
@@ -306,7 +311,8 @@ check_own:
 # The equivalence tool gave no answer on the ECO's netlist, so equivalence_1_4 stays out of this list and
 # sign-off's equiv and rtl checks of the ECO's configuration stand in for it.
 CHECKS_1_4     = $(R14)/checks
-OWN_CHECKS_1_4 = $(filter-out equivalence check_floorplan port_buffers port_buffers_fails_1_5 centre_line,$(OWN_CHECKS))
+OWN_CHECKS_1_4 = $(filter-out equivalence check_floorplan port_buffers port_buffers_fails_1_5 centre_line check_scan_enable \
+  check_scan_enable_fails_1_6,$(OWN_CHECKS))
 
 .PHONY: check_own_1_4 equivalence_1_4
 check_own_1_4:

@@ -154,11 +154,21 @@ if {$::env(FLOW_HOLD_PORT_NETS)} {
   puts "cts: $port_nets port nets dont_touch"
 }
 
+# 1.6 GHz closure, from release 1.7
+set closure [expr {[info exists ::env(FLOW_CLOSURE)] && $::env(FLOW_CLOSURE)}]
+if {$closure} {
+  source [file join [file dirname [info script]] closure.tcl]
+  closure_before_repair
+}
+
 # timing repair
 # Hold repair pads only the ends that miss the margin. Setup is repaired to the margin that
 # the release sets, ahead of the routes' cost and the power recovery's guard.
 repair_timing_helper -setup_margin $::env(FLOW_REPAIR_SETUP_MARGIN) \
   {*}[expr {[info exists ::env(FLOW_HOLD_REPAIR_ARGS)] ? $::env(FLOW_HOLD_REPAIR_ARGS) : ""}]
+if {$closure} {
+  closure_after_repair
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement

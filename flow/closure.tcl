@@ -1,0 +1,111 @@
+# 1.6 GHz closure, from release 1.7
+# The tight classes at 625 ps are built of RVT and LVT cells that the repair leaves in place once
+# an end clears its 20 ps margin, because each further step is priced against area. The cells of
+# every path short of the grade's target are taken to SLVT here, which changes no footprint, and
+# the port buffers of the core clock's ports, which no repair may touch, likewise.
+set ::closure_target [expr {[info exists ::env(FLOW_CLOSURE_TARGET)] ? $::env(FLOW_CLOSURE_TARGET) : 50}]
+
+proc closure_slvt_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $name -> base]} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$master eq "NULL"} {
+    return ""
+  }
+  return $master
+}
+
+# port buffers of the core ports
+# Only the threshold changes, so each buffer keeps its drive and its place at the pin.
+proc closure_port_buffers {} {
+  set block [ord::get_db_block]
+  set swapped 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(bus_|sts_)} [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[odb::dbIntProperty_find $inst port_buffer] eq "NULL"} {
+        continue
+      }
+      set master [closure_slvt_master $inst]
+      if {$master eq ""} {
+        continue
+      }
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
+      $inst setDoNotTouch $kept
+      incr swapped
+    }
+  }
+  puts "closure: $swapped port buffers of the bus and status ports to SLVT"
+}
+
+# cells of the paths short of the target
+# Each end's worst path is taken, its registers included, and the timer is brought up to date
+# between rounds, since a faster path may uncover the next one. The repair on global routes sizes
+# every cell again for slack and area, and took back most of these swaps on paths that met its
+# 20 ps margin before the routes, so each swapped cell is kept dont_touch and marked closure_slvt.
+proc closure_slvt_paths {target rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set cells {}
+    set ends 0
+    foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $target] {
+      incr ends
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        dict set cells [get_full_name $cell] $cell
+      }
+    }
+    set swapped 0
+    dict for {name cell} $cells {
+      set inst [sta::sta_to_db_inst $cell]
+      if {[$inst isDoNotTouch] || [$inst findITerm GCLK] ne "NULL"} {
+        continue
+      }
+      set master [closure_slvt_master $inst]
+      if {$master eq ""} {
+        continue
+      }
+      replace_cell $cell [lindex [get_lib_cells */[$master getName]] 0]
+      odb::dbIntProperty_create $inst closure_slvt 1
+      $inst setDoNotTouch 1
+      incr swapped
+    }
+    set worst [get_property [lindex [find_timing_paths -path_delay max -scene slow -sort_by_slack] 0] slack]
+    puts "closure: round $round, $ends ends under [format %.0f $target] ps, $swapped cells to SLVT, worst setup [format %.1f $worst] ps"
+    if {!$swapped} {
+      break
+    }
+  }
+}
+
+proc closure_before_repair {} {
+  closure_port_buffers
+}
+
+# The paths are taken after the repair has sized and buffered, so that only what it leaves short
+# of the target goes to SLVT. They are timed on a global route of this stage's own, since the
+# placement estimate read paths up to 40 ps better than the global route of the next stage, and
+# the session goes back to the placement estimate after it. Hold is repaired again behind them,
+# since SLVT registers launch earlier at the fast corner.
+proc closure_after_repair {} {
+  global_route {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
+  estimate_parasitics -global_routing
+  closure_slvt_paths $::closure_target 3
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    {*}[expr {[info exists ::env(FLOW_HOLD_REPAIR_ARGS)] ? $::env(FLOW_HOLD_REPAIR_ARGS) : ""}]
+}

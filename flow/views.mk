@@ -1,6 +1,9 @@
+# The constraints of the grade are release 1.7's by default. Views of release 1.6 or earlier take
+# release 1.6's copies (VIEW_CONSTRAINTS=$(R16_CONSTRAINTS)), which time core_pll at 1.5 GHz.
+VIEW_CONSTRAINTS ?= constraints
 VIEW_CORNERS = ss tt ff
 VIEW_MODELS  = full half
-VIEW_INPUTS  = $(wildcard constraints/*.sdc) flow/views.mk flow/views_abstract.tcl flow/views_parasitics.tcl \
+VIEW_INPUTS  = $(wildcard $(VIEW_CONSTRAINTS)/*.sdc) flow/views.mk flow/views_abstract.tcl flow/views_parasitics.tcl \
   flow/views_timing.tcl flow/views_constraints.tcl $(FLOW_MODEL_HOOK)
 
 VIEW_SPEF    = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/furling_lwc_$(corner).spef)
@@ -56,7 +59,7 @@ $(VIEW_SPEF): $(VIEWS)/furling_lwc_%.spef: $(VIEW_DATABASE) $(FLOW_STAMPS)/views
 	FLOW_DATABASE=$(abspath $<) FLOW_SPEF=$(abspath $@) \
 	  $(ORFS_RUN) $(call view_corners,$*) RUN_SCRIPT=$(abspath flow/views_parasitics.tcl) RUN_LOG_NAME_STEM=views_spef_$*
 
-$(FLOW_WORK)/views/furling_lwc_%_model.sdc: constraints/furling_lwc_%.sdc
+$(FLOW_WORK)/views/furling_lwc_%_model.sdc: $(VIEW_CONSTRAINTS)/furling_lwc_%.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -74,7 +77,7 @@ $(VIEW_LIBERTY): $(VIEWS)/furling_lwc_%.lib: $(VIEW_DATABASE) $(VIEW_SPEF) \
 # session of that corner alone, so the three corners can share the session that picks it.
 $(VIEW_SDC): $(VIEWS)/furling_lwc_%.sdc: $(VIEW_DATABASE) $(VIEW_SPEF) $(GATE_LIBS) $(FLOW_STAMPS)/views
 	FLOW_DATABASE=$(abspath $<) FLOW_VIEWS=$(abspath $(VIEWS)) FLOW_MODE=$* \
-	  FLOW_MODE_SDC=$(abspath constraints/furling_lwc_$*.sdc) \
+	  FLOW_MODE_SDC=$(abspath $(VIEW_CONSTRAINTS)/furling_lwc_$*.sdc) \
 	  $(ORFS_RUN) $(call view_mode_corners,$*,$(VIEW_CORNERS)) \
 	  RUN_SCRIPT=$(abspath flow/views_constraints.tcl) RUN_LOG_NAME_STEM=views_sdc_$*
 
@@ -110,7 +113,8 @@ views_load_fails: views
 # timing models against flat timing of the layout netlist
 # Each model is timed in a wrapper and the layout netlist with its SPEF alone, in sessions
 # of one corner with the same top constraints. The flat side goes first, because the top's
-# budgets count from the mean clock arrival that only it can measure.
+# budgets count from the mean clock arrival that only it can measure. Both sides take the
+# clock periods and the bounds on resets, scan ports and crossings from the mode's SDC.
 COMPARE_DIR   ?= $(FLOW_WORK)/views/compare
 COMPARE_EXTRA ?=
 COMPARE_PAIRS ?= $(foreach mode,$(VIEW_MODELS),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
@@ -119,19 +123,23 @@ COMPARE_OPTIMISM  = 5.0
 COMPARE_PESSIMISM = 10.0
 compare_mode   = $(firstword $(subst _, ,$(1)))
 compare_corner = $(lastword $(subst _, ,$(1)))
+compare_sdc    = $(VIEW_CONSTRAINTS)/furling_lwc_$(call compare_mode,$(1)).sdc
+COMPARE_SDCS   = $(foreach mode,$(VIEW_MODELS),$(VIEW_CONSTRAINTS)/furling_lwc_$(mode).sdc)
 
 .PRECIOUS: $(FLOW_WORK)/views/compare/flat_%.txt
-$(FLOW_WORK)/views/compare/flat_%.txt: $(VIEWS)/furling_lwc.v $(VIEW_SPEF) flow/views_compare.tcl
+$(FLOW_WORK)/views/compare/flat_%.txt: $(VIEWS)/furling_lwc.v $(VIEW_SPEF) $(COMPARE_SDCS) flow/views_compare.tcl
 	mkdir -p $(@D)
 	FLOW_VIEWS=$(abspath $(VIEWS)) FLOW_COMPARE_SIDE=flat FLOW_COMPARE_MODE=$(call compare_mode,$*) \
-	  FLOW_COMPARE_SDC=$(abspath constraints/furling_lwc_$(call compare_mode,$*).sdc) \
+	  FLOW_COMPARE_SDC=$(abspath $(call compare_sdc,$*)) \
 	  FLOW_COMPARE_ARRIVAL=$(abspath $(@D)/arrival_$*.txt) FLOW_COMPARE_OUT=$(abspath $@) FLOW_COMPARE_EXTRA= \
 	  $(ORFS) run OPENROAD_EXE=$(TIMER_EXE) $(call view_corners,$(call compare_corner,$*)) \
 	  RUN_SCRIPT=$(abspath flow/views_compare.tcl) RUN_LOG_NAME_STEM=views_compare_flat_$*
 
-$(COMPARE_DIR)/model_%.txt: $(FLOW_WORK)/views/compare/flat_%.txt $(VIEWS)/furling_lwc_%.lib $(VIEWS)/furling_lwc.lef flow/views_compare.tcl $(COMPARE_EXTRA)
+$(COMPARE_DIR)/model_%.txt: $(FLOW_WORK)/views/compare/flat_%.txt $(VIEWS)/furling_lwc_%.lib $(VIEWS)/furling_lwc.lef \
+  $(COMPARE_SDCS) flow/views_compare.tcl $(COMPARE_EXTRA)
 	mkdir -p $(@D)
 	FLOW_VIEWS=$(abspath $(VIEWS)) FLOW_COMPARE_SIDE=model FLOW_COMPARE_MODE=$(call compare_mode,$*) \
+	  FLOW_COMPARE_SDC=$(abspath $(call compare_sdc,$*)) \
 	  FLOW_COMPARE_LIBERTY=$(abspath $(VIEWS)/furling_lwc_$*.lib) FLOW_COMPARE_EXTRA=$(COMPARE_EXTRA) \
 	  FLOW_COMPARE_ARRIVAL=$(abspath $(FLOW_WORK)/views/compare/arrival_$*.txt) FLOW_COMPARE_OUT=$(abspath $@) \
 	  $(ORFS) run OPENROAD_EXE=$(TIMER_EXE) $(call view_corners,$(call compare_corner,$*)) \
@@ -157,16 +165,19 @@ views_compare_fails: $(FLOW_WORK)/views/compare/flat_full_ff.txt
 	grep -q '^FAIL full_ff' $(FLOW_WORK)/cases/views_compare/report.txt
 
 # the LEF against an earlier release's, written by the same script from that release's final database
-# Every port must keep its edge and its place in the order along the edge. Release 1.6 keeps release 1.5's
-# die, pins and straps, so by default its size and every pin and strap shape must match release 1.5's. A
-# release in a new outline, as release 1.5 was against release 1.4, sets LEF_COMPARE_PINS=listed and
-# LEF_COMPARE_SUPPLY=listed, and its pin moves, size change and supply pattern are then listed.
+# Every port must keep its edge and its place in the order along the edge. Release 1.7 keeps release 1.6's
+# die, pins and straps, as release 1.6 kept release 1.5's, so by default its size and every pin and strap
+# shape must match release 1.6's. A release in a new outline, as release 1.5 was against release 1.4, sets
+# LEF_COMPARE_PINS=listed and LEF_COMPARE_SUPPLY=listed, and its pin moves, size change and supply pattern
+# are then listed.
+RELEASE_1_6_FINAL   ?= $(R16_FINAL)
+RELEASE_1_6_VIEWS   ?= $(R16)/views
 RELEASE_1_5_FINAL   ?= $(R15_FINAL)
 RELEASE_1_5_VIEWS   ?= $(R15)/views
 RELEASE_1_4_FINAL   ?= build/release_1_4/final
 RELEASE_1_4_VIEWS   ?= build/release_1_4/views
-LEF_BEFORE_DATABASE ?= $(RELEASE_1_5_FINAL)/furling_lwc.odb
-LEF_BEFORE_VIEWS    ?= $(RELEASE_1_5_VIEWS)
+LEF_BEFORE_DATABASE ?= $(RELEASE_1_6_FINAL)/furling_lwc.odb
+LEF_BEFORE_VIEWS    ?= $(RELEASE_1_6_VIEWS)
 LEF_BEFORE           = $(LEF_BEFORE_VIEWS)/furling_lwc.lef
 LEF_COMPARE_PINS    ?= same
 LEF_COMPARE_SUPPLY  ?= same
@@ -185,8 +196,9 @@ views_lef_compare: $(VIEWS)/furling_lwc.lef $(LEF_BEFORE)
 	  > $(FLOW_WORK)/views/lef_compare.txt; status=$$?; cat $(FLOW_WORK)/views/lef_compare.txt; exit $$status
 
 # bus_ready's pin moved by one track must fail the comparison of a release that keeps its pins
-# The case edits the coordinates of one outline: release 1.5's by default, which release 1.6 keeps, and
-# release 1.3's for release 1.4. The copy must differ, so a case on the wrong outline fails here.
+# The case edits the coordinates of one outline: release 1.5's by default, which releases 1.6 and 1.7
+# keep pin for pin, and release 1.3's for release 1.4. The copy must differ, so a case on the wrong
+# outline fails here.
 views_lef_compare_fails: $(VIEWS)/furling_lwc.lef $(LEF_BEFORE)
 	@test "$(LEF_COMPARE_PINS)" = same || { echo "views_lef_compare_fails: LEF_COMPARE_PINS=$(LEF_COMPARE_PINS) lists pin moves"; exit 1; }
 	mkdir -p $(FLOW_WORK)/views/cases
@@ -213,10 +225,24 @@ views_lef_order_fails: $(VIEWS)/furling_lwc.lef $(LEF_BEFORE)
 # comparison, which fails at sts_txq_depth on this layout as on release 1.3's, so that both are reported.
 VIEWS_1_4 = $(MAKE) --no-print-directory VIEWS=$(RELEASE_1_4_VIEWS) FLOW_WORK=$(RELEASE_1_4_VIEWS)_work \
   VIEW_DATABASE=$(RELEASE_1_4_FINAL)/furling_lwc.odb VIEW_GDS=$(RELEASE_1_4_FINAL)/furling_lwc.gds \
+  VIEW_CONSTRAINTS=$(R16_CONSTRAINTS) \
   LEF_BEFORE_DATABASE=$(R13_FINAL)/furling_lwc.odb LEF_BEFORE_VIEWS=$(R13)/views \
   LEF_COMPARE_PINS=same LEF_COMPARE_SUPPLY=same LEF_PIN_MOVED=tests/cases/lef_pin_moved.sed
 .PHONY: views_release_1_4
-views_release_1_4:
+views_release_1_4: release_1_6_copies
 	$(VIEWS_1_4) views views_lef_compare views_lef_compare_fails views_lef_order_fails views_load_fails
 	$(VIEWS_1_4) -o views_compare views_load
 	$(VIEWS_1_4) views_compare
+
+# release 1.6
+# The 1.5 GHz grade's views come from its rebuilt final database, timed on release 1.6's copies of
+# the constraints, and its LEF is compared with release 1.5's.
+VIEWS_1_6 = $(MAKE) --no-print-directory VIEWS=$(RELEASE_1_6_VIEWS) FLOW_WORK=$(RELEASE_1_6_VIEWS)_work \
+  VIEW_DATABASE=$(RELEASE_1_6_FINAL)/furling_lwc.odb VIEW_GDS=$(RELEASE_1_6_FINAL)/furling_lwc.gds \
+  VIEW_CONSTRAINTS=$(R16_CONSTRAINTS) \
+  LEF_BEFORE_DATABASE=$(RELEASE_1_5_FINAL)/furling_lwc.odb LEF_BEFORE_VIEWS=$(RELEASE_1_5_VIEWS) \
+  LEF_COMPARE_PINS=same LEF_COMPARE_SUPPLY=same LEF_PIN_MOVED=tests/cases/lef_pin_moved_1_5.sed
+.PHONY: views_release_1_6
+views_release_1_6: release_1_6_copies
+	$(VIEWS_1_6) views views_lef_compare views_lef_compare_fails views_lef_order_fails views_load_fails
+	$(VIEWS_1_6) views_load views_compare_fails

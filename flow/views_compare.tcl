@@ -53,15 +53,61 @@ if {$side eq "flat"} {
 }
 puts "views compare: $side $mode $corner, [llength [get_cells *]] cells, [llength [get_ports *]] ports"
 
+# periods and bounds of the mode's constraints
+# Both sides take them from the same SDC, so the grade that the SDC times is the one compared.
+set mode_sdc $::env(FLOW_COMPARE_SDC)
+set stream [open $mode_sdc]
+set sdc_text [read $stream]
+close $stream
+
+proc sdc_value {label args} {
+  global sdc_text mode_sdc
+  set values {}
+  foreach literal $args {
+    regsub -all {[][\\$*.+?(){}^|]} $literal {\\&} pattern
+    foreach {match value} [regexp -all -inline -line "^\\s*$pattern\\s+(\[0-9\]+(?:\\.\[0-9\]+)?)" $sdc_text] {
+      lappend values $value
+    }
+  }
+  set values [lsort -unique -real $values]
+  if {[llength $values] != 1} {
+    error "views compare: [file tail $mode_sdc] gives $label [expr {[llength $values] ? "as [join $values {, }]" : "nowhere"}]"
+  }
+  return [lindex $values 0]
+}
+
+set periods [dict create]
+foreach clock {core_pll pclk ring_clk} {
+  dict set periods $clock [sdc_value "the $clock period" "create_clock -name $clock -period"]
+}
+set bounds [dict create]
+foreach ports {scan_in* core_rst_n pclk_rst_n ring_rst_n} {
+  dict set bounds $ports [sdc_value "the bound from $ports" "set_max_delay -ignore_clock_latency -from \[get_ports $ports\]"]
+}
+set scan_out_bound [sdc_value "the bound to scan_out" {set_max_delay -ignore_clock_latency -to [get_ports scan_out*]}]
+
+# crossings name core_pll alone in FULL and both core clocks in HALF
+set clock_forms {core {{[get_clocks core_pll]} {$core_clocks}} pclk {{[get_clocks pclk]}} ring_clk {{[get_clocks ring_clk]}}}
+set crossings {}
+foreach {from to} {core pclk pclk core core ring_clk ring_clk core pclk ring_clk ring_clk pclk} {
+  set forms {}
+  foreach from_form [dict get $clock_forms $from] {
+    foreach to_form [dict get $clock_forms $to] {
+      lappend forms "set_max_delay -ignore_clock_latency -from $from_form -to $to_form"
+    }
+  }
+  lappend crossings $from $to [sdc_value "the crossing from $from to $to" {*}$forms]
+}
+puts "views compare: periods (ps) $periods, bounds (ps) $bounds scan_out* $scan_out_bound, crossings (ps) $crossings"
+
 # clocks as the top gives them
 # Every warning from here on fails the run, since most name an object that matches nothing
 # and whose constraint is then dropped on one side only.
 sta::redirect_string_begin
 set ::clock_tree_built 1
-create_clock -name core_pll -period 666.67 [get_ports core_pll]
-set pclk_period [dict get {full 1000.0 half 2000.0} $mode]
-create_clock -name pclk -period $pclk_period [get_ports pclk]
-create_clock -name ring_clk -period 4000.0 [get_ports ring_clk]
+dict for {clock period} $periods {
+  create_clock -name $clock -period $period [get_ports $clock]
+}
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # block constraints inside the layout
@@ -69,15 +115,12 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 # divided clock and the derates. Clocks, budgets, drivers, loads and exceptions on ports
 # and clocks come from the top below, the same on both sides.
 if {$side eq "flat"} {
-  set mode_sdc $::env(FLOW_COMPARE_SDC)
-  set stream [open $mode_sdc]
   set kept {}
-  foreach line [split [read $stream] "\n"] {
+  foreach line [split $sdc_text "\n"] {
     if {[regexp {^\s*(create_clock|set_clock_uncertainty|set_driving_cell|set_load|set_input_delay|set_output_delay|set_max_delay|set_false_path|set_multicycle_path)\M} $line]} continue
     if {[regexp {at_mean_arrival|get_clocks} $line]} continue
     lappend kept $line
   }
-  close $stream
   eval [join $kept "\n"]
 }
 set_propagated_clock [all_clocks]
@@ -157,8 +200,8 @@ budget ring_clk [dict get $arrival ring] 1600.0 [get_ports ring_in*] [get_ports 
 # an input's check is cut by the largest insertion, and that of an output raised by the
 # smallest, which keeps it on the safe side. The reset's arc to bus_valid keeps its bound.
 set outward [expr {$side eq "model" ? [dict get $arrival insertion_min] : 0.0}]
-set_max_delay -ignore_clock_latency -to [get_ports scan_out*] [expr {2000.0 + $outward}]
-foreach {ports bound} [list scan_in* 2000.0 core_rst_n 666.0 pclk_rst_n $pclk_period ring_rst_n 4000.0] {
+set_max_delay -ignore_clock_latency -to [get_ports scan_out*] [expr {$scan_out_bound + $outward}]
+dict for {ports bound} $bounds {
   set_max_delay -ignore_clock_latency -from [get_ports $ports] $bound
   if {$side eq "model"} {
     set_max_delay -ignore_clock_latency -from [get_ports $ports] -to [get_pins u_block/$ports] \
@@ -168,12 +211,10 @@ foreach {ports bound} [list scan_in* 2000.0 core_rst_n 666.0 pclk_rst_n $pclk_pe
 set_false_path -hold -from [get_ports {core_rst_n pclk_rst_n ring_rst_n}]
 
 # crossings
-set_max_delay -ignore_clock_latency -from $core_clocks -to [get_clocks pclk] 666.0
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to $core_clocks 666.0
-set_max_delay -ignore_clock_latency -from $core_clocks -to [get_clocks ring_clk] 666.0
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to $core_clocks 666.0
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks ring_clk] $pclk_period
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks pclk] $pclk_period
+set clock_sets [dict create core $core_clocks pclk [get_clocks pclk] ring_clk [get_clocks ring_clk]]
+foreach {from to bound} $crossings {
+  set_max_delay -ignore_clock_latency -from [dict get $clock_sets $from] -to [dict get $clock_sets $to] $bound
+}
 set_false_path -hold -from $core_clocks -to [get_clocks {pclk ring_clk}]
 set_false_path -hold -from [get_clocks {pclk ring_clk}] -to $core_clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks ring_clk]

@@ -12,11 +12,12 @@ Pins
 ----
 
 Pins sit on three edges, and each interface lies over the logic that serves
-it. Releases 1.5 and 1.6 have a die of 219.24 by 109.62 um (221.94 by 110.97
+it. Releases 1.5 to 1.7 have a die of 219.24 by 109.62 um (221.94 by 110.97
 um in releases 1.1 to 1.4). Every port keeps its edge, its layer and its place
 in the order along the edge, and in release 1.5 every pin moves with the
 smaller outline (see Release 1.5). Release 1.6 keeps release 1.5's pins shape
-for shape (see Release 1.6).
+for shape, and release 1.7 keeps release 1.6's (see Release 1.6 and Release
+1.7).
 
 .. list-table::
    :header-rows: 1
@@ -169,8 +170,8 @@ has a minimum of 0 ps on both sides.
      - 400 ps on ``pclk``
      - 400 ps on ``pclk``
    * - ``bus_ready``, ``sts_txq_depth`` (in)
-     - 300 ps on ``core_pll`` (666.67 ps)
-     - 300 ps on ``core_div2`` (1,333.33 ps)
+     - 300 ps on ``core_pll`` (666.67 ps, 625 ps in release 1.7)
+     - 300 ps on ``core_div2`` (1,333.33 ps, 1,250 ps in release 1.7)
    * - ``bus_data``, ``bus_valid``, ``sts_link_up``, ``sts_width*``,
        ``sts_rate``, ``sts_lp_req``, ``sts_quiesce_req``, ``sts_retrain``
        (out)
@@ -186,8 +187,8 @@ has a minimum of 0 ps on both sides.
      - at most 2,000 ps, clock latency ignored
      - at most 2,000 ps, clock latency ignored
    * - ``core_rst_n``, ``pclk_rst_n``, ``ring_rst_n`` (in)
-     - at most 666, 1,000 and 4,000 ps, no hold check
-     - at most 666, 2,000 and 4,000 ps, no hold check
+     - at most 666 (625 in release 1.7), 1,000 and 4,000 ps, no hold check
+     - at most 666 (625 in release 1.7), 2,000 and 4,000 ps, no hold check
 
 The resets are asserted asynchronously and released through synchronizers, so
 their bound covers only the assertion. ``core_rst_n`` also withdraws a word on
@@ -395,6 +396,7 @@ given in "Furling-LWC interface", section "Tick".
 
 The register sets the tick alone. Release 1.6 is timed with ``core_pll`` at
 1.5 GHz (see Port timing), and a higher frequency needs timing of its own.
+Release 1.7 is timed at 1.6 GHz and needs 0x1000 (see Release 1.7).
 
 Power
 -----
@@ -966,9 +968,13 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the routed database of ``make flow``, which
-is release 1.6's, into build/views/. Any other final database and GDS can be
-named instead (``VIEW_DATABASE``, ``VIEW_GDS``, with ``VIEWS`` for the folder),
-and ``make views_release_1_4`` builds release 1.4's from build/release_1_4/final/
+is release 1.7's, into build/views/, with the constraints in constraints/. Any
+other final database and GDS can be named instead (``VIEW_DATABASE``,
+``VIEW_GDS``, with ``VIEWS`` for the folder), and other constraints with
+``VIEW_CONSTRAINTS``. ``make views_release_1_6`` builds release 1.6's views from
+build/release_1_6/final/ with release 1.6's copies of the constraints into
+build/release_1_6/views/ and compares their LEF with release 1.5's, and ``make
+views_release_1_4`` builds release 1.4's from build/release_1_4/final/
 into build/release_1_4/views/, compares their LEF with release 1.3's, written
 from release 1.3's final database in build/release_1_3/final/ (``make
 release_1_3``), and reads them back. It runs the model
@@ -1043,14 +1049,16 @@ M7 straps (24 on each rail), and its obstructions follow the new layout
 Release 1.4 below). The LEF of release 1.5 has a new size, and every pin and
 supply strap moves with it (see Release 1.5 below). The LEF of release 1.6 has
 release 1.5's size, signal pins and supply pins shape for shape, and its
-obstructions follow the new layout (see Release 1.6 below).
+obstructions follow the new layout (see Release 1.6 below). Release 1.7 keeps
+release 1.6's LEF at the pins and straps in the same way (see Release 1.7
+below).
 
-``make views_lef_compare`` compares the LEF with release 1.5's, written by the
-same script from release 1.5's final database in build/release_1_5/final/. It
+``make views_lef_compare`` compares the LEF with release 1.6's, written by the
+same script from release 1.6's final database in build/release_1_6/final/. It
 fails when a port is missing from either LEF, stands on no single edge or
 changes edge, or when the order of the ports along an edge changes. By default
 it runs with ``LEF_COMPARE_PINS=same`` and ``LEF_COMPARE_SUPPLY=same``,
-because release 1.6 keeps release 1.5's pins and straps, and then the size and
+because release 1.7 keeps release 1.6's pins and straps, and then the size and
 every pin and strap shape must also match. A release in a new outline sets
 both to ``listed``, and the moves are then listed, not checked: the size
 change, each edge's pin count, order, layer, pitch and the smallest, largest
@@ -1060,8 +1068,8 @@ pitch and extent. ``make views_release_1_4`` compares release 1.4 with release
 ``bus_data[0]`` and ``bus_data[1]`` in a copy of the LEF and requires the
 failure on the north edge's order, and ``make views_lef_compare_fails`` moves
 ``bus_ready`` by one M5 track (0.048 um) in a copy of the LEF and requires the
-failure on its shapes. The move is written for release 1.5's coordinates, and
-for release 1.3's in ``make views_release_1_4``.
+failure on its shapes. The move is written for release 1.5's coordinates, which
+releases 1.6 and 1.7 keep, and for release 1.3's in ``make views_release_1_4``.
 
 In SHIFT every clock gate is held open by ``scan_en``. The kit's clock gate
 Liberty (``ICG*`` in the sequential libraries) gives the fall arc from ``CLK``
@@ -1102,7 +1110,8 @@ Timing models against flat timing
 each timing model twice under the same top constraints. One session times the
 model in a wrapper whose ports are wired straight to it, and another times the
 layout netlist with the SPEF of the model's corner, each with that corner alone.
-Both sides get the functional clocks at the ports, propagated, a
+Both sides get the functional clocks at the ports with the periods of the
+mode's SDC, propagated, a
 ``BUFx4_ASAP7_75t_R`` driver on every input including the clocks, 4 fF on every
 output, the budgets of Port timing against the mean clock arrival that the flat
 side measures, the bounds on the resets, the scan ports and the crossings, and
@@ -1269,7 +1278,9 @@ wired straight to the wrapper's ports of the same names:
    }
    set_false_path -hold -from [get_ports {core_rst_n pclk_rst_n ring_rst_n}]
 
-In HALF the ``pclk_rst_n`` bound is 2,000 ps. The plain ``-from`` bound stays for
+In HALF the ``pclk_rst_n`` bound is 2,000 ps, and in release 1.7 the
+``core_rst_n`` bound is 625 ps. The comparison takes every bound and clock
+period from the mode's SDC. The plain ``-from`` bound stays for
 the arc from ``core_rst_n`` to ``bus_valid``, which passes no register. With
 these lines the reset and scan ports are never optimistic, but up to 377 ps
 pessimistic on release 1.6 (343 ps on release 1.5 and 340 ps on release 1.2).
@@ -1324,6 +1335,125 @@ build/flow/views/load/slack.txt. ``make views_load_fails`` reads SHIFT at SS
 with the kit's library and requires the failure on the unclocked registers.
 The figures of each release are given in its section below, beside those of
 the release before it.
+
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7 is the 1.6 GHz grade of release 1.6 ("Furling-LWC interface",
+section "Speed grades"). It lays out the same RTL in release 1.6's die, pins
+and M7 straps and is timed with ``core_pll`` at 625 ps. At the pins it is a
+drop-in for release 1.6. The top keeps its floorplan, its connections to the
+pins and its power grid, runs the core clock faster, sets TICK_LEN for it and
+takes the netlist, the parasitics, the timing models, the mode SDCs and the
+GDS again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6
+     - Release 1.7
+   * - ``core_pll``
+     - 1.5 GHz (666.67 ps)
+     - 1.6 GHz (625 ps)
+   * - ``core_div2`` in HALF
+     - 750 MHz (1,333.33 ps)
+     - 800 MHz (1,250 ps)
+   * - ``pclk``, ``ring_clk``, ``scan_clk``
+     - 1.0 GHz in FULL, 500 MHz in HALF, 250 MHz, 100 MHz
+     - unchanged
+   * - TICK_LEN
+     - 0x0F00, the reset value
+     - 0x1000, written by software
+   * - ``core_rst_n`` assertion bound
+     - 666 ps
+     - 625 ps
+   * - Crossings with the core clocks
+     - 666 ps
+     - 625 ps
+
+Tick. Left at its reset value of 15.0 cycles, the tick is 9.375 ns long at
+1.6 GHz, and every hold-off, time-out and estimate runs 6.25% short. Software
+must therefore write TICK_LEN = 0x1000 and then COMMIT, write COMMIT again
+after a core reset and write both again after a ring reset (see Tick length).
+Every case of commit, rate change and reset is given in "Furling-LWC
+interface", section "Tick".
+
+Port timing. The budgets are absolute, so the outside world keeps the time
+that Port timing gives it and the block takes the rest of the faster cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside
+     - Cycle in release 1.7
+     - Left inside
+   * - ``bus_ready``, ``sts_txq_depth`` (in), ``bus_data``, ``bus_valid``
+       and the ``sts_*`` outputs
+     - 300 ps
+     - 625 ps on ``core_pll`` in FULL, 1,250 ps on ``core_div2`` in HALF
+     - about 325 ps in FULL, against about 367 ps in release 1.6
+   * - ``sts_core_edge`` (out)
+     - 300 ps
+     - 625 ps on ``core_pll`` in both modes
+     - about 325 ps
+   * - PIPE ports
+     - 400 ps
+     - 1,000 ps or 2,000 ps on ``pclk``
+     - unchanged
+   * - ring ports
+     - 1,600 ps
+     - 4,000 ps on ``ring_clk``
+     - unchanged
+
+The link layer's bus and status registers must meet their 300 ps within the
+625 ps cycle, and ``bus_ready`` should still come straight from a flop (see
+Core bus). In HALF the core ports are sampled at the ``core_pll`` edges that
+``sts_core_edge`` marks, as in release 1.6. A top that constrains the timing
+models as given in Timing models against flat timing uses 625 ps for the
+``core_rst_n`` bound and release 1.7's clock arrivals.
+
+Bus contract. The ready contract and the acknowledge budget are counted in
+core cycles and do not change. At x16 the bus keeps up with the lanes only
+while ``core_pll`` runs at 4/3 of the FULL ``pclk`` rate or above, 1.333 GHz
+at 64 GT/s ("Furling-LWC interface", section "Speed grades"). Release 1.7 may
+run ``core_pll`` anywhere from that floor to 1.6 GHz, with TICK_LEN set for
+the frequency that it runs at.
+
+Views. Every view but the LEF is built again from release 1.7's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.7 against release 1.6
+     - Integration
+   * - ``furling_lwc.v``
+     - a new layout netlist of the same RTL, with the same 2,347 ports in the
+       same order
+     - read again
+   * - ``furling_lwc_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics of the new layout
+     - read again
+   * - the six timing models
+     - written from the new layout with ``core_pll`` at 625 ps
+     - read again
+   * - ``furling_lwc_full.sdc``, ``_half.sdc``, ``_shift.sdc``
+     - ``core_pll``, the ``core_rst_n`` bound and the crossing bounds at
+       625 ps in FULL and HALF, with the same port budgets and SHIFT's
+       constraints unchanged, each budget naming a register of the new layout
+     - read again
+   * - ``furling_lwc.gds``
+     - the new layout
+     - merge again
+   * - ``furling_lwc.lef``
+     - the same size, signal pins and supply pins, which ``make
+       views_lef_compare`` requires shape for shape, and obstructions that
+       follow the new layout
+     - no change at the pins and straps; read again for the obstructions
+
+figures: Views 11
 
 Release 1.6
 ~~~~~~~~~~~

@@ -56,6 +56,22 @@ report_centre_line grt
 report_congestion grt $::global_route_congestion_report
 
 # timing on global routes
+# A design read back from its guides rebuilds routes that differ from the router's own in
+# some thousands of places, and the estimate's crowding term then reads 1 to 10 ps less setup.
+# From release 1.7 the stage times a copy of its database in a fresh session, so that its
+# report is what the next stage and every later report read.
+if {[info exists ::env(FLOW_SPREAD_FIX)] && $::env(FLOW_SPREAD_FIX)} {
+  set ::env(FLOW_GRT_COPY) [file join $::env(RESULTS_DIR) 5_1_grt_copy]
+  write_db $::env(FLOW_GRT_COPY).odb
+  write_sdc -no_timestamp $::env(FLOW_GRT_COPY).sdc
+  set failed [catch {exec {*}$::env(OPENROAD_CMD) [file join [file dirname [info script]] spread_grt_timing.tcl] \
+    >@ stdout 2>@ stderr} message]
+  file delete $::env(FLOW_GRT_COPY).odb $::env(FLOW_GRT_COPY).sdc
+  if {$failed} {
+    utl::error FLW 953 "grt: timing of the saved design stopped: $message"
+  }
+  return
+}
 report_stage_timing grt [file join $::env(REPORTS_DIR) 5_grt_timing.txt]
 
 # detailed routing only near closure

@@ -10,9 +10,28 @@ set_wire_rc -clock -layer M5
 # The placer leaves clock gates where their enables pull them, some over 100 um from the
 # registers they clock. Each goes to the middle of its sinks, so that its branch stays
 # short.
+# From release 1.7 only the SRAM gates move, since they must rest beside their macro's clock
+# pins. Moved in among their registers, the logic gates let the tree builder meet its own slew
+# aim on some placements and not on others, and where it met it, it built the 20 ps SRAM and
+# PIPE requests below with a further level of buffers before every other register (1,872
+# buffers in place of 1,154 from one netlist). Left by their enables, within 60 um of their
+# registers on the 625 ps netlist, they gave the eased tree on every placement tried.
+proc drives_sram {output} {
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set sram_gates_only [expr {[info exists ::env(FLOW_SPREAD_FIX)] && $::env(FLOW_SPREAD_FIX)}]
 foreach inst [$block getInsts] {
   set output [$inst findITerm GCLK]
   if {$output == "NULL" || [$output getNet] == "NULL"} {
+    continue
+  }
+  if {$sram_gates_only && ![drives_sram $output]} {
     continue
   }
   set x 0

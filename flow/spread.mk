@@ -23,11 +23,13 @@ SPREAD_s3      = GLOBAL_PLACEMENT_ARGS="-random_seed 3"
 .PHONY: spread_sources spread_builds spread_cts spread_fresh spread_table
 
 # the trial's netlist and constraints
+# They are copied, never made: the trial's own rules would export a commit into its folder.
 spread_sources: $(SPREAD_NETLIST)
 
-$(SPREAD_NETLIST): $(SPREAD_FROM)/netlist/furling_lwc.v
+$(SPREAD_NETLIST):
+	@test -f $(SPREAD_FROM)/netlist/furling_lwc.v || { echo "no netlist in $(SPREAD_FROM)"; exit 1; }
 	mkdir -p $(@D) $(SPREAD_SDC_DIR)
-	cp $< $@
+	cp $(SPREAD_FROM)/netlist/furling_lwc.v $@
 	cp $(SPREAD_FROM)/constraints/furling_lwc_*.sdc $(SPREAD_SDC_DIR)/
 
 # one build a name, to the global route

@@ -12,11 +12,13 @@ SPREAD_BUILD     ?= $(SPREAD_WORK)/c
 spread_results    = $(1)/results/asap7/furling_lwc/base
 
 # layout switches of each build
-# b is laid out with release 1.5's layout switches, as build B was, c with release 1.6's, and
-# s2 and s3 as c from other draws of global placement. Release 1.7's other changes stay off.
+# b is laid out with release 1.5's layout switches, as build B was, c with release 1.6's, w as c
+# with release 1.7's scan enable tree, and s2 and s3 as c from other draws of global placement.
+# Release 1.7's closure stays off.
 SPREAD_COMMON  = FLOW_SCAN_ENABLE_WHOLE=0 FLOW_CLOSURE=0
 SPREAD_b       = FLOW_HOLD_PORT_NETS=0 FLOW_TIE_SHARE=0
 SPREAD_c       =
+SPREAD_w       = FLOW_SCAN_ENABLE_WHOLE=1
 SPREAD_s2      = GLOBAL_PLACEMENT_ARGS="-random_seed 2"
 SPREAD_s3      = GLOBAL_PLACEMENT_ARGS="-random_seed 3"
 
@@ -36,12 +38,19 @@ $(SPREAD_NETLIST):
 spread_builds: $(addprefix spread_build_,$(SPREAD_BUILDS))
 
 spread_build_%: $(SPREAD_NETLIST)
-	$(MAKE) --no-print-directory FLOW_WORK=$(SPREAD_WORK)/$* FLOW_NETLIST=$(abspath $(SPREAD_NETLIST)) \
-	  FLOW_CONSTRAINTS=$(abspath $(SPREAD_SDC_DIR)) PNR_THREADS=$(SPREAD_THREADS) FLOW_SPREAD_FIX=$(SPREAD_FIX) \
-	  $(SPREAD_COMMON) $(SPREAD_$*) grt > $(SPREAD_WORK)/$*.log 2>&1 || { tail -5 $(SPREAD_WORK)/$*.log; exit 1; }
+	$(call spread_layout,$*,grt)
+
+# one placement a name, for the tree alone
+spread_place_%: $(SPREAD_NETLIST)
+	$(call spread_layout,$*,$(call spread_results,$(SPREAD_WORK)/$*)/3_place.odb)
+
+# $(call spread_layout,NAME,TARGET)
+spread_layout = $(MAKE) --no-print-directory FLOW_WORK=$(SPREAD_WORK)/$(1) FLOW_NETLIST=$(abspath $(SPREAD_NETLIST)) \
+  FLOW_CONSTRAINTS=$(abspath $(SPREAD_SDC_DIR)) PNR_THREADS=$(SPREAD_THREADS) FLOW_SPREAD_FIX=$(SPREAD_FIX) \
+  $(SPREAD_COMMON) $(SPREAD_$(1)) $(2) > $(SPREAD_WORK)/$(1).log 2>&1 || { tail -5 $(SPREAD_WORK)/$(1).log; exit 1; }
 
 # the tree alone on a build's placement
-# The scan enable tree is built as in the trial. SPREAD_DROP names cells to take out first,
+# The scan enable tree is built as the build's own. SPREAD_DROP names cells to take out first,
 # SPREAD_NO_LATENCY=1 drops the SRAM and PIPE latency requests, and SPREAD_CTS_ARGS adds options
 # to the tree builder's.
 SPREAD_TRIAL ?= tree
@@ -49,7 +58,7 @@ SPREAD_TRIAL ?= tree
 spread_cts spread_fresh: FLOW_WORK = $(SPREAD_BUILD)
 spread_cts spread_fresh: PNR_THREADS = $(SPREAD_THREADS)
 spread_cts: export FLOW_SPREAD_FIX = $(SPREAD_FIX)
-spread_cts: export FLOW_SCAN_ENABLE_WHOLE = 0
+spread_cts: export FLOW_SCAN_ENABLE_WHOLE = $(if $(filter w,$(notdir $(SPREAD_BUILD))),1,0)
 
 spread_cts:
 	@test -f $(call spread_results,$(SPREAD_BUILD))/3_place.odb || { echo "no placement in $(SPREAD_BUILD)"; exit 1; }

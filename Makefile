@@ -217,8 +217,10 @@ FORCE:
 # The scan swap reads the wrappers whose registers stay off the chains from the RTL.
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl \
   flow/pins.tcl flow/pdn.tcl $(addprefix rtl/,$(addsuffix .v,cell_sync cell_reset_sync cell_clock_mux cell_clock_div2 clock_reset))
-CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/spare_keep.tcl flow/report_timing_stage.tcl
-GRT_INPUTS       = flow/route.mk flow/grt_post.tcl flow/clock_route.tcl flow/layout_figures.tcl flow/report_timing_stage.tcl
+CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/spare_keep.tcl flow/report_timing_stage.tcl \
+  flow/closure.tcl flow/useful_skew.tcl
+GRT_INPUTS       = flow/route.mk flow/grt_post.tcl flow/clock_route.tcl flow/layout_figures.tcl flow/report_timing_stage.tcl \
+  flow/spread_grt_timing.tcl
 ROUTE_INPUTS     = flow/route.mk
 FLOW_MODE_SDCS   = $(foreach mode,$(MODES),$(FLOW_CONSTRAINTS)/furling_lwc_$(mode).sdc)
 ECO_INPUTS       = flow/eco.tcl $(FLOW_MODE_SDCS)
@@ -476,7 +478,7 @@ include flow/power.mk
 include flow/drop.mk
 include flow/eco_functional.mk
 include flow/release_1_4.mk
-include $(wildcard flow/centre_line.mk flow/speed_trial.mk flow/scan_enable.mk)
+include $(wildcard flow/centre_line.mk flow/speed_trial.mk flow/scan_enable.mk flow/spread.mk)
 
 # the same on release 1.2, with the router's report of the ECO's last routing
 flow_checks_release: $(ECO_RESULTS)/6_final.odb

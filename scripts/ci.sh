@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # the landing checks on the current release: function, synthesis, layout with its checks, equivalence,
-# floorplan targets, port buffers, the nets across the centre line and early sign-off
-# The rebuilds of releases 1.1 to 1.5 run in make signoff, not here.
+# floorplan targets, port buffers, the nets across the centre line, the scan enable tree and early sign-off
+# The rebuilds of releases 1.1 to 1.6 run in make signoff, not here.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -39,6 +39,8 @@ step port_buffers make port_buffers
 step port_buffers_bad_input make port_buffers_fails
 step centre_line make centre_line
 step centre_line_bad_input make centre_line_fails
+step scan_enable make check_scan_enable
+step scan_enable_bad_input make check_scan_enable_fails
 step early signoff run -j $threads signoff/furling_lwc.toml --early build/flow/placed/furling_lwc.def --out $out/early
 
 echo

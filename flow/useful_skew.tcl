@@ -186,10 +186,26 @@ proc skew_sinks {} {
   set ::skew_lates {}
   set mean [skew_core_mean]
   set window [expr {[tcl::mathfunc::min {*}$::skew_lates] + 55.0}]
+  set clock_ports {scan_clk scan_en test_mode}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
   set port_registers {}
-  foreach pin [get_fanout -from [get_ports bus_ready] -endpoints_only -flat] {
-    if {![get_property $pin is_port]} {
-      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  foreach port [get_ports *] {
+    if {[get_full_name $port] in $clock_ports} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set pins [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set pins [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $pins {
+      if {![get_property $pin is_port]} {
+        dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+      }
     }
   }
   set gates {}

@@ -50,11 +50,10 @@ proc closure_port_buffers {} {
 }
 
 # cells of the paths short of the target
-# Each end's four worst paths are taken, their registers included, since an end's second path
-# became its worst on the global routes of the next stage in the first trials, and the timer is brought up to date
-# between rounds, since a faster path may uncover the next one. The repair on global routes sizes
-# every cell again for slack and area, and took back most of these swaps on paths that met its
-# 20 ps margin before the routes, so each swapped cell is kept dont_touch and marked closure_slvt.
+# Each end's four worst paths are taken, since an end's second path often became its worst on
+# the next stage's routes, and the timer is brought up to date between rounds. The repair on
+# global routes resizes the whole design to win back area and took most of these swaps back, so
+# each swapped cell is kept dont_touch and marked closure_slvt.
 proc closure_slvt_paths {target rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set cells {}

@@ -45,13 +45,13 @@ Causes and fixes
 ----------------
 
 Repair. Every tight class ended at the repair's 20 ps margin, built of RVT and LVT
-cells. The repair prices each further step against area and stops there ("gained
-less than they cost"). In an early build without the scan enable and spread fixes,
-a margin of 45 ps read worse, +10.3 ps at the tree stage and +4.5 ps on the
-global route against +15.2 and +15.9 ps. The repair on global
-routes also sizes every cell again for slack and area, and it took most SLVT swaps
-made at the tree stage back on paths that met its margin there, so that the
-swapped cells are kept dont_touch. Placement parasitics read these paths up to
+cells. The repair weighs each further step against the area it costs, and its log
+shows it stopping there for that reason. In an early build without the scan enable
+and spread fixes, a margin of 45 ps read worse, +10.3 ps at the tree stage and
++4.5 ps on the global route against +15.2 and +15.9 ps. The repair on global
+routes also resizes the whole design, paths that meet included, to win back area,
+and it took most SLVT swaps made at the tree stage back on paths that met its
+margin there, so that the swapped cells are kept dont_touch. Placement parasitics read these paths up to
 45 ps better than the next stage's global route, so the swaps are chosen on a
 global route of the stage's own.
 

@@ -1036,8 +1036,8 @@ estimate.
 The platform has one set of RC rules, so the three SPEF files carry the same
 parasitics. Sign-off extracts its own, and on the views of release 1.3 the worst
 setup slack at SS is 3.2 ps lower in FULL, 8.1 ps lower in HALF and 11.8 ps lower
-in SHIFT than "Sign-off 8" found (run "Views 7"). The views of releases 1.5 and
-1.6 have not yet been read against sign-off's figures.
+in SHIFT than "Sign-off 8" found (run "Views 7"). The views of releases 1.5 to
+1.7 have not yet been read against sign-off's figures.
 
 The LEF of release 1.2 has release 1.1's size and pins, line for line, and its
 netlist has the same ports. Its obstructions on M2 to M7 and on the threshold
@@ -1189,7 +1189,10 @@ On release 1.6 (run "Views 10") the comparison passes again at every port of
 both models at every corner, with at most 1.60 ps of optimism
 (``pipe_rx_data[253]``, hold at SS) and 1.82 ps of pessimism on the clocked
 groups (``sts_core_edge``, setup in FULL at SS). Its figures by group are given
-in Release 1.6 below.
+in Release 1.6 below. On release 1.7 (run "Views 11"), compared at 625 ps, it
+passes with at most 1.86 ps of optimism (``pipe_rx_data[431]``, hold at SS)
+and 1.75 ps of pessimism (``sts_core_edge``, setup at SS), given in Release 1.7
+below.
 
 The comparison fails above the bound, and also for a missing model, a port group
 without a path, a line that it cannot parse and a timer error. ``make
@@ -1283,9 +1286,10 @@ In HALF the ``pclk_rst_n`` bound is 2,000 ps, and in release 1.7 the
 period from the mode's SDC. The plain ``-from`` bound stays for
 the arc from ``core_rst_n`` to ``bus_valid``, which passes no register. With
 these lines the reset and scan ports are never optimistic, but up to 377 ps
-pessimistic on release 1.6 (343 ps on release 1.5 and 340 ps on release 1.2).
-The clock arrivals on the layouts of release 1.6 (run "Views 10"), release 1.5
-(run "Views 9") and release 1.2 (run "Views 6"), in ps:
+pessimistic on release 1.6 (340 ps on release 1.7, 343 ps on release 1.5 and
+340 ps on release 1.2). The clock arrivals on the layouts of release 1.7 (run
+"Views 11"), release 1.6 (run "Views 10"), release 1.5 (run "Views 9") and
+release 1.2 (run "Views 6"), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -1293,6 +1297,12 @@ The clock arrivals on the layouts of release 1.6 (run "Views 10"), release 1.5
    * - Model
      - Smallest arrival SS, TT, FF
      - Largest arrival SS, TT, FF
+   * - FULL, release 1.7
+     - 17.3, 11.8, 9.2
+     - 316.8, 237.7, 198.5
+   * - HALF, release 1.7
+     - 17.3, 11.8, 9.2
+     - 381.8, 281.7, 231.5
    * - FULL, release 1.6
      - 17.4, 11.8, 9.2
      - 333.5, 249.0, 206.1
@@ -1430,14 +1440,18 @@ Views. Every view but the LEF is built again from release 1.7's layout.
      - Release 1.7 against release 1.6
      - Integration
    * - ``furling_lwc.v``
-     - a new layout netlist of the same RTL, with the same 2,347 ports in the
-       same order
+     - 75,622 cells in place of 73,339, with the same 15,162 scan flops and
+       the same 2,347 ports in the same order
      - read again
    * - ``furling_lwc_ss.spef``, ``_tt.spef``, ``_ff.spef``
-     - parasitics of the new layout
+     - 77,197 nets in place of 74,932, with 138.3 pF against 143.5 pF in all
      - read again
    * - the six timing models
-     - written from the new layout with ``core_pll`` at 625 ps
+     - written from the new layout with ``core_pll`` at 625 ps, with new arcs
+       and checks and the same 2,347 pins; 1,966 pin capacitances change by
+       more than 0.01 fF, most at ``bus_data`` and ``pipe_rx_data``, by at
+       most 2.25 fF (``bus_data[463]``); the pins of ``sts_txq_depth`` carry
+       at most 1.79 fF and those of ``scan_in`` 0.61 fF
      - read again
    * - ``furling_lwc_full.sdc``, ``_half.sdc``, ``_shift.sdc``
      - ``core_pll``, the ``core_rst_n`` bound and the crossing bounds at
@@ -1445,15 +1459,142 @@ Views. Every view but the LEF is built again from release 1.7's layout.
        constraints unchanged, each budget naming a register of the new layout
      - read again
    * - ``furling_lwc.gds``
-     - the new layout
+     - the new layout, with the boundary and the pin shapes and labels on
+       M4, M5 and M7 unchanged
      - merge again
    * - ``furling_lwc.lef``
-     - the same size, signal pins and supply pins, which ``make
-       views_lef_compare`` requires shape for shape, and obstructions that
-       follow the new layout
+     - the same size, the same 2,347 signal pins and the same 25 shape lines
+       of each supply pin, shape for shape, as ``make views_lef_compare``
+       requires; the obstructions on M2 to M7 and on the threshold implant
+       layers follow the new layout, and M1's are unchanged
      - no change at the pins and straps; read again for the obstructions
 
-figures: Views 11
+The figures below compare the views built from the final databases of both
+releases by the same scripts, each at its own grade ("Views 11"). The final
+DEFs of both releases have the same die area, the same pins section line for
+line and the same 48 M7 strap lines. ``make views_lef_compare``, which requires
+the same size, pins and straps, passed with no move:
+
+.. code-block:: text
+
+   size: 219.24 BY 109.62 ; -> 219.24 BY 109.62 ;: same
+   supply pin VDD: 25 -> 25 shape lines, same
+   supply pin VSS: 25 -> 25 shape lines, same
+   edge north: 1057 -> 1057 pins, order kept, M5, pitch 0.144 (least 0.096) -> 0.144 (least 0.096) um,
+     moves +0.000 to +0.000 um, mean +0.000 um
+   edge south: 1155 -> 1155 pins, order kept, M5, pitch 0.144 (least 0.096) -> 0.144 (least 0.096) um,
+     moves +0.000 to +0.000 um, mean +0.000 um
+   edge west: 135 -> 135 pins, order kept, M4, pitch 0.768 -> 0.768 um, moves +0.000 to +0.000 um,
+     mean +0.000 um
+   signal pins: 2347 in the old LEF, 2347 in the new, 0 differences
+
+With ``bus_ready`` moved east by one M5 track in a copy of the LEF, the
+comparison failed on its shapes, and with ``bus_data[0]`` and ``bus_data[1]``
+swapped it failed on the north edge's order, as ``make views_lef_compare_fails``
+and ``make views_lef_order_fails`` require.
+
+Read back in every mode and corner, every session passed, and ``make
+views_load_fails`` failed as required on SHIFT at SS with the kit's library
+(13,168 registers without a rising edge). Worst slack in ps, release 1.6 at
+666.67 ps and release 1.7 at 625 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, release 1.6
+     - Setup, release 1.7
+     - Hold, release 1.6
+     - Hold, release 1.7
+   * - FULL, SS
+     - +20.0
+     - +22.6
+     - +30.6
+     - +25.4
+   * - FULL, TT
+     - +117.0
+     - +98.0
+     - +18.2
+     - +17.1
+   * - FULL, FF
+     - +164.0
+     - +141.3
+     - +11.5
+     - +12.0
+   * - HALF, SS
+     - +78.8
+     - +41.0
+     - +30.6
+     - +25.4
+   * - HALF, TT
+     - +179.6
+     - +162.2
+     - +18.2
+     - +17.1
+   * - HALF, FF
+     - +227.8
+     - +201.3
+     - +11.5
+     - +12.0
+   * - SHIFT, SS
+     - +7,253.4
+     - +7,377.3
+     - +30.6
+     - +25.4
+   * - SHIFT, TT
+     - +7,480.7
+     - +7,559.0
+     - +18.8
+     - +17.1
+   * - SHIFT, FF
+     - +7,600.5
+     - +7,653.6
+     - +12.2
+     - +12.0
+
+Release 1.6's own layout timed at 625 ps reads -21.7 ps of FULL setup at SS in
+the same read-back, so release 1.6's views must not be used at 1.6 GHz.
+
+The model comparison passes at every port of both models at every corner at
+625 ps. Worst differences over both models and the three corners, model slack
+minus flat slack, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port groups
+     - Optimistic by
+     - Pessimistic by
+   * - PIPE lanes
+     - 1.86 (``pipe_rx_data[431]``, hold at SS)
+     - 0.27 (``pipe_rx_data[297]``, setup at SS)
+   * - ``sts_*`` outputs
+     - 0.99 (``sts_width[2]``, setup in HALF at SS)
+     - 1.75 (``sts_core_edge``, setup at SS)
+   * - ``bus_data`` slots
+     - 0.93 (``bus_data[697]``, hold in FULL at FF)
+     - 0.60 (``bus_data[845]``, setup in FULL at FF)
+   * - ``sts_txq_depth``
+     - 1.29 (bit 8, hold in HALF at SS)
+     - 0.08 (bit 10, hold in FULL at FF)
+   * - ``bus_valid``, ``bus_ready``
+     - 1.17
+     - 0.52
+   * - ``pipe_rate``
+     - 1.09
+     - 0.06
+   * - ring
+     - 0.59
+     - 0.11
+   * - resets, ``scan_in``, ``scan_out``
+     - none
+     - 340 (``scan_out[44]``, setup in HALF at SS)
+
+A top that constrains the models as given in Timing models against flat timing
+must take release 1.7's clock arrivals, whose largest is 16.7 ps earlier in FULL
+and 39.4 ps earlier in HALF at SS than release 1.6's (see Bounds that ignore
+clock latency). Every signal port's buffer is still the first cell on its net,
+at most 6.38 um from its pin (``pipe_rx_status[37]``, ``make port_buffers``).
 
 Release 1.6
 ~~~~~~~~~~~

@@ -340,8 +340,9 @@ Not checked
 
 * Sign-off's figures for release 1.7's layout ("Sign-off 12") were not yet available and
   were not set beside the read-back. The models were not compared with flat timing on
-  sign-off's parasitics. The views come from the layout of build/flow. Whether the clean
-  checkout's sign-off rebuilds the same final DEF was not known when the views were built.
+  sign-off's parasitics. The views come from the layout of build/flow. The final DEF of
+  the clean checkout's sign-off build, read after the views were built, has the same
+  hash (``c902f4c4...``), so the views stand for it.
 * Every read-back session logs 864 warnings that an object ``NULL`` is not found (869 on
   release 1.6's views). The sessions pass, and the warnings were not traced.
 * ``make views_release_1_6`` and ``make views_release_1_4`` were not run as targets,

@@ -69,3 +69,10 @@ views_10,views,20.0,,11.5,,,,"Views 10: release 1.6's hand-off views from final 
 ci_16,ci,,,,,,,".ci/run on a fresh clone of 962677a with an empty HOME: 11 of 11 steps passed in 21.5 min (the centre-line report and its failing cases added), release 1.6's final DEF byte for byte that of Sign-off 11 (13c06dc9)"
 release_7,signoff,20.0,0.0,9.6,,0,12039,"signoff --release on release 1.6's configuration with the Sign-off 11 build in 47 min: SIGNOFF PASS, 29 checks passed with the lock and record checks, no release bar failed"
 signoff_11,signoff,20.0,0.0,9.6,1429,0,12039,"make signoff from a clean checkout of 7ebb3e8 in 70 min: release 1.6 laid out (13c06dc9), releases 1.1 to 1.5 rebuilt byte for byte in two lanes, SIGNOFF PASS with 28 checks, own checks passed with equivalence, port buffers first on their nets and failing on release 1.5, centre line 80% of usable tracks; 164.7 mW, cells and tree 56.3 mW; 73323 placed; core insertion 331.7 ps FULL, 418.4 ps HALF; skew 37.0 ps core, 33.2 ps pclk"
+scan_enable_1,grt,-3.2,,4.5,882,,,"Scan enable 1: the whole scan enable from its port buffer behind FLOW_SCAN_ENABLE_WHOLE (15,566 SE pins on a tree of depth 4, against 8,787 in the trial's build C and 31 in a switch-off build); SHIFT arrival spread 130.8 to 158.9 ps at SS against 1.26 to 1.45 ns split; check_scan_enable and its failures on build C and a split copy of release 1.6; FULL setup 10 to 12 ps lower in both matched pairs, not settled"
+spread_1,grt,-5.8,,,,,,"Spread 1: build B's tree (1,872 buffers against 1,154) traced to the tree builder meeting its own slew aim after the logic clock gates moved to their sinks; with only the SRAM gates moved (FLOW_SPREAD_FIX) 988 to 1,167 buffers and 45.9 to 49.0 ps of pclk spread on builds b, c and w; the grt stage's report equals a fresh read once it times a copy of its database (B -8.4 ps, C +10.0 ps)"
+closure_2,grt,18.3,0.0,0.6,872,,16031,"Closure 2, release 1.7 at 625 ps behind FLOW_CLOSURE on the trial's netlist: SLVT on paths under 50 ps timed on the tree stage's own global route, on the read registers, the registers behind bus_ready and the bus and status port buffers, and useful skew by one clock buffer on 88 registers and gates; FULL setup at SS on the global route +6.7 and +9.5 to +18.3 and +19.8 ps in two placements, HALF crossings +60.0 and +70.1 ps; SLVT 21.8% and 22.6%; the +35 ps aim not reached, not routed"
+bench_1_7,bench,,,,,,,"Bench 1.7: the locked bench at 625 ps, 17 of 18 items (the stall run undecided in the model; passes at 0.64 and 0.62 ns, fails at 0.63 and 0.625), throughput 127.20 bytes/ns at 1.6 GHz and 127.14 at 1.5 GHz; coverage and mutants cannot run at 625 ps and pass on release 1.6's configuration (99.58%, 97.61%; 96.7%, 95.0%)"
+layout_1_7,grt,18.9,0.0,0.7,,,,"Layout 1.7: release 1.7's netlist at b8a01fb, 8 threads; FULL setup at SS -3.8 ps without the closure, +18.9 ps with it at the global route and +45.0 ps routed before repair; final database +20.7 ps in the flow's report; final DEF c902f4c4"
+layout_1_7_s2,grt,17.7,0.0,1.8,,,,"Layout 1.7, placer seed 2, otherwise the release's build: FULL setup at SS +17.7 ps at the global route and +36.7 ps routed before repair; HALF crossings +80.8 ps"
+views_11,views,22.6,,25.4,,,,"Views 11: release 1.7's hand-off views at 625 ps from final DEF c902f4c4, read back in every mode and corner, models within 1.86 ps optimistic and 1.75 ps pessimistic of flat timing, LEF against release 1.6's with 2,347 pins and no pin or strap moved"

@@ -1753,6 +1753,47 @@ and the tick is 15 cycles in FULL and 8 and 7 in HALF. Release 1.7's sign-off
 configuration holds ``period_ns`` to at most 0.625; the locked limits give the
 longest periods allowed, which 625 ps meets.
 
+Layout changes of release 1.7
+------------------------------
+
+Release 1.7 lays out release 1.6's RTL at 625 ps (section "Speed grades") in
+release 1.6's outline, pins and M7 straps. Three settings are new, and
+releases 1.1 to 1.6 are built with all three off, so that they rebuild byte for
+byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Change
+     - Measured cause
+     - In release 1.7
+   * - Scan enable whole (``FLOW_SCAN_ENABLE_WHOLE``)
+     - placement repair leaves buffers beside the port buffer on ``scan_en``'s
+       port net, and the tree hung only behind the one taken as port buffer:
+       8,787 of 15,566 SE pins in a 625 ps build ("Scan enable 1")
+     - the tree stage gathers every load through every repair cell on the port
+       net, hangs all of them from one tree at the port buffer, keeps that net
+       from later repairs and stops if another cell is left on it;
+       ``make check_scan_enable`` judges the result
+   * - SRAM gates alone moved (``FLOW_SPREAD_FIX``)
+     - moving every logic clock gate to the middle of its sinks let the tree
+       builder meet its own slew aim on some placements, and it then padded
+       every register behind the 20 ps SRAM and PIPE requests (1,872 buffers
+       against 1,154 from one netlist, "Spread 1")
+     - only the SRAM clock gates move, since their macros' clock pins need them
+       close; the global route stage times a fresh read of its saved database,
+       which is what detailed routing starts from
+   * - Closure at 625 ps (``FLOW_CLOSURE``)
+     - the tight classes ended at the repair's 20 ps margin in RVT and LVT cells,
+       which the repair on global routes sized back; ``bus_ready``'s capture
+       registers and port buffer and the read registers that start the broadcast
+       were RVT ("Closure 2")
+     - the tree stage takes those cells, and each end's four worst paths under
+       50 ps on a global route of its own, to SLVT and keeps them; registers
+       whose paths out keep 20 ps more than their paths in are clocked one
+       buffer later, port registers within 20 ps of the mean ("Layout 1.7")
+
 Estimates and open points
 -------------------------
 

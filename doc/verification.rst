@@ -1668,3 +1668,25 @@ on 15,000 cell pins made a run 30 to 100 times slower and took up to 10 GB.
 The last case shifts intact when D is left to the netlist, so it shows that
 driving D is what catches a flop that captures D in shift.
 
+
+The bench in release 1.7
+------------------------
+
+Release 1.7 runs the bench and model of release 1.6 unchanged; both are locked.
+The design file gives ``core_pll`` 0.625 ns, so nine runs run at 1.6 GHz and
+program TICK_LEN 0x1000. ``estimates`` runs at 0.6667 ns by its own period, where
+TICK_LEN keeps its reset value and the tick readings judge exactly 15 cycles in
+FULL and the 8-7 pattern in HALF. ``widths`` stays at 0.64516 ns and ``upshift``
+at 0.625 ns. The twelve runs take about 26 s together.
+
+``stall`` fails at 0.625 ns. The bench's rule that a run must leave the marker
+queues where the model can judge every AM is broken at six reads: the model
+counts a possible queue-bound drop that it cannot confirm from the ports, while
+each MARKER_ERR value read lies inside the range it gives. The run passes at
+0.6667, 0.65, 0.64, 0.635, 0.62 and 0.60 ns and fails at 0.64516 and 0.63 ns,
+so the failure follows where the run's stalls fall against the clocks. The run
+stays at the grade's period as a listed miss. Sign-off's coverage and mutant
+checks, and its gate-level runs of ``stall``, need every run to pass and cannot
+judge release 1.7; release 1.6's configuration judges the same RTL, bench and
+model at 1.5 GHz, with coverage 99.58% of lines and 97.61% of branches and the
+mutant bars met at the default draw. The run record is "Bench 1.7".

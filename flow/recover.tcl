@@ -215,6 +215,39 @@ for {set round 1} {$round <= $rounds} {incr round} {
   recover_slacks "check $round"
 }
 
+# slew after the hold repair
+# From release 1.7. The hold repair took a BUFx2 on a 26 um net to HB1xp67, whose load then read
+# 344 ps here and 326 ps in sign-off against the 320 ps limit. If a pin is over the limit, a
+# round of its own repairs slew with the routed repair's margin of a fifth and hold after it, and
+# the stage stops if a pin is still over.
+proc recover_slew_pins {fraction} {
+  set limit [sta::max_slew_check_limit]
+  set over {}
+  foreach pin [get_pins -of_objects [get_cells *]] {
+    set slew [get_property $pin slew_max]
+    if {$slew != "INF" && $slew > $fraction * $limit} {
+      lappend over $pin
+    }
+  }
+  return $over
+}
+if {$::env(FLOW_RECOVER_VERSION) >= 3} {
+  set over [recover_slew_pins 1.0]
+  puts "recover: [llength $over] pins over the slew limit after the hold repair"
+  if {[llength $over]} {
+    set state [round_open $block]
+    repair_design -slew_margin 20
+    repair_hold $recover_setup
+    round_close $block $state slew
+    recover_slacks slew
+    set over [recover_slew_pins 1.0]
+    if {[llength $over]} {
+      utl::error FLW 976 "recover: [llength $over] pins over the slew limit, [get_full_name [lindex $over 0]] first"
+    }
+    puts "recover: no pin over the slew limit after the slew round"
+  }
+}
+
 filler_placement $::env(FILL_CELLS)
 check_placement
 recover_report $block $recover_masters

@@ -358,6 +358,39 @@ if {$::env(FLOW_RECOVER_VERSION) >= 2} {
   recover_undo_resized $recover_block $recover_masters $recover_floors 10
 }
 
+# changes taken back near the slew limit
+# From release 1.7. The repair sizes down without a look at slew: on the first 625 ps layout it
+# took a BUFx2 on a 26 um net to HB1xp67, whose load then read 344 ps here and 326 ps in
+# sign-off against the 320 ps limit. A changed cell whose output net comes within a fifth of
+# the limit at any pin takes its old master back, the margin that the routed repair keeps.
+proc recover_undo_slew {block masters fraction} {
+  set undone 0
+  set limit [sta::max_slew_check_limit]
+  foreach {name inst} [recover_changed $block $masters] {
+    set cell [get_cells -quiet $name]
+    if {$cell == ""} {
+      utl::error FLW 975 "recover: the timer does not find the changed cell $name"
+    }
+    set worst 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output]] {
+        set slew [get_property $pin slew_max]
+        if {$slew != "INF" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+    if {$worst > $fraction * $limit} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+      incr undone
+    }
+  }
+  puts [format "recover: %d changed cells take their old master back, their nets over %.0f ps of slew" $undone [expr {$fraction * $limit}]]
+}
+if {$::env(FLOW_RECOVER_VERSION) >= 3} {
+  recover_undo_slew $recover_block $recover_masters 0.8
+}
+
 foreach inst $recover_held {
   $inst setDoNotTouch 0
 }

@@ -81,4 +81,4 @@ Not run
 
 - No seeds of the mutant draw at 625 ps, since no draw can run there.
 - The gate-level runs at 625 ps are judged in the sign-off runs of release 1.7
-  ("Sign-off 12").
+  ("Sign-off 13").

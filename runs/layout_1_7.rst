@@ -75,7 +75,7 @@ By group, FULL ``core_pll`` at SS: before -3.8 ps at the global route; the
 release +18.9 ps at the global route and +45.0 ps routed; seed 2 +17.7 and
 +36.7 ps. The release's flow then repairs and recovers power to its 20 ps guard,
 and its final database reads +20.7 ps in the flow's own report
-(``6_route_timing.txt``); sign-off's figure is in "Sign-off 12".
+(``6_route_timing.txt``); sign-off's figure is in "Sign-off 13".
 
 Classes in HALF
 ---------------

@@ -1590,6 +1590,13 @@ minus flat slack, in ps:
      - none
      - 340 (``scan_out[44]``, setup in HALF at SS)
 
+These figures are from the layout of commit b8a01fb ("Views 11"). The released
+layout, final DEF ``736ec6a9...`` from commit d30c8c9, differs from it by one
+buffer and a few cells' masters near two pins that power recovery had left over
+the slew limit. Its views, built again ("Views 12"), read back with the same
+worst slacks, keep every pin and strap of release 1.6, and agree with flat timing
+within 1.86 ps of optimism and 1.74 ps of pessimism. Take the views of "Views 12".
+
 A top that constrains the models as given in Timing models against flat timing
 must take release 1.7's clock arrivals, whose largest is 16.7 ps earlier in FULL
 and 39.4 ps earlier in HALF at SS than release 1.6's (see Bounds that ignore

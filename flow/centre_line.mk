@@ -24,7 +24,8 @@ centre_line:
 	  || { tail -3 $(CENTRE_LINE_DIR)/route.log; exit 1; }
 	python3 flow/centre_line.py --dir $(CENTRE_LINE_DIR) --reports $(centre_line_reports) --grt-log $(centre_line_grt_log)
 
-# a database that does not exist, the tree stage's, which has no global route, and the global
+# a database that does not exist, the placement's, which has no global route (from release 1.7 the tree
+# stage keeps the guides of the closure's own global route), and the global
 # route's read for wires, where only the clock and scan enable trees are routed
 centre_line_fails:
 	rm -rf $(CENTRE_LINE_DIR)/cases
@@ -32,9 +33,9 @@ centre_line_fails:
 	! $(call centre_line_read,$(CENTRE_LINE_DIR)/cases/missing.odb,guides,missing,$(CENTRE_LINE_DIR)/cases) \
 	  > $(CENTRE_LINE_DIR)/cases/missing.log 2>&1
 	grep 'centre line: cannot read .*missing.odb' $(CENTRE_LINE_DIR)/cases/missing.log
-	! $(call centre_line_read,$(dir $(CENTRE_LINE_GRT))4_cts.odb,guides,unrouted,$(CENTRE_LINE_DIR)/cases) \
+	! $(call centre_line_read,$(dir $(CENTRE_LINE_GRT))3_place.odb,guides,unrouted,$(CENTRE_LINE_DIR)/cases) \
 	  > $(CENTRE_LINE_DIR)/cases/unrouted.log 2>&1
-	grep 'centre line: .*4_cts.odb has no global route' $(CENTRE_LINE_DIR)/cases/unrouted.log
+	grep 'centre line: .*3_place.odb has no global route' $(CENTRE_LINE_DIR)/cases/unrouted.log
 	! $(call centre_line_read,$(CENTRE_LINE_GRT),wires,trees,$(CENTRE_LINE_DIR)/cases) \
 	  > $(CENTRE_LINE_DIR)/cases/trees.log 2>&1
 	grep 'centre line: no net of class broadcast, selects, repair buffers, control crosses' $(CENTRE_LINE_DIR)/cases/trees.log

@@ -76,3 +76,9 @@ bench_1_7,bench,,,,,,,"Bench 1.7: the locked bench at 625 ps, 17 of 18 items (th
 layout_1_7,grt,18.9,0.0,0.7,,,,"Layout 1.7: release 1.7's netlist at b8a01fb, 8 threads; FULL setup at SS -3.8 ps without the closure, +18.9 ps with it at the global route and +45.0 ps routed before repair; final database +20.7 ps in the flow's report; final DEF c902f4c4"
 layout_1_7_s2,grt,17.7,0.0,1.8,,,,"Layout 1.7, placer seed 2, otherwise the release's build: FULL setup at SS +17.7 ps at the global route and +36.7 ps routed before repair; HALF crossings +80.8 ps"
 views_11,views,22.6,,25.4,,,,"Views 11: release 1.7's hand-off views at 625 ps from final DEF c902f4c4, read back in every mode and corner, models within 1.86 ps optimistic and 1.75 ps pessimistic of flat timing, LEF against release 1.6's with 2,347 pins and no pin or strap moved"
+signoff_12,signoff,,,,,,,"make signoff from a clean checkout of b8a01fb, stopped: releases 1.1 to 1.6 rebuilt byte for byte, release 1.7's final DEF c902f4c4; sign-off's electrical check failed on two pins that power recovery (its hold repair) left over the 320 ps slew limit (326 ps); the rest passed or was open on the locked stall run, the clock check unfinished"
+flow_17d,route,20.7,0.0,12.0,827,0,,"release 1.7's build at d30c8c9 (power recovery version 3: a slew round after the hold repair added one buffer, no pin over the limit); final DEF 736ec6a9; sign-off slack and electrical passed (FULL setup +22.3 ps at SS, hold +9.5 ps at FF)"
+views_12,views,22.6,,25.4,,,,"Views 12: release 1.7's hand-off views from the released final DEF 736ec6a9, read back in every mode and corner, models within 1.86 ps optimistic and 1.74 ps pessimistic of flat timing, LEF with 2,347 pins and no pin or strap moved against release 1.6's"
+signoff_13,signoff,22.3,0.0,9.5,827,0,12251,"make signoff from a clean checkout of d30c8c9 in about 75 min: release 1.7 laid out (736ec6a9), releases 1.1 to 1.6 rebuilt byte for byte (release 1.2's ECO lane on its third run, the equivalence tool's point list short under load twice); SIGNOFF OPEN, 24 checks passed, open only on the locked stall run, coverage, mutants and gate-level stall; own checks passed; 168.7 mW, cells and tree 60.3 mW; core insertion 316.6 ps FULL, 380.2 ps HALF, skew 56.2 ps; SLVT 16.6%; centre line 76% routed"
+ci_17,ci,,,,,,,".ci/run on a fresh clone of 0dc78d4 with an empty HOME: 13 of 13 steps in 22 min (the scan enable check and its failing case added), release 1.7's final DEF byte for byte (736ec6a9); a first run on adff0d5 failed the centre-line report's failing case, whose tree-stage database now holds guides"
+release_8,signoff,22.3,0.0,9.5,,0,12251,"signoff --release on the Sign-off 13 build in about 40 min: SIGNOFF FAIL, 25 checks passed with the lock and record checks, failed only bench, coverage, mutants and gatesim on the locked stall run at 625 ps"

@@ -70,14 +70,14 @@ again. The hand-off views were built from the released layout, read back in ever
 corner and compared ("Views 12", `runs/views_12.rst`).
 
 Release 1.7: the RTL, bench and model of release 1.6 with the constraints and design
-description of commit b8a01fb, laid out by its scripts and sign-off configuration. Its
+description of commit d30c8c9, laid out by its scripts and sign-off configuration. Its
 change to release 1.6 stands in `eco/release_1_7/` as patches (constraints and design
 description), which make takes out of copies to rebuild release 1.6 in
 `build/release_1_6`, against which releases 1.1 to 1.6 are built. Release 1.6: commit
 7ebb3e8 ("Sign-off 11", "Release 7"), unchanged; its configuration,
 `signoff/furling_lwc_1_6.toml`, reads its own design description and SDCs from those
-copies and still judges it at 666.67 ps. Later commits add run records and documents;
-none changes a layout or a source. Figures below come from "Sign-off 12"
+copies and still judges it at 666.67 ps. Later commits add run records, documents and
+the centre-line report's failing case (0dc78d4); none changes a layout or a source. Figures below come from "Sign-off 12"
 (`runs/signoff_12.rst`), with release 1.6's from "Sign-off 11" beside them.
 
 RTL: the RTL was frozen at commit 9669b72 for release 1.0. Release 1.1 changed it
@@ -124,10 +124,10 @@ Closed in release 1.7:
   (`signoff/furling_lwc_1_6.toml`, slack 72 of 72 at 666.67 ps, coverage and mutants
   passing) and release 1.4's (`signoff/furling_lwc_eco.toml`, release 1.5's design
   description, which names release 1.4's sources).
-- Hand-off views at 625 ps built and read back in every mode and corner; the models
-  within 1.86 ps optimistic and 1.75 ps pessimistic of flat timing at every port; the
-  LEF against release 1.6's: 2,347 pins, no pin or strap moved ("Views 11",
-  `runs/views_11.rst`).
+- Hand-off views at 625 ps built from the released layout and read back in every mode
+  and corner; the models within 1.86 ps optimistic and 1.74 ps pessimistic of flat
+  timing at every port; the LEF against release 1.6's: 2,347 pins, no pin or strap moved
+  ("Views 12", `runs/views_12.rst`, after "Views 11" on the layout of b8a01fb).
 - The bars in the table below, met at sign-off but for the open items; power recovery
   now keeps slew within the limit (version 3, "Sign-off 12").
 - Releases 1.1 to 1.6 stay buildable from this checkout, and their final DEFs rebuild
@@ -158,6 +158,16 @@ Open and weak points, each with its reason:
   is a weak point of release 1.6 as released, and release 1.7 fixes it.
 - Global route overflow as a count stays unsteady; the demand across the centre line is
   given in its place (table below).
+- The lockstep enable's reach grew: its farthest read enable lies 146.8 um from the enable
+  register, with 215.4 um of routed way (126.0 and 169.0 um in release 1.6), against the
+  plan's 120 um; its paths pass sign-off at every corner ("Sign-off 13").
+- Core skew reads 56.2 ps at SS against the 60 ps bar in the own clock report (the SRAM
+  clock pins, 20 ps early by design, against the latest register), and the report reads
+  the slow corner's SPEF at both corners.
+- `make signoff` ended in failure in "Sign-off 13": release 1.2's ECO lists its changed
+  registers through the equivalence tool, whose list is drawn against a time budget and
+  came out short under load in two runs of the lane; its third run rebuilt release 1.2
+  byte for byte. Nothing in the flow yet makes that list independent of the load.
 - TICK_LEN: the bound on a run of ticks across a rate change (T2) is not tested. The
   block is timed at 1.5 and 1.6 GHz.
 - The write-mask tie's load is an estimate; a mirrored upper SRAM was not tried (O4).

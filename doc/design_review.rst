@@ -1079,7 +1079,8 @@ found release 1.5's tick kept cycle for cycle at the reset value.
        1.5 GHz
      - medium
      - the range is stated as that of the tick alone, with the block timed at
-       1.5 GHz and the bus contract above 4/3 of the FULL ``pclk`` rate
+       1.5 GHz and the bus contract at x16 holding with ``core_pll`` at
+       1.5 GHz or above
      - none, a statement of the specification. Timing at 625 ps is measured
        in "Speed trial 1"
    * - T4

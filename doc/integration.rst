@@ -304,12 +304,14 @@ At power-on:
 2. Assert ``core_rst_n``, ``pclk_rst_n`` and ``ring_rst_n``, and hold each for
    at least its minimum length with its clocks running.
 3. Release them. When both the core and the ``pclk`` domains are out of reset,
-   the block brings the link up at the first alignment marker that all sixteen
-   lanes report, in FULL at x16.
+   the block brings the link up at the first alignment marker that every
+   lane of the widest width reports, in FULL at x16 (x8 with ``LANES`` below
+   16, see "Furling-LWC interface").
 4. Configure the block over the ring once ``ring_rst_n`` is released, with
    TICK_LEN among the first writes where ``core_pll`` does not run at 1.5 GHz
    (see Tick length). A commit takes effect once the core domain is also out
-   of reset.
+   of reset. A commit raised while the core is in reset is lost if a ring
+   reset follows before the core leaves reset.
 
 A reset of one domain alone is allowed at any time, also during traffic.
 During a ring reset the node forwards idle words, so frames that pass through
@@ -1426,9 +1428,9 @@ models as given in Timing models against flat timing uses 625 ps for the
 
 Bus contract. The ready contract and the acknowledge budget are counted in
 core cycles and do not change. At x16 the bus keeps up with the lanes only
-while ``core_pll`` runs at 4/3 of the FULL ``pclk`` rate or above, 1.333 GHz
-at 64 GT/s ("Furling-LWC interface", section "Speed grades"). Release 1.7 may
-run ``core_pll`` anywhere from that floor to 1.6 GHz, with TICK_LEN set for
+with ``core_pll`` at 1.5 GHz or above ("Furling-LWC interface", section "Core
+bus and status"). Release 1.7 may run ``core_pll`` anywhere from 1.5 to
+1.6 GHz, with TICK_LEN set for
 the frequency that it runs at.
 
 Views. Every view but the LEF is built again from release 1.7's layout.

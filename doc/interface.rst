@@ -9,6 +9,11 @@ from it. The parameter ``LANES`` is 16; ``L`` below stands for it. Widths are
 written as codes: 0 = x1, 1 = x2, 2 = x4, 3 = x8, 4 = x16. Codes 5 to 7 are
 invalid.
 
+With ``LANES`` below 16 the widest width is x8, which halves the throughput.
+The link comes up at x8, and ``sts_width`` reads x16 until it does. Lanes 8
+and above carry no logical lane and stay in P0 until the first switch or
+apply.
+
 Clocks and resets
 -----------------
 
@@ -74,9 +79,8 @@ the TICK_LEN value that software writes for it (see Tick):
      - 0x1000
 
 ``pclk``, ``ring_clk`` and ``scan_clk`` are the same in both grades. Either
-grade may run ``core_pll`` slower, down to the bus contract's floor: at x16 the
-contract (see Core bus and status) holds with ``core_pll`` at 4/3 of the FULL
-``pclk`` rate or above, 1.333 GHz at 64 GT/s.
+grade may run ``core_pll`` slower, down to the bus contract's floor given in
+Core bus and status.
 
 Port timing is the same at the pins in both grades. The budgets are absolute:
 the outside world takes 300 ps of the core clock's cycle at the bus and status
@@ -121,9 +125,10 @@ What each reset does alone:
   the core domain sees the reset within 3 core cycles and takes the link down.
   ``pipe_rate``, ``pipe_power_down`` and ``pipe_rx_standby`` keep their values,
   because they are reset only by ``core_rst_n``. Width, rate and lane map are
-  kept. Lost: every byte in the FIFOs and read pipeline that was not yet on
-  the bus, the PIPE words received during the reset, and the bytes before the
-  next marker on every active lane.
+  kept. Lost: every byte in the FIFOs that the read had not taken, the PIPE
+  words received during the reset, and the bytes before the next marker on
+  every active lane. Words that the read had taken before the core saw the
+  reset can still be offered after ``sts_link_up`` falls, in order.
 * ``ring_rst_n``: the ring node, the shadow registers and the snapshot
   handshake clear. Ring words in the node are lost, and the node forwards idle
   (``ring_out_valid`` low) while in reset. The live configuration, the data
@@ -199,9 +204,10 @@ never written to the FIFO. A data word is descrambled and written. Every valid
 word whose ``pipe_rx_status`` is not 000 adds one to the lane's error counter.
 Every descrambled data symbol equal to 0x00 adds one to the lane's idle
 counter. Both counters saturate at 0xFFFF. Data words that arrive before a
-lane's first AM after a reset are descrambled from the LFSR's reset state of 0,
-and after a wake from P1 from the state the lane was left in, and their zero
-symbols are counted like any others.
+lane's first AM after a ``pclk_rst_n`` reset are descrambled from the LFSR's
+reset state of 0, and after a wake from P1 from the state the lane was left
+in, and their zero symbols are counted like any others. A core reset does not
+reset the LFSRs.
 
 Descrambling: each lane has a 23-bit Galois LFSR with the polynomial
 x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1. One step takes the output bit
@@ -354,7 +360,13 @@ Bus protocol. A word is transferred at a rising core-clock edge where
 ``bus_ready`` low, ``bus_valid`` and ``bus_data`` hold. ``bus_ready`` may fall
 in any cycle. The link layer keeps ``bus_ready`` low for at most 16
 consecutive core cycles and for at most 32 cycles of any 128. Within that
-contract no byte is lost, duplicated or reordered. ``bus_valid`` may be high
+contract no byte is lost, duplicated or reordered. At x16 the contract holds
+with ``core_pll`` at 1.5 GHz or above, in both modes. With ``bus_ready`` high
+in 96 of 128 cycles the bus takes 0.75 words a core cycle, and the read pauses
+for about five core cycles at each AM. With AMs 32 words apart, a lane brings
+31 data words in 32 ``pclk`` cycles, and reading them takes
+(31 + 5) / 0.75 = 48 core cycles, which sets the core clock at 1.5 times the
+``pclk`` rate. ``bus_valid`` may be high
 with ``bus_ready`` low in any cycle, and ``bus_ready`` may be high with no word
 offered.
 
@@ -362,11 +374,14 @@ Acknowledge budget. A word leaves on ``bus_data`` five core cycles after the
 read of its last beat from the deskew FIFOs, at every width, when
 ``bus_ready`` has been high. At x16 every word is one beat.
 
-Width requests. ``sts_width_req_valid`` rises when the policy, or a forced
-width in CONFIG, asks for a width other than the current one. For a narrower
-width it rises at once. For a wider one the controller first wakes the
-physical lanes that the new width adds (P0), waits until each has left
-electrical idle and sent an AM, and only then raises the request. The link
+Width requests. ``sts_width_req_valid`` rises when the policy asks for a
+width other than the current one. force_enable acts through the policy, so
+only while policy_enable is set. For a narrower width the request rises at
+once. For a wider one the controller first wakes the physical lanes that the
+new width adds (P0), waits until each has left electrical idle and sent an
+AM, and only then raises the request. If every lane of the wider width is
+awake already, the request rises at once. A wake in progress completes and
+raises its request even if the policy no longer asks for that width. The link
 layer negotiates and sends the switch marker with the width it granted, which
 may differ from the request. The request falls when the read side takes the
 switch marker, whatever width it carries. Lanes outside the new width are then
@@ -378,13 +393,17 @@ Rate and map changes. A commit that changes CONFIG.rate_half or the lane map
 raises ``sts_quiesce_req``. The link layer then stops sending data (markers
 continue). The block waits until every FIFO and the read pipeline are empty for
 64 consecutive core cycles, then applies the change: the lane map and the
-descrambler seeds, or the rate (``pipe_rate``, the core clock mux). It then
+descrambler seeds, or the rate (``pipe_rate``, the core clock mux). At the
+apply, the physical lanes that the new map uses at the current width are put
+into P0, and every other lane into P1. It then
 takes the link down, waits for an AM with one sequence number on every active
 lane and lowers ``sts_quiesce_req`` when the link is up again. Bytes that the
 link layer sends after the request and before it falls are read with the old
 setting if they arrive before the block finds the FIFOs empty, and are
 otherwise lost. A commit that changes neither applies at once, with no
-quiesce.
+quiesce. A change committed while another is being applied gets a quiesce of
+its own after that one ends, and ``sts_quiesce_req`` can fall and rise again
+between them.
 
 Low power. ``sts_lp_req`` is high while CONFIG.lp_enable is set and the
 integer part of the idle-gap estimate is at least THR_IDLE.
@@ -443,13 +462,17 @@ masked lane awake (active and in P0), the commit does the following:
 
 - Deskew is restarted in cycle 1, and ``sts_link_up`` is low from cycle 3.
 - ``sts_retrain`` is high from cycle 2 until deskew restarts after the wake.
-- The masked lanes are put into P1 for 16 ticks and then P0. Electrical idle
+- The masked lanes are put into P1 for 16 ticks and then P0. Their
+  ``pipe_power_down`` shows P1 at the latest at the fourth rising ``pclk``
+  edge after the end of cycle 17, because the PIPE controls are published at
+  most once every 16 core cycles and then pass a two-flop synchronizer and the
+  output register on ``pclk``. Electrical idle
   is not looked at in the first 4 ticks after P0, because the level seen then
   may still be the one from before P1. The block then waits until each lane
   has left electrical idle, at most 1,024 ticks after P0 (else LINK_ERR bit 0
   is set and the wait ends), and restarts deskew. The link comes up at the
   next AM with one sequence number on every active lane (see Deskew).
-- RETRAIN reads 0 from the commit on.
+- RETRAIN reads 0 from the write to COMMIT on.
 
 Words on the bus. Every whole word that the read had taken from the FIFOs by
 the end of cycle 1 is delivered, in order and under the bus protocol, also
@@ -540,7 +563,10 @@ words are delivered or lost as above.
      - The node raises the commit request at a ``ring_clk`` edge and a ring
        reset can clear it at the next one at the earliest, by which time the
        core's synchronizer has taken it. A raised commit is therefore carried
-       out as above, since the commit buffer has no reset. A ring reset before
+       out as above, since the commit buffer has no reset, as long as the core
+       is out of reset. The core's request synchronizer is held in reset with
+       the core, so a commit raised while the core is in reset and met by a
+       ring reset before the core leaves reset is lost. A ring reset before
        the COMMIT frame's data word is taken loses the frame, and RETRAIN
        reads 0 after the reset.
 
@@ -750,6 +776,10 @@ Registers
 CONFIG resets to FULL, width_max x16, width_down x4, with policy, force and
 low power off.
 
+Bits that the table does not name read 0, except RETRAIN, which keeps all 16
+bits as written. A write to a read-only register is carried out and changes
+nothing, also while a snapshot is in flight.
+
 Shadows and commit. A write to CONFIG, EST_K, a threshold, a LANE_MAP word,
 RETRAIN or TICK_LEN changes only its shadow, which reads back at once. A write to COMMIT
 moves all shadows into the live configuration in one step in the core domain,
@@ -773,9 +803,10 @@ e = e + ((x << 16) - e + 2^(k-1)) >> k with an arithmetic shift (for k = 0 the
 rounding term is 0). The error at a constant sample is then at most 2^(k-1)
 units of 2^-16, for any k from 0 to 8. Samples: utilization x is 1 in a core
 cycle where a word moves on the bus, else 0; queue depth x is
-``sts_txq_depth`` at each tick; the idle gap x is the length in ticks
-(saturating at 0xFFFF) of a run of ticks in which no word moved, taken at the
-first tick in which a word moves again. The readable values are e >> 8 for
+``sts_txq_depth`` at each tick; the idle gap x is the number of consecutive
+tick intervals in which no word moved (saturating at 0xFFFF), an interval
+running from the cycle after one tick to the next tick. It is taken at the
+first tick whose interval moved a word, and only if x is at least 1. The readable values are e >> 8 for
 utilization and e >> 16 for the others.
 
 
@@ -790,7 +821,9 @@ Tick
 ----
 
 The timers and the queue-depth and idle-gap samples count a tick that is
-meant to be 10 ns long at any ``core_pll`` frequency. TICK_LEN holds the
+meant to be 10 ns long at any ``core_pll`` frequency. ``sts_txq_depth`` is
+taken at the core-clock edge that ends a cycle in which the tick is high.
+TICK_LEN holds the
 tick's length L in ``core_pll`` cycles as an unsigned number with 8 fraction
 bits. An accumulator A of the same format adds a step S each core cycle, 1.0
 in FULL and 2.0 in HALF, because a HALF core cycle is two ``core_pll``
@@ -811,9 +844,10 @@ be up to 4 ``core_pll`` cycles longer or shorter than that, because the
 step changes with the live rate while the clock mux still gives two edges
 of the old clock and then pauses.
 
-A core reset clears A, loads L = 15.0 and returns the rate to FULL. Counting
-the first core cycle after the synchronized release as cycle 0, the first
-tick is high in cycle 15, and ticks follow every 15 cycles in FULL and 8 and
+A core reset clears A, loads L = 15.0 and returns the rate to FULL. Cycle 0
+is then the core cycle that begins at the second rising ``core_pll`` edge at
+which ``core_rst_n`` is high, or one edge later when the release meets the
+synchronizer's window. The first tick is high in cycle 15, and ticks follow every 15 cycles in FULL and 8 and
 7 cycles in turn in HALF after a change to HALF, as in release 1.5.
 
 Setting for a frequency f: TICK_LEN = round(2560 x f / 1 GHz), the tick length
@@ -857,9 +891,9 @@ in HALF.
      - 10.0006 ns
 
 The HALF spacing is in ``core_div2`` cycles, and the order within a pattern
-depends on A at the start. The 1.23 GHz row shows the tick alone: the bus
-contract at x16 (Core bus and status) needs ``core_pll`` at 4/3 of the FULL
-``pclk`` rate at least. The live length changes only with a commit, and
+depends on A at the start. The 1.23 GHz row shows the tick alone, since the
+bus contract at x16 needs ``core_pll`` at 1.5 GHz or above (see Core bus and
+status). The live length changes only with a commit, and
 the step only with the live rate:
 
 .. list-table::

@@ -14,8 +14,8 @@ configures the block.
 
 The block is built flat as one level, ``furling_lwc``, in ASAP7 with a core
 clock of 1.5 GHz. The sizing parameter ``LANES`` is 16. Values from 12 to 16
-are accepted, and 12 takes about a third off the size and a quarter off the
-throughput. The planned size is 50,000 to 60,000 cells at synthesis and about
+are accepted. Below 16 the widest width is x8, which halves the throughput
+(see "Furling-LWC interface"), and 12 lanes take about a third off the size. The planned size is 50,000 to 60,000 cells at synthesis and about
 80,000 as placed, with 16 SRAM macros. If the first synthesis puts
 ``LANES`` = 16 far from that, ``LANES`` moves within its range and this
 specification is revised.
@@ -303,8 +303,8 @@ register TICK_LEN, with 8 fraction bits, so the ratio is a setting and the
 tick keeps 10 ns at any ``core_pll`` frequency. TICK_LEN can be set for
 ``core_pll`` from 1.0 to 2.0 GHz. The rest of the block is specified and timed
 at 1.5 GHz, and the bus contract of "Furling-LWC interface", section "Core bus
-and status", holds at x16 only while ``core_pll`` is at least 4/3 of the
-``pclk`` rate of FULL, so the range is that of the tick alone. At 1.5 GHz,
+and status", holds at x16 only with ``core_pll`` at 1.5 GHz or above, so the
+range is that of the tick alone. At 1.5 GHz,
 TICK_LEN's reset value of 15.0, a tick is 15 cycles of 666.67 ps in FULL and
 on average 7.5 cycles of 1,333.33 ps in HALF, as in release 1.5.
 
@@ -1805,11 +1805,6 @@ on a typical-only model and stay estimates after layout.
 
 Open points:
 
-* A bit error in an AM can shift a lane by a word, and the read pointers are
-  loaded only at the start of deskew and at a switch. No recovery is decided
-  yet. The proposal is to compare each active lane's read pointer with its
-  record at every AM and reload it on a difference, and to retrain a lane
-  whose switch marker has not arrived within a time limit.
 * A switch marker that grants a width wider than the awake lanes cannot be
   taken. The read waits at the switch point until a lane overflows. What
   width deskew restarts at after that is not yet specified.

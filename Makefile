@@ -23,10 +23,7 @@ MODES         = full half shift
 RELEASE_RESULTS = $(FLOW_RESULTS)
 RELEASE_FINAL   = $(FINAL)
 
-# layout settings of each release
-# Release 1.7 is the default. Releases 1.1, which release 1.2 patches, and 1.3, which release 1.4
-# patches, 1.5 and 1.6 are built in folders of their own with the settings they were signed off with, so that
-# each rebuilds byte for byte.
+# layout settings
 # Release 1.5's outline is derived from its synthesized area by make outline ("Furling-LWC
 # specification", section "Outline"), its M7 straps from its macro columns (flow/pdn.tcl), and its
 # port buffers are placed at their pins (flow/port_buffers.tcl) and its read registers in their
@@ -37,8 +34,8 @@ export FLOW_M7_PITCH        ?= derive
 export FLOW_M7_OFFSET       ?= derive
 export FLOW_PORT_BUFFERS    ?= pin
 export FLOW_READ_CHANNEL    ?= 1
-# the pending list of the release's own targets: from release 1.5 the starting utilization row is gone
-RELEASE_PENDING             ?= signoff/pending_1_7
+# the pending list of the release's own targets
+RELEASE_PENDING             ?= signoff/pending_1_8
 export FLOW_START_TOLERANCE ?= 0.5
 export FLOW_SCAN_ORDER      ?= gate
 export FLOW_SPARES          ?= 1
@@ -57,149 +54,11 @@ export FLOW_SCAN_ENABLE_WHOLE ?= 1
 export FLOW_CLOSURE         ?= 1
 export FLOW_SPREAD_FIX      ?= 1
 
-# release 1.0's outline, which releases 1.1 to 1.4 keep
-RELEASE_1_0_OUTLINE  = FLOW_DIE_AREA="0 0 221.94 110.97" FLOW_CORE_AREA="1.08 1.08 220.86 109.89" FLOW_READ_CHANNEL=0 \
-  RELEASE_PENDING=tb/pending FLOW_START_TOLERANCE=1.0 $(RELEASE_1_6_GRADE)
-RELEASE_1_1_SETTINGS = $(RELEASE_1_0_OUTLINE) FLOW_PORT_BUFFERS=placer FLOW_M7_PITCH=10.8 FLOW_M7_OFFSET=2.7 FLOW_SCAN_ORDER=location FLOW_SPARES=0 \
-  FLOW_RECOVER_GUARD=5 FLOW_RECOVER_VERSION=1 FLOW_ECO_VERSION=1 FLOW_REPAIR_SETUP_MARGIN=0 \
-  FLOW_LOCK_RATE_MUX=0 FLOW_CLOCK_ROUTE=0 FLOW_HOLD_PORT_NETS=0 FLOW_TIE_SHARE=0
-RELEASE_1_2_WORK     = build/release_1_2
-RELEASE_1_3_SETTINGS = $(RELEASE_1_0_OUTLINE) FLOW_PORT_BUFFERS=placer FLOW_M7_PITCH=9.152 FLOW_M7_OFFSET=3.666 FLOW_SCAN_ORDER=gate FLOW_SPARES=1 \
-  FLOW_RECOVER_GUARD=20 FLOW_RECOVER_VERSION=2 FLOW_ECO_VERSION=2 FLOW_REPAIR_SETUP_MARGIN=20 \
-  FLOW_LOCK_RATE_MUX=1 FLOW_CLOCK_ROUTE=1 FLOW_HOLD_PORT_NETS=0 FLOW_TIE_SHARE=0
-RELEASE_1_5_SETTINGS = FLOW_HOLD_PORT_NETS=0 FLOW_TIE_SHARE=0 RELEASE_PENDING=signoff/pending_1_5 $(RELEASE_1_6_GRADE)
-# releases 1.1 to 1.6 run at 1.5 GHz, on release 1.6's constraints, without release 1.7's flow changes
-RELEASE_1_6_GRADE    = FLOW_CONSTRAINTS=$(R16_CONSTRAINTS) FLOW_RECOVER_VERSION=2 FLOW_SCAN_ENABLE_WHOLE=0 FLOW_CLOSURE=0 FLOW_SPREAD_FIX=0
-RELEASE_1_6_SETTINGS = RELEASE_PENDING=signoff/pending_1_6 $(RELEASE_1_6_GRADE)
-
 # The platform bars every scan flop, clock gate and cell of a fractional drive from the
 # repairs. This list bars the weak logic cells alone, so that swapped scan flops can be
 # sized, the tree can size the lane gates, and hold repair has the delay cells (HB*xp67).
 WEAK_CELLS    = *xp2_ *xp25_ *xp33_ *xp5_ *xp75_ INVxp67_ NAND2xp67_ NOR2xp67_ AOI31xp67_ OAI31xp67_
 FLOW_DONT_USE = *x1p*_ASAP7* $(addsuffix ASAP7*,$(WEAK_CELLS)) DFFHQx4_* DFFL* DHL* DLL*
-
-# release 1.6, the 1.5 GHz grade of release 1.7's RTL
-# Release 1.7 is release 1.6's RTL, bench and model at core_pll 625 ps. Its constraints and design
-# description differ from release 1.6's by eco/release_1_7/*.patch, which are taken back out of copies,
-# and releases 1.1 to 1.6 are synthesized and laid out against those copies. The copy of the design
-# description that sign-off reads names the copied sources.
-R16             = build/release_1_6
-R16_PARTS       = rtl tb model constraints design.json
-R16_PATCHES     = $(sort $(wildcard eco/release_1_7/*.patch))
-R16_CONSTRAINTS = $(R16)/constraints
-R16_NETLIST     = $(R16)/synth/furling_lwc.v
-R16_FINAL       = $(R16)/final
-
-# $(call release_design,FOLDER): the folder's design description for sign-off, its sources in the folder
-release_design = sed -E 's%"(rtl|tb|model)/%"$(1)/\1/%g' $(1)/design.json > $(1)/design.signoff.json
-
-$(R16)/sources.sha256: FORCE
-	$(call content_stamp,$(wildcard rtl/*.v tb/* model/* constraints/*.sdc) design.json $(R16_PATCHES))
-
-$(R16)/rtl/furling_lwc.v: $(R16)/sources.sha256
-	rm -rf $(addprefix $(R16)/,$(R16_PARTS))
-	for part in $(R16_PARTS); do cp -r $$part $(R16)/$$part || exit 1; done
-	for patch in $(R16_PATCHES); do patch -R -s -p1 -d $(R16) < $$patch || exit 1; done
-	$(call release_design,$(R16))
-	touch $@
-
-.PHONY: release_1_6_copies release_1_6_synth
-release_1_6_copies: $(R16)/rtl/furling_lwc.v
-
-release_1_6_synth: $(R16)/rtl/furling_lwc.v
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(R16)/synth SYNTH_RTL=$(R16)/rtl SYNTH_SDC=$(R16_CONSTRAINTS)/furling_lwc_full.sdc
-
-ifneq ($(abspath $(SYNTH_DIR)),$(abspath $(R16)/synth))
-$(R16_NETLIST): release_1_6_synth
-endif
-
-# release 1.5, laid out afresh from release 1.4's sources
-# Release 1.5's sources come from release 1.6's copies with release 1.6's patches taken back out, and release 1.5 is synthesized and laid out from them in a folder of its own,
-# with the settings it was signed off with, so that it rebuilds byte for byte.
-R15          = build/release_1_5
-R15_PARTS    = rtl tb model constraints design.json
-R15_PATCHES  = $(wildcard $(addprefix eco/release_1_6/,$(addsuffix .patch,rtl tb model design)))
-R15_NETLIST  = $(R15)/synth/furling_lwc.v
-R15_FINAL    = $(R15)/final
-
-$(R15)/sources.sha256: FORCE
-	$(call content_stamp,$(wildcard rtl/*.v tb/* model/* constraints/*.sdc) design.json $(R16_PATCHES) $(R15_PATCHES))
-
-$(R15)/rtl/furling_lwc.v: $(R15)/sources.sha256 $(R16)/rtl/furling_lwc.v
-	rm -rf $(addprefix $(R15)/,$(R15_PARTS))
-	for part in $(R15_PARTS); do cp -r $(R16)/$$part $(R15)/$$part || exit 1; done
-	for patch in $(R15_PATCHES); do patch -R -s -p1 -d $(R15) < $$patch || exit 1; done
-	$(call release_design,$(R15))
-	touch $@
-
-.PHONY: release_1_5_copies release_1_5_synth
-release_1_5_copies: $(R15)/rtl/furling_lwc.v
-
-release_1_5_synth: $(R15)/rtl/furling_lwc.v
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(R15)/synth SYNTH_RTL=$(R15)/rtl SYNTH_SDC=$(R16_CONSTRAINTS)/furling_lwc_full.sdc
-
-ifneq ($(abspath $(SYNTH_DIR)),$(abspath $(R15)/synth))
-$(R15_NETLIST): release_1_5_synth
-endif
-
-# release 1.3, the base of the release 1.4 ECO
-# Release 1.3's sources come from release 1.5's copies with release 1.4's patches taken back out, and
-# release 1.3 is synthesized and laid out from them in a folder of its own, with the settings it was
-# signed off with, so that it rebuilds byte for byte.
-R13          = build/release_1_3
-R13_PARTS    = rtl tb model
-R13_PATCHES  = $(wildcard $(addprefix eco/release_1_4/,$(addsuffix .patch,$(R13_PARTS))))
-R13_NETLIST  = $(R13)/synth/furling_lwc.v
-R13_RESULTS  = $(R13)/results/asap7/furling_lwc/base
-R13_FINAL    = $(R13)/final
-
-# The stamp reads the sources and both releases' patches, which exist when make starts, so that builds
-# running side by side see the same stamp and copy once.
-$(R13)/sources.sha256: FORCE
-	$(call content_stamp,$(wildcard rtl/*.v tb/* model/* constraints/*.sdc) design.json $(R16_PATCHES) $(R15_PATCHES) $(R13_PATCHES))
-
-$(R13)/rtl/furling_lwc.v: $(R13)/sources.sha256 $(R15)/rtl/furling_lwc.v
-	rm -rf $(addprefix $(R13)/,$(R13_PARTS))
-	for part in $(R13_PARTS); do cp -r $(R15)/$$part $(R13)/$$part || exit 1; done
-	for patch in $(R13_PATCHES); do patch -R -s -p1 -d $(R13) < $$patch || exit 1; done
-	touch $@
-
-.PHONY: release_1_3_copies release_1_3_synth
-release_1_3_copies: $(R13)/rtl/furling_lwc.v
-
-release_1_3_synth: $(R13)/rtl/furling_lwc.v
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(R13)/synth SYNTH_RTL=$(R13)/rtl SYNTH_SDC=$(R16_CONSTRAINTS)/furling_lwc_full.sdc
-
-ifneq ($(abspath $(SYNTH_DIR)),$(abspath $(R13)/synth))
-$(R13_NETLIST): release_1_3_synth
-endif
-
-# release 1.1, the base of the release 1.2 ECO
-# Release 1.2 is an ECO on release 1.1's routed database. Its RTL change stands in eco/ as patches, which
-# are taken back out of a copy of release 1.3's RTL (release 1.2's), so that release 1.1 is synthesized
-# and laid out as it was signed off. Release 1.3 laid out release 1.2's RTL afresh.
-BASE         = build/base
-BASE_NETLIST = $(BASE)/synth/furling_lwc.v
-ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
-reverse      = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
-
-$(BASE)/rtl.sha256: $(R13)/rtl/furling_lwc.v FORCE
-	$(call content_stamp,$(wildcard $(R13)/rtl/*.v) $(ECO_PATCHES))
-
-$(BASE)/rtl/furling_lwc.v: $(BASE)/rtl.sha256
-	rm -rf $(BASE)/rtl
-	cp -r $(R13)/rtl $(BASE)/rtl
-	for patch in $(call reverse,$(ECO_PATCHES)); do patch -R -s -p1 -d $(BASE) < $$patch || exit 1; done
-	touch $@
-
-.PHONY: base_synth
-base_synth: $(BASE)/rtl/furling_lwc.v
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(BASE)/synth SYNTH_RTL=$(BASE)/rtl SYNTH_SDC=$(R16_CONSTRAINTS)/furling_lwc_full.sdc
-
-# the synthesis run below makes the same file under its own rule
-ifneq ($(abspath $(SYNTH_DIR)),$(abspath $(BASE)/synth))
-$(BASE_NETLIST): base_synth
-endif
 
 # content stamps
 # A stage is redone only when the checksum of its inputs changes. Its stamp keeps its date
@@ -268,39 +127,10 @@ $(FLOW_STAMPS)/reports: FORCE
 
 # stages
 # Each stage saves its own database and starts from the one before.
-.PHONY: flow release_1_1 release_1_2 release_1_3 release_1_5 release_1_6 floorplan place cts grt route eco recover final views flow_checks flow_checks_release
+.PHONY: flow floorplan place cts grt route eco recover final views flow_checks
 .PHONY: check_floorplan check_floorplan_fails
 
 flow: route eco recover final flow_checks doc/layout.png doc/layout_placed.png
-
-# Release 1.1 is built to its final database, and the functional ECO of release 1.2 then works on that
-# database.
-RELEASE_1_1 = $(MAKE) --no-print-directory FLOW_WORK=$(RELEASE_1_2_WORK) FLOW_NETLIST=$(BASE_NETLIST) $(RELEASE_1_1_SETTINGS)
-
-release_1_1:
-	$(RELEASE_1_1) route eco recover final flow_checks
-
-release_1_2:
-	$(RELEASE_1_1) route eco recover final flow_checks release_1_3_synth eco_functional flow_checks_release \
-	  ECO_NEW_NETLIST=$(R13_NETLIST)
-
-# Release 1.3 is built to its final database, on which the metal-only ECO of release 1.4 works.
-RELEASE_1_3 = $(MAKE) --no-print-directory FLOW_WORK=$(R13) FLOW_NETLIST=$(R13_NETLIST) $(RELEASE_1_3_SETTINGS)
-
-release_1_3:
-	$(RELEASE_1_3) route eco recover final flow_checks
-
-# Release 1.6 is built to its final database.
-RELEASE_1_6 = $(MAKE) --no-print-directory FLOW_WORK=$(R16) FLOW_NETLIST=$(R16_NETLIST) $(RELEASE_1_6_SETTINGS)
-
-release_1_6:
-	$(RELEASE_1_6) route eco recover final flow_checks
-
-# Release 1.5 is built to its final database.
-RELEASE_1_5 = $(MAKE) --no-print-directory FLOW_WORK=$(R15) FLOW_NETLIST=$(R15_NETLIST) $(RELEASE_1_5_SETTINGS)
-
-release_1_5:
-	$(RELEASE_1_5) route eco recover final flow_checks
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -476,14 +306,7 @@ check_floorplan_fails: $(PLACED)/furling_lwc.def
 include flow/views.mk
 include flow/power.mk
 include flow/drop.mk
-include flow/eco_functional.mk
-include flow/release_1_4.mk
 include $(wildcard flow/centre_line.mk flow/speed_trial.mk flow/scan_enable.mk flow/spread.mk)
-
-# the same on release 1.2, with the router's report of the ECO's last routing
-flow_checks_release: $(ECO_RESULTS)/6_final.odb
-	mkdir -p $(ECO_WORK)
-	$(call run_flow_checks,$<,$(FLOW_WORK)/reports/asap7/furling_lwc/eco/eco_route_drc.rpt,$(ECO_WORK)/flow_checks)
 
 # end of layout
 

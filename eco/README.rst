@@ -1,30 +1,24 @@
 Engineering change orders
 =========================
 
-Each change here is made on the routed database of the release before it, and
-its RTL change stands here as a patch. Release 1.2 added cells in a functional
-ECO, and release 1.4 is metal-only, on spare cells. Both patches are now
-folded into the sources, and make takes them back out of copies to rebuild the
-older releases.
+Each change here was made on the routed database of the release before it,
+and its RTL change stands here as a patch. Release 1.2 added cells in a
+functional ECO, and release 1.4 is metal-only, on spare cells. Releases 1.6
+and 1.7 were laid out afresh, and their changes stand here as patches all the
+same. Release 1.8 repairs the RTL and constraints and is laid out afresh, so
+none of these patches, the ECO stages (``flow/eco_functional.mk``,
+``flow/release_1_4.mk``) or the sign-off configurations of releases 1.4 and
+1.6 (``signoff/furling_lwc_eco.toml``, ``signoff/furling_lwc_1_6.toml``) is
+part of the build or of CI any more. They run at commit d30c8c9, where
+``make signoff`` takes each patch back out of a copy of the sources and
+rebuilds releases 1.1 to 1.6 byte for byte beside release 1.7.
 
-Release 1.2 changed release 1.1's RTL, and ``rtl/`` holds the patched RTL,
-which synthesis, the bench and sign-off read. The make flow takes every
-``eco/*.patch`` back out of a copy of ``rtl/`` to rebuild release 1.1's layout,
-and the functional ECO stage carries the change onto that release's routed
-database.
-
-Release 1.4 changes release 1.3. From release 1.5 on, ``rtl/``, ``tb/`` and
-``model/`` hold release 1.4's RTL, bench and model (the bench and model as
-locked in the specification), and release 1.5 lays out that RTL afresh. The
-patches in ``eco/release_1_4/`` stay as the record of the change. To rebuild
-release 1.3's layout, make takes each of them back out (``patch -R -p1``) of a
-copy of the folder it names in ``build/release_1_3/``, and release 1.3 is
-synthesized and laid out from the copies (``make release_1_3``). Release 1.1's
-RTL comes from a copy of release 1.3's with ``eco/*.patch`` taken out as well.
-The metal-only stage of release 1.4 carries the change onto release 1.3's
-final database from spare cells (``make release_1_4``). The patches in
-``eco/release_1_4/`` are outside ``eco/*.patch``, so the rebuild of release 1.1
-takes them out only once, through release 1.3's copy.
+At that commit, ``rtl/`` holds release 1.2's change, and make takes every
+``eco/*.patch`` back out of a copy of ``rtl/`` to rebuild release 1.1's
+layout, on which the functional ECO stage carries the change. Release 1.3's
+sources come from a copy with ``eco/release_1_4/`` taken out (``patch -R
+-p1``), and the metal-only stage of release 1.4 carries the change onto
+release 1.3's final database from spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -63,12 +57,8 @@ takes them out only once, through release 1.3's copy.
        each case of the rule, checked with the model's retrain check.
 
 Release 1.6 changes release 1.5's RTL, bench and model for the programmable
-tick (TICK_LEN) and is laid out afresh in release 1.5's outline, so it is not an
-ECO. Its change stands in ``eco/release_1_6/`` as patches all the same, because
-``rtl/``, ``tb/`` and ``model/`` now hold release 1.6's sources: make takes the
-patches back out of copies in ``build/release_1_5/`` to synthesize and lay out
-release 1.5 (``make release_1_5``), and release 1.3's copies are made from
-release 1.5's with ``eco/release_1_4/`` taken out in turn.
+tick (TICK_LEN), and release 1.7 changes release 1.6's constraints and design
+description for the 1.6 GHz grade (``eco/release_1_7/``).
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +81,5 @@ release 1.5's with ``eco/release_1_4/`` taken out in turn.
        timers from the programmed length, with runs at 1.55 and 1.6 GHz, and
        the model follows the register ("Tick 1").
 
-Release 1.4's sign-off configuration (``signoff/furling_lwc_eco.toml``) reads
-the project's ``design.json``, which from release 1.6 names release 1.6's
-sources, so it no longer judges release 1.4 as it stands. It is kept as the
-record of release 1.4's sign-off ("Sign-off 9").
+Release 1.4's sign-off configuration reads release 1.5's copy of the design
+description at commit d30c8c9, and release 1.6's reads its own copy.

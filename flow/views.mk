@@ -1,5 +1,3 @@
-# The constraints of the grade are release 1.7's by default. Views of release 1.6 or earlier take
-# release 1.6's copies (VIEW_CONSTRAINTS=$(R16_CONSTRAINTS)), which time core_pll at 1.5 GHz.
 VIEW_CONSTRAINTS ?= constraints
 VIEW_CORNERS = ss tt ff
 VIEW_MODELS  = full half
@@ -165,19 +163,13 @@ views_compare_fails: $(FLOW_WORK)/views/compare/flat_full_ff.txt
 	grep -q '^FAIL full_ff' $(FLOW_WORK)/cases/views_compare/report.txt
 
 # the LEF against an earlier release's, written by the same script from that release's final database
-# Every port must keep its edge and its place in the order along the edge. Release 1.7 keeps release 1.6's
-# die, pins and straps, as release 1.6 kept release 1.5's, so by default its size and every pin and strap
-# shape must match release 1.6's. A release in a new outline, as release 1.5 was against release 1.4, sets
-# LEF_COMPARE_PINS=listed and LEF_COMPARE_SUPPLY=listed, and its pin moves, size change and supply pattern
-# are then listed.
-RELEASE_1_6_FINAL   ?= $(R16_FINAL)
-RELEASE_1_6_VIEWS   ?= $(R16)/views
-RELEASE_1_5_FINAL   ?= $(R15_FINAL)
-RELEASE_1_5_VIEWS   ?= $(R15)/views
-RELEASE_1_4_FINAL   ?= build/release_1_4/final
-RELEASE_1_4_VIEWS   ?= build/release_1_4/views
-LEF_BEFORE_DATABASE ?= $(RELEASE_1_6_FINAL)/furling_lwc.odb
-LEF_BEFORE_VIEWS    ?= $(RELEASE_1_6_VIEWS)
+# Every port must keep its edge and its place in the order along the edge. Release 1.8 keeps release 1.7's
+# die, pins and straps, so by default its size and every pin and strap shape must match release 1.7's,
+# whose final database make flow writes at commit d30c8c9 (FLOW_WORK=build/release_1_7). A release in a
+# new outline sets LEF_COMPARE_PINS=listed and LEF_COMPARE_SUPPLY=listed, and its pin moves, size change
+# and supply pattern are then listed.
+LEF_BEFORE_DATABASE ?= build/release_1_7/final/furling_lwc.odb
+LEF_BEFORE_VIEWS    ?= build/release_1_7/views
 LEF_BEFORE           = $(LEF_BEFORE_VIEWS)/furling_lwc.lef
 LEF_COMPARE_PINS    ?= same
 LEF_COMPARE_SUPPLY  ?= same
@@ -196,7 +188,7 @@ views_lef_compare: $(VIEWS)/furling_lwc.lef $(LEF_BEFORE)
 	  > $(FLOW_WORK)/views/lef_compare.txt; status=$$?; cat $(FLOW_WORK)/views/lef_compare.txt; exit $$status
 
 # bus_ready's pin moved by one track must fail the comparison of a release that keeps its pins
-# The case edits the coordinates of one outline: release 1.5's by default, which releases 1.6 and 1.7
+# The case edits the coordinates of one outline: release 1.5's by default, which releases 1.6 to 1.8
 # keep pin for pin, and release 1.3's for release 1.4. The copy must differ, so a case on the wrong
 # outline fails here.
 views_lef_compare_fails: $(VIEWS)/furling_lwc.lef $(LEF_BEFORE)
@@ -217,32 +209,3 @@ views_lef_order_fails: $(VIEWS)/furling_lwc.lef $(LEF_BEFORE)
 	! $(LEF_COMPARE) $(LEF_BEFORE) $(FLOW_WORK)/views/cases/lef_pins_swapped.lef \
 	  > $(FLOW_WORK)/views/cases/lef_order.txt
 	grep -q '^FAIL edge north: pin order changed at 2 of ' $(FLOW_WORK)/views/cases/lef_order.txt
-
-# release 1.4
-# The metal-only ECO's views come from its own final database into a folder of their own. Its LEF is
-# compared with release 1.3's, written from release 1.3's final database in its own folder (make
-# release_1_3), whose size, pins and grid the ECO must keep. The read-back runs ahead of the model
-# comparison, which fails at sts_txq_depth on this layout as on release 1.3's, so that both are reported.
-VIEWS_1_4 = $(MAKE) --no-print-directory VIEWS=$(RELEASE_1_4_VIEWS) FLOW_WORK=$(RELEASE_1_4_VIEWS)_work \
-  VIEW_DATABASE=$(RELEASE_1_4_FINAL)/furling_lwc.odb VIEW_GDS=$(RELEASE_1_4_FINAL)/furling_lwc.gds \
-  VIEW_CONSTRAINTS=$(R16_CONSTRAINTS) \
-  LEF_BEFORE_DATABASE=$(R13_FINAL)/furling_lwc.odb LEF_BEFORE_VIEWS=$(R13)/views \
-  LEF_COMPARE_PINS=same LEF_COMPARE_SUPPLY=same LEF_PIN_MOVED=tests/cases/lef_pin_moved.sed
-.PHONY: views_release_1_4
-views_release_1_4: release_1_6_copies
-	$(VIEWS_1_4) views views_lef_compare views_lef_compare_fails views_lef_order_fails views_load_fails
-	$(VIEWS_1_4) -o views_compare views_load
-	$(VIEWS_1_4) views_compare
-
-# release 1.6
-# The 1.5 GHz grade's views come from its rebuilt final database, timed on release 1.6's copies of
-# the constraints, and its LEF is compared with release 1.5's.
-VIEWS_1_6 = $(MAKE) --no-print-directory VIEWS=$(RELEASE_1_6_VIEWS) FLOW_WORK=$(RELEASE_1_6_VIEWS)_work \
-  VIEW_DATABASE=$(RELEASE_1_6_FINAL)/furling_lwc.odb VIEW_GDS=$(RELEASE_1_6_FINAL)/furling_lwc.gds \
-  VIEW_CONSTRAINTS=$(R16_CONSTRAINTS) \
-  LEF_BEFORE_DATABASE=$(RELEASE_1_5_FINAL)/furling_lwc.odb LEF_BEFORE_VIEWS=$(RELEASE_1_5_VIEWS) \
-  LEF_COMPARE_PINS=same LEF_COMPARE_SUPPLY=same LEF_PIN_MOVED=tests/cases/lef_pin_moved_1_5.sed
-.PHONY: views_release_1_6
-views_release_1_6: release_1_6_copies
-	$(VIEWS_1_6) views views_lef_compare views_lef_compare_fails views_lef_order_fails views_load_fails
-	$(VIEWS_1_6) views_load views_compare_fails

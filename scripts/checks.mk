@@ -95,9 +95,7 @@ gate_duty_fails:
 # It is written afresh on every call and never names the database as a prerequisite, so that a check
 # cannot start the flow.
 
-# In release 1.2's folder, the functional ECO's final database is the release's.
-RELEASE_DATABASE = $(if $(filter $(RELEASE_1_2_WORK),$(FLOW_WORK)),$(wildcard $(FLOW_WORK)/eco/final/furling_lwc.odb))
-LAYOUT_DATABASE  = $(or $(RELEASE_DATABASE),$(call newest,$(wildcard $(addprefix $(LAYOUT_STAGES)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb))))
+LAYOUT_DATABASE  = $(call newest,$(wildcard $(addprefix $(LAYOUT_STAGES)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
 CHECK_NETLIST   = $(CHECKS)/netlist/furling_lwc.v
 LAYOUT_SHELL    = $(PNR_EXE) -exit -no_splash -threads 4
 
@@ -114,7 +112,7 @@ check_netlist:
 
 SCAN_NETLIST ?= $(CHECK_NETLIST)
 SCAN_OUT     ?= $(CHECKS)/scan_sim
-SCAN_CHAINS   = $(if $(RELEASE_DATABASE),$(FLOW_WORK)/eco/scan_chains.txt,$(FLOW_WORK)/scan_chains.txt)
+SCAN_CHAINS   = $(FLOW_WORK)/scan_chains.txt
 
 scan_sim: $(if $(filter $(CHECK_NETLIST),$(SCAN_NETLIST)),check_netlist)
 	mkdir -p $(SCAN_OUT)
@@ -176,8 +174,7 @@ slvt_share_fails: check_netlist
 
 # clock insertion, skew and slew per mode and corner
 
-CLOCK_LAYOUT = $(firstword $(wildcard $(if $(RELEASE_DATABASE),$(FLOW_WORK)/eco/final/furling_lwc.def) \
-  $(FLOW_WORK)/final/furling_lwc.def $(LAYOUT_STAGES)/4_cts.odb))
+CLOCK_LAYOUT = $(firstword $(wildcard $(FLOW_WORK)/final/furling_lwc.def $(LAYOUT_STAGES)/4_cts.odb))
 CLOCK_SIGNOFF ?= build/signoff/furling_lwc
 CLOCK_SPEF    = $(call newest,$(shell find $(CLOCK_SIGNOFF) -name '*.spef' 2>/dev/null))
 CLOCK_REPORT ?= $(CHECKS)/clock_report.txt
@@ -253,7 +250,7 @@ CLOCK_PORTS        = core_pll,pclk,ring_clk,scan_clk
 PORT_BUFFER_CHECK  = python3 scripts/port_buffers_check.py
 PORT_BUFFER_ARGS   = $(PORT_BUFFER_LIMIT) $(CLOCK_PORTS) $(PORT_BUFFER_LEFS)
 
-.PHONY: port_buffers port_buffers_fails port_buffers_fails_1_5
+.PHONY: port_buffers port_buffers_fails
 port_buffers:
 	test -s $(PORT_BUFFER_DEF)
 	$(PORT_BUFFER_CHECK) $(PORT_BUFFER_DEF) $(PORT_BUFFER_ARGS)
@@ -272,29 +269,10 @@ port_buffers_fails:
 	! $(PORT_BUFFER_CHECK) $(CHECKS)/cases/port_net_delay_output.def $(PORT_BUFFER_ARGS) > $(CHECKS)/cases/port_net_delay_output.txt
 	grep -q '^FAIL bus_valid: first cell is case_delay ' $(CHECKS)/cases/port_net_delay_output.txt
 
-# release 1.5's final layout, in which the tree stage's hold repair put a delay cell ahead of the
-# port buffers of 13 PIPE data inputs
-RELEASE_1_5_DEF         ?= build/release_1_5/final/furling_lwc.def
-RELEASE_1_5_DELAY_PORTS  = 391 427 526 534 559 569 688 891 896 930 935 946 951
-
-port_buffers_fails_1_5:
-	test -s $(RELEASE_1_5_DEF)
-	mkdir -p $(CHECKS)/cases
-	! $(PORT_BUFFER_CHECK) $(RELEASE_1_5_DEF) $(PORT_BUFFER_ARGS) > $(CHECKS)/cases/port_buffers_1_5.txt
-	for bit in $(RELEASE_1_5_DELAY_PORTS); do \
-	  grep -q "^FAIL pipe_rx_data\[$$bit\]: first cell is hold[0-9]* (HB" $(CHECKS)/cases/port_buffers_1_5.txt || exit 1; \
-	done
-	grep -qx 'port buffers: FAIL, $(words $(RELEASE_1_5_DELAY_PORTS)) ports' $(CHECKS)/cases/port_buffers_1_5.txt
-
-# the scan enable check must fail on a split made in release 1.6's final layout
-.PHONY: check_scan_enable_fails_1_6
-check_scan_enable_fails_1_6:
-	$(MAKE) --no-print-directory check_scan_enable_fails SCAN_ENABLE_LAYOUT=$(R16_FINAL)/furling_lwc.def
-
 # all own checks
 
 OWN_CHECKS = xcheck slvt_share bench_assert bench_mutations gate_duty gate_enables scan_sim clock_report equivalence drop_straps \
-  check_floorplan port_buffers port_buffers_fails_1_5 centre_line check_scan_enable check_scan_enable_fails_1_6
+  check_floorplan port_buffers port_buffers_fails centre_line check_scan_enable check_scan_enable_fails
 
 check_own:
 	@mkdir -p $(CHECKS); \
@@ -306,70 +284,18 @@ check_own:
 	done; \
 	test -z "$$failed" || { echo "failed:$$failed (logs in $(CHECKS))"; exit 1; }
 
-# the own checks on release 1.4, at 1.5 GHz on release 1.6's constraints: its RTL, bench and model, its synthesized netlist, and the netlist,
-# clock tree and grid of its final database, with release 1.3's chain table, which the ECO keeps
-# The equivalence tool gave no answer on the ECO's netlist, so equivalence_1_4 stays out of this list and
-# sign-off's equiv and rtl checks of the ECO's configuration stand in for it.
-CHECKS_1_4     = $(R14)/checks
-OWN_CHECKS_1_4 = $(filter-out equivalence check_floorplan port_buffers port_buffers_fails_1_5 centre_line check_scan_enable \
-  check_scan_enable_fails_1_6,$(OWN_CHECKS))
-
-.PHONY: check_own_1_4 equivalence_1_4
-check_own_1_4:
-	$(MAKE) --no-print-directory check_own CHECKS=$(CHECKS_1_4) OWN_CHECKS="$(OWN_CHECKS_1_4)" \
-	  LAYOUT_DATABASE=$(R14_FINAL)/furling_lwc.odb SCAN_CHAINS=$(R13)/scan_chains.txt \
-	  CLOCK_LAYOUT=$(R14_FINAL)/furling_lwc.def CLOCK_SIGNOFF=build/signoff/furling_lwc-eco \
-	  CLOCK_CONSTRAINTS=$(R16_CONSTRAINTS) DESIGN_JSON=$(R15)/design.json \
-	  SYNTH_NETLIST=$(R14_NETLIST) EQUIVALENCE_DIR=$(CHECKS_1_4)/equivalence \
-	  DROP_LAYOUT=$(R14_RESULTS) DROP_WORK=$(CHECKS_1_4)/drop
-
-# It gave no answer on the metal-only netlist, with the synthesis stages of release 1.3 or of the patched
-# RTL, and is kept as a listed miss.
-equivalence_1_4:
-	$(MAKE) --no-print-directory equivalence CHECKS=$(CHECKS_1_4) \
-	  LAYOUT_DATABASE=$(R14_FINAL)/furling_lwc.odb EQUIVALENCE_DIR=$(CHECKS_1_4)/equivalence
-
-# Release 1.7 laid out to GDS while releases 1.1 to 1.6 are rebuilt beside it, the whole sign-off run on
-# release 1.7, then the own checks on release 1.7
-# The builds run in two lanes side by side at the flow's fixed thread count, each in its own folder, so that
-# each rebuilds byte for byte. The five syntheses and the copies that they read are made first, one at a
-# time. The target shares its name with the signoff/ folder and the command, so it must stay phony. Each
-# step leaves its status, so that a dry run starts no sign-off.
+# the release laid out to GDS, the whole sign-off run on it, then the own checks
+# The target shares its name with the signoff/ folder and the command, so it must stay phony. Each step
+# leaves its status, so that a dry run starts no sign-off.
 signoff:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff_*.status
-	$(MAKE) --no-print-directory synth release_1_6_synth release_1_5_synth release_1_3_synth base_synth
-	{ { $(MAKE) --no-print-directory flow > $(CHECKS)/signoff_flow.log 2>&1; echo $$? > $(CHECKS)/signoff_flow.status; }; \
-	  { $(MAKE) --no-print-directory release_1_6 > $(CHECKS)/signoff_release_1_6.log 2>&1; \
-	    echo $$? > $(CHECKS)/signoff_release_1_6.status; }; \
-	  { $(MAKE) --no-print-directory release_1_2 > $(CHECKS)/signoff_release_1_2.log 2>&1; \
-	    echo $$? > $(CHECKS)/signoff_release_1_2.status; }; } & \
-	{ { $(MAKE) --no-print-directory release_1_5 > $(CHECKS)/signoff_release_1_5.log 2>&1; \
-	    echo $$? > $(CHECKS)/signoff_release_1_5.status; }; \
-	  { { $(MAKE) --no-print-directory release_1_3 && $(MAKE) --no-print-directory release_1_4; } \
-	    > $(CHECKS)/signoff_release_1_3.log 2>&1; echo $$? > $(CHECKS)/signoff_release_1_3.status; }; } & \
-	wait
-	tail -n 3 $(CHECKS)/signoff_flow.log $(CHECKS)/signoff_release_1_6.log $(CHECKS)/signoff_release_1_5.log \
-	  $(CHECKS)/signoff_release_1_3.log $(CHECKS)/signoff_release_1_2.log
-	sha256sum $(RELEASE_1_2_WORK)/final/furling_lwc.def $(RELEASE_1_2_WORK)/eco/final/furling_lwc.def \
-	  $(R13_FINAL)/furling_lwc.def $(R14_FINAL)/furling_lwc.def $(R15_FINAL)/furling_lwc.def $(R16_FINAL)/furling_lwc.def \
-	  $(FINAL)/furling_lwc.def | tee $(CHECKS)/signoff_defs.txt
-	@sed 's/ .*//' $(CHECKS)/signoff_defs.txt | head -6 | paste -sd' ' | grep -q '^$(RELEASE_DEFS)$$'; \
-	  echo $$? > $(CHECKS)/signoff_defs.status; \
-	  test "$$(cat $(CHECKS)/signoff_defs.status)" = 0 && echo "releases 1.1 to 1.6 rebuilt byte for byte" \
-	  || echo "releases 1.1 to 1.6: a final DEF differs from its release"
+	$(MAKE) --no-print-directory flow > $(CHECKS)/signoff_flow.log 2>&1; echo $$? > $(CHECKS)/signoff_flow.status
+	tail -n 3 $(CHECKS)/signoff_flow.log
+	sha256sum $(FINAL)/furling_lwc.def | tee $(CHECKS)/signoff_defs.txt
 	signoff run -j 8 signoff/furling_lwc.toml --record; echo $$? > $(CHECKS)/signoff_run.status
 	$(MAKE) --no-print-directory check_own; echo $$? > $(CHECKS)/signoff_own.status
 	@failed=""; \
-	for step in flow release_1_6 release_1_5 release_1_3 release_1_2 defs run own; do \
+	for step in flow run own; do \
 	  test "$$(cat $(CHECKS)/signoff_$$step.status)" = 0 || failed="$$failed $$step"; \
 	done; \
 	test -z "$$failed" || { echo "signoff failed:$$failed"; exit 1; }
-
-# final DEFs of releases 1.1 to 1.4 as signed off ("Sign-off 9"), of release 1.5 ("Sign-off 10") and of
-# release 1.6 ("Sign-off 11")
-RELEASE_DEFS = dcc18ed3fe2c300a32cc64f78b5397c182284f76a4769040c444b56cf41af445 \
-  8a97cfa30587aa6e9d4a47dd25a8d99ced024fb8dd432d9e2e64cad7c6a6b894 \
-  218bf34c3bc86f30593cce1ad10a6c4129e1964fdb1de07600b02f13718c7293 \
-  22a64e3bbf13ecc6a555c5d06ae881f46f726329d9db99df161b7730e9d04afe \
-  2795d7fea03b04f45b519815f263d37189625fd2d1495dab3c31df3bdd0c62a3 \
-  13c06dc9f9cc8ae7a8d5ba77daac6ccc80f067704975c8181207c9f8c147c07a

@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
 # the landing checks on the current release: function, synthesis, layout with its checks, equivalence,
 # floorplan targets, port buffers, the nets across the centre line, the scan enable tree and early sign-off
-# The rebuilds of releases 1.1 to 1.6 run in make signoff, not here.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

@@ -6,6 +6,7 @@ module deskew_ctrl #(
     input                    restart,
     input                    pclk_down_core,
     input      [LANES-1:0]   awake_lanes,
+    input      [LANES-1:0]   retrain_lanes,
     input      [4*LANES-1:0] lane_map,
     input                    hold,
     input                    pipe_busy,
@@ -120,13 +121,17 @@ module deskew_ctrl #(
     end
 
     // common marker search
+    // A lane in a retrain's sleep or wait never matches, so deskew cannot start on a width that needs it
+    // until the restart that ends the wait. It still takes AMs until its clock stops, and again within
+    // the electrical idle mask.
     reg  [LANES-1:0] seq_match;
     wire             start_ready;
     integer          index;
 
     always @(posedge clk_core) begin
         for (index = 0; index < LANES; index = index + 1) begin
-            seq_match[index] <= lane_head_valid[index] & reference_valid & (lane_head_seq[8 * index +: 8] == reference_seq);
+            seq_match[index] <= lane_head_valid[index] & reference_valid & ~retrain_lanes[index] &
+                                (lane_head_seq[8 * index +: 8] == reference_seq);
         end
     end
 

@@ -219,6 +219,7 @@ module furling_lwc #(
     // deskew control
     wire                restart;
     wire [LANES-1:0]    awake_lanes;
+    wire [LANES-1:0]    retrain_lanes;
     wire [4*LANES-1:0]  lane_map;
     wire                pipe_busy;
     wire                output_busy;
@@ -241,6 +242,7 @@ module furling_lwc #(
         .restart(restart),
         .pclk_down_core(pclk_down_core),
         .awake_lanes(awake_lanes),
+        .retrain_lanes(retrain_lanes),
         .lane_map(lane_map),
         .hold(hold),
         .pipe_busy(pipe_busy),
@@ -351,6 +353,7 @@ module furling_lwc #(
         .read_empty(read_empty),
         .restart(restart),
         .awake_lanes(awake_lanes),
+        .retrain_lanes(retrain_lanes),
         .lane_map(lane_map),
         .word_moved(word_moved),
         .sts_txq_depth(sts_txq_depth),

@@ -15,6 +15,7 @@ module link_ctrl #(
     input                      read_empty,
     output reg                 restart,
     output reg [LANES-1:0]     awake_lanes,
+    output reg [LANES-1:0]     retrain_lanes,
     output reg [4*LANES-1:0]   lane_map,
 
     input                      word_moved,
@@ -466,7 +467,6 @@ module link_ctrl #(
     reg             pending_rate;
     reg [4*LANES-1:0] pending_map;
     reg [LANES-1:0] retrain_pending;
-    reg [LANES-1:0] retrain_lanes;
     reg [LANES-1:0] retrain_exit;
     reg [LANES-1:0] retrain_sleep;
     reg [5:0]       quiet_cycles;

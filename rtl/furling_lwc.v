@@ -132,6 +132,7 @@ module furling_lwc #(
                 .pipe_rx_valid(pipe_rx_valid[lane]),
                 .pipe_rx_status(pipe_rx_status[3*lane +: 3]),
                 .pipe_rx_elec_idle(pipe_rx_elec_idle[lane]),
+                .pclk_lane_en(pclk_lane_en[lane]),
                 .logical_lane(lane_logical[4*lane +: 3]),
                 .counter_clear(counter_clear[lane]),
                 .elec_idle_q(elec_idle_q[lane]),

@@ -6,6 +6,7 @@ module lane_front (
     input             pipe_rx_valid,
     input      [2:0]  pipe_rx_status,
     input             pipe_rx_elec_idle,
+    input             pclk_lane_en,
     input      [2:0]  logical_lane,
     input             counter_clear,
     output reg        elec_idle_q,
@@ -76,7 +77,21 @@ module lane_front (
     assign is_marker = (rx_data[31:0] == 32'h4B3C2D1E) & (rx_data[47:44] == 4'd0) & (rx_data[55:48] == ~rx_data[39:32]) & (rx_data[63:56] == ~rx_data[47:40]);
     assign is_data = rx_valid & ~is_skip & ~is_marker;
 
-    assign record_push = rx_valid & is_marker;
+    // The input register keeps its word while the lane's clock is stopped. A marker held there since before
+    // the stop is not pushed when the clock restarts, so no record taken before a sleep arrives after it.
+    reg  rx_fresh;
+    wire marker_taken;
+
+    always @(posedge clk_pclk) begin
+        if (!pclk_rst_n) begin
+            rx_fresh <= 1'b1;
+        end else begin
+            rx_fresh <= pclk_lane_en;
+        end
+    end
+
+    assign marker_taken = rx_valid & is_marker;
+    assign record_push = marker_taken & rx_fresh;
     assign record_seq = rx_data[39:32];
     assign record_switch = rx_data[40];
     assign record_width = rx_data[43:41];
@@ -115,7 +130,7 @@ module lane_front (
     always @(posedge clk_pclk_lane) begin
         if (!pclk_rst_n) begin
             scrambler <= 23'd0;
-        end else if (record_push) begin
+        end else if (marker_taken) begin
             scrambler <= seed;
         end else if (is_data) begin
             scrambler <= scrambler_next;

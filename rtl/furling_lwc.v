@@ -132,6 +132,7 @@ module furling_lwc #(
                 .pipe_rx_valid(pipe_rx_valid[lane]),
                 .pipe_rx_status(pipe_rx_status[3*lane +: 3]),
                 .pipe_rx_elec_idle(pipe_rx_elec_idle[lane]),
+                .pclk_lane_en(pclk_lane_en[lane]),
                 .logical_lane(lane_logical[4*lane +: 3]),
                 .counter_clear(counter_clear[lane]),
                 .elec_idle_q(elec_idle_q[lane]),
@@ -219,6 +220,7 @@ module furling_lwc #(
     // deskew control
     wire                restart;
     wire [LANES-1:0]    awake_lanes;
+    wire [LANES-1:0]    retrain_lanes;
     wire [4*LANES-1:0]  lane_map;
     wire                pipe_busy;
     wire                output_busy;
@@ -241,6 +243,7 @@ module furling_lwc #(
         .restart(restart),
         .pclk_down_core(pclk_down_core),
         .awake_lanes(awake_lanes),
+        .retrain_lanes(retrain_lanes),
         .lane_map(lane_map),
         .hold(hold),
         .pipe_busy(pipe_busy),
@@ -351,6 +354,7 @@ module furling_lwc #(
         .read_empty(read_empty),
         .restart(restart),
         .awake_lanes(awake_lanes),
+        .retrain_lanes(retrain_lanes),
         .lane_map(lane_map),
         .word_moved(word_moved),
         .sts_txq_depth(sts_txq_depth),

@@ -3665,6 +3665,7 @@ module furling_lwc_tb;
       "estimates": test_estimates();
       "errors": test_errors();
       "retrain": test_retrain();
+      "retrain_mask": test_retrain_mask();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
@@ -3672,5 +3673,452 @@ module furling_lwc_tb;
       end
     endcase
   end
+
+  // retrain masks and stale wake records
+
+  int exit_plan[LANES];
+  bit exit_applied[LANES];
+  bit am_seen[LANES];
+  longint first_am_edge[LANES];
+  realtime pclk_time[HISTORY];
+  bit commit_watch = 0;
+  longint header_pclk = -1;
+  realtime header_at = -1.0;
+  realtime cycle0_at = -1.0;
+  int switch_unasked = -1;
+
+  initial
+    for (int p = 0; p < LANES; p++) begin
+      exit_plan[p] = -1;
+      exit_applied[p] = 0;
+      am_seen[p] = 0;
+      first_am_edge[p] = -1;
+    end
+
+  // The PHY's own exit delay grows with the lane number, so a planned exit overrides its count once
+  // per wake. exit_plan is in pclk cycles after the edge at which the PHY first sees P0.
+  always @(posedge pclk) begin
+    #0.05;
+    pclk_time[int'(pclk_cycles % HISTORY)] = $realtime - 0.05;
+    for (int p = 0; p < LANES; p++) begin
+      if (lane_awake[p] || wake_count[p] < 0)
+        exit_applied[p] = 0;
+      else if (!exit_applied[p] && exit_plan[p] >= 0) begin
+        wake_count[p] = exit_plan[p];
+        exit_applied[p] = 1;
+      end
+      if (!lane_am_since_wake[p])
+        am_seen[p] = 0;
+      else if (!am_seen[p]) begin
+        am_seen[p] = 1;
+        first_am_edge[p] = pclk_cycles + 1;
+      end
+    end
+  end
+
+  function automatic realtime edge_time(longint cycle);
+    return pclk_time[int'(cycle % HISTORY)];
+  endfunction
+
+  // the COMMIT header as driven on ring_in, and the start of cycle 0 as the retrain follower finds it
+  always @(posedge ring_clk) begin
+    #0.3;
+    if (commit_watch && ring_in_valid && ring_in == ring_header(0, 1, REG_COMMIT)) begin
+      header_at = $realtime - 0.3;
+      header_pclk = pclk_cycles;
+    end
+  end
+
+  always @(posedge core_pll) begin
+    #0.01;
+    if (retrain_follow && commit_cycle >= 0 && retrain_cycle == commit_cycle && cycle0_at < 0.0)
+      cycle0_at = $realtime - 0.01;
+  end
+
+  // A switch marker to a narrower width is taken with no request standing, so the width check is told
+  // of the one change that the partner's marker makes.
+  always @(negedge core_pll)
+    if (switch_unasked >= 0 && core_rst_n && int'(sts_width) != width_seen && int'(sts_width) == switch_unasked) begin
+      edges_since_fall = 0;
+      switch_unasked = -1;
+    end
+
+  // cycle 0 from the COMMIT header: the data word follows one ring_clk cycle later, is sampled one
+  // cycle after that, the request rises at the next edge, and cycle 0 begins two core edges later
+  function automatic realtime cycle0_from_header();
+    realtime raise;
+    raise = header_at + 3.0 * ring_period;
+    return 0.25 + real'($floor((raise - 0.25) / core_period) + 2.0) * core_period;
+  endfunction
+
+  task automatic wait_header(real timeout_ns, output bit seen);
+    realtime start;
+    start = $realtime;
+    while (header_at < 0.0 && $realtime < start + timeout_ns)
+      @(posedge pclk);
+    seen = header_at >= 0.0;
+  endtask
+
+  // the COMMIT header is driven at a ring_clk edge of the given phase in five, which repeats the
+  // phases of the core clock, pclk and the tick
+  task automatic commit_at_phase(int phase);
+    do begin
+      @(posedge ring_clk);
+      #0.1;
+    end while (((ring_cycles + 1) % 5) != phase);
+    #0.2;
+    commit();
+  endtask
+
+  function automatic int skew_cycles(int p);
+    return int'(skew_ns[p] / pclk_period + 0.5);
+  endfunction
+
+  // the column sent at pclk edge n becomes an AM, or a switch marker to grant; SKP columns put in
+  // ahead bring a 128-byte boundary onto it below x16
+  task automatic column_at(longint n, int grant, output longint marker);
+    int per_word;
+    marker = -1;
+    @(posedge pclk);
+    #0.2;
+    while (pclk_cycles < n - 1) begin
+      longint ahead;
+      int since;
+      per_word = 16 >> tx_width;
+      cols_since_am = 0;
+      since = int'(tx_pos % 128) / (8 << tx_width);
+      ahead = n - pclk_cycles - skp_pending;
+      if (ahead > per_word && ((since + ahead - 1) % per_word) != 0)
+        skp_pending += int'((since + ahead - 1) % per_word);
+      @(posedge pclk);
+      #0.2;
+    end
+    if (pclk_cycles != n - 1 || (tx_pos % 128) != 0 || !tx_sending) begin
+      fail($sformatf("no boundary for a marker at pclk edge %0d (now %0d)", n, pclk_cycles));
+      return;
+    end
+    cols_since_am = 0;
+    if (grant >= 0)
+      tx_grant = grant;
+    else
+      tx_need_am = 1;
+    @(posedge pclk);
+    #0.2;
+    if (tx_need_am || tx_grant >= 0) begin
+      fail($sformatf("marker for pclk edge %0d not sent", n));
+      tx_need_am = 0;
+      tx_grant = -1;
+      return;
+    end
+    marker = tx_markers;
+  endtask
+
+  // pclk edges at which the lanes in the mask sampled a marker, earliest and latest
+  function automatic void arrivals(longint marker, logic [15:0] lanes, output longint first, output longint last);
+    first = -1;
+    last = -1;
+    for (int p = 0; p < LANES; p++)
+      if (lanes[p]) begin
+        if (!markers.arrived_at[p].exists(marker)) begin
+          first = -1;
+          last = -1;
+          return;
+        end
+        if (first < 0 || markers.arrived_at[p][marker] < first)
+          first = markers.arrived_at[p][marker];
+        if (markers.arrived_at[p][marker] > last)
+          last = markers.arrived_at[p][marker];
+      end
+  endfunction
+
+  function automatic logic [15:0] width_lanes(int code);
+    logic [15:0] lanes;
+    for (int p = 0; p < LANES; p++)
+      lanes[p] = lane_active(p, code);
+    return lanes;
+  endfunction
+
+  task automatic read_after_snapshot(logic [7:0] address, output logic [15:0] value);
+    snapshot(0);
+    reg_read(address, value);
+  endtask
+
+  // DESKEW_ERR after a clearing snapshot, so that each case is judged alone
+  task automatic deskew_cleared(output logic [15:0] value);
+    snapshot(1);
+    read_after_snapshot(REG_DESKEW_ERR, value);
+  endtask
+
+  // the link must hold for a while after it came up again, with no lane overflowed
+  task automatic link_holds(string what, logic [15:0] deskew_before, real hold_ns);
+    int drops;
+    drops = link_drops;
+    wait_ns(hold_ns);
+    if (link_drops != drops || !sts_link_up)
+      fail($sformatf("%s: link dropped %0d times in the %0.0f ns after it came up", what, link_drops - drops, hold_ns));
+    snapshot(0);
+    reg_expect(REG_DESKEW_ERR, 16'hFFFF, deskew_before, {what, ": DESKEW_ERR unchanged"});
+  endtask
+
+  task automatic align_ring(int phase);
+    do begin
+      @(posedge ring_clk);
+      #0.1;
+    end while ((ring_cycles % 5) != phase);
+  endtask
+
+  // Retrain of one active lane with the partner's next AM at every lane in the last pclk cycle before
+  // the lane's P1, after the restart in cycle 1. An AM that arrives sooner after cycle 0 can have its
+  // record discarded by that restart. The delay from cycle 0 to P1 is measured first on a retrain of the
+  // same lane from the same ring phase in five, which repeats the phases of the core clock, pclk and
+  // the tick. The phase moves cycle 0 against pclk and the tick from one lane to the next.
+  task automatic retrain_am_before_sleep(string what, int lane, int phase);
+    logic [15:0] deskew_before;
+    longint marker;
+    longint first;
+    longint last;
+    realtime predicted;
+    real delay;
+
+    header_at = -1.0;
+    cycle0_at = -1.0;
+    commit_watch = 1;
+    align_ring(phase);
+    fork
+      retrain_commit({what, ", timing"}, 16'(1) << lane, 16'(1) << lane);
+      begin
+        bit seen;
+        wait_header(400.0, seen);
+        cols_since_am = 0;
+      end
+    join
+    delay = edge_time(p1_edge[lane]) - cycle0_at;
+    recover({what, ", timing"});
+    wait_ns(200.0);
+
+    deskew_cleared(deskew_before);
+    header_at = -1.0;
+    cycle0_at = -1.0;
+    align_ring(phase);
+    fork
+      retrain_commit(what, 16'(1) << lane, 16'(1) << lane);
+      begin
+        bit seen;
+        longint sleep;
+        wait_header(400.0, seen);
+        if (!seen)
+          fail($sformatf("%s: COMMIT header not seen", what));
+        else begin
+          cols_since_am = 0;
+          predicted = cycle0_from_header();
+          sleep = header_pclk;
+          while (edge_time(header_pclk) + real'(sleep - header_pclk) * pclk_period < predicted + delay - 0.1)
+            sleep++;
+          column_at(sleep - skew_cycles(lane) - 2, -1, marker);
+        end
+      end
+    join
+    commit_watch = 0;
+
+    arrivals(marker, width_lanes(int'(sts_width)), first, last);
+    $display("%s: cycle 0 at %0.3f ns (predicted %0.3f), AM %0d at every lane %0.3f to %0.3f ns after it, lane %0d in P1 %0.3f ns after it",
+             what, cycle0_at, predicted, marker, edge_time(first) - cycle0_at, edge_time(last) - cycle0_at, lane,
+             edge_time(p1_edge[lane]) - cycle0_at);
+    if (first < 0 || edge_time(first) < cycle0_at + 2.0 || markers.arrived_at[lane][marker] != p1_edge[lane] - 1)
+      fail($sformatf("%s: the AM missed the last pclk cycle before lane %0d's P1", what, lane));
+    recover(what);
+    link_holds(what, deskew_before, 400.0);
+  endtask
+
+  // Retrain of one lane that leaves electrical idle two pclk cycles after P0, well inside the 4 ticks in
+  // which electrical idle is ignored, with an AM on every lane a few cycles later.
+  task automatic retrain_am_in_mask(string what, int lane);
+    logic [15:0] deskew_before;
+    longint marker;
+    longint first;
+    longint last;
+    longint entries;
+    longint woken;
+    deskew_cleared(deskew_before);
+    entries = p1_entries[lane];
+    marker = -1;
+    woken = -1;
+    exit_plan[lane] = 1;
+    fork
+      retrain_commit(what, 16'(1) << lane, 16'(1) << lane);
+      begin
+        realtime start;
+        start = $realtime;
+        while ((p1_entries[lane] == entries || pipe_power_down[2*lane +: 2] != 2'b00) && $realtime < start + 1000.0) begin
+          @(posedge pclk);
+          #0.2;
+        end
+        woken = pclk_cycles;
+        while (!lane_awake[lane] && $realtime < start + 1000.0) begin
+          @(posedge pclk);
+          #0.2;
+        end
+        if (!lane_awake[lane])
+          fail($sformatf("%s: lane %0d not out of electrical idle", what, lane));
+        else
+          column_at(pclk_cycles + 2, -1, marker);
+      end
+    join
+    exit_plan[lane] = -1;
+
+    arrivals(marker, width_lanes(int'(sts_width)), first, last);
+    $display("%s: lane %0d in P0 at %0.3f ns, AM %0d at every lane %0.3f to %0.3f ns after P0", what, lane,
+             edge_time(woken), marker, edge_time(first) - edge_time(woken), edge_time(last) - edge_time(woken));
+    if (first < 0 || edge_time(last) > edge_time(woken) + 3.0 * tick_ns() - 2.0)
+      fail($sformatf("%s: the AM missed the first 3 ticks after P0", what));
+    recover(what);
+    link_holds(what, deskew_before, 400.0);
+  endtask
+
+  // retrain of one lane committed with its COMMIT header at a ring phase in five
+  task automatic commit_retrain_at(string what, int lane, int phase);
+    reg_write(REG_RETRAIN, 16'(1) << lane);
+    retrain_what = what;
+    retrain_mask = 16'(1) << lane;
+    commit_cycle = -1;
+    retrain_follow = 1;
+    check_mode = CHECK_LOOSE;
+    commit_at_phase(phase);
+  endtask
+
+  // A switch marker to a narrower width reaches the masked lane in the last pclk cycle before its P1
+  // (lead = 1) or at the edge that launches P1 (lead = 0). The delay from the COMMIT header to P1 is
+  // measured first on a retrain of the same lane from the same ring phase. The switch idles the lane,
+  // which stays in P1, the link comes up on the new width with sts_retrain high, and the wait ends at
+  // its 1,024-tick limit with LINK_ERR bit 0 and one more restart.
+  task automatic retrain_with_switch(string what, int lane, int code, int phase, int lead, output bit hit);
+    logic [15:0] deskew_before;
+    logic [15:0] value;
+    longint gap;
+    longint marker;
+    longint entries;
+    realtime start;
+    bit seen;
+
+    entries = p1_entries[lane];
+    header_at = -1.0;
+    cycle0_at = -1.0;
+    commit_watch = 1;
+    fork
+      commit_retrain_at({what, ", timing"}, lane, phase);
+      begin
+        wait_header(400.0, seen);
+        cols_since_am = 0;
+      end
+    join
+    start = $realtime;
+    while (p1_entries[lane] == entries && $realtime < start + 200.0)
+      @(posedge pclk);
+    gap = p1_edge[lane] - header_pclk;
+    commit_watch = 0;
+    retrain_follow = 0;
+    recover({what, ", timing"});
+    wait_ns(200.0);
+
+    hit = 0;
+    for (int attempt = 0; attempt < 3 && !hit; attempt++) begin
+      realtime up_at;
+      realtime end_at;
+      int drops;
+      deskew_cleared(deskew_before);
+      entries = p1_entries[lane];
+      marker = -1;
+      header_at = -1.0;
+      cycle0_at = -1.0;
+      commit_watch = 1;
+      fork
+        commit_retrain_at(what, lane, phase);
+        begin
+          wait_header(400.0, seen);
+          switch_unasked = code;
+          column_at(header_pclk + gap - lead - skew_cycles(lane) - 1, code, marker);
+        end
+      join
+      commit_watch = 0;
+      start = $realtime;
+      while (p1_entries[lane] == entries && $realtime < start + 200.0)
+        @(posedge pclk);
+      hit = markers.arrived_at[lane].exists(marker) && markers.arrived_at[lane][marker] == p1_edge[lane] - lead;
+      $display("%s, try %0d: switch marker %0d taken by lane %0d at pclk edge %0d, P1 at %0d, cycle 0 at %0.3f ns",
+               what, attempt, marker, lane, markers.arrived_at[lane].exists(marker) ? markers.arrived_at[lane][marker] : -1,
+               p1_edge[lane], cycle0_at);
+      gap = p1_edge[lane] - header_pclk;
+
+      up_at = -1.0;
+      while ($realtime < start + 2000.0 && up_at < 0.0) begin
+        @(posedge core_pll);
+        if (sts_link_up)
+          up_at = $realtime;
+      end
+      retrain_follow = 0;
+      if (up_at < 0.0 || int'(sts_width) != code || !sts_retrain)
+        fail($sformatf("%s: link up %0b at width code %0d with sts_retrain %0b, want the link up at %0d while the retrain waits",
+                       what, sts_link_up, sts_width, sts_retrain, code));
+      else
+        $display("%s: link up at width code %0d %0.1f ns after cycle 0 with sts_retrain high", what, code, up_at - cycle0_at);
+      drops = link_drops;
+      end_at = -1.0;
+      while ($realtime < cycle0_at + 1045.0 * tick_ns() && end_at < 0.0) begin
+        @(posedge core_pll);
+        if (pipe_power_down[2*lane +: 2] != 2'b10) begin
+          fail($sformatf("%s: lane %0d left P1 after the switch idled it", what, lane));
+          break;
+        end
+        if (!sts_retrain)
+          end_at = $realtime;
+      end
+      if (end_at < 0.0)
+        fail($sformatf("%s: sts_retrain high until %0.1f ns after cycle 0", what, $realtime - cycle0_at));
+      else begin
+        $display("%s: sts_retrain fell %0.1f ns after cycle 0", what, end_at - cycle0_at);
+        if (end_at < cycle0_at + 1037.0 * tick_ns())
+          fail($sformatf("%s: the wait ended %0.1f ns after cycle 0, before 16 + 1,024 ticks", what, end_at - cycle0_at));
+      end
+      check_mode = CHECK_LOOSE;
+      recover(what);
+      if (link_drops != drops + 1)
+        fail($sformatf("%s: link dropped %0d times from its link-up in the retrain to the end of the wait, want once",
+                       what, link_drops - drops));
+      snapshot(0);
+      reg_read(REG_LINK_ERR, value);
+      if (!value[0])
+        fail($sformatf("%s: LINK_ERR 0x%04x after the retrain limit, want bit 0", what, value));
+      reg_expect(REG_DESKEW_ERR, 16'hFFFF, deskew_before, {what, ": DESKEW_ERR unchanged"});
+      check_lane_power(what);
+      snapshot(1);
+      switch_unasked = -1;
+      if (!hit) begin
+        force_width(4);
+        wait_ns(300.0);
+      end
+    end
+    if (!hit)
+      fail($sformatf("%s: lane %0d never took the switch marker at its aimed edge in three tries", what, lane));
+  endtask
+
+  task automatic test_retrain_mask();
+    bit hit;
+    for (int p = 0; p < LANES; p++)
+      skew_ns[p] = 1.0;
+    start_bench();
+    wait_ns(200.0);
+    retrain_am_before_sleep("lane 5, AM before its P1", 5, 0);
+    retrain_am_before_sleep("lane 11, AM before its P1", 11, 1);
+    retrain_am_before_sleep("lane 0, AM before its P1", 0, 2);
+    retrain_am_before_sleep("lane 14, AM before its P1", 14, 3);
+    retrain_am_before_sleep("lane 9, AM before its P1", 9, 4);
+    retrain_am_in_mask("lane 1 out of electrical idle in the mask", 1);
+    retrain_am_in_mask("lane 3 out of electrical idle in the mask", 3);
+    retrain_with_switch("lane 8 idled by a switch to x4 before its P1", 8, 2, 1, 1, hit);
+    force_width(4);
+    wait_ns(300.0);
+    check_lane_power("x16 after the idled lane's retrain");
+    finish_bench();
+  endtask
 
 endmodule

@@ -3666,6 +3666,7 @@ module furling_lwc_tb;
       "errors": test_errors();
       "retrain": test_retrain();
       "retrain_mask": test_retrain_mask();
+      "wake_stale": test_wake_stale();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
@@ -4118,6 +4119,142 @@ module furling_lwc_tb;
     force_width(4);
     wait_ns(300.0);
     check_lane_power("x16 after the idled lane's retrain");
+    finish_bench();
+  endtask
+
+  // After the sleep lane 15 stays in electrical idle for exit_ns while the other woken lanes leave it
+  // early, and the partner's AMs come every 100 ns from P0 on. The width request must wait for each
+  // woken lane's first AM since the wake.
+  task automatic wake_after_stale(string what, int exit_ns, int others_ns, logic [15:0] lanes);
+    logic [15:0] value;
+    realtime start;
+    realtime woken_at;
+    realtime first_am;
+    int rises;
+    for (int p = 0; p < LANES; p++)
+      if (lanes[p])
+        exit_plan[p] = (p == 15) ? exit_ns : others_ns;
+    rises = req_rises;
+    value = config_live;
+    value[7] = 1;
+    value[8] = 1;
+    value[11:9] = 3'd4;
+    fork
+      write_config(value);
+      begin
+        start = $realtime;
+        while (pipe_power_down[31:30] != 2'b00 && $realtime < start + 1000.0)
+          @(posedge pclk);
+        woken_at = $realtime;
+        am_period = 100;
+        cols_since_am = 0;
+      end
+    join
+    start = $realtime;
+    while (req_rises == rises && $realtime < start + 2000.0)
+      @(posedge core_pll);
+    for (int p = 0; p < LANES; p++)
+      exit_plan[p] = -1;
+    am_period = 64;
+    if (req_rises == rises) begin
+      fail($sformatf("%s: no width request within 2 us of the wake", what));
+      return;
+    end
+    first_am = am_seen[15] ? edge_time(first_am_edge[15]) : -1.0;
+    $display("%s: lane 15 in P0 at %0.1f ns, request %0.1f ns after P0, lane 15's first AM since the wake %0.1f ns after P0",
+             what, woken_at, req_rise_time - woken_at, first_am < 0.0 ? -1.0 : first_am - woken_at);
+    begin
+      logic [15:0] early;
+      for (int p = 0; p < LANES; p++)
+        early[p] = lanes[p] && (!am_seen[p] || req_rise_time < edge_time(first_am_edge[p]));
+      if (early != 0)
+        fail($sformatf("%s: width request rose before the first AM since the wake on lanes 0x%04x", what, early));
+    end
+    wait_width(4, 12000.0, {what, ": switch to x16"});
+    wait_ns(300.0);
+    check_lane_power({what, ": x16"});
+  endtask
+
+  // downshift to x8 with the AM before each sleeping lane's P1 taken at the edge at which P1 is
+  // launched; the delay from the switch marker to P1 is measured on a first downshift
+  task automatic downshift_am_at_gate(string what, output bit hit);
+    longint gap;
+    longint stop;
+    longint marker;
+    longint first;
+    longint last;
+    int switches;
+    stop = p1_edge[15];
+    force_width(3);
+    wait_ns(100.0);
+    if (p1_edge[15] == stop)
+      fail({what, ": lane 15 not in P1 after the downshift"});
+    gap = p1_edge[15] - switch_made_at;
+    for (int p = 8; p < LANES; p++)
+      if (p1_edge[p] != p1_edge[15])
+        fail($sformatf("%s: lane %0d entered P1 at pclk edge %0d, lane 15 at %0d", what, p, p1_edge[p], p1_edge[15]));
+    force_width(4);
+    wait_ns(200.0);
+    hit = 0;
+    for (int attempt = 0; attempt < 3 && !hit; attempt++) begin
+      stop = p1_edge[15];
+      switches = switches_sent;
+      marker = -1;
+      fork
+        force_width(3);
+        begin
+          while (switches_sent == switches)
+            @(posedge pclk);
+          column_at(switch_made_at + gap - 1 - skew_cycles(15), -1, marker);
+        end
+      join
+      while (p1_edge[15] == stop)
+        @(posedge pclk);
+      arrivals(marker, 16'hFF00, first, last);
+      hit = first == p1_edge[15] && last == p1_edge[15];
+      $display("%s, try %0d: AM %0d taken at pclk edges %0d to %0d on lanes 8 to 15, P1 at %0d", what, attempt, marker,
+               first, last, p1_edge[15]);
+      gap = p1_edge[15] - switch_made_at;
+      if (!hit) begin
+        force_width(4);
+        wait_ns(200.0);
+      end
+    end
+    if (!hit)
+      fail({what, ": no AM taken at the edge at which lanes 8 to 15 entered P1 in three tries"});
+  endtask
+
+  // the reported sequence: a retrain of lane 15 at x16, the partner's switch marker to x8 taken by
+  // lane 15 at the edge that launches its P1, the retrain's time-out, then a forced x16
+  task automatic stale_switch_record(string what, int exit_ns);
+    bit hit;
+    retrain_with_switch(what, 15, 3, 2, 0, hit);
+    if (!hit)
+      return;
+    wait_ns(200.0);
+    wake_after_stale(what, exit_ns, 40, 16'hFF00);
+  endtask
+
+  task automatic test_wake_stale();
+    bit hit;
+    random_skew(2);
+    for (int p = 8; p < LANES; p++)
+      skew_ns[p] = 1.0;
+    start_bench();
+    wait_ns(200.0);
+
+    stale_switch_record("retrain of lane 15 with a switch marker at its P1", 230 + $urandom_range(0, 40));
+
+    downshift_am_at_gate("downshift, AM at the P1 edge", hit);
+    if (hit) begin
+      wait_ns(300.0);
+      wake_after_stale("wake of lanes at once out of electrical idle", 0, 0, 16'hFF00);
+    end
+    downshift_am_at_gate("downshift, AM at the P1 edge again", hit);
+    if (hit) begin
+      wait_ns(300.0);
+      wake_after_stale("wake of lanes out of electrical idle after 150 ns", 150, 150, 16'hFF00);
+    end
     finish_bench();
   endtask
 

@@ -3634,6 +3634,160 @@ module furling_lwc_tb;
     finish_bench();
   endtask
 
+  // ring framing after a ring reset
+
+  // Edges are counted from the release of ring_rst_n, E1 being the first ring_clk edge after it. A frame
+  // whose header arrives at or after frame_edge_late must be carried out, and one whose header arrives
+  // before frame_edge_early must be dropped whole. Between the two either outcome is allowed.
+  int frame_edge_early = 1;
+  int frame_edge_late = 4;
+  logic [15:0] ring_out_words[$];
+
+  function automatic logic [15:0] shadow_reset(logic [7:0] address);
+    case (address)
+      REG_THR_UTIL_LOW: return 16'h0040;
+      REG_THR_UTIL_HIGH: return 16'h00C0;
+      REG_THR_TXQ_LOW: return 16'h0010;
+      REG_THR_TXQ_HIGH: return 16'h0100;
+      REG_THR_IDLE: return 16'h0100;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  // gap idle cycles follow the first frame
+  task automatic frame_case(string what, int first, frame_t frames[$], int gap, real release_ns);
+    int header_edge[$];
+    frame_t carried[$];
+    bit refused[int];
+    logic [15:0] shadow[logic [7:0]];
+    int taken_from;
+    string text;
+
+    // ring reset held 16 cycles, words queued from its last three
+    @(posedge ring_clk);
+    #0.1;
+    ring_rst_n = 0;
+    ring_send_q.delete();
+    repeat (12) @(posedge ring_clk);
+    #0.1;
+    for (int i = -3; i < first; i++)
+      ring_send_q.push_back({1'b0, 16'h0000});
+    foreach (frames[j]) begin
+      header_edge.push_back(first + 2 * j + ((gap > 0 && j > 0) ? gap : 0));
+      ring_send_q.push_back({1'b1, frames[j].header});
+      ring_send_q.push_back({1'b1, frames[j].data});
+      if (gap > 0 && j == 0)
+        repeat (gap)
+          ring_send_q.push_back({1'b0, 16'h0000});
+    end
+    repeat (4) @(posedge ring_clk);
+    #(release_ns);
+    ring_out_words.delete();
+    ring_frames.delete();
+    ring_rst_n = 1;
+    repeat (header_edge[$] + 12) @(posedge ring_clk);
+
+    // whole frames out, every one from some frame on
+    // A refused frame (busy) is whole as well, but with no commit or snapshot in flight it is still an error.
+    foreach (frames[j]) begin
+      frame_t answer;
+      answer.header = frames[j].header | 16'h0400;
+      answer.data = frames[j].header[11] ? frames[j].data : (frames[j].header[7:0] == REG_ID ? 16'h1C16 : 16'h0000);
+      carried.push_back(answer);
+    end
+    taken_from = -1;
+    for (int j0 = 0; j0 <= frames.size() && taken_from < 0; j0++) begin
+      int n;
+      bit whole;
+      n = j0;
+      whole = ring_out_words.size() == 2 * (frames.size() - j0);
+      for (int i = 0; whole && i < ring_out_words.size(); i += 2, n++) begin
+        refused[n] = ring_out_words[i] == (frames[n].header | 16'h0200) && ring_out_words[i + 1] == frames[n].data;
+        whole = refused[n] || (ring_out_words[i] == carried[n].header && ring_out_words[i + 1] == carried[n].data);
+      end
+      if (whole)
+        taken_from = j0;
+    end
+    text = "";
+    foreach (ring_out_words[i])
+      text = {text, $sformatf(" %04x", ring_out_words[i])};
+    if (taken_from < 0) begin
+      fail($sformatf("%s: frames split after the ring reset; words out:%s", what, text));
+      return;
+    end
+    if (taken_from < frames.size())
+      $display("%s: frames from header edge E%0d carried out, earlier ones dropped whole; words out:%s",
+               what, header_edge[taken_from], text);
+    else
+      $display("%s: every frame dropped whole", what);
+    if (taken_from < frames.size() && header_edge[taken_from] < frame_edge_early)
+      fail($sformatf("%s: frame with its header at E%0d carried out, before E%0d", what, header_edge[taken_from],
+                     frame_edge_early));
+    if (taken_from > 0 && header_edge[taken_from - 1] >= frame_edge_late)
+      fail($sformatf("%s: frame with its header at E%0d dropped, at or after E%0d", what, header_edge[taken_from - 1],
+                     frame_edge_late));
+    for (int j = taken_from; j < frames.size(); j++)
+      if (refused[j])
+        fail($sformatf("%s: frame 0x%04x with its header at E%0d refused (busy) with no commit or snapshot in flight",
+                       what, frames[j].header, header_edge[j]));
+
+    // shadows hold exactly the writes carried out
+    for (logic [7:0] a = REG_THR_UTIL_LOW; a <= REG_THR_IDLE; a++)
+      shadow[a] = shadow_reset(a);
+    for (int j = taken_from; j < frames.size(); j++)
+      if (frames[j].header[11] && !refused[j])
+        shadow[frames[j].header[7:0]] = frames[j].data;
+    foreach (shadow[a])
+      reg_expect(a, (a < REG_THR_TXQ_LOW) ? 16'h01FF : 16'hFFFF, shadow[a], {what, ": shadow after the frames"});
+    reg_expect(REG_ID, 16'hFFFF, 16'h1C16, {what, ": ID read after the frames"});
+    reg_write(REG_THR_TXQ_HIGH, 16'h0A5C);
+    reg_expect(REG_THR_TXQ_HIGH, 16'hFFFF, 16'h0A5C, {what, ": later write"});
+    reg_expect(REG_THR_IDLE, 16'hFFFF, shadow[REG_THR_IDLE], {what, ": later write lands where addressed"});
+  endtask
+
+  task automatic test_ring_frame();
+    frame_t id_read;
+    frame_t pair[$];
+    frame_t train[$];
+    random_skew(3);
+    start_bench();
+    fork
+      forever begin
+        @(posedge ring_clk);
+        if (ring_rst_n && ring_out_valid)
+          ring_out_words.push_back(ring_out);
+      end
+    join_none
+
+    // reported input, read again at E7
+    id_read = '{16'h0000, 16'h0600};
+    pair = '{id_read, id_read};
+    frame_case("read at E2 and again at E7", 2, pair, 3, 0.1);
+
+    // first frame moved across the release
+    train = '{'{ring_header(0, 1, REG_THR_IDLE), ring_header(0, 1, REG_THR_TXQ_LOW)},
+              '{ring_header(0, 0, REG_ID), ring_header(0, 1, REG_THR_UTIL_HIGH)},
+              '{ring_header(0, 1, REG_THR_TXQ_LOW), 16'h0123},
+              '{ring_header(0, 0, REG_ID), 16'h0000},
+              '{ring_header(0, 1, REG_THR_UTIL_LOW), 16'h0077}};
+    for (int phase = 0; phase < 2; phase++)
+      for (int first = -3; first <= 6; first++) begin
+        real release_ns;
+        release_ns = phase ? 3.1 : 0.1;
+        frame_case($sformatf("read at E%0d, release %0.1f ns after the edge", first, release_ns), first, pair, 3,
+                   release_ns);
+        frame_case($sformatf("five frames from E%0d, release %0.1f ns after the edge", first, release_ns), first,
+                   train, 0, release_ns);
+      end
+
+    // write in the first cycle after the release
+    frame_case("write at E1 then a read", 1, train[2:3], 0, 0.1);
+
+    pulse_ring_reset(16 * ring_period);
+    reg_expect(REG_ID, 16'hFFFF, 16'h1C16, "ID after a plain ring reset");
+    finish_bench();
+  endtask
+
   // top
 
   initial begin
@@ -3665,6 +3819,7 @@ module furling_lwc_tb;
       "estimates": test_estimates();
       "errors": test_errors();
       "retrain": test_retrain();
+      "ring_frame": test_ring_frame();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");

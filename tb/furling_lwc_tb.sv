@@ -3788,6 +3788,110 @@ module furling_lwc_tb;
     finish_bench();
   endtask
 
+  // clearing snapshots with lanes asleep in P1
+
+  // The count since a clearing snapshot is bounded by the port's counts at the two ends of each
+  // snapshot, taken 4 pclk cycles early at the start to cover the front-end pipeline.
+  longint count_base_early[2][LANES];
+  longint count_base_late[2][LANES];
+
+  function automatic void counts_cleared();
+    for (int z = 0; z < 2; z++)
+      for (int p = 0; p < LANES; p++) begin
+        count_base_early[z][p] = port_count(z, p, snap_pclk_first - 4);
+        count_base_late[z][p] = port_count(z, p, snap_pclk_last);
+      end
+  endfunction
+
+  task automatic expect_counts(string what, int lane, output logic [15:0] errors_read, output logic [15:0] idles_read);
+    for (int z = 0; z < 2; z++) begin
+      logic [15:0] value;
+      longint least;
+      longint most;
+      reg_read(z ? REG_IDLE_COUNT + 8'(lane) : REG_ERR_COUNT + 8'(lane), value);
+      least = port_count(z, lane, snap_pclk_first - 4) - count_base_late[z][lane];
+      most = port_count(z, lane, snap_pclk_last) - count_base_early[z][lane];
+      if (least < 0)
+        least = 0;
+      if (value < least || value > most)
+        fail($sformatf("%s: %s %0d reads %0d, port saw %0d to %0d since the last clear", what,
+                       z ? "IDLE_COUNT" : "ERR_COUNT", lane, value, least, most));
+      if (z)
+        idles_read = value;
+      else
+        errors_read = value;
+    end
+  endtask
+
+  task automatic test_snapshot_sleep();
+    logic [15:0] errors_read[LANES];
+    logic [15:0] idles_read[LANES];
+    bit counted;
+    random_skew(3);
+    start_bench();
+    for (int z = 0; z < 2; z++)
+      for (int p = 0; p < LANES; p++) begin
+        count_base_early[z][p] = 0;
+        count_base_late[z][p] = 0;
+      end
+
+    // errors at x16, then a downshift to x4
+    status_inject[2] = 5;
+    status_inject[8] = 54;
+    status_inject[13] = 6;
+    wait_ns(800.0);
+    force_width(2);
+    wait_ns(300.0);
+    check_lane_power("x4");
+    for (int p = 4; p < LANES; p++)
+      if (pipe_power_down[2*p +: 2] != 2'b10)
+        fail($sformatf("lane %0d not in P1 at x4", p));
+
+    // first clearing snapshot
+    snapshot(1);
+    counted = 0;
+    for (int p = 0; p < LANES; p++) begin
+      expect_counts("first clearing snapshot at x4", p, errors_read[p], idles_read[p]);
+      if (p >= 4 && idles_read[p] != 0)
+        counted = 1;
+    end
+    $display("first clearing snapshot: lane 8 ERR_COUNT %0d IDLE_COUNT %0d, lane 13 ERR_COUNT %0d IDLE_COUNT %0d",
+             errors_read[8], idles_read[8], errors_read[13], idles_read[13]);
+    if (errors_read[8] != 54 || errors_read[13] != 6 || !counted)
+      fail("first clearing snapshot: the sleeping lanes did not count what was sent to them");
+    counts_cleared();
+
+    // second clearing snapshot, nothing counted since
+    status_inject[2] = 4;
+    wait_ns(500.0);
+    snapshot(1);
+    for (int p = 0; p < LANES; p++)
+      expect_counts("second clearing snapshot at x4", p, errors_read[p], idles_read[p]);
+    $display("second clearing snapshot: lane 8 ERR_COUNT %0d IDLE_COUNT %0d, lane 2 ERR_COUNT %0d", errors_read[8],
+             idles_read[8], errors_read[2]);
+    if (errors_read[2] != 4)
+      fail($sformatf("second clearing snapshot: ERR_COUNT 2 reads %0d, want 4", errors_read[2]));
+    counts_cleared();
+    wait_ns(300.0);
+    snapshot(0);
+    for (int p = 0; p < LANES; p++)
+      expect_counts("snapshot after two clears at x4", p, errors_read[p], idles_read[p]);
+
+    // wake
+    force_width(4);
+    wait_ns(300.0);
+    status_inject[8] = 3;
+    status_inject[1] = 2;
+    wait_ns(500.0);
+    snapshot(0);
+    for (int p = 0; p < LANES; p++)
+      expect_counts("snapshot after the wake", p, errors_read[p], idles_read[p]);
+    if (errors_read[8] != 3 || errors_read[1] != 2)
+      fail($sformatf("after the wake: ERR_COUNT 8 reads %0d and ERR_COUNT 1 reads %0d, want 3 and 2", errors_read[8],
+                     errors_read[1]));
+    finish_bench();
+  endtask
+
   // top
 
   initial begin
@@ -3820,6 +3924,7 @@ module furling_lwc_tb;
       "errors": test_errors();
       "retrain": test_retrain();
       "ring_frame": test_ring_frame();
+      "snapshot_sleep": test_snapshot_sleep();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");

@@ -3892,6 +3892,279 @@ module furling_lwc_tb;
     finish_bench();
   endtask
 
+  // snapshot copies across a reset of their source domain
+
+  logic [7:0] snap_list[$];
+  logic [15:0] snap_kept[logic [7:0]];
+  int snap_error_lane = 6;
+  int snap_idle_lane = 10;
+
+  function automatic bit pclk_register(logic [7:0] address);
+    return address == REG_MARKER_ERR || address >= REG_ERR_COUNT;
+  endfunction
+
+  task automatic snap_capture(string what);
+    logic [15:0] value;
+    string text;
+    snapshot(0);
+    text = "";
+    foreach (snap_list[i]) begin
+      reg_read(snap_list[i], value);
+      snap_kept[snap_list[i]] = value;
+      text = {text, $sformatf(" %02x:%04x", snap_list[i], value)};
+    end
+    $display("%s: captured%s", what, text);
+  endtask
+
+  // kept copies, or 0 for a domain reset since
+  task automatic snap_expect(string what, bit core_cleared, bit pclk_cleared);
+    foreach (snap_list[i]) begin
+      logic [7:0] address;
+      bit cleared;
+      address = snap_list[i];
+      cleared = pclk_register(address) ? pclk_cleared : core_cleared;
+      reg_expect(address, 16'hFFFF, cleared ? 16'h0000 : snap_kept[address], what);
+    end
+  endtask
+
+  task automatic make_deskew_error();
+    check_mode = CHECK_LOOSE;
+    ready_mode = 3;
+    wait_ns(400.0);
+    ready_mode = 0;
+    recover("overflow by withheld reads");
+  endtask
+
+  // The value of a read is taken at the ring_clk edge that samples its data word or at the next one,
+  // so a read must give the kept copy only when both edges come before the assertion.
+  task automatic reset_reads(string what, bit pclk_side, int shift, real phase_ns, int offset);
+    int frames;
+    logic [7:0] address[$];
+    realtime edge_zero;
+    realtime asserted;
+    longint released_pclk;
+    int zeros;
+    int kept;
+    int either;
+    logic [15:0] value;
+
+    frames = 28;
+    ring_frames.delete();
+    @(posedge ring_clk);
+    edge_zero = $realtime;
+    fork
+      begin
+        logic [7:0] own[$];
+        logic [7:0] other[$];
+        #0.1;
+        foreach (snap_list[i])
+          if (pclk_register(snap_list[i]) == pclk_side)
+            own.push_back(snap_list[i]);
+          else
+            other.push_back(snap_list[i]);
+        // three reads in four to the domain in reset
+        for (int n = 0; n < frames; n++) begin
+          if (n % 4 == 1)
+            address.push_back(other[(n / 4 + offset) % other.size()]);
+          else
+            address.push_back(own[(n - (n + 2) / 4 + offset) % own.size()]);
+          ring_send_q.push_back({1'b1, ring_header(0, 0, address[n])});
+          ring_send_q.push_back({1'b1, 16'h5A5A});
+        end
+      end
+      begin
+        repeat (6 + shift) @(posedge ring_clk);
+        #(phase_ns);
+        asserted = $realtime;
+        if (pclk_side)
+          pulse_pclk_reset(24 * ring_period);
+        else
+          pulse_core_reset(24 * ring_period);
+        released_pclk = pclk_cycles;
+      end
+    join
+    while (ring_frames.size() < frames && $realtime < edge_zero + (2 * frames + 20) * ring_period)
+      @(posedge ring_clk);
+    if (ring_frames.size() < frames) begin
+      fail($sformatf("%s: %0d of %0d reads came back", what, ring_frames.size(), frames));
+      return;
+    end
+
+    zeros = 0;
+    kept = 0;
+    either = 0;
+    for (int n = 0; n < frames; n++) begin
+      realtime sampled;
+      logic [15:0] copy;
+      string rule;
+      bit good;
+      sampled = edge_zero + real'(2 * n + 2) * ring_period;
+      copy = snap_kept[address[n]];
+      value = ring_frames[n].data;
+      if (ring_frames[n].header != ring_header(0, 0, address[n], 1, 0)) begin
+        fail($sformatf("%s: read of 0x%02x with its data word at %0.1f ns came back with header 0x%04x", what,
+                       address[n], sampled - asserted, ring_frames[n].header));
+        continue;
+      end
+      if (pclk_register(address[n]) != pclk_side || sampled + ring_period < asserted) begin
+        good = value == copy;
+        rule = $sformatf("the copy 0x%04x", copy);
+        kept++;
+      end else if (sampled >= asserted + 3 * ring_period) begin
+        good = value == 0;
+        rule = "0";
+        zeros++;
+      end else begin
+        good = value == copy || value == 0;
+        rule = $sformatf("0x%04x or 0", copy);
+        either++;
+      end
+      if (!good)
+        fail($sformatf("%s: read of 0x%02x with its data word %0.2f ns after the assertion gives 0x%04x, want %s",
+                       what, address[n], sampled - asserted, value, rule));
+    end
+    $display("%s: %0d reads of the copy, %0d within 3 cycles of the assertion, %0d of 0", what, kept, either, zeros);
+
+    // after the release
+    if (!pclk_side)
+      config_live = CONFIG_RESET;
+    recover(what);
+    snap_expect({what, ": after the release, before a snapshot"}, !pclk_side, pclk_side);
+    if (pclk_side) begin
+      longint idles;
+      status_inject[snap_error_lane] = 3;
+      wait_ns(200.0);
+      snapshot(0);
+      reg_expect(REG_ERR_COUNT + 8'(snap_error_lane), 16'hFFFF, 16'd3, {what, ": fresh ERR_COUNT"});
+      reg_read(REG_IDLE_COUNT + 8'(snap_idle_lane), value);
+      idles = port_count(1, snap_idle_lane, snap_pclk_first - 4) - port_count(1, snap_idle_lane, released_pclk + 8);
+      if (value < idles || value == 0)
+        fail($sformatf("%s: fresh IDLE_COUNT %0d reads %0d, port saw at least %0d since the release", what,
+                       snap_idle_lane, value, idles));
+      marker_expect({what, ": fresh MARKER_ERR"}, 1, 16'h0000);
+    end else begin
+      commit();
+      wait_ns(300.0);
+      snapshot(0);
+      reg_read(REG_STATUS, value);
+      if (value[2:0] != sts_width || value[3] != sts_rate || value[4] != sts_link_up || !value[4])
+        fail($sformatf("%s: fresh STATUS 0x%04x with the link %s at width code %0d", what, value,
+                       sts_link_up ? "up" : "down", sts_width));
+      reg_read(REG_EST_UTIL, value);
+      if (value == 0)
+        fail($sformatf("%s: fresh EST_UTIL reads 0 under traffic", what));
+      reg_read(REG_EST_TXQ, value);
+      if (value == 0)
+        fail($sformatf("%s: fresh EST_TXQ reads 0 with a queue depth of %0d", what, depth_value));
+    end
+  endtask
+
+  task automatic test_snapshot_reset();
+    logic [15:0] value;
+    // lane 5 early, so extra AMs on lane 12 fill its record queue
+    random_skew(3);
+    for (int p = 0; p < LANES; p++)
+      skew_ns[p] = (p == 5) ? 0.0 : skew_ns[p] + 5.0;
+    snap_list = '{REG_STATUS, REG_EST_UTIL, REG_EST_TXQ, REG_EST_IDLE, REG_DESKEW_ERR, REG_LINK_ERR,
+                  REG_ERR_COUNT + 8'(snap_error_lane), REG_IDLE_COUNT + 8'(snap_idle_lane), REG_MARKER_ERR};
+    depth_value = 16'h0040;
+    start_bench();
+
+    // LINK_ERR by a retrain time-out
+    check_mode = CHECK_LOOSE;
+    lane_dead[3] = 1;
+    reg_write(REG_RETRAIN, 16'h0008);
+    commit();
+    wait_ns(1024.0 * tick_ns() + 600.0);
+    lane_dead[3] = 0;
+    reg_write(REG_RETRAIN, 16'h0008);
+    commit();
+    recover("retrain after the time-out", 6000.0);
+    check_mode = CHECK_STRICT;
+
+    // core resets
+    for (int i = 0; i < 4; i++) begin
+      string what;
+      what = $sformatf("core reset %0d", i);
+      make_deskew_error();
+      status_inject[snap_error_lane] = 5 + i;
+      if (i == 0)
+        marker_train(12, 8, "extra AMs on lane 12");
+      wait_ns(200.0);
+      snap_capture(what);
+      if (snap_kept[REG_STATUS] == 0 || snap_kept[REG_EST_UTIL] == 0 || snap_kept[REG_EST_TXQ] == 0 ||
+          snap_kept[REG_DESKEW_ERR] == 0 || (i == 0 && snap_kept[REG_LINK_ERR] == 0) ||
+          snap_kept[REG_ERR_COUNT + 8'(snap_error_lane)] == 0 || !snap_kept[REG_MARKER_ERR][12])
+        fail($sformatf("%s: a copy to be checked was captured as 0", what));
+      reset_reads(what, 0, i % 2, (i < 2) ? 0.3 : 2.9, i);
+    end
+
+    // pclk resets
+    for (int i = 0; i < 4; i++) begin
+      string what;
+      what = $sformatf("pclk reset %0d", i);
+      status_inject[snap_error_lane] = 5 + i;
+      marker_train(12, 8, {what, ": extra AMs on lane 12"});
+      wait_ns(200.0);
+      snap_capture(what);
+      if (snap_kept[REG_STATUS] == 0 || snap_kept[REG_ERR_COUNT + 8'(snap_error_lane)] == 0 ||
+          snap_kept[REG_IDLE_COUNT + 8'(snap_idle_lane)] == 0 || !snap_kept[REG_MARKER_ERR][12])
+        fail($sformatf("%s: a copy to be checked was captured as 0", what));
+      reset_reads(what, 1, i % 2, (i < 2) ? 0.6 : 2.3, 3 * i);
+    end
+
+    // ring reset alone
+    make_deskew_error();
+    status_inject[snap_error_lane] = 7;
+    marker_train(12, 8, "extra AMs on lane 12 before a ring reset");
+    wait_ns(200.0);
+    snap_capture("ring reset");
+    if (snap_kept[REG_DESKEW_ERR] == 0 || snap_kept[REG_ERR_COUNT + 8'(snap_error_lane)] == 0 ||
+        !snap_kept[REG_MARKER_ERR][12])
+      fail("ring reset: a copy to be checked was captured as 0");
+    pulse_ring_reset(16 * ring_period);
+    snap_expect("after a ring reset", 0, 0);
+    snapshot(0);
+    reg_expect(REG_ERR_COUNT + 8'(snap_error_lane), 16'hFFFF, snap_kept[REG_ERR_COUNT + 8'(snap_error_lane)],
+               "snapshot after a ring reset: ERR_COUNT");
+    reg_expect(REG_MARKER_ERR, 16'hFFFF, snap_kept[REG_MARKER_ERR], "snapshot after a ring reset: MARKER_ERR");
+
+    // ring reset after core and pclk resets
+    snap_capture("core and pclk resets");
+    fork
+      pulse_core_reset(64 * core_period);
+      pulse_pclk_reset(32 * pclk_period);
+    join
+    config_live = CONFIG_RESET;
+    pulse_ring_reset(16 * ring_period);
+    snap_expect("ring reset after core and pclk resets", 1, 1);
+    recover("core and pclk resets");
+    snap_expect("ring reset after core and pclk resets, link up", 1, 1);
+
+    // ring reset inside a core reset
+    commit();
+    wait_ns(300.0);
+    snap_capture("ring reset inside a core reset");
+    fork
+      pulse_core_reset(48 * ring_period);
+      begin
+        wait_ns(8.0 * ring_period);
+        pulse_ring_reset(16 * ring_period);
+        snap_expect("ring reset inside a core reset", 1, 0);
+      end
+    join
+    config_live = CONFIG_RESET;
+    snap_expect("ring reset inside a core reset, after the release", 1, 0);
+    recover("ring reset inside a core reset");
+    commit();
+    wait_ns(300.0);
+    snapshot(0);
+    reg_read(REG_STATUS, value);
+    if (!value[4] || value[2:0] != sts_width)
+      fail($sformatf("STATUS 0x%04x after the last resets, want the link up at width code %0d", value, sts_width));
+    finish_bench();
+  endtask
+
   // top
 
   initial begin
@@ -3925,6 +4198,7 @@ module furling_lwc_tb;
       "retrain": test_retrain();
       "ring_frame": test_ring_frame();
       "snapshot_sleep": test_snapshot_sleep();
+      "snapshot_reset": test_snapshot_reset();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");

@@ -3638,9 +3638,11 @@ module furling_lwc_tb;
 
   // Edges are counted from the release of ring_rst_n, E1 being the first ring_clk edge after it. A frame
   // whose header arrives at or after frame_edge_late must be carried out, and one whose header arrives
-  // before frame_edge_early must be dropped whole. Between the two either outcome is allowed.
-  int frame_edge_early = 1;
-  int frame_edge_late = 4;
+  // before frame_edge_early must be dropped whole. The node leaves reset at E2 through its two-flop
+  // synchronizer, so the first frame it takes has its header at E3. In silicon the synchronizer can
+  // release one edge later, which the zero-delay simulation never shows.
+  int frame_edge_early = 3;
+  int frame_edge_late = 3;
   logic [15:0] ring_out_words[$];
 
   function automatic logic [15:0] shadow_reset(logic [7:0] address);

@@ -3718,7 +3718,7 @@ module furling_lwc_tb;
       return;
     end
     if (taken_from < frames.size())
-      $display("%s: frames from header edge E%0d carried out, earlier ones dropped whole; words out:%s",
+      $display("%s: frames from header edge E%0d came out whole, earlier ones were dropped, words out:%s",
                what, header_edge[taken_from], text);
     else
       $display("%s: every frame dropped whole", what);
@@ -3784,6 +3784,10 @@ module furling_lwc_tb;
 
     // write in the first cycle after the release
     frame_case("write at E1 then a read", 1, train[2:3], 0, 0.1);
+
+    // snapshot register read in the first cycle out of reset, before any snapshot
+    pair = '{'{ring_header(0, 0, REG_STATUS), 16'h5A5A}, '{ring_header(0, 0, REG_STATUS), 16'h5A5A}};
+    frame_case("STATUS reads at E3 and E5", 3, pair, 0, 0.1);
 
     pulse_ring_reset(16 * ring_period);
     reg_expect(REG_ID, 16'hFFFF, 16'h1C16, "ID after a plain ring reset");

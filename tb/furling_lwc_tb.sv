@@ -3634,6 +3634,543 @@ module furling_lwc_tb;
     finish_bench();
   endtask
 
+  // ring framing after a ring reset
+
+  // Edges are counted from the release of ring_rst_n, E1 being the first ring_clk edge after it. A frame
+  // whose header arrives at or after frame_edge_late must be carried out, and one whose header arrives
+  // before frame_edge_early must be dropped whole. The node leaves reset at E2 through its two-flop
+  // synchronizer, so the first frame it takes has its header at E3. In silicon the synchronizer can
+  // release one edge later, which the zero-delay simulation never shows.
+  int frame_edge_early = 3;
+  int frame_edge_late = 3;
+  logic [15:0] ring_out_words[$];
+
+  function automatic logic [15:0] shadow_reset(logic [7:0] address);
+    case (address)
+      REG_THR_UTIL_LOW: return 16'h0040;
+      REG_THR_UTIL_HIGH: return 16'h00C0;
+      REG_THR_TXQ_LOW: return 16'h0010;
+      REG_THR_TXQ_HIGH: return 16'h0100;
+      REG_THR_IDLE: return 16'h0100;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  // gap idle cycles follow the first frame
+  task automatic frame_case(string what, int first, frame_t frames[$], int gap, real release_ns);
+    int header_edge[$];
+    frame_t carried[$];
+    bit refused[int];
+    logic [15:0] shadow[logic [7:0]];
+    int taken_from;
+    string text;
+
+    // ring reset held 16 cycles, words queued from its last three
+    @(posedge ring_clk);
+    #0.1;
+    ring_rst_n = 0;
+    ring_send_q.delete();
+    repeat (12) @(posedge ring_clk);
+    #0.1;
+    for (int i = -3; i < first; i++)
+      ring_send_q.push_back({1'b0, 16'h0000});
+    foreach (frames[j]) begin
+      header_edge.push_back(first + 2 * j + ((gap > 0 && j > 0) ? gap : 0));
+      ring_send_q.push_back({1'b1, frames[j].header});
+      ring_send_q.push_back({1'b1, frames[j].data});
+      if (gap > 0 && j == 0)
+        repeat (gap)
+          ring_send_q.push_back({1'b0, 16'h0000});
+    end
+    repeat (4) @(posedge ring_clk);
+    #(release_ns);
+    ring_out_words.delete();
+    ring_frames.delete();
+    ring_rst_n = 1;
+    repeat (header_edge[$] + 12) @(posedge ring_clk);
+
+    // whole frames out, every one from some frame on
+    // A refused frame (busy) is whole as well, but with no commit or snapshot in flight it is still an error.
+    foreach (frames[j]) begin
+      frame_t answer;
+      answer.header = frames[j].header | 16'h0400;
+      answer.data = frames[j].header[11] ? frames[j].data : (frames[j].header[7:0] == REG_ID ? 16'h1C16 : 16'h0000);
+      carried.push_back(answer);
+    end
+    taken_from = -1;
+    for (int j0 = 0; j0 <= frames.size() && taken_from < 0; j0++) begin
+      int n;
+      bit whole;
+      n = j0;
+      whole = ring_out_words.size() == 2 * (frames.size() - j0);
+      for (int i = 0; whole && i < ring_out_words.size(); i += 2, n++) begin
+        refused[n] = ring_out_words[i] == (frames[n].header | 16'h0200) && ring_out_words[i + 1] == frames[n].data;
+        whole = refused[n] || (ring_out_words[i] == carried[n].header && ring_out_words[i + 1] == carried[n].data);
+      end
+      if (whole)
+        taken_from = j0;
+    end
+    text = "";
+    foreach (ring_out_words[i])
+      text = {text, $sformatf(" %04x", ring_out_words[i])};
+    if (taken_from < 0) begin
+      fail($sformatf("%s: frames split after the ring reset; words out:%s", what, text));
+      return;
+    end
+    if (taken_from < frames.size())
+      $display("%s: frames from header edge E%0d came out whole, earlier ones were dropped, words out:%s",
+               what, header_edge[taken_from], text);
+    else
+      $display("%s: every frame dropped whole", what);
+    if (taken_from < frames.size() && header_edge[taken_from] < frame_edge_early)
+      fail($sformatf("%s: frame with its header at E%0d carried out, before E%0d", what, header_edge[taken_from],
+                     frame_edge_early));
+    if (taken_from > 0 && header_edge[taken_from - 1] >= frame_edge_late)
+      fail($sformatf("%s: frame with its header at E%0d dropped, at or after E%0d", what, header_edge[taken_from - 1],
+                     frame_edge_late));
+    for (int j = taken_from; j < frames.size(); j++)
+      if (refused[j])
+        fail($sformatf("%s: frame 0x%04x with its header at E%0d refused (busy) with no commit or snapshot in flight",
+                       what, frames[j].header, header_edge[j]));
+
+    // shadows hold exactly the writes carried out
+    for (logic [7:0] a = REG_THR_UTIL_LOW; a <= REG_THR_IDLE; a++)
+      shadow[a] = shadow_reset(a);
+    for (int j = taken_from; j < frames.size(); j++)
+      if (frames[j].header[11] && !refused[j])
+        shadow[frames[j].header[7:0]] = frames[j].data;
+    foreach (shadow[a])
+      reg_expect(a, (a < REG_THR_TXQ_LOW) ? 16'h01FF : 16'hFFFF, shadow[a], {what, ": shadow after the frames"});
+    reg_expect(REG_ID, 16'hFFFF, 16'h1C16, {what, ": ID read after the frames"});
+    reg_write(REG_THR_TXQ_HIGH, 16'h0A5C);
+    reg_expect(REG_THR_TXQ_HIGH, 16'hFFFF, 16'h0A5C, {what, ": later write"});
+    reg_expect(REG_THR_IDLE, 16'hFFFF, shadow[REG_THR_IDLE], {what, ": later write lands where addressed"});
+  endtask
+
+  task automatic test_ring_frame();
+    frame_t id_read;
+    frame_t pair[$];
+    frame_t train[$];
+    random_skew(3);
+    start_bench();
+    fork
+      forever begin
+        @(posedge ring_clk);
+        if (ring_rst_n && ring_out_valid)
+          ring_out_words.push_back(ring_out);
+      end
+    join_none
+
+    // reported input, read again at E7
+    id_read = '{16'h0000, 16'h0600};
+    pair = '{id_read, id_read};
+    frame_case("read at E2 and again at E7", 2, pair, 3, 0.1);
+
+    // first frame moved across the release
+    train = '{'{ring_header(0, 1, REG_THR_IDLE), ring_header(0, 1, REG_THR_TXQ_LOW)},
+              '{ring_header(0, 0, REG_ID), ring_header(0, 1, REG_THR_UTIL_HIGH)},
+              '{ring_header(0, 1, REG_THR_TXQ_LOW), 16'h0123},
+              '{ring_header(0, 0, REG_ID), 16'h0000},
+              '{ring_header(0, 1, REG_THR_UTIL_LOW), 16'h0077}};
+    for (int phase = 0; phase < 2; phase++)
+      for (int first = -3; first <= 6; first++) begin
+        real release_ns;
+        release_ns = phase ? 3.1 : 0.1;
+        frame_case($sformatf("read at E%0d, release %0.1f ns after the edge", first, release_ns), first, pair, 3,
+                   release_ns);
+        frame_case($sformatf("five frames from E%0d, release %0.1f ns after the edge", first, release_ns), first,
+                   train, 0, release_ns);
+      end
+
+    // write in the first cycle after the release
+    frame_case("write at E1 then a read", 1, train[2:3], 0, 0.1);
+
+    // snapshot register read in the first cycle out of reset, before any snapshot
+    pair = '{'{ring_header(0, 0, REG_STATUS), 16'h5A5A}, '{ring_header(0, 0, REG_STATUS), 16'h5A5A}};
+    frame_case("STATUS reads at E3 and E5", 3, pair, 0, 0.1);
+
+    pulse_ring_reset(16 * ring_period);
+    reg_expect(REG_ID, 16'hFFFF, 16'h1C16, "ID after a plain ring reset");
+    finish_bench();
+  endtask
+
+  // clearing snapshots with lanes asleep in P1
+
+  // The count since a clearing snapshot is bounded by the port's counts at the two ends of each
+  // snapshot, taken 4 pclk cycles early at the start to cover the front-end pipeline.
+  longint count_base_early[2][LANES];
+  longint count_base_late[2][LANES];
+
+  function automatic void counts_cleared();
+    for (int z = 0; z < 2; z++)
+      for (int p = 0; p < LANES; p++) begin
+        count_base_early[z][p] = port_count(z, p, snap_pclk_first - 4);
+        count_base_late[z][p] = port_count(z, p, snap_pclk_last);
+      end
+  endfunction
+
+  task automatic expect_counts(string what, int lane, output logic [15:0] errors_read, output logic [15:0] idles_read);
+    for (int z = 0; z < 2; z++) begin
+      logic [15:0] value;
+      longint least;
+      longint most;
+      reg_read(z ? REG_IDLE_COUNT + 8'(lane) : REG_ERR_COUNT + 8'(lane), value);
+      least = port_count(z, lane, snap_pclk_first - 4) - count_base_late[z][lane];
+      most = port_count(z, lane, snap_pclk_last) - count_base_early[z][lane];
+      if (least < 0)
+        least = 0;
+      if (value < least || value > most)
+        fail($sformatf("%s: %s %0d reads %0d, port saw %0d to %0d since the last clear", what,
+                       z ? "IDLE_COUNT" : "ERR_COUNT", lane, value, least, most));
+      if (z)
+        idles_read = value;
+      else
+        errors_read = value;
+    end
+  endtask
+
+  task automatic test_snapshot_sleep();
+    logic [15:0] errors_read[LANES];
+    logic [15:0] idles_read[LANES];
+    bit counted;
+    random_skew(3);
+    start_bench();
+    for (int z = 0; z < 2; z++)
+      for (int p = 0; p < LANES; p++) begin
+        count_base_early[z][p] = 0;
+        count_base_late[z][p] = 0;
+      end
+
+    // errors at x16, then a downshift to x4
+    status_inject[2] = 5;
+    status_inject[8] = 54;
+    status_inject[13] = 6;
+    wait_ns(800.0);
+    force_width(2);
+    wait_ns(300.0);
+    check_lane_power("x4");
+    for (int p = 4; p < LANES; p++)
+      if (pipe_power_down[2*p +: 2] != 2'b10)
+        fail($sformatf("lane %0d not in P1 at x4", p));
+
+    // first clearing snapshot
+    snapshot(1);
+    counted = 0;
+    for (int p = 0; p < LANES; p++) begin
+      expect_counts("first clearing snapshot at x4", p, errors_read[p], idles_read[p]);
+      if (p >= 4 && idles_read[p] != 0)
+        counted = 1;
+    end
+    $display("first clearing snapshot: lane 8 ERR_COUNT %0d IDLE_COUNT %0d, lane 13 ERR_COUNT %0d IDLE_COUNT %0d",
+             errors_read[8], idles_read[8], errors_read[13], idles_read[13]);
+    if (errors_read[8] != 54 || errors_read[13] != 6 || !counted)
+      fail("first clearing snapshot: the sleeping lanes did not count what was sent to them");
+    counts_cleared();
+
+    // second clearing snapshot, nothing counted since
+    status_inject[2] = 4;
+    wait_ns(500.0);
+    snapshot(1);
+    for (int p = 0; p < LANES; p++)
+      expect_counts("second clearing snapshot at x4", p, errors_read[p], idles_read[p]);
+    $display("second clearing snapshot: lane 8 ERR_COUNT %0d IDLE_COUNT %0d, lane 2 ERR_COUNT %0d", errors_read[8],
+             idles_read[8], errors_read[2]);
+    if (errors_read[2] != 4)
+      fail($sformatf("second clearing snapshot: ERR_COUNT 2 reads %0d, want 4", errors_read[2]));
+    counts_cleared();
+    wait_ns(300.0);
+    snapshot(0);
+    for (int p = 0; p < LANES; p++)
+      expect_counts("snapshot after two clears at x4", p, errors_read[p], idles_read[p]);
+
+    // wake
+    force_width(4);
+    wait_ns(300.0);
+    status_inject[8] = 3;
+    status_inject[1] = 2;
+    wait_ns(500.0);
+    snapshot(0);
+    for (int p = 0; p < LANES; p++)
+      expect_counts("snapshot after the wake", p, errors_read[p], idles_read[p]);
+    if (errors_read[8] != 3 || errors_read[1] != 2)
+      fail($sformatf("after the wake: ERR_COUNT 8 reads %0d and ERR_COUNT 1 reads %0d, want 3 and 2", errors_read[8],
+                     errors_read[1]));
+    finish_bench();
+  endtask
+
+  // snapshot copies across a reset of their source domain
+
+  logic [7:0] snap_list[$];
+  logic [15:0] snap_kept[logic [7:0]];
+  int snap_error_lane = 6;
+  int snap_idle_lane = 10;
+
+  function automatic bit pclk_register(logic [7:0] address);
+    return address == REG_MARKER_ERR || address >= REG_ERR_COUNT;
+  endfunction
+
+  task automatic snap_capture(string what);
+    logic [15:0] value;
+    string text;
+    snapshot(0);
+    text = "";
+    foreach (snap_list[i]) begin
+      reg_read(snap_list[i], value);
+      snap_kept[snap_list[i]] = value;
+      text = {text, $sformatf(" %02x:%04x", snap_list[i], value)};
+    end
+    $display("%s: captured%s", what, text);
+  endtask
+
+  // kept copies, or 0 for a domain reset since
+  task automatic snap_expect(string what, bit core_cleared, bit pclk_cleared);
+    foreach (snap_list[i]) begin
+      logic [7:0] address;
+      bit cleared;
+      address = snap_list[i];
+      cleared = pclk_register(address) ? pclk_cleared : core_cleared;
+      reg_expect(address, 16'hFFFF, cleared ? 16'h0000 : snap_kept[address], what);
+    end
+  endtask
+
+  task automatic make_deskew_error();
+    check_mode = CHECK_LOOSE;
+    ready_mode = 3;
+    wait_ns(400.0);
+    ready_mode = 0;
+    recover("overflow by withheld reads");
+  endtask
+
+  // The value of a read is taken at the ring_clk edge that samples its data word or at the next one,
+  // so a read must give the kept copy only when both edges come before the assertion.
+  task automatic reset_reads(string what, bit pclk_side, int shift, real phase_ns, int offset);
+    int frames;
+    logic [7:0] address[$];
+    realtime edge_zero;
+    realtime asserted;
+    longint released_pclk;
+    int zeros;
+    int kept;
+    int either;
+    logic [15:0] value;
+
+    frames = 28;
+    ring_frames.delete();
+    @(posedge ring_clk);
+    edge_zero = $realtime;
+    fork
+      begin
+        logic [7:0] own[$];
+        logic [7:0] other[$];
+        #0.1;
+        foreach (snap_list[i])
+          if (pclk_register(snap_list[i]) == pclk_side)
+            own.push_back(snap_list[i]);
+          else
+            other.push_back(snap_list[i]);
+        // three reads in four to the domain in reset
+        for (int n = 0; n < frames; n++) begin
+          if (n % 4 == 1)
+            address.push_back(other[(n / 4 + offset) % other.size()]);
+          else
+            address.push_back(own[(n - (n + 2) / 4 + offset) % own.size()]);
+          ring_send_q.push_back({1'b1, ring_header(0, 0, address[n])});
+          ring_send_q.push_back({1'b1, 16'h5A5A});
+        end
+      end
+      begin
+        repeat (6 + shift) @(posedge ring_clk);
+        #(phase_ns);
+        asserted = $realtime;
+        if (pclk_side)
+          pulse_pclk_reset(24 * ring_period);
+        else
+          pulse_core_reset(24 * ring_period);
+        released_pclk = pclk_cycles;
+      end
+    join
+    while (ring_frames.size() < frames && $realtime < edge_zero + (2 * frames + 20) * ring_period)
+      @(posedge ring_clk);
+    if (ring_frames.size() < frames) begin
+      fail($sformatf("%s: %0d of %0d reads came back", what, ring_frames.size(), frames));
+      return;
+    end
+
+    zeros = 0;
+    kept = 0;
+    either = 0;
+    for (int n = 0; n < frames; n++) begin
+      realtime sampled;
+      logic [15:0] copy;
+      string rule;
+      bit good;
+      sampled = edge_zero + real'(2 * n + 2) * ring_period;
+      copy = snap_kept[address[n]];
+      value = ring_frames[n].data;
+      if (ring_frames[n].header != ring_header(0, 0, address[n], 1, 0)) begin
+        fail($sformatf("%s: read of 0x%02x with its data word at %0.1f ns came back with header 0x%04x", what,
+                       address[n], sampled - asserted, ring_frames[n].header));
+        continue;
+      end
+      if (pclk_register(address[n]) != pclk_side || sampled + ring_period < asserted) begin
+        good = value == copy;
+        rule = $sformatf("the copy 0x%04x", copy);
+        kept++;
+      end else if (sampled >= asserted + 3 * ring_period) begin
+        good = value == 0;
+        rule = "0";
+        zeros++;
+      end else begin
+        good = value == copy || value == 0;
+        rule = $sformatf("0x%04x or 0", copy);
+        either++;
+      end
+      if (!good)
+        fail($sformatf("%s: read of 0x%02x with its data word %0.2f ns after the assertion gives 0x%04x, want %s",
+                       what, address[n], sampled - asserted, value, rule));
+    end
+    $display("%s: %0d reads of the copy, %0d within 3 cycles of the assertion, %0d of 0", what, kept, either, zeros);
+
+    // after the release
+    if (!pclk_side)
+      config_live = CONFIG_RESET;
+    recover(what);
+    snap_expect({what, ": after the release, before a snapshot"}, !pclk_side, pclk_side);
+    if (pclk_side) begin
+      longint idles;
+      status_inject[snap_error_lane] = 3;
+      wait_ns(200.0);
+      snapshot(0);
+      reg_expect(REG_ERR_COUNT + 8'(snap_error_lane), 16'hFFFF, 16'd3, {what, ": fresh ERR_COUNT"});
+      reg_read(REG_IDLE_COUNT + 8'(snap_idle_lane), value);
+      idles = port_count(1, snap_idle_lane, snap_pclk_first - 4) - port_count(1, snap_idle_lane, released_pclk + 8);
+      if (value < idles || value == 0)
+        fail($sformatf("%s: fresh IDLE_COUNT %0d reads %0d, port saw at least %0d since the release", what,
+                       snap_idle_lane, value, idles));
+      marker_expect({what, ": fresh MARKER_ERR"}, 1, 16'h0000);
+    end else begin
+      commit();
+      wait_ns(300.0);
+      snapshot(0);
+      reg_read(REG_STATUS, value);
+      if (value[2:0] != sts_width || value[3] != sts_rate || value[4] != sts_link_up || !value[4])
+        fail($sformatf("%s: fresh STATUS 0x%04x with the link %s at width code %0d", what, value,
+                       sts_link_up ? "up" : "down", sts_width));
+      reg_read(REG_EST_UTIL, value);
+      if (value == 0)
+        fail($sformatf("%s: fresh EST_UTIL reads 0 under traffic", what));
+      reg_read(REG_EST_TXQ, value);
+      if (value == 0)
+        fail($sformatf("%s: fresh EST_TXQ reads 0 with a queue depth of %0d", what, depth_value));
+    end
+  endtask
+
+  task automatic test_snapshot_reset();
+    logic [15:0] value;
+    // lane 5 early, so extra AMs on lane 12 fill its record queue
+    random_skew(3);
+    for (int p = 0; p < LANES; p++)
+      skew_ns[p] = (p == 5) ? 0.0 : skew_ns[p] + 5.0;
+    snap_list = '{REG_STATUS, REG_EST_UTIL, REG_EST_TXQ, REG_EST_IDLE, REG_DESKEW_ERR, REG_LINK_ERR,
+                  REG_ERR_COUNT + 8'(snap_error_lane), REG_IDLE_COUNT + 8'(snap_idle_lane), REG_MARKER_ERR};
+    depth_value = 16'h0040;
+    start_bench();
+
+    // LINK_ERR by a retrain time-out
+    check_mode = CHECK_LOOSE;
+    lane_dead[3] = 1;
+    reg_write(REG_RETRAIN, 16'h0008);
+    commit();
+    wait_ns(1024.0 * tick_ns() + 600.0);
+    lane_dead[3] = 0;
+    reg_write(REG_RETRAIN, 16'h0008);
+    commit();
+    recover("retrain after the time-out", 6000.0);
+    check_mode = CHECK_STRICT;
+
+    // core resets
+    for (int i = 0; i < 4; i++) begin
+      string what;
+      what = $sformatf("core reset %0d", i);
+      make_deskew_error();
+      status_inject[snap_error_lane] = 5 + i;
+      if (i == 0)
+        marker_train(12, 8, "extra AMs on lane 12");
+      wait_ns(200.0);
+      snap_capture(what);
+      if (snap_kept[REG_STATUS] == 0 || snap_kept[REG_EST_UTIL] == 0 || snap_kept[REG_EST_TXQ] == 0 ||
+          snap_kept[REG_DESKEW_ERR] == 0 || (i == 0 && snap_kept[REG_LINK_ERR] == 0) ||
+          snap_kept[REG_ERR_COUNT + 8'(snap_error_lane)] == 0 || !snap_kept[REG_MARKER_ERR][12])
+        fail($sformatf("%s: a copy to be checked was captured as 0", what));
+      reset_reads(what, 0, i % 2, (i < 2) ? 0.3 : 2.9, i);
+    end
+
+    // pclk resets
+    for (int i = 0; i < 4; i++) begin
+      string what;
+      what = $sformatf("pclk reset %0d", i);
+      status_inject[snap_error_lane] = 5 + i;
+      marker_train(12, 8, {what, ": extra AMs on lane 12"});
+      wait_ns(200.0);
+      snap_capture(what);
+      if (snap_kept[REG_STATUS] == 0 || snap_kept[REG_ERR_COUNT + 8'(snap_error_lane)] == 0 ||
+          snap_kept[REG_IDLE_COUNT + 8'(snap_idle_lane)] == 0 || !snap_kept[REG_MARKER_ERR][12])
+        fail($sformatf("%s: a copy to be checked was captured as 0", what));
+      reset_reads(what, 1, i % 2, (i < 2) ? 0.6 : 2.3, 3 * i);
+    end
+
+    // ring reset alone
+    make_deskew_error();
+    status_inject[snap_error_lane] = 7;
+    marker_train(12, 8, "extra AMs on lane 12 before a ring reset");
+    wait_ns(200.0);
+    snap_capture("ring reset");
+    if (snap_kept[REG_DESKEW_ERR] == 0 || snap_kept[REG_ERR_COUNT + 8'(snap_error_lane)] == 0 ||
+        !snap_kept[REG_MARKER_ERR][12])
+      fail("ring reset: a copy to be checked was captured as 0");
+    pulse_ring_reset(16 * ring_period);
+    snap_expect("after a ring reset", 0, 0);
+    snapshot(0);
+    reg_expect(REG_ERR_COUNT + 8'(snap_error_lane), 16'hFFFF, snap_kept[REG_ERR_COUNT + 8'(snap_error_lane)],
+               "snapshot after a ring reset: ERR_COUNT");
+    reg_expect(REG_MARKER_ERR, 16'hFFFF, snap_kept[REG_MARKER_ERR], "snapshot after a ring reset: MARKER_ERR");
+
+    // ring reset after core and pclk resets
+    snap_capture("core and pclk resets");
+    fork
+      pulse_core_reset(64 * core_period);
+      pulse_pclk_reset(32 * pclk_period);
+    join
+    config_live = CONFIG_RESET;
+    pulse_ring_reset(16 * ring_period);
+    snap_expect("ring reset after core and pclk resets", 1, 1);
+    recover("core and pclk resets");
+    snap_expect("ring reset after core and pclk resets, link up", 1, 1);
+
+    // ring reset inside a core reset
+    commit();
+    wait_ns(300.0);
+    snap_capture("ring reset inside a core reset");
+    fork
+      pulse_core_reset(48 * ring_period);
+      begin
+        wait_ns(8.0 * ring_period);
+        pulse_ring_reset(16 * ring_period);
+        snap_expect("ring reset inside a core reset", 1, 0);
+      end
+    join
+    config_live = CONFIG_RESET;
+    snap_expect("ring reset inside a core reset, after the release", 1, 0);
+    recover("ring reset inside a core reset");
+    commit();
+    wait_ns(300.0);
+    snapshot(0);
+    reg_read(REG_STATUS, value);
+    if (!value[4] || value[2:0] != sts_width)
+      fail($sformatf("STATUS 0x%04x after the last resets, want the link up at width code %0d", value, sts_width));
+    finish_bench();
+  endtask
+
   // top
 
   initial begin
@@ -3667,6 +4204,9 @@ module furling_lwc_tb;
       "retrain": test_retrain();
       "retrain_mask": test_retrain_mask();
       "wake_stale": test_wake_stale();
+      "ring_frame": test_ring_frame();
+      "snapshot_sleep": test_snapshot_sleep();
+      "snapshot_reset": test_snapshot_reset();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");

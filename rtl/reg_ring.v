@@ -60,6 +60,7 @@ module reg_ring #(
     reg        in_valid;
     reg        in_is_data;
     reg        expect_data;
+    reg        first_cycle;
 
     // frame carried out by this node
     reg        frame_read;
@@ -161,20 +162,27 @@ module reg_ring #(
         end
     end
 
-    // input stage and frame phase
+    // frame phase
+    // The phase runs through a ring reset, so it is right at the release whichever edge the synchronizer
+    // releases on. A frame is two consecutive valid words, so an idle cycle always ends one.
+    always @(posedge clk_ring) begin
+        expect_data <= ring_in_valid & ~expect_data;
+    end
+
+    // input stage
+    // A data word in the first cycle out of reset belongs to a header that the reset dropped, so it is
+    // dropped as well and the frame is lost whole.
     always @(posedge clk_ring) begin
         if (!ring_rst_sync_n) begin
             in_word <= 16'h0000;
             in_valid <= 1'b0;
             in_is_data <= 1'b0;
-            expect_data <= 1'b0;
+            first_cycle <= 1'b1;
         end else begin
             in_word <= ring_in;
-            in_valid <= ring_in_valid;
+            in_valid <= ring_in_valid & ~(expect_data & first_cycle);
             in_is_data <= expect_data;
-            if (ring_in_valid) begin
-                expect_data <= ~expect_data;
-            end
+            first_cycle <= 1'b0;
         end
     end
 

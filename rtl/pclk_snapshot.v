@@ -74,7 +74,23 @@ module pclk_snapshot #(
         end
     end
 
+    // clear held for sleeping lanes
+    // A lane whose clock is stopped misses the clear edge. It cannot count while stopped, so the clear
+    // is held until its gate next opens, which gives the same count.
+    reg [LANES-1:0] clear_pending;
+
+    always @(posedge clk_pclk) begin
+        if (!pclk_rst_n) begin
+            clear_pending <= {LANES{1'b0}};
+        end else begin
+            clear_pending <= (clear_pending | {LANES{clear_now}}) & ~pclk_lane_en;
+        end
+    end
+
+    assign counter_clear = clear_pending | {LANES{clear_now}};
+
     // capture in one cycle, through a gate per lane that is open only then and in reset
+    // A lane whose clear is still pending holds its count from before the clear, so it is captured as 0.
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
@@ -100,27 +116,12 @@ module pclk_snapshot #(
                     idle_held <= 16'd0;
                     marker_held <= 1'b0;
                 end else begin
-                    err_held <= error_count[16*lane +: 16];
-                    idle_held <= idle_count[16*lane +: 16];
+                    err_held <= clear_pending[lane] ? 16'd0 : error_count[16*lane +: 16];
+                    idle_held <= clear_pending[lane] ? 16'd0 : idle_count[16*lane +: 16];
                     marker_held <= marker_err[lane];
                 end
             end
         end
     endgenerate
-
-    // clear held for sleeping lanes
-    // A lane whose clock is stopped misses the clear edge. It cannot count while stopped, so the clear
-    // is held until its gate next opens, which gives the same count.
-    reg [LANES-1:0] clear_pending;
-
-    always @(posedge clk_pclk) begin
-        if (!pclk_rst_n) begin
-            clear_pending <= {LANES{1'b0}};
-        end else begin
-            clear_pending <= (clear_pending | {LANES{clear_now}}) & ~pclk_lane_en;
-        end
-    end
-
-    assign counter_clear = clear_pending | {LANES{clear_now}};
 
 endmodule

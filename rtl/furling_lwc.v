@@ -191,6 +191,7 @@ module furling_lwc #(
     wire snap_req;
     wire snap_clear;
     wire snap_ack_pclk;
+    wire snap_valid_pclk;
     wire [16*LANES-1:0] snap_err_count;
     wire [16*LANES-1:0] snap_idle_count;
     wire [LANES-1:0]    snap_marker_err;
@@ -211,6 +212,7 @@ module furling_lwc #(
         .idle_count(idle_count),
         .counter_clear(counter_clear),
         .snap_ack_pclk(snap_ack_pclk),
+        .snap_valid_pclk(snap_valid_pclk),
         .snap_err_count(snap_err_count),
         .snap_idle_count(snap_idle_count),
         .snap_marker_err(snap_marker_err)
@@ -324,6 +326,7 @@ module furling_lwc #(
     wire [186:0]        commit_cfg;
     wire                commit_ack;
     wire                snap_ack_core;
+    wire                snap_valid_core;
     wire [15:0]         snap_status;
     wire [15:0]         snap_est_util;
     wire [15:0]         snap_est_txq;
@@ -366,6 +369,7 @@ module furling_lwc #(
         .snap_req(snap_req),
         .snap_clear(snap_clear),
         .snap_ack_core(snap_ack_core),
+        .snap_valid_core(snap_valid_core),
         .snap_status(snap_status),
         .snap_est_util(snap_est_util),
         .snap_est_txq(snap_est_txq),
@@ -415,6 +419,8 @@ module furling_lwc #(
         .snap_clear(snap_clear),
         .snap_ack_core(snap_ack_core),
         .snap_ack_pclk(snap_ack_pclk),
+        .snap_valid_core(snap_valid_core),
+        .snap_valid_pclk(snap_valid_pclk),
         .snap_status(snap_status),
         .snap_est_util(snap_est_util),
         .snap_est_txq(snap_est_txq),

@@ -33,6 +33,7 @@ module link_ctrl #(
     input                      snap_req,
     input                      snap_clear,
     output reg                 snap_ack_core,
+    output reg                 snap_valid_core,
     output reg [15:0]          snap_status,
     output reg [15:0]          snap_est_util,
     output reg [15:0]          snap_est_txq,
@@ -793,26 +794,38 @@ module link_ctrl #(
     end
 
     // snapshot
+    // The copies have no reset, so a core reset never changes a word that the ring may be reading. The
+    // valid level falls in reset and rises at the next capture, and the ring reads the copies as 0 while
+    // it is low.
     always @(posedge clk_core) begin
         if (!core_rst_sync_n) begin
             snap_ack_core <= 1'b0;
-            snap_status <= 16'd0;
-            snap_est_util <= 16'd0;
-            snap_est_txq <= 16'd0;
-            snap_est_idle <= 16'd0;
-            snap_deskew_err <= 16'd0;
-            snap_link_err <= 16'd0;
+            snap_valid_core <= 1'b0;
         end else begin
             snap_ack_core <= snap_req_sync;
             if (snap_take) begin
-                snap_status <= {4'd0, sts_width_req_valid, sts_width_req, sts_retrain, sts_lp_req, sts_quiesce_req,
-                                sts_link_up, sts_rate, sts_width};
-                snap_est_util <= {7'd0, util_value};
-                snap_est_txq <= txq_value;
-                snap_est_idle <= idle_value;
-                snap_deskew_err <= {{(16-LANES){1'b0}}, deskew_err};
-                snap_link_err <= {14'd0, link_err};
+                snap_valid_core <= 1'b1;
             end
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (snap_take) begin
+            snap_status <= {4'd0, sts_width_req_valid, sts_width_req, sts_retrain, sts_lp_req, sts_quiesce_req,
+                            sts_link_up, sts_rate, sts_width};
+            snap_est_util <= {7'd0, util_value};
+            snap_est_txq <= txq_value;
+            snap_est_idle <= idle_value;
+            snap_deskew_err <= {{(16-LANES){1'b0}}, deskew_err};
+            snap_link_err <= {14'd0, link_err};
+        end
+    end
+
+    // copies change only at a capture, also in reset
+    always @(posedge clk_core) begin
+        if (!$past(snap_take)) begin
+            assert ({snap_status, snap_est_util, snap_est_txq, snap_est_idle, snap_deskew_err, snap_link_err} ===
+                    $past({snap_status, snap_est_util, snap_est_txq, snap_est_idle, snap_deskew_err, snap_link_err}));
         end
     end
 

@@ -14,6 +14,7 @@ module pclk_snapshot #(
     input      [16*LANES-1:0]   idle_count,
     output     [LANES-1:0]      counter_clear,
     output reg                  snap_ack_pclk,
+    output reg                  snap_valid_pclk,
     output     [16*LANES-1:0]   snap_err_count,
     output     [16*LANES-1:0]   snap_idle_count,
     output     [LANES-1:0]      snap_marker_err
@@ -37,13 +38,18 @@ module pclk_snapshot #(
     assign capture = request & ~request_seen;
     assign clear_now = capture & snap_clear;
 
+    // the ring reads the copies as 0 from a pclk reset until the next capture
     always @(posedge clk_pclk) begin
         if (!pclk_rst_n) begin
             request_seen <= 1'b0;
             snap_ack_pclk <= 1'b0;
+            snap_valid_pclk <= 1'b0;
         end else begin
             request_seen <= request;
             snap_ack_pclk <= request;
+            if (capture) begin
+                snap_valid_pclk <= 1'b1;
+            end
         end
     end
 
@@ -89,8 +95,9 @@ module pclk_snapshot #(
 
     assign counter_clear = clear_pending | {LANES{clear_now}};
 
-    // capture in one cycle, through a gate per lane that is open only then and in reset
-    // A lane whose clear is still pending holds its count from before the clear, so it is captured as 0.
+    // capture in one cycle, through a gate per lane that is open only then
+    // The copies have no reset, so a pclk reset never changes a word that the ring may be reading. A lane
+    // whose clear is still pending holds its count from before the clear, so it is captured as 0.
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
@@ -105,23 +112,25 @@ module pclk_snapshot #(
 
             cell_clock_gate u_snap_gate (
                 .clk(clk_pclk),
-                .enable(capture | ~pclk_rst_n),
+                .enable(capture),
                 .scan_enable(scan_en),
                 .gated_clk(clk_snap)
             );
 
             always @(posedge clk_snap) begin
-                if (!pclk_rst_n) begin
-                    err_held <= 16'd0;
-                    idle_held <= 16'd0;
-                    marker_held <= 1'b0;
-                end else begin
-                    err_held <= clear_pending[lane] ? 16'd0 : error_count[16*lane +: 16];
-                    idle_held <= clear_pending[lane] ? 16'd0 : idle_count[16*lane +: 16];
-                    marker_held <= marker_err[lane];
-                end
+                err_held <= clear_pending[lane] ? 16'd0 : error_count[16*lane +: 16];
+                idle_held <= clear_pending[lane] ? 16'd0 : idle_count[16*lane +: 16];
+                marker_held <= marker_err[lane];
             end
         end
     endgenerate
+
+    // copies change only at a capture, also in reset
+    always @(posedge clk_pclk) begin
+        if (!$past(capture)) begin
+            assert ({snap_err_count, snap_idle_count, snap_marker_err} ===
+                    $past({snap_err_count, snap_idle_count, snap_marker_err}));
+        end
+    end
 
 endmodule

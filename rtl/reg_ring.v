@@ -17,6 +17,8 @@ module reg_ring #(
     output reg             snap_clear,
     input                  snap_ack_core,
     input                  snap_ack_pclk,
+    input                  snap_valid_core,
+    input                  snap_valid_pclk,
 
     input  [15:0]          snap_status,
     input  [15:0]          snap_est_util,
@@ -100,6 +102,24 @@ module reg_ring #(
     assign commit_busy = commit_req | commit_ack_sync;
     assign snap_busy = snap_req | snap_ack_core_sync | snap_ack_pclk_sync;
 
+    // snapshot copies valid since a reset of their domain
+    // These read low for two cycles after a ring reset, while the acknowledges above still hold the
+    // node busy, so a ring reset changes no snapshot read.
+    wire snap_valid_core_sync;
+    wire snap_valid_pclk_sync;
+
+    cell_sync #(
+        .WIDTH(2)
+    ) u_valid_sync (
+        .clk(clk_ring),
+        .reset_n(ring_rst_sync_n),
+        .d({snap_valid_core, snap_valid_pclk}),
+        .q({snap_valid_core_sync, snap_valid_pclk_sync})
+    );
+
+    wire [15:0] core_mask = {16{snap_valid_core_sync}};
+    wire [15:0] pclk_mask = {16{snap_valid_pclk_sync}};
+
     // header fields
     wire [3:0] hop_count = in_word[15:12];
     wire       is_write = in_word[11];
@@ -144,21 +164,21 @@ module reg_ring #(
             ADDR_LANE_MAP3:     read_value = shadow_lane_map[63:48];
             ADDR_RETRAIN:       read_value = shadow_retrain;
             ADDR_TICK_LEN:      read_value = shadow_tick_len;
-            ADDR_STATUS:        read_value = snap_status;
-            ADDR_EST_UTIL:      read_value = snap_est_util;
-            ADDR_EST_TXQ:       read_value = snap_est_txq;
-            ADDR_EST_IDLE:      read_value = snap_est_idle;
+            ADDR_STATUS:        read_value = snap_status & core_mask;
+            ADDR_EST_UTIL:      read_value = snap_est_util & core_mask;
+            ADDR_EST_TXQ:       read_value = snap_est_txq & core_mask;
+            ADDR_EST_IDLE:      read_value = snap_est_idle & core_mask;
             ADDR_SNAPSHOT:      read_value = {15'd0, snap_busy};
-            ADDR_DESKEW_ERR:    read_value = snap_deskew_err;
-            ADDR_LINK_ERR:      read_value = snap_link_err;
-            ADDR_MARKER_ERR:    read_value = snap_marker_err;
+            ADDR_DESKEW_ERR:    read_value = snap_deskew_err & core_mask;
+            ADDR_LINK_ERR:      read_value = snap_link_err & core_mask;
+            ADDR_MARKER_ERR:    read_value = snap_marker_err & pclk_mask;
             default:            read_value = 16'h0000;
         endcase
         if (counter_address & (frame_address[7:4] == ADDR_ERR_COUNT[7:4])) begin
-            read_value = snap_err_count[16*frame_address[3:0] +: 16];
+            read_value = snap_err_count[16*frame_address[3:0] +: 16] & pclk_mask;
         end
         if (counter_address & (frame_address[7:4] == ADDR_IDLE_COUNT[7:4])) begin
-            read_value = snap_idle_count[16*frame_address[3:0] +: 16];
+            read_value = snap_idle_count[16*frame_address[3:0] +: 16] & pclk_mask;
         end
     end
 

@@ -17,6 +17,8 @@ module reg_ring #(
     output reg             snap_clear,
     input                  snap_ack_core,
     input                  snap_ack_pclk,
+    input                  snap_valid_core,
+    input                  snap_valid_pclk,
 
     input  [15:0]          snap_status,
     input  [15:0]          snap_est_util,
@@ -60,6 +62,7 @@ module reg_ring #(
     reg        in_valid;
     reg        in_is_data;
     reg        expect_data;
+    reg        first_cycle;
 
     // frame carried out by this node
     reg        frame_read;
@@ -98,6 +101,24 @@ module reg_ring #(
 
     assign commit_busy = commit_req | commit_ack_sync;
     assign snap_busy = snap_req | snap_ack_core_sync | snap_ack_pclk_sync;
+
+    // snapshot copies valid since a reset of their domain
+    // These read low for two cycles after a ring reset, while the acknowledges above still hold the
+    // node busy, so a ring reset changes no snapshot read.
+    wire snap_valid_core_sync;
+    wire snap_valid_pclk_sync;
+
+    cell_sync #(
+        .WIDTH(2)
+    ) u_valid_sync (
+        .clk(clk_ring),
+        .reset_n(ring_rst_sync_n),
+        .d({snap_valid_core, snap_valid_pclk}),
+        .q({snap_valid_core_sync, snap_valid_pclk_sync})
+    );
+
+    wire [15:0] core_mask = {16{snap_valid_core_sync}};
+    wire [15:0] pclk_mask = {16{snap_valid_pclk_sync}};
 
     // header fields
     wire [3:0] hop_count = in_word[15:12];
@@ -143,38 +164,45 @@ module reg_ring #(
             ADDR_LANE_MAP3:     read_value = shadow_lane_map[63:48];
             ADDR_RETRAIN:       read_value = shadow_retrain;
             ADDR_TICK_LEN:      read_value = shadow_tick_len;
-            ADDR_STATUS:        read_value = snap_status;
-            ADDR_EST_UTIL:      read_value = snap_est_util;
-            ADDR_EST_TXQ:       read_value = snap_est_txq;
-            ADDR_EST_IDLE:      read_value = snap_est_idle;
+            ADDR_STATUS:        read_value = snap_status & core_mask;
+            ADDR_EST_UTIL:      read_value = snap_est_util & core_mask;
+            ADDR_EST_TXQ:       read_value = snap_est_txq & core_mask;
+            ADDR_EST_IDLE:      read_value = snap_est_idle & core_mask;
             ADDR_SNAPSHOT:      read_value = {15'd0, snap_busy};
-            ADDR_DESKEW_ERR:    read_value = snap_deskew_err;
-            ADDR_LINK_ERR:      read_value = snap_link_err;
-            ADDR_MARKER_ERR:    read_value = snap_marker_err;
+            ADDR_DESKEW_ERR:    read_value = snap_deskew_err & core_mask;
+            ADDR_LINK_ERR:      read_value = snap_link_err & core_mask;
+            ADDR_MARKER_ERR:    read_value = snap_marker_err & pclk_mask;
             default:            read_value = 16'h0000;
         endcase
         if (counter_address & (frame_address[7:4] == ADDR_ERR_COUNT[7:4])) begin
-            read_value = snap_err_count[16*frame_address[3:0] +: 16];
+            read_value = snap_err_count[16*frame_address[3:0] +: 16] & pclk_mask;
         end
         if (counter_address & (frame_address[7:4] == ADDR_IDLE_COUNT[7:4])) begin
-            read_value = snap_idle_count[16*frame_address[3:0] +: 16];
+            read_value = snap_idle_count[16*frame_address[3:0] +: 16] & pclk_mask;
         end
     end
 
-    // input stage and frame phase
+    // frame phase
+    // The phase runs through a ring reset, so it is right at the release whichever edge the synchronizer
+    // releases on. A frame is two consecutive valid words, so an idle cycle always ends one.
+    always @(posedge clk_ring) begin
+        expect_data <= ring_in_valid & ~expect_data;
+    end
+
+    // input stage
+    // A data word in the first cycle out of reset belongs to a header that the reset dropped, so it is
+    // dropped as well and the frame is lost whole.
     always @(posedge clk_ring) begin
         if (!ring_rst_sync_n) begin
             in_word <= 16'h0000;
             in_valid <= 1'b0;
             in_is_data <= 1'b0;
-            expect_data <= 1'b0;
+            first_cycle <= 1'b1;
         end else begin
             in_word <= ring_in;
-            in_valid <= ring_in_valid;
+            in_valid <= ring_in_valid & ~(expect_data & first_cycle);
             in_is_data <= expect_data;
-            if (ring_in_valid) begin
-                expect_data <= ~expect_data;
-            end
+            first_cycle <= 1'b0;
         end
     end
 

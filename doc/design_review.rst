@@ -324,7 +324,8 @@ it.
      - A marker taken in the cycle before a lane's clock stops is written or
        dropped when the clock restarts, which the text excluded.
      - low
-     - One sentence on that marker and the link state that judges it.
+     - The marker is discarded when the clock restarts, neither written nor
+       counted as a drop, so no record from before a sleep reaches a wake.
      - no bench run. A hand mutation that drops the lane enable from the drop
        term is not caught (``doc/verification.rst``).
    * - M4

@@ -116,8 +116,10 @@ What each reset does alone:
 
 * ``core_rst_n``: the link is taken down. Rate returns to FULL, width to x16,
   every lane is woken (``pipe_power_down`` = P0), the live configuration takes
-  its reset values (identity lane map), the estimators clear, and deskew waits
-  for a common marker (see Deskew below). ``bus_valid``
+  its reset values (identity lane map), the estimators, DESKEW_ERR and
+  LINK_ERR clear, and deskew waits for a common marker (see Deskew below).
+  STATUS, the estimates, DESKEW_ERR and LINK_ERR read 0 from the reset until
+  a snapshot taken after the release completes (see Snapshots). ``bus_valid``
   is low from the assertion of ``core_rst_n`` until the first word after that
   marker. Lost: every byte in the FIFOs and the read pipeline at the
   assertion, and every byte that arrives before that marker.
@@ -129,6 +131,8 @@ What each reset does alone:
   words received during the reset, and the bytes before the next marker on
   every active lane. Words that the read had taken before the core saw the
   reset can still be offered after ``sts_link_up`` falls, in order.
+  ERR_COUNT, IDLE_COUNT and MARKER_ERR read 0 from the reset until a snapshot
+  taken after the release completes (see Snapshots).
 * ``ring_rst_n``: the ring node, the shadow registers and the snapshot
   handshake clear. Ring words in the node are lost, and the node forwards idle
   (``ring_out_valid`` low) while in reset. The live configuration, the data
@@ -379,7 +383,8 @@ width other than the current one. force_enable acts through the policy, so
 only while policy_enable is set. For a narrower width the request rises at
 once. For a wider one the controller first wakes the physical lanes that the
 new width adds (P0), waits until each has left electrical idle and sent an
-AM, and only then raises the request. If every lane of the wider width is
+AM since its wake, and only then raises the request. An AM that a lane took
+before it slept never counts. If every lane of the wider width is
 awake already, the request rises at once. A wake in progress completes and
 raises its request even if the policy no longer asks for that width. The link
 layer negotiates and sends the switch marker with the width it granted, which
@@ -437,14 +442,14 @@ stays set until a snapshot that clears counters. A drop within three
 next, never in both and never in neither. The bits are kept on the ungated
 ``pclk``, so a clear reaches a lane whose clock is gated off. A lane whose
 clock is gated off takes no AM. An AM taken in the last cycle before its
-lane's clock stops is written or dropped when the clock restarts, and is then
-judged by the link state of that cycle.
+lane's clock stops is discarded when the clock restarts: it is neither
+written nor counted as a drop, and it still reseeds the lane's LFSR.
 
-What each reset does to MARKER_ERR alone: ``pclk_rst_n`` clears the bits and
-their snapshot copies, so MARKER_ERR reads 0 after it, as the error counters
-do. ``ring_rst_n`` keeps the bits and their snapshot copies. ``core_rst_n``
-keeps the bits and their snapshot copies, and no drop is reported from its
-assertion until the link is up again.
+What each reset does to MARKER_ERR alone: ``pclk_rst_n`` clears the bits,
+and MARKER_ERR reads 0 after it as the error counters do (see Snapshots).
+``ring_rst_n`` keeps the bits and what MARKER_ERR reads. ``core_rst_n`` keeps
+them too, and no drop is reported from its assertion until the link is up
+again.
 
 Retraining
 ~~~~~~~~~~
@@ -460,7 +465,8 @@ two-flop synchronizer, so cycle 0 can begin one core cycle later than that.
 With the link up, the controller idle, no width request standing and every
 masked lane awake (active and in P0), the commit does the following:
 
-- Deskew is restarted in cycle 1, and ``sts_link_up`` is low from cycle 3.
+- Deskew is restarted in cycle 1, and ``sts_link_up`` is low from cycle 3
+  until the AM after the restart that ends the wait (below).
 - ``sts_retrain`` is high from cycle 2 until deskew restarts after the wake.
 - The masked lanes are put into P1 for 16 ticks and then P0. Their
   ``pipe_power_down`` shows P1 at the latest at the fourth rising ``pclk``
@@ -471,7 +477,9 @@ masked lane awake (active and in P0), the commit does the following:
   may still be the one from before P1. The block then waits until each lane
   has left electrical idle, at most 1,024 ticks after P0 (else LINK_ERR bit 0
   is set and the wait ends), and restarts deskew. The link comes up at the
-  next AM with one sequence number on every active lane (see Deskew).
+  next AM with one sequence number on every active lane (see Deskew). A lane
+  in its sleep or wait never counts toward a common marker, so no AM before
+  that restart brings the link up.
 - RETRAIN reads 0 from the write to COMMIT on.
 
 Words on the bus. Every whole word that the read had taken from the FIFOs by
@@ -538,7 +546,8 @@ words are delivered or lost as above.
        once ``sts_link_up`` is high if ``sts_width_req_valid`` is still high.
        A switch marker sent up to 20 ns before cycle 0 can be lost in the
        same way when the commit takes the link down.
-   * - A masked lane that a switch idles during its retrain
+   * - A masked lane that a switch marker, taken before the link goes down,
+       idles during its retrain
      - The lane stays in P1, so the retrain waits until the 1,024-tick limit,
        which sets LINK_ERR bit 0. The link comes up on the active lanes
        meanwhile, with ``sts_retrain`` still high. The end of the wait
@@ -794,6 +803,14 @@ captured by the last write to SNAPSHOT. Each domain captures its values in one
 cycle of its own clock. While the snapshot is in flight, a read of those
 registers, and a write to SNAPSHOT, is refused (busy). A counter that counts
 in the cycle of a clearing snapshot starts again from that cycle's count.
+
+A reset of a domain makes that domain's snapshot registers read 0 (core:
+STATUS, the estimates, DESKEW_ERR and LINK_ERR; ``pclk``: ERR_COUNT,
+IDLE_COUNT and MARKER_ERR) from at most three ``ring_clk`` cycles and one
+cycle of the domain's clock after the assertion, until a snapshot taken after
+the release completes. No reset changes a captured value, so a read around
+the assertion returns either the captured value or 0, never a mix. A ring
+reset leaves every snapshot register reading as before.
 
 Estimators
 ----------

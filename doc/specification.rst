@@ -174,7 +174,7 @@ correction is the same for every lane, two lanes whose last words arrive one
 core cycle apart cannot hold the enable low by turns.
 
 Reading starts when every active lane has reported a record with the same
-sequence number. Each lane's read pointer is then loaded from its own record.
+sequence number and none of them is in a retrain's sleep or wait. Each lane's read pointer is then loaded from its own record.
 A lane whose unread count reaches the overflow level takes the link down, as
 given in "Furling-LWC interface", section "Core bus and status" (deskew
 errors).

@@ -1491,9 +1491,9 @@ caught by ``stall``. At a downshift to x8, lane 12 holds its switch record at
 the head until the switch is taken, and four AMs with the switch flag set
 fill its queue behind it. Once the switch is taken the lane parks on the
 first of them, one more AM fills the queue again, and the next is taken at
-the edge at which lane 12 enters P1. That AM is written or dropped only when
-the clock restarts, so MARKER_ERR must read 0 while lane 12 sleeps, with the
-link up. The mutant reports the drop in every cycle of the sleep. The delay
+the edge at which lane 12 enters P1. That AM is discarded when the clock
+restarts, so MARKER_ERR must read 0 while lane 12 sleeps, with the link up.
+The mutant reports the drop at the first edge after the clock stops. The delay
 from the switch marker to P1 is measured on a first downshift and the AMs are
 aimed at it, with two more tries on a miss, and the run fails if no try takes
 the AM at that edge. A ``pclk`` reset then clears the parked queue, since the

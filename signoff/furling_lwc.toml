@@ -46,6 +46,11 @@ reason = "four-phase request and acknowledge levels of the commit and snapshot h
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_link_ctrl.snap_valid_core", "u_pclk_snapshot.snap_valid_pclk"]
+reason = "each domain's snapshot valid level, cleared by its reset and set at its capture, a level that the ring node synchronizes to read that domain's snapshot words as 0 while it is low"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_deskew_ctrl.running"]
 reason = "the link state, a level taken to pclk through a two-flop synchronizer for the marker drop report"
 
@@ -57,7 +62,7 @@ reason = "the commit buffer and the snapshot clear are loaded before their reque
 [[crossing]]
 scheme = "qualified"
 from = ["u_link_ctrl.snap_status", "u_link_ctrl.snap_est_util", "u_link_ctrl.snap_est_txq", "u_link_ctrl.snap_est_idle", "u_link_ctrl.snap_deskew_err", "u_link_ctrl.snap_link_err", "u_pclk_snapshot.g_lane[*].err_held", "u_pclk_snapshot.g_lane[*].idle_held", "u_pclk_snapshot.g_lane[*].marker_held"]
-reason = "snapshot words are captured before the acknowledge rises and held until the next request"
+reason = "snapshot words change only at a capture, inside the snapshot handshake while the ring node refuses their reads, and no reset writes them"
 
 [[crossing]]
 scheme = "qualified"
@@ -119,9 +124,9 @@ reason = "the pending map gate opens only with map_commit or in reset, so the br
 figure = "die_area_um2"
 max = 24033.1
 
-# Release 1.7 is the 1.6 GHz grade of release 1.6 ("Furling-LWC specification", section "Speed
-# grades"). The locked clock periods are the longest allowed; this configuration holds core_pll's to
-# the grade's 625 ps.
+# Releases 1.7 and 1.8 are the 1.6 GHz grade ("Furling-LWC specification", section "Speed grades").
+# The locked clock periods are the longest allowed; this configuration holds core_pll's to the grade's
+# 625 ps.
 [[goal]]
 figure = "period_ns"
 max = 0.625

@@ -407,6 +407,7 @@ module furling_lwc #(
         .LANES(LANES)
     ) u_reg_ring (
         .clk_ring(clk_ring),
+        .ring_rst_n(ring_rst_n),
         .ring_rst_sync_n(ring_rst_sync_n),
         .ring_in(ring_in),
         .ring_in_valid(ring_in_valid),

@@ -2,6 +2,7 @@ module reg_ring #(
     parameter LANES = 16
 ) (
     input                  clk_ring,
+    input                  ring_rst_n,
     input                  ring_rst_sync_n,
 
     input  [15:0]          ring_in,
@@ -88,13 +89,16 @@ module reg_ring #(
     wire commit_busy;
     wire snap_busy;
 
-    // acknowledges reset high, so a commit or snapshot still open in another domain keeps the node busy after a ring reset
+    // acknowledge and valid synchronizers
+    // These take the raw ring_rst_n, so they show the other domains' levels by the node's first word, which
+    // behind ring_rst_sync_n would still meet their reset values. Their asynchronous release is harmless, since
+    // each flop either keeps its reset value or takes its input.
     cell_sync #(
         .WIDTH(3),
         .RESET_VALUE(3'b111)
     ) u_ack_sync (
         .clk(clk_ring),
-        .reset_n(ring_rst_sync_n),
+        .reset_n(ring_rst_n),
         .d({commit_ack, snap_ack_core, snap_ack_pclk}),
         .q({commit_ack_sync, snap_ack_core_sync, snap_ack_pclk_sync})
     );
@@ -103,8 +107,6 @@ module reg_ring #(
     assign snap_busy = snap_req | snap_ack_core_sync | snap_ack_pclk_sync;
 
     // snapshot copies valid since a reset of their domain
-    // These read low for two cycles after a ring reset, while the acknowledges above still hold the
-    // node busy, so a ring reset changes no snapshot read.
     wire snap_valid_core_sync;
     wire snap_valid_pclk_sync;
 
@@ -112,7 +114,7 @@ module reg_ring #(
         .WIDTH(2)
     ) u_valid_sync (
         .clk(clk_ring),
-        .reset_n(ring_rst_sync_n),
+        .reset_n(ring_rst_n),
         .d({snap_valid_core, snap_valid_pclk}),
         .q({snap_valid_core_sync, snap_valid_pclk_sync})
     );

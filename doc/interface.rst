@@ -619,9 +619,14 @@ Configuration ring (west edge, ``ring_clk``)
      - ``ring_out`` holds a word
 
 Budget 1.6 ns on ``ring_clk``. The node forwards every word two ``ring_clk``
-cycles after it enters, in order. A frame is two consecutive valid words, a
-header and a data word. Valid words arrive in pairs. The first valid word after
-reset, and the first after any header's data word, is a header.
+cycles after it enters, in order. A frame is a header and a data word in two
+consecutive ``ring_clk`` cycles. Valid words arrive in pairs. The first valid
+word after reset, and the first after any header's data word, is a header.
+After ``ring_rst_n`` rises, the node takes valid words from the third rising
+``ring_clk`` edge, or the fourth when the release meets the synchronizer's
+window. A frame whose header arrives before that edge is dropped whole, its
+data word included, and a frame from that edge on is carried out unless a
+commit or snapshot is still in flight.
 
 .. list-table::
    :header-rows: 1

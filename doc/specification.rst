@@ -1032,7 +1032,11 @@ a synchronizer output, or has no reset, so it maps to a scan flop.
 on ``pclk``, not by ``pclk_rst_n``, so a ``pclk`` reset alone keeps the PHY's
 rate and lane power.
 The divider is held by a synchronizer on ``core_pll``, and the rate mux takes
-the raw ``core_rst_n``. While a domain is in reset its port accepts nothing.
+the raw ``core_rst_n``. The ring node's synchronizers of the other domains'
+acknowledge and snapshot valid levels take the raw ``ring_rst_n``, so they
+show those levels by the node's first cycle out of reset and the node refuses
+nothing for the reset alone. While a domain is in reset its port accepts
+nothing.
 
 Floorplan
 ---------

@@ -36,9 +36,7 @@
             "seconds": 30, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=switch", "+test=resets", "+test=reset_phase +seed=3",
                          "+test=stall", "+test=osgap", "+test=widths +period_ns=0.64516", "+test=map", "+test=ring",
-                         "+test=upshift +period_ns=0.625", "+test=estimates +period_ns=0.6667", "+test=errors",
-                         "+test=ring_frame", "+test=snapshot_sleep", "+test=snapshot_reset", "+test=retrain_mask",
-                         "+test=wake_stale"]},
+                         "+test=upshift +period_ns=0.625", "+test=estimates +period_ns=0.6667", "+test=errors"]},
   "spec": "doc/interface.rst",
   "model": "model/furling_lwc_model.sv",
   "macros": ["fakeregfile_64x64"],

@@ -2,6 +2,14 @@ include = ["signoff/furling_lwc.limits.toml"]
 design = "design.json"
 patience = 3
 
+# The repairs of release 1.8 came with five runs, and sign-off takes twelve runs at most in the design
+# description, where the released twelve stay. Sign-off counts these in coverage and mutants, and the
+# project's bench_assert check runs them with the rest.
+[[extra_bench]]
+top = "furling_lwc_tb"
+files = ["model/furling_lwc_model.sv", "tb/furling_lwc_tb.sv"]
+plusargs = ["+test=ring_frame", "+test=snapshot_sleep", "+test=snapshot_reset", "+test=retrain_mask", "+test=wake_stale"]
+
 [files]
 synth = "build/synth/furling_lwc.v"
 def = "build/flow/final/furling_lwc.def"

@@ -323,3 +323,10 @@ model:
 
 bench:
 	signoff run -j 8 signoff/furling_lwc.toml --only design,bench --out build/bench
+
+# the extra bench's runs in sign-off's bench check, from a design description that holds them
+.PHONY: bench_extra
+bench_extra:
+	mkdir -p build/bench_extra
+	python3 scripts/extra_design.py design.json signoff/furling_lwc.toml > build/bench_extra/design.json
+	signoff run -j 8 signoff/furling_lwc_extra.toml --only design,bench --out build/bench_extra/out

@@ -284,7 +284,8 @@ check_own:
 	done; \
 	test -z "$$failed" || { echo "failed:$$failed (logs in $(CHECKS))"; exit 1; }
 
-# the release laid out to GDS, the whole sign-off run on it, then the own checks
+# the release laid out to GDS, the whole sign-off run on it, the extra bench in sign-off's bench check, then
+# the own checks
 # The target shares its name with the signoff/ folder and the command, so it must stay phony. Each step
 # leaves its status, so that a dry run starts no sign-off.
 signoff:
@@ -293,9 +294,10 @@ signoff:
 	tail -n 3 $(CHECKS)/signoff_flow.log
 	sha256sum $(FINAL)/furling_lwc.def | tee $(CHECKS)/signoff_defs.txt
 	signoff run -j 8 signoff/furling_lwc.toml --record; echo $$? > $(CHECKS)/signoff_run.status
+	$(MAKE) --no-print-directory bench_extra; echo $$? > $(CHECKS)/signoff_extra.status
 	$(MAKE) --no-print-directory check_own; echo $$? > $(CHECKS)/signoff_own.status
 	@failed=""; \
-	for step in flow run own; do \
+	for step in flow run extra own; do \
 	  test "$$(cat $(CHECKS)/signoff_$$step.status)" = 0 || failed="$$failed $$step"; \
 	done; \
 	test -z "$$failed" || { echo "signoff failed:$$failed"; exit 1; }

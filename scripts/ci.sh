@@ -29,6 +29,7 @@ step() {
 function_checks=lock,design,bench,coverage,mutants
 
 step function signoff run -j $threads signoff/furling_lwc.toml --only $function_checks --out $out/function
+step extra_bench make bench_extra
 step synthesis make synth
 step layout make flow PNR_THREADS=$threads
 step equivalence make equivalence

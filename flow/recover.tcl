@@ -199,21 +199,24 @@ recover_slacks routed
 # Changes are taken back on paths that the new routes leave under the guarded setup margin,
 # and ends that they leave under the hold margin are repaired, until a round changes nothing.
 # A round that routes anything is followed by another, so the last routes are checked too.
-set rounds [expr {$::env(FLOW_RECOVER_VERSION) >= 2 ? 6 : 3}]
-for {set round 1} {$round <= $rounds} {incr round} {
-  if {$::env(FLOW_RECOVER_VERSION) >= 2} {
-    # A second extraction of the same wires read hold up to 0.3 ps lower at some ends than the
-    # one just after the route, so each round starts from a fresh one, as the last check does.
-    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+proc check_rounds {block label masters floors setup} {
+  set rounds [expr {$::env(FLOW_RECOVER_VERSION) >= 2 ? 6 : 3}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    if {$::env(FLOW_RECOVER_VERSION) >= 2} {
+      # A second extraction of the same wires read hold up to 0.3 ps lower at some ends than the
+      # one just after the route, so each round starts from a fresh one, as the last check does.
+      extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    }
+    set state [round_open $block]
+    recover_undo $block $masters $floors
+    repair_hold $setup
+    if {![round_close $block $state "$label $round"]} {
+      break
+    }
+    recover_slacks "$label $round"
   }
-  set state [round_open $block]
-  recover_undo $block $recover_masters $recover_floors
-  repair_hold $recover_setup
-  if {![round_close $block $state "check $round"]} {
-    break
-  }
-  recover_slacks "check $round"
 }
+check_rounds $block check $recover_masters $recover_floors $recover_setup
 
 # slew after the hold repair
 # From release 1.7. The hold repair took a BUFx2 on a 26 um net to HB1xp67, whose load then read
@@ -240,6 +243,11 @@ if {$::env(FLOW_RECOVER_VERSION) >= 3} {
     repair_hold $recover_setup
     round_close $block $state slew
     recover_slacks slew
+    # From release 1.8 the slew round's routes get the same checks, since they left SHIFT hold at
+    # the fast corner 0.8 ps under the margin at bus_data[33].
+    if {$::env(FLOW_RECOVER_VERSION) >= 4} {
+      check_rounds $block "slew check" $recover_masters $recover_floors $recover_setup
+    }
     set over [recover_slew_pins 1.0]
     if {[llength $over]} {
       utl::error FLW 976 "recover: [llength $over] pins over the slew limit, [get_full_name [lindex $over 0]] first"

@@ -82,11 +82,31 @@ if {[llength $scan_loads]} {
 # resets
 # each reset is asserted asynchronously and released through a synchronizer on its own clock, so hold is
 # not checked. the assertion is bounded by one period of the fastest clock that the reset reaches, so
-# every synchronizer, and the rate mux for core_rst_n, sees it within a cycle.
+# every synchronizer, and the rate mux for core_rst_n, sees it within a cycle. pclk_rst_n reaches the
+# core_pll synchronizer that takes the pclk reset to the core, so it gets the core_pll period as well.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 625.0
-set_max_delay -ignore_clock_latency -from [get_ports pclk_rst_n] 2000.0
+set_max_delay -ignore_clock_latency -from [get_ports pclk_rst_n] 625.0
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 4000.0
 set_false_path -hold -from [get_ports {core_rst_n pclk_rst_n ring_rst_n}]
+
+# assertion through the reset synchronizers
+# the timer follows no path through a clear or preset arc unless this is set. without it the synchronized
+# assertion has no bound at all, ring_out_valid and the pclk reset notice to the core included.
+set ::sta_preset_clear_arcs_enabled 1
+
+# behind a reset synchronizer each register takes the assertion within one period of its own clock, so the
+# pclk registers behind the pclk_rst_n and core_rst_n synchronizers on pclk get the pclk period.
+set reset_syncs [get_cells -filter "ref_name =~ DFFASRHQN*" u_clock_reset.u_*_rst_sync.*]
+set reset_sync_outputs [get_pins -of_objects $reset_syncs -filter "direction == output"]
+set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n pclk_rst_n}] -through $reset_sync_outputs -to [get_clocks pclk] 2000.0
+
+# data synchronizers
+# their reset pins take a domain's synchronized reset beside the reset tree of the logic that they feed, so
+# the assertion is timed into that tree. their clear and preset arcs are disabled, because past them the
+# assertion would be timed a second time, through that logic, with the data synchronizer's own delay added.
+set data_syncs [get_cells -filter "ref_name =~ DFFASRHQN* && full_name !~ *_rst_sync.*" *_sync.stage*]
+set_disable_timing -from RESETN -to QN $data_syncs
+set_disable_timing -from SETN -to QN $data_syncs
 
 # crossings between the core clocks, pclk and ring_clk
 # the three have no fixed phase. only synchronizers, Gray pointers and words held stable under a

@@ -88,17 +88,21 @@ set ::sta_preset_clear_arcs_enabled 1
 
 # behind a reset synchronizer each register takes the assertion within one period of its own clock, so the
 # pclk registers behind the pclk_rst_n and core_rst_n synchronizers on pclk get the pclk period.
-set reset_syncs [get_cells -filter "ref_name =~ DFFASRHQN*" u_clock_reset.u_*_rst_sync.*]
+set reset_syncs [get_cells u_clock_reset.u_*_rst_sync.stage*]
 set reset_sync_outputs [get_pins -of_objects $reset_syncs -filter "direction == output"]
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n pclk_rst_n}] -through $reset_sync_outputs -to [get_clocks pclk] 1000.0
 
 # data synchronizers
 # their reset pins take a domain's synchronized reset beside the reset tree of the logic that they feed, so
-# the assertion is timed into that tree. their clear and preset arcs are disabled, because past them the
-# assertion would be timed a second time, through that logic, with the data synchronizer's own delay added.
-set data_syncs [get_cells -filter "ref_name =~ DFFASRHQN* && full_name !~ *_rst_sync.*" *_sync.stage*]
-set_disable_timing -from RESETN -to QN $data_syncs
-set_disable_timing -from SETN -to QN $data_syncs
+# the assertion is timed into that tree. past their clear and preset arcs it is not timed, because it would
+# be timed a second time through that logic, with the data synchronizer's own delay added. a reset
+# synchronizer's output falls only through its own clear arc, never at a clock edge, so the paths that it
+# launches through those arcs are false too. the cells are named by instance alone, so that synthesis,
+# which reads this before mapping, finds them too.
+set data_syncs [get_cells -filter "full_name !~ *_rst_sync.*" *_sync.stage*]
+set data_sync_outputs [get_pins -of_objects $data_syncs -filter "direction == output"]
+set_false_path -from [get_ports {core_rst_n pclk_rst_n ring_rst_n}] -through $data_sync_outputs
+set_false_path -from $reset_syncs -through $data_sync_outputs
 
 # crossings between core_pll, pclk and ring_clk
 # the three have no fixed phase. only synchronizers, Gray pointers and words held stable under a

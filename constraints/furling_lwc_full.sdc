@@ -97,7 +97,8 @@ set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n pclk_rst_n}] -t
 # the assertion is timed into that tree. past their clear and preset arcs it is not timed, because it would
 # be timed a second time through that logic, with the data synchronizer's own delay added. a reset
 # synchronizer's output falls only through its own clear arc, never at a clock edge, so the paths that it
-# launches through those arcs are false too. the cells are named by instance alone, so that synthesis,
+# launches through those arcs are false too: its first stage takes a constant 1 and its second the first,
+# so a clock edge can only raise the output, and a rising reset pin passes no clear arc. the cells are named by instance alone, so that synthesis,
 # which reads this before mapping, finds them too.
 set data_syncs [get_cells -filter "full_name !~ *_rst_sync.*" *_sync.stage*]
 set data_sync_outputs [get_pins -of_objects $data_syncs -filter "direction == output"]

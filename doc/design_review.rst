@@ -1111,3 +1111,99 @@ found release 1.5's tick kept cycle for cycle at the reset value.
      - the bench follows the shadow through ring resets (``ring``,
        ``estimates``): TICK_LEN back to 0x0F00 after a ring reset, the live
        length kept until the next commit
+
+Release 1.8 repairs
+-------------------
+
+Release 1.8 repairs faults that testing release 1.7 at its ports against the
+interface showed, and two that a reading of its constraints and crossings
+showed. Each has a bench run or check that fails on release 1.7's RTL or
+constraints and passes after the repair ("Bench 1.8"). The five runs stand as
+an extra bench of the sign-off configuration, since sign-off takes twelve
+runs at most in the design description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 26 26
+
+   * - Item
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Test
+   * - F1
+     - the ring node left frame after a ring reset: a read whose header came
+       in the node's last reset cycle left its data word to be taken as a
+       header, and from then on every header passed as data and every data
+       word with zero top bits was carried out as a register access
+     - high
+     - the frame phase runs through the reset and restarts at every idle
+       cycle, since a frame is a header and a data word in consecutive
+       cycles, and a data word in the node's first cycle out of reset is
+       dropped with its header
+     - ``ring_frame``: the reported input, the first frame moved over every
+       edge from the last reset cycles to after the release, alone and back
+       to back, at two release phases
+   * - F2
+     - the ring node refused (busy) a shadow or COMMIT write and a snapshot
+       read in its first two cycles out of reset with nothing in flight,
+       because its acknowledge synchronizers reset high
+     - medium
+     - the synchronizers of the other domains' acknowledge and snapshot valid
+       levels take the raw ``ring_rst_n``, so they show the real levels by
+       the node's first cycle
+     - ``ring_frame``: accesses with their header in the first cycle out of
+       reset
+   * - F3
+     - a clearing snapshot left the counters of a lane in P1 as they were: the
+       clear waits for the lane's clock, and the next snapshot read the old
+       count again (54 and 6,901 at lane 8)
+     - low
+     - a lane whose clear is pending is captured as 0
+     - ``snapshot_sleep``: two clearing snapshots at x4, then a wake
+   * - F4
+     - a retrain brought the link up while a masked lane slept: an AM after
+       the cycle-1 restart, or within the electrical idle mask, gave a common
+       marker without the lane, which then went to P1, and the other lanes
+       overflowed
+     - medium
+     - a lane in a retrain's sleep or wait never counts toward a common
+       marker, so the link stays down until the AM after the restart that
+       ends the wait
+     - ``retrain_mask``: five lanes with the AM just before their P1, two
+       with an AM within the mask, and a masked lane that a switch idles
+   * - F5
+     - a wake counted an AM record taken before the lane slept: an AM taken
+       in the last cycle before the lane's clock stopped was pushed when the
+       clock restarted, so a wider request rose before the lane's first AM
+       since the wake, and a held switch record could be taken at an upshift
+     - low
+     - the lane front discards a marker held in its input register across a
+       stop of its clock; it still reseeds the LFSR
+     - ``wake_stale``: the reported sequence, and two downshifts with an AM
+       taken as the clocks stop, woken out of electrical idle at once and
+       after 150 ns
+   * - F6
+     - a snapshot read during a reset of its source domain could return a mix
+       of old and cleared bits, since the reset cleared the copies at an edge
+       unrelated to ``ring_clk``; the crossing's reason did not hold then
+     - low
+     - the copies have no reset and change only at a capture; each domain
+       keeps a valid level, cleared by its reset and set at its capture, and
+       the ring node reads the domain's registers as 0 while it is low
+     - an RTL assertion in each domain that a copy changes only at a capture,
+       active in reset, in every bench run; ``snapshot_reset`` for the rule at
+       the ports
+   * - F7
+     - reset assertions through a synchronizer's clear arc were not timed:
+       ``ring_rst_n`` to ``ring_out_valid`` and ``pclk_rst_n`` to the
+       synchronizer that tells the core had no bound in any mode, and
+       ``pclk_rst_n`` was bounded by the ``pclk`` period although it reaches
+       a ``core_pll`` synchronizer
+     - low
+     - the constraints enable the clear arcs, bound ``pclk_rst_n`` by the
+       ``core_pll`` period, bound ``pclk`` registers behind a reset
+       synchronizer by the ``pclk`` period, and do not time the assertion
+       past a data synchronizer's clear arc, whose registers take the same
+       reset from their domain's tree
+     - sign-off slack and constrained on the layout ("Sign-off 14")

@@ -1038,6 +1038,16 @@ show those levels by the node's first cycle out of reset and the node refuses
 nothing for the reset alone. While a domain is in reset its port accepts
 nothing.
 
+The assertion is timed through the synchronizers' clear arcs, which the
+constraints enable. Each path from a reset port is bounded by one period of
+the fastest clock that the reset reaches: 625 ps for ``core_rst_n`` and for
+``pclk_rst_n``, which reaches the ``core_pll`` synchronizer that tells the core
+of a ``pclk`` reset, and 4 ns for ``ring_rst_n``. Registers on ``pclk`` behind a
+reset synchronizer take one ``pclk`` period. Past a data synchronizer's clear
+arc the assertion is not timed, because the registers behind it take the same
+reset from their domain's tree. Nothing orders the notice to the core against
+the reset of the FIFO write pointers beyond these bounds.
+
 Floorplan
 ---------
 
@@ -1726,10 +1736,15 @@ make takes back out of copies in ``build/release_1_6``, and releases 1.1 to
      - 625 ps
      - one period of the fastest clock that the reset reaches, ``core_pll``,
        so that every synchronizer and the rate mux see it within a cycle
-   * - ``pclk_rst_n``, ``ring_rst_n`` assertion
-     - unchanged
-     - unchanged
-     - one period of ``pclk`` (1.0 or 2.0 ns) and of ``ring_clk``
+   * - ``pclk_rst_n`` assertion
+     - 1.0 or 2.0 ns
+     - 625 ps from release 1.8 (1.0 or 2.0 ns in 1.7)
+     - one period of the fastest clock that the reset reaches, ``core_pll``
+       (see Resets)
+   * - ``ring_rst_n`` assertion
+     - 4 ns
+     - 4 ns
+     - one period of ``ring_clk``
    * - Crossings with the core clocks
      - 666 ps
      - 625 ps

@@ -1348,6 +1348,31 @@ with the kit's library and requires the failure on the unclocked registers.
 The figures of each release are given in its section below, beside those of
 the release before it.
 
+Release 1.8
+~~~~~~~~~~~
+
+Release 1.8 repairs release 1.7's RTL and constraints and is laid out afresh
+in the same die, pins and M7 straps, at the same grade. The top keeps its
+floorplan, its connections to the pins and its power grid, and takes the
+netlist, the parasitics, the timing models, the mode SDCs, the LEF and the
+GDS again. What changes at the ports is given in "Furling-LWC interface":
+
+* the ring node keeps its frame through a ring reset, takes valid words from
+  the third ``ring_clk`` edge after ``ring_rst_n`` rises and refuses nothing
+  in its first cycle for the reset alone (Configuration ring);
+* a reset of the core or the ``pclk`` domain makes that domain's snapshot
+  registers read 0 until the next snapshot (Snapshots);
+* a clearing snapshot clears the counters of a lane in P1 at once;
+* a retrain keeps the link down until the AM after the restart that ends its
+  wait, and a wake for a wider width counts only an AM sent since the wake
+  (Retraining, Width requests).
+
+A top that times the block flat must set ``sta_preset_clear_arcs_enabled``,
+as the block's SDCs do, or the timer follows no path through a reset
+synchronizer's clear arc. The ``pclk_rst_n`` bound is 625 ps in FULL and in
+HALF, one ``core_pll`` period, because that reset reaches the synchronizer
+that tells the core of it.
+
 Release 1.7
 ~~~~~~~~~~~
 

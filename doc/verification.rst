@@ -1690,3 +1690,64 @@ checks, and its gate-level runs of ``stall``, need every run to pass and cannot
 judge release 1.7; release 1.6's configuration judges the same RTL, bench and
 model at 1.5 GHz, with coverage 99.58% of lines and 97.61% of branches and the
 mutant bars met at the default draw. The run record is "Bench 1.7".
+
+The bench in release 1.8
+------------------------
+
+Release 1.8 keeps the twelve runs of release 1.7 as they were and adds five,
+one for each of its RTL repairs. Sign-off takes twelve runs at most in the
+design description, so the five stand as an extra bench of the sign-off
+configuration. ``make bench_extra`` runs them in sign-off's bench check, and
+``bench_assert`` runs all seventeen with the RTL assertions active.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``ring_frame``
+     - A ring reset of 16 cycles, then the first frame moved over every edge
+       from the last reset cycles to six edges after the release, alone and
+       as five frames back to back, at two release phases. Every frame out is
+       whole, a frame whose header comes before the third edge after the
+       release is dropped whole, later frames are carried out in frame,
+       accesses with their header at the third edge are carried out, and the
+       shadows hold exactly the writes that were carried out.
+   * - ``snapshot_sleep``
+     - Errors at x16, a forced x4, two clearing snapshots and a wake. Every
+       lane's ERR_COUNT and IDLE_COUNT equals what the ports saw since the
+       last clear, so a sleeping lane reads 0 at the second clearing
+       snapshot, and counts from 0 after the wake.
+   * - ``snapshot_reset``
+     - LINK_ERR, DESKEW_ERR, MARKER_ERR and ERR_COUNT set and captured, then
+       reads at every ring cycle across core and ``pclk`` resets asserted at
+       two ring edges and two phases. Each read returns the captured value
+       or 0, and 0 from three ring cycles after the assertion until a
+       snapshot after the release, which gives fresh values. The other
+       domain's registers and a ring reset change nothing.
+   * - ``retrain_mask``
+     - A retrain of one active lane at x16 with the partner's AM on every lane
+       in the last ``pclk`` cycle before the lane's P1 (lanes 5, 11, 0, 14 and
+       9), and with an AM inside the electrical idle mask (lanes 1 and 3).
+       The link stays down from cycle 3 until the AM after the restart that
+       ends the wait, DESKEW_ERR stays clear and the bus keeps its bytes. A
+       switch marker to x4 before lane 8's P1 keeps the table's case of a
+       masked lane that a switch idles.
+   * - ``wake_stale``
+     - The switch marker to x8 taken by lane 15 at the edge that launches its
+       P1, the retrain's time-out, then a forced x16 with lane 15 in
+       electrical idle 230 to 270 ns after P0. Two downshifts with an AM taken
+       as the clocks stop, woken out of electrical idle at once and after
+       150 ns. The wider request rises only after each woken lane's first AM
+       since the wake.
+
+Each run fails on release 1.7's RTL, and ``retrain_mask`` and ``wake_stale``
+each pass with their own repair alone. ``snapshot_reset`` also passes on
+release 1.7's RTL, since its reset cleared the copies, which reads the same at
+the ports. The check that fails there is the RTL assertion, in each domain,
+that a snapshot copy changes only at a capture, also in reset.
+
+``stall`` passes at 0.625 ns in the project's simulator and fails in sign-off's,
+as in release 1.7, and stays a listed miss. The seventeen runs at 1.5 GHz, in a
+copy of the configuration, stand in for coverage and mutants. The figures are
+in "Bench 1.8".

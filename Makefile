@@ -324,6 +324,16 @@ model:
 bench:
 	signoff run -j 8 signoff/furling_lwc.toml --only design,bench --out build/bench
 
+# the bench, coverage and mutants at 1.5 GHz on the same RTL, which stand in for the checks that the
+# stall run keeps open at 625 ps ("Bench 1.8"), from copies of the design description and configuration
+.PHONY: bench_stand
+bench_stand:
+	mkdir -p build/bench_stand
+	jq '.clocks[0].period_ns = 0.6667 | .clocks[0].target_ns = 0.6667' design.json > build/bench_stand/design.json
+	sed -e 's|^design = "design.json"|design = "build/bench_stand/design.json"|' -e '1a name = "furling_lwc-stand"' \
+	  signoff/furling_lwc.toml > build/bench_stand/stand.toml
+	signoff run -j 8 build/bench_stand/stand.toml --only design,bench,coverage,mutants --out build/bench_stand/out
+
 # the extra bench's runs in sign-off's bench check, from a design description that holds them
 .PHONY: bench_extra
 bench_extra:

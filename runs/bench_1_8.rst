@@ -49,16 +49,16 @@ On release 1.8's RTL (commit 8c7ed77):
 
    make bench_assert SIM_THREADS=2                       17 of 17 runs pass, 36 s
    make bench_extra                                      bench 11 of 11 items passed
-   signoff run -j 3 build/stand/stand.toml --only design,bench,coverage,mutants
+   make bench_stand    (the same design description and configuration, run at -j 3)
 
 ``stall`` passes at 0.625 ns in the project's simulator, which starts four-state,
 and fails in sign-off's, which starts two-state from random values
 (``+verilator+seed+1``), as in "Bench 1.7": six reads where the marker model
 cannot tell from the ports whether a record was dropped. It stays a listed miss,
 and with it coverage, mutants and the gate-level runs of ``stall`` at the
-grade's period. ``build/stand/stand.toml`` is the project configuration with
-a copy of the design description whose ``core_pll`` is 0.6667 ns; it stands
-in for them at 1.5 GHz on the same RTL and bench:
+grade's period. ``make bench_stand`` runs the project configuration on a copy
+of the design description whose ``core_pll`` is 0.6667 ns; it stands in for
+them at 1.5 GHz on the same RTL and bench:
 
 =====================  ====================================================
 Check                  Release 1.8's RTL and bench at 0.6667 ns

@@ -81,6 +81,57 @@ foreach entry $::divider_clocks {
   puts "cts: [llength [lsort -unique $moved]] cells of the rate mux moved beside [$full_gate getName], [$half_gate getName] is now [[$full_gate getMaster] getName]"
 }
 
+# clock root fed where it draws
+# The core root buffers and the rate mux draw the most current in the block. On release 1.8's layout
+# the tree builder left them at the west end of a row segment beside an SRAM's halo, 5.3 um from the
+# segment's first VSS stripe on M5, and sign-off read 2.13% of static drop on VSS there. With
+# FLOW_ROOT_FEED they move onto the M5 VSS stripe nearest the FULL gate that crosses its row segment,
+# at least 3 um inside it, so that the cells find room on both sides of the stripe.
+if {$::env(FLOW_ROOT_FEED)} {
+  lassign [$full_gate getLocation] gate_x gate_y
+  set segment ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $gate_y && $gate_y < [$box yMax] && [$box xMin] <= $gate_x && $gate_x <= [$box xMax]} {
+      set segment [list [expr {[$box xMin] + 3000}] [expr {[$box xMax] - 3000}]]
+    }
+  }
+  if {$segment == ""} {
+    utl::error FLW 945 "no row holds [$full_gate getName]"
+  }
+  set stripe ""
+  foreach swire [[$block findNet VSS] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] != "M5" || [$box yMin] > $gate_y || [$box yMax] < $gate_y} {
+        continue
+      }
+      set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$middle < [lindex $segment 0] || $middle > [lindex $segment 1]} {
+        continue
+      }
+      if {$stripe == "" || abs($middle - $gate_x) < abs($stripe - $gate_x)} {
+        set stripe $middle
+      }
+    }
+  }
+  if {$stripe == ""} {
+    utl::error FLW 944 "no M5 VSS stripe crosses the row segment of [$full_gate getName]"
+  }
+  set root_cells [lsort -unique [concat $::rate_mux_cells [list $full_gate]]]
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] inst_x inst_y
+    if {[string match clkbuf_0_* [$inst getName]] && abs($inst_x - $gate_x) < 15000 && abs($inst_y - $gate_y) < 15000} {
+      lappend root_cells $inst
+    }
+  }
+  foreach inst $root_cells {
+    lassign [$inst getLocation] inst_x inst_y
+    $inst setLocation [expr {$stripe - [[$inst getMaster] getWidth] / 2}] $inst_y
+  }
+  puts [format "cts: %d root and rate mux cells moved onto the VSS stripe at x %.3f um, %.3f um from the FULL gate" \
+    [llength $root_cells] [expr {$stripe / 1000.0}] [expr {($stripe - $gate_x) / 1000.0}]]
+}
+
 # test mux selects strong
 # The tree builder moves each test mux to its root, so its select inverter can be left far
 # from it. test_mode holds that net constant in every mode and no repair sizes it, so the

@@ -29,8 +29,12 @@ read_sdc $::env(CLOCK_SDC)
 
 # parasitics
 # The clock-tree database has no routes, so its wires are estimated from placement. A routed DEF takes
-# the sign-off SPEF when that is newer, and is extracted otherwise.
+# the sign-off SPEF when that is newer, and is extracted otherwise. Sign-off writes a SPEF for each
+# corner, and the session reads its own corner's where it stands beside the one named.
 set spef $::env(CLOCK_SPEF)
+if {$spef ne "" && [file exists [file join [file dirname $spef] $process.spef]]} {
+  set spef [file join [file dirname $spef] $process.spef]
+}
 if {[file extension $layout] eq ".odb"} {
   source $platform/setRC.tcl
   estimate_parasitics -placement

@@ -13,27 +13,35 @@ description that holds them in place of the twelve.
 Each run against the RTL before and after its repair, in the project's
 simulator with the RTL assertions active (``--threads 2``, 0.625 ns):
 
-==================  ================================================  ===========
-Run                 Release 1.7's RTL (main at 113c173)               Release 1.8
-==================  ================================================  ===========
-``ring_frame``      BENCH FAIL (16): "read at E2 and again at E7:     BENCH PASS
-                    frames split after the ring reset; words out:
-                    0600 0000 0600", and frames with their header in
-                    the first cycle out of reset refused (busy)
-``snapshot_sleep``  BENCH FAIL (28): "second clearing snapshot at     BENCH PASS
-                    x4: ERR_COUNT 8 reads 54, port saw 0 to 0 since
-                    the last clear"
-``snapshot_reset``  BENCH PASS (the old RTL reads the same at the     BENCH PASS
-                    ports); the RTL assertion that a copy changes
-                    only at a capture fires in ``resets`` at the core
-                    reset (4727.75 ns) and the ``pclk`` reset
-                    (6253.87 ns) when added to the old RTL
-``retrain_mask``    BENCH FAIL (16): "lane 5, AM before its P1: link  BENCH PASS
-                    up before the retrained lanes were awake and had
-                    sent an AM", DESKEW_ERR 0xffdf
-``wake_stale``      BENCH FAIL (21): "wider request before lane 15    BENCH PASS
-                    was awake and had sent an AM", 248.8 ns after P0
-==================  ================================================  ===========
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.7's RTL (main at 113c173)
+     - Release 1.8
+   * - ``ring_frame``
+     - BENCH FAIL (16): "read at E2 and again at E7: frames split after the ring
+       reset; words out: 0600 0000 0600", and frames with their header in the
+       first cycle out of reset refused (busy)
+     - BENCH PASS
+   * - ``snapshot_sleep``
+     - BENCH FAIL (28): "second clearing snapshot at x4: ERR_COUNT 8 reads 54,
+       port saw 0 to 0 since the last clear"
+     - BENCH PASS
+   * - ``snapshot_reset``
+     - BENCH PASS, since the old RTL reads the same at the ports; the RTL
+       assertion that a copy changes only at a capture, added to the old RTL,
+       fires in ``resets`` at the core reset (4727.75 ns) and the ``pclk``
+       reset (6253.87 ns)
+     - BENCH PASS
+   * - ``retrain_mask``
+     - BENCH FAIL (16): "lane 5, AM before its P1: link up before the retrained
+       lanes were awake and had sent an AM", DESKEW_ERR 0xffdf
+     - BENCH PASS
+   * - ``wake_stale``
+     - BENCH FAIL (21): "wider request before lane 15 was awake and had sent an
+       AM", 248.8 ns after P0
+     - BENCH PASS
 
 With only one of the two link repairs on the old RTL, ``retrain_mask`` passes
 with the retrain repair alone and ``wake_stale`` with the wake repair alone, so

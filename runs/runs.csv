@@ -82,3 +82,9 @@ views_12,views,22.6,,25.4,,,,"Views 12: release 1.7's hand-off views from the re
 signoff_13,signoff,22.3,0.0,9.5,827,0,12251,"make signoff from a clean checkout of d30c8c9 in about 75 min: release 1.7 laid out (736ec6a9), releases 1.1 to 1.6 rebuilt byte for byte (release 1.2's ECO lane on its third run, the equivalence tool's point list short under load twice); SIGNOFF OPEN, 24 checks passed, open only on the locked stall run, coverage, mutants and gate-level stall; own checks passed; 168.7 mW, cells and tree 60.3 mW; core insertion 316.6 ps FULL, 380.2 ps HALF, skew 56.2 ps; SLVT 16.6%; centre line 76% routed"
 ci_17,ci,,,,,,,".ci/run on a fresh clone of 0dc78d4 with an empty HOME: 13 of 13 steps in 22 min (the scan enable check and its failing case added), release 1.7's final DEF byte for byte (736ec6a9); a first run on adff0d5 failed the centre-line report's failing case, whose tree-stage database now holds guides"
 release_8,signoff,22.3,0.0,9.5,,0,12251,"signoff --release on the Sign-off 13 build in about 40 min: SIGNOFF FAIL, 25 checks passed with the lock and record checks, failed only bench, coverage, mutants and gatesim on the locked stall run at 625 ps"
+trial_1_8a,routed,20.8,0.0,12.1,,0,,"release 1.8's RTL without the ring node's last fix, release 1.7's constraints: FULL SS +18.0 ps after the tree, -31.9 ps at the global route, +20.8 ps routed"
+trial_1_8b,eco,-37.0,,,,,,"first reset constraints: stopped in the routed repair, HALF SS setup -37.0 ps at the sts_core_edge flop on a path from core_rst_n through a rate mux flop's clear arc"
+trial_1_8c,routed,19.9,0.0,12.1,,0,,"final reset constraints: stopped once in power recovery (SHIFT FF hold 11.2 ps under the 12 ps margin after the slew round); with recovery version 4 routed at +19.9 ps, final DEF 29686d76"
+signoff_14,signoff,20.2,0.0,9.9,864,0,12117,"make signoff from a clean checkout of 12d3fa9: release 1.8 laid out (29686d76); SIGNOFF FAIL, 23 checks passed, ir failed (VSS 2.13% at the clock root), open bench, coverage, mutants and gatesim on the stall run; extra bench passed; own checks failed on bench_mutations (a case that no longer applied, rewritten) and clock_report (core skew 61.5 ps at SS)"
+bench_1_8,bench,,,,,,,"five new runs fail on release 1.7's RTL and pass on release 1.8's; 17 of 17 in bench_assert; at 1.5 GHz coverage 99.585/97.664% and mutants 96.7/95.0%"
+trial_1_8d,routed,20.5,0.0,10.2,,0,,"trial 3 again from the tree stage with FLOW_ROOT_FEED=1 (clock root and rate mux on a VSS stripe): sign-off power, ir, slack and electrical only; static drop VDD 1.29%, VSS 1.38%; HALF SS +64.9 ps"

@@ -26,7 +26,8 @@ SHIFT at every corner, clocks, electrical, constrained, exceptions, crossings, p
 static IR drop failed on VSS (2.13% against 2%), and bench, coverage, mutants and gatesim were open
 on the listed `stall` run ("Sign-off 14", `runs/signoff_14.rst`). Both misses of the layout now
 stand in `tb/pending` with their cause. The project's own checks passed but for the clock report,
-whose core skew at SS reads 61.5 ps against 60 ps.
+whose core skew at SS reads 61.5 ps against 60 ps, and the mutation copies, one of which no longer
+applied to the new RTL; it was rewritten with the same fault, and all 15 are caught since.
 
 Release 1.8 repairs release 1.7's RTL and constraints and is laid out afresh in release 1.7's die,
 pins and M7 straps. The faults and their fixes are listed in `doc/design_review.rst` (section

@@ -88,3 +88,4 @@ trial_1_8c,routed,19.9,0.0,12.1,,0,,"final reset constraints: stopped once in po
 signoff_14,signoff,20.2,0.0,9.9,864,0,12117,"make signoff from a clean checkout of 12d3fa9: release 1.8 laid out (29686d76); SIGNOFF FAIL, 23 checks passed, ir failed (VSS 2.13% at the clock root), open bench, coverage, mutants and gatesim on the stall run; extra bench passed; own checks failed on bench_mutations (a case that no longer applied, rewritten) and clock_report (core skew 61.5 ps at SS)"
 bench_1_8,bench,,,,,,,"five new runs fail on release 1.7's RTL and pass on release 1.8's; 17 of 17 in bench_assert; at 1.5 GHz coverage 99.585/97.664% and mutants 96.7/95.0%"
 trial_1_8d,routed,20.5,0.0,10.2,,0,,"trial 3 again from the tree stage with FLOW_ROOT_FEED=1 (clock root and rate mux on a VSS stripe): sign-off power, ir, slack and electrical only; static drop VDD 1.29%, VSS 1.38%; HALF SS +64.9 ps"
+ci_18,ci,,,,,,,".ci/run on a fresh clone of ac52943 with an empty HOME: 14 of 14 steps in about 60 min (the function step 19 min, the extra bench 5, the flow 26, early sign-off 11 with the reset exceptions' audit), final DEF 29686d76 as in Sign-off 14"

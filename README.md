@@ -54,8 +54,9 @@ Release 1.7 was built from d30c8c9 and release 1.6 from 7ebb3e8, unchanged.
 
 Figures below are from "Sign-off 14" (clean build of 12d3fa9); later commits add records and
 documents, the clock report's corner SPEF, a mutation case's context, the pending rows and the
-`FLOW_ROOT_FEED` switch, which is off, so `make flow` at this commit builds the same layout
-("CI 18").
+`FLOW_ROOT_FEED` switch, which is off, so `make flow` at this commit builds the same layout:
+CI (`.ci/run` on a fresh clone of ac52943, empty `HOME`) passed its 14 steps with final DEF
+`29686d76...` ("CI 18" in `runs/runs.csv`).
 
 Closed in release 1.8:
 
@@ -91,6 +92,9 @@ Open and weak points, each with its reason:
   description's twelve). A synchronizer that releases one edge late, and a torn read, cannot be
   shown in simulation.
 - The lockstep enable reaches 140.6 um (166.3 um routed) against the plan's 120 um; its paths pass.
+- CI took about 60 minutes against its 30-minute aim: the function step with the seventeen runs
+  took 19, and early sign-off 11, most of it the audit of the reset exceptions, which also took
+  about 45 minutes a mode at SS in the whole sign-off.
 - Earlier weak points stand: the +35 ps global-route aim, the SLVT cells kept from the closure, the
   spread of builds, TICK_LEN's T2 bound, the write-mask tie estimate, and release 1.4's and 1.3's
   points.

@@ -53,9 +53,10 @@ export FLOW_TIE_SHARE       ?= 1
 export FLOW_SCAN_ENABLE_WHOLE ?= 1
 export FLOW_CLOSURE         ?= 1
 export FLOW_SPREAD_FIX      ?= 1
-# the clock root and the rate mux on a VSS stripe: off in release 1.8's layout, which misses the static
-# drop on VSS there; "Layout 1.8" tried it on a copy of that build
-export FLOW_ROOT_FEED       ?= 0
+# every clock cell within a reach of its row segment's outermost M5 stripes, and the trees' roots on
+# a stripe pair, in um
+export FLOW_CLOCK_FEED       ?= 1
+export FLOW_CLOCK_FEED_REACH ?= 1.35
 
 # The platform bars every scan flop, clock gate and cell of a fractional drive from the
 # repairs. This list bars the weak logic cells alone, so that swapped scan flops can be
@@ -102,7 +103,7 @@ $(FLOW_STAMPS)/place: FORCE
 $(FLOW_STAMPS)/cts: FORCE
 	$(call content_stamp,$(CTS_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS) $(FLOW_REPAIR_SETUP_MARGIN) $(FLOW_LOCK_RATE_MUX) $(FLOW_PORT_BUFFERS) \
 	  $(FLOW_HOLD_PORT_NETS) \
-	  $(FLOW_SCAN_ENABLE_WHOLE) $(FLOW_CLOSURE) $(FLOW_SPREAD_FIX) $(FLOW_ROOT_FEED))
+	  $(FLOW_SCAN_ENABLE_WHOLE) $(FLOW_CLOSURE) $(FLOW_SPREAD_FIX) $(FLOW_CLOCK_FEED) $(FLOW_CLOCK_FEED_REACH))
 
 $(FLOW_STAMPS)/grt: FORCE
 	$(call content_stamp,$(GRT_INPUTS),$(FLOW_CTS_TOOL_ARGS) $(FLOW_HOLD_REPAIR_ARGS) $(FLOW_REPAIR_SETUP_MARGIN) $(FLOW_CLOCK_ROUTE) \

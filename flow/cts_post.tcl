@@ -81,55 +81,187 @@ foreach entry $::divider_clocks {
   puts "cts: [llength [lsort -unique $moved]] cells of the rate mux moved beside [$full_gate getName], [$half_gate getName] is now [[$full_gate getMaster] getName]"
 }
 
-# clock root fed where it draws
-# The core root buffers and the rate mux draw the most current in the block. On release 1.8's layout
-# the tree builder left them at the west end of a row segment beside an SRAM's halo, 5.3 um from the
-# segment's first VSS stripe on M5, and sign-off read 2.13% of static drop on VSS there. With
-# FLOW_ROOT_FEED they move onto the M5 VSS stripe nearest the FULL gate that crosses its row segment,
-# at least 3 um inside it, so that the cells find room on both sides of the stripe.
-if {$::env(FLOW_ROOT_FEED)} {
-  lassign [$full_gate getLocation] gate_x gate_y
-  set segment ""
+# clock cells fed from the grid
+# A clock cell switches every cycle, and its current reaches the grid along the 18 nm M1 and M2
+# rails of its row to the via stacks under the M5 stripes of each rail. Between two stripes a rail
+# is fed from both sides, at most half the 5.4 um pitch from either; beyond the first or last
+# stripe of a row segment it is fed from one side only, and beside an SRAM's halo that end is up to
+# 5.2 um long. Every cell that drives a clock net moves along its row until it stands at most
+# FLOW_CLOCK_FEED_REACH outside the outermost stripe of each rail in its segment, where a rail fed
+# from one side has the resistance of the middle of a bay fed from both. The roots of the trees
+# (each tree's level-0 buffer, the FULL gate and the rate mux) drive the largest loads, and they
+# move onto the stripe pair nearest them inside their segment.
+proc feed_stripes {block} {
+  set stripes {}
+  foreach rail {VDD VSS} {
+    set boxes {}
+    foreach swire [[$block findNet $rail] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+          lappend boxes [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+    dict set stripes $rail $boxes
+  }
+  return $stripes
+}
+
+# the row segment under a cell's middle and the M5 stripes of each rail that cross it
+proc feed_segment {block stripes inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] <= $gate_y && $gate_y < [$box yMax] && [$box xMin] <= $gate_x && $gate_x <= [$box xMax]} {
-      set segment [list [expr {[$box xMin] + 3000}] [expr {[$box xMax] - 3000}]]
+    set row_box [$row getBBox]
+    if {[$row_box yMin] <= $y && $y < [$row_box yMax] && [$row_box xMin] <= $x && $x <= [$row_box xMax]} {
+      set segment [list [$row_box xMin] [$row_box xMax]]
+      foreach rail {VDD VSS} {
+        set crossing {}
+        foreach stripe [dict get $stripes $rail] {
+          lassign $stripe middle bottom top
+          if {$bottom <= $y && $y <= $top && [lindex $segment 0] <= $middle && $middle <= [lindex $segment 1]} {
+            lappend crossing $middle
+          }
+        }
+        lappend segment [lsort -integer $crossing]
+      }
+      return [lappend segment $row]
     }
   }
-  if {$segment == ""} {
-    utl::error FLW 945 "no row holds [$full_gate getName]"
+  return ""
+}
+
+# the distance that a cell's middle stands outside the outermost stripe of either rail
+proc feed_overhang {segment x} {
+  set overhang 0
+  foreach crossing [lrange $segment 2 3] {
+    set overhang [expr {max($overhang, [lindex $crossing 0] - $x, $x - [lindex $crossing end])}]
   }
-  set stripe ""
-  foreach swire [[$block findNet VSS] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] != "M5" || [$box yMin] > $gate_y || [$box yMax] < $gate_y} {
-        continue
-      }
-      set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {$middle < [lindex $segment 0] || $middle > [lindex $segment 1]} {
-        continue
-      }
-      if {$stripe == "" || abs($middle - $gate_x) < abs($stripe - $gate_x)} {
-        set stripe $middle
-      }
-    }
-  }
-  if {$stripe == ""} {
-    utl::error FLW 944 "no M5 VSS stripe crosses the row segment of [$full_gate getName]"
-  }
-  set root_cells [lsort -unique [concat $::rate_mux_cells [list $full_gate]]]
+  return $overhang
+}
+
+# the spans that fixed and firm cells take in each row, by the row's lower edge
+# Every such cell but the macros stands in one row.
+proc feed_fixed_spans {block} {
+  set spans {}
   foreach inst [$block getInsts] {
-    lassign [$inst getLocation] inst_x inst_y
-    if {[string match clkbuf_0_* [$inst getName]] && abs($inst_x - $gate_x) < 15000 && abs($inst_y - $gate_y) < 15000} {
-      lappend root_cells $inst
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  return $spans
+}
+
+# A cell moved inward goes on the first free site from the reach's edge inward, and stays there
+# (firm), so that legalization moves the logic around it rather than pushing it back out.
+proc feed_inward {block inst segment reach} {
+  lassign [$inst getLocation] inst_x inst_y
+  set width [[$inst getMaster] getWidth]
+  set x [expr {$inst_x + $width / 2}]
+  set low [expr {max([lindex $segment 2 0], [lindex $segment 3 0]) - $reach}]
+  set high [expr {min([lindex $segment 2 end], [lindex $segment 3 end]) + $reach}]
+  set row [lindex $segment 4]
+  set origin [lindex [$row getOrigin] 0]
+  set site [[$row getSite] getWidth]
+  if {$x < $low} {
+    set left [expr {$origin + int(ceil(double($low - $width / 2 - $origin) / $site)) * $site}]
+    set step $site
+  } else {
+    set left [expr {$origin + int(floor(double($high - $width / 2 - $origin) / $site)) * $site}]
+    set step [expr {-$site}]
+  }
+  set row_y [[$row getBBox] yMin]
+  set placed 0
+  for {set tries 0} {$tries < 400} {incr tries} {
+    set free 1
+    if {[dict exists $::feed_spans $row_y]} {
+      foreach span [dict get $::feed_spans $row_y] {
+        if {$left < [lindex $span 1] && [lindex $span 0] < $left + $width} {
+          set free 0
+          break
+        }
+      }
+    }
+    set middle [expr {$left + $width / 2}]
+    if {$free && $left >= [lindex $segment 0] && $left + $width <= [lindex $segment 1] && $low <= $middle && $middle <= $high} {
+      set placed 1
+      break
+    }
+    incr left $step
+  }
+  if {!$placed} {
+    utl::error FLW 948 "no free site inside the feed reach for [$inst getName]"
+  }
+  $inst setLocation $left $inst_y
+  $inst setPlacementStatus FIRM
+  dict lappend ::feed_spans $row_y [list $left [expr {$left + $width}]]
+}
+
+if {$::env(FLOW_CLOCK_FEED)} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($::env(FLOW_CLOCK_FEED_REACH) * $dbu)}]
+  set stripes [feed_stripes $block]
+  set roots [lsort -unique [concat $::rate_mux_cells [list $full_gate]]]
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_0_* [$inst getName]]} {
+      lappend roots $inst
     }
   }
-  foreach inst $root_cells {
+  set ::feed_spans [feed_fixed_spans $block]
+  set ::feed_cells {}
+  set moved 0
+  set worst 0
+  foreach inst [$block getInsts] {
+    set drives_clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set drives_clock 1
+      }
+    }
+    if {!$drives_clock && $inst ni $roots} {
+      continue
+    }
+    lappend ::feed_cells $inst
+    set segment [feed_segment $block $stripes $inst]
+    if {$segment eq "" || ![llength [lindex $segment 2]] || ![llength [lindex $segment 3]]} {
+      utl::error FLW 946 "no M5 stripe of each rail crosses the row segment of [$inst getName]"
+    }
     lassign [$inst getLocation] inst_x inst_y
-    $inst setLocation [expr {$stripe - [[$inst getMaster] getWidth] / 2}] $inst_y
+    set width [[$inst getMaster] getWidth]
+    set x [expr {$inst_x + $width / 2}]
+    if {$inst in $roots} {
+      set ground ""
+      foreach middle [lindex $segment 3] {
+        if {$ground eq "" || abs($middle - $x) < abs($ground - $x)} {
+          set ground $middle
+        }
+      }
+      set power ""
+      foreach middle [lindex $segment 2] {
+        if {$power eq "" || abs($middle - $ground) < abs($power - $ground)} {
+          set power $middle
+        }
+      }
+      set target [expr {($ground + $power) / 2}]
+      set worst [expr {max($worst, [feed_overhang $segment $x])}]
+      $inst setLocation [expr {$target - $width / 2}] $inst_y
+      incr moved
+      continue
+    }
+    set low [expr {max([lindex $segment 2 0], [lindex $segment 3 0]) - $reach}]
+    set high [expr {min([lindex $segment 2 end], [lindex $segment 3 end]) + $reach}]
+    set worst [expr {max($worst, [feed_overhang $segment $x])}]
+    if {$low <= $x && $x <= $high} {
+      continue
+    }
+    feed_inward $block $inst $segment $reach
+    incr moved
   }
-  puts [format "cts: %d root and rate mux cells moved onto the VSS stripe at x %.3f um, %.3f um from the FULL gate" \
-    [llength $root_cells] [expr {$stripe / 1000.0}] [expr {($stripe - $gate_x) / 1000.0}]]
+  puts [format "cts: %d of %d clock cells moved toward the stripes (%d roots onto a pair); the farthest stood %.3f um outside its segment's outermost stripe" \
+    $moved [llength $::feed_cells] [llength $roots] [expr {double($worst) / $dbu}]]
 }
 
 # test mux selects strong
@@ -162,6 +294,34 @@ insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets [$scan_clock_net 
   -buffer_name scan_clk_port -net_name scan_clk_port
 set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports scan_clk]] -filter "direction == input"]]
 detailed_placement
+
+# Legalization may push a clock cell out past the reach. Such a cell goes inward as above and the
+# design is legalized again, in up to three rounds; the step fails where one still stands beyond it.
+if {$::env(FLOW_CLOCK_FEED)} {
+  for {set round 1} {1} {incr round} {
+    set outside {}
+    set worst 0
+    foreach inst $::feed_cells {
+      set segment [feed_segment $block $stripes $inst]
+      lassign [$inst getLocation] inst_x inst_y
+      set overhang [feed_overhang $segment [expr {$inst_x + [[$inst getMaster] getWidth] / 2}]]
+      set worst [expr {max($worst, $overhang)}]
+      if {$overhang > $reach} {
+        lappend outside [$inst getName]
+        feed_inward $block $inst $segment $reach
+      }
+    }
+    puts [format "cts: legalization round %d left %d clock cells beyond the feed reach, the farthest %.3f um outside its segment's outermost stripe" \
+      $round [llength $outside] [expr {double($worst) / $dbu}]]
+    if {![llength $outside]} {
+      break
+    }
+    if {$round == 3} {
+      utl::error FLW 947 "clock cells beyond the feed reach after legalization: [lrange $outside 0 9]"
+    }
+    detailed_placement
+  }
+}
 
 # rate mux kept beside the root
 # From release 1.3 the cells moved above are locked once legal. Left free, the repairs

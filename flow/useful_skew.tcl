@@ -163,7 +163,15 @@ proc skew_core_mean {} {
   set times {}
   foreach pin [all_registers -rise_clock core_pll -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [llength [get_pins -quiet [get_full_name $cell]/GCLK]]} {
+    if {[llength [get_pins -quiet [get_full_name $cell]/GCLK]]} {
+      continue
+    }
+    # an SRAM's clock pin counts toward the domain's skew, not toward the registers' mean
+    if {[get_property $cell is_macro]} {
+      set time [skew_latency $pin]
+      if {$time ne ""} {
+        lappend ::skew_lates [lindex $time 1]
+      }
       continue
     }
     # the divider, the rate mux, their reset synchronizer and the edge marker sit ahead of the tree
@@ -180,12 +188,16 @@ proc skew_core_mean {} {
 }
 
 # Sinks are the gates of the slot and output registers and every core register that ends a path
-# short of the target. The latest register may come to 55 ps after the earliest, inside the 60 ps bar.
+# short of the target. The latest register may come to 50 ps after the domain's earliest sink, which
+# may be an SRAM's clock pin that the tree clocks early, since the 60 ps bar counts those pins too.
+# The 10 ps left are for routing: against this stage's estimate, the routed layout clocks the SRAM
+# pins up to 12 ps earlier and a register behind a buffer added here only about 3 ps earlier, since
+# that buffer's delay is mostly its own.
 proc skew_sinks {} {
   set block [ord::get_db_block]
   set ::skew_lates {}
   set mean [skew_core_mean]
-  set window [expr {[tcl::mathfunc::min {*}$::skew_lates] + 55.0}]
+  set window [expr {[tcl::mathfunc::min {*}$::skew_lates] + 50.0}]
   set clock_ports {scan_clk scan_en test_mode}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {

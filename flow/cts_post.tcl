@@ -200,16 +200,10 @@ proc feed_inward {block inst segment reach} {
   dict lappend ::feed_spans $row_y [list $left [expr {$left + $width}]]
 }
 
-if {$::env(FLOW_CLOCK_FEED)} {
+# Every cell that drives a clock net, and the roots given, as the rule above places them.
+proc feed_clock_cells {block roots reach} {
   set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round($::env(FLOW_CLOCK_FEED_REACH) * $dbu)}]
   set stripes [feed_stripes $block]
-  set roots [lsort -unique [concat $::rate_mux_cells [list $full_gate]]]
-  foreach inst [$block getInsts] {
-    if {[string match clkbuf_0_* [$inst getName]]} {
-      lappend roots $inst
-    }
-  }
   set ::feed_spans [feed_fixed_spans $block]
   set ::feed_cells {}
   set moved 0
@@ -232,6 +226,7 @@ if {$::env(FLOW_CLOCK_FEED)} {
     lassign [$inst getLocation] inst_x inst_y
     set width [[$inst getMaster] getWidth]
     set x [expr {$inst_x + $width / 2}]
+    set worst [expr {max($worst, [feed_overhang $segment $x])}]
     if {$inst in $roots} {
       set ground ""
       foreach middle [lindex $segment 3] {
@@ -245,15 +240,12 @@ if {$::env(FLOW_CLOCK_FEED)} {
           set power $middle
         }
       }
-      set target [expr {($ground + $power) / 2}]
-      set worst [expr {max($worst, [feed_overhang $segment $x])}]
-      $inst setLocation [expr {$target - $width / 2}] $inst_y
+      $inst setLocation [expr {($ground + $power) / 2 - $width / 2}] $inst_y
       incr moved
       continue
     }
     set low [expr {max([lindex $segment 2 0], [lindex $segment 3 0]) - $reach}]
     set high [expr {min([lindex $segment 2 end], [lindex $segment 3 end]) + $reach}]
-    set worst [expr {max($worst, [feed_overhang $segment $x])}]
     if {$low <= $x && $x <= $high} {
       continue
     }
@@ -262,6 +254,48 @@ if {$::env(FLOW_CLOCK_FEED)} {
   }
   puts [format "cts: %d of %d clock cells moved toward the stripes (%d roots onto a pair); the farthest stood %.3f um outside its segment's outermost stripe" \
     $moved [llength $::feed_cells] [llength $roots] [expr {double($worst) / $dbu}]]
+}
+
+# Legalization may push a clock cell out past the reach. Such a cell goes inward as above and the
+# design is legalized again, in up to three rounds; the step fails where one still stands beyond it.
+proc feed_check {block reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set stripes [feed_stripes $block]
+  for {set round 1} {1} {incr round} {
+    set outside {}
+    set worst 0
+    foreach inst $::feed_cells {
+      set segment [feed_segment $block $stripes $inst]
+      lassign [$inst getLocation] inst_x inst_y
+      set overhang [feed_overhang $segment [expr {$inst_x + [[$inst getMaster] getWidth] / 2}]]
+      set worst [expr {max($worst, $overhang)}]
+      if {$overhang > $reach} {
+        lappend outside [$inst getName]
+        feed_inward $block $inst $segment $reach
+      }
+    }
+    puts [format "cts: legalization round %d left %d clock cells beyond the feed reach, the farthest %.3f um outside its segment's outermost stripe" \
+      $round [llength $outside] [expr {double($worst) / $dbu}]]
+    if {![llength $outside]} {
+      return
+    }
+    if {$round == 3} {
+      utl::error FLW 947 "clock cells beyond the feed reach after legalization: [lrange $outside 0 9]"
+    }
+    detailed_placement
+  }
+}
+
+set feed [expr {$::env(FLOW_CLOCK_FEED)}]
+set feed_reach [expr {round($::env(FLOW_CLOCK_FEED_REACH) * [$block getDbUnitsPerMicron])}]
+if {$feed} {
+  set roots [lsort -unique [concat $::rate_mux_cells [list $full_gate]]]
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_0_* [$inst getName]]} {
+      lappend roots $inst
+    }
+  }
+  feed_clock_cells $block $roots $feed_reach
 }
 
 # test mux selects strong
@@ -295,32 +329,8 @@ insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets [$scan_clock_net 
 set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports scan_clk]] -filter "direction == input"]]
 detailed_placement
 
-# Legalization may push a clock cell out past the reach. Such a cell goes inward as above and the
-# design is legalized again, in up to three rounds; the step fails where one still stands beyond it.
-if {$::env(FLOW_CLOCK_FEED)} {
-  for {set round 1} {1} {incr round} {
-    set outside {}
-    set worst 0
-    foreach inst $::feed_cells {
-      set segment [feed_segment $block $stripes $inst]
-      lassign [$inst getLocation] inst_x inst_y
-      set overhang [feed_overhang $segment [expr {$inst_x + [[$inst getMaster] getWidth] / 2}]]
-      set worst [expr {max($worst, $overhang)}]
-      if {$overhang > $reach} {
-        lappend outside [$inst getName]
-        feed_inward $block $inst $segment $reach
-      }
-    }
-    puts [format "cts: legalization round %d left %d clock cells beyond the feed reach, the farthest %.3f um outside its segment's outermost stripe" \
-      $round [llength $outside] [expr {double($worst) / $dbu}]]
-    if {![llength $outside]} {
-      break
-    }
-    if {$round == 3} {
-      utl::error FLW 947 "clock cells beyond the feed reach after legalization: [lrange $outside 0 9]"
-    }
-    detailed_placement
-  }
+if {$feed} {
+  feed_check $block $feed_reach
 }
 
 # rate mux kept beside the root
@@ -380,7 +390,15 @@ repair_timing_helper -setup_margin $::env(FLOW_REPAIR_SETUP_MARGIN) \
 if {$closure} {
   closure_after_repair
 }
+# The useful-skew buffers drive clock nets too, so the rule is applied again before the last
+# legalization.
+if {$feed} {
+  feed_clock_cells $block {} $feed_reach
+}
 detailed_placement
+if {$feed} {
+  feed_check $block $feed_reach
+}
 check_placement
 estimate_parasitics -placement
 report_stage_timing cts [file join $::env(REPORTS_DIR) 4_cts_timing.txt]

@@ -333,6 +333,53 @@ if {$feed} {
   feed_check $block $feed_reach
 }
 
+# scan enable loads beside their leaves
+# The scan enable's tree is built by location ahead of the clock tree, and the tree builder then
+# moves clock gates to where their branches need them: on release 1.8's placement 59 SE pins, all
+# of clock gates, ended 20 to 134 um from the leaf buffer that feeds them, and sign-off read the
+# block's worst slew, 0.305 ns against 0.32, at the farthest. Every load more than 20 um from its
+# leaf buffer is hung on the nearest leaf buffer instead, so the tree still reaches every SE pin.
+set dbu [$block getDbUnitsPerMicron]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match scan_en_buffer_0_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend leaves [list $inst $x $y]
+  }
+}
+set far {}
+foreach leaf $leaves {
+  lassign $leaf inst leaf_x leaf_y
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > 20 * $dbu} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+}
+set rehung 0
+foreach load $far {
+  lassign $load iterm x y
+  set nearest ""
+  foreach leaf $leaves {
+    lassign $leaf inst leaf_x leaf_y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+      set nearest [list $inst $distance]
+    }
+  }
+  set net [[[lindex $nearest 0] findITerm Y] getNet]
+  if {$net ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect $net
+    incr rehung
+  }
+}
+puts "cts: [llength $far] scan enable loads over 20 um from their leaf buffer, $rehung hung on a nearer leaf"
+
 # rate mux kept beside the root
 # From release 1.3 the cells moved above are locked once legal. Left free, the repairs
 # below moved the HALF gate 28 um from the divider on the first 1.3 layouts, which took

@@ -310,7 +310,7 @@ check_floorplan_fails: $(PLACED)/furling_lwc.def
 include flow/views.mk
 include flow/power.mk
 include flow/drop.mk
-include $(wildcard flow/centre_line.mk flow/speed_trial.mk flow/scan_enable.mk flow/spread.mk)
+include $(wildcard flow/centre_line.mk flow/speed_trial.mk flow/scan_enable.mk flow/spread.mk flow/clock_feed.mk)
 
 # end of layout
 

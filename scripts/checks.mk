@@ -272,7 +272,8 @@ port_buffers_fails:
 # all own checks
 
 OWN_CHECKS = xcheck slvt_share bench_assert bench_mutations gate_duty gate_enables scan_sim clock_report equivalence drop_straps \
-  check_floorplan port_buffers port_buffers_fails centre_line check_scan_enable check_scan_enable_fails
+  check_floorplan port_buffers port_buffers_fails centre_line check_scan_enable check_scan_enable_fails \
+  check_clock_feed check_clock_feed_fails
 
 check_own:
 	@mkdir -p $(CHECKS); \

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # the landing checks on the current release: function, synthesis, layout with its checks, equivalence,
-# floorplan targets, port buffers, the nets across the centre line, the scan enable tree and early sign-off
+# floorplan targets, port buffers, the nets across the centre line, the scan enable tree, the clock cells
+# against the grid's stripes and early sign-off
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -41,6 +42,8 @@ step centre_line make centre_line
 step centre_line_bad_input make centre_line_fails
 step scan_enable make check_scan_enable
 step scan_enable_bad_input make check_scan_enable_fails
+step clock_feed make check_clock_feed
+step clock_feed_bad_input make check_clock_feed_fails
 step early signoff run -j $threads signoff/furling_lwc.toml --early build/flow/placed/furling_lwc.def --out $out/early
 
 echo

@@ -372,9 +372,15 @@ foreach load $far {
     }
   }
   set net [[[lindex $nearest 0] findITerm Y] getNet]
-  if {$net ne [$iterm getNet]} {
+  set old_net [$iterm getNet]
+  if {$net ne $old_net} {
+    # both nets are kept from the repairs, and a kept net's pins cannot change
+    $old_net setDoNotTouch 0
+    $net setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $old_net setDoNotTouch 1
+    $net setDoNotTouch 1
     incr rehung
   }
 }

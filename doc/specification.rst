@@ -1813,6 +1813,45 @@ byte.
        whose paths out keep 20 ps more than their paths in are clocked one
        buffer later, port registers within 20 ps of the mean ("Layout 1.7")
 
+Layout changes of release 1.8
+------------------------------
+
+Release 1.8 lays out its repaired RTL at 625 ps in release 1.7's outline, pins
+and M7 straps. Three rules of the tree stage are new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Change
+     - Measured cause
+     - In release 1.8
+   * - Clock cells fed from the grid (``FLOW_CLOCK_FEED``)
+     - a cell's supply current runs along the 18 nm M1 and M2 rails to the
+       via stacks under the M5 stripes; beyond a row segment's outermost
+       stripe a rail is fed from one side only, up to 5.2 um beside an SRAM's
+       halo, and a tree left its core root there (14.9 mV on VSS, 2.13%) and
+       many of its buffers at such ends ("Feed 1")
+     - every cell that drives a clock net stands at most 1.35 um outside its
+       segment's outermost stripe of each rail, which is the resistance of the
+       middle of a bay fed from both sides; each tree's level-0 buffer, the
+       FULL gate and the rate mux stand on a stripe pair
+   * - Useful skew within the domain's bar
+     - the 60 ps skew bar counts the SRAM clock pins, which the tree clocks
+       about 20 ps ahead of the registers, and the routed layout clocks them up
+       to 12 ps earlier still against the tree stage's estimate ("Feed 1")
+     - a register is clocked later by one buffer only while it stays within
+       50 ps of the domain's earliest sink, SRAM pins included, at the tree
+       stage
+   * - Scan enable loads beside their leaves
+     - the scan enable's tree is built by location ahead of the clock tree,
+       and the tree builder then moves clock gates: 59 SE pins, all of clock
+       gates, ended 20 to 134 um from their leaf buffer, and the farthest
+       read the block's worst slew, 0.305 ns against 0.32 ("Feed 1")
+     - every SE load more than 20 um from its leaf buffer hangs on the
+       nearest leaf buffer, so the tree still reaches every SE pin from the
+       port buffer
+
 Estimates and open points
 -------------------------
 

@@ -89,3 +89,7 @@ signoff_14,signoff,20.2,0.0,9.9,864,0,12117,"make signoff from a clean checkout 
 bench_1_8,bench,,,,,,,"five new runs fail on release 1.7's RTL and pass on release 1.8's; 17 of 17 in bench_assert; at 1.5 GHz coverage 99.585/97.664% and mutants 96.7/95.0%"
 trial_1_8d,routed,20.5,0.0,10.2,,0,,"trial 3 again from the tree stage with FLOW_ROOT_FEED=1 (clock root and rate mux on a VSS stripe): sign-off power, ir, slack and electrical only; static drop VDD 1.29%, VSS 1.38%; HALF SS +64.9 ps"
 ci_18,ci,,,,,,,".ci/run on a fresh clone of ac52943 with an empty HOME: 14 of 14 steps in about 60 min (the function step 19 min, the extra bench 5, the flow 26, early sign-off 11 with the reset exceptions' audit), final DEF 29686d76 as in Sign-off 14"
+trial_1_8e,routed,20.5,0.0,12.0,,0,,"Feed 1, trial 5: trial 3 again from the tree stage with every clock cell within 1.35 um of its row segment's outermost stripes, roots on a stripe pair, useful skew within 50 ps of the domain's earliest sink; own clock report core skew 51.9 ps at SS; sign-off ir (VDD 0.856%, VSS 0.847%), slack (FULL SS +17.9 ps) and power passed, electrical failed (SE slew 0.328 ns at lane 11's pclk gate)"
+trial_1_8f,routed,20.8,0.0,12.0,,0,,"Feed 1, trial 6: and the feed rule applied again to the useful-skew buffers; 1,406 clock cells, the farthest 1.344 um outside; core skew 50.8 ps at SS"
+trial_1_8g,routed,21.2,0.0,12.0,,0,,"Feed 1, trial 7: and SE loads over 20 um from their leaf hung on the nearest leaf (59); core skew 50.7 ps at SS, no SE pin over 19.8 um from its leaf; final DEF b0c997ec, as in Sign-off 15"
+signoff_15,signoff,22.8,0.0,11.2,,0,12101,"make signoff from a clean checkout of 4ab5ab1: release 1.8 laid out with the tree stage's feed, skew window and scan enable rules of Feed 1 (b0c997ec); SIGNOFF OPEN, 24 checks passed, open bench, coverage, mutants and gatesim on the listed stall run; static drop VDD 0.856%, VSS 0.848%; extra bench passed; all 18 own checks passed (core skew 50.1 ps at SS, pclk 38.1 ps)"

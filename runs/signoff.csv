@@ -1,18 +1,18 @@
 name,figure,value
 furling_lwc,bench_bytes_per_ns,127.2
-furling_lwc,cell_area_um2,12117.4
+furling_lwc,cell_area_um2,12101.1
 furling_lwc,core_area_um2,23327.4
 furling_lwc,die_area_um2,24033.1
 furling_lwc,excepted_endpoints,35695
 furling_lwc,exceptions,54
-furling_lwc,hold_slack_ns,0.009931
+furling_lwc,hold_slack_ns,0.011174
 furling_lwc,max_delays_ns,7.625
 furling_lwc,period_ns,0.625
-furling_lwc,power_mw,167.677
-furling_lwc,setup_slack_ns,0.020244
+furling_lwc,power_mw,167.466
+furling_lwc,setup_slack_ns,0.022783
 furling_lwc,synth_cells,59478
 furling_lwc,timed_endpoints,87069
-furling_lwc,wire_length_um,770512
+furling_lwc,wire_length_um,760208
 furling_lwc-eco,bench_bytes_per_ns,127.14
 furling_lwc-eco,cell_area_um2,12230
 furling_lwc-eco,core_area_um2,23914.3

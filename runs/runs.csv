@@ -93,3 +93,4 @@ trial_1_8e,routed,20.5,0.0,12.0,,0,,"Feed 1, trial 5: trial 3 again from the tre
 trial_1_8f,routed,20.8,0.0,12.0,,0,,"Feed 1, trial 6: and the feed rule applied again to the useful-skew buffers; 1,406 clock cells, the farthest 1.344 um outside; core skew 50.8 ps at SS"
 trial_1_8g,routed,21.2,0.0,12.0,,0,,"Feed 1, trial 7: and SE loads over 20 um from their leaf hung on the nearest leaf (59); core skew 50.7 ps at SS, no SE pin over 19.8 um from its leaf; final DEF b0c997ec, as in Sign-off 15"
 signoff_15,signoff,22.8,0.0,11.2,,0,12101,"make signoff from a clean checkout of 4ab5ab1: release 1.8 laid out with the tree stage's feed, skew window and scan enable rules of Feed 1 (b0c997ec); SIGNOFF OPEN, 24 checks passed, open bench, coverage, mutants and gatesim on the listed stall run; static drop VDD 0.856%, VSS 0.848%; extra bench passed; all 18 own checks passed (core skew 50.1 ps at SS, pclk 38.1 ps)"
+ci_19,ci,,,,,,,".ci/run on a fresh clone of 4ab5ab1 with an empty HOME: 16 of 16 steps in about 43 min, with the clock feed check and its bad input; final DEF b0c997ec as in Sign-off 15"

@@ -5,7 +5,7 @@
 # The check reads a database or a DEF, with CLOCK_FEED_EXTRA sourced after it for a failing case,
 # writes a row for each cell over the reach and one summary row to CLOCK_FEED_REPORT, and fails
 # where a cell is over the reach, where no clock cell is found, or where a row segment has no
-# stripe of a rail.
+# stripe of a rail. Its geometry is written apart from the tree stage's code, which it judges.
 set layout $::env(CLOCK_FEED_LAYOUT)
 if {[file extension $layout] eq ".odb"} {
   read_db $layout
